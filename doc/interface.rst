@@ -1,0 +1,397 @@
+Interface and behaviour
+=======================
+
+This document gives everything that can be seen at the ports and registers of
+``edc_monitor`` and of its partition ``edc_channel``. The testbench and the
+reference model are written from it. Sizes that depend on the number of
+tracking lanes are given for the planned value, ``TRACKING_LANES`` = 16, with
+the general rule beside them.
+
+Terms
+-----
+
+Word
+   One burst word of one device: 32 pins x 32 bits, delivered in one ``rck``
+   cycle on ``phy_tap_data`` while ``phy_tap_valid`` is high.
+
+Sample
+   One ``rck`` cycle of shadow-sampler results of one device
+   (``phy_tap_shadow``). Hits of a cycle count only when ``phy_tap_valid`` is
+   high in that cycle; otherwise the sample counts as zero hits.
+
+Lane
+   One of ``TRACKING_LANES`` tracking units of a partition. ``P = 32 /
+   TRACKING_LANES`` (2 at 16 lanes) is the number of pins that a lane serves.
+
+Window
+   A run of ``W`` consecutive samples during which the shadow samplers of a
+   device stay at one sweep bin, and each lane accumulates hits of one pin.
+
+Clocks and resets
+-----------------
+
+=============== ========== =================================================
+Port            Clock      Notes
+=============== ========== =================================================
+``clk_core``    941 ps     Top and partitions. Rising edge.
+``rck0..3``     1,000 ps   One per device, asynchronous to everything else.
+``core_rst_n``  clk_core   Active low, asynchronous assertion.
+``cfg_rst_n``   clk_cfg    Active low, asynchronous assertion. Top only.
+``rckN_rst_n``  rckN       Active low, asynchronous assertion.
+=============== ========== =================================================
+
+``clk_cfg`` is made inside the top as every second ``clk_core`` pulse. The
+output ``cfg_phase`` is high in the ``clk_core`` cycle that ends on a
+``clk_cfg`` rising edge, so an AXI master clocked by ``clk_core`` samples and
+drives the AXI port on the edges where ``cfg_phase`` was high.
+
+Every reset input enters a reset synchronizer of its own clock. The
+synchronizer asserts its output at once and releases it after two edges, and
+two further flip-flops on the same clock then make assertion and release
+synchronous, so the logic sees a reset two edges after the port falls and
+leaves it four edges after the port rises.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+Each reset must stay asserted for at least 16 cycles of its own clock, with
+every clock of the block running. When ``core_rst_n`` and ``rckN_rst_n`` are
+both asserted and overlap by at least 16 cycles of the slower clock, the
+crossing state of partition N is initialized (below). The outputs are defined
+64 ``clk_core`` cycles after the last reset rises.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+State that crosses between ``rck`` and ``clk_core`` (the Gray pointers of the
+three FIFOs, the issue count, the status counters and the ``phy_code``
+registers) is initialized only when both sides are in reset together. This is
+decided by a handshake (the crossing initialization): the ``clk_core`` side,
+while in reset, sees the ``rck`` side in reset through a synchronizer and
+raises an initialize command. The ``rck`` side, on seeing the command, enters
+reset whatever its own reset input does, clears its crossing state and echoes
+the command. The ``clk_core`` side then clears its own crossing state, drops
+the command, and waits for the echo to fall. Both sides stay in reset until
+the handshake is over. A reset of one side that the other side has not seen in
+time is a reset of that side alone. The handshake takes about 16 cycles of
+each clock after both sides are in reset.
+
+=================== ========================================================
+Reset alone         Effect
+=================== ========================================================
+``rckN_rst_n``      Partition N ignores its taps (no CRC check, no hits, no
+                    sequence numbers, no status counts). Window control
+                    stops, ``phy_scan_bin`` returns to 0 and training restarts
+                    with window 0 after the reset if ``track_enable`` is still
+                    set. ``phy_code`` keeps its value. Code updates in flight
+                    are discarded, and after the reset the core side sends all
+                    64 codes again. Outstanding alternate codes are cancelled
+                    (``phy_alt_valid`` falls). Misses already written into
+                    the miss FIFO are still requested.
+``core_rst_n``      The top and the core side of every partition reset.
+                    Lanes return to the reset codes and all 64 codes are sent
+                    again after the reset, so ``phy_code`` returns to the
+                    reset codes. Pending retry requests, records and
+                    histogram accesses are discarded. ``sched_retry_valid`` is
+                    0. Each partition's ``rck`` side cancels its outstanding
+                    alternate codes once it sees the reset. The histogram
+                    is cleared (as by a clear command) after the reset. AXI
+                    registers keep their values.
+``cfg_rst_n``       AXI registers return to their reset values, so training
+                    stops. ``clk_cfg`` runs at the ``clk_core`` rate while
+                    ``cfg_rst_n`` is asserted and returns to half rate four
+                    ``clk_core`` edges after it rises. A histogram read in
+                    progress completes inside the core and its data is
+                    discarded.
+=================== ========================================================
+
+No port accepts a transfer while the logic behind it is in reset:
+``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are 0 while the AXI
+logic is in reset, ``sched_retry_valid`` is 0 while the core is in reset, and
+taps are ignored while the partition's ``rck`` side is in reset. The first
+AXI transfer may be made in the first ``clk_cfg`` cycle after the reset ends.
+
+PHY port (per device, ``rck``)
+------------------------------
+
+Inputs are valid 650 ps after the ``rck`` rising edge and are registered at
+the next edge. Outputs are registered on ``rck`` and captured by the PHY with
+650 ps of output delay.
+
+=========================== === ===== ===================================================
+Port (partition name)       Dir Width Meaning
+=========================== === ===== ===================================================
+``phy_tap_valid``           in  1     A word and a sample are on the tap this cycle.
+``phy_tap_retry``           in  1     The word is the return of a retried burst.
+``phy_tap_data``            in  1024  Pin ``n`` at ``[32n+31:32n]``.
+``phy_tap_edc``             in  16    EDC CRC of the word.
+``phy_tap_shadow``          in  256   Pin ``n`` at ``[8n+7:8n]``; upper eye in ``[8n+3:8n]``,
+                                      lower eye in ``[8n+7:8n+4]``; a 1 is a hit.
+``phy_code``                out 448   Pin ``n``, threshold ``t`` (0 upper, 1 lower) at
+                                      ``[14n+7t+6:14n+7t]``.
+``phy_alt_valid``           out 1     At least one issued retry of this device has not
+                                      returned.
+``phy_alt_offset``          out 7     Alternate reference offset for retried bursts.
+``phy_scan_bin``            out 5     Shadow-sampler sweep bin.
+=========================== === ===== ===================================================
+
+At the top the ports are ``phy0_`` to ``phy3_`` with the same suffixes.
+
+PHY latency
+~~~~~~~~~~~
+
+The PHY applies ``phy_scan_bin`` and ``phy_code`` with a latency of
+``PHY_LATENCY`` = 8 ``rck`` cycles: the sample on the tap in cycle ``c`` was
+taken with the values driven in cycle ``c - 8``. The block relies on this
+figure (window marks, below). Offsets outside bins are PHY business: bins 0 to
+15 place the shadow sampler below the threshold's code and bins 16 to 31
+above it.
+
+The PHY applies ``phy_alt_offset`` only to bursts that it returns with
+``phy_tap_retry`` set, and only while ``phy_alt_valid`` is high.
+
+CRC check
+~~~~~~~~~
+
+The EDC code is CRC-16 with the polynomial x^16 + x^12 + x^5 + 1 (0x1021),
+initial value 0 and no final inversion, over the 1,024 data bits taken
+``phy_tap_data[1023]`` first and ``phy_tap_data[0]`` last. Written as
+polynomials, ``edc = (sum of d[i] x^i) x^16 mod g(x)`` with ``edc[j]`` the
+coefficient of x^j. A word whose computed CRC differs from ``phy_tap_edc`` is
+a miss. Every valid word is checked, one per ``rck`` cycle, with no stall.
+
+Sequence numbers
+~~~~~~~~~~~~~~~~
+
+Each partition numbers the valid words of its device with an 8-bit sequence
+number. The first valid word after the partition's ``rck`` side leaves reset
+has number 0, and each later valid word, retried or not, has the next number
+modulo 256. The memory controller keeps the same count.
+
+Retry and alternate code
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each miss is written, with its word's sequence number, into a 32-entry miss
+FIFO toward ``clk_core``. Misses are never merged: two misses give two retry
+requests. The miss storage of a device holds 32 misses in the FIFO, one in the
+partition's link register and two in ``retry_merge`` (one offered, one
+pending). The memory controller must keep at most 32 misses of a device
+unaccepted at the scheduler port; it can do so by holding at most 32 reads of
+a device in flight beyond its oldest unaccepted request. A miss that finds the
+FIFO full is dropped and sets the device's ``miss_drop`` status bit.
+
+``retry_merge`` takes each partition's request into that device's pending
+state as soon as it arrives. That moment is the issue: it is counted back to
+the partition, where it raises ``phy_alt_valid`` and loads
+``phy_alt_offset`` from the ``ALT_OFFSET`` register. The partition counts
+valid words with ``phy_tap_retry`` set as returned retries (a tagged word
+while none is outstanding is not counted). ``phy_alt_valid`` is high while
+issued retries exceed returned ones, so the alternate offset stays in force
+until every issued retry of the device has returned. A retried word that
+misses again is a new miss.
+
+Latency bounds (``bench_retry_latency_cycles`` and
+``bench_alt_code_latency_ns``) count from the EDC beat's arrival at the pins,
+350 ps before the ``rck`` edge that registers it. With ``sched_retry_ready``
+high, ``sched_retry_valid`` rises at most 14 ``clk_core`` cycles after a
+miss's beat arrives (10.6 planned). ``phy_alt_valid`` is high at most 22 ns
+after it (14.9 planned), whatever ``sched_retry_ready`` does, for the first
+miss of each device while none of that device's requests waits at the
+scheduler port.
+
+Scheduler retry port (``clk_core``)
+-----------------------------------
+
+============================ === ===== =======================================
+Port                         Dir Width Meaning
+============================ === ===== =======================================
+``sched_retry_valid``        out 1     A request is offered.
+``sched_retry_ready``        in  1     The scheduler accepts the request.
+``sched_retry_device``       out 4     Mask of devices in the request.
+``sched_retry_sequence``     out 32    Device ``d``'s sequence number at
+                                       ``[8d+7:8d]``; 0 for devices not in
+                                       the mask.
+============================ === ===== =======================================
+
+Valid/ready as usual: a transfer happens on an edge where both are high, and
+the payload holds while valid is high and ready low. A request carries every
+device pending when it is formed; devices that become pending while it waits
+join the next request, so simultaneous misses on several devices share one
+request. Each device has two places in ``retry_merge``: one in the offered
+request and one pending. Requests of one device are offered in miss order.
+
+Partition north port (``clk_core``)
+-----------------------------------
+
+All are registered on both sides; the top gets 565 ps of each cycle.
+
+======================== === ===== ==============================================
+Port                     Dir Width Meaning
+======================== === ===== ==============================================
+``rec_valid``            out 1     Record link, valid/ready.
+``rec_ready``            in  1
+``rec_data``             out 27    ``[26:22]`` pin, ``[21]`` threshold (0 upper),
+                                   ``[20:16]`` bin, ``[15:0]`` hit count.
+``retry_valid``          out 1     Retry link, valid/ready.
+``retry_ready``          in  1
+``retry_sequence``       out 8     Sequence number of the missed word.
+``retry_issued``         in  1     One-cycle pulse per issued request.
+``track_enable``         in  1     Training on.
+``cfg_window_length``    in  16    ``WINDOW`` register.
+``cfg_hit_limit``        in  16    ``HIT_LIMIT`` register.
+``cfg_alt_offset``       in  7     ``ALT_OFFSET`` register.
+``stat_words``           out 32    Valid words checked (Gray-synchronized).
+``stat_misses``          out 32    Misses found.
+``stat_flags``           out 3     ``[0]`` hit_drop, ``[1]`` miss_drop,
+                                   ``[2]`` record_drop; sticky.
+======================== === ===== ==============================================
+
+Scan ports: ``scan_en`` and ``scan_in[7:0]``, ``scan_out[7:0]`` in the
+partition (chains 0 to 3 on ``rck``, 4 to 7 on ``clk_core``), and
+``scan_en``, ``scan_in[35:0]``, ``scan_out[35:0]`` at the top (partition N's
+chain k on bit ``8N+k``, the top's own ``clk_core`` chains on bits 32 to 35).
+Scan outputs read 0 in the RTL; the chains are stitched in the layout.
+
+Training
+--------
+
+Training runs while ``track_enable`` is set. The partition's ``rck`` side
+samples ``track_enable`` through a synchronizer, and takes
+``cfg_window_length`` when training starts. ``W`` is that value, raised to the
+minimum ``9 * TRACKING_LANES / 4`` (36) and lowered to 16,383. The core side
+takes ``cfg_hit_limit`` when it sees training start. Configuration writes
+during training therefore take effect at the next start.
+
+Windows and sweep
+~~~~~~~~~~~~~~~~~
+
+Windows are numbered from 0 at each start of training. Window ``w`` uses
+
+* sweep bin ``b(w) = floor(w / P) mod 32``,
+* pin phase ``f(w) = w mod P``, so that lane ``l`` serves pin ``l * P + f(w)``.
+
+The bin therefore advances once every ``P`` windows, and every pin is served
+under every bin once in each ``32 P`` windows (64 at 16 lanes).
+
+Window control drives ``b(w)`` on ``phy_scan_bin`` from cycle ``S + w W`` for
+``W`` cycles, where ``S`` is the cycle in which the ``rck`` side starts
+training. Because of the PHY latency, the samples of window ``w`` are those of
+cycles ``S + w W + 8`` to ``S + (w + 1) W + 7``. Samples before the first
+window are discarded. When training stops, the open window is discarded: it
+gives no records and moves no code. ``phy_scan_bin`` keeps its last value
+until the next start, which begins with window 0 and bin 0.
+
+Hit counts and tracking rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each sample the block counts, per pin, the upper-eye hits (ones in
+``[8n+3:8n]``, 0 to 4) and the lower-eye hits (``[8n+7:8n+4]``). Over a window
+the lane adds them for its pin: ``H_u`` and ``H_l``. At the end of the window,
+for each threshold ``t`` with ``H_t > HIT_LIMIT`` the code moves one step away
+from the side where the hits were seen:
+
+* bin below 16: code + 1, at most 127;
+* bin 16 or above: code - 1, at least 0.
+
+A code with ``H_t`` at or below the limit stays. The reset codes are 84
+(upper) and 44 (lower) for every pin.
+
+After the rule, the lane sends the pin's two codes, as one entry, through the
+code FIFO to the ``phy_code`` registers, and emits two records, upper then
+lower: ``{pin, threshold, b(w), min(H_t, 65535)}``. A code entry is sent for
+every served pin, moved or not, so ``phy_code`` reaches the new values within
+about 40 ns of the window's end, which is before the pin's next window starts
+(``P`` = 2 windows later). The core side also sends all 64 codes after each of
+its own resets and after each reset of the ``rck`` side alone. Every entry
+carries the codes as they are when it enters the FIFO, so the last entry of a
+pin always holds its current codes.
+
+Records
+~~~~~~~
+
+A partition emits ``2 * TRACKING_LANES`` records (32) at each window end. They
+leave in lane order, upper before lower, over the record link. A lane that
+still holds records of its previous window at a window's end drops the new
+ones and sets ``record_drop``. At the shortest window the link is busy 84% of
+the time and no record is dropped.
+
+Hit FIFO
+~~~~~~~~
+
+While training, the ``rck`` side pushes one entry per cycle into an 8-entry
+FIFO toward ``clk_core``: the 32 pin counts and the window marks. The core
+side pops one entry per ``clk_core`` cycle, which is faster. An entry that
+finds the FIFO full is dropped and sets ``hit_drop``.
+
+Histogram
+---------
+
+The top holds 4 devices x 32 pins x 2 thresholds x 32 bins of 16-bit counts
+in eight 256 x 64-bit SRAMs, four bins to a word. For a record of device
+``d``, pin ``n``, threshold ``t`` and bin ``b``:
+
+* lane ``l = floor(n / P)``, macro ``m = l mod 8``;
+* ``r = floor(l / 8) * P + (n mod P)``, two bits (the pin bits that the macro
+  leaves out);
+* word address ``{d[1:0], r[1:0], t, b[4:2]}``, field ``b[1:0]`` at bits
+  ``[16 b[1:0] + 15 : 16 b[1:0]]``.
+
+At 16 lanes, ``m = n[3:1]`` and ``r = {n[4], n[0]}``. The count is added to the
+field and saturates at 65,535.
+
+Each macro serves one access every two ``clk_core`` cycles: a read in the first
+cycle and, for an update, the write in the second. An access is an update from
+a record, an AXI read or one word of a clear sweep. AXI reads come first, then
+records, and the clear sweep takes the slots that are left. An AXI read of a
+word therefore returns it as left by every update granted before it; whether
+an update of the same record stream comes before or after it is free. A clear
+sweep writes zero to every word of every macro, starting at address 0. An
+update of a word that the sweep has not yet reached is erased by it, so
+software clears with training stopped. A sweep starts after every core reset
+and on a clear command, and the ``hist_busy`` status bit is set until it is
+over.
+
+Records arriving while the histogram's regional clock gate is closed wait at
+the record link (``rec_ready`` low) until the gate's registered enable is on;
+any record waiting is one of the terms that open the gate.
+
+Record links of the four devices are served by the count arbiter, which moves
+at most one record per device per cycle into the queue of the record's macro.
+Each macro queue takes one record per cycle, and the devices take turns on
+it. No record is lost at the top: a full queue holds ``rec_ready`` low.
+
+AXI4-Lite registers (``clk_cfg``)
+----------------------------------
+
+``s_axi_awaddr`` and ``s_axi_araddr`` are 12 bits; data is 32 bits;
+``s_axi_wstrb`` selects bytes. A write needs ``awvalid`` and ``wvalid``; the
+block accepts both in the same cycle. ``bresp`` and ``rresp`` are OKAY (0),
+or SLVERR (2) for an address outside the map. Writes to read-only registers
+are ignored with OKAY. When a read and a write of the same register are
+accepted in the same cycle, the read returns the value from before the write.
+
+======= ================ ==== ========== ===============================================
+Address Register         Type Reset      Fields
+======= ================ ==== ========== ===============================================
+0x000   ``ID``           RO   0x4544434D Constant.
+0x004   ``CONTROL``      RW   0          ``[0]`` track_enable. ``[1]`` clear: writing 1
+                                         starts a clear sweep; reads 0.
+0x008   ``STATUS``       RO   —          ``[3:0]`` hit_drop, ``[7:4]`` miss_drop,
+                                         ``[11:8]`` record_drop (bit per device),
+                                         ``[16]`` hist_busy.
+0x00C   ``WINDOW``       RW   36         ``[15:0]`` window length in ``rck`` cycles.
+0x010   ``HIT_LIMIT``    RW   8          ``[15:0]``.
+0x014   ``ALT_OFFSET``   RW   0          ``[6:0]``.
+0x018   ``HIST_INDEX``   RW   0          ``[12:11]`` device, ``[10:6]`` pin, ``[5]``
+                                         threshold, ``[4:0]`` bin.
+0x01C   ``HIST_DATA``    RO   —          ``[15:0]`` count at ``HIST_INDEX``. The read
+                                         then increments ``HIST_INDEX`` (modulo 8,192).
+0x020+8d ``STAT_WORDS``  RO   —          Device ``d``'s valid words, modulo 2^32.
+0x024+8d ``STAT_MISSES`` RO   —          Device ``d``'s misses.
+======= ================ ==== ========== ===============================================
+
+A read of ``HIST_DATA`` holds ``rvalid`` low until the macro has served it,
+normally within 12 ``clk_cfg`` cycles. ``STATUS`` drop bits are cleared only by
+the reset of the domain that sets them (``rckN_rst_n`` for hit_drop and
+miss_drop, ``core_rst_n`` for record_drop). The status counters restart from 0
+only at a crossing initialization.
