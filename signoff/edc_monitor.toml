@@ -1,0 +1,73 @@
+include = "signoff/edc_monitor.limits.toml"
+design = "designs/edc_monitor.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/edc_monitor_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/edc_monitor_shift.sdc"]
+
+[files]
+synth = "build/flow/edc_monitor/synth.v"
+def = "build/flow/edc_monitor/final.def"
+gds = "build/flow/edc_monitor/final.gds"
+
+# Histogram SRAMs
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# Hardened partition
+[[macro]]
+name = "edc_channel"
+lef = "build/flow/edc_channel/edc_channel.lef"
+gds = "build/flow/edc_channel/final.gds"
+lib = { slow = "build/flow/edc_channel/edc_channel_slow.lib", typical = "build/flow/edc_channel/edc_channel_typical.lib", fast = "build/flow/edc_channel/edc_channel_fast.lib" }
+
+# Port budgets beyond the specification's
+# cfg_phase and the scan ports take the scheduler port's budget, and shift
+# keeps the functional figures.
+[[timing.port]]
+name = "cfg_phase"
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "phy*"
+modes = ["shift"]
+input_ns = [0.0, 0.650]
+output_ns = [0.0, 0.650]
+
+[[timing.port]]
+name = "sched_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.847]
+output_ns = [0.0, 0.847]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and the chains stitched during layout"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n", "rck0_rst_n", "rck1_rst_n", "rck2_rst_n", "rck3_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each into a reset synchronizer of its own clock, in the top or in a partition"
