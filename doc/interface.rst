@@ -72,15 +72,19 @@ raises an initialize command. The ``rck`` side, on seeing the command, enters
 reset whatever its own reset input does, clears its crossing state and echoes
 the command. The ``clk_core`` side then clears its own crossing state, drops
 the command, and waits for the echo to fall. Both sides stay in reset until
-the handshake is over. A reset of one side that the other side has not seen in
-time is a reset of that side alone. The handshake takes about 16 cycles of
-each clock after both sides are in reset.
+the handshake is over. The echo is held low while the ``rck`` reset input is
+asserted, so the core side never samples an unknown echo while ``rck`` is
+stopped, and the handshake ends about 16 cycles of each clock after the
+``rck`` reset input is released. While both inputs stay asserted the
+handshake repeats, which changes nothing. A reset of one side that the other
+side has not seen in time is a reset of that side alone.
 
 =================== ========================================================
 Reset alone         Effect
 =================== ========================================================
 ``rckN_rst_n``      Partition N ignores its taps (no CRC check, no hits, no
-                    sequence numbers, no status counts). Window control
+                    sequence numbers, no status counts). ``phy_alt_offset``
+                    takes the ``ALT_OFFSET`` value. Window control
                     stops, ``phy_scan_bin`` returns to 0 and training restarts
                     with window 0 after the reset if ``track_enable`` is still
                     set. ``phy_code`` keeps its value. Code updates in flight
@@ -91,8 +95,10 @@ Reset alone         Effect
 ``core_rst_n``      The top and the core side of every partition reset.
                     Lanes return to the reset codes and all 64 codes are sent
                     again after the reset, so ``phy_code`` returns to the
-                    reset codes. Pending retry requests, records and
-                    histogram accesses are discarded. ``sched_retry_valid`` is
+                    reset codes. Pending retry requests and records are
+                    discarded. A ``HIST_DATA`` read that waits at the
+                    reset is served after it, ahead of the clear sweep, and
+                    returns the word as it was. ``sched_retry_valid`` is
                     0. Each partition's ``rck`` side cancels its outstanding
                     alternate codes once it sees the reset. The histogram
                     is cleared (as by a clear command) after the reset. AXI
@@ -259,7 +265,8 @@ Training runs while ``track_enable`` is set. The partition's ``rck`` side
 samples ``track_enable`` through a synchronizer, and takes
 ``cfg_window_length`` when training starts. ``W`` is that value, raised to the
 minimum ``9 * TRACKING_LANES / 4`` (36) and lowered to 16,383. The core side
-takes ``cfg_hit_limit`` when it sees training start. Configuration writes
+takes ``cfg_hit_limit`` when it sees training start, and again when it
+leaves a reset while training is on. Configuration writes
 during training therefore take effect at the next start.
 
 Windows and sweep
@@ -278,7 +285,9 @@ Window control drives ``b(w)`` on ``phy_scan_bin`` from cycle ``S + w W`` for
 training. Because of the PHY latency, the samples of window ``w`` are those of
 cycles ``S + w W + 8`` to ``S + (w + 1) W + 7``. Samples before the first
 window are discarded. When training stops, the open window is discarded: it
-gives no records and moves no code. ``phy_scan_bin`` keeps its last value
+gives no records and moves no code. A sample counts if the ``rck`` side was
+training in the cycle it was taken, so a window whose last sample would come
+after the stop is also discarded. ``phy_scan_bin`` keeps its last value
 until the next start, which begins with window 0 and bin 0.
 
 Hit counts and tracking rule
@@ -311,8 +320,8 @@ Records
 
 A partition emits ``2 * TRACKING_LANES`` records (32) at each window end. They
 leave in lane order, upper before lower, over the record link. A lane that
-still holds records of its previous window at a window's end drops the new
-ones and sets ``record_drop``. At the shortest window the link is busy 84% of
+still holds either record of its previous window at a window's end drops both
+new ones and sets ``record_drop``. At the shortest window the link is busy 84% of
 the time and no record is dropped.
 
 Hit FIFO
@@ -363,10 +372,12 @@ it. No record is lost at the top: a full queue holds ``rec_ready`` low.
 AXI4-Lite registers (``clk_cfg``)
 ----------------------------------
 
-``s_axi_awaddr`` and ``s_axi_araddr`` are 12 bits; data is 32 bits;
-``s_axi_wstrb`` selects bytes. A write needs ``awvalid`` and ``wvalid``; the
-block accepts both in the same cycle. ``bresp`` and ``rresp`` are OKAY (0),
-or SLVERR (2) for an address outside the map. Writes to read-only registers
+``s_axi_awaddr`` and ``s_axi_araddr`` are 12 bits, of which bits 1 and 0 are
+ignored; data is 32 bits; ``s_axi_wstrb`` selects bytes. The write address
+and data channels are accepted independently, and both in the same cycle when
+the block is idle. One read is outstanding at a time: ``arready`` stays low
+from the accepted address until the read data is taken. ``bresp`` and ``rresp`` are OKAY (0),
+or SLVERR (2) for an address outside the map (any of bits 11 to 6 set). Writes to read-only registers
 are ignored with OKAY. When a read and a write of the same register are
 accepted in the same cycle, the read returns the value from before the write.
 
@@ -379,7 +390,7 @@ Address Register         Type Reset      Fields
 0x008   ``STATUS``       RO   —          ``[3:0]`` hit_drop, ``[7:4]`` miss_drop,
                                          ``[11:8]`` record_drop (bit per device),
                                          ``[16]`` hist_busy.
-0x00C   ``WINDOW``       RW   36         ``[15:0]`` window length in ``rck`` cycles.
+0x00C   ``WINDOW``       RW   36 (min.)  ``[15:0]`` window length in ``rck`` cycles.
 0x010   ``HIT_LIMIT``    RW   8          ``[15:0]``.
 0x014   ``ALT_OFFSET``   RW   0          ``[6:0]``.
 0x018   ``HIST_INDEX``   RW   0          ``[12:11]`` device, ``[10:6]`` pin, ``[5]``
@@ -391,7 +402,12 @@ Address Register         Type Reset      Fields
 ======= ================ ==== ========== ===============================================
 
 A read of ``HIST_DATA`` holds ``rvalid`` low until the macro has served it,
-normally within 12 ``clk_cfg`` cycles. ``STATUS`` drop bits are cleared only by
+normally within 12 ``clk_cfg`` cycles. ``HIST_INDEX`` increments when the
+``HIST_DATA`` read is accepted, and the read uses the old index; a
+``HIST_INDEX`` write accepted in the same cycle wins over the increment.
+``hist_busy`` is set from the cycle after a clear is written. ``WINDOW``
+resets to the minimum window (36 at 16 lanes). ``STATUS`` drop bits are cleared only by
 the reset of the domain that sets them (``rckN_rst_n`` for hit_drop and
-miss_drop, ``core_rst_n`` for record_drop). The status counters restart from 0
+miss_drop, ``core_rst_n`` for record_drop); hit_drop and miss_drop read 0
+while the core side sees the device's ``rck`` side in reset. The status counters restart from 0
 only at a crossing initialization.
