@@ -1,0 +1,78 @@
+#!/bin/bash
+# Proves a layout netlist equal to the RTL with scan_en held low.
+# equivalence.sh TOP WORK_DIR NETLIST STAGES "CLOCKS" "SOURCES" "BLACKBOXES"
+set -euo pipefail
+
+top=$1
+netlist=$3
+stages=$4
+clocks=$5
+sources=$6
+blackboxes=$7
+threads=${THREADS:-6}
+lib_dir=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}/lib/NLDM
+
+# The checker refuses paths through links and inputs in its own folder, so
+# it runs in the real folder with the inputs one level below.
+mkdir -p "$2"
+work=$(realpath "$2")
+rm -rf "$work/in" "$work/report.json" "$work/eqcheck.log"
+mkdir -p "$work/in"
+
+libs=()
+for vt in R L SL; do
+  for lib in "$lib_dir"/asap7sc7p5t_*_${vt}VT_SS_nldm_*.lib*; do
+    libs+=("$lib")
+  done
+done
+libs+=("$lib_dir/fakeram_256x64.lib")
+
+# Reference without the scan outputs, which the RTL ties low
+lib_args=()
+for lib in "${libs[@]}"; do
+  lib_args+=(--lib "$lib")
+done
+box_args=()
+for box in $blackboxes; do
+  box_args+=(--blackbox "$box")
+done
+gatesyn ref --top "$top" "${lib_args[@]}" "${box_args[@]}" \
+  --remove-port scan_out --findings "$work/in/ref.findings" \
+  -o "$work/in/ref.v" $sources
+
+cp "$netlist" "$work/in/net.v"
+cp -r "$stages" "$work/in/stages"
+
+quoted() {
+  local first=1
+  printf '['
+  for item in "$@"; do
+    [ $first -eq 1 ] || printf ', '
+    printf "'%s'" "$item"
+    first=0
+  done
+  printf ']'
+}
+
+cat > "$work/job.yaml" <<EOF
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
+liberty_files: $(quoted "${libs[@]}")
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: $(quoted $clocks)
+control_rule: off
+constants: {scan_en: 0}
+hints: ['in/stages']
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+budget_wall_s: 1800
+threads: $threads
+EOF
+
+cd "$work"
+eqcheck --config job.yaml
