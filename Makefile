@@ -1,0 +1,123 @@
+# Build of edc_monitor and its hardened partition edc_channel
+# Layout stages run in the flow of $(FLOW_HOME). Each stage reruns when the
+# content of its inputs changes, which flow/content_stamp.sh tracks.
+
+include tools/tools.mk
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export THREADS
+BUILD := $(CURDIR)/build/flow
+STAMP := flow/content_stamp.sh
+RTL := rtl/edc_pkg.sv $(filter-out rtl/edc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+.PHONY: FORCE
+FORCE:
+
+# One level of the layout:
+# $(call level,NAME,BLACKBOXES,VIEWS_OF_BLOCKS,SLOW_LIBS_OF_BLOCKS,LEFS_OF_BLOCKS)
+define level
+$(1)_DIR := $(BUILD)/$(1)
+$(1)_RESULTS := $(BUILD)/$(1)/results/asap7/$(1)/base
+$(1)_SDC := constraints/$(1)_flow.sdc
+$(1)_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk NUM_CORES=$(THREADS) \
+  OPENROAD_EXE=$(PNR_EXE) SDC_FILE=$(CURDIR)/$$($(1)_SDC) \
+  -o $(BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.v \
+  -o $(BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.sdc
+$(1)_FLOORPLAN_INPUTS := flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) flow/scan_insert.tcl \
+  flow/pin_util.tcl
+$(1)_PLACE_INPUTS := flow/$(1)/config.mk flow/scan_stitch.tcl flow/scan_enable_check.tcl
+
+# Synthesis
+$$($(1)_DIR)/stamps/synth: $(3) FORCE
+	@$(STAMP) $$@ $(RTL) $$($(1)_SDC) tools/synth.tcl $(3)
+$$($(1)_DIR)/synth/net.v: $$($(1)_DIR)/stamps/synth
+	mkdir -p $$($(1)_DIR)/synth
+	SYNTH_EXTRA_LIBS="$(4)" $$(call synthesize,$(1),$(CURDIR)/$$($(1)_SDC),$$($(1)_DIR)/synth,$(addprefix $(CURDIR)/,$(RTL)),$(2))
+
+# Floorplan, with the scan swap
+$$($(1)_DIR)/stamps/floorplan: $$($(1)_DIR)/synth/net.v $(3) FORCE
+	@$(STAMP) $$@ $$($(1)_DIR)/synth/net.v $$($(1)_SDC) $$($(1)_FLOORPLAN_INPUTS) $(3)
+$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_DIR)/stamps/floorplan
+	mkdir -p $$($(1)_RESULTS)
+	cp $$($(1)_DIR)/synth/net.v $$($(1)_RESULTS)/1_2_yosys.v
+	cp $$($(1)_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc
+	$$($(1)_FLOW) do-1_synth do-floorplan
+
+# Global placement, with scan stitching
+$$($(1)_DIR)/stamps/global_place: $$($(1)_RESULTS)/2_floorplan.odb FORCE
+	@$(STAMP) $$@ $$($(1)_RESULTS)/2_floorplan.odb $$($(1)_PLACE_INPUTS)
+$$($(1)_RESULTS)/3_3_place_gp.odb: $$($(1)_DIR)/stamps/global_place
+	$$($(1)_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# Repair and detailed placement
+$$($(1)_DIR)/stamps/place: $$($(1)_RESULTS)/3_3_place_gp.odb FORCE
+	@$(STAMP) $$@ $$($(1)_RESULTS)/3_3_place_gp.odb $$($(1)_PLACE_INPUTS)
+$$($(1)_RESULTS)/3_place.odb: $$($(1)_DIR)/stamps/place
+	$$($(1)_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Timing and pictures of the placed level
+$$($(1)_DIR)/timing_place.rpt: $$($(1)_RESULTS)/3_place.odb flow/timing_report.tcl
+	RESULTS=$$($(1)_RESULTS) SDC=$(CURDIR)/$$($(1)_SDC) OUT=$$@ EXTRA_LIBS="$(4)" \
+	  $$(call pnr_script,flow/timing_report.tcl) > $$($(1)_DIR)/timing_place.log 2>&1
+$$($(1)_DIR)/$(1)_placed.png: $$($(1)_RESULTS)/3_place.odb flow/view.tcl
+	ODB=$$($(1)_RESULTS)/3_place.odb DEF=$$($(1)_DIR)/3_place.def \
+	  $$(call pnr_script,flow/write_def.tcl)
+	DEF=$$($(1)_DIR)/3_place.def OUT=$$@ EXTRA_LEFS="$(5)" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -threads $(THREADS) -gui -exit flow/view.tcl
+
+# Checks after global placement, and the netlist for the equivalence check
+$$($(1)_DIR)/check/checks.rpt: $$($(1)_RESULTS)/3_3_place_gp.odb flow/check_placed.tcl
+	mkdir -p $$($(1)_DIR)/check
+	RESULTS=$$($(1)_RESULTS) SDC=$(CURDIR)/$$($(1)_SDC) OUT=$$($(1)_DIR)/check EXTRA_LIBS="$(4)" \
+	  $$(call pnr_script,flow/check_placed.tcl) > $$($(1)_DIR)/check/check.log 2>&1 \
+	  || (grep FAIL $$($(1)_DIR)/check/check.log; exit 1)
+
+.PHONY: synth-$(1) floorplan-$(1) global-place-$(1) place-$(1) views-$(1) timing-$(1) \
+  check-$(1) clean-$(1)
+check-$(1): $$($(1)_DIR)/check/checks.rpt
+synth-$(1): $$($(1)_DIR)/synth/net.v
+floorplan-$(1): $$($(1)_RESULTS)/2_floorplan.odb
+global-place-$(1): $$($(1)_RESULTS)/3_3_place_gp.odb
+place-$(1): $$($(1)_RESULTS)/3_place.odb $$($(1)_DIR)/timing_place.rpt
+views-$(1): $$($(1)_DIR)/$(1)_placed.png
+timing-$(1): $$($(1)_DIR)/timing_place.rpt
+clean-$(1):
+	rm -rf $$($(1)_DIR)
+endef
+
+# The partition's abstract, written from its placed database
+CHANNEL_ABSTRACT := $(BUILD)/edc_channel/abstract
+CHANNEL_VIEWS := $(CHANNEL_ABSTRACT)/edc_channel.lef \
+  $(CHANNEL_ABSTRACT)/edc_channel_slow.lib $(CHANNEL_ABSTRACT)/edc_channel_fast.lib \
+  $(BUILD)/edc_channel/rck_port_latency_slow.tcl $(BUILD)/edc_channel/rck_port_latency_fast.tcl
+
+$(eval $(call level,edc_channel,,))
+$(eval $(call level,edc_monitor,edc_channel,$(CHANNEL_VIEWS),\
+  $(CHANNEL_ABSTRACT)/edc_channel_slow.lib,$(CHANNEL_ABSTRACT)/edc_channel.lef))
+
+$(BUILD)/edc_channel/stamps/abstract: $(edc_channel_RESULTS)/3_place.odb FORCE
+	@$(STAMP) $@ $(edc_channel_RESULTS)/3_place.odb constraints/edc_channel_flow.sdc flow/abstract.tcl
+$(CHANNEL_VIEWS) &: $(BUILD)/edc_channel/stamps/abstract
+	mkdir -p $(CHANNEL_ABSTRACT)
+	grep -v set_driving_cell constraints/edc_channel_flow.sdc > $(CHANNEL_ABSTRACT)/views.sdc
+	for corner in slow fast; do \
+	  CORNER_NAME=$$corner RESULTS=$(edc_channel_RESULTS) OUT=$(CHANNEL_ABSTRACT) \
+	    SDC=$(CHANNEL_ABSTRACT)/views.sdc $(call pnr_script,flow/abstract.tcl) \
+	    > $(CHANNEL_ABSTRACT)/abstract_$$corner.log 2>&1 || exit 1; \
+	done
+	for corner in slow fast; do \
+	  cp $(CHANNEL_ABSTRACT)/rck_port_latency_$$corner.tcl $(BUILD)/edc_channel/; \
+	done
+	cp $(CHANNEL_ABSTRACT)/rck_port_latency_slow.tcl $(BUILD)/edc_channel/rck_port_latency_SS.tcl
+	cp $(CHANNEL_ABSTRACT)/rck_port_latency_fast.tcl $(BUILD)/edc_channel/rck_port_latency_FF.tcl
+
+.PHONY: abstract-edc_channel
+abstract-edc_channel: $(CHANNEL_VIEWS)
+
+# Continuous integration: the partition through global placement, its
+# checks, and the equivalence of that netlist with the RTL
+.PHONY: ci-flow
+ci-flow: check-edc_channel
+	$(call equivalence,edc_channel,$(edc_channel_DIR)/equivalence,$(edc_channel_DIR)/check/3_3_place_gp.v,$(edc_channel_DIR)/synth/stages,rck clk_core,$(addprefix $(CURDIR)/,$(RTL)),)

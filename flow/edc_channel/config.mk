@@ -1,0 +1,54 @@
+# Layout of the hardened partition edc_channel
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+LEVEL_BUILD ?= $(PROJECT_DIR)/build/flow/edc_channel
+
+export DESIGN_NAME = edc_channel
+export DESIGN_NICKNAME = edc_channel
+export PLATFORM = asap7
+export WORK_HOME = $(LEVEL_BUILD)
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(LEVEL_BUILD)/synth/net.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/edc_channel_flow.sdc
+
+# Libraries
+# LVT comes first, so taps, fill, ties and clock buffers are LVT. SLVT is
+# allowed, but the level must keep it under a quarter of its cells.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# Cells without a scan twin stay out. Scan flops may be sized once placed.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* \
+  DFFHQx4_* DFFLQx4_* DHLx* DLLx*
+
+# Floorplan
+# The core is sized from the netlist's cell area. The south edge is cut into
+# 33 equal slices, one per PHY pin and one in the middle for rck, EDC and
+# retry pins, and the M5 straps run on the slice boundaries.
+export CORE_UTILIZATION = 54
+export CORE_ASPECT_RATIO = 0.3333
+export CORE_MARGIN = 1.0
+export IO_CONSTRAINTS = $(FLOW_DIR)/edc_channel/pins.tcl
+export PDN_TCL = $(FLOW_DIR)/edc_channel/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Scan
+# Flops of reset synchronizers and of two-flop synchronizers stay plain.
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_insert.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_EXCLUDE = *_reset*.* *_sync.* *_meta*
+export SCAN_CHAINS = rck {0 1 2 3} clk_core {4 5 6 7}
+
+# Placement
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY_LB_ADDON = 0.10
+export TNS_END_PERCENT = 100
+export POST_RESIZE_TCL = $(FLOW_DIR)/scan_enable_check.tcl

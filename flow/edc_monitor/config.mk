@@ -1,0 +1,59 @@
+# Layout of the top edc_monitor
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+LEVEL_BUILD ?= $(PROJECT_DIR)/build/flow/edc_monitor
+CHANNEL_VIEWS ?= $(PROJECT_DIR)/build/flow/edc_channel/abstract
+
+export DESIGN_NAME = edc_monitor
+export DESIGN_NICKNAME = edc_monitor
+export PLATFORM = asap7
+export WORK_HOME = $(LEVEL_BUILD)
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(LEVEL_BUILD)/synth/net.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/edc_monitor_flow.sdc
+
+# Libraries, with the SRAM and the partition's abstract
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(CHANNEL_VIEWS)/edc_channel.lef
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+  $(CHANNEL_VIEWS)/edc_channel_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+  $(CHANNEL_VIEWS)/edc_channel_fast.lib
+
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* \
+  DFFHQx4_* DFFLQx4_* DHLx* DLLx*
+
+# Floorplan
+# The die is sized at 52% with the partitions and SRAMs counted as cells.
+# Macros, their keep-outs and the pins are placed by script.
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 0.168
+export CORE_MARGIN = 1.0
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/edc_monitor/floorplan.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/edc_monitor/pins.tcl
+export PDN_TCL = $(FLOW_DIR)/edc_monitor/pdn.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 0.5
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Scan
+# The top's own clk_core and clk_cfg flops form chains 32 to 35. clk_cfg is
+# gated from clk_core, so they trace to the same root.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_EXCLUDE = *_reset*.* *_sync.* *_meta*
+export SCAN_CHAINS = clk_core {32 33 34 35}
+
+# Placement
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+# The strip under the partitions holds a buffer for each of 7,044 PHY ports
+# at about 75% density, so the target density must allow that much.
+export PLACE_DENSITY = 0.75
+export TNS_END_PERCENT = 100
+export POST_RESIZE_TCL = $(FLOW_DIR)/scan_enable_check.tcl
