@@ -90,9 +90,15 @@ set_output_delay {*}$cfg_outside -min 0 [get_ports -filter "direction == output"
 
 # Scan enable
 # scan_en is left free here, so that the flow also repairs the shift paths.
-# It changes only between shift and capture and gets half of each cycle.
-set_input_delay {*}$core_outside -max 470 [get_ports scan_en]
+# It crosses a buffer tree of several hundred cells on its way into the
+# partitions, so it gets 150 ps of the cycle outside.
+set_input_delay {*}$core_outside -max 150 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+# scan_en also reaches the partitions' rck registers, whose edges have no
+# fixed phase to clk_core. It changes only between shift and capture, so
+# those paths are bounded like a crossing instead.
+set_max_delay 900 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks {rck0 rck1 rck2 rck3}]
+set_false_path -hold -from [get_ports scan_en] -to [get_clocks {rck0 rck1 rck2 rck3}]
 
 # Scan ports, north edge
 # Bit 8N+k is chain k of partition N (0 to 3 on rckN, 4 to 7 on clk_core),
@@ -126,3 +132,11 @@ set_max_delay 900 -ignore_clock_latency -from $reset_ports
 # Removal is not checked at the synchronizers' clear pins, because they
 # release the reset on their own clock.
 set_false_path -hold -from $reset_ports
+# The partitions' timing views give their reset pins a check against the
+# pin's own clock, which an unclocked input leaves unconstrained. Each reset
+# is therefore launched by its own clock, and the bound above still replaces
+# the cycle.
+set_input_delay 0 -clock clk_core [get_ports {core_rst_n cfg_rst_n}]
+foreach device {0 1 2 3} {
+  set_input_delay 0 -clock rck$device [get_ports rck${device}_rst_n]
+}

@@ -124,3 +124,11 @@ set_max_delay 900 -ignore_clock_latency -from $reset_ports
 # Removal is not checked at the synchronizers' clear pins, because they
 # release the reset on their own clock.
 set_false_path -hold -from $reset_ports
+# The partitions' timing views give their reset pins a check against the
+# pin's own clock, which an unclocked input leaves unconstrained. Each reset
+# is therefore launched by its own clock, and the bound above still replaces
+# the cycle.
+set_input_delay 0 -clock clk_core [get_ports {core_rst_n cfg_rst_n}]
+foreach device {0 1 2 3} {
+  set_input_delay 0 -clock rck$device [get_ports rck${device}_rst_n]
+}
