@@ -47,7 +47,7 @@ $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_DIR)/stamps/floorplan
 
 # Global placement, with scan stitching
 $$($(1)_DIR)/stamps/global_place: $$($(1)_RESULTS)/2_floorplan.odb FORCE
-	@$(STAMP) $$@ $$($(1)_RESULTS)/2_floorplan.odb $$($(1)_PLACE_INPUTS)
+	@$(STAMP) $$@ $$($(1)_RESULTS)/2_floorplan.odb $$($(1)_SDC) $$($(1)_PLACE_INPUTS)
 $$($(1)_RESULTS)/3_3_place_gp.odb: $$($(1)_DIR)/stamps/global_place
 	$$($(1)_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
@@ -58,7 +58,7 @@ $$($(1)_RESULTS)/3_place.odb: $$($(1)_DIR)/stamps/place
 	$$($(1)_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # Timing and pictures of the placed level
-$$($(1)_DIR)/timing_place.rpt: $$($(1)_RESULTS)/3_place.odb flow/timing_report.tcl
+$$($(1)_DIR)/timing_place.rpt: $$($(1)_RESULTS)/3_place.odb flow/timing_report.tcl $$($(1)_SDC)
 	RESULTS=$$($(1)_RESULTS) SDC=$(CURDIR)/$$($(1)_SDC) OUT=$$@ EXTRA_LIBS="$(4)" \
 	  $$(call pnr_script,flow/timing_report.tcl) > $$($(1)_DIR)/timing_place.log 2>&1
 $$($(1)_DIR)/$(1)_placed.png: $$($(1)_RESULTS)/3_place.odb flow/view.tcl
@@ -68,7 +68,7 @@ $$($(1)_DIR)/$(1)_placed.png: $$($(1)_RESULTS)/3_place.odb flow/view.tcl
 	  openroad -no_init -threads $(THREADS) -gui -exit flow/view.tcl
 
 # Checks after global placement, and the netlist for the equivalence check
-$$($(1)_DIR)/check/checks.rpt: $$($(1)_RESULTS)/3_3_place_gp.odb flow/check_placed.tcl
+$$($(1)_DIR)/check/checks.rpt: $$($(1)_RESULTS)/3_3_place_gp.odb flow/check_placed.tcl $$($(1)_SDC)
 	mkdir -p $$($(1)_DIR)/check
 	RESULTS=$$($(1)_RESULTS) SDC=$(CURDIR)/$$($(1)_SDC) OUT=$$($(1)_DIR)/check EXTRA_LIBS="$(4)" \
 	  $$(call pnr_script,flow/check_placed.tcl) > $$($(1)_DIR)/check/check.log 2>&1 \
