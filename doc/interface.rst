@@ -171,7 +171,12 @@ Sequence numbers
 
 Each partition numbers the valid words of its device with an 8-bit sequence
 number. The first valid word after the partition's ``rck`` side leaves reset
-has number 0, and each later valid word, retried or not, has the next number
+has number 0. After a reset of ``rck`` alone, that is the word registered at
+the fourth rising ``rck`` edge after ``rckN_rst_n`` rises (the edge at which
+the internal reset ends) or later; words registered at earlier edges are
+ignored. After a crossing initialization it is the word registered at the
+edge at which the handshake lets the ``rck`` side out of reset. The first
+word has number 0, and each later valid word, retried or not, has the next number
 modulo 256. The memory controller keeps the same count.
 
 Retry and alternate code
@@ -179,9 +184,11 @@ Retry and alternate code
 
 Each miss is written, with its word's sequence number, into a 32-entry miss
 FIFO toward ``clk_core``. Misses are never merged: two misses give two retry
-requests. The miss storage of a device holds 32 misses in the FIFO, one in the
-partition's link register and two in ``retry_merge`` (one offered, one
-pending). The memory controller must keep at most 32 misses of a device
+requests. The miss storage of a device holds 37 misses: 32 in the FIFO, one
+in the partition's link register, two in the top's link register and two in
+``retry_merge`` (one offered, one pending). With the scheduler stalled, the
+38th unaccepted miss of a device is the first one dropped. The memory
+controller must keep at most 32 misses of a device
 unaccepted at the scheduler port; it can do so by holding at most 32 reads of
 a device in flight beyond its oldest unaccepted request. A miss that finds the
 FIFO full is dropped and sets the device's ``miss_drop`` status bit.
