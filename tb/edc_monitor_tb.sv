@@ -1,0 +1,2334 @@
+// Self-checking testbench of edc_monitor
+module edc_monitor_tb;
+
+  timeunit 1ps;
+  timeprecision 1ps;
+
+  import edc_pkg::*;
+  import edc_model_pkg::*;
+
+  localparam int RCK_PS = 1000;
+  localparam int P = PINS / TRACKING_LANES;
+  localparam int STORAGE_PER_DEVICE = MISS_FIFO_DEPTH + 3;
+
+  // register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CONTROL = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_WINDOW = 12'h00C;
+  localparam logic [11:0] REG_HIT_LIMIT = 12'h010;
+  localparam logic [11:0] REG_ALT_OFFSET = 12'h014;
+  localparam logic [11:0] REG_HIST_INDEX = 12'h018;
+  localparam logic [11:0] REG_HIST_DATA = 12'h01C;
+  localparam logic [11:0] REG_STAT_BASE = 12'h020;
+
+  // ------------------------------------------------------------------
+  // Clocks and resets
+
+  int core_ps = 941;
+  int rck_phase_ps[4] = '{0, 263, 517, 781};
+  bit rck_run[4] = '{1, 1, 1, 1};
+
+  logic clk_core = 1'b0;
+  logic [3:0] rck = '0;
+  logic core_rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+  logic [3:0] rck_rst_n = '0;
+
+  initial begin
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns))
+      core_ps = int'(period_ns * 1000.0);
+    forever begin
+      #(core_ps - core_ps / 2);
+      clk_core = 1'b1;
+      #(core_ps / 2);
+      clk_core = 1'b0;
+    end
+  end
+
+  for (genvar gd = 0; gd < 4; gd++) begin : g_rck
+    initial begin
+      #1;
+      while (!rck_run[gd])
+        #100;
+      #(rck_phase_ps[gd]);
+      forever begin
+        rck[gd] = 1'b1;
+        #(RCK_PS / 2);
+        rck[gd] = 1'b0;
+        #(RCK_PS / 2);
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // DUT
+
+  logic tap_valid [4];
+  logic tap_retry [4];
+  logic [TAP_BITS-1:0] tap_data [4];
+  logic [15:0] tap_edc [4];
+  logic [SHADOW_BITS-1:0] tap_shadow [4];
+  logic [CODE_BITS-1:0] phy_code [4];
+  logic phy_alt_valid [4];
+  logic [6:0] phy_alt_offset [4];
+  logic [4:0] phy_scan_bin [4];
+
+  logic cfg_phase;
+  logic sched_retry_valid;
+  logic sched_retry_ready = 1'b0;
+  logic [3:0] sched_retry_device;
+  logic [31:0] sched_retry_sequence;
+
+  logic [11:0] s_axi_awaddr = '0;
+  logic s_axi_awvalid = 1'b0;
+  logic s_axi_awready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0] s_axi_wstrb = '0;
+  logic s_axi_wvalid = 1'b0;
+  logic s_axi_wready;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_bvalid;
+  logic s_axi_bready = 1'b0;
+  logic [11:0] s_axi_araddr = '0;
+  logic s_axi_arvalid = 1'b0;
+  logic s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+  logic s_axi_rvalid;
+  logic s_axi_rready = 1'b0;
+
+  logic scan_en = 1'b0;
+  logic [35:0] scan_in = '0;
+  logic [35:0] scan_out;
+
+  initial begin
+    for (int d = 0; d < 4; d++) begin
+      tap_valid[d] = 1'b0;
+      tap_retry[d] = 1'b0;
+      tap_data[d] = '0;
+      tap_edc[d] = '0;
+      tap_shadow[d] = '0;
+    end
+  end
+
+  edc_monitor dut (
+    .clk_core(clk_core),
+    .core_rst_n(core_rst_n),
+    .cfg_rst_n(cfg_rst_n),
+    .rck0(rck[0]),
+    .rck1(rck[1]),
+    .rck2(rck[2]),
+    .rck3(rck[3]),
+    .rck0_rst_n(rck_rst_n[0]),
+    .rck1_rst_n(rck_rst_n[1]),
+    .rck2_rst_n(rck_rst_n[2]),
+    .rck3_rst_n(rck_rst_n[3]),
+    .cfg_phase(cfg_phase),
+    .phy0_tap_valid(tap_valid[0]),
+    .phy0_tap_retry(tap_retry[0]),
+    .phy0_tap_data(tap_data[0]),
+    .phy0_tap_edc(tap_edc[0]),
+    .phy0_tap_shadow(tap_shadow[0]),
+    .phy0_code(phy_code[0]),
+    .phy0_alt_valid(phy_alt_valid[0]),
+    .phy0_alt_offset(phy_alt_offset[0]),
+    .phy0_scan_bin(phy_scan_bin[0]),
+    .phy1_tap_valid(tap_valid[1]),
+    .phy1_tap_retry(tap_retry[1]),
+    .phy1_tap_data(tap_data[1]),
+    .phy1_tap_edc(tap_edc[1]),
+    .phy1_tap_shadow(tap_shadow[1]),
+    .phy1_code(phy_code[1]),
+    .phy1_alt_valid(phy_alt_valid[1]),
+    .phy1_alt_offset(phy_alt_offset[1]),
+    .phy1_scan_bin(phy_scan_bin[1]),
+    .phy2_tap_valid(tap_valid[2]),
+    .phy2_tap_retry(tap_retry[2]),
+    .phy2_tap_data(tap_data[2]),
+    .phy2_tap_edc(tap_edc[2]),
+    .phy2_tap_shadow(tap_shadow[2]),
+    .phy2_code(phy_code[2]),
+    .phy2_alt_valid(phy_alt_valid[2]),
+    .phy2_alt_offset(phy_alt_offset[2]),
+    .phy2_scan_bin(phy_scan_bin[2]),
+    .phy3_tap_valid(tap_valid[3]),
+    .phy3_tap_retry(tap_retry[3]),
+    .phy3_tap_data(tap_data[3]),
+    .phy3_tap_edc(tap_edc[3]),
+    .phy3_tap_shadow(tap_shadow[3]),
+    .phy3_code(phy_code[3]),
+    .phy3_alt_valid(phy_alt_valid[3]),
+    .phy3_alt_offset(phy_alt_offset[3]),
+    .phy3_scan_bin(phy_scan_bin[3]),
+    .sched_retry_valid(sched_retry_valid),
+    .sched_retry_ready(sched_retry_ready),
+    .sched_retry_device(sched_retry_device),
+    .sched_retry_sequence(sched_retry_sequence),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // ------------------------------------------------------------------
+  // Scoreboard state
+
+  string test_name;
+  bit debug = 0;
+  int errors = 0;
+  bit finished = 0;
+
+  channel_model model [4];
+  hist_model hist;
+
+  function automatic void fail(string text);
+    errors++;
+    $error("[%0t] %s", $time, text);
+  endfunction
+
+  // register copies
+  bit reg_track = 0;
+  int reg_window = 36;
+  int reg_hit_limit = 8;
+  int reg_alt_offset = 0;
+  int reg_hist_index = 0;
+
+  // per-device PHY and traffic state
+  longint cycle [4];
+  longint edge_time [4];
+  logic [4:0] bin_seen [4][16];
+  logic [CODE_BITS-1:0] code_seen [4][16];
+  bit tap_on [4];
+  int valid_permille [4];
+  int miss_permille [4];
+  int force_miss [4];
+  bit miss_on_edc [4];
+  int stray_tags [4];
+  bit force_hits_full [4];
+  int noise_center [4][PINS][2];
+
+  // rck reset tracking, in rck cycles (first edge after a change of the port)
+  bit rck_port_low [4];
+  longint rck_fall_cycle [4];
+  longint rck_rise_cycle [4];
+  longint words_uncertain [4];
+  longint misses_uncertain [4];
+  bit recent_valid [4][8];
+  bit recent_miss [4][8];
+
+
+  // training sessions
+  bit session_open [4];
+  longint session_write_cycle [4];
+  int last_bin [4];
+  bit bin_check_on [4];
+
+  // retry expectations
+  typedef struct {
+    int seq_number;
+    bit optional;
+    longint arrival_ps;
+    longint word_cycle;
+    bit time_retry;
+  } expect_t;
+
+  expect_t expect_q [4][$];
+  longint offer_ps [4][$];
+  int offers [4];
+  int offer_base [4];
+  int returns_sent [4];
+  int return_base [4];
+  int mandatory_total [4];
+  longint last_return_cycle [4];
+  longint return_due [4][$];
+  int return_min [4];
+  int return_span [4];
+  int retry_again_permille [4];
+  bit alt_relaxed [4];
+  longint quiet_since [4];
+  bit alt_prev [4];
+  longint alt_wait_ps [4][$];
+  bit expect_drop_next [4];
+  bit drop_expected [4];
+  int requests_seen [4];
+
+  real worst_retry_cycles = 0.0;
+  real worst_alt_ns = 0.0;
+  int retry_latency_samples = 0;
+  int alt_latency_samples = 0;
+  bit phase_bins_seen [16];
+  int sched_ready_permille = 1000;
+
+  // code checks
+  typedef struct {
+    int upper;
+    int lower;
+    longint ready;
+    longint deadline;
+  } code_allow_t;
+
+  code_allow_t code_allow [4][PINS][$];
+  longint code_check_from [4];
+
+  function automatic longint now_ps();
+    return longint'($time);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Core-side snapshot, taken shortly before each clk_core edge
+
+  bit snap_cfg_phase;
+  bit snap_awready;
+  bit snap_wready;
+  bit snap_bvalid;
+  logic [1:0] snap_bresp;
+  bit snap_arready;
+  bit snap_rvalid;
+  logic [31:0] snap_rdata;
+  logic [1:0] snap_rresp;
+  bit snap_retry_valid;
+  bit snap_retry_ready;
+  logic [3:0] snap_retry_device;
+  logic [31:0] snap_retry_sequence;
+  longint core_cycle = 0;
+  longint core_edge_ps = 0;
+
+  initial begin
+    forever begin
+      @(posedge clk_core);
+      core_edge_ps = now_ps();
+      #(core_ps - 120);
+      snap_cfg_phase = cfg_phase;
+      snap_awready = s_axi_awready;
+      snap_wready = s_axi_wready;
+      snap_bvalid = s_axi_bvalid;
+      snap_bresp = s_axi_bresp;
+      snap_arready = s_axi_arready;
+      snap_rvalid = s_axi_rvalid;
+      snap_rdata = s_axi_rdata;
+      snap_rresp = s_axi_rresp;
+      snap_retry_valid = sched_retry_valid;
+      snap_retry_ready = sched_retry_ready;
+      snap_retry_device = sched_retry_device;
+      snap_retry_sequence = sched_retry_sequence;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Scheduler model and retry scoreboard
+
+  bit prev_offer_valid = 0;
+  bit prev_offer_taken = 0;
+  logic [3:0] prev_device = '0;
+  logic [31:0] prev_sequence = '0;
+  int core_reset_edges = 0;
+  int core_release_edges = 0;
+  bit core_logic_reset = 1;
+
+  // The core logic is in reset from two edges after core_rst_n falls to
+  // four edges after it rises; the scheduler port must stay quiet then.
+  initial begin
+    forever begin
+      @(posedge clk_core);
+      core_cycle++;
+      if (!core_rst_n) begin
+        core_reset_edges++;
+        core_release_edges = 0;
+        if (core_reset_edges >= 2)
+          core_logic_reset = 1;
+      end else begin
+        core_reset_edges = 0;
+        core_release_edges++;
+        if (core_release_edges >= 6)
+          core_logic_reset = 0;
+      end
+      if (snap_retry_valid && ((!core_rst_n && core_reset_edges >= 4) || (core_rst_n && core_logic_reset)))
+        fail("sched_retry_valid high while the core is in reset");
+      if (snap_retry_valid) begin
+        bit new_offer;
+        new_offer = !prev_offer_valid || prev_offer_taken;
+        if (snap_retry_device == 4'b0)
+          fail("sched_retry_valid with an empty device mask");
+        for (int d = 0; d < 4; d++)
+          if (!snap_retry_device[d] && snap_retry_sequence[8*d +: 8] != 8'd0)
+            fail($sformatf("sched_retry_sequence of device %0d not 0 outside the mask", d));
+        if (!new_offer && (snap_retry_device != prev_device || snap_retry_sequence != prev_sequence))
+          fail("retry request changed while waiting for sched_retry_ready");
+        if (new_offer)
+          for (int d = 0; d < 4; d++)
+            if (snap_retry_device[d]) begin
+              offers[d]++;
+              offer_ps[d].push_back(now_ps() - core_ps);
+              env.match_offer(d, snap_retry_sequence[8*d +: 8], now_ps() - core_ps);
+            end
+        if (snap_retry_ready)
+          for (int d = 0; d < 4; d++)
+            if (snap_retry_device[d]) begin
+              return_due[d].push_back(cycle[d] + return_min[d] + $urandom_range(return_span[d]));
+              if (debug)
+                $display("[%0t] device %0d: request sequence %0d taken", $time, d, snap_retry_sequence[8*d +: 8]);
+            end
+      end else if (prev_offer_valid && !prev_offer_taken && !core_logic_reset && core_rst_n) begin
+        fail("sched_retry_valid fell before the request was taken");
+      end
+      prev_offer_valid = snap_retry_valid;
+      prev_offer_taken = snap_retry_valid && snap_retry_ready;
+      prev_device = snap_retry_device;
+      prev_sequence = snap_retry_sequence;
+      #100;
+      if (sched_ready_permille >= 1000)
+        sched_retry_ready = 1'b1;
+      else if (sched_ready_permille <= 0)
+        sched_retry_ready = 1'b0;
+      else
+        sched_retry_ready = ($urandom_range(999) < sched_ready_permille);
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // PHY model
+
+
+
+
+  int records_made [4];
+  bit probe_release [4];
+  bit hold_returns = 0;
+  int cfg_first_edge;
+  longint words_sent [4];
+  longint cycles_on [4];
+  longint words_off [4];
+
+
+
+
+
+
+
+
+  for (genvar gd = 0; gd < 4; gd++) begin : g_phy
+    initial begin
+      forever
+        env.phy_cycle(gd);
+    end
+  end
+
+  bit core_zone_open = 0;
+
+  function automatic bit core_zone();
+    return core_zone_open;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // AXI4-Lite master, on clk_cfg edges
+
+
+
+
+
+
+
+
+  // ------------------------------------------------------------------
+  // Helpers for the runs
+
+
+
+
+
+
+
+
+
+
+
+
+
+
+  // ------------------------------------------------------------------
+  // Resets
+
+
+
+
+
+
+  // ------------------------------------------------------------------
+  // Runs
+
+
+
+
+
+
+
+
+
+
+
+
+
+
+
+
+
+  // ------------------------------------------------------------------
+  // Bench procedures
+
+  class bench_env;
+
+    function void mark_optional_after(int d, longint from_ps);
+      for (int i = 0; i < expect_q[d].size(); i++)
+        if (expect_q[d][i].arrival_ps >= from_ps)
+          expect_q[d][i].optional = 1'b1;
+    endfunction
+
+    function void match_offer(int d, int seq_number, longint rise_ps);
+      expect_t entry;
+      bit matched;
+      matched = 0;
+      while (expect_q[d].size() > 0) begin
+        entry = expect_q[d].pop_front();
+        if (entry.seq_number == seq_number) begin
+          matched = 1;
+          break;
+        end
+        if (!entry.optional) begin
+          fail($sformatf("device %0d: retry request with sequence %0d, expected %0d (miss order)", d, seq_number, entry.seq_number));
+          matched = 1;
+          break;
+        end
+      end
+      if (!matched) begin
+        fail($sformatf("device %0d: retry request with sequence %0d and no outstanding miss", d, seq_number));
+        return;
+      end
+      requests_seen[d]++;
+      if (entry.time_retry) begin
+        real latency;
+        latency = real'(rise_ps - entry.arrival_ps) / real'(core_ps);
+        retry_latency_samples++;
+        if (latency > worst_retry_cycles)
+          worst_retry_cycles = latency;
+        if (latency > 14.0)
+          fail($sformatf("device %0d: retry request %0.2f core cycles after the miss (limit 14)", d, latency));
+      end
+    endfunction
+
+    function void code_reset_entries(int d, longint ready, longint deadline);
+      code_allow_t entry;
+      entry.upper = CODE_UPPER_RESET;
+      entry.lower = CODE_LOWER_RESET;
+      entry.ready = ready;
+      entry.deadline = deadline;
+      for (int n = 0; n < PINS; n++)
+        code_allow[d][n].push_back(entry);
+    endfunction
+
+    function void code_extend_deadline(int d, longint deadline);
+      for (int n = 0; n < PINS; n++)
+        for (int i = 0; i < code_allow[d][n].size(); i++)
+          if (code_allow[d][n][i].deadline < deadline)
+            code_allow[d][n][i].deadline = deadline;
+    endfunction
+
+    function void take_model_output(int d);
+      code_update_t update;
+      record_t rec;
+      code_allow_t entry;
+      model[d].advance();
+      while (model[d].code_updates.size() > 0) begin
+        update = model[d].code_updates.pop_front();
+        entry.upper = update.upper;
+        entry.lower = update.lower;
+        entry.ready = update.ready_cycle;
+        entry.deadline = update.deadline_cycle;
+        code_allow[d][update.pin].push_back(entry);
+      end
+      while (model[d].records.size() > 0) begin
+        rec = model[d].records.pop_front();
+        hist.add(rec.device, rec.pin, rec.threshold, rec.bin, rec.count);
+        records_made[d]++;
+      end
+    endfunction
+
+    function void check_codes(int d, longint c);
+      logic [CODE_BITS-1:0] seen;
+      int upper;
+      int lower;
+      bit ok;
+      if (c < code_check_from[d])
+        return;
+      if (session_open[d] && !model[d].origin_known)
+        return;
+      seen = code_seen[d][c % 16];
+      for (int n = 0; n < PINS; n++) begin
+        while (code_allow[d][n].size() > 1 && code_allow[d][n][1].deadline <= c)
+          void'(code_allow[d][n].pop_front());
+        upper = seen[14*n +: 7];
+        lower = seen[14*n + 7 +: 7];
+        ok = 0;
+        for (int i = 0; i < code_allow[d][n].size(); i++)
+          if (i == 0 || code_allow[d][n][i].ready <= c)
+            if (code_allow[d][n][i].upper == upper && code_allow[d][n][i].lower == lower)
+              ok = 1;
+        if (!ok) begin
+          code_allow_t last;
+          last = code_allow[d][n][code_allow[d][n].size() - 1];
+          fail($sformatf("device %0d cycle %0d: phy_code pin %0d is %0d/%0d, expected %0d/%0d (deadline %0d)",
+                         d, c, n, upper, lower, last.upper, last.lower, last.deadline));
+          code_allow[d][n].delete();
+          code_allow[d][n].push_back(last);
+          code_allow[d][n][0].upper = upper;
+          code_allow[d][n][0].lower = lower;
+          code_allow[d][n].push_back(last);
+        end
+      end
+    endfunction
+
+    function void check_bin(int d, longint c);
+      int seen;
+      int expected;
+      seen = phy_scan_bin[d];
+      if (rck_port_low[d] || c < rck_rise_cycle[d] + 8) begin
+        last_bin[d] = seen;
+        return;
+      end
+      if (c == rck_rise_cycle[d] + 8 && seen != 0 && !(session_open[d] && model[d].origin_known))
+        fail($sformatf("device %0d: phy_scan_bin %0d after a reset of rck, expected 0", d, seen));
+      if (session_open[d] && !model[d].origin_known && c > session_write_cycle[d]) begin
+        if (last_bin[d] != 0 && seen == 0)
+          model[d].set_origin(c);
+        else if (last_bin[d] == 0 && seen == 1)
+          model[d].set_origin(c - longint'(P) * model[d].window_cycles);
+        else if (seen != last_bin[d])
+          fail($sformatf("device %0d cycle %0d: phy_scan_bin moved from %0d to %0d at a training start", d, c, last_bin[d], seen));
+        if (model[d].origin_known && model[d].origin < session_write_cycle[d])
+          fail($sformatf("device %0d: training started in cycle %0d, before it was enabled", d, model[d].origin));
+      end
+      if (bin_check_on[d]) begin
+        if (session_open[d] && model[d].origin_known && !model[d].stopped) begin
+          expected = model[d].expected_bin(c);
+          if (expected >= 0 && expected != seen)
+            fail($sformatf("device %0d cycle %0d: phy_scan_bin %0d, expected %0d", d, c, seen, expected));
+        end else if (!session_open[d] && seen != last_bin[d]) begin
+          fail($sformatf("device %0d cycle %0d: phy_scan_bin moved to %0d with training stopped", d, c, seen));
+        end
+      end
+      last_bin[d] = seen;
+    endfunction
+
+    function void check_alt(int d, longint c);
+      bit alt;
+      longint t;
+      int offered;
+      alt = phy_alt_valid[d];
+      t = edge_time[d];
+      if (debug && alt != alt_prev[d])
+        $display("[%0t] device %0d cycle %0d: phy_alt_valid %0d (offers %0d, returns %0d, misses %0d, relaxed %0d)",
+                 $time, d, c, alt, offers[d], returns_sent[d], mandatory_total[d], alt_relaxed[d]);
+      if (alt && !alt_prev[d]) begin
+        while (alt_wait_ps[d].size() > 0 && alt_wait_ps[d][0] <= t) begin
+          real latency;
+          latency = real'(t - alt_wait_ps[d].pop_front()) / 1000.0;
+          alt_latency_samples++;
+          if (latency > worst_alt_ns)
+            worst_alt_ns = latency;
+        end
+      end
+      if (!alt && alt_wait_ps[d].size() > 0 && t - alt_wait_ps[d][0] > 22000 && !alt_relaxed[d]) begin
+        fail($sformatf("device %0d: phy_alt_valid not high 22 ns after a miss", d));
+        void'(alt_wait_ps[d].pop_front());
+      end
+      if (alt && phy_alt_offset[d] != reg_alt_offset[6:0] && !alt_relaxed[d])
+        fail($sformatf("device %0d: phy_alt_offset %0d, expected %0d", d, phy_alt_offset[d], reg_alt_offset));
+      if (!alt_relaxed[d]) begin
+        offered = 0;
+        for (int i = 0; i < offer_ps[d].size(); i++)
+          if (offer_ps[d][i] <= t - 8000)
+            offered++;
+        if (offered - offer_base[d] > returns_sent[d] - return_base[d] && !alt)
+          fail($sformatf("device %0d cycle %0d: phy_alt_valid low with %0d retries issued and %0d returned",
+                         d, c, offered - offer_base[d], returns_sent[d] - return_base[d]));
+        if (alt && mandatory_total[d] == returns_sent[d] - return_base[d] && c - last_return_cycle[d] > 10
+            && expect_q[d].size() == 0 && return_due[d].size() == 0)
+          fail($sformatf("device %0d cycle %0d: phy_alt_valid high with every retry returned (%0d misses, %0d returns)",
+                         d, c, mandatory_total[d], returns_sent[d] - return_base[d]));
+      end
+      alt_prev[d] = alt;
+    endfunction
+
+    // Around resets the alternate-code checks pause until the device is quiet
+    function void relax_alt(int d);
+      alt_relaxed[d] = 1;
+      quiet_since[d] = -1;
+      alt_wait_ps[d].delete();
+    endfunction
+
+    // A device is quiet when nothing of its retries is in flight; the
+    // alternate-code checks then start again from a clean count.
+    function void settle_retries(int d, longint c);
+      if (expect_q[d].size() == 0 && return_due[d].size() == 0 && c - last_return_cycle[d] > 20 &&
+          alt_wait_ps[d].size() == 0 && !rck_port_low[d] && c > rck_rise_cycle[d] + 10 &&
+          core_rst_n && !core_logic_reset) begin
+        if (quiet_since[d] < 0)
+          quiet_since[d] = c;
+        if (alt_relaxed[d] && c - quiet_since[d] > 40) begin
+          alt_relaxed[d] = 1'b0;
+          mandatory_total[d] = 0;
+          return_base[d] = returns_sent[d];
+          offer_base[d] = 0;
+          for (int i = 0; i < offer_ps[d].size(); i++)
+            if (offer_ps[d][i] <= edge_time[d] - 8000)
+              offer_base[d]++;
+        end
+      end else begin
+        quiet_since[d] = -1;
+      end
+    endfunction
+
+    function void make_hits(int d, longint c, output logic [SHADOW_BITS-1:0] shadow,
+                                      output byte unsigned upper[PINS], output byte unsigned lower[PINS]);
+      int bin;
+      logic [CODE_BITS-1:0] codes;
+      int position;
+      int distance;
+      int chance;
+      int hits;
+      logic [31:0] draw;
+      bin = bin_seen[d][(c - PHY_LATENCY) % 16];
+      codes = code_seen[d][(c - PHY_LATENCY) % 16];
+      for (int n = 0; n < PINS; n++)
+        for (int t = 0; t < 2; t++) begin
+          if (force_hits_full[d]) begin
+            hits = 4;
+          end else begin
+            position = int'(codes[14*n + 7*t +: 7]) + bin - 16;
+            distance = position - noise_center[d][n][t];
+            if (distance < 0)
+              distance = -distance;
+            chance = 12 + ((distance < 6) ? (6 - distance) * 38 : 0);
+            draw = $urandom;
+            hits = 0;
+            for (int k = 0; k < 4; k++)
+              if (int'(draw[8*k +: 8]) < chance)
+                hits++;
+          end
+          if (t == 0)
+            upper[n] = byte'(hits);
+          else
+            lower[n] = byte'(hits);
+          shadow[8*n + 4*t +: 4] = 4'((1 << hits) - 1) << (($urandom_range(3) * (4 - hits)) / 3);
+        end
+    endfunction
+
+    // Word acceptance by the rck side, from the port's history:
+    // 0 ignored, 1 counted, 2 either
+    function int word_fate(int d, longint c);
+      if (rck_port_low[d])
+        return (c <= rck_fall_cycle[d] + 2) ? 2 : 0;
+      if (c < rck_rise_cycle[d] + 3)
+        return (c <= rck_fall_cycle[d] + 2) ? 2 : 0;
+      return 1;
+    endfunction
+
+    task phy_cycle(int d);
+      longint c;
+      logic [TAP_BITS-1:0] data;
+      logic [15:0] edc;
+      logic [15:0] computed;
+      logic [SHADOW_BITS-1:0] shadow;
+      byte unsigned upper [PINS];
+      byte unsigned lower [PINS];
+      bit valid;
+      bit retry;
+      bit stray;
+      bit corrupt;
+      int fate;
+      word_result_t result;
+      expect_t entry;
+
+      @(posedge rck[d]);
+      cycle[d]++;
+      c = cycle[d];
+      edge_time[d] = now_ps();
+      if (!rck_rst_n[d] && !rck_port_low[d]) begin
+        rck_port_low[d] = 1;
+        rck_fall_cycle[d] = c;
+        for (int k = 1; k <= 5; k++) begin
+          if (recent_valid[d][(c - k) % 8])
+            words_uncertain[d]++;
+          if (recent_miss[d][(c - k) % 8])
+            misses_uncertain[d]++;
+        end
+        for (int i = 0; i < expect_q[d].size(); i++)
+          if (expect_q[d][i].word_cycle >= c - 5)
+            expect_q[d][i].optional = 1'b1;
+      end
+      if (rck_rst_n[d] && rck_port_low[d]) begin
+        rck_port_low[d] = 0;
+        rck_rise_cycle[d] = c;
+      end
+
+      #500;
+      bin_seen[d][c % 16] = phy_scan_bin[d];
+      code_seen[d][c % 16] = phy_code[d];
+      check_bin(d, c);
+      if (model[d].training)
+        take_model_output(d);
+      check_codes(d, c);
+      check_alt(d, c);
+      settle_retries(d, c);
+
+      #150;
+      valid = tap_on[d] && ($urandom_range(999) < valid_permille[d]);
+      // the last cycle in reset is left empty except by the run that probes it
+      if (c == rck_rise_cycle[d] + 2 && !probe_release[d])
+        valid = 0;
+      retry = 0;
+      stray = 0;
+      if (!probe_release[d] && !hold_returns && return_due[d].size() > 0 && return_due[d][0] <= c) begin
+        void'(return_due[d].pop_front());
+        valid = 1;
+        retry = 1;
+      end else if (tap_on[d] && stray_tags[d] > 0 && valid) begin
+        stray_tags[d]--;
+        retry = 1;
+        stray = 1;
+      end
+      for (int k = 0; k < TAP_BITS / 32; k++)
+        data[32*k +: 32] = $urandom;
+      make_hits(d, c, shadow, upper, lower);
+      computed = valid ? crc16(data) : 16'h0;
+      edc = computed;
+      corrupt = 0;
+      if (valid) begin
+        if (force_miss[d] > 0 && !retry) begin
+          force_miss[d]--;
+          corrupt = 1;
+        end else if (retry ? ($urandom_range(999) < retry_again_permille[d]) : ($urandom_range(999) < miss_permille[d])) begin
+          corrupt = 1;
+        end
+      end
+      if (corrupt) begin
+        if (miss_on_edc[d])
+          begin int flip; flip = $urandom_range(15); edc[flip] = ~edc[flip]; end
+        else
+          begin int flip; flip = $urandom_range(TAP_BITS - 1); data[flip] = ~data[flip]; end
+      end
+
+      tap_valid[d] = valid;
+      tap_retry[d] = retry;
+      tap_data[d] = data;
+      tap_edc[d] = edc;
+      tap_shadow[d] = shadow;
+
+      fate = word_fate(d, c);
+      if (tap_on[d])
+        cycles_on[d]++;
+      if (valid && fate == 1) begin
+        words_sent[d]++;
+        if (!tap_on[d])
+          words_off[d]++;
+      end
+      recent_valid[d][c % 8] = valid && fate != 0;
+      recent_miss[d][c % 8] = 0;
+      if (debug && retry)
+        $display("[%0t] device %0d cycle %0d: tagged word, fate %0d, stray %0d", $time, d, c, fate, stray);
+      if (retry && !stray && fate != 0) begin
+        returns_sent[d]++;
+        last_return_cycle[d] = c;
+      end
+      if (valid && fate != 0) begin
+        result = model[d].word_checked(crc16(data), edc);
+        if (fate == 2) begin
+          words_uncertain[d]++;
+          if (result.miss)
+            misses_uncertain[d]++;
+        end
+        if (result.miss) begin
+          recent_miss[d][c % 8] = 1;
+          if (expect_drop_next[d]) begin
+            expect_drop_next[d] = 0;
+            drop_expected[d] = 1;
+          end else begin
+            entry.seq_number = result.seq_number;
+            entry.optional = (fate == 2) || core_zone();
+            entry.arrival_ps = now_ps();
+            entry.word_cycle = c;
+            entry.time_retry = !entry.optional && expect_q[d].size() == 0 && sched_ready_permille >= 1000
+                               && !alt_relaxed[d];
+            if (entry.time_retry)
+              phase_bins_seen[((now_ps() - core_edge_ps) % core_ps) * 16 / core_ps] = 1;
+            if (!entry.optional)
+              mandatory_total[d]++;
+            if (!entry.optional && !alt_prev[d] && expect_q[d].size() == 0 && !alt_relaxed[d]
+                && return_due[d].size() == 0)
+              alt_wait_ps[d].push_back(now_ps());
+            expect_q[d].push_back(entry);
+            if (debug)
+              $display("[%0t] device %0d cycle %0d: miss, sequence %0d, optional %0d, relaxed %0d",
+                       $time, d, c, entry.seq_number, entry.optional, alt_relaxed[d]);
+          end
+        end
+      end else if (valid && fate == 0 && retry && !stray) begin
+        // a return lost in reset is never counted by the rck side
+      end
+      model[d].sample(c, valid && fate != 0, upper, lower);
+    endtask
+
+    task cfg_edge();
+      do
+        @(posedge clk_core);
+      while (!snap_cfg_phase);
+    endtask
+
+    task axi_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                             output logic [1:0] resp);
+      bit aw_done;
+      bit w_done;
+      cfg_edge();
+      #100;
+      s_axi_awaddr = addr;
+      s_axi_awvalid = 1'b1;
+      s_axi_wdata = data;
+      s_axi_wstrb = strb;
+      s_axi_wvalid = 1'b1;
+      s_axi_bready = 1'b1;
+      aw_done = 0;
+      w_done = 0;
+      while (!(aw_done && w_done)) begin
+        cfg_edge();
+        if (snap_bvalid)
+          fail("bvalid earlier the write was accepted");
+        if (snap_awready && s_axi_awvalid)
+          aw_done = 1;
+        if (snap_wready && s_axi_wvalid)
+          w_done = 1;
+        #100;
+        if (aw_done)
+          s_axi_awvalid = 1'b0;
+        if (w_done)
+          s_axi_wvalid = 1'b0;
+      end
+      note_write(addr, data, strb);
+      do
+        cfg_edge();
+      while (!snap_bvalid);
+      resp = snap_bresp;
+      #100;
+      s_axi_bready = 1'b0;
+    endtask
+
+    task axi_read(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp);
+      cfg_edge();
+      #100;
+      s_axi_araddr = addr;
+      s_axi_arvalid = 1'b1;
+      s_axi_rready = 1'b1;
+      do
+        cfg_edge();
+      while (!snap_arready);
+      #100;
+      s_axi_arvalid = 1'b0;
+      do
+        cfg_edge();
+      while (!snap_rvalid);
+      data = snap_rdata;
+      resp = snap_rresp;
+      if (addr == REG_HIST_DATA && resp == 2'b00)
+        reg_hist_index = (reg_hist_index + 1) % 8192;
+      #100;
+      s_axi_rready = 1'b0;
+    endtask
+
+    function void note_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb);
+      logic [31:0] merged;
+      logic [31:0] mask;
+      mask = {{8{strb[3]}}, {8{strb[2]}}, {8{strb[1]}}, {8{strb[0]}}};
+      case (addr)
+        REG_CONTROL: begin
+          merged = (data & mask) | ({31'b0, reg_track} & ~mask);
+          reg_track = merged[0];
+        end
+        REG_WINDOW: begin
+          merged = (data & mask) | (32'(reg_window) & ~mask);
+          reg_window = int'(merged[15:0]);
+        end
+        REG_HIT_LIMIT: begin
+          merged = (data & mask) | (32'(reg_hit_limit) & ~mask);
+          reg_hit_limit = int'(merged[15:0]);
+        end
+        REG_ALT_OFFSET: begin
+          merged = (data & mask) | (32'(reg_alt_offset) & ~mask);
+          reg_alt_offset = int'(merged[6:0]);
+        end
+        REG_HIST_INDEX: begin
+          merged = (data & mask) | (32'(reg_hist_index) & ~mask);
+          reg_hist_index = int'(merged[12:0]);
+        end
+        default: ;
+      endcase
+    endfunction
+
+    task write_reg(input logic [11:0] addr, input logic [31:0] data);
+      logic [1:0] resp;
+      axi_write(addr, data, 4'hF, resp);
+      if (resp != 2'b00)
+        fail($sformatf("write of 0x%03h answered %0d", addr, resp));
+    endtask
+
+    task read_reg(input logic [11:0] addr, output logic [31:0] data);
+      logic [1:0] resp;
+      axi_read(addr, data, resp);
+      if (resp != 2'b00)
+        fail($sformatf("read of 0x%03h answered %0d", addr, resp));
+    endtask
+
+    task expect_reg(input logic [11:0] addr, input logic [31:0] expected, input string what);
+      logic [31:0] data;
+      read_reg(addr, data);
+      if (data !== expected)
+        fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", what, addr, data, expected));
+    endtask
+
+    task wait_core(int n);
+      repeat (n) @(posedge clk_core);
+    endtask
+
+    task wait_rck(int d, int n);
+      repeat (n) @(posedge rck[d]);
+      #1;
+    endtask
+
+    task traffic(bit on, int valid_rate, int miss_rate);
+      for (int d = 0; d < 4; d++) begin
+        tap_on[d] = on;
+        valid_permille[d] = valid_rate;
+        miss_permille[d] = miss_rate;
+      end
+    endtask
+
+    // Wait until every issued retry has come back and the requests are drained
+    task drain_retries(int limit_ns);
+      int waited;
+      bit busy;
+      waited = 0;
+      do begin
+        busy = 0;
+        for (int d = 0; d < 4; d++)
+          for (int i = 0; i < expect_q[d].size(); i++)
+            if (!expect_q[d][i].optional)
+              busy = 1;
+        for (int d = 0; d < 4; d++)
+          if (return_due[d].size() > 0)
+            busy = 1;
+        if (busy) begin
+          #1000;
+          waited++;
+        end
+      end while (busy && waited < limit_ns);
+      if (busy)
+        for (int d = 0; d < 4; d++)
+          if (expect_q[d].size() > 0 && !expect_q[d][0].optional)
+            fail($sformatf("device %0d: miss with sequence %0d never requested", d, expect_q[d][0].seq_number));
+      #40000;
+      for (int d = 0; d < 4; d++)
+        while (expect_q[d].size() > 0 && expect_q[d][0].optional)
+          void'(expect_q[d].pop_front());
+    endtask
+
+    // Stored status must be within what the model allows; then take the DUT's
+    // figure as the new base so that later checks stay exact.
+    task check_stats(string what);
+      logic [31:0] words;
+      logic [31:0] misses;
+      // no word may reach the tap while the counters are read
+      for (int d = 0; d < 4; d++)
+        if (tap_on[d])
+          fail("bench: status read with the tap running");
+      hold_returns = 1;
+      wait_core(40);
+      for (int d = 0; d < 4; d++) begin
+        read_reg(REG_STAT_BASE + 12'(8 * d), words);
+        read_reg(REG_STAT_BASE + 12'(8 * d + 4), misses);
+        if (longint'(words) > longint'(model[d].words[31:0]) ||
+            longint'(words) + words_uncertain[d] < longint'(model[d].words[31:0]))
+          fail($sformatf("%s: STAT_WORDS of device %0d is %0d, model %0d (%0d uncertain)",
+                         what, d, words, model[d].words, words_uncertain[d]));
+        if (longint'(misses) > longint'(model[d].misses[31:0]) ||
+            longint'(misses) + misses_uncertain[d] < longint'(model[d].misses[31:0]))
+          fail($sformatf("%s: STAT_MISSES of device %0d is %0d, model %0d (%0d uncertain)",
+                         what, d, misses, model[d].misses, misses_uncertain[d]));
+        model[d].words = words;
+        model[d].misses = misses;
+        words_uncertain[d] = 0;
+        misses_uncertain[d] = 0;
+      end
+      hold_returns = 0;
+    endtask
+
+    // Allow any count after resets whose crossing effect is not decided
+    task rebase_stats();
+      for (int d = 0; d < 4; d++) begin
+        words_uncertain[d] = model[d].words;
+        misses_uncertain[d] = model[d].misses;
+      end
+    endtask
+
+    task expect_status(logic [31:0] expected, string what);
+      logic [31:0] data;
+      read_reg(REG_STATUS, data);
+      if (data !== expected)
+        fail($sformatf("%s: STATUS 0x%08h, expected 0x%08h", what, data, expected));
+    endtask
+
+    task wait_hist_idle(int limit_ns);
+      logic [31:0] data;
+      int waited;
+      waited = 0;
+      do begin
+        read_reg(REG_STATUS, data);
+        waited += 10;
+        if (data[16])
+          #10000;
+      end while (data[16] && waited < limit_ns);
+      if (data[16])
+        fail("hist_busy still set");
+    endtask
+
+    // Start training on every device; window and limit are taken now
+    task start_training();
+      for (int d = 0; d < 4; d++) begin
+        if (model[d].training)
+          fail("start_training while a session is open");
+        model[d].start(reg_window, reg_hit_limit);
+        session_open[d] = 1;
+        session_write_cycle[d] = cycle[d];
+      end
+      write_reg(REG_CONTROL, 32'h1);
+    endtask
+
+    // Stop in the middle of a window of every device, so that the window that
+    // is open when the stop arrives is known exactly.
+    task stop_training();
+      longint phase;
+      for (int d = 0; d < 4; d++)
+        while (!model[d].origin_known)
+          @(posedge clk_core);
+      forever begin
+        @(posedge rck[0]);
+        phase = (cycle[0] - model[0].origin) % model[0].window_cycles;
+        if (phase >= PHY_LATENCY + 1 && phase <= model[0].window_cycles - 24)
+          break;
+      end
+      write_reg(REG_CONTROL, 32'h0);
+      for (int d = 0; d < 4; d++) begin
+        model[d].stop(cycle[d]);
+        take_model_output(d);
+      end
+      wait_rck(0, 100);
+      for (int d = 0; d < 4; d++) begin
+        take_model_output(d);
+        model[d].training = 0;
+        session_open[d] = 0;
+      end
+    endtask
+
+    task wait_windows(int windows);
+      for (int d = 0; d < 4; d++)
+        while (!model[d].origin_known)
+          @(posedge clk_core);
+      while (cycle[0] < model[0].window_last_sample(windows - 1) + 2)
+        @(posedge rck[0]);
+    endtask
+
+    task hist_check_field(int index, ref int confirmed, input bit quiet);
+      logic [31:0] data;
+      if (reg_hist_index != index)
+        write_reg(REG_HIST_INDEX, 32'(index));
+      read_reg(REG_HIST_DATA, data);
+      if (data[31:16] != 16'd0 || data[15:0] != 16'(hist.get(index))) begin
+        fail($sformatf("histogram index 0x%04h (device %0d pin %0d threshold %0d bin %0d) reads %0d, model %0d",
+                       index, index >> 11, (index >> 6) & 31, (index >> 5) & 1, index & 31, data, hist.get(index)));
+      end else if (data[15:0] != 0) begin
+        confirmed++;
+      end
+    endtask
+
+    // Read back the fields of windows 0 to windows-1 of the devices in mask
+    task hist_check_windows(logic [3:0] mask, int windows, ref int confirmed);
+      int bin_count;
+      bin_count = (windows + P - 1) / P;
+      for (int d = 0; d < 4; d++)
+        if (mask[d])
+          for (int n = 0; n < PINS; n++)
+            for (int t = 0; t < 2; t++)
+              for (int b = 0; b < bin_count && b < 32; b++)
+                hist_check_field(hist_index(d, n, t, b), confirmed, 0);
+    endtask
+
+    function void core_reset_begin();
+      core_zone_open = 1;
+      for (int d = 0; d < 4; d++) begin
+        mark_optional_after(d, now_ps() - 12000);
+        for (int i = 0; i < expect_q[d].size(); i++)
+          expect_q[d][i].optional = 1'b1;
+        relax_alt(d);
+        alt_wait_ps[d].delete();
+      end
+    endfunction
+
+    task pulse_core_reset(int cycles);
+      core_rst_n = 1'b0;
+      core_reset_begin();
+      wait_core(cycles);
+      #37;
+      core_rst_n = 1'b1;
+      for (int d = 0; d < 4; d++) begin
+        model[d].core_reset();
+        session_open[d] = 0;
+        code_reset_entries(d, cycle[d], cycle[d] + 70);
+      end
+      hist.clear();
+      wait_core(6);
+      prev_offer_valid = 0;
+      wait_core(4);
+      core_zone_open = 0;
+    endtask
+
+    task pulse_rck_reset(int d, int cycles);
+      wait_rck(d, 1);
+      #211;
+      rck_rst_n[d] = 1'b0;
+      if (debug)
+        $display("[%0t] device %0d: rck reset asserted", $time, d);
+      relax_alt(d);
+      alt_wait_ps[d].delete();
+      wait_rck(d, cycles);
+      #300;
+      rck_rst_n[d] = 1'b1;
+      if (session_open[d]) begin
+        model[d].stop(rck_fall_cycle[d]);
+        take_model_output(d);
+      end
+      model[d].rck_reset();
+      code_extend_deadline(d, cycle[d] + 80);
+      if (reg_track) begin
+        model[d].start(reg_window, model[d].hit_limit);
+        session_open[d] = 1;
+        session_write_cycle[d] = cycle[d];
+        last_bin[d] = 0;
+      end else begin
+        session_open[d] = 0;
+      end
+    endtask
+
+    task power_on();
+      core_rst_n = 1'b0;
+      cfg_rst_n = 1'b0;
+      rck_rst_n = '0;
+      core_zone_open = 1;
+      wait_core(24);
+      #50;
+      core_rst_n = 1'b1;
+      cfg_rst_n = 1'b1;
+      rck_rst_n = '1;
+      after_full_reset();
+    endtask
+
+    // Every domain was in reset together: crossing state is initialized
+    task after_full_reset();
+      reg_track = 0;
+      reg_window = 36;
+      reg_hit_limit = 8;
+      reg_alt_offset = 0;
+      reg_hist_index = 0;
+      hist.clear();
+      for (int d = 0; d < 4; d++) begin
+        model[d].crossing_init();
+        session_open[d] = 0;
+        for (int n = 0; n < PINS; n++)
+          code_allow[d][n].delete();
+        code_reset_entries(d, cycle[d], cycle[d] + 80);
+        code_check_from[d] = cycle[d] + 80;
+        words_uncertain[d] = 0;
+        misses_uncertain[d] = 0;
+        expect_q[d].delete();
+        return_due[d].delete();
+        relax_alt(d);
+        last_bin[d] = 0;
+        bin_check_on[d] = 0;
+      end
+      wait_core(70);
+      prev_offer_valid = 0;
+      core_zone_open = 0;
+      for (int d = 0; d < 4; d++)
+        bin_check_on[d] = 1;
+    endtask
+
+    task run_workload();
+      longint sent_before;
+      longint cycles_before;
+      longint off_before;
+      longint first_ps;
+      longint last_ps;
+      logic [31:0] words_before;
+      logic [31:0] words_after;
+      int confirmed;
+      int windows;
+      real updates;
+      real words_rate;
+
+      windows = 8;
+      power_on();
+      wait_hist_idle(2000);
+      write_reg(REG_HIT_LIMIT, 32'd14);
+      write_reg(REG_ALT_OFFSET, 32'h2A);
+      sched_ready_permille = 900;
+      read_reg(REG_STAT_BASE, words_before);
+
+      sent_before = words_sent[0];
+      cycles_before = cycles_on[0];
+      off_before = words_off[0];
+      traffic(1, 1000, 4);
+      start_training();
+      wait_windows(windows);
+      stop_training();
+      traffic(0, 1000, 4);
+
+      first_ps = 64'h7fffffffffffffff;
+      last_ps = 0;
+      for (int d = 0; d < 4; d++) begin
+        longint begin_ps;
+        longint end_ps;
+        begin_ps = edge_time[d] - (cycle[d] - model[d].origin) * RCK_PS;
+        end_ps = edge_time[d] - (cycle[d] - model[d].window_last_sample(windows - 1) - 1) * RCK_PS;
+        if (begin_ps < first_ps)
+          first_ps = begin_ps;
+        if (end_ps > last_ps)
+          last_ps = end_ps;
+      end
+
+      sched_ready_permille = 1000;
+      drain_retries(3000);
+      expect_status(32'h0, "after the workload");
+      read_reg(REG_STAT_BASE, words_after);
+      if (words_after - words_before != 32'(words_sent[0] - sent_before))
+        fail($sformatf("STAT_WORDS of device 0 advanced by %0d for %0d valid words",
+                       words_after - words_before, words_sent[0] - sent_before));
+      // returns that arrive after the tap stops are left out of the rate
+      words_rate = 1000.0 * real'(longint'(words_after - words_before) - (words_off[0] - off_before))
+                   / real'(cycles_on[0] - cycles_before);
+      check_stats("workload");
+
+      confirmed = 0;
+      hist_check_windows(4'hF, windows, confirmed);
+      for (int d = 0; d < 4; d++)
+        if (records_made[d] != 2 * TRACKING_LANES * windows)
+          fail($sformatf("device %0d: training stopped after %0d records, expected %0d windows", d, records_made[d], windows));
+      updates = 1000.0 * real'(confirmed) / (real'(last_ps - first_ps) / real'(core_ps));
+      $display("workload: %0d of %0d records confirmed by readout over %0.1f ns of training",
+               confirmed, 8 * TRACKING_LANES * windows, real'(last_ps - first_ps) / 1000.0);
+      $display("FIGURE hist_updates_per_kcycle %0d", int'(updates));
+      $display("FIGURE crc_words_per_kcycle %0d", int'(words_rate));
+    endtask
+
+    task run_retries();
+      power_on();
+      wait_hist_idle(2000);
+      write_reg(REG_ALT_OFFSET, 32'h55);
+      traffic(1, 1000, 0);
+      wait_rck(0, 20);
+
+      // single misses at swept phases
+      for (int i = 0; i < 40; i++) begin
+        int d;
+        d = i % 4;
+        miss_on_edc[d] = (i % 3 != 0);
+        force_miss[d] = 1;
+        wait_rck(d, 41 + (i * 7) % 19);
+      end
+      drain_retries(2000);
+
+      // a miss on the last word before the tap goes idle
+      traffic(0, 1000, 0);
+      for (int i = 0; i < 20; i++) begin
+        int d;
+        d = (i + 2) % 4;
+        miss_on_edc[d] = (i % 2 == 0);
+        last_word_miss(d, 1 + i % 3);
+        wait_rck(d, 29 + (i * 5) % 13);
+      end
+      drain_retries(2000);
+      traffic(1, 1000, 0);
+
+      // two corrupted words in a row, rck phase swept
+      for (int i = 0; i < 16; i++) begin
+        int d;
+        d = i % 4;
+        return_min[d] = 30;
+        return_span[d] = 40;
+        force_miss[d] = 2;
+        wait_rck(d, 53 + i);
+      end
+      drain_retries(2000);
+
+      // scheduler held for 40 ns, misses on two devices 1 ns apart
+      for (int i = 0; i < 4; i++) begin
+        int first;
+        int second;
+        first = i % 4;
+        second = (i + 1) % 4;
+        @(posedge clk_core);
+        sched_ready_permille = 0;
+        wait_rck(first, 1);
+        #200;
+        force_miss[first] = 1;
+        #1000;
+        force_miss[second] = 1;
+        #(40000 - 1200);
+        sched_ready_permille = 1000;
+        drain_retries(2000);
+      end
+
+      // a tagged word with nothing outstanding is not a return
+      stray_tags[3] = 1;
+      wait_rck(3, 30);
+      force_miss[3] = 1;
+      wait_rck(3, 100);
+      drain_retries(2000);
+
+      // random misses with a random scheduler
+      sched_ready_permille = 600;
+      traffic(1, 800, 8);
+      for (int d = 0; d < 4; d++)
+        retry_again_permille[d] = 100;
+      wait_rck(0, 1500);
+      traffic(1, 1000, 0);
+      sched_ready_permille = 1000;
+      drain_retries(3000);
+      traffic(0, 1000, 0);
+      wait_rck(0, 40);
+      check_stats("retries");
+      expect_status(32'h0, "after the retries");
+
+      for (int b = 0; b < 16; b++)
+        if (!phase_bins_seen[b])
+          fail($sformatf("no timed miss in phase bin %0d of clk_core", b));
+      $display("retries: %0d retry and %0d alternate-code latencies measured", retry_latency_samples, alt_latency_samples);
+      $display("FIGURE retry_latency_cycles %0.2f", worst_retry_cycles);
+      $display("FIGURE alt_code_latency_ns %0.2f", worst_alt_ns);
+    endtask
+
+    // A short burst whose last word misses, followed by idle cycles
+    task last_word_miss(int d, int words);
+      @(posedge rck[d]);
+      #100;
+      tap_on[d] = 1;
+      valid_permille[d] = 1000;
+      miss_permille[d] = 0;
+      repeat (words - 1)
+        @(posedge rck[d]);
+      #100;
+      force_miss[d] = 1;
+      @(posedge rck[d]);
+      #100;
+      tap_on[d] = 0;
+    endtask
+
+    task run_storm();
+      int d;
+      logic [31:0] status;
+      d = 2;
+      power_on();
+      wait_hist_idle(2000);
+      traffic(1, 1000, 0);
+      wait_rck(d, 20);
+      sched_ready_permille = 0;
+      for (int i = 0; i < STORAGE_PER_DEVICE; i++) begin
+        force_miss[d] = 1;
+        wait_rck(d, 3);
+      end
+      wait_rck(d, 200);
+      read_reg(REG_STATUS, status);
+      if (status[4 + d])
+        fail($sformatf("miss_drop set with %0d misses stored", STORAGE_PER_DEVICE));
+      expect_drop_next[d] = 1;
+      force_miss[d] = 1;
+      wait_rck(d, 100);
+      read_reg(REG_STATUS, status);
+      if (!status[4 + d])
+        fail("miss_drop not set by a miss beyond the storage");
+      if (status & ~(32'h1 << (4 + d)))
+        fail($sformatf("STATUS 0x%08h after the storm", status));
+      if (!drop_expected[d])
+        fail("no miss was dropped");
+      sched_ready_permille = 1000;
+      drain_retries(3000);
+      if (requests_seen[d] != STORAGE_PER_DEVICE)
+        fail($sformatf("%0d requests of the stalled device, expected %0d", requests_seen[d], STORAGE_PER_DEVICE));
+      traffic(0, 1000, 0);
+      wait_rck(0, 40);
+      check_stats("storm");
+      read_reg(REG_STATUS, status);
+      if (!status[4 + d])
+        fail("miss_drop is not sticky");
+      traffic(1, 1000, 0);
+      pulse_rck_reset(d, 16);
+      wait_rck(d, 80);
+      traffic(0, 1000, 0);
+      expect_status(32'h0, "miss_drop after the device's reset");
+      $display("FIGURE storm_requests %0d", requests_seen[d]);
+    endtask
+
+    task run_axi();
+      logic [31:0] data;
+      logic [1:0] resp;
+      int confirmed;
+
+      // reset values, with the first access in the first clk_cfg cycle after reset
+      power_on();
+      read_reg(REG_STATUS, data);
+      if (!data[16])
+        fail("hist_busy not set by the sweep after reset");
+      expect_reg(REG_ID, 32'h4544434D, "reset");
+      expect_reg(REG_CONTROL, 32'h0, "reset");
+      expect_reg(REG_WINDOW, 32'd36, "reset");
+      expect_reg(REG_HIT_LIMIT, 32'd8, "reset");
+      expect_reg(REG_ALT_OFFSET, 32'h0, "reset");
+      expect_reg(REG_HIST_INDEX, 32'h0, "reset");
+      for (int d = 0; d < 4; d++) begin
+        expect_reg(REG_STAT_BASE + 12'(8 * d), 32'h0, "reset");
+        expect_reg(REG_STAT_BASE + 12'(8 * d + 4), 32'h0, "reset");
+      end
+      wait_hist_idle(2000);
+      expect_status(32'h0, "reset");
+
+      // write strobes and field widths
+      axi_write(REG_WINDOW, 32'h12345678, 4'b0001, resp);
+      expect_reg(REG_WINDOW, 32'h00000078, "wstrb 0001");
+      axi_write(REG_WINDOW, 32'hAABBCCDD, 4'b0010, resp);
+      expect_reg(REG_WINDOW, 32'h0000CC78, "wstrb 0010");
+      axi_write(REG_WINDOW, 32'hFFFFFFFF, 4'b1100, resp);
+      expect_reg(REG_WINDOW, 32'h0000CC78, "wstrb 1100");
+      write_reg(REG_HIT_LIMIT, 32'hFFFFFFFF);
+      expect_reg(REG_HIT_LIMIT, 32'h0000FFFF, "HIT_LIMIT width");
+      axi_write(REG_HIT_LIMIT, 32'h00001200, 4'b0010, resp);
+      expect_reg(REG_HIT_LIMIT, 32'h000012FF, "HIT_LIMIT byte 1");
+      write_reg(REG_ALT_OFFSET, 32'hFFFFFFFF);
+      expect_reg(REG_ALT_OFFSET, 32'h0000007F, "ALT_OFFSET width");
+      axi_write(REG_ALT_OFFSET, 32'h00000000, 4'b1110, resp);
+      expect_reg(REG_ALT_OFFSET, 32'h0000007F, "ALT_OFFSET strobe");
+      write_reg(REG_HIST_INDEX, 32'hFFFFFFFF);
+      expect_reg(REG_HIST_INDEX, 32'h00001FFF, "HIST_INDEX width");
+      axi_write(REG_HIST_INDEX, 32'h00000000, 4'b0010, resp);
+      expect_reg(REG_HIST_INDEX, 32'h000000FF, "HIST_INDEX byte 1");
+      write_reg(REG_CONTROL, 32'hFFFFFFFC);
+      expect_reg(REG_CONTROL, 32'h0, "CONTROL reserved bits");
+
+      // read-only registers and addresses outside the map
+      write_reg(REG_ID, 32'h0);
+      expect_reg(REG_ID, 32'h4544434D, "ID after a write");
+      write_reg(REG_STAT_BASE, 32'h1234);
+      expect_reg(REG_STAT_BASE, 32'h0, "STAT_WORDS after a write");
+      write_reg(REG_STATUS, 32'hFFFFFFFF);
+      expect_status(32'h0, "STATUS after a write");
+      for (int i = 0; i < 4; i++) begin
+        logic [11:0] addr;
+        addr = (i == 0) ? 12'h040 : (i == 1) ? 12'h100 : (i == 2) ? 12'h7FC : 12'hFFC;
+        axi_write(addr, 32'hFFFFFFFF, 4'hF, resp);
+        if (resp != 2'b10)
+          fail($sformatf("write to 0x%03h answered %0d, expected SLVERR", addr, resp));
+        axi_read(addr, data, resp);
+        if (resp != 2'b10)
+          fail($sformatf("read of 0x%03h answered %0d, expected SLVERR", addr, resp));
+      end
+      expect_reg(REG_WINDOW, 32'h0000CC78, "after SLVERR writes");
+
+      // read and write of one register in the same cycle
+      axi_same_cycle(REG_WINDOW, 32'h00000123);
+      expect_reg(REG_WINDOW, 32'h00000123, "after a write beside a read");
+      axi_same_cycle(REG_ALT_OFFSET, 32'h00000011);
+      axi_split_write(REG_HIT_LIMIT, 32'h00000009);
+      expect_reg(REG_HIT_LIMIT, 32'h00000009, "write with W after AW");
+      axi_slow_read(REG_ID);
+
+      // histogram readout after a short training
+      write_reg(REG_WINDOW, 32'd5);
+      write_reg(REG_HIT_LIMIT, 32'd10);
+      write_reg(REG_ALT_OFFSET, 32'h0);
+      traffic(1, 950, 0);
+      start_training();
+      if (model[0].window_cycles != MIN_WINDOW)
+        fail("window below the minimum not raised");
+      wait_windows(4);
+      axi_collision_reads();
+      stop_training();
+      traffic(0, 1000, 0);
+      wait_core(300);
+      confirmed = 0;
+      hist_check_windows(4'b0001, 4, confirmed);
+      for (int n = 0; n < 4; n++)
+        hist_check_field(hist_index(3, 31 - n, n & 1, n / 2), confirmed, 0);
+      write_reg(REG_HIST_INDEX, 32'd8191);
+      read_reg(REG_HIST_DATA, data);
+      expect_reg(REG_HIST_INDEX, 32'd0, "HIST_INDEX wrap");
+      read_reg(REG_HIST_DATA, data);
+      if (data[15:0] != 16'(hist.get(0)))
+        fail("HIST_DATA after the index wrapped");
+      expect_reg(REG_HIST_INDEX, 32'd1, "HIST_INDEX increment");
+
+      // clear sweep
+      begin
+        longint start_ps;
+        longint busy_ps;
+        write_reg(REG_CONTROL, 32'h2);
+        start_ps = now_ps();
+        read_reg(REG_STATUS, data);
+        if (!data[16])
+          fail("hist_busy not set by a clear");
+        read_reg(REG_CONTROL, data);
+        if (data != 32'h0)
+          fail($sformatf("CONTROL reads 0x%08h after a clear", data));
+        do
+          read_reg(REG_STATUS, data);
+        while (data[16] && now_ps() - start_ps < 3000000);
+        busy_ps = now_ps() - start_ps;
+        if (data[16])
+          fail("clear sweep never ended");
+        if (busy_ps < 256 * 2 * core_ps)
+          fail($sformatf("clear sweep over after %0d ps, shorter than 256 words of two cycles", busy_ps));
+        hist.clear();
+        confirmed = 0;
+        for (int k = 0; k < 24; k++)
+          hist_check_field(hist_index(0, k, k & 1, k % 3), confirmed, 0);
+        hist_check_field(8191, confirmed, 0);
+      end
+      check_stats("axi");
+    endtask
+
+    task axi_same_cycle(logic [11:0] addr, logic [31:0] data);
+      logic [31:0] earlier;
+      bit aw_done;
+      bit w_done;
+      bit ar_done;
+      bit r_done;
+      read_reg(addr, earlier);
+      cfg_edge();
+      #100;
+      s_axi_awaddr = addr;
+      s_axi_awvalid = 1;
+      s_axi_wdata = data;
+      s_axi_wstrb = 4'hF;
+      s_axi_wvalid = 1;
+      s_axi_bready = 1;
+      s_axi_araddr = addr;
+      s_axi_arvalid = 1;
+      s_axi_rready = 1;
+      aw_done = 0;
+      w_done = 0;
+      ar_done = 0;
+      r_done = 0;
+      cfg_edge();
+      if (!(snap_awready && snap_wready && snap_arready))
+        fail("read and write not accepted in the same cycle");
+      while (!(aw_done && w_done && ar_done)) begin
+        if (snap_awready && s_axi_awvalid)
+          aw_done = 1;
+        if (snap_wready && s_axi_wvalid)
+          w_done = 1;
+        if (snap_arready && s_axi_arvalid)
+          ar_done = 1;
+        #100;
+        s_axi_awvalid = !aw_done;
+        s_axi_wvalid = !w_done;
+        s_axi_arvalid = !ar_done;
+        if (!(aw_done && w_done && ar_done))
+          cfg_edge();
+      end
+      note_write(addr, data, 4'hF);
+      do begin
+        cfg_edge();
+        if (snap_rvalid && !r_done) begin
+          r_done = 1;
+          if (snap_rdata != earlier)
+            fail($sformatf("read beside a write of 0x%03h returned 0x%08h, expected the old 0x%08h",
+                           addr, snap_rdata, earlier));
+        end
+        if (snap_bvalid)
+          break;
+      end while (1);
+      #100;
+      s_axi_bready = 0;
+      while (!r_done) begin
+        cfg_edge();
+        if (snap_rvalid) begin
+          r_done = 1;
+          if (snap_rdata != earlier)
+            fail($sformatf("read beside a write of 0x%03h returned 0x%08h, expected the old 0x%08h",
+                           addr, snap_rdata, earlier));
+        end
+      end
+      #100;
+      s_axi_rready = 0;
+    endtask
+
+    // AW two cycles ahead of W, and B held off for three cycles
+    task axi_split_write(logic [11:0] addr, logic [31:0] data);
+      bit aw_done;
+      bit w_done;
+      int edges;
+      cfg_edge();
+      #100;
+      s_axi_awaddr = addr;
+      s_axi_awvalid = 1;
+      s_axi_bready = 0;
+      aw_done = 0;
+      w_done = 0;
+      edges = 0;
+      while (!(aw_done && w_done)) begin
+        cfg_edge();
+        edges++;
+        if (snap_awready && s_axi_awvalid)
+          aw_done = 1;
+        if (snap_wready && s_axi_wvalid)
+          w_done = 1;
+        #100;
+        if (aw_done)
+          s_axi_awvalid = 0;
+        if (w_done)
+          s_axi_wvalid = 0;
+        if (edges == 2 && !w_done) begin
+          s_axi_wdata = data;
+          s_axi_wstrb = 4'hF;
+          s_axi_wvalid = 1;
+        end
+        if (edges > 40) begin
+          fail("split write never accepted");
+          break;
+        end
+      end
+      note_write(addr, data, 4'hF);
+      repeat (3) begin
+        cfg_edge();
+      end
+      if (!snap_bvalid)
+        fail("bvalid not held while bready is low");
+      #100;
+      s_axi_bready = 1;
+      cfg_edge();
+      if (!snap_bvalid || snap_bresp != 2'b00)
+        fail("write response lost while bready was low");
+      #100;
+      s_axi_bready = 0;
+      cfg_edge();
+      if (snap_bvalid)
+        fail("bvalid held after the response was taken");
+    endtask
+
+    // R channel held with rready low
+    task axi_slow_read(logic [11:0] addr);
+      logic [31:0] first;
+      cfg_edge();
+      #100;
+      s_axi_araddr = addr;
+      s_axi_arvalid = 1;
+      s_axi_rready = 0;
+      do
+        cfg_edge();
+      while (!snap_arready);
+      #100;
+      s_axi_arvalid = 0;
+      do
+        cfg_edge();
+      while (!snap_rvalid);
+      first = snap_rdata;
+      repeat (3) begin
+        cfg_edge();
+        if (!snap_rvalid || snap_rdata != first)
+          fail("read data not held while rready is low");
+      end
+      #100;
+      s_axi_rready = 1;
+      cfg_edge();
+      #100;
+      s_axi_rready = 0;
+      cfg_edge();
+      if (snap_rvalid)
+        fail("rvalid held after the read was taken");
+    endtask
+
+    // Reads of words that the record stream is updating. Each read must give
+    // the field as it was before or after its update.
+    task axi_collision_reads();
+      logic [31:0] data;
+      int index;
+      int unsigned earlier;
+      for (int k = 0; k < 12; k++) begin
+        index = hist_index(0, (2 * k) % PINS + 1, k & 1, 1);
+        write_reg(REG_HIST_INDEX, 32'(index));
+        read_reg(REG_HIST_DATA, data);
+        take_model_output(0);
+        earlier = hist.get_previous(index);
+        if (data[15:0] != 16'(earlier) && data[15:0] != 16'(hist.get(index)))
+          fail($sformatf("read beside an update of index 0x%04h gave %0d, expected %0d or %0d",
+                         index, data[15:0], earlier, hist.get(index)));
+      end
+    endtask
+
+    task run_resets();
+      logic [31:0] data;
+      logic [1:0] resp;
+      int confirmed;
+      int d;
+
+      power_on();
+      wait_hist_idle(2000);
+      write_reg(REG_ALT_OFFSET, 32'h33);
+      write_reg(REG_HIT_LIMIT, 32'd10);
+      traffic(1, 900, 5);
+
+      // move codes away from the reset values
+      start_training();
+      wait_windows(10);
+      stop_training();
+      drain_retries(2000);
+
+      // rck reset alone, at minimum length, in mid-traffic
+      for (d = 0; d < 4; d++) begin
+        pulse_rck_reset(d, 16);
+        wait_rck(d, 90);
+      end
+      // the first word after the rck reset ends is seq_number 0
+      traffic(0, 1000, 0);
+      wait_rck(1, 30);
+      first_word_after_rck_reset(1);
+      traffic(1, 900, 5);
+      drain_retries(2000);
+      traffic(0, 1000, 0);
+      wait_rck(0, 40);
+      check_stats("rck resets alone");
+
+      // codes moved just earlier an rck reset reach phy_code after it
+      traffic(1, 1000, 0);
+      start_training();
+      wait_windows(5);
+      while (cycle[2] < model[2].window_last_sample(5) + 4)
+        @(posedge rck[2]);
+      pulse_rck_reset(2, 16);
+      wait_rck(2, 200);
+      stop_training();
+      wait_rck(0, 100);
+      traffic(0, 1000, 0);
+      wait_rck(0, 40);
+
+      // core reset alone in mid-traffic: codes back to reset, counters go on
+      traffic(1, 900, 5);
+      pulse_core_reset(16);
+      wait_hist_idle(3000);
+      first_miss_after_core_reset(0);
+      drain_retries(2000);
+      traffic(0, 1000, 0);
+      wait_rck(0, 40);
+      check_stats("core reset alone");
+      expect_reg(REG_ALT_OFFSET, 32'h33, "AXI register after a core reset");
+
+      // cfg reset alone with a write in progress
+      cfg_edge();
+      #100;
+      s_axi_awaddr = REG_WINDOW;
+      s_axi_awvalid = 1;
+      s_axi_wdata = 32'd77;
+      s_axi_wstrb = 4'hF;
+      s_axi_wvalid = 0;
+      s_axi_bready = 1;
+      cfg_edge();
+      #200;
+      cfg_rst_n = 0;
+      wait_core(3);
+      for (int k = 0; k < 16; k++) begin
+        @(posedge clk_core);
+        #800;
+        if (s_axi_awready || s_axi_wready || s_axi_arready)
+          fail("AXI ready while the AXI logic is in reset");
+        s_axi_wvalid = 1;
+      end
+      s_axi_awvalid = 0;
+      s_axi_wvalid = 0;
+      s_axi_bready = 0;
+      #137;
+      cfg_rst_n = 1;
+      reg_track = 0;
+      reg_window = 36;
+      reg_hit_limit = 8;
+      reg_alt_offset = 0;
+      reg_hist_index = 0;
+      first_access_after_cfg_reset();
+      expect_reg(REG_HIT_LIMIT, 32'd8, "cfg reset");
+      expect_reg(REG_ALT_OFFSET, 32'h0, "cfg reset");
+      expect_reg(REG_CONTROL, 32'h0, "cfg reset");
+
+      // every reset together, at minimum length
+      traffic(1, 900, 5);
+      wait_rck(0, 50);
+      traffic(0, 1000, 0);
+      sched_ready_permille = 1000;
+      core_rst_n = 0;
+      cfg_rst_n = 0;
+      rck_rst_n = '0;
+      core_reset_begin();
+      wait_rck(0, 17);
+      core_rst_n = 1;
+      cfg_rst_n = 1;
+      rck_rst_n = '1;
+      after_full_reset();
+      for (int k = 0; k < 4; k++)
+        rck_port_low[k] = 0;
+      drain_retries(1000);
+      expect_status(32'h10000, "after every reset together");
+      wait_hist_idle(3000);
+      for (int k = 0; k < 4; k++) begin
+        expect_reg(REG_STAT_BASE + 12'(8 * k), 32'h0, "STAT_WORDS after crossing initialization");
+        model[k].words = 0;
+        model[k].misses = 0;
+      end
+      traffic(1, 1000, 5);
+      write_reg(REG_HIT_LIMIT, 32'd10);
+      start_training();
+      wait_windows(4);
+      stop_training();
+      traffic(0, 1000, 0);
+      drain_retries(2000);
+      check_stats("after every reset together");
+      confirmed = 0;
+      for (int n = 0; n < PINS; n += 5)
+        for (int k = 0; k < 4; k++)
+          hist_check_field(hist_index(k, n, n & 1, (n & 1) ? 1 : 0), confirmed, 0);
+    endtask
+
+    // A miss in the first cycle after the rck reset ends gets seq_number 0
+    task first_word_after_rck_reset(int d);
+      wait_rck(d, 1);
+      #211;
+      rck_rst_n[d] = 0;
+      relax_alt(d);
+      wait_rck(d, 16);
+      #300;
+      rck_rst_n[d] = 1;
+      model[d].rck_reset();
+      probe_release[d] = 1;
+      wait_rck(d, 1);
+      while (cycle[d] < rck_rise_cycle[d] + 2) begin
+        @(posedge rck[d]);
+        #1;
+      end
+      #100;
+      tap_on[d] = 1;
+      valid_permille[d] = 1000;
+      miss_permille[d] = 0;
+      @(posedge rck[d]);
+      #100;
+      force_miss[d] = 1;
+      @(posedge rck[d]);
+      #800;
+      if (expect_q[d].size() == 0 || expect_q[d][expect_q[d].size() - 1].seq_number != 0)
+        fail("bench: probe miss not placed in the first cycle after the rck reset");
+      wait_rck(d, 5);
+      tap_on[d] = 0;
+      probe_release[d] = 0;
+      drain_retries(1000);
+      // a plain reset brings the numbering back in step whatever the probe found
+      pulse_rck_reset(d, 16);
+      wait_rck(d, 40);
+    endtask
+
+    // A miss arriving as the core reset ends is requested
+    task first_miss_after_core_reset(int d);
+      tap_on[d] = 1;
+      valid_permille[d] = 1000;
+      miss_permille[d] = 0;
+      pulse_core_reset(16);
+      force_miss[d] = 1;
+      wait_rck(d, 40);
+    endtask
+
+    // The first transfer after the AXI reset ends
+    task first_access_after_cfg_reset();
+      int edges;
+      bit aw_done;
+      bit w_done;
+      logic [31:0] data;
+      s_axi_awaddr = REG_HIT_LIMIT;
+      s_axi_wdata = 32'd21;
+      s_axi_wstrb = 4'hF;
+      s_axi_awvalid = 1;
+      s_axi_wvalid = 1;
+      s_axi_bready = 1;
+      edges = 0;
+      aw_done = 0;
+      w_done = 0;
+      while (!(aw_done && w_done)) begin
+        cfg_edge();
+        edges = edges + 1;
+        if (debug)
+          $display("[%0t] cfg edge %0d after reset: awready %0d wready %0d", $time, edges, snap_awready, snap_wready);
+        if (snap_awready && s_axi_awvalid) begin
+          aw_done = 1;
+          if (edges < 5)
+            fail($sformatf("AXI write taken %0d clk_cfg edges after cfg_rst_n rose, inside the reset", edges));
+        end
+        if (snap_wready && s_axi_wvalid)
+          w_done = 1;
+        #100;
+        if (aw_done)
+          s_axi_awvalid = 0;
+        if (w_done)
+          s_axi_wvalid = 0;
+        if (edges > 30) begin
+          fail("AXI write after cfg reset never accepted");
+          break;
+        end
+      end
+      cfg_first_edge = edges;
+      $display("resets: first AXI write after cfg_rst_n taken at clk_cfg edge %0d", cfg_first_edge);
+      note_write(REG_HIT_LIMIT, 32'd21, 4'hF);
+      do
+        cfg_edge();
+      while (!snap_bvalid);
+      #100;
+      s_axi_bready = 0;
+      expect_reg(REG_HIT_LIMIT, 32'd21, "first write after cfg reset");
+      write_reg(REG_HIT_LIMIT, 32'd8);
+    endtask
+
+    task run_reset_sweep();
+      int confirmed;
+      power_on();
+      wait_hist_idle(2000);
+      write_reg(REG_HIT_LIMIT, 32'd10);
+      traffic(1, 900, 5);
+      wait_rck(0, 50);
+
+      // core released, rck asserted one or two cycles later, and the reverse
+      for (int k = 0; k < 8; k++) begin
+        int d;
+        d = k % 4;
+        traffic(1, 900, 5);
+        core_rst_n = 0;
+        rck_rst_n[d] = 0;
+        core_reset_begin();
+        relax_alt(d);
+        wait_core(20);
+        #(k * 117);
+        if (k < 4) begin
+          core_rst_n = 1;
+          wait_core(1 + k % 2);
+          #(k * 31);
+          rck_rst_n[d] = 1;
+        end else begin
+          rck_rst_n[d] = 1;
+          wait_rck(d, 1 + k % 2);
+          #(k * 31);
+          core_rst_n = 1;
+        end
+        wait_core(8);
+        rck_rst_n[d] = 0;
+        wait_rck(d, 16);
+        rck_rst_n[d] = 1;
+        model[d].rck_reset();
+        for (int j = 0; j < 4; j++) begin
+          model[j].core_reset();
+          code_reset_entries(j, cycle[j], cycle[j] + 200);
+        end
+        hist.clear();
+        wait_core(70);
+        prev_offer_valid = 0;
+        core_zone_open = 0;
+        rebase_stats();
+        traffic(0, 1000, 0);
+        drain_retries(2000);
+        check_stats("earlier traffic after back-to-back resets");
+        traffic(1, 1000, 6);
+        wait_rck(d, 300);
+        traffic(0, 1000, 0);
+        drain_retries(2000);
+        check_stats($sformatf("traffic after back-to-back resets %0d", k));
+      end
+
+      // resets in each cycle of a miss crossing into clk_core
+      for (int k = 0; k < 10; k++) begin
+        int d;
+        d = (k + 1) % 4;
+        traffic(1, 1000, 0);
+        force_miss[d] = 1;
+        wait_rck(d, k);
+        if (k % 2 == 0)
+          pulse_rck_reset(d, 16);
+        else
+          pulse_core_reset(16);
+        wait_core(70);
+        traffic(1, 1000, 0);
+        force_miss[d] = 1;
+        wait_rck(d, 60);
+        drain_retries(2000);
+      end
+      wait_hist_idle(3000);
+
+      // training after it all
+      traffic(1, 1000, 5);
+      start_training();
+      wait_windows(4);
+      stop_training();
+      traffic(0, 1000, 0);
+      drain_retries(2000);
+      check_stats("reset sweep");
+      confirmed = 0;
+      for (int n = 0; n < PINS; n += 3)
+        for (int k = 0; k < 4; k++)
+          hist_check_field(hist_index(k, n, n & 1, (n & 1) ? 1 : 0), confirmed, 0);
+    endtask
+
+    task run_rck_late();
+      int confirmed;
+      for (int d = 0; d < 4; d++)
+        rck_run[d] = 0;
+      core_rst_n = 0;
+      cfg_rst_n = 0;
+      rck_rst_n = '0;
+      wait_core(24);
+      core_rst_n = 1;
+      cfg_rst_n = 1;
+      wait_core(40);
+      for (int d = 0; d < 4; d++)
+        rck_run[d] = 1;
+      wait_rck(3, 20);
+      rck_rst_n = '1;
+      after_full_reset();
+      for (int d = 0; d < 4; d++)
+        rck_port_low[d] = 0;
+      wait_hist_idle(3000);
+      expect_status(32'h0, "rck started late");
+      for (int d = 0; d < 4; d++)
+        expect_reg(REG_STAT_BASE + 12'(8 * d), 32'h0, "STAT_WORDS with rck started late");
+      traffic(1, 1000, 5);
+      start_training();
+      wait_windows(4);
+      stop_training();
+      traffic(0, 1000, 0);
+      drain_retries(2000);
+      check_stats("rck started late");
+      confirmed = 0;
+      for (int n = 0; n < PINS; n += 4)
+        for (int d = 0; d < 4; d++)
+          hist_check_field(hist_index(d, n, n & 1, (n & 1) ? 1 : 0), confirmed, 0);
+    endtask
+
+    // Two long windows of full hits on device 0 fill a field past 65,535
+    task run_saturation();
+      int confirmed;
+      power_on();
+      wait_hist_idle(2000);
+      write_reg(REG_WINDOW, 32'd8200);
+      write_reg(REG_HIT_LIMIT, 32'd40000);
+      force_hits_full[0] = 1;
+      tap_on[0] = 1;
+      valid_permille[0] = 1000;
+      for (int k = 0; k < 2; k++) begin
+        // Only device 0 has samples, all of them full, so a window's count does
+        // not depend on where it starts and the start need not be read from
+        // phy_scan_bin, which would take two windows.
+        start_training();
+        wait_rck(0, 40);
+        for (int d = 0; d < 4; d++)
+          model[d].set_origin(session_write_cycle[d] + 12);
+        while (cycle[0] < model[0].window_last_sample(0) + 2)
+          @(posedge rck[0]);
+        stop_training();
+      end
+      traffic(0, 1000, 0);
+      wait_core(300);
+      if (hist.get(hist_index(0, 0, 0, 0)) != 65535)
+        fail("bench: the model did not saturate");
+      confirmed = 0;
+      for (int n = 0; n < PINS; n++)
+        for (int t = 0; t < 2; t++)
+          hist_check_field(hist_index(0, n, t, 0), confirmed, 0);
+      for (int d = 1; d < 4; d++)
+        for (int n = d; n < PINS; n += 7)
+          hist_check_field(hist_index(d, n, n & 1, 0), confirmed, 0);
+      expect_status(32'h0, "after the long windows");
+      $display("saturation: %0d fields confirmed", confirmed);
+    endtask
+
+    task run_training();
+      int confirmed;
+      logic [31:0] data;
+      power_on();
+      wait_hist_idle(2000);
+      write_reg(REG_WINDOW, 32'd40);
+      write_reg(REG_HIT_LIMIT, 32'd16);
+      traffic(1, 1000, 2);
+
+      // configuration written during training waits for the next start
+      start_training();
+      wait_windows(3);
+      write_reg(REG_WINDOW, 32'd36);
+      write_reg(REG_HIT_LIMIT, 32'd4);
+      wait_windows(64);
+      stop_training();
+      traffic(0, 1000, 0);
+      drain_retries(2000);
+      wait_core(200);
+      expect_status(32'h0, "after 64 windows");
+
+      // every bin of every pin and threshold of device 0, a sample of the rest
+      confirmed = 0;
+      write_reg(REG_HIST_INDEX, 32'(hist_index(0, 0, 0, 0)));
+      for (int k = 0; k < PINS * 2 * 32; k++) begin
+        read_reg(REG_HIST_DATA, data);
+        if (data != hist.get(k))
+          fail($sformatf("device 0 index %0d reads %0d, model %0d", k, data, hist.get(k)));
+        else if (data != 0)
+          confirmed++;
+      end
+      for (int d = 1; d < 4; d++)
+        for (int k = 0; k < 6; k++)
+          for (int b = 0; b < 32; b += 5)
+            hist_check_field(hist_index(d, (7 * k + d) % PINS, k & 1, b), confirmed, 0);
+      $display("training: %0d nonzero fields confirmed", confirmed);
+
+      // the new window and limit take effect at the next start
+      traffic(1, 1000, 0);
+      start_training();
+      if (model[0].window_cycles != 36 || model[0].hit_limit != 4)
+        fail("model did not take the new settings");
+      wait_windows(6);
+      stop_training();
+
+      // stop and restart: the gates close and open, windows start again at 0
+      wait_core(200);
+      start_training();
+      wait_windows(3);
+      stop_training();
+      traffic(0, 1000, 0);
+      wait_core(300);
+
+      // reset of rck alone with the tracking gate closed
+      wait_core(100);
+      pulse_rck_reset(1, 16);
+      wait_rck(1, 100);
+      write_reg(REG_CONTROL, 32'h2);
+      wait_hist_idle(3000);
+      hist.clear();
+      traffic(1, 1000, 0);
+      start_training();
+      wait_windows(2);
+      stop_training();
+      traffic(0, 1000, 0);
+      wait_core(300);
+      confirmed = 0;
+      for (int n = 0; n < PINS; n += 2)
+        for (int t = 0; t < 2; t++)
+          hist_check_field(hist_index(1, n, t, 0), confirmed, 0);
+    endtask
+
+  endclass
+
+  bench_env env = new();
+
+  // ------------------------------------------------------------------
+  // Main
+
+  initial begin
+    hist = new();
+    for (int d = 0; d < 4; d++) begin
+      model[d] = new(d);
+      cycle[d] = 0;
+      tap_on[d] = 0;
+      valid_permille[d] = 1000;
+      miss_permille[d] = 0;
+      force_miss[d] = 0;
+      miss_on_edc[d] = 0;
+      stray_tags[d] = 0;
+      force_hits_full[d] = 0;
+      rck_port_low[d] = 1;
+      rck_fall_cycle[d] = 0;
+      rck_rise_cycle[d] = 0;
+      return_min[d] = 30;
+      return_span[d] = 30;
+      retry_again_permille[d] = 0;
+      alt_relaxed[d] = 1;
+      quiet_since[d] = -1;
+      last_return_cycle[d] = 0;
+      records_made[d] = 0;
+      session_open[d] = 0;
+      bin_check_on[d] = 0;
+      code_check_from[d] = 64'h7fffffffffffffff;
+      for (int n = 0; n < PINS; n++) begin
+        noise_center[d][n][0] = CODE_UPPER_RESET + $urandom_range(20) - 10;
+        noise_center[d][n][1] = CODE_LOWER_RESET + $urandom_range(20) - 10;
+      end
+      for (int k = 0; k < 16; k++) begin
+        bin_seen[d][k] = '0;
+        code_seen[d][k] = '0;
+      end
+    end
+    debug = $test$plusargs("debug");
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    $display("load per macro at the shortest window (%0d lanes built):", TRACKING_LANES);
+    for (int lanes = 8; lanes <= 32; lanes *= 2)
+      $display("  %s", macro_load_report(lanes, real'(core_ps) / 1000.0, 1.0));
+
+    case (test_name)
+      "workload": env.run_workload();
+      "retries": env.run_retries();
+      "storm": env.run_storm();
+      "axi": env.run_axi();
+      "resets": env.run_resets();
+      "reset_sweep": env.run_reset_sweep();
+      "rck_late": env.run_rck_late();
+      "training": env.run_training();
+      "saturation": env.run_saturation();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+
+    finished = 1;
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    int limit_us;
+    if (!$value$plusargs("watchdog_us=%d", limit_us))
+      limit_us = 200;
+    #(longint'(limit_us) * 1000000);
+    $error("watchdog: run %s did not finish in %0d us", test_name, limit_us);
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+endmodule
