@@ -95,7 +95,11 @@ Reset alone         Effect
 ``core_rst_n``      The top and the core side of every partition reset.
                     Lanes return to the reset codes and all 64 codes are sent
                     again after the reset, so ``phy_code`` returns to the
-                    reset codes. Pending retry requests and records are
+                    reset codes. Training restarts: the partitions see
+                    ``track_enable`` low while the core is in reset, so
+                    each ``rck`` side discards its open window and starts
+                    again with window 0 and bin 0 after the reset.
+                    Pending retry requests and records are
                     discarded. A ``HIST_DATA`` read that waits at the
                     reset is served after it, ahead of the clear sweep, and
                     returns the word as it was. ``sched_retry_valid`` is
@@ -371,10 +375,13 @@ Records arriving while the histogram's regional clock gate is closed wait at
 the record link (``rec_ready`` low) until the gate's registered enable is on;
 any record waiting is one of the terms that open the gate.
 
-Record links of the four devices are served by the count arbiter, which moves
-at most one record per device per cycle into the queue of the record's macro.
-Each macro queue takes one record per cycle, and the devices take turns on
-it. No record is lost at the top: a full queue holds ``rec_ready`` low.
+Record links of the four devices are served by the count arbiter. It holds
+a queue of two records for every device and macro, and moves at most one
+record per device per cycle into that device's queue for the record's
+macro. A link waits only while that queue is full. Each macro takes its
+next record from the device queues in turn, among the devices that have a
+record waiting. No record is lost at the top: a full queue holds
+``rec_ready`` low.
 
 AXI4-Lite registers (``clk_cfg``)
 ----------------------------------

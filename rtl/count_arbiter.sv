@@ -1,10 +1,9 @@
-// Moves records from the four partition links into one queue per histogram
-// macro. The link registers run on the ungated clock, so a record is taken in
-// while the histogram gate is still closed, and a move into a queue happens
-// only while the registered gate enable is on. Each queue takes one record a
-// cycle, and a device that wins a queue keeps its turn for one more record,
-// so that partitions which start a window together settle into a staggered
-// order instead of blocking each other on the same macro.
+// Moves records from the four partition links into the histogram macros. The
+// link registers run on the ungated clock, so a record is taken in while the
+// histogram gate is still closed. Each device has its own small queue per
+// macro, and a link moves its head into the queue of the record's macro in
+// any cycle that the registered gate enable is on and that queue has room.
+// Each macro takes the heads of its four device queues in turn.
 module count_arbiter
   import edc_pkg::*;
 (
@@ -35,8 +34,12 @@ module count_arbiter
 );
 
   localparam int LANE_SHIFT = $clog2(PINS_PER_LANE);
-  localparam int QUEUE_DEPTH = 4;
-  localparam int ENTRY_BITS = 26;
+  localparam int ENTRY_BITS = 24;
+
+  // A partition sends each macro two records in a row and two more 16 cycles
+  // later. With all four devices waiting, a macro serves a device once in 8
+  // cycles, so the first pair has left by the time the second arrives.
+  localparam int QUEUE_DEPTH = 2;
 
   function automatic logic [2:0] macro_of(input logic [4:0] pin);
     return 3'(pin >> LANE_SHIFT);
@@ -59,13 +62,15 @@ module count_arbiter
   logic [DEVICES-1:0]                    link_take;
   logic [DEVICES-1:0][2:0]               link_macro;
   logic [DEVICES-1:0][ENTRY_BITS-1:0]    link_entry;
-  logic [MACROS-1:0][DEVICES-1:0]        grant;
+  logic [MACROS-1:0][DEVICES-1:0]        queue_full;
+  logic [MACROS-1:0][DEVICES-1:0]        queue_waiting;
+  logic [MACROS-1:0][DEVICES-1:0]        queue_take;
+  logic [MACROS-1:0][DEVICES-1:0][ENTRY_BITS-1:0] queue_head;
 
   // link registers with skid
   for (genvar device = 0; device < DEVICES; device++) begin : g_link
     logic       accept;
     logic       main_free;
-    logic       taken;
     logic [4:0] pin;
 
     assign accept = rec_valid[device] && rec_ready[device];
@@ -97,104 +102,82 @@ module count_arbiter
     // record: pin [26:22], threshold [21], bin [20:16], count [15:0]
     assign pin = link_data[device][26:22];
     assign link_macro[device] = macro_of(pin);
-    assign link_entry[device] = {2'(device), row_of(pin), link_data[device][21], link_data[device][20:18],
+    assign link_entry[device] = {row_of(pin), link_data[device][21], link_data[device][20:18],
                                  link_data[device][17:16], link_data[device][15:0]};
 
-    always_comb begin
-      taken = 1'b0;
-      for (int macro = 0; macro < MACROS; macro++) begin
-        taken = taken || grant[macro][device];
-      end
-    end
-
-    assign link_take[device] = taken;
+    assign link_take[device] = link_valid[device] && clock_enable
+                               && !queue_full[link_macro[device]][device];
   end
 
-  // macro queues
-  for (genvar macro = 0; macro < MACROS; macro++) begin : g_queue
-    logic [DEVICES-1:0]                      request;
-    logic [1:0]                              turn;
-    logic                                    turn_second;
-    logic [1:0]                              winner;
-    logic [DEVICES-1:0]                      macro_grant;
-    logic                                    push;
-    logic [ENTRY_BITS-1:0]                   push_entry;
-    logic [QUEUE_DEPTH-1:0][ENTRY_BITS-1:0]  storage;
-    logic [1:0]                              write_pointer;
-    logic [1:0]                              read_pointer;
-    logic [2:0]                              fill;
-    logic                                    full;
+  // device queues
+  for (genvar macro = 0; macro < MACROS; macro++) begin : g_macro
+    for (genvar device = 0; device < DEVICES; device++) begin : g_device
+      logic                                    push;
+      logic [QUEUE_DEPTH-1:0][ENTRY_BITS-1:0]  storage;
+      logic                                    write_pointer;
+      logic                                    read_pointer;
+      logic [1:0]                              fill;
 
-    // A full queue still takes a record in the cycle that its macro pops one.
-    assign full = fill == 3'(QUEUE_DEPTH) && !queue_pop[macro];
+      assign push = link_take[device] && link_macro[device] == 3'(macro);
 
-    always_comb begin
-      for (int device = 0; device < DEVICES; device++) begin
-        request[device] = link_valid[device] && link_macro[device] == 3'(macro) && !full;
+      always_ff @(posedge clk_hist) begin
+        if (rst) begin
+          write_pointer <= 1'b0;
+          read_pointer <= 1'b0;
+          fill <= 2'd0;
+        end else begin
+          if (push) begin
+            write_pointer <= !write_pointer;
+          end
+          if (queue_take[macro][device]) begin
+            read_pointer <= !read_pointer;
+          end
+          fill <= fill + 2'(push) - 2'(queue_take[macro][device]);
+        end
       end
-    end
 
-    // The first requesting device from the turn on wins.
+      always_ff @(posedge clk_hist) begin
+        if (push) begin
+          storage[write_pointer] <= link_entry[device];
+        end
+      end
+
+      assign queue_full[macro][device] = fill == 2'(QUEUE_DEPTH);
+      assign queue_waiting[macro][device] = fill != 2'd0;
+      assign queue_head[macro][device] = storage[read_pointer];
+    end
+  end
+
+  // macro turns
+  for (genvar macro = 0; macro < MACROS; macro++) begin : g_turn
+    logic [1:0]            turn;
+    logic [1:0]            winner;
+    logic [ENTRY_BITS-1:0] entry;
+
+    // The first waiting device from the turn on wins.
     always_comb begin
       winner = turn;
       for (int offset = DEVICES - 1; offset >= 0; offset--) begin
-        if (request[2'(turn + 2'(offset))]) begin
+        if (queue_waiting[macro][2'(turn + 2'(offset))]) begin
           winner = 2'(turn + 2'(offset));
         end
       end
     end
 
-    assign push = |request && clock_enable;
-    assign macro_grant = push ? DEVICES'(1) << winner : '0;
-    assign grant[macro] = macro_grant;
-
-    always_comb begin
-      push_entry = '0;
-      for (int device = 0; device < DEVICES; device++) begin
-        push_entry = push_entry | ({ENTRY_BITS{macro_grant[device]}} & link_entry[device]);
-      end
-    end
-
-    // A winner keeps the turn for a second record, then passes it on.
     always_ff @(posedge clk_hist) begin
       if (rst) begin
         turn <= 2'd0;
-        turn_second <= 1'b0;
-      end else if (push) begin
-        if (winner == turn && turn_second) begin
-          turn <= winner + 2'd1;
-          turn_second <= 1'b0;
-        end else begin
-          turn <= winner;
-          turn_second <= 1'b1;
-        end
+      end else if (queue_pop[macro]) begin
+        turn <= winner + 2'd1;
       end
     end
 
-    always_ff @(posedge clk_hist) begin
-      if (rst) begin
-        write_pointer <= 2'd0;
-        read_pointer <= 2'd0;
-        fill <= 3'd0;
-      end else begin
-        if (push) begin
-          write_pointer <= write_pointer + 2'd1;
-        end
-        if (queue_pop[macro]) begin
-          read_pointer <= read_pointer + 2'd1;
-        end
-        fill <= fill + 3'(push) - 3'(queue_pop[macro]);
-      end
-    end
-
-    always_ff @(posedge clk_hist) begin
-      if (push) begin
-        storage[write_pointer] <= push_entry;
-      end
-    end
-
-    assign queue_valid[macro] = fill != 3'd0;
-    assign {queue_address[macro], queue_field[macro], queue_count[macro]} = storage[read_pointer];
+    assign queue_take[macro] = queue_pop[macro] ? DEVICES'(1) << winner : '0;
+    assign entry = queue_head[macro][winner];
+    assign queue_valid[macro] = |queue_waiting[macro];
+    assign queue_address[macro] = {winner, entry[23:18]};
+    assign queue_field[macro] = entry[17:16];
+    assign queue_count[macro] = entry[15:0];
   end
 
   // Records offered by the partitions count too: this saves a cycle of gate

@@ -44,8 +44,7 @@ module histogram_bank (
   logic        chip_enable;
   logic [63:0] read_data;
   logic [63:0] write_data;
-  logic [16:0] field_sum;
-  logic [15:0] field_saturated;
+  logic [3:0][16:0] field_sum;
 
   // slot selection
   assign slot_free = !slot_valid || slot_write_phase;
@@ -111,9 +110,7 @@ module histogram_bank (
     .read_data(read_data)
   );
 
-  // Read data to write data is the critical path of the top: keep it to the
-  // field select, the saturating add and the merge. The field is held one-hot
-  // to keep a decoder off that path.
+  // read field for AXI
   always_comb begin
     read_field = 16'd0;
     for (int field = 0; field < 4; field++) begin
@@ -121,15 +118,16 @@ module histogram_bank (
     end
   end
 
-  assign field_sum = {1'b0, read_field} + {1'b0, slot_count};
-  assign field_saturated = field_sum[16] ? 16'hffff : field_sum[15:0];
-
+  // Read data to write data is the critical path of the top. The count is
+  // added to all four fields at once, each saturating on its own carry, so the
+  // field select is left to one 2:1 choice per field at the end.
   always_comb begin
     for (int field = 0; field < 4; field++) begin
+      field_sum[field] = {1'b0, read_data[16 * field +: 16]} + {1'b0, slot_count};
       if (slot_sweep) begin
         write_data[16 * field +: 16] = 16'd0;
       end else if (slot_field_select[field]) begin
-        write_data[16 * field +: 16] = field_saturated;
+        write_data[16 * field +: 16] = field_sum[field][16] ? 16'hffff : field_sum[field][15:0];
       end else begin
         write_data[16 * field +: 16] = read_data[16 * field +: 16];
       end
