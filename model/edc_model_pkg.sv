@@ -136,6 +136,7 @@ package edc_model_pkg;
   class hist_model;
     int unsigned count[HIST_FIELDS];
     int unsigned previous[HIST_FIELDS];
+    bit unknown[HIST_FIELDS];
 
     function new();
       clear();
@@ -145,7 +146,17 @@ package edc_model_pkg;
       foreach (count[i]) begin
         count[i] = 0;
         previous[i] = 0;
+        unknown[i] = 1'b0;
       end
+    endfunction
+
+    // An update that a clear sweep may or may not have erased
+    function void add_unknown(int device, int pin, int threshold, int bin);
+      unknown[hist_index(device, pin, threshold, bin)] = 1'b1;
+    endfunction
+
+    function bit known(int index);
+      return !unknown[index % HIST_FIELDS];
     endfunction
 
     function void add(int device, int pin, int threshold, int bin, int unsigned value);
@@ -247,6 +258,15 @@ package edc_model_pkg;
     function void core_reset();
       reset_codes();
       training = 1'b0;
+    endfunction
+
+    // Core reset while training goes on: the codes return to their reset
+    // values, the limit is taken again, and counting resumes with the first
+    // window whose start the core side sees after its reset.
+    function void core_restart(longint first_window, int limit);
+      reset_codes();
+      hit_limit = limit;
+      next_window = first_window;
     endfunction
 
     function word_result_t word(logic [TAP_BITS-1:0] data, logic [15:0] edc);

@@ -9,7 +9,7 @@ module edc_monitor_tb;
 
   localparam int RCK_PS = 1000;
   localparam int P = PINS / TRACKING_LANES;
-  localparam int STORAGE_PER_DEVICE = MISS_FIFO_DEPTH + 3;
+  localparam int STORAGE_PER_DEVICE = MISS_FIFO_DEPTH + 5;
 
   // register map
   localparam logic [11:0] REG_ID = 12'h000;
@@ -31,9 +31,31 @@ module edc_monitor_tb;
 
   logic clk_core = 1'b0;
   logic [3:0] rck = '0;
-  logic core_rst_n = 1'b0;
-  logic cfg_rst_n = 1'b0;
-  logic [3:0] rck_rst_n = '0;
+  logic core_rst_n;
+  logic cfg_rst_n;
+  logic [3:0] rck_rst_n;
+  logic core_rst_next = 1'b0;
+  logic cfg_rst_next = 1'b0;
+  logic [3:0] rck_rst_next = '0;
+  event reset_update;
+
+  // Resets fall from unknown at power-up, as at a real pin. A nonblocking
+  // assignment lets every reset synchronizer wait for the edge first.
+  // Later values come from the procedures through reset_update and are
+  // written here: Verilator passes a write made in a class method on through
+  // a port only at the next clock edge, which hides an asynchronous
+  // assertion while that clock is stopped.
+  initial begin
+    core_rst_n <= 1'b0;
+    cfg_rst_n <= 1'b0;
+    rck_rst_n <= '0;
+    forever begin
+      @(reset_update);
+      core_rst_n = core_rst_next;
+      cfg_rst_n = cfg_rst_next;
+      rck_rst_n = rck_rst_next;
+    end
+  end
 
   initial begin
     real period_ns;
@@ -50,10 +72,10 @@ module edc_monitor_tb;
   for (genvar gd = 0; gd < 4; gd++) begin : g_rck
     initial begin
       #1;
-      while (!rck_run[gd])
-        #100;
       #(rck_phase_ps[gd]);
       forever begin
+        while (!rck_run[gd])
+          #100;
         rck[gd] = 1'b1;
         #(RCK_PS / 2);
         rck[gd] = 1'b0;
@@ -234,7 +256,6 @@ module edc_monitor_tb;
   bit recent_valid [4][8];
   bit recent_miss [4][8];
 
-
   // training sessions
   bit session_open [4];
   longint session_write_cycle [4];
@@ -406,23 +427,16 @@ module edc_monitor_tb;
   // ------------------------------------------------------------------
   // PHY model
 
-
-
-
   int records_made [4];
+  bit hist_settled = 1;
+  bit collect_records = 0;
+  int collected [$];
+  bit restart_watch [4];
   bit probe_release [4];
   bit hold_returns = 0;
-  int cfg_first_edge;
   longint words_sent [4];
   longint cycles_on [4];
   longint words_off [4];
-
-
-
-
-
-
-
 
   for (genvar gd = 0; gd < 4; gd++) begin : g_phy
     initial begin
@@ -438,62 +452,30 @@ module edc_monitor_tb;
   endfunction
 
   // ------------------------------------------------------------------
-  // AXI4-Lite master, on clk_cfg edges
-
-
-
-
-
-
-
-
-  // ------------------------------------------------------------------
-  // Helpers for the runs
-
-
-
-
-
-
-
-
-
-
-
-
-
-
-  // ------------------------------------------------------------------
-  // Resets
-
-
-
-
-
-
-  // ------------------------------------------------------------------
-  // Runs
-
-
-
-
-
-
-
-
-
-
-
-
-
-
-
-
-
-  // ------------------------------------------------------------------
   // Bench procedures
 
   class bench_env;
+
+    // reset ports
+    function void drive_core_reset(logic value);
+      core_rst_next = value;
+      -> reset_update;
+    endfunction
+
+    function void drive_cfg_reset(logic value);
+      cfg_rst_next = value;
+      -> reset_update;
+    endfunction
+
+    function void drive_rck_resets(logic [3:0] value);
+      rck_rst_next = value;
+      -> reset_update;
+    endfunction
+
+    function void drive_rck_reset(int d, logic value);
+      rck_rst_next[d] = value;
+      -> reset_update;
+    endfunction
 
     function void mark_optional_after(int d, longint from_ps);
       for (int i = 0; i < expect_q[d].size(); i++)
@@ -565,7 +547,12 @@ module edc_monitor_tb;
       end
       while (model[d].records.size() > 0) begin
         rec = model[d].records.pop_front();
-        hist.add(rec.device, rec.pin, rec.threshold, rec.bin, rec.count);
+        if (hist_settled) begin
+          hist.add(rec.device, rec.pin, rec.threshold, rec.bin, rec.count);
+          if (collect_records)
+            collected.push_back(hist_index(rec.device, rec.pin, rec.threshold, rec.bin));
+        end else
+          hist.add_unknown(rec.device, rec.pin, rec.threshold, rec.bin);
         records_made[d]++;
       end
     endfunction
@@ -623,6 +610,19 @@ module edc_monitor_tb;
           fail($sformatf("device %0d cycle %0d: phy_scan_bin moved from %0d to %0d at a training start", d, c, last_bin[d], seen));
         if (model[d].origin_known && model[d].origin < session_write_cycle[d])
           fail($sformatf("device %0d: training started in cycle %0d, before it was enabled", d, model[d].origin));
+      end
+      // Training must go on across a core reset. A return to bin 0 is
+      // reported once, and the model then follows a new session from there,
+      // so that the other checks of the run stay in force.
+      if (restart_watch[d] && session_open[d] && model[d].origin_known && seen == 0 && last_bin[d] != 0
+          && model[d].expected_bin(c) != 0) begin
+        fail($sformatf("device %0d cycle %0d: phy_scan_bin returned to 0 in window %0d after a core reset, with training on",
+                       d, c, (c - model[d].origin) / model[d].window_cycles));
+        restart_watch[d] = 0;
+        model[d].stop(c);
+        take_model_output(d);
+        model[d].start(reg_window, reg_hit_limit);
+        model[d].set_origin(c);
       end
       if (bin_check_on[d]) begin
         if (session_open[d] && model[d].origin_known && !model[d].stopped) begin
@@ -741,11 +741,13 @@ module edc_monitor_tb;
     endfunction
 
     // Word acceptance by the rck side, from the port's history:
-    // 0 ignored, 1 counted, 2 either
+    // 0 ignored, 1 counted, 2 either. The word driven in cycle c is registered
+    // at edge c + 1, and rck_rise_cycle is the first edge that sees the port
+    // high, so the fourth edge takes the word of cycle rck_rise_cycle + 2.
     function int word_fate(int d, longint c);
       if (rck_port_low[d])
         return (c <= rck_fall_cycle[d] + 2) ? 2 : 0;
-      if (c < rck_rise_cycle[d] + 3)
+      if (c < rck_rise_cycle[d] + 2)
         return (c <= rck_fall_cycle[d] + 2) ? 2 : 0;
       return 1;
     endfunction
@@ -800,9 +802,6 @@ module edc_monitor_tb;
 
       #150;
       valid = tap_on[d] && ($urandom_range(999) < valid_permille[d]);
-      // the last cycle in reset is left empty except by the run that probes it
-      if (c == rck_rise_cycle[d] + 2 && !probe_release[d])
-        valid = 0;
       retry = 0;
       stray = 0;
       if (!probe_release[d] && !hold_returns && return_due[d].size() > 0 && return_due[d][0] <= c) begin
@@ -1166,7 +1165,10 @@ module edc_monitor_tb;
       if (reg_hist_index != index)
         write_reg(REG_HIST_INDEX, 32'(index));
       read_reg(REG_HIST_DATA, data);
-      if (data[31:16] != 16'd0 || data[15:0] != 16'(hist.get(index))) begin
+      if (!hist.known(index)) begin
+        if (data[31:16] != 16'd0)
+          fail($sformatf("histogram index 0x%04h reads 0x%08h, above 16 bits", index, data));
+      end else if (data[31:16] != 16'd0 || data[15:0] != 16'(hist.get(index))) begin
         fail($sformatf("histogram index 0x%04h (device %0d pin %0d threshold %0d bin %0d) reads %0d, model %0d",
                        index, index >> 11, (index >> 6) & 31, (index >> 5) & 1, index & 31, data, hist.get(index)));
       end else if (data[15:0] != 0) begin
@@ -1198,11 +1200,11 @@ module edc_monitor_tb;
     endfunction
 
     task pulse_core_reset(int cycles);
-      core_rst_n = 1'b0;
+      drive_core_reset(1'b0);
       core_reset_begin();
       wait_core(cycles);
       #37;
-      core_rst_n = 1'b1;
+      drive_core_reset(1'b1);
       for (int d = 0; d < 4; d++) begin
         model[d].core_reset();
         session_open[d] = 0;
@@ -1218,14 +1220,21 @@ module edc_monitor_tb;
     task pulse_rck_reset(int d, int cycles);
       wait_rck(d, 1);
       #211;
-      rck_rst_n[d] = 1'b0;
+      rck_reset_assert(d);
+      wait_rck(d, cycles);
+      #300;
+      rck_reset_release(d);
+    endtask
+
+    function void rck_reset_assert(int d);
+      drive_rck_reset(d, 1'b0);
       if (debug)
         $display("[%0t] device %0d: rck reset asserted", $time, d);
       relax_alt(d);
-      alt_wait_ps[d].delete();
-      wait_rck(d, cycles);
-      #300;
-      rck_rst_n[d] = 1'b1;
+    endfunction
+
+    function void rck_reset_release(int d);
+      drive_rck_reset(d, 1'b1);
       if (session_open[d]) begin
         model[d].stop(rck_fall_cycle[d]);
         take_model_output(d);
@@ -1240,18 +1249,33 @@ module edc_monitor_tb;
       end else begin
         session_open[d] = 0;
       end
+    endfunction
+
+    // Reset of one rck domain with its clock stopped, so that only the core
+    // side's view can hide the drop flags
+    task stopped_rck_reset(int d, logic [31:0] expected, string what);
+      wait_rck(d, 1);
+      rck_run[d] = 0;
+      wait_core(4);
+      rck_reset_assert(d);
+      wait_core(8);
+      expect_status(expected, what);
+      rck_run[d] = 1;
+      wait_rck(d, 16);
+      #300;
+      rck_reset_release(d);
     endtask
 
     task power_on();
-      core_rst_n = 1'b0;
-      cfg_rst_n = 1'b0;
-      rck_rst_n = '0;
+      drive_core_reset(1'b0);
+      drive_cfg_reset(1'b0);
+      drive_rck_resets('0);
       core_zone_open = 1;
       wait_core(24);
       #50;
-      core_rst_n = 1'b1;
-      cfg_rst_n = 1'b1;
-      rck_rst_n = '1;
+      drive_core_reset(1'b1);
+      drive_cfg_reset(1'b1);
+      drive_rck_resets('1);
       after_full_reset();
     endtask
 
@@ -1493,11 +1517,43 @@ module edc_monitor_tb;
       if (!status[4 + d])
         fail("miss_drop is not sticky");
       traffic(1, 1000, 0);
-      pulse_rck_reset(d, 16);
+      stopped_rck_reset(d, 32'h0, "miss_drop with the device's rck stopped in reset");
       wait_rck(d, 80);
       traffic(0, 1000, 0);
       expect_status(32'h0, "miss_drop after the device's reset");
       $display("FIGURE storm_requests %0d", requests_seen[d]);
+      hit_overflow();
+    endtask
+
+    // A clk_core slower than rck overflows the hit FIFO of every device. The
+    // training of this phase is not checked, only the hit_drop flags: set,
+    // read as 0 while the core side sees the rck side in reset, and cleared
+    // by that reset.
+    task hit_overflow();
+      int nominal_ps;
+      logic [31:0] status;
+      nominal_ps = core_ps;
+      for (int d = 0; d < 4; d++) begin
+        bin_check_on[d] = 0;
+        code_check_from[d] = 64'h7fffffffffffffff;
+      end
+      traffic(1, 1000, 0);
+      core_ps = 2300;
+      write_reg(REG_CONTROL, 32'h1);
+      wait_rck(0, 200);
+      write_reg(REG_CONTROL, 32'h0);
+      core_ps = nominal_ps;
+      traffic(0, 1000, 0);
+      wait_core(100);
+      read_reg(REG_STATUS, status);
+      if (status[7:0] != 8'h0F)
+        fail($sformatf("STATUS 0x%08h after the hit FIFOs overflowed, expected hit_drop on every device", status));
+      stopped_rck_reset(1, {status[31:8], 8'h0D}, "hit_drop with rck of device 1 stopped in reset");
+      pulse_rck_reset(3, 16);
+      wait_rck(3, 40);
+      read_reg(REG_STATUS, status);
+      if (status[7:0] != 8'h05)
+        fail($sformatf("STATUS 0x%08h after the resets of devices 1 and 3, expected hit_drop of devices 0 and 2", status));
     endtask
 
     task run_axi();
@@ -1841,6 +1897,8 @@ module edc_monitor_tb;
       traffic(0, 1000, 0);
       wait_rck(0, 40);
 
+      hist_read_across_core_reset();
+
       // core reset alone in mid-traffic: codes back to reset, counters go on
       traffic(1, 900, 5);
       pulse_core_reset(16);
@@ -1851,6 +1909,7 @@ module edc_monitor_tb;
       wait_rck(0, 40);
       check_stats("core reset alone");
       expect_reg(REG_ALT_OFFSET, 32'h33, "AXI register after a core reset");
+      core_reset_in_training();
 
       // cfg reset alone with a write in progress
       cfg_edge();
@@ -1863,7 +1922,7 @@ module edc_monitor_tb;
       s_axi_bready = 1;
       cfg_edge();
       #200;
-      cfg_rst_n = 0;
+      drive_cfg_reset(0);
       wait_core(3);
       for (int k = 0; k < 16; k++) begin
         @(posedge clk_core);
@@ -1876,7 +1935,7 @@ module edc_monitor_tb;
       s_axi_wvalid = 0;
       s_axi_bready = 0;
       #137;
-      cfg_rst_n = 1;
+      drive_cfg_reset(1);
       reg_track = 0;
       reg_window = 36;
       reg_hit_limit = 8;
@@ -1892,14 +1951,17 @@ module edc_monitor_tb;
       wait_rck(0, 50);
       traffic(0, 1000, 0);
       sched_ready_permille = 1000;
-      core_rst_n = 0;
-      cfg_rst_n = 0;
-      rck_rst_n = '0;
+      drive_core_reset(0);
+      drive_cfg_reset(0);
+      drive_rck_resets('0);
       core_reset_begin();
+      // phy_code returns to the reset codes at the crossing initialization
+      for (int k = 0; k < 4; k++)
+        code_check_from[k] = 64'h7fffffffffffffff;
       wait_rck(0, 17);
-      core_rst_n = 1;
-      cfg_rst_n = 1;
-      rck_rst_n = '1;
+      drive_core_reset(1);
+      drive_cfg_reset(1);
+      drive_rck_resets('1);
       after_full_reset();
       for (int k = 0; k < 4; k++)
         rck_port_low[k] = 0;
@@ -1925,19 +1987,21 @@ module edc_monitor_tb;
           hist_check_field(hist_index(k, n, n & 1, (n & 1) ? 1 : 0), confirmed, 0);
     endtask
 
-    // A miss in the first cycle after the rck reset ends gets seq_number 0
+    // Misses on the words registered at the third and fourth edges after the
+    // rck reset port rises: only the second is taken, with sequence 0.
     task first_word_after_rck_reset(int d);
+      int queued;
       wait_rck(d, 1);
       #211;
-      rck_rst_n[d] = 0;
+      drive_rck_reset(d, 0);
       relax_alt(d);
       wait_rck(d, 16);
       #300;
-      rck_rst_n[d] = 1;
+      drive_rck_reset(d, 1);
       model[d].rck_reset();
       probe_release[d] = 1;
       wait_rck(d, 1);
-      while (cycle[d] < rck_rise_cycle[d] + 2) begin
+      while (cycle[d] < rck_rise_cycle[d] + 1) begin
         @(posedge rck[d]);
         #1;
       end
@@ -1945,13 +2009,14 @@ module edc_monitor_tb;
       tap_on[d] = 1;
       valid_permille[d] = 1000;
       miss_permille[d] = 0;
+      force_miss[d] = 2;
+      queued = expect_q[d].size();
       @(posedge rck[d]);
-      #100;
-      force_miss[d] = 1;
       @(posedge rck[d]);
       #800;
-      if (expect_q[d].size() == 0 || expect_q[d][expect_q[d].size() - 1].seq_number != 0)
-        fail("bench: probe miss not placed in the first cycle after the rck reset");
+      if (expect_q[d].size() != queued + 1 || expect_q[d][queued].seq_number != 0
+          || expect_q[d][queued].word_cycle != rck_rise_cycle[d] + 2)
+        fail("bench: probe misses not placed at the third and fourth edges after the rck reset");
       wait_rck(d, 5);
       tap_on[d] = 0;
       probe_release[d] = 0;
@@ -1959,6 +2024,160 @@ module edc_monitor_tb;
       // a plain reset brings the numbering back in step whatever the probe found
       pulse_rck_reset(d, 16);
       wait_rck(d, 40);
+    endtask
+
+    // A HIST_DATA read accepted while the core is in reset waits for it and
+    // is served ahead of the clear sweep, with the word as it was. The field
+    // is taken from the first word of macro 0, which the sweep clears first.
+    task hist_read_across_core_reset();
+      logic [31:0] data;
+      int index;
+      int unsigned expected;
+      int edges;
+      int confirmed;
+      index = -1;
+      expected = 0;
+      for (int n = 0; n < 16; n += 2)
+        for (int b = 0; b < 4; b++)
+          if (hist.get(hist_index(0, n, 0, b)) > expected) begin
+            index = hist_index(0, n, 0, b);
+            expected = hist.get(index);
+          end
+      if (index < 0) begin
+        fail("bench: no counted field in the first word of macro 0");
+        return;
+      end
+      write_reg(REG_HIST_INDEX, 32'(index));
+
+      drive_core_reset(0);
+      core_reset_begin();
+      wait_core(3);
+      cfg_edge();
+      #100;
+      s_axi_araddr = REG_HIST_DATA;
+      s_axi_arvalid = 1;
+      s_axi_rready = 0;
+      do
+        cfg_edge();
+      while (!snap_arready);
+      #100;
+      s_axi_arvalid = 0;
+      reg_hist_index = (reg_hist_index + 1) % 8192;
+      for (int k = 0; k < 14; k++) begin
+        @(posedge clk_core);
+        if (s_axi_rvalid)
+          fail("HIST_DATA read served while the core is in reset");
+      end
+      #37;
+      drive_core_reset(1);
+      for (int d = 0; d < 4; d++) begin
+        model[d].core_reset();
+        session_open[d] = 0;
+        code_reset_entries(d, cycle[d], cycle[d] + 70);
+      end
+
+      edges = 0;
+      do begin
+        cfg_edge();
+        edges++;
+      end while (!snap_rvalid && edges < 40);
+      if (!snap_rvalid)
+        fail("HIST_DATA read not served after the core reset");
+      else if (snap_rdata != 32'(expected))
+        fail($sformatf("HIST_DATA read across a core reset (index 0x%04h) returned %0d, expected %0d",
+                       index, snap_rdata, expected));
+      #100;
+      s_axi_rready = 1;
+      cfg_edge();
+      #100;
+      s_axi_rready = 0;
+      hist.clear();
+      wait_core(6);
+      prev_offer_valid = 0;
+      wait_core(4);
+      core_zone_open = 0;
+      read_reg(REG_STATUS, data);
+      if (!data[16])
+        fail("hist_busy not set after a core reset");
+      wait_hist_idle(3000);
+      confirmed = 0;
+      hist_check_field(index, confirmed, 0);
+    endtask
+
+    // Core reset alone while training goes on. The lanes return to the reset
+    // codes and send them again, the hit limit written during training is
+    // taken on leaving reset, and the window open at the reset gives nothing.
+    // The reset is placed well inside one window of every device, so that
+    // the window after it is the first counted. Records that may meet the
+    // clear sweep are not compared.
+    task core_reset_in_training();
+      longint phase;
+      longint open_window [4];
+      int confirmed;
+      write_reg(REG_WINDOW, 32'd100);
+      write_reg(REG_HIT_LIMIT, 32'd8);
+      traffic(1, 1000, 3);
+      start_training();
+      wait_windows(3);
+      write_reg(REG_HIT_LIMIT, 32'd24);
+      forever begin
+        @(posedge rck[0]);
+        phase = (cycle[0] - model[0].origin - PHY_LATENCY) % model[0].window_cycles;
+        if (phase >= 12 && phase <= 16)
+          break;
+      end
+      drive_core_reset(0);
+      core_reset_begin();
+      if (debug)
+        $display("[%0t] core reset in training, device 0 cycle %0d, origin %0d", $time, cycle[0], model[0].origin);
+      for (int d = 0; d < 4; d++) begin
+        open_window[d] = (cycle[d] - model[d].origin - PHY_LATENCY) / model[d].window_cycles;
+        if ((cycle[d] - model[d].origin - PHY_LATENCY) % model[d].window_cycles < 8)
+          fail($sformatf("bench: core reset too early in window %0d of device %0d", open_window[d], d));
+      end
+      for (int d = 0; d < 4; d++)
+        restart_watch[d] = 1;
+      wait_core(16);
+      #37;
+      drive_core_reset(1);
+      hist.clear();
+      hist_settled = 0;
+      for (int d = 0; d < 4; d++) begin
+        if ((cycle[d] - model[d].origin - PHY_LATENCY) % model[d].window_cycles > model[d].window_cycles - 30
+            || (cycle[d] - model[d].origin - PHY_LATENCY) / model[d].window_cycles != open_window[d])
+          fail($sformatf("bench: core reset not inside window %0d of device %0d", open_window[d], d));
+        take_model_output(d);
+        if (model[d].next_window != open_window[d])
+          fail($sformatf("bench: device %0d model at window %0d, reset in window %0d", d, model[d].next_window, open_window[d]));
+        model[d].core_restart(open_window[d] + 1, reg_hit_limit);
+        code_reset_entries(d, cycle[d], cycle[d] + 70);
+      end
+      wait_core(6);
+      prev_offer_valid = 0;
+      wait_core(4);
+      core_zone_open = 0;
+      wait_hist_idle(3000);
+      for (int d = 0; d < 4; d++)
+        take_model_output(d);
+      hist_settled = 1;
+      collected.delete();
+      collect_records = 1;
+      wait_windows(int'(model[0].next_window) + 8);
+      stop_training();
+      collect_records = 0;
+      for (int d = 0; d < 4; d++)
+        restart_watch[d] = 0;
+      traffic(0, 1000, 0);
+      drain_retries(2000);
+      wait_core(200);
+
+      // every third record of the windows after the sweep
+      confirmed = 0;
+      for (int i = 0; i < collected.size(); i += 3)
+        hist_check_field(collected[i], confirmed, 0);
+      if (confirmed < 100)
+        fail($sformatf("bench: only %0d fields confirmed after the core reset in training", confirmed));
+      $display("resets: %0d fields confirmed after a core reset in training", confirmed);
     endtask
 
     // A miss arriving as the core reset ends is requested
@@ -1986,7 +2205,9 @@ module edc_monitor_tb;
       edges = 0;
       aw_done = 0;
       w_done = 0;
-      while (!(aw_done && w_done)) begin
+      // No break in this loop: Verilator clears the locals of a class task
+      // after a timed loop that holds one and ends on its condition.
+      while (!(aw_done && w_done) && edges <= 30) begin
         cfg_edge();
         edges = edges + 1;
         if (debug)
@@ -2003,13 +2224,10 @@ module edc_monitor_tb;
           s_axi_awvalid = 0;
         if (w_done)
           s_axi_wvalid = 0;
-        if (edges > 30) begin
-          fail("AXI write after cfg reset never accepted");
-          break;
-        end
       end
-      cfg_first_edge = edges;
-      $display("resets: first AXI write after cfg_rst_n taken at clk_cfg edge %0d", cfg_first_edge);
+      if (!(aw_done && w_done))
+        fail("AXI write after cfg reset never accepted");
+      $display("resets: first AXI write after cfg_rst_n taken at clk_cfg edge %0d", edges);
       note_write(REG_HIT_LIMIT, 32'd21, 4'hF);
       do
         cfg_edge();
@@ -2033,27 +2251,28 @@ module edc_monitor_tb;
         int d;
         d = k % 4;
         traffic(1, 900, 5);
-        core_rst_n = 0;
-        rck_rst_n[d] = 0;
+        drive_core_reset(0);
+        drive_rck_reset(d, 0);
         core_reset_begin();
         relax_alt(d);
         wait_core(20);
         #(k * 117);
         if (k < 4) begin
-          core_rst_n = 1;
+          drive_core_reset(1);
           wait_core(1 + k % 2);
           #(k * 31);
-          rck_rst_n[d] = 1;
+          drive_rck_reset(d, 1);
         end else begin
-          rck_rst_n[d] = 1;
+          drive_rck_reset(d, 1);
           wait_rck(d, 1 + k % 2);
           #(k * 31);
-          core_rst_n = 1;
+          drive_core_reset(1);
         end
         wait_core(8);
-        rck_rst_n[d] = 0;
+        drive_rck_reset(d, 0);
         wait_rck(d, 16);
-        rck_rst_n[d] = 1;
+        #300;
+        drive_rck_reset(d, 1);
         model[d].rck_reset();
         for (int j = 0; j < 4; j++) begin
           model[j].core_reset();
@@ -2111,17 +2330,17 @@ module edc_monitor_tb;
       int confirmed;
       for (int d = 0; d < 4; d++)
         rck_run[d] = 0;
-      core_rst_n = 0;
-      cfg_rst_n = 0;
-      rck_rst_n = '0;
+      drive_core_reset(0);
+      drive_cfg_reset(0);
+      drive_rck_resets('0);
       wait_core(24);
-      core_rst_n = 1;
-      cfg_rst_n = 1;
+      drive_core_reset(1);
+      drive_cfg_reset(1);
       wait_core(40);
       for (int d = 0; d < 4; d++)
         rck_run[d] = 1;
       wait_rck(3, 20);
-      rck_rst_n = '1;
+      drive_rck_resets('1);
       after_full_reset();
       for (int d = 0; d < 4; d++)
         rck_port_low[d] = 0;
