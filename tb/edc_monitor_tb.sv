@@ -432,6 +432,7 @@ module edc_monitor_tb;
   bit collect_records = 0;
   int collected [$];
   bit restart_watch [4];
+  bit restart_seen [4];
   bit probe_release [4];
   bit hold_returns = 0;
   longint words_sent [4];
@@ -611,14 +612,14 @@ module edc_monitor_tb;
         if (model[d].origin_known && model[d].origin < session_write_cycle[d])
           fail($sformatf("device %0d: training started in cycle %0d, before it was enabled", d, model[d].origin));
       end
-      // Training must go on across a core reset. A return to bin 0 is
-      // reported once, and the model then follows a new session from there,
-      // so that the other checks of the run stay in force.
+      // A core reset restarts training, so the bin returns to 0 once after
+      // it and the model follows a new session from there.
       if (restart_watch[d] && session_open[d] && model[d].origin_known && seen == 0 && last_bin[d] != 0
           && model[d].expected_bin(c) != 0) begin
-        fail($sformatf("device %0d cycle %0d: phy_scan_bin returned to 0 in window %0d after a core reset, with training on",
-                       d, c, (c - model[d].origin) / model[d].window_cycles));
+        if (debug)
+          $display("device %0d cycle %0d: training restarted after the core reset", d, c);
         restart_watch[d] = 0;
+        restart_seen[d] = 1;
         model[d].stop(c);
         take_model_output(d);
         model[d].start(reg_window, reg_hit_limit);
@@ -2105,8 +2106,9 @@ module edc_monitor_tb;
     endtask
 
     // Core reset alone while training goes on. The lanes return to the reset
-    // codes and send them again, the hit limit written during training is
-    // taken on leaving reset, and the window open at the reset gives nothing.
+    // codes and send them again, training restarts from window 0 with the
+    // hit limit written during training, and the window open at the reset
+    // gives nothing.
     // The reset is placed well inside one window of every device, so that
     // the window after it is the first counted. Records that may meet the
     // clear sweep are not compared.
@@ -2135,8 +2137,10 @@ module edc_monitor_tb;
         if ((cycle[d] - model[d].origin - PHY_LATENCY) % model[d].window_cycles < 8)
           fail($sformatf("bench: core reset too early in window %0d of device %0d", open_window[d], d));
       end
-      for (int d = 0; d < 4; d++)
+      for (int d = 0; d < 4; d++) begin
         restart_watch[d] = 1;
+        restart_seen[d] = 0;
+      end
       wait_core(16);
       #37;
       drive_core_reset(1);
@@ -2165,8 +2169,11 @@ module edc_monitor_tb;
       wait_windows(int'(model[0].next_window) + 8);
       stop_training();
       collect_records = 0;
-      for (int d = 0; d < 4; d++)
+      for (int d = 0; d < 4; d++) begin
+        if (!restart_seen[d])
+          fail($sformatf("device %0d: training did not restart after the core reset", d));
         restart_watch[d] = 0;
+      end
       traffic(0, 1000, 0);
       drain_retries(2000);
       wait_core(200);
