@@ -1,0 +1,470 @@
+Specification and physical plan
+===============================
+
+``edc_monitor`` watches the read data of four GDDR7 x32 devices, one quarter
+of a 512-bit bus. For every device it registers each burst word that the PHY
+taps off, checks it against the EDC CRC and asks the memory scheduler for a
+retry when the check fails. It also tracks the upper and lower PAM3 slicer
+thresholds of each of the 32 pins from the PHY's shadow samplers, and counts
+shadow hits into a histogram per pin, threshold and sweep bin that software
+reads over AXI4-Lite. The block is built on ASAP7 at 1.0625 GHz, with the
+kit's ``fakeram_256x64`` macro for the histogram.
+
+What is visible at the ports and registers, with every rule that the
+testbench checks, is given in "Interface and behaviour". This document
+explains how the block is built and why its sizes and budgets are what they
+are. Figures marked (estimate) rest on the size estimates below or on an
+abstract or typical-only model, and are replaced by measured figures in the
+run records as the layout proceeds.
+
+Levels and units
+----------------
+
+There are two levels. The partition ``edc_channel`` is hardened once and
+placed four times (``u_channel0`` to ``u_channel3``), one per device. The top
+``edc_monitor`` holds the histogram, the arbiter, the AXI4-Lite registers,
+the retry merge and the clock control.
+
+.. table:: Partition units
+
+   ======================= ============== ==================================================
+   Unit                    Clock          Job
+   ======================= ============== ==================================================
+   ``tap_capture``         rck            Port registers for the tap, beside the pins.
+   ``crc_check``           rck            CRC-16 in three stages: per pin (A), per group
+                                          of eight pins (B), whole word and miss flag (C).
+   ``hit_reduce``          rck            Upper and lower hit counts per pin and sample.
+   ``hit_fifo``            rck to core    8-entry Gray-pointer FIFO of pin counts and
+                                          window marks.
+   ``window_control``      rck            Window counter, sweep bin, window marks.
+   ``tracking_lane``       clk_core       ``TRACKING_LANES`` lanes (16), each serving
+                                          ``P = 32 / TRACKING_LANES`` neighbouring pins.
+   ``tracking_control``    clk_core       Pin rotation and the record collector.
+   ``code_fifo``           core to rck    Code entries ``{pin, upper, lower}``.
+   ``code_output``         rck            The 448 ``phy_code`` registers.
+   ``retry_control``       rck and core   32-entry miss FIFO, link register, issue count,
+                                          returned count and ``phy_alt_valid``.
+   ``status_counters``     rck to core    Words and misses, Gray-coded.
+   ``crossing_init``       rck and core   Crossing-initialization handshake.
+   ======================= ============== ==================================================
+
+.. table:: Top units
+
+   ===================== ========= ========================================================
+   Unit                  Clock     Job
+   ===================== ========= ========================================================
+   ``count_arbiter``     clk_core  Queues the four record streams per macro.
+   ``histogram_bank`` x8 clk_core  Read-modify-write around one ``fakeram_256x64``.
+   ``axi_registers``     clk_cfg   AXI4-Lite slave, configuration and status.
+   ``retry_merge``       clk_core  Per-device pending and offered places, requests.
+   ``clock_control``     clk_core  ``clk_cfg`` divider gate, histogram gate, ``cfg_phase``.
+   ===================== ========= ========================================================
+
+``TRACKING_LANES`` lives in ``edc_pkg`` and is read by both levels, so the
+lane-to-macro mapping of the top always follows the partition. Its planned
+value is 16 and an elaboration assertion accepts only 8, 16 and 32, the values
+for which every lane serves a whole number of neighbouring pins and every
+macro gets an equal share.
+
+Clocks, modes and resets
+------------------------
+
+.. table:: Clocks
+
+   ============ ======== ============================================== ==================
+   Clock        Period   Source                                         Uncertainty
+                                                                        (hold, setup)
+   ============ ======== ============================================== ==================
+   ``clk_core`` 941 ps   top port, from the memory-clock PLL            8 ps, 28 ps
+   ``clk_cfg``  1,882 ps integrated clock gate on the always-on trunk   8 ps, 28 ps
+   ``rck0..3``  1,000 ps one per device PHY, asynchronous to the rest   8 ps, 30 ps
+   ============ ======== ============================================== ==================
+
+``clk_cfg`` comes out of a clock gate whose enable toggles every core cycle,
+so it passes every second ``clk_core`` pulse. The functional constraints
+declare it as a generated clock with edges 1, 2 and 5 of ``clk_core`` on the
+gate output. The gate's test enable is ``scan_en``, so in shift it passes
+every pulse and the shift constraints declare it with a division of 1. The
+divider belongs to the AXI domain: it is reset from a ``clk_core`` copy of
+``cfg_rst_n`` and held open while that reset is asserted, so a core reset
+leaves ``clk_cfg`` and ``cfg_phase`` running.
+
+There are two modes. In ``func`` the clocks run at the periods above and
+``scan_en`` is 0. In ``shift`` every clock root runs at 10 ns, ``scan_en`` is
+1 by case analysis and the resets are held inactive.
+
+The logic uses synchronous resets, because the kit's scan flip-flops have no
+asynchronous reset. Each reset port enters a ``reset_sync`` of its own clock.
+Its first two flip-flops assert asynchronously, so a reset reaches a domain
+whose clock is stopped, and two plain flip-flops behind them make assertion
+as well as release synchronous. Without those two flops an asynchronous
+assertion could reach some bits of a pointer before a clock edge and others
+after it. All four flops are non-scan and stay off the chains. Only control
+state is reset.
+
+The crossing state between ``rck`` and ``clk_core`` (the Gray pointers of the
+hit, code and miss FIFOs, the issue count, the status counters and the
+``phy_code`` registers) is cleared only by the crossing-initialization
+handshake, while both sides are in reset. The handshake, the minimum reset
+lengths and the effect of a reset of one domain alone are given in
+"Interface and behaviour", section "Clocks and resets". The protocol model of
+the handshake (section "Protocol models" below) fixed two details of it that
+the RTL must follow:
+
+* The ``clk_core`` side ignores the echo for the first 8 ``clk_core`` cycles
+  after it raises the initialize command. The handshake registers carry no
+  reset, so after power-up an echo can already be on its way, and without
+  this wait it is taken as the answer to the new command.
+* The ``rck`` side clears its crossing state in every cycle in which it sees
+  the command, not only in the first one.
+
+The handshake's own registers (the command, its state, the echo and their
+synchronizers) have no reset because a reset arriving in the middle of a
+handshake must not abort it. The model shows that they settle from any start
+value. The four-state simulation therefore starts them from random two-state
+values.
+
+Data flow
+---------
+
+A tap arrives on ``rck`` 650 ps after the edge and is registered at the next
+edge in ``tap_capture``. ``crc_check`` reduces the 1,024 data bits to a 16-bit
+partial syndrome per pin in stage A, to one per group of eight pins in stage
+B, and compares the whole word against the delayed EDC bits in stage C. A
+miss is written with its word's sequence number into the miss FIFO toward
+``clk_core``. On the core side a link register takes each miss to the top,
+where ``retry_merge`` takes it into the device's pending place at once. That
+moment is the issue. It is counted back to the partition, where the issue
+count crosses into ``rck`` and raises ``phy_alt_valid`` until the same number
+of tagged retried words has come back. ``retry_merge`` offers the pending
+devices to the scheduler as one request over valid/ready.
+
+The shadow hits of each sample are reduced per pin on ``rck`` and pushed,
+with the window marks of ``window_control``, into the hit FIFO. The core side
+pops one entry per core cycle. Each lane accumulates the hits of its current
+pin over a window, applies the tracking rule at the window's end, sends a
+code entry back through the code FIFO and leaves two records for the
+collector. The records travel over the record link to the top, where
+``count_arbiter`` queues each one for its macro and the macro's
+``histogram_bank`` adds it to the stored count.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+.. table:: Partition size (estimate)
+
+   ================================= =========== ================================
+   Item                              Value       Derivation
+   ================================= =========== ================================
+   Cells                             24,000      size table below
+   Mean cell area                    0.19 um2    a quarter scan flops at 0.36 um2,
+                                                 the rest at about 0.13 um2
+   Cell area                         4,560 um2   24,000 x 0.19
+   Core area at 54%                  8,440 um2   4,560 / 0.54
+   Outline at 3:1                    159 x 53 um sqrt(3 x 8,440) = 159
+   Outline as planned                160 x 53 um 32 pin slices of 5 um
+   Utilization                       53.8%       4,560 / 8,480
+   Rows                              196         53 um / 0.27 um
+   ================================= =========== ================================
+
+The width is set by the pins. The south edge carries 32 pin slices of 5 um,
+pin 0 to the west, each holding its pin's 32 data, 8 shadow and 14 code
+pins, 54 in all. Pins leave the south edge on the vertical layers M3
+(36 nm pitch, 138 tracks in a slice) and M5 (48 nm pitch, 104 tracks). With
+27 pins on each layer a pin takes every fifth M3 track and about every fourth
+M5 track, which leaves room for the access vias and for the stage A wiring
+that runs north through the slice. The 33 shared PHY pins (``tap_valid``,
+``tap_retry``, the 16 EDC bits, ``alt_valid``, the 7 ``alt_offset`` bits, the
+5 ``scan_bin`` bits, ``rck`` and ``rck_rst_n``) go into slices 15 and 16 at the
+middle, which then hold 70 and 71 pins, still fewer than one pin in three M3
+tracks. The north edge carries the 166 pins of the core side (records, retry
+link, configuration, status, ``clk_core``, ``core_rst_n`` and scan), with
+``clk_core`` at its middle.
+
+Inside, the south band holds the port registers in slice order with stage A
+and the hit reduction above each slice. Stage B sits at each group of eight
+slices and stage C with the miss logic at the middle, beside the EDC pins.
+The north half holds the tracking lanes, each above the slices of its own
+pins, and the north band holds the core-side interface registers, the
+synchronizers and the regional gate beside the ``clk_core`` pin. Every
+synchronizer pair is placed side by side. The partition routes on M1 to M5.
+
+Top
+~~~
+
+The four partitions stand in a row along the south edge with 8 um channels
+between them, which stay free of cells because rows that short get no tap
+cells (the limit is 12 um). A strip of top-level rows about 2 um high under
+the partitions holds a buffer for each PHY port, 1,759 per device and 7,036
+in all. Above them the eight SRAMs stand in four mirrored pairs with their
+pins, all on the macro's west edge, facing a controller column between the
+two macros of a pair, and the ``count_arbiter`` sits at the middle. The AXI
+registers, ``retry_merge``, ``clock_control`` and the scheduler and AXI ports
+are on the north edge, with ``clk_core`` at its middle. The top routes on M1
+to M7.
+
+.. table:: Top size (estimate)
+
+   ================================= ============= ===============================
+   Item                              Value         Derivation
+   ================================= ============= ===============================
+   Width                             690 um        4 x 160 + 3 x 8 + 2 x 13 margin
+   Height as planned                 116 um        53 partition + 2 strip + 2 +
+                                                   42 SRAM + 2 + 15 north band
+   Partitions                        33,920 um2    4 x 8,480
+   SRAMs                             5,618 um2     8 x 16.72 x 42
+   Top cells                         2,660 um2     14,000 x 0.19
+   Port buffers                      510 um2       7,036 x 0.073 (BUFx2 area)
+   Utilization at 690 x 116          53.4%         42,710 / 80,040
+   Height for 52%                    119 um        42,710 / 0.52 / 690
+   ================================= ============= ===============================
+
+Utilization at the top counts the partitions and SRAMs as placed area. At the
+estimate the planned 116 um gives 53.4%, above the starting figure of 52%, so
+the height is set after the first synthesis from the measured cell area to
+give 52%, which at the estimate is 119 um. The extra rows go into the north
+band.
+
+Clock trunk
+-----------
+
+``clk_core`` runs from its port at the middle of the north edge down to a
+hub in the middle of the SRAM band. From the hub an H-tree on M6 and M7 with
+equal wire to every end reaches the four partitions' ``clk_core`` pins. The
+hub also drives the histogram regional gate, which feeds the SRAM clock pins
+and the histogram and arbiter flops, and the always-on branch with the
+``clk_cfg`` divider gate, ``retry_merge`` and the top's link registers. Each
+partition's regional gate sits at its ``clk_core`` pin, ahead of the tracking
+logic. That makes five regional gates.
+
+.. table:: Insertion delay budget
+
+   ======================================== ======== ========
+   Segment                                  Budget   Limit
+   ======================================== ======== ========
+   Port to hub                              60 ps
+   Hub to partition ``clk_core`` pin        190 ps
+   Partition gate and tree                  200 ps
+   Leaves, every ``clk_core`` flop and SRAM 450 ps   595 ps
+   Histogram gate and tree from the hub     390 ps
+   ``clk_cfg`` leaves                       400 ps   420 ps
+   ``rck`` tree from the partition pin      200 ps   350 ps
+   ======================================== ======== ========
+
+The histogram branch is balanced to the partitions' 450 ps so that one
+skew figure covers the whole clock (limit 100 ps, 80 ps inside a
+partition). The ``clk_cfg`` leaves land within 50 ps of the core flops they
+exchange data with (limit 80 ps). The budget leaves 145 ps of the insertion
+limit for the repair and the slow corner's spread.
+
+A gate early on the trunk sees its enable about 250 ps later in the cycle
+than the flops behind it, because its own clock arrives that much earlier.
+Each enable is therefore decoded one cycle ahead into a register placed beside
+its gate, so the enable path is one short wire. An enable is forced on while
+its domain is in reset and while the far side of a crossing into its region
+has work for it. The synchronizers of those crossings sit on the ungated
+branch, and a handshake into a gated region is accepted only while the
+region's registered enable is on.
+
+.. table:: ``clk_core`` flops behind a regional gate (estimate)
+
+   ======================================= ======== ========
+   Group                                   Gated    Ungated
+   ======================================= ======== ========
+   Partition: lanes, records, collector    1,780
+   Partition: code FIFO write side, links  190
+   Partition: synchronizers, retry, status          350
+   Top: histogram banks                    1,200
+   Top: arbiter queues and record links    1,080
+   Top: retry merge, AXI, status, config            990
+   Four partitions and the top             10,160   2,390
+   ======================================= ======== ========
+
+About 81% of the ``clk_core`` flops are behind a gate (required 70%). The
+``clk_cfg`` flops are counted as ungated ``clk_core`` flops. The trunk report
+of the layout run gives each gate's place, insertion delay and sink skew and
+replaces this estimate with the counted share.
+
+Port budgets
+------------
+
+.. table:: Port budgets
+
+   ===================== ============ =========== ============ ========================
+   Interface             Clock        External    Internal     Note
+   ===================== ============ =========== ============ ========================
+   PHY taps in           rck          650 ps      350 ps       pin to port register
+   PHY codes out         rck          650 ps      350 ps       register to pin
+   Scheduler retry       clk_core     470 ps      471 ps       top north edge
+   AXI4-Lite             clk_cfg      847 ps      1,035 ps     top north edge
+   Partition north port  clk_core     565 ps      376 ps       60% top, 40% partition
+   ===================== ============ =========== ============ ========================
+
+The PHY budgets count from the mean ``rck`` arrival at the partition's port
+registers. The top times them against a virtual clock per device whose
+source latency is that arrival, written by the partition's build per corner,
+and the flat timing run checks them against the real registers.
+
+Every north port of the partition is registered on both sides. The top gets
+60% of the core period for its long wires, so the partition is constrained
+with 565 ps of input and output delay and keeps 376 ps. Every input is
+modelled as driven by ``BUFx4f_ASAP7_75t_R``; PHY outputs carry 8 fF and all
+others 4 fF.
+
+Latency
+-------
+
+Both bounds count from the EDC beat's arrival at the pins, 350 ps before the
+``rck`` edge that registers it. A synchronizer's worst phase costs one full
+period of the receiving clock on top of its two flops.
+
+.. table:: Retry request and alternate code, register by register
+
+   ================================================ ============ ===============
+   Step                                             Retry        Alternate code
+   ================================================ ============ ===============
+   Pin to tap register                              0.35 ns      0.35 ns
+   Stage A, stage B, stage C writes the miss FIFO   3 rck        3 rck
+   Write pointer into ``clk_core``, worst phase     3 core       3 core
+   Partition link register                          1 core       1 core
+   Top link register                                1 core       1 core
+   Merge pending register (the issue)               1 core       1 core
+   Merge output register at the scheduler port      1 core
+   Top ``retry_issued`` register                                 1 core
+   Partition issue count register                                1 core
+   Issue count into ``rck``, worst phase                         3 rck
+   ``phy_alt_valid`` register                                    1 rck
+   Total                                            9.94 ns      14.88 ns
+   In core cycles                                   10.6 of 14
+   Limit                                                         22 ns
+   ================================================ ============ ===============
+
+The recount agrees with the plan: 10.6 core cycles of 14 and 14.9 ns of 22.
+It rests on three points that the plan did not state. The partition's input
+register for ``retry_issued`` must be the Gray issue counter itself, counting
+on the registered pulse; a separate port register costs one more core cycle
+(15.8 ns). The ``phy_alt_valid`` register compares the synchronized issue
+count with the returned count in one ``rck`` cycle. And the retry figure
+holds for a miss whose device has no earlier request waiting in
+``retry_merge`` with ``sched_retry_ready`` high; a miss behind another of its
+device waits one core cycle per request ahead of it. Every register added to
+this loop costs one of the 3.4 cycles of margin.
+
+The alternate code must reach the PHY before the retried burst that needs
+it. The PHY applies ``phy_alt_offset`` with its latency of 8 ``rck`` cycles,
+so the retried word must reach the tap at least 9 ``rck`` cycles after
+``phy_alt_valid`` rises: 22 ns + 9 ns = 31 ns after the missed beat at the
+bound. The retry model found that nothing in the block enforces this, so it
+is an obligation of the memory controller and the PHY (see "Integration
+notes").
+
+Throughput
+----------
+
+Each lane emits two records per window, so a partition emits
+``2 * TRACKING_LANES`` records per window and the four partitions
+``8 * TRACKING_LANES``. At the shortest window of ``9 * TRACKING_LANES / 4``
+``rck`` cycles this is 32 / 9 records per ``rck`` cycle, or
+
+   4 x 32 records / 36 ns x 0.941 ns = 3.35 records per core cycle
+
+at 16 lanes, whatever the lane count. The eight macros serve one access every
+two core cycles each, a peak of 4 per core cycle, so the histogram runs at
+84% of its peak at the shortest window. Each partition's record link carries
+one record per core cycle and is busy 84% of the time as well. The hit FIFO
+takes one entry per ``rck`` cycle and is emptied at one per core cycle, 6%
+faster. The sustained workload run of the testbench measures the figure as
+``bench_hist_updates_per_kcycle`` (at least 3,000).
+
+Power grid
+----------
+
+The partition has M1 and M2 rails and M4 and M5 straps, with its supply pins
+on M5. The top adds M6 and M7 straps, connects to the partitions' M5 pins
+from M6 and gives each SRAM a macro grid. The drops of the two levels add,
+so the static IR-drop limit of 3% per rail is split into 1.5% inside the
+partition and 1.5% in the top's grid. Each SRAM counts with at least 1.5 mW
+in the analysis. Its typical-only Liberty gives about 3 mW with the clock
+running every cycle (estimate), so nothing is added while the workload keeps
+it busy, and the analysis checks each SRAM's power against 1.5 mW and adds
+only what is missing.
+
+Scan
+----
+
+Scan chains keep to one clock domain. Each partition has eight chains,
+chains 0 to 3 on ``rck`` and 4 to 7 on ``clk_core``, and the top adds four
+``clk_core`` chains that the ``clk_cfg`` flops join, since their clock is
+``clk_core`` in shift. At the top the 36 chains come out on ``scan_in`` and
+``scan_out`` as given in "Interface and behaviour". Chains are stitched by
+location after the first global placement. Synchronizer and reset
+synchronizer flops are kept off the chains, and no chain ends on one. At
+about 4,200 ``rck`` and 2,300 ``clk_core`` flops per partition a chain holds
+about 1,050 and 580 flops (estimate), so one load takes about 10.5 us at
+100 MHz.
+
+Size
+----
+
+.. table:: Cells (estimate)
+
+   ==================================== =============
+   Part                                 Cells
+   ==================================== =============
+   Port registers and buffers           3,516
+   CRC trees and pipeline               8,500
+   Hit reduction and FIFO               3,300
+   Tracking lanes (16) and control      6,000
+   Code FIFO, outputs, retry, status    2,700
+   ``edc_channel``                      about 24,000
+   ``edc_monitor`` own logic            about 14,000
+   ``edc_monitor`` PHY port buffers     7,036
+   All levels                           about 110,000
+   ==================================== =============
+
+The PHY port buffers are left out of the level sizes, as the size check does
+(117,000 with them). The first synthesis counts the cells of each level and
+``TRACKING_LANES`` is then set to 8, 16 or 32, whichever lands nearest these
+sizes. Each level's cell limit is a ceiling at twice its estimate.
+
+Protocol models
+---------------
+
+The retry messages and the crossing initialization are checked with two
+Murphi models in ``model/murphi``, run with ``make model`` (rumur, outside
+CI). Both are at the smallest size at which requests collide. What they
+found is listed in "Design review". The models leave out the following:
+
+* ``retry.m`` has two devices with their own ``rck`` and one ``clk_core``.
+  The miss FIFO is cut from 32 entries to 2, sequence numbers count modulo 3,
+  device 0 may have 2 unaccepted misses and 1 retry in flight, and device 1
+  one unaccepted miss and no alternate-code state. It has one reset of the
+  ``rck`` side of device 0 alone, at least 3 ``rck`` cycles long. It leaves
+  out the core reset alone and the registers of the partition's north
+  boundary: a transfer from the link register into the pending place takes
+  one edge. Its synchronizers have one stage, which loses no case because
+  the two clocks interleave freely.
+* ``reset_init.m`` has one Gray-pointer FIFO of 2 entries as the crossing
+  state. Each synchronized bit takes one or two edges, and only the latest
+  change of a pointer can be sampled late. The clocks are bounded to at most
+  two edges of one between two edges of the other. A bound of 40 core cycles
+  on every handshake stands in for a liveness check, which did not finish
+  within the time limit. The minimum reset overlap is checked in cycles of
+  the slower clock.
+
+Both models assume what the block cannot check: the scheduler keeps its
+limit of unaccepted misses, a read issued after an acceptance returns after
+the freed FIFO place has crossed back, and a retried burst returns after
+``phy_alt_valid`` has risen. ``model/murphi/run.sh`` also runs one changed
+copy of a model per finding and requires each to fail on its check.
+
+Hand-off
+--------
+
+The hand-off views are built by ``make`` from a clean checkout: GDS of both
+levels, LEF and Liberty abstracts of the partition per corner, the netlists,
+SPEF per corner, the constraints per mode and the trunk report. Their use
+by the chip team is described in "Integration notes".
