@@ -74,7 +74,7 @@ the command. The ``clk_core`` side then clears its own crossing state, drops
 the command, and waits for the echo to fall. Both sides stay in reset until
 the handshake is over. The echo is held low while the ``rck`` reset input is
 asserted, so the core side never samples an unknown echo while ``rck`` is
-stopped, and the handshake ends about 16 cycles of each clock after the
+stopped, and the handshake ends about 20 cycles of each clock after the
 ``rck`` reset input is released. While both inputs stay asserted the
 handshake repeats, which changes nothing. A reset of one side that the other
 side has not seen in time is a reset of that side alone.
@@ -160,6 +160,14 @@ above it.
 The PHY applies ``phy_alt_offset`` only to bursts that it returns with
 ``phy_tap_retry`` set, and only while ``phy_alt_valid`` is high.
 
+The memory controller and the PHY must keep two rules that the block relies
+on and does not check. A retried burst whose retry was cancelled by a reset
+(``rckN_rst_n`` or ``core_rst_n``) is returned without ``phy_tap_retry``,
+because the block cannot tell it from the return of a later retry. A
+retried burst reaches the tap at least 31 ns after the EDC beat of the miss
+that it retries (the 22 ns bound below, the PHY latency and one cycle), so
+that its issue has reached the ``rck`` side first.
+
 CRC check
 ~~~~~~~~~
 
@@ -212,9 +220,9 @@ Latency bounds (``bench_retry_latency_cycles`` and
 350 ps before the ``rck`` edge that registers it. With ``sched_retry_ready``
 high, ``sched_retry_valid`` rises at most 14 ``clk_core`` cycles after a
 miss's beat arrives (10.6 planned). ``phy_alt_valid`` is high at most 22 ns
-after it (14.9 planned), whatever ``sched_retry_ready`` does, for the first
-miss of each device while none of that device's requests waits at the
-scheduler port.
+after it (14.9 planned), whatever ``sched_retry_ready`` does. Both bounds
+hold for a miss whose device has no earlier request waiting in
+``retry_merge``.
 
 Scheduler retry port (``clk_core``)
 -----------------------------------
