@@ -121,3 +121,5 @@ abstract-edc_channel: $(CHANNEL_VIEWS)
 .PHONY: ci-flow
 ci-flow: check-edc_channel
 	$(call equivalence,edc_channel,$(edc_channel_DIR)/equivalence,$(edc_channel_DIR)/check/3_3_place_gp.v,$(edc_channel_DIR)/synth/stages,rck clk_core,$(addprefix $(CURDIR)/,$(RTL)),)
+
+include ci.mk

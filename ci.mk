@@ -1,0 +1,29 @@
+# Continuous integration: sign-off of the sources, the partition through
+# global placement with its checks and equivalence, early sign-off of both
+# levels, the floorplan check and the crossing testbench.
+
+CI_DIR := $(CURDIR)/build/ci
+
+.PHONY: ci ci-bench ci-early ci-floorplan ci-crossings
+ci: ci-bench ci-flow ci-early ci-floorplan ci-crossings
+
+# Bench, design and lock at both levels, mutants with them
+ci-bench:
+	signoff run signoff/edc_channel.toml --only lock,design,bench,mutants --out $(CI_DIR)/edc_channel_bench
+	signoff run signoff/edc_monitor.toml --only lock,design,bench,mutants --out $(CI_DIR)/edc_monitor_bench
+
+# The top is synthesized with the partition as a black box, since its views
+# come from the routed partition, which CI does not build.
+$(CI_DIR)/edc_monitor_synth/net.v: $(RTL) constraints/edc_monitor_flow.sdc tools/synth.tcl
+	mkdir -p $(CI_DIR)/edc_monitor_synth
+	$(call synthesize,edc_monitor,$(CURDIR)/constraints/edc_monitor_flow.sdc,$(CI_DIR)/edc_monitor_synth,$(addprefix $(CURDIR)/,$(RTL)),edc_channel)
+
+ci-early: check-edc_channel $(CI_DIR)/edc_monitor_synth/net.v
+	signoff run signoff/edc_channel.toml --early $(edc_channel_DIR)/check/3_3_place_gp.def --out $(CI_DIR)/edc_channel_early
+	signoff run signoff/edc_monitor.toml --early $(CI_DIR)/edc_monitor_synth/net.v --out $(CI_DIR)/edc_monitor_early
+
+ci-floorplan: check-edc_channel
+	scripts/check_floorplan edc_channel $(edc_channel_DIR)/check/3_3_place_gp.def flow/edc_channel/config.mk
+
+ci-crossings:
+	tests/run_crossings.sh

@@ -1,0 +1,20 @@
+Runs
+====
+
+One row per layout run that reached a stage worth recording. Slack is the
+worst setup slack at the slow corner with 5% derate and the specification's
+uncertainty, in ps; TNS in ps; hold at the fast corner where the run had a
+clock tree. Runs before the clock tree use ideal clocks and placement
+parasitics. Each run with a record has its own file in this folder.
+
+=== ========== ============ =============== ======== ===== ===== ======== ===== ============= ==================
+Run Level      Commit       Stage reached   WNS      TNS   Hold  Overflow DRC   Core area um2 Record
+=== ========== ============ =============== ======== ===== ===== ======== ===== ============= ==================
+P1  partition  ddaf968      placement       +78.6    0     --    --       --    7,515         `placement-1.rst`
+P1  top        ddaf968      placement       -1,116   n/r   --    --       --    75,928        `placement-1.rst`
+P2  top        907b63a      placement       +65.9    0     --    --       --    75,928        `placement-1.rst`
+P3  top        235c615      placement       +6.1     0     --    --       --    75,928        `placement-1.rst`
+=== ========== ============ =============== ======== ===== ===== ======== ===== ============= ==================
+
+"--" means the stage that gives the figure was not reached; "n/r" means the
+run did not report it.
