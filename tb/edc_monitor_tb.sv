@@ -1523,7 +1523,98 @@ module edc_monitor_tb;
       traffic(0, 1000, 0);
       expect_status(32'h0, "miss_drop after the device's reset");
       $display("FIGURE storm_requests %0d", requests_seen[d]);
+      record_overload();
       hit_overflow();
+    endtask
+
+    // Record link overload. HIST_DATA reads at the full AXI rate win macro 0
+    // ahead of the records, so at the shortest window the record links fall
+    // behind and lanes drop records. Every field of device 0 that the session
+    // can reach is then read back. A field holds its record's count or
+    // nothing, the two records of a lane and window are kept or dropped
+    // together, and record_drop is set exactly when something was dropped.
+    task record_overload();
+      logic [31:0] data;
+      logic [31:0] status;
+      int unsigned value [PINS][2][BINS];
+      int first_record;
+      int windows;
+      int bin_count;
+      int dropped;
+      int reads;
+      first_record = records_made[0];
+      write_reg(REG_WINDOW, 32'd36);
+      for (int d = 0; d < 4; d++)
+        force_hits_full[d] = 1;
+      traffic(1, 1000, 0);
+      start_training();
+      wait_windows(2);
+      write_reg(REG_HIST_INDEX, 32'h0);
+      cfg_edge();
+      #100;
+      s_axi_araddr = REG_HIST_DATA;
+      s_axi_arvalid = 1'b1;
+      s_axi_rready = 1'b1;
+      reads = 0;
+      while (cycle[0] < model[0].window_last_sample(40)) begin
+        cfg_edge();
+        if (snap_rvalid)
+          reads++;
+      end
+      #100;
+      s_axi_arvalid = 1'b0;
+      do
+        cfg_edge();
+      while (!snap_arready);
+      #100;
+      s_axi_rready = 1'b0;
+      stop_training();
+      traffic(0, 1000, 0);
+      for (int d = 0; d < 4; d++)
+        force_hits_full[d] = 0;
+      wait_core(300);
+
+      windows = (records_made[0] - first_record) / (2 * TRACKING_LANES);
+      bin_count = (windows + P - 1) / P;
+      if (windows < 30 || bin_count > BINS)
+        fail($sformatf("bench: %0d windows in the record overload", windows));
+      for (int n = 0; n < PINS; n++)
+        for (int t = 0; t < 2; t++) begin
+          write_reg(REG_HIST_INDEX, 32'(hist_index(0, n, t, 0)));
+          for (int b = 0; b < bin_count; b++) begin
+            read_reg(REG_HIST_DATA, data);
+            value[n][t][b] = data;
+          end
+        end
+      write_reg(REG_HIST_INDEX, 32'h0);
+
+      dropped = 0;
+      for (int w = 0; w < windows; w++)
+        for (int l = 0; l < TRACKING_LANES; l++) begin
+          int n;
+          int b;
+          bit kept [2];
+          n = lane_pin(l, w);
+          b = sweep_bin(w);
+          for (int t = 0; t < 2; t++) begin
+            kept[t] = value[n][t][b] != 0;
+            if (kept[t] && value[n][t][b] != hist.get(hist_index(0, n, t, b)))
+              fail($sformatf("overload: window %0d pin %0d threshold %0d reads %0d, record count %0d",
+                             w, n, t, value[n][t][b], hist.get(hist_index(0, n, t, b))));
+          end
+          if (kept[0] != kept[1])
+            fail($sformatf("overload: lane %0d of window %0d kept its record of threshold %0d alone",
+                           l, w, kept[0] ? 0 : 1));
+          if (!kept[0] && !kept[1])
+            dropped++;
+        end
+      read_reg(REG_STATUS, status);
+      if (dropped > 0 && !status[8])
+        fail($sformatf("overload: %0d lane windows of device 0 dropped without record_drop", dropped));
+      if (dropped == 0 && status[8])
+        fail("overload: record_drop of device 0 set with every record in the histogram");
+      $display("storm: %0d HIST_DATA reads over %0d windows, %0d of %0d lane windows of device 0 dropped, STATUS 0x%08h",
+               reads, windows, dropped, windows * TRACKING_LANES, status);
     endtask
 
     // A clk_core slower than rck overflows the hit FIFO of every device. The
@@ -1910,6 +2001,7 @@ module edc_monitor_tb;
       wait_rck(0, 40);
       check_stats("core reset alone");
       expect_reg(REG_ALT_OFFSET, 32'h33, "AXI register after a core reset");
+      core_reset_cancels_alt(1);
       core_reset_in_training();
 
       // cfg reset alone with a write in progress
@@ -2185,6 +2277,38 @@ module edc_monitor_tb;
       if (confirmed < 100)
         fail($sformatf("bench: only %0d fields confirmed after the core reset in training", confirmed));
       $display("resets: %0d fields confirmed after a core reset in training", confirmed);
+    endtask
+
+    // A core reset cancels the alternate code of a retry whose return is
+    // still out, so phy_alt_valid falls once the rck side sees the reset and
+    // stays low. A cancelled burst comes back without phy_tap_retry, so the
+    // PHY model forgets its return.
+    task core_reset_cancels_alt(int d);
+      int waited;
+      traffic(0, 1000, 0);
+      tap_on[d] = 1;
+      hold_returns = 1;
+      force_miss[d] = 1;
+      waited = 0;
+      while (!phy_alt_valid[d] && waited < 100) begin
+        wait_rck(d, 1);
+        waited++;
+      end
+      if (!phy_alt_valid[d])
+        fail($sformatf("device %0d: phy_alt_valid never rose for the miss before the core reset", d));
+      wait_rck(d, 20);
+      pulse_core_reset(16);
+      for (int k = 0; k < 100; k++) begin
+        wait_rck(d, 1);
+        if (phy_alt_valid[d]) begin
+          fail($sformatf("device %0d: phy_alt_valid high %0d rck cycles after the core reset ended", d, k + 10));
+          break;
+        end
+      end
+      return_due[d].delete();
+      hold_returns = 0;
+      tap_on[d] = 0;
+      wait_hist_idle(3000);
     endtask
 
     // A miss arriving as the core reset ends is requested
