@@ -34,6 +34,7 @@ module crossing_init (
   logic   rck_in_reset;
   logic   command_seen;
   logic   echo;
+  logic   clear_hold;
 
   // core side
   // The command is raised from any state while both sides are in reset and no
@@ -105,7 +106,15 @@ module crossing_init (
     end
   end
 
-  assign rck_clear = command_seen | echo;
+  // A new rck reset clears the echo at once, which would end the clear on
+  // the same edge as the command. The core's cleared write pointer can then
+  // still be on its way through the synchronizer, so the clear is held for
+  // one more edge by a flop that the reset does not touch.
+  always_ff @(posedge rck) begin
+    clear_hold <= command_seen;
+  end
+
+  assign rck_clear = command_seen | echo | clear_hold;
   assign rck_rst = rck_rst_in | rck_clear;
 
   // The flag follows the reset port only, not the handshake, so that a
