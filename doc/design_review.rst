@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed twice before design work, each time against concrete
 failing cases. The tables below keep the result. A test named ``+test=NAME``
-is a run of the top testbench ``edc_monitor_tb``; where it is marked planned,
-the testbench does not have it yet. The protocol models are run by
-``make model``.
+is a run of the top testbench ``edc_monitor_tb``, ``crossing_tb`` is the
+crossing unit testbench run by ``tests/run_crossings.sh``, and the protocol
+models are run by ``make model``. A row that no run checks yet says so and
+names the run that will.
 
 First review
 ------------
@@ -23,67 +24,67 @@ First review
      - PHY budgets at the top counted from the ``rck`` port: codes miss their output delay by 20 to 45 ps and taps miss hold by about 200 ps.
      - serious
      - The top times each device's PHY ports against a virtual clock whose latency is the mean ``rck`` arrival at the port registers, written per corner by the partition's build.
-     - Sign-off timing of ``edc_monitor`` in ``func`` at both corners; the flat timing script on the same ports (planned).
+     - Not covered yet. Sign-off timing of ``edc_monitor`` in ``func`` at both corners and the flat timing after routing will cover it.
    * - R2
      - Lane maps held only at 16 lanes: at 8 lanes half the pins are never tracked, at 12 some macros are overloaded.
      - serious
      - ``TRACKING_LANES`` in ``edc_pkg``, 8, 16 or 32 only, read by both levels; lane ``l`` serves ``P`` neighbouring pins; macro = lane mod 8.
-     - Elaboration assertion; ``+test=workload`` (planned), ``bench_hist_updates_per_kcycle`` of at least 3,000.
+     - Elaboration assertion; ``+test=workload`` at 16 lanes. 8 and 32 lanes are not covered yet.
    * - R3
      - A reset of one side of a crossing clears its pointer while the other side samples it, so a slot is popped twice or a FIFO overflows.
      - serious
      - Crossing state is cleared only by the crossing-initialization handshake, with both sides in reset.
-     - ``reset_init.m``; ``+test=reset_crossing`` (planned), each side reset alone in every cycle of a transfer.
+     - ``reset_init.m``; ``crossing_tb``, each side reset alone in every cycle of a transfer; ``+test=reset_sweep``.
    * - R4
      - With the tracking gate closed an ``rck`` reset leaves the core side unclocked, so codes are not sent again.
      - serious
      - Gate enables also open for work from the far side of a crossing; the synchronizers sit on the ungated branch; full resend of the codes.
-     - ``+test=rck_reset_gate_closed`` (planned).
+     - ``+test=training``, reset of ``rck`` alone with the tracking gate closed.
    * - R5
      - Reset synchronizers with synchronous assertion never assert while their clock is stopped, so the ``rck`` side stays unknown.
      - serious
      - ``reset_sync`` asserts asynchronously and releases after two edges; minimum reset lengths are specified.
-     - ``+test=reset_rck_late_start`` (planned), four-state, ``rck`` started after the core reset ends.
+     - ``+test=rck_late``.
    * - R6
      - ``clk_cfg`` declared divide-by-2 in shift, where it runs at the ``clk_core`` rate.
      - serious
      - Shift constraints declare ``clk_cfg`` with a division of 1.
-     - Early sign-off run and shift timing of ``edc_monitor``.
+     - Early sign-off run and ``make ci-flow``. Shift timing after routing is not covered yet.
    * - R7
      - Windows ignore the PHY latency, so about 10 of 36 samples count under the wrong bin.
      - serious
      - ``window_control`` on ``rck`` marks each window's first sample 8 cycles after the change; a code entry carries both codes.
-     - ``+test=phy_latency_windows`` (planned), PHY model with latency 8, compared with the reference model word by word.
+     - ``+test=workload`` and ``+test=training``, PHY model with latency 8, compared with the reference model.
    * - R8
      - A core reset stops ``clk_cfg`` or runs it at the core rate with the AXI port live.
      - serious
      - The divider belongs to the AXI domain and is held open while ``cfg_rst_n`` is asserted.
-     - ``+test=core_reset_during_axi`` (planned), access in the first cycle after the reset.
+     - ``+test=axi``, first access in the first ``clk_cfg`` cycle after reset; ``+test=resets``, AXI reset alone with a write in progress and a ``HIST_DATA`` read across a core reset.
    * - R9
      - Two misses one ``rck`` cycle apart cross as toggles that merge or cancel.
      - serious
      - Misses go through a Gray-pointer FIFO with their sequence numbers; issues return as a Gray count.
-     - ``retry.m``; ``+test=double_miss_phase_sweep`` (planned).
+     - ``retry.m``; ``+test=retries``, two corrupted words in a row with the ``rck`` phase swept.
    * - R10
      - A held ``sched_retry_ready`` delays another device's alternate code to about 45 ns.
      - moderate
      - Each request enters its device's pending place at once; that is the issue.
-     - ``retry.m``; ``+test=retry_ready_held`` (planned), ``bench_alt_code_latency_ns``.
+     - ``retry.m``; ``+test=retries``, scheduler held for 40 ns with misses on two devices 1 ns apart.
    * - R11
      - The IR analysis counted each SRAM at 1.5 mW on top of its own 3 mW.
      - moderate
      - No addition while the workload keeps the SRAM busy; each SRAM is checked at 1.5 mW or more.
-     - The layout run's power per SRAM and ``ir_drop_pct`` (planned).
+     - Not covered yet. The power and IR-drop analysis of the routed top will cover it.
    * - R12
      - The size table did not add up.
      - moderate
      - Table corrected; port buffers counted apart.
-     - First synthesis count per level and ``all_levels_cells`` (planned).
+     - First synthesis run of each level (Size in the design specification). The count of all levels after routing is not covered yet.
    * - R13
      - The latency table left out the pin-to-capture time and the registers carrying the issue back.
      - moderate
-     - Recounted register by register: 10.6 of 14      ` core cycles and 14.9 of 22 ns.
-     - `+test=retry_latency_phase_sweep`` (planned), ``bench_retry_latency_cycles`` and ``bench_alt_code_latency_ns``.
+     - Recounted register by register: 10.6 of 14 core cycles and 14.9 of 22 ns.
+     - ``+test=retries``, single misses at swept phases.
 
 Second review
 -------------
@@ -101,32 +102,37 @@ Second review
      - The pin rotation and the bin sweep advanced together, so each pin saw only half the bins.
      - serious
      - The bin advances once every ``P`` windows, so every pin sees every bin in ``32 P`` windows.
-     - ``+test=workload`` (planned), histogram compared with the reference model.
+     - ``+test=training``, every bin of every pin and threshold of device 0; ``+test=workload``.
    * - S2
      - Misses were lost while the scheduler stalled.
      - serious
      - 32-entry miss FIFO, a stated limit of 32 unaccepted misses per device, ``miss_drop`` status when it is broken.
-     - ``retry.m``; ``+test=retry_ready_held`` (planned), with a run beyond the limit that sets ``miss_drop``.
+     - ``retry.m``; ``+test=retries``, scheduler held; ``+test=storm``, a run beyond the limit that sets ``miss_drop``.
    * - S3
      - Nothing tied the alternate offset to the retried burst.
      - serious
      - Input ``phy_tap_retry``; ``phy_alt_valid`` stays high until every issued retry has returned.
-     - ``retry.m``; ``+test=double_miss_phase_sweep`` (planned).
+     - ``retry.m``; ``+test=retries``, including a tagged word with nothing outstanding.
    * - S4
      - A reset of ``rck`` alone discarded code updates that were never sent again.
      - serious
      - All 64 codes are sent again after a reset of ``rck`` alone, as after a core reset.
-     - ``+test=rck_reset_gate_closed`` (planned).
+     - ``+test=resets``, codes moved just before an ``rck`` reset reach ``phy_code`` after it; ``+test=training``.
    * - S5
      - An asynchronous reset assertion could corrupt crossing state.
      - serious
      - Assertion is synchronized as well, by two more flops in ``reset_sync``.
-     - ``+test=reset_crossing`` (planned).
+     - ``crossing_tb``; ``+test=reset_sweep``.
    * - S6
      - Closely spaced resets initialized one side only.
      - serious
      - Crossing-initialization handshake.
-     - ``reset_init.m``; ``+test=reset_back_to_back`` (planned).
+     - ``reset_init.m``; ``crossing_tb``, resets back to back; ``+test=reset_sweep``.
+   * - S7
+     - At 8 lanes the aligned windows give each arbiter queue more than one record per cycle. With the earlier shared queues a queue model dropped records at any depth.
+     - open
+     - The arbiter now has a queue per device and macro. Whether that serves 8 lanes is open, because the design runs at 16.
+     - Not covered yet. ``+test=storm`` at 8 lanes will cover it.
 
 Protocol models
 ---------------
@@ -146,44 +152,59 @@ case for the testbench, given cycle by cycle.
    * - M1
      - After power-up an echo already on its way is taken as the answer to a new command, so the core side clears its read pointer and leaves reset before the ``rck`` side has cleared.
      - serious
-     - The core side ignores the echo for 8 core cycles after raising the command, and the ``rck`` side clears in every cycle in which it sees the command.
-     - ``reset_init.m``; ``+test=reset_random_start`` (planned).
+     - The command is raised again from any state while both reset inputs stay asserted, and the echo is held low while the ``rck`` reset port is asserted. With every reset at its minimum length the miss FIFO passes ``reset_init.m``. With resets of 8 cycles a stale echo still answers a new command (``reset_init_short``). The code FIFO fails, see M4.
+     - ``reset_init.m``; ``crossing_tb``, power-up with both resets asserted.
    * - M2
      - After a reset of ``rck`` alone, a retried word of a cancelled retry comes back tagged and is counted as the return of a later retry, so ``phy_alt_valid`` falls before that retry's burst returns.
      - serious
-     - None in the block. Rule for the memory controller: a retried burst whose issue was cancelled by an ``rck`` or core reset returns without ``phy_tap_retry``.
-     - ``retry.m`` with stale tags allowed fails; ``+test=rck_reset_stale_retry`` (planned) checks the rule's other side.
+     - Settled in the interface as a rule for the controller and PHY.
+     - ``retry.m`` with stale tags allowed fails; ``+test=resets``, a cancelled burst returned without ``phy_tap_retry``.
    * - M3
      - A retried word that returns before the issue count has crossed back finds ``phy_alt_valid`` low.
      - moderate
-     - None in the block. Rule for the memory controller and PHY: the retried burst reaches the tap at least 31 ns after the missed beat.
-     - ``retry.m`` without the round-trip assumption fails; ``+test=retry_latency_phase_sweep`` (planned).
+     - Settled in the interface as a rule for the controller and PHY.
+     - ``retry.m`` without the round-trip assumption fails; ``+test=retries``.
+   * - M4
+     - An ``rck`` reset asserted while the core side waits for the echo to fall clears the echo at once. The core side leaves reset, and the ``rck`` side stops clearing one edge before its synchronizer of the code FIFO write pointer shows the cleared pointer, so the code reader pops an entry that was never written.
+     - serious
+     - None yet. Proposed: keep ``rck_clear`` up one ``rck`` edge after ``command_seen`` falls, from a flop without the asynchronous clear.
+     - ``reset_init.m`` run as the code FIFO fails (``reset_init_code``).
 
 Test cases from the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-M1, from the start state. Both resets are asserted from time 0 with both
-clocks running. The handshake registers start at: core side idle, command
-low, echo register high, the ``rck`` side's command synchronizer high in both
-stages, the core's echo synchronizer low.
+M1 with resets of 8 cycles (``reset_init_short``). Both sides are in reset
+and a handshake is under way.
 
-======= ============= ===================================================
-Step    Edge          What happens
-======= ============= ===================================================
-1       ``rck``       Echo falls; the stale command sample leaves stage 1.
-2       ``clk_core``  The core sees ``rck`` in reset and raises the command.
-3       ``clk_core``  The stale echo reaches the core's synchronizer.
-4       ``rck``       The ``rck`` side samples the new command.
-5       ``clk_core``  Without the fix the core takes the stale echo,
-                      clears its read pointer and drops the command.
-6       ``rck``       The ``rck`` side sees the command and clears its
-                      write pointer after the core has finished.
-======= ============= ===================================================
+======= ===================================================================
+Step    What happens
+======= ===================================================================
+1       ``rckN_rst_n`` rises after 8 ``rck`` cycles, and ``core_rst_n``
+        shortly after. The echo rises.
+2       ``rckN_rst_n`` falls again at once, so the echo falls after one
+        ``rck`` cycle. The core side sees it high for one cycle and passes
+        through CLEAR and RELEASE.
+3       ``core_rst_n`` falls again and the core side raises a new command.
+4       The ``rck`` side still echoes the previous command for one cycle
+        before another short ``rck`` reset clears the echo. The core side
+        takes that echo as the answer to the new command and clears its
+        pointers before the ``rck`` side has seen the command.
+======= ===================================================================
 
-The testbench takes this as a random start of the handshake registers,
-repeated over seeds, with both resets held for their minimum length. It
-checks that the miss, hit and code FIFOs are empty on both sides when each
-side leaves reset.
+M4 with every reset at its minimum length (``reset_init_code``).
+
+======= ===================================================================
+Step    What happens
+======= ===================================================================
+1       Both resets are held 16 cycles. ``rckN_rst_n`` rises, the echo
+        rises and the core side enters CLEAR, clearing the code FIFO's write
+        pointer. ``core_rst_n`` rises.
+2       The ``rck`` side's write-pointer synchronizer samples the clear late.
+3       ``rckN_rst_n`` falls while the core side is in RELEASE. The echo
+        falls at once, so ``rck_clear`` ends when ``command_seen`` falls.
+4       The core side leaves reset. At the next ``rck`` edge the code reader
+        still sees the old write pointer and pops from an empty FIFO.
+======= ===================================================================
 
 M2, device 0, with ``sched_retry_ready`` high:
 
@@ -201,9 +222,8 @@ Step    Inputs
 6       Without the rule the second retried word finds ``phy_alt_valid`` low.
 ======= ===================================================================
 
-The planned test checks the rule's other side: with the cancelled burst
-returned untagged, ``phy_alt_valid`` stays high until the second retried
-word returns.
+``+test=resets`` checks the rule's other side: a cancelled burst is
+returned untagged and ``phy_alt_valid`` stays low.
 
 M3 needs no stimulus of its own: it is the retry latency test run with a
 PHY model that returns the retried burst earlier than the rule allows, which

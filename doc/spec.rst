@@ -53,7 +53,7 @@ the retry merge and the clock control.
    ===================== ========= ========================================================
    Unit                  Clock     Job
    ===================== ========= ========================================================
-   ``count_arbiter``     clk_core  Queues the four record streams per macro.
+   ``count_arbiter``     clk_core  Two-record queue per device and macro (32), one per bank.
    ``histogram_bank`` x8 clk_core  Read-modify-write around one ``fakeram_256x64``.
    ``axi_registers``     clk_cfg   AXI4-Lite slave, configuration and status.
    ``retry_merge``       clk_core  Per-device pending and offered places, requests.
@@ -145,8 +145,9 @@ pops one entry per core cycle. Each lane accumulates the hits of its current
 pin over a window, applies the tracking rule at the window's end, sends a
 code entry back through the code FIFO and leaves two records for the
 collector. The records travel over the record link to the top, where
-``count_arbiter`` queues each one for its macro and the macro's
-``histogram_bank`` adds it to the stored count.
+``count_arbiter`` holds each one in the two-record queue of its device and
+macro (32 queues) until the macro's ``histogram_bank`` adds it to the stored
+count.
 
 Floorplan
 ---------
@@ -278,12 +279,15 @@ region's registered enable is on.
    Partition: code FIFO write side, links  190
    Partition: synchronizers, retry, status          350
    Top: histogram banks                    1,200
-   Top: arbiter queues and record links    1,080
+   Top: arbiter queues                     1,680
+   Top: record links                                228
    Top: retry merge, AXI, status, config            990
-   Four partitions and the top             10,160   2,390
+   Four partitions and the top             10,760   2,618
    ======================================= ======== ========
 
-About 81% of the ``clk_core`` flops are behind a gate (required 70%). The
+About 80% of the ``clk_core`` flops are behind a gate (required 70%). The
+top's rows were recounted for the arbiter with 32 queues and are an
+estimate like the rest of the table. The
 ``clk_cfg`` flops are counted as ungated ``clk_core`` flops. The trunk report
 of the layout run gives each gate's place, insertion delay and sink skew and
 replaces this estimate with the counted share.
@@ -430,6 +434,10 @@ The PHY port buffers are left out of the level sizes, as the size check does
 ``TRACKING_LANES`` is then set to 8, 16 or 32, whichever lands nearest these
 sizes. Each level's cell limit is a ceiling at twice its estimate.
 
+The first synthesis run of each level counted 25,764 cells in
+``edc_channel`` and 8,562 in the top's own logic. The top grew to 12,713
+cells when the arbiter got a queue per device and macro.
+
 Protocol models
 ---------------
 
@@ -447,13 +455,17 @@ found is listed in "Design review". The models leave out the following:
   boundary: a transfer from the link register into the pending place takes
   one edge. Its synchronizers have one stage, which loses no case because
   the two clocks interleave freely.
-* ``reset_init.m`` has one Gray-pointer FIFO of 2 entries as the crossing
-  state. Each synchronized bit takes one or two edges, and only the latest
-  change of a pointer can be sampled late. The clocks are bounded to at most
-  two edges of one between two edges of the other. A bound of 40 core cycles
-  on every handshake stands in for a liveness check, which did not finish
-  within the time limit. The minimum reset overlap is checked in cycles of
-  the slower clock.
+* ``reset_init.m`` follows ``crossing_init`` and both ``reset_sync`` flop by
+  flop, from any start value of the handshake flops with both reset ports
+  asserted. The crossing state is a Gray-pointer FIFO of 2 entries, run once
+  as the miss FIFO (``rck`` to ``clk_core``) and once as the code FIFO (the
+  other way), with the other FIFO empty. Pointer synchronizers start equal to
+  their pointers. Each synchronized bit takes one or two edges, and only the
+  latest change of a pointer can be sampled late. The clocks are bounded to
+  at most two edges of one between two edges of the other. A bound of 40
+  core cycles on every handshake after both ports are released stands in for
+  a liveness check. The minimum reset overlap is counted in cycles of the
+  slower clock.
 
 Both models assume what the block cannot check: the scheduler keeps its
 limit of unaccepted misses, a read issued after an acceptance returns after
