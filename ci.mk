@@ -27,3 +27,8 @@ ci-floorplan: check-edc_channel
 
 ci-crossings:
 	tests/run_crossings.sh
+
+# Protocol models, outside CI (about seven minutes, needs rumur)
+.PHONY: model
+model:
+	sh model/murphi/run.sh

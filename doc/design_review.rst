@@ -152,7 +152,7 @@ case for the testbench, given cycle by cycle.
    * - M1
      - After power-up an echo already on its way is taken as the answer to a new command, so the core side clears its read pointer and leaves reset before the ``rck`` side has cleared.
      - serious
-     - The command is raised again from any state while both reset inputs stay asserted, and the echo is held low while the ``rck`` reset port is asserted. With every reset at its minimum length the miss FIFO passes ``reset_init.m``. With resets of 8 cycles a stale echo still answers a new command (``reset_init_short``). The code FIFO fails, see M4.
+     - The command is raised again from any state while both reset inputs stay asserted, and the echo is held low while the ``rck`` reset port is asserted. With every reset at its minimum length the miss FIFO passes ``reset_init.m``. With resets of 8 cycles a stale echo still answers a new command (``reset_init_short``). The code FIFO failed on a separate fault, M4, now fixed.
      - ``reset_init.m``; ``crossing_tb``, power-up with both resets asserted.
    * - M2
      - After a reset of ``rck`` alone, a retried word of a cancelled retry comes back tagged and is counted as the return of a later retry, so ``phy_alt_valid`` falls before that retry's burst returns.
@@ -167,8 +167,8 @@ case for the testbench, given cycle by cycle.
    * - M4
      - An ``rck`` reset asserted while the core side waits for the echo to fall clears the echo at once. The core side leaves reset, and the ``rck`` side stops clearing one edge before its synchronizer of the code FIFO write pointer shows the cleared pointer, so the code reader pops an entry that was never written.
      - serious
-     - None yet. Proposed: keep ``rck_clear`` up one ``rck`` edge after ``command_seen`` falls, from a flop without the asynchronous clear.
-     - ``reset_init.m`` run as the code FIFO fails (``reset_init_code``).
+     - Fixed: ``rck_clear`` stays up one ``rck`` edge after ``command_seen`` falls, from a flop without the asynchronous clear (``clear_hold`` in ``crossing_init``).
+     - ``reset_init_code`` passes; ``reset_init_no_hold``, the model without the hold, fails on "code read from an empty FIFO".
 
 Test cases from the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

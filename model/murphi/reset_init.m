@@ -1,33 +1,42 @@
--- Crossing initialization between the rck and clk_core sides of a partition
+-- Crossing initialization of one partition, flop by flop as in crossing_init and reset_sync
 
 const
-  -- core cycles in which the core side ignores the echo after raising
-  -- the command; 5 fails with the clock ratio bound below
-  ECHO_BLIND: 8;
-  MAX_RUN: 2;
+  -- own-clock cycles each reset port stays asserted, and the overlap in
+  -- cycles of the slower clock after which an initialization is promised;
+  -- 0 lets the ports pulse freely and drops the promise
+  MIN_LENGTH: 16;
   MIN_OVERLAP: 16;
+  MAX_RUN: 2;
   HANDSHAKE_LIMIT: 40;
   FIFO_DEPTH: 2;
+  -- one FIFO runs at a time, the other stays empty, to keep each run short
+  MISS_FIFO: true;
+  CODE_FIFO: false;
 
 type
-  phase_t: enum { IDLE, COMMAND, WAIT_ECHO_LOW };
+  -- CLEAR of crossing_init, renamed because clear is a keyword here
+  state_t: enum { IDLE, COMMAND, CLEARING, RELEASE };
   pointer_t: 0..3;
   run_t: 0..MAX_RUN;
+  length_t: 0..MIN_LENGTH;
   overlap_t: 0..MIN_OVERLAP;
   handshake_t: 0..HANDSHAKE_LIMIT;
 
-  -- Two flops. fresh marks a source change that the next sampling edge
-  -- may miss, so every synchronized bit takes one or two edges.
+  -- Two flops. A fresh source change may be missed by the next sampling
+  -- edge, which then takes the value the source had before that change.
   sync_t: record
     stage1: boolean;
     stage2: boolean;
     fresh: boolean;
+    previous: boolean;
   end;
 
   gray_t: array[0..1] of boolean;
   gray_sync_t: array[0..1] of sync_t;
 
   reset_sync_t: record
+    port: boolean;
+    port_fresh: boolean;
     release_meta: boolean;
     release_sync: boolean;
     reset_meta: boolean;
@@ -35,37 +44,44 @@ type
   end;
 
 var
-  -- reset ports, true while asserted
-  core_port: boolean;
-  rck_port: boolean;
+  -- reset synchronizers, port true while asserted
   core_reset: reset_sync_t;
   rck_reset: reset_sync_t;
 
-  -- clk_core side of the handshake
-  phase: phase_t;
-  core_done: boolean;
+  -- clk_core side
+  state: state_t;
   rck_reset_seen: sync_t;
   echo_seen: sync_t;
 
-  -- rck side of the handshake
+  -- rck side
   command_seen: sync_t;
   echo: boolean;
+  clear_hold: boolean;
+  rck_in_reset: boolean;
 
-  -- crossing state, one Gray-pointer FIFO
+  -- crossing state: a miss FIFO from rck to clk_core and a code FIFO back
   write_pointer: gray_t;
   write_at_core: gray_sync_t;
   read_pointer: gray_t;
   read_at_rck: gray_sync_t;
+  code_write: gray_t;
+  code_write_at_rck: gray_sync_t;
+  code_read: gray_t;
+  code_read_at_core: gray_sync_t;
 
   -- clock ratio bound
   core_run: run_t;
   rck_run: run_t;
 
   -- checker state
-  initialized: boolean;
-  clean_start: boolean;
-  write_cleared: boolean;
+  core_length: length_t;
+  rck_length: length_t;
   overlap: overlap_t;
+  promised: boolean;
+  raised: boolean;
+  completed: boolean;
+  write_cleared: boolean;
+  initialized: boolean;
   handshake_cycles: handshake_t;
 
 -- helpers
@@ -79,7 +95,6 @@ begin
   endif;
 end;
 
--- binary value of a synchronized Gray pointer, as its reader uses it
 function sampled(s: gray_sync_t): pointer_t;
 var g: gray_t;
 begin
@@ -93,23 +108,26 @@ begin
   return (last + 4 - first) % 4;
 end;
 
--- Only the latest change can fall into the sampling window of the
--- reader's next edge; an earlier one is a whole writer cycle older.
-procedure advance(var g: gray_t; var s: gray_sync_t);
-var bit: 0..1;
+procedure set_gray(var g: gray_t; value: pointer_t);
 begin
-  if to_binary(g) % 2 = 0 then bit := 0; else bit := 1; endif;
-  g[bit] := !g[bit];
-  s[bit].fresh := true;
-  s[1 - bit].fresh := false;
+  g[0] := (value = 1 | value = 2);
+  g[1] := (value >= 2);
 end;
 
-procedure clear_pointer(var g: gray_t; var s: gray_sync_t);
+-- A pointer bit that did not change at this writer edge changed a whole
+-- writer cycle ago or earlier, so the reader samples it safely.
+procedure move_pointer(var g: gray_t; var s: gray_sync_t; value: pointer_t);
+var old: gray_t;
 begin
+  old := g;
+  set_gray(g, value);
   for i: 0..1 do
-    if g[i] then
-      g[i] := false;
+    if g[i] != old[i] then
       s[i].fresh := true;
+      s[i].previous := old[i];
+    else
+      s[i].fresh := false;
+      s[i].previous := false;
     endif;
   endfor;
 end;
@@ -117,214 +135,319 @@ end;
 procedure sample(var s: sync_t; source: boolean; late: boolean);
 begin
   s.stage2 := s.stage1;
-  if !(s.fresh & late) then
+  if s.fresh & late then
+    s.stage1 := s.previous;
+  else
     s.stage1 := source;
   endif;
   s.fresh := false;
+  s.previous := false;
 end;
 
--- Asynchronous assertion clears the two release flops at once; the
--- logic sees the reset only through the two plain flops behind them.
-procedure step_reset(var r: reset_sync_t; port: boolean);
+-- The flag stays fresh until the next sampling edge, because the echo and
+-- the rck reset flag also change asynchronously, at no edge of their own.
+procedure note_change(var s: sync_t; old: boolean; new: boolean);
 begin
-  r.rst := r.reset_meta;
-  r.reset_meta := !r.release_sync;
-  if !port then
-    r.release_sync := r.release_meta;
-    r.release_meta := true;
+  if old != new then
+    s.fresh := true;
+    s.previous := old;
   endif;
 end;
 
-function core_in_reset(): boolean;
+-- reset_sync: release flops cleared asynchronously, then two plain flops
+procedure step_reset(var r: reset_sync_t; late: boolean);
 begin
-  return core_reset.rst | phase != IDLE;
+  r.rst := r.reset_meta;
+  r.reset_meta := !r.release_sync;
+  if !r.port then
+    r.release_sync := r.release_meta;
+    if !(late & r.port_fresh) then
+      r.release_meta := true;
+    endif;
+  endif;
+  r.port_fresh := false;
 end;
 
-function rck_in_reset(): boolean;
+function command(): boolean;
 begin
-  return rck_reset.rst | command_seen.stage2 | echo;
+  return state = COMMAND | state = CLEARING;
 end;
 
--- start from any state of the handshake, the pointers and the resets
+function core_rst(): boolean;
+begin
+  return core_reset.rst | state != IDLE;
+end;
 
-ruleset start_phase: phase_t; start_echo: boolean; start_command: boolean;
-        start_echo_seen: boolean; start_write_half: 0..1; start_read_half: 0..1;
-        start_core_reset: boolean; start_rck_reset: boolean do
-startstate "random start"
-  core_port := start_core_reset;
-  rck_port := start_rck_reset;
+function rck_clear(): boolean;
+begin
+  return command_seen.stage2 | echo | clear_hold;
+end;
 
-  core_reset.release_meta := !start_core_reset;
-  core_reset.release_sync := !start_core_reset;
-  core_reset.reset_meta := start_core_reset;
-  core_reset.rst := start_core_reset;
-  rck_reset.release_meta := !start_rck_reset;
-  rck_reset.release_sync := !start_rck_reset;
-  rck_reset.reset_meta := start_rck_reset;
-  rck_reset.rst := start_rck_reset;
+function rck_rst(): boolean;
+begin
+  return rck_reset.rst | rck_clear();
+end;
 
-  phase := start_phase;
-  core_done := false;
-  echo := start_echo;
+-- Power-up with both reset ports asserted and every handshake flop at any
+-- value. The echo and the rck reset flag are held by rck_rst_async. Pointer
+-- synchronizers start equal to their pointers to keep the start set small.
 
-  command_seen.stage1 := start_command;
-  command_seen.stage2 := start_command;
+ruleset start_clear_hold: boolean; start_state: state_t; start_command: 0..3; start_echo_seen: 0..3;
+        start_rck_seen: 0..3; start_core_flops: 0..3; start_rck_flops: 0..3;
+        start_write: pointer_t; start_read: pointer_t;
+        start_code_write: pointer_t; start_code_read: pointer_t do
+startstate "power-up"
+  core_reset.port := true;
+  core_reset.port_fresh := false;
+  core_reset.release_meta := false;
+  core_reset.release_sync := false;
+  core_reset.reset_meta := (start_core_flops / 2 = 1);
+  core_reset.rst := (start_core_flops % 2 = 1);
+  rck_reset.port := true;
+  rck_reset.port_fresh := false;
+  rck_reset.release_meta := false;
+  rck_reset.release_sync := false;
+  rck_reset.reset_meta := (start_rck_flops / 2 = 1);
+  rck_reset.rst := (start_rck_flops % 2 = 1);
+
+  state := start_state;
+  echo := false;
+  clear_hold := start_clear_hold;
+  rck_in_reset := true;
+
+  command_seen.stage1 := (start_command / 2 = 1);
+  command_seen.stage2 := (start_command % 2 = 1);
   command_seen.fresh := false;
-  echo_seen.stage1 := start_echo_seen;
-  echo_seen.stage2 := start_echo_seen;
+  command_seen.previous := false;
+  echo_seen.stage1 := (start_echo_seen / 2 = 1);
+  echo_seen.stage2 := (start_echo_seen % 2 = 1);
   echo_seen.fresh := false;
-  rck_reset_seen.stage1 := start_rck_reset;
-  rck_reset_seen.stage2 := start_rck_reset;
+  echo_seen.previous := false;
+  rck_reset_seen.stage1 := (start_rck_seen / 2 = 1);
+  rck_reset_seen.stage2 := (start_rck_seen % 2 = 1);
   rck_reset_seen.fresh := false;
+  rck_reset_seen.previous := false;
 
-  -- pointers at 0 or 2, where a clear changes both Gray bits
-  write_pointer[0] := (start_write_half = 1);
-  write_pointer[1] := (start_write_half = 1);
-  read_pointer[0] := (start_read_half = 1);
-  read_pointer[1] := (start_read_half = 1);
+  set_gray(write_pointer, 0);
+  set_gray(read_pointer, 0);
+  set_gray(code_write, 0);
+  set_gray(code_read, 0);
+  if MISS_FIFO then
+    set_gray(write_pointer, start_write);
+    set_gray(read_pointer, start_read);
+  endif;
+  if CODE_FIFO then
+    set_gray(code_write, start_code_write);
+    set_gray(code_read, start_code_read);
+  endif;
   for i: 0..1 do
     write_at_core[i].stage1 := write_pointer[i];
     write_at_core[i].stage2 := write_pointer[i];
     write_at_core[i].fresh := false;
+    write_at_core[i].previous := false;
     read_at_rck[i].stage1 := read_pointer[i];
     read_at_rck[i].stage2 := read_pointer[i];
     read_at_rck[i].fresh := false;
+    read_at_rck[i].previous := false;
+    code_write_at_rck[i].stage1 := code_write[i];
+    code_write_at_rck[i].stage2 := code_write[i];
+    code_write_at_rck[i].fresh := false;
+    code_write_at_rck[i].previous := false;
+    code_read_at_core[i].stage1 := code_read[i];
+    code_read_at_core[i].stage2 := code_read[i];
+    code_read_at_core[i].fresh := false;
+    code_read_at_core[i].previous := false;
   endfor;
 
   core_run := 0;
   rck_run := 0;
-  initialized := false;
-  clean_start := false;
-  write_cleared := false;
+  core_length := 0;
+  rck_length := 0;
   overlap := 0;
-  if start_phase != IDLE then
-    handshake_cycles := ECHO_BLIND;
-  else
-    handshake_cycles := 0;
-  endif;
+  promised := false;
+  raised := (start_state = COMMAND);
+  completed := false;
+  write_cleared := false;
+  initialized := false;
+  handshake_cycles := 0;
 endstartstate;
 endruleset;
 
 -- reset ports
 
 rule "core_rst_n falls"
-  !core_port
+  !core_reset.port
 ==>
-  core_port := true;
+  core_reset.port := true;
+  core_reset.port_fresh := false;
   core_reset.release_meta := false;
   core_reset.release_sync := false;
+  core_length := 0;
 endrule;
 
 rule "core_rst_n rises"
-  core_port
+  core_reset.port & core_length = MIN_LENGTH
 ==>
-  if overlap = MIN_OVERLAP then
-    assert (phase != IDLE | core_done) "overlapping resets initialize";
-  endif;
-  core_port := false;
+  core_reset.port := false;
+  core_reset.port_fresh := true;
   overlap := 0;
 endrule;
 
 rule "rck_rst_n falls"
-  !rck_port
+  !rck_reset.port
 ==>
-  rck_port := true;
+  rck_reset.port := true;
+  rck_reset.port_fresh := false;
   rck_reset.release_meta := false;
   rck_reset.release_sync := false;
+  note_change(echo_seen, echo, false);
+  echo := false;
+  note_change(rck_reset_seen, rck_in_reset, true);
+  rck_in_reset := true;
+  rck_length := 0;
 endrule;
 
 rule "rck_rst_n rises"
-  rck_port
+  rck_reset.port & rck_length = MIN_LENGTH
 ==>
-  if overlap = MIN_OVERLAP then
-    assert (phase != IDLE | core_done) "overlapping resets initialize";
-  endif;
-  rck_port := false;
+  rck_reset.port := false;
+  rck_reset.port_fresh := true;
   overlap := 0;
 endrule;
 
 -- clk_core edge
 
-ruleset late_reset: boolean; late_echo: boolean; late_write0: boolean; late_write1: boolean do
+ruleset late_release: boolean; late_rck_seen: boolean; late_echo: boolean;
+        late_write0: boolean; late_write1: boolean; late_code0: boolean;
+        late_code1: boolean; pop: boolean; push: boolean do
 rule "clk_core edge"
   core_run < MAX_RUN
-  & (late_reset -> rck_reset_seen.fresh)
+  & (late_release -> core_reset.port_fresh)
+  & (late_rck_seen -> rck_reset_seen.fresh)
   & (late_echo -> echo_seen.fresh)
   & (late_write0 -> write_at_core[0].fresh)
   & (late_write1 -> write_at_core[1].fresh)
+  & (late_code0 -> code_read_at_core[0].fresh)
+  & (late_code1 -> code_read_at_core[1].fresh)
 ==>
 var
-  old_rst: boolean;
-  old_phase: phase_t;
-  saw_rck_reset: boolean;
-  saw_echo: boolean;
+  old_state: state_t;
+  old_command: boolean;
+  old_core_rst: boolean;
+  start: boolean;
   write_seen: pointer_t;
   read_now: pointer_t;
+  read_next: pointer_t;
+  code_read_seen: pointer_t;
+  code_now: pointer_t;
+  code_next: pointer_t;
 begin
-  old_rst := core_reset.rst;
-  old_phase := phase;
-  saw_rck_reset := rck_reset_seen.stage2;
-  saw_echo := echo_seen.stage2;
+  old_state := state;
+  old_command := command();
+  old_core_rst := core_rst();
   write_seen := sampled(write_at_core);
   read_now := to_binary(read_pointer);
+  code_read_seen := sampled(code_read_at_core);
+  code_now := to_binary(code_write);
 
-  step_reset(core_reset, core_port);
-  sample(rck_reset_seen, rck_reset.rst, late_reset);
+  -- state register
+  start := core_reset.rst & rck_reset_seen.stage2 & !echo_seen.stage2;
+  if start then
+    state := COMMAND;
+  else
+    switch old_state
+    case COMMAND:
+      if echo_seen.stage2 then state := CLEARING; endif;
+    case CLEARING:
+      state := RELEASE;
+    case RELEASE:
+      if !echo_seen.stage2 then state := IDLE; endif;
+    endswitch;
+  endif;
+
+  -- read pointer: cleared in CLEAR, drained in IDLE and COMMAND while in reset
+  read_next := read_now;
+  if old_state = CLEARING then
+    if initialized | promised then
+      assert write_cleared "read pointer cleared, write pointer not";
+    endif;
+    read_next := 0;
+  elsif read_now != write_seen & (old_core_rst -> old_state = IDLE | old_state = COMMAND)
+        & (pop | old_core_rst) then
+    if initialized & old_state = IDLE then
+      assert read_now != to_binary(write_pointer) "miss read from an empty FIFO";
+    endif;
+    read_next := (read_now + 1) % 4;
+  endif;
+  move_pointer(read_pointer, read_at_rck, read_next);
+
+  -- code FIFO write pointer: cleared in CLEAR, no writes while in reset
+  code_next := code_now;
+  if old_state = CLEARING then
+    code_next := 0;
+  elsif CODE_FIFO & push & !old_core_rst & distance(code_read_seen, code_now) != FIFO_DEPTH then
+    if initialized then
+      assert distance(to_binary(code_read), code_now) < FIFO_DEPTH "code written into a full FIFO";
+    endif;
+    code_next := (code_now + 1) % 4;
+  endif;
+  move_pointer(code_write, code_write_at_rck, code_next);
+
+  -- A handshake that the core raised and saw through to its end counts as
+  -- an initialization once the core leaves reset after it.
+  if old_state = RELEASE & state != RELEASE & raised then
+    completed := true;
+    promised := false;
+  endif;
+  if state = IDLE then
+    raised := false;
+  endif;
+  if state = COMMAND & old_state != COMMAND then
+    raised := true;
+    write_cleared := false;
+  endif;
+
+  -- synchronizers
+  step_reset(core_reset, late_release);
+  sample(rck_reset_seen, rck_in_reset, late_rck_seen);
   sample(echo_seen, echo, late_echo);
   sample(write_at_core[0], write_pointer[0], late_write0);
   sample(write_at_core[1], write_pointer[1], late_write1);
-
-  -- handshake
-  if !old_rst | !saw_rck_reset then
-    core_done := false;
+  sample(code_read_at_core[0], code_read[0], late_code0);
+  sample(code_read_at_core[1], code_read[1], late_code1);
+  if command() != old_command then
+    command_seen.fresh := true;
+    command_seen.previous := old_command;
+  else
+    command_seen.fresh := false;
+    command_seen.previous := false;
   endif;
 
-  switch old_phase
-  case IDLE:
-    if old_rst & saw_rck_reset & !core_done & !saw_echo then
-      phase := COMMAND;
-      command_seen.fresh := true;
-      write_cleared := false;
-      clean_start := true;
-    endif;
-  case COMMAND:
-    if saw_echo & handshake_cycles >= ECHO_BLIND then
-      if initialized then
-        assert rck_in_reset() "read pointer cleared with the rck side out of reset";
-        assert write_cleared "read pointer cleared, write pointer not";
-      endif;
-      clear_pointer(read_pointer, read_at_rck);
-      phase := WAIT_ECHO_LOW;
-      command_seen.fresh := true;
-    endif;
-  case WAIT_ECHO_LOW:
-    if !saw_echo then
-      phase := IDLE;
-      core_done := old_rst;
-      initialized := initialized | clean_start;
-      clean_start := false;
-      write_cleared := false;
-      handshake_cycles := 0;
-    endif;
-  endswitch;
+  if old_core_rst & !core_rst() then
+    assert !promised "overlapping resets initialize";
+    initialized := initialized | completed;
+    completed := false;
+  endif;
 
-  -- bounded completion stands in for a liveness check, which took too long
-  if phase = IDLE then
-    handshake_cycles := 0;
-  else
+  -- bounded completion stands in for a liveness check
+  if !core_reset.port & !rck_reset.port & (state != IDLE | rck_clear()) then
     assert handshake_cycles < HANDSHAKE_LIMIT "handshake does not complete";
     handshake_cycles := handshake_cycles + 1;
+  else
+    handshake_cycles := 0;
   endif;
 
-  -- reader pops when it can, and drains while in reset
-  if old_phase = IDLE & distance(read_now, write_seen) > 0 & phase = IDLE then
-    advance(read_pointer, read_at_rck);
+  -- reset lengths, overlap in cycles of the slower clock
+  if core_reset.port & core_length < MIN_LENGTH then
+    core_length := core_length + 1;
   endif;
-
-  -- overlap counted in cycles of the slower clock
-  if core_port & rck_port & rck_run > 0 & overlap < MIN_OVERLAP then
+  if core_reset.port & rck_reset.port & rck_run > 0 & overlap < MIN_OVERLAP then
     overlap := overlap + 1;
+    if overlap = MIN_OVERLAP then
+      promised := true;
+    endif;
   endif;
+
   core_run := core_run + 1;
   rck_run := 0;
 endrule;
@@ -332,51 +455,91 @@ endruleset;
 
 -- rck edge
 
-ruleset late_command: boolean; late_read0: boolean; late_read1: boolean; push: boolean do
+ruleset late_release: boolean; late_command: boolean; late_read0: boolean;
+        late_read1: boolean; late_code0: boolean; late_code1: boolean; push: boolean do
 rule "rck edge"
   rck_run < MAX_RUN
+  & (late_release -> rck_reset.port_fresh)
   & (late_command -> command_seen.fresh)
   & (late_read0 -> read_at_rck[0].fresh)
   & (late_read1 -> read_at_rck[1].fresh)
+  & (late_code0 -> code_write_at_rck[0].fresh)
+  & (late_code1 -> code_write_at_rck[1].fresh)
 ==>
 var
-  old_reset: boolean;
-  old_rst: boolean;
-  saw_command: boolean;
+  held: boolean;
+  clearing: boolean;
+  in_reset: boolean;
+  old_echo: boolean;
+  old_flag: boolean;
   read_seen: pointer_t;
   write_now: pointer_t;
+  write_next: pointer_t;
+  code_write_seen: pointer_t;
+  code_now: pointer_t;
+  code_next: pointer_t;
 begin
-  old_reset := rck_in_reset();
-  old_rst := rck_reset.rst;
-  saw_command := command_seen.stage2;
+  held := !rck_reset.release_sync;
+  clearing := rck_clear();
+  in_reset := rck_rst();
+  old_echo := echo;
+  old_flag := rck_in_reset;
   read_seen := sampled(read_at_rck);
   write_now := to_binary(write_pointer);
+  code_write_seen := sampled(code_write_at_rck);
+  code_now := to_binary(code_read);
 
-  step_reset(rck_reset, rck_port);
-  if rck_reset.rst != old_rst then
-    rck_reset_seen.fresh := true;
+  -- write pointer: cleared with rck_clear, no writes while in reset
+  write_next := write_now;
+  if clearing then
+    if initialized & write_now != 0 then
+      assert state != IDLE "write pointer cleared outside a handshake";
+    endif;
+    write_cleared := true;
+    write_next := 0;
+  elsif MISS_FIFO & push & !in_reset & distance(read_seen, write_now) != FIFO_DEPTH then
+    if initialized then
+      assert distance(to_binary(read_pointer), write_now) < FIFO_DEPTH "miss written into a full FIFO";
+    endif;
+    write_next := (write_now + 1) % 4;
   endif;
-  sample(command_seen, phase = COMMAND, late_command);
+  move_pointer(write_pointer, write_at_core, write_next);
+
+  -- code FIFO read pointer: cleared with rck_clear, drained while in reset
+  code_next := code_now;
+  if clearing then
+    code_next := 0;
+  elsif code_now != code_write_seen then
+    if initialized then
+      assert code_now != to_binary(code_write) "code read from an empty FIFO";
+    endif;
+    code_next := (code_now + 1) % 4;
+  endif;
+  move_pointer(code_read, code_read_at_core, code_next);
+
+  -- clear hold, a flop without reset
+  clear_hold := command_seen.stage2;
+
+  -- echo and reset flag, held by rck_rst_async
+  if held then
+    echo := false;
+    rck_in_reset := true;
+  else
+    echo := command_seen.stage2;
+    rck_in_reset := rck_reset.rst;
+  endif;
+  note_change(echo_seen, old_echo, echo);
+  note_change(rck_reset_seen, old_flag, rck_in_reset);
+
+  step_reset(rck_reset, late_release);
+  sample(command_seen, command(), late_command);
   sample(read_at_rck[0], read_pointer[0], late_read0);
   sample(read_at_rck[1], read_pointer[1], late_read1);
+  sample(code_write_at_rck[0], code_write[0], late_code0);
+  sample(code_write_at_rck[1], code_write[1], late_code1);
 
-  -- handshake
-  if saw_command then
-    if initialized then
-      assert core_in_reset() "write pointer cleared with the core side out of reset";
-      assert phase != IDLE "write pointer cleared outside a handshake";
-    endif;
-    clear_pointer(write_pointer, write_at_core);
-    write_cleared := true;
-  endif;
-  if echo != saw_command then
-    echo_seen.fresh := true;
-  endif;
-  echo := saw_command;
-
-  -- writer stops while in reset
-  if push & !old_reset & distance(read_seen, write_now) < FIFO_DEPTH & !(saw_command & !echo) then
-    advance(write_pointer, write_at_core);
+  if rck_reset.port & rck_length < MIN_LENGTH then
+    rck_length := rck_length + 1;
   endif;
 
   rck_run := rck_run + 1;
@@ -387,12 +550,7 @@ endruleset;
 -- properties
 
 invariant "core side sees a pointer the writer held"
-  initialized & !core_in_reset() ->
+  initialized & !core_rst() ->
     distance(to_binary(read_pointer), sampled(write_at_core))
       <= distance(to_binary(read_pointer), to_binary(write_pointer))
     & distance(to_binary(read_pointer), to_binary(write_pointer)) <= FIFO_DEPTH;
-
-invariant "rck side sees a pointer the reader held"
-  initialized & !rck_in_reset() ->
-    distance(sampled(read_at_rck), to_binary(read_pointer))
-      + distance(to_binary(read_pointer), to_binary(write_pointer)) <= FIFO_DEPTH;

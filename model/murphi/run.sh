@@ -51,29 +51,38 @@ run() {
   fi
 }
 
-# mutant SOURCE NAME SED-EXPRESSION: a copy of a model with one change
-mutant() {
+# variant SOURCE NAME SED-EXPRESSION: a copy of a model with one change
+variant() {
   sed "$3" "$here/$1" >"$out/$2.m"
   if cmp -s "$here/$1" "$out/$2.m"; then
-    echo "FAIL: mutant $2 changed nothing"
+    echo "FAIL: variant $2 changed nothing"
     failures=$((failures + 1))
   fi
 }
 
+# The reset model runs once for each FIFO direction.
 run reset_init "$here/reset_init.m" pass
+variant reset_init.m reset_init_code 's/^  MISS_FIFO: true;/  MISS_FIFO: false;/; s/^  CODE_FIFO: false;/  CODE_FIFO: true;/'
+run reset_init_code "$out/reset_init_code.m" pass
 run retry "$here/retry.m" pass
 
 # Each check must be seen to fail once.
-mutant reset_init.m reset_init_no_echo_wait 's/^  ECHO_BLIND: 8;/  ECHO_BLIND: 0;/'
-run reset_init_no_echo_wait "$out/reset_init_no_echo_wait.m" fail "write pointer cleared outside a handshake"
+# Resets of 8 cycles let a stale echo answer a new command.
+variant reset_init.m reset_init_short 's/^  MIN_LENGTH: 16;/  MIN_LENGTH: 8;/; s/^  MIN_OVERLAP: 16;/  MIN_OVERLAP: 8;/'
+run reset_init_short "$out/reset_init_short.m" fail "read pointer cleared, write pointer not"
 
-mutant retry.m retry_stale_tags 's/^  STALE_TAGS: false;/  STALE_TAGS: true;/'
+# Without the clear hold, a new rck reset during the release lets the code
+# reader pop an entry that was never written.
+variant reset_init.m reset_init_no_hold 's/^  MISS_FIFO: true;/  MISS_FIFO: false;/; s/^  CODE_FIFO: false;/  CODE_FIFO: true;/; s/command_seen.stage2 | echo | clear_hold;/command_seen.stage2 | echo;/'
+run reset_init_no_hold "$out/reset_init_no_hold.m" fail "code read from an empty FIFO"
+
+variant retry.m retry_stale_tags 's/^  STALE_TAGS: false;/  STALE_TAGS: true;/'
 run retry_stale_tags "$out/retry_stale_tags.m" fail "retried word returned while phy_alt_valid is low"
 
-mutant retry.m retry_early_return 's/^  ROUND_TRIP_ASSUMED: true;/  ROUND_TRIP_ASSUMED: false;/'
+variant retry.m retry_early_return 's/^  ROUND_TRIP_ASSUMED: true;/  ROUND_TRIP_ASSUMED: false;/'
 run retry_early_return "$out/retry_early_return.m" fail "retried word returned while phy_alt_valid is low"
 
-mutant retry.m retry_fast_read 's/           <= pointer_distance(ghost\[d\].accepted_pointer, core_side\[d\].read_pointer))/           <= 2*DEPTH)/'
+variant retry.m retry_fast_read 's/           <= pointer_distance(ghost\[d\].accepted_pointer, core_side\[d\].read_pointer))/           <= 2*DEPTH)/'
 run retry_fast_read "$out/retry_fast_read.m" fail "no miss dropped under the limit"
 
 if [ "$failures" -ne 0 ]; then
