@@ -57,7 +57,10 @@ Minimum reset length
 Each reset must stay asserted for at least 16 cycles of its own clock, with
 every clock of the block running. When ``core_rst_n`` and ``rckN_rst_n`` are
 both asserted and overlap by at least 16 cycles of the slower clock, the
-crossing state of partition N is initialized (below). The outputs are defined
+crossing state of partition N is initialized (below). The initialization
+relies on these lengths: with shorter resets, an echo of an earlier
+handshake can answer a new command, and the two sides may then clear at
+different times. The outputs are defined
 64 ``clk_core`` cycles after the last reset rises.
 
 Reset of one domain alone
@@ -71,7 +74,10 @@ while in reset, sees the ``rck`` side in reset through a synchronizer and
 raises an initialize command. The ``rck`` side, on seeing the command, enters
 reset whatever its own reset input does, clears its crossing state and echoes
 the command. The ``clk_core`` side then clears its own crossing state, drops
-the command, and waits for the echo to fall. Both sides stay in reset until
+the command, and waits for the echo to fall. The ``rck`` side goes on
+clearing for one edge after it sees the command fall, even when a new
+``rck`` reset has cleared the echo, so that the core's cleared pointers have
+crossed first. Both sides stay in reset until
 the handshake is over. The echo is held low while the ``rck`` reset input is
 asserted, so the core side never samples an unknown echo while ``rck`` is
 stopped, and the handshake ends about 20 cycles of each clock after the
