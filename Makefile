@@ -15,7 +15,9 @@ RTL := rtl/edc_pkg.sv $(filter-out rtl/edc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FORCE:
 
 # One level of the layout:
-# $(call level,NAME,BLACKBOXES,VIEWS_OF_BLOCKS,SLOW_LIBS_OF_BLOCKS,LEFS_OF_BLOCKS)
+# $(call level,NAME,BLACKBOXES,VIEWS_OF_BLOCKS,SLOW_LIBS_OF_BLOCKS,LEFS_OF_BLOCKS,
+#   LIBS_OF_BLOCKS_BY_CORNER)
+# In the last, {corner} stands for slow or fast.
 define level
 $(1)_DIR := $(BUILD)/$(1)
 $(1)_RESULTS := $(BUILD)/$(1)/results/asap7/$(1)/base
@@ -27,7 +29,12 @@ $(1)_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.sdc
 $(1)_FLOORPLAN_INPUTS := flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) flow/scan_insert.tcl \
   flow/pin_util.tcl
-$(1)_PLACE_INPUTS := flow/$(1)/config.mk flow/scan_stitch.tcl flow/scan_enable_check.tcl
+$(1)_PLACE_INPUTS := flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) flow/scan_stitch.tcl \
+  flow/scan_enable_check.tcl
+$(1)_CTS_INPUTS := flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) flow/cts_pre.tcl flow/cts_post.tcl
+$(1)_ROUTE_INPUTS := flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl)
+$(1)_REPORT = RESULTS=$$($(1)_RESULTS) SDC=$(CURDIR)/$$($(1)_SDC) EXTRA_LIBS="$(6)" \
+  $$(call pnr_script,flow/stage_report.tcl)
 
 # Synthesis
 $$($(1)_DIR)/stamps/synth: $(3) FORCE
@@ -57,6 +64,65 @@ $$($(1)_DIR)/stamps/place: $$($(1)_RESULTS)/3_3_place_gp.odb FORCE
 $$($(1)_RESULTS)/3_place.odb: $$($(1)_DIR)/stamps/place
 	$$($(1)_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
+# Clock tree, with timing repair on the built tree
+$$($(1)_DIR)/stamps/cts: $$($(1)_RESULTS)/3_place.odb FORCE
+	@$(STAMP) $$@ $$($(1)_RESULTS)/3_place.odb $$($(1)_SDC) $$($(1)_CTS_INPUTS)
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_DIR)/stamps/cts
+	$$($(1)_FLOW) do-4_1_cts do-4_cts
+
+# Global route, with timing repair on its parasitics
+$$($(1)_DIR)/stamps/global_route: $$($(1)_RESULTS)/4_cts.odb FORCE
+	@$(STAMP) $$@ $$($(1)_RESULTS)/4_cts.odb $$($(1)_ROUTE_INPUTS)
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_DIR)/stamps/global_route
+	$$($(1)_FLOW) do-5_1_grt
+
+# Detailed route and filler cells
+$$($(1)_DIR)/stamps/route: $$($(1)_RESULTS)/5_1_grt.odb FORCE
+	@$(STAMP) $$@ $$($(1)_RESULTS)/5_1_grt.odb $$($(1)_ROUTE_INPUTS)
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_DIR)/stamps/route
+	$$($(1)_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, DEF and GDS
+$$($(1)_DIR)/stamps/finish: $$($(1)_RESULTS)/5_route.odb FORCE
+	@$(STAMP) $$@ $$($(1)_RESULTS)/5_route.odb $$($(1)_ROUTE_INPUTS)
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_DIR)/stamps/finish
+	$$($(1)_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# Files for sign-off
+$$($(1)_DIR)/final.gds: $$($(1)_RESULTS)/6_final.gds
+	cp $$($(1)_RESULTS)/6_final.def $$($(1)_DIR)/final.def
+	cp $$< $$@
+$$($(1)_DIR)/final.def: $$($(1)_DIR)/final.gds
+$$($(1)_DIR)/synth.v: $$($(1)_DIR)/synth/net.v
+	cp $$< $$@
+
+# Timing, clocks and size after each stage, one session a corner
+$$($(1)_DIR)/timing_cts.rpt: $$($(1)_RESULTS)/4_cts.odb flow/stage_report.tcl $$($(1)_SDC)
+	rm -f $$@
+	for corner in slow fast; do \
+	  STAGE=cts ODB=4_cts.odb PARASITICS=placement CORNER_NAME=$$$$corner OUT=$$@ \
+	    $$($(1)_REPORT) > $$($(1)_DIR)/timing_cts_$$$$corner.log 2>&1 || exit 1; \
+	done
+$$($(1)_DIR)/timing_grt.rpt: $$($(1)_RESULTS)/5_1_grt.odb flow/stage_report.tcl $$($(1)_SDC)
+	rm -f $$@
+	for corner in slow fast; do \
+	  STAGE=grt ODB=5_1_grt.odb PARASITICS=global_routing CORNER_NAME=$$$$corner OUT=$$@ \
+	    $$($(1)_REPORT) > $$($(1)_DIR)/timing_grt_$$$$corner.log 2>&1 || exit 1; \
+	done
+$$($(1)_DIR)/timing_final.rpt: $$($(1)_RESULTS)/6_final.gds flow/stage_report.tcl $$($(1)_SDC)
+	rm -f $$@
+	mkdir -p $$($(1)_DIR)/spef
+	for corner in slow fast; do \
+	  STAGE=final ODB=6_final.odb PARASITICS=extracted CORNER_NAME=$$$$corner OUT=$$@ \
+	    SPEF=$$($(1)_DIR)/spef/$(1)_$$$$corner.spef \
+	    $$($(1)_REPORT) > $$($(1)_DIR)/timing_final_$$$$corner.log 2>&1 || exit 1; \
+	done
+
+# Picture of the routed level
+$$($(1)_DIR)/$(1)_routed.png: $$($(1)_DIR)/final.gds flow/view.tcl
+	DEF=$$($(1)_DIR)/final.def OUT=$$@ EXTRA_LEFS="$(5)" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -threads $(THREADS) -gui -exit flow/view.tcl
+
 # Timing and pictures of the placed level
 $$($(1)_DIR)/timing_place.rpt: $$($(1)_RESULTS)/3_place.odb flow/timing_report.tcl $$($(1)_SDC)
 	RESULTS=$$($(1)_RESULTS) SDC=$(CURDIR)/$$($(1)_SDC) OUT=$$@ EXTRA_LIBS="$(4)" \
@@ -75,7 +141,7 @@ $$($(1)_DIR)/check/checks.rpt: $$($(1)_RESULTS)/3_3_place_gp.odb flow/check_plac
 	  || (grep FAIL $$($(1)_DIR)/check/check.log; exit 1)
 
 .PHONY: synth-$(1) floorplan-$(1) global-place-$(1) place-$(1) views-$(1) timing-$(1) \
-  check-$(1) clean-$(1)
+  check-$(1) clean-$(1) cts-$(1) global-route-$(1) route-$(1) final-$(1)
 check-$(1): $$($(1)_DIR)/check/checks.rpt
 synth-$(1): $$($(1)_DIR)/synth/net.v
 floorplan-$(1): $$($(1)_RESULTS)/2_floorplan.odb
@@ -83,35 +149,49 @@ global-place-$(1): $$($(1)_RESULTS)/3_3_place_gp.odb
 place-$(1): $$($(1)_RESULTS)/3_place.odb $$($(1)_DIR)/timing_place.rpt
 views-$(1): $$($(1)_DIR)/$(1)_placed.png
 timing-$(1): $$($(1)_DIR)/timing_place.rpt
+cts-$(1): $$($(1)_RESULTS)/4_cts.odb $$($(1)_DIR)/timing_cts.rpt
+global-route-$(1): $$($(1)_RESULTS)/5_1_grt.odb $$($(1)_DIR)/timing_grt.rpt
+route-$(1): $$($(1)_RESULTS)/5_route.odb
+final-$(1): $$($(1)_DIR)/final.gds $$($(1)_DIR)/final.def $$($(1)_DIR)/synth.v \
+  $$($(1)_DIR)/timing_final.rpt $$($(1)_DIR)/$(1)_routed.png
 clean-$(1):
 	rm -rf $$($(1)_DIR)
 endef
 
-# The partition's abstract, written from its placed database
+# The partition's abstract, written from its routed database
 CHANNEL_ABSTRACT := $(BUILD)/edc_channel/abstract
-CHANNEL_VIEWS := $(CHANNEL_ABSTRACT)/edc_channel.lef \
-  $(CHANNEL_ABSTRACT)/edc_channel_slow.lib $(CHANNEL_ABSTRACT)/edc_channel_fast.lib \
+CHANNEL_VIEWS := $(CHANNEL_ABSTRACT)/edc_channel.lef $(CHANNEL_ABSTRACT)/edc_channel_slow.lib \
+  $(CHANNEL_ABSTRACT)/edc_channel_typical.lib $(CHANNEL_ABSTRACT)/edc_channel_fast.lib \
   $(BUILD)/edc_channel/rck_port_latency_slow.tcl $(BUILD)/edc_channel/rck_port_latency_fast.tcl
 
 $(eval $(call level,edc_channel,,))
 $(eval $(call level,edc_monitor,edc_channel,$(CHANNEL_VIEWS),\
-  $(CHANNEL_ABSTRACT)/edc_channel_slow.lib,$(CHANNEL_ABSTRACT)/edc_channel.lef))
+  $(CHANNEL_ABSTRACT)/edc_channel_slow.lib,$(CHANNEL_ABSTRACT)/edc_channel.lef,\
+  $(CHANNEL_ABSTRACT)/edc_channel_{corner}.lib))
 
-$(BUILD)/edc_channel/stamps/abstract: $(edc_channel_RESULTS)/3_place.odb FORCE
-	@$(STAMP) $@ $(edc_channel_RESULTS)/3_place.odb constraints/edc_channel_flow.sdc flow/abstract.tcl
+$(BUILD)/edc_channel/stamps/abstract: $(BUILD)/edc_channel/timing_final.rpt FORCE
+	@$(STAMP) $@ $(edc_channel_RESULTS)/6_final.odb $(BUILD)/edc_channel/spef/edc_channel_slow.spef \
+	  $(BUILD)/edc_channel/spef/edc_channel_fast.spef constraints/edc_channel_flow.sdc flow/abstract.tcl
+# ASAP7 has one set of extraction rules, so the typical view reads the slow
+# corner's SPEF. The views are also copied beside the partition's layout,
+# where the top's sign-off configuration names them.
 $(CHANNEL_VIEWS) &: $(BUILD)/edc_channel/stamps/abstract
 	mkdir -p $(CHANNEL_ABSTRACT)
 	grep -v set_driving_cell constraints/edc_channel_flow.sdc > $(CHANNEL_ABSTRACT)/views.sdc
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
+	  spef=$(BUILD)/edc_channel/spef/edc_channel_$$(test $$corner = fast && echo fast || echo slow).spef; \
 	  CORNER_NAME=$$corner RESULTS=$(edc_channel_RESULTS) OUT=$(CHANNEL_ABSTRACT) \
-	    SDC=$(CHANNEL_ABSTRACT)/views.sdc $(call pnr_script,flow/abstract.tcl) \
+	    SDC=$(CHANNEL_ABSTRACT)/views.sdc SPEF=$$spef $(call pnr_script,flow/abstract.tcl) \
 	    > $(CHANNEL_ABSTRACT)/abstract_$$corner.log 2>&1 || exit 1; \
 	done
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  cp $(CHANNEL_ABSTRACT)/rck_port_latency_$$corner.tcl $(BUILD)/edc_channel/; \
+	  cp $(CHANNEL_ABSTRACT)/edc_channel_$$corner.lib $(BUILD)/edc_channel/; \
 	done
 	cp $(CHANNEL_ABSTRACT)/rck_port_latency_slow.tcl $(BUILD)/edc_channel/rck_port_latency_SS.tcl
+	cp $(CHANNEL_ABSTRACT)/rck_port_latency_typical.tcl $(BUILD)/edc_channel/rck_port_latency_TT.tcl
 	cp $(CHANNEL_ABSTRACT)/rck_port_latency_fast.tcl $(BUILD)/edc_channel/rck_port_latency_FF.tcl
+	cp $(CHANNEL_ABSTRACT)/edc_channel.lef $(BUILD)/edc_channel/
 
 .PHONY: abstract-edc_channel
 abstract-edc_channel: $(CHANNEL_VIEWS)

@@ -12,6 +12,7 @@ export WORK_HOME = $(LEVEL_BUILD)
 export SYNTH_NETLIST_FILES = $(LEVEL_BUILD)/synth/net.v
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/edc_channel_flow.sdc
+export LEVEL_SDC := $(SDC_FILE)
 
 # Libraries
 # LVT comes first, so taps, fill, ties and clock buffers are LVT. SLVT is
@@ -27,12 +28,14 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* \
   DFFHQx4_* DFFLQx4_* DHLx* DLLx*
 
 # Floorplan
-# The core is sized from the netlist's cell area. The south edge is cut into
-# 33 equal slices, one per PHY pin and one in the middle for rck, EDC and
-# retry pins, and the M5 straps run on the slice boundaries.
-export CORE_UTILIZATION = 54
-export CORE_ASPECT_RATIO = 0.3333
-export CORE_MARGIN = 1.0
+# The die is fixed at the size that 54% utilization and an aspect ratio of
+# 1:3 first gave. Sized afresh from each netlist, its height moved the north
+# pins off the top's M6 tracks, and the top's vias onto them then touched
+# the partition's obstruction. The south edge is cut into 33 equal slices,
+# one per PHY pin and one in the middle for rck, EDC and retry pins, and the
+# M5 straps run on the slice boundaries.
+export DIE_AREA = 0 0 152.331 52.105
+export CORE_AREA = 1.026 1.08 151.308 51.03
 export IO_CONSTRAINTS = $(FLOW_DIR)/edc_channel/pins.tcl
 export PDN_TCL = $(FLOW_DIR)/edc_channel/pdn.tcl
 export MIN_ROUTING_LAYER = M2
@@ -50,5 +53,16 @@ export SCAN_CHAINS = rck {0 1 2 3} clk_core {4 5 6 7}
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY_LB_ADDON = 0.10
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/edc_channel/clock_gate.tcl
 export TNS_END_PERCENT = 100
 export POST_RESIZE_TCL = $(FLOW_DIR)/scan_enable_check.tcl
+
+# Clock tree
+# Timing is repaired after the SDC is read again on the built tree, at both
+# corners. The hold margin covers the 4 to 6 ps that flat timing across the
+# levels loses inside the partition.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export HOLD_SLACK_MARGIN = 20

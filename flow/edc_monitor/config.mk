@@ -13,6 +13,7 @@ export WORK_HOME = $(LEVEL_BUILD)
 export SYNTH_NETLIST_FILES = $(LEVEL_BUILD)/synth/net.v
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/edc_monitor_flow.sdc
+export LEVEL_SDC := $(SDC_FILE)
 
 # Libraries, with the SRAM and the partition's abstract
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -23,6 +24,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_25
   $(CHANNEL_VIEWS)/edc_channel_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
   $(CHANNEL_VIEWS)/edc_channel_fast.lib
+# The kit has no layout of the SRAM, so the GDS keeps it as an empty cell.
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/flow/edc_channel/final.gds
+export GDS_ALLOW_EMPTY = fakeram_256x64
 
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* \
   DFFHQx4_* DFFLQx4_* DHLx* DLLx*
@@ -55,5 +59,20 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # The strip under the partitions holds a buffer for each of 7,044 PHY ports
 # at about 75% density, so the target density must allow that much.
 export PLACE_DENSITY = 0.75
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/edc_monitor/clock_gates.tcl
 export TNS_END_PERCENT = 100
 export POST_RESIZE_TCL = $(FLOW_DIR)/scan_enable_check.tcl
+
+# Clock tree
+# The trunk, the gates at the hub and the delay chain are built by script,
+# and the tree builder adds only the trees behind the gates and the tap.
+# The chain's length sets the top's own insertion to that of the registers
+# inside the partitions, and the branch cells even out the trees behind it.
+export PRE_CTS_TCL = $(FLOW_DIR)/edc_monitor/clock_trunk.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
+export CLOCK_DELAY_CELLS = 6
+export CLOCK_BRANCH_DELAY_CELLS = tap 2 u_clock_control.u_cfg_gate.u_icg 1
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/edc_monitor/cts_post.tcl
+export HOLD_SLACK_MARGIN = 20
