@@ -11,9 +11,11 @@ parasitics. Each run with a record has its own file in this folder.
 Run Level      Commit       Stage reached   WNS      TNS   Hold  Overflow DRC   Core area um2 Record
 === ========== ============ =============== ======== ===== ===== ======== ===== ============= ==================
 P1  partition  ddaf968      placement       +78.6    0     --    --       --    7,515         `placement-1.rst`
-P1  top        ddaf968      placement       -1,116   n/r   --    --       --    75,928        `placement-1.rst`
-P2  top        907b63a      placement       +65.9    0     --    --       --    75,928        `placement-1.rst`
-P3  top        235c615      placement       +6.1     0     --    --       --    75,928        `placement-1.rst`
+P1  top        ddaf968      placement       -1,116   n/r   --    --       --    75,928 (die)  `placement-1.rst`
+P2  top        907b63a      placement       +65.9    0     --    --       --    75,928 (die)  `placement-1.rst`
+P3  top        235c615      placement       +6.1     0     --    --       --    75,928 (die)  `placement-1.rst`
+R1  partition  af4df82      routed, GDS     +11.7    0     +8.8  0        0     7,515         `routing-1.rst`
+R1  top        af4df82      routed, GDS     +26.5    0     +15.3 22 edges 0     75,203        `routing-1.rst`
 === ========== ============ =============== ======== ===== ===== ======== ===== ============= ==================
 
 "--" means the stage that gives the figure was not reached; "n/r" means the
