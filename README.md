@@ -23,7 +23,9 @@ the SRAM band.*
 
 **Not signed off.** Both levels are synthesized, placed, clock-tree built,
 routed with no router violation and streamed to GDS at full size (run R1).
-No whole sign-off run has passed. The layout figures come from commit
+A whole sign-off run of the partition passes every check but the
+mutant check, which is open (run S1, [runs/signoff-channel-1.rst](runs/signoff-channel-1.rst));
+the top has had only a partial run. The layout figures come from commit
 `af4df82` (RTL unchanged since `bdbb6eb`), the bench figures from the CI run
 of commit `f267ef6`; [runs/](runs/README.rst) holds the run table and the
 records.
@@ -49,8 +51,11 @@ records.
 | Starting utilization | 54% partition, 52% top | 54%, 52% | flow settings, `scripts/check_floorplan` |
 | Channels between partitions | at most 12 um | 8.4 um | P1 |
 | `clk_core` flops behind a regional gate | at least 70% | about 80% (estimate from the RTL) | doc/spec.rst |
-| Static IR drop | 1.5% per level | not measured | |
-| Setup and hold in `shift`, DRC, LVS, antenna, power, equivalence of the routed netlists, flat timing | | not run | |
+| Static IR drop | 1.5% per level | partition 0.40%; top not measured | S1 |
+| Lines and branches covered | 90% | 100% and 98.6% | S1 |
+| Setup and hold in `shift`, partition | no negative slack | setup +263 ps, hold +5.7 ps | S1 |
+| DRC, LVS, equivalence, gate-level simulation, partition | clean | pass | S1 |
+| Top: `shift` timing, DRC, LVS, power, IR, equivalence; flat timing across levels | | not run | |
 
 The clock figures marked "flow report" are the project's flow reports, not
 yet the project's own trunk-report and clock-target scripts, which are
