@@ -5,7 +5,8 @@ First whole sign-off run of the partition
 (commit af4df82, RTL of bdbb6eb) ended SIGNOFF FAIL with 26 checks passed,
 ``mutants`` open on the pending list, and ``record`` failing only because
 runs/signoff.csv had no row yet. A second run with ``--record`` wrote that
-row. ``frozen``, ``macros``, ``antenna``, ``rebuilt``, ``levels`` and
+row and ended SIGNOFF OPEN, with mutants as the only open check.
+``frozen``, ``macros``, ``antenna``, ``rebuilt``, ``levels`` and
 ``faults`` had nothing to judge.
 
 ============================== =============== ==========================

@@ -1,0 +1,19 @@
+name,figure,value
+edc_channel,bench_alt_code_latency_ns,11.35
+edc_channel,bench_crc_words_per_kcycle,1000
+edc_channel,bench_hist_updates_per_kcycle,3247
+edc_channel,bench_retry_latency_cycles,9.54
+edc_channel,bench_storm_requests,37
+edc_channel,cell_area_um2,5420.55
+edc_channel,core_area_um2,7506.59
+edc_channel,die_area_um2,7937.21
+edc_channel,excepted_endpoints,3152
+edc_channel,exceptions,13
+edc_channel,hold_slack_ns,0.00573
+edc_channel,max_delays_ns,0.9
+edc_channel,period_ns,0.941
+edc_channel,power_mw,12.318
+edc_channel,setup_slack_ns,0.01954
+edc_channel,synth_cells,25827
+edc_channel,timed_endpoints,28416
+edc_channel,wire_length_um,133678
