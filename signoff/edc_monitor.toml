@@ -71,3 +71,9 @@ scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n", "rck0_rst_n", "rck1_rst_n", "rck2_rst_n", "rck3_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset inputs, each into a reset synchronizer of its own clock, in the top or in a partition"
+
+# AXI bits that no register uses
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "word addresses ignore address bits 1 and 0, and every writable register is at most 16 bits wide, so write data bits 31 to 16 and their byte strobes are never read"
