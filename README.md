@@ -25,7 +25,10 @@ the SRAM band.*
 routed with no router violation and streamed to GDS at full size (run R1).
 A whole sign-off run of the partition passes every check but the
 mutant check, which is open (run S1, [runs/signoff-channel-1.rst](runs/signoff-channel-1.rst));
-the top has had only a partial run. The layout figures come from commit
+the top's first whole run passes timing, placement, routing, grid, macros,
+LVS, equivalence, the RTL comparison, coverage and its bench, and fails
+gate-level simulation, power and IR on the flat netlist (the `clk_cfg`
+symptom below) and its reset-crossing entry for the partitions' pins. The layout figures come from commit
 `af4df82` (RTL unchanged since `bdbb6eb`), the bench figures from the CI run
 of commit `f267ef6`; [runs/](runs/README.rst) holds the run table and the
 records.
@@ -64,11 +67,15 @@ with the timing and layout groups named in runs/routing-1.rst.
 
 ### Open items
 
-- Top mutants: the sign-off command's build of the RTL as Yosys reads it
-  misses every second rising edge of the `clk_cfg` gate output, so its
-  mutant check cannot start, although the bench passes on the RTL in
-  Verilator and four-state in the simulator. Listed in `signoff/pending`
-  with a `tool:` reason.
+- Top mutants, gate-level simulation, power and IR: the sign-off command's
+  build of the flat netlist (and of the RTL as Yosys reads it) misses every
+  second rising edge of the `clk_cfg` gate output, so these checks fail or
+  cannot start, although the bench passes on the RTL in Verilator and
+  four-state in the simulator. Listed in `signoff/pending` with `tool:`
+  reasons; no own check stands in for them yet.
+- Top crossings: the reset inputs reach the partitions' reset pins, which
+  need their own crossing entry (each partition's own run passes its
+  crossings).
 - Partition mutants: 25 of 30 caught over all modules (26 needed), 17 of 20
   in control logic. The survivors are listed in `signoff/pending` with
   their reasons.
