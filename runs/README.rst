@@ -17,6 +17,7 @@ P3  top        235c615      placement       +6.1     0     --    --       --    
 R1  partition  af4df82      routed, GDS     +11.7    0     +8.8  0        0     7,515         `routing-1.rst`
 R1  top        af4df82      routed, GDS     +26.5    0     +15.3 22 edges 0     75,203        `routing-1.rst`
 S1  partition  87382d9      sign-off run    +19.5    0     +5.7  --       0     7,507         `signoff-channel-1.rst`
+S2  top        87382d9      sign-off run    (partial) --   --    --       0     75,203        `signoff-top-1.rst`
 === ========== ============ =============== ======== ===== ===== ======== ===== ============= ==================
 
 "--" means the stage that gives the figure was not reached; "n/r" means the
