@@ -21,7 +21,13 @@ corners,
 coverage,
 rtl,
 routing,
-lvs, drc
+lvs, drc,
+clocks, sdc,
+constrained,
+exceptions,
+goals
+levels      open: the partition's own run is open
+record      error: no row for the top in runs/signoff.csv yet
 structure   fail: 22 AXI input bits that no register reads, not listed
 crossings   fail: the reset inputs reach the partitions' reset pins, which are no
             flip-flops at this level
@@ -58,5 +64,8 @@ is an own gate-level run of the top in the simulator to stand in for them.
 The reset crossing into the partitions' pins needs an entry of its own
 at the top; each partition's own run passes its crossings.
 
-The clocks, sdc, constrained, exceptions, levels and goals checks had not
-reported when this record was written.
+Clocks (16 of 16), sdc, constrained, exceptions and goals passed. levels
+is open because the partition's run is open (mutants), and record failed
+only because runs/signoff.csv has no row for the top yet. The verdict::
+
+    SIGNOFF FAIL edc_monitor (not signed off): 22 passed; failed: gatesim, structure, crossings, power, ir, record; open: mutants, levels
