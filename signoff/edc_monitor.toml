@@ -66,11 +66,20 @@ stage = "layout"
 reason = "scan flip-flops are swapped in and the chains stitched during layout"
 
 # Resets
+# The raw resets also enter the partitions, which synchronize them at their
+# own pins. The partition's run checks those synchronizers.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rck0_rst_n", "rck1_rst_n", "rck2_rst_n", "rck3_rst_n"]
+to = ["u_channel0", "u_channel1", "u_channel2", "u_channel3"]
+modes = ["func"]
+reason = "asynchronous reset inputs of the hardened partitions, each synchronized inside the partition by its own reset synchronizer, which the partition's sign-off checks"
+
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "cfg_rst_n", "rck0_rst_n", "rck1_rst_n", "rck2_rst_n", "rck3_rst_n"]
+from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset inputs, each into a reset synchronizer of its own clock, in the top or in a partition"
+reason = "asynchronous reset inputs, each into a reset synchronizer of its own clock at the top"
 
 # AXI bits that no register uses
 [[allow]]
