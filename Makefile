@@ -180,7 +180,7 @@ $(CHANNEL_VIEWS) &: $(BUILD)/edc_channel/stamps/abstract
 	grep -v set_driving_cell constraints/edc_channel_flow.sdc > $(CHANNEL_ABSTRACT)/views.sdc
 	for corner in slow typical fast; do \
 	  spef=$(BUILD)/edc_channel/spef/edc_channel_$$(test $$corner = fast && echo fast || echo slow).spef; \
-	  CORNER_NAME=$$corner RESULTS=$(edc_channel_RESULTS) OUT=$(CHANNEL_ABSTRACT) \
+	  LEVEL=edc_channel CORNER_NAME=$$corner RESULTS=$(edc_channel_RESULTS) OUT=$(CHANNEL_ABSTRACT) EXTRA_LIBS= \
 	    SDC=$(CHANNEL_ABSTRACT)/views.sdc SPEF=$$spef $(call pnr_script,flow/abstract.tcl) \
 	    > $(CHANNEL_ABSTRACT)/abstract_$$corner.log 2>&1 || exit 1; \
 	done
@@ -192,9 +192,53 @@ $(CHANNEL_VIEWS) &: $(BUILD)/edc_channel/stamps/abstract
 	cp $(CHANNEL_ABSTRACT)/rck_port_latency_typical.tcl $(BUILD)/edc_channel/rck_port_latency_TT.tcl
 	cp $(CHANNEL_ABSTRACT)/rck_port_latency_fast.tcl $(BUILD)/edc_channel/rck_port_latency_FF.tcl
 	cp $(CHANNEL_ABSTRACT)/edc_channel.lef $(BUILD)/edc_channel/
+	for view in $(CHANNEL_VIEWS); do \
+	  test -s $$view || { echo "$$view was not written"; exit 1; }; \
+	done
 
 .PHONY: abstract-edc_channel
 abstract-edc_channel: $(CHANNEL_VIEWS)
+
+# Hand-off views of each level: GDS, LEF, Liberty for each corner, netlist,
+# SPEF for each corner and the SDC of each mode
+VIEWS := $(CURDIR)/build/views
+TOP_VIEWS := $(VIEWS)/edc_monitor
+
+$(BUILD)/edc_monitor/stamps/views: $(BUILD)/edc_monitor/timing_final.rpt $(CHANNEL_VIEWS) FORCE
+	@$(STAMP) $@ $(edc_monitor_RESULTS)/6_final.odb $(BUILD)/edc_monitor/spef/edc_monitor_slow.spef \
+	  $(BUILD)/edc_monitor/spef/edc_monitor_fast.spef constraints/edc_monitor_flow.sdc flow/abstract.tcl \
+	  $(CHANNEL_VIEWS)
+$(TOP_VIEWS)/edc_monitor.lef: $(BUILD)/edc_monitor/stamps/views
+	mkdir -p $(TOP_VIEWS)
+	grep -v set_driving_cell constraints/edc_monitor_flow.sdc > $(TOP_VIEWS)/views.sdc
+	for corner in slow typical fast; do \
+	  spef=$(BUILD)/edc_monitor/spef/edc_monitor_$$(test $$corner = fast && echo fast || echo slow).spef; \
+	  LEVEL=edc_monitor CORNER_NAME=$$corner RESULTS=$(edc_monitor_RESULTS) OUT=$(TOP_VIEWS) \
+	    EXTRA_LIBS="$(CHANNEL_ABSTRACT)/edc_channel_{corner}.lib" \
+	    SDC=$(TOP_VIEWS)/views.sdc SPEF=$$spef $(call pnr_script,flow/abstract.tcl) \
+	    > $(TOP_VIEWS)/abstract_$$corner.log 2>&1 || exit 1; \
+	done
+	for view in edc_monitor.lef edc_monitor_slow.lib edc_monitor_typical.lib edc_monitor_fast.lib; do \
+	  test -s $(TOP_VIEWS)/$$view || { echo "$$view was not written"; exit 1; }; \
+	done
+
+# $(call handoff,LEVEL,FOLDER)
+define handoff
+	mkdir -p $(2)
+	cp $(BUILD)/$(1)/final.gds $(2)/$(1).gds
+	cp $($(1)_RESULTS)/6_final.v $(2)/$(1).v
+	for corner in slow fast; do cp $(BUILD)/$(1)/spef/$(1)_$$corner.spef $(2)/; done
+	for mode in func shift; do cp constraints/$(1)_$$mode.sdc $(2)/; done
+endef
+
+.PHONY: handoff handoff-edc_channel handoff-edc_monitor
+handoff: handoff-edc_channel handoff-edc_monitor
+handoff-edc_channel: final-edc_channel $(CHANNEL_VIEWS)
+	$(call handoff,edc_channel,$(VIEWS)/edc_channel)
+	cp $(CHANNEL_ABSTRACT)/edc_channel.lef $(CHANNEL_ABSTRACT)/edc_channel_*.lib \
+	  $(CHANNEL_ABSTRACT)/rck_port_latency_*.tcl $(VIEWS)/edc_channel/
+handoff-edc_monitor: final-edc_monitor $(TOP_VIEWS)/edc_monitor.lef
+	$(call handoff,edc_monitor,$(TOP_VIEWS))
 
 # Continuous integration: the partition through global placement, its
 # checks, and the equivalence of that netlist with the RTL
@@ -202,4 +246,28 @@ abstract-edc_channel: $(CHANNEL_VIEWS)
 ci-flow: check-edc_channel
 	$(call equivalence,edc_channel,$(edc_channel_DIR)/equivalence,$(edc_channel_DIR)/check/3_3_place_gp.v,$(edc_channel_DIR)/synth/stages,rck clk_core,$(addprefix $(CURDIR)/,$(RTL)),)
 
+# Whole sign-off: both levels rebuilt to GDS, the sign-off command on each,
+# then our own checks. Every step runs, and the failed ones are listed.
+OWN_CHECKS ?=
+SIGNOFF_FAILURES := $(CURDIR)/build/signoff_failures
+
+.PHONY: signoff signoff-edc_channel signoff-edc_monitor own-checks
+signoff:
+	@mkdir -p build && rm -f $(SIGNOFF_FAILURES) && touch $(SIGNOFF_FAILURES)
+	$(MAKE) --no-print-directory signoff-edc_channel || echo signoff-edc_channel >> $(SIGNOFF_FAILURES)
+	$(MAKE) --no-print-directory signoff-edc_monitor || echo signoff-edc_monitor >> $(SIGNOFF_FAILURES)
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_FAILURES); \
+	done
+	@if [ -s $(SIGNOFF_FAILURES) ]; then echo "Failed steps:"; cat $(SIGNOFF_FAILURES); exit 1; fi
+	@echo "Every step passed or is open on signoff/pending"
+
+signoff-edc_channel: handoff-edc_channel
+	signoff run signoff/edc_channel.toml --record
+signoff-edc_monitor: handoff-edc_monitor
+	signoff run signoff/edc_monitor.toml --record
+own-checks:
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || exit 1; done
+
 include ci.mk
+-include $(sort $(wildcard mk/*.mk))
