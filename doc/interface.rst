@@ -408,6 +408,8 @@ from the accepted address until the read data is taken. ``bresp`` and ``rresp`` 
 or SLVERR (2) for an address outside the map (any of bits 11 to 6 set). Writes to read-only registers
 are ignored with OKAY. When a read and a write of the same register are
 accepted in the same cycle, the read returns the value from before the write.
+As in AXI, ``bresp``, ``rresp`` and ``rdata`` are defined only while their
+valid is high, and their registers have no reset.
 
 ======= ================ ==== ========== ===============================================
 Address Register         Type Reset      Fields
