@@ -203,7 +203,7 @@ Retry and alternate code
 Each miss is written, with its word's sequence number, into a 32-entry miss
 FIFO toward ``clk_core``. Misses are never merged: two misses give two retry
 requests. The miss storage of a device holds 37 misses: 32 in the FIFO, one
-in the partition's link register, two in the top's link register and two in
+in the partition's link register (33 in the partition alone), two in the top's link register and two in
 ``retry_merge`` (one offered, one pending). With the scheduler stalled, the
 38th unaccepted miss of a device is the first one dropped. The memory
 controller must keep at most 32 misses of a device
@@ -214,7 +214,8 @@ FIFO full is dropped and sets the device's ``miss_drop`` status bit.
 ``retry_merge`` takes each partition's request into that device's pending
 state as soon as it arrives. That moment is the issue: it is counted back to
 the partition, where it raises ``phy_alt_valid`` and loads
-``phy_alt_offset`` from the ``ALT_OFFSET`` register. The partition counts
+``phy_alt_offset`` from the ``ALT_OFFSET`` register. Between issues
+``phy_alt_offset`` holds, whatever is written to ``ALT_OFFSET`` meanwhile. The partition counts
 valid words with ``phy_tap_retry`` set as returned retries (a tagged word
 while none is outstanding is not counted). ``phy_alt_valid`` is high while
 issued retries exceed returned ones, so the alternate offset stays in force
@@ -311,8 +312,10 @@ training. Because of the PHY latency, the samples of window ``w`` are those of
 cycles ``S + w W + 8`` to ``S + (w + 1) W + 7``. Samples before the first
 window are discarded. When training stops, the open window is discarded: it
 gives no records and moves no code. A sample counts if the ``rck`` side was
-training in the cycle it was taken, so a window whose last sample would come
-after the stop is also discarded. ``phy_scan_bin`` keeps its last value
+training in the cycle the sample reaches the tap port (not the earlier cycle
+in which its bin was driven), so window ``w`` counts only if training lasts
+to cycle ``S + (w + 1) W + 7``, and a window whose last sample would come
+after the stop is discarded. ``phy_scan_bin`` keeps its last value
 until the next start, which begins with window 0 and bin 0.
 
 Hit counts and tracking rule

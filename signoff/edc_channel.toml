@@ -14,6 +14,13 @@ synth = "build/flow/edc_channel/synth.v"
 def = "build/flow/edc_channel/final.def"
 gds = "build/flow/edc_channel/final.gds"
 
+# Partition bench, with the north links driven directly
+[[extra_bench]]
+top = "edc_channel_tb"
+files = ["model/edc_model_pkg.sv", "tb/edc_channel_tb.sv"]
+timescale = "1ps/1ps"
+plusargs = ["+test=training", "+test=retries"]
+
 # Port budgets toward the top
 # The partition registers every north port on both sides, and the top keeps
 # 60% of the core cycle for its wires. Shift keeps the functional figures.
