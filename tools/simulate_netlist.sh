@@ -1,0 +1,28 @@
+#!/bin/bash
+# One bench run of a gate-level netlist in poppy.
+# simulate_netlist.sh FILE_LIST TOP SEED LOG [+PLUSARG...]
+# START (x, ones or random:N) sets the power-up state of the kit flops,
+# which are primitives in the cell models. Registers written as RTL (the
+# partition at the synth level) and the SRAM models start at X in every case.
+set -euo pipefail
+
+file_list=$1
+top=$2
+seed=$3
+log=$4
+shift 4
+
+start=${START:-x}
+threads=${SIM_THREADS:-1}
+
+# Kit models run without their specify blocks, at zero delay.
+args=(sim -f "$file_list" --top "$top" --seed "$seed" --timescale 1ps/1ps
+  -nospecify --threads "$threads")
+case $start in
+  x) ;;
+  ones) args+=(-initreg 1) ;;
+  random:*) args+=(-initreg "$start") ;;
+  *) echo "simulate_netlist.sh: unknown start $start" >&2; exit 2 ;;
+esac
+
+exec poppy "${args[@]}" "$@" > "$log" 2>&1
