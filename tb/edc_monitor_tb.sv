@@ -363,6 +363,8 @@ module edc_monitor_tb;
   int core_reset_edges = 0;
   int core_release_edges = 0;
   bit core_logic_reset = 1;
+  bit retry_port_defined = 0;
+  bit offer_valid;
 
   // The core logic is in reset from two edges after core_rst_n falls to
   // four edges after it rises; the scheduler port must stay quiet then.
@@ -381,9 +383,14 @@ module edc_monitor_tb;
         if (core_release_edges >= 6)
           core_logic_reset = 0;
       end
-      if (snap_retry_valid && ((!core_rst_n && core_reset_edges >= 4) || (core_rst_n && core_logic_reset)))
+      // The port flops hold their power-up state until the first core reset
+      // has cleared them, so the port is read only from then on.
+      if (!core_rst_n && core_reset_edges >= 4)
+        retry_port_defined = 1;
+      offer_valid = snap_retry_valid && retry_port_defined;
+      if (offer_valid && ((!core_rst_n && core_reset_edges >= 4) || (core_rst_n && core_logic_reset)))
         fail("sched_retry_valid high while the core is in reset");
-      if (snap_retry_valid) begin
+      if (offer_valid) begin
         bit new_offer;
         new_offer = !prev_offer_valid || prev_offer_taken;
         if (snap_retry_device == 4'b0)
@@ -410,8 +417,8 @@ module edc_monitor_tb;
       end else if (prev_offer_valid && !prev_offer_taken && !core_logic_reset && core_rst_n) begin
         fail("sched_retry_valid fell before the request was taken");
       end
-      prev_offer_valid = snap_retry_valid;
-      prev_offer_taken = snap_retry_valid && snap_retry_ready;
+      prev_offer_valid = offer_valid;
+      prev_offer_taken = offer_valid && snap_retry_ready;
       prev_device = snap_retry_device;
       prev_sequence = snap_retry_sequence;
       #100;
