@@ -249,7 +249,7 @@ ci-flow: check-edc_channel
 # Whole sign-off: both levels rebuilt to GDS, the sign-off command on each,
 # then our own checks. Every step runs, and the failed ones are listed.
 OWN_CHECKS ?= scan-shift scan-shift-test reset-x reset-x-test clock-report clock-report-test \
-  flat-timing flat-timing-test power-ir power-ir-test
+  flat-timing flat-timing-test power-ir power-ir-test gate-sim gate-sim-test
 SIGNOFF_FAILURES := $(CURDIR)/build/signoff_failures
 
 .PHONY: signoff signoff-edc_channel signoff-edc_monitor own-checks
