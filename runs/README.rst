@@ -18,7 +18,13 @@ R1  partition  af4df82      routed, GDS     +11.7    0     +8.8  0        0     
 R1  top        af4df82      routed, GDS     +26.5    0     +15.3 22 edges 0     75,203        `routing-1.rst`
 S1  partition  87382d9      sign-off run    +19.5    0     +5.7  --       0     7,507         `signoff-channel-1.rst`
 S2  top        87382d9      sign-off run    (partial) --   --    --       0     75,203        `signoff-top-1.rst`
+R2  both       a51a93c      routed, GDS     as R1    0     as R1 as R1    0     as R1         `checks-1.rst`
+C1  both       a51a93c      own checks      +26.5    0     +12.5 --       --    --            `checks-1.rst`
+S3  partition  b2cdc97      sign-off PASS   +19.5    0     +5.7  --       0     7,507         `signoff-2.rst`
+S4  top        b2cdc97      sign-off OPEN   +29.7    0     +16.7 --       0     74,962        `signoff-2.rst`
 === ========== ============ =============== ======== ===== ===== ======== ===== ============= ==================
 
 "--" means the stage that gives the figure was not reached; "n/r" means the
-run did not report it.
+run did not report it. R2 is a rebuild of both levels from a clean clone,
+which gave R1's netlists byte for byte. C1's slack is flat timing across
+both levels (worst of every group, both modes).
