@@ -15,7 +15,11 @@ gate-sim-test:
 	grep -q "^axi  *fail" $(GLS_DIR)/broken/summary.txt
 
 # Activity of the workload run on the routed netlist, for the power analysis
+# The window holds training with all four devices sending at full rate. The
+# dump of every cell's pins slows the run to about 30 minutes, so make
+# signoff leaves this target out and the own power check then runs on its
+# default activity.
 gate-sim-vcd:
 	scripts/gate_sim final $(edc_monitor_RESULTS)/6_final.v --tests workload --vcd workload \
-	  --vcd-window 0:650 --out $(GLS_DIR)/vcd
+	  --vcd-window 540:840 --out $(GLS_DIR)/vcd
 	mv $(GLS_DIR)/vcd/workload.vcd $(GLS_DIR)/workload.vcd

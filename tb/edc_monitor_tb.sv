@@ -31,29 +31,30 @@ module edc_monitor_tb;
 
   logic clk_core = 1'b0;
   logic [3:0] rck = '0;
-  logic core_rst_n;
-  logic cfg_rst_n;
-  logic [3:0] rck_rst_n;
+  logic core_rst_n = 1'b1;
+  logic cfg_rst_n = 1'b1;
+  logic [3:0] rck_rst_n = '1;
   logic core_rst_next = 1'b0;
   logic cfg_rst_next = 1'b0;
   logic [3:0] rck_rst_next = '0;
   event reset_update;
 
-  // Resets fall from unknown at power-up, as at a real pin. A nonblocking
-  // assignment lets every reset synchronizer wait for the edge first.
+  // Resets start deasserted and fall 1 ps after time 0, once the netlist has
+  // settled, so that every flop with an asynchronous reset sees a falling
+  // edge. In a two-state simulation a reset that starts low never acts, and
+  // a fall at time 0 can reach a buffered copy of it before its first value.
+  // rck0 rises in the same step, which the reset wins in any order.
   // Later values come from the procedures through reset_update and are
   // written here: Verilator passes a write made in a class method on through
   // a port only at the next clock edge, which hides an asynchronous
   // assertion while that clock is stopped.
   initial begin
-    core_rst_n <= 1'b0;
-    cfg_rst_n <= 1'b0;
-    rck_rst_n <= '0;
+    #1;
     forever begin
-      @(reset_update);
       core_rst_n = core_rst_next;
       cfg_rst_n = cfg_rst_next;
       rck_rst_n = rck_rst_next;
+      @(reset_update);
     end
   end
 
@@ -120,6 +121,42 @@ module edc_monitor_tb;
   logic [1:0] s_axi_rresp;
   logic s_axi_rvalid;
   logic s_axi_rready = 1'b0;
+
+  // AXI drive
+  // The procedures write axi_drive and raise axi_update, and the inputs are
+  // written here. When a class method writes an input itself, Verilator
+  // evaluates the logic behind it only at the next clk_cfg edge (as for the
+  // resets above), so a new arvalid would be decoded one cycle late.
+  typedef struct packed {
+    logic [11:0] awaddr;
+    logic awvalid;
+    logic [31:0] wdata;
+    logic [3:0] wstrb;
+    logic wvalid;
+    logic bready;
+    logic [11:0] araddr;
+    logic arvalid;
+    logic rready;
+  } axi_drive_t;
+
+  axi_drive_t axi_drive = '0;
+
+  event axi_update;
+
+  initial begin
+    forever begin
+      @(axi_update);
+      s_axi_awaddr = axi_drive.awaddr;
+      s_axi_awvalid = axi_drive.awvalid;
+      s_axi_wdata = axi_drive.wdata;
+      s_axi_wstrb = axi_drive.wstrb;
+      s_axi_wvalid = axi_drive.wvalid;
+      s_axi_bready = axi_drive.bready;
+      s_axi_araddr = axi_drive.araddr;
+      s_axi_arvalid = axi_drive.arvalid;
+      s_axi_rready = axi_drive.rready;
+    end
+  end
 
   logic scan_en = 1'b0;
   logic [35:0] scan_in = '0;
@@ -914,27 +951,29 @@ module edc_monitor_tb;
       bit w_done;
       cfg_edge();
       #100;
-      s_axi_awaddr = addr;
-      s_axi_awvalid = 1'b1;
-      s_axi_wdata = data;
-      s_axi_wstrb = strb;
-      s_axi_wvalid = 1'b1;
-      s_axi_bready = 1'b1;
+      axi_drive.awaddr = addr;
+      axi_drive.awvalid = 1'b1;
+      axi_drive.wdata = data;
+      axi_drive.wstrb = strb;
+      axi_drive.wvalid = 1'b1;
+      axi_drive.bready = 1'b1;
+      -> axi_update;
       aw_done = 0;
       w_done = 0;
       while (!(aw_done && w_done)) begin
         cfg_edge();
         if (snap_bvalid)
           fail("bvalid earlier the write was accepted");
-        if (snap_awready && s_axi_awvalid)
+        if (snap_awready && axi_drive.awvalid)
           aw_done = 1;
-        if (snap_wready && s_axi_wvalid)
+        if (snap_wready && axi_drive.wvalid)
           w_done = 1;
         #100;
         if (aw_done)
-          s_axi_awvalid = 1'b0;
+          axi_drive.awvalid = 1'b0;
         if (w_done)
-          s_axi_wvalid = 1'b0;
+          axi_drive.wvalid = 1'b0;
+        -> axi_update;
       end
       note_write(addr, data, strb);
       do
@@ -942,20 +981,23 @@ module edc_monitor_tb;
       while (!snap_bvalid);
       resp = snap_bresp;
       #100;
-      s_axi_bready = 1'b0;
+      axi_drive.bready = 1'b0;
+      -> axi_update;
     endtask
 
     task axi_read(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp);
       cfg_edge();
       #100;
-      s_axi_araddr = addr;
-      s_axi_arvalid = 1'b1;
-      s_axi_rready = 1'b1;
+      axi_drive.araddr = addr;
+      axi_drive.arvalid = 1'b1;
+      axi_drive.rready = 1'b1;
+      -> axi_update;
       do
         cfg_edge();
       while (!snap_arready);
       #100;
-      s_axi_arvalid = 1'b0;
+      axi_drive.arvalid = 1'b0;
+      -> axi_update;
       do
         cfg_edge();
       while (!snap_rvalid);
@@ -964,7 +1006,8 @@ module edc_monitor_tb;
       if (addr == REG_HIST_DATA && resp == 2'b00)
         reg_hist_index = (reg_hist_index + 1) % 8192;
       #100;
-      s_axi_rready = 1'b0;
+      axi_drive.rready = 1'b0;
+      -> axi_update;
     endtask
 
     function void note_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb);
@@ -1559,9 +1602,10 @@ module edc_monitor_tb;
       write_reg(REG_HIST_INDEX, 32'h0);
       cfg_edge();
       #100;
-      s_axi_araddr = REG_HIST_DATA;
-      s_axi_arvalid = 1'b1;
-      s_axi_rready = 1'b1;
+      axi_drive.araddr = REG_HIST_DATA;
+      axi_drive.arvalid = 1'b1;
+      axi_drive.rready = 1'b1;
+      -> axi_update;
       reads = 0;
       while (cycle[0] < model[0].window_last_sample(40)) begin
         cfg_edge();
@@ -1569,12 +1613,14 @@ module edc_monitor_tb;
           reads++;
       end
       #100;
-      s_axi_arvalid = 1'b0;
+      axi_drive.arvalid = 1'b0;
+      -> axi_update;
       do
         cfg_edge();
       while (!snap_arready);
       #100;
-      s_axi_rready = 1'b0;
+      axi_drive.rready = 1'b0;
+      -> axi_update;
       stop_training();
       traffic(0, 1000, 0);
       for (int d = 0; d < 4; d++)
@@ -1790,15 +1836,16 @@ module edc_monitor_tb;
       read_reg(addr, earlier);
       cfg_edge();
       #100;
-      s_axi_awaddr = addr;
-      s_axi_awvalid = 1;
-      s_axi_wdata = data;
-      s_axi_wstrb = 4'hF;
-      s_axi_wvalid = 1;
-      s_axi_bready = 1;
-      s_axi_araddr = addr;
-      s_axi_arvalid = 1;
-      s_axi_rready = 1;
+      axi_drive.awaddr = addr;
+      axi_drive.awvalid = 1;
+      axi_drive.wdata = data;
+      axi_drive.wstrb = 4'hF;
+      axi_drive.wvalid = 1;
+      axi_drive.bready = 1;
+      axi_drive.araddr = addr;
+      axi_drive.arvalid = 1;
+      axi_drive.rready = 1;
+      -> axi_update;
       aw_done = 0;
       w_done = 0;
       ar_done = 0;
@@ -1807,16 +1854,17 @@ module edc_monitor_tb;
       if (!(snap_awready && snap_wready && snap_arready))
         fail("read and write not accepted in the same cycle");
       while (!(aw_done && w_done && ar_done)) begin
-        if (snap_awready && s_axi_awvalid)
+        if (snap_awready && axi_drive.awvalid)
           aw_done = 1;
-        if (snap_wready && s_axi_wvalid)
+        if (snap_wready && axi_drive.wvalid)
           w_done = 1;
-        if (snap_arready && s_axi_arvalid)
+        if (snap_arready && axi_drive.arvalid)
           ar_done = 1;
         #100;
-        s_axi_awvalid = !aw_done;
-        s_axi_wvalid = !w_done;
-        s_axi_arvalid = !ar_done;
+        axi_drive.awvalid = !aw_done;
+        axi_drive.wvalid = !w_done;
+        axi_drive.arvalid = !ar_done;
+        -> axi_update;
         if (!(aw_done && w_done && ar_done))
           cfg_edge();
       end
@@ -1833,7 +1881,8 @@ module edc_monitor_tb;
           break;
       end while (1);
       #100;
-      s_axi_bready = 0;
+      axi_drive.bready = 0;
+      -> axi_update;
       while (!r_done) begin
         cfg_edge();
         if (snap_rvalid) begin
@@ -1844,7 +1893,8 @@ module edc_monitor_tb;
         end
       end
       #100;
-      s_axi_rready = 0;
+      axi_drive.rready = 0;
+      -> axi_update;
     endtask
 
     // AW two cycles ahead of W, and B held off for three cycles
@@ -1854,29 +1904,31 @@ module edc_monitor_tb;
       int edges;
       cfg_edge();
       #100;
-      s_axi_awaddr = addr;
-      s_axi_awvalid = 1;
-      s_axi_bready = 0;
+      axi_drive.awaddr = addr;
+      axi_drive.awvalid = 1;
+      axi_drive.bready = 0;
+      -> axi_update;
       aw_done = 0;
       w_done = 0;
       edges = 0;
       while (!(aw_done && w_done)) begin
         cfg_edge();
         edges++;
-        if (snap_awready && s_axi_awvalid)
+        if (snap_awready && axi_drive.awvalid)
           aw_done = 1;
-        if (snap_wready && s_axi_wvalid)
+        if (snap_wready && axi_drive.wvalid)
           w_done = 1;
         #100;
         if (aw_done)
-          s_axi_awvalid = 0;
+          axi_drive.awvalid = 0;
         if (w_done)
-          s_axi_wvalid = 0;
+          axi_drive.wvalid = 0;
         if (edges == 2 && !w_done) begin
-          s_axi_wdata = data;
-          s_axi_wstrb = 4'hF;
-          s_axi_wvalid = 1;
+          axi_drive.wdata = data;
+          axi_drive.wstrb = 4'hF;
+          axi_drive.wvalid = 1;
         end
+        -> axi_update;
         if (edges > 40) begin
           fail("split write never accepted");
           break;
@@ -1889,12 +1941,14 @@ module edc_monitor_tb;
       if (!snap_bvalid)
         fail("bvalid not held while bready is low");
       #100;
-      s_axi_bready = 1;
+      axi_drive.bready = 1;
+      -> axi_update;
       cfg_edge();
       if (!snap_bvalid || snap_bresp != 2'b00)
         fail("write response lost while bready was low");
       #100;
-      s_axi_bready = 0;
+      axi_drive.bready = 0;
+      -> axi_update;
       cfg_edge();
       if (snap_bvalid)
         fail("bvalid held after the response was taken");
@@ -1905,14 +1959,16 @@ module edc_monitor_tb;
       logic [31:0] first;
       cfg_edge();
       #100;
-      s_axi_araddr = addr;
-      s_axi_arvalid = 1;
-      s_axi_rready = 0;
+      axi_drive.araddr = addr;
+      axi_drive.arvalid = 1;
+      axi_drive.rready = 0;
+      -> axi_update;
       do
         cfg_edge();
       while (!snap_arready);
       #100;
-      s_axi_arvalid = 0;
+      axi_drive.arvalid = 0;
+      -> axi_update;
       do
         cfg_edge();
       while (!snap_rvalid);
@@ -1923,10 +1979,12 @@ module edc_monitor_tb;
           fail("read data not held while rready is low");
       end
       #100;
-      s_axi_rready = 1;
+      axi_drive.rready = 1;
+      -> axi_update;
       cfg_edge();
       #100;
-      s_axi_rready = 0;
+      axi_drive.rready = 0;
+      -> axi_update;
       cfg_edge();
       if (snap_rvalid)
         fail("rvalid held after the read was taken");
@@ -2014,12 +2072,13 @@ module edc_monitor_tb;
       // cfg reset alone with a write in progress
       cfg_edge();
       #100;
-      s_axi_awaddr = REG_WINDOW;
-      s_axi_awvalid = 1;
-      s_axi_wdata = 32'd77;
-      s_axi_wstrb = 4'hF;
-      s_axi_wvalid = 0;
-      s_axi_bready = 1;
+      axi_drive.awaddr = REG_WINDOW;
+      axi_drive.awvalid = 1;
+      axi_drive.wdata = 32'd77;
+      axi_drive.wstrb = 4'hF;
+      axi_drive.wvalid = 0;
+      axi_drive.bready = 1;
+      -> axi_update;
       cfg_edge();
       #200;
       drive_cfg_reset(0);
@@ -2029,11 +2088,13 @@ module edc_monitor_tb;
         #800;
         if (s_axi_awready || s_axi_wready || s_axi_arready)
           fail("AXI ready while the AXI logic is in reset");
-        s_axi_wvalid = 1;
+        axi_drive.wvalid = 1;
+        -> axi_update;
       end
-      s_axi_awvalid = 0;
-      s_axi_wvalid = 0;
-      s_axi_bready = 0;
+      axi_drive.awvalid = 0;
+      axi_drive.wvalid = 0;
+      axi_drive.bready = 0;
+      -> axi_update;
       #137;
       drive_cfg_reset(1);
       reg_track = 0;
@@ -2154,14 +2215,16 @@ module edc_monitor_tb;
       wait_core(3);
       cfg_edge();
       #100;
-      s_axi_araddr = REG_HIST_DATA;
-      s_axi_arvalid = 1;
-      s_axi_rready = 0;
+      axi_drive.araddr = REG_HIST_DATA;
+      axi_drive.arvalid = 1;
+      axi_drive.rready = 0;
+      -> axi_update;
       do
         cfg_edge();
       while (!snap_arready);
       #100;
-      s_axi_arvalid = 0;
+      axi_drive.arvalid = 0;
+      -> axi_update;
       reg_hist_index = (reg_hist_index + 1) % 8192;
       for (int k = 0; k < 14; k++) begin
         @(posedge clk_core);
@@ -2187,10 +2250,12 @@ module edc_monitor_tb;
         fail($sformatf("HIST_DATA read across a core reset (index 0x%04h) returned %0d, expected %0d",
                        index, snap_rdata, expected));
       #100;
-      s_axi_rready = 1;
+      axi_drive.rready = 1;
+      -> axi_update;
       cfg_edge();
       #100;
-      s_axi_rready = 0;
+      axi_drive.rready = 0;
+      -> axi_update;
       hist.clear();
       wait_core(6);
       prev_offer_valid = 0;
@@ -2334,12 +2399,13 @@ module edc_monitor_tb;
       bit aw_done;
       bit w_done;
       logic [31:0] data;
-      s_axi_awaddr = REG_HIT_LIMIT;
-      s_axi_wdata = 32'd21;
-      s_axi_wstrb = 4'hF;
-      s_axi_awvalid = 1;
-      s_axi_wvalid = 1;
-      s_axi_bready = 1;
+      axi_drive.awaddr = REG_HIT_LIMIT;
+      axi_drive.wdata = 32'd21;
+      axi_drive.wstrb = 4'hF;
+      axi_drive.awvalid = 1;
+      axi_drive.wvalid = 1;
+      axi_drive.bready = 1;
+      -> axi_update;
       edges = 0;
       aw_done = 0;
       w_done = 0;
@@ -2350,18 +2416,19 @@ module edc_monitor_tb;
         edges = edges + 1;
         if (debug)
           $display("[%0t] cfg edge %0d after reset: awready %0d wready %0d", $time, edges, snap_awready, snap_wready);
-        if (snap_awready && s_axi_awvalid) begin
+        if (snap_awready && axi_drive.awvalid) begin
           aw_done = 1;
           if (edges < 5)
             fail($sformatf("AXI write taken %0d clk_cfg edges after cfg_rst_n rose, inside the reset", edges));
         end
-        if (snap_wready && s_axi_wvalid)
+        if (snap_wready && axi_drive.wvalid)
           w_done = 1;
         #100;
         if (aw_done)
-          s_axi_awvalid = 0;
+          axi_drive.awvalid = 0;
         if (w_done)
-          s_axi_wvalid = 0;
+          axi_drive.wvalid = 0;
+        -> axi_update;
       end
       if (!(aw_done && w_done))
         fail("AXI write after cfg reset never accepted");
@@ -2371,7 +2438,8 @@ module edc_monitor_tb;
         cfg_edge();
       while (!snap_bvalid);
       #100;
-      s_axi_bready = 0;
+      axi_drive.bready = 0;
+      -> axi_update;
       expect_reg(REG_HIT_LIMIT, 32'd21, "first write after cfg reset");
       write_reg(REG_HIT_LIMIT, 32'd8);
     endtask
