@@ -10,7 +10,9 @@ clocking and budgets in "Specification and physical plan".
 Views
 -----
 
-``make`` builds every view from a clean checkout.
+``make handoff`` builds every view from a clean checkout into
+``build/views/edc_monitor`` (and the partition's into
+``build/views/edc_channel``).
 
 .. table::
 
@@ -21,14 +23,17 @@ Views
                                 copies and the eight SRAMs merged in.
    LEF                          Abstract of ``edc_monitor``: outline, pins, routing
                                 blockages on M1 to M7, supply pins.
-   Liberty                      Timing view of ``edc_monitor`` per corner (slow and
-                                fast).
+   Liberty                      Timing view of ``edc_monitor`` for the slow, typical
+                                and fast corners, each written with that corner
+                                alone loaded and from constraints without a
+                                driving cell on the inputs.
    Netlist                      Verilog of both levels after routing.
    SPEF                         Parasitics of both levels per corner.
    SDC                          One file per mode, ``func`` and ``shift``.
    Trunk report                 Each regional gate's place, insertion delay and
                                 sink skew, and the insertion delay and skew of
-                                every clock.
+                                every clock (``make clock-report``, in
+                                ``build/clockrep``).
    ============================ ====================================================
 
 The SRAM timing comes from the kit's typical-only ``fakeram_256x64`` model
@@ -47,7 +52,10 @@ the AXI port only on an edge that follows a cycle with ``cfg_phase`` high.
 edge below each partition. They are asynchronous to ``clk_core`` and to each
 other. The PHY port is timed from the mean ``rck`` arrival at the port
 registers inside the partition; the Liberty view carries that arrival as the
-clock latency of each device's PHY pins.
+clock latency of each device's PHY pins. That arrival is counted from the
+partition's ``rck`` pin. Flat timing shows the real registers 27 ps later at
+the slow corner (13 ps at the fast one), since the top adds its port driver
+and wire, and the PHY ports meet timing against either reference.
 
 In ``shift`` every clock root takes the 100 MHz scan clock.
 
@@ -129,9 +137,9 @@ budget, which these figures do not include.
 Estimates
 ---------
 
-Until the layout runs report measured figures, the following rest on
-estimates: the cell counts and areas, the top outline height, the share of
-``clk_core`` flops behind regional gates (about 81%), the scan chain lengths,
-the SRAM power and every timing figure through an SRAM. The latency figures
+The cell counts, areas, clock figures, the share of ``clk_core`` flops
+behind regional gates (82.9%) and the scan chain lengths are now measured
+(README, runs/). The SRAM power and every timing figure through an SRAM
+still rest on the kit's typical-only model. The latency figures
 (10.6 core cycles and 14.9 ns) are planned figures; the testbench measures
 them as ``bench_retry_latency_cycles`` and ``bench_alt_code_latency_ns``.
