@@ -341,7 +341,10 @@ about 40 ns of the window's end, which is before the pin's next window starts
 (``P`` = 2 windows later). The core side also sends all 64 codes after each of
 its own resets and after each reset of the ``rck`` side alone. Every entry
 carries the codes as they are when it enters the FIFO, so the last entry of a
-pin always holds its current codes.
+pin always holds its current codes. No code entry is ever dropped: while the
+code FIFO is full (for example while ``rck`` pauses without its reset), the
+core side waits, and every entry reaches ``phy_code`` once ``rck`` runs
+again.
 
 Records
 ~~~~~~~

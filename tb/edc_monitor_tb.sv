@@ -1425,6 +1425,19 @@ module edc_monitor_tb;
                confirmed, 8 * TRACKING_LANES * windows, real'(last_ps - first_ps) / 1000.0);
       $display("FIGURE hist_updates_per_kcycle %0d", int'(updates));
       $display("FIGURE crc_words_per_kcycle %0d", int'(words_rate));
+      long_traffic();
+    endtask
+
+    // Status counters of every device past bit 14
+    task long_traffic();
+      traffic(1, 1000, 1);
+      wait_rck(0, 17000);
+      traffic(0, 1000, 0);
+      drain_retries(3000);
+      check_stats("long traffic");
+      for (int d = 0; d < 4; d++)
+        if (model[d].words < 64'd16384)
+          fail($sformatf("bench: only %0d words on device %0d in the long traffic", model[d].words, d));
     endtask
 
     task run_retries();
@@ -1512,6 +1525,71 @@ module edc_monitor_tb;
       $display("retries: %0d retry and %0d alternate-code latencies measured", retry_latency_samples, alt_latency_samples);
       $display("FIGURE retry_latency_cycles %0.2f", worst_retry_cycles);
       $display("FIGURE alt_code_latency_ns %0.2f", worst_alt_ns);
+      stalled_misses();
+      alt_offset_hold();
+      check_stats("stalled misses");
+    endtask
+
+    // Several misses per device while the scheduler holds sched_retry_ready
+    // low, so that requests queue behind the offered one in retry_merge
+    task stalled_misses();
+      traffic(1, 1000, 0);
+      wait_rck(0, 20);
+      for (int round = 0; round < 3; round++) begin
+        @(posedge clk_core);
+        sched_ready_permille = 0;
+        for (int k = 0; k < 6; k++) begin
+          for (int d = 0; d < 4; d++)
+            force_miss[d] = 1;
+          wait_rck(0, 2 + (k + round) % 3);
+        end
+        wait_rck(0, 150);
+        sched_ready_permille = 1000;
+        drain_retries(2000);
+      end
+      traffic(0, 1000, 0);
+      drain_retries(2000);
+    endtask
+
+    // phy_alt_offset keeps the value loaded at the last issue while ALT_OFFSET
+    // is rewritten, and takes the new value at the next issue
+    task alt_offset_hold();
+      logic [6:0] held;
+      logic [6:0] next_offset;
+      bit reported [4];
+      traffic(0, 1000, 0);
+      drain_retries(2000);
+      for (int round = 0; round < 6; round++) begin
+        held = 7'(reg_alt_offset);
+        wait_rck(0, 20);
+        for (int d = 0; d < 4; d++) begin
+          reported[d] = 0;
+          if (phy_alt_offset[d] != held)
+            fail($sformatf("device %0d: phy_alt_offset %0d after the retries returned, expected %0d",
+                           d, phy_alt_offset[d], held));
+        end
+        next_offset = held ^ 7'(7'h13 * (round + 1));
+        write_reg(REG_ALT_OFFSET, 32'(next_offset));
+        for (int k = 0; k < 60; k++) begin
+          wait_rck(0, 1);
+          for (int d = 0; d < 4; d++)
+            if (phy_alt_offset[d] != held && !reported[d]) begin
+              fail($sformatf("device %0d: phy_alt_offset moved to %0d with no issue, expected %0d held",
+                             d, phy_alt_offset[d], held));
+              reported[d] = 1;
+            end
+        end
+        for (int d = 0; d < 4; d++)
+          force_miss[d] = 1;
+        traffic(1, 1000, 0);
+        wait_rck(0, 10);
+        traffic(0, 1000, 0);
+        drain_retries(2000);
+        for (int d = 0; d < 4; d++)
+          if (phy_alt_offset[d] != next_offset)
+            fail($sformatf("device %0d: phy_alt_offset %0d after an issue, expected %0d",
+                           d, phy_alt_offset[d], next_offset));
+      end
     endtask
 
     // A short burst whose last word misses, followed by idle cycles
@@ -1668,6 +1746,47 @@ module edc_monitor_tb;
         fail("overload: record_drop of device 0 set with every record in the histogram");
       $display("storm: %0d HIST_DATA reads over %0d windows, %0d of %0d lane windows of device 0 dropped, STATUS 0x%08h",
                reads, windows, dropped, windows * TRACKING_LANES, status);
+
+      // The other devices' links were held back as well. Their odd pins are
+      // read, both thresholds and every bin of the session. Those pins are
+      // served in odd windows, the last of each bin, so a record held past
+      // the next window end would show in the wrong bin if it lost its own.
+      for (int d = 1; d < 4; d++) begin
+        dropped = 0;
+        for (int n = 1; n < PINS; n += 2)
+          for (int t = 0; t < 2; t++) begin
+            write_reg(REG_HIST_INDEX, 32'(hist_index(d, n, t, 0)));
+            for (int b = 0; b < bin_count; b++) begin
+              read_reg(REG_HIST_DATA, data);
+              value[n][t][b] = data;
+            end
+          end
+        for (int w = 0; w < windows; w++)
+          for (int l = 0; l < TRACKING_LANES; l++) begin
+            int n;
+            int b;
+            bit kept [2];
+            n = lane_pin(l, w);
+            b = sweep_bin(w);
+            if (n % 2 == 0)
+              continue;
+            for (int t = 0; t < 2; t++) begin
+              kept[t] = value[n][t][b] != 0;
+              if (kept[t] && value[n][t][b] != hist.get(hist_index(d, n, t, b)))
+                fail($sformatf("overload: device %0d window %0d pin %0d threshold %0d reads %0d, record count %0d",
+                               d, w, n, t, value[n][t][b], hist.get(hist_index(d, n, t, b))));
+            end
+            if (kept[0] != kept[1])
+              fail($sformatf("overload: device %0d lane %0d of window %0d kept its record of threshold %0d alone",
+                             d, l, w, kept[0] ? 0 : 1));
+            if (!kept[0] && !kept[1])
+              dropped++;
+          end
+        if (dropped > 0 && !status[8 + d])
+          fail($sformatf("overload: %0d lane windows of device %0d dropped without record_drop", dropped, d));
+        $display("storm: %0d lane windows of device %0d dropped among the pins read", dropped, d);
+      end
+      write_reg(REG_HIST_INDEX, 32'h0);
     endtask
 
     // A clk_core slower than rck overflows the hit FIFO of every device. The
@@ -2146,6 +2265,155 @@ module edc_monitor_tb;
       for (int n = 0; n < PINS; n += 5)
         for (int k = 0; k < 4; k++)
           hist_check_field(hist_index(k, n, n & 1, (n & 1) ? 1 : 0), confirmed, 0);
+
+      codes_at_rck_reset();
+      long_reset_overlap();
+      core_reset_throttled_rck();
+    endtask
+
+    // Pins of a device whose phy_code differs from the reset codes
+    function int moved_pins(int d);
+      int count;
+      count = 0;
+      for (int n = 0; n < PINS; n++)
+        if (phy_code[d][14*n +: 7] != 7'(CODE_UPPER_RESET) || phy_code[d][14*n + 7 +: 7] != 7'(CODE_LOWER_RESET))
+          count++;
+      return count;
+    endfunction
+
+    // Training at a low hit limit, so that most codes move
+    task move_codes(int windows);
+      write_reg(REG_HIT_LIMIT, 32'd2);
+      traffic(1, 1000, 0);
+      start_training();
+      wait_windows(windows);
+      stop_training();
+      traffic(0, 1000, 0);
+      drain_retries(2000);
+      wait_rck(0, 100);
+      for (int d = 0; d < 4; d++)
+        if (moved_pins(d) == 0)
+          fail($sformatf("bench: no code of device %0d moved in training", d));
+    endtask
+
+    // Code entries in flight when rck of each device is reset alone are
+    // discarded, and the resend brings phy_code to the moved codes
+    task codes_at_rck_reset();
+      write_reg(REG_HIT_LIMIT, 32'd2);
+      for (int d = 0; d < 4; d++) begin
+        traffic(1, 1000, 0);
+        start_training();
+        wait_windows(5);
+        while (cycle[d] < model[d].window_last_sample(5) + 4)
+          @(posedge rck[d]);
+        pulse_rck_reset(d, 16);
+        wait_rck(d, 200);
+        stop_training();
+        wait_rck(0, 100);
+        traffic(0, 1000, 0);
+        wait_rck(0, 40);
+      end
+      drain_retries(2000);
+    endtask
+
+    // Every reset held together well past the minimum: once the crossing
+    // initialization has run, phy_code of every device holds the reset codes
+    // while the resets last
+    task long_reset_overlap();
+      bit reported [4];
+      move_codes(8);
+      sched_ready_permille = 1000;
+      drive_core_reset(0);
+      drive_cfg_reset(0);
+      drive_rck_resets('0);
+      core_reset_begin();
+      for (int d = 0; d < 4; d++) begin
+        code_check_from[d] = 64'h7fffffffffffffff;
+        reported[d] = 0;
+      end
+      wait_rck(0, 40);
+      for (int k = 0; k < 16; k++) begin
+        wait_rck(0, 1);
+        for (int d = 0; d < 4; d++)
+          if (moved_pins(d) != 0 && !reported[d]) begin
+            fail($sformatf("device %0d: %0d pins off the reset codes %0d rck cycles into a reset of every domain",
+                           d, moved_pins(d), 41 + k));
+            reported[d] = 1;
+          end
+      end
+      drive_core_reset(1);
+      drive_cfg_reset(1);
+      drive_rck_resets('1);
+      after_full_reset();
+      for (int d = 0; d < 4; d++)
+        rck_port_low[d] = 0;
+      drain_retries(1000);
+      wait_hist_idle(3000);
+      for (int d = 0; d < 4; d++) begin
+        expect_reg(REG_STAT_BASE + 12'(8 * d), 32'h0, "STAT_WORDS after a long reset of every domain");
+        model[d].words = 0;
+        model[d].misses = 0;
+      end
+    endtask
+
+    // One rck edge at a time, 20 ns apart
+    task throttle_rck(int d, int edges);
+      repeat (edges) begin
+        rck_run[d] = 0;
+        #20000;
+        rck_run[d] = 1;
+        @(posedge rck[d]);
+      end
+      rck_run[d] = 1;
+    endtask
+
+    // After a core reset the 64 codes are sent again while every rck gives one
+    // edge per 20 ns, so the code FIFOs fill and the core side waits on them.
+    // Every pin must still reach the reset codes. No record of the windows
+    // before the reset may reach the cleared histogram. Training ends after
+    // window 6, so that lane 1 of device 0 last served pin 2 in bin 3, whose
+    // field is in the first word that the clear sweep writes.
+    task core_reset_throttled_rck();
+      longint last_window [4];
+      int confirmed;
+      move_codes(7);
+      for (int d = 0; d < 4; d++)
+        last_window[d] = model[d].next_window - 1;
+      if (last_window[0] != 6)
+        fail($sformatf("bench: training before the core reset ended after window %0d, expected 6", last_window[0]));
+      drive_core_reset(1'b0);
+      core_reset_begin();
+      wait_core(16);
+      #37;
+      drive_core_reset(1'b1);
+      for (int d = 0; d < 4; d++) begin
+        model[d].core_reset();
+        session_open[d] = 0;
+        code_reset_entries(d, cycle[d], cycle[d] + 70);
+      end
+      hist.clear();
+      fork
+        throttle_rck(0, 48);
+        throttle_rck(1, 48);
+        throttle_rck(2, 48);
+        throttle_rck(3, 48);
+      join
+      prev_offer_valid = 0;
+      core_zone_open = 0;
+      wait_rck(0, 100);
+      for (int d = 0; d < 4; d++)
+        if (moved_pins(d) != 0)
+          fail($sformatf("device %0d: %0d pins off the reset codes after a core reset with rck throttled",
+                         d, moved_pins(d)));
+      wait_hist_idle(3000);
+      confirmed = 0;
+      for (int d = 0; d < 4; d++)
+        for (longint w = last_window[d] - 1; w <= last_window[d]; w++)
+          for (int l = 0; l < TRACKING_LANES; l++)
+            for (int t = 0; t < 2; t++)
+              hist_check_field(hist_index(d, lane_pin(l, w), t, sweep_bin(w)), confirmed, 0);
+      if (confirmed != 0)
+        fail($sformatf("%0d fields nonzero after the core reset", confirmed));
     endtask
 
     // Misses on the words registered at the third and fourth edges after the
