@@ -22,6 +22,10 @@ R2  both       a51a93c      routed, GDS     as R1    0     as R1 as R1    0     
 C1  both       a51a93c      own checks      +26.5    0     +12.5 --       --    --            `checks-1.rst`
 S3  partition  b2cdc97      sign-off PASS   +19.5    0     +5.7  --       0     7,507         `signoff-2.rst`
 S4  top        b2cdc97      sign-off OPEN   +29.7    0     +16.7 --       0     74,962        `signoff-2.rst`
+S5  partition  a533f62      sign-off PASS   +19.5    0     +5.7  --       0     7,507         `signoff-3.rst`
+S6  top        a533f62      sign-off OPEN   +29.7    0     +16.7 --       0     74,962        `signoff-3.rst`
+S7  partition  b526d7a      sign-off PASS   +19.5    0     +5.7  --       0     7,507         `signoff-3.rst`
+S8  top        b526d7a      sign-off OPEN   +29.7    0     +16.7 --       0     74,962        `signoff-3.rst`
 === ========== ============ =============== ======== ===== ===== ======== ===== ============= ==================
 
 "--" means the stage that gives the figure was not reached; "n/r" means the

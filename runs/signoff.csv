@@ -1,8 +1,8 @@
 name,figure,value
 edc_channel,bench_alt_code_latency_ns,11.35
 edc_channel,bench_crc_words_per_kcycle,1000
-edc_channel,bench_hist_updates_per_kcycle,3247
-edc_channel,bench_retry_latency_cycles,9.54
+edc_channel,bench_hist_updates_per_kcycle,3240
+edc_channel,bench_retry_latency_cycles,9.56
 edc_channel,bench_storm_requests,37
 edc_channel,cell_area_um2,5420.55
 edc_channel,core_area_um2,7506.59
@@ -12,15 +12,15 @@ edc_channel,exceptions,13
 edc_channel,hold_slack_ns,0.00573
 edc_channel,max_delays_ns,0.9
 edc_channel,period_ns,0.941
-edc_channel,power_mw,12.318
+edc_channel,power_mw,12.3429
 edc_channel,setup_slack_ns,0.01954
 edc_channel,synth_cells,25827
 edc_channel,timed_endpoints,28416
 edc_channel,wire_length_um,133678
 edc_monitor,bench_alt_code_latency_ns,11.35
 edc_monitor,bench_crc_words_per_kcycle,1000
-edc_monitor,bench_hist_updates_per_kcycle,3247
-edc_monitor,bench_retry_latency_cycles,9.54
+edc_monitor,bench_hist_updates_per_kcycle,3240
+edc_monitor,bench_retry_latency_cycles,9.56
 edc_monitor,bench_storm_requests,37
 edc_monitor,cell_area_um2,3274.42
 edc_monitor,core_area_um2,74962.1
@@ -30,6 +30,7 @@ edc_monitor,exceptions,5
 edc_monitor,hold_slack_ns,0.01665
 edc_monitor,max_delays_ns,0.9
 edc_monitor,period_ns,0.941
+edc_monitor,power_mw,57.5901
 edc_monitor,setup_slack_ns,0.029666
 edc_monitor,synth_cells,11323
 edc_monitor,timed_endpoints,27362
