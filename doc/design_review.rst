@@ -24,7 +24,7 @@ First review
      - PHY budgets at the top counted from the ``rck`` port: codes miss their output delay by 20 to 45 ps and taps miss hold by about 200 ps.
      - serious
      - The top times each device's PHY ports against a virtual clock whose latency is the mean ``rck`` arrival at the port registers, written per corner by the partition's build.
-     - Not covered yet. Sign-off timing of ``edc_monitor`` in ``func`` at both corners and the flat timing after routing will cover it.
+     - Sign-off timing of ``edc_monitor`` in both modes at every corner (run S8), and ``make flat-timing`` against the real port registers (run C1): the PHY ports pass with the virtual clocks and with the real arrival, which is 27 ps later at the slow corner.
    * - R2
      - Lane maps held only at 16 lanes: at 8 lanes half the pins are never tracked, at 12 some macros are overloaded.
      - serious
@@ -44,12 +44,12 @@ First review
      - Reset synchronizers with synchronous assertion never assert while their clock is stopped, so the ``rck`` side stays unknown.
      - serious
      - ``reset_sync`` asserts asynchronously and releases after two edges; minimum reset lengths are specified.
-     - ``+test=rck_late``.
+     - ``+test=rck_late``; ``make reset-x``, four-state from X with ``rck`` started after the core reset (run C1).
    * - R6
      - ``clk_cfg`` declared divide-by-2 in shift, where it runs at the ``clk_core`` rate.
      - serious
      - Shift constraints declare ``clk_cfg`` with a division of 1.
-     - Early sign-off run and ``make ci-flow``. Shift timing after routing is not covered yet.
+     - Early sign-off run and ``make ci-flow``; shift timing after routing in the whole sign-off runs (S7, S8) and flat (C1).
    * - R7
      - Windows ignore the PHY latency, so about 10 of 36 samples count under the wrong bin.
      - serious
@@ -59,7 +59,7 @@ First review
      - A core reset stops ``clk_cfg`` or runs it at the core rate with the AXI port live.
      - serious
      - The divider belongs to the AXI domain and is held open while ``cfg_rst_n`` is asserted.
-     - ``+test=axi``, first access in the first ``clk_cfg`` cycle after reset; ``+test=resets``, AXI reset alone with a write in progress and a ``HIST_DATA`` read across a core reset.
+     - ``+test=axi``, first access in the first ``clk_cfg`` cycle after reset; ``+test=resets``, AXI reset alone with a write in progress and a ``HIST_DATA`` read across a core reset; ``make reset-x``, both resets together at minimum length, four-state (run C1).
    * - R9
      - Two misses one ``rck`` cycle apart cross as toggles that merge or cancel.
      - serious
@@ -74,7 +74,7 @@ First review
      - The IR analysis counted each SRAM at 1.5 mW on top of its own 3 mW.
      - moderate
      - No addition while the workload keeps the SRAM busy; each SRAM is checked at 1.5 mW or more.
-     - Not covered yet. The power and IR-drop analysis of the routed top will cover it.
+     - ``make power-ir`` fails when an SRAM counts with less than 1.5 mW; each counts with 3.0 mW (run C1). Sign-off IR drop of the top on the workload, 0.41% (run S8).
    * - R12
      - The size table did not add up.
      - moderate
