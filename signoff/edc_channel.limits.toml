@@ -48,3 +48,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_crc_words_per_kcycle"
 min = 1000
+
+# Outline at RTL freeze: 54% starting utilization at about 3:1
+[[goal]]
+figure = "die_area_um2"
+max = 8000

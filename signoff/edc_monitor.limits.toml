@@ -74,3 +74,8 @@ max = 14
 [[goal]]
 figure = "bench_alt_code_latency_ns"
 max = 22
+
+# Outline at RTL freeze: four partitions in a row, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 77500
