@@ -1,62 +1,57 @@
 # SRAM clock pins onto the register tree
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the net
-# that feeds the nearest leaf buffer of the histogram tree, so it is clocked
-# with the bank registers. Its pin takes 25 fF, which on a leaf net slows the
-# registers' edges and leaves the SRAM late.
+# Each SRAM gets a buffer of its own beside its clock pin. Hung on the leaf
+# nets, those buffers' long wires slowed the leaves that share them and left
+# the SRAMs 20 ps behind the bank registers. They are fed one level earlier
+# instead, from the histogram tree's first net, through a buffer for each
+# side placed at that net's driver, so an SRAM sits three buffers behind the
+# gate like the registers and no leaf net carries its wire.
 set block [ord::get_db_block]
-set nets [list [[[$block findInst u_clock_control.u_hist_gate.u_icg] findITerm GCLK] getNet]]
-set leaves {}
-while {[llength $nets] > 0} {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
-  set registers 0
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV|CLKBUF)} [[$inst getMaster] getName]]} {
-      lappend nets [[$inst findITerm Y] getNet]
-    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-      incr registers
-    }
-  }
-  if {$registers > 0} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend leaves [list $net [$iterm getInst]]
-      }
-    }
+set gate [$block findInst u_clock_control.u_hist_gate.u_icg]
+set first_buffers {}
+foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+  if {![$iterm isOutputSignal] && [regexp {^(BUF|CLKBUF)} [[[$iterm getInst] getMaster] getName]]} {
+    lappend first_buffers [$iterm getInst]
   }
 }
-if {[llength $leaves] == 0} {
-  utl::error FLW 944 "The histogram clock tree has no leaf net."
+if {[llength $first_buffers] != 1} {
+  utl::error FLW 944 "The histogram gate drives [llength $first_buffers] tree buffers, not one."
 }
+set first_buffer [lindex $first_buffers 0]
+set first_net [[$first_buffer findITerm Y] getNet]
+set gate_x [ord::dbu_to_microns [[$gate getBBox] xMin]]
+lassign [list [ord::dbu_to_microns [[$first_buffer getBBox] xMin]] \
+  [ord::dbu_to_microns [[$first_buffer getBBox] yMin]]] first_x first_y
+
 set master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+
+# One feed buffer a side, beside the first tree buffer
+set feeds {}
+foreach side {west east} offset {-2.0 2.0} {
+  set feed [odb::dbInst_create $block $master clk_sram_$side]
+  [$feed findITerm A] connect $first_net
+  set net [odb::dbNet_create $block clk_sram_${side}_out]
+  $net setSigType CLOCK
+  [$feed findITerm Y] connect $net
+  place_fixed $feed [expr {$first_x + $offset}] [expr {$first_y - 0.27}]
+  $feed setPlacementStatus PLACED
+  dict set feeds $side $net
+}
+
+# A buffer beside each SRAM's clock pin
+set index 0
 foreach {pin old_net} $::sram_clock_pins {
   lassign [pin_center $pin] x y
-  set best ""
-  set best_distance 0
-  foreach leaf $leaves {
-    lassign $leaf net driver
-    set box [$driver getBBox]
-    set distance [expr {abs([ord::dbu_to_microns [$box xMin]] - $x) \
-      + abs([ord::dbu_to_microns [$box yMin]] - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $driver
-      set best_distance $distance
-    }
-  }
-  set name clk_sram[llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clk_sram*]]
-  set buffer [odb::dbInst_create $block $master $name]
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
-  set net [odb::dbNet_create $block ${name}_out]
+  set side [expr {$x < $gate_x ? "west" : "east"}]
+  set buffer [odb::dbInst_create $block $master clk_sram$index]
+  [$buffer findITerm A] connect [dict get $feeds $side]
+  set net [odb::dbNet_create $block clk_sram${index}_out]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $pin connect $net
   place_fixed $buffer $x [expr {$y + 1.0}]
   $buffer setPlacementStatus PLACED
-  utl::info FLW 945 "[[$pin getInst] getName] clocked by $name, beside [$best getName]."
+  utl::info FLW 945 "[[$pin getInst] getName] clocked by clk_sram$index, fed from the $side side of [$first_buffer getName]."
+  incr index
 }
 global_connect
 
