@@ -20,10 +20,13 @@ power_activity = $(if $(and $(filter edc_monitor,$(1)),$(wildcard $(POWER_VCD)))
 # BLOCK_FIGURES_DIR, so the partition runs first.
 # POWER_CORNER (TT, SS or FF) replaces the configuration's corner, as in
 # make power-ir POWER_CORNER=SS POWER_BUILD=$PWD/build/pwr/ss.
+# CHIP_GRID_PITCH is cleared unless SETTINGS give it, because make exports a
+# value given on its command line to every run.
 power_ir = mkdir -p $(2) && python3 scripts/power_config.py signoff/$(1).toml $(2)/config.tcl && \
   LEVEL=$(1) OUT=$(2) FLOW_BUILD=$(BUILD) POWER_CONFIG=$(2)/config.tcl \
   $(if $(POWER_CORNER),POWER_CORNER=$(POWER_CORNER)) \
-  BLOCK_FIGURES_DIR=$(POWER_BUILD) $(3) $(call pnr_script,scripts/power_ir.tcl) > $(2)/power_ir.log 2>&1
+  BLOCK_FIGURES_DIR=$(POWER_BUILD) CHIP_GRID_PITCH= $(3) \
+  $(call pnr_script,scripts/power_ir.tcl) > $(2)/power_ir.log 2>&1
 
 .PHONY: power-ir power-ir-test
 power-ir:
@@ -74,3 +77,51 @@ power-ir-test: power-ir
 	@grep -c "u_macro .* 1.500$$" $(POWER_TEST)/sram_floor/power_ir.rpt | grep -qx 8 \
 	  || (echo "power-ir-test: the floor did not count each SRAM at 1.5 mW"; exit 1)
 	@echo "power-ir-test: every bad input failed, and the floor lifted all 8 SRAMs to 1.5 mW"
+
+# Top drop from the chip grid's straps (estimate)
+# The chip grid is assumed: M8 straps across the top's M7 pins in VDD and VSS
+# pairs, 1 um wide and 1 um apart, with a source at each crossing of a strap
+# and a pin of its own net. The offset of 24 um is the worst phase at 30 um
+# pitch (run G1).
+CHIP_GRID_PITCH ?= 30
+CHIP_GRID_OFFSET ?= 24
+CHIP_GRID_WIDTH ?= 1.0
+CHIP_GRID_SPACING ?= 1.0
+CHIP_GRID_DEF ?= $(BUILD)/edc_monitor/final.def
+CHIP_GRID_OUT ?= $(POWER_BUILD)/chip_grid
+CHIP_GRID_TEST := $(POWER_BUILD)/chip_grid_test
+chip_grid_settings = CHIP_GRID_PITCH=$(CHIP_GRID_PITCH) CHIP_GRID_OFFSET=$(CHIP_GRID_OFFSET) \
+  CHIP_GRID_WIDTH=$(CHIP_GRID_WIDTH) CHIP_GRID_SPACING=$(CHIP_GRID_SPACING)
+
+.PHONY: power-ir-grid power-ir-grid-test
+power-ir-grid: power-ir
+	@test -n "$(CHIP_GRID_PITCH)" || (echo "power-ir-grid: no CHIP_GRID_PITCH given"; exit 1)
+	@test -r "$(CHIP_GRID_DEF)" || (echo "power-ir-grid: layout $(CHIP_GRID_DEF) cannot be read"; exit 1)
+	rm -rf $(CHIP_GRID_OUT)
+	$(call power_ir,edc_monitor,$(CHIP_GRID_OUT),$(call power_activity,edc_monitor) \
+	  DEF=$(CHIP_GRID_DEF) $(chip_grid_settings)) || (tail -40 $(CHIP_GRID_OUT)/power_ir.log; exit 1)
+	@cat $(CHIP_GRID_OUT)/power_ir.rpt
+	@test $$(grep -c "^V[DS][DS] .*; chip grid at" $(CHIP_GRID_OUT)/power_ir.rpt) = 2 \
+	  || (echo "power-ir-grid: the report does not show both nets fed by the chip grid"; exit 1)
+	@echo "Top drop, all M7 pins fed (make power-ir) against the chip grid's crossings:"
+	@grep -h "^VDD \|^VSS " $(POWER_BUILD)/edc_monitor/power_ir.rpt $(CHIP_GRID_OUT)/power_ir.rpt
+
+# Each bad input must stop the estimate with the message given.
+# $(call chip_grid_must_fail,NAME,SETTINGS,MESSAGE)
+chip_grid_must_fail = if $(MAKE) --no-print-directory power-ir-grid POWER_BUILD=$(POWER_BUILD) \
+    CHIP_GRID_OUT=$(CHIP_GRID_TEST)/$(1) $(2) > $(CHIP_GRID_TEST)/$(1).log 2>&1; then \
+    echo "power-ir-grid-test: $(1) passed, but must fail"; exit 1; \
+  elif grep -q "$(3)" $(CHIP_GRID_TEST)/$(1).log; then \
+    echo "power-ir-grid-test: $(1) fails as it must:"; grep -m 2 "$(3)" $(CHIP_GRID_TEST)/$(1).log; \
+  else \
+    echo "power-ir-grid-test: $(1) failed without '$(3)'"; tail -20 $(CHIP_GRID_TEST)/$(1).log; exit 1; \
+  fi
+
+power-ir-grid-test:
+	rm -rf $(CHIP_GRID_TEST)
+	mkdir -p $(CHIP_GRID_TEST)
+	@$(call chip_grid_must_fail,missing_layout,CHIP_GRID_DEF=$(CHIP_GRID_TEST)/missing.def,layout .* cannot be read)
+	@$(call chip_grid_must_fail,no_pitch,CHIP_GRID_PITCH=,no CHIP_GRID_PITCH given)
+	@$(call chip_grid_must_fail,zero_pitch,CHIP_GRID_PITCH=0,^FAIL chip grid pitch must be above 0)
+	@$(call chip_grid_must_fail,off_block,CHIP_GRID_PITCH=200 CHIP_GRID_OFFSET=150,^FAIL VDD has no sources)
+	@echo "power-ir-grid-test: every bad input stopped the estimate"

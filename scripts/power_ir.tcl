@@ -237,11 +237,40 @@ set dbu [$block_db getDbUnitsPerMicron]
 set source_step 2.7
 set source_size 1.0
 
+# Chip grid
+# With CHIP_GRID_PITCH set, each pin is fed only where a strap of the chip's
+# grid crosses it. The straps run across the pins in VDD and VSS pairs at that
+# pitch, the first VDD strap centred CHIP_GRID_OFFSET from the die's lower (or
+# left) edge and each VSS strap one width and spacing beyond its VDD strap.
+set chip_grid {}
+if {[env_or CHIP_GRID_PITCH ""] ne ""} {
+  set chip_grid_valid 1
+  foreach name {CHIP_GRID_PITCH CHIP_GRID_OFFSET CHIP_GRID_WIDTH CHIP_GRID_SPACING} {
+    set value [env_or $name ""]
+    if {![string is double -strict $value] || $value < 0} {
+      fail "chip grid setting $name is '$value', not a length in microns"
+      set chip_grid_valid 0
+    }
+    dict set chip_grid $name $value
+  }
+  if {$chip_grid_valid && [dict get $chip_grid CHIP_GRID_PITCH] <= 0} {
+    fail "chip grid pitch must be above 0"
+    set chip_grid_valid 0
+  }
+  if {$power_sources ne {}} {
+    fail "chip grid given with the configuration's feed points"
+    set chip_grid_valid 0
+  }
+  dict set chip_grid valid $chip_grid_valid
+}
+
 proc write_sources {net path} {
-  global power_sources block_db dbu source_step source_size supply
+  global power_sources block_db dbu source_step source_size supply chip_grid
   set volts [expr {$net eq "VSS" ? 0.0 : $supply}]
   set lines {}
-  if {[dict exists $power_sources $net]} {
+  if {$chip_grid ne {} && ![dict get $chip_grid valid]} {
+    set origin "chip grid settings not valid"
+  } elseif {[dict exists $power_sources $net]} {
     foreach point [dict get $power_sources $net] {
       lassign $point layer x y
       lappend lines [format "%.3f, %.3f, %.3f, %.3f" $x $y $source_size $volts]
@@ -269,24 +298,55 @@ proc write_sources {net path} {
         }
       }
     }
-    foreach box $boxes {
-      lassign [lmap value $box {expr {double($value) / $dbu}}] x0 y0 x1 y1
-      if {$y1 - $y0 >= $x1 - $x0} {
-        set x [expr {($x0 + $x1) / 2.0}]
-        for {set y [expr {$y0 + $source_step / 2.0}]} {$y < $y1} {set y [expr {$y + $source_step}]} {
-          lappend lines [format "%.3f, %.3f, %.3f, %.3f" $x $y $source_size $volts]
+    if {$chip_grid eq {}} {
+      foreach box $boxes {
+        lassign [lmap value $box {expr {double($value) / $dbu}}] x0 y0 x1 y1
+        if {$y1 - $y0 >= $x1 - $x0} {
+          set x [expr {($x0 + $x1) / 2.0}]
+          for {set y [expr {$y0 + $source_step / 2.0}]} {$y < $y1} {set y [expr {$y + $source_step}]} {
+            lappend lines [format "%.3f, %.3f, %.3f, %.3f" $x $y $source_size $volts]
+          }
+        } else {
+          set y [expr {($y0 + $y1) / 2.0}]
+          for {set x [expr {$x0 + $source_step / 2.0}]} {$x < $x1} {set x [expr {$x + $source_step}]} {
+            lappend lines [format "%.3f, %.3f, %.3f, %.3f" $x $y $source_size $volts]
+          }
         }
-      } else {
-        set y [expr {($y0 + $y1) / 2.0}]
-        for {set x [expr {$x0 + $source_step / 2.0}]} {$x < $x1} {set x [expr {$x + $source_step}]} {
-          lappend lines [format "%.3f, %.3f, %.3f, %.3f" $x $y $source_size $volts]
+      }
+    } else {
+      # One source of the strap's width at each crossing whose strap centre
+      # lies on the pin.
+      set pitch [dict get $chip_grid CHIP_GRID_PITCH]
+      set width [dict get $chip_grid CHIP_GRID_WIDTH]
+      set first [dict get $chip_grid CHIP_GRID_OFFSET]
+      if {$net eq "VSS"} {
+        set first [expr {$first + $width + [dict get $chip_grid CHIP_GRID_SPACING]}]
+      }
+      foreach box $boxes {
+        lassign [lmap value $box {expr {double($value) / $dbu}}] x0 y0 x1 y1
+        set vertical [expr {$y1 - $y0 >= $x1 - $x0}]
+        if {$vertical} {
+          lassign [list $y0 $y1 [expr {($x0 + $x1) / 2.0}]] low high across
+        } else {
+          lassign [list $x0 $x1 [expr {($y0 + $y1) / 2.0}]] low high across
+        }
+        set along [expr {$first + ceil(($low - $first) / $pitch) * $pitch}]
+        for {} {$along <= $high} {set along [expr {$along + $pitch}]} {
+          if {$vertical} {
+            lappend lines [format "%.3f, %.3f, %.3f, %.3f" $across $along $width $volts]
+          } else {
+            lappend lines [format "%.3f, %.3f, %.3f, %.3f" $along $across $width $volts]
+          }
         }
       }
     }
     if {$boxes eq {}} {
       set origin "no pin shapes"
-    } else {
+    } elseif {$chip_grid eq {}} {
       set origin "[llength $boxes] pin shapes on $top_name, [llength $lines] sources"
+    } else {
+      set origin [format "chip grid at %g um pitch from %g um, %d crossings with %d pin shapes on %s" \
+                    [dict get $chip_grid CHIP_GRID_PITCH] $first [llength $lines] [llength $boxes] $top_name]
     }
   }
   set file [open $path w]
