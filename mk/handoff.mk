@@ -1,0 +1,198 @@
+# Hand-off views: trunk table, manifest, and checks of the views against the
+# layout that they were written from. They read the layout in build/flow and
+# rebuild nothing there.
+
+VIEW_CHECK_VIEWS := $(CURDIR)/build/views
+VIEW_CHECK_LAYOUT := $(CURDIR)/build/flow
+VIEW_CHECK_DIR := $(CURDIR)/build/viewcheck
+HANDOFF_MANIFEST := $(VIEW_CHECK_VIEWS)/MANIFEST.tsv
+HANDOFF_TRUNK := $(VIEW_CHECK_VIEWS)/edc_monitor/edc_monitor_trunk.rpt
+
+.PHONY: handoff-trunk handoff-manifest handoff-check handoff-check-test
+
+# Trunk table
+# The trunk sessions of the clock checks run again on the current layout,
+# into a folder of their own, and the table is taken from their report.
+# File dates can't show whether make clock-report's copy is current, since
+# the layout's parasitics are rewritten with each timing report.
+TRUNK_TABLE_REPORT := $(VIEW_CHECK_DIR)/trunk/trunk_slow_func.rpt
+handoff-trunk: THREADS = 1
+handoff-trunk:
+	mkdir -p $(VIEW_CHECK_DIR)
+	$(call clock_checks,) --only trunk_report --jobs 2 --out $(VIEW_CHECK_DIR)/trunk \
+	  > $(VIEW_CHECK_DIR)/trunk.log 2>&1 || { tail -5 $(VIEW_CHECK_DIR)/trunk.log; exit 1; }
+	python3 scripts/handoff_trunk $(TRUNK_TABLE_REPORT) constraints/edc_monitor_func.sdc \
+	  $(HANDOFF_TRUNK)
+
+# Manifest of every file in the views
+handoff-manifest:
+	python3 scripts/handoff_manifest $(VIEW_CHECK_VIEWS) $(HANDOFF_MANIFEST)
+
+# LEF of a level against its routed database: $(call lef_check,LEVEL,LEF,DATABASE,NAME)
+# Both are written at 1,000 database units a micron, so the tolerance only
+# absorbs rounding.
+VIEW_CHECK_PIN_TOLERANCE := 0.002
+lef_check = LEVEL=$(1) LEF=$(2) ODB=$(3) TOLERANCE=$(VIEW_CHECK_PIN_TOLERANCE) OUT=$(4).rpt \
+  $(call pnr_script,scripts/view_check_lef.tcl) > $(4).log 2>&1
+
+# Slack across the partition pins, one mode, corner and view:
+# $(call view_session,MODE,CORNER,VIEW,FOLDER,SETTINGS)
+# The Liberty view reads the hand-off files, the flat one the layout. The
+# flat session takes the port budgets' reference registers from the Liberty
+# session of its mode and corner, which must run first.
+view_session = MODE=$(1) CORNER_NAME=$(2) VIEW=$(3) PLATFORM_DIR=$(PLATFORM_DIR) \
+  $(if $(filter liberty,$(3)), \
+    TOP_NETLIST=$(VIEW_CHECK_VIEWS)/edc_monitor/edc_monitor.v \
+    TOP_SPEF=$(VIEW_CHECK_VIEWS)/edc_monitor/edc_monitor_$(2).spef \
+    PARTITION_LIB=$(VIEW_CHECK_VIEWS)/edc_channel/edc_channel_$(2).lib, \
+    TOP_NETLIST=$(VIEW_CHECK_LAYOUT)/edc_monitor/results/asap7/edc_monitor/base/6_final.v \
+    TOP_SPEF=$(VIEW_CHECK_LAYOUT)/edc_monitor/spef/edc_monitor_$(2).spef \
+    PARTITION_NETLIST=$(VIEW_CHECK_LAYOUT)/edc_channel/results/asap7/edc_channel/base/6_final.v \
+    PARTITION_SPEF=$(VIEW_CHECK_LAYOUT)/edc_channel/spef/edc_channel_$(2).spef \
+    PARTITION_SDC=constraints/edc_monitor_flat_partitions.sdc) \
+  SDC=$(VIEW_CHECK_VIEWS)/edc_monitor/edc_monitor_$(1).sdc \
+  REFERENCES=$(4)/references_$(1)_$(2).txt \
+  OUT=$(4)/$(3)_$(1)_$(2).rpt TABLE=$(4)/$(3)_$(1)_$(2).tsv $(5) \
+  $(call pnr_script,scripts/view_check_timing.tcl) > $(4)/$(3)_$(1)_$(2).log 2>&1
+
+# The Liberty view may read at most 5 ps more slack than flat timing, since
+# an optimistic view hides misses at the top. It may read up to 10 ps less,
+# which costs margin only: its lumped pin capacitances slow the top's drivers
+# of long partition input wires.
+VIEW_CHECK_OPTIMISTIC := 5
+VIEW_CHECK_PESSIMISTIC := 10
+VIEW_CHECK_SESSIONS := func_slow func_fast shift_slow shift_fast
+slack_check = tclsh scripts/view_check_slack.tcl $(1)/slack.rpt $(VIEW_CHECK_OPTIMISTIC) \
+  $(VIEW_CHECK_PESSIMISTIC) "$(2)" $(foreach session,$(2),$(1)/timing/liberty_$(session).tsv \
+  $(1)/timing/flat_$(session).tsv) > $(1)/slack.log 2>&1
+
+# Every check runs, so that the summary is whole, and any failure fails the
+# target at the end.
+handoff-check: THREADS = 2
+handoff-check:
+	rm -rf $(VIEW_CHECK_DIR)/timing
+	mkdir -p $(VIEW_CHECK_DIR)/timing
+	status=0; rm -f $(VIEW_CHECK_DIR)/summary.rpt; \
+	for level in edc_channel edc_monitor; do \
+	  if $(call lef_check,$$level,$(VIEW_CHECK_VIEWS)/$$level/$$level.lef,$(VIEW_CHECK_LAYOUT)/$$level/results/asap7/$$level/base/6_final.odb,$(VIEW_CHECK_DIR)/lef_$$level); then \
+	    echo "PASS  LEF of $$level against its routed database" >> $(VIEW_CHECK_DIR)/summary.rpt; \
+	  else \
+	    status=1; echo "FAIL  LEF of $$level against its routed database" >> $(VIEW_CHECK_DIR)/summary.rpt; \
+	    grep "^FAIL" $(VIEW_CHECK_DIR)/lef_$$level.log | head -5 >> $(VIEW_CHECK_DIR)/summary.rpt; \
+	  fi; \
+	done; \
+	for session in $(VIEW_CHECK_SESSIONS); do \
+	  mode=$${session%_*}; corner=$${session#*_}; \
+	  $(call view_session,$${mode},$${corner},liberty,$(VIEW_CHECK_DIR)/timing) || { status=1; \
+	    echo "FAIL  Liberty session $$session" >> $(VIEW_CHECK_DIR)/summary.rpt; \
+	    grep "^FAIL" $(VIEW_CHECK_DIR)/timing/liberty_$$session.log | head -5 >> $(VIEW_CHECK_DIR)/summary.rpt; }; \
+	  $(call view_session,$${mode},$${corner},flat,$(VIEW_CHECK_DIR)/timing) || { status=1; \
+	    echo "FAIL  flat session $$session" >> $(VIEW_CHECK_DIR)/summary.rpt; \
+	    grep "^FAIL" $(VIEW_CHECK_DIR)/timing/flat_$$session.log | head -5 >> $(VIEW_CHECK_DIR)/summary.rpt; }; \
+	done; \
+	if $(call slack_check,$(VIEW_CHECK_DIR),$(VIEW_CHECK_SESSIONS)); then \
+	  echo "PASS  slack across the partition pins, Liberty view against flat" >> $(VIEW_CHECK_DIR)/summary.rpt; \
+	else \
+	  status=1; echo "FAIL  slack across the partition pins, Liberty view against flat" >> $(VIEW_CHECK_DIR)/summary.rpt; \
+	  grep "^FAIL" $(VIEW_CHECK_DIR)/slack.log >> $(VIEW_CHECK_DIR)/summary.rpt; \
+	fi; \
+	sed -n '/^Differences by class/,/^$$/p' $(VIEW_CHECK_DIR)/slack.rpt >> $(VIEW_CHECK_DIR)/summary.rpt; \
+	cat $(VIEW_CHECK_DIR)/summary.rpt; \
+	exit $$status
+
+# Bad inputs, from tests/cases/views, and the trunk report of make handoff-trunk
+# Each must fail its check for its own reason:
+# $(call view_bad_input,NAME,LOG,REASON,COMMAND)
+VIEW_CHECK_TEST := $(VIEW_CHECK_DIR)/test
+view_check_comma := ,
+VIEW_CHECK_CASES := tests/cases/views
+view_bad_input = if $(4); then \
+    echo "$(1): not caught"; failed=$$((failed + 1)); \
+  elif grep -Eq "^FAIL: $(3)" $(2); then \
+    echo "$(1): caught, $$(grep -Em1 "^FAIL: $(3)" $(2))"; passed=$$((passed + 1)); \
+  else \
+    echo "$(1): failed for another reason"; grep "^FAIL" $(2) | head -3; \
+    failed=$$((failed + 1)); \
+  fi
+
+# A bad LEF against the routed database of its level: $(call lef_bad_input,NAME,LEVEL,REASON)
+lef_bad_input = $(call view_bad_input,$(1),$(VIEW_CHECK_TEST)/$(1).log,$(3),\
+  $(call lef_check,$(2),$(VIEW_CHECK_TEST)/$(1).lef,$(VIEW_CHECK_LAYOUT)/$(2)/results/asap7/$(2)/base/6_final.odb,$(VIEW_CHECK_TEST)/$(1)))
+
+# A bad timing input at func and the slow corner: the Liberty session, the
+# flat one and the comparison, $(call timing_bad_input,NAME,REASON,SETTINGS)
+# The log of the case holds the FAIL lines of all three.
+timing_bad_input = mkdir -p $(VIEW_CHECK_TEST)/$(1)/timing; \
+  $(call view_bad_input,$(1),$(VIEW_CHECK_TEST)/$(1).log,$(2),\
+    { $(call view_session,func,slow,liberty,$(VIEW_CHECK_TEST)/$(1)/timing,$(3)) \
+      && $(call view_session,func,slow,flat,$(VIEW_CHECK_TEST)/$(1)/timing,$(3)) \
+      && $(call slack_check,$(VIEW_CHECK_TEST)/$(1),func_slow); \
+      status=$$?; cat $(VIEW_CHECK_TEST)/$(1)/timing/*.log $(VIEW_CHECK_TEST)/$(1)/slack.log \
+        2>/dev/null | grep "^FAIL" > $(VIEW_CHECK_TEST)/$(1).log; test $$status -eq 0; })
+
+CHANNEL_VIEW_LEF := $(VIEW_CHECK_VIEWS)/edc_channel/edc_channel.lef
+TOP_VIEW_LEF := $(VIEW_CHECK_VIEWS)/edc_monitor/edc_monitor.lef
+CHANNEL_VIEW_LIB := $(VIEW_CHECK_VIEWS)/edc_channel/edc_channel_slow.lib
+
+handoff-check-test: THREADS = 2
+handoff-check-test:
+	rm -rf $(VIEW_CHECK_TEST)
+	mkdir -p $(VIEW_CHECK_TEST)
+	awk -v pin=rec_valid -v layer=M4 -f $(VIEW_CHECK_CASES)/lef_pin_layer.awk $(CHANNEL_VIEW_LEF) \
+	  > $(VIEW_CHECK_TEST)/pin_layer.lef
+	awk -v pin='rec_data[0]' -v step=0.5 -f $(VIEW_CHECK_CASES)/lef_pin_moved.awk $(CHANNEL_VIEW_LEF) \
+	  > $(VIEW_CHECK_TEST)/pin_moved.lef
+	awk -v pin=retry_issued -f $(VIEW_CHECK_CASES)/lef_pin_dropped.awk $(CHANNEL_VIEW_LEF) \
+	  > $(VIEW_CHECK_TEST)/pin_dropped.lef
+	awk -v pin=rec_ready -f $(VIEW_CHECK_CASES)/lef_pin_direction.awk $(CHANNEL_VIEW_LEF) \
+	  > $(VIEW_CHECK_TEST)/pin_direction.lef
+	awk -v pin=track_enable -f $(VIEW_CHECK_CASES)/lef_pin_side.awk $(CHANNEL_VIEW_LEF) \
+	  > $(VIEW_CHECK_TEST)/pin_side.lef
+	awk -f $(VIEW_CHECK_CASES)/lef_wide_macro.awk $(CHANNEL_VIEW_LEF) > $(VIEW_CHECK_TEST)/wide_macro.lef
+	sed -f $(VIEW_CHECK_CASES)/lef_cut_rect.sed $(CHANNEL_VIEW_LEF) > $(VIEW_CHECK_TEST)/cut_rect.lef
+	awk -v pin=cfg_phase -v step=-1.0 -f $(VIEW_CHECK_CASES)/lef_pin_moved.awk $(TOP_VIEW_LEF) \
+	  > $(VIEW_CHECK_TEST)/top_pin_moved.lef
+	awk -v pin=track_enable -f $(VIEW_CHECK_CASES)/liberty_early_setup.awk $(CHANNEL_VIEW_LIB) \
+	  > $(VIEW_CHECK_TEST)/early_setup.lib
+	sed -f $(VIEW_CHECK_CASES)/trunk_garbled_row.sed $(TRUNK_TABLE_REPORT) > $(VIEW_CHECK_TEST)/garbled_trunk.rpt
+	for copy in pin_layer.lef pin_moved.lef pin_dropped.lef pin_direction.lef pin_side.lef \
+	  wide_macro.lef cut_rect.lef; do \
+	  ! cmp -s $(VIEW_CHECK_TEST)/$$copy $(CHANNEL_VIEW_LEF) || { echo "$$copy: no change made"; exit 1; }; \
+	done
+	! cmp -s $(VIEW_CHECK_TEST)/top_pin_moved.lef $(TOP_VIEW_LEF) || { echo "top_pin_moved.lef: no change made"; exit 1; }
+	! cmp -s $(VIEW_CHECK_TEST)/early_setup.lib $(CHANNEL_VIEW_LIB) || { echo "early_setup.lib: no change made"; exit 1; }
+	! cmp -s $(VIEW_CHECK_TEST)/garbled_trunk.rpt $(TRUNK_TABLE_REPORT) || { echo "garbled_trunk.rpt: no change made"; exit 1; }
+	mkdir -p $(VIEW_CHECK_TEST)/views/edc_channel $(VIEW_CHECK_TEST)/views/edc_monitor
+	cp $(CHANNEL_VIEW_LEF) $(VIEW_CHECK_TEST)/views/edc_channel/
+	echo "notes" > $(VIEW_CHECK_TEST)/views/edc_channel/notes.txt
+	cp $(TOP_VIEW_LEF) $(VIEW_CHECK_TEST)/views/edc_monitor/
+	passed=0; failed=0; \
+	$(call lef_bad_input,pin_layer,edc_channel,pin rec_valid: layer M4 in the LEF$(view_check_comma) M5 in the layout); \
+	$(call lef_bad_input,pin_moved,edc_channel,pin rec_data\[0\]: shape .* 0.500 um apart); \
+	$(call lef_bad_input,pin_dropped,edc_channel,pin set: 0 only in the LEF$(view_check_comma) 1 only in the layout \(retry_issued\)); \
+	$(call lef_bad_input,pin_direction,edc_channel,pin rec_ready: direction OUTPUT in the LEF$(view_check_comma) INPUT in the layout); \
+	$(call lef_bad_input,pin_side,edc_channel,pin track_enable: side S in the LEF$(view_check_comma) N in the layout); \
+	$(call lef_bad_input,wide_macro,edc_channel,LEF size 152.547 by 52.105$(view_check_comma) the die is 152.331 by 52.105); \
+	$(call lef_bad_input,cut_rect,edc_channel,LEF line [0-9]+ not understood: RECT); \
+	$(call lef_bad_input,top_pin_moved,edc_monitor,pin cfg_phase: shape .* 1.000 um apart); \
+	$(call lef_bad_input,missing_lef,edc_channel,input LEF cannot be read); \
+	$(call timing_bad_input,early_setup,track_enable$(view_check_comma) top to partition$(view_check_comma) u_channel[0-3]$(view_check_comma) setup$(view_check_comma) func slow: .*optimistic by 2[0-9]\.,\
+	  PARTITION_LIB=$(VIEW_CHECK_TEST)/early_setup.lib); \
+	$(call timing_bad_input,wrong_corner,the partition Liberty is edc_channel_fast$(view_check_comma) not the view of the slow corner,\
+	  PARTITION_LIB=$(VIEW_CHECK_VIEWS)/edc_channel/edc_channel_fast.lib); \
+	$(call timing_bad_input,missing_spef,input PARTITION_SPEF cannot be read,\
+	  PARTITION_SPEF=$(VIEW_CHECK_TEST)/absent.spef); \
+	$(call view_bad_input,cut_table,$(VIEW_CHECK_TEST)/cut_table.log,the liberty table for func_slow is not whole,\
+	  { mkdir -p $(VIEW_CHECK_TEST)/cut_table/timing; \
+	    head -n -1 $(VIEW_CHECK_TEST)/early_setup/timing/liberty_func_slow.tsv > $(VIEW_CHECK_TEST)/cut_table/timing/liberty_func_slow.tsv; \
+	    cp $(VIEW_CHECK_TEST)/early_setup/timing/flat_func_slow.tsv $(VIEW_CHECK_TEST)/cut_table/timing/; \
+	    $(call slack_check,$(VIEW_CHECK_TEST)/cut_table,func_slow); status=$$?; \
+	    cp $(VIEW_CHECK_TEST)/cut_table/slack.log $(VIEW_CHECK_TEST)/cut_table.log; test $$status -eq 0; }); \
+	$(call view_bad_input,garbled_trunk,$(VIEW_CHECK_TEST)/garbled_trunk.log,.*gate row not understood,\
+	  python3 scripts/handoff_trunk $(VIEW_CHECK_TEST)/garbled_trunk.rpt constraints/edc_monitor_func.sdc \
+	    $(VIEW_CHECK_TEST)/garbled_trunk.table > $(VIEW_CHECK_TEST)/garbled_trunk.log 2>&1); \
+	$(call view_bad_input,unknown_view,$(VIEW_CHECK_TEST)/unknown_view.log,no kind known for 1 files: edc_channel/notes.txt,\
+	  python3 scripts/handoff_manifest $(VIEW_CHECK_TEST)/views $(VIEW_CHECK_TEST)/MANIFEST.tsv \
+	    > $(VIEW_CHECK_TEST)/unknown_view.log 2>&1); \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
