@@ -282,6 +282,8 @@ module edc_monitor_tb;
   bit miss_on_edc [4];
   int stray_tags [4];
   bit force_hits_full [4];
+  bit force_hits_bin [4];
+  bit hits_at_bin_end [4];
   int noise_center [4][PINS][2];
 
   // rck reset tracking, in rck cycles (first edge after a change of the port)
@@ -387,6 +389,52 @@ module edc_monitor_tb;
       snap_retry_ready = sched_retry_ready;
       snap_retry_device = sched_retry_device;
       snap_retry_sequence = sched_retry_sequence;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // clk_cfg divider
+  //
+  // cfg_phase alternates in every clk_core cycle, through a core reset too,
+  // and is held high while the AXI reset is asserted. Edges at either end of
+  // the AXI reset, where its synchronizer is still switching, are not judged.
+
+  initial begin
+    int low_edges;
+    int high_edges;
+    bit port_low;
+    bit held;
+    bit defined;
+    bit previous;
+    low_edges = 0;
+    high_edges = 0;
+    held = 0;
+    defined = 0;
+    previous = 0;
+    forever begin
+      @(posedge clk_core);
+      port_low = !cfg_rst_n;
+      if (port_low) begin
+        low_edges++;
+        high_edges = 0;
+      end else begin
+        if (high_edges == 0)
+          held = low_edges >= 4;
+        low_edges = 0;
+        high_edges++;
+      end
+      #100;
+      if (defined) begin
+        if (port_low ? low_edges >= 4 : held && high_edges <= 3) begin
+          if (cfg_phase !== 1'b1)
+            fail("cfg_phase low while the AXI reset holds the clk_cfg divider open");
+        end else if (!port_low && high_edges >= 7 && cfg_phase === previous) begin
+          fail($sformatf("cfg_phase %b in two clk_core cycles in a row", previous));
+        end
+      end
+      previous = cfg_phase;
+      if (port_low && low_edges >= 4)
+        defined = 1;
     end
   end
 
@@ -765,6 +813,10 @@ module edc_monitor_tb;
         for (int t = 0; t < 2; t++) begin
           if (force_hits_full[d]) begin
             hits = 4;
+          end else if (force_hits_bin[d]) begin
+            hits = 1 + (bin + n + t) % 4;
+          end else if (hits_at_bin_end[d]) begin
+            hits = (int'(bin_seen[d][(c - PHY_LATENCY + 1) % 16]) == bin + 1) ? 1 + (bin + n + t) % 4 : 0;
           end else begin
             position = int'(codes[14*n + 7*t +: 7]) + bin - 16;
             distance = position - noise_center[d][n][t];
@@ -1653,6 +1705,7 @@ module edc_monitor_tb;
       $display("FIGURE storm_requests %0d", requests_seen[d]);
       record_overload();
       hit_overflow();
+      overflow_windows();
     endtask
 
     // Record link overload. HIST_DATA reads at the full AXI rate win macro 0
@@ -1661,6 +1714,8 @@ module edc_monitor_tb;
     // can reach is then read back. A field holds its record's count or
     // nothing, the two records of a lane and window are kept or dropped
     // together, and record_drop is set exactly when something was dropped.
+    // The hits of every sample follow its bin, so a held record that took
+    // the bin of a later window reads a count that its field cannot have.
     task record_overload();
       logic [31:0] data;
       logic [31:0] status;
@@ -1673,7 +1728,7 @@ module edc_monitor_tb;
       first_record = records_made[0];
       write_reg(REG_WINDOW, 32'd36);
       for (int d = 0; d < 4; d++)
-        force_hits_full[d] = 1;
+        force_hits_bin[d] = 1;
       traffic(1, 1000, 0);
       start_training();
       wait_windows(2);
@@ -1702,7 +1757,7 @@ module edc_monitor_tb;
       stop_training();
       traffic(0, 1000, 0);
       for (int d = 0; d < 4; d++)
-        force_hits_full[d] = 0;
+        force_hits_bin[d] = 0;
       wait_core(300);
 
       windows = (records_made[0] - first_record) / (2 * TRACKING_LANES);
@@ -1818,6 +1873,57 @@ module edc_monitor_tb;
       read_reg(REG_STATUS, status);
       if (status[7:0] != 8'h05)
         fail($sformatf("STATUS 0x%08h after the resets of devices 1 and 3, expected hit_drop of devices 0 and 2", status));
+    endtask
+
+    // Windows that lose all but a few entries in the hit FIFO. With clk_core
+    // at 73 rck cycles, the entries that get in are 73 samples apart, so a
+    // window closes on its last entry right after an entry of the window
+    // two before it, which has the previous bin. Only the last sample of
+    // each bin carries hits, so every record counts its closing entry alone,
+    // and a field must read that entry's hits or nothing.
+    task overflow_windows();
+      int nominal_ps;
+      int pins [3];
+      int devices [3];
+      int found;
+      logic [31:0] data;
+      nominal_ps = core_ps;
+      write_reg(REG_WINDOW, 32'd36);
+      write_reg(REG_CONTROL, 32'h2);
+      wait_hist_idle(3000);
+      for (int d = 0; d < 4; d++)
+        hits_at_bin_end[d] = 1;
+      traffic(1, 1000, 0);
+      core_ps = 73000;
+      write_reg(REG_CONTROL, 32'h1);
+      wait_rck(0, 16000);
+      write_reg(REG_CONTROL, 32'h0);
+      wait_core(12);
+      core_ps = nominal_ps;
+      traffic(0, 1000, 0);
+      for (int d = 0; d < 4; d++)
+        hits_at_bin_end[d] = 0;
+      wait_core(300);
+
+      devices = '{0, 0, 1};
+      pins = '{13, 15, 15};
+      for (int k = 0; k < 3; k++) begin
+        found = 0;
+        write_reg(REG_HIST_INDEX, 32'(hist_index(devices[k], pins[k], 0, 0)));
+        for (int t = 0; t < 2; t++)
+          for (int b = 0; b < BINS; b++) begin
+            read_reg(REG_HIST_DATA, data);
+            if (data != 0) begin
+              found++;
+              if (data != 32'(1 + (b + pins[k] + t) % 4))
+                fail($sformatf("overflow: device %0d pin %0d threshold %0d bin %0d reads %0d, expected %0d or nothing",
+                               devices[k], pins[k], t, b, data, 1 + (b + pins[k] + t) % 4));
+            end
+          end
+        if (found < 2)
+          fail($sformatf("bench: only %0d fields of device %0d pin %0d counted in the overflow", found, devices[k], pins[k]));
+        $display("storm: %0d fields of device %0d pin %0d counted from overflowed windows", found, devices[k], pins[k]);
+      end
     endtask
 
     task run_axi();
@@ -2925,6 +3031,30 @@ module edc_monitor_tb;
       traffic(0, 1000, 0);
       wait_core(300);
 
+      // A reset of rck alone right after a window end discards the code
+      // updates of that window on their way to device 0, and the stop lets
+      // the partition's tracking gate close before the reset ends. The resend
+      // after the reset must open the gate again.
+      write_reg(REG_HIT_LIMIT, 32'd2);
+      traffic(1, 1000, 0);
+      start_training();
+      wait_windows(4);
+      wait_rck(0, 1);
+      #211;
+      rck_reset_assert(0);
+      // phy_code may keep its old codes until 80 cycles after the release
+      code_extend_deadline(0, cycle[0] + 1000);
+      stop_training();
+      wait_rck(0, 20);
+      #300;
+      rck_reset_release(0);
+      for (int n = 0; n < PINS; n++)
+        foreach (code_allow[0][n][i])
+          if (code_allow[0][n][i].deadline > cycle[0] + 80)
+            code_allow[0][n][i].deadline = cycle[0] + 80;
+      wait_rck(0, 150);
+      traffic(0, 1000, 0);
+
       // reset of rck alone with the tracking gate closed
       wait_core(100);
       pulse_rck_reset(1, 16);
@@ -2963,6 +3093,8 @@ module edc_monitor_tb;
       miss_on_edc[d] = 0;
       stray_tags[d] = 0;
       force_hits_full[d] = 0;
+      force_hits_bin[d] = 0;
+      hits_at_bin_end[d] = 0;
       rck_port_low[d] = 1;
       rck_fall_cycle[d] = 0;
       rck_rise_cycle[d] = 0;
