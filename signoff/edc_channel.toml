@@ -112,3 +112,48 @@ reason = "FIFO entries are read only at slots that the synchronized write pointe
 scheme = "qualified"
 from = ["cfg_window_length_q", "cfg_alt_offset_q"]
 reason = "the window length is taken while the synchronized training enable is off, the alternate offset when the synchronized issue count moves, and neither changes during training"
+
+# Review fixes undone, one each
+[[fault]]
+patch = "tests/faults/bin_every_window.patch"
+fails = "bench:run/test=training"
+
+[[fault]]
+patch = "tests/faults/short_miss_fifo.patch"
+fails = "bench:run/test=storm"
+
+[[fault]]
+patch = "tests/faults/untagged_returns.patch"
+fails = "bench:run/test=retries"
+
+[[fault]]
+patch = "tests/faults/offset_follows_register.patch"
+fails = "bench:run/test=retries"
+
+[[fault]]
+patch = "tests/faults/no_resend_after_rck_reset.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/faults/reset_assert_unsynchronized.patch"
+fails = "bench:run/test=reset_sweep"
+
+[[fault]]
+patch = "tests/faults/clear_by_own_reset.patch"
+fails = "bench:run/test=reset_sweep"
+
+[[fault]]
+patch = "tests/faults/gate_ignores_resend.patch"
+fails = "bench:run/test=training"
+
+[[fault]]
+patch = "tests/faults/reset_assert_on_edge.patch"
+fails = "bench:run/test=storm"
+
+[[fault]]
+patch = "tests/faults/marks_without_latency.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/echo_not_held_in_reset.patch"
+fails = "bench:run/test=reset_sweep"

@@ -86,3 +86,8 @@ reason = "asynchronous reset inputs, each into a reset synchronizer of its own c
 what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
 reason = "word addresses ignore address bits 1 and 0, and every writable register is at most 16 bits wide, so write data bits 31 to 16 and their byte strobes are never read"
+
+# Review fix undone
+[[fault]]
+patch = "tests/faults/divider_on_core_reset.patch"
+fails = "bench:run/test=resets"
