@@ -363,6 +363,10 @@ FIFO toward ``clk_core``: the 32 pin counts and the window marks. The core
 side pops one entry per ``clk_core`` cycle, which is faster. An entry that
 finds the FIFO full is dropped and sets ``hit_drop``.
 
+When entries are dropped, a window closes on the last of its entries that
+got in, and its records carry that entry's bin and the counts that reached
+the core side.
+
 Histogram
 ---------
 
