@@ -50,7 +50,13 @@ foreach module $blackboxes {
 read_rtl {*}$read_options {*}$sources
 link_design
 
-read_sdc -read_dir /opt/signoff $sdc
+set sdc_options [list -read_dir /opt/signoff]
+if {[info exists ::env(SYNTH_SDC_DIRS)]} {
+  foreach dir $::env(SYNTH_SDC_DIRS) {
+    lappend sdc_options -read_dir $dir
+  }
+}
+read_sdc {*}$sdc_options $sdc
 
 # Instantiated clock gates, all inside the clock_gate wrapper
 set gates [get_cells -hierarchical *.u_icg]
