@@ -15,13 +15,17 @@ ci-bench:
 
 # The top is synthesized with the partition as a black box, since its views
 # come from the routed partition, which CI does not build.
+# Nor does CI route the levels that the PHY clocks' latency is measured on,
+# so the top's SDCs take their stated estimates here, and only here.
+CI_PHY_LATENCY := PHY_LATENCY_ESTIMATE=1
 $(CI_DIR)/edc_monitor_synth/net.v: $(RTL) constraints/edc_monitor_flow.sdc tools/synth.tcl
 	mkdir -p $(CI_DIR)/edc_monitor_synth
-	$(call synthesize,edc_monitor,$(CURDIR)/constraints/edc_monitor_flow.sdc,$(CI_DIR)/edc_monitor_synth,$(addprefix $(CURDIR)/,$(RTL)),edc_channel)
+	$(CI_PHY_LATENCY) $(call synthesize,edc_monitor,$(CURDIR)/constraints/edc_monitor_flow.sdc,$(CI_DIR)/edc_monitor_synth,$(addprefix $(CURDIR)/,$(RTL)),edc_channel)
 
 ci-early: check-edc_channel $(CI_DIR)/edc_monitor_synth/net.v
 	signoff run signoff/edc_channel.toml --early $(edc_channel_DIR)/check/3_3_place_gp.def --out $(CI_DIR)/edc_channel_early
-	signoff run signoff/edc_monitor.toml --early $(CI_DIR)/edc_monitor_synth/net.v --out $(CI_DIR)/edc_monitor_early
+	$(CI_PHY_LATENCY) signoff run signoff/edc_monitor.toml --early $(CI_DIR)/edc_monitor_synth/net.v \
+	  --out $(CI_DIR)/edc_monitor_early
 
 ci-floorplan: check-edc_channel
 	scripts/check_floorplan edc_channel $(edc_channel_DIR)/check/3_3_place_gp.def flow/edc_channel/config.mk

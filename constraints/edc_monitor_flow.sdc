@@ -24,21 +24,29 @@ set_clock_uncertainty -hold 8 [get_clocks {rck0 rck1 rck2 rck3}]
 # PHY clocks rck0_phy to rck3_phy
 # The PHY port registers sit inside the partitions' timing views, so each
 # device's PHY ports are timed against a virtual clock whose source latency
-# is the mean rck arrival at those registers. The partition's build writes
-# that figure for each corner, and 0 stands in until it exists.
+# is the mean rck arrival at the partition's rck registers, counted from the
+# top's rckN port. That is the partition's own figure from its rck pin,
+# which its build writes for each corner, plus the top's part up to
+# u_channelN/rck, which is measured with the PHY ports below.
 if {[info exists ::env(SIGNOFF_CORNER)]} {
   set corner $::env(SIGNOFF_CORNER)
 } else {
   set corner SS
 }
-set rck_port_latency 0
-set latency_file build/flow/edc_channel/rck_port_latency_$corner.tcl
-if {[file exists $latency_file]} {
+if {[info exists ::env(PHY_LATENCY_ESTIMATE)] && $::env(PHY_LATENCY_ESTIMATE) eq "1"} {
+  # CI synthesizes the top before the partition is routed. The estimate is
+  # the partition's figure on the last routed layout (R2).
+  set rck_port_latency [dict get {SS 131.7 TT 99.2 FF 81.5} $corner]
+  puts "PHY clocks: estimated partition latency of $rck_port_latency ps at $corner, not a measured figure"
+} else {
+  set latency_file build/flow/edc_channel/rck_port_latency_$corner.tcl
+  if {![file readable $latency_file]} {
+    error "$latency_file is missing: the partition's views must be written first"
+  }
   source $latency_file
 }
 foreach device {0 1 2 3} {
   create_clock -name rck${device}_phy -period 1000
-  set_clock_latency -source $rck_port_latency [get_clocks rck${device}_phy]
 }
 set_clock_uncertainty -setup 30 [get_clocks {rck0_phy rck1_phy rck2_phy rck3_phy}]
 set_clock_uncertainty -hold 8 [get_clocks {rck0_phy rck1_phy rck2_phy rck3_phy}]
@@ -62,7 +70,38 @@ set core_outside [at_mean_arrival clk_core]
 set cfg_outside [at_mean_arrival clk_cfg]
 
 # PHY ports, south edge
+# The top's part of each PHY clock's latency is the rckN arrival at
+# u_channelN/rck, midway between early and late, at the corner of the
+# partition's figure. Before the tree the clocks are ideal and the part is 0.
 foreach device {0 1 2 3} {
+  set rck_top_part($device) 0.0
+}
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks {rck0 rck1 rck2 rck3}]
+  set scenes [lmap scene [sta::scenes] {$scene name}]
+  set scene [lindex $scenes 0]
+  if {[llength $scenes] > 1} {
+    set scene [dict get {SS slow TT typical FF fast} $corner]
+    if {$scene ni $scenes} {
+      error "PHY clocks: no scene $scene for corner $corner among $scenes"
+    }
+  }
+  foreach device {0 1 2 3} {
+    sta::redirect_string_begin
+    report_arrival -scene $scene -digits 3 [get_pins u_channel$device/rck]
+    set arrival [sta::redirect_string_end]
+    if {![regexp "\\(rck$device \\^\\) r (\\S+):(\\S+) " $arrival -> early late]
+        || ![string is double -strict $early] || ![string is double -strict $late]} {
+      error "PHY clocks: no rck$device arrival at u_channel$device/rck"
+    }
+    set rck_top_part($device) [expr {($early + $late) / 2}]
+  }
+}
+foreach device {0 1 2 3} {
+  set latency [expr {$rck_port_latency + $rck_top_part($device)}]
+  set_clock_latency -source $latency [get_clocks rck${device}_phy]
+  puts [format "PHY clocks: rck%d_phy latency %.1f ps at %s (partition %.1f, top %.1f)" \
+    $device $latency $corner $rck_port_latency $rck_top_part($device)]
   set phy_inputs [get_ports -filter "direction == input" phy${device}_*]
   set phy_outputs [get_ports -filter "direction == output" phy${device}_*]
   set_input_delay -clock rck${device}_phy -max 650 $phy_inputs
@@ -128,7 +167,10 @@ foreach bit {32 33 34 35} {
 # Every reset input is asynchronous and enters reset synchronizers only, at
 # the top or in a partition, so its delay there is bounded instead of timed.
 set reset_ports [get_ports {core_rst_n cfg_rst_n rck0_rst_n rck1_rst_n rck2_rst_n rck3_rst_n}]
-set_max_delay 900 -ignore_clock_latency -from $reset_ports
+# The bound counts the clock latency at the synchronizers, because the
+# partitions' timing views carry their own latency in their reset pins' arcs
+# and would otherwise read up to 150 ps better than the layout.
+set_max_delay 900 -from $reset_ports
 # Removal is not checked at the synchronizers' clear pins, because they
 # release the reset on their own clock.
 set_false_path -hold -from $reset_ports

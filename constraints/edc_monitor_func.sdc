@@ -24,21 +24,32 @@ set_clock_uncertainty -hold 8 [get_clocks {rck0 rck1 rck2 rck3}]
 # PHY clocks rck0_phy to rck3_phy
 # The PHY port registers sit inside the partitions' timing views, so each
 # device's PHY ports are timed against a virtual clock whose source latency
-# is the mean rck arrival at those registers. The partition's build writes
-# that figure for each corner, and 0 stands in until it exists.
+# is the mean rck arrival at the partition's rck registers, counted from the
+# top's rckN port. make phy-latency measures it flat on the routed layout of
+# both levels and writes one file for each corner.
 if {[info exists ::env(SIGNOFF_CORNER)]} {
   set corner $::env(SIGNOFF_CORNER)
 } else {
   set corner SS
 }
-set rck_port_latency 0
-set latency_file build/flow/edc_channel/rck_port_latency_$corner.tcl
-if {[file exists $latency_file]} {
+if {[info exists ::env(PHY_LATENCY_ESTIMATE)] && $::env(PHY_LATENCY_ESTIMATE) eq "1"} {
+  # CI times the top before any layout. The estimate is the mean over the
+  # four devices that make phy-latency measured on the last routed layout (R2).
+  set estimate [dict get {SS 145.3 TT 107.7 FF 87.4} $corner]
+  foreach device {0 1 2 3} {
+    set rck_phy_latency($device) $estimate
+  }
+  puts "PHY clocks: estimated latency of $estimate ps at $corner, not a measured figure"
+} else {
+  set latency_file build/flow/edc_monitor/rck_phy_latency_$corner.tcl
+  if {![file readable $latency_file]} {
+    error "$latency_file is missing: run make phy-latency once both levels are routed"
+  }
   source $latency_file
 }
 foreach device {0 1 2 3} {
   create_clock -name rck${device}_phy -period 1000
-  set_clock_latency -source $rck_port_latency [get_clocks rck${device}_phy]
+  set_clock_latency -source $rck_phy_latency($device) [get_clocks rck${device}_phy]
 }
 set_clock_uncertainty -setup 30 [get_clocks {rck0_phy rck1_phy rck2_phy rck3_phy}]
 set_clock_uncertainty -hold 8 [get_clocks {rck0_phy rck1_phy rck2_phy rck3_phy}]
@@ -120,7 +131,10 @@ foreach bit {32 33 34 35} {
 # Every reset input is asynchronous and enters reset synchronizers only, at
 # the top or in a partition, so its delay there is bounded instead of timed.
 set reset_ports [get_ports {core_rst_n cfg_rst_n rck0_rst_n rck1_rst_n rck2_rst_n rck3_rst_n}]
-set_max_delay 900 -ignore_clock_latency -from $reset_ports
+# The bound counts the clock latency at the synchronizers, because the
+# partitions' timing views carry their own latency in their reset pins' arcs
+# and would otherwise read up to 150 ps better than the layout.
+set_max_delay 900 -from $reset_ports
 # Removal is not checked at the synchronizers' clear pins, because they
 # release the reset on their own clock.
 set_false_path -hold -from $reset_ports

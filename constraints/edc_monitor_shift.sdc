@@ -25,21 +25,32 @@ set_clock_uncertainty -hold 8 [get_clocks {rck0 rck1 rck2 rck3}]
 # PHY clocks rck0_phy to rck3_phy
 # The PHY port registers sit inside the partitions' timing views, so each
 # device's PHY ports are timed against a virtual clock whose source latency
-# is the mean rck arrival at those registers. The partition's build writes
-# that figure for each corner, and 0 stands in until it exists.
+# is the mean rck arrival at the partition's rck registers, counted from the
+# top's rckN port. make phy-latency measures it flat on the routed layout of
+# both levels and writes one file for each corner.
 if {[info exists ::env(SIGNOFF_CORNER)]} {
   set corner $::env(SIGNOFF_CORNER)
 } else {
   set corner SS
 }
-set rck_port_latency 0
-set latency_file build/flow/edc_channel/rck_port_latency_$corner.tcl
-if {[file exists $latency_file]} {
+if {[info exists ::env(PHY_LATENCY_ESTIMATE)] && $::env(PHY_LATENCY_ESTIMATE) eq "1"} {
+  # CI times the top before any layout. The estimate is the mean over the
+  # four devices that make phy-latency measured on the last routed layout (R2).
+  set estimate [dict get {SS 145.3 TT 107.7 FF 87.4} $corner]
+  foreach device {0 1 2 3} {
+    set rck_phy_latency($device) $estimate
+  }
+  puts "PHY clocks: estimated latency of $estimate ps at $corner, not a measured figure"
+} else {
+  set latency_file build/flow/edc_monitor/rck_phy_latency_$corner.tcl
+  if {![file readable $latency_file]} {
+    error "$latency_file is missing: run make phy-latency once both levels are routed"
+  }
   source $latency_file
 }
 foreach device {0 1 2 3} {
   create_clock -name rck${device}_phy -period 10000
-  set_clock_latency -source $rck_port_latency [get_clocks rck${device}_phy]
+  set_clock_latency -source $rck_phy_latency($device) [get_clocks rck${device}_phy]
 }
 set_clock_uncertainty -setup 30 [get_clocks {rck0_phy rck1_phy rck2_phy rck3_phy}]
 set_clock_uncertainty -hold 8 [get_clocks {rck0_phy rck1_phy rck2_phy rck3_phy}]

@@ -90,7 +90,7 @@ flat-timing-test:
 	  INSTANCE_SPEFS="u_channel1 $(FLAT_TEST)/dropped_net.spef"); \
 	$(call flat_bad_input,unconstrained,[0-9]* constraint gaps,\
 	  SDC=$(FLAT_TEST)/unconstrained.sdc); \
-	$(call flat_bad_input,no_latency,the SDC found no rck port latency,\
+	$(call flat_bad_input,no_latency,the SDC stops: .*is missing,\
 	  SDC=$(FLAT_TEST)/no_latency.sdc); \
 	$(call flat_bad_input,unknown_cell,1 cells without a timing model,\
 	  TOP_NETLIST=$(FLAT_TEST)/unknown_cell.v); \

@@ -54,8 +54,11 @@ check_annotation
 # The top's SDC picks the partition's rck arrival by this corner name.
 set ::env(SIGNOFF_CORNER) $run(process)
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
-read_sdc $::env(PARTITION_SDC)
+foreach file [list $::env(SDC) $::env(PARTITION_SDC)] {
+  if {[catch {read_sdc $file} message]} {
+    stop "the SDC stops: $message"
+  }
+}
 set_propagated_clock [all_clocks]
 check_constraints 1
 
@@ -131,9 +134,10 @@ foreach path [lrange $stray 0 9] {
 # registers. Here the real registers are timed, so their mean arrival in the
 # flat design is compared with that latency, and the PHY groups are timed
 # again with the virtual clocks moved to it.
-# The SDC falls back to a latency of 0 when the partition's file is missing.
-if {![info exists ::rck_port_latency] || $::rck_port_latency <= 0} {
-  stop "the SDC found no rck port latency of the partition for the PHY virtual clocks"
+foreach device {0 1 2 3} {
+  if {![info exists ::rck_phy_latency($device)] || $::rck_phy_latency($device) <= 0} {
+    stop "the SDC found no PHY clock latency for device $device"
+  }
 }
 set port_registers {}
 dict for {endpoint entry} [endpoint_worst max [list [list -from $phy_input_ports]]] {
@@ -166,10 +170,10 @@ foreach name $partition_names {
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   set flat_latency($device) $mean
   puts $report [format "%-12s %10d %12.1f %10.1f %10.1f %10.1f %10.1f" $name [llength $arrivals] \
-    $::rck_port_latency $mean [expr {$mean - $::rck_port_latency}] \
+    $::rck_phy_latency($device) $mean [expr {$mean - $::rck_phy_latency($device)}] \
     [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
   puts $table [join [list $run(mode) $run(corner) "latency $name" rck$device latency \
-    [llength $arrivals] [format %.1f $::rck_port_latency] [format %.1f $mean] -] \t]
+    [llength $arrivals] [format %.1f $::rck_phy_latency($device)] [format %.1f $mean] -] \t]
 }
 
 foreach device [array names flat_latency] {
@@ -179,7 +183,7 @@ group_header "PHY ports with each virtual clock at the flat mean arrival"
 time_group "PHY inputs, flat mean" [list [list -from $phy_input_ports]]
 time_group "PHY outputs, flat mean" [list [list -to $phy_output_ports]]
 foreach device [array names flat_latency] {
-  set_clock_latency -source $::rck_port_latency [get_clocks rck${device}_phy]
+  set_clock_latency -source $::rck_phy_latency($device) [get_clocks rck${device}_phy]
 }
 
 report_worst_paths "*flat mean"
