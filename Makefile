@@ -41,7 +41,7 @@ $$($(1)_DIR)/stamps/synth: $(3) FORCE
 	@$(STAMP) $$@ $(RTL) $$($(1)_SDC) tools/synth.tcl $(3)
 $$($(1)_DIR)/synth/net.v: $$($(1)_DIR)/stamps/synth
 	mkdir -p $$($(1)_DIR)/synth
-	SYNTH_EXTRA_LIBS="$(4)" $$(call synthesize,$(1),$(CURDIR)/$$($(1)_SDC),$$($(1)_DIR)/synth,$(addprefix $(CURDIR)/,$(RTL)),$(2))
+	SYNTH_EXTRA_LIBS="$(4)" SYNTH_SDC_DIRS="$(if $(2),$(BUILD)/$(2))" $$(call synthesize,$(1),$(CURDIR)/$$($(1)_SDC),$$($(1)_DIR)/synth,$(addprefix $(CURDIR)/,$(RTL)),$(2))
 
 # Floorplan, with the scan swap
 $$($(1)_DIR)/stamps/floorplan: $$($(1)_DIR)/synth/net.v $(3) FORCE
@@ -228,15 +228,21 @@ define handoff
 	cp $(BUILD)/$(1)/final.gds $(2)/$(1).gds
 	cp $($(1)_RESULTS)/6_final.v $(2)/$(1).v
 	for corner in slow fast; do cp $(BUILD)/$(1)/spef/$(1)_$$corner.spef $(2)/; done
-	for mode in func shift; do cp constraints/$(1)_$$mode.sdc $(2)/; done
 endef
 
+# The SDC of each mode is written with its figures resolved (make
+# handoff-sdc), after the PHY clock latency has been measured on the layout;
+# the manifest comes last and lists every file.
 .PHONY: handoff handoff-edc_channel handoff-edc_monitor
-handoff: handoff-edc_channel handoff-edc_monitor
+handoff:
+	$(MAKE) --no-print-directory handoff-edc_channel handoff-edc_monitor
+	$(MAKE) --no-print-directory phy-latency
+	$(MAKE) --no-print-directory handoff-sdc
+	$(MAKE) --no-print-directory handoff-trunk
+	$(MAKE) --no-print-directory handoff-manifest
 handoff-edc_channel: final-edc_channel $(CHANNEL_VIEWS)
 	$(call handoff,edc_channel,$(VIEWS)/edc_channel)
-	cp $(CHANNEL_ABSTRACT)/edc_channel.lef $(CHANNEL_ABSTRACT)/edc_channel_*.lib \
-	  $(CHANNEL_ABSTRACT)/rck_port_latency_*.tcl $(VIEWS)/edc_channel/
+	cp $(CHANNEL_ABSTRACT)/edc_channel.lef $(CHANNEL_ABSTRACT)/edc_channel_*.lib $(VIEWS)/edc_channel/
 handoff-edc_monitor: final-edc_monitor $(TOP_VIEWS)/edc_monitor.lef
 	$(call handoff,edc_monitor,$(TOP_VIEWS))
 
@@ -249,7 +255,8 @@ ci-flow: check-edc_channel
 # Whole sign-off: both levels rebuilt to GDS, the sign-off command on each,
 # then our own checks. Every step runs, and the failed ones are listed.
 OWN_CHECKS ?= scan-shift scan-shift-test reset-x reset-x-test clock-report clock-report-test \
-  flat-timing flat-timing-test power-ir power-ir-test gate-sim gate-sim-test
+  flat-timing flat-timing-test power-ir power-ir-test gate-sim gate-sim-test \
+  handoff-sdc-check handoff-sdc-check-test handoff-check handoff-check-test
 SIGNOFF_FAILURES := $(CURDIR)/build/signoff_failures
 
 .PHONY: signoff signoff-edc_channel signoff-edc_monitor own-checks
@@ -265,7 +272,8 @@ signoff:
 
 signoff-edc_channel: handoff-edc_channel
 	signoff run signoff/edc_channel.toml --record
-signoff-edc_monitor: handoff-edc_monitor
+signoff-edc_monitor:
+	$(MAKE) --no-print-directory handoff
 	signoff run signoff/edc_monitor.toml --record
 own-checks:
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || exit 1; done
