@@ -23,13 +23,13 @@ First review
    * - R1
      - PHY budgets at the top counted from the ``rck`` port: codes miss their output delay by 20 to 45 ps and taps miss hold by about 200 ps.
      - serious
-     - The top times each device's PHY ports against a virtual clock whose latency is the mean ``rck`` arrival at the port registers, written per corner by the partition's build.
-     - Sign-off timing of ``edc_monitor`` in both modes at every corner (run S8), and ``make flat-timing`` against the real port registers (run C1): the PHY ports pass with the virtual clocks and with the real arrival, which is 27 ps later at the slow corner.
+     - The top times each device's PHY ports against a virtual clock whose latency is the mean ``rck`` arrival at the partition's ``rck`` registers, counted from the top's ``rckN`` port and measured flat on the routed layout of both levels per corner and device (``make phy-latency``, review row V1).
+     - Sign-off timing of ``edc_monitor`` in both modes at every corner (run S10), and ``make flat-timing`` against the real port registers (run C2).
    * - R2
      - Lane maps held only at 16 lanes: at 8 lanes half the pins are never tracked, at 12 some macros are overloaded.
      - serious
      - ``TRACKING_LANES`` in ``edc_pkg``, 8, 16 or 32 only, read by both levels; lane ``l`` serves ``P`` neighbouring pins; macro = lane mod 8.
-     - Elaboration assertion; ``+test=workload`` at 16 lanes. 8 and 32 lanes are not covered yet.
+     - Elaboration assertion; ``+test=workload`` at 16 lanes. ``make lanes`` (run L1) synthesizes both levels at 8 and 32 lanes; the bench's runs there fail on a bench and model written for 16 lanes, so 8 and 32 lanes are not covered by a passing run.
    * - R3
      - A reset of one side of a crossing clears its pointer while the other side samples it, so a slot is popped twice or a FIFO overflows.
      - serious
@@ -39,12 +39,12 @@ First review
      - With the tracking gate closed an ``rck`` reset leaves the core side unclocked, so codes are not sent again.
      - serious
      - Gate enables also open for work from the far side of a crossing; the synchronizers sit on the ungated branch; full resend of the codes.
-     - ``+test=training``, reset of ``rck`` alone with the tracking gate closed.
+     - ``+test=training``, reset of device 0's ``rck`` just after a window ends, with training stopped and the gate closed; all 64 codes must come again within 80 cycles. Fault ``gate_ignores_resend`` fails it.
    * - R5
      - Reset synchronizers with synchronous assertion never assert while their clock is stopped, so the ``rck`` side stays unknown.
      - serious
      - ``reset_sync`` asserts asynchronously and releases after two edges; minimum reset lengths are specified.
-     - ``+test=rck_late``; ``make reset-x``, four-state from X with ``rck`` started after the core reset (run C1).
+     - ``+test=storm`` (fault ``reset_assert_on_edge`` fails it there); ``make reset-x``, four-state from X with ``rck`` started after the core reset (run C2). ``+test=rck_late`` passes with the fix undone in the two-state RTL run, so it is not the test of this row.
    * - R6
      - ``clk_cfg`` declared divide-by-2 in shift, where it runs at the ``clk_core`` rate.
      - serious
@@ -54,12 +54,12 @@ First review
      - Windows ignore the PHY latency, so about 10 of 36 samples count under the wrong bin.
      - serious
      - ``window_control`` on ``rck`` marks each window's first sample 8 cycles after the change; a code entry carries both codes.
-     - ``+test=workload`` and ``+test=training``, PHY model with latency 8, compared with the reference model.
+     - ``+test=workload`` and ``+test=training``, PHY model with latency 8, compared with the reference model (fault ``marks_without_latency`` fails ``+test=workload``).
    * - R8
      - A core reset stops ``clk_cfg`` or runs it at the core rate with the AXI port live.
      - serious
      - The divider belongs to the AXI domain and is held open while ``cfg_rst_n`` is asserted.
-     - ``+test=axi``, first access in the first ``clk_cfg`` cycle after reset; ``+test=resets``, AXI reset alone with a write in progress and a ``HIST_DATA`` read across a core reset; ``make reset-x``, both resets together at minimum length, four-state (run C1).
+     - ``+test=axi``, first access in the first ``clk_cfg`` cycle after reset; ``+test=resets``, AXI reset alone with a write in progress and a ``HIST_DATA`` read across a core reset; a check in every run that ``cfg_phase`` alternates through core resets and stays high while the AXI reset holds the divider (fault ``divider_on_core_reset`` fails ``+test=resets``); ``make reset-x``, both resets together at minimum length, four-state (run C2).
    * - R9
      - Two misses one ``rck`` cycle apart cross as toggles that merge or cancel.
      - serious
@@ -102,37 +102,37 @@ Second review
      - The pin rotation and the bin sweep advanced together, so each pin saw only half the bins.
      - serious
      - The bin advances once every ``P`` windows, so every pin sees every bin in ``32 P`` windows.
-     - ``+test=training``, every bin of every pin and threshold of device 0; ``+test=workload``.
+     - ``+test=training``, every bin of every pin and threshold of device 0 (fault ``bin_every_window`` fails it); ``+test=workload``.
    * - S2
      - Misses were lost while the scheduler stalled.
      - serious
      - 32-entry miss FIFO, a stated limit of 32 unaccepted misses per device, ``miss_drop`` status when it is broken.
-     - ``retry.m``; ``+test=retries``, scheduler held; ``+test=storm``, a run beyond the limit that sets ``miss_drop``.
+     - ``retry.m``; ``+test=retries``, scheduler held; ``+test=storm``, a run beyond the limit that sets ``miss_drop`` (fault ``short_miss_fifo`` fails it).
    * - S3
      - Nothing tied the alternate offset to the retried burst.
      - serious
      - Input ``phy_tap_retry``; ``phy_alt_valid`` stays high until every issued retry has returned.
-     - ``retry.m``; ``+test=retries``, including a tagged word with nothing outstanding.
+     - ``retry.m``; ``+test=retries``, including a tagged word with nothing outstanding (faults ``untagged_returns`` and ``offset_follows_register`` fail it).
    * - S4
      - A reset of ``rck`` alone discarded code updates that were never sent again.
      - serious
      - All 64 codes are sent again after a reset of ``rck`` alone, as after a core reset.
-     - ``+test=resets``, codes moved just before an ``rck`` reset reach ``phy_code`` after it; ``+test=training``.
+     - ``+test=resets``, codes moved just before an ``rck`` reset reach ``phy_code`` after it (fault ``no_resend_after_rck_reset`` fails it); ``+test=training``.
    * - S5
      - An asynchronous reset assertion could corrupt crossing state.
      - serious
      - Assertion is synchronized as well, by two more flops in ``reset_sync``.
-     - ``crossing_tb``; ``+test=reset_sweep``.
+     - ``crossing_tb``; ``+test=reset_sweep`` (fault ``reset_assert_unsynchronized`` fails it).
    * - S6
      - Closely spaced resets initialized one side only.
      - serious
      - Crossing-initialization handshake.
-     - ``reset_init.m``; ``crossing_tb``, resets back to back; ``+test=reset_sweep``.
+     - ``reset_init.m``; ``crossing_tb``, resets back to back; ``+test=reset_sweep`` (fault ``clear_by_own_reset`` fails it).
    * - S7
      - At 8 lanes the aligned windows give each arbiter queue more than one record per cycle. With the earlier shared queues a queue model dropped records at any depth.
      - open
      - The arbiter now has a queue per device and macro. Whether that serves 8 lanes is open, because the design runs at 16.
-     - Not covered yet. ``+test=storm`` at 8 lanes will cover it.
+     - Not covered. ``make lanes`` (run L1) builds 8 lanes, but the bench's ``workload`` run fails there on its own 16-lane window (36 cycles) before the arbiter is loaded; ``storm`` passes at a window of 36, twice the 8-lane minimum, which says nothing about this case.
 
 Protocol models
 ---------------
@@ -153,7 +153,7 @@ case for the testbench, given cycle by cycle.
      - After power-up an echo already on its way is taken as the answer to a new command, so the core side clears its read pointer and leaves reset before the ``rck`` side has cleared.
      - serious
      - The command is raised again from any state while both reset inputs stay asserted, and the echo is held low while the ``rck`` reset port is asserted. With every reset at its minimum length the miss FIFO passes ``reset_init.m``. With resets of 8 cycles a stale echo still answers a new command (``reset_init_short``). The code FIFO failed on a separate fault, M4, now fixed.
-     - ``reset_init.m``; ``crossing_tb``, power-up with both resets asserted.
+     - ``reset_init.m``; ``crossing_tb``, power-up with both resets asserted; ``+test=reset_sweep`` (fault ``echo_not_held_in_reset`` fails it).
    * - M2
      - After a reset of ``rck`` alone, a retried word of a cancelled retry comes back tagged and is counted as the return of a later retry, so ``phy_alt_valid`` falls before that retry's burst returns.
      - serious
@@ -168,7 +168,7 @@ case for the testbench, given cycle by cycle.
      - An ``rck`` reset asserted while the core side waits for the echo to fall clears the echo at once. The core side leaves reset, and the ``rck`` side stops clearing one edge before its synchronizer of the code FIFO write pointer shows the cleared pointer, so the code reader pops an entry that was never written.
      - serious
      - Fixed: ``rck_clear`` stays up one ``rck`` edge after ``command_seen`` falls, from a flop without the asynchronous clear (``clear_hold`` in ``crossing_init``).
-     - ``reset_init_code`` passes; ``reset_init_no_hold``, the model without the hold, fails on "code read from an empty FIFO".
+     - ``reset_init_code`` passes; ``reset_init_no_hold``, the model without the hold, fails on "code read from an empty FIFO". No simulation catches the hold's removal: every bench run and ``crossing_tb`` pass without it, because the case needs two synchronizers to resolve on different edges, which a zero-delay run cannot produce.
 
 Test cases from the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
