@@ -80,7 +80,7 @@ flat-timing-test:
 	    && test -s $(FLAT_TEST)/$$copy || { echo "$$copy: no change made"; exit 1; }; \
 	done
 	passed=0; failed=0; \
-	$(call flat_bad_input,tight_clock,top internal: [0-9]* setup violators,\
+	$(call flat_bad_input,tight_clock,all paths: [0-9]* setup violators,\
 	  SDC=$(FLAT_TEST)/tight_clock.sdc); \
 	$(call flat_bad_input,heavy_net,inside u_channel2: [0-9]* setup violators,\
 	  INSTANCE_SPEFS="u_channel2 $(FLAT_TEST)/heavy_net.spef"); \

@@ -14,12 +14,12 @@ awk -v net=clk_trunk_west_out -v factor=3 -f "$cases/clock_spef_scale.awk" \
   "$top/spef/edc_monitor_slow.spef" > "$out/slow_branch_slow.spef"
 ln -sf "$top/spef/edc_monitor_fast.spef" "$out/slow_branch_fast.spef"
 
-# late_enable: the histogram gate's enable net with 60 times its resistance
+# late_enable: the histogram gate's enable net with 200 times its resistance
 # and capacitance, at the slow corner
 enable=$(grep -A4 'u_clock_control\.u_hist_gate\.u_icg ' "$top/results/asap7/edc_monitor/base/6_final.v" \
   | grep -o '\.ENA([^)]*)' | head -1 | sed 's/^\.ENA(\(.*\))$/\1/')
 test -n "$enable"
-awk -v net="$enable" -v factor=60 -f "$cases/clock_spef_scale.awk" \
+awk -v net="$enable" -v factor=200 -f "$cases/clock_spef_scale.awk" \
   "$top/spef/edc_monitor_slow.spef" > "$out/late_enable_slow.spef"
 ln -sf "$top/spef/edc_monitor_fast.spef" "$out/late_enable_fast.spef"
 

@@ -1,3 +1,3 @@
-# Top constraints with clk_core at 880 ps in place of 941 ps, which the
-# SRAM read-modify-write paths of the top cannot meet
-s/^create_clock -name clk_core -period 941 /create_clock -name clk_core -period 880 /
+# Top constraints with clk_core at 850 ps in place of 941 ps, which the
+# slowest clk_core paths cannot meet
+s/^create_clock -name clk_core -period 941 /create_clock -name clk_core -period 850 /
