@@ -22,16 +22,16 @@ edc_monitor,bench_crc_words_per_kcycle,1000
 edc_monitor,bench_hist_updates_per_kcycle,3240
 edc_monitor,bench_retry_latency_cycles,9.56
 edc_monitor,bench_storm_requests,37
-edc_monitor,cell_area_um2,3274.42
-edc_monitor,core_area_um2,74962.1
-edc_monitor,die_area_um2,76765.1
+edc_monitor,cell_area_um2,3353.71
+edc_monitor,core_area_um2,75154.9
+edc_monitor,die_area_um2,76791
 edc_monitor,excepted_endpoints,28
 edc_monitor,exceptions,5
-edc_monitor,hold_slack_ns,0.01665
+edc_monitor,hold_slack_ns,0.015466
 edc_monitor,max_delays_ns,0.9
 edc_monitor,period_ns,0.941
-edc_monitor,power_mw,57.5901
-edc_monitor,setup_slack_ns,0.029666
-edc_monitor,synth_cells,11323
+edc_monitor,power_mw,57.5985
+edc_monitor,setup_slack_ns,0.067665
+edc_monitor,synth_cells,11529
 edc_monitor,timed_endpoints,27362
-edc_monitor,wire_length_um,240234
+edc_monitor,wire_length_um,242070
