@@ -208,18 +208,22 @@ $(BUILD)/edc_monitor/stamps/views: $(BUILD)/edc_monitor/timing_final.rpt $(CHANN
 	@$(STAMP) $@ $(edc_monitor_RESULTS)/6_final.odb $(BUILD)/edc_monitor/spef/edc_monitor_slow.spef \
 	  $(BUILD)/edc_monitor/spef/edc_monitor_fast.spef constraints/edc_monitor_flow.sdc flow/abstract.tcl \
 	  $(CHANNEL_VIEWS)
-$(TOP_VIEWS)/edc_monitor.lef: $(BUILD)/edc_monitor/stamps/views
-	mkdir -p $(TOP_VIEWS)
-	grep -v set_driving_cell constraints/edc_monitor_flow.sdc > $(TOP_VIEWS)/views.sdc
+# The top's views are written beside its layout, with their logs and the
+# constraints they were written from, and only the views go into the
+# hand-off folder.
+TOP_ABSTRACT := $(BUILD)/edc_monitor/abstract
+$(TOP_ABSTRACT)/edc_monitor.lef: $(BUILD)/edc_monitor/stamps/views
+	mkdir -p $(TOP_ABSTRACT)
+	grep -v set_driving_cell constraints/edc_monitor_flow.sdc > $(TOP_ABSTRACT)/views.sdc
 	for corner in slow typical fast; do \
 	  spef=$(BUILD)/edc_monitor/spef/edc_monitor_$$(test $$corner = fast && echo fast || echo slow).spef; \
-	  LEVEL=edc_monitor CORNER_NAME=$$corner RESULTS=$(edc_monitor_RESULTS) OUT=$(TOP_VIEWS) \
+	  LEVEL=edc_monitor CORNER_NAME=$$corner RESULTS=$(edc_monitor_RESULTS) OUT=$(TOP_ABSTRACT) \
 	    EXTRA_LIBS="$(CHANNEL_ABSTRACT)/edc_channel_{corner}.lib" \
-	    SDC=$(TOP_VIEWS)/views.sdc SPEF=$$spef $(call pnr_script,flow/abstract.tcl) \
-	    > $(TOP_VIEWS)/abstract_$$corner.log 2>&1 || exit 1; \
+	    SDC=$(TOP_ABSTRACT)/views.sdc SPEF=$$spef $(call pnr_script,flow/abstract.tcl) \
+	    > $(TOP_ABSTRACT)/abstract_$$corner.log 2>&1 || exit 1; \
 	done
 	for view in edc_monitor.lef edc_monitor_slow.lib edc_monitor_typical.lib edc_monitor_fast.lib; do \
-	  test -s $(TOP_VIEWS)/$$view || { echo "$$view was not written"; exit 1; }; \
+	  test -s $(TOP_ABSTRACT)/$$view || { echo "$$view was not written"; exit 1; }; \
 	done
 
 # $(call handoff,LEVEL,FOLDER)
@@ -243,8 +247,10 @@ handoff:
 handoff-edc_channel: final-edc_channel $(CHANNEL_VIEWS)
 	$(call handoff,edc_channel,$(VIEWS)/edc_channel)
 	cp $(CHANNEL_ABSTRACT)/edc_channel.lef $(CHANNEL_ABSTRACT)/edc_channel_*.lib $(VIEWS)/edc_channel/
-handoff-edc_monitor: final-edc_monitor $(TOP_VIEWS)/edc_monitor.lef
+handoff-edc_monitor: final-edc_monitor $(TOP_ABSTRACT)/edc_monitor.lef
 	$(call handoff,edc_monitor,$(TOP_VIEWS))
+	rm -f $(TOP_VIEWS)/views.sdc $(TOP_VIEWS)/abstract_*.log
+	cp $(TOP_ABSTRACT)/edc_monitor.lef $(TOP_ABSTRACT)/edc_monitor_*.lib $(TOP_VIEWS)/
 
 # Continuous integration: the partition through global placement, its
 # checks, and the equivalence of that netlist with the RTL
