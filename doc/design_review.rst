@@ -2,11 +2,12 @@ Design review
 =============
 
 The plan was reviewed twice before design work, each time against concrete
-failing cases. The tables below keep the result. A test named ``+test=NAME``
-is a run of the top testbench ``edc_monitor_tb``, ``crossing_tb`` is the
-crossing unit testbench run by ``tests/run_crossings.sh``, and the protocol
-models are run by ``make model``. A row that no run checks yet says so and
-names the run that will.
+failing cases, and the layout's closure added findings of its own. The
+tables below keep the result. A test named ``+test=NAME`` is a run of the
+top testbench ``edc_monitor_tb``, ``crossing_tb`` is the crossing unit
+testbench run by ``tests/run_crossings.sh``, and the protocol models are run
+by ``make model``. A row that no run checks yet says so and names the run
+that will.
 
 First review
 ------------
@@ -228,3 +229,59 @@ returned untagged and ``phy_alt_valid`` stays low.
 M3 needs no stimulus of its own: it is the retry latency test run with a
 PHY model that returns the retried burst earlier than the rule allows, which
 must fail.
+
+Closure findings
+----------------
+
+These came out of the layout, the views and the release runs after RTL
+freeze. None needed an RTL change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix in this design
+     - Test or run
+   * - V1
+     - The top's PHY virtual clocks took the partition's mean ``rck`` arrival from its own ``rck`` pin and left out the top's ``rckN`` port driver and wire, so the top's constraints, which are also hand-off views, were kind to PHY input setup and output hold: the mean arrival is 145.3 ps from the port at the slow corner against the 131.7 ps used (87.4 against 81.5 at the fast one). The 27.3 ps first quoted for this gap compared late arrivals.
+     - serious
+     - ``make phy-latency`` measures the mean arrival at the partition's ``rck`` registers from the top's ``rckN`` port, flat on the routed layout of both levels, per device and corner; the sign-off SDC reads it, the hand-off SDC holds it written in.
+     - ``make flat-timing`` compares the PHY groups with the virtual clocks against the real registers; ``make handoff-sdc-check`` (runs C2, S10; record "PHY clock latency measured from the top's ports").
+   * - V2
+     - With the latency file missing the top's SDC used a latency of 0 without a word, so a build in the wrong order passed with the PHY budgets 145 ps off.
+     - serious
+     - The SDC stops with an error when the file is missing. Only CI's early run of the top, which has no layout, takes a stated estimate and prints it as such.
+     - ``make flat-timing-test`` (case ``no_latency`` must stop with the missing file named); run C2.
+   * - V3
+     - ``clk_core`` skew stood at 97.5 of 100 ps: the SRAM clock pins hung one buffer behind the bank flops, on leaf nets that carried 90 um wires out to them.
+     - serious
+     - Two feed buffers beside the histogram tree's first buffer drive the SRAMs' pin buffers, so no leaf net carries an SRAM wire.
+     - ``make clock-report`` (run T1: 97.5 to 76.8 ps; run C2: 65.1 ps).
+   * - V4
+     - At a release the partition's mutants count by its design bench alone, which caught 25 of 30 (26 needed).
+     - serious
+     - The design bench checks the windows of a storm that overflows the miss FIFO, which catches the 26th mutant; design and draw unchanged.
+     - ``signoff run --release`` on both levels (record "Release runs").
+   * - V5
+     - The reset ports' 900 ps bound ignored clock latency, and the partitions' timing views carry their own latency in the reset pins' arcs, so the top with the views read the bound up to 151 ps better than the layout did.
+     - serious
+     - The bound counts the clock latency at the synchronizers.
+     - ``make handoff-check``, boundary paths of the top with the partition's views against flat timing (run C2).
+   * - V6
+     - At 32 lanes one pin per lane leaves the threshold-code deadline unmet in the interface's rules, the training window differs (36 against 72 cycles) and the storm run's overload wraps 32 bins.
+     - open
+     - None: the released design is at 16 lanes. 32 lanes needs a rule for the code deadline first.
+     - ``make lanes`` (run L1): ``training``, ``workload`` and ``storm`` fail at 32 lanes; ``workload`` fails at 8 on the bench's 16-lane window (row S7).
+   * - V7
+     - The flat-timing check lists constraint warnings from ``check_setup`` only, so warnings raised while the SDC is read (unmatched objects) do not fail it; its annotation check stops on nets of cells that have only a Liberty view.
+     - minor
+     - None yet. The sign-off command's own constraint check covers the SDC at both levels.
+     - Weakness of the project's own check, listed here and in the README.
+   * - V8
+     - The flow SDC takes the top's part of the PHY latency from the live tree and the partition's part from a figure taken with an ideal ``rck`` edge at its pin, so its latency lies 6.2 ps (SS) and 2.2 ps (FF) below the flat measurement.
+     - minor
+     - None: the flow's figure only guides repair, and sign-off and the hand-off SDC use the flat measurement.
+     - ``make phy-latency`` prints both (record "PHY clock latency measured from the top's ports").

@@ -308,9 +308,12 @@ Port budgets
    ===================== ============ =========== ============ ========================
 
 The PHY budgets count from the mean ``rck`` arrival at the partition's port
-registers. The top times them against a virtual clock per device whose
-source latency is that arrival, written by the partition's build per corner,
-and the flat timing run checks them against the real registers.
+registers, taken from the top's ``rckN`` port. The top times them against a
+virtual clock per device whose source latency is that arrival. ``make
+phy-latency`` measures it flat on the routed layout of both levels for each
+device and corner, the sign-off constraints read it, and the hand-off
+constraints hold it written in. A build that has not measured it stops
+rather than take 0.
 
 Every north port of the partition is registered on both sides. The top gets
 60% of the core period for its long wires, so the partition is constrained
@@ -476,7 +479,9 @@ copy of a model per finding and requires each to fail on its check.
 Hand-off
 --------
 
-The hand-off views are built by ``make`` from a clean checkout: GDS of both
-levels, LEF and Liberty abstracts of the partition per corner, the netlists,
-SPEF per corner, the constraints per mode and the trunk report. Their use
-by the chip team is described in "Integration notes".
+``make handoff`` builds the hand-off views from the routed layout: GDS,
+netlist and SPEF per corner of both levels, LEF and Liberty of both levels
+for the slow, typical and fast corners, the constraints of each mode with
+their figures written in, and the trunk report as a table. A manifest names
+each file with its level, corner and mode and the commit it was built from.
+Their use by the chip team is described in "Integration notes".
