@@ -13,14 +13,18 @@ plan".
 
 Every figure names the run that made it (see "Runs"), in a Source column or
 in brackets, so that it can be refreshed from the final run. All of them
-come from the layout of run R2, which is R1 rebuilt byte for byte.
+come from the layout of the clean sign-off run of commit ``8ec3ca3``: the
+partition's sign-off (run S9), the top's sign-off (run S10) and our own
+checks on that layout (run C2).
 
 Views
 -----
 
-``make handoff`` builds every view from a clean checkout into
-``build/views/edc_monitor`` (and the partition's into
-``build/views/edc_channel``).
+``make handoff`` writes every view from the routed layout into
+``build/views/edc_monitor`` and ``build/views/edc_channel``. The manifest
+``build/views/MANIFEST.tsv`` names each file with its level, kind, corner,
+mode, size in bytes, SHA-256 and the commit it was built from (marked
+``-dirty`` when the tree had uncommitted changes).
 
 .. table::
 
@@ -28,50 +32,62 @@ Views
    View                         Contents
    ============================ ====================================================
    GDS                          ``edc_monitor`` with the four ``edc_channel``
-                                copies and the eight SRAMs merged in.
-   LEF                          Abstract of ``edc_monitor``: outline, pins, routing
-                                blockages on M1 to M7, supply pins.
-   Liberty                      Timing view of ``edc_monitor`` for the slow, typical
+                                copies and the eight SRAMs merged in, and
+                                ``edc_channel`` alone.
+   LEF                          Abstract of each level: outline, pins, supply
+                                pins, and a blockage over the whole outline on
+                                M1 to M7 (``edc_monitor``) or M1 to M5
+                                (``edc_channel``).
+   Liberty                      Timing view of each level for the slow, typical
                                 and fast corners, each written with that corner
                                 alone loaded and from constraints without a
                                 driving cell on the inputs.
    Netlist                      Verilog of both levels after routing.
-   SPEF                         Parasitics of both levels per corner.
-   SDC                          One file per mode, ``func`` and ``shift``.
-   Trunk report                 Each regional gate's place, insertion delay and
-                                sink skew, and the insertion delay and skew of
-                                every clock (``make clock-report``, in
-                                ``build/clockrep``).
+   SPEF                         Parasitics of both levels for the slow and fast
+                                corners. The kit has one set of extraction rules,
+                                so the two files hold the same values apart from
+                                rounding. The typical corner takes the slow file.
+   SDC                          One file per mode (``func`` and ``shift``) for
+                                each level, written by ``make handoff`` with the
+                                figures of the routed layout in it, among them
+                                the PHY clock latency per corner and device. It
+                                reads no other file. The Tcl variable ``corner``
+                                selects the figures (``SS``, ``TT`` or ``FF``, and
+                                ``SS`` if it is unset).
+   Trunk report                 ``edc_monitor/edc_monitor_trunk.rpt`` (``make
+                                handoff-trunk``): each regional clock gate's cell,
+                                place, flops and SRAMs, insertion delay and sink
+                                arrival and skew, at the slow corner in ``func``.
    ============================ ====================================================
 
 Outline and pins
 ----------------
 
-The outline is 671.035 x 114.398 um with its origin at the south-west
-corner. The partitions (152.331 x 52.105 um each) are placed at x = 18.144,
-178.848, 339.552 and 500.256 um, 3.24 um above the south edge, and the SRAMs
+The outline is 671.150 x 114.417 um with its origin at the south-west
+corner. The partitions (152.331 x 52.105 um each) are placed at x = 18.576,
+179.280, 339.984 and 500.688 um, 3.24 um above the south edge, and the SRAMs
 start at y = 63.744 um. Every signal pin is on the die edge, on M3 (18 x
 38 nm) or M5 (24 x 84 nm), the two layers alternating along the edge.
 
-.. table:: Pins by interface (R2 layout, ``final.def`` and the LEF view)
+.. table:: Pins by interface (LEF view of the layout of runs S9 and S10)
 
    ======================== ===================================== ====== ================ =====
    Interface                Ports                                 Edge   x (um)           Pins
    ======================== ===================================== ====== ================ =====
-   PHY, device 0            ``phy0_*``, ``rck0``, ``rck0_rst_n``  south  19.5 to 169.1    1,761
-   PHY, device 1            ``phy1_*``, ``rck1``, ``rck1_rst_n``  south  180.2 to 329.8   1,761
-   PHY, device 2            ``phy2_*``, ``rck2``, ``rck2_rst_n``  south  340.9 to 490.5   1,761
-   PHY, device 3            ``phy3_*``, ``rck3``, ``rck3_rst_n``  south  501.6 to 651.2   1,761
-   Scan in, partition N     ``scan_in[8N+7:8N]``                  north  19.7 to 24.3,    32
+   PHY, device 0            ``phy0_*``, ``rck0``, ``rck0_rst_n``  south  19.9 to 169.6    1,761
+   PHY, device 1            ``phy1_*``, ``rck1``, ``rck1_rst_n``  south  180.6 to 330.3   1,761
+   PHY, device 2            ``phy2_*``, ``rck2``, ``rck2_rst_n``  south  341.4 to 491.0   1,761
+   PHY, device 3            ``phy3_*``, ``rck3``, ``rck3_rst_n``  south  502.1 to 651.7   1,761
+   Scan in, partition N     ``scan_in[8N+7:8N]``                  north  20.2 to 24.8,    32
                                                                          160.7 um per N
-   Scan out, partition N    ``scan_out[8N+7:8N]``                 north  157.6 to 167.2,  32
+   Scan out, partition N    ``scan_out[8N+7:8N]``                 north  158.0 to 167.6,  32
                                                                          160.7 um per N
-   AXI4-Lite                ``s_axi_*``                           north  275.8 to 334.2   106
-   Clock, resets, phase     ``clk_core``, ``cfg_phase``,          north  335.5 to 340.5   4
+   AXI4-Lite                ``s_axi_*``                           north  275.8 to 334.3   106
+   Clock, resets, phase     ``clk_core``, ``cfg_phase``,          north  335.6 to 340.5   4
                             ``cfg_rst_n``, ``core_rst_n``
    Scan, top                ``scan_en``, ``scan_in[35:32]``,      north  342.1 to 354.7   9
                             ``scan_out[35:32]``
-   Scheduler                ``sched_retry_*``                     north  356.3 to 414.7   38
+   Scheduler                ``sched_retry_*``                     north  356.3 to 414.8   38
    Supply                   ``VDD``, ``VSS``                      M7     whole outline    124
    ======================== ===================================== ====== ================ =====
 
@@ -79,7 +95,7 @@ A device's PHY pins lie under its own partition. The data, shadow and code
 pins of pin 0 are at the west end, in 32 slices of about 4.6 um, and the
 shared pins (``tap_valid``, ``tap_retry``, ``tap_edc``, ``alt_valid``,
 ``alt_offset``, ``scan_bin``, ``rckN`` and ``rckN_rst_n``) are at the middle
-of the span, x = 92.4 to 96.2 um for device 0 and 160.704 um further east for
+of the span, x = 92.8 to 96.7 um for device 0 and 160.704 um further east for
 each next device.
 
 Supply grid
@@ -88,7 +104,7 @@ Supply grid
 The block has one supply, VDD and VSS. Its pins are the M7 straps, 62 of
 each net, 0.544 um wide, with VDD centred at x = 3.698 + 10.8 k um and VSS
 at x = 3.026 + 10.8 k um (k = 0 to 61), all running from y = 1.071 to
-113.139 um.
+113.409 um (LEF view).
 
 .. table:: Supply layers of the top (grid script of the top)
 
@@ -110,49 +126,61 @@ a V7 via at every crossing of a strap and a pin of its own net. The LEF
 blocks M1 to M7 over the whole outline, so the chip's signals cross the
 block on M8 and M9 only.
 
-The sign-off IR drop (run S8) and ``make power-ir`` feed every M7 strap
-along its whole length, which is the sign-off command's default when no
-power sources are given. That assumes that the chip grid holds every point
-of the M7 straps at the supply. With sources only at the crossings of a chip
-grid of 1 um M8 straps in VDD and VSS pairs 1 um apart
-(``make power-ir-grid``), the
-top's drop depends on where the crossings fall:
+The sign-off IR drop of the top (run S10) and ``make power-ir`` (run C2)
+feed every M7 pin shape of the block along its whole length, which is the
+sign-off command's default when no power sources are given. Both figures
+therefore assume that the chip grid reaches each of the 62 VDD and 62 VSS
+straps and holds every point of them at the supply.
 
-.. table:: Top's static drop by chip-grid pitch, default activity, typical corner
+``make power-ir-grid`` estimates the drop with sources only where an
+assumed chip grid would meet the block. We take M8 straps running east to
+west in VDD and VSS pairs, each strap 1 um wide with 1 um between the two,
+and put a source at every crossing of a strap with an M7 pin of its own
+net. The chip grid's own resistance is left out.
 
-   ==================== ================= ================= ======
-   Sources              Worst VDD / VSS   Offsets over 1.5% Source
-   ==================== ================= ================= ======
-   Every M7 strap       0.467% / 0.489%   --                G1
-   M8 at 30 um pitch    1.195% / 1.171%   none of 30        G1
-   M8 at 36 um pitch    1.613% / 1.593%   3 of 18           G1
-   M8 at 40 um pitch    2.002% / 1.969%   5 of 20           G1
-   M8 at 60 um pitch    4.241% / 4.514%   all 15            G1
-   M8 at 80 um pitch    7.527% / 7.733%   all 20            G1
-   ==================== ================= ================= ======
+.. table:: Top's static drop by sources, default activity, typical corner
 
-The limit of the top's grid is 1.5%. The chip grid must therefore cross the
-block with M8 straps of each net at most 40 um apart, the northmost at
-y = 82 um or above and the southmost at y = 36 um or below (block
-coordinates). A 30 um pitch keeps this wherever the block lands. The worst
-pins are the clock buffers of the north band above the clock hub, near
-x = 335 um, y = 105 um. The rule is read off the sweep of run G1 and was not
-tried on other placements. The chip must also hold its own drop to the
-crossings within the chip's budget, which none of these figures include.
+   ============================ ================ ===================================== ======
+   Sources                      Worst VDD / VSS  Worst pin (x, y in um)                Source
+   ============================ ================ ===================================== ======
+   Every M7 pin shape,          0.828% / 0.557%  ``clkbuf_1_4__f_clk_trunk_tap_out``   C2
+   2,604 sources per net                         (402.84, 80.19)
+   M8 pairs at 30 um pitch,     1.245% / 1.109%  ``clkbuf_leaf_18__03800_``            G2
+   VDD from y = 24 um,                           (322.65, 108.81)
+   186 crossings with 62 pin
+   shapes per net
+   ============================ ================ ===================================== ======
+
+The limit is 1.5% in each level, and the drops of the two levels add at the
+partition's cells. With the chip-grid sources the top's grid drops up to
+0.575% on VDD and 0.714% on VSS at the partitions' pins. Together with the
+partition's own 0.379% and 0.420% on the same activity, the partition's
+cells see up to 0.954% and 1.135% of the 3% budget (run G2).
+
+The worst pin of the estimate is a leaf buffer of the histogram gate's clock
+tree in the north band, west of the clock hub. Its current runs along the
+M7 straps to the northmost crossing of each net, so the drop grows with the
+distance from the north band to that crossing. On this layout only the
+30 um pitch at this one offset was run. On the earlier layout a sweep of
+pitch and offset (run G1) stayed within 1.5% at every offset at 30 um and
+exceeded it at some offsets from 36 um on. That sweep was not repeated, so
+we ask for M8 pairs of each net at most 30 um apart across the block. The
+chip must also hold its own drop to the crossings within the chip's budget,
+which none of these figures include.
 
 Clocks
 ------
 
-.. table:: Clock entry points (R2 layout; capacitance from the slow Liberty view)
+.. table:: Clock entry points (LEF and slow Liberty view, run S10)
 
    ============ ====== =========== ===== ============ ==================
    Port         Edge   x (um)      Layer Period       Pin capacitance
    ============ ====== =========== ===== ============ ==================
-   ``clk_core`` north  335.532     M5    941 ps       5.22 fF
-   ``rck0``     south  94.332      M5    1,000 ps     4.54 fF
-   ``rck1``     south  255.036     M5    1,000 ps     4.54 fF
-   ``rck2``     south  415.740     M5    1,000 ps     4.54 fF
-   ``rck3``     south  576.444     M5    1,000 ps     4.54 fF
+   ``clk_core`` north  335.580     M5    941 ps       5.17 fF
+   ``rck0``     south  94.764      M5    1,000 ps     4.53 fF
+   ``rck1``     south  255.468     M5    1,000 ps     4.55 fF
+   ``rck2``     south  416.172     M5    1,000 ps     4.54 fF
+   ``rck3``     south  576.876     M5    1,000 ps     4.54 fF
    ============ ====== =========== ===== ============ ==================
 
 ``clk_core`` comes from the memory-clock PLL. ``rck0`` to ``rck3`` come from
@@ -162,56 +190,85 @@ clock-tree path of the Liberty views, from the port to the registers, at
 20 ps input transition. The chip should balance its own trees against these
 figures.
 
-.. table:: Insertion delay from the port in ps, min to max, rising edge (Liberty views of the R2 layout)
+.. table:: Insertion delay from the port in ps, min to max, rising edge (Liberty views, run S10)
 
    ============ ================= ================= =================
    Clock        Slow              Typical           Fast
    ============ ================= ================= =================
-   ``clk_core`` 270.2 to 335.3    200.7 to 244.8    156.3 to 199.7
-   ``rckN``     126.7 to 146.8    95.6 to 112.0     77.9 to 92.4
+   ``clk_core`` 272.0 to 307.5    195.8 to 233.5    152.5 to 195.8
+   ``rckN``     126.7 to 146.7    95.6 to 112.0     77.9 to 92.3
    ============ ================= ================= =================
 
-With the 5% derates of the constraints, the slow corner gives 362.4 ps at the
-latest ``clk_core`` flop or SRAM pin (limit 595 ps) and 97.5 ps of skew
-(limit 100 ps), and 162.9 ps from a partition's ``rck`` pin (limit 350 ps)
-(run C1).
+Flat, with the 5% derates of the constraints, the slow corner gives these
+figures:
+
+.. table:: Clock tree at the slow corner in ps (``make clock-report``, run C2)
+
+   ============================================== ====== ========
+   Figure                                         Limit  Measured
+   ============================================== ====== ========
+   ``clk_core`` insertion, latest flop or SRAM    595    331.6
+   ``clk_core`` skew, overall                     100    65.1
+   ``clk_core`` skew, worst partition             80     61.1
+   ``clk_cfg`` insertion                          420    333.1
+   ``clk_cfg`` skew to its 632 ``clk_core``       80     66.2
+   partners
+   ``rck`` insertion from the partition's pin     350    162.7
+   ``rck`` skew, worst device                     80     35.7
+   ============================================== ====== ========
 
 The block makes ``clk_cfg`` itself as every second ``clk_core`` pulse, so
 the AXI master runs on ``clk_core`` and uses ``cfg_phase`` to know which
 edges are ``clk_cfg`` edges. It samples and drives the AXI port only on an
 edge that follows a cycle with ``cfg_phase`` high.
 
-The PHY port is timed from the mean ``rck`` arrival at the port registers
-inside the partition, and the Liberty view carries that arrival as the clock
-latency of each device's PHY pins. That arrival is counted from the
-partition's ``rck`` pin. Flat timing shows the real registers 27 ps later at
-the slow corner (13 ps at the fast one), since the top adds its port driver
-and wire, and the PHY ports meet timing against either reference (run C1).
+In the SDC each device's PHY ports are timed against a virtual clock
+``rckN_phy``. Its latency is the mean ``rck`` arrival at the partition's
+``rck`` registers, counted from the top's ``rckN`` port and measured flat
+for each device and corner (run C2):
+
+.. table:: Latency of the virtual clocks ``rckN_phy`` in ps, over the four devices
+
+   ====== ================
+   Corner Latency
+   ====== ================
+   SS     145.2 to 145.3
+   TT     107.6 to 107.7
+   FF     87.4
+   ====== ================
+
+Sign-off timing of the top (run S10) and flat timing of both routed
+netlists (run C2) agree on the worst slack of every PHY port group within
+0.8 ps (record "PHY clock latency measured from the top's ports"). In the
+Liberty views the PHY pins' setup, hold and output arcs refer to the
+device's ``rckN`` pin, so they include the block's own clock path.
 
 Inside the block ``clk_core`` runs from its port to a hub in the SRAM band at
-(335.0, 84.8) um. From there an H-tree reaches the four partitions, and the
+(335.1, 84.8) um. From there an H-tree reaches the four partitions, and the
 hub drives the histogram gate, the ``clk_cfg`` divider gate and the ungated
 top registers. Each gate's enable is a register placed beside it. The chip
 drives none of the enables, and ``scan_en`` opens every gate.
 
-.. table:: Regional clock gates (trunk report, run C1; insertion slow / fast)
+.. table:: Regional clock gates (trunk reports of run C2; insertion slow / fast)
 
    ===================================== ================ ========================= ================ ==============
    Gate                                  Place (um)       On while                  Sinks            Insertion (ps)
    ===================================== ================ ========================= ================ ==============
-   ``u_channelN/u_core_gate``            (94.12, 54.00)   core reset, training on,  2,055 flops      183.0 to 193.9
-                                         and 160.7 per N  hits waiting, codes to                     / 113.2 to 120.7
+   ``u_channelN/u_core_gate``            (94.55, 54.00)   core reset, training on,  2,055 flops      185.7 to 187.6
+                                         and 160.7 per N  hits waiting, codes to                     / 115.1 to 116.5
                                                           send, lane work
-   ``u_clock_control.u_hist_gate``       (333.99, 84.24)  core reset, records       2,027 flops,     212.8 / 111.0
+   ``u_clock_control.u_hist_gate``       (334.04, 84.24)  core reset, records       2,027 flops,     206.8 / 108.3
                                                           waiting, an AXI access,   8 SRAMs
                                                           a clear sweep, a bank
                                                           slot in use
-   ``u_clock_control.u_cfg_gate``        (335.99, 84.24)  every second cycle, every 143 flops        237.2 / 124.7
+   ``u_clock_control.u_cfg_gate``        (336.04, 84.24)  every second cycle, every 143 flops        235.2 / 123.5
                                                           cycle in ``cfg_rst_n``
    ===================================== ================ ========================= ================ ==============
 
-Of the ``clk_core`` flops, 82.9% are behind a regional gate (run C1). In
-``shift`` every clock root takes the 100 MHz scan clock.
+The slow figures are those of the trunk report in the views, and the fast
+ones come from the clock checks' fast report. Of the ``clk_core`` flops,
+82.9% are behind a regional gate (run C2). In ``shift`` every clock root
+takes the 100 MHz scan clock.
 
 Resets
 ------
@@ -255,7 +312,7 @@ The top has ``scan_en``, ``scan_in[35:0]`` and ``scan_out[35:0]``. Bits 0 to
 Each chain keeps to one clock domain, and no synchronizer or reset
 synchronizer flop is on a chain.
 
-.. table:: Chains (``make scan-shift`` on the routed netlists, run C1)
+.. table:: Chains (``make scan-shift`` on the routed netlists, run C2)
 
    ========================== ========== ======== ===========================
    Chains                     Clock      Flops    Output
@@ -304,7 +361,7 @@ The port budgets are 650 ps of input and output delay on each PHY port
 port (``clk_cfg``), as "Specification and physical plan" derives them. The
 testbench measures the retry request 9.56 ``clk_core`` cycles after the last
 EDC beat (at most 14) and the alternate code 11.35 ns after it (at most
-22 ns) (run S8).
+22 ns) (run S10).
 
 Power
 -----
@@ -318,28 +375,33 @@ of activity.
    Activity              Partition     Top cells   SRAMs    Block      Top drop      Source
                          (each)                                        VDD / VSS
    ===================== ============= =========== ======== ========== ============= ===========
-   Sustained workload    12.3 mW       --          --       57.6 mW    0.41% (worst) S7, S8
-   of the testbench
-   Clocks at full rate,  15.91 mW      9.29 mW     24.0 mW  96.9 mW    0.467% /      C1, G1
-   data 0.09 a cycle                                                   0.489%
+   Sustained workload    12.3 mW       --          --       57.6 mW    0.738% /      S9, S10
+   of the testbench                                                    0.487%
+   Clocks at full rate,  15.91 mW      9.32 mW     24.0 mW  96.96 mW   0.828% /      C2
+   data 0.09 a cycle                                                   0.557%
    ===================== ============= =========== ======== ========== ============= ===========
 
 The default activity runs gated branches at full rate, so it gives 29% more
 power in the partition than the workload. Each SRAM counts with its own
 figure of about 3.0 mW, above the 1.5 mW floor of the analysis. The
-partition's own drop is 0.40% on the workload (run S7). The drops of the two
-levels add at the partition's cells, and the limit is 3% per rail, 1.5% in
-each level. Power in ``shift`` was not analysed.
+partition's own drop on the workload is 0.397% on VSS and 0.264% on VDD
+(run S9). The drops of the two levels add at the partition's cells, and the
+limit is 3% per rail, 1.5% in each level. Both top drops in the table are
+fed from every M7 pin shape (see "Supply grid"). Power in ``shift`` was not
+analysed.
 
 Known limits
 ------------
 
-* Gate-level simulation of the top stands open on a ``tool:`` row: the test
-  ``rck_late`` fails from one random two-state start (seed 2) in the
-  sign-off command's build, because a reset synchronizer flop in the
-  partitions starts at its asserted value while ``rck`` is stopped. Silicon
-  clears on the level, and all nine tests pass four-state in the simulator
-  on both netlists (``make gate-sim`` in the ``make signoff`` of run S8).
+* Gate-level simulation of the top in the sign-off command stands open on
+  a ``tool:`` row (run S10, record "Top gate-level simulation in the
+  sign-off command"). The test ``rck_late`` fails from one random two-state
+  start (seed 2) on the synthesized and the final netlist. In that start
+  the partition's ``rck`` reset synchronizer begins asserted, so the clear
+  of the crossing initialization's echo flop is high from time 0 while
+  ``rck`` is stopped. The echo flop starts at 1 and, being two-state, sees
+  no edge that would clear it. Silicon clears on the level. All nine tests
+  pass four-state on both netlists with ``make gate-sim`` (run C2).
 * The SRAM timing comes from the kit's typical-only ``fakeram_256x64`` model
   with a 10% derate, so every timing figure through an SRAM and the SRAM
   power are estimates. The kit has no layout of the SRAM, so the GDS keeps it
@@ -349,11 +411,18 @@ Known limits
   power from the table above or from the netlists. The model writer leaves
   out path exceptions with ``-through`` or ``-to``, so the view may be
   tighter than the netlist.
-* The LEF shows pins, supply straps and one blockage over the whole outline
-  on each of M1 to M7, and nothing of the partitions or SRAMs.
-* Thin margins: ``clk_core`` skew 97.5 of 100 ps and ``clk_cfg`` skew to its
-  partners 74.3 of 80 ps (run C1), and the partition's hold at its
-  ``scan_in[2]`` port, +5.7 ps against a zero minimum input delay (run S7;
-  +29.8 ps flat, run C1).
+* The top's LEF shows pins, supply straps and one blockage over the whole outline
+  on each of M1 to M7 and on the kit's threshold-voltage layers, and nothing
+  of the partitions or SRAMs.
+* The partition's hold at its ``scan_in[2]`` port is +5.7 ps against a zero
+  minimum input delay (run S9). Flat, with the top's real drivers, the
+  group of scan and reset ports holds +31.3 ps at the fast corner (run C2).
+* The specification accepts 8 and 32 tracking lanes, but only 16 lanes
+  have passing runs. In run L1 the testbench's ``workload`` run failed at
+  8 lanes and all three runs failed at 32, on the 16-lane assumptions of the
+  testbench and its model, and at 32 lanes the interface's promise on code
+  timing cannot hold (record "Tracking lanes at 8, 16 and 32").
 * Not run: scan capture, power in ``shift``, the typical corner in flat
-  timing, and slew, load and pulse width flat (run C1).
+  timing, and slew, load and pulse width flat (run C2). The check of the
+  hand-off SDC against its source (``make handoff-sdc-check``) covers SS
+  and FF, and not TT.
