@@ -17,7 +17,7 @@ P3  top        235c615      placement       +6.1     0     --    --       --    
 R1  partition  af4df82      routed, GDS     +11.7    0     +8.8  0        0     7,515         `routing-1.rst`
 R1  top        af4df82      routed, GDS     +26.5    0     +15.3 22 edges 0     75,203        `routing-1.rst`
 S1  partition  87382d9      sign-off run    +19.5    0     +5.7  --       0     7,507         `signoff-channel-1.rst`
-S2  top        87382d9      sign-off run    (partial) --   --    --       0     75,203        `signoff-top-1.rst`
+S2  top        87382d9      sign-off run    partial  --    --    --       0     75,203        `signoff-top-1.rst`
 R2  both       a51a93c      routed, GDS     as R1    0     as R1 as R1    0     as R1         `checks-1.rst`
 C1  both       a51a93c      own checks      +26.5    0     +12.5 --       --    --            `checks-1.rst`
 S3  partition  b2cdc97      sign-off PASS   +19.5    0     +5.7  --       0     7,507         `signoff-2.rst`
@@ -26,9 +26,22 @@ S5  partition  a533f62      sign-off PASS   +19.5    0     +5.7  --       0     
 S6  top        a533f62      sign-off OPEN   +29.7    0     +16.7 --       0     74,962        `signoff-3.rst`
 S7  partition  b526d7a      sign-off PASS   +19.5    0     +5.7  --       0     7,507         `signoff-3.rst`
 S8  top        b526d7a      sign-off OPEN   +29.7    0     +16.7 --       0     74,962        `signoff-3.rst`
+T1  top        ab266be      own checks      +19.5    0     +12.6 --       --    --            `trunk-1.rst`
+G1  top        4adab62      IR estimate     --       --    --    --       --    --            `ir-grid-1.rst`
+L1  both       ab266be      synthesis, sim  --       --    --    --       --    --            `lanes-1.rst`
+Q1  partition  ab266be      release FAIL    +19.5    0     +5.7  --       0     7,507         `release-1.rst`
+S9  partition  8ec3ca3      sign-off PASS   +19.5    0     +5.7  --       0     7,507         `signoff-4.rst`
+S10 top        8ec3ca3      sign-off OPEN   +67.7    0     +15.5 --       0     75,155        `signoff-4.rst`
+C2  both       8ec3ca3      own checks      +49.6    0     +13.9 --       --    --            `signoff-4.rst`
+G2  top        8ec3ca3      IR estimate     --       --    --    --       --    --            `signoff-4.rst`
+Q2  partition  ae62d67      release PASS    +19.5    0     +5.7  --       0     7,507         `release-1.rst`
+Q3  top        33277db      release FAIL    +67.7    0     +15.5 --       0     75,155        `release-1.rst`
 === ========== ============ =============== ======== ===== ===== ======== ===== ============= ==================
 
 "--" means the stage that gives the figure was not reached; "n/r" means the
 run did not report it. R2 is a rebuild of both levels from a clean clone,
-which gave R1's netlists byte for byte. C1's slack is flat timing across
-both levels (worst of every group, both modes).
+which gave R1's netlists byte for byte. C1, T1 and C2 are flat timing
+across both levels (worst of every group, both modes). G1 and G2 give IR
+drop only, and L1 builds the design at 8 and 32 lanes outside sign-off.
+Q runs are the sign-off command with ``--release``; Q2 and Q3 ran on the
+layout of S9 and S10, and Q3 fails only on the open gate-level row.

@@ -1,0 +1,69 @@
+Release runs
+============
+
+At a release the sign-off command applies its release bars: nothing may be
+open, and mutants count only as the design's own bench catches them, since
+an extra bench does not count there. Each level ran
+``signoff run signoff/LEVEL.toml --release --out build/release/LEVEL``
+after ``make signoff``, on the routed layout of that run.
+
+Q1, partition, before the bench change
+--------------------------------------
+
+Q1 ran on the layout of ``ab266be``. Every check passed but the mutants:
+the design bench alone caught 25 of 30 (83.3%, 85% needed). The partition
+bench, an extra bench, caught the 26th: mutant 19, ``sample_last``
+inverted where ``tracking_control`` closes a bin. Commit ``0d9a9a7`` ends
+the design bench's ``storm`` run with windows that overflow the hit FIFO at
+a slow ``clk_core``, so that records close on the last entry that got in,
+and checks each record's bin and count. The design bench then caught
+mutant 19 in ``storm``. Design and draw are unchanged.
+
+Q2, partition
+-------------
+
+Q2 ran at ``ae62d67`` on the layout of ``8ec3ca3`` (run S9), in the same
+clean clone::
+
+  PASS  mutants      2 of 2 items passed, 319 s
+  PASS  faults       11 of 11 items passed, 101 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS edc_channel: 28 passed; not applicable: lock, frozen, macros,
+    antenna, rebuilt, levels
+
+Mutants by the design bench alone: 26 of 30 (86.7%, at least 85%) and
+control 18 of 20 (90%, at least 70%), one more proved equivalent. The
+survivors are 9, 14, 18 and 26, and control 97 and 103. The partition
+bench catches 18, 97 and 103, which by our reasoning cannot be reached from
+the top's ports at 16 lanes. The record check compared the run with
+``runs/signoff.csv`` for the first time and passed.
+
+Q3, top
+-------
+
+Q3 ran at ``33277db`` on the same layout (run S10)::
+
+  FAIL  gatesim      16 of 18 items passed, 124 s
+        fail synth/test=rck_late: fails from seed2: ... [66341] device 0: retry
+          request with sequence 238 and no outstanding miss
+        fail final/test=rck_late: fails from seed2: (the same line)
+  PASS  mutants      2 of 2 items passed, 531 s
+  PASS  faults       1 of 1 items passed, 43 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF FAIL edc_monitor (not signed off): 29 passed; failed: gatesim;
+    not applicable: lock, frozen, antenna, rebuilt
+
+At a release nothing may be open, so the top's one open item, the
+``tool:`` row of its gate-level simulation, fails the run. It is the same
+seed and the same line as in S10, with the cause shown in record "Top
+gate-level simulation in the sign-off command"; every other check passed.
+Mutants: 26 of 30 (86.7%) and control 17 of 20 (85%), one set aside by the
+command's rule. The top therefore has no release verdict of PASS, and the
+release stands with that row open.
+
+Not run
+-------
+
+``lock`` is not applicable in a clone, which has no lock folder beside it.
+The release runs share the sign-off runs' limits on what is simulated and
+timed (see "Clean sign-off after closure").
