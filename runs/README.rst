@@ -36,6 +36,9 @@ C2  both       8ec3ca3      own checks      +49.6    0     +13.9 --       --    
 G2  top        8ec3ca3      IR estimate     --       --    --    --       --    --            `signoff-4.rst`
 Q2  partition  ae62d67      release PASS    +19.5    0     +5.7  --       0     7,507         `release-1.rst`
 Q3  top        33277db      release FAIL    +67.7    0     +15.5 --       0     75,155        `release-1.rst`
+S11 partition  bab3795      sign-off PASS   +19.5    0     +5.7  --       0     7,507         `signoff-4.rst`
+S12 top        bab3795      sign-off OPEN   +67.7    0     +15.5 --       0     75,155        `signoff-4.rst`
+C3  both       bab3795      own checks      as C2    0     as C2 --       --    --            `signoff-4.rst`
 === ========== ============ =============== ======== ===== ===== ======== ===== ============= ==================
 
 "--" means the stage that gives the figure was not reached; "n/r" means the

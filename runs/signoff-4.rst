@@ -101,3 +101,13 @@ The sign-off command was run without ``--release`` here (see
 "Release runs"). Flat timing covers the slow and fast corners only, and
 the hand-off SDC check covers SS and FF. Power in ``shift`` and scan
 capture were not run.
+
+Repeat at the release (runs S11, S12, C3)
+-----------------------------------------
+
+``make signoff THREADS=8`` ran again from a clean clone of ``bab3795``,
+which holds release 1.0 (``8b0dcdd``) and the README. The partition ended
+SIGNOFF PASS and the top SIGNOFF OPEN on the gate-level ``tool:`` row
+alone, every own check and its bad-input test passed (``Every step passed
+or is open on signoff/pending``), and the recorded figures came out
+identical to ``runs/signoff.csv``.

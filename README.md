@@ -41,6 +41,8 @@ layout ([Release runs](runs/release-1.rst)). The commits from there to
 `8b0dcdd` change documents, records, the bad inputs of two checks and where
 the top's views are written before they are copied to the hand-off folder;
 the layout, constraints and bench are those of `8ec3ca3`.
+A second clean `make signoff` at `bab3795` (runs S11, S12 and C3) gave the
+same verdicts and identical recorded figures, with every own check passing.
 [runs/](runs/README.rst) holds the run table and the records.
 
 | Target | Limit | Measured | Source |
