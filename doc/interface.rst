@@ -415,9 +415,21 @@ ignored; data is 32 bits; ``s_axi_wstrb`` selects bytes. The write address
 and data channels are accepted independently, and both in the same cycle when
 the block is idle. One read is outstanding at a time: ``arready`` stays low
 from the accepted address until the read data is taken. ``bresp`` and ``rresp`` are OKAY (0),
-or SLVERR (2) for an address outside the map (any of bits 11 to 6 set). Writes to read-only registers
-are ignored with OKAY. When a read and a write of the same register are
-accepted in the same cycle, the read returns the value from before the write.
+or SLVERR (2) for an address outside the map (any of bits 11 to 6 set).
+
+A write accepted at the address of a read-only register (``ID``,
+``STATUS``, ``HIST_DATA``, every ``STAT_WORDS`` and every ``STAT_MISSES``,
+type RO in the table below) changes nothing and answers SLVERR (2),
+whatever its byte strobes, none set included. This is the rule of release
+1.1. Release 1.0 ignored such a write in the same way but answered OKAY (0),
+so software could not tell the driver fault from a good write. A write to a
+read-write register answers OKAY whatever its strobes, as in 1.0.
+
+When a read and a write of the same register are
+accepted in the same cycle, the read returns the value from before the write;
+for a read-only register the read returns its value and the write answers
+SLVERR.
+
 As in AXI, ``bresp``, ``rresp`` and ``rdata`` are defined only while their
 valid is high, and their registers have no reset.
 
