@@ -1,0 +1,97 @@
+# ECO 1 on the routed 1.0 top: the patched sources, their synthesis, the
+# cone copied into the routed database, and the finished layout beside the
+# 1.0 one. Each stage reruns when the content of its inputs changes.
+
+ECO := eco1
+ECO_SRC := $(CURDIR)/build/$(ECO)/src
+ECO_LAYOUT := $(BUILD)/edc_monitor_$(ECO)
+ECO_RESULTS := $(BUILD)/edc_monitor/results/asap7/edc_monitor/$(ECO)
+ECO_WORK := $(ECO_LAYOUT)/work
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_RTL := $(ECO_SRC)/rtl/edc_pkg.sv $(filter-out $(ECO_SRC)/rtl/edc_pkg.sv,$(addprefix $(ECO_SRC)/,$(sort $(wildcard rtl/*.sv))))
+ECO_ENV := ECO_SETTINGS=$(CURDIR)/eco/$(ECO)/eco.tcl ECO_DIR=$(ECO_WORK) PLATFORM_DIR=$(PLATFORM_DIR)
+ECO_BASE_ODB := $(edc_monitor_RESULTS)/6_final.odb
+ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/edc_monitor/config.mk NUM_CORES=$(THREADS) \
+  OPENROAD_EXE=$(PNR_EXE) SDC_FILE=$(CURDIR)/$(edc_monitor_SDC) FLOW_VARIANT=$(ECO)
+
+# Patched copy of the RTL, the model and the bench
+$(ECO_LAYOUT)/stamps/source: FORCE
+	@$(STAMP) $@ $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.sv)) $(ECO_PATCHES)
+$(ECO_SRC)/rtl/edc_pkg.sv: $(ECO_LAYOUT)/stamps/source
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+
+# Synthesis of the patched RTL, as for 1.0
+$(ECO_LAYOUT)/stamps/synth: $(ECO_SRC)/rtl/edc_pkg.sv $(CHANNEL_VIEWS) FORCE
+	@$(STAMP) $@ $(ECO_RTL) $(edc_monitor_SDC) tools/synth.tcl $(CHANNEL_VIEWS)
+$(ECO_LAYOUT)/synth/net.v: $(ECO_LAYOUT)/stamps/synth
+	mkdir -p $(ECO_LAYOUT)/synth
+	SYNTH_EXTRA_LIBS="$(CHANNEL_ABSTRACT)/edc_channel_slow.lib" SYNTH_SDC_DIRS="$(BUILD)/edc_channel" \
+	  $(call synthesize,edc_monitor,$(CURDIR)/$(edc_monitor_SDC),$(ECO_LAYOUT)/synth,$(ECO_RTL),edc_channel)
+$(ECO_LAYOUT)/synth.v: $(ECO_LAYOUT)/synth/net.v
+	cp $< $@
+
+# The changed registers' cone in the new netlist
+$(ECO_LAYOUT)/stamps/cone: $(ECO_LAYOUT)/synth/net.v FORCE
+	@$(STAMP) $@ $(ECO_LAYOUT)/synth/net.v flow/eco/cone.tcl eco/$(ECO)/eco.tcl $(CHANNEL_VIEWS)
+$(ECO_WORK)/cone.tcl: $(ECO_LAYOUT)/stamps/cone
+	mkdir -p $(ECO_WORK)
+	$(ECO_ENV) NETLIST=$(ECO_LAYOUT)/synth/net.v DESIGN=edc_monitor CONE=$@ \
+	  EXTRA_LEFS=$(CHANNEL_ABSTRACT)/edc_channel.lef EXTRA_LIBS=$(CHANNEL_ABSTRACT)/edc_channel_slow.lib \
+	  $(call pnr_script,flow/eco/cone.tcl) > $(ECO_WORK)/cone.log 2>&1 || (tail -5 $(ECO_WORK)/cone.log; exit 1)
+	grep -A40 "^ECO cone" $(ECO_WORK)/cone.log
+
+# Netlist, placement and incremental global route on the routed 1.0 top
+$(ECO_LAYOUT)/stamps/apply: $(ECO_WORK)/cone.tcl $(ECO_BASE_ODB) FORCE
+	@$(STAMP) $@ $(ECO_WORK)/cone.tcl $(ECO_BASE_ODB) flow/eco/apply.tcl eco/$(ECO)/eco.tcl
+$(ECO_WORK)/7_3_eco_grt.odb: $(ECO_LAYOUT)/stamps/apply
+	$(ECO_ENV) CONE=$(ECO_WORK)/cone.tcl START_ODB=$(ECO_BASE_ODB) \
+	  $(call pnr_script,flow/eco/apply.tcl) > $(ECO_WORK)/apply.log 2>&1 || (tail -5 $(ECO_WORK)/apply.log; exit 1)
+	grep "^ECO" $(ECO_WORK)/apply.log
+
+# Detailed route
+$(ECO_LAYOUT)/stamps/route: $(ECO_WORK)/7_3_eco_grt.odb FORCE
+	@$(STAMP) $@ $(ECO_WORK)/7_3_eco_grt.odb flow/eco/route.tcl
+$(ECO_WORK)/7_4_eco_route.odb: $(ECO_LAYOUT)/stamps/route
+	$(ECO_ENV) $(call pnr_script,flow/eco/route.tcl) > $(ECO_WORK)/route.log 2>&1 \
+	  || (tail -5 $(ECO_WORK)/route.log; exit 1)
+	grep "^ECO\|Number of violations" $(ECO_WORK)/route.log | tail -2
+
+# Fillers and supplies, then the flow's final report and GDS merge
+$(ECO_LAYOUT)/stamps/finish: $(ECO_WORK)/7_4_eco_route.odb FORCE
+	@$(STAMP) $@ $(ECO_WORK)/7_4_eco_route.odb flow/eco/finish.tcl $(edc_monitor_ROUTE_INPUTS)
+$(ECO_RESULTS)/6_final.gds: $(ECO_LAYOUT)/stamps/finish
+	mkdir -p $(ECO_RESULTS)
+	$(ECO_ENV) RESULTS=$(ECO_RESULTS) $(call pnr_script,flow/eco/finish.tcl) > $(ECO_WORK)/finish.log 2>&1 \
+	  || (tail -5 $(ECO_WORK)/finish.log; exit 1)
+	grep "^ECO" $(ECO_WORK)/finish.log
+	cp $(edc_monitor_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(edc_monitor_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ECO_FLOW) do-6_final.sdc do-6_report do-gds > $(ECO_WORK)/final.log 2>&1 \
+	  || (tail -20 $(ECO_WORK)/final.log; exit 1)
+$(ECO_LAYOUT)/final.gds: $(ECO_RESULTS)/6_final.gds
+	cp $(ECO_RESULTS)/6_final.def $(ECO_LAYOUT)/final.def
+	cp $< $@
+$(ECO_LAYOUT)/final.def: $(ECO_LAYOUT)/final.gds
+
+# Timing and SPEF at both corners, and the picture
+$(ECO_LAYOUT)/timing_final.rpt: $(ECO_RESULTS)/6_final.gds flow/stage_report.tcl $(edc_monitor_SDC)
+	rm -f $@
+	mkdir -p $(ECO_LAYOUT)/spef
+	for corner in slow fast; do \
+	  STAGE=final ODB=6_final.odb PARASITICS=extracted CORNER_NAME=$$corner OUT=$@ \
+	    SPEF=$(ECO_LAYOUT)/spef/edc_monitor_$$corner.spef RESULTS=$(ECO_RESULTS) \
+	    SDC=$(CURDIR)/$(edc_monitor_SDC) EXTRA_LIBS="$(CHANNEL_ABSTRACT)/edc_channel_{corner}.lib" \
+	    $(call pnr_script,flow/stage_report.tcl) > $(ECO_LAYOUT)/timing_final_$$corner.log 2>&1 || exit 1; \
+	done
+$(ECO_LAYOUT)/edc_monitor_routed.png: $(ECO_LAYOUT)/final.gds flow/view.tcl
+	DEF=$(ECO_LAYOUT)/final.def OUT=$@ EXTRA_LEFS="$(CHANNEL_ABSTRACT)/edc_channel.lef" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -threads $(THREADS) -gui -exit flow/view.tcl
+
+.PHONY: eco-source final-eco
+eco-source: $(ECO_SRC)/rtl/edc_pkg.sv
+final-eco: $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/synth.v \
+  $(ECO_LAYOUT)/timing_final.rpt $(ECO_LAYOUT)/edc_monitor_routed.png
