@@ -11,6 +11,9 @@ ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
 ECO_RTL := $(ECO_SRC)/rtl/edc_pkg.sv $(filter-out $(ECO_SRC)/rtl/edc_pkg.sv,$(addprefix $(ECO_SRC)/,$(sort $(wildcard rtl/*.sv))))
 ECO_ENV := ECO_SETTINGS=$(CURDIR)/eco/$(ECO)/eco.tcl ECO_DIR=$(ECO_WORK) PLATFORM_DIR=$(PLATFORM_DIR)
 ECO_BASE_ODB := $(edc_monitor_RESULTS)/6_final.odb
+# $(call eco_timed,STEP,COMMAND): runs COMMAND and appends its wall time
+eco_timed = start=$$(date +%s); $(2); status=$$?; \
+  echo "$(1)	$$(( $$(date +%s) - start ))" >> $(ECO_WORK)/times.tsv; test $$status = 0
 ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/edc_monitor/config.mk NUM_CORES=$(THREADS) \
   OPENROAD_EXE=$(PNR_EXE) SDC_FILE=$(CURDIR)/$(edc_monitor_SDC) FLOW_VARIANT=$(ECO)
@@ -28,9 +31,12 @@ $(ECO_SRC)/rtl/edc_pkg.sv: $(ECO_LAYOUT)/stamps/source
 $(ECO_LAYOUT)/stamps/synth: $(ECO_SRC)/rtl/edc_pkg.sv $(CHANNEL_VIEWS) FORCE
 	@$(STAMP) $@ $(ECO_RTL) $(edc_monitor_SDC) tools/synth.tcl $(CHANNEL_VIEWS)
 $(ECO_LAYOUT)/synth/net.v: $(ECO_LAYOUT)/stamps/synth
-	mkdir -p $(ECO_LAYOUT)/synth
+	mkdir -p $(ECO_LAYOUT)/synth $(ECO_WORK)
+	rm -f $(ECO_WORK)/times.tsv
+	date +%s > $(ECO_WORK)/synthesis.start
 	SYNTH_EXTRA_LIBS="$(CHANNEL_ABSTRACT)/edc_channel_slow.lib" SYNTH_SDC_DIRS="$(BUILD)/edc_channel" \
 	  $(call synthesize,edc_monitor,$(CURDIR)/$(edc_monitor_SDC),$(ECO_LAYOUT)/synth,$(ECO_RTL),edc_channel)
+	echo "synthesis	$$(( $$(date +%s) - $$(cat $(ECO_WORK)/synthesis.start) ))" >> $(ECO_WORK)/times.tsv
 $(ECO_LAYOUT)/synth.v: $(ECO_LAYOUT)/synth/net.v
 	cp $< $@
 
@@ -39,24 +45,24 @@ $(ECO_LAYOUT)/stamps/cone: $(ECO_LAYOUT)/synth/net.v FORCE
 	@$(STAMP) $@ $(ECO_LAYOUT)/synth/net.v flow/eco/cone.tcl eco/$(ECO)/eco.tcl $(CHANNEL_VIEWS)
 $(ECO_WORK)/cone.tcl: $(ECO_LAYOUT)/stamps/cone
 	mkdir -p $(ECO_WORK)
-	$(ECO_ENV) NETLIST=$(ECO_LAYOUT)/synth/net.v DESIGN=edc_monitor CONE=$@ \
+	$(call eco_timed,cone,$(ECO_ENV) NETLIST=$(ECO_LAYOUT)/synth/net.v DESIGN=edc_monitor CONE=$@ \
 	  EXTRA_LEFS=$(CHANNEL_ABSTRACT)/edc_channel.lef EXTRA_LIBS=$(CHANNEL_ABSTRACT)/edc_channel_slow.lib \
-	  $(call pnr_script,flow/eco/cone.tcl) > $(ECO_WORK)/cone.log 2>&1 || (tail -5 $(ECO_WORK)/cone.log; exit 1)
+	  $(call pnr_script,flow/eco/cone.tcl) > $(ECO_WORK)/cone.log 2>&1) || (tail -5 $(ECO_WORK)/cone.log; exit 1)
 	grep -A40 "^ECO cone" $(ECO_WORK)/cone.log
 
 # Netlist, placement and incremental global route on the routed 1.0 top
 $(ECO_LAYOUT)/stamps/apply: $(ECO_WORK)/cone.tcl $(ECO_BASE_ODB) FORCE
 	@$(STAMP) $@ $(ECO_WORK)/cone.tcl $(ECO_BASE_ODB) flow/eco/apply.tcl eco/$(ECO)/eco.tcl
 $(ECO_WORK)/7_3_eco_grt.odb: $(ECO_LAYOUT)/stamps/apply
-	$(ECO_ENV) CONE=$(ECO_WORK)/cone.tcl START_ODB=$(ECO_BASE_ODB) \
-	  $(call pnr_script,flow/eco/apply.tcl) > $(ECO_WORK)/apply.log 2>&1 || (tail -5 $(ECO_WORK)/apply.log; exit 1)
+	$(call eco_timed,netlist placement global_route,$(ECO_ENV) CONE=$(ECO_WORK)/cone.tcl START_ODB=$(ECO_BASE_ODB) \
+	  $(call pnr_script,flow/eco/apply.tcl) > $(ECO_WORK)/apply.log 2>&1) || (tail -5 $(ECO_WORK)/apply.log; exit 1)
 	grep "^ECO" $(ECO_WORK)/apply.log
 
 # Detailed route
 $(ECO_LAYOUT)/stamps/route: $(ECO_WORK)/7_3_eco_grt.odb FORCE
 	@$(STAMP) $@ $(ECO_WORK)/7_3_eco_grt.odb flow/eco/route.tcl
 $(ECO_WORK)/7_4_eco_route.odb: $(ECO_LAYOUT)/stamps/route
-	$(ECO_ENV) $(call pnr_script,flow/eco/route.tcl) > $(ECO_WORK)/route.log 2>&1 \
+	$(call eco_timed,detailed_route,$(ECO_ENV) $(call pnr_script,flow/eco/route.tcl) > $(ECO_WORK)/route.log 2>&1) \
 	  || (tail -5 $(ECO_WORK)/route.log; exit 1)
 	grep "^ECO\|Number of violations" $(ECO_WORK)/route.log | tail -2
 
@@ -65,12 +71,12 @@ $(ECO_LAYOUT)/stamps/finish: $(ECO_WORK)/7_4_eco_route.odb FORCE
 	@$(STAMP) $@ $(ECO_WORK)/7_4_eco_route.odb flow/eco/finish.tcl $(edc_monitor_ROUTE_INPUTS)
 $(ECO_RESULTS)/6_final.gds: $(ECO_LAYOUT)/stamps/finish
 	mkdir -p $(ECO_RESULTS)
-	$(ECO_ENV) RESULTS=$(ECO_RESULTS) $(call pnr_script,flow/eco/finish.tcl) > $(ECO_WORK)/finish.log 2>&1 \
+	$(call eco_timed,fill supplies,$(ECO_ENV) RESULTS=$(ECO_RESULTS) $(call pnr_script,flow/eco/finish.tcl) > $(ECO_WORK)/finish.log 2>&1) \
 	  || (tail -5 $(ECO_WORK)/finish.log; exit 1)
 	grep "^ECO" $(ECO_WORK)/finish.log
 	cp $(edc_monitor_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	cp $(edc_monitor_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	$(ECO_FLOW) do-6_final.sdc do-6_report do-gds > $(ECO_WORK)/final.log 2>&1 \
+	$(call eco_timed,final report and GDS,$(ECO_FLOW) do-6_final.sdc do-6_report do-gds > $(ECO_WORK)/final.log 2>&1) \
 	  || (tail -20 $(ECO_WORK)/final.log; exit 1)
 $(ECO_LAYOUT)/final.gds: $(ECO_RESULTS)/6_final.gds
 	cp $(ECO_RESULTS)/6_final.def $(ECO_LAYOUT)/final.def
