@@ -107,7 +107,9 @@
       "+test=rck_late",
       "+test=training",
       "+test=saturation",
-      "+test=read_only_writes"
+      "+test=read_only_writes",
+      "+test=record_hold",
+      "+test=core_reset_at_start"
     ]
   },
   "spec": "doc/interface.rst",
