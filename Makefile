@@ -199,25 +199,50 @@ $(CHANNEL_VIEWS) &: $(BUILD)/edc_channel/stamps/abstract
 .PHONY: abstract-edc_channel
 abstract-edc_channel: $(CHANNEL_VIEWS)
 
+# The release whose top the own checks and the hand-off take: 1.1 is the
+# routed 1.0 top with ECO 1 (mk/eco.mk), and TOP_RELEASE=1.0 selects the
+# 1.0 layout. The partition is that of 1.0 in both.
+TOP_RELEASE ?= 1.1
+TOP_TESTS_1.0 := workload retries storm axi resets reset_sweep rck_late training saturation
+ifeq ($(TOP_RELEASE),1.0)
+TOP_LAYOUT := $(BUILD)/edc_monitor
+TOP_RESULTS := $(edc_monitor_RESULTS)
+TOP_SOURCE := $(CURDIR)
+TOP_TESTS := $(TOP_TESTS_1.0)
+TOP_CONFIG := signoff/edc_monitor.toml
+TOP_FINAL := final-edc_monitor
+else ifeq ($(TOP_RELEASE),1.1)
+TOP_LAYOUT := $(BUILD)/edc_monitor_eco1
+TOP_RESULTS := $(BUILD)/edc_monitor/results/asap7/edc_monitor/eco1
+TOP_SOURCE := $(CURDIR)/build/eco1/src
+TOP_TESTS := $(TOP_TESTS_1.0) read_only_writes record_hold core_reset_at_start
+TOP_CONFIG := signoff/edc_monitor_eco1.toml
+TOP_FINAL := final-eco
+else
+$(error TOP_RELEASE is 1.0 or 1.1, not $(TOP_RELEASE))
+endif
+export TOP_RELEASE
+
 # Hand-off views of each level: GDS, LEF, Liberty for each corner, netlist,
-# SPEF for each corner and the SDC of each mode
+# SPEF for each corner and the SDC of each mode. The top's are those of
+# TOP_RELEASE, and the manifest names that release.
 VIEWS := $(CURDIR)/build/views
 TOP_VIEWS := $(VIEWS)/edc_monitor
 
-$(BUILD)/edc_monitor/stamps/views: $(BUILD)/edc_monitor/timing_final.rpt $(CHANNEL_VIEWS) FORCE
-	@$(STAMP) $@ $(edc_monitor_RESULTS)/6_final.odb $(BUILD)/edc_monitor/spef/edc_monitor_slow.spef \
-	  $(BUILD)/edc_monitor/spef/edc_monitor_fast.spef constraints/edc_monitor_flow.sdc flow/abstract.tcl \
+$(TOP_LAYOUT)/stamps/views: $(TOP_LAYOUT)/timing_final.rpt $(CHANNEL_VIEWS) FORCE
+	@$(STAMP) $@ $(TOP_RESULTS)/6_final.odb $(TOP_LAYOUT)/spef/edc_monitor_slow.spef \
+	  $(TOP_LAYOUT)/spef/edc_monitor_fast.spef constraints/edc_monitor_flow.sdc flow/abstract.tcl \
 	  $(CHANNEL_VIEWS)
 # The top's views are written beside its layout, with their logs and the
 # constraints they were written from, and only the views go into the
 # hand-off folder.
-TOP_ABSTRACT := $(BUILD)/edc_monitor/abstract
-$(TOP_ABSTRACT)/edc_monitor.lef: $(BUILD)/edc_monitor/stamps/views
+TOP_ABSTRACT := $(TOP_LAYOUT)/abstract
+$(TOP_ABSTRACT)/edc_monitor.lef: $(TOP_LAYOUT)/stamps/views
 	mkdir -p $(TOP_ABSTRACT)
 	grep -v set_driving_cell constraints/edc_monitor_flow.sdc > $(TOP_ABSTRACT)/views.sdc
 	for corner in slow typical fast; do \
-	  spef=$(BUILD)/edc_monitor/spef/edc_monitor_$$(test $$corner = fast && echo fast || echo slow).spef; \
-	  LEVEL=edc_monitor CORNER_NAME=$$corner RESULTS=$(edc_monitor_RESULTS) OUT=$(TOP_ABSTRACT) \
+	  spef=$(TOP_LAYOUT)/spef/edc_monitor_$$(test $$corner = fast && echo fast || echo slow).spef; \
+	  LEVEL=edc_monitor CORNER_NAME=$$corner RESULTS=$(TOP_RESULTS) OUT=$(TOP_ABSTRACT) \
 	    EXTRA_LIBS="$(CHANNEL_ABSTRACT)/edc_channel_{corner}.lib" \
 	    SDC=$(TOP_ABSTRACT)/views.sdc SPEF=$$spef $(call pnr_script,flow/abstract.tcl) \
 	    > $(TOP_ABSTRACT)/abstract_$$corner.log 2>&1 || exit 1; \
@@ -226,17 +251,19 @@ $(TOP_ABSTRACT)/edc_monitor.lef: $(BUILD)/edc_monitor/stamps/views
 	  test -s $(TOP_ABSTRACT)/$$view || { echo "$$view was not written"; exit 1; }; \
 	done
 
-# $(call handoff,LEVEL,FOLDER)
+# $(call handoff,LEVEL,FOLDER,LAYOUT,RESULTS)
 define handoff
 	mkdir -p $(2)
-	cp $(BUILD)/$(1)/final.gds $(2)/$(1).gds
-	cp $($(1)_RESULTS)/6_final.v $(2)/$(1).v
-	for corner in slow fast; do cp $(BUILD)/$(1)/spef/$(1)_$$corner.spef $(2)/; done
+	cp $(3)/final.gds $(2)/$(1).gds
+	cp $(4)/6_final.v $(2)/$(1).v
+	for corner in slow fast; do cp $(3)/spef/$(1)_$$corner.spef $(2)/; done
 endef
 
 # The SDC of each mode is written with its figures resolved (make
 # handoff-sdc), after the PHY clock latency has been measured on the layout;
-# the manifest comes last and lists every file.
+# the manifest comes last and lists every file. The top's folder is emptied
+# first, and the manifest removed, so that no view of the other release
+# stays behind.
 .PHONY: handoff handoff-edc_channel handoff-edc_monitor
 handoff:
 	$(MAKE) --no-print-directory handoff-edc_channel handoff-edc_monitor
@@ -245,11 +272,11 @@ handoff:
 	$(MAKE) --no-print-directory handoff-trunk
 	$(MAKE) --no-print-directory handoff-manifest
 handoff-edc_channel: final-edc_channel $(CHANNEL_VIEWS)
-	$(call handoff,edc_channel,$(VIEWS)/edc_channel)
+	$(call handoff,edc_channel,$(VIEWS)/edc_channel,$(BUILD)/edc_channel,$(edc_channel_RESULTS))
 	cp $(CHANNEL_ABSTRACT)/edc_channel.lef $(CHANNEL_ABSTRACT)/edc_channel_*.lib $(VIEWS)/edc_channel/
-handoff-edc_monitor: final-edc_monitor $(TOP_ABSTRACT)/edc_monitor.lef
-	$(call handoff,edc_monitor,$(TOP_VIEWS))
-	rm -f $(TOP_VIEWS)/views.sdc $(TOP_VIEWS)/abstract_*.log
+handoff-edc_monitor: $(TOP_FINAL) $(TOP_ABSTRACT)/edc_monitor.lef
+	rm -rf $(TOP_VIEWS) $(VIEWS)/MANIFEST.tsv
+	$(call handoff,edc_monitor,$(TOP_VIEWS),$(TOP_LAYOUT),$(TOP_RESULTS))
 	cp $(TOP_ABSTRACT)/edc_monitor.lef $(TOP_ABSTRACT)/edc_monitor_*.lib $(TOP_VIEWS)/
 
 # Continuous integration: the partition through global placement, its
@@ -258,20 +285,24 @@ handoff-edc_monitor: final-edc_monitor $(TOP_ABSTRACT)/edc_monitor.lef
 ci-flow: check-edc_channel
 	$(call equivalence,edc_channel,$(edc_channel_DIR)/equivalence,$(edc_channel_DIR)/check/3_3_place_gp.v,$(edc_channel_DIR)/synth/stages,rck clk_core,$(addprefix $(CURDIR)/,$(RTL)),)
 
-# Whole sign-off: both levels rebuilt to GDS, the sign-off command on each,
-# then our own checks. Every step runs, and the failed ones are listed.
+# Whole sign-off: both levels rebuilt to GDS and the ECO applied, the
+# sign-off command on the partition, the 1.0 top and the ECO top, then our
+# own checks on the release's top. Every step runs, and the failed ones are
+# listed.
 OWN_CHECKS ?= scan-shift scan-shift-test reset-x reset-x-test clock-report clock-report-test \
   flat-timing flat-timing-test power-ir power-ir-test gate-sim gate-sim-test \
   handoff-sdc-check handoff-sdc-check-test handoff-check handoff-check-test
 SIGNOFF_FAILURES := $(CURDIR)/build/signoff_failures
 
-.PHONY: signoff signoff-edc_channel signoff-edc_monitor own-checks
+.PHONY: signoff signoff-edc_channel signoff-edc_monitor signoff-edc_monitor-eco1 own-checks
 signoff:
 	@mkdir -p build && rm -f $(SIGNOFF_FAILURES) && touch $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory signoff-edc_channel || echo signoff-edc_channel >> $(SIGNOFF_FAILURES)
-	$(MAKE) --no-print-directory signoff-edc_monitor || echo signoff-edc_monitor >> $(SIGNOFF_FAILURES)
+	$(MAKE) --no-print-directory signoff-edc_monitor TOP_RELEASE=1.0 || echo signoff-edc_monitor >> $(SIGNOFF_FAILURES)
+	$(MAKE) --no-print-directory signoff-edc_monitor-eco1 TOP_RELEASE=1.1 \
+	  || echo signoff-edc_monitor-eco1 >> $(SIGNOFF_FAILURES)
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_FAILURES); \
+	  $(MAKE) --no-print-directory $$check TOP_RELEASE=1.1 || echo $$check >> $(SIGNOFF_FAILURES); \
 	done
 	@if [ -s $(SIGNOFF_FAILURES) ]; then echo "Failed steps:"; cat $(SIGNOFF_FAILURES); exit 1; fi
 	@echo "Every step passed or is open on signoff/pending"
@@ -279,8 +310,11 @@ signoff:
 signoff-edc_channel: handoff-edc_channel
 	signoff run signoff/edc_channel.toml --record
 signoff-edc_monitor:
-	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory handoff TOP_RELEASE=1.0
 	signoff run signoff/edc_monitor.toml --record
+signoff-edc_monitor-eco1:
+	$(MAKE) --no-print-directory handoff TOP_RELEASE=1.1
+	signoff run signoff/edc_monitor_eco1.toml --record
 own-checks:
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || exit 1; done
 

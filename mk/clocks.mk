@@ -4,10 +4,11 @@
 
 CLOCK_DIR := $(CURDIR)/build/clockrep
 CLOCK_TEST_DIR := $(CLOCK_DIR)/test
-CLOCK_TOP := $(CURDIR)/build/flow/edc_monitor
+CLOCK_TOP := $(TOP_LAYOUT)
+CLOCK_TOP_NETLIST := $(TOP_RESULTS)/6_final.v
 CLOCK_CHANNEL := $(CURDIR)/build/flow/edc_channel
 CLOCK_INPUTS := \
-  TOP_NETLIST=$(CLOCK_TOP)/results/asap7/edc_monitor/base/6_final.v \
+  TOP_NETLIST=$(CLOCK_TOP_NETLIST) \
   CHANNEL_NETLIST=$(CLOCK_CHANNEL)/results/asap7/edc_channel/base/6_final.v \
   TOP_SPEF='$(CLOCK_TOP)/spef/edc_monitor_{corner}.spef' \
   CHANNEL_SPEF='$(CLOCK_CHANNEL)/spef/edc_channel_{corner}.spef' \
@@ -21,8 +22,10 @@ clock_comma := ,
 # The checks, with input files overridden: $(call clock_checks,INPUTS)
 clock_checks = $(CLOCK_INPUTS) $(1) CLOCK_PNR="$(call pnr_script,)" scripts/clock_checks
 
+# Sessions run side by side, so each keeps one thread even when THREADS is
+# given on the command line, which would otherwise win over these settings.
 .PHONY: clock-report clock-report-test
-clock-report: THREADS = 1
+clock-report: override THREADS = 1
 clock-report:
 	$(call clock_checks,) --out $(CLOCK_DIR)
 
@@ -39,10 +42,10 @@ define clock_expect_failure
 	@echo "clock-report-test: $(2) fails on $(1): $$(grep -E '$(3)' $(CLOCK_TEST_DIR)/$(1)/summary.rpt | head -1)"
 endef
 
-clock-report-test: THREADS = 1
+clock-report-test: override THREADS = 1
 clock-report-test:
 	mkdir -p $(CLOCK_TEST_DIR)
-	sh tests/cases/clock_bad_inputs.sh $(CLOCK_TOP) $(CLOCK_CHANNEL) $(CLOCK_TEST_DIR)
+	sh tests/cases/clock_bad_inputs.sh $(CLOCK_TOP) $(CLOCK_TOP_NETLIST) $(CLOCK_CHANNEL) $(CLOCK_TEST_DIR)
 	$(call clock_expect_failure,slow_branch,clock_targets,^FAIL +clk_core skew$(clock_comma) overall,\
 	  TOP_SPEF='$(CLOCK_TEST_DIR)/slow_branch_{corner}.spef')
 	$(call clock_expect_failure,late_enable,trunk_report,^FAIL +gate enables$(clock_comma) setup$(clock_comma) slow func,\

@@ -1,18 +1,19 @@
 # Flat timing of the top with its four partitions, after routing
-# It reads the routed netlists and SPEF of both levels (make final-edc_channel
-# and final-edc_monitor) and builds none of them.
+# It reads the routed netlists and SPEF of the partition and of the
+# release's top (make final-edc_channel and $(TOP_FINAL)) and builds none of
+# them.
 
 FLAT_DIR := $(CURDIR)/build/flat
 FLAT_LAYOUT := $(CURDIR)/build/flow
-FLAT_TOP_NETLIST := $(FLAT_LAYOUT)/edc_monitor/results/asap7/edc_monitor/base/6_final.v
+FLAT_TOP_NETLIST := $(TOP_RESULTS)/6_final.v
 FLAT_PARTITION_NETLIST := $(FLAT_LAYOUT)/edc_channel/results/asap7/edc_channel/base/6_final.v
-FLAT_LEVEL_REPORTS := $(FLAT_LAYOUT)/edc_channel/timing_final.rpt $(FLAT_LAYOUT)/edc_monitor/timing_final.rpt
+FLAT_LEVEL_REPORTS := $(FLAT_LAYOUT)/edc_channel/timing_final.rpt $(TOP_LAYOUT)/timing_final.rpt
 
 # One session, one mode and corner: $(call flat_session,MODE,CORNER,NAME,SETTINGS)
 # SETTINGS may replace any input, as the bad-input tests do.
 flat_session = MODE=$(1) CORNER_NAME=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
   TOP_NETLIST=$(FLAT_TOP_NETLIST) \
-  TOP_SPEF=$(FLAT_LAYOUT)/edc_monitor/spef/edc_monitor_$(2).spef \
+  TOP_SPEF=$(TOP_LAYOUT)/spef/edc_monitor_$(2).spef \
   PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
   PARTITION_SPEF=$(FLAT_LAYOUT)/edc_channel/spef/edc_channel_$(2).spef \
   SDC=constraints/edc_monitor_$(1).sdc PARTITION_SDC=constraints/edc_monitor_flat_partitions.sdc \

@@ -2,24 +2,35 @@
 # netlists, and the bad input that it must reject
 
 GLS_DIR := $(CURDIR)/build/gls
+GLS_BENCH := --source $(TOP_SOURCE) --tests "$(TOP_TESTS)"
 
 .PHONY: gate-sim gate-sim-test gate-sim-vcd
 gate-sim:
-	scripts/gate_sim synth $(edc_monitor_DIR)/synth.v --jobs 4 --out $(GLS_DIR)/synth
-	scripts/gate_sim final $(edc_monitor_RESULTS)/6_final.v --jobs 4 --out $(GLS_DIR)/final
+	scripts/gate_sim synth $(TOP_LAYOUT)/synth.v $(GLS_BENCH) --jobs 4 --out $(GLS_DIR)/synth
+	scripts/gate_sim final $(TOP_RESULTS)/6_final.v $(GLS_BENCH) --jobs 4 --out $(GLS_DIR)/final
 
-# A routed netlist whose read-valid flop never sets must fail the AXI run.
+# A routed netlist whose read-valid flop never sets must fail the AXI run,
+# and for that reason: the first read never returns, so the bench's watchdog
+# ends the run. Any other first error (a write response, say) is not this
+# case.
 gate-sim-test:
-	tests/cases/gate_sim_broken_netlist.sh $(edc_monitor_RESULTS)/6_final.v $(GLS_DIR)/broken.v
-	! scripts/gate_sim final $(GLS_DIR)/broken.v --tests axi --timeout 600 --out $(GLS_DIR)/broken
-	grep -q "^axi  *fail" $(GLS_DIR)/broken/summary.txt
+	tests/cases/gate_sim_broken_netlist.sh $(TOP_RESULTS)/6_final.v $(GLS_DIR)/broken.v
+	! scripts/gate_sim final $(GLS_DIR)/broken.v --source $(TOP_SOURCE) --tests axi --timeout 600 \
+	  --out $(GLS_DIR)/broken
+	grep -q "^axi  *fail " $(GLS_DIR)/broken/summary.txt
+	grep -m1 -E "ERROR|Error" $(GLS_DIR)/broken/axi.log | grep -q "watchdog: run axi did not finish" \
+	  || { echo "gate-sim-test: the broken netlist failed, but not by a stalled read:"; \
+	       grep -m3 -E "ERROR|Error" $(GLS_DIR)/broken/axi.log; exit 1; }
+	@echo "gate-sim-test: axi fails on the broken netlist: $$(grep -m1 -E "ERROR|Error" $(GLS_DIR)/broken/axi.log)"
 
 # Activity of the workload run on the routed netlist, for the power analysis
 # The window holds training with all four devices sending at full rate. The
 # dump of every cell's pins slows the run to about 30 minutes, so make
 # signoff leaves this target out and the own power check then runs on its
-# default activity.
+# default activity. The release is written beside the dump, and the power
+# check refuses the dump of another release.
 gate-sim-vcd:
-	scripts/gate_sim final $(edc_monitor_RESULTS)/6_final.v --tests workload --vcd workload \
-	  --vcd-window 540:840 --out $(GLS_DIR)/vcd
+	scripts/gate_sim final $(TOP_RESULTS)/6_final.v --source $(TOP_SOURCE) --tests workload \
+	  --vcd workload --vcd-window 540:840 --out $(GLS_DIR)/vcd
 	mv $(GLS_DIR)/vcd/workload.vcd $(GLS_DIR)/workload.vcd
+	echo $(TOP_RELEASE) > $(GLS_DIR)/workload.release

@@ -1,9 +1,11 @@
 # Hand-off views: trunk table, manifest, and checks of the views against the
-# layout that they were written from. They read the layout in build/flow and
-# rebuild nothing there.
+# layout that they were written from, the partition's and the top's of
+# TOP_RELEASE. They read the layout in build/flow and rebuild nothing there.
 
 VIEW_CHECK_VIEWS := $(CURDIR)/build/views
 VIEW_CHECK_LAYOUT := $(CURDIR)/build/flow
+VIEW_CHECK_RESULTS_edc_channel := $(edc_channel_RESULTS)
+VIEW_CHECK_RESULTS_edc_monitor := $(TOP_RESULTS)
 VIEW_CHECK_DIR := $(CURDIR)/build/viewcheck
 HANDOFF_MANIFEST := $(VIEW_CHECK_VIEWS)/MANIFEST.tsv
 HANDOFF_TRUNK := $(VIEW_CHECK_VIEWS)/edc_monitor/edc_monitor_trunk.rpt
@@ -14,9 +16,10 @@ HANDOFF_TRUNK := $(VIEW_CHECK_VIEWS)/edc_monitor/edc_monitor_trunk.rpt
 # The trunk sessions of the clock checks run again on the current layout,
 # into a folder of their own, and the table is taken from their report.
 # File dates can't show whether make clock-report's copy is current, since
-# the layout's parasitics are rewritten with each timing report.
+# the layout's parasitics are rewritten with each timing report. Its two
+# sessions keep one thread each, as in make clock-report.
 TRUNK_TABLE_REPORT := $(VIEW_CHECK_DIR)/trunk/trunk_slow_func.rpt
-handoff-trunk: THREADS = 1
+handoff-trunk: override THREADS = 1
 handoff-trunk:
 	mkdir -p $(VIEW_CHECK_DIR)
 	$(call clock_checks,) --only trunk_report --jobs 2 --out $(VIEW_CHECK_DIR)/trunk \
@@ -24,9 +27,25 @@ handoff-trunk:
 	python3 scripts/handoff_trunk $(TRUNK_TABLE_REPORT) constraints/edc_monitor_func.sdc \
 	  $(HANDOFF_TRUNK)
 
-# Manifest of every file in the views
+# Manifest of every file in the views, with the release and commit
+# The views that are plain copies of a layout file must match it, when the
+# manifest is written and again when it is checked, so that views of the
+# other release or of an older layout are refused.
+HANDOFF_ORIGINS := \
+  edc_channel/edc_channel.gds=$(VIEW_CHECK_LAYOUT)/edc_channel/final.gds \
+  edc_channel/edc_channel.v=$(edc_channel_RESULTS)/6_final.v \
+  edc_channel/edc_channel.lef=$(CHANNEL_ABSTRACT)/edc_channel.lef \
+  $(foreach corner,slow fast,edc_channel/edc_channel_$(corner).spef=$(VIEW_CHECK_LAYOUT)/edc_channel/spef/edc_channel_$(corner).spef) \
+  $(foreach corner,slow typical fast,edc_channel/edc_channel_$(corner).lib=$(CHANNEL_ABSTRACT)/edc_channel_$(corner).lib) \
+  edc_monitor/edc_monitor.gds=$(TOP_LAYOUT)/final.gds \
+  edc_monitor/edc_monitor.v=$(TOP_RESULTS)/6_final.v \
+  edc_monitor/edc_monitor.lef=$(TOP_ABSTRACT)/edc_monitor.lef \
+  $(foreach corner,slow fast,edc_monitor/edc_monitor_$(corner).spef=$(TOP_LAYOUT)/spef/edc_monitor_$(corner).spef) \
+  $(foreach corner,slow typical fast,edc_monitor/edc_monitor_$(corner).lib=$(TOP_ABSTRACT)/edc_monitor_$(corner).lib)
+handoff_manifest = python3 scripts/handoff_manifest $(1) $(2) --release $(3) $(addprefix --origin ,$(4))
+
 handoff-manifest:
-	python3 scripts/handoff_manifest $(VIEW_CHECK_VIEWS) $(HANDOFF_MANIFEST)
+	$(call handoff_manifest,$(VIEW_CHECK_VIEWS),$(HANDOFF_MANIFEST),$(TOP_RELEASE),$(HANDOFF_ORIGINS))
 
 # LEF of a level against its routed database: $(call lef_check,LEVEL,LEF,DATABASE,NAME)
 # Both are written at 1,000 database units a micron, so the tolerance only
@@ -45,9 +64,9 @@ view_session = MODE=$(1) CORNER_NAME=$(2) VIEW=$(3) PLATFORM_DIR=$(PLATFORM_DIR)
     TOP_NETLIST=$(VIEW_CHECK_VIEWS)/edc_monitor/edc_monitor.v \
     TOP_SPEF=$(VIEW_CHECK_VIEWS)/edc_monitor/edc_monitor_$(2).spef \
     PARTITION_LIB=$(VIEW_CHECK_VIEWS)/edc_channel/edc_channel_$(2).lib, \
-    TOP_NETLIST=$(VIEW_CHECK_LAYOUT)/edc_monitor/results/asap7/edc_monitor/base/6_final.v \
-    TOP_SPEF=$(VIEW_CHECK_LAYOUT)/edc_monitor/spef/edc_monitor_$(2).spef \
-    PARTITION_NETLIST=$(VIEW_CHECK_LAYOUT)/edc_channel/results/asap7/edc_channel/base/6_final.v \
+    TOP_NETLIST=$(TOP_RESULTS)/6_final.v \
+    TOP_SPEF=$(TOP_LAYOUT)/spef/edc_monitor_$(2).spef \
+    PARTITION_NETLIST=$(edc_channel_RESULTS)/6_final.v \
     PARTITION_SPEF=$(VIEW_CHECK_LAYOUT)/edc_channel/spef/edc_channel_$(2).spef \
     PARTITION_SDC=constraints/edc_monitor_flat_partitions.sdc) \
   SDC=$(VIEW_CHECK_VIEWS)/edc_monitor/edc_monitor_$(1).sdc \
@@ -67,14 +86,23 @@ slack_check = tclsh scripts/view_check_slack.tcl $(1)/slack.rpt $(VIEW_CHECK_OPT
   $(1)/timing/flat_$(session).tsv) > $(1)/slack.log 2>&1
 
 # Every check runs, so that the summary is whole, and any failure fails the
-# target at the end.
+# target at the end. The manifest must be that of TOP_RELEASE and list the
+# views as they stand.
 handoff-check: THREADS = 2
 handoff-check:
 	rm -rf $(VIEW_CHECK_DIR)/timing
 	mkdir -p $(VIEW_CHECK_DIR)/timing
 	status=0; rm -f $(VIEW_CHECK_DIR)/summary.rpt; \
+	if $(call handoff_manifest,$(VIEW_CHECK_VIEWS),$(HANDOFF_MANIFEST),$(TOP_RELEASE),$(HANDOFF_ORIGINS)) \
+	    --check > $(VIEW_CHECK_DIR)/manifest.log 2>&1; then \
+	  echo "PASS  manifest: $$(sed 's/^[^:]*: //' $(VIEW_CHECK_DIR)/manifest.log)" >> $(VIEW_CHECK_DIR)/summary.rpt; \
+	else \
+	  status=1; echo "FAIL  manifest of release $(TOP_RELEASE)" >> $(VIEW_CHECK_DIR)/summary.rpt; \
+	  cat $(VIEW_CHECK_DIR)/manifest.log >> $(VIEW_CHECK_DIR)/summary.rpt; \
+	fi; \
 	for level in edc_channel edc_monitor; do \
-	  if $(call lef_check,$$level,$(VIEW_CHECK_VIEWS)/$$level/$$level.lef,$(VIEW_CHECK_LAYOUT)/$$level/results/asap7/$$level/base/6_final.odb,$(VIEW_CHECK_DIR)/lef_$$level); then \
+	  database=$$(test $$level = edc_monitor && echo $(TOP_RESULTS) || echo $(edc_channel_RESULTS))/6_final.odb; \
+	  if $(call lef_check,$$level,$(VIEW_CHECK_VIEWS)/$$level/$$level.lef,$$database,$(VIEW_CHECK_DIR)/lef_$$level); then \
 	    echo "PASS  LEF of $$level against its routed database" >> $(VIEW_CHECK_DIR)/summary.rpt; \
 	  else \
 	    status=1; echo "FAIL  LEF of $$level against its routed database" >> $(VIEW_CHECK_DIR)/summary.rpt; \
@@ -117,7 +145,7 @@ view_bad_input = if $(4); then \
 
 # A bad LEF against the routed database of its level: $(call lef_bad_input,NAME,LEVEL,REASON)
 lef_bad_input = $(call view_bad_input,$(1),$(VIEW_CHECK_TEST)/$(1).log,$(3),\
-  $(call lef_check,$(2),$(VIEW_CHECK_TEST)/$(1).lef,$(VIEW_CHECK_LAYOUT)/$(2)/results/asap7/$(2)/base/6_final.odb,$(VIEW_CHECK_TEST)/$(1)))
+  $(call lef_check,$(2),$(VIEW_CHECK_TEST)/$(1).lef,$(VIEW_CHECK_RESULTS_$(2))/6_final.odb,$(VIEW_CHECK_TEST)/$(1)))
 
 # A bad timing input at func and the slow corner: the Liberty session, the
 # flat one and the comparison, $(call timing_bad_input,NAME,REASON,SETTINGS)
@@ -129,6 +157,13 @@ timing_bad_input = mkdir -p $(VIEW_CHECK_TEST)/$(1)/timing; \
       && $(call slack_check,$(VIEW_CHECK_TEST)/$(1),func_slow); \
       status=$$?; cat $(VIEW_CHECK_TEST)/$(1)/timing/*.log $(VIEW_CHECK_TEST)/$(1)/slack.log \
         2>/dev/null | grep "^FAIL" > $(VIEW_CHECK_TEST)/$(1).log; test $$status -eq 0; })
+
+# Manifest cases: the manifest checked as that of the other release, a view
+# edited after the manifest was written, and the top's LEF against a
+# changed copy standing in for its layout
+VIEW_CHECK_OTHER_RELEASE := $(if $(filter 1.0,$(TOP_RELEASE)),1.1,1.0)
+VIEW_CHECK_CHANGED_ORIGINS := $(filter-out edc_monitor/edc_monitor.lef=%,$(HANDOFF_ORIGINS)) \
+  edc_monitor/edc_monitor.lef=$(VIEW_CHECK_TEST)/top_pin_moved.lef
 
 CHANNEL_VIEW_LEF := $(VIEW_CHECK_VIEWS)/edc_channel/edc_channel.lef
 TOP_VIEW_LEF := $(VIEW_CHECK_VIEWS)/edc_monitor/edc_monitor.lef
@@ -166,6 +201,11 @@ handoff-check-test:
 	cp $(CHANNEL_VIEW_LEF) $(VIEW_CHECK_TEST)/views/edc_channel/
 	echo "notes" > $(VIEW_CHECK_TEST)/views/edc_channel/notes.txt
 	cp $(TOP_VIEW_LEF) $(VIEW_CHECK_TEST)/views/edc_monitor/
+	mkdir -p $(VIEW_CHECK_TEST)/stale_views
+	cp -rs $(VIEW_CHECK_VIEWS)/edc_channel $(VIEW_CHECK_VIEWS)/edc_monitor $(VIEW_CHECK_TEST)/stale_views/
+	rm $(VIEW_CHECK_TEST)/stale_views/edc_monitor/edc_monitor_func.sdc
+	sed '$$a # edited after the manifest' $(VIEW_CHECK_VIEWS)/edc_monitor/edc_monitor_func.sdc \
+	  > $(VIEW_CHECK_TEST)/stale_views/edc_monitor/edc_monitor_func.sdc
 	passed=0; failed=0; \
 	$(call lef_bad_input,pin_layer,edc_channel,pin rec_valid: layer M4 in the LEF$(view_check_comma) M5 in the layout); \
 	$(call lef_bad_input,pin_moved,edc_channel,pin rec_data\[0\]: shape .* 0.500 um apart); \
@@ -192,7 +232,16 @@ handoff-check-test:
 	  python3 scripts/handoff_trunk $(VIEW_CHECK_TEST)/garbled_trunk.rpt constraints/edc_monitor_func.sdc \
 	    $(VIEW_CHECK_TEST)/garbled_trunk.table > $(VIEW_CHECK_TEST)/garbled_trunk.log 2>&1); \
 	$(call view_bad_input,unknown_view,$(VIEW_CHECK_TEST)/unknown_view.log,no kind known for 1 files: edc_channel/notes.txt,\
-	  python3 scripts/handoff_manifest $(VIEW_CHECK_TEST)/views $(VIEW_CHECK_TEST)/MANIFEST.tsv \
+	  $(call handoff_manifest,$(VIEW_CHECK_TEST)/views,$(VIEW_CHECK_TEST)/MANIFEST.tsv,$(TOP_RELEASE),) \
 	    > $(VIEW_CHECK_TEST)/unknown_view.log 2>&1); \
+	$(call view_bad_input,other_release,$(VIEW_CHECK_TEST)/other_release.log,the manifest is of release $(TOP_RELEASE)$(view_check_comma) not $(VIEW_CHECK_OTHER_RELEASE),\
+	  $(call handoff_manifest,$(VIEW_CHECK_VIEWS),$(HANDOFF_MANIFEST),$(VIEW_CHECK_OTHER_RELEASE),$(HANDOFF_ORIGINS)) \
+	    --check > $(VIEW_CHECK_TEST)/other_release.log 2>&1); \
+	$(call view_bad_input,stale_view,$(VIEW_CHECK_TEST)/stale_view.log,edc_monitor/edc_monitor_func.sdc differs from the manifest,\
+	  $(call handoff_manifest,$(VIEW_CHECK_TEST)/stale_views,$(HANDOFF_MANIFEST),$(TOP_RELEASE),) \
+	    --check > $(VIEW_CHECK_TEST)/stale_view.log 2>&1); \
+	$(call view_bad_input,changed_layout,$(VIEW_CHECK_TEST)/changed_layout.log,edc_monitor/edc_monitor.lef is not a copy of $(VIEW_CHECK_TEST)/top_pin_moved.lef,\
+	  $(call handoff_manifest,$(VIEW_CHECK_VIEWS),$(HANDOFF_MANIFEST),$(TOP_RELEASE),$(VIEW_CHECK_CHANGED_ORIGINS)) \
+	    --check > $(VIEW_CHECK_TEST)/changed_layout.log 2>&1); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -6,11 +6,15 @@
 # edits in the work tree never mix in. The top's constraints still read the
 # PHY clock latency of the routed partition in build/flow, which was built at
 # the committed lane count.
+# A release whose sources are a patched copy (TOP_SOURCE) gets the patches of
+# its ECO folder as LANES_COMMIT holds them, so a patch that is not yet
+# committed is left out, and source.txt names the ones applied.
 LANES_DIR := $(CURDIR)/build/lanes
 LANES_COUNTS ?= 8 16 32
 LANES_COMMIT ?= HEAD
 LANES_TESTS ?= training workload storm
 LANES_FAILURES := $(LANES_DIR)/failures
+LANES_PATCHES := $(if $(filter $(CURDIR),$(TOP_SOURCE)),,eco/$(ECO))
 
 # $(call lanes_synth,LANES,TOP,SDC,BLACKBOXES)
 define lanes_synth
@@ -22,7 +26,8 @@ endef
 define lanes_count
 .PHONY: lanes-rtl-$(1) lanes-synth-edc_channel-$(1) lanes-synth-edc_monitor-$(1) lanes-bench-$(1)
 lanes-rtl-$(1):
-	scripts/lanes/prepare $(1) $(LANES_DIR)/$(1) --commit $(LANES_COMMIT) --tests "$(LANES_TESTS)"
+	scripts/lanes/prepare $(1) $(LANES_DIR)/$(1) --commit $(LANES_COMMIT) --tests "$(LANES_TESTS)" \
+	  $(addprefix --patches ,$(LANES_PATCHES))
 
 lanes-synth-edc_channel-$(1):
 	$(call lanes_synth,$(1),edc_channel,edc_channel_flow.sdc,)
@@ -58,8 +63,9 @@ lanes:
 	@if [ -s $(LANES_FAILURES) ]; then echo "Failed steps:"; cat $(LANES_FAILURES); exit 1; fi
 	@echo "Every step passed"
 
-# The scratch copy must refuse a package whose lane line is missing or doubled,
-# and the table must refuse a lane count whose bench log is missing.
+# The scratch copy must refuse a package whose lane line is missing or doubled
+# and a patch that does not apply, and the table must refuse a lane count
+# whose bench log is missing.
 LANES_TEST_DIR := $(LANES_DIR)/test
 lanes-test:
 	rm -rf $(LANES_TEST_DIR) && mkdir -p $(LANES_TEST_DIR)
@@ -74,6 +80,11 @@ lanes-test:
 	scripts/lanes/prepare 8 $(LANES_TEST_DIR)/8 --package $(LANES_TEST_DIR)/committed.sv \
 	  > $(LANES_TEST_DIR)/good.log 2>&1
 	test "$$(diff $(LANES_TEST_DIR)/committed.sv $(LANES_TEST_DIR)/8/rtl/edc_pkg.sv | grep -c '^[<>]')" = 2
+	printf '%s\n' '--- a/rtl/edc_pkg.sv' '+++ b/rtl/edc_pkg.sv' '@@ -1,1 +1,1 @@' '-no such line' '+none' \
+	  > $(LANES_TEST_DIR)/stale.patch
+	! scripts/lanes/prepare 8 $(LANES_TEST_DIR)/stale --patch-file $(LANES_TEST_DIR)/stale.patch \
+	  > $(LANES_TEST_DIR)/stale.log 2>&1
+	grep -q "stale.patch does not apply" $(LANES_TEST_DIR)/stale.log
 	! scripts/lanes/summary $(LANES_TEST_DIR) 8 > $(LANES_TEST_DIR)/summary.log 2>&1
 	grep -q "no result or log of training" $(LANES_TEST_DIR)/summary.log
 	@echo "lanes-test: the bad inputs were refused"

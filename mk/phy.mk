@@ -7,13 +7,17 @@ PHY_CORNERS := SS TT FF
 
 # One flat session a corner: $(call phy_latency_session,PROCESS,RC_CORNER)
 # ASAP7 has one set of extraction rules, so TT reads the slow SPEF.
+# The figures are measured on the release's top, but the locked constraints
+# read them beside the 1.0 layout, whichever the release. ECO 1 leaves the
+# clock tree as it was, so both releases give the same figures.
+PHY_LATENCY_DIR := $(BUILD)/edc_monitor
 phy_latency_session = MODE=flow PROCESS=$(1) CORNER_NAME=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
-  TOP_NETLIST=$(edc_monitor_RESULTS)/6_final.v \
-  TOP_SPEF=$(BUILD)/edc_monitor/spef/edc_monitor_$(2).spef \
+  TOP_NETLIST=$(TOP_RESULTS)/6_final.v \
+  TOP_SPEF=$(TOP_LAYOUT)/spef/edc_monitor_$(2).spef \
   PARTITION_NETLIST=$(edc_channel_RESULTS)/6_final.v \
   PARTITION_SPEF=$(BUILD)/edc_channel/spef/edc_channel_$(2).spef \
   PARTITION_LATENCY=$(BUILD)/edc_channel/rck_port_latency_$(1).tcl \
-  SDC=constraints/edc_monitor_flow.sdc LATENCY=$(BUILD)/edc_monitor/rck_phy_latency_$(1).tcl \
+  SDC=constraints/edc_monitor_flow.sdc LATENCY=$(PHY_LATENCY_DIR)/rck_phy_latency_$(1).tcl \
   OUT=$(PHY_DIR)/latency_$(1).rpt TABLE=$(PHY_DIR)/latency_$(1).tsv \
   $(call pnr_script,scripts/phy_latency.tcl) > $(PHY_DIR)/latency_$(1).log 2>&1
 
@@ -21,7 +25,7 @@ phy_latency_session = MODE=flow PROCESS=$(1) CORNER_NAME=$(2) PLATFORM_DIR=$(PLA
 phy-latency:
 	mkdir -p $(PHY_DIR)
 	for process in $(PHY_CORNERS); do \
-	  rm -f $(BUILD)/edc_monitor/rck_phy_latency_$$process.tcl; \
+	  rm -f $(PHY_LATENCY_DIR)/rck_phy_latency_$$process.tcl; \
 	  rc=$$(test $$process = FF && echo fast || echo slow); \
 	  $(call phy_latency_session,$$process,$$rc) \
 	    || { grep -h "^FAIL\|rror" $(PHY_DIR)/latency_$$process.log; exit 1; }; \
@@ -37,11 +41,11 @@ HANDOFF_MODES := func shift
 HANDOFF_CHECK_CORNERS := SS FF
 
 # One session: $(call handoff_session,LEVEL,PROCESS,SDC,SETTINGS,LOG), with
-# LEVEL and PROCESS as shell words. The partition's view at the top is that
-# of the same corner.
+# LEVEL and PROCESS as shell words. The top is that of TOP_RELEASE, and the
+# partition's view at the top is that of the same corner.
 handoff_session = LEVEL=$(1) PROCESS=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
-  ODB=$(BUILD)/$(1)/results/asap7/$(1)/base/6_final.odb \
-  SPEF=$(BUILD)/$(1)/spef/$(1)_$$(test $(2) = FF && echo fast || echo slow).spef \
+  ODB=$$(test $(1) = edc_monitor && echo $(TOP_RESULTS) || echo $(edc_channel_RESULTS))/6_final.odb \
+  SPEF=$$(test $(1) = edc_monitor && echo $(TOP_LAYOUT) || echo $(BUILD)/edc_channel)/spef/$(1)_$$(test $(2) = FF && echo fast || echo slow).spef \
   EXTRA_LIBS="$$(test $(1) = edc_monitor && echo $(BUILD)/edc_channel/edc_channel_$$(case $(2) in \
     SS) echo slow;; TT) echo typical;; FF) echo fast;; esac).lib)" \
   SDC=$(3) $(4) $(call pnr_script,$(CURDIR)/scripts/handoff_sdc.tcl) > $(5) 2>&1 \

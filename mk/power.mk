@@ -1,6 +1,7 @@
-# Power and static IR drop of both levels, from their routed layouts
+# Power and static IR drop of the partition and of the release's top, from
+# their routed layouts
 # These targets read the layouts as they stand in build/flow and build none:
-# run make final-edc_channel and final-edc_monitor first.
+# run make final-edc_channel and $(TOP_FINAL) first.
 
 POWER_BUILD := $(CURDIR)/build/pwr
 POWER_TEST := $(POWER_BUILD)/test
@@ -9,11 +10,16 @@ POWER_CASES := tests/cases/power_bad_inputs.py
 # Activity
 # The top takes the workload's VCD from its final netlist once it exists.
 # The partition has no workload dump of its own, so it always runs on the
-# script's default activity.
+# script's default activity. A dump that make gate-sim-vcd wrote for the
+# other release is refused, since it would annotate the wrong netlist.
 POWER_VCD ?= build/gls/workload.vcd
 POWER_VCD_SCOPE ?= edc_monitor_tb/dut
+POWER_VCD_RELEASE = $(if $(wildcard $(basename $(POWER_VCD)).release),$(strip $(file < $(basename $(POWER_VCD)).release)))
 power_activity = $(if $(and $(filter edc_monitor,$(1)),$(wildcard $(POWER_VCD))),\
   ACTIVITY=$(POWER_VCD) ACTIVITY_SCOPE=$(POWER_VCD_SCOPE),ACTIVITY=default)
+power_vcd_check = $(if $(and $(wildcard $(POWER_VCD)),$(POWER_VCD_RELEASE)),\
+  test "$(POWER_VCD_RELEASE)" = "$(TOP_RELEASE)" || { echo "power-ir: $(POWER_VCD) is the workload \
+  of release $(POWER_VCD_RELEASE) and not of $(TOP_RELEASE) (make gate-sim-vcd writes it)"; exit 1; },true)
 
 # One analysis: $(call power_ir,LEVEL,OUT_DIR,SETTINGS)
 # The top takes each partition's power from the partition's own run under
@@ -22,14 +28,18 @@ power_activity = $(if $(and $(filter edc_monitor,$(1)),$(wildcard $(POWER_VCD)))
 # make power-ir POWER_CORNER=SS POWER_BUILD=$PWD/build/pwr/ss.
 # CHIP_GRID_PITCH is cleared unless SETTINGS give it, because make exports a
 # value given on its command line to every run.
-power_ir = mkdir -p $(2) && python3 scripts/power_config.py signoff/$(1).toml $(2)/config.tcl && \
+# The top is that of TOP_RELEASE, with its layout and configuration.
+power_level_config = $(if $(filter edc_monitor,$(1)),$(TOP_CONFIG),signoff/$(1).toml)
+power_ir = mkdir -p $(2) && python3 scripts/power_config.py $(call power_level_config,$(1)) $(2)/config.tcl && \
   LEVEL=$(1) OUT=$(2) FLOW_BUILD=$(BUILD) POWER_CONFIG=$(2)/config.tcl \
+  $(if $(filter edc_monitor,$(1)),LAYOUT=$(TOP_LAYOUT)) \
   $(if $(POWER_CORNER),POWER_CORNER=$(POWER_CORNER)) \
   BLOCK_FIGURES_DIR=$(POWER_BUILD) CHIP_GRID_PITCH= $(3) \
   $(call pnr_script,scripts/power_ir.tcl) > $(2)/power_ir.log 2>&1
 
 .PHONY: power-ir power-ir-test
 power-ir:
+	@$(power_vcd_check)
 	@for level in edc_channel edc_monitor; do \
 	  rm -rf $(POWER_BUILD)/$$level; \
 	done
@@ -87,7 +97,7 @@ CHIP_GRID_PITCH ?= 30
 CHIP_GRID_OFFSET ?= 24
 CHIP_GRID_WIDTH ?= 1.0
 CHIP_GRID_SPACING ?= 1.0
-CHIP_GRID_DEF ?= $(BUILD)/edc_monitor/final.def
+CHIP_GRID_DEF ?= $(TOP_LAYOUT)/final.def
 CHIP_GRID_OUT ?= $(POWER_BUILD)/chip_grid
 CHIP_GRID_TEST := $(POWER_BUILD)/chip_grid_test
 chip_grid_settings = CHIP_GRID_PITCH=$(CHIP_GRID_PITCH) CHIP_GRID_OFFSET=$(CHIP_GRID_OFFSET) \

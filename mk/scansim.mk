@@ -1,21 +1,25 @@
 # Scan shift of every chain in the routed netlists, four-state reset runs of
-# the top, and the bad inputs that each check must reject
+# the top, and the bad inputs that each check must reject. The top, its RTL
+# and the SRAM model are those of TOP_RELEASE.
 
 SCANSIM_DIR := $(CURDIR)/build/scansim
 SCANSIM_THREADS ?= 2
 SCANSIM_CHANNEL_NETLIST := build/flow/edc_channel/results/asap7/edc_channel/base/6_final.v
-SCANSIM_TOP_NETLIST := build/flow/edc_monitor/results/asap7/edc_monitor/base/6_final.v
+SCANSIM_TOP_NETLIST := $(TOP_RESULTS)/6_final.v
 SCANSIM_RUN := THREADS=$(SCANSIM_THREADS)
+SCANSIM_SOURCE := --source $(TOP_SOURCE)
 
 .PHONY: scan-shift scan-shift-test reset-x reset-x-test
 
 scan-shift:
-	$(SCANSIM_RUN) scripts/scan_shift --out $(SCANSIM_DIR)/scan_shift
+	$(SCANSIM_RUN) scripts/scan_shift $(SCANSIM_SOURCE) --top-netlist $(SCANSIM_TOP_NETLIST) \
+	  --out $(SCANSIM_DIR)/scan_shift
 
 # The RTL and the routed netlists each get every sequence, whatever the other's result.
 reset-x:
-	$(SCANSIM_RUN) scripts/reset_x --out $(SCANSIM_DIR)/reset_x; rtl=$$?; \
-	  $(SCANSIM_RUN) scripts/reset_x --netlist --out $(SCANSIM_DIR)/reset_x_netlist; netlist=$$?; \
+	$(SCANSIM_RUN) scripts/reset_x $(SCANSIM_SOURCE) --out $(SCANSIM_DIR)/reset_x; rtl=$$?; \
+	  $(SCANSIM_RUN) scripts/reset_x $(SCANSIM_SOURCE) --netlist --top-netlist $(SCANSIM_TOP_NETLIST) \
+	    --out $(SCANSIM_DIR)/reset_x_netlist; netlist=$$?; \
 	  test $$rtl = 0 && test $$netlist = 0
 
 # Bad inputs
@@ -27,7 +31,7 @@ scansim_summary = awk '{ if ($$2 == 0) passed++; else { failed++; print "not rej
 
 # $(call scan_case,FAULT,LEVEL,NETLIST_OPTION,NETLIST,REGEX)
 scan_case = tests/cases/scan_bad_netlist.py $(1) $(4) $(SCANSIM_DIR)/scan_test/$(2)_$(1).v && \
-  $(SCANSIM_RUN) scripts/scan_shift --level $(2) $(3) $(SCANSIM_DIR)/scan_test/$(2)_$(1).v \
+  $(SCANSIM_RUN) scripts/scan_shift $(SCANSIM_SOURCE) --level $(2) $(3) $(SCANSIM_DIR)/scan_test/$(2)_$(1).v \
   --out $(SCANSIM_DIR)/scan_test/$(2)_$(1) --expect-fail '$(5)' \
   > $(SCANSIM_DIR)/scan_test/$(2)_$(1).log 2>&1; \
   $(call scansim_record,$(2)_$(1),$(SCANSIM_DIR)/scan_test); tail -1 $(SCANSIM_DIR)/scan_test/$(2)_$(1).log
@@ -47,8 +51,8 @@ scan-shift-test:
 	@$(call scansim_summary,$(SCANSIM_DIR)/scan_test)
 
 # $(call reset_case,FAULT,SEQUENCES,REGEX)
-reset_case = tests/cases/reset_x_bad_rtl.sh $(1) $(SCANSIM_DIR)/reset_test/rtl_$(1) && \
-  $(SCANSIM_RUN) scripts/reset_x --rtl $(SCANSIM_DIR)/reset_test/rtl_$(1) --sequences '$(2)' \
+reset_case = tests/cases/reset_x_bad_rtl.sh $(1) $(SCANSIM_DIR)/reset_test/rtl_$(1) $(TOP_SOURCE)/rtl && \
+  $(SCANSIM_RUN) scripts/reset_x $(SCANSIM_SOURCE) --rtl $(SCANSIM_DIR)/reset_test/rtl_$(1) --sequences '$(2)' \
   --out $(SCANSIM_DIR)/reset_test/$(1) --expect-fail '$(3)' > $(SCANSIM_DIR)/reset_test/$(1).log 2>&1; \
   $(call scansim_record,$(1),$(SCANSIM_DIR)/reset_test); tail -1 $(SCANSIM_DIR)/reset_test/$(1).log
 

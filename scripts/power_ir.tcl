@@ -59,14 +59,17 @@ foreach block $hardened_blocks {
 }
 
 # Layout, constraints and parasitics
-set def [env_or DEF $flow_build/$level/final.def]
+# LAYOUT names the level's layout folder where it is not the level's own in
+# the flow's build, as for the top of a later release.
+set layout [env_or LAYOUT $flow_build/$level]
+set def [env_or DEF $layout/final.def]
 read_def $def
 set ::env(SIGNOFF_CORNER) $power_corner
 foreach sdc $power_sdc {
   read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
-read_spef [env_or SPEF $flow_build/$level/spef/${level}_$spef_corner.spef]
+read_spef [env_or SPEF $layout/spef/${level}_$spef_corner.spef]
 
 # Parasitics
 # A driver without a load gets no wire, so only loaded nets must be annotated.
@@ -425,6 +428,7 @@ foreach net {VDD VSS} {
 set verdict [expr {[llength $failures] == 0 ? "pass" : "fail"}]
 set report [open $out/power_ir.rpt w]
 puts $report "$level, corner $power_corner ($supply V), mode $power_mode"
+puts $report "Layout: $def"
 puts $report "Activity: $activity_text"
 puts $report "Pins with activity of their own: $annotated of $pins"
 puts $report ""

@@ -1,10 +1,11 @@
 #!/bin/sh
 # Broken copies of the routed design's files, one for each clock and cell check
-# Usage: clock_bad_inputs.sh TOP_BUILD CHANNEL_BUILD OUT_DIR
+# Usage: clock_bad_inputs.sh TOP_BUILD TOP_NETLIST CHANNEL_BUILD OUT_DIR
 set -e
 top=$1
-channel=$2
-out=$3
+top_netlist=$2
+channel=$3
+out=$4
 cases=$(dirname "$0")
 mkdir -p "$out"
 
@@ -16,7 +17,7 @@ ln -sf "$top/spef/edc_monitor_fast.spef" "$out/slow_branch_fast.spef"
 
 # late_enable: the histogram gate's enable net with 200 times its resistance
 # and capacitance, at the slow corner
-enable=$(grep -A4 'u_clock_control\.u_hist_gate\.u_icg ' "$top/results/asap7/edc_monitor/base/6_final.v" \
+enable=$(grep -A4 'u_clock_control\.u_hist_gate\.u_icg ' "$top_netlist" \
   | grep -o '\.ENA([^)]*)' | head -1 | sed 's/^\.ENA(\(.*\))$/\1/')
 test -n "$enable"
 awk -v net="$enable" -v factor=200 -f "$cases/clock_spef_scale.awk" \

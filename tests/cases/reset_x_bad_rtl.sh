@@ -1,7 +1,7 @@
 #!/bin/bash
-# Copies rtl/ to OUT_DIR with the reset of one control output removed, for
-# reset-x-test.
-# Usage: tests/cases/reset_x_bad_rtl.sh FAULT OUT_DIR
+# Copies the RTL (rtl/, or RTL_DIR) to OUT_DIR with the reset of one control
+# output removed, for reset-x-test.
+# Usage: tests/cases/reset_x_bad_rtl.sh FAULT OUT_DIR [RTL_DIR]
 #   scan_bin     window_control no longer clears phy_scan_bin in reset
 #   retry_valid  retry_merge no longer clears sched_retry_valid in reset
 #   arready      s_axi_arready is no longer held low in reset
@@ -10,6 +10,7 @@ cd "$(dirname "$0")/../.."
 
 fault=$1
 out=$2
+rtl=${3:-rtl}
 case $fault in
   scan_bin)
     file=window_control.sv
@@ -28,15 +29,15 @@ esac
 
 rm -rf "$out"
 mkdir -p "$out"
-cp rtl/*.sv "$out/"
+cp "$rtl"/*.sv "$out/"
 
 # Only the first match changes, which is the one under the reset. An empty
 # replacement removes the line.
 awk -v old="$old" -v new="$new" '
   !done && $0 == old { done = 1; if (new != "") print new; next }
-  { print }' "rtl/$file" > "$out/$file"
-changed=$(diff "rtl/$file" "$out/$file" | grep -c '^<' || true)
+  { print }' "$rtl/$file" > "$out/$file"
+changed=$(diff "$rtl/$file" "$out/$file" | grep -c '^<' || true)
 if [ "$changed" != 1 ]; then
-  echo "expected to change one line of rtl/$file, changed $changed" >&2
+  echo "expected to change one line of $rtl/$file, changed $changed" >&2
   exit 1
 fi
