@@ -35,3 +35,21 @@ edc_monitor,setup_slack_ns,0.067665
 edc_monitor,synth_cells,11529
 edc_monitor,timed_endpoints,27362
 edc_monitor,wire_length_um,242070
+edc_monitor-eco1,bench_alt_code_latency_ns,11.35
+edc_monitor-eco1,bench_crc_words_per_kcycle,1000
+edc_monitor-eco1,bench_hist_updates_per_kcycle,3240
+edc_monitor-eco1,bench_retry_latency_cycles,9.56
+edc_monitor-eco1,bench_storm_requests,37
+edc_monitor-eco1,cell_area_um2,3356.13
+edc_monitor-eco1,core_area_um2,75154.9
+edc_monitor-eco1,die_area_um2,76791
+edc_monitor-eco1,excepted_endpoints,28
+edc_monitor-eco1,exceptions,5
+edc_monitor-eco1,hold_slack_ns,0.015347
+edc_monitor-eco1,max_delays_ns,0.9
+edc_monitor-eco1,period_ns,0.941
+edc_monitor-eco1,power_mw,57.5988
+edc_monitor-eco1,setup_slack_ns,0.067665
+edc_monitor-eco1,synth_cells,11488
+edc_monitor-eco1,timed_endpoints,27362
+edc_monitor-eco1,wire_length_um,242265
