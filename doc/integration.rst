@@ -15,7 +15,81 @@ Every figure names the run that made it (see "Runs"), in a Source column or
 in brackets, so that it can be refreshed from the final run. All of them
 come from the layout of the clean sign-off run of commit ``8ec3ca3``: the
 partition's sign-off (run S9), the top's sign-off (run S10) and our own
-checks on that layout (run C2).
+checks on that layout (run C2). The clean run of release 1.1 (runs S13, S15 and
+C4, record "Clean sign-off of release 1.1") gave the same figures on the
+1.1 top, apart from the top's worst hold (+15.3 ps in S15 against +15.5 ps)
+and the few that "Release 1.1" names.
+
+Release 1.1
+-----------
+
+Release 1.1 changes one rule of the AXI4-Lite registers. A write accepted
+at a read-only register (``ID``, ``STATUS``, ``HIST_DATA``, every
+``STAT_WORDS`` and ``STAT_MISSES``) now answers SLVERR (2) where 1.0
+answered OKAY, and still changes nothing ("Interface and behaviour",
+section "AXI4-Lite registers"). Reads, out-of-map accesses and every other
+port behave as in 1.0, so a driver that never writes a read-only register
+sees no difference.
+
+The change was made as an ECO on the routed 1.0 top: 34 cells were added
+in the north band beside the AXI registers, two gates were removed and 68
+nets were rerouted. Ports, pins, outline, placement of every other cell and
+the clock tree are those of 1.0 (record "ECO 1"). For the chip this means:
+
+.. table::
+
+   ======================= ======================================================
+   View                    In 1.1
+   ======================= ======================================================
+   ``edc_monitor`` GDS,    New. The outline, pins, supply straps and blockages
+   netlist, SPEF           are unchanged, and the LEF written from the ECO
+                           layout is identical to 1.0's.
+   ``edc_monitor`` Liberty New, written from the ECO layout. Its tables
+                           differ from 1.0's by small amounts on most pins
+                           (one slew index moves from 1.1995 to 1.2032 ps);
+                           they were not compared arc by arc.
+   ``edc_monitor`` SDC     Unchanged in content; the PHY clock latency is that
+                           of the 1.0 clock tree, which the ECO kept.
+   ``edc_channel`` views   Those of 1.0, unchanged.
+   ======================= ======================================================
+
+``make handoff`` builds the views of 1.1. ``make handoff TOP_RELEASE=1.0``
+builds those of 1.0 from the same checkout, and the manifest names the
+release it holds.
+
+Running an ECO
+--------------
+
+An ECO lives in ``eco/NAME/``: patches to the RTL, model and bench, applied
+in name order to a copy under ``build/NAME/src``, and ``eco.tcl``, which
+names the registers whose next state changes and their data pins. The 1.0
+sources stay untouched, so 1.0 still builds as it was. ``make final-eco``
+then runs the stage of ``mk/eco.mk`` on the routed 1.0 top:
+
+#. Synthesis of the patched RTL with the 1.0 synthesis script.
+#. ``flow/eco/cone.tcl`` reads that netlist and writes the fan-in cone of
+   the named registers, back to registers, macros and ports, as Tcl lists.
+#. ``flow/eco/apply.tcl`` reads the routed database, starts an incremental
+   global route, copies the cone in (registers and ports are found by
+   name, and a port's signal is taken behind its input buffer), moves the
+   registers' data pins to it, removes the gates that then drive nothing,
+   clears fillers near the centre of the new cells' connections, places
+   the new cells with every other cell locked, destroys the wires of every
+   net whose pins changed and ends the global route.
+#. ``flow/eco/route.tcl`` runs the detailed router and antenna repair, and
+   ``flow/eco/finish.tcl`` refills the gaps and joins the supply pins.
+#. The flow's own final report and GDS merge run as the flow variant
+   ``NAME``, and the stage's timing report and SPEF come out as for 1.0.
+
+Each step writes a database under ``build/flow/edc_monitor_NAME/work``, with
+a report of cells added and removed, nets rerouted and step times. The
+sign-off configuration of an ECO is a copy of the top's with the patched
+sources, a ``[frozen]`` table that starts from the routed 1.0 DEF, every
+removed gate under ``except``, goals on ``cells_added``, ``cells_removed``
+and ``nets_rerouted`` taken from the cone sizes that ``cone.log`` prints,
+and a fault that undoes the RTL change in the patched copy. For a second
+ECO, start ``apply.tcl`` from the latest release's final database instead
+of 1.0's (``ECO_BASE_ODB`` in ``mk/eco.mk``).
 
 Views
 -----

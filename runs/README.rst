@@ -39,6 +39,13 @@ Q3  top        33277db      release FAIL    +67.7    0     +15.5 --       0     
 S11 partition  bab3795      sign-off PASS   +19.5    0     +5.7  --       0     7,507         `signoff-4.rst`
 S12 top        bab3795      sign-off OPEN   +67.7    0     +15.5 --       0     75,155        `signoff-4.rst`
 C3  both       bab3795      own checks      as C2    0     as C2 --       --    --            `signoff-4.rst`
+E1  top        b08c273      ECO 1, GDS      +67.7    0     +15.3 --       0     75,155        `eco-1.rst`
+S13 partition  b08c273      sign-off PASS   +19.5    0     +5.7  --       0     7,507         `signoff-5.rst`
+S14 top 1.0    b08c273      sign-off OPEN   +67.7    0     +15.5 --       0     75,155        `signoff-5.rst`
+S15 top 1.1    b08c273      sign-off OPEN   +67.7    0     +15.3 --       0     75,155        `signoff-5.rst`
+C4  both 1.1   b08c273      own checks      +49.6    0     +13.9 --       --    --            `signoff-5.rst`
+G3  top 1.1    b08c273      IR estimate     --       --    --    --       --    --            `signoff-5.rst`
+Q4  top 1.1    0be7db0      release FAIL    +67.7    0     +15.3 --       0     75,155        `release-1.rst`
 === ========== ============ =============== ======== ===== ===== ======== ===== ============= ==================
 
 "--" means the stage that gives the figure was not reached; "n/r" means the
@@ -48,3 +55,6 @@ across both levels (worst of every group, both modes). G1 and G2 give IR
 drop only, and L1 builds the design at 8 and 32 lanes outside sign-off.
 Q runs are the sign-off command with ``--release``; Q2 and Q3 ran on the
 layout of S9 and S10, and Q3 fails only on the open gate-level row.
+E1 is the ECO stage of release 1.1 on the routed 1.0 top, built in the
+clean clone of S13 to S15; S15 and Q4 judge its layout, and Q4 fails only
+on the open gate-level row. G3 gives IR drop only.

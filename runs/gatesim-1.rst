@@ -91,3 +91,13 @@ C2)::
 Not done: the partition inside the command's top run is RTL, so this run
 says nothing new about its netlist, which the partition's own sign-off
 simulates (18 of 18, run S9).
+
+Tried again at release 1.1
+--------------------------
+
+The clean run of ``b08c273`` ran the row again, with the sign-off command
+at version 1.6d, on the 1.0 top (S14) and on the 1.1 top (S15), and Q4 on
+the 1.1 top. Each failed on ``rck_late`` from seed 2 alone, on both
+netlists, at the same line and time (66,341 ps). The row stays open for
+both tops; ``make gate-sim`` passes all twelve 1.1 tests four-state on
+both netlists (run C4).

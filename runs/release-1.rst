@@ -61,6 +61,32 @@ Mutants: 26 of 30 (86.7%) and control 17 of 20 (85%), one set aside by the
 command's rule. The top therefore has no release verdict of PASS, and the
 release stands with that row open.
 
+Q4, top of release 1.1
+----------------------
+
+Q4 ran ``signoff run signoff/edc_monitor_eco1.toml --release`` at
+``0be7db0``, in the clean clone of runs S13 to S15, on the ECO layout of
+run E1::
+
+  FAIL  gatesim      22 of 24 items passed, 198 s
+        fail synth/test=rck_late: fails from seed2: ... [66341] device 0: retry
+          request with sequence 238 and no outstanding miss
+        fail final/test=rck_late: fails from seed2: (the same line)
+  PASS  mutants      2 of 2 items passed, 514 s
+  PASS  goals        7 of 7 items passed, 0 s
+  PASS  faults       2 of 2 items passed, 82 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF FAIL edc_monitor-eco1 (not signed off): 30 passed; failed: gatesim;
+    not applicable: lock, antenna, rebuilt
+
+As in Q3, the open ``tool:`` row of the gate-level simulation fails the
+release run, on the same seed and line; every other check passed, the
+frozen check and the ECO's goals among them. Mutants by the design bench
+alone: 27 of 30 (90%) and control 18 of 20 (90%, two of them caught by a
+hang), one set aside by rule. The survivors are 1, 2 and 5, and control
+102 and 104. The record check compared the run with the ECO top's rows of
+``runs/signoff.csv`` for the first time and passed.
+
 Not run
 -------
 
