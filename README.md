@@ -172,8 +172,8 @@ freeze was declared at commit `5b740aa`, when coverage joined CI. Release
 
 ## Building and testing
 
-The test command is `make ci` (what `.ci/run` runs). It took 16 minutes in a clean
-clone with an empty home folder, beside a sign-off run, and runs:
+The test command is `make ci` (what `.ci/run` runs). It took 11 minutes in a clean
+clone of `7672ce5` with an empty home folder, and runs:
 
 - `signoff run ... --only lock,design,bench,mutants,coverage` at both levels
   of 1.0, and `--only lock,design,bench` on the 1.1 top's patched sources;
