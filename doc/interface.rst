@@ -420,8 +420,8 @@ or SLVERR (2) for an address outside the map (any of bits 11 to 6 set).
 A write accepted at the address of a read-only register (``ID``,
 ``STATUS``, ``HIST_DATA``, every ``STAT_WORDS`` and every ``STAT_MISSES``,
 type RO in the table below) changes nothing and answers SLVERR (2),
-whatever its byte strobes, none set included. This is the rule of release
-1.1. Release 1.0 ignored such a write in the same way but answered OKAY (0),
+whatever its byte strobes, none set included. This is the rule from release
+1.1 on, and release 2.0 keeps it. Release 1.0 ignored such a write in the same way but answered OKAY (0),
 so software could not tell the driver fault from a good write. A write to a
 read-write register answers OKAY whatever its strobes, as in 1.0.
 
