@@ -199,33 +199,22 @@ $(CHANNEL_VIEWS) &: $(BUILD)/edc_channel/stamps/abstract
 .PHONY: abstract-edc_channel
 abstract-edc_channel: $(CHANNEL_VIEWS)
 
-# The release whose top the own checks and the hand-off take: 1.1 is the
-# routed 1.0 top with ECO 1 (mk/eco.mk), and TOP_RELEASE=1.0 selects the
-# 1.0 layout. The partition is that of 1.0 in both.
-TOP_RELEASE ?= 1.1
-TOP_TESTS_1.0 := workload retries storm axi resets reset_sweep rck_late training saturation
-ifeq ($(TOP_RELEASE),1.0)
+# The top that the own checks and the hand-off take, and the release that
+# the hand-off manifest names. A past release is rebuilt from its own
+# commit (README).
+TOP_RELEASE := 2.0
 TOP_LAYOUT := $(BUILD)/edc_monitor
 TOP_RESULTS := $(edc_monitor_RESULTS)
 TOP_SOURCE := $(CURDIR)
-TOP_TESTS := $(TOP_TESTS_1.0)
+TOP_TESTS := workload retries storm axi resets reset_sweep rck_late training saturation \
+  read_only_writes record_hold core_reset_at_start
 TOP_CONFIG := signoff/edc_monitor.toml
 TOP_FINAL := final-edc_monitor
-else ifeq ($(TOP_RELEASE),1.1)
-TOP_LAYOUT := $(BUILD)/edc_monitor_eco1
-TOP_RESULTS := $(BUILD)/edc_monitor/results/asap7/edc_monitor/eco1
-TOP_SOURCE := $(CURDIR)/build/eco1/src
-TOP_TESTS := $(TOP_TESTS_1.0) read_only_writes record_hold core_reset_at_start
-TOP_CONFIG := signoff/edc_monitor_eco1.toml
-TOP_FINAL := final-eco
-else
-$(error TOP_RELEASE is 1.0 or 1.1, not $(TOP_RELEASE))
-endif
 export TOP_RELEASE
 
 # Hand-off views of each level: GDS, LEF, Liberty for each corner, netlist,
-# SPEF for each corner and the SDC of each mode. The top's are those of
-# TOP_RELEASE, and the manifest names that release.
+# SPEF for each corner and the SDC of each mode. The manifest names the
+# release.
 VIEWS := $(CURDIR)/build/views
 TOP_VIEWS := $(VIEWS)/edc_monitor
 
@@ -262,7 +251,7 @@ endef
 # The SDC of each mode is written with its figures resolved (make
 # handoff-sdc), after the PHY clock latency has been measured on the layout;
 # the manifest comes last and lists every file. The top's folder is emptied
-# first, and the manifest removed, so that no view of the other release
+# first, and the manifest removed, so that no view of an earlier build
 # stays behind.
 .PHONY: handoff handoff-edc_channel handoff-edc_monitor
 handoff:
@@ -285,24 +274,21 @@ handoff-edc_monitor: $(TOP_FINAL) $(TOP_ABSTRACT)/edc_monitor.lef
 ci-flow: check-edc_channel
 	$(call equivalence,edc_channel,$(edc_channel_DIR)/equivalence,$(edc_channel_DIR)/check/3_3_place_gp.v,$(edc_channel_DIR)/synth/stages,rck clk_core,$(addprefix $(CURDIR)/,$(RTL)),)
 
-# Whole sign-off: both levels rebuilt to GDS and the ECO applied, the
-# sign-off command on the partition, the 1.0 top and the ECO top, then our
-# own checks on the release's top. Every step runs, and the failed ones are
-# listed.
+# Whole sign-off: both levels rebuilt to GDS, the sign-off command on the
+# partition and the top, then our own checks. Every step runs, and the
+# failed ones are listed.
 OWN_CHECKS ?= scan-shift scan-shift-test reset-x reset-x-test clock-report clock-report-test \
   flat-timing flat-timing-test power-ir power-ir-test gate-sim gate-sim-test \
   handoff-sdc-check handoff-sdc-check-test handoff-check handoff-check-test
 SIGNOFF_FAILURES := $(CURDIR)/build/signoff_failures
 
-.PHONY: signoff signoff-edc_channel signoff-edc_monitor signoff-edc_monitor-eco1 own-checks
+.PHONY: signoff signoff-edc_channel signoff-edc_monitor own-checks
 signoff:
 	@mkdir -p build && rm -f $(SIGNOFF_FAILURES) && touch $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory signoff-edc_channel || echo signoff-edc_channel >> $(SIGNOFF_FAILURES)
-	$(MAKE) --no-print-directory signoff-edc_monitor TOP_RELEASE=1.0 || echo signoff-edc_monitor >> $(SIGNOFF_FAILURES)
-	$(MAKE) --no-print-directory signoff-edc_monitor-eco1 TOP_RELEASE=1.1 \
-	  || echo signoff-edc_monitor-eco1 >> $(SIGNOFF_FAILURES)
+	$(MAKE) --no-print-directory signoff-edc_monitor || echo signoff-edc_monitor >> $(SIGNOFF_FAILURES)
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check TOP_RELEASE=1.1 || echo $$check >> $(SIGNOFF_FAILURES); \
+	  $(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_FAILURES); \
 	done
 	@if [ -s $(SIGNOFF_FAILURES) ]; then echo "Failed steps:"; cat $(SIGNOFF_FAILURES); exit 1; fi
 	@echo "Every step passed or is open on signoff/pending"
@@ -310,11 +296,8 @@ signoff:
 signoff-edc_channel: handoff-edc_channel
 	signoff run signoff/edc_channel.toml --record
 signoff-edc_monitor:
-	$(MAKE) --no-print-directory handoff TOP_RELEASE=1.0
+	$(MAKE) --no-print-directory handoff
 	signoff run signoff/edc_monitor.toml --record
-signoff-edc_monitor-eco1:
-	$(MAKE) --no-print-directory handoff TOP_RELEASE=1.1
-	signoff run signoff/edc_monitor_eco1.toml --record
 own-checks:
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || exit 1; done
 

@@ -8,11 +8,10 @@ CI_DIR := $(CURDIR)/build/ci
 ci: ci-bench ci-flow ci-early ci-floorplan ci-crossings
 
 # Bench, design and lock at both levels, mutants with them, and coverage
-# since RTL freeze; lock, design and bench of the ECO's patched sources
-ci-bench: eco-source
+# since RTL freeze
+ci-bench:
 	signoff run signoff/edc_channel.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/edc_channel_bench
 	signoff run signoff/edc_monitor.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/edc_monitor_bench
-	signoff run signoff/edc_monitor_eco1.toml --only lock,design,bench --out $(CI_DIR)/edc_monitor_eco1_bench
 
 # The top is synthesized with the partition as a black box, since its views
 # come from the routed partition, which CI does not build.

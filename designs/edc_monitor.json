@@ -106,7 +106,10 @@
       "+test=reset_sweep",
       "+test=rck_late",
       "+test=training",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=read_only_writes",
+      "+test=record_hold",
+      "+test=core_reset_at_start"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,8 +1,15 @@
-# ECO 1 on the routed 1.0 top: the patched sources, their synthesis, the
-# cone copied into the routed database, and the finished layout beside the
-# 1.0 one. Each stage reruns when the content of its inputs changes.
+# An ECO on the routed top: the patched sources, their synthesis, the cone
+# copied into the routed database, and the finished layout beside the base
+# one. The ECO's folder eco/NAME holds its patches (*.patch, applied to a
+# copy of rtl/, tb/ and model/) and its settings (eco.tcl, see
+# flow/eco/cone.tcl). Run with make final-eco ECO=NAME. Each stage reruns
+# when the content of its inputs changes.
 
-ECO := eco1
+ECO ?=
+ifneq ($(ECO),)
+ifeq ($(wildcard eco/$(ECO)/eco.tcl),)
+$(error eco/$(ECO)/eco.tcl is missing)
+endif
 ECO_SRC := $(CURDIR)/build/$(ECO)/src
 ECO_LAYOUT := $(BUILD)/edc_monitor_$(ECO)
 ECO_RESULTS := $(BUILD)/edc_monitor/results/asap7/edc_monitor/$(ECO)
@@ -27,7 +34,7 @@ $(ECO_SRC)/rtl/edc_pkg.sv: $(ECO_LAYOUT)/stamps/source
 	cp -r rtl tb model $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
 
-# Synthesis of the patched RTL, as for 1.0
+# Synthesis of the patched RTL, as for the base
 $(ECO_LAYOUT)/stamps/synth: $(ECO_SRC)/rtl/edc_pkg.sv $(CHANNEL_VIEWS) FORCE
 	@$(STAMP) $@ $(ECO_RTL) $(edc_monitor_SDC) tools/synth.tcl $(CHANNEL_VIEWS)
 $(ECO_LAYOUT)/synth/net.v: $(ECO_LAYOUT)/stamps/synth
@@ -50,7 +57,7 @@ $(ECO_WORK)/cone.tcl: $(ECO_LAYOUT)/stamps/cone
 	  $(call pnr_script,flow/eco/cone.tcl) > $(ECO_WORK)/cone.log 2>&1) || (tail -5 $(ECO_WORK)/cone.log; exit 1)
 	grep -A40 "^ECO cone" $(ECO_WORK)/cone.log
 
-# Netlist, placement and incremental global route on the routed 1.0 top
+# Netlist, placement and incremental global route on the routed top
 $(ECO_LAYOUT)/stamps/apply: $(ECO_WORK)/cone.tcl $(ECO_BASE_ODB) FORCE
 	@$(STAMP) $@ $(ECO_WORK)/cone.tcl $(ECO_BASE_ODB) flow/eco/apply.tcl eco/$(ECO)/eco.tcl
 $(ECO_WORK)/7_3_eco_grt.odb: $(ECO_LAYOUT)/stamps/apply
@@ -101,3 +108,4 @@ $(ECO_LAYOUT)/edc_monitor_routed.png: $(ECO_LAYOUT)/final.gds flow/view.tcl
 eco-source: $(ECO_SRC)/rtl/edc_pkg.sv
 final-eco: $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/synth.v \
   $(ECO_LAYOUT)/timing_final.rpt $(ECO_LAYOUT)/edc_monitor_routed.png
+endif

@@ -1,6 +1,6 @@
 # Flat timing of the top with its four partitions, after routing
 # It reads the routed netlists and SPEF of the partition and of the
-# release's top (make final-edc_channel and $(TOP_FINAL)) and builds none of
+# top (make final-edc_channel and $(TOP_FINAL)) and builds none of
 # them.
 
 FLAT_DIR := $(CURDIR)/build/flat

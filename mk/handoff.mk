@@ -1,6 +1,5 @@
 # Hand-off views: trunk table, manifest, and checks of the views against the
-# layout that they were written from, the partition's and the top's of
-# TOP_RELEASE. They read the layout in build/flow and rebuild nothing there.
+# layout that they were written from. They read the layout in build/flow and rebuild nothing there.
 
 VIEW_CHECK_VIEWS := $(CURDIR)/build/views
 VIEW_CHECK_LAYOUT := $(CURDIR)/build/flow
@@ -161,7 +160,7 @@ timing_bad_input = mkdir -p $(VIEW_CHECK_TEST)/$(1)/timing; \
 # Manifest cases: the manifest checked as that of the other release, a view
 # edited after the manifest was written, and the top's LEF against a
 # changed copy standing in for its layout
-VIEW_CHECK_OTHER_RELEASE := $(if $(filter 1.0,$(TOP_RELEASE)),1.1,1.0)
+VIEW_CHECK_OTHER_RELEASE := 1.1
 VIEW_CHECK_CHANGED_ORIGINS := $(filter-out edc_monitor/edc_monitor.lef=%,$(HANDOFF_ORIGINS)) \
   edc_monitor/edc_monitor.lef=$(VIEW_CHECK_TEST)/top_pin_moved.lef
 

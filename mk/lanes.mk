@@ -6,15 +6,11 @@
 # edits in the work tree never mix in. The top's constraints still read the
 # PHY clock latency of the routed partition in build/flow, which was built at
 # the committed lane count.
-# A release whose sources are a patched copy (TOP_SOURCE) gets the patches of
-# its ECO folder as LANES_COMMIT holds them, so a patch that is not yet
-# committed is left out, and source.txt names the ones applied.
 LANES_DIR := $(CURDIR)/build/lanes
 LANES_COUNTS ?= 8 16 32
 LANES_COMMIT ?= HEAD
 LANES_TESTS ?= training workload storm
 LANES_FAILURES := $(LANES_DIR)/failures
-LANES_PATCHES := $(if $(filter $(CURDIR),$(TOP_SOURCE)),,eco/$(ECO))
 
 # $(call lanes_synth,LANES,TOP,SDC,BLACKBOXES)
 define lanes_synth
@@ -26,8 +22,7 @@ endef
 define lanes_count
 .PHONY: lanes-rtl-$(1) lanes-synth-edc_channel-$(1) lanes-synth-edc_monitor-$(1) lanes-bench-$(1)
 lanes-rtl-$(1):
-	scripts/lanes/prepare $(1) $(LANES_DIR)/$(1) --commit $(LANES_COMMIT) --tests "$(LANES_TESTS)" \
-	  $(addprefix --patches ,$(LANES_PATCHES))
+	scripts/lanes/prepare $(1) $(LANES_DIR)/$(1) --commit $(LANES_COMMIT) --tests "$(LANES_TESTS)"
 
 lanes-synth-edc_channel-$(1):
 	$(call lanes_synth,$(1),edc_channel,edc_channel_flow.sdc,)

@@ -41,8 +41,7 @@ HANDOFF_MODES := func shift
 HANDOFF_CHECK_CORNERS := SS FF
 
 # One session: $(call handoff_session,LEVEL,PROCESS,SDC,SETTINGS,LOG), with
-# LEVEL and PROCESS as shell words. The top is that of TOP_RELEASE, and the
-# partition's view at the top is that of the same corner.
+# LEVEL and PROCESS as shell words. The partition's view at the top is that of the same corner.
 handoff_session = LEVEL=$(1) PROCESS=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
   ODB=$$(test $(1) = edc_monitor && echo $(TOP_RESULTS) || echo $(edc_channel_RESULTS))/6_final.odb \
   SPEF=$$(test $(1) = edc_monitor && echo $(TOP_LAYOUT) || echo $(BUILD)/edc_channel)/spef/$(1)_$$(test $(2) = FF && echo fast || echo slow).spef \

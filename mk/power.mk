@@ -1,4 +1,4 @@
-# Power and static IR drop of the partition and of the release's top, from
+# Power and static IR drop of the partition and of the top, from
 # their routed layouts
 # These targets read the layouts as they stand in build/flow and build none:
 # run make final-edc_channel and $(TOP_FINAL) first.
@@ -28,7 +28,6 @@ power_vcd_check = $(if $(and $(wildcard $(POWER_VCD)),$(POWER_VCD_RELEASE)),\
 # make power-ir POWER_CORNER=SS POWER_BUILD=$PWD/build/pwr/ss.
 # CHIP_GRID_PITCH is cleared unless SETTINGS give it, because make exports a
 # value given on its command line to every run.
-# The top is that of TOP_RELEASE, with its layout and configuration.
 power_level_config = $(if $(filter edc_monitor,$(1)),$(TOP_CONFIG),signoff/$(1).toml)
 power_ir = mkdir -p $(2) && python3 scripts/power_config.py $(call power_level_config,$(1)) $(2)/config.tcl && \
   LEVEL=$(1) OUT=$(2) FLOW_BUILD=$(BUILD) POWER_CONFIG=$(2)/config.tcl \

@@ -1,6 +1,5 @@
 # Scan shift of every chain in the routed netlists, four-state reset runs of
-# the top, and the bad inputs that each check must reject. The top, its RTL
-# and the SRAM model are those of TOP_RELEASE.
+# the top, and the bad inputs that each check must reject.
 
 SCANSIM_DIR := $(CURDIR)/build/scansim
 SCANSIM_THREADS ?= 2

@@ -91,3 +91,8 @@ reason = "word addresses ignore address bits 1 and 0, and every writable registe
 [[fault]]
 patch = "tests/faults/divider_on_core_reset.patch"
 fails = "bench:run/test=resets"
+
+# Rule of release 1.1 undone: read-only writes answer OKAY again
+[[fault]]
+patch = "tests/faults/read_only_okay.patch"
+fails = "bench:run/test=read_only_writes"

@@ -269,6 +269,7 @@ module edc_monitor_tb;
   int reg_hit_limit = 8;
   int reg_alt_offset = 0;
   int reg_hist_index = 0;
+  logic [31:0] reg_status = 32'h0;
 
   // per-device PHY and traffic state
   longint cycle [4];
@@ -1098,6 +1099,15 @@ module edc_monitor_tb;
         fail($sformatf("write of 0x%03h answered %0d", addr, resp));
     endtask
 
+    task write_refused(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                       input string what);
+      logic [1:0] resp;
+      axi_write(addr, data, strb, resp);
+      if (resp != 2'b10)
+        fail($sformatf("%s: write of 0x%03h (%s) with wstrb %04b answered %0d, expected SLVERR (2)",
+                       what, addr, register_name(addr), strb, resp));
+    endtask
+
     task read_reg(input logic [11:0] addr, output logic [31:0] data);
       logic [1:0] resp;
       axi_read(addr, data, resp);
@@ -1389,6 +1399,7 @@ module edc_monitor_tb;
       reg_hit_limit = 8;
       reg_alt_offset = 0;
       reg_hist_index = 0;
+      reg_status = 32'h0;
       hist.clear();
       for (int d = 0; d < 4; d++) begin
         model[d].crossing_init();
@@ -1844,6 +1855,113 @@ module edc_monitor_tb;
       write_reg(REG_HIST_INDEX, 32'h0);
     endtask
 
+    // Record holds reaching lane 7. HIST_DATA reads at the full AXI rate on
+    // macro 0 hold the record links back, and clk_core at 990 ps makes the
+    // holds reach lane 7 of every device, so that its records of a window are
+    // still waiting when the next window ends. The clock stays faster than
+    // rck, so no hit entry is dropped. A held record keeps the bin of its own
+    // window, so every field of lane 7's pins reads its record's count or
+    // nothing. record_overload covers the upper lanes.
+    task record_hold();
+      logic [31:0] data;
+      logic [31:0] status;
+      int unsigned value [4][2][2][BINS];
+      int nominal_ps;
+      int first_record;
+      int windows;
+      int bin_count;
+      int dropped [4];
+      int reads;
+      nominal_ps = core_ps;
+      power_on();
+      wait_hist_idle(2000);
+      write_reg(REG_WINDOW, 32'd36);
+      for (int d = 0; d < 4; d++)
+        force_hits_bin[d] = 1;
+      traffic(1, 1000, 0);
+      first_record = records_made[0];
+      start_training();
+      wait_windows(2);
+      write_reg(REG_HIST_INDEX, 32'(hist_index(0, 0, 0, 0)));
+
+      // reads back to back from device 0 pin 0, on macro 0 for the first 128
+      core_ps = 990;
+      cfg_edge();
+      #100;
+      axi_drive.araddr = REG_HIST_DATA;
+      axi_drive.arvalid = 1'b1;
+      axi_drive.rready = 1'b1;
+      -> axi_update;
+      reads = 0;
+      while (cycle[0] < model[0].window_last_sample(40)) begin
+        cfg_edge();
+        if (snap_rvalid)
+          reads++;
+      end
+      #100;
+      axi_drive.arvalid = 1'b0;
+      -> axi_update;
+      do
+        cfg_edge();
+      while (!snap_arready);
+      #100;
+      axi_drive.rready = 1'b0;
+      -> axi_update;
+      core_ps = nominal_ps;
+      stop_training();
+      traffic(0, 1000, 0);
+      for (int d = 0; d < 4; d++)
+        force_hits_bin[d] = 0;
+      wait_core(300);
+
+      windows = (records_made[0] - first_record) / (2 * TRACKING_LANES);
+      bin_count = (windows + P - 1) / P;
+      if (windows < 30 || bin_count > BINS)
+        fail($sformatf("bench: %0d windows in the record hold", windows));
+      for (int d = 0; d < 4; d++)
+        for (int k = 0; k < 2; k++)
+          for (int t = 0; t < 2; t++) begin
+            write_reg(REG_HIST_INDEX, 32'(hist_index(d, 14 + k, t, 0)));
+            for (int b = 0; b < bin_count; b++) begin
+              read_reg(REG_HIST_DATA, data);
+              value[d][k][t][b] = data;
+            end
+          end
+      write_reg(REG_HIST_INDEX, 32'h0);
+
+      read_reg(REG_STATUS, status);
+      if (status[7:0] != 8'h0)
+        fail($sformatf("record hold: STATUS 0x%08h, hit entries dropped", status));
+      for (int d = 0; d < 4; d++) begin
+        dropped[d] = 0;
+        for (int w = 0; w < windows; w++) begin
+          int n;
+          int b;
+          bit kept [2];
+          n = lane_pin(7, w);
+          b = sweep_bin(w);
+          for (int t = 0; t < 2; t++) begin
+            kept[t] = value[d][n - 14][t][b] != 0;
+            if (kept[t] && value[d][n - 14][t][b] != hist.get(hist_index(d, n, t, b)))
+              fail($sformatf("record hold: device %0d window %0d pin %0d threshold %0d reads %0d, record count %0d",
+                             d, w, n, t, value[d][n - 14][t][b], hist.get(hist_index(d, n, t, b))));
+          end
+          if (kept[0] != kept[1])
+            fail($sformatf("record hold: device %0d lane 7 of window %0d kept its record of threshold %0d alone",
+                           d, w, kept[0] ? 0 : 1));
+          if (!kept[0] && !kept[1])
+            dropped[d]++;
+        end
+        if (dropped[d] > 0 && !status[8 + d])
+          fail($sformatf("record hold: %0d windows of lane 7 of device %0d dropped without record_drop", dropped[d], d));
+        // Without a drop at lane 7 the run has not reached what it is for.
+        if (dropped[d] == 0)
+          fail($sformatf("bench: no window of lane 7 of device %0d dropped in the record hold", d));
+      end
+      $display("record_hold: %0d HIST_DATA reads over %0d windows, lane 7 windows dropped %0d %0d %0d %0d, STATUS 0x%08h",
+               reads, windows, dropped[0], dropped[1], dropped[2], dropped[3], status);
+    endtask
+
     // A clk_core slower than rck overflows the hit FIFO of every device. The
     // training of this phase is not checked, only the hit_drop flags: set,
     // read as 0 while the core side sees the rck side in reset, and cleared
@@ -1929,6 +2047,7 @@ module edc_monitor_tb;
     task run_axi();
       logic [31:0] data;
       logic [1:0] resp;
+      logic [1:0] read_resp;
       int confirmed;
 
       // reset values, with the first access in the first clk_cfg cycle after reset
@@ -1972,11 +2091,11 @@ module edc_monitor_tb;
       expect_reg(REG_CONTROL, 32'h0, "CONTROL reserved bits");
 
       // read-only registers and addresses outside the map
-      write_reg(REG_ID, 32'h0);
+      write_refused(REG_ID, 32'h0, 4'hF, "axi");
       expect_reg(REG_ID, 32'h4544434D, "ID after a write");
-      write_reg(REG_STAT_BASE, 32'h1234);
+      write_refused(REG_STAT_BASE, 32'h1234, 4'hF, "axi");
       expect_reg(REG_STAT_BASE, 32'h0, "STAT_WORDS after a write");
-      write_reg(REG_STATUS, 32'hFFFFFFFF);
+      write_refused(REG_STATUS, 32'hFFFFFFFF, 4'hF, "axi");
       expect_status(32'h0, "STATUS after a write");
       for (int i = 0; i < 4; i++) begin
         logic [11:0] addr;
@@ -1991,9 +2110,13 @@ module edc_monitor_tb;
       expect_reg(REG_WINDOW, 32'h0000CC78, "after SLVERR writes");
 
       // read and write of one register in the same cycle
-      axi_same_cycle(REG_WINDOW, 32'h00000123);
+      axi_same_cycle(REG_WINDOW, 32'h00000123, resp, read_resp, data);
+      if (resp != 2'b00 || read_resp != 2'b00)
+        fail($sformatf("WINDOW write beside a read answered %0d, the read %0d, expected OKAY", resp, read_resp));
       expect_reg(REG_WINDOW, 32'h00000123, "after a write beside a read");
-      axi_same_cycle(REG_ALT_OFFSET, 32'h00000011);
+      axi_same_cycle(REG_ALT_OFFSET, 32'h00000011, resp, read_resp, data);
+      if (resp != 2'b00 || read_resp != 2'b00)
+        fail($sformatf("ALT_OFFSET write beside a read answered %0d, the read %0d, expected OKAY", resp, read_resp));
       axi_split_write(REG_HIT_LIMIT, 32'h00000009);
       expect_reg(REG_HIT_LIMIT, 32'h00000009, "write with W after AW");
       axi_slow_read(REG_ID);
@@ -2052,13 +2175,20 @@ module edc_monitor_tb;
       check_stats("axi");
     endtask
 
-    task axi_same_cycle(logic [11:0] addr, logic [31:0] data);
+    task axi_same_cycle(input logic [11:0] addr, input logic [31:0] data, output logic [1:0] write_resp,
+                        output logic [1:0] read_resp, output logic [31:0] read_data);
       logic [31:0] earlier;
+      int earlier_index;
       bit aw_done;
       bit w_done;
       bit ar_done;
       bit r_done;
+      earlier_index = reg_hist_index;
       read_reg(addr, earlier);
+      // The HIST_DATA read above moved the index on, so step it back to
+      // read the same field beside the write.
+      if (addr == REG_HIST_DATA)
+        write_reg(REG_HIST_INDEX, 32'(earlier_index));
       cfg_edge();
       #100;
       axi_drive.awaddr = addr;
@@ -2098,6 +2228,8 @@ module edc_monitor_tb;
         cfg_edge();
         if (snap_rvalid && !r_done) begin
           r_done = 1;
+          read_resp = snap_rresp;
+          read_data = snap_rdata;
           if (snap_rdata != earlier)
             fail($sformatf("read beside a write of 0x%03h returned 0x%08h, expected the old 0x%08h",
                            addr, snap_rdata, earlier));
@@ -2105,6 +2237,7 @@ module edc_monitor_tb;
         if (snap_bvalid)
           break;
       end while (1);
+      write_resp = snap_bresp;
       #100;
       axi_drive.bready = 0;
       -> axi_update;
@@ -2112,11 +2245,15 @@ module edc_monitor_tb;
         cfg_edge();
         if (snap_rvalid) begin
           r_done = 1;
+          read_resp = snap_rresp;
+          read_data = snap_rdata;
           if (snap_rdata != earlier)
             fail($sformatf("read beside a write of 0x%03h returned 0x%08h, expected the old 0x%08h",
                            addr, snap_rdata, earlier));
         end
       end
+      if (addr == REG_HIST_DATA && read_resp == 2'b00)
+        reg_hist_index = (reg_hist_index + 1) % 8192;
       #100;
       axi_drive.rready = 0;
       -> axi_update;
@@ -2179,6 +2316,76 @@ module edc_monitor_tb;
         fail("bvalid held after the response was taken");
     endtask
 
+    // W ahead of AW by lead clk_cfg cycles, or behind it for a negative lead.
+    // While its valid is low, each channel carries a decoy (another
+    // register's address, inverted data and strobes), so the block must take
+    // address, data and strobes at their own handshakes.
+    task axi_write_skewed(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                          input int lead, output logic [1:0] resp);
+      logic [11:0] decoy;
+      bit aw_done;
+      bit w_done;
+      int edges;
+      decoy = addr == REG_HIT_LIMIT ? REG_STATUS : REG_HIT_LIMIT;
+      cfg_edge();
+      #100;
+      axi_drive.awvalid = lead <= 0;
+      axi_drive.awaddr = axi_drive.awvalid ? addr : decoy;
+      axi_drive.wvalid = lead >= 0;
+      axi_drive.wdata = axi_drive.wvalid ? data : ~data;
+      axi_drive.wstrb = axi_drive.wvalid ? strb : ~strb;
+      axi_drive.bready = 1'b1;
+      -> axi_update;
+      aw_done = 0;
+      w_done = 0;
+      edges = 0;
+      while (!(aw_done && w_done)) begin
+        cfg_edge();
+        edges++;
+        if (snap_bvalid)
+          fail($sformatf("write of 0x%03h, %s: bvalid before both channels were accepted", addr, skew_name(lead)));
+        if (snap_awready && axi_drive.awvalid)
+          aw_done = 1;
+        if (snap_wready && axi_drive.wvalid)
+          w_done = 1;
+        #100;
+        axi_drive.awvalid = !aw_done && edges >= lead;
+        axi_drive.awaddr = axi_drive.awvalid ? addr : decoy;
+        axi_drive.wvalid = !w_done && edges >= -lead;
+        axi_drive.wdata = axi_drive.wvalid ? data : ~data;
+        axi_drive.wstrb = axi_drive.wvalid ? strb : ~strb;
+        -> axi_update;
+        if (edges > 40) begin
+          fail($sformatf("write of 0x%03h, %s: never accepted", addr, skew_name(lead)));
+          break;
+        end
+      end
+      note_write(addr, data, strb);
+      edges = 0;
+      do begin
+        cfg_edge();
+        edges++;
+      end while (!snap_bvalid && edges < 40);
+      if (!snap_bvalid)
+        fail($sformatf("write of 0x%03h, %s: no write response", addr, skew_name(lead)));
+      resp = snap_bresp;
+      #100;
+      axi_drive.bready = 1'b0;
+      -> axi_update;
+    endtask
+
+    function string skew_name(int lead);
+      if (lead == 1)
+        return "W 1 cycle ahead of AW";
+      if (lead > 1)
+        return $sformatf("W %0d cycles ahead of AW", lead);
+      if (lead == -1)
+        return "AW 1 cycle ahead of W";
+      if (lead < -1)
+        return $sformatf("AW %0d cycles ahead of W", -lead);
+      return "W with AW";
+    endfunction
+
     // R channel held with rready low
     task axi_slow_read(logic [11:0] addr);
       logic [31:0] first;
@@ -2231,6 +2438,252 @@ module edc_monitor_tb;
           fail($sformatf("read beside an update of index 0x%04h gave %0d, expected %0d or %0d",
                          index, data[15:0], earlier, hist.get(index)));
       end
+    endtask
+
+    function string register_name(logic [11:0] addr);
+      int word;
+      word = int'(addr[5:2]);
+      if (addr[11:6] != 6'd0)
+        return "outside the map";
+      case (word)
+        0: return "ID";
+        1: return "CONTROL";
+        2: return "STATUS";
+        3: return "WINDOW";
+        4: return "HIT_LIMIT";
+        5: return "ALT_OFFSET";
+        6: return "HIST_INDEX";
+        7: return "HIST_DATA";
+        default: ;
+      endcase
+      if (word % 2 == 1)
+        return $sformatf("STAT_MISSES%0d", (word - 8) / 2);
+      return $sformatf("STAT_WORDS%0d", (word - 8) / 2);
+    endfunction
+
+    function logic [31:0] expected_register(logic [11:0] addr);
+      int word;
+      word = int'(addr[5:2]);
+      case (word)
+        0: return 32'h4544434D;
+        1: return {31'b0, reg_track};
+        2: return reg_status;
+        3: return 32'(reg_window);
+        4: return 32'(reg_hit_limit);
+        5: return 32'(reg_alt_offset);
+        6: return 32'(reg_hist_index);
+        7: return 32'(hist.get(reg_hist_index));
+        default: return word[0] ? model[(word - 8) / 2].misses[31:0] : model[(word - 8) / 2].words[31:0];
+      endcase
+    endfunction
+
+    // implemented bits of a read-write register
+    function logic [31:0] field_mask(logic [11:0] addr);
+      case (addr)
+        REG_CONTROL: return 32'h1;
+        REG_ALT_OFFSET: return 32'h7F;
+        REG_HIST_INDEX: return 32'h1FFF;
+        default: return 32'hFFFF;
+      endcase
+    endfunction
+
+    task read_register(input logic [11:0] addr, output logic [31:0] value, input string what);
+      logic [31:0] expected;
+      expected = expected_register(addr);
+      read_reg(addr, value);
+      if (value !== expected)
+        fail($sformatf("%s: %s (0x%03h) reads 0x%08h, expected 0x%08h",
+                       what, register_name(addr), addr, value, expected));
+    endtask
+
+    // Every register against the bench's own copy. HIST_DATA goes last, and
+    // HIST_INDEX is written back after it, so that two reads of the map see
+    // the same index.
+    task read_registers(output logic [31:0] values [16], input string what);
+      int index;
+      for (int word = 0; word < 16; word++)
+        if (word != 7)
+          read_register(12'(4 * word), values[word], what);
+      index = reg_hist_index;
+      read_register(REG_HIST_DATA, values[7], what);
+      write_reg(REG_HIST_INDEX, 32'(index));
+    endtask
+
+    task compare_registers(logic [31:0] saved [16], logic [31:0] current [16], string what);
+      for (int word = 0; word < 16; word++)
+        if (current[word] !== saved[word])
+          fail($sformatf("%s: %s (0x%03h) changed from 0x%08h to 0x%08h",
+                         what, register_name(12'(4 * word)), 4 * word, saved[word], current[word]));
+    endtask
+
+    task run_read_only_writes();
+      logic [11:0] read_only [$];
+      logic [11:0] read_write [$];
+      logic [31:0] read_write_value [$];
+      logic [11:0] outside [$];
+      logic [31:0] saved [16];
+      logic [31:0] current [16];
+      logic [31:0] data;
+      logic [31:0] kept;
+      logic [1:0] write_resp;
+      logic [1:0] read_resp;
+      logic [11:0] strobed [$];
+      logic [31:0] mask;
+      logic [31:0] expected;
+      logic [3:0] word;
+      int index;
+      int writes;
+      int lead;
+      string orders [3];
+
+      orders = '{"W ahead of AW", "W with AW", "AW ahead of W"};
+      read_only = '{REG_ID, REG_STATUS, REG_HIST_DATA};
+      for (int d = 0; d < 4; d++) begin
+        read_only.push_back(REG_STAT_BASE + 12'(8 * d));
+        read_only.push_back(REG_STAT_BASE + 12'(8 * d + 4));
+      end
+      read_write = '{REG_CONTROL, REG_WINDOW, REG_HIT_LIMIT, REG_ALT_OFFSET, REG_HIST_INDEX};
+      strobed = '{REG_WINDOW, REG_HIT_LIMIT, REG_ALT_OFFSET, REG_HIST_INDEX};
+      outside = '{12'h040, 12'h05C, 12'h804, 12'hFFC};
+      writes = 0;
+
+      power_on();
+      wait_hist_idle(2000);
+
+      // Sticky hit_drop bits give STATUS something that a write could clear.
+      // The overflow leaves them on devices 0 and 2 and puts counts in the
+      // histogram that the model never saw, so a clear follows.
+      hit_overflow();
+      reg_status = 32'h5;
+      write_reg(REG_CONTROL, 32'h2);
+      wait_hist_idle(3000);
+      hist.clear();
+
+      // counters, histogram and settings away from reset
+      write_reg(REG_WINDOW, 32'd40);
+      write_reg(REG_HIT_LIMIT, 32'd12);
+      write_reg(REG_ALT_OFFSET, 32'h2A);
+      traffic(1, 950, 20);
+      start_training();
+      wait_windows(4);
+      stop_training();
+
+      // traffic held for stable counters
+      traffic(0, 1000, 0);
+      drain_retries(2000);
+      wait_core(300);
+      check_stats("read-only writes");
+
+      // The last nonzero field of device 0 has bits set in both bytes of
+      // HIST_INDEX, so that a write reaching either byte shows.
+      index = -1;
+      for (int k = 0; k < PINS * 2 * 32; k++)
+        if (hist.known(k) && hist.get(k) != 0)
+          index = k;
+      if (index < 0) begin
+        fail("bench: no nonzero histogram field of device 0 after the training");
+        index = 0;
+      end
+      write_reg(REG_HIST_INDEX, 32'(index));
+      read_registers(saved, "before the read-only writes");
+
+      // Read-only registers with every strobe pattern, W ahead of AW, with it
+      // and behind it. The lead varies from 1 to 3 cycles with the pattern.
+      for (int order = 0; order < 3; order++) begin
+        for (int i = 0; i < read_only.size(); i++) begin
+          word = read_only[i][5:2];
+          for (int strobe = 0; strobe < 16; strobe++) begin
+            lead = (1 - order) * (1 + strobe % 3);
+            axi_write_skewed(read_only[i], ~saved[word], 4'(strobe), lead, write_resp);
+            writes++;
+            if (write_resp != 2'b10)
+              fail($sformatf("write of 0x%03h (%s) with wstrb %04b, %s, answered %0d, expected SLVERR (2)",
+                             read_only[i], register_name(read_only[i]), 4'(strobe), skew_name(lead), write_resp));
+          end
+          read_reg(read_only[i], data);
+          if (data !== saved[word])
+            fail($sformatf("%s (0x%03h) reads 0x%08h after its writes with %s, expected 0x%08h",
+                           register_name(read_only[i]), read_only[i], data, orders[order], saved[word]));
+          if (read_only[i] == REG_HIST_DATA)
+            write_reg(REG_HIST_INDEX, 32'(index));
+        end
+        read_registers(current, $sformatf("after the read-only writes with %s", orders[order]));
+        compare_registers(saved, current, $sformatf("read-only writes with %s", orders[order]));
+      end
+
+      // byte offsets are ignored
+      for (int i = 0; i < read_only.size(); i++) begin
+        write_refused(read_only[i] | 12'h3, ~saved[read_only[i][5:2]], 4'b0101, "read-only write");
+        writes++;
+      end
+      read_registers(current, "after the read-only writes");
+      compare_registers(saved, current, "read-only writes");
+
+      // a read beside a write of the same read-only register
+      for (int i = 0; i < read_only.size(); i++) begin
+        word = read_only[i][5:2];
+        axi_same_cycle(read_only[i], ~saved[word], write_resp, read_resp, data);
+        writes++;
+        if (write_resp != 2'b10)
+          fail($sformatf("write of 0x%03h (%s) beside a read answered %0d, expected SLVERR (2)",
+                         read_only[i], register_name(read_only[i]), write_resp));
+        if (read_resp != 2'b00 || data !== saved[word])
+          fail($sformatf("read of 0x%03h (%s) beside a write answered %0d with 0x%08h, expected OKAY with 0x%08h",
+                         read_only[i], register_name(read_only[i]), read_resp, data, saved[word]));
+      end
+      expect_reg(REG_HIST_INDEX, 32'((index + 1) % 8192), "HIST_INDEX after a HIST_DATA read beside a write");
+      write_reg(REG_HIST_INDEX, 32'(index));
+      read_registers(current, "after the writes beside reads");
+      compare_registers(saved, current, "writes beside reads");
+
+      // Read-write registers take exactly the strobed bytes of their fields,
+      // in every order of AW and W, and answer OKAY.
+      for (int order = 0; order < 3; order++)
+        for (int i = 0; i < strobed.size(); i++)
+          for (int strobe = 0; strobe < 16; strobe++) begin
+            lead = (1 - order) * (2 - strobe % 2);
+            kept = expected_register(strobed[i]);
+            mask = {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
+            expected = ((~kept & mask) | (kept & ~mask)) & field_mask(strobed[i]);
+            axi_write_skewed(strobed[i], ~kept, 4'(strobe), lead, write_resp);
+            if (write_resp != 2'b00)
+              fail($sformatf("write of 0x%03h (%s) with wstrb %04b, %s, answered %0d, expected OKAY",
+                             strobed[i], register_name(strobed[i]), 4'(strobe), skew_name(lead), write_resp));
+            read_reg(strobed[i], data);
+            if (data !== expected)
+              fail($sformatf("%s (0x%03h) reads 0x%08h after 0x%08h was written over 0x%08h with wstrb %04b, %s, expected 0x%08h",
+                             register_name(strobed[i]), strobed[i], data, ~kept, kept, 4'(strobe), skew_name(lead), expected));
+          end
+
+      // read-write registers answer OKAY whatever the strobes
+      read_write_value = '{32'h0, 32'd48, 32'd16, 32'h15, 32'(hist_index(0, 5, 1, 2))};
+      for (int i = 0; i < read_write.size(); i++) begin
+        kept = expected_register(read_write[i]);
+        axi_write(read_write[i], ~kept, 4'h0, write_resp);
+        if (write_resp != 2'b00)
+          fail($sformatf("write of 0x%03h (%s) with wstrb 0000 answered %0d, expected OKAY",
+                         read_write[i], register_name(read_write[i]), write_resp));
+        expect_reg(read_write[i], kept, "read-write register after a write with no strobes");
+        axi_write(read_write[i], read_write_value[i], 4'hF, write_resp);
+        if (write_resp != 2'b00)
+          fail($sformatf("write of 0x%03h (%s) with wstrb 1111 answered %0d, expected OKAY",
+                         read_write[i], register_name(read_write[i]), write_resp));
+        expect_reg(read_write[i], read_write_value[i], "read-write register after a write");
+      end
+
+      // addresses outside the map, in every order of AW and W
+      for (int i = 0; i < outside.size(); i++)
+        for (int order = 0; order < 3; order++)
+          for (int strobe = 0; strobe < 16; strobe += 5) begin
+            lead = (1 - order) * (1 + i % 2);
+            axi_write_skewed(outside[i], 32'hFFFFFFFF, 4'(strobe), lead, write_resp);
+            if (write_resp != 2'b10)
+              fail($sformatf("write of 0x%03h (outside the map) with wstrb %04b, %s, answered %0d, expected SLVERR (2)",
+                             outside[i], 4'(strobe), skew_name(lead), write_resp));
+          end
+      read_registers(current, "after the writes outside the map");
+      $display("read_only_writes: %0d writes to %0d read-only registers; STATUS 0x%08h, HIST_DATA at 0x%04h %0d, STAT_WORDS0 %0d, STAT_MISSES0 %0d",
+               writes, read_only.size(), saved[2], index, saved[7], saved[8], saved[9]);
     endtask
 
     task run_resets();
@@ -2725,6 +3178,48 @@ module edc_monitor_tb;
       $display("resets: %0d fields confirmed after a core reset in training", confirmed);
     endtask
 
+    // Core reset right after training is enabled, at 0 to 3 core cycles
+    // after the write response. No rck side has pushed a sample yet and no
+    // code is waiting, so only the reset itself can open the partitions'
+    // tracking clock gates. The lanes must still return to the reset codes
+    // and send them again. CONTROL is cleared during the reset, so training
+    // does not start again after it.
+    task core_reset_at_start();
+      power_on();
+      wait_hist_idle(2000);
+      for (int k = 0; k < 4; k++) begin
+        move_codes(4);
+        start_training();
+        wait_core(k);
+        #37;
+        drive_core_reset(1'b0);
+        core_reset_begin();
+        write_reg(REG_CONTROL, 32'h0);
+        wait_core(24);
+        #37;
+        drive_core_reset(1'b1);
+        for (int d = 0; d < 4; d++) begin
+          model[d].stop(cycle[d]);
+          take_model_output(d);
+          model[d].core_reset();
+          session_open[d] = 0;
+          code_reset_entries(d, cycle[d], cycle[d] + 70);
+        end
+        hist.clear();
+        wait_core(6);
+        prev_offer_valid = 0;
+        wait_core(4);
+        core_zone_open = 0;
+        wait_rck(0, 100);
+        for (int d = 0; d < 4; d++)
+          if (moved_pins(d) != 0)
+            fail($sformatf("device %0d: %0d pins off the reset codes after a core reset at offset %0d from the training start",
+                           d, moved_pins(d), k));
+        wait_hist_idle(3000);
+      end
+      expect_status(32'h0, "after the core resets at training start");
+    endtask
+
     // A core reset cancels the alternate code of a retry whose return is
     // still out, so phy_alt_valid falls once the rck side sees the reset and
     // stays low. A cancelled burst comes back without phy_tap_retry, so the
@@ -3129,10 +3624,13 @@ module edc_monitor_tb;
       "retries": env.run_retries();
       "storm": env.run_storm();
       "axi": env.run_axi();
+      "read_only_writes": env.run_read_only_writes();
       "resets": env.run_resets();
       "reset_sweep": env.run_reset_sweep();
       "rck_late": env.run_rck_late();
       "training": env.run_training();
+      "record_hold": env.record_hold();
+      "core_reset_at_start": env.core_reset_at_start();
       "saturation": env.run_saturation();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
