@@ -30,7 +30,7 @@ $(1)_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 $(1)_FLOORPLAN_INPUTS := flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) flow/scan_insert.tcl \
   flow/pin_util.tcl
 $(1)_PLACE_INPUTS := flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) flow/scan_stitch.tcl \
-  flow/scan_enable_check.tcl
+  flow/scan_enable_check.tcl flow/spare_cells.tcl
 $(1)_CTS_INPUTS := flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) flow/cts_pre.tcl flow/cts_post.tcl
 $(1)_ROUTE_INPUTS := flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl)
 $(1)_REPORT = RESULTS=$$($(1)_RESULTS) SDC=$(CURDIR)/$$($(1)_SDC) EXTRA_LIBS="$(6)" \
@@ -279,7 +279,8 @@ ci-flow: check-edc_channel
 # failed ones are listed.
 OWN_CHECKS ?= scan-shift scan-shift-test reset-x reset-x-test clock-report clock-report-test \
   flat-timing flat-timing-test power-ir power-ir-test gate-sim gate-sim-test \
-  handoff-sdc-check handoff-sdc-check-test handoff-check handoff-check-test
+  handoff-sdc-check handoff-sdc-check-test handoff-check handoff-check-test \
+  spare-check spare-check-test
 SIGNOFF_FAILURES := $(CURDIR)/build/signoff_failures
 
 .PHONY: signoff signoff-edc_channel signoff-edc_monitor own-checks

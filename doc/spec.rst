@@ -399,6 +399,74 @@ running every cycle (estimate), so nothing is added while the workload keeps
 it busy, and the analysis checks each SRAM's power against 1.5 mW and adds
 only what is missing.
 
+Spare cells
+-----------
+
+From release 2.0 each level holds clusters of spare cells, so that a later
+fix can be made in metal alone. A cluster holds, at regular Vt unless
+named:
+
+.. table:: Spare cluster contents
+
+   ============================ ========= ========= =============================
+   Cell                         Partition Top       Why
+   ============================ ========= ========= =============================
+   NAND2x1, NOR2x1              4 each    4 each    any small function
+   AOI21x1, OAI21x1             2 each    2 each    gating an enable or a term
+   AOI22x1, OAI22x1             2 each    2 each    two-way selects
+   INVx1                        4         4         polarity, and with AO22 a mux
+   AO22x1                       2         2         the kit has no MUX2 cell
+   XOR2x1                       2                   CRC trees, Gray counters
+   AO32x1                                 2         register enables, read selects
+   SDFHx1 (LVT)                 2         2         the design's own scan flop
+   TIELOx1 (LVT)                6         6         ties, 12 inputs at most each
+   ============================ ========= ========= =============================
+
+The gate kinds follow the cells that synthesis uses most. The kit has no
+2:1 mux, which synthesis builds from AO22 and AO32 with an inverter, so the
+two MUX2 become AO22. In the partition XOR2 and XNOR2 are about 9% of the
+gates after synthesis (CRC trees and Gray counters) and get two of their own;
+at the top AO32 is the commonest gate (21%, register enables and the read
+selects) and gets two.
+
+Every input is tied low through a tie cell of its cluster, so a metal-only
+change reconnects a spare by cutting the tie wire and joining its own;
+outputs stay open. Gates and ties are ``dont_touch``, so repair and the
+router keep them. The flops are free for the tree builder and take the
+clock of the flops around them: in the partition ``rck``, ``clk_core``
+behind the regional gate, or the ungated ``clk_core`` of the north band; at
+the top ``clk_core``, behind the histogram gate in the SRAM band. D, SI and
+SE are tied low. Spare flops sit on no scan chain: the chains are stitched
+by location before the spares exist, a flop that holds no function adds a
+shift cycle and tests nothing, and a fix that puts a spare flop to use can
+join it to the chain beside it in the same metal change.
+
+Reach
+~~~~~
+
+A metal-only change wires a spare into a path, which adds the wire from the
+source to the spare and from the spare to the load, about twice the
+distance to the cluster. At the slow corner an x1 gate drives about
+6.4 kOhm (the NAND2x1 table: 6.4 ps per fF), so each micron of wire at
+0.173 fF costs 1.1 ps, and each micron of distance 2.2 ps. The change may
+spend at most 50 ps on that wire: less than the top's worst setup slack at
+the slow corner in release 1.1 (+67.7 ps), so that even the worst path of
+the block takes a spare's wire, and about two gate delays (a NAND2x1 with a
+light load takes 25 to 30 ps). That gives a reach of 22 um.
+
+Clusters stand on a staggered grid: rows of centres on the core's edges and
+evenly between them, at most 17 um apart, centres twice that apart in a row,
+every other row shifted by half of that, so no point is more than 17 um
+(Manhattan) from a centre. A cluster's cells spread about 2 um round its
+centre, and legalization moves cells by a micron or so, which keeps every
+cell within the 22 um reach. Centres over a macro move to the nearest cell
+or drop out, and any cell left out of reach gets a cluster of its own. The
+spare check measures the greatest distance from any standard cell to the
+nearest spare of each kind on the routed level and fails beyond 22 um.
+
+Spares are not counted in the size figures, which are cells after
+synthesis; the README gives their count and area.
+
 Scan
 ----
 

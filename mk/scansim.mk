@@ -43,6 +43,7 @@ scan-shift-test:
 	@$(call scan_case,se_tied,edc_channel,--channel-netlist,$(SCANSIM_CHANNEL_NETLIST),FAIL .[0-9]+ bits compared)
 	@$(call scan_case,out_sync,edc_channel,--channel-netlist,$(SCANSIM_CHANNEL_NETLIST),driven by synchronizer first stage)
 	@$(call scan_case,si_tied,edc_monitor,--top-netlist,$(SCANSIM_TOP_NETLIST),edc_monitor chain [0-9]+: net .* reaches nothing)
+	@$(call scan_case,spare_si,edc_channel,--channel-netlist,$(SCANSIM_CHANNEL_NETLIST),spare flop spare[0-9]+_SDFH_[0-9]+ has SI not tied low)
 	@$(SCANSIM_RUN) scripts/scan_shift --level edc_channel --trace-only --scan-exclude '*_reset*.*' \
 	  --out $(SCANSIM_DIR)/scan_test/exclude --expect-fail 'matches no SCAN_EXCLUDE pattern' \
 	  > $(SCANSIM_DIR)/scan_test/exclude.log 2>&1; \

@@ -57,6 +57,23 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/edc_channel/clock_gate.tcl
 export TNS_END_PERCENT = 100
 export POST_RESIZE_TCL = $(FLOW_DIR)/scan_enable_check.tcl
 
+# Spare cells
+# Clusters after global placement (flow/spare_cells.tcl), within 22 um of
+# every cell (the reach that a metal-only change affords; "Spare cells" in
+# the physical plan). A centre's own cells spread about 2 um round it, so
+# the grid covers 17 um. The partition's logic leans on XOR2 for its CRC
+# trees and Gray counters, so its clusters add two of them.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spare_cells.tcl
+export SPARE_CELLS = NAND2x1_ASAP7_75t_R 4 NOR2x1_ASAP7_75t_R 4 AOI21x1_ASAP7_75t_R 2 \
+  OAI21x1_ASAP7_75t_R 2 AOI22x1_ASAP7_75t_R 2 OAI22x1_ASAP7_75t_R 2 INVx1_ASAP7_75t_R 4 \
+  AO22x1_ASAP7_75t_R 2 XOR2x1_ASAP7_75t_R 2 SDFHx1_ASAP7_75t_L 2
+export SPARE_PITCH = 17
+export SPARE_REACH = 22
+export SPARE_TIE = TIELOx1_ASAP7_75t_L
+export SPARE_TIE_LOAD = 12
+export SPARE_CLOCK_ROOTS = rck clk_core
+export SPARE_REGIONAL_GATES = u_core_gate.u_icg
+
 # Clock tree
 # Timing is repaired after the SDC is read again on the built tree, at both
 # corners. The hold margin covers the 4 to 6 ps that flat timing across the
@@ -66,3 +83,7 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 20
+# Repair aims 20 ps past zero at setup too: with the spare clusters the
+# first 2.0 run left the retry_issued port path at +4.6 ps in the flow's
+# own report, against +19.5 ps signed off in 1.1.
+export SETUP_SLACK_MARGIN = 20

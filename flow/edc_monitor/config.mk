@@ -63,6 +63,21 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/edc_monitor/clock_gates.tcl
 export TNS_END_PERCENT = 100
 export POST_RESIZE_TCL = $(FLOW_DIR)/scan_enable_check.tcl
 
+# Spare cells
+# As in the partition (flow/spare_cells.tcl, "Spare cells" in the physical
+# plan), on clk_core alone. The top's logic leans on AO32 for its register
+# enables and read selects, so its clusters add two of them.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spare_cells.tcl
+export SPARE_CELLS = NAND2x1_ASAP7_75t_R 4 NOR2x1_ASAP7_75t_R 4 AOI21x1_ASAP7_75t_R 2 \
+  OAI21x1_ASAP7_75t_R 2 AOI22x1_ASAP7_75t_R 2 OAI22x1_ASAP7_75t_R 2 INVx1_ASAP7_75t_R 4 \
+  AO22x1_ASAP7_75t_R 2 AO32x1_ASAP7_75t_R 2 SDFHx1_ASAP7_75t_L 2
+export SPARE_PITCH = 17
+export SPARE_REACH = 22
+export SPARE_TIE = TIELOx1_ASAP7_75t_L
+export SPARE_TIE_LOAD = 12
+export SPARE_CLOCK_ROOTS = clk_core
+export SPARE_REGIONAL_GATES = u_clock_control.u_hist_gate.u_icg
+
 # Clock tree
 # The trunk, the gates at the hub and the delay chain are built by script,
 # and the tree builder adds only the trees behind the gates and the tap.
@@ -76,3 +91,8 @@ export CLOCK_BRANCH_DELAY_CELLS = tap 2 u_clock_control.u_cfg_gate.u_icg 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/edc_monitor/cts_post.tcl
 export HOLD_SLACK_MARGIN = 20
+# Repair aims 20 ps past zero at setup too: with the spare clusters the
+# first 2.0 run left the scan_en path into u_channel3 at +3.4 ps and the
+# scheduler port paths at +20.5 ps in the flow's own report, against
+# +67.7 ps signed off in 1.1.
+export SETUP_SLACK_MARGIN = 20

@@ -8,6 +8,7 @@ FAULT is one of:
   se_tied   the SE pin of the 500th scan flop is tied low
   out_sync  the cell that drives scan_out[7] takes the output of a
             synchronizer's first stage in place of the chain's last flop
+  spare_si  the first spare flop's SI takes the SI net of the 100th scan flop
 """
 
 import re
@@ -54,6 +55,11 @@ def main():
         stage_net = pin_net(stage.group(1), "QN")
         start, end = driver.span(2)
         text = text[:start] + stage_net + text[end:]
+    elif fault == "spare_si":
+        spares = [m for m in flops if re.match(r"SDFH\w+\s+spare[0-9]+_SDFH_", m.group(1))]
+        if not spares:
+            sys.exit(f"{source} has no spare flop")
+        edits[spares[0]] = set_pin(spares[0].group(2), "SI", pin_net(flops[100].group(2), "SI"))
     else:
         sys.exit(f"unknown fault {fault}")
 

@@ -1,0 +1,50 @@
+# Spare cell clusters of both routed levels, and the test of the check on bad
+# copies of the partition made in memory
+# Neither target builds the layout. Each router session runs on one thread.
+
+SPARE_DIR := $(CURDIR)/build/spare
+SPARE_TEST_DIR := $(SPARE_DIR)/test
+SPARE_LEVELS := edc_channel edc_monitor
+
+# A layout setting as the level's flow sees it: $(call spare_setting,LEVEL,NAME)
+spare_setting = $$($(MAKE) -s --no-print-directory -f flow/$(1)/config.mk \
+  --eval 'spare-setting: ; @echo "$$($(2))"' spare-setting)
+spare_inputs = LEVEL=$(1) SPARE_CELLS="$(call spare_setting,$(1),SPARE_CELLS)" \
+  SPARE_REACH="$(call spare_setting,$(1),SPARE_REACH)"
+
+# One level: $(call spare_check,LEVEL)
+# The top's database carries the partition's abstract as a master of its
+# own, so no LEF is read.
+spare_check = $(call spare_inputs,$(1)) ODB=$($(1)_RESULTS)/6_final.odb OUT=$(SPARE_DIR)/$(1).rpt \
+  $(call pnr_script,scripts/spare_check.tcl) > $(SPARE_DIR)/$(1).log 2>&1
+
+.PHONY: spare-check spare-check-test
+spare-check: override THREADS = 1
+spare-check:
+	mkdir -p $(SPARE_DIR)
+	rm -f $(foreach level,$(SPARE_LEVELS),$(SPARE_DIR)/$(level).rpt)
+	@status=0; \
+	$(call spare_check,edc_channel) || status=1; \
+	$(call spare_check,edc_monitor) || status=1; \
+	for level in $(SPARE_LEVELS); do \
+	  echo "spare-check: $$level"; \
+	  if [ -s $(SPARE_DIR)/$$level.rpt ]; then \
+	    sed -n '/^Totals/,/^Faults/{/^Faults/!p}' $(SPARE_DIR)/$$level.rpt | grep -v '^left out'; \
+	    tail -1 $(SPARE_DIR)/$$level.rpt; \
+	  else \
+	    tail -5 $(SPARE_DIR)/$$level.log; \
+	  fi; \
+	done; \
+	exit $$status
+
+# The good database is the routed partition, and each bad copy is an edit
+# of it in memory that is undone before the next.
+spare-check-test: override THREADS = 1
+spare-check-test:
+	rm -rf $(SPARE_TEST_DIR)
+	mkdir -p $(SPARE_TEST_DIR)
+	@$(call spare_inputs,edc_channel) ODB=$(edc_channel_RESULTS)/6_final.odb OUT_DIR=$(SPARE_TEST_DIR) \
+	  $(call pnr_script,tests/cases/spare_bad_inputs.tcl) > $(SPARE_TEST_DIR)/test.log 2>&1; \
+	status=$$?; \
+	grep -E '^(spare-check-test|FAIL|PASS)' $(SPARE_TEST_DIR)/test.log || tail -5 $(SPARE_TEST_DIR)/test.log; \
+	test $$status = 0 && tail -1 $(SPARE_TEST_DIR)/test.log | grep -qx PASS

@@ -1,0 +1,119 @@
+# Bad inputs for the spare check, each made in memory on a good database
+# and undone before the next
+set spare_check_library 1
+source [file dirname [info script]]/../../scripts/spare_check.tcl
+
+foreach name {ODB LEVEL SPARE_CELLS SPARE_REACH OUT_DIR} {
+  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+    puts "FAIL: $name is not set"
+    exit 2
+  }
+}
+if {![file readable $::env(ODB)]} {
+  puts "FAIL: cannot read $::env(ODB)"
+  exit 2
+}
+file mkdir $::env(OUT_DIR)
+read_db $::env(ODB)
+set block [ord::get_db_block]
+
+set misses 0
+proc run_case {name expected change} {
+  odb::dbDatabase_beginEco $::block
+  uplevel #0 $change
+  odb::dbDatabase_endEco $::block
+  set started [clock milliseconds]
+  set verdict [spare_check $::block $::env(LEVEL) $::env(SPARE_CELLS) $::env(SPARE_REACH) \
+    $::env(OUT_DIR)/$name.rpt "$::env(ODB), case $name made in memory"]
+  set seconds [expr {([clock milliseconds] - $started) / 1000.0}]
+  odb::dbDatabase_undoEco $::block
+  if {[regexp $expected $verdict]} {
+    puts "spare-check-test: $name gives, as it must ($seconds s): $verdict"
+  } else {
+    puts "spare-check-test: $name gives '$verdict', not '$expected'"
+    incr ::misses
+  }
+}
+
+proc spare_instances {pattern} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# The flow marks spare cells and their tie nets dont_touch, which the
+# database enforces on every edit.
+proc release {inst} {
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 0
+    }
+  }
+}
+
+set gate_kind ""
+foreach {master number} $::env(SPARE_CELLS) {
+  set kind [kind_of_master $master]
+  if {$kind ni $spare_flop_kinds && $gate_kind eq ""} {
+    set gate_kind $kind
+    set gate_count $number
+  }
+}
+
+# Cases
+run_case good {^PASS$} {}
+
+# Clusters west of the core's middle taken out, with their ties
+run_case west_half_removed {^FAIL: reach exceeds SPARE_REACH \(\d+\)$} {
+  set core [$block getCoreArea]
+  set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+  set gone {}
+  foreach inst [spare_instances {^spare\d{3}_[A-Z0-9]+_\d+$}] {
+    regexp {^spare(\d{3})_} [$inst getName] -> index
+    dict lappend sums $index [lindex [centre $inst] 0]
+  }
+  dict for {index xs} $sums {
+    if {[tcl::mathop::+ {*}$xs] / [llength $xs] < $middle} {
+      lappend gone $index
+    }
+  }
+  foreach inst [spare_instances {^spare\d{3}_}] {
+    regexp {^spare(\d{3})_} [$inst getName] -> index
+    if {$index in $gone} {
+      release $inst
+      odb::dbInst_destroy $inst
+    }
+  }
+  puts "spare-check-test: west_half_removed takes out [llength $gone] of [dict size $sums] clusters"
+}
+
+# One gate input off its tie
+run_case input_untied {^FAIL: spare inputs not tied in their own cluster \(1\)$} {
+  set inst [lindex [spare_instances "^spare\\d{3}_${gate_kind}_0\$"] 0]
+  set iterm [lindex [signal_inputs $inst] end]
+  release $inst
+  $iterm disconnect
+  $inst setDoNotTouch 1
+  puts "spare-check-test: input_untied disconnects [$inst getName]/[[$iterm getMTerm] getName]"
+}
+
+# A cluster one gate short
+run_case gate_missing {^FAIL: cluster contents differ from SPARE_CELLS \(1\)$} {
+  set inst [lindex [spare_instances "^spare\\d{3}_${gate_kind}_[expr {$gate_count - 1}]\$"] end]
+  puts "spare-check-test: gate_missing takes out [$inst getName]"
+  release $inst
+  odb::dbInst_destroy $inst
+}
+
+run_case good_after_undo {^PASS$} {}
+
+if {$misses} {
+  puts "FAIL: $misses of 5 cases did not give the verdict they must"
+  exit 1
+}
+puts "PASS"
