@@ -435,7 +435,15 @@ outputs stay open. Gates and ties are ``dont_touch``, so repair and the
 router keep them. The flops are free for the tree builder and take the
 clock of the flops around them: in the partition ``rck``, ``clk_core``
 behind the regional gate, or the ungated ``clk_core`` of the north band; at
-the top ``clk_core``, behind the histogram gate in the SRAM band. D, SI and
+the top ``clk_core``, behind the histogram gate where the flops around them
+are. At the top many clusters stand where no register is within the grid's
+17 um (the PHY strip, the SRAM band's empty rows, the die's ends). On the
+tap's tree those flops stretched it across the die and took the top's
+insertion from 332 to 436 ps, so the trunk gives them a branch of their
+own from the end of the hub's delay chain, which the tree builder builds
+like the others. Their arrival is not balanced with the registers' and
+counts in no skew figure; a change that puts one to use moves its clock
+pin onto the leaf beside its new logic in the same metal change. D, SI and
 SE are tied low. Spare flops sit on no scan chain: the chains are stitched
 by location before the spares exist, a flop that holds no function adds a
 shift cycle and tests nothing, and a fix that puts a spare flop to use can

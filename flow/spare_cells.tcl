@@ -14,12 +14,15 @@
 # builder, with D, SI and SE tied, on the clock of the flops around them:
 # behind a regional gate (SPARE_REGIONAL_GATES) where most of them are, on
 # their root port's net otherwise. Only roots in SPARE_CLOCK_ROOTS count.
+# With SPARE_REMOTE_DISTANCE, a cluster with no flop that near is marked
+# remote (property spare_clock on its flops) on the first root's net.
 #
 # Cells are placed FIRM on free sites found by query (rows less fixed and
 # firm cells and blockages), nearest the centre first, so legalization
 # moves the design's cells around them.
 #
-# Names: spareNNN_KIND_i for the cells, spareNNN_tieJ for ties and their nets.
+# Names: spareNNN_KIND_i for the cells, spareNNN_tieJ for the ties and
+# spareNNN_loJ for their nets (a netlist cannot give a cell and a net one name).
 
 # The flow sources this inside a procedure, so the stage keeps its state
 # in a namespace of its own.
@@ -118,13 +121,24 @@ namespace eval spare {
     lappend flop_clocks [concat [spare_center $flop] [list $root $regional]]
   }
 
-  # Clock net for a cluster's flops at x, y: the vote of the nearest flops
+  # Clock net for a cluster's flops at x, y: the vote of the nearest flops.
+  # With SPARE_REMOTE_DISTANCE set, only flops that near vote, and a cluster
+  # with none gets its first root's net and is marked remote, for the clock
+  # tree stage to put on a branch of its own.
+  set remote_distance [expr {[info exists ::env(SPARE_REMOTE_DISTANCE)]
+    ? [ord::microns_to_dbu $::env(SPARE_REMOTE_DISTANCE)] : ""}]
   proc spare_clock_net {x y} {
-    variable flop_clocks; variable block
+    variable flop_clocks; variable block; variable remote_distance; variable clock_roots
     set near {}
     foreach entry $flop_clocks {
       lassign $entry fx fy root regional
-      lappend near [list [expr {abs($fx - $x) + abs($fy - $y)}] $root $regional]
+      set d [expr {abs($fx - $x) + abs($fy - $y)}]
+      if {$remote_distance eq "" || $d <= $remote_distance} {
+        lappend near [list $d $root $regional]
+      }
+    }
+    if {[llength $near] == 0} {
+      return [list [[$block findBTerm [lindex $clock_roots 0]] getNet] remote]
     }
     set near [lrange [lsort -integer -index 0 $near] 0 15]
     set votes {}
@@ -141,9 +155,9 @@ namespace eval spare {
     }
     lassign $best root regional
     if {$regional ne ""} {
-      return [[[$block findInst $regional] findITerm GCLK] getNet]
+      return [list [[[$block findInst $regional] findITerm GCLK] getNet] near]
     }
-    return [[$block findBTerm $root] getNet]
+    return [list [[$block findBTerm $root] getNet] near]
   }
 
   # Blocked spans of each row: fixed and firm cells, blockages
@@ -423,7 +437,7 @@ namespace eval spare {
   foreach center $kept {
     lassign $center x y origin
     set name [format spare%03d $index]
-    set clock_net [spare_clock_net $x $y]
+    lassign [spare_clock_net $x $y] clock_net reach
     set ties {}
     set tie_net "NULL"
     set tie_pins $tie_load
@@ -440,11 +454,14 @@ namespace eval spare {
           }
           if {[$mterm getName] eq "CLK"} {
             $iterm connect $clock_net
+            if {$reach eq "remote"} {
+              odb::dbStringProperty_create $inst spare_clock remote
+            }
             continue
           }
           if {$tie_pins >= $tie_load} {
             set tie [odb::dbInst_create $block $tie_master ${name}_tie[llength $ties]]
-            set tie_net [odb::dbNet_create $block ${name}_tie[llength $ties]]
+            set tie_net [odb::dbNet_create $block ${name}_lo[llength $ties]]
             [$tie findITerm L] connect $tie_net
             $tie setDoNotTouch 1
             lappend ties $tie
@@ -469,7 +486,7 @@ namespace eval spare {
       set area [expr {$area + [ord::dbu_to_microns [[$inst getMaster] getWidth]] * [ord::dbu_to_microns [[$inst getMaster] getHeight]]}]
       incr made
     }
-    dict incr clock_counts [$clock_net getName]
+    dict incr clock_counts "[$clock_net getName] ($reach)"
     puts $report [format "%-8s %-5s %9.2f %9.2f  %s" $name $origin [ord::dbu_to_microns $x] \
       [ord::dbu_to_microns $y] [$clock_net getName]]
     incr index

@@ -18,6 +18,8 @@ ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
 ECO_RTL := $(ECO_SRC)/rtl/edc_pkg.sv $(filter-out $(ECO_SRC)/rtl/edc_pkg.sv,$(addprefix $(ECO_SRC)/,$(sort $(wildcard rtl/*.sv))))
 ECO_ENV := ECO_SETTINGS=$(CURDIR)/eco/$(ECO)/eco.tcl ECO_DIR=$(ECO_WORK) PLATFORM_DIR=$(PLATFORM_DIR)
 ECO_BASE_ODB := $(edc_monitor_RESULTS)/6_final.odb
+# The routed top's database comes with its GDS, which the level's rules build.
+$(ECO_BASE_ODB): $(edc_monitor_RESULTS)/6_final.gds
 # $(call eco_timed,STEP,COMMAND): runs COMMAND and appends its wall time
 eco_timed = start=$$(date +%s); $(2); status=$$?; \
   echo "$(1)	$$(( $$(date +%s) - start ))" >> $(ECO_WORK)/times.tsv; test $$status = 0

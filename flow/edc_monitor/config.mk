@@ -32,11 +32,12 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* \
   DFFHQx4_* DFFLQx4_* DHLx* DLLx*
 
 # Floorplan
-# The die is sized at 52% with the partitions and SRAMs counted as cells.
-# Macros, their keep-outs and the pins are placed by script.
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 0.168
-export CORE_MARGIN = 1.0
+# The die was sized at 52% with the partitions and SRAMs counted as cells,
+# and is held at that outline from release 2.0 on: sized afresh from the
+# 2.0 netlist it came out 0.06 um narrower and 0.01 um lower, which moved
+# every pin. Macros, their keep-outs and the pins are placed by script.
+export DIE_AREA = 0 0 671.15 114.417
+export CORE_AREA = 1.026 1.08 670.14 113.4
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/edc_monitor/floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/edc_monitor/pins.tcl
 export PDN_TCL = $(FLOW_DIR)/edc_monitor/pdn.tcl
@@ -77,6 +78,12 @@ export SPARE_TIE = TIELOx1_ASAP7_75t_L
 export SPARE_TIE_LOAD = 12
 export SPARE_CLOCK_ROOTS = clk_core
 export SPARE_REGIONAL_GATES = u_clock_control.u_hist_gate.u_icg
+# A cluster with no register within the grid's 17 um (in the PHY strip, the
+# SRAM band's empty rows) keeps its flops off the registers' trees: the
+# trunk gives them a branch of their own (flow/edc_monitor/clock_trunk.tcl).
+# On the tap's tree they took the top's insertion from 332 to 436 ps in
+# the first 2.0 run.
+export SPARE_REMOTE_DISTANCE = 17
 
 # Clock tree
 # The trunk, the gates at the hub and the delay chain are built by script,
