@@ -133,10 +133,13 @@ proc has_loads {net} {
   return 0
 }
 set removed {}
+# A net can come round twice (two removed gates share it), so destroyed
+# nets are remembered.
+set destroyed [dict create]
 while {[llength $dead_nets] > 0} {
   set net [lindex $dead_nets 0]
   set dead_nets [lrange $dead_nets 1 end]
-  if {[has_loads $net]} {
+  if {[dict exists $destroyed $net] || [has_loads $net]} {
     continue
   }
   set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
@@ -169,6 +172,7 @@ while {[llength $dead_nets] > 0} {
   }
   if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
     dict unset changed_nets [$net getName]
+    dict set destroyed $net 1
     odb::dbNet_destroy $net
   }
 }
