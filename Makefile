@@ -28,7 +28,7 @@ $(1)_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.v \
   -o $(BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.sdc
 $(1)_FLOORPLAN_INPUTS := flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) flow/scan_insert.tcl \
-  flow/pin_util.tcl
+  flow/pin_util.tcl tools/pdn_rail_ends.tcl
 $(1)_PLACE_INPUTS := flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) flow/scan_stitch.tcl \
   flow/scan_enable_check.tcl flow/spare_cells.tcl
 $(1)_CTS_INPUTS := flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) flow/cts_pre.tcl flow/cts_post.tcl

@@ -107,8 +107,9 @@ proc check_annotation {} {
   set missing {}
   foreach name [dict get $listed unannotated] {
     set net [get_nets -quiet -of_objects [get_pins $name]]
-    if {[llength $net] == 0 || ([llength [get_pins -quiet -of_objects $net]] == 1
-                                && [llength [get_ports -quiet -of_objects $net]] == 0)} {
+    # An output left open (a spare gate's) has no net: the query gives NULL.
+    if {$net in {"" NULL} || ([llength [get_pins -quiet -of_objects $net]] == 1
+                              && [llength [get_ports -quiet -of_objects $net]] == 0)} {
       incr unloaded
     } else {
       lappend missing $name

@@ -87,3 +87,6 @@ export HOLD_SLACK_MARGIN = 20
 # first 2.0 run left the retry_issued port path at +4.6 ps in the flow's
 # own report, against +19.5 ps signed off in 1.1.
 export SETUP_SLACK_MARGIN = 20
+# Repair may not remove buffers: at that margin it took the input buffer
+# off rck_rst_n after the tree, and sign-off wants one at every port.
+export SKIP_BUFFER_REMOVAL = 1

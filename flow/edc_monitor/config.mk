@@ -41,6 +41,9 @@ export CORE_AREA = 1.026 1.08 670.14 113.4
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/edc_monitor/floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/edc_monitor/pins.tcl
 export PDN_TCL = $(FLOW_DIR)/edc_monitor/pdn.tcl
+# The grid is built again with the rail ends beside the SRAMs fed, since
+# the worst drop sat on clock buffers in those one-sided rails (tools/).
+export POST_PDN_TCL = $(PROJECT_DIR)/tools/pdn_rail_ends.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 0.5
 export MIN_ROUTING_LAYER = M2
