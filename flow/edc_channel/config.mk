@@ -55,6 +55,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY_LB_ADDON = 0.10
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/edc_channel/clock_gate.tcl
 export TNS_END_PERCENT = 100
+# Inputs that the port buffering passes by get a buffer before repair
+# (flow/port_buffers.tcl); in the partition, rck_rst_n was one.
+export PRE_RESIZE_TCL = $(FLOW_DIR)/port_buffers.tcl
+export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
 export POST_RESIZE_TCL = $(FLOW_DIR)/scan_enable_check.tcl
 
 # Spare cells
@@ -87,6 +91,6 @@ export HOLD_SLACK_MARGIN = 20
 # first 2.0 run left the retry_issued port path at +4.6 ps in the flow's
 # own report, against +19.5 ps signed off in 1.1.
 export SETUP_SLACK_MARGIN = 20
-# Repair may not remove buffers: at that margin it took the input buffer
-# off rck_rst_n after the tree, and sign-off wants one at every port.
+# Repair may not remove buffers: at that margin it took a repair buffer off
+# rck_rst_n after the tree, which left the port bare.
 export SKIP_BUFFER_REMOVAL = 1

@@ -65,6 +65,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.75
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/edc_monitor/clock_gates.tcl
 export TNS_END_PERCENT = 100
+# Inputs that the port buffering passes by get a buffer before repair
+# (flow/port_buffers.tcl); in the partition, rck_rst_n was one.
+export PRE_RESIZE_TCL = $(FLOW_DIR)/port_buffers.tcl
+export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
 export POST_RESIZE_TCL = $(FLOW_DIR)/scan_enable_check.tcl
 
 # Spare cells
