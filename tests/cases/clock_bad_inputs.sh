@@ -15,12 +15,12 @@ awk -v net=clk_trunk_west_out -v factor=3 -f "$cases/clock_spef_scale.awk" \
   "$top/spef/edc_monitor_slow.spef" > "$out/slow_branch_slow.spef"
 ln -sf "$top/spef/edc_monitor_fast.spef" "$out/slow_branch_fast.spef"
 
-# late_enable: the histogram gate's enable net with 200 times its resistance
+# late_enable: the histogram gate's enable net with 2000 times its resistance
 # and capacitance, at the slow corner
 enable=$(grep -A4 'u_clock_control\.u_hist_gate\.u_icg ' "$top_netlist" \
   | grep -o '\.ENA([^)]*)' | head -1 | sed 's/^\.ENA(\(.*\))$/\1/')
 test -n "$enable"
-awk -v net="$enable" -v factor=200 -f "$cases/clock_spef_scale.awk" \
+awk -v net="$enable" -v factor=2000 -f "$cases/clock_spef_scale.awk" \
   "$top/spef/edc_monitor_slow.spef" > "$out/late_enable_slow.spef"
 ln -sf "$top/spef/edc_monitor_fast.spef" "$out/late_enable_fast.spef"
 
