@@ -12,61 +12,85 @@ behaviour", sizes, clocking and budgets in "Specification and physical
 plan".
 
 Every figure names the run that made it (see "Runs"), in a Source column or
-in brackets, so that it can be refreshed from the final run. All of them
-come from the layout of the clean sign-off run of commit ``8ec3ca3``: the
-partition's sign-off (run S9), the top's sign-off (run S10) and our own
-checks on that layout (run C2). The clean run of release 1.1 (runs S13, S15 and
-C4, record "Clean sign-off of release 1.1") gave the same figures on the
-1.1 top, apart from the top's worst hold (+15.3 ps in S15 against +15.5 ps)
-and the few that "Release 1.1" names.
+in brackets, so that it can be refreshed from the final run. Release 2.0's
+figures come from the clean sign-off run of commit ``a39c20c``: the
+partition's sign-off (run S16), the top's (run S17) and our own checks on
+that layout (run C5). A table or line that still names runs S9, S10, C2 or G2
+gives a figure of 1.0 and 1.1 that was not refreshed on 2.0: the pins and
+outline are unchanged, but delays, currents and drops of the new layout
+differ from them (see "Release 2.0" and record "Clean sign-off of release
+2.0").
 
-Release 1.1
+Release 2.0
 -----------
 
-Release 1.1 changes one rule of the AXI4-Lite registers. A write accepted
-at a read-only register (``ID``, ``STATUS``, ``HIST_DATA``, every
-``STAT_WORDS`` and ``STAT_MISSES``) now answers SLVERR (2) where 1.0
-answered OKAY, and still changes nothing ("Interface and behaviour",
-section "AXI4-Lite registers"). Reads, out-of-map accesses and every other
-port behave as in 1.0, so a driver that never writes a read-only register
-sees no difference.
+Release 2.0 is a new base layout of both levels with the function of
+release 1.1: a write accepted at a read-only register (``ID``, ``STATUS``,
+``HIST_DATA``, every ``STAT_WORDS`` and ``STAT_MISSES``) answers SLVERR (2)
+and changes nothing ("Interface and behaviour", section "AXI4-Lite
+registers"), as in 1.1 and unlike 1.0. Both levels hold spare cells for
+later metal-only fixes. For the chip, view by view against 1.1 (compared
+file by file, record "Clean sign-off of release 2.0"):
 
-The change was made as an ECO on the routed 1.0 top: 34 cells were added
-in the north band beside the AXI registers, two gates were removed and 68
-nets were rerouted. Ports, pins, outline, placement of every other cell and
-the clock tree are those of 1.0 (record "ECO 1"). For the chip this means:
-
-.. table::
+.. table:: Views of 2.0 against 1.1
 
    ======================= ======================================================
-   View                    In 1.1
+   View                    In 2.0
    ======================= ======================================================
-   ``edc_monitor`` GDS,    New. The outline, pins, supply straps and blockages
-   netlist, SPEF           are unchanged, and the LEF written from the ECO
-                           layout is identical to 1.0's.
-   ``edc_monitor`` Liberty New, written from the ECO layout. Its tables
-                           differ from 1.0's by small amounts on most pins
-                           (one slew index moves from 1.1995 to 1.2032 ps);
-                           they were not compared arc by arc.
-   ``edc_monitor`` SDC     Unchanged in content; the PHY clock latency is that
-                           of the 1.0 clock tree, which the ECO kept.
-   ``edc_channel`` views   Those of 1.0, unchanged.
+   LEF, both levels        Identical to 1.1: outline (671.150 x 114.417 um and
+                           152.331 x 52.105 um), every signal pin's name,
+                           direction, layer and rectangle, the supply pins
+                           (M7 x 62 and M5 x 32 per net) and the blockages.
+   Liberty, both levels,   The same pins and arcs. Values move with the new
+   each corner             layout: at 20 ps transitions and 11.52 fF, setup and
+                           hold arcs by up to +69 / -81 ps at the top (slow
+                           corner, AXI inputs) and +39 / -53 ps in the
+                           partition; clock-to-output by up to +146 ps on
+                           ``sched_retry_sequence`` and -129 ps on the
+                           partition's ``scan_out[0]``. The top's ``clk_core``
+                           maximum clock-tree path is 433.1 ps (319.4 in 1.1),
+                           set by the remote spare flops; the minimum is
+                           273.9 ps. Area grows with the spares (top 31,334.7
+                           against 30,542.1 um2). Every arc's budget is met in
+                           sign-off (S16, S17).
+   Netlist and SPEF        New, with the spare cells and ties (``spare*``); the
+                           port lists are identical. Cells: partition 35,294,
+                           top 33,454 (1.1: 35,433 and 28,714).
+   GDS                     New, same top cell and bounding box.
+   SDC, each mode          The same constraints; only the measured figures
+                           move: the PHY clock latency per device (SS 140.3,
+                           TT 103.9, FF 84.5 ps against 145.2, 107.6, 87.4)
+                           and the reference registers of each clock.
+   Supplies                The same pins; inside, short M5 straps feed the
+                           rail ends beside the SRAMs and partitions ("Supply
+                           grid").
    ======================= ======================================================
 
-``make handoff`` builds the views of 1.1. ``make handoff TOP_RELEASE=1.0``
-builds those of 1.0 from the same checkout, and the manifest names the
-release it holds.
+Spare cells stand in clusters on a 17 um grid over every row of both
+levels, so that every cell has each kind of spare within 22 um; the
+contents and the derivation are in "Specification and physical plan",
+section "Spare cells". Their names are ``spareNNN_KIND_i`` (``NNN`` the
+cluster) with ties ``spareNNN_tieJ`` driving nets ``spareNNN_loJ``; each
+level's report (``make spare-check``, ``build/spare/LEVEL.rpt``) lists
+every cluster's place and contents. Spare inputs are tied low, outputs
+open, gates and ties ``dont_touch``. At the top, spare flops with no
+register within 17 um hang on a clock branch of their own
+(``clk_trunk_spare``) whose arrival is not balanced with the registers'; a
+fix that uses one moves its clock pin onto a nearby leaf.
+
+Release 1.1 (commit ``ef68003``) was the routed 1.0 top with ECO 1; its
+views were those of 1.0 but for the top's GDS, netlist, SPEF and Liberty.
 
 Running an ECO
 --------------
 
 An ECO lives in ``eco/NAME/``: patches to the RTL, model and bench, applied
 in name order to a copy under ``build/NAME/src``, and ``eco.tcl``, which
-names the registers whose next state changes and their data pins. The 1.0
-sources stay untouched, so 1.0 still builds as it was. ``make final-eco``
-then runs the stage of ``mk/eco.mk`` on the routed 1.0 top:
+names the registers whose next state changes and their data pins. The
+sources of the release stay untouched. ``make final-eco ECO=NAME`` then runs
+the stage of ``mk/eco.mk`` on the routed 2.0 top:
 
-#. Synthesis of the patched RTL with the 1.0 synthesis script.
+#. Synthesis of the patched RTL with the release's synthesis script.
 #. ``flow/eco/cone.tcl`` reads that netlist and writes the fan-in cone of
    the named registers, back to registers, macros and ports, as Tcl lists.
 #. ``flow/eco/apply.tcl`` reads the routed database, starts an incremental
@@ -79,17 +103,20 @@ then runs the stage of ``mk/eco.mk`` on the routed 1.0 top:
 #. ``flow/eco/route.tcl`` runs the detailed router and antenna repair, and
    ``flow/eco/finish.tcl`` refills the gaps and joins the supply pins.
 #. The flow's own final report and GDS merge run as the flow variant
-   ``NAME``, and the stage's timing report and SPEF come out as for 1.0.
+   ``NAME``, and the stage's timing report and SPEF come out as for the
+   base.
 
 Each step writes a database under ``build/flow/edc_monitor_NAME/work``, with
-a report of cells added and removed, nets rerouted and step times. The
-sign-off configuration of an ECO is a copy of the top's with the patched
-sources, a ``[frozen]`` table that starts from the routed 1.0 DEF, every
-removed gate under ``except``, goals on ``cells_added``, ``cells_removed``
-and ``nets_rerouted`` taken from the cone sizes that ``cone.log`` prints,
-and a fault that undoes the RTL change in the patched copy. For a second
-ECO, start ``apply.tcl`` from the latest release's final database instead
-of 1.0's (``ECO_BASE_ODB`` in ``mk/eco.mk``).
+a report of cells added and removed, nets rerouted and step times. This
+stage adds cells in the base layers; a metal-only ECO that rewires the
+spare cells instead is not written yet. The sign-off configuration of an
+ECO is a copy of the top's with the patched sources, a ``[frozen]`` table
+that starts from the routed 2.0 DEF, every removed gate under ``except``,
+goals on ``cells_added``, ``cells_removed`` and ``nets_rerouted`` taken
+from the cone sizes that ``cone.log`` prints, and a fault that undoes the
+RTL change in the patched copy (release 1.1's ``signoff/edc_monitor_eco1.toml``
+at ``ef68003`` is an example). A smoke run on 2.0 (run E2) added 15 cells,
+removed 4 and rerouted 44 nets with no violation in 123 s.
 
 Views
 -----
@@ -193,14 +220,18 @@ at x = 3.026 + 10.8 k um (k = 0 to 61), all running from y = 1.071 to
    M7     north-south 0.544       10.8        The block's supply pins.
    ====== =========== =========== =========== ===========================================
 
-Each SRAM has a grid of its own, M5 straps at 2.16 um pitch that join its M4
+From release 2.0, short M5 straps also feed the ends of the M1 and M2
+rails that run more than half a pitch past their last strap, beside the
+SRAMs' and the partitions' keep-outs; without them those rail ends were fed
+from one side, and the clock buffers placed there set the worst drop
+(record "Release 2.0 base", run I1). Each SRAM has a grid of its own, M5 straps at 2.16 um pitch that join its M4
 supply pins to the M6 straps. M8 and M9 are left to the chip. The chip grid
 joins the block with M8 straps running east to west across the M7 pins, with
 a V7 via at every crossing of a strap and a pin of its own net. The LEF
 blocks M1 to M7 over the whole outline, so the chip's signals cross the
 block on M8 and M9 only.
 
-The sign-off IR drop of the top (run S10) and ``make power-ir`` (run C2)
+The sign-off IR drop of the top (run S17) and ``make power-ir`` (run C5)
 feed every M7 pin shape of the block along its whole length, which is the
 sign-off command's default when no power sources are given. Both figures
 therefore assume that the chip grid reaches each of the 62 VDD and 62 VSS
@@ -217,8 +248,8 @@ net. The chip grid's own resistance is left out.
    ============================ ================ ===================================== ======
    Sources                      Worst VDD / VSS  Worst pin (x, y in um)                Source
    ============================ ================ ===================================== ======
-   Every M7 pin shape,          0.828% / 0.557%  ``clkbuf_1_4__f_clk_trunk_tap_out``   C2
-   2,604 sources per net                         (402.84, 80.19)
+   Every M7 pin shape,          0.497% / 0.509%  ``clk_trunk_tap``                     C5
+   2,604 sources per net                         (338.53, 85.05)
    M8 pairs at 30 um pitch,     1.245% / 1.109%  ``clkbuf_leaf_18__03800_``            G2
    VDD from y = 24 um,                           (322.65, 108.81)
    186 crossings with 62 pin
@@ -264,7 +295,7 @@ clock-tree path of the Liberty views, from the port to the registers, at
 20 ps input transition. The chip should balance its own trees against these
 figures.
 
-.. table:: Insertion delay from the port in ps, min to max, rising edge (Liberty views, run S10)
+.. table:: Insertion delay from the port in ps, min to max, rising edge (Liberty views of 1.0 and 1.1, run S10; for 2.0 see "Release 2.0")
 
    ============ ================= ================= =================
    Clock        Slow              Typical           Fast
@@ -276,19 +307,20 @@ figures.
 Flat, with the 5% derates of the constraints, the slow corner gives these
 figures:
 
-.. table:: Clock tree at the slow corner in ps (``make clock-report``, run C2)
+.. table:: Clock tree at the slow corner in ps (``make clock-report``, run C5)
 
    ============================================== ====== ========
    Figure                                         Limit  Measured
    ============================================== ====== ========
-   ``clk_core`` insertion, latest flop or SRAM    595    331.6
-   ``clk_core`` skew, overall                     100    65.1
-   ``clk_core`` skew, worst partition             80     61.1
-   ``clk_cfg`` insertion                          420    333.1
-   ``clk_cfg`` skew to its 632 ``clk_core``       80     66.2
+   ``clk_core`` insertion, latest flop or SRAM    595    361.4
+   ``clk_core`` insertion, remote spare flops     595    446.6
+   ``clk_core`` skew, overall (registers)         100    93.0
+   ``clk_core`` skew, worst partition             80     56.9
+   ``clk_cfg`` insertion                          420    352.5
+   ``clk_cfg`` skew to its 632 ``clk_core``       80     62.1
    partners
-   ``rck`` insertion from the partition's pin     350    162.7
-   ``rck`` skew, worst device                     80     35.7
+   ``rck`` insertion from the partition's pin     350    157.0
+   ``rck`` skew, worst device                     80     32.3
    ============================================== ====== ========
 
 The block makes ``clk_cfg`` itself as every second ``clk_core`` pulse, so
@@ -341,7 +373,8 @@ drives none of the enables, and ``scan_en`` opens every gate.
 
 The slow figures are those of the trunk report in the views, and the fast
 ones come from the clock checks' fast report. Of the ``clk_core`` flops,
-82.9% are behind a regional gate (run C2). In ``shift`` every clock root
+81.2% are behind a regional gate in 2.0, the spare flops counted (run C5;
+82.9% in 1.1). In ``shift`` every clock root
 takes the 100 MHz scan clock.
 
 Resets
@@ -449,16 +482,19 @@ of activity.
    Activity              Partition     Top cells   SRAMs    Block      Top drop      Source
                          (each)                                        VDD / VSS
    ===================== ============= =========== ======== ========== ============= ===========
-   Sustained workload    12.3 mW       --          --       57.6 mW    0.738% /      S9, S10
-   of the testbench                                                    0.487%
-   Clocks at full rate,  15.91 mW      9.32 mW     24.0 mW  96.96 mW   0.828% /      C2
-   data 0.09 a cycle                                                   0.557%
+   Sustained workload    12.6 mW       --          --       60.1 mW    0.32% /       S16, S17
+   of the testbench                                                    0.40%
+   Clocks at full rate,  16.18 mW      11.31 mW    24.0 mW  100.02 mW  0.497% /      C5
+   data 0.09 a cycle                                                   0.509%
    ===================== ============= =========== ======== ========== ============= ===========
 
 The default activity runs gated branches at full rate, so it gives 29% more
 power in the partition than the workload. Each SRAM counts with its own
-figure of about 3.0 mW, above the 1.5 mW floor of the analysis. The
-partition's own drop on the workload is 0.397% on VSS and 0.264% on VDD
+figure of about 3.0 mW, above the 1.5 mW floor of the analysis. In 1.1
+the top dropped 0.738% / 0.487% on the workload and 0.828% / 0.557% on
+the default activity, before the rail ends beside the SRAMs were fed. The
+partition's own drop on the workload is 0.50% in 2.0 (run S16); in 1.1 it
+was 0.397% on VSS and 0.264% on VDD
 (run S9). The drops of the two levels add at the partition's cells, and the
 limit is 3% per rail, 1.5% in each level. Both top drops in the table are
 fed from every M7 pin shape (see "Supply grid"). Power in ``shift`` was not
@@ -475,7 +511,8 @@ Known limits
   of the crossing initialization's echo flop is high from time 0 while
   ``rck`` is stopped. The echo flop starts at 1 and, being two-state, sees
   no edge that would clear it. Silicon clears on the level. All nine tests
-  pass four-state on both netlists with ``make gate-sim`` (run C2).
+  pass four-state on both netlists with ``make gate-sim``; in 2.0 all twelve
+  tests pass (run C5).
 * The SRAM timing comes from the kit's typical-only ``fakeram_256x64`` model
   with a 10% derate, so every timing figure through an SRAM and the SRAM
   power are estimates. The kit has no layout of the SRAM, so the GDS keeps it

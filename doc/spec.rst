@@ -467,10 +467,14 @@ evenly between them, at most 17 um apart, centres twice that apart in a row,
 every other row shifted by half of that, so no point is more than 17 um
 (Manhattan) from a centre. A cluster's cells spread about 2 um round its
 centre, and legalization moves cells by a micron or so, which keeps every
-cell within the 22 um reach. Centres over a macro move to the nearest cell
-or drop out, and any cell left out of reach gets a cluster of its own. The
-spare check measures the greatest distance from any standard cell to the
-nearest spare of each kind on the routed level and fails beyond 22 um.
+cell within the 22 um reach. Coverage is judged on points along every row,
+not on the placed cells alone, since repair and the tree add cells later,
+even in rows that placement left empty. Centres over a macro drop out, and
+where rows are left out of reach, further clusters go where each covers
+the most of them. The spare check measures the greatest distance from any
+standard cell to the nearest spare of each kind on the routed level and
+fails beyond 22 um; release 2.0 measures 17.82 um in the partition and
+18.36 um at the top, with 22 and 145 clusters (run C5).
 
 Spares are not counted in the size figures, which are cells after
 synthesis; the README gives their count and area.
