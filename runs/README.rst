@@ -46,6 +46,20 @@ S15 top 1.1    b08c273      sign-off OPEN   +67.7    0     +15.3 --       0     
 C4  both 1.1   b08c273      own checks      +49.6    0     +13.9 --       --    --            `signoff-5.rst`
 G3  top 1.1    b08c273      IR estimate     --       --    --    --       --    --            `signoff-5.rst`
 Q4  top 1.1    0be7db0      release FAIL    +67.7    0     +15.3 --       0     75,155        `release-1.rst`
+D1  both 2.0   54ff595+     routed, GDS     +4.6     0     --    --       --    7,507         `base-2.rst`
+D2  both 2.0   54ff595+     routed, GDS     as D1    --    --    --       --    7,507         `base-2.rst`
+D3  both 2.0   7032de3      routed, GDS     +30.6    0     +10.2 --       --    7,507         `base-2.rst`
+D4  top 2.0    7032de3+     routed, GDS     n/r      --    --    --       --    75,155        `base-2.rst`
+D5  both 2.0   7505e45      routed, GDS     +30.6    0     +10.2 --       --    7,507         `base-2.rst`
+E2  top 2.0    7463086+     ECO smoke, GDS  +52.9    0     n/r   --       0     75,155        `base-2.rst`
+I1  top 2.0    7032de3      IR trace        --       --    --    --       --    --            `base-2.rst`
+D6  both 2.0   a39c20c      sign-off, part  +30.1    0     +11.2 --       --    7,507         `base-2.rst`
+S16 partition  a39c20c      sign-off PASS   +30.1    0     +11.2 --       0     7,507         `signoff-6.rst`
+S17 top        a39c20c      sign-off OPEN   +45.5    0     +17.9 --       0     75,155        `signoff-6.rst`
+C5  both       a39c20c      own checks      +42.4    0     +16.3 --       --    --            `signoff-6.rst`
+I2  top        a39c20c      IR trace        --       --    --    --       --    --            `base-2.rst`
+Q5  partition  e77a9e8      release PASS    +30.1    0     +11.2 --       0     7,507         `release-1.rst`
+Q6  top        e77a9e8      release FAIL    +45.5    0     +17.9 --       0     75,155        `release-1.rst`
 === ========== ============ =============== ======== ===== ===== ======== ===== ============= ==================
 
 "--" means the stage that gives the figure was not reached; "n/r" means the
@@ -58,3 +72,9 @@ layout of S9 and S10, and Q3 fails only on the open gate-level row.
 E1 is the ECO stage of release 1.1 on the routed 1.0 top, built in the
 clean clone of S13 to S15; S15 and Q4 judge its layout, and Q4 fails only
 on the open gate-level row. G3 gives IR drop only.
+D runs are the development runs of release 2.0 in the working folder
+(``+`` marks uncommitted changes on that commit); their figures are the
+flow's own report, or the sign-off command's partial runs where the record
+says so, and are not sign-off figures. E2 is a smoke run of the ECO stage
+on the 2.0 top, and I1 and I2 the traces of the top's IR drop (I2 on
+S17's output).

@@ -87,6 +87,44 @@ hang), one set aside by rule. The survivors are 1, 2 and 5, and control
 102 and 104. The record check compared the run with the ECO top's rows of
 ``runs/signoff.csv`` for the first time and passed.
 
+Q5, partition of release 2.0
+----------------------------
+
+Q5 ran ``signoff run signoff/edc_channel.toml --release`` at ``e77a9e8``,
+in the clean clone of runs S16 and S17, on the layout of S16::
+
+  PASS  mutants      2 of 2 items passed, 874 s
+  PASS  faults       11 of 11 items passed, 250 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS edc_channel: 28 passed; not applicable: lock, frozen, macros,
+    antenna, rebuilt, levels
+
+Mutants by the partition's own bench alone: 26 of 30 (86.7%, at least 85%)
+and control 18 of 20 (90%, at least 70%); survivors 9, 14, 18 and 26, and
+control 97 and 103, as in Q2. The record check compared the run with the
+rows that S16 wrote and passed.
+
+Q6, top of release 2.0
+----------------------
+
+Q6 ran ``signoff run signoff/edc_monitor.toml --release`` at ``e77a9e8``,
+in the same clone, on the layout of S17::
+
+  FAIL  gatesim      22 of 24 items passed
+        fail synth/test=rck_late: fails from seed2: ... [66341] device 0: retry
+          request with sequence 238 and no outstanding miss
+        fail final/test=rck_late: (the same line)
+  PASS  drc          3 of 3 items passed, 2298 s
+  PASS  faults       2 of 2 items passed, 134 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF FAIL edc_monitor (not signed off): 29 passed; failed: gatesim;
+    not applicable: lock, frozen, antenna, rebuilt
+
+As in Q3 and Q4, the open ``tool:`` row of the gate-level simulation fails
+the release run, on the same seed and line; every other check passed.
+Mutants: 27 of 30 (90%) and control 18 of 20 (90%); survivors 1, 2 and 5,
+and control 102 and 104. It ran beside a CI run, which slowed its DRC.
+
 Not run
 -------
 
