@@ -59,6 +59,11 @@ export TNS_END_PERCENT = 100
 # (flow/port_buffers.tcl); in the partition, rck_rst_n was one.
 export PRE_RESIZE_TCL = $(FLOW_DIR)/port_buffers.tcl
 export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
+# and input buffers farther than 20 um from their pins move beside them, so
+# that the hand-off view's lumped pin capacitance holds no long wire (in 2.0,
+# scan inputs' buffers stood up to 97 um off, and the view read their hold
+# 7.4 ps optimistic; the phy bus's stand within 17 um and read 0.2 ps).
+export PORT_BUFFER_REACH = 20
 export POST_RESIZE_TCL = $(FLOW_DIR)/scan_enable_check.tcl
 
 # Spare cells
