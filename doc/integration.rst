@@ -13,13 +13,13 @@ plan".
 
 Every figure names the run that made it (see "Runs"), in a Source column or
 in brackets, so that it can be refreshed from the final run. Release 2.0's
-figures come from the clean sign-off run of commit ``a39c20c``: the
-partition's sign-off (run S16), the top's (run S17) and our own checks on
-that layout (run C5). A table or line that still names runs S9, S10, C2 or G2
+figures come from the clean sign-off run of commit ``478134f``: the
+partition's sign-off (run S18), the top's (run S19) and our own checks on
+that layout (run C6). A table or line that still names runs S9, S10, C2 or G2
 gives a figure of 1.0 and 1.1 that was not refreshed on 2.0: the pins and
 outline are unchanged, but delays, currents and drops of the new layout
-differ from them (see "Release 2.0" and record "Clean sign-off of release
-2.0").
+differ from them (see "Release 2.0" and record "Release 2.0 rebuilt with
+partition input buffers at their pins").
 
 Release 2.0
 -----------
@@ -30,7 +30,7 @@ release 1.1: a write accepted at a read-only register (``ID``, ``STATUS``,
 and changes nothing ("Interface and behaviour", section "AXI4-Lite
 registers"), as in 1.1 and unlike 1.0. Both levels hold spare cells for
 later metal-only fixes. For the chip, view by view against 1.1 (compared
-file by file, record "Clean sign-off of release 2.0"):
+file by file on the views of runs S18 and S19 and of 1.1's clean run):
 
 .. table:: Views of 2.0 against 1.1
 
@@ -42,24 +42,28 @@ file by file, record "Clean sign-off of release 2.0"):
                            direction, layer and rectangle, the supply pins
                            (M7 x 62 and M5 x 32 per net) and the blockages.
    Liberty, both levels,   The same pins and arcs. Values move with the new
-   each corner             layout: at 20 ps transitions and 11.52 fF, setup and
-                           hold arcs by up to +69 / -81 ps at the top (slow
-                           corner, AXI inputs) and +39 / -53 ps in the
-                           partition; clock-to-output by up to +146 ps on
-                           ``sched_retry_sequence`` and -129 ps on the
-                           partition's ``scan_out[0]``. The top's ``clk_core``
-                           maximum clock-tree path is 433.1 ps (319.4 in 1.1),
-                           set by the remote spare flops; the minimum is
-                           273.9 ps. Area grows with the spares (top 31,334.7
-                           against 30,542.1 um2). Every arc's budget is met in
-                           sign-off (S16, S17).
+   each corner             layout: at 20 ps transitions and 11.52 fF (slow
+                           corner), setup and hold arcs by up to +142 / -83 ps
+                           at the top (``s_axi_awaddr[5]`` setup,
+                           ``scan_en`` setup to ``rck1``) and +134 / -118 ps
+                           in the partition (``scan_in[3]``, whose buffer now
+                           stands at its pin, so that the path to its first
+                           flop lies inside the view); clock-to-output by up
+                           to +129 ps on ``sched_retry_sequence[4]`` and
+                           -133 ps on the partition's ``scan_out[0]``. The
+                           top's ``clk_core`` maximum clock-tree path is
+                           428.2 ps (319.4 in 1.1), set by the remote spare
+                           flops; the minimum is 272.0 ps. Area grows with the
+                           spares (top 31,377.6 against 30,542.1 um2). Every
+                           arc's budget is met in sign-off (S18, S19).
    Netlist and SPEF        New, with the spare cells and ties (``spare*``); the
-                           port lists are identical. Cells: partition 35,294,
-                           top 33,454 (1.1: 35,433 and 28,714).
+                           port lists are identical. Cells: partition 35,271,
+                           top 33,155 (1.1: 35,433 and 28,714).
    GDS                     New, same top cell and bounding box.
    SDC, each mode          The same constraints; only the measured figures
-                           move: the PHY clock latency per device (SS 140.3,
-                           TT 103.9, FF 84.5 ps against 145.2, 107.6, 87.4)
+                           move: the PHY clock latency per device (SS 138.0
+                           to 138.1, TT 102.5, FF 83.6 ps against 145.2,
+                           107.6, 87.4)
                            and the reference registers of each clock.
    Supplies                The same pins; inside, short M5 straps feed the
                            rail ends beside the SRAMs and partitions ("Supply
@@ -231,7 +235,7 @@ a V7 via at every crossing of a strap and a pin of its own net. The LEF
 blocks M1 to M7 over the whole outline, so the chip's signals cross the
 block on M8 and M9 only.
 
-The sign-off IR drop of the top (run S17) and ``make power-ir`` (run C5)
+The sign-off IR drop of the top (run S19) and ``make power-ir`` (run C6)
 feed every M7 pin shape of the block along its whole length, which is the
 sign-off command's default when no power sources are given. Both figures
 therefore assume that the chip grid reaches each of the 62 VDD and 62 VSS
@@ -248,7 +252,7 @@ net. The chip grid's own resistance is left out.
    ============================ ================ ===================================== ======
    Sources                      Worst VDD / VSS  Worst pin (x, y in um)                Source
    ============================ ================ ===================================== ======
-   Every M7 pin shape,          0.497% / 0.509%  ``clk_trunk_tap``                     C5
+   Every M7 pin shape,          0.500% / 0.534%  ``clk_trunk_tap``                     C6
    2,604 sources per net                         (338.53, 85.05)
    M8 pairs at 30 um pitch,     1.245% / 1.109%  ``clkbuf_leaf_18__03800_``            G2
    VDD from y = 24 um,                           (322.65, 108.81)
@@ -307,19 +311,19 @@ figures.
 Flat, with the 5% derates of the constraints, the slow corner gives these
 figures:
 
-.. table:: Clock tree at the slow corner in ps (``make clock-report``, run C5)
+.. table:: Clock tree at the slow corner in ps (``make clock-report``, run C6)
 
    ============================================== ====== ========
    Figure                                         Limit  Measured
    ============================================== ====== ========
-   ``clk_core`` insertion, latest flop or SRAM    595    361.4
-   ``clk_core`` insertion, remote spare flops     595    446.6
-   ``clk_core`` skew, overall (registers)         100    93.0
-   ``clk_core`` skew, worst partition             80     56.9
-   ``clk_cfg`` insertion                          420    352.5
-   ``clk_cfg`` skew to its 632 ``clk_core``       80     62.1
+   ``clk_core`` insertion, latest flop or SRAM    595    349.5
+   ``clk_core`` insertion, remote spare flops     595    439.2
+   ``clk_core`` skew, overall (registers)         100    83.1
+   ``clk_core`` skew, worst partition             80     56.2
+   ``clk_cfg`` insertion                          420    341.9
+   ``clk_cfg`` skew to its 632 ``clk_core``       80     61.3
    partners
-   ``rck`` insertion from the partition's pin     350    157.0
+   ``rck`` insertion from the partition's pin     350    154.0
    ``rck`` skew, worst device                     80     32.3
    ============================================== ====== ========
 
@@ -373,7 +377,7 @@ drives none of the enables, and ``scan_en`` opens every gate.
 
 The slow figures are those of the trunk report in the views, and the fast
 ones come from the clock checks' fast report. Of the ``clk_core`` flops,
-81.2% are behind a regional gate in 2.0, the spare flops counted (run C5;
+81.2% are behind a regional gate in 2.0, the spare flops counted (run C6;
 82.9% in 1.1). In ``shift`` every clock root
 takes the 100 MHz scan clock.
 
@@ -482,18 +486,19 @@ of activity.
    Activity              Partition     Top cells   SRAMs    Block      Top drop      Source
                          (each)                                        VDD / VSS
    ===================== ============= =========== ======== ========== ============= ===========
-   Sustained workload    12.6 mW       --          --       60.1 mW    0.32% /       S16, S17
+   Sustained workload    12.8 mW       --          --       60.9 mW    0.33% /       S18, S19
    of the testbench                                                    0.40%
-   Clocks at full rate,  16.18 mW      11.31 mW    24.0 mW  100.02 mW  0.497% /      C5
-   data 0.09 a cycle                                                   0.509%
+   Clocks at full rate,  16.30 mW      11.18 mW    24.0 mW  100.38 mW  0.500% /      C6
+   data 0.09 a cycle                                                   0.534%
    ===================== ============= =========== ======== ========== ============= ===========
 
-The default activity runs gated branches at full rate, so it gives 29% more
+The default activity runs gated branches at full rate, so it gives 27% more
 power in the partition than the workload. Each SRAM counts with its own
 figure of about 3.0 mW, above the 1.5 mW floor of the analysis. In 1.1
 the top dropped 0.738% / 0.487% on the workload and 0.828% / 0.557% on
 the default activity, before the rail ends beside the SRAMs were fed. The
-partition's own drop on the workload is 0.50% in 2.0 (run S16); in 1.1 it
+partition's own drop on the workload is 0.33% in 2.0 (run S18; 0.50% on
+the first 2.0 layout, run S16); in 1.1 it
 was 0.397% on VSS and 0.264% on VDD
 (run S9). The drops of the two levels add at the partition's cells, and the
 limit is 3% per rail, 1.5% in each level. Both top drops in the table are
@@ -512,7 +517,7 @@ Known limits
   ``rck`` is stopped. The echo flop starts at 1 and, being two-state, sees
   no edge that would clear it. Silicon clears on the level. All nine tests
   pass four-state on both netlists with ``make gate-sim``; in 2.0 all twelve
-  tests pass (run C5).
+  tests pass (run C6).
 * The SRAM timing comes from the kit's typical-only ``fakeram_256x64`` model
   with a 10% derate, so every timing figure through an SRAM and the SRAM
   power are estimates. The kit has no layout of the SRAM, so the GDS keeps it

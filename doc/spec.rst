@@ -193,6 +193,17 @@ pins, and the north band holds the core-side interface registers, the
 synchronizers and the regional gate beside the ``clk_core`` pin. Every
 synchronizer pair is placed side by side. The partition routes on M1 to M5.
 
+Every input but the clocks has a buffer, and each such buffer stands within
+20 um of its pin (a buffer that placement leaves farther off moves beside
+the pin before repair). The wire from the pin to its buffer is driven from
+the top, and the partition's timing view lumps it into the pin's
+capacitance, which makes the top's driver read slower than the real
+distributed wire and hold across the pin read optimistic. In the first 2.0
+layout the scan inputs' buffers stood up to 97 um off and the view read
+their hold 7.4 ps optimistic (run C5), against 0.3 ps at 35 um; within
+20 um no view reads more than 1.0 ps more slack across a pin than flat
+timing (run C6).
+
 Top
 ~~~
 
@@ -474,7 +485,7 @@ where rows are left out of reach, further clusters go where each covers
 the most of them. The spare check measures the greatest distance from any
 standard cell to the nearest spare of each kind on the routed level and
 fails beyond 22 um; release 2.0 measures 17.82 um in the partition and
-18.36 um at the top, with 22 and 145 clusters (run C5).
+18.25 um at the top, with 22 and 145 clusters (run C6).
 
 Spares are not counted in the size figures, which are cells after
 synthesis; the README gives their count and area.

@@ -60,6 +60,12 @@ C5  both       a39c20c      own checks      +42.4    0     +16.3 --       --    
 I2  top        a39c20c      IR trace        --       --    --    --       --    --            `base-2.rst`
 Q5  partition  e77a9e8      release PASS    +30.1    0     +11.2 --       0     7,507         `release-1.rst`
 Q6  top        e77a9e8      release FAIL    +45.5    0     +17.9 --       0     75,155        `release-1.rst`
+D7  both 2.0   478134f      sign-off, part  +41.0    0     +17.1 --       --    7,507         `signoff-7.rst`
+S18 partition  478134f      sign-off PASS   +41.0    0     +17.1 --       0     7,507         `signoff-7.rst`
+S19 top        478134f      sign-off OPEN   +43.4    0     +15.8 --       0     75,155        `signoff-7.rst`
+C6  both       478134f      own checks      +40.3    0     +18.1 --       --    --            `signoff-7.rst`
+Q7  partition  97ff3b8      release PASS    +41.0    0     +17.1 --       0     7,507         `release-1.rst`
+Q8  top        97ff3b8      release FAIL    +43.4    0     +15.8 --       0     75,155        `release-1.rst`
 === ========== ============ =============== ======== ===== ===== ======== ===== ============= ==================
 
 "--" means the stage that gives the figure was not reached; "n/r" means the
@@ -77,4 +83,7 @@ D runs are the development runs of release 2.0 in the working folder
 flow's own report, or the sign-off command's partial runs where the record
 says so, and are not sign-off figures. E2 is a smoke run of the ECO stage
 on the 2.0 top, and I1 and I2 the traces of the top's IR drop (I2 on
-S17's output).
+S17's output). D7 is the development run of the partition's input
+buffer move, with the partition's whole sign-off run and the top's timing
+group; S18, S19 and C6 are the clean run of that commit, which the release
+2.0 figures come from.

@@ -1,4 +1,4 @@
-Release 2.0 base with spare cells (runs D1 to D6, E2, I1, I2)
+Release 2.0 base with spare cells (runs D1 to D7, E2, I1, I2)
 =============================================================
 
 Release 2.0 is a new base layout of both levels. It has the function of
@@ -6,8 +6,12 @@ release 1.1, with ECO 1 folded into the sources, and spare cell clusters
 at both levels so that the fixes after it can be made in metal alone. This
 record covers the work that led to the 2.0 commit: what changed and why,
 the development runs, the spare figures, the trace of the top's IR drop
-and a smoke run of the ECO stage. The clean sign-off of the release is in
-record "Clean sign-off of release 2.0".
+and a smoke run of the ECO stage. The first clean sign-off is in record
+"Clean sign-off of release 2.0" (runs S16, S17, C5); it failed the
+hand-off view check, and the layout of the release is that of the fix
+after it, in record "Release 2.0 rebuilt with partition input buffers at
+their pins" (runs D7, S18, S19, C6), which also holds the before-and-after
+table against 1.1 for that layout.
 
 What changed
 ------------
@@ -54,6 +58,10 @@ Flat timing reads open spare outputs     D5: the annotation check stopped on the
 Top grid with the rail ends fed          I1: the worst drop sat on clock buffers in one-
 (``tools/pdn_rail_ends.tcl``)            sided rails beside the SRAMs
 ECO sweep destroys a shared net once     E2: the stage stopped in its sweep on the 2.0 top
+Partition input buffers within 20 um of  C5: the partition's slow view read scan-input hold
+their pins (``flow/port_buffers.tcl``)   7.4 ps optimistic, with buffers 97 um off (record
+                                         "Release 2.0 rebuilt with partition input buffers
+                                         at their pins")
 ======================================== ==================================================
 
 Constraints, floorplan intent, pins and the partition's outline are those
@@ -113,6 +121,10 @@ D5  both      ``7505e45``                  remote spare flops on a branch: inser
                                            ``electrical`` on ``rck_rst_n``; flat timing stops
                                            on open spare outputs (passes once fixed)
 D6  both      ``1481346``, clean clone     fed rail ends, partition keeps its buffers
+D7  both      ``d6d466e`` and the buffer   7 partition input buffers moved to their pins;
+              move (``478134f``)           ``make handoff-check`` passes; partition sign-off
+                                           PASS (+41.0 / +17.1 ps), top ``--only timing``
+                                           passes (+43.4 / +15.8 ps)
 === ========= ============================ =====================================================
 
 Trace of the top's IR drop (run I1)

@@ -125,6 +125,47 @@ the release run, on the same seed and line; every other check passed.
 Mutants: 27 of 30 (90%) and control 18 of 20 (90%); survivors 1, 2 and 5,
 and control 102 and 104. It ran beside a CI run, which slowed its DRC.
 
+Q7, partition of release 2.0 as rebuilt
+---------------------------------------
+
+Q7 ran ``signoff run signoff/edc_channel.toml --release`` at ``97ff3b8``,
+in the clean clone of runs S18 and S19, on the layout of S18 (partition
+input buffers at their pins; record "Release 2.0 rebuilt with partition
+input buffers at their pins"), in 1,640 s::
+
+  PASS  mutants      2 of 2 items passed, 818 s
+  PASS  faults       11 of 11 items passed, 214 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS edc_channel: 28 passed; not applicable: lock, frozen, macros,
+    antenna, rebuilt, levels
+
+Mutants by the partition's own bench alone: 26 of 30 (86.7%) and control
+18 of 20 (90%); survivors 9, 14, 18 and 26, and control 97 and 103, as in
+Q5. The record check compared the run with the rows that S18 wrote.
+
+Q8, top of release 2.0 as rebuilt
+---------------------------------
+
+Q8 ran ``signoff run signoff/edc_monitor.toml --release`` at ``97ff3b8``,
+in the same clone, on the layout of S19, in 2,226 s::
+
+  FAIL  gatesim      22 of 24 items passed, 271 s
+        fail synth/test=rck_late: fails from seed2: ... [66341] device 0: retry
+          request with sequence 238 and no outstanding miss
+        fail final/test=rck_late: (the same line)
+  PASS  mutants      2 of 2 items passed, 782 s
+  PASS  drc          3 of 3 items passed, 1496 s
+  PASS  faults       2 of 2 items passed, 150 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF FAIL edc_monitor (not signed off): 29 passed; failed: gatesim;
+    not applicable: lock, frozen, antenna, rebuilt
+
+As in Q3, Q4 and Q6, the open ``tool:`` row of the gate-level simulation
+fails the release run, on the same seed and line; every other check
+passed. Mutants: 27 of 30 (90%) and control 18 of 20 (90%); survivors 1,
+2 and 5, and control 102 and 104. It ran beside a CI run for its first
+17 minutes.
+
 Not run
 -------
 
