@@ -15,46 +15,44 @@ each on its own 1 GHz `rck`) and the top `edc_monitor` around them.
 
 ![Routed top level of release 2.0: four partitions along the south edge, eight SRAMs in mirrored pairs above them](doc/images/edc_monitor_routed.png)
 
-*The routed top of release 2.0 (run S17, drawn by `flow/view.tcl` from the
+*The routed top of release 2.0 (run S19, drawn by `flow/view.tcl` from the
 final DEF and scaled to 1,400 pixels): the four partitions along the south edge, the SRAM pairs and
 the histogram logic north of them, the clock hub in the middle of the SRAM
 band. The spare clusters stand on a 17 um grid over every row.*
 
 ## Status
 
-**Release 2.0 is commit `194692c`.** It is a new base layout of both levels
+**Release 2.0 is commit `3940f4f`.** It is a new base layout of both levels
 with the function of release 1.1 and spare cells at both levels, so that
 later fixes can be made in metal alone. Every figure below comes from one
-clean `make signoff` of commit `a39c20c` (runs S16, S17 and C5, record
-[Clean sign-off of release 2.0](runs/signoff-6.rst)) and the release runs
-Q5 and Q6 after it ([Release runs](runs/release-1.rst)); the commits after
-`a39c20c` change records and documents, the bad input of one own
-check's test (`5f06f53`), and the floorplan check that CI runs on the
-placed partition (`b3d7e2b`), none of which changes the layout. The development of 2.0 is in
-record [Release 2.0 base](runs/base-2.rst), and [runs/](runs/README.rst)
-holds the run table.
+clean `make signoff` of commit `478134f` (runs S18, S19 and C6, record
+[Release 2.0 rebuilt with partition input buffers at their
+pins](runs/signoff-7.rst)) and the release runs Q7 and Q8 after it
+([Release runs](runs/release-1.rst)); the commits after `478134f` change
+records and documents only. An earlier clean run of the first 2.0 layout
+(`a39c20c`, runs S16, S17, C5, record [Clean sign-off of release
+2.0](runs/signoff-6.rst)) failed the hand-off view check; the fix and its
+trace are in the first record. The development of 2.0 is in record
+[Release 2.0 base](runs/base-2.rst), and [runs/](runs/README.rst) holds
+the run table.
 
 | Configuration | What it judges | Run | Verdict |
 |---|---|---|---|
-| `signoff/edc_channel.toml` | the partition | S16 | SIGNOFF PASS |
-| `signoff/edc_monitor.toml` | the top | S17 | SIGNOFF OPEN (gate-level `tool:` row) |
-| `signoff/edc_channel.toml --release` | the partition | Q5 | SIGNOFF PASS |
-| `signoff/edc_monitor.toml --release` | the top | Q6 | SIGNOFF FAIL (that row alone) |
+| `signoff/edc_channel.toml` | the partition | S18 | SIGNOFF PASS |
+| `signoff/edc_monitor.toml` | the top | S19 | SIGNOFF OPEN (gate-level `tool:` row) |
+| `signoff/edc_channel.toml --release` | the partition | Q7 | SIGNOFF PASS |
+| `signoff/edc_monitor.toml --release` | the top | Q8 | SIGNOFF FAIL (that row alone) |
 
-The partition is signed off (S16). The top is not: it ends SIGNOFF OPEN on
+The partition is signed off (S18). The top is not: it ends SIGNOFF OPEN on
 one row of `signoff/pending`, its gate-level simulation, whose reason
 begins with `tool:` (one test from one random two-state start that
 hardware cannot reach; record [Top gate-level simulation in the sign-off
-command](runs/gatesim-1.rst)). We ran that row again with 2.0 and it
+command](runs/gatesim-1.rst)). We ran that row again on this layout and it
 failed on the same line; its stand-in, `make gate-sim` (all twelve tests,
 four-state, on both netlists), passes. A release run admits nothing open,
-so Q6 fails on that row alone. Two own steps of the clean `make signoff`
-failed: `handoff-check` (the partition's slow Liberty view is up to
-7.4 ps optimistic on two scan-input hold paths against the check's 5 ps;
-an open item), and `clock-report-test`, whose bad input had become too
-weak for the 2.0 layout; it was strengthened in `5f06f53` and passes
-(record [Clean sign-off of release 2.0](runs/signoff-6.rst)). The spare
-check passes at both levels.
+so Q8 fails on that row alone. Every own step of the clean `make signoff`
+and each bad-input test passed, the hand-off view check and the spare
+check among them.
 
 What changed since 1.1:
 
@@ -69,8 +67,11 @@ What changed since 1.1:
   (`flow/spare_cells.tcl`), with its check; remote spare flops on a trunk
   branch of their own; the top's power grid built with the rail ends
   beside the SRAMs fed, which took the top's IR drop from 0.74% to 0.40%;
-  a buffer at every input port before repair; repair aims 20 ps past zero
-  at setup, and the partition's removes no buffer. The outline, pins,
+  a buffer at every input port before repair, and in the partition each
+  input buffer within 20 um of its pin, so that the partition's timing
+  view holds no long wire in its pin capacitance (the first 2.0 layout's
+  view read scan-input hold 7.4 ps optimistic); repair aims 20 ps past
+  zero at setup, and the partition's removes no buffer. The outline, pins,
   constraints and floorplan intent are those of 1.1. Each change and the
   run that gave its reason are in record "Release 2.0 base".
 - One top configuration: `eco/eco1`, its configuration and `TOP_RELEASE`
@@ -88,46 +89,46 @@ the cell counts after synthesis.
 
 | Level | Clusters | Gates and flops | Ties | Area (gates and flops, ties) | Greatest distance to a spare of any kind (limit 22 um) | Run |
 |---|---|---|---|---|---|---|
-| `edc_channel` (each of four) | 22 | 572 (44 flops) | 132 | 71.85 + 5.77 um2 | 17.82 um (XOR2) | C5 |
-| `edc_monitor` | 145 | 3,770 (290 flops) | 870 | 456.65 + 38.05 um2 | 18.36 um (AO32) | C5 |
-| Block | 233 | 6,058 | 1,398 | 805.2 um2 | | C5 |
+| `edc_channel` (each of four) | 22 | 572 (44 flops) | 132 | 71.85 + 5.77 um2 | 17.82 um (XOR2) | C6 |
+| `edc_monitor` | 145 | 3,770 (290 flops) | 870 | 456.65 + 38.05 um2 | 18.25 um (AO32) | C6 |
+| Block | 233 | 6,058 | 1,398 | 805.2 um2 | | C6 |
 
 ### Targets
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Histogram updates per 1,000 core cycles | at least 3,000 | 3,240 | bench `workload`, S17 |
-| CRC words per 1,000 `rck` cycles | at least 1,000 | 1,000 | bench `workload`, S17 |
-| Retry request after the last EDC beat | at most 14 core cycles | 9.56 | bench `retries`, S17 |
-| Alternate code after the last EDC beat | at most 22 ns | 11.35 ns | bench `retries`, S17 |
-| Read-only write answers SLVERR, nothing changes | every read-only register, all 16 strobe patterns, W before, with and after AW | pass; fails on the 1.0 RTL | bench `read_only_writes`, S17 |
-| Setup, slow corner, partition / top | no negative slack | +30.1 / +45.5 ps (1.1: +19.5 / +67.7) | S16, S17 |
-| Hold, fast corner, partition / top | no negative slack | +11.2 / +17.9 ps (1.1: +5.7 / +15.3) | S16, S17 |
-| Flat timing across both levels, both modes, slow and fast | no negative slack | setup +42.4 ps, hold +16.3 ps; partition inside +18.0 ps hold | C5 |
-| PHY clock latency in the hand-off SDC against flat timing | within a few ps | 13.2 ps (SS) and 6.8 ps (FF) below flat; not re-measured against sign-off on 2.0 (open item) | C5 |
-| `clk_core` insertion, top port to any register or SRAM pin | at most 595 ps | 361.4 ps; remote spare flops 446.6 ps | C5 |
-| `clk_core` skew, overall / within a partition | 100 / 80 ps | 93.0 / 56.9 ps (latest late against earliest early; remote spare flops left out) | C5 |
-| `clk_cfg` insertion; skew to its core partners | 420 ps; 80 ps | 352.5 ps; 62.1 ps | C5 |
-| `rck` insertion from the partition pin; skew | 350 ps; 80 ps | 157.0 ps; 32.3 ps | C5 |
-| `clk_core` flops behind a regional gate, spare flops counted | at least 70% | 81.2% | C5 |
-| SLVT share of cells, partition / top / all | at most 25% | 3.0% / 8.7% / 4.1% | C5 |
-| Starting utilization, partition / top | 54% / 52% | 54.3% / 52.0% | C5 |
-| Die area, partition / top (outline of 1.1) | at most 8,000 / 77,500 um2 | 7,937 / 76,791 um2 | S16, S17 |
-| Channels between partitions | at most 12 um | 8.37 um | C5 |
-| Static IR drop, partition / top grid | 1.5% each | 0.50% / 0.40% (1.1: 0.40% / 0.74%) (workload, sign-off) | S16, S17 |
-| Each SRAM in the IR analysis | at least 1.5 mW | 3.0 mW | C5 |
-| Cells after synthesis, partition / top (planned 24,000 / 14,000) | 48,000 / 28,000 | 25,827 / 11,308 | S16, S17 |
-| Spare cells within reach of every cell, each kind | at most 22 um | 17.82 / 18.36 um | C5 |
-| Lines / branches covered, partition; top | 90% | 100% / 98.6%; 100% / 99.3% | S16, S17 |
-| Mutants caught by the design bench alone, partition, all / control | 85% / 70% | 86.7% / 90% (26 of 30, 18 of 20); with the top's bench too 90% / 100% | Q5; S16 |
-| Mutants caught by the design bench alone, top, all / control | 85% / 70% | 90% / 90% (27 of 30, 18 of 20) | S17 |
-| Fault tests, partition / top | each caught | 11 of 11 / 2 of 2 (a review fix undone; the read-only rule undone) | S16, S17 |
-| Power on the workload, partition / top (typical) | | 12.6 / 60.1 mW | S16, S17 |
-| DRC, LVS, equivalence, RTL comparison, crossings, both levels | clean | pass (DRC on 36 of 96 and 164 of 816 windows) | S16, S17 |
-| Gate-level simulation, partition / top | every run | pass / 22 of 24 (`tool:` row); `make gate-sim` 12 of 12 on both netlists | S16, S17, C5 |
-| Scan shift through every chain (8 + 36 chains) | every bit | pass | C5 |
-| No unknown control output after reset, four-state | none | none (RTL and netlists) | C5 |
-| Hand-off views against the layout (manifest, LEF pins, Liberty against flat, hand-off SDC against source) | within 5 ps optimistic | fails: the partition's slow view is 5.5 and 7.4 ps optimistic on the hold of the scan inputs of `u_channel0` and `u_channel3` (about 99 ps of slack); every other item passes | C5 |
+| Histogram updates per 1,000 core cycles | at least 3,000 | 3,240 | bench `workload`, S19 |
+| CRC words per 1,000 `rck` cycles | at least 1,000 | 1,000 | bench `workload`, S19 |
+| Retry request after the last EDC beat | at most 14 core cycles | 9.56 | bench `retries`, S19 |
+| Alternate code after the last EDC beat | at most 22 ns | 11.35 ns | bench `retries`, S19 |
+| Read-only write answers SLVERR, nothing changes | every read-only register, all 16 strobe patterns, W before, with and after AW | pass; fails on the 1.0 RTL | bench `read_only_writes`, S19 |
+| Setup, slow corner, partition / top | no negative slack | +41.0 / +43.4 ps (1.1: +19.5 / +67.7) | S18, S19 |
+| Hold, fast corner, partition / top | no negative slack | +17.1 / +15.8 ps (1.1: +5.7 / +15.3) | S18, S19 |
+| Flat timing across both levels, both modes, slow and fast | no negative slack | setup +40.3 ps, hold +18.1 ps; partition inside +18.1 ps hold | C6 |
+| PHY clock latency in the hand-off SDC against flat timing | within a few ps | 13.5 ps (SS) and 7.3 ps (FF) below flat (open item) | C6 |
+| `clk_core` insertion, top port to any register or SRAM pin | at most 595 ps | 349.5 ps; remote spare flops 439.2 ps | C6 |
+| `clk_core` skew, overall / within a partition | 100 / 80 ps | 83.1 / 56.2 ps (latest late against earliest early; remote spare flops left out) | C6 |
+| `clk_cfg` insertion; skew to its core partners | 420 ps; 80 ps | 341.9 ps; 61.3 ps | C6 |
+| `rck` insertion from the partition pin; skew | 350 ps; 80 ps | 154.0 ps; 32.3 ps | C6 |
+| `clk_core` flops behind a regional gate, spare flops counted | at least 70% | 81.2% | C6 |
+| SLVT share of cells, partition / top / all | at most 25% | 3.8% / 8.3% / 4.6% | C6 |
+| Starting utilization, partition / top | 54% / 52% | 54.3% / 52.0% | C6 |
+| Die area, partition / top (outline of 1.1) | at most 8,000 / 77,500 um2 | 7,937 / 76,791 um2 | S18, S19 |
+| Channels between partitions | at most 12 um | 8.37 um | C6 |
+| Static IR drop, partition / top grid | 1.5% each | 0.33% / 0.40% (1.1: 0.40% / 0.74%) (workload, sign-off) | S18, S19 |
+| Each SRAM in the IR analysis | at least 1.5 mW | 3.0 mW | C6 |
+| Cells after synthesis, partition / top (planned 24,000 / 14,000) | 48,000 / 28,000 | 25,827 / 11,303 | S18, S19 |
+| Spare cells within reach of every cell, each kind | at most 22 um | 17.82 / 18.25 um | C6 |
+| Lines / branches covered, partition; top | 90% | 100% / 98.6%; 100% / 99.3% | S18, S19 |
+| Mutants caught by the design bench alone, partition, all / control | 85% / 70% | 86.7% / 90% (26 of 30, 18 of 20); with the top's bench too 90% / 100% | Q7; S18 |
+| Mutants caught by the design bench alone, top, all / control | 85% / 70% | 90% / 90% (27 of 30, 18 of 20) | S19 |
+| Fault tests, partition / top | each caught | 11 of 11 / 2 of 2 (a review fix undone; the read-only rule undone) | S18, S19 |
+| Power on the workload, partition / top (typical) | | 12.8 / 60.9 mW | S18, S19 |
+| DRC, LVS, equivalence, RTL comparison, crossings, both levels | clean | pass (DRC on 36 of 96 and 164 of 816 windows) | S18, S19 |
+| Gate-level simulation, partition / top | every run | pass / 22 of 24 (`tool:` row); `make gate-sim` 12 of 12 on both netlists | S18, S19, C6 |
+| Scan shift through every chain (8 + 36 chains) | every bit | pass | C6 |
+| No unknown control output after reset, four-state | none | none (RTL and netlists) | C6 |
+| Hand-off views against the layout (manifest, LEF pins, Liberty against flat, hand-off SDC against source) | within 5 ps optimistic | pass; the partition's views read at most 1.0 ps more slack across a pin than flat timing | C6 |
 
 ### RTL freeze
 
@@ -151,14 +152,14 @@ as its README says.
   two-state build. A reset synchronizer flop starts at its asserted value,
   so the flop behind it, which starts set, gets no clear edge while `rck`
   is stopped; hardware clears on the level ([record](runs/gatesim-1.rst)).
-  `make gate-sim` stands in and passes. So the top is OPEN and Q6 fails.
-- Hand-off view check: the partition's slow Liberty view is 5.5 and 7.4 ps
-  optimistic against flat timing on the hold of the scan inputs from the
-  top into `u_channel0` and `u_channel3` (about 99 ps of slack; the fast
-  view, where hold binds, agrees). `make handoff-check` fails on it in the
-  clean run; the views were not rewritten.
-- PHY clock latency: the hand-off SDC's measured figure lies 13.2 ps (SS)
-  and 6.8 ps (FF) below the flat arrival at the port registers (1.1: 6.2
+  `make gate-sim` stands in and passes. So the top is OPEN and Q8 fails.
+- The top's own timing view has input buffers up to 45.3 um from their
+  pins (scan inputs; AXI inputs within 32 um). Only the partition moves
+  its buffers to their pins; at 35 um the partition's view read 0.3 ps
+  optimistic, so the top's inputs are taken to be within the 5 ps bar, but
+  no check compares the top's view with a flat chip.
+- PHY clock latency: the hand-off SDC's measured figure lies 13.5 ps (SS)
+  and 7.3 ps (FF) below the flat arrival at the port registers (1.1: 6.2
   and 2.2 ps below, review row V8); it was not compared with the sign-off
   command's timing on 2.0.
 - Mutants that no test catches (numbers as the sign-off command draws
@@ -183,16 +184,21 @@ as its README says.
 - Spare cells: the ECO stage adds base-layer cells; a metal-only ECO that
   rewires the spares is not written. The reach check measures straight
   Manhattan distance centre to centre, so a detour round a macro can make
-  the real wire longer. The top's 228 remote spare flops are not balanced
-  with the registers (446.6 ps against 361.4 ps), and they set the top
-  Liberty view's `clk_core` maximum clock-tree path (433 ps slow); the
-  registers' latest arrival is 361.4 ps.
-- The `clk_core` skew rose from 65.1 to 93.0 ps (limit 100) with the spare
-  flops near registers and the trunk's spare branch; it was not rebalanced.
-- The partition's sign-off IR drop rose from 0.40% to 0.50%; not traced.
-- The partition's flow report shows `scan_en` to lane-7 `SE` pins at
-  -0.7 ps against the flow constraints' budget; the sign-off modes hold
-  `scan_en` constant, and S16 passes.
+  the real wire longer. The top's 224 remote spare flops are not balanced
+  with the registers (439.2 ps against 349.5 ps), and they set the top
+  Liberty view's `clk_core` maximum clock-tree path (428 ps slow); the
+  registers' latest arrival is 349.5 ps.
+- The `clk_core` skew is 83.1 ps (limit 100; 65.1 in 1.1, 93.0 on the
+  first 2.0 layout) with the spare flops near registers and the trunk's
+  spare branch; it was not rebalanced, and its fall on the rebuilt layout
+  was not traced.
+- The partition's sign-off IR drop was 0.50% on the first 2.0 layout and
+  is 0.33% on the release's (1.1: 0.40%); neither change was traced.
+- The partition's flow report shows `rck` at -2.2 ps (TNS -33.4 ps): paths
+  from `scan_en` to the CRC checker's `SE` pins against the flow
+  constraints' input budget (on the first 2.0 layout, -0.7 ps to lane 7's).
+  The sign-off modes hold `scan_en` constant, so sign-off does not time
+  them, and S18 passes.
 - 8 and 32 tracking lanes: `make lanes` (run L1) synthesizes both, but the
   bench's `training`, `workload` and `storm` runs fail at 32 lanes and
   `workload` and `storm` at 8, on a bench written for 16 lanes and, at
@@ -206,13 +212,16 @@ as its README says.
 - Not run: scan capture, power in `shift`, the typical corner in flat
   timing and in the hand-off SDC check, the chip-grid IR estimate
   (`make power-ir-grid`) on 2.0, and the 8/32-lane runs on 2.0. The
-  sign-off DRC ran on 36 of the partition's 96 windows and 164 of the
+  hand-off manifest of the clean run names `478134f-dirty`, because the
+  partition's `--record` run rewrites `runs/signoff.csv` before the top's
+  views are written. The sign-off DRC ran on 36 of the partition's 96 windows and 164 of the
   top's 816, drawn by the command.
 
 ## Building and testing
 
-The test command is `make ci` (what `.ci/run` runs). It took 21 minutes in a clean
-clone of `b3d7e2b` with an empty home folder (beside a release run), and runs:
+The test command is `make ci` (what `.ci/run` runs). It took 17 minutes
+(1,011 s) in a clean clone of `97ff3b8` with an empty home folder (beside a
+release run), and runs:
 
 - `signoff run ... --only lock,design,bench,mutants,coverage` at both
   levels;
@@ -232,7 +241,7 @@ own checks with their bad-input tests: `scan-shift`, `reset-x`,
 `clock-report`, `flat-timing`, `power-ir`, `gate-sim`,
 `handoff-sdc-check`, `handoff-check` and `spare-check`, each also as
 `NAME-test`. It lists every step that failed. From a clean clone on 8
-threads it took 105 minutes (runs S16, S17, C5). A release is judged
+threads it took 87 minutes (runs S18, S19, C6). A release is judged
 with `signoff run signoff/NAME.toml --release --out build/release/NAME`
 after `make signoff`. `make ir-trace` traces the top's IR drop from a
 sign-off run's output (a report, outside the sign-off list).
