@@ -207,6 +207,18 @@ hold ``scan_en`` by case analysis, so sign-off does not time these paths,
 and flat timing gives them no group of their own. In S16 the same class
 read -0.7 ps on lane 7's ``SE`` pins.
 
+Hand-off views from a clean checkout
+------------------------------------
+
+``make handoff THREADS=8`` in a fresh clone of ``2091c29`` (the README
+commit after the release commit ``3940f4f``; both change documents only
+since ``478134f``), with an empty home folder, took 459 s and wrote the 21
+files of the manifest. Against the views of the clean run, 15 are byte for
+byte the same (netlists, LEF, Liberty at every corner, SPEF). The two GDS
+files differ only in the date fields of their library and structure
+headers (equal once those are zeroed), and the four SDC files only in the
+commit that their header names (``478134f-dirty`` against ``2091c29``).
+
 Not run
 -------
 
