@@ -441,7 +441,8 @@ Address Register         Type Reset      Fields
                                          starts a clear sweep; reads 0.
 0x008   ``STATUS``       RO   —          ``[3:0]`` hit_drop, ``[7:4]`` miss_drop,
                                          ``[11:8]`` record_drop (bit per device),
-                                         ``[16]`` hist_busy.
+                                         ``[16]`` hist_busy, ``[17]`` retry_stall
+                                         (from release 2.1; sticky).
 0x00C   ``WINDOW``       RW   36 (min.)  ``[15:0]`` window length in ``rck`` cycles.
 0x010   ``HIT_LIMIT``    RW   8          ``[15:0]``.
 0x014   ``ALT_OFFSET``   RW   0          ``[6:0]``.
@@ -457,9 +458,36 @@ A read of ``HIST_DATA`` holds ``rvalid`` low until the macro has served it,
 normally within 12 ``clk_cfg`` cycles. ``HIST_INDEX`` increments when the
 ``HIST_DATA`` read is accepted, and the read uses the old index; a
 ``HIST_INDEX`` write accepted in the same cycle wins over the increment.
-``hist_busy`` is set from the cycle after a clear is written. ``WINDOW``
+``hist_busy`` is set from the cycle after a clear is written. With no
+record and no ``HIST_DATA`` read waiting, a clear sweep (256 words of two
+``clk_core`` cycles each) keeps ``hist_busy`` set in every ``STATUS`` read
+accepted up to the 258th ``clk_cfg`` edge after the edge that accepts the
+clear write, and a read accepted at the 259th edge or later returns 0 in
+bit 16. ``WINDOW``
 resets to the minimum window (36 at 16 lanes). ``STATUS`` drop bits are cleared only by
 the reset of the domain that sets them (``rckN_rst_n`` for hit_drop and
 miss_drop, ``core_rst_n`` for record_drop); hit_drop and miss_drop read 0
 while the core side sees the device's ``rck`` side in reset. The status counters restart from 0
 only at a crossing initialization.
+
+``retry_stall`` (``STATUS[17]``, release 2.1 on; it reads 0 in 2.0) is set
+by any ``clk_core`` cycle in which ``sched_retry_valid`` is high and
+``sched_retry_ready`` is low, that is, in which the scheduler holds an
+offered request back, and it is cleared only by the core reset
+(``core_rst_n``), as record_drop is: neither ``cfg_rst_n`` nor any
+``rckN_rst_n`` clears it, and it reads 0 while the core side is in reset
+and after it until the next stall. While it is 0, the retry bound of section
+"Retry and alternate code" holds for every request since the core reset.
+
+The bit is registered at the ``clk_core`` edge that ends the stall cycle.
+A ``STATUS`` read returns the bit as it stands just before the
+``clk_cfg`` edge that accepts the read address (``arvalid`` and
+``arready`` high), as for every other field. So a read accepted at a
+``clk_cfg`` edge after the edge that ends the first stall cycle returns 1,
+and a read accepted at the very edge that ends the first stall cycle (the
+read in the same cycle as the first stall) returns 0 in bit 17; the next
+``STATUS`` read returns 1. Since a ``clk_cfg`` cycle spans two
+``clk_core`` cycles, a stall in the first ``clk_core`` cycle of a
+``clk_cfg`` cycle is seen by a read accepted at the end of that
+``clk_cfg`` cycle, and a stall in its second ``clk_core`` cycle only by
+the next read.
