@@ -1,14 +1,15 @@
-# An ECO on the routed top: the patched sources, their synthesis, the cone
-# copied into the routed database, and the finished layout beside the base
-# one. The ECO's folder eco/NAME holds its patches (*.patch, applied to a
-# copy of rtl/, tb/ and model/) and its settings (eco.tcl, see
-# flow/eco/cone.tcl). Run with make final-eco ECO=NAME. Each stage reruns
-# when the content of its inputs changes.
+# An ECO on the routed top, run with make final-eco ECO=NAME. The folder
+# eco/NAME holds the patches (*.patch, applied to a copy of rtl/, tb/ and
+# model/) and either eco.tcl, for a cone of new cells copied in from the
+# patched netlist (flow/eco/cone.tcl), or mapping.tcl, for a metal-only
+# change on the spare cells (flow/eco/spares.tcl). Each stage reruns when
+# the content of its inputs changes.
 
 ECO ?=
 ifneq ($(ECO),)
-ifeq ($(wildcard eco/$(ECO)/eco.tcl),)
-$(error eco/$(ECO)/eco.tcl is missing)
+ECO_MAPPING := $(wildcard eco/$(ECO)/mapping.tcl)
+ifeq ($(wildcard eco/$(ECO)/eco.tcl)$(ECO_MAPPING),)
+$(error eco/$(ECO) has neither eco.tcl nor mapping.tcl)
 endif
 ECO_SRC := $(CURDIR)/build/$(ECO)/src
 ECO_LAYOUT := $(BUILD)/edc_monitor_$(ECO)
@@ -16,7 +17,13 @@ ECO_RESULTS := $(BUILD)/edc_monitor/results/asap7/edc_monitor/$(ECO)
 ECO_WORK := $(ECO_LAYOUT)/work
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
 ECO_RTL := $(ECO_SRC)/rtl/edc_pkg.sv $(filter-out $(ECO_SRC)/rtl/edc_pkg.sv,$(addprefix $(ECO_SRC)/,$(sort $(wildcard rtl/*.sv))))
-ECO_ENV := ECO_SETTINGS=$(CURDIR)/eco/$(ECO)/eco.tcl ECO_DIR=$(ECO_WORK) PLATFORM_DIR=$(PLATFORM_DIR)
+ECO_METAL_ONLY := $(if $(ECO_MAPPING),1,0)
+# A metal-only change routes on the layers that the mapping's nets need.
+ECO_SIGNAL_LAYERS ?= M2-M7
+ECO_CLOCK_LAYERS ?= M4-M7
+ECO_ENV = ECO_SETTINGS=$(CURDIR)/eco/$(ECO)/eco.tcl ECO_MAPPING=$(CURDIR)/$(ECO_MAPPING) \
+  ECO_DIR=$(ECO_WORK) PLATFORM_DIR=$(PLATFORM_DIR) ECO_METAL_ONLY=$(ECO_METAL_ONLY) \
+  ECO_SIGNAL_LAYERS=$(ECO_SIGNAL_LAYERS) ECO_CLOCK_LAYERS=$(ECO_CLOCK_LAYERS) ECO_SPARE_REACH=$(call spare_setting,edc_monitor,SPARE_REACH)
 ECO_BASE_ODB := $(edc_monitor_RESULTS)/6_final.odb
 # The routed top's database comes with its GDS, which the level's rules build.
 $(ECO_BASE_ODB): $(edc_monitor_RESULTS)/6_final.gds
@@ -49,6 +56,16 @@ $(ECO_LAYOUT)/synth/net.v: $(ECO_LAYOUT)/stamps/synth
 $(ECO_LAYOUT)/synth.v: $(ECO_LAYOUT)/synth/net.v
 	cp $< $@
 
+ifeq ($(ECO_METAL_ONLY),1)
+# Spares rewired and the touched nets routed again by the global router
+$(ECO_LAYOUT)/stamps/spares: $(ECO_BASE_ODB) FORCE
+	@$(STAMP) $@ $(ECO_BASE_ODB) flow/eco/spares.tcl $(ECO_MAPPING)
+$(ECO_WORK)/7_3_eco_grt.odb: $(ECO_LAYOUT)/stamps/spares
+	mkdir -p $(ECO_WORK)
+	$(call eco_timed,spares global_route,$(ECO_ENV) START_ODB=$(ECO_BASE_ODB) \
+	  $(call pnr_script,flow/eco/spares.tcl) > $(ECO_WORK)/spares.log 2>&1) || (tail -5 $(ECO_WORK)/spares.log; exit 1)
+	grep "^ECO" $(ECO_WORK)/spares.log
+else
 # The changed registers' cone in the new netlist
 $(ECO_LAYOUT)/stamps/cone: $(ECO_LAYOUT)/synth/net.v FORCE
 	@$(STAMP) $@ $(ECO_LAYOUT)/synth/net.v flow/eco/cone.tcl eco/$(ECO)/eco.tcl $(CHANNEL_VIEWS)
@@ -67,6 +84,8 @@ $(ECO_WORK)/7_3_eco_grt.odb: $(ECO_LAYOUT)/stamps/apply
 	  $(call pnr_script,flow/eco/apply.tcl) > $(ECO_WORK)/apply.log 2>&1) || (tail -5 $(ECO_WORK)/apply.log; exit 1)
 	grep "^ECO" $(ECO_WORK)/apply.log
 
+endif
+
 # Detailed route
 $(ECO_LAYOUT)/stamps/route: $(ECO_WORK)/7_3_eco_grt.odb FORCE
 	@$(STAMP) $@ $(ECO_WORK)/7_3_eco_grt.odb flow/eco/route.tcl
@@ -75,14 +94,20 @@ $(ECO_WORK)/7_4_eco_route.odb: $(ECO_LAYOUT)/stamps/route
 	  || (tail -5 $(ECO_WORK)/route.log; exit 1)
 	grep "^ECO\|Number of violations" $(ECO_WORK)/route.log | tail -2
 
-# Fillers and supplies, then the flow's final report and GDS merge
+# Fillers and supplies, then the flow's final report and GDS merge. A
+# metal-only change moves no cell, so its routed database is the fill
+# stage's as it stands.
 $(ECO_LAYOUT)/stamps/finish: $(ECO_WORK)/7_4_eco_route.odb FORCE
 	@$(STAMP) $@ $(ECO_WORK)/7_4_eco_route.odb flow/eco/finish.tcl $(edc_monitor_ROUTE_INPUTS)
 $(ECO_RESULTS)/6_final.gds: $(ECO_LAYOUT)/stamps/finish
 	mkdir -p $(ECO_RESULTS)
+ifeq ($(ECO_METAL_ONLY),1)
+	cp $(ECO_WORK)/7_4_eco_route.odb $(ECO_RESULTS)/6_1_fill.odb
+else
 	$(call eco_timed,fill supplies,$(ECO_ENV) RESULTS=$(ECO_RESULTS) $(call pnr_script,flow/eco/finish.tcl) > $(ECO_WORK)/finish.log 2>&1) \
 	  || (tail -5 $(ECO_WORK)/finish.log; exit 1)
 	grep "^ECO" $(ECO_WORK)/finish.log
+endif
 	cp $(edc_monitor_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	cp $(edc_monitor_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(call eco_timed,final report and GDS,$(ECO_FLOW) do-6_final.sdc do-6_report do-gds > $(ECO_WORK)/final.log 2>&1) \
