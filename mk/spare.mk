@@ -15,7 +15,11 @@ spare_inputs = LEVEL=$(1) SPARE_CELLS="$(call spare_setting,$(1),SPARE_CELLS)" \
 # One level: $(call spare_check,LEVEL)
 # The top's database carries the partition's abstract as a master of its
 # own, so no LEF is read.
-spare_check = $(call spare_inputs,$(1)) ODB=$($(1)_RESULTS)/6_final.odb OUT=$(SPARE_DIR)/$(1).rpt \
+# The top is the release's, and on an ECO top the spares it used are taken
+# from the ECO's own record of them.
+SPARE_TOP_USED := $(if $(filter $(BUILD)/edc_monitor,$(TOP_LAYOUT)),,$(TOP_LAYOUT)/work/eco_spares.rpt)
+spare_check = $(call spare_inputs,$(1)) OUT=$(SPARE_DIR)/$(1).rpt \
+  $(if $(filter edc_monitor,$(1)),ODB=$(TOP_RESULTS)/6_final.odb SPARE_USED=$(SPARE_TOP_USED),ODB=$($(1)_RESULTS)/6_final.odb) \
   $(call pnr_script,scripts/spare_check.tcl) > $(SPARE_DIR)/$(1).log 2>&1
 
 .PHONY: spare-check spare-check-test

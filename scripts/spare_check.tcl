@@ -229,7 +229,7 @@ proc farthest_cell {cells spares size limit} {
   return [list $worst $worst_cell $beyond]
 }
 
-proc spare_check {block level cells_text reach_text out_path source} {
+proc spare_check {block level cells_text reach_text out_path source {used_names {}}} {
   array unset ::clock_nets
   array unset ::clock_ports
   set ::spare_dbu [$block getDbUnitsPerMicron]
@@ -307,6 +307,17 @@ proc spare_check {block level cells_text reach_text out_path source} {
   if {[dict size $clusters] == 0} {
     dict lappend faults "no spare clusters" "no instance is named spareNNN_KIND_i"
   }
+
+  # Spares that an ECO has put to use
+  set used [dict create]
+  foreach name $used_names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![regexp {^spare\d{3}_([A-Z0-9]+)_\d+$} $name]} {
+      dict lappend faults "used spares not found" $name
+    } else {
+      dict set used $name $inst
+    }
+  }
   foreach index [dict keys $ties] {
     if {![dict exists $clusters $index]} {
       dict lappend faults "tie cells without a cluster" "spare${index}_tie*"
@@ -368,6 +379,37 @@ proc spare_check {block level cells_text reach_text out_path source} {
       set flop [expr {$kind in $::spare_flop_kinds}]
       if {!$flop && ![$inst isDoNotTouch]} {
         dict lappend faults "gates or ties not dont_touch" $name
+      }
+
+      # A used spare drives its new logic, and at least one input has left
+      # the ties.
+      if {[dict exists $used $name]} {
+        set driving 0
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set driving 1
+          }
+        }
+        set joined 0
+        foreach iterm [signal_inputs $inst] {
+          set net [$iterm getNet]
+          if {[[$iterm getMTerm] getSigType] eq "CLOCK" || $net eq "NULL"} {
+            continue
+          }
+          set driver [net_driver $net]
+          if {$driver eq "" || [string match *dbBTerm* $driver]
+              || [[[$driver getInst] getMaster] getType] ni {CORE_TIELOW CORE_TIEHIGH}} {
+            set joined 1
+          }
+        }
+        if {!$driving || !$joined} {
+          dict lappend faults "used spares not wired" $name
+        }
+        if {$flop} {
+          set clock [[$inst findITerm CLK] getNet]
+          lappend clock_names [expr {$clock eq "NULL" ? "-" : [$clock getName]}]
+        }
+        continue
       }
 
       # Tied inputs, and the clock of a flop
@@ -440,6 +482,20 @@ proc spare_check {block level cells_text reach_text out_path source} {
     }
   }
   puts $report "spare cells $spare_count: [join $by_kind]"
+  set left_by_kind {}
+  foreach kind $::spare_kinds {
+    if {[dict exists $totals $kind]} {
+      set taken 0
+      dict for {name inst} $used {
+        if {[regexp "^spare\\d{3}_${kind}_\\d+\$" $name]} {
+          incr taken
+        }
+      }
+      lappend left_by_kind $kind:[expr {[dict get $totals $kind] - $taken}]
+    }
+  }
+  puts $report "used by an ECO [dict size $used]: [join [lsort [dict keys $used]]]"
+  puts $report "left $left_by_kind"
   set square [expr {double($::spare_dbu) * $::spare_dbu}]
   puts $report [format "spare cell area %.3f um2, gates and flops" [expr {$area / $square}]]
   puts $report [format "tie cells %d, %.3f um2" $tie_count [expr {$tie_area / $square}]]
@@ -447,7 +503,7 @@ proc spare_check {block level cells_text reach_text out_path source} {
 
   # Reach of each kind
   puts $report ""
-  puts $report "Reach (um, Manhattan, cell centre to spare centre, limit $reach_text)"
+  puts $report "Reach (um, Manhattan, cell centre to spare centre, limit $reach_text, unused spares only)"
   set types {}
   dict for {type count} [lsort -stride 2 -index 0 $measured_types] {
     lappend types "$type $count"
@@ -461,7 +517,7 @@ proc spare_check {block level cells_text reach_text out_path source} {
   dict for {index members} $clusters {
     foreach inst $members {
       regexp {^spare\d{3}_([A-Z0-9]+)_\d+$} [$inst getName] -> kind
-      if {[$inst isPlaced]} {
+      if {[$inst isPlaced] && ![dict exists $used [$inst getName]]} {
         dict lappend positions $kind [$inst getName] {*}[centre $inst]
       }
     }
@@ -555,8 +611,25 @@ set block [ord::get_db_block]
 if {$block eq "NULL"} {
   give_up "no design in $::env(ODB)"
 }
+# An ECO's spare report names the spares it used, third on each line.
+set used_names {}
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+  if {[catch {open $::env(SPARE_USED)} channel]} {
+    give_up "cannot read $::env(SPARE_USED)"
+  }
+  foreach line [split [read $channel] \n] {
+    set fields [split $line \t]
+    if {[llength $fields] == 6 && ![string match #* $line]} {
+      lappend used_names [lindex $fields 2]
+    }
+  }
+  close $channel
+  if {[llength $used_names] == 0} {
+    give_up "no used spare in $::env(SPARE_USED)"
+  }
+}
 if {[catch {spare_check $block $::env(LEVEL) $::env(SPARE_CELLS) $::env(SPARE_REACH) $::env(OUT) \
-    $::env(ODB)} verdict]} {
+    $::env(ODB) $used_names} verdict]} {
   give_up "spare check did not finish: $verdict"
 }
 puts $verdict

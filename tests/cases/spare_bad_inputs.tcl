@@ -18,13 +18,13 @@ read_db $::env(ODB)
 set block [ord::get_db_block]
 
 set misses 0
-proc run_case {name expected change} {
+proc run_case {name expected change {used {}}} {
   odb::dbDatabase_beginEco $::block
   uplevel #0 $change
   odb::dbDatabase_endEco $::block
   set started [clock milliseconds]
   set verdict [spare_check $::block $::env(LEVEL) $::env(SPARE_CELLS) $::env(SPARE_REACH) \
-    $::env(OUT_DIR)/$name.rpt "$::env(ODB), case $name made in memory"]
+    $::env(OUT_DIR)/$name.rpt "$::env(ODB), case $name made in memory" $used]
   set seconds [expr {([clock milliseconds] - $started) / 1000.0}]
   odb::dbDatabase_undoEco $::block
   if {[regexp $expected $verdict]} {
@@ -110,10 +110,30 @@ run_case gate_missing {^FAIL: cluster contents differ from SPARE_CELLS \(1\)$} {
   odb::dbInst_destroy $inst
 }
 
+# Spares that an ECO names as used: one wired as an ECO wires it, one
+# still on its ties, and one that does not exist
+set used_gate [lindex [spare_instances "^spare\\d{3}_${gate_kind}_0\$"] 1]
+run_case used_wired {^PASS$} {
+  release $used_gate
+  set output ""
+  foreach iterm [$used_gate getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  $output connect [odb::dbNet_create $block eco_test_output]
+  set iterm [lindex [signal_inputs $used_gate] 0]
+  $iterm disconnect
+  $iterm connect [odb::dbNet_create $block eco_test_input]
+  $used_gate setDoNotTouch 1
+} [list [$used_gate getName]]
+run_case used_still_tied {^FAIL: used spares not wired \(1\)$} {} [list [$used_gate getName]]
+run_case used_unknown {^FAIL: used spares not found \(1\)$} {} {spare999_NAND2_0}
+
 run_case good_after_undo {^PASS$} {}
 
 if {$misses} {
-  puts "FAIL: $misses of 5 cases did not give the verdict they must"
+  puts "FAIL: $misses of 8 cases did not give the verdict they must"
   exit 1
 }
 puts "PASS"
