@@ -72,10 +72,12 @@ flat-timing-test:
 	  > $(FLAT_TEST)/unconstrained.sdc
 	sed -f tests/cases/flat_no_latency.sed constraints/edc_monitor_func.sdc \
 	  > $(FLAT_TEST)/no_latency.sdc
+	sed -f tests/cases/flat_latency_off.sed constraints/edc_monitor_func.sdc \
+	  > $(FLAT_TEST)/latency_off.sdc
 	sed -f tests/cases/flat_unknown_cell.sed $(FLAT_TOP_NETLIST) > $(FLAT_TEST)/unknown_cell.v
 	awk -f tests/cases/flat_heavy_net.awk $(FLAT_CASE_SPEF) > $(FLAT_TEST)/heavy_net.spef
 	awk -f tests/cases/flat_dropped_net.awk $(FLAT_CASE_SPEF) > $(FLAT_TEST)/dropped_net.spef
-	for copy in tight_clock.sdc unconstrained.sdc no_latency.sdc unknown_cell.v; do \
+	for copy in tight_clock.sdc unconstrained.sdc no_latency.sdc latency_off.sdc unknown_cell.v; do \
 	  ! cmp -s $(FLAT_TEST)/$$copy constraints/edc_monitor_func.sdc \
 	    && ! cmp -s $(FLAT_TEST)/$$copy $(FLAT_TOP_NETLIST) \
 	    && test -s $(FLAT_TEST)/$$copy || { echo "$$copy: no change made"; exit 1; }; \
@@ -93,6 +95,8 @@ flat-timing-test:
 	  SDC=$(FLAT_TEST)/unconstrained.sdc); \
 	$(call flat_bad_input,no_latency,the SDC stops: .*is missing,\
 	  SDC=$(FLAT_TEST)/no_latency.sdc); \
+	$(call flat_bad_input,latency_off,PHY clock latency of rck2_phy: .* [45].[0-9] ps apart,\
+	  SDC=$(FLAT_TEST)/latency_off.sdc); \
 	$(call flat_bad_input,unknown_cell,1 cells without a timing model,\
 	  TOP_NETLIST=$(FLAT_TEST)/unknown_cell.v); \
 	$(call flat_bad_input,missing_spef,SPEF of u_channel3 cannot be read,\

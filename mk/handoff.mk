@@ -244,3 +244,97 @@ handoff-check-test:
 	    --check > $(VIEW_CHECK_TEST)/changed_layout.log 2>&1); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# The top's own Liberty view against flat timing at the top's ports
+# The flat session times the routed top with its partitions under the
+# hand-off SDC and writes the clock arrival at the budgets' reference
+# registers, which the Liberty session, a shell around the view, takes as
+# offsets. It must run first. Both use the bar of make handoff-check.
+TOP_VIEW_CHECK_DIR := $(CURDIR)/build/viewcheck_top
+TOP_VIEW_CHECK_SESSIONS := func_slow func_fast shift_slow shift_fast
+
+# One session: $(call top_view_session,MODE,CORNER,VIEW,FOLDER,SETTINGS)
+top_view_session = MODE=$(1) CORNER_NAME=$(2) VIEW=$(3) PLATFORM_DIR=$(PLATFORM_DIR) \
+  $(if $(filter liberty,$(3)), \
+    TOP_NETLIST=$(VIEW_CHECK_VIEWS)/edc_monitor/edc_monitor.v \
+    TOP_LIB=$(VIEW_CHECK_VIEWS)/edc_monitor/edc_monitor_$(2).lib, \
+    TOP_NETLIST=$(TOP_RESULTS)/6_final.v \
+    TOP_SPEF=$(TOP_LAYOUT)/spef/edc_monitor_$(2).spef \
+    PARTITION_NETLIST=$(edc_channel_RESULTS)/6_final.v \
+    PARTITION_SPEF=$(VIEW_CHECK_LAYOUT)/edc_channel/spef/edc_channel_$(2).spef \
+    PARTITION_SDC=constraints/edc_monitor_flat_partitions.sdc) \
+  SDC=$(VIEW_CHECK_VIEWS)/edc_monitor/edc_monitor_$(1).sdc \
+  REFERENCES=$(4)/references_$(1)_$(2).txt \
+  OUT=$(4)/$(3)_$(1)_$(2).rpt TABLE=$(4)/$(3)_$(1)_$(2).tsv $(5) \
+  $(call pnr_script,scripts/view_check_top.tcl) > $(4)/$(3)_$(1)_$(2).log 2>&1
+
+top_slack_check = tclsh scripts/view_check_top_slack.tcl $(1)/slack.rpt $(VIEW_CHECK_OPTIMISTIC) \
+  $(VIEW_CHECK_PESSIMISTIC) "$(2)" $(foreach session,$(2),$(1)/timing/liberty_$(session).tsv \
+  $(1)/timing/flat_$(session).tsv) > $(1)/slack.log 2>&1
+
+.PHONY: handoff-check-top handoff-check-top-test
+handoff-check-top: THREADS = 2
+handoff-check-top:
+	rm -rf $(TOP_VIEW_CHECK_DIR)/timing
+	mkdir -p $(TOP_VIEW_CHECK_DIR)/timing
+	status=0; rm -f $(TOP_VIEW_CHECK_DIR)/summary.rpt; \
+	for session in $(TOP_VIEW_CHECK_SESSIONS); do \
+	  mode=$${session%_*}; corner=$${session#*_}; \
+	  $(call top_view_session,$${mode},$${corner},flat,$(TOP_VIEW_CHECK_DIR)/timing) || { status=1; \
+	    echo "FAIL  flat session $$session" >> $(TOP_VIEW_CHECK_DIR)/summary.rpt; \
+	    grep "^FAIL" $(TOP_VIEW_CHECK_DIR)/timing/flat_$$session.log | head -5 >> $(TOP_VIEW_CHECK_DIR)/summary.rpt; }; \
+	  $(call top_view_session,$${mode},$${corner},liberty,$(TOP_VIEW_CHECK_DIR)/timing) || { status=1; \
+	    echo "FAIL  Liberty session $$session" >> $(TOP_VIEW_CHECK_DIR)/summary.rpt; \
+	    grep "^FAIL" $(TOP_VIEW_CHECK_DIR)/timing/liberty_$$session.log | head -5 >> $(TOP_VIEW_CHECK_DIR)/summary.rpt; }; \
+	done; \
+	if $(call top_slack_check,$(TOP_VIEW_CHECK_DIR),$(TOP_VIEW_CHECK_SESSIONS)); then \
+	  echo "PASS  slack at the top's ports, the top's Liberty view against flat" >> $(TOP_VIEW_CHECK_DIR)/summary.rpt; \
+	else \
+	  status=1; echo "FAIL  slack at the top's ports, the top's Liberty view against flat" >> $(TOP_VIEW_CHECK_DIR)/summary.rpt; \
+	  grep "^FAIL" $(TOP_VIEW_CHECK_DIR)/slack.log | head -20 >> $(TOP_VIEW_CHECK_DIR)/summary.rpt; \
+	fi; \
+	sed -n '/^Differences by group/,/^$$/p' $(TOP_VIEW_CHECK_DIR)/slack.rpt >> $(TOP_VIEW_CHECK_DIR)/summary.rpt; \
+	cat $(TOP_VIEW_CHECK_DIR)/summary.rpt; \
+	exit $$status
+
+# Bad inputs at func and the slow corner, each against one flat session:
+# $(call top_bad_input,NAME,REASON,SETTINGS)
+# The log of the case holds the FAIL lines of the Liberty session and the
+# comparison.
+TOP_VIEW_CHECK_TEST := $(TOP_VIEW_CHECK_DIR)/test
+TOP_VIEW_LIB := $(VIEW_CHECK_VIEWS)/edc_monitor/edc_monitor_slow.lib
+top_bad_input = mkdir -p $(TOP_VIEW_CHECK_TEST)/$(1)/timing; \
+  cp $(TOP_VIEW_CHECK_TEST)/flat/timing/flat_func_slow.tsv \
+    $(TOP_VIEW_CHECK_TEST)/flat/timing/references_func_slow.txt $(TOP_VIEW_CHECK_TEST)/$(1)/timing/; \
+  $(call view_bad_input,$(1),$(TOP_VIEW_CHECK_TEST)/$(1).log,$(2),\
+    { $(call top_view_session,func,slow,liberty,$(TOP_VIEW_CHECK_TEST)/$(1)/timing,$(3)) \
+      && $(call top_slack_check,$(TOP_VIEW_CHECK_TEST)/$(1),func_slow); \
+      status=$$?; cat $(TOP_VIEW_CHECK_TEST)/$(1)/timing/liberty_func_slow.log \
+        $(TOP_VIEW_CHECK_TEST)/$(1)/slack.log 2>/dev/null | grep "^FAIL" > $(TOP_VIEW_CHECK_TEST)/$(1).log; \
+      test $$status -eq 0; })
+
+handoff-check-top-test: THREADS = 2
+handoff-check-top-test:
+	rm -rf $(TOP_VIEW_CHECK_TEST)
+	mkdir -p $(TOP_VIEW_CHECK_TEST)/flat/timing
+	awk -v pin=sched_retry_ready -f $(VIEW_CHECK_CASES)/liberty_early_setup.awk $(TOP_VIEW_LIB) \
+	  > $(TOP_VIEW_CHECK_TEST)/early_setup.lib
+	! cmp -s $(TOP_VIEW_CHECK_TEST)/early_setup.lib $(TOP_VIEW_LIB) || { echo "early_setup.lib: no change made"; exit 1; }
+	$(call top_view_session,func,slow,flat,$(TOP_VIEW_CHECK_TEST)/flat/timing) \
+	  || { echo "the flat session of the bad inputs failed"; grep "^FAIL" $(TOP_VIEW_CHECK_TEST)/flat/timing/flat_func_slow.log; exit 1; }
+	passed=0; failed=0; \
+	$(call top_bad_input,early_setup,sched_retry_ready$(view_check_comma) setup$(view_check_comma) func slow: .*optimistic by 2[0-9]\.,\
+	  TOP_LIB=$(TOP_VIEW_CHECK_TEST)/early_setup.lib); \
+	$(call top_bad_input,wrong_corner,the top's Liberty is edc_monitor_fast$(view_check_comma) not the view of the slow corner,\
+	  TOP_LIB=$(VIEW_CHECK_VIEWS)/edc_monitor/edc_monitor_fast.lib); \
+	$(call top_bad_input,missing_references,input REFERENCES cannot be read,\
+	  REFERENCES=$(TOP_VIEW_CHECK_TEST)/absent.txt); \
+	$(call view_bad_input,cut_table,$(TOP_VIEW_CHECK_TEST)/cut_table.log,the liberty table for func_slow is not whole,\
+	  { mkdir -p $(TOP_VIEW_CHECK_TEST)/cut_table/timing; \
+	    head -n -1 $(TOP_VIEW_CHECK_TEST)/early_setup/timing/liberty_func_slow.tsv \
+	      > $(TOP_VIEW_CHECK_TEST)/cut_table/timing/liberty_func_slow.tsv; \
+	    cp $(TOP_VIEW_CHECK_TEST)/flat/timing/flat_func_slow.tsv $(TOP_VIEW_CHECK_TEST)/cut_table/timing/; \
+	    $(call top_slack_check,$(TOP_VIEW_CHECK_TEST)/cut_table,func_slow); status=$$?; \
+	    cp $(TOP_VIEW_CHECK_TEST)/cut_table/slack.log $(TOP_VIEW_CHECK_TEST)/cut_table.log; test $$status -eq 0; }); \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

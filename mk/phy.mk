@@ -29,7 +29,7 @@ phy-latency:
 	  rc=$$(test $$process = FF && echo fast || echo slow); \
 	  $(call phy_latency_session,$$process,$$rc) \
 	    || { grep -h "^FAIL\|rror" $(PHY_DIR)/latency_$$process.log; exit 1; }; \
-	  sed -n '/^partition/,/^$$/p' $(PHY_DIR)/latency_$$process.rpt; \
+	  sed -n '/^partition/,/^Written/p' $(PHY_DIR)/latency_$$process.rpt; \
 	done
 
 # Hand-off SDC of each level and mode, with the figures of the routed layout

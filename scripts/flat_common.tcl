@@ -125,8 +125,10 @@ proc check_annotation {} {
 
 # Constraint gaps, which fail the session where binding is 1
 # Input ports that drive nothing are listed as unconstrained endpoints
-# although nothing is timed from them, so they are counted apart.
-proc check_constraints {binding} {
+# although nothing is timed from them, so they are counted apart. A gap that
+# matches one of the expected patterns is listed as expected and fails
+# nothing.
+proc check_constraints {binding {expected {}}} {
   global report failures
   sta::redirect_string_begin
   check_setup -verbose
@@ -158,10 +160,29 @@ proc check_constraints {binding} {
       lappend gaps "$category: $name"
     }
   }
+  set accepted {}
+  foreach pattern $expected {
+    foreach gap [lsearch -all -inline -glob $gaps $pattern] {
+      lappend accepted $gap
+    }
+  }
+  set remaining {}
+  foreach gap $gaps {
+    if {$gap ni $accepted} {
+      lappend remaining $gap
+    }
+  }
+  set gaps $remaining
   puts $report "Constraint check: [llength $gaps] gaps; [llength $unread] unread inputs, not\
     timed ([join $unread { }])"
   foreach gap $gaps {
     puts $report "  $gap"
+  }
+  if {[llength $accepted] > 0} {
+    puts $report "Expected in this view: [llength $accepted]"
+    foreach gap $accepted {
+      puts $report "  $gap"
+    }
   }
   if {[llength $gaps] > 0 && $binding} {
     lappend failures "[llength $gaps] constraint gaps, first: [lindex $gaps 0]"

@@ -199,7 +199,8 @@ foreach key [lsort [array names reference]] {
     [difference $reference($key) $alone]]
 }
 
-puts "\nPHY port registers: mean late rck arrival against the SDC's virtual clock latency"
+puts "\nPHY port registers: mean rck arrival, midway between early and late, against the\
+  SDC's virtual clock latency"
 puts [format "%-8s %-6s %-12s %10s %10s %10s" mode corner partition SDC flat difference]
 foreach key [lsort [array names latency]] {
   lassign [split $key ,] mode corner partition

@@ -130,10 +130,13 @@ foreach path [lrange $stray 0 9] {
 
 # PHY port registers
 # The top's SDC times device N's PHY ports against the virtual clock rckN_phy,
-# whose latency is the partition's own mean rck arrival at its port
-# registers. Here the real registers are timed, so their mean arrival in the
-# flat design is compared with that latency, and the PHY groups are timed
-# again with the virtual clocks moved to it.
+# whose latency is the mean rck arrival at the partition's port registers,
+# each register midway between its early and late arrival. Here the real
+# registers are timed, so the same mean in the flat design is compared with
+# that latency, and the PHY groups are timed again with the virtual clocks
+# moved to it. The early and late means are reported beside it: they differ
+# by the derates and the pins' capacitance ranges, and every PHY check
+# already carries half of that spread through its real register.
 foreach device {0 1 2 3} {
   if {![info exists ::rck_phy_latency($device)] || $::rck_phy_latency($device) <= 0} {
     stop "the SDC found no PHY clock latency for device $device"
@@ -153,27 +156,46 @@ foreach name $port_registers {
     dict set port_clock_pins [get_full_name $pin] 1
   }
 }
-puts $report "\nPHY port registers: late rck arrival at their clock pins, derates included"
-puts $report [format "%-12s %10s %12s %10s %10s %10s %10s" partition registers "SDC latency" \
-  "flat mean" difference min max]
+
+# The SDC's figure must lie within 2 ps of the flat mean.
+set latency_tolerance 2.0
+puts $report "\nPHY port registers: mean rck arrival at their clock pins, derates included,\
+  each register midway between early and late"
+puts $report [format "%-12s %10s %12s %10s %10s %10s %10s %10s %10s" partition registers \
+  "SDC latency" "flat mean" difference early late min max]
 foreach name $partition_names {
   set device [string range $name end end]
   set arrivals {}
+  set early_arrivals {}
+  set late_arrivals {}
   foreach pin [dict keys $port_clock_pins] {
     if {[string match $name/* $pin]} {
-      lappend arrivals [get_property [get_pins $pin] arrival_max_rise]
+      set early [get_property [get_pins $pin] arrival_min_rise]
+      set late [get_property [get_pins $pin] arrival_max_rise]
+      lappend early_arrivals $early
+      lappend late_arrivals $late
+      lappend arrivals [expr {($early + $late) / 2}]
     }
   }
   if {[llength $arrivals] == 0} {
     stop "no PHY port registers found in $name"
   }
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set count [llength $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / $count}]
   set flat_latency($device) $mean
-  puts $report [format "%-12s %10d %12.1f %10.1f %10.1f %10.1f %10.1f" $name [llength $arrivals] \
-    $::rck_phy_latency($device) $mean [expr {$mean - $::rck_phy_latency($device)}] \
+  set difference [expr {$mean - $::rck_phy_latency($device)}]
+  puts $report [format "%-12s %10d %12.1f %10.1f %10.1f %10.1f %10.1f %10.1f %10.1f" $name $count \
+    $::rck_phy_latency($device) $mean $difference \
+    [expr {[tcl::mathop::+ {*}$early_arrivals] / $count}] \
+    [expr {[tcl::mathop::+ {*}$late_arrivals] / $count}] \
     [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
   puts $table [join [list $run(mode) $run(corner) "latency $name" rck$device latency \
-    [llength $arrivals] [format %.1f $::rck_phy_latency($device)] [format %.1f $mean] -] \t]
+    $count [format %.1f $::rck_phy_latency($device)] [format %.1f $mean] -] \t]
+  if {abs($difference) > $latency_tolerance} {
+    lappend failures "PHY clock latency of rck${device}_phy: SDC\
+      [format %.1f $::rck_phy_latency($device)] ps, flat mean [format %.1f $mean] ps,\
+      [format %.1f [expr {abs($difference)}]] ps apart (tolerance $latency_tolerance)"
+  }
 }
 
 foreach device [array names flat_latency] {

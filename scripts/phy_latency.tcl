@@ -7,8 +7,8 @@ set run(process) $::env(PROCESS)
 if {$run(process) ni {SS TT FF}} {
   stop "PROCESS must be SS, TT or FF, not $run(process)"
 }
-puts $report "Mean rck arrival at the partitions' rck registers from the top's rckN ports,\
-  $run(process) libraries, $run(corner) parasitics (ps)\n"
+puts $report "Mean rck arrival at the partitions' rck registers and port registers from the\
+  top's rckN ports, $run(process) libraries, $run(corner) parasitics (ps)\n"
 
 # Inputs
 require_inputs {TOP_NETLIST TOP_SPEF PARTITION_NETLIST PARTITION_SPEF SDC PARTITION_LATENCY}
@@ -60,6 +60,20 @@ set partition_latency $rck_port_latency
 # that capture on the rising edge, without macros and without cells that
 # drive a clock (gates and dividers). Each register counts midway between
 # its early and late arrival, from the rising edge at 0.
+proc midway_arrival {pin} {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late]
+      || abs($early) > 1e6 || abs($late) > 1e6} {
+    stop "no rck arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
 puts $report "\n[format "%-12s %9s %10s %10s %10s %10s %10s" partition registers \
   "partition" "flat mean" difference min max]"
 set counts {}
@@ -86,25 +100,19 @@ foreach name $partition_names {
     if {$drives_clock} {
       continue
     }
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
-    if {![string is double -strict $early] || ![string is double -strict $late]
-        || abs($early) > 1e6 || abs($late) > 1e6} {
-      stop "no rck$device arrival at [get_full_name $pin]"
-    }
-    lappend arrivals [expr {($early + $late) / 2}]
+    lappend arrivals [midway_arrival $pin]
   }
   if {[llength $arrivals] == 0} {
     stop "no rck$device register found in $name"
   }
   lappend counts [llength $arrivals]
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  set flat_latency($device) [format %.1f $mean]
+  set mean [mean $arrivals]
+  set register_mean($device) $mean
   puts $report [format "%-12s %9d %10.1f %10.1f %10.1f %10.1f %10.1f" $name [llength $arrivals] \
     $partition_latency $mean [expr {$mean - $partition_latency}] \
     [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
-  puts $table [join [list $run(mode) $run(process) "latency $name" rck$device mean \
-    [llength $arrivals] [format %.1f $partition_latency] $flat_latency($device) -] \t]
+  puts $table [join [list $run(mode) $run(process) "registers $name" rck$device mean \
+    [llength $arrivals] [format %.1f $partition_latency] [format %.1f $mean] -] \t]
   if {$outside > 0} {
     puts $report "  $outside rck$device registers outside $name are left out"
   }
@@ -113,11 +121,56 @@ if {[llength [lsort -unique $counts]] != 1} {
   stop "the partitions count different numbers of rck registers: $counts"
 }
 
+# Mean arrival at the port registers of each partition
+# The PHY budgets count from the port registers alone: each register that a
+# PHY input reaches and each that drives a PHY output, found as flat timing
+# finds them.
+set phy_inputs [get_ports -filter "direction == input" phy*]
+set phy_outputs [get_ports -filter "direction == output" phy*]
+set port_clock_pins [dict create]
+foreach {search end} [list [list -from $phy_inputs] endpoint [list -to $phy_outputs] startpoint] {
+  foreach path [find_timing_paths -path_delay max {*}$search -group_path_count 10000000 \
+                  -endpoint_path_count 1 -slack_max 1e9] {
+    set instance [get_property [get_pins [get_full_name [get_property $path $end]]] instance]
+    foreach pin [get_pins -of_objects $instance -filter "is_register_clock == 1"] {
+      dict set port_clock_pins [get_full_name $pin] 1
+    }
+  }
+}
+puts $report "\nPort registers: each counts midway between its early and late arrival, and\
+  the mean goes into the SDCs"
+puts $report [format "%-12s %9s %10s %10s %10s %10s" partition registers "flat mean" \
+  "vs all rck" min max]
+set counts {}
+foreach name $partition_names {
+  set device [string index $name end]
+  set arrivals {}
+  foreach pin [dict keys $port_clock_pins] {
+    if {[string match $name/* $pin]} {
+      lappend arrivals [midway_arrival [get_pins $pin]]
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    stop "no PHY port registers found in $name"
+  }
+  lappend counts [llength $arrivals]
+  set mean [mean $arrivals]
+  set flat_latency($device) [format %.1f $mean]
+  puts $report [format "%-12s %9d %10.1f %10.1f %10.1f %10.1f" $name [llength $arrivals] $mean \
+    [expr {$mean - $register_mean($device)}] [tcl::mathfunc::min {*}$arrivals] \
+    [tcl::mathfunc::max {*}$arrivals]]
+  puts $table [join [list $run(mode) $run(process) "latency $name" rck$device mean \
+    [llength $arrivals] [format %.1f $partition_latency] $flat_latency($device) -] \t]
+}
+if {[llength [lsort -unique $counts]] != 1} {
+  stop "the partitions count different numbers of port registers: $counts"
+}
+
 # Figures for the SDCs
 set file [open $::env(LATENCY) w]
 puts $file "# Generated by scripts/phy_latency.tcl (make phy-latency); do not edit"
-puts $file "# Mean rck arrival at the [lindex $counts 0] rck registers of each partition from the\
-  top's rckN port,"
+puts $file "# Mean rck arrival at the [lindex $counts 0] PHY port registers of each partition from\
+  the top's rckN port, midway between early and late,"
 puts $file "# $run(process) corner, flat on the routed netlists and parasitics of both levels (ps)"
 foreach device [lsort [array names flat_latency]] {
   puts $file "set rck_phy_latency($device) $flat_latency($device)"

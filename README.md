@@ -239,7 +239,8 @@ the partition and on the top, each after `make handoff` (the top's
 constraints read the measured PHY clock latency), and then the project's
 own checks with their bad-input tests: `scan-shift`, `reset-x`,
 `clock-report`, `flat-timing`, `power-ir`, `gate-sim`,
-`handoff-sdc-check`, `handoff-check` and `spare-check`, each also as
+`handoff-sdc-check`, `handoff-check`, `handoff-check-top` and
+`spare-check`, each also as
 `NAME-test`. It lists every step that failed. From a clean clone on 8
 threads it took 87 minutes (runs S18, S19, C6). A release is judged
 with `signoff run signoff/NAME.toml --release --out build/release/NAME`
@@ -252,8 +253,12 @@ are described in "Integration notes", section "Running an ECO".
 To rebuild the hand-off views from a clean checkout, run `make handoff`
 (it builds both levels to GDS where needed, measures the PHY clock latency,
 writes the SDC with its figures, the trunk table and the manifest into
-`build/views/`), and then `make handoff-check handoff-sdc-check` to compare
-them with the layout.
+`build/views/`), and then `make handoff-check handoff-check-top
+handoff-sdc-check` to compare them with the layout. `handoff-check` times
+the top with the partition's Liberty view across the partition pins, and
+`handoff-check-top` times a shell around the top's own Liberty view at
+every port of the top; each compares the slack with flat timing of the
+routed layout.
 
 Other targets: `make synth-LEVEL`, `place-LEVEL`, `cts-LEVEL`,
 `global-route-LEVEL`, `route-LEVEL`, `final-LEVEL` and `views-LEVEL` (the
