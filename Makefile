@@ -200,16 +200,30 @@ $(CHANNEL_VIEWS) &: $(BUILD)/edc_channel/stamps/abstract
 abstract-edc_channel: $(CHANNEL_VIEWS)
 
 # The top that the own checks and the hand-off take, and the release that
-# the hand-off manifest names. A past release is rebuilt from its own
-# commit (README).
-TOP_RELEASE := 2.0
+# the hand-off manifest names: 2.1 is the routed 2.0 top with the
+# metal-only ECO 2 (mk/eco.mk), and TOP_RELEASE=2.0 selects the 2.0 layout.
+# The partition is that of 2.0 in both.
+TOP_RELEASE ?= 2.1
+ECO ?= eco2
+TOP_TESTS_2.0 := workload retries storm axi resets reset_sweep rck_late training saturation \
+  read_only_writes record_hold core_reset_at_start
+ifeq ($(TOP_RELEASE),2.0)
 TOP_LAYOUT := $(BUILD)/edc_monitor
 TOP_RESULTS := $(edc_monitor_RESULTS)
 TOP_SOURCE := $(CURDIR)
-TOP_TESTS := workload retries storm axi resets reset_sweep rck_late training saturation \
-  read_only_writes record_hold core_reset_at_start
+TOP_TESTS := $(TOP_TESTS_2.0)
 TOP_CONFIG := signoff/edc_monitor.toml
 TOP_FINAL := final-edc_monitor
+else ifeq ($(TOP_RELEASE),2.1)
+TOP_LAYOUT := $(BUILD)/edc_monitor_eco2
+TOP_RESULTS := $(BUILD)/edc_monitor/results/asap7/edc_monitor/eco2
+TOP_SOURCE := $(CURDIR)/build/eco2/src
+TOP_TESTS := $(filter-out core_reset_at_start,$(TOP_TESTS_2.0)) retry_stall
+TOP_CONFIG := signoff/edc_monitor_eco2.toml
+TOP_FINAL := final-eco
+else
+$(error TOP_RELEASE is 2.0 or 2.1, not $(TOP_RELEASE))
+endif
 export TOP_RELEASE
 
 # Hand-off views of each level: GDS, LEF, Liberty for each corner, netlist,
@@ -274,31 +288,39 @@ handoff-edc_monitor: $(TOP_FINAL) $(TOP_ABSTRACT)/edc_monitor.lef
 ci-flow: check-edc_channel
 	$(call equivalence,edc_channel,$(edc_channel_DIR)/equivalence,$(edc_channel_DIR)/check/3_3_place_gp.v,$(edc_channel_DIR)/synth/stages,rck clk_core,$(addprefix $(CURDIR)/,$(RTL)),)
 
-# Whole sign-off: both levels rebuilt to GDS, the sign-off command on the
-# partition and the top, then our own checks. Every step runs, and the
-# failed ones are listed.
+# Whole sign-off: both levels rebuilt to GDS and the ECO applied, the
+# hand-off views of the release written, the sign-off command on the
+# partition, the 2.0 top and the ECO top, then our own checks on the
+# release's top. The views come first, because each --record run rewrites
+# runs/signoff.csv and the manifest names the commit as it stands. Every
+# step runs, and the failed ones are listed.
 OWN_CHECKS ?= scan-shift scan-shift-test reset-x reset-x-test clock-report clock-report-test \
   flat-timing flat-timing-test power-ir power-ir-test gate-sim gate-sim-test \
   handoff-sdc-check handoff-sdc-check-test handoff-check handoff-check-test \
+  handoff-check-top handoff-check-top-test \
   spare-check spare-check-test
 SIGNOFF_FAILURES := $(CURDIR)/build/signoff_failures
 
-.PHONY: signoff signoff-edc_channel signoff-edc_monitor own-checks
+.PHONY: signoff signoff-edc_channel signoff-edc_monitor signoff-edc_monitor-eco2 own-checks
 signoff:
 	@mkdir -p build && rm -f $(SIGNOFF_FAILURES) && touch $(SIGNOFF_FAILURES)
+	$(MAKE) --no-print-directory handoff TOP_RELEASE=2.1 || echo handoff >> $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory signoff-edc_channel || echo signoff-edc_channel >> $(SIGNOFF_FAILURES)
-	$(MAKE) --no-print-directory signoff-edc_monitor || echo signoff-edc_monitor >> $(SIGNOFF_FAILURES)
+	$(MAKE) --no-print-directory signoff-edc_monitor TOP_RELEASE=2.0 || echo signoff-edc_monitor >> $(SIGNOFF_FAILURES)
+	$(MAKE) --no-print-directory signoff-edc_monitor-eco2 TOP_RELEASE=2.1 \
+	  || echo signoff-edc_monitor-eco2 >> $(SIGNOFF_FAILURES)
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_FAILURES); \
+	  $(MAKE) --no-print-directory $$check TOP_RELEASE=2.1 || echo $$check >> $(SIGNOFF_FAILURES); \
 	done
 	@if [ -s $(SIGNOFF_FAILURES) ]; then echo "Failed steps:"; cat $(SIGNOFF_FAILURES); exit 1; fi
 	@echo "Every step passed or is open on signoff/pending"
 
 signoff-edc_channel: handoff-edc_channel
 	signoff run signoff/edc_channel.toml --record
-signoff-edc_monitor:
-	$(MAKE) --no-print-directory handoff
+signoff-edc_monitor: final-edc_monitor
 	signoff run signoff/edc_monitor.toml --record
+signoff-edc_monitor-eco2: final-eco
+	signoff run signoff/edc_monitor_eco2.toml --record
 own-checks:
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || exit 1; done
 

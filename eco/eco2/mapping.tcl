@@ -52,7 +52,7 @@ set eco_flop {
 set eco_gates {
   stall_next   AOI21 {A1 retry_stall_n A2 @form B @core_rst Y stall_next}
   status_bit   AO32  {A1 @not_hist_complete A2 @status_word A3 retry_stall B1 @read_value B2 @read_value Y status_bit}
-  retry_stall  INV   {A retry_stall_n Y retry_stall}
+  stall_out    INV   {A retry_stall_n Y retry_stall}
 }
 
 # Existing pins that move to a net of the ECO
