@@ -303,6 +303,51 @@ estimate like the rest of the table. The
 of the layout run gives each gate's place, insertion delay and sink skew and
 replaces this estimate with the counted share.
 
+Skew for the next base
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ``clk_core`` skew rose from 65.1 ps in release 1.1 (run C4) to 83.1 ps
+in release 2.0 (run C6), still within its 100 ps limit. A trace of the flat
+timing of both layouts (slow corner, func mode, the sinks that the clock
+check counts) shows where it comes from. In both releases the latest sinks are the SRAM clock pins behind the histogram gate. The earliest
+were arbiter flops on the histogram tree in 1.1 and are tracking-lane flops
+of ``u_channel3`` in 2.0, but the earliest early arrival is 266.5 ps in both.
+What moved is the top as a whole. Its registers and SRAMs arrive about
+18 ps later than in 1.1 (mean late arrival 321.7 to 339.7 ps on the
+histogram tree, 323.9 to 339.4 ps on the tap's tree), while the partitions'
+flops stay at about 321 ps, because the H-tree runs from the hub through no
+cell that changed.
+
+About 11 ps of that shift comes from the trunk's spare branch. Its buffer
+(``clk_trunk_spare``) hangs on the last cell of the hub's delay chain, which
+in 1.1 drove only the tap's delay chain, the histogram gate and the
+``clk_cfg`` gate's delay cell. The extra input and wire take that net from
+3.7 to 6.1 fF, so the last BUFx2 of the chain is 6.6 ps slower, and its
+slower edge costs the histogram gate and the tap's chain another 4 to 5 ps.
+The other 3 to 7 ps are in the top's own trees. They now also reach the 66
+spare flops that stand near registers, and they were built round the 145
+clusters (the histogram tree went from 50 to 56 leaf buffers). No spare flop
+is among the latest or earliest sinks, and the skew without any of them is
+the same 83.1 ps. Note that the figure is the latest late less the earliest
+early arrival, both with the 5% derates, so about 30 ps of it is derate on
+the shared part of the tree (35.3 ps in 1.1 and 52.4 ps in 2.0 without
+derates).
+
+The skew is not rebalanced in this release, because that takes a new top
+layout from the clock tree on. The next base should do the following:
+
+* Feed ``clk_trunk_spare`` from the hub's output, or from a delay cell of
+  its own, instead of the chain's last cell. The remote spare flops are
+  not balanced with the registers anyway, and their insertion (439.2 ps,
+  limit 595 ps) only falls. This takes about 11 ps off every top sink.
+* Measure again and bring the top's mean late arrival to the partitions'
+  with a faster cell in one stage of the chain. Taking a BUFx2 out of the
+  chain (about 19 ps) would overshoot the few ps that remain.
+* Check again what moves with the top's arrival: hold on the paths from top
+  flops into the partitions and setup on the paths back (the top's worst
+  hold is +15.8 ps at the fast corner, run S19), the ``clk_cfg`` skew to its
+  core partners and the remote spare insertion.
+
 Port budgets
 ------------
 
@@ -467,11 +512,19 @@ A metal-only change wires a spare into a path, which adds the wire from the
 source to the spare and from the spare to the load, about twice the
 distance to the cluster. At the slow corner an x1 gate drives about
 6.4 kOhm (the NAND2x1 table: 6.4 ps per fF), so each micron of wire at
-0.173 fF costs 1.1 ps, and each micron of distance 2.2 ps. The change may
-spend at most 50 ps on that wire: less than the top's worst setup slack at
-the slow corner in release 1.1 (+67.7 ps), so that even the worst path of
-the block takes a spare's wire, and about two gate delays (a NAND2x1 with a
-light load takes 25 to 30 ps). That gives a reach of 22 um.
+0.173 fF costs 1.1 ps, and each micron of distance 2.2 ps. The grid is
+sized for 50 ps of that wire, about two gate delays (a NAND2x1 with a light
+load takes 25 to 30 ps), which gives a reach of 22 um.
+
+Not every path has 50 ps to spare. The worst setup slack at the slow corner
+is +41.0 ps in the partition and +43.4 ps at the top in release 2.0 (runs
+S18 and S19), and the partition had +19.5 ps in release 1.1 (run S13). A
+change on a path with less slack than its wire would take must therefore
+use a spare near enough for the slack it has (at 2.2 ps per micron, 20 ps
+of slack allows about 9 um), make the fix on a neighbouring path that has
+the slack, or re-time the path. In every case the change is judged by its
+own sign-off timing on the changed layout, because a spare within 22 um
+does not show that the path still meets timing.
 
 Clusters stand on a staggered grid: rows of centres on the core's edges and
 evenly between them, at most 17 um apart, centres twice that apart in a row,

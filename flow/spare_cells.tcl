@@ -1,28 +1,4 @@
 # Spare cell clusters, after global placement and before the clock tree
-#
-# Clusters stand on a staggered grid over the level's standard-cell area:
-# rows of centres at most SPARE_PITCH apart, centres twice that apart in a
-# row, every other row shifted by half of that, so that no point lies
-# further than SPARE_PITCH (Manhattan) from a centre. Coverage is judged on
-# points along the rows: a centre off the rows or with no
-# point within that distance drops, and points still out of reach get
-# clusters of their own, each where it covers most of them.
-#
-# Each cluster holds SPARE_CELLS (master and count pairs) and the tie cells
-# that hold their inputs low, at most SPARE_TIE_LOAD inputs a tie. Gates and
-# ties are dont_touch; outputs stay open. Flops stay free for the tree
-# builder, with D, SI and SE tied, on the clock of the flops around them:
-# behind a regional gate (SPARE_REGIONAL_GATES) where most of them are, on
-# their root port's net otherwise. Only roots in SPARE_CLOCK_ROOTS count.
-# With SPARE_REMOTE_DISTANCE, a cluster with no flop that near is marked
-# remote (property spare_clock on its flops) on the first root's net.
-#
-# Cells are placed FIRM on free sites found by query (rows less fixed and
-# firm cells and blockages), nearest the centre first, so legalization
-# moves the design's cells around them.
-#
-# Names: spareNNN_KIND_i for the cells, spareNNN_tieJ for the ties and
-# spareNNN_loJ for their nets (a netlist cannot give a cell and a net one name).
 
 # The flow sources this inside a procedure, so the stage keeps its state
 # in a namespace of its own.

@@ -59,3 +59,13 @@ clock-report-test:
 	$(call clock_expect_failure,garbled_netlist,cell_targets,^ERROR cells_edc_channel: exited 2: FAIL: line of .* not understood,\
 	  CHANNEL_SYNTH=$(CLOCK_TEST_DIR)/garbled_netlist.v)
 	@echo "clock-report-test: every check failed on its broken input"
+
+# Latest and earliest sinks of the clk_core skew figure with their clock
+# paths, slow corner, functional mode (a report outside the sign-off list)
+.PHONY: skew-trace
+skew-trace: override THREADS = 1
+skew-trace:
+	$(CLOCK_INPUTS) CLOCK_CORNER=slow CLOCK_MODE=func CLOCK_OUT=$(CLOCK_DIR)/skew_trace \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(call pnr_script,scripts/clock_skew_trace.tcl) \
+	  > $(CLOCK_DIR)/skew_trace.log 2>&1 || (tail -5 $(CLOCK_DIR)/skew_trace.log; exit 1)
+	tail -20 $(CLOCK_DIR)/skew_trace/skew_trace.rpt

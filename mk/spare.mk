@@ -52,3 +52,18 @@ spare-check-test:
 	status=$$?; \
 	grep -E '^(spare-check-test|FAIL|PASS)' $(SPARE_TEST_DIR)/test.log || tail -5 $(SPARE_TEST_DIR)/test.log; \
 	test $$status = 0 && tail -1 $(SPARE_TEST_DIR)/test.log | grep -qx PASS
+
+# Cost of the spares, a report outside the sign-off list: Liberty leakage
+# of each level's spares, and power of the top's remote spare clock branch
+# on the default activity (the branch sits ahead of every gate, so it
+# toggles every cycle whatever the workload).
+.PHONY: spare-cost
+spare-cost: override THREADS = 1
+spare-cost:
+	for level in $(SPARE_LEVELS); do \
+	  layout=$$(test $$level = edc_monitor && echo $(TOP_LAYOUT) || echo $(BUILD)/$$level); \
+	  LEVEL=$$level LAYOUT=$$layout FLOW_BUILD=$(BUILD) OUT=$(SPARE_DIR)/cost_$$level ACTIVITY=default \
+	    PLATFORM_DIR=$(PLATFORM_DIR) $(call pnr_script,scripts/spare_cost.tcl) \
+	    > $(SPARE_DIR)/cost_$$level.log 2>&1 || exit 1; \
+	done
+	python3 scripts/spare_leakage > $(SPARE_DIR)/leakage.txt
