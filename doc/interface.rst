@@ -433,26 +433,26 @@ SLVERR.
 As in AXI, ``bresp``, ``rresp`` and ``rdata`` are defined only while their
 valid is high, and their registers have no reset.
 
-======= ================ ==== ========== ===============================================
-Address Register         Type Reset      Fields
-======= ================ ==== ========== ===============================================
-0x000   ``ID``           RO   0x4544434D Constant.
-0x004   ``CONTROL``      RW   0          ``[0]`` track_enable. ``[1]`` clear: writing 1
-                                         starts a clear sweep; reads 0.
-0x008   ``STATUS``       RO   —          ``[3:0]`` hit_drop, ``[7:4]`` miss_drop,
-                                         ``[11:8]`` record_drop (bit per device),
-                                         ``[16]`` hist_busy, ``[17]`` retry_stall
-                                         (from release 2.1; sticky).
-0x00C   ``WINDOW``       RW   36 (min.)  ``[15:0]`` window length in ``rck`` cycles.
-0x010   ``HIT_LIMIT``    RW   8          ``[15:0]``.
-0x014   ``ALT_OFFSET``   RW   0          ``[6:0]``.
-0x018   ``HIST_INDEX``   RW   0          ``[12:11]`` device, ``[10:6]`` pin, ``[5]``
-                                         threshold, ``[4:0]`` bin.
-0x01C   ``HIST_DATA``    RO   —          ``[15:0]`` count at ``HIST_INDEX``. The read
-                                         then increments ``HIST_INDEX`` (modulo 8,192).
-0x020+8d ``STAT_WORDS``  RO   —          Device ``d``'s valid words, modulo 2^32.
-0x024+8d ``STAT_MISSES`` RO   —          Device ``d``'s misses.
-======= ================ ==== ========== ===============================================
+======== ================ ==== ========== ===============================================
+Address  Register         Type Reset      Fields
+======== ================ ==== ========== ===============================================
+0x000    ``ID``           RO   0x4544434D Constant.
+0x004    ``CONTROL``      RW   0          ``[0]`` track_enable. ``[1]`` clear: writing 1
+                                          starts a clear sweep; reads 0.
+0x008    ``STATUS``       RO   —          ``[3:0]`` hit_drop, ``[7:4]`` miss_drop,
+                                          ``[11:8]`` record_drop (bit per device),
+                                          ``[16]`` hist_busy, ``[17]`` retry_stall
+                                          (from release 2.1; sticky).
+0x00C    ``WINDOW``       RW   36 (min.)  ``[15:0]`` window length in ``rck`` cycles.
+0x010    ``HIT_LIMIT``    RW   8          ``[15:0]``.
+0x014    ``ALT_OFFSET``   RW   0          ``[6:0]``.
+0x018    ``HIST_INDEX``   RW   0          ``[12:11]`` device, ``[10:6]`` pin, ``[5]``
+                                          threshold, ``[4:0]`` bin.
+0x01C    ``HIST_DATA``    RO   —          ``[15:0]`` count at ``HIST_INDEX``. The read
+                                          then increments ``HIST_INDEX`` (modulo 8,192).
+0x020+8d ``STAT_WORDS``   RO   —          Device ``d``'s valid words, modulo 2^32.
+0x024+8d ``STAT_MISSES``  RO   —          Device ``d``'s misses.
+======== ================ ==== ========== ===============================================
 
 A read of ``HIST_DATA`` holds ``rvalid`` low until the macro has served it,
 normally within 12 ``clk_cfg`` cycles. ``HIST_INDEX`` increments when the
