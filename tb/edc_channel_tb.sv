@@ -1,4 +1,23 @@
 // Self-checking testbench of the partition, with the PHY and the top's links modelled
+
+// Edges of the regional gate's output. The counter is bound to the kit's gate
+// cell rather than reached by path, because the instance is named differently
+// in the RTL and in a flattened netlist. The partition has one such gate.
+package channel_gate_count;
+  int unsigned edges = 0;
+endpackage
+
+module channel_gate_counter (
+  input logic gclk
+);
+
+  always @(posedge gclk)
+    channel_gate_count::edges++;
+
+endmodule
+
+bind ICGx1_ASAP7_75t_R channel_gate_counter u_gate_counter (.gclk(GCLK));
+
 module edc_channel_tb;
 
   timeunit 1ps;
@@ -361,6 +380,27 @@ module edc_channel_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Regional clock gate
+  //
+  // The gate opens in core reset, during training and while the hit FIFO, a
+  // code resend, the lanes, the record link or the code FIFO has work. Misses
+  // and retries are handled on the ungated clock and never open it.
+
+  task automatic expect_gate_closed(int cycles, string what);
+    int unsigned edges_before;
+    edges_before = channel_gate_count::edges;
+    wait_core(cycles);
+    if (channel_gate_count::edges != edges_before)
+      fail($sformatf("%s: %0d gated clock edges in %0d idle core cycles", what,
+                     channel_gate_count::edges - edges_before, cycles));
+  endtask
+
+  function automatic void expect_gate_ran(int unsigned edges_before, string what);
+    if (channel_gate_count::edges == edges_before)
+      fail($sformatf("%s: the gated clock never ran", what));
+  endfunction
+
+  // ------------------------------------------------------------------
   // Training model
   //
   // A session is described by the rck cycle S in which the rck side starts,
@@ -554,10 +594,12 @@ module edc_channel_tb;
   task automatic run_training();
     session_t s;
     int dropped;
+    int unsigned gate_edges;
 
     reset_codes();
     fill_words = 1;
     rec_ready_want = 0;
+    gate_edges = channel_gate_count::edges;
     start_session(s, 100, 150);
     wait_origin(s);
     wait_until_cycle(s.origin + 5 * s.window + PHY_LATENCY + 40);
@@ -584,11 +626,14 @@ module edc_channel_tb;
         break;
       end
     $display("session 1: %0d records, %0d lane windows dropped", records.size(), dropped);
+    expect_gate_ran(gate_edges, "session 1");
+    expect_gate_closed(64, "idle after session 1");
 
     records.delete();
     expected.delete();
     expected_window.delete();
     expected_lane.delete();
+    gate_edges = channel_gate_count::edges;
     start_session(s, 5, 50);
     wait_rck(3 * 36 + 7);
     core_step();
@@ -603,17 +648,22 @@ module edc_channel_tb;
     check_final_codes("session 2");
     expect_flags(3'b100, "session 2");
     $display("session 2: %0d records", records.size());
+    expect_gate_ran(gate_edges, "session 2");
+    expect_gate_closed(64, "idle after session 2");
 
     fill_words = 0;
     wait_rck(4);
     check_stats("training");
 
     // a core reset alone clears record_drop and sends the reset codes again
+    gate_edges = channel_gate_count::edges;
     pulse_core_reset(20);
     reset_codes();
     check_final_codes("after the core reset");
     expect_flags(3'b000, "after the core reset");
     check_stats("after the core reset");
+    expect_gate_ran(gate_edges, "core reset");
+    expect_gate_closed(64, "idle after the core reset");
   endtask
 
   // ------------------------------------------------------------------
@@ -678,6 +728,7 @@ module edc_channel_tb;
     logic [6:0] offset_a;
     logic [6:0] offset_b;
     logic [6:0] offset_c;
+    int unsigned gate_edges;
     offset_a = 7'h2A;
     offset_b = 7'h55;
     offset_c = 7'h13;
@@ -687,6 +738,7 @@ module edc_channel_tb;
     expect_offset(7'd0, "after reset");
     expect_flags(3'b000, "after reset");
     check_stats("after reset");
+    gate_edges = channel_gate_count::edges;
 
     // one issue loads the offset, which then holds while the retry is out
     core_step();
@@ -770,6 +822,10 @@ module edc_channel_tb;
     core_step();
     cfg_alt_offset = offset_b;
     wait_core(10);
+    if (channel_gate_count::edges != gate_edges)
+      fail($sformatf("misses and retries: %0d gated clock edges with training off",
+                     channel_gate_count::edges - gate_edges));
+    gate_edges = channel_gate_count::edges;
     pulse_rck_reset(20);
     wait_rck(30);
     expect_alt(1'b0, 1, "after the rck reset");
@@ -789,6 +845,8 @@ module edc_channel_tb;
     wait_words_out();
     expect_alt(1'b0, 8, "return after the rck reset");
     check_stats("after the rck reset");
+    expect_gate_ran(gate_edges, "code resend after the rck reset");
+    expect_gate_closed(64, "idle after the rck reset");
   endtask
 
   // ------------------------------------------------------------------
