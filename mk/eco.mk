@@ -131,8 +131,16 @@ $(ECO_LAYOUT)/edc_monitor_routed.png: $(ECO_LAYOUT)/final.gds flow/view.tcl
 	DEF=$(ECO_LAYOUT)/final.def OUT=$@ EXTRA_LEFS="$(CHANNEL_ABSTRACT)/edc_channel.lef" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -threads $(THREADS) -gui -exit flow/view.tcl
 
-.PHONY: eco-source final-eco
+# A metal-only ECO's area with its nets and spares highlighted, in the
+# area that eco/NAME/view.tcl gives (make eco-view, outside make signoff)
+$(ECO_LAYOUT)/eco_area.png: $(ECO_LAYOUT)/final.gds flow/eco/view.tcl eco/$(ECO)/view.tcl
+	DEF=$(ECO_LAYOUT)/final.def OUT=$@ EXTRA_LEFS="$(CHANNEL_ABSTRACT)/edc_channel.lef" \
+	  SPARES=$(ECO_WORK)/eco_spares.rpt ECO_VIEW=$(CURDIR)/eco/$(ECO)/view.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -gui -exit flow/eco/view.tcl
+
+.PHONY: eco-source final-eco eco-view
 eco-source: $(ECO_SRC)/rtl/edc_pkg.sv
 final-eco: $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/synth.v \
   $(ECO_LAYOUT)/timing_final.rpt $(ECO_LAYOUT)/edc_monitor_routed.png
+eco-view: $(ECO_LAYOUT)/eco_area.png
 endif
