@@ -35,3 +35,21 @@ edc_monitor,setup_slack_ns,0.04336
 edc_monitor,synth_cells,11303
 edc_monitor,timed_endpoints,27362
 edc_monitor,wire_length_um,253510
+edc_monitor-eco2,bench_alt_code_latency_ns,11.35
+edc_monitor-eco2,bench_crc_words_per_kcycle,1000
+edc_monitor-eco2,bench_hist_updates_per_kcycle,3240
+edc_monitor-eco2,bench_retry_latency_cycles,9.56
+edc_monitor-eco2,bench_storm_requests,37
+edc_monitor-eco2,cell_area_um2,3886.59
+edc_monitor-eco2,core_area_um2,75154.9
+edc_monitor-eco2,die_area_um2,76791
+edc_monitor-eco2,excepted_endpoints,28
+edc_monitor-eco2,exceptions,5
+edc_monitor-eco2,hold_slack_ns,0.015847
+edc_monitor-eco2,max_delays_ns,0.9
+edc_monitor-eco2,period_ns,0.941
+edc_monitor-eco2,power_mw,60.9294
+edc_monitor-eco2,setup_slack_ns,0.04336
+edc_monitor-eco2,synth_cells,11260
+edc_monitor-eco2,timed_endpoints,27366
+edc_monitor-eco2,wire_length_um,253709
