@@ -12,19 +12,63 @@ behaviour", sizes, clocking and budgets in "Specification and physical
 plan".
 
 Every figure names the run that made it (see "Runs"), in a Source column or
-in brackets, so that it can be refreshed from the final run. Release 2.0's
-figures come from the clean sign-off run of commit ``478134f``: the
-partition's sign-off (run S18), the top's (run S19) and our own checks on
-that layout (run C6). A table or line that still names runs S9, S10, C2 or G2
-gives a figure of 1.0 and 1.1 that was not refreshed on 2.0: the pins and
-outline are unchanged, but delays, currents and drops of the new layout
-differ from them (see "Release 2.0" and record "Release 2.0 rebuilt with
-partition input buffers at their pins").
+in brackets, so that it can be refreshed from the final run. Release 2.1's
+figures come from the clean sign-off run of commit ``69a4d45``: the
+partition's sign-off (run S20), the 2.0 top's (run S21), the ECO top's (run
+S22) and our own checks on the ECO top (run C7). A table or line that names
+runs S18, S19 or C6 gives a figure of the 2.0 layout that release 2.1 keeps
+(the partition, the base layers and every cell of the top), and one that
+names S9, S10, C2 or G2 a figure of 1.0 and 1.1 that was not refreshed.
+
+Release 2.1
+-----------
+
+Release 2.1 is the routed 2.0 top with ECO 2, a change in metal only: the
+read-only bit ``STATUS[17]`` ``retry_stall`` ("Interface and behaviour",
+section "AXI4-Lite registers") is built from four spare cells of the 2.0
+top (one SDFHx1, one AOI21, one INV and one AO32), and every cell of 2.0
+stays as and where it was. The wires and vias of M1 to M5 change (16 nets,
+nine masks: M1 to M5 and V1 to V4); V0 and everything from V5 up are those
+of 2.0. The partition is that of 2.0 in every view. For the chip, view by
+view against 2.0:
+
+.. table:: Views of 2.1 against 2.0
+
+   ======================= ======================================================
+   View                    In 2.1
+   ======================= ======================================================
+   Partition, every view   Identical to 2.0.
+   Top LEF                 Identical to 2.0.
+   Top Liberty, each       The same pins and arcs. At 20 ps and 11.52 fF, 15
+   corner                  arcs move by more than 0.5 ps at the slow corner
+                           and 13 at the fast one, all on the ECO's nets:
+                           ``s_axi_araddr[2]``, ``[3]`` and ``[5]`` setup by up
+                           to +29.7 ps (slow) and hold of ``[3]`` by -16.1 ps,
+                           ``sched_retry_device[3]`` clock to output by +17.7
+                           ps, ``sched_retry_sequence[9]`` by +7.7 ps, and
+                           ``sched_retry_ready`` setup +5.6 and hold -5.6 ps.
+                           Every budget is met in sign-off (S22).
+   Top netlist and SPEF    The same cells; four spares (``spare088_SDFH_1``,
+                           ``spare088_AOI21_0``, ``spare118_AO32_0``,
+                           ``spare050_INV_3``) now drive logic, and 16 nets
+                           change, four of them new (``eco2_*``).
+   Top GDS                 The same cells and fill; M1 to M5 and V1 to V4
+                           change.
+   SDC, each mode          The same constraints. The PHY clock latency now
+                           counts the port registers at the middle of their
+                           early and late arrival (SS 138.6 to 138.8, TT 102.9
+                           to 103.0, FF 84.0 ps against 138.0 to 138.1, 102.5
+                           and 83.6 in 2.0), which is what flat timing gives.
+   Scan                    Chain 33 (``scan_in[33]`` to ``scan_out[33]``) is
+                           one flop longer (715) and has one more inversion;
+                           the new flop stands just ahead of
+                           ``sched_retry_valid``.
+   ======================= ======================================================
 
 Release 2.0
 -----------
 
-Release 2.0 is a new base layout of both levels with the function of
+Release 2.0 (commit ``3940f4f``) is a new base layout of both levels with the function of
 release 1.1: a write accepted at a read-only register (``ID``, ``STATUS``,
 ``HIST_DATA``, every ``STAT_WORDS`` and ``STAT_MISSES``) answers SLVERR (2)
 and changes nothing ("Interface and behaviour", section "AXI4-Lite
@@ -89,38 +133,64 @@ Running an ECO
 --------------
 
 An ECO lives in ``eco/NAME/``: patches to the RTL, model and bench, applied
-in name order to a copy under ``build/NAME/src``, and ``eco.tcl``, which
-names the registers whose next state changes and their data pins. The
-sources of the release stay untouched. ``make final-eco ECO=NAME`` then runs
-the stage of ``mk/eco.mk`` on the routed 2.0 top:
+in name order to a copy under ``build/NAME/src``, and its settings. The
+sources of the release stay untouched, so make still builds the routed base
+top byte for byte. ``make final-eco ECO=NAME`` synthesizes the patched RTL
+with the release's synthesis script (the netlist that the ECO's
+equivalence check compares with) and then runs one of two stages of
+``mk/eco.mk`` on the routed base top.
 
-#. Synthesis of the patched RTL with the release's synthesis script.
-#. ``flow/eco/cone.tcl`` reads that netlist and writes the fan-in cone of
-   the named registers, back to registers, macros and ports, as Tcl lists.
-#. ``flow/eco/apply.tcl`` reads the routed database, starts an incremental
-   global route, copies the cone in (registers and ports are found by
-   name, and a port's signal is taken behind its input buffer), moves the
-   registers' data pins to it, removes the gates that then drive nothing,
-   clears fillers near the centre of the new cells' connections, places
-   the new cells with every other cell locked, destroys the wires of every
-   net whose pins changed and ends the global route.
-#. ``flow/eco/route.tcl`` runs the detailed router and antenna repair, and
-   ``flow/eco/finish.tcl`` refills the gaps and joins the supply pins.
-#. The flow's own final report and GDS merge run as the flow variant
-   ``NAME``, and the stage's timing report and SPEF come out as for the
-   base.
+A metal-only ECO has ``mapping.tcl``. We map the change by hand onto spare
+kinds and write which kinds, how they connect, and to which existing nets
+(by name, each with the function we took from it). ``flow/eco/spares.tcl``
+then works on the routed database with plain database and router
+commands:
 
-Each step writes a database under ``build/flow/edc_monitor_NAME/work``, with
-a report of cells added and removed, nets rerouted and step times. This
-stage adds cells in the base layers; a metal-only ECO that rewires the
-spare cells instead is not written yet. The sign-off configuration of an
-ECO is a copy of the top's with the patched sources, a ``[frozen]`` table
-that starts from the routed 2.0 DEF, every removed gate under ``except``,
-goals on ``cells_added``, ``cells_removed`` and ``nets_rerouted`` taken
-from the cone sizes that ``cone.log`` prints, and a fault that undoes the
-RTL change in the patched copy (release 1.1's ``signoff/edc_monitor_eco1.toml``
-at ``ef68003`` is an example). A smoke run on 2.0 (run E2) added 15 cells,
-removed 4 and rerouted 44 nets with no violation in 123 s.
+#. It starts an incremental global route, so that the router follows every
+   edit.
+#. The spare flop is the nearest unused one to its anchor register whose
+   clock pin is on the anchor's clock tree (traced up to the tree's root
+   net). If none is within the spare reach, the nearest is taken and its
+   clock pin moves onto the anchor's leaf.
+#. Each mapped gate takes the nearest unused spare of its kind to the pins
+   it joins. An input leaves its tie net and joins its net, an output gets
+   a new net (``NAME_signal``), and the existing pins named in the mapping
+   move to the new nets. Used spares keep their instance names.
+#. The flop joins the anchor's scan chain just ahead of the anchor (its SI
+   on the anchor's old scan input, its SE on the anchor's scan enable, its
+   output on the anchor's SI).
+#. The wires of every touched net are destroyed and the global route ends.
+   ``flow/eco/route.tcl`` then runs the detailed router on the mapping's
+   layers with every other net held as fixed wiring, so the nets rerouted
+   are exactly the mapping's. No diode is inserted: the antenna check only
+   reports.
+#. The routed database is the fill stage's database of the flow variant
+   ``NAME`` (no cell moved, so the fill stays), and the flow's final report
+   and GDS merge run on it.
+
+Each step writes a database under ``build/flow/edc_monitor_NAME/work``
+(``7_1_eco_netlist.odb``, ``7_3_eco_grt.odb``, ``7_4_eco_route.odb``), and
+``eco_spares.rpt`` lists each role with the spare it took, its distance and
+the nets changed. The spare check reads that list on the ECO top.
+
+The other stage, for a change that adds cells in the base layers, has
+``eco.tcl`` in place of ``mapping.tcl``, which names the registers whose
+next state changes. ``flow/eco/cone.tcl`` takes their fan-in cone from the
+patched netlist, ``flow/eco/apply.tcl`` copies it into the routed database,
+removes the gates that then drive nothing and places the new cells in
+cleared filler space, and ``flow/eco/finish.tcl`` refills the gaps (release
+1.1's ECO 1 on 1.0 was of this kind).
+
+The sign-off configuration of an ECO is a copy of the top's with the
+patched sources, a ``[frozen]`` table that starts from the routed base DEF,
+goals on the figures of that table, and a fault that undoes the RTL change
+in the patched copy. For a metal-only change (``signoff/edc_monitor_eco2.toml``)
+it keeps ``base_layers``, ``ports``, ``pins``, ``pin_order``, ``outline``
+and ``clock_tree``, and names in ``layers`` the layers that must stay as
+they were. Note that the check holds the named layers unchanged, so the
+changed ones are those left out. Goals hold ``cells_added``,
+``cells_removed``, ``cells_moved`` and ``cells_resized`` at 0 and
+``nets_rerouted`` to the count derived from the mapping.
 
 Views
 -----

@@ -543,6 +543,15 @@ fails beyond 22 um; release 2.0 measures 17.82 um in the partition and
 Spares are not counted in the size figures, which are cells after
 synthesis; the README gives their count and area.
 
+Release 2.1 uses four of the top's spares for ``STATUS[17]`` (ECO 2): the
+flop ``spare088_SDFH_1``, which stood on the ungated ``clk_core`` leaf of
+``sched_retry_valid`` 11.5 um from it, the AOI21 beside it, an INV halfway
+to the read mux and an AO32 2.5 um from the read mux's AO32. A used spare
+keeps its name, so the netlist still shows where the fix came from, and
+the spare check measures the reach on the spares that are left. Every
+kind still reaches every cell within 22 um at the top with those four
+gone (run C7).
+
 Scan
 ----
 

@@ -66,6 +66,14 @@ S19 top        478134f      sign-off OPEN   +43.4    0     +15.8 --       0     
 C6  both       478134f      own checks      +40.3    0     +18.1 --       --    --            `signoff-7.rst`
 Q7  partition  97ff3b8      release PASS    +41.0    0     +17.1 --       0     7,507         `release-1.rst`
 Q8  top        97ff3b8      release FAIL    +43.4    0     +15.8 --       0     75,155        `release-1.rst`
+E3  top 2.1    e65c656+     ECO 2 pass one  +40.3    0     -11.7 --       0     75,155        `eco-2.rst`
+E4  top 2.1    0222495      ECO 2, GDS      +40.3    0     +11.1 --       0     75,155        `eco-2.rst`
+S20 partition  69a4d45      sign-off PASS   +41.0    0     +17.1 --       0     7,507         `signoff-8.rst`
+S21 top 2.0    69a4d45      sign-off OPEN   +43.4    0     +15.8 --       0     75,155        `signoff-8.rst`
+S22 top 2.1    69a4d45      sign-off OPEN   +43.4    0     +15.8 --       0     75,155        `signoff-8.rst`
+C7  both 2.1   69a4d45      own checks      +40.3    0     +18.1 --       --    --            `signoff-8.rst`
+Q9  partition  69a4d45+     release PASS    +41.0    0     +17.1 --       0     7,507         `release-1.rst`
+Q10 top 2.1    69a4d45+     release FAIL    +43.4    0     +15.8 --       0     75,155        `release-1.rst`
 === ========== ============ =============== ======== ===== ===== ======== ===== ============= ==================
 
 "--" means the stage that gives the figure was not reached; "n/r" means the
@@ -87,3 +95,10 @@ S17's output). D7 is the development run of the partition's input
 buffer move, with the partition's whole sign-off run and the top's timing
 group; S18, S19 and C6 are the clean run of that commit, which the release
 2.0 figures come from.
+E3 is the first pass of ECO 2 in the working folder, before its commits,
+and E4 the committed mapping; their figures are the flow's
+own report of the ECO top (hold at the fast corner, flow constraints), and
+E4's layout is the one the clean run S22 rebuilt byte for byte. S20 to
+S22 and C7 are the clean run of the release 2.1 figures, and Q9 and Q10
+ran in that clone after it (``+`` is the clone's rewritten
+``runs/signoff.csv``).

@@ -166,6 +166,48 @@ passed. Mutants: 27 of 30 (90%) and control 18 of 20 (90%); survivors 1,
 2 and 5, and control 102 and 104. It ran beside a CI run for its first
 17 minutes.
 
+Q9, partition of release 2.1
+----------------------------
+
+Q9 ran ``signoff run signoff/edc_channel.toml --release`` in the clean
+clone of ``69a4d45`` after its ``make signoff`` (runs S20 to S22, C7), on
+the layout of S20, in about 1,820 s::
+
+  PASS  mutants      2 of 2 items passed, 758 s
+  PASS  faults       11 of 11 items passed, 276 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS edc_channel: 28 passed; not applicable: lock, frozen,
+    macros, antenna, rebuilt, levels
+
+The partition is signed off at the release bars. A release run counts
+the design's own bench alone: 26 of 30 (86.7%) and control 18 of 20
+(90%), survivors 9, 14, 18 and 26, and control 97 and 103. Of those, 14,
+18, 97 and 103 are caught by the partition's own testbench (S20), which is
+an extra bench of the configuration and does not count at a release.
+
+Q10, top of release 2.1
+-----------------------
+
+Q10 ran ``signoff run signoff/edc_monitor_eco2.toml --release`` in the
+same clone after Q9, on the layout of S22, in 2,811 s::
+
+  PASS  frozen       17 of 17 items passed, 282 s
+  FAIL  gatesim      22 of 24 items passed, 459 s
+        fail synth/test=rck_late, final/test=rck_late: fails from seed2
+  PASS  mutants      2 of 2 items passed, 884 s
+  PASS  goals        9 of 9 items passed, 0 s
+  PASS  faults       3 of 3 items passed, 144 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF FAIL edc_monitor-eco2 (not signed off): 30 passed; failed:
+    gatesim; not applicable: lock, antenna, rebuilt
+
+As for the 2.0 top (Q8), the open ``tool:`` row of the gate-level
+simulation fails the release run on the same seed and line; every other
+check passed, the frozen check and the ECO's goals among them. Mutants by
+the design's own bench alone: 28 of 30 (93.3%) and control 18 of 20
+(90%); survivors 2 and 5, and control 102 and 104, which only the extra
+bench's gate watcher catches.
+
 Not run
 -------
 
