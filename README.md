@@ -13,131 +13,169 @@ The block is built on the ASAP7 kit at 1.0625 GHz (941 ps) for `clk_core`,
 with four copies of the hardened partition `edc_channel` (one per device,
 each on its own 1 GHz `rck`) and the top `edc_monitor` around them.
 
-![Routed top level of release 2.0: four partitions along the south edge, eight SRAMs in mirrored pairs above them](doc/images/edc_monitor_routed.png)
+![Routed top level of release 2.1: four partitions along the south edge, eight SRAMs in mirrored pairs above them](doc/images/edc_monitor_routed.png)
 
-*The routed top of release 2.0 (run S19, drawn by `flow/view.tcl` from the
+*The routed top of release 2.1 (run S22, drawn by `flow/view.tcl` from the
 final DEF and scaled to 1,400 pixels): the four partitions along the south edge, the SRAM pairs and
 the histogram logic north of them, the clock hub in the middle of the SRAM
-band. The spare clusters stand on a 17 um grid over every row.*
+band. The spare clusters stand on a 17 um grid over every row. Release
+2.1 changes metal only, in the area below.*
+
+![ECO 2: the four spares and sixteen nets of STATUS[17], between the retry merge and the AXI read mux](doc/images/eco2_area.png)
+
+*ECO 2 on the routed top (run S22, drawn by `flow/eco/view.tcl` as `make
+eco-view ECO=eco2` runs it, x 285 to 380
+um, y 50 to 114.4 um, scaled to 1,000 pixels): the sixteen changed nets in
+green, from the spare flop and AOI21 beside the retry merge (top right)
+to the AO32 beside the read mux (lower left), round an SRAM pair.*
 
 ## Status
 
-**Release 2.0 is commit `3940f4f`.** It is a new base layout of both levels
-with the function of release 1.1 and spare cells at both levels, so that
-later fixes can be made in metal alone. Every figure below comes from one
-clean `make signoff` of commit `478134f` (runs S18, S19 and C6, record
-[Release 2.0 rebuilt with partition input buffers at their
-pins](runs/signoff-7.rst)) and the release runs Q7 and Q8 after it
-([Release runs](runs/release-1.rst)); the commits after `478134f` change
-records and documents only. An earlier clean run of the first 2.0 layout
-(`a39c20c`, runs S16, S17, C5, record [Clean sign-off of release
-2.0](runs/signoff-6.rst)) failed the hand-off view check; the fix and its
-trace are in the first record. The development of 2.0 is in record
-[Release 2.0 base](runs/base-2.rst), and [runs/](runs/README.rst) holds
-the run table.
+**Release 2.1 is commit `5c17ce8`.** It is the routed 2.0 top with ECO 2, a
+change in metal only: the read-only bit `STATUS[17]` `retry_stall`
+("Interface and behaviour", section "AXI4-Lite registers") is built from
+four spare cells of 2.0, no cell is added, removed, moved or resized, and
+the wires and vias of M1 to M5 change. The partition is that of 2.0.
+Every figure below comes from one clean `make signoff` of commit
+`69a4d45` (runs S20, S21, S22 and C7, record [Release 2.1 sign-off](runs/signoff-8.rst))
+and the release runs Q9 and Q10 after it ([Release runs](runs/release-1.rst));
+the commits after `69a4d45` change records, documents and a picture
+target only. The ECO is in record [ECO 2](runs/eco-2.rst), and
+[runs/](runs/README.rst) holds the run table.
 
 | Configuration | What it judges | Run | Verdict |
 |---|---|---|---|
-| `signoff/edc_channel.toml` | the partition | S18 | SIGNOFF PASS |
-| `signoff/edc_monitor.toml` | the top | S19 | SIGNOFF OPEN (gate-level `tool:` row) |
-| `signoff/edc_channel.toml --release` | the partition | Q7 | SIGNOFF PASS |
-| `signoff/edc_monitor.toml --release` | the top | Q8 | SIGNOFF FAIL (that row alone) |
+| `signoff/edc_channel.toml` | the partition | S20 | SIGNOFF PASS |
+| `signoff/edc_monitor.toml` | the 2.0 top | S21 | SIGNOFF OPEN (gate-level `tool:` row) |
+| `signoff/edc_monitor_eco2.toml` | the 2.1 top (ECO 2) | S22 | SIGNOFF OPEN (the same row) |
+| `signoff/edc_channel.toml --release` | the partition | Q9 | SIGNOFF PASS |
+| `signoff/edc_monitor_eco2.toml --release` | the 2.1 top | Q10 | SIGNOFF FAIL (that row alone) |
 
-The partition is signed off (S18). The top is not: it ends SIGNOFF OPEN on
-one row of `signoff/pending`, its gate-level simulation, whose reason
+The partition is signed off (S20). Neither top is: each ends SIGNOFF OPEN
+on one row of `signoff/pending`, its gate-level simulation, whose reason
 begins with `tool:` (one test from one random two-state start that
 hardware cannot reach; record [Top gate-level simulation in the sign-off
-command](runs/gatesim-1.rst)). We ran that row again on this layout and it
-failed on the same line; its stand-in, `make gate-sim` (all twelve tests,
-four-state, on both netlists), passes. A release run admits nothing open,
-so Q8 fails on that row alone. Every own step of the clean `make signoff`
-and each bad-input test passed, the hand-off view check and the spare
-check among them.
+command](runs/gatesim-1.rst)). It failed on the same line on the ECO top;
+its stand-in, `make gate-sim` (all twelve runs of the 2.1 bench,
+four-state, on both netlists of the ECO top), passes. A release run admits
+nothing open, so Q10 fails on that row alone. On the ECO top the frozen
+check passes with `base_layers`, ports, pins, pin order, outline and
+clock tree kept, and the goals hold: 0 cells added, removed, moved or
+resized, 16 nets rerouted (bound 25, derived from the mapping). Every own
+step of the clean `make signoff` and each bad-input test passed.
 
-What changed since 1.1:
+What changed since 2.0:
 
-- Sources: the write-response rule of 1.1 (a write to a read-only register
-  answers SLVERR, "Interface and behaviour", section "AXI4-Lite
-  registers") is in `rtl/` now, and the 1.1 bench tests in `tb/`. This is
-  the one RTL change of 2.0. `read_only_writes` writes every read-only
-  register with all 16 strobe patterns, with the write data ahead of, with
-  and after the address, and checks the strobed bytes of four read-write
-  registers; it fails on the 1.0 RTL.
-- Layout: a spare-cell stage after global placement at both levels
-  (`flow/spare_cells.tcl`), with its check; remote spare flops on a trunk
-  branch of their own; the top's power grid built with the rail ends
-  beside the SRAMs fed, which took the top's IR drop from 0.74% to 0.40%;
-  a buffer at every input port before repair, and in the partition each
-  input buffer within 20 um of its pin, so that the partition's timing
-  view holds no long wire in its pin capacitance (the first 2.0 layout's
-  view read scan-input hold 7.4 ps optimistic); repair aims 20 ps past
-  zero at setup, and the partition's removes no buffer. The outline, pins,
-  constraints and floorplan intent are those of 1.1. Each change and the
-  run that gave its reason are in record "Release 2.0 base".
-- One top configuration: `eco/eco1`, its configuration and `TOP_RELEASE`
-  are gone. The ECO stage (`make final-eco ECO=NAME`, `mk/eco.mk`,
-  `flow/eco/`) stays and starts from the routed 2.0 top; a smoke run on
-  2.0 (run E2) found and fixed a fault in its sweep.
+- Function: `STATUS[17]` `retry_stall`, set by any `clk_core` cycle in
+  which `sched_retry_valid` is high and `sched_retry_ready` low, cleared
+  only by the core reset; the interface gives the cycle from which a
+  `STATUS` read sees it. The RTL change is `eco/eco2/rtl.patch`, which
+  make applies to a copy (`build/eco2/src`), so `rtl/` and the top's
+  bench in `tb/` stay those of 2.0. The interface now also gives the end of `hist_busy` after a
+  clear sweep to the `clk_cfg` edge.
+- Layout: ECO 2 on the routed 2.0 top (`make final-eco ECO=eco2`,
+  `flow/eco/spares.tcl`), mapped by hand in `eco/eco2/mapping.tcl` onto one
+  SDFHx1, one AOI21, one INV and one AO32 spare. Sixteen nets change, on
+  M1 to M5 and V1 to V4 (nine masks); the flop joins scan chain 33. The
+  frozen check passes with `base_layers` kept and no cell added, removed,
+  moved or resized.
+- Bench: the test `retry_stall` (it fails on the 2.0 RTL), which also runs
+  `core_reset_at_start` so that the bench keeps twelve runs; the end of a
+  clear sweep checked at the exact edge; regional gate activity at both
+  levels, in the extra benches, which bind a counter into the gate cells.
+- Hand-off: the PHY clock latency of the SDC is now the port registers'
+  middle arrival, as flat timing measures it (0.0 ps apart at SS and FF);
+  `make handoff-check-top` compares the top's own Liberty view with flat
+  timing at every port; the views are written before any `--record` run,
+  so the manifest names a clean commit.
+- Documents: the cost of the spares, the trace of the `clk_core` skew
+  rise, and the reach derivation for paths with little slack
+  ("Specification and physical plan").
+
+To rebuild release 2.0, run `make final-edc_monitor` (the routed 2.0 top,
+which make still builds byte for byte from `rtl/` and `flow/`) and `make
+handoff TOP_RELEASE=2.0` for its views; `signoff run
+signoff/edc_monitor.toml` judges it. Commit `3940f4f` is the 2.0 release
+itself.
 
 ### Spare cells
 
 Each cluster holds 4 NAND2, 4 NOR2, 2 AOI21, 2 OAI21, 2 AOI22, 2 OAI22, 4
 INV and 2 AO22 at regular Vt, 2 XOR2 in the partition or 2 AO32 at the top,
-2 free SDFHx1 flops (on no scan chain) and 6 tie cells; derivation in
+2 SDFHx1 flops (on no scan chain until used) and 6 tie cells; derivation in
 "Specification and physical plan", section "Spare cells". They are not in
-the cell counts after synthesis.
+the cell counts after synthesis. Release 2.1 used four of the top's:
+`spare088_SDFH_1` (the flop of `retry_stall`), `spare088_AOI21_0`,
+`spare118_AO32_0` and `spare050_INV_3`.
 
-| Level | Clusters | Gates and flops | Ties | Area (gates and flops, ties) | Greatest distance to a spare of any kind (limit 22 um) | Run |
-|---|---|---|---|---|---|---|
-| `edc_channel` (each of four) | 22 | 572 (44 flops) | 132 | 71.85 + 5.77 um2 | 17.82 um (XOR2) | C6 |
-| `edc_monitor` | 145 | 3,770 (290 flops) | 870 | 456.65 + 38.05 um2 | 18.25 um (AO32) | C6 |
-| Block | 233 | 6,058 | 1,398 | 805.2 um2 | | C6 |
+| Level | Clusters | Gates and flops | Left after 2.1 | Ties | Area (gates and flops, ties) | Greatest distance to an unused spare of any kind (limit 22 um) | Leakage of the spares (typical) | Run |
+|---|---|---|---|---|---|---|---|---|
+| `edc_channel` (each of four) | 22 | 572 (44 flops) | all | 132 | 71.85 + 5.77 um2 | 17.82 um (XOR2) | 0.155 uW (0.55% of the level's cells) | C7 |
+| `edc_monitor` | 145 | 3,770 (290 flops) | 3,766: AOI21 289, AO32 289, INV 579, SDFH 289, the rest all | 870 | 456.65 + 38.05 um2 | 18.25 um (AO32) | 0.989 uW (3.4%) | C7 |
+| Block | 233 | 6,058 | 6,054 | 1,398 | 805.2 um2 | | 1.61 uW (1.1%) | C7 |
+
+The top's remote spare flops (224) hang on a clock branch of their own,
+which toggles every cycle ahead of every gate whatever the workload: it
+draws 1.26 mW (0.95 mW in its 78 buffers and nets, 0.31 mW at the flops'
+clock pins), 11% of the top's own cells' power (`make spare-cost`, default
+activity, typical corner, on E4's layout, which S22 rebuilt byte for byte). The leakage
+column comes from the same run, not from C7, and is the Liberty
+value of each spare with its inputs tied low.
 
 ### Targets
 
+Top figures are those of the ECO top (S22) unless a row says otherwise;
+the partition's are S20's.
+
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Histogram updates per 1,000 core cycles | at least 3,000 | 3,240 | bench `workload`, S19 |
-| CRC words per 1,000 `rck` cycles | at least 1,000 | 1,000 | bench `workload`, S19 |
-| Retry request after the last EDC beat | at most 14 core cycles | 9.56 | bench `retries`, S19 |
-| Alternate code after the last EDC beat | at most 22 ns | 11.35 ns | bench `retries`, S19 |
-| Read-only write answers SLVERR, nothing changes | every read-only register, all 16 strobe patterns, W before, with and after AW | pass; fails on the 1.0 RTL | bench `read_only_writes`, S19 |
-| Setup, slow corner, partition / top | no negative slack | +41.0 / +43.4 ps (1.1: +19.5 / +67.7) | S18, S19 |
-| Hold, fast corner, partition / top | no negative slack | +17.1 / +15.8 ps (1.1: +5.7 / +15.3) | S18, S19 |
-| Flat timing across both levels, both modes, slow and fast | no negative slack | setup +40.3 ps, hold +18.1 ps; partition inside +18.1 ps hold | C6 |
-| PHY clock latency in the hand-off SDC against flat timing | within a few ps | 13.5 ps (SS) and 7.3 ps (FF) below flat (open item) | C6 |
-| `clk_core` insertion, top port to any register or SRAM pin | at most 595 ps | 349.5 ps; remote spare flops 439.2 ps | C6 |
-| `clk_core` skew, overall / within a partition | 100 / 80 ps | 83.1 / 56.2 ps (latest late against earliest early; remote spare flops left out) | C6 |
-| `clk_cfg` insertion; skew to its core partners | 420 ps; 80 ps | 341.9 ps; 61.3 ps | C6 |
-| `rck` insertion from the partition pin; skew | 350 ps; 80 ps | 154.0 ps; 32.3 ps | C6 |
-| `clk_core` flops behind a regional gate, spare flops counted | at least 70% | 81.2% | C6 |
-| SLVT share of cells, partition / top / all | at most 25% | 3.8% / 8.3% / 4.6% | C6 |
-| Starting utilization, partition / top | 54% / 52% | 54.3% / 52.0% | C6 |
-| Die area, partition / top (outline of 1.1) | at most 8,000 / 77,500 um2 | 7,937 / 76,791 um2 | S18, S19 |
-| Channels between partitions | at most 12 um | 8.37 um | C6 |
-| Static IR drop, partition / top grid | 1.5% each | 0.33% / 0.40% (1.1: 0.40% / 0.74%) (workload, sign-off) | S18, S19 |
-| Each SRAM in the IR analysis | at least 1.5 mW | 3.0 mW | C6 |
-| Cells after synthesis, partition / top (planned 24,000 / 14,000) | 48,000 / 28,000 | 25,827 / 11,303 | S18, S19 |
-| Spare cells within reach of every cell, each kind | at most 22 um | 17.82 / 18.25 um | C6 |
-| Lines / branches covered, partition; top | 90% | 100% / 98.6%; 100% / 99.3% | S18, S19 |
-| Mutants caught by the design bench alone, partition, all / control | 85% / 70% | 86.7% / 90% (26 of 30, 18 of 20); with the top's bench too 90% / 100% | Q7; S18 |
-| Mutants caught by the design bench alone, top, all / control | 85% / 70% | 90% / 90% (27 of 30, 18 of 20) | S19 |
-| Fault tests, partition / top | each caught | 11 of 11 / 2 of 2 (a review fix undone; the read-only rule undone) | S18, S19 |
-| Power on the workload, partition / top (typical) | | 12.8 / 60.9 mW | S18, S19 |
-| DRC, LVS, equivalence, RTL comparison, crossings, both levels | clean | pass (DRC on 36 of 96 and 164 of 816 windows) | S18, S19 |
-| Gate-level simulation, partition / top | every run | pass / 22 of 24 (`tool:` row); `make gate-sim` 12 of 12 on both netlists | S18, S19, C6 |
-| Scan shift through every chain (8 + 36 chains) | every bit | pass | C6 |
-| No unknown control output after reset, four-state | none | none (RTL and netlists) | C6 |
-| Hand-off views against the layout (manifest, LEF pins, Liberty against flat, hand-off SDC against source) | within 5 ps optimistic | pass; the partition's views read at most 1.0 ps more slack across a pin than flat timing | C6 |
+| Histogram updates per 1,000 core cycles | at least 3,000 | 3,240 | bench `workload`, S22 |
+| CRC words per 1,000 `rck` cycles | at least 1,000 | 1,000 | bench `workload`, S22 |
+| Retry request after the last EDC beat | at most 14 core cycles | 9.56 | bench `retries`, S22 |
+| Alternate code after the last EDC beat | at most 22 ns | 11.35 ns | bench `retries`, S22 |
+| `STATUS[17]` `retry_stall`: set by a stall, seen from the read after its edge, held through an `rck` and an AXI reset, cleared by the core reset | as the interface gives it | pass; fails on the 2.0 RTL (16 errors) | bench `retry_stall`, S22 |
+| Read-only write answers SLVERR, nothing changes | every read-only register, all 16 strobe patterns, W before, with and after AW | pass; fails on the 1.0 RTL | bench `read_only_writes`, S22 |
+| Metal only: base layers, ports, pins, pin order, outline, clock tree; V0 and V5 up unchanged | frozen | pass (17 of 17) | S22 |
+| Cells added / removed / moved / resized; nets rerouted | 0 / 0 / 0 / 0; at most 25 | 0 / 0 / 0 / 0; 16 | S22 |
+| Setup, slow corner, partition / 2.0 top / 2.1 top | no negative slack | +41.0 / +43.4 / +43.4 ps | S20, S21, S22 |
+| Hold, fast corner, partition / 2.0 top / 2.1 top | no negative slack | +17.1 / +15.8 / +15.8 ps | S20, S21, S22 |
+| Flat timing across both levels, both modes, slow and fast | no negative slack | setup +40.3 ps, hold +18.1 ps | C7 |
+| PHY clock latency in the hand-off SDC against flat timing | within 2 ps | 0.0 ps at every partition, mode and corner | C7 |
+| `clk_core` insertion, top port to any register or SRAM pin | at most 595 ps | 349.5 ps; remote spare flops 439.3 ps | C7 |
+| `clk_core` skew, overall / within a partition | 100 / 80 ps | 83.1 / 56.2 ps (latest late against earliest early; remote spare flops left out) | C7 |
+| `clk_cfg` insertion; skew to its core partners | 420 ps; 80 ps | 342.0 ps; 61.3 ps | C7 |
+| `rck` insertion from the partition pin; skew | 350 ps; 80 ps | 154.0 ps; 32.3 ps | C7 |
+| `clk_core` flops behind a regional gate, spare flops counted | at least 70% | 81.2% | C7 |
+| SLVT share of cells, partition / top / all | at most 25% | 3.8% / 8.3% / 4.6% | C7 |
+| Starting utilization, partition / top | 54% / 52% | 54.3% / 52.0% | C7 |
+| Die area, partition / top (outline of 1.1) | at most 8,000 / 77,500 um2 | 7,937 / 76,791 um2 | S20, S22 |
+| Channels between partitions | at most 12 um | 8.37 um | C7 |
+| Static IR drop, partition / top grid | 1.5% each | 0.33% / 0.40% (workload, sign-off) | S20, S22 |
+| Each SRAM in the IR analysis | at least 1.5 mW | 3.0 mW | C7 |
+| Cells after synthesis, partition / top (planned 24,000 / 14,000) | 48,000 / 28,000 | 25,827 / 11,260 (patched RTL; 2.0: 11,303) | S20, S22 |
+| Spare cells within reach of every cell, each kind | at most 22 um | 17.82 / 18.25 um (top: unused spares only) | C7 |
+| Lines / branches covered, partition; top | 90% | 100% / 98.6%; 100% / 99.3% | S20, S22 |
+| Mutants caught, partition, all / control | 85% / 70% | 93.3% / 100% (28 of 30, 20 of 20); by the design bench alone 86.7% / 90% | S20 |
+| Mutants caught, top, all / control | 85% / 70% | 93.3% / 100% (28 of 30, 20 of 20); by the design bench alone 93.3% / 90% | S22 |
+| Fault tests, partition / top | each caught | 11 of 11 / 3 of 3 (a review fix undone; the read-only rule undone; ECO 2 undone) | S20, S22 |
+| Power on the workload, partition / top (typical) | | 12.8 / 60.9 mW | S20, S22 |
+| DRC, LVS, equivalence, RTL comparison, crossings, both levels | clean | pass (DRC on 36 of 96 and 164 of 816 windows) | S20, S22 |
+| Gate-level simulation, partition / top | every run | pass / open on the `tool:` row; `make gate-sim` 12 of 12 on both netlists | S20, S22, C7 |
+| Scan shift through every chain (8 + 36 chains; chain 33 now 715 flops) | every bit | pass | C7 |
+| No unknown control output after reset, four-state | none | none (RTL and netlists) | C7 |
+| Hand-off views against the layout: partition views across its pins / the top's view at its ports | within 5 ps optimistic | pass; +1.0 / +3.1 ps at most | C7 |
 
 ### RTL freeze
 
 The 2.0 RTL is frozen at commit `1d83f41`, the one change to `rtl/` since
-1.0 (the 1.0 RTL was frozen at `bdbb6eb`).
+1.0 (the 1.0 RTL was frozen at `bdbb6eb`). Release 2.1's RTL change is
+`eco/eco2/rtl.patch` (commit `47664ce`), applied to a copy; `rtl/` is
+still that of 2.0.
 
 ### Past releases
 
-Release 1.0 is commit `8b0dcdd` and 1.1 is `ef68003`; both stay buildable
+Release 2.0 is commit `3940f4f`; this commit still builds its routed top
+byte for byte (see "Status"). Release 1.0 is commit `8b0dcdd` and 1.1 is `ef68003`; both stay buildable
 from their commits in a clean clone. At `8b0dcdd`, `make handoff` builds
 1.0's views (605 s on 4 threads); at `ef68003`, run `make
 final-edc_monitor` and then `make handoff`, since 1.1's ECO stage does
@@ -147,84 +185,75 @@ as its README says.
 
 ### Open items
 
-- Top gate-level simulation (`tool:` row): `rck_late` fails from one
-  random start (seed 2) on both netlists in the sign-off command's
-  two-state build. A reset synchronizer flop starts at its asserted value,
-  so the flop behind it, which starts set, gets no clear edge while `rck`
-  is stopped; hardware clears on the level ([record](runs/gatesim-1.rst)).
-  `make gate-sim` stands in and passes. So the top is OPEN and Q8 fails.
-- The top's own timing view has input buffers up to 45.3 um from their
-  pins (scan inputs; AXI inputs within 32 um). Only the partition moves
-  its buffers to their pins; at 35 um the partition's view read 0.3 ps
-  optimistic, so the top's inputs are taken to be within the 5 ps bar, but
-  no check compares the top's view with a flat chip.
-- PHY clock latency: the hand-off SDC's measured figure lies 13.5 ps (SS)
-  and 7.3 ps (FF) below the flat arrival at the port registers (1.1: 6.2
-  and 2.2 ps below, review row V8); it was not compared with the sign-off
-  command's timing on 2.0.
+- Top gate-level simulation (`tool:` row, both tops): `rck_late` fails
+  from one random start (seed 2) on both netlists in the sign-off
+  command's two-state build. A reset synchronizer flop starts at its
+  asserted value, so the flop behind it, which starts set, gets no clear
+  edge while `rck` is stopped; hardware clears on the level
+  ([record](runs/gatesim-1.rst)). `make gate-sim` stands in and passes. So
+  both tops are OPEN and Q10 fails.
+- The regional gate watchers that catch partition mutant 14 and top
+  mutants 102 and 104 bind a counter into the gate cells, which the
+  design's own bench may not do (the sign-off's design check refuses a
+  bind there). They run in the extra benches, which the sign-off does not
+  count at a release; by the design bench alone 102 and 104 survive, and
+  the partition's 14 is caught only by its extra bench. The top watcher
+  knows only the `ICGx1` gate cell.
 - Mutants that no test catches (numbers as the sign-off command draws
-  them). Partition: 9, a constant in the window marker (believed
-  equivalent, by reasoning only); 14, the regional gate's enable held on
-  (power only); 26, bit 23 of the miss counter (beyond any bench run); and
-  18 and control 97 and 103, which only the top's bench catches, because by
-  our reasoning the partition's own bench cannot reach them at 16 lanes.
-  Top: 102 and 104, a partition's gate request held on (power only); 2, a
-  lane's stale record after a core reset, which the clear sweep erases
-  before it can be read; 5, a carry bit of the word counter (beyond any
-  bench run); 1, `hist_busy` left out of the histogram gate's enable,
-  which only ends a clear sweep one core cycle later, a latency the
-  interface does not give.
-- `record_hold` depends on a load tuned by probe so that lane 7 holds
-  records past a window end; a later change of timing could weaken it
-  quietly. `read_only_writes` now sends the write data before, with and
-  after the address and tries all 16 strobe patterns; it still reads a
-  read-only register back once per 16 writes, not after each, tries only
-  4 strobe patterns outside the map, does not sweep `CONTROL`'s strobes,
-  and uses a fixed decoy address.
-- Spare cells: the ECO stage adds base-layer cells; a metal-only ECO that
-  rewires the spares is not written. The reach check measures straight
-  Manhattan distance centre to centre, so a detour round a macro can make
-  the real wire longer. The top's 224 remote spare flops are not balanced
-  with the registers (439.2 ps against 349.5 ps), and they set the top
-  Liberty view's `clk_core` maximum clock-tree path (428 ps slow); the
-  registers' latest arrival is 349.5 ps.
-- The `clk_core` skew is 83.1 ps (limit 100; 65.1 in 1.1, 93.0 on the
-  first 2.0 layout) with the spare flops near registers and the trunk's
-  spare branch; it was not rebalanced, and its fall on the rebuilt layout
-  was not traced.
+  them). Partition: 9, a constant in the window marker, proved equal to
+  the RTL from reset at `window_control` level with the marks read only on
+  push (`make mutant-proof`); the partition-level proof was undecided
+  twice, so the rest rests on reading the hit FIFO; 26, bit 23 of the miss
+  counter (beyond any bench run). Top: 2, a lane's stale record after a
+  core reset, which the clear sweep erases before it can be read; 5, a
+  carry bit of the word counter (beyond any bench run).
+- `retry_stall`'s exact-edge steps wait for a random miss to fall in the
+  right cycle (2 to 26 tries seen, a bench error past 400). `record_hold`
+  depends on a load tuned by probe. `read_only_writes` reads a read-only
+  register back once per 16 writes, tries 4 strobe patterns outside the
+  map, does not sweep `CONTROL`'s strobes and uses a fixed decoy address.
+- ECO 2 used the spare flop on the retry merge's own leaf, so no clock pin
+  moved; the stage's clock-pin move and the cone stage's metal-only
+  counterpart for a larger change were not exercised. The first mapping
+  missed hold by 11.7 ps at the fast corner in the flow report (run E3)
+  and was fixed by taking `form` behind 2.0's hold buffer.
+- Spare cells: the reach check measures straight Manhattan distance centre
+  to centre, so a detour round a macro can make the real wire longer. The
+  top's 224 remote spare flops are not balanced with the registers (439.3
+  ps against 349.5 ps), set the top Liberty view's `clk_core` maximum
+  clock-tree path, and their branch costs 1.26 mW. The `clk_core` skew is
+  83.1 ps (limit 100; 65.1 in 1.1); its rise is traced in the plan, and
+  rebalancing is left to the next base.
 - The partition's sign-off IR drop was 0.50% on the first 2.0 layout and
   is 0.33% on the release's (1.1: 0.40%); neither change was traced.
-- The partition's flow report shows `rck` at -2.2 ps (TNS -33.4 ps): paths
-  from `scan_en` to the CRC checker's `SE` pins against the flow
-  constraints' input budget (on the first 2.0 layout, -0.7 ps to lane 7's).
-  The sign-off modes hold `scan_en` constant, so sign-off does not time
-  them, and S18 passes.
+- The partition's flow report shows `rck` at -2.2 ps: paths from `scan_en`
+  to the CRC checker's `SE` pins against the flow constraints' input
+  budget. The sign-off modes hold `scan_en` constant, so sign-off does not
+  time them, and S20 passes.
 - 8 and 32 tracking lanes: `make lanes` (run L1) synthesizes both, but the
   bench's `training`, `workload` and `storm` runs fail at 32 lanes and
-  `workload` and `storm` at 8, on a bench written for 16 lanes and, at
-  32, on a code deadline that one pin per lane cannot hold (review rows S7
-  and V6). Not rerun on 2.0.
+  `workload` and `storm` at 8 (review rows S7 and V6). Not rerun on 2.0 or
+  2.1.
 - The flat-timing check misses constraint warnings raised while the SDC is
   read, and its annotation check stops on cells with only a Liberty view
   (review row V7).
-- The project's own power check runs on a default activity (clocks at full
-  rate, data at 0.09 toggles a cycle).
+- The project's own power check and the spare cost run on a default
+  activity (clocks at full rate, data at 0.09 toggles a cycle); a workload
+  dump for them (`make gate-sim-vcd`) did not finish within its hour.
 - Not run: scan capture, power in `shift`, the typical corner in flat
-  timing and in the hand-off SDC check, the chip-grid IR estimate
-  (`make power-ir-grid`) on 2.0, and the 8/32-lane runs on 2.0. The
-  hand-off manifest of the clean run names `478134f-dirty`, because the
-  partition's `--record` run rewrites `runs/signoff.csv` before the top's
-  views are written. The sign-off DRC ran on 36 of the partition's 96 windows and 164 of the
-  top's 816, drawn by the command.
+  timing and in the hand-off SDC check, and the chip-grid IR estimate
+  (`make power-ir-grid`) on 2.0 or 2.1. The sign-off DRC ran on 36 of the
+  partition's 96 windows and 164 of the top's 816, drawn by the command.
 
 ## Building and testing
 
-The test command is `make ci` (what `.ci/run` runs). It took 17 minutes
-(1,011 s) in a clean clone of `97ff3b8` with an empty home folder (beside a
-release run), and runs:
+The test command is `make ci` (what `.ci/run` runs). It took 16 minutes
+(932 s) in a clean clone of `69a4d45` with an empty home folder (beside
+the clean sign-off run), and runs:
 
 - `signoff run ... --only lock,design,bench,mutants,coverage` at both
-  levels;
+  levels, and `--only lock,design,bench` of the ECO top on its patched
+  sources;
 - the partition through global placement, its checks (unconstrained
   endpoints, constraints that match nothing, illegal macros, unconnected
   supplies) and the equivalence proof of that netlist against the RTL
@@ -234,21 +263,26 @@ release run), and runs:
 - `scripts/check_floorplan` on the placed partition;
 - the crossing unit testbench (`tests/run_crossings.sh`).
 
-`make signoff` rebuilds both levels to GDS, runs the sign-off command on
-the partition and on the top, each after `make handoff` (the top's
-constraints read the measured PHY clock latency), and then the project's
-own checks with their bad-input tests: `scan-shift`, `reset-x`,
+`make signoff` rebuilds both levels to GDS and ECO 2 on the routed top,
+writes the hand-off views of 2.1 (`make handoff`; the top's constraints
+read the measured PHY clock latency), runs the sign-off command on the
+partition, the 2.0 top and the ECO top, and then the project's own checks
+on the ECO top with their bad-input tests: `scan-shift`, `reset-x`,
 `clock-report`, `flat-timing`, `power-ir`, `gate-sim`,
 `handoff-sdc-check`, `handoff-check`, `handoff-check-top` and
 `spare-check`, each also as
 `NAME-test`. It lists every step that failed. From a clean clone on 8
-threads it took 87 minutes (runs S18, S19, C6). A release is judged
+threads it took 115 minutes (runs S20, S21, S22, C7). `TOP_RELEASE=2.0`
+points the own checks and the hand-off at the 2.0 top instead. A release is judged
 with `signoff run signoff/NAME.toml --release --out build/release/NAME`
 after `make signoff`. `make ir-trace` traces the top's IR drop from a
 sign-off run's output (a report, outside the sign-off list).
 
-The ECO stage (`make final-eco ECO=NAME`) and how to write the next ECO
-are described in "Integration notes", section "Running an ECO".
+The ECO stages (`make final-eco ECO=NAME`, metal-only on the spares or
+with new cells) and how to write the next ECO are described in
+"Integration notes", section "Running an ECO"; `make eco-view ECO=eco2`
+draws the ECO's area. `make spare-cost`, `make skew-trace` and `make
+mutant-proof` are reports outside the sign-off list.
 
 To rebuild the hand-off views from a clean checkout, run `make handoff`
 (it builds both levels to GDS where needed, measures the PHY clock latency,
