@@ -30,6 +30,10 @@ options=(sim -f "$list" --top "$top" --seed "$seed" --threads "$threads" --build
 if [ "$netlist" = 1 ]; then
   options+=(-nospecify -notimingchecks)
 fi
+# Macros of the build, such as its lane count (EDC_DEFINES="NAME=VALUE ...")
+for define in ${EDC_DEFINES:-}; do
+  options+=(-D "$define")
+done
 
 command -v "$simulator" > /dev/null || { echo "simulator $simulator not found" >&2; exit 127; }
 exec timeout --kill-after=30 "$limit" "$simulator" "${options[@]}" "$@"

@@ -18,6 +18,10 @@ threads=${SIM_THREADS:-1}
 # Kit models run without their specify blocks, at zero delay.
 args=(sim -f "$file_list" --top "$top" --seed "$seed" --timescale 1ps/1ps
   -nospecify --threads "$threads")
+# Macros of the build, such as its lane count (EDC_DEFINES="NAME=VALUE ...")
+for define in ${EDC_DEFINES:-}; do
+  args+=(-D "$define")
+done
 case $start in
   x) ;;
   ones) args+=(-initreg 1) ;;

@@ -44,6 +44,12 @@ set_keep_registers
 set_design_rules -same_polarity
 
 set read_options [list -top $top]
+# Macros of the build, such as its lane count (SYNTH_DEFINES="NAME=VALUE ...")
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach define $::env(SYNTH_DEFINES) {
+    lappend read_options -define $define
+  }
+}
 foreach module $blackboxes {
   lappend read_options -blackbox $module
 }
