@@ -7,7 +7,38 @@ include tools/tools.mk
 export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export THREADS
-BUILD := $(CURDIR)/build/flow
+
+# Lane count of the build
+# 16 is the released design, under build/. LANES=8 builds the eight-lane
+# derivative under build/l8/, whose design descriptions (designs/*_l8.json)
+# give the simulator and sign-off the same count; both levels of a build
+# take this one value.
+LANES ?= 16
+ifeq ($(LANES),16)
+BUILD_ROOT := $(CURDIR)/build
+LANE_SUFFIX :=
+LANE_DEFINES :=
+else ifeq ($(LANES),8)
+BUILD_ROOT := $(CURDIR)/build/l8
+LANE_SUFFIX := _l8
+LANE_DEFINES := EDC_TRACKING_LANES=8
+else
+$(error LANES is 16 (the released design) or 8 (the derivative), not $(LANES))
+endif
+ifneq ($(LANE_SUFFIX),)
+LANE_DESIGN_DEFINES := $(sort $(foreach level,edc_channel edc_monitor,$(shell python3 -c \
+  'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join(d.get("defines") or []) + "|" + " ".join(d["bench"].get("defines") or []))' \
+  designs/$(level)$(LANE_SUFFIX).json)))
+ifneq ($(LANE_DESIGN_DEFINES),$(LANE_DEFINES)|$(LANE_DEFINES))
+$(error designs/*$(LANE_SUFFIX).json define '$(LANE_DESIGN_DEFINES)', and the build $(LANE_DEFINES))
+endif
+endif
+# The constraints read a build's figures under its folder, and the
+# simulator runs of the own checks take the build's macros.
+export EDC_BUILD := $(patsubst $(CURDIR)/%,%,$(BUILD_ROOT))
+export EDC_DEFINES := $(LANE_DEFINES)
+BUILD := $(BUILD_ROOT)/flow
+FLOW_CONFIG := $(if $(LANE_SUFFIX),l8.mk,config.mk)
 STAMP := flow/content_stamp.sh
 RTL := rtl/edc_pkg.sv $(filter-out rtl/edc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
@@ -23,25 +54,25 @@ $(1)_DIR := $(BUILD)/$(1)
 $(1)_RESULTS := $(BUILD)/$(1)/results/asap7/$(1)/base
 $(1)_SDC := constraints/$(1)_flow.sdc
 $(1)_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk NUM_CORES=$(THREADS) \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/$(FLOW_CONFIG) NUM_CORES=$(THREADS) \
   OPENROAD_EXE=$(PNR_EXE) SDC_FILE=$(CURDIR)/$$($(1)_SDC) \
   -o $(BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.v \
   -o $(BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.sdc
-$(1)_FLOORPLAN_INPUTS := flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) flow/scan_insert.tcl \
+$(1)_FLOORPLAN_INPUTS := flow/$(1)/config.mk $(if $(LANE_SUFFIX),flow/$(1)/$(FLOW_CONFIG)) $(wildcard flow/$(1)/*.tcl) flow/scan_insert.tcl \
   flow/pin_util.tcl tools/pdn_rail_ends.tcl
-$(1)_PLACE_INPUTS := flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) flow/scan_stitch.tcl \
+$(1)_PLACE_INPUTS := flow/$(1)/config.mk $(if $(LANE_SUFFIX),flow/$(1)/$(FLOW_CONFIG)) $(wildcard flow/$(1)/*.tcl) flow/scan_stitch.tcl \
   flow/scan_enable_check.tcl flow/spare_cells.tcl flow/port_buffers.tcl
-$(1)_CTS_INPUTS := flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) flow/cts_pre.tcl flow/cts_post.tcl
-$(1)_ROUTE_INPUTS := flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl)
+$(1)_CTS_INPUTS := flow/$(1)/config.mk $(if $(LANE_SUFFIX),flow/$(1)/$(FLOW_CONFIG)) $(wildcard flow/$(1)/*.tcl) flow/cts_pre.tcl flow/cts_post.tcl
+$(1)_ROUTE_INPUTS := flow/$(1)/config.mk $(if $(LANE_SUFFIX),flow/$(1)/$(FLOW_CONFIG)) $(wildcard flow/$(1)/*.tcl)
 $(1)_REPORT = RESULTS=$$($(1)_RESULTS) SDC=$(CURDIR)/$$($(1)_SDC) EXTRA_LIBS="$(6)" \
   $$(call pnr_script,flow/stage_report.tcl)
 
 # Synthesis
 $$($(1)_DIR)/stamps/synth: $(3) FORCE
-	@$(STAMP) $$@ $(RTL) $$($(1)_SDC) tools/synth.tcl $(3)
+	@$(STAMP) $$@ $(RTL) $$($(1)_SDC) tools/synth.tcl $(3) $(if $(LANE_SUFFIX),designs/$(1)$(LANE_SUFFIX).json)
 $$($(1)_DIR)/synth/net.v: $$($(1)_DIR)/stamps/synth
 	mkdir -p $$($(1)_DIR)/synth
-	SYNTH_EXTRA_LIBS="$(4)" SYNTH_SDC_DIRS="$(if $(2),$(BUILD)/$(2))" $$(call synthesize,$(1),$(CURDIR)/$$($(1)_SDC),$$($(1)_DIR)/synth,$(addprefix $(CURDIR)/,$(RTL)),$(2))
+	SYNTH_DEFINES="$(LANE_DEFINES)" SYNTH_EXTRA_LIBS="$(4)" SYNTH_SDC_DIRS="$(if $(2),$(BUILD)/$(2))" $$(call synthesize,$(1),$(CURDIR)/$$($(1)_SDC),$$($(1)_DIR)/synth,$(addprefix $(CURDIR)/,$(RTL)),$(2))
 
 # Floorplan, with the scan swap
 $$($(1)_DIR)/stamps/floorplan: $$($(1)_DIR)/synth/net.v $(3) FORCE
@@ -203,11 +234,25 @@ abstract-edc_channel: $(CHANNEL_VIEWS)
 # the hand-off manifest names: 2.1 is the routed 2.0 top with the
 # metal-only ECO 2 (mk/eco.mk), and TOP_RELEASE=2.0 selects the 2.0 layout.
 # The partition is that of 2.0 in both.
+# The eight-lane derivative (LANES=8) is release 2.2, its own base layout.
+ifeq ($(LANES),8)
+TOP_RELEASE := 2.2
+endif
 TOP_RELEASE ?= 2.1
 ECO ?= eco2
 TOP_TESTS_2.0 := workload retries storm axi resets reset_sweep rck_late training saturation \
   read_only_writes record_hold core_reset_at_start
-ifeq ($(TOP_RELEASE),2.0)
+CHANNEL_CONFIG := signoff/edc_channel$(LANE_SUFFIX).toml
+ifeq ($(TOP_RELEASE),2.2)
+TOP_LAYOUT := $(BUILD)/edc_monitor
+TOP_RESULTS := $(edc_monitor_RESULTS)
+TOP_SOURCE := $(CURDIR)
+TOP_TESTS := $(TOP_TESTS_2.0)
+TOP_CONFIG := signoff/edc_monitor_l8.toml
+TOP_FINAL := final-edc_monitor
+else ifeq ($(LANES),8)
+$(error the eight-lane derivative is release 2.2)
+else ifeq ($(TOP_RELEASE),2.0)
 TOP_LAYOUT := $(BUILD)/edc_monitor
 TOP_RESULTS := $(edc_monitor_RESULTS)
 TOP_SOURCE := $(CURDIR)
@@ -222,14 +267,14 @@ TOP_TESTS := $(filter-out core_reset_at_start,$(TOP_TESTS_2.0)) retry_stall
 TOP_CONFIG := signoff/edc_monitor_eco2.toml
 TOP_FINAL := final-eco
 else
-$(error TOP_RELEASE is 2.0 or 2.1, not $(TOP_RELEASE))
+$(error TOP_RELEASE is 2.0 or 2.1 (2.2 with LANES=8), not $(TOP_RELEASE))
 endif
 export TOP_RELEASE
 
 # Hand-off views of each level: GDS, LEF, Liberty for each corner, netlist,
 # SPEF for each corner and the SDC of each mode. The manifest names the
 # release.
-VIEWS := $(CURDIR)/build/views
+VIEWS := $(BUILD_ROOT)/views
 TOP_VIEWS := $(VIEWS)/edc_monitor
 
 $(TOP_LAYOUT)/stamps/views: $(TOP_LAYOUT)/timing_final.rpt $(CHANNEL_VIEWS) FORCE
@@ -315,8 +360,26 @@ signoff:
 	@if [ -s $(SIGNOFF_FAILURES) ]; then echo "Failed steps:"; cat $(SIGNOFF_FAILURES); exit 1; fi
 	@echo "Every step passed or is open on signoff/pending"
 
+# The eight-lane derivative, release 2.2: both levels rebuilt under
+# build/l8, its hand-off views, the sign-off command on both levels and the
+# own checks on its top. make signoff leaves it out.
+SIGNOFF_L8_FAILURES := $(CURDIR)/build/signoff_l8_failures
+.PHONY: signoff-l8 signoff-edc_monitor-l8
+signoff-l8:
+	@mkdir -p build && rm -f $(SIGNOFF_L8_FAILURES) && touch $(SIGNOFF_L8_FAILURES)
+	$(MAKE) --no-print-directory handoff LANES=8 || echo handoff >> $(SIGNOFF_L8_FAILURES)
+	$(MAKE) --no-print-directory signoff-edc_channel LANES=8 || echo signoff-edc_channel_l8 >> $(SIGNOFF_L8_FAILURES)
+	$(MAKE) --no-print-directory signoff-edc_monitor-l8 LANES=8 || echo signoff-edc_monitor_l8 >> $(SIGNOFF_L8_FAILURES)
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check LANES=8 || echo $$check >> $(SIGNOFF_L8_FAILURES); \
+	done
+	@if [ -s $(SIGNOFF_L8_FAILURES) ]; then echo "Failed steps:"; cat $(SIGNOFF_L8_FAILURES); exit 1; fi
+	@echo "Every step passed or is open on signoff/pending"
+signoff-edc_monitor-l8: final-edc_monitor
+	signoff run signoff/edc_monitor_l8.toml --record
+
 signoff-edc_channel: handoff-edc_channel
-	signoff run signoff/edc_channel.toml --record
+	signoff run $(CHANNEL_CONFIG) --record
 signoff-edc_monitor: final-edc_monitor
 	signoff run signoff/edc_monitor.toml --record
 signoff-edc_monitor-eco2: final-eco

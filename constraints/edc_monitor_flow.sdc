@@ -39,7 +39,10 @@ if {[info exists ::env(PHY_LATENCY_ESTIMATE)] && $::env(PHY_LATENCY_ESTIMATE) eq
   set rck_port_latency [dict get {SS 131.7 TT 99.2 FF 81.5} $corner]
   puts "PHY clocks: estimated partition latency of $rck_port_latency ps at $corner, not a measured figure"
 } else {
-  set latency_file build/flow/edc_channel/rck_port_latency_$corner.tcl
+  # A build's figures lie under its own folder: build, or build/l8 for the
+  # eight-lane derivative (EDC_BUILD).
+  set build_root [expr {[info exists ::env(EDC_BUILD)] ? $::env(EDC_BUILD) : "build"}]
+  set latency_file $build_root/flow/edc_channel/rck_port_latency_$corner.tcl
   if {![file readable $latency_file]} {
     error "$latency_file is missing: the partition's views must be written first"
   }

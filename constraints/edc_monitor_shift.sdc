@@ -42,7 +42,10 @@ if {[info exists ::env(PHY_LATENCY_ESTIMATE)] && $::env(PHY_LATENCY_ESTIMATE) eq
   }
   puts "PHY clocks: estimated latency of $estimate ps at $corner, not a measured figure"
 } else {
-  set latency_file build/flow/edc_monitor/rck_phy_latency_$corner.tcl
+  # A build's figures lie under its own folder: build, or build/l8 for the
+  # eight-lane derivative (EDC_BUILD).
+  set build_root [expr {[info exists ::env(EDC_BUILD)] ? $::env(EDC_BUILD) : "build"}]
+  set latency_file $build_root/flow/edc_monitor/rck_phy_latency_$corner.tcl
   if {![file readable $latency_file]} {
     error "$latency_file is missing: run make phy-latency once both levels are routed"
   }

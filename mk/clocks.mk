@@ -2,11 +2,11 @@
 # checks on broken copies of its files. Each router session runs on one
 # thread, and the checks run up to four sessions side by side.
 
-CLOCK_DIR := $(CURDIR)/build/clockrep
+CLOCK_DIR := $(BUILD_ROOT)/clockrep
 CLOCK_TEST_DIR := $(CLOCK_DIR)/test
 CLOCK_TOP := $(TOP_LAYOUT)
 CLOCK_TOP_NETLIST := $(TOP_RESULTS)/6_final.v
-CLOCK_CHANNEL := $(CURDIR)/build/flow/edc_channel
+CLOCK_CHANNEL := $(BUILD)/edc_channel
 CLOCK_INPUTS := \
   TOP_NETLIST=$(CLOCK_TOP_NETLIST) \
   CHANNEL_NETLIST=$(CLOCK_CHANNEL)/results/asap7/edc_channel/base/6_final.v \

@@ -3,8 +3,8 @@
 # top (make final-edc_channel and $(TOP_FINAL)) and builds none of
 # them.
 
-FLAT_DIR := $(CURDIR)/build/flat
-FLAT_LAYOUT := $(CURDIR)/build/flow
+FLAT_DIR := $(BUILD_ROOT)/flat
+FLAT_LAYOUT := $(BUILD)
 FLAT_TOP_NETLIST := $(TOP_RESULTS)/6_final.v
 FLAT_PARTITION_NETLIST := $(FLAT_LAYOUT)/edc_channel/results/asap7/edc_channel/base/6_final.v
 FLAT_LEVEL_REPORTS := $(FLAT_LAYOUT)/edc_channel/timing_final.rpt $(TOP_LAYOUT)/timing_final.rpt

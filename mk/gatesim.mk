@@ -1,7 +1,7 @@
 # Gate-level simulation of the top, four-state, on its synthesized and routed
 # netlists, and the bad input that it must reject
 
-GLS_DIR := $(CURDIR)/build/gls
+GLS_DIR := $(BUILD_ROOT)/gls
 GLS_BENCH := --source $(TOP_SOURCE) --tests "$(TOP_TESTS)"
 
 .PHONY: gate-sim gate-sim-test gate-sim-vcd

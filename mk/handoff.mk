@@ -1,11 +1,11 @@
 # Hand-off views: trunk table, manifest, and checks of the views against the
 # layout that they were written from. They read the layout in build/flow and rebuild nothing there.
 
-VIEW_CHECK_VIEWS := $(CURDIR)/build/views
-VIEW_CHECK_LAYOUT := $(CURDIR)/build/flow
+VIEW_CHECK_VIEWS := $(BUILD_ROOT)/views
+VIEW_CHECK_LAYOUT := $(BUILD)
 VIEW_CHECK_RESULTS_edc_channel := $(edc_channel_RESULTS)
 VIEW_CHECK_RESULTS_edc_monitor := $(TOP_RESULTS)
-VIEW_CHECK_DIR := $(CURDIR)/build/viewcheck
+VIEW_CHECK_DIR := $(BUILD_ROOT)/viewcheck
 HANDOFF_MANIFEST := $(VIEW_CHECK_VIEWS)/MANIFEST.tsv
 HANDOFF_TRUNK := $(VIEW_CHECK_VIEWS)/edc_monitor/edc_monitor_trunk.rpt
 
@@ -250,7 +250,7 @@ handoff-check-test:
 # hand-off SDC and writes the clock arrival at the budgets' reference
 # registers, which the Liberty session, a shell around the view, takes as
 # offsets. It must run first. Both use the bar of make handoff-check.
-TOP_VIEW_CHECK_DIR := $(CURDIR)/build/viewcheck_top
+TOP_VIEW_CHECK_DIR := $(BUILD_ROOT)/viewcheck_top
 TOP_VIEW_CHECK_SESSIONS := func_slow func_fast shift_slow shift_fast
 
 # One session: $(call top_view_session,MODE,CORNER,VIEW,FOLDER,SETTINGS)

@@ -4,8 +4,8 @@
 # This is a report for the release record and passes or fails nothing, so it
 # is in no sign-off list. It reads the run's IR output and builds nothing.
 
-IR_TRACE_SIGNOFF ?= build/signoff/edc_monitor
-IR_TRACE_DIR := $(CURDIR)/build/irtrace
+IR_TRACE_SIGNOFF ?= build/signoff/edc_monitor$(LANE_SUFFIX)
+IR_TRACE_DIR := $(BUILD_ROOT)/irtrace
 IR_TRACE_TEST := $(IR_TRACE_DIR)/test
 
 # The layout is the top's DEF in build/flow, or the sign-off output's own

@@ -1,7 +1,7 @@
 # Equivalence proofs of the mutants that the bench leaves, and the mutant
 # that the proof must tell apart from the RTL
 
-MUTANT_PROOF_DIR := $(CURDIR)/build/mutant_proof
+MUTANT_PROOF_DIR := $(BUILD_ROOT)/mutant_proof
 
 # The partition-level proofs take up to half an hour each and have so far
 # ended without an answer, which fails the target, so they stand apart.

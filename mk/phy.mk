@@ -2,7 +2,7 @@
 # Neither target builds the layout: each reads the routed databases, netlists
 # and SPEF as they stand, and its sessions stop at any input that is missing.
 
-PHY_DIR := $(CURDIR)/build/phy
+PHY_DIR := $(BUILD_ROOT)/phy
 PHY_CORNERS := SS TT FF
 
 # One flat session a corner: $(call phy_latency_session,PROCESS,RC_CORNER)
@@ -34,8 +34,8 @@ phy-latency:
 
 # Hand-off SDC of each level and mode, with the figures of the routed layout
 # written in, so that it reads no file
-HANDOFF_DIR := $(CURDIR)/build/handoff_sdc
-HANDOFF_VIEWS := $(CURDIR)/build/views
+HANDOFF_DIR := $(BUILD_ROOT)/handoff_sdc
+HANDOFF_VIEWS := $(BUILD_ROOT)/views
 HANDOFF_LEVELS := edc_channel edc_monitor
 HANDOFF_MODES := func shift
 HANDOFF_CHECK_CORNERS := SS FF

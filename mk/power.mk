@@ -3,7 +3,7 @@
 # These targets read the layouts as they stand in build/flow and build none:
 # run make final-edc_channel and $(TOP_FINAL) first.
 
-POWER_BUILD := $(CURDIR)/build/pwr
+POWER_BUILD := $(BUILD_ROOT)/pwr
 POWER_TEST := $(POWER_BUILD)/test
 POWER_CASES := tests/cases/power_bad_inputs.py
 
@@ -12,7 +12,7 @@ POWER_CASES := tests/cases/power_bad_inputs.py
 # The partition has no workload dump of its own, so it always runs on the
 # script's default activity. A dump that make gate-sim-vcd wrote for the
 # other release is refused, since it would annotate the wrong netlist.
-POWER_VCD ?= build/gls/workload.vcd
+POWER_VCD ?= $(EDC_BUILD)/gls/workload.vcd
 POWER_VCD_SCOPE ?= edc_monitor_tb/dut
 POWER_VCD_RELEASE = $(if $(wildcard $(basename $(POWER_VCD)).release),$(strip $(file < $(basename $(POWER_VCD)).release)))
 power_activity = $(if $(and $(filter edc_monitor,$(1)),$(wildcard $(POWER_VCD))),\
@@ -28,7 +28,7 @@ power_vcd_check = $(if $(and $(wildcard $(POWER_VCD)),$(POWER_VCD_RELEASE)),\
 # make power-ir POWER_CORNER=SS POWER_BUILD=$PWD/build/pwr/ss.
 # CHIP_GRID_PITCH is cleared unless SETTINGS give it, because make exports a
 # value given on its command line to every run.
-power_level_config = $(if $(filter edc_monitor,$(1)),$(TOP_CONFIG),signoff/$(1).toml)
+power_level_config = $(if $(filter edc_monitor,$(1)),$(TOP_CONFIG),signoff/$(1)$(LANE_SUFFIX).toml)
 power_ir = mkdir -p $(2) && python3 scripts/power_config.py $(call power_level_config,$(1)) $(2)/config.tcl && \
   LEVEL=$(1) OUT=$(2) FLOW_BUILD=$(BUILD) POWER_CONFIG=$(2)/config.tcl \
   $(if $(filter edc_monitor,$(1)),LAYOUT=$(TOP_LAYOUT)) \

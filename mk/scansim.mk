@@ -1,9 +1,9 @@
 # Scan shift of every chain in the routed netlists, four-state reset runs of
 # the top, and the bad inputs that each check must reject.
 
-SCANSIM_DIR := $(CURDIR)/build/scansim
+SCANSIM_DIR := $(BUILD_ROOT)/scansim
 SCANSIM_THREADS ?= 2
-SCANSIM_CHANNEL_NETLIST := build/flow/edc_channel/results/asap7/edc_channel/base/6_final.v
+SCANSIM_CHANNEL_NETLIST := $(EDC_BUILD)/flow/edc_channel/results/asap7/edc_channel/base/6_final.v
 SCANSIM_TOP_NETLIST := $(TOP_RESULTS)/6_final.v
 SCANSIM_RUN := THREADS=$(SCANSIM_THREADS)
 SCANSIM_SOURCE := --source $(TOP_SOURCE)

@@ -2,7 +2,7 @@
 # copies of the partition made in memory
 # Neither target builds the layout. Each router session runs on one thread.
 
-SPARE_DIR := $(CURDIR)/build/spare
+SPARE_DIR := $(BUILD_ROOT)/spare
 SPARE_TEST_DIR := $(SPARE_DIR)/test
 SPARE_LEVELS := edc_channel edc_monitor
 

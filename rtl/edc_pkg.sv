@@ -1,7 +1,13 @@
 package edc_pkg;
 
   // sizing
+  // A build sets its lane count (8, 16 or 32) by the macro EDC_TRACKING_LANES,
+  // the same for both levels; without it the design has 16 lanes.
+`ifdef EDC_TRACKING_LANES
+  localparam int TRACKING_LANES = `EDC_TRACKING_LANES;
+`else
   localparam int TRACKING_LANES = 16;
+`endif
   localparam int PINS = 32;
   localparam int PINS_PER_LANE = PINS / TRACKING_LANES;
   localparam int DEVICES = 4;

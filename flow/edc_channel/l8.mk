@@ -1,0 +1,17 @@
+# Layout of the eight-lane derivative's partition: the settings of the
+# 16-lane partition (config.mk) with the derivative's build folder and
+# outline.
+L8_PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+LEVEL_BUILD ?= $(L8_PROJECT_DIR)/build/l8/flow/edc_channel
+include $(L8_PROJECT_DIR)/flow/edc_channel/config.mk
+
+# Floorplan
+# Width, slices and pin order are those of 2.0, since the south edge is set
+# by the pins. The core height gives 54% starting utilization to the 8-lane
+# netlist: 3,630.5 um2 / 0.54 / 150.282 um = 44.74 um, the nearest whole
+# number of rows is 166 (44.82 um, 53.9%). The die edge stands 1.085 um above
+# the core, where 2.0 has 1.075, so that the north pins sit on the top's M6
+# tracks as 2.0's do: (3.24 + height - 0.016) mod 0.064 = 0.033 um at the
+# partitions' origin row in the top.
+export DIE_AREA = 0 0 152.331 46.985
+export CORE_AREA = 1.026 1.08 151.308 45.9

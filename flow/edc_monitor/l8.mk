@@ -1,0 +1,17 @@
+# Layout of the eight-lane derivative's top: the settings of the 16-lane top
+# (config.mk) with the derivative's build folder, partition views and
+# outline.
+L8_PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+LEVEL_BUILD ?= $(L8_PROJECT_DIR)/build/l8/flow/edc_monitor
+CHANNEL_VIEWS ?= $(L8_PROJECT_DIR)/build/l8/flow/edc_channel/abstract
+include $(L8_PROJECT_DIR)/flow/edc_monitor/config.mk
+export ADDITIONAL_GDS = $(L8_PROJECT_DIR)/build/l8/flow/edc_channel/final.gds
+
+# Floorplan
+# The width of 2.0, set by the row of partitions and its channels. The
+# height gives 52% with the partitions and SRAMs counted as placed area, by
+# the rule that gave 2.0 its 416 rows: (4 x 7,157.3 + 7,244.8) um2 / 0.52 /
+# 669.114 um = 103.10 um, or 382 rows (103.14 um). The die edge stands
+# 1.017 um above the core, as in 2.0.
+export DIE_AREA = 0 0 671.15 105.237
+export CORE_AREA = 1.026 1.08 670.14 104.22

@@ -1,0 +1,105 @@
+# Sign-off of the eight-lane derivative's top: the configuration of the 16-lane
+# top (signoff/edc_monitor.toml) with the derivative's limits, design
+# description, partition views and layout under build/l8.
+
+include = "signoff/edc_monitor_l8.limits.toml"
+name = "edc_monitor_l8"
+design = "designs/edc_monitor_l8.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/edc_monitor_func.sdc"]
+vars = { EDC_BUILD = "build/l8" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/edc_monitor_shift.sdc"]
+vars = { EDC_BUILD = "build/l8" }
+
+[files]
+synth = "build/l8/flow/edc_monitor/synth.v"
+def = "build/l8/flow/edc_monitor/final.def"
+gds = "build/l8/flow/edc_monitor/final.gds"
+
+# Histogram SRAMs
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# Hardened partition
+[[macro]]
+name = "edc_channel"
+lef = "build/l8/flow/edc_channel/edc_channel.lef"
+gds = "build/l8/flow/edc_channel/final.gds"
+lib = { slow = "build/l8/flow/edc_channel/edc_channel_slow.lib", typical = "build/l8/flow/edc_channel/edc_channel_typical.lib", fast = "build/l8/flow/edc_channel/edc_channel_fast.lib" }
+
+# Port budgets beyond the specification's
+# cfg_phase and the scan ports take the scheduler port's budget, and shift
+# keeps the functional figures.
+[[timing.port]]
+name = "cfg_phase"
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "phy*"
+modes = ["shift"]
+input_ns = [0.0, 0.650]
+output_ns = [0.0, 0.650]
+
+[[timing.port]]
+name = "sched_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.847]
+output_ns = [0.0, 0.847]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and the chains stitched during layout"
+
+# Resets
+# The raw resets also enter the partitions, which synchronize them at their
+# own pins. The partition's run checks those synchronizers.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rck0_rst_n", "rck1_rst_n", "rck2_rst_n", "rck3_rst_n"]
+to = ["u_channel0", "u_channel1", "u_channel2", "u_channel3"]
+modes = ["func"]
+reason = "asynchronous reset inputs of the hardened partitions, each synchronized inside the partition by its own reset synchronizer, which the partition's sign-off checks"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each into a reset synchronizer of its own clock at the top"
+
+# AXI bits that no register uses
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "word addresses ignore address bits 1 and 0, and every writable register is at most 16 bits wide, so write data bits 31 to 16 and their byte strobes are never read"
+
+# Review fix undone
+[[fault]]
+patch = "tests/faults/divider_on_core_reset.patch"
+fails = "bench:run/test=resets"
+
+# Rule of release 1.1 undone: read-only writes answer OKAY again
+[[fault]]
+patch = "tests/faults/read_only_okay.patch"
+fails = "bench:run/test=read_only_writes"
