@@ -275,7 +275,7 @@ export TOP_RELEASE
 # SPEF for each corner and the SDC of each mode. The manifest names the
 # release.
 VIEWS := $(BUILD_ROOT)/views
-TOP_VIEWS := $(VIEWS)/edc_monitor
+TOP_VIEWS := $(VIEWS)/edc_monitor$(LANE_SUFFIX)
 
 $(TOP_LAYOUT)/stamps/views: $(TOP_LAYOUT)/timing_final.rpt $(CHANNEL_VIEWS) FORCE
 	@$(STAMP) $@ $(TOP_RESULTS)/6_final.odb $(TOP_LAYOUT)/spef/edc_monitor_slow.spef \
@@ -299,12 +299,16 @@ $(TOP_ABSTRACT)/edc_monitor.lef: $(TOP_LAYOUT)/stamps/views
 	  test -s $(TOP_ABSTRACT)/$$view || { echo "$$view was not written"; exit 1; }; \
 	done
 
-# $(call handoff,LEVEL,FOLDER,LAYOUT,RESULTS)
+# $(call handoff,LEVEL,FOLDER,LAYOUT,RESULTS,ABSTRACT)
+# Files and folders carry the derivative's suffix (edc_channel_l8.lef), and
+# the cells in them keep the module names.
 define handoff
 	mkdir -p $(2)
-	cp $(3)/final.gds $(2)/$(1).gds
-	cp $(4)/6_final.v $(2)/$(1).v
-	for corner in slow fast; do cp $(3)/spef/$(1)_$$corner.spef $(2)/; done
+	cp $(3)/final.gds $(2)/$(1)$(LANE_SUFFIX).gds
+	cp $(4)/6_final.v $(2)/$(1)$(LANE_SUFFIX).v
+	for corner in slow fast; do cp $(3)/spef/$(1)_$$corner.spef $(2)/$(1)$(LANE_SUFFIX)_$$corner.spef; done
+	cp $(5)/$(1).lef $(2)/$(1)$(LANE_SUFFIX).lef
+	for corner in slow typical fast; do cp $(5)/$(1)_$$corner.lib $(2)/$(1)$(LANE_SUFFIX)_$$corner.lib; done
 endef
 
 # The SDC of each mode is written with its figures resolved (make
@@ -312,6 +316,7 @@ endef
 # the manifest comes last and lists every file. The top's folder is emptied
 # first, and the manifest removed, so that no view of an earlier build
 # stays behind.
+CHANNEL_VIEW_DIR := $(VIEWS)/edc_channel$(LANE_SUFFIX)
 .PHONY: handoff handoff-edc_channel handoff-edc_monitor
 handoff:
 	$(MAKE) --no-print-directory handoff-edc_channel handoff-edc_monitor
@@ -320,12 +325,10 @@ handoff:
 	$(MAKE) --no-print-directory handoff-trunk
 	$(MAKE) --no-print-directory handoff-manifest
 handoff-edc_channel: final-edc_channel $(CHANNEL_VIEWS)
-	$(call handoff,edc_channel,$(VIEWS)/edc_channel,$(BUILD)/edc_channel,$(edc_channel_RESULTS))
-	cp $(CHANNEL_ABSTRACT)/edc_channel.lef $(CHANNEL_ABSTRACT)/edc_channel_*.lib $(VIEWS)/edc_channel/
+	$(call handoff,edc_channel,$(CHANNEL_VIEW_DIR),$(BUILD)/edc_channel,$(edc_channel_RESULTS),$(CHANNEL_ABSTRACT))
 handoff-edc_monitor: $(TOP_FINAL) $(TOP_ABSTRACT)/edc_monitor.lef
 	rm -rf $(TOP_VIEWS) $(VIEWS)/MANIFEST.tsv
-	$(call handoff,edc_monitor,$(TOP_VIEWS),$(TOP_LAYOUT),$(TOP_RESULTS))
-	cp $(TOP_ABSTRACT)/edc_monitor.lef $(TOP_ABSTRACT)/edc_monitor_*.lib $(TOP_VIEWS)/
+	$(call handoff,edc_monitor,$(TOP_VIEWS),$(TOP_LAYOUT),$(TOP_RESULTS),$(TOP_ABSTRACT))
 
 # Continuous integration: the partition through global placement, its
 # checks, and the equivalence of that netlist with the RTL
