@@ -15,3 +15,20 @@ include $(L8_PROJECT_DIR)/flow/edc_channel/config.mk
 # partitions' origin row in the top.
 export DIE_AREA = 0 0 152.331 46.985
 export CORE_AREA = 1.026 1.08 151.308 45.9
+
+# Placement
+# LANE_FENCES=1 fences each lane's registers and the logic that feeds only
+# them over the slices of its own four pins during global placement. In
+# runs P2 to P7 that cost 5 to 20 ps at global route and left 12 to 62
+# overflowing edges, against none without fences, so the layout goes
+# without them.
+ifeq ($(LANE_FENCES),1)
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/edc_channel/lane_regions.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/edc_channel/lane_fences_off.tcl
+export LANE_FENCE_DENSITY = 0.35
+# The placer's lower bound of density counts the fences as taken
+# (FLW-0024), so the density is given as the 2.0 rule yields it without
+# them: 0.64 + 0.1 x (1 - 0.64) + 0.01.
+export PLACE_DENSITY_LB_ADDON =
+export PLACE_DENSITY = 0.686
+endif

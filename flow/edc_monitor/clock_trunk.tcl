@@ -87,8 +87,14 @@ set tree_nets [list [$tap getName]]
 
 # Spare flops with no register near them (flow/spare_cells.tcl marks them)
 # get a branch of their own, so that they do not stretch the tap's tree
-# across the die.
-set spare_branch [trunk_buffer clk_trunk_spare $trunk_master $late [expr {$hub_x + 2.5}] \
+# across the die. With SPARE_BRANCH_SOURCE = root the branch hangs on the
+# port's net ahead of the hub: on the chain's last cell, as in 2.0, it
+# slowed every register of the top by about 11 ps.
+set spare_source $late
+if {[info exists ::env(SPARE_BRANCH_SOURCE)] && $::env(SPARE_BRANCH_SOURCE) eq "root"} {
+  set spare_source $root
+}
+set spare_branch [trunk_buffer clk_trunk_spare $trunk_master $spare_source [expr {$hub_x + 2.5}] \
   [expr {$hub_y + 0.54}] PLACED]
 set remote_spares 0
 foreach iterm $sinks {
