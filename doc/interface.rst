@@ -336,9 +336,17 @@ A code with ``H_t`` at or below the limit stays. The reset codes are 84
 After the rule, the lane sends the pin's two codes, as one entry, through the
 code FIFO to the ``phy_code`` registers, and emits two records, upper then
 lower: ``{pin, threshold, b(w), min(H_t, 65535)}``. A code entry is sent for
-every served pin, moved or not, so ``phy_code`` reaches the new values within
-about 40 ns of the window's end, which is before the pin's next window starts
-(``P`` = 2 windows later). The core side also sends all 64 codes after each of
+every served pin, moved or not. With two or more pins per lane, ``phy_code``
+reaches the new values before the pin's next window starts, ``P`` windows
+later (within about 40 ns of the window's end at 16 lanes, and at 8 lanes
+with four windows to spare). With one pin per lane (``TRACKING_LANES`` = 32)
+the pin's next window starts as its window ends, so the bound is a time
+instead: the codes of window ``w`` reach ``phy_code`` at most 48 ``rck``
+cycles after the window's last sample reaches the tap (cycle
+``S + (w + 1) W + 7``), because the 32 entries of a window leave in lane
+order, one per cycle. Up to the first 55 samples of window ``w + 1`` (of at
+least 72) may then be taken with the codes of window ``w - 1``, and they count
+in window ``w + 1`` like any other sample. The core side also sends all 64 codes after each of
 its own resets and after each reset of the ``rck`` side alone. Every entry
 carries the codes as they are when it enters the FIFO, so the last entry of a
 pin always holds its current codes. No code entry is ever dropped: while the

@@ -12,6 +12,11 @@ package edc_model_pkg;
   localparam int CODE_UPPER_RESET = 84;
   localparam int CODE_LOWER_RESET = 44;
 
+  // Code deadline with one pin per lane (32 lanes), in rck cycles after the
+  // window's last sample. With more pins per lane the deadline is the start
+  // of the pin's next window.
+  localparam int CODE_LATENCY_ONE_PIN = TRACKING_LANES + 16;
+
   // CRC-16 by division
   // The remainder of d(x) x^16 over g(x), highest data bit first. The
   // augmented form enters each data bit at x^16, so no zero padding is needed.
@@ -366,7 +371,10 @@ package edc_model_pkg;
           update.upper = code_upper[pin];
           update.lower = code_lower[pin];
           update.ready_cycle = last;
-          update.deadline_cycle = origin + (next_window + PINS_PER_LANE_MODEL) * window_cycles;
+          if (PINS_PER_LANE_MODEL > 1)
+            update.deadline_cycle = origin + (next_window + PINS_PER_LANE_MODEL) * window_cycles;
+          else
+            update.deadline_cycle = last + CODE_LATENCY_ONE_PIN;
           code_updates.push_back(update);
           rec.device = device;
           rec.pin = pin;

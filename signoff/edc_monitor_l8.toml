@@ -103,3 +103,15 @@ fails = "bench:run/test=resets"
 [[fault]]
 patch = "tests/faults/read_only_okay.patch"
 fails = "bench:run/test=read_only_writes"
+
+# Review row S7: the arbiter's device-and-macro queues one record shallower,
+# which the aligned sweep at the shortest window (training run) catches
+[[fault]]
+patch = "tests/faults/arbiter_queue_shallow.patch"
+fails = "bench:run/test=training"
+
+# A held scheduler must not delay the alternate code: the issue counted only
+# when the scheduler accepts the request
+[[fault]]
+patch = "tests/faults/issue_at_acceptance.patch"
+fails = "bench:run/test=retries"

@@ -635,7 +635,7 @@ module edc_channel_tb;
     expected_lane.delete();
     gate_edges = channel_gate_count::edges;
     start_session(s, 5, 50);
-    wait_rck(3 * 36 + 7);
+    wait_rck(3 * MIN_WINDOW + 7);
     core_step();
     cfg_window_length = 16'd200;
     cfg_hit_limit = 16'd0;

@@ -11,6 +11,16 @@ module edc_monitor_tb;
   localparam int P = PINS / TRACKING_LANES;
   localparam int STORAGE_PER_DEVICE = MISS_FIFO_DEPTH + 5;
 
+  // Record overloads run at the shortest window, whose bin lasts 72 cycles at
+  // every lane count, for 20.5 bins (41 windows at 16 lanes).
+  localparam int OVERLOAD_WINDOWS = 41 * P / 2;
+
+  // An rck reset right after this window's last sample cuts its code updates
+  // off. The window is the last of its bin, so its pins are served again only
+  // after the bin step that gives the bench the new session's start; until
+  // then the bench cannot check codes, and a missing resend must still show.
+  localparam int CUT_WINDOW = 3 * P - 1;
+
   // register map
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CONTROL = 12'h004;
@@ -28,6 +38,7 @@ module edc_monitor_tb;
   int core_ps = 941;
   int rck_phase_ps[4] = '{0, 263, 517, 781};
   bit rck_run[4] = '{1, 1, 1, 1};
+  longint rck_resume_ps = 0;
 
   logic clk_core = 1'b0;
   logic [3:0] rck = '0;
@@ -77,6 +88,9 @@ module edc_monitor_tb;
       forever begin
         while (!rck_run[gd])
           #100;
+        // held low until a common rising edge (align_rck)
+        if (rck_resume_ps > longint'($time))
+          #(rck_resume_ps - longint'($time));
         rck[gd] = 1'b1;
         #(RCK_PS / 2);
         rck[gd] = 1'b0;
@@ -265,7 +279,7 @@ module edc_monitor_tb;
 
   // register copies
   bit reg_track = 0;
-  int reg_window = 36;
+  int reg_window = MIN_WINDOW;
   int reg_hit_limit = 8;
   int reg_alt_offset = 0;
   int reg_hist_index = 0;
@@ -521,6 +535,8 @@ module edc_monitor_tb;
   // PHY model
 
   int records_made [4];
+  logic [31:0] stream_data [$];
+  bit tap_quiet = 0;
   bit hist_settled = 1;
   bit collect_records = 0;
   int collected [$];
@@ -911,9 +927,20 @@ module edc_monitor_tb;
         retry = 1;
         stray = 1;
       end
-      for (int k = 0; k < TAP_BITS / 32; k++)
-        data[32*k +: 32] = $urandom;
-      make_hits(d, c, shadow, upper, lower);
+      // A long readout with the tap idle skips the random draws, which take
+      // about half of the run's time there.
+      if (tap_quiet && !valid) begin
+        data = '0;
+        shadow = '0;
+        for (int n = 0; n < PINS; n++) begin
+          upper[n] = 0;
+          lower[n] = 0;
+        end
+      end else begin
+        for (int k = 0; k < TAP_BITS / 32; k++)
+          data[32*k +: 32] = $urandom;
+        make_hits(d, c, shadow, upper, lower);
+      end
       computed = valid ? crc16(data) : 16'h0;
       edc = computed;
       corrupt = 0;
@@ -1240,16 +1267,24 @@ module edc_monitor_tb;
     endtask
 
     // Stop in the middle of a window of every device, so that the window that
-    // is open when the stop arrives is known exactly.
+    // is open when the stop arrives is known exactly. The rck side sees the
+    // stop about 10 cycles after the phase found here and the model a few
+    // cycles earlier, and both must come before the next window's last
+    // sample. Below 33 cycles the usual margin of 24 leaves no phase, so
+    // there the stop goes out 2 to 5 cycles after a window's last sample.
     task stop_training();
       longint phase;
+      longint latest;
+      latest = model[0].window_cycles - 24;
+      if (latest < PHY_LATENCY + 4)
+        latest = PHY_LATENCY + 4;
       for (int d = 0; d < 4; d++)
         while (!model[d].origin_known)
           @(posedge clk_core);
       forever begin
         @(posedge rck[0]);
         phase = (cycle[0] - model[0].origin) % model[0].window_cycles;
-        if (phase >= PHY_LATENCY + 1 && phase <= model[0].window_cycles - 24)
+        if (phase >= PHY_LATENCY + 1 && phase <= latest)
           break;
       end
       write_reg(REG_CONTROL, 32'h0);
@@ -1301,6 +1336,58 @@ module edc_monitor_tb;
                 hist_check_field(hist_index(d, n, t, b), confirmed, 0);
     endtask
 
+    // HIST_DATA reads back to back from a given index, one outstanding at a
+    // time, into stream_data
+    task hist_stream(int first, int count);
+      int accepted;
+      int edges;
+      if (reg_hist_index != first)
+        write_reg(REG_HIST_INDEX, 32'(first));
+      stream_data.delete();
+      accepted = 0;
+      edges = 0;
+      cfg_edge();
+      #100;
+      axi_drive.araddr = REG_HIST_DATA;
+      axi_drive.arvalid = 1'b1;
+      axi_drive.rready = 1'b1;
+      -> axi_update;
+      while (stream_data.size() < count && edges < 40 * count) begin
+        cfg_edge();
+        edges++;
+        if (snap_arready && axi_drive.arvalid)
+          accepted++;
+        if (snap_rvalid) begin
+          if (snap_rresp != 2'b00)
+            fail($sformatf("HIST_DATA read %0d from index 0x%04h answered %0d", stream_data.size(), first, snap_rresp));
+          stream_data.push_back(snap_rdata);
+        end
+        if (accepted == count && axi_drive.arvalid) begin
+          #100;
+          axi_drive.arvalid = 1'b0;
+          -> axi_update;
+        end
+      end
+      #100;
+      axi_drive.arvalid = 1'b0;
+      axi_drive.rready = 1'b0;
+      -> axi_update;
+      if (stream_data.size() < count)
+        fail($sformatf("HIST_DATA stream from index 0x%04h: %0d of %0d reads answered", first, stream_data.size(), count));
+      reg_hist_index = (first + accepted) % 8192;
+    endtask
+
+    // Every rck holds its next rising edge until one common instant, so
+    // that from then on all four rise together.
+    task align_rck();
+      rck_resume_ps = (now_ps() / RCK_PS + 3) * RCK_PS + 1;
+      wait_rck(0, 4);
+      for (int d = 1; d < 4; d++)
+        if (edge_time[d] != edge_time[0])
+          fail($sformatf("bench: rck of device %0d rises at %0d ps, device 0 at %0d ps after the alignment",
+                         d, edge_time[d], edge_time[0]));
+    endtask
+
     function void core_reset_begin();
       core_zone_open = 1;
       for (int d = 0; d < 4; d++) begin
@@ -1339,10 +1426,15 @@ module edc_monitor_tb;
       rck_reset_release(d);
     endtask
 
+    // The open window is discarded from the first edge that sees the port
+    // low. The model learns that now, because a short window can end its
+    // samples before the reset is released.
     function void rck_reset_assert(int d);
       drive_rck_reset(d, 1'b0);
       if (debug)
         $display("[%0t] device %0d: rck reset asserted", $time, d);
+      if (session_open[d])
+        model[d].stop(cycle[d] + 1);
       relax_alt(d);
     endfunction
 
@@ -1395,7 +1487,7 @@ module edc_monitor_tb;
     // Every domain was in reset together: crossing state is initialized
     task after_full_reset();
       reg_track = 0;
-      reg_window = 36;
+      reg_window = MIN_WINDOW;
       reg_hit_limit = 8;
       reg_alt_offset = 0;
       reg_hist_index = 0;
@@ -1590,7 +1682,70 @@ module edc_monitor_tb;
       $display("FIGURE alt_code_latency_ns %0.2f", worst_alt_ns);
       stalled_misses();
       alt_offset_hold();
+      held_three_misses();
       check_stats("stalled misses");
+    endtask
+
+    // Three misses on one device, 1 ns apart, while the scheduler holds
+    // sched_retry_ready low for 40 ns. retry_merge takes the first two (one
+    // offered, one pending) and the third waits in the miss FIFO. From 22 ns
+    // after the first miss until the last retried word has come back,
+    // phy_alt_valid must stay high; it falls once that word is in. The
+    // requests are matched in miss order by match_offer.
+    task held_three_misses();
+      longint low_ps;
+      longint bound_ps;
+      int returns_before;
+      int requests_before;
+      int low_samples;
+      int waited;
+      traffic(1, 1000, 0);
+      for (int d = 0; d < 4; d++)
+        retry_again_permille[d] = 0;
+      drain_retries(2000);
+      for (int round = 0; round < 4; round++) begin
+        int d;
+        d = (round + 1) % 4;
+        returns_before = returns_sent[d];
+        requests_before = requests_seen[d];
+        @(posedge clk_core);
+        sched_ready_permille = 0;
+        low_ps = now_ps();
+        wait_rck(d, 1);
+        #(200 + 97 * round);
+        force_miss[d] = 3;
+        bound_ps = edge_time[d] + 650 + 22000;
+        low_samples = 0;
+        waited = 0;
+        while (returns_sent[d] - returns_before < 3 && waited < 400) begin
+          @(posedge rck[d]);
+          #500;
+          waited++;
+          if (sched_ready_permille == 0 && now_ps() >= low_ps + 40000)
+            sched_ready_permille = 1000;
+          if (edge_time[d] >= bound_ps && !phy_alt_valid[d]) begin
+            low_samples++;
+            if (low_samples == 1)
+              fail($sformatf("device %0d: phy_alt_valid low %0.1f ns after the first of three held misses, %0d of 3 retries returned",
+                             d, real'(edge_time[d] - bound_ps + 22000) / 1000.0, returns_sent[d] - returns_before));
+          end
+        end
+        if (returns_sent[d] - returns_before < 3)
+          fail($sformatf("device %0d: %0d of 3 held misses returned", d, returns_sent[d] - returns_before));
+        waited = 0;
+        while (phy_alt_valid[d] && waited < 12) begin
+          @(posedge rck[d]);
+          #500;
+          waited++;
+        end
+        if (phy_alt_valid[d])
+          fail($sformatf("device %0d: phy_alt_valid still high 12 rck cycles after the last of three retries returned", d));
+        drain_retries(2000);
+        if (requests_seen[d] - requests_before != 3)
+          fail($sformatf("device %0d: %0d requests for three held misses", d, requests_seen[d] - requests_before));
+      end
+      traffic(0, 1000, 0);
+      drain_retries(2000);
     endtask
 
     // Several misses per device while the scheduler holds sched_retry_ready
@@ -1737,7 +1892,7 @@ module edc_monitor_tb;
       int dropped;
       int reads;
       first_record = records_made[0];
-      write_reg(REG_WINDOW, 32'd36);
+      write_reg(REG_WINDOW, 32'(MIN_WINDOW));
       for (int d = 0; d < 4; d++)
         force_hits_bin[d] = 1;
       traffic(1, 1000, 0);
@@ -1751,7 +1906,7 @@ module edc_monitor_tb;
       axi_drive.rready = 1'b1;
       -> axi_update;
       reads = 0;
-      while (cycle[0] < model[0].window_last_sample(40)) begin
+      while (cycle[0] < model[0].window_last_sample(OVERLOAD_WINDOWS - 1)) begin
         cfg_edge();
         if (snap_rvalid)
           reads++;
@@ -1773,7 +1928,7 @@ module edc_monitor_tb;
 
       windows = (records_made[0] - first_record) / (2 * TRACKING_LANES);
       bin_count = (windows + P - 1) / P;
-      if (windows < 30 || bin_count > BINS)
+      if (windows < 15 * P || bin_count > BINS)
         fail($sformatf("bench: %0d windows in the record overload", windows));
       for (int n = 0; n < PINS; n++)
         for (int t = 0; t < 2; t++) begin
@@ -1813,13 +1968,13 @@ module edc_monitor_tb;
       $display("storm: %0d HIST_DATA reads over %0d windows, %0d of %0d lane windows of device 0 dropped, STATUS 0x%08h",
                reads, windows, dropped, windows * TRACKING_LANES, status);
 
-      // The other devices' links were held back as well. Their odd pins are
-      // read, both thresholds and every bin of the session. Those pins are
-      // served in odd windows, the last of each bin, so a record held past
+      // The other devices' links were held back as well. The pins that lanes
+      // serve in the last window of each bin are read (odd pins at 16 lanes),
+      // both thresholds and every bin of the session, so a record held past
       // the next window end would show in the wrong bin if it lost its own.
       for (int d = 1; d < 4; d++) begin
         dropped = 0;
-        for (int n = 1; n < PINS; n += 2)
+        for (int n = P - 1; n < PINS; n += P)
           for (int t = 0; t < 2; t++) begin
             write_reg(REG_HIST_INDEX, 32'(hist_index(d, n, t, 0)));
             for (int b = 0; b < bin_count; b++) begin
@@ -1834,7 +1989,7 @@ module edc_monitor_tb;
             bit kept [2];
             n = lane_pin(l, w);
             b = sweep_bin(w);
-            if (n % 2 == 0)
+            if (n % P != P - 1)
               continue;
             for (int t = 0; t < 2; t++) begin
               kept[t] = value[n][t][b] != 0;
@@ -1865,7 +2020,7 @@ module edc_monitor_tb;
     task record_hold();
       logic [31:0] data;
       logic [31:0] status;
-      int unsigned value [4][2][2][BINS];
+      int unsigned value [4][P][2][BINS];
       int nominal_ps;
       int first_record;
       int windows;
@@ -1875,7 +2030,7 @@ module edc_monitor_tb;
       nominal_ps = core_ps;
       power_on();
       wait_hist_idle(2000);
-      write_reg(REG_WINDOW, 32'd36);
+      write_reg(REG_WINDOW, 32'(MIN_WINDOW));
       for (int d = 0; d < 4; d++)
         force_hits_bin[d] = 1;
       traffic(1, 1000, 0);
@@ -1893,7 +2048,7 @@ module edc_monitor_tb;
       axi_drive.rready = 1'b1;
       -> axi_update;
       reads = 0;
-      while (cycle[0] < model[0].window_last_sample(40)) begin
+      while (cycle[0] < model[0].window_last_sample(OVERLOAD_WINDOWS - 1)) begin
         cfg_edge();
         if (snap_rvalid)
           reads++;
@@ -1916,12 +2071,12 @@ module edc_monitor_tb;
 
       windows = (records_made[0] - first_record) / (2 * TRACKING_LANES);
       bin_count = (windows + P - 1) / P;
-      if (windows < 30 || bin_count > BINS)
+      if (windows < 15 * P || bin_count > BINS)
         fail($sformatf("bench: %0d windows in the record hold", windows));
       for (int d = 0; d < 4; d++)
-        for (int k = 0; k < 2; k++)
+        for (int k = 0; k < P; k++)
           for (int t = 0; t < 2; t++) begin
-            write_reg(REG_HIST_INDEX, 32'(hist_index(d, 14 + k, t, 0)));
+            write_reg(REG_HIST_INDEX, 32'(hist_index(d, lane_pin(7, k), t, 0)));
             for (int b = 0; b < bin_count; b++) begin
               read_reg(REG_HIST_DATA, data);
               value[d][k][t][b] = data;
@@ -1941,10 +2096,10 @@ module edc_monitor_tb;
           n = lane_pin(7, w);
           b = sweep_bin(w);
           for (int t = 0; t < 2; t++) begin
-            kept[t] = value[d][n - 14][t][b] != 0;
-            if (kept[t] && value[d][n - 14][t][b] != hist.get(hist_index(d, n, t, b)))
+            kept[t] = value[d][n - 7 * P][t][b] != 0;
+            if (kept[t] && value[d][n - 7 * P][t][b] != hist.get(hist_index(d, n, t, b)))
               fail($sformatf("record hold: device %0d window %0d pin %0d threshold %0d reads %0d, record count %0d",
-                             d, w, n, t, value[d][n - 14][t][b], hist.get(hist_index(d, n, t, b))));
+                             d, w, n, t, value[d][n - 7 * P][t][b], hist.get(hist_index(d, n, t, b))));
           end
           if (kept[0] != kept[1])
             fail($sformatf("record hold: device %0d lane 7 of window %0d kept its record of threshold %0d alone",
@@ -2006,7 +2161,7 @@ module edc_monitor_tb;
       int found;
       logic [31:0] data;
       nominal_ps = core_ps;
-      write_reg(REG_WINDOW, 32'd36);
+      write_reg(REG_WINDOW, 32'(MIN_WINDOW));
       write_reg(REG_CONTROL, 32'h2);
       wait_hist_idle(3000);
       for (int d = 0; d < 4; d++)
@@ -2024,7 +2179,9 @@ module edc_monitor_tb;
       wait_core(300);
 
       devices = '{0, 0, 1};
-      pins = '{13, 15, 15};
+      pins[0] = lane_pin(6, P - 1);
+      pins[1] = lane_pin(7, P - 1);
+      pins[2] = lane_pin(7, P - 1);
       for (int k = 0; k < 3; k++) begin
         found = 0;
         write_reg(REG_HIST_INDEX, 32'(hist_index(devices[k], pins[k], 0, 0)));
@@ -2057,7 +2214,7 @@ module edc_monitor_tb;
         fail("hist_busy not set by the sweep after reset");
       expect_reg(REG_ID, 32'h4544434D, "reset");
       expect_reg(REG_CONTROL, 32'h0, "reset");
-      expect_reg(REG_WINDOW, 32'd36, "reset");
+      expect_reg(REG_WINDOW, 32'(MIN_WINDOW), "reset");
       expect_reg(REG_HIT_LIMIT, 32'd8, "reset");
       expect_reg(REG_ALT_OFFSET, 32'h0, "reset");
       expect_reg(REG_HIST_INDEX, 32'h0, "reset");
@@ -2722,8 +2879,8 @@ module edc_monitor_tb;
       // codes moved just earlier an rck reset reach phy_code after it
       traffic(1, 1000, 0);
       start_training();
-      wait_windows(5);
-      while (cycle[2] < model[2].window_last_sample(5) + 4)
+      wait_windows(CUT_WINDOW);
+      while (cycle[2] < model[2].window_last_sample(CUT_WINDOW) + 4)
         @(posedge rck[2]);
       pulse_rck_reset(2, 16);
       wait_rck(2, 200);
@@ -2776,7 +2933,7 @@ module edc_monitor_tb;
       #137;
       drive_cfg_reset(1);
       reg_track = 0;
-      reg_window = 36;
+      reg_window = MIN_WINDOW;
       reg_hit_limit = 8;
       reg_alt_offset = 0;
       reg_hist_index = 0;
@@ -2862,8 +3019,8 @@ module edc_monitor_tb;
       for (int d = 0; d < 4; d++) begin
         traffic(1, 1000, 0);
         start_training();
-        wait_windows(5);
-        while (cycle[d] < model[d].window_last_sample(5) + 4)
+        wait_windows(CUT_WINDOW);
+        while (cycle[d] < model[d].window_last_sample(CUT_WINDOW) + 4)
           @(posedge rck[d]);
         pulse_rck_reset(d, 16);
         wait_rck(d, 200);
@@ -3016,7 +3173,8 @@ module edc_monitor_tb;
 
     // A HIST_DATA read accepted while the core is in reset waits for it and
     // is served ahead of the clear sweep, with the word as it was. The field
-    // is taken from the first word of macro 0, which the sweep clears first.
+    // is taken from word 0 of a macro (the first pin of lanes 0 to 7), which
+    // the sweep clears first.
     task hist_read_across_core_reset();
       logic [31:0] data;
       int index;
@@ -3025,14 +3183,14 @@ module edc_monitor_tb;
       int confirmed;
       index = -1;
       expected = 0;
-      for (int n = 0; n < 16; n += 2)
+      for (int l = 0; l < MACROS; l++)
         for (int b = 0; b < 4; b++)
-          if (hist.get(hist_index(0, n, 0, b)) > expected) begin
-            index = hist_index(0, n, 0, b);
+          if (hist.get(hist_index(0, l * P, 0, b)) > expected) begin
+            index = hist_index(0, l * P, 0, b);
             expected = hist.get(index);
           end
       if (index < 0) begin
-        fail("bench: no counted field in the first word of macro 0");
+        fail("bench: no counted field in word 0 of any macro");
         return;
       end
       write_reg(REG_HIST_INDEX, 32'(index));
@@ -3101,8 +3259,9 @@ module edc_monitor_tb;
     // hit limit written during training, and the window open at the reset
     // gives nothing.
     // The reset is placed well inside one window of every device, so that
-    // the window after it is the first counted. Records that may meet the
-    // clear sweep are not compared.
+    // the window after it is the first counted, and in the last window of
+    // bin 1, so that the restart shows as the bin's return to 0. Records that
+    // may meet the clear sweep are not compared.
     task core_reset_in_training();
       longint phase;
       longint open_window [4];
@@ -3111,7 +3270,7 @@ module edc_monitor_tb;
       write_reg(REG_HIT_LIMIT, 32'd8);
       traffic(1, 1000, 3);
       start_training();
-      wait_windows(3);
+      wait_windows(2 * P - 1);
       write_reg(REG_HIT_LIMIT, 32'd24);
       forever begin
         @(posedge rck[0]);
@@ -3450,10 +3609,17 @@ module edc_monitor_tb;
         // Only device 0 has samples, all of them full, so a window's count does
         // not depend on where it starts and the start need not be read from
         // phy_scan_bin, which would take two windows.
+        // At 32 lanes the bin steps after the first window, which gives the
+        // start in time, so it is read there.
         start_training();
         wait_rck(0, 40);
-        for (int d = 0; d < 4; d++)
-          model[d].set_origin(session_write_cycle[d] + 12);
+        if (P > 1)
+          for (int d = 0; d < 4; d++)
+            model[d].set_origin(session_write_cycle[d] + 12);
+        else
+          for (int d = 0; d < 4; d++)
+            while (!model[d].origin_known)
+              @(posedge rck[0]);
         while (cycle[0] < model[0].window_last_sample(0) + 2)
           @(posedge rck[0]);
         stop_training();
@@ -3473,6 +3639,72 @@ module edc_monitor_tb;
       $display("saturation: %0d fields confirmed", confirmed);
     endtask
 
+    // The shortest window on every device with all four rck in step, so that
+    // the partitions end their windows in the same core cycle, for one whole
+    // sweep of 32 P windows. Each device-and-macro queue of the arbiter then
+    // takes the two records of its lanes from all four devices at once at
+    // every window end. Every pin is served under every bin exactly once, and
+    // each sample of bin b carries 1 + (b + n + t) % 4 hits, so every field
+    // must read W times that: a field with none, or with two records, shows.
+    task aligned_sweep();
+      int windows;
+      int first_record [4];
+      int expected;
+      int wrong;
+      int empty;
+      longint origin_ps [4];
+      windows = 32 * P;
+      traffic(0, 1000, 0);
+      write_reg(REG_WINDOW, 32'(MIN_WINDOW));
+      write_reg(REG_HIT_LIMIT, 32'd8);
+      write_reg(REG_CONTROL, 32'h2);
+      wait_hist_idle(3000);
+      hist.clear();
+      align_rck();
+      for (int d = 0; d < 4; d++) begin
+        force_hits_bin[d] = 1;
+        first_record[d] = records_made[d];
+      end
+      traffic(1, 1000, 0);
+      start_training();
+      wait_windows(windows);
+      stop_training();
+      traffic(0, 1000, 0);
+      for (int d = 0; d < 4; d++) begin
+        force_hits_bin[d] = 0;
+        origin_ps[d] = edge_time[d] - (cycle[d] - model[d].origin) * RCK_PS;
+        if (origin_ps[d] != origin_ps[0])
+          fail($sformatf("aligned sweep: device %0d started its windows at %0d ps, device 0 at %0d ps",
+                         d, origin_ps[d], origin_ps[0]));
+        if (records_made[d] - first_record[d] != 2 * TRACKING_LANES * windows)
+          fail($sformatf("bench: %0d records of device %0d in the aligned sweep, expected %0d",
+                         records_made[d] - first_record[d], d, 2 * TRACKING_LANES * windows));
+      end
+      wait_core(300);
+      expect_status(32'h0, "after the aligned sweep");
+
+      tap_quiet = 1;
+      hist_stream(0, HIST_FIELDS);
+      tap_quiet = 0;
+      wrong = 0;
+      empty = 0;
+      for (int k = 0; k < HIST_FIELDS && k < stream_data.size(); k++) begin
+        expected = MIN_WINDOW * (1 + ((k & 31) + ((k >> 6) & 31) + ((k >> 5) & 1)) % 4);
+        if (stream_data[k] == 0)
+          empty++;
+        if (stream_data[k] != 32'(hist.get(k)) || hist.get(k) != expected) begin
+          wrong++;
+          if (wrong <= 8)
+            fail($sformatf("aligned sweep: device %0d pin %0d threshold %0d bin %0d reads %0d, model %0d, one record %0d",
+                           k >> 11, (k >> 6) & 31, (k >> 5) & 1, k & 31, stream_data[k], hist.get(k), expected));
+        end
+      end
+      if (wrong > 8)
+        fail($sformatf("aligned sweep: %0d fields wrong in all", wrong));
+      $display("training: aligned sweep of %0d windows of %0d cycles, %0d fields read, %0d empty, %0d wrong",
+               windows, MIN_WINDOW, stream_data.size(), empty, wrong);
+    endtask
+
     task run_training();
       int confirmed;
       logic [31:0] data;
@@ -3487,12 +3719,12 @@ module edc_monitor_tb;
       wait_windows(3);
       write_reg(REG_WINDOW, 32'd36);
       write_reg(REG_HIT_LIMIT, 32'd4);
-      wait_windows(64);
+      wait_windows(32 * P);
       stop_training();
       traffic(0, 1000, 0);
       drain_retries(2000);
       wait_core(200);
-      expect_status(32'h0, "after 64 windows");
+      expect_status(32'h0, $sformatf("after %0d windows", 32 * P));
 
       // every bin of every pin and threshold of device 0, a sample of the rest
       confirmed = 0;
@@ -3513,7 +3745,7 @@ module edc_monitor_tb;
       // the new window and limit take effect at the next start
       traffic(1, 1000, 0);
       start_training();
-      if (model[0].window_cycles != 36 || model[0].hit_limit != 4)
+      if (model[0].window_cycles != window_length(36) || model[0].hit_limit != 4)
         fail("model did not take the new settings");
       wait_windows(6);
       stop_training();
@@ -3628,7 +3860,10 @@ module edc_monitor_tb;
       "resets": env.run_resets();
       "reset_sweep": env.run_reset_sweep();
       "rck_late": env.run_rck_late();
-      "training": env.run_training();
+      "training": begin
+        env.run_training();
+        env.aligned_sweep();
+      end
       "record_hold": env.record_hold();
       "core_reset_at_start": env.core_reset_at_start();
       "saturation": env.run_saturation();
