@@ -30,7 +30,7 @@ First review
      - Lane maps held only at 16 lanes: at 8 lanes half the pins are never tracked, at 12 some macros are overloaded.
      - serious
      - ``TRACKING_LANES`` in ``edc_pkg``, 8, 16 or 32 only, read by both levels; lane ``l`` serves ``P`` neighbouring pins; macro = lane mod 8.
-     - Elaboration assertion; ``+test=workload`` at 16 lanes. ``make lanes`` (run L1) synthesizes both levels at 8 and 32 lanes; the bench's runs there fail on a bench and model written for 16 lanes, so 8 and 32 lanes are not covered by a passing run.
+     - Elaboration assertion; every run of the bench at 16 and 8 lanes (the derivative's sign-off), and eleven of twelve at 32 (``make lanes``, run L2).
    * - R3
      - A reset of one side of a crossing clears its pointer while the other side samples it, so a slot is popped twice or a FIFO overflows.
      - serious
@@ -131,9 +131,9 @@ Second review
      - ``reset_init.m``; ``crossing_tb``, resets back to back; ``+test=reset_sweep`` (fault ``clear_by_own_reset`` fails it).
    * - S7
      - At 8 lanes the aligned windows give each arbiter queue more than one record per cycle. With the earlier shared queues a queue model dropped records at any depth.
-     - open
-     - The arbiter now has a queue per device and macro. Whether that serves 8 lanes is open, because the design runs at 16.
-     - Not covered. ``make lanes`` (run L1) builds 8 lanes, but the bench's ``workload`` run fails there on its own 16-lane window (36 cycles) before the arbiter is loaded; ``storm`` passes at a window of 36, twice the 8-lane minimum, which says nothing about this case.
+     - serious
+     - The arbiter has a queue per device and macro, two records deep. At 8 lanes each queue receives the upper and lower record of one lane at a window end and has drained them before the next (see the specification, section "Eight-lane derivative"). No design change.
+     - ``+test=training`` ends with all four devices' windows aligned at the shortest window (18 cycles at 8 lanes) for ``32 P`` windows, and checks every histogram field against the model with no record dropped (run L2); fault ``arbiter_queue_shallow`` (queues one record shallower) fails it in the derivative's sign-off.
 
 Protocol models
 ---------------
@@ -272,9 +272,9 @@ freeze. None needed an RTL change.
      - ``make handoff-check``, boundary paths of the top with the partition's views against flat timing (run C2).
    * - V6
      - At 32 lanes one pin per lane leaves the threshold-code deadline unmet in the interface's rules, the training window differs (36 against 72 cycles) and the storm run's overload wraps 32 bins.
-     - open
-     - None: the released design is at 16 lanes. 32 lanes needs a rule for the code deadline first.
-     - ``make lanes`` (run L1): ``training``, ``workload`` and ``storm`` fail at 32 lanes; ``workload`` fails at 8 on the bench's 16-lane window (row S7).
+     - moderate
+     - The interface gives the 32-lane rule (codes at ``phy_code`` within 48 ``rck`` cycles of the window's last sample), and the model follows it. Nothing is built at 32 lanes.
+     - ``make lanes`` (run L2): eleven of the twelve runs pass at 32 lanes; ``record_hold`` fails because its load, tuned for 8 and 16 lanes, no longer holds the link back to lane 7. Open.
    * - V7
      - The flat-timing check lists constraint warnings from ``check_setup`` only, so warnings raised while the SDC is read (unmatched objects) do not fail it; its annotation check stops on nets of cells that have only a Liberty view.
      - minor
@@ -285,3 +285,35 @@ freeze. None needed an RTL change.
      - minor
      - None: the flow's figure only guides repair, and sign-off and the hand-off SDC use the flat measurement.
      - ``make phy-latency`` prints both (record "PHY clock latency measured from the top's ports").
+
+Eight-lane derivative
+---------------------
+
+The derivative's plan was reviewed against three failing cases before its
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix in this design
+     - Test or run
+   * - D1
+     - The plan said a held ``retry_ready`` delays no device's alternate code. Two misses on one device 1 ns apart, with ``retry_ready`` low from 9 to 40 ns, were worked as the second miss issued only after 40 ns, 46 ns after its beat against the 22 ns bound, and an unbounded stall overflows any miss buffer.
+     - moderate
+     - The plan now states what the interface gives: two places per device in ``retry_merge`` (offered and pending), so the second miss issues at once, and a third waits in the miss FIFO while ``phy_alt_valid`` is already high until every issued retry has returned. The retry bound holds for a device with no earlier request waiting, and a miss into a full miss FIFO is dropped and reported. No design change.
+     - ``+test=retries`` at 8 and 16 lanes: ``sched_retry_ready`` low for 40 ns over three misses on each device, ``phy_alt_valid`` high from the first miss's bound until the last retried word returns, requests in miss order (fault ``issue_at_acceptance`` fails it); ``+test=storm`` fills the miss FIFO to a dropped miss with ``miss_drop`` set (run L2).
+   * - D2
+     - With the bin stepped every window and each lane rotating over four pins, pin 5 is tracked only in windows 1, 5, 9 and so on, so 24 of its 32 bins never get a record at 8 lanes (16 of 32 at 16 lanes).
+     - moderate
+     - The interface's rule: the sweep bin advances once every ``32 / TRACKING_LANES`` windows, so every pin is served under every bin once in 128 windows at 8 lanes.
+     - ``+test=training`` at 8 lanes trains 128 windows and reads back every field of every device: each pin and threshold holds exactly one record in each of the 32 bins (run L2).
+   * - D3
+     - The top's height was taken as 107 um (71,600 um2), which starts at 51.1%, below the required 52%, by the same rule that gave the 16-lane top its 416 rows.
+     - minor
+     - The top takes 381 rows (102.87 um) at 52.1% from the measured partition outline (7,147.5 um2), a die of 671.15 x 104.967 um and 70,450 um2; the limit is 71,500 um2.
+     - The floorplan check on the placed derivative top, and ``die_area_um2`` in the derivative's sign-off.
+

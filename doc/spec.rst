@@ -594,6 +594,114 @@ The first synthesis run of each level counted 25,764 cells in
 ``edc_channel`` and 8,562 in the top's own logic. The top grew to 12,713
 cells when the arbiter got a queue per device and macro.
 
+Eight-lane derivative
+---------------------
+
+The derivative is the block built with ``TRACKING_LANES`` = 8, for parts
+whose training accepts each pin's thresholds updating every fourth window.
+Its ports, pin order, clocks, modes, resets, register map and port budgets
+are those of the 16-lane design, and so is every target of the requirements.
+The module names stay the same; the build (``make LANES=8``, under
+``build/l8``) sets the macro ``EDC_TRACKING_LANES`` for both levels, and the
+sign-off configurations are ``edc_channel_l8`` and ``edc_monitor_l8``. The
+16-lane design stays the released one and builds from the same sources.
+
+Throughput and queues at 8 lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Lane ``l`` serves pins ``4l`` to ``4l + 3`` in turn, and the sweep bin
+advances every fourth window, so each pin is served under every bin once in
+128 windows. The shortest window is 18 ``rck`` cycles (19.1 core cycles).
+Each partition emits 16 records per window, so the offered load is the same
+3.35 records per core cycle as at 16 lanes, and the record link is again
+busy 84% of the time. The slack per window halves, from about 6 core cycles
+to about 3, because the eight lanes of a partition end their windows
+together.
+
+With macro = lane mod 8, each macro takes exactly one lane of each
+partition. At a window end each of the 32 device-and-macro queues therefore
+receives the upper and lower record of one lane, in two consecutive cycles
+of its link, which fills its two places. A macro serves one access every two
+core cycles, so its four queues (eight records) drain in 16 core cycles,
+before the next window end 19.1 cycles later. When the four devices' windows
+end in the same core cycle, a queue with one place less would stall the
+link, and the lanes behind it would drop records. The training run of the
+testbench ends with exactly that case for 128 windows and compares every
+histogram field with the model (review row S7).
+
+Outline
+~~~~~~~
+
+The partition's south edge is set by its pins, so the derivative keeps the
+width of 152.331 um, the 33 slices and the pin order. The height follows
+from 54% starting utilization of the 8-lane netlist (3,630.5 um2 in its
+first synthesis, run K1):
+
+   3,630.5 / 0.54 / 150.282 = 44.74 um, or 166 rows (44.82 um, 53.9%)
+
+The die stands 1.021 um above the core, at 46.921 um. Its height differs from
+2.0's by 27 times 0.192 um, the common pitch of the top's M4 and M6 tracks,
+so the north pins meet those tracks exactly as 2.0's do. A partition of
+46.985 um, matched to M6 alone, left 15 shorts on M6 at those pins in the
+top's routing (run K9). The die is 7,147.5 um2, within the limit of 7,250.
+
+The top keeps the width of 2.0 (671.15 um) and takes its height from 52%
+with the partitions and SRAMs counted as placed area, the rule that gave 2.0
+its 416 rows:
+
+   (4 x 7,147.5 + 7,244.8) / 0.52 / 669.114 = 102.99 um, or 381 rows (102.87 um, 52.1%)
+
+The die is 671.15 x 104.967 um, 70,450 um2 (limit 71,500). The SRAM band
+keeps its 42 um macros and stands 10 um above the partitions (8.5 in 2.0),
+because at 8.5 um the band overflowed on 38 edges in global routing (run
+K8). The north band keeps about 1.7 um, and the north ports' logic stands
+in the arbiter column and beside the SRAM pairs.
+
+The physical plan puts each lane above the slices of its own pins. Without
+guidance the placer puts all eight lanes in the middle of the partition,
+near the collector, the code FIFO and the window control, whose wiring
+outweighs the lanes' wiring to the hit FIFO. Fencing the lanes over their
+slices (``make LANES=8 LANE_FENCES=1``) cost 5 to 20 ps of setup and 12 to
+62 overflowing edges at global route in six runs (K2 to K7), so the
+derivative's lanes stand in the middle. This departs from the plan.
+
+Clock and spares
+~~~~~~~~~~~~~~~~
+
+The trunk, its five regional gates and the insertion budget are those of
+2.0. The partition's tree is shorter by the lost height: its ``clk_core``
+registers arrive 15 ps earlier than in 2.0 (156.0 against 170.9 ps mean,
+slow corner, flow report). The derivative is a new base, so it takes in what
+2.0's spares showed (section "Skew for the next base"). The remote spare
+flops' branch hangs on the net of the ``clk_core`` port ahead of the hub
+(``SPARE_BRANCH_SOURCE``), where it loads no cell that drives registers, and
+the hub's delay chain has five cells instead of six, since the partitions'
+registers now arrive earlier and the spare branch no longer slows the top's
+own.
+
+Size
+~~~~
+
+.. table:: Derivative size (first synthesis, run K1)
+
+   ============================ ======== ========= ========== ============
+   Level                        Cells    Estimate  Ceiling    Area um2
+   ============================ ======== ========= ========== ============
+   ``edc_channel``, 8 lanes     22,204   21,000    42,000     3,630.5
+   ``edc_monitor`` own logic    11,427   14,000    28,000     7,244.8
+   ============================ ======== ========= ========== ============
+
+The top is counted with the partition as a black box, as in CI.
+
+32 lanes
+~~~~~~~~
+
+The requirements accept 32 lanes, where one pin per lane leaves no later
+window before the code deadline. The interface therefore bounds the code
+update by time at 32 lanes (section "Hit counts and tracking rule"), and the
+model follows that rule. Nothing is laid out at 32 lanes. ``make lanes``
+runs the bench there on the RTL (run L2).
+
 Protocol models
 ---------------
 

@@ -9,17 +9,19 @@ include $(L8_PROJECT_DIR)/flow/edc_channel/config.mk
 # Width, slices and pin order are those of 2.0, since the south edge is set
 # by the pins. The core height gives 54% starting utilization to the 8-lane
 # netlist: 3,630.5 um2 / 0.54 / 150.282 um = 44.74 um, the nearest whole
-# number of rows is 166 (44.82 um, 53.9%). The die edge stands 1.085 um above
-# the core, where 2.0 has 1.075, so that the north pins sit on the top's M6
-# tracks as 2.0's do: (3.24 + height - 0.016) mod 0.064 = 0.033 um at the
-# partitions' origin row in the top.
-export DIE_AREA = 0 0 152.331 46.985
+# number of rows is 166 (44.82 um, 53.9%). The die is 1.021 um taller than
+# the core, so that its height differs from 2.0's by a multiple of 0.192 um
+# (27 of them), the common pitch of the top's M4 and M6 tracks: the north
+# pins then meet those tracks as 2.0's do. With M6 alone matched (46.985 um,
+# run K9) the top's router left 15 shorts on M6 and 4 spacing faults on M5
+# at those pins.
+export DIE_AREA = 0 0 152.331 46.921
 export CORE_AREA = 1.026 1.08 151.308 45.9
 
 # Placement
 # LANE_FENCES=1 fences each lane's registers and the logic that feeds only
 # them over the slices of its own four pins during global placement. In
-# runs P2 to P7 that cost 5 to 20 ps at global route and left 12 to 62
+# runs K2 to K7 that cost 5 to 20 ps at global route and left 12 to 62
 # overflowing edges, against none without fences, so the layout goes
 # without them.
 ifeq ($(LANE_FENCES),1)

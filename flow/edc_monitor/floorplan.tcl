@@ -102,7 +102,8 @@ set arbiter 40.0
 set gap 10.0
 # The band between the partitions and the SRAMs carries the partitions'
 # north ports toward the arbiter, and 6 um of it overflowed in global routing.
-set sram_y [on_row [expr {$row_y0 + $partition_height + 8.5}]]
+set band [expr {[info exists ::env(SRAM_BAND_GAP)] ? $::env(SRAM_BAND_GAP) : 8.5}]
+set sram_y [on_row [expr {$row_y0 + $partition_height + $band}]]
 set pair_x0 [list \
   [expr {$middle - $arbiter / 2.0 - 2 * $pair_width - $gap}] \
   [expr {$middle - $arbiter / 2.0 - $pair_width}] \

@@ -10,11 +10,11 @@ export ADDITIONAL_GDS = $(L8_PROJECT_DIR)/build/l8/flow/edc_channel/final.gds
 # Floorplan
 # The width of 2.0, set by the row of partitions and its channels. The
 # height gives 52% with the partitions and SRAMs counted as placed area, by
-# the rule that gave 2.0 its 416 rows: (4 x 7,157.3 + 7,244.8) um2 / 0.52 /
-# 669.114 um = 103.10 um, or 382 rows (103.14 um). The die edge stands
-# 1.017 um above the core, as in 2.0.
-export DIE_AREA = 0 0 671.15 105.237
-export CORE_AREA = 1.026 1.08 670.14 104.22
+# the rule that gave 2.0 its 416 rows: (4 x 7,147.5 + 7,244.8) um2 / 0.52 /
+# 669.114 um = 102.99 um, or 381 rows (102.87 um, 52.1%). The die edge
+# stands 1.017 um above the core, as in 2.0.
+export DIE_AREA = 0 0 671.15 104.967
+export CORE_AREA = 1.026 1.08 670.14 103.95
 
 # Clock tree
 # The remote spare flops' branch hangs on the clk_core port's net, so that
@@ -25,3 +25,9 @@ export CORE_AREA = 1.026 1.08 670.14 104.22
 # with 2.0's chain. One BUFx2 less in the chain (about 19 ps) evens that.
 export SPARE_BRANCH_SOURCE = root
 export CLOCK_DELAY_CELLS = 5
+
+# Floorplan, SRAM band
+# At the 2.0 gap of 8.5 um the band between the partitions and the SRAMs
+# overflowed on 38 edges in global routing (M2, M4 and M6, at the arbiter),
+# so the SRAMs stand higher and the north band keeps about 2 um.
+export SRAM_BAND_GAP = 10.0
