@@ -16,6 +16,13 @@ export ADDITIONAL_GDS = $(L8_PROJECT_DIR)/build/l8/flow/edc_channel/final.gds
 export DIE_AREA = 0 0 671.15 104.967
 export CORE_AREA = 1.026 1.08 670.14 103.95
 
+# Supply grid
+# The partitions' north edge (y = 50.161 um) fell inside a VSS pair of M6
+# straps, and the router left 19 shorts between the north pins' M6 access
+# and that strap (run K11). Moved up by 0.216 um, the pair starts 0.104 um
+# above the edge, as in 2.0.
+export PDN_M6_OFFSET = 0.729
+
 # Clock tree
 # The remote spare flops' branch hangs on the clk_core port's net, so that
 # it loads no cell that also drives registers. That takes about 11 ps off
