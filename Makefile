@@ -39,8 +39,18 @@ export EDC_BUILD := $(patsubst $(CURDIR)/%,%,$(BUILD_ROOT))
 export EDC_DEFINES := $(LANE_DEFINES)
 BUILD := $(BUILD_ROOT)/flow
 FLOW_CONFIG := $(if $(LANE_SUFFIX),l8.mk,config.mk)
+
+# Sources of the levels
+# The derivative carries release 2.1's function, so both of its levels take
+# the committed RTL with ECO 2's patch, from the copy that mk/eco.mk makes.
+ifneq ($(LANE_SUFFIX),)
+LEVEL_SOURCE := $(CURDIR)/build/eco2/src
+else
+LEVEL_SOURCE := $(CURDIR)
+endif
 STAMP := flow/content_stamp.sh
 RTL := rtl/edc_pkg.sv $(filter-out rtl/edc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+LEVEL_RTL := $(addprefix $(LEVEL_SOURCE)/,$(RTL))
 
 .PHONY: FORCE
 FORCE:
@@ -68,11 +78,11 @@ $(1)_REPORT = RESULTS=$$($(1)_RESULTS) SDC=$(CURDIR)/$$($(1)_SDC) EXTRA_LIBS="$(
   $$(call pnr_script,flow/stage_report.tcl)
 
 # Synthesis
-$$($(1)_DIR)/stamps/synth: $(3) FORCE
-	@$(STAMP) $$@ $(RTL) $$($(1)_SDC) tools/synth.tcl $(3) $(if $(LANE_SUFFIX),designs/$(1)$(LANE_SUFFIX).json)
+$$($(1)_DIR)/stamps/synth: $(3) $(if $(LANE_SUFFIX),$(LEVEL_SOURCE)/rtl/edc_pkg.sv) FORCE
+	@$(STAMP) $$@ $(if $(LANE_SUFFIX),$(LEVEL_RTL),$(RTL)) $$($(1)_SDC) tools/synth.tcl $(3) $(if $(LANE_SUFFIX),designs/$(1)$(LANE_SUFFIX).json)
 $$($(1)_DIR)/synth/net.v: $$($(1)_DIR)/stamps/synth
 	mkdir -p $$($(1)_DIR)/synth
-	SYNTH_DEFINES="$(LANE_DEFINES)" SYNTH_EXTRA_LIBS="$(4)" SYNTH_SDC_DIRS="$(if $(2),$(BUILD)/$(2))" $$(call synthesize,$(1),$(CURDIR)/$$($(1)_SDC),$$($(1)_DIR)/synth,$(addprefix $(CURDIR)/,$(RTL)),$(2))
+	SYNTH_DEFINES="$(LANE_DEFINES)" SYNTH_EXTRA_LIBS="$(4)" SYNTH_SDC_DIRS="$(if $(2),$(BUILD)/$(2))" $$(call synthesize,$(1),$(CURDIR)/$$($(1)_SDC),$$($(1)_DIR)/synth,$(LEVEL_RTL),$(2))
 
 # Floorplan, with the scan swap
 $$($(1)_DIR)/stamps/floorplan: $$($(1)_DIR)/synth/net.v $(3) FORCE
@@ -246,8 +256,8 @@ CHANNEL_CONFIG := signoff/edc_channel$(LANE_SUFFIX).toml
 ifeq ($(TOP_RELEASE),2.2)
 TOP_LAYOUT := $(BUILD)/edc_monitor
 TOP_RESULTS := $(edc_monitor_RESULTS)
-TOP_SOURCE := $(CURDIR)
-TOP_TESTS := $(TOP_TESTS_2.0)
+TOP_SOURCE := $(LEVEL_SOURCE)
+TOP_TESTS := $(filter-out core_reset_at_start,$(TOP_TESTS_2.0)) retry_stall
 TOP_CONFIG := signoff/edc_monitor_l8.toml
 TOP_FINAL := final-edc_monitor
 else ifeq ($(LANES),8)
