@@ -49,7 +49,7 @@ foreach inst $partitions {
 # No rows beside the partitions
 # Rows in the partition band are cut back to the stretches west and east of
 # the row of partitions, so the channels hold no cells: rows that short would
-# get no taps.
+# get no taps. With PARTITION_BAND_SIDE_ROWS = 0 the band has no rows at all.
 set band_y0 [ord::microns_to_dbu $row_y0]
 set band_y1 [ord::microns_to_dbu [expr {$row_y0 + $partition_height}]]
 set west_end [ord::microns_to_dbu $row_x0]
@@ -66,6 +66,9 @@ foreach row [$block getRows] {
   set orient [$row getOrient]
   set x_end [$box xMax]
   odb::dbRow_destroy $row
+  if {[info exists ::env(PARTITION_BAND_SIDE_ROWS)] && !$::env(PARTITION_BAND_SIDE_ROWS)} {
+    continue
+  }
   set west_sites [expr {($west_end - $x) / $site_width}]
   if {$west_sites > 0} {
     odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL \

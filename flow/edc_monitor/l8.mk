@@ -33,6 +33,12 @@ export PDN_M6_OFFSET = 0.729
 export SPARE_BRANCH_SOURCE = root
 export CLOCK_DELAY_CELLS = 5
 
+# Floorplan, partition band
+# The band keeps no rows west and east of the partitions. The tree builder
+# put two buffers of the remote spare flops' branch in the west stretch,
+# 34 to 36 um from the nearest spare (the reach is 22 um), in run K13.
+export PARTITION_BAND_SIDE_ROWS = 0
+
 # Floorplan, SRAM band
 # At the 2.0 gap of 8.5 um the band between the partitions and the SRAMs
 # overflowed on 38 edges in global routing (M2, M4 and M6, at the arbiter),
