@@ -36,6 +36,10 @@ box_args=()
 for box in $blackboxes; do
   box_args+=(--blackbox "$box")
 done
+# Macros of the build, such as its lane count (EDC_DEFINES="NAME=VALUE ...")
+for define in ${EDC_DEFINES:-}; do
+  box_args+=(-D "$define")
+done
 gatesyn ref --top "$top" "${lib_args[@]}" "${box_args[@]}" \
   --remove-port scan_out --findings "$work/in/ref.findings" \
   -o "$work/in/ref.v" $sources

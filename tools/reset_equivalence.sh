@@ -39,6 +39,10 @@ box_args=()
 for box in $blackboxes; do
   box_args+=(--blackbox "$box")
 done
+# Macros of the build, such as its lane count (EDC_DEFINES="NAME=VALUE ...")
+for define in ${EDC_DEFINES:-}; do
+  box_args+=(-D "$define")
+done
 [ -n "$blackboxes" ] && box_args+=(--boxes-by-parameters)
 
 # Candidate netlist with every register kept as written, and the reference
