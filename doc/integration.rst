@@ -20,6 +20,51 @@ runs S18, S19 or C6 gives a figure of the 2.0 layout that release 2.1 keeps
 (the partition, the base layers and every cell of the top), and one that
 names S9, S10, C2 or G2 a figure of 1.0 and 1.1 that was not refreshed.
 
+Release 2.2: the eight-lane derivative
+--------------------------------------
+
+Release 2.2 adds a derivative of the block with eight tracking lanes, for
+parts whose training accepts each pin's thresholds updating every fourth
+window. It is a block of its own, laid out afresh, beside the 16-lane block
+of release 2.1, which stays as it was. Its function is that of 2.1 at 8
+lanes (``STATUS[17]`` included), and its ports, pin order, clocks, modes,
+resets, register map and port budgets are those of 2.1. The cells keep their
+names (``edc_monitor``, ``edc_channel``), so a chip that places both must
+rename one of them. For the chip, against 2.1:
+
+.. table:: The derivative against release 2.1
+
+   ======================= ======================================================
+   Item                    In the derivative
+   ======================= ======================================================
+   Outline                 671.150 x 104.967 um (2.1: 114.417 um high); the
+                           partitions are 152.331 x 46.921 um (52.105 um)
+   Placement               Partitions at x = 18.576, 179.280, 339.984 and
+                           500.688 um, 3.24 um above the south edge, as in
+                           2.1; SRAMs from y = 60.240 um
+   Pins                    Every pin at the x of 2.1, on the same layer and
+                           edge; the north pins stand on the lower north edge
+   Views                   ``build/l8/views``: ``edc_channel_l8/`` and
+                           ``edc_monitor_l8/``, each file named with ``_l8``
+                           (``edc_monitor_l8.gds``, ``edc_monitor_l8_slow.lib``
+                           and so on), and a manifest of release 2.2
+   PHY clock latency       SS 144.3 to 144.4 ps, FF 87.0 ps (2.1: 138.6 to
+                           138.8 and 84.0 ps), written into the hand-off SDC
+   ``WINDOW`` reset value  18 ``rck`` cycles, the shortest window at 8 lanes
+                           (2.1: 36); writes below 18 are taken as 18
+   Tracking                Lane ``l`` serves pins ``4l`` to ``4l + 3``, so a
+                           pin's codes move at most every fourth window and
+                           every pin is served under every bin once in 128
+                           windows (2.1: every second window, 64)
+   Supply grid             The top's M6 pairs stand 0.216 um higher, so that
+                           they clear the partitions' north pins
+   ======================= ======================================================
+
+Throughput, record rates and the code deadline are as in 2.1: the offered
+load is 3.35 records per core cycle at the shortest window, and codes reach
+``phy_code`` before the pin's next window starts. The derivative's sign-off
+figures, power included, are in the README's targets table.
+
 Release 2.1
 -----------
 

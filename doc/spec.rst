@@ -691,7 +691,10 @@ Size
    ``edc_monitor`` own logic    11,427   14,000    28,000     7,244.8
    ============================ ======== ========= ========== ============
 
-The top is counted with the partition as a black box, as in CI.
+The top is counted with the partition as a black box, as in CI. From release
+2.1's sources, which the derivative is built from (``STATUS[17]`` included),
+the top has 11,012 cells and 2,871 registers (7,238.4 um2), which gives the
+same 381 rows.
 
 32 lanes
 ~~~~~~~~

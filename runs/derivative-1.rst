@@ -39,18 +39,20 @@ order. Its core height gives 54% starting utilization::
 
    3,630.5 um2 / 0.54 / 150.282 um = 44.74 um, nearest 166 rows = 44.82 um (53.9%)
 
-The die edge stands 1.085 um above the core (1.075 um in 2.0), so that the
-north pins, seen from the top's partition row at y = 3.24 um, fall on the
-same offset from the top's M6 tracks as 2.0's: (3.24 + 46.985 - 0.016) mod
-0.064 = 0.033 um. The die is 152.331 x 46.985 um, 7,157.3 um2 (limit
-7,250).
+The first outline put the die edge 1.085 um above the core (46.985 um), so
+that the north pins met the top's M6 tracks as 2.0's do. The top's router
+then left 15 shorts on M6 and 4 spacing faults on M5 at those pins (run K9,
+below): the M4 tracks did not match. The die is now 46.921 um, which
+differs from 2.0's 52.105 um by 27 times 0.192 um, the common pitch of the
+top's M4 and M6 tracks. It is 7,147.5 um2 (limit 7,250).
 
 The top keeps the width of 2.0 (671.15 um) and takes its height at 52% with
 the partitions and SRAMs counted as placed area::
 
-   (4 x 7,157.3 + 7,244.8) um2 / 0.52 / 669.114 um = 103.10 um, 382 rows = 103.14 um
+   (4 x 7,147.5 + 7,244.8) um2 / 0.52 / 669.114 um = 102.99 um, 381 rows = 102.87 um (52.1%)
 
-The die is 671.15 x 105.237 um, 70,630 um2 (limit 71,500).
+The die is 671.15 x 104.967 um, 70,450 um2 (limit 71,500). Runs K8 to K10
+used the first outlines (46.985 um and 382 rows).
 
 Partition placement, K1 to K7
 -----------------------------
@@ -91,9 +93,11 @@ which kept them through repair, was the worst on ``rck``.
 
 The partition therefore goes without fences. K1 routed without violations
 and reached +8.3/+1.8 ps setup and +7.0/+15.2 ps hold in the flow's final
-report. The sign-off command's slack, electrical and clocks groups passed on
-it (setup +38.7 ps, hold +9.0 ps). Rebuilt from its settings, K1's routed
-DEF came out byte for byte the same.
+report, and rebuilt from its settings its routed DEF came out byte for
+byte the same. K11, at the final outline, placed the same way and came out
+better: -11.2/-2.5 ps at global route with 4 overflowing edges, and
++18.9/+24.7 ps setup and +17.0/+16.7 ps hold after routing, with no
+violation.
 
 Top SRAM band, K8 to K10
 ------------------------
@@ -116,3 +120,58 @@ The overflow sits at the controller columns between the middle SRAM pairs
 top had 28 overflowing edges at global route and routed clean. K9 has the
 fewest, so the derivative takes a gap of 10 um, which leaves a north band of
 1.7 um; the north ports' logic stands beside the SRAM pairs.
+
+Top routing, K9, K11 and K12
+----------------------------
+
+K9 routed with 19 violations, all at the partitions' north edge: 15 shorts
+on M6 and 4 spacing faults on M5, where the top's wires reach the north
+pins. The partition's outline was then set on the M4 and M6 pitch (see
+Outline). K11, with that partition and the 381-row top, left 19 shorts on
+M6 at the same pins, now between the pins' access wires and VSS: the top's
+M6 supply pairs (pitch 5.4 um) put a VSS strap over y = 50.049 to 50.337
+um, across the partitions' north edge at 50.161 um. In 2.0 the pair starts
+0.104 um above the edge. K12 moves the M6 pairs up by 0.216 um
+(``PDN_M6_OFFSET`` = 0.729 um), which restores that clearance.
+
+.. table:: Top runs to the routed layout (flow report, slow setup and fast hold, ps)
+
+   ==== ================================ ======= ====== ======== ========= ============
+   Run  Change                           GRT     Final  Hold     Overflow  Violations
+   ==== ================================ ======= ====== ======== ========= ============
+   K9   SRAM band 10 um                  +31.5   n/r    +20.0    22        19
+   K11  partition 46.921 um, 381 rows    +28.9   n/r    +19.9    22        19
+   K12  M6 pairs 0.216 um higher         +49.9   +52.2  +17.7    41        0
+   ==== ================================ ======= ====== ======== ========= ============
+
+Release 2.1's sources, K13 and K14
+----------------------------------
+
+Up to K12 both levels came from the committed RTL, which is that of 2.0.
+The interface has ``STATUS[17]`` from release 2.1 on, so from K13 the
+derivative takes 2.1's sources, the committed RTL with ECO 2's patch
+(``build/eco2/src``). The partition's netlist is byte for byte the same,
+so its layout stays that of K11. The top synthesizes to 11,012 cells and
+2,871 registers (7,238.4 um2) with the partition as a black box, and the
+outline stays at 381 rows.
+
+K13 routed clean, but the spare check failed it: the tree builder had put
+two buffers of the remote spare flops' branch, which now hangs on the
+``clk_core`` port, in the row stretch west of ``u_channel0``, 34 to 36 um
+from the nearest spare (reach 22 um). K14 removes the rows west and east of
+the partitions (``PARTITION_BAND_SIDE_ROWS`` = 0).
+
+.. table:: Top runs on release 2.1's sources (flow report, ps)
+
+   ==== ================================ ======= ====== ======== ========= ============
+   Run  Change                           GRT     Final  Hold     Overflow  Violations
+   ==== ================================ ======= ====== ======== ========= ============
+   K13  2.1 sources                      +32.1   +34.7  +18.9    24        0
+   K14  no rows beside the partitions    +39.3   +48.8  +17.3    34        0
+   ==== ================================ ======= ====== ======== ========= ============
+
+K14 is the derivative's top. It has 33,287 cells, 17,352 of them buffers
+(7,036 at the PHY ports), and a placed utilization of 55.6%. Its own
+registers' ``clk_core`` arrivals average 298.2 ps at the slow corner,
+against 329.6 ps in 2.0, with five cells in the hub's delay chain.
+
