@@ -1,5 +1,5 @@
 # Hand-off views: trunk table, manifest, and checks of the views against the
-# layout that they were written from. They read the layout in build/flow and rebuild nothing there.
+# layout that they were written from. They read the layout in $(BUILD) and rebuild nothing there.
 
 VIEW_CHECK_VIEWS := $(BUILD_ROOT)/views
 VIEW_CHECK_LAYOUT := $(BUILD)
@@ -7,7 +7,13 @@ VIEW_CHECK_RESULTS_edc_channel := $(edc_channel_RESULTS)
 VIEW_CHECK_RESULTS_edc_monitor := $(TOP_RESULTS)
 VIEW_CHECK_DIR := $(BUILD_ROOT)/viewcheck
 HANDOFF_MANIFEST := $(VIEW_CHECK_VIEWS)/MANIFEST.tsv
-HANDOFF_TRUNK := $(VIEW_CHECK_VIEWS)/edc_monitor/edc_monitor_trunk.rpt
+
+# Folder and file stem of each level's views: the level's name, with the
+# derivative's suffix (edc_channel_l8/edc_channel_l8.lef). The cells in
+# them keep the module names.
+VIEW_CHANNEL := edc_channel$(LANE_SUFFIX)
+VIEW_TOP := edc_monitor$(LANE_SUFFIX)
+HANDOFF_TRUNK := $(VIEW_CHECK_VIEWS)/$(VIEW_TOP)/$(VIEW_TOP)_trunk.rpt
 
 .PHONY: handoff-trunk handoff-manifest handoff-check handoff-check-test
 
@@ -31,17 +37,18 @@ handoff-trunk:
 # manifest is written and again when it is checked, so that views of the
 # other release or of an older layout are refused.
 HANDOFF_ORIGINS := \
-  edc_channel/edc_channel.gds=$(VIEW_CHECK_LAYOUT)/edc_channel/final.gds \
-  edc_channel/edc_channel.v=$(edc_channel_RESULTS)/6_final.v \
-  edc_channel/edc_channel.lef=$(CHANNEL_ABSTRACT)/edc_channel.lef \
-  $(foreach corner,slow fast,edc_channel/edc_channel_$(corner).spef=$(VIEW_CHECK_LAYOUT)/edc_channel/spef/edc_channel_$(corner).spef) \
-  $(foreach corner,slow typical fast,edc_channel/edc_channel_$(corner).lib=$(CHANNEL_ABSTRACT)/edc_channel_$(corner).lib) \
-  edc_monitor/edc_monitor.gds=$(TOP_LAYOUT)/final.gds \
-  edc_monitor/edc_monitor.v=$(TOP_RESULTS)/6_final.v \
-  edc_monitor/edc_monitor.lef=$(TOP_ABSTRACT)/edc_monitor.lef \
-  $(foreach corner,slow fast,edc_monitor/edc_monitor_$(corner).spef=$(TOP_LAYOUT)/spef/edc_monitor_$(corner).spef) \
-  $(foreach corner,slow typical fast,edc_monitor/edc_monitor_$(corner).lib=$(TOP_ABSTRACT)/edc_monitor_$(corner).lib)
-handoff_manifest = python3 scripts/handoff_manifest $(1) $(2) --release $(3) $(addprefix --origin ,$(4))
+  $(VIEW_CHANNEL)/$(VIEW_CHANNEL).gds=$(VIEW_CHECK_LAYOUT)/edc_channel/final.gds \
+  $(VIEW_CHANNEL)/$(VIEW_CHANNEL).v=$(edc_channel_RESULTS)/6_final.v \
+  $(VIEW_CHANNEL)/$(VIEW_CHANNEL).lef=$(CHANNEL_ABSTRACT)/edc_channel.lef \
+  $(foreach corner,slow fast,$(VIEW_CHANNEL)/$(VIEW_CHANNEL)_$(corner).spef=$(VIEW_CHECK_LAYOUT)/edc_channel/spef/edc_channel_$(corner).spef) \
+  $(foreach corner,slow typical fast,$(VIEW_CHANNEL)/$(VIEW_CHANNEL)_$(corner).lib=$(CHANNEL_ABSTRACT)/edc_channel_$(corner).lib) \
+  $(VIEW_TOP)/$(VIEW_TOP).gds=$(TOP_LAYOUT)/final.gds \
+  $(VIEW_TOP)/$(VIEW_TOP).v=$(TOP_RESULTS)/6_final.v \
+  $(VIEW_TOP)/$(VIEW_TOP).lef=$(TOP_ABSTRACT)/edc_monitor.lef \
+  $(foreach corner,slow fast,$(VIEW_TOP)/$(VIEW_TOP)_$(corner).spef=$(TOP_LAYOUT)/spef/edc_monitor_$(corner).spef) \
+  $(foreach corner,slow typical fast,$(VIEW_TOP)/$(VIEW_TOP)_$(corner).lib=$(TOP_ABSTRACT)/edc_monitor_$(corner).lib)
+handoff_manifest = python3 scripts/handoff_manifest $(1) $(2) --release $(3)$(if $(LANE_SUFFIX), --suffix $(LANE_SUFFIX)) \
+  $(addprefix --origin ,$(4))
 
 handoff-manifest:
 	$(call handoff_manifest,$(VIEW_CHECK_VIEWS),$(HANDOFF_MANIFEST),$(TOP_RELEASE),$(HANDOFF_ORIGINS))
@@ -60,15 +67,15 @@ lef_check = LEVEL=$(1) LEF=$(2) ODB=$(3) TOLERANCE=$(VIEW_CHECK_PIN_TOLERANCE) O
 # session of its mode and corner, which must run first.
 view_session = MODE=$(1) CORNER_NAME=$(2) VIEW=$(3) PLATFORM_DIR=$(PLATFORM_DIR) \
   $(if $(filter liberty,$(3)), \
-    TOP_NETLIST=$(VIEW_CHECK_VIEWS)/edc_monitor/edc_monitor.v \
-    TOP_SPEF=$(VIEW_CHECK_VIEWS)/edc_monitor/edc_monitor_$(2).spef \
-    PARTITION_LIB=$(VIEW_CHECK_VIEWS)/edc_channel/edc_channel_$(2).lib, \
+    TOP_NETLIST=$(VIEW_CHECK_VIEWS)/$(VIEW_TOP)/$(VIEW_TOP).v \
+    TOP_SPEF=$(VIEW_CHECK_VIEWS)/$(VIEW_TOP)/$(VIEW_TOP)_$(2).spef \
+    PARTITION_LIB=$(VIEW_CHECK_VIEWS)/$(VIEW_CHANNEL)/$(VIEW_CHANNEL)_$(2).lib, \
     TOP_NETLIST=$(TOP_RESULTS)/6_final.v \
     TOP_SPEF=$(TOP_LAYOUT)/spef/edc_monitor_$(2).spef \
     PARTITION_NETLIST=$(edc_channel_RESULTS)/6_final.v \
     PARTITION_SPEF=$(VIEW_CHECK_LAYOUT)/edc_channel/spef/edc_channel_$(2).spef \
     PARTITION_SDC=constraints/edc_monitor_flat_partitions.sdc) \
-  SDC=$(VIEW_CHECK_VIEWS)/edc_monitor/edc_monitor_$(1).sdc \
+  SDC=$(VIEW_CHECK_VIEWS)/$(VIEW_TOP)/$(VIEW_TOP)_$(1).sdc \
   REFERENCES=$(4)/references_$(1)_$(2).txt \
   OUT=$(4)/$(3)_$(1)_$(2).rpt TABLE=$(4)/$(3)_$(1)_$(2).tsv $(5) \
   $(call pnr_script,scripts/view_check_timing.tcl) > $(4)/$(3)_$(1)_$(2).log 2>&1
@@ -101,7 +108,7 @@ handoff-check:
 	fi; \
 	for level in edc_channel edc_monitor; do \
 	  database=$$(test $$level = edc_monitor && echo $(TOP_RESULTS) || echo $(edc_channel_RESULTS))/6_final.odb; \
-	  if $(call lef_check,$$level,$(VIEW_CHECK_VIEWS)/$$level/$$level.lef,$$database,$(VIEW_CHECK_DIR)/lef_$$level); then \
+	  if $(call lef_check,$$level,$(VIEW_CHECK_VIEWS)/$${level}$(LANE_SUFFIX)/$${level}$(LANE_SUFFIX).lef,$$database,$(VIEW_CHECK_DIR)/lef_$$level); then \
 	    echo "PASS  LEF of $$level against its routed database" >> $(VIEW_CHECK_DIR)/summary.rpt; \
 	  else \
 	    status=1; echo "FAIL  LEF of $$level against its routed database" >> $(VIEW_CHECK_DIR)/summary.rpt; \
@@ -161,12 +168,23 @@ timing_bad_input = mkdir -p $(VIEW_CHECK_TEST)/$(1)/timing; \
 # edited after the manifest was written, and the top's LEF against a
 # changed copy standing in for its layout
 VIEW_CHECK_OTHER_RELEASE := 1.1
-VIEW_CHECK_CHANGED_ORIGINS := $(filter-out edc_monitor/edc_monitor.lef=%,$(HANDOFF_ORIGINS)) \
-  edc_monitor/edc_monitor.lef=$(VIEW_CHECK_TEST)/top_pin_moved.lef
+VIEW_CHECK_CHANGED_ORIGINS := $(filter-out $(VIEW_TOP)/$(VIEW_TOP).lef=%,$(HANDOFF_ORIGINS)) \
+  $(VIEW_TOP)/$(VIEW_TOP).lef=$(VIEW_CHECK_TEST)/top_pin_moved.lef
 
-CHANNEL_VIEW_LEF := $(VIEW_CHECK_VIEWS)/edc_channel/edc_channel.lef
-TOP_VIEW_LEF := $(VIEW_CHECK_VIEWS)/edc_monitor/edc_monitor.lef
-CHANNEL_VIEW_LIB := $(VIEW_CHECK_VIEWS)/edc_channel/edc_channel_slow.lib
+CHANNEL_VIEW_LEF := $(VIEW_CHECK_VIEWS)/$(VIEW_CHANNEL)/$(VIEW_CHANNEL).lef
+TOP_VIEW_LEF := $(VIEW_CHECK_VIEWS)/$(VIEW_TOP)/$(VIEW_TOP).lef
+CHANNEL_VIEW_LIB := $(VIEW_CHECK_VIEWS)/$(VIEW_CHANNEL)/$(VIEW_CHANNEL)_slow.lib
+TOP_VIEW_SDC := $(VIEW_CHECK_VIEWS)/$(VIEW_TOP)/$(VIEW_TOP)_func.sdc
+
+# The wide LEF's message gives its size beside the die's, which is the
+# partition's outline in its flow settings (the last DIE_AREA). Without an
+# outline the expected message is one that the check never writes, so that
+# the case fails rather than match any FAIL line.
+view_check_channel_die = $(shell awk '/^ *export +DIE_AREA *=/ { sub(/^[^=]*= */, ""); die = $$0 } END { print die }' \
+  flow/edc_channel/config.mk $(if $(LANE_SUFFIX),flow/edc_channel/$(FLOW_CONFIG)))
+VIEW_CHECK_WIDE_MACRO = $(or $(shell echo '$(view_check_channel_die)' | awk 'NF == 4 { \
+  printf "LEF size %.3f by %.3f, the die is %.3f by %.3f", $$3 - $$1 + 0.216, $$4 - $$2, $$3 - $$1, $$4 - $$2 }'),\
+  no partition outline in the flow settings)
 
 handoff-check-test: THREADS = 2
 handoff-check-test:
@@ -196,29 +214,29 @@ handoff-check-test:
 	! cmp -s $(VIEW_CHECK_TEST)/top_pin_moved.lef $(TOP_VIEW_LEF) || { echo "top_pin_moved.lef: no change made"; exit 1; }
 	! cmp -s $(VIEW_CHECK_TEST)/early_setup.lib $(CHANNEL_VIEW_LIB) || { echo "early_setup.lib: no change made"; exit 1; }
 	! cmp -s $(VIEW_CHECK_TEST)/garbled_trunk.rpt $(TRUNK_TABLE_REPORT) || { echo "garbled_trunk.rpt: no change made"; exit 1; }
-	mkdir -p $(VIEW_CHECK_TEST)/views/edc_channel $(VIEW_CHECK_TEST)/views/edc_monitor
-	cp $(CHANNEL_VIEW_LEF) $(VIEW_CHECK_TEST)/views/edc_channel/
-	echo "notes" > $(VIEW_CHECK_TEST)/views/edc_channel/notes.txt
-	cp $(TOP_VIEW_LEF) $(VIEW_CHECK_TEST)/views/edc_monitor/
+	mkdir -p $(VIEW_CHECK_TEST)/views/$(VIEW_CHANNEL) $(VIEW_CHECK_TEST)/views/$(VIEW_TOP)
+	cp $(CHANNEL_VIEW_LEF) $(VIEW_CHECK_TEST)/views/$(VIEW_CHANNEL)/
+	echo "notes" > $(VIEW_CHECK_TEST)/views/$(VIEW_CHANNEL)/notes.txt
+	cp $(TOP_VIEW_LEF) $(VIEW_CHECK_TEST)/views/$(VIEW_TOP)/
 	mkdir -p $(VIEW_CHECK_TEST)/stale_views
-	cp -rs $(VIEW_CHECK_VIEWS)/edc_channel $(VIEW_CHECK_VIEWS)/edc_monitor $(VIEW_CHECK_TEST)/stale_views/
-	rm $(VIEW_CHECK_TEST)/stale_views/edc_monitor/edc_monitor_func.sdc
-	sed '$$a # edited after the manifest' $(VIEW_CHECK_VIEWS)/edc_monitor/edc_monitor_func.sdc \
-	  > $(VIEW_CHECK_TEST)/stale_views/edc_monitor/edc_monitor_func.sdc
+	cp -rs $(VIEW_CHECK_VIEWS)/$(VIEW_CHANNEL) $(VIEW_CHECK_VIEWS)/$(VIEW_TOP) $(VIEW_CHECK_TEST)/stale_views/
+	rm $(VIEW_CHECK_TEST)/stale_views/$(VIEW_TOP)/$(VIEW_TOP)_func.sdc
+	sed '$$a # edited after the manifest' $(TOP_VIEW_SDC) \
+	  > $(VIEW_CHECK_TEST)/stale_views/$(VIEW_TOP)/$(VIEW_TOP)_func.sdc
 	passed=0; failed=0; \
 	$(call lef_bad_input,pin_layer,edc_channel,pin rec_valid: layer M4 in the LEF$(view_check_comma) M5 in the layout); \
 	$(call lef_bad_input,pin_moved,edc_channel,pin rec_data\[0\]: shape .* 0.500 um apart); \
 	$(call lef_bad_input,pin_dropped,edc_channel,pin set: 0 only in the LEF$(view_check_comma) 1 only in the layout \(retry_issued\)); \
 	$(call lef_bad_input,pin_direction,edc_channel,pin rec_ready: direction OUTPUT in the LEF$(view_check_comma) INPUT in the layout); \
 	$(call lef_bad_input,pin_side,edc_channel,pin track_enable: side S in the LEF$(view_check_comma) N in the layout); \
-	$(call lef_bad_input,wide_macro,edc_channel,LEF size 152.547 by 52.105$(view_check_comma) the die is 152.331 by 52.105); \
+	$(call lef_bad_input,wide_macro,edc_channel,$(VIEW_CHECK_WIDE_MACRO)); \
 	$(call lef_bad_input,cut_rect,edc_channel,LEF line [0-9]+ not understood: RECT); \
 	$(call lef_bad_input,top_pin_moved,edc_monitor,pin cfg_phase: shape .* 1.000 um apart); \
 	$(call lef_bad_input,missing_lef,edc_channel,input LEF cannot be read); \
 	$(call timing_bad_input,early_setup,track_enable$(view_check_comma) top to partition$(view_check_comma) u_channel[0-3]$(view_check_comma) setup$(view_check_comma) func slow: .*optimistic by 2[0-9]\.,\
 	  PARTITION_LIB=$(VIEW_CHECK_TEST)/early_setup.lib); \
 	$(call timing_bad_input,wrong_corner,the partition Liberty is edc_channel_fast$(view_check_comma) not the view of the slow corner,\
-	  PARTITION_LIB=$(VIEW_CHECK_VIEWS)/edc_channel/edc_channel_fast.lib); \
+	  PARTITION_LIB=$(VIEW_CHECK_VIEWS)/$(VIEW_CHANNEL)/$(VIEW_CHANNEL)_fast.lib); \
 	$(call timing_bad_input,missing_spef,input PARTITION_SPEF cannot be read,\
 	  PARTITION_SPEF=$(VIEW_CHECK_TEST)/absent.spef); \
 	$(call view_bad_input,cut_table,$(VIEW_CHECK_TEST)/cut_table.log,the liberty table for func_slow is not whole,\
@@ -230,16 +248,16 @@ handoff-check-test:
 	$(call view_bad_input,garbled_trunk,$(VIEW_CHECK_TEST)/garbled_trunk.log,.*gate row not understood,\
 	  python3 scripts/handoff_trunk $(VIEW_CHECK_TEST)/garbled_trunk.rpt constraints/edc_monitor_func.sdc \
 	    $(VIEW_CHECK_TEST)/garbled_trunk.table > $(VIEW_CHECK_TEST)/garbled_trunk.log 2>&1); \
-	$(call view_bad_input,unknown_view,$(VIEW_CHECK_TEST)/unknown_view.log,no kind known for 1 files: edc_channel/notes.txt,\
+	$(call view_bad_input,unknown_view,$(VIEW_CHECK_TEST)/unknown_view.log,no kind known for 1 files: $(VIEW_CHANNEL)/notes.txt,\
 	  $(call handoff_manifest,$(VIEW_CHECK_TEST)/views,$(VIEW_CHECK_TEST)/MANIFEST.tsv,$(TOP_RELEASE),) \
 	    > $(VIEW_CHECK_TEST)/unknown_view.log 2>&1); \
 	$(call view_bad_input,other_release,$(VIEW_CHECK_TEST)/other_release.log,the manifest is of release $(TOP_RELEASE)$(view_check_comma) not $(VIEW_CHECK_OTHER_RELEASE),\
 	  $(call handoff_manifest,$(VIEW_CHECK_VIEWS),$(HANDOFF_MANIFEST),$(VIEW_CHECK_OTHER_RELEASE),$(HANDOFF_ORIGINS)) \
 	    --check > $(VIEW_CHECK_TEST)/other_release.log 2>&1); \
-	$(call view_bad_input,stale_view,$(VIEW_CHECK_TEST)/stale_view.log,edc_monitor/edc_monitor_func.sdc differs from the manifest,\
+	$(call view_bad_input,stale_view,$(VIEW_CHECK_TEST)/stale_view.log,$(VIEW_TOP)/$(VIEW_TOP)_func.sdc differs from the manifest,\
 	  $(call handoff_manifest,$(VIEW_CHECK_TEST)/stale_views,$(HANDOFF_MANIFEST),$(TOP_RELEASE),) \
 	    --check > $(VIEW_CHECK_TEST)/stale_view.log 2>&1); \
-	$(call view_bad_input,changed_layout,$(VIEW_CHECK_TEST)/changed_layout.log,edc_monitor/edc_monitor.lef is not a copy of $(VIEW_CHECK_TEST)/top_pin_moved.lef,\
+	$(call view_bad_input,changed_layout,$(VIEW_CHECK_TEST)/changed_layout.log,$(VIEW_TOP)/$(VIEW_TOP).lef is not a copy of $(VIEW_CHECK_TEST)/top_pin_moved.lef,\
 	  $(call handoff_manifest,$(VIEW_CHECK_VIEWS),$(HANDOFF_MANIFEST),$(TOP_RELEASE),$(VIEW_CHECK_CHANGED_ORIGINS)) \
 	    --check > $(VIEW_CHECK_TEST)/changed_layout.log 2>&1); \
 	echo "$$passed passed, $$failed failed"; \
@@ -256,14 +274,14 @@ TOP_VIEW_CHECK_SESSIONS := func_slow func_fast shift_slow shift_fast
 # One session: $(call top_view_session,MODE,CORNER,VIEW,FOLDER,SETTINGS)
 top_view_session = MODE=$(1) CORNER_NAME=$(2) VIEW=$(3) PLATFORM_DIR=$(PLATFORM_DIR) \
   $(if $(filter liberty,$(3)), \
-    TOP_NETLIST=$(VIEW_CHECK_VIEWS)/edc_monitor/edc_monitor.v \
-    TOP_LIB=$(VIEW_CHECK_VIEWS)/edc_monitor/edc_monitor_$(2).lib, \
+    TOP_NETLIST=$(VIEW_CHECK_VIEWS)/$(VIEW_TOP)/$(VIEW_TOP).v \
+    TOP_LIB=$(VIEW_CHECK_VIEWS)/$(VIEW_TOP)/$(VIEW_TOP)_$(2).lib, \
     TOP_NETLIST=$(TOP_RESULTS)/6_final.v \
     TOP_SPEF=$(TOP_LAYOUT)/spef/edc_monitor_$(2).spef \
     PARTITION_NETLIST=$(edc_channel_RESULTS)/6_final.v \
     PARTITION_SPEF=$(VIEW_CHECK_LAYOUT)/edc_channel/spef/edc_channel_$(2).spef \
     PARTITION_SDC=constraints/edc_monitor_flat_partitions.sdc) \
-  SDC=$(VIEW_CHECK_VIEWS)/edc_monitor/edc_monitor_$(1).sdc \
+  SDC=$(VIEW_CHECK_VIEWS)/$(VIEW_TOP)/$(VIEW_TOP)_$(1).sdc \
   REFERENCES=$(4)/references_$(1)_$(2).txt \
   OUT=$(4)/$(3)_$(1)_$(2).rpt TABLE=$(4)/$(3)_$(1)_$(2).tsv $(5) \
   $(call pnr_script,scripts/view_check_top.tcl) > $(4)/$(3)_$(1)_$(2).log 2>&1
@@ -302,7 +320,7 @@ handoff-check-top:
 # The log of the case holds the FAIL lines of the Liberty session and the
 # comparison.
 TOP_VIEW_CHECK_TEST := $(TOP_VIEW_CHECK_DIR)/test
-TOP_VIEW_LIB := $(VIEW_CHECK_VIEWS)/edc_monitor/edc_monitor_slow.lib
+TOP_VIEW_LIB := $(VIEW_CHECK_VIEWS)/$(VIEW_TOP)/$(VIEW_TOP)_slow.lib
 top_bad_input = mkdir -p $(TOP_VIEW_CHECK_TEST)/$(1)/timing; \
   cp $(TOP_VIEW_CHECK_TEST)/flat/timing/flat_func_slow.tsv \
     $(TOP_VIEW_CHECK_TEST)/flat/timing/references_func_slow.txt $(TOP_VIEW_CHECK_TEST)/$(1)/timing/; \
@@ -326,7 +344,7 @@ handoff-check-top-test:
 	$(call top_bad_input,early_setup,sched_retry_ready$(view_check_comma) setup$(view_check_comma) func slow: .*optimistic by 2[0-9]\.,\
 	  TOP_LIB=$(TOP_VIEW_CHECK_TEST)/early_setup.lib); \
 	$(call top_bad_input,wrong_corner,the top's Liberty is edc_monitor_fast$(view_check_comma) not the view of the slow corner,\
-	  TOP_LIB=$(VIEW_CHECK_VIEWS)/edc_monitor/edc_monitor_fast.lib); \
+	  TOP_LIB=$(VIEW_CHECK_VIEWS)/$(VIEW_TOP)/$(VIEW_TOP)_fast.lib); \
 	$(call top_bad_input,missing_references,input REFERENCES cannot be read,\
 	  REFERENCES=$(TOP_VIEW_CHECK_TEST)/absent.txt); \
 	$(call view_bad_input,cut_table,$(TOP_VIEW_CHECK_TEST)/cut_table.log,the liberty table for func_slow is not whole,\

@@ -8,9 +8,9 @@ IR_TRACE_SIGNOFF ?= build/signoff/edc_monitor$(LANE_SUFFIX)
 IR_TRACE_DIR := $(BUILD_ROOT)/irtrace
 IR_TRACE_TEST := $(IR_TRACE_DIR)/test
 
-# The layout is the top's DEF in build/flow, or the sign-off output's own
-# copy where that DEF is missing or newer than the run. IR_TRACE_DEF names
-# another, which must not be newer than the run.
+# The layout is the top's DEF in the build's flow folder ($(BUILD)), or the
+# sign-off output's own copy where that DEF is missing or newer than the
+# run. IR_TRACE_DEF names another, which must not be newer than the run.
 IR_TRACE_DEF ?=
 IR_TRACE_SRAM_LEF ?= $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 IR_TRACE_PARTITION_LEF ?= $(BUILD)/edc_channel/edc_channel.lef

@@ -33,7 +33,8 @@ phy-latency:
 	done
 
 # Hand-off SDC of each level and mode, with the figures of the routed layout
-# written in, so that it reads no file
+# written in, so that it reads no file. Folder and file carry the
+# derivative's suffix (edc_monitor_l8/edc_monitor_l8_func.sdc).
 HANDOFF_DIR := $(BUILD_ROOT)/handoff_sdc
 HANDOFF_VIEWS := $(BUILD_ROOT)/views
 HANDOFF_LEVELS := edc_channel edc_monitor
@@ -54,7 +55,7 @@ handoff_session = LEVEL=$(1) PROCESS=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
 handoff-sdc:
 	mkdir -p $(HANDOFF_DIR)/resolved
 	for level in $(HANDOFF_LEVELS); do \
-	  mkdir -p $(HANDOFF_VIEWS)/$$level; \
+	  mkdir -p $(HANDOFF_VIEWS)/$${level}$(LANE_SUFFIX); \
 	  for mode in $(HANDOFF_MODES); do \
 	    for process in SS TT FF; do \
 	      stem=$(HANDOFF_DIR)/resolved/$${level}_$${mode}_$$process; \
@@ -63,9 +64,9 @@ handoff-sdc:
 	    done; \
 	    stem=$(HANDOFF_DIR)/resolved/$${level}_$$mode; \
 	    python3 scripts/handoff_sdc.py compose constraints/$${level}_$$mode.sdc \
-	      $(HANDOFF_VIEWS)/$$level/$${level}_$$mode.sdc $${stem}_SS.tsv $${stem}_TT.tsv $${stem}_FF.tsv \
+	      $(HANDOFF_VIEWS)/$${level}$(LANE_SUFFIX)/$${level}$(LANE_SUFFIX)_$$mode.sdc $${stem}_SS.tsv $${stem}_TT.tsv $${stem}_FF.tsv \
 	      || exit 1; \
-	    echo "Written $(HANDOFF_VIEWS)/$$level/$${level}_$$mode.sdc"; \
+	    echo "Written $(HANDOFF_VIEWS)/$${level}$(LANE_SUFFIX)/$${level}$(LANE_SUFFIX)_$$mode.sdc"; \
 	  done; \
 	done
 
@@ -82,7 +83,7 @@ handoff-sdc-check:
 	      $(call handoff_session,$${level},$${process},constraints/$${level}_$$mode.sdc,\
 	        SLACK=$$stem.source.tsv,$$stem.source.log); \
 	      (cd $(HANDOFF_DIR)/check/empty && \
-	        $(call handoff_session,$${level},$${process},$(HANDOFF_VIEWS)/$$level/$${level}_$$mode.sdc,\
+	        $(call handoff_session,$${level},$${process},$(HANDOFF_VIEWS)/$${level}$(LANE_SUFFIX)/$${level}$(LANE_SUFFIX)_$$mode.sdc,\
 	          SLACK=$$stem.handoff.tsv,$$stem.handoff.log)) || exit 1; \
 	      pairs="$$pairs $${level}_$${mode}_$$process $$stem.source.tsv $$stem.handoff.tsv"; \
 	    done; \
@@ -94,12 +95,13 @@ handoff-sdc-check:
 # Bad input: the top's hand-off SDC with one device's latency changed must
 # fail the check for that reason.
 HANDOFF_TEST := $(HANDOFF_DIR)/test
+HANDOFF_TEST_SDC := edc_monitor$(LANE_SUFFIX)/edc_monitor$(LANE_SUFFIX)_func.sdc
 handoff-sdc-check-test:
-	mkdir -p $(HANDOFF_TEST)/edc_monitor
-	awk -f tests/cases/handoff_sdc_latency.awk $(HANDOFF_VIEWS)/edc_monitor/edc_monitor_func.sdc \
-	  > $(HANDOFF_TEST)/edc_monitor/edc_monitor_func.sdc
-	! cmp -s $(HANDOFF_TEST)/edc_monitor/edc_monitor_func.sdc \
-	  $(HANDOFF_VIEWS)/edc_monitor/edc_monitor_func.sdc || { echo "latency: no change made"; exit 1; }
+	mkdir -p $(HANDOFF_TEST)/edc_monitor$(LANE_SUFFIX)
+	awk -f tests/cases/handoff_sdc_latency.awk $(HANDOFF_VIEWS)/$(HANDOFF_TEST_SDC) \
+	  > $(HANDOFF_TEST)/$(HANDOFF_TEST_SDC)
+	! cmp -s $(HANDOFF_TEST)/$(HANDOFF_TEST_SDC) \
+	  $(HANDOFF_VIEWS)/$(HANDOFF_TEST_SDC) || { echo "latency: no change made"; exit 1; }
 	if $(MAKE) --no-print-directory handoff-sdc-check HANDOFF_VIEWS=$(HANDOFF_TEST) \
 	    HANDOFF_DIR=$(HANDOFF_TEST) HANDOFF_LEVELS=edc_monitor HANDOFF_MODES=func \
 	    HANDOFF_CHECK_CORNERS=SS > $(HANDOFF_TEST)/check.log 2>&1; then \

@@ -1,6 +1,6 @@
 # Power and static IR drop of the partition and of the top, from
 # their routed layouts
-# These targets read the layouts as they stand in build/flow and build none:
+# These targets read the layouts as they stand in $(BUILD) and build none:
 # run make final-edc_channel and $(TOP_FINAL) first.
 
 POWER_BUILD := $(BUILD_ROOT)/pwr
@@ -28,7 +28,7 @@ power_vcd_check = $(if $(and $(wildcard $(POWER_VCD)),$(POWER_VCD_RELEASE)),\
 # make power-ir POWER_CORNER=SS POWER_BUILD=$PWD/build/pwr/ss.
 # CHIP_GRID_PITCH is cleared unless SETTINGS give it, because make exports a
 # value given on its command line to every run.
-power_level_config = $(if $(filter edc_monitor,$(1)),$(TOP_CONFIG),signoff/$(1)$(LANE_SUFFIX).toml)
+power_level_config = $(if $(filter edc_monitor,$(1)),$(TOP_CONFIG),$(CHANNEL_CONFIG))
 power_ir = mkdir -p $(2) && python3 scripts/power_config.py $(call power_level_config,$(1)) $(2)/config.tcl && \
   LEVEL=$(1) OUT=$(2) FLOW_BUILD=$(BUILD) POWER_CONFIG=$(2)/config.tcl \
   $(if $(filter edc_monitor,$(1)),LAYOUT=$(TOP_LAYOUT)) \

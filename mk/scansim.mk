@@ -5,7 +5,7 @@ SCANSIM_DIR := $(BUILD_ROOT)/scansim
 SCANSIM_THREADS ?= 2
 SCANSIM_CHANNEL_NETLIST := $(EDC_BUILD)/flow/edc_channel/results/asap7/edc_channel/base/6_final.v
 SCANSIM_TOP_NETLIST := $(TOP_RESULTS)/6_final.v
-SCANSIM_RUN := THREADS=$(SCANSIM_THREADS)
+SCANSIM_RUN := THREADS=$(SCANSIM_THREADS)$(if $(LANE_SUFFIX), FLOW_SETTINGS=$(FLOW_CONFIG))
 SCANSIM_SOURCE := --source $(TOP_SOURCE)
 
 .PHONY: scan-shift scan-shift-test reset-x reset-x-test

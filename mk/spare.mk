@@ -6,8 +6,9 @@ SPARE_DIR := $(BUILD_ROOT)/spare
 SPARE_TEST_DIR := $(SPARE_DIR)/test
 SPARE_LEVELS := edc_channel edc_monitor
 
-# A layout setting as the level's flow sees it: $(call spare_setting,LEVEL,NAME)
-spare_setting = $$($(MAKE) -s --no-print-directory -f flow/$(1)/config.mk \
+# A layout setting as the level's flow sees it, in the build's own settings
+# (flow/LEVEL/l8.mk for the derivative): $(call spare_setting,LEVEL,NAME)
+spare_setting = $$($(MAKE) -s --no-print-directory -f flow/$(1)/$(FLOW_CONFIG) \
   --eval 'spare-setting: ; @echo "$$($(2))"' spare-setting)
 spare_inputs = LEVEL=$(1) SPARE_CELLS="$(call spare_setting,$(1),SPARE_CELLS)" \
   SPARE_REACH="$(call spare_setting,$(1),SPARE_REACH)"
@@ -66,4 +67,5 @@ spare-cost:
 	    PLATFORM_DIR=$(PLATFORM_DIR) $(call pnr_script,scripts/spare_cost.tcl) \
 	    > $(SPARE_DIR)/cost_$$level.log 2>&1 || exit 1; \
 	done
-	python3 scripts/spare_leakage > $(SPARE_DIR)/leakage.txt
+	python3 scripts/spare_leakage edc_channel=$(BUILD)/edc_channel/final.def edc_monitor=$(TOP_LAYOUT)/final.def \
+	  > $(SPARE_DIR)/leakage.txt

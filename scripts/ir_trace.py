@@ -12,6 +12,9 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+# A build's layouts lie under its own folder: build, or build/l8 for the
+# eight-lane derivative (EDC_BUILD, which make exports).
+BUILD_ROOT = os.environ.get("EDC_BUILD") or "build"
 VOLTAGE_HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
 RADII_UM = (6.0, 20.0)
 KINDS = ("SRAM", "partition", "clock buffer", "repair/port buffer", "flop", "spare cell", "other logic",
@@ -431,12 +434,12 @@ def main():
     parser = argparse.ArgumentParser(description="Trace of the top's static IR drop from a sign-off run.")
     parser.add_argument("signoff", type=Path, help="sign-off output folder of the top (holds ir/)")
     parser.add_argument("--def", dest="def_path", type=Path,
-                        help="routed DEF (default build/flow/edc_monitor/final.def, or the sign-off "
+                        help="routed DEF (default $EDC_BUILD/flow/edc_monitor/final.def, or the sign-off "
                              "output's own layout/final.def where that one is missing or newer than the run)")
     parser.add_argument("--lef-dir", type=Path, help="platform LEF folder (default $PLATFORM_DIR/lef)")
     parser.add_argument("--sram-lef", type=Path, action="append", help="default fakeram_256x64.lef of the platform")
     parser.add_argument("--partition-lef", type=Path, action="append",
-                        help="default build/flow/edc_channel/edc_channel.lef")
+                        help="default $EDC_BUILD/flow/edc_channel/edc_channel.lef")
     parser.add_argument("--out", type=Path, help="report file (default: standard output only)")
     args = parser.parse_args()
     started = time.time()
@@ -457,7 +460,7 @@ def main():
     if not cell_lefs:
         fail(f"no standard cell LEF (asap7sc7p5t_*.lef) in {lef_dir}")
     sram_lefs = args.sram_lef or [lef_dir / "fakeram_256x64.lef"]
-    partition_lefs = args.partition_lef or [ROOT / "build/flow/edc_channel/edc_channel.lef"]
+    partition_lefs = args.partition_lef or [ROOT / BUILD_ROOT / "flow/edc_channel/edc_channel.lef"]
     masters, sites = {}, {}
     for path in cell_lefs:
         read_lef(path, masters, sites, "cell")
@@ -484,7 +487,7 @@ def main():
             fail(f"{def_path} ({stamp(def_path)}) is newer than the IR run ({stamp(runs[0])}); "
                  f"give the DEF that the run read")
     else:
-        def_path = ROOT / "build/flow/edc_monitor/final.def"
+        def_path = ROOT / BUILD_ROOT / "flow/edc_monitor/final.def"
         if not def_path.is_file() or def_path.stat().st_mtime > run_time:
             state = f"newer ({stamp(def_path)}) than the IR run" if def_path.is_file() else "missing"
             if not own_def.is_file():

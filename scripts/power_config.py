@@ -59,10 +59,15 @@ def main():
     if power.get("volts"):
         sys.exit("power_config: [power] volts (a second rail) is not handled")
 
+    # Variables that the mode's SDC reads, such as the build's folder
+    # (EDC_BUILD = "build/l8" for the eight-lane derivative)
+    sdc_vars = [f"{name} {tcl_list([value])}" for name, value in mode.get("vars", {}).items()]
+
     lines = [
         f"set ir_limit_pct {limit}",
         f"set power_mode {mode_name}",
         f"set power_sdc {tcl_list(mode['sdc'])}",
+        f"set power_sdc_vars {tcl_list(sdc_vars)}",
         f"set power_corner {corner}",
     ]
 

@@ -65,6 +65,9 @@ set layout [env_or LAYOUT $flow_build/$level]
 set def [env_or DEF $layout/final.def]
 read_def $def
 set ::env(SIGNOFF_CORNER) $power_corner
+foreach {name value} $power_sdc_vars {
+  set ::env($name) $value
+}
 foreach sdc $power_sdc {
   read_sdc $sdc
 }
