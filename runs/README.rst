@@ -74,6 +74,21 @@ S22 top 2.1    69a4d45      sign-off OPEN   +43.4    0     +15.8 --       0     
 C7  both 2.1   69a4d45      own checks      +40.3    0     +18.1 --       --    --            `signoff-8.rst`
 Q9  partition  69a4d45+     release PASS    +41.0    0     +17.1 --       0     7,507         `release-1.rst`
 Q10 top 2.1    69a4d45+     release FAIL    +43.4    0     +15.8 --       0     75,155        `release-1.rst`
+L2  both       0b465b4      bench 8, 16, 32 --       --    --    --       --    --            `lanes-2.rst`
+K1  part. l8   0ceeb22      routed, GDS     +8.3     0     +7.0  0        0     6,736         `derivative-1.rst`
+K2  part. l8   0ceeb22+     global route    -44.2    n/r   --    34       --    6,736         `derivative-1.rst`
+K3  part. l8   0ceeb22+     global route    -37.8    n/r   --    39       --    6,736         `derivative-1.rst`
+K4  part. l8   0ceeb22+     global route    -28.3    n/r   --    19       --    6,736         `derivative-1.rst`
+K5  part. l8   0ceeb22+     global route    -28.3    n/r   --    62       --    6,736         `derivative-1.rst`
+K6  part. l8   0ceeb22+     global route    -28.9    n/r   --    12       --    6,736         `derivative-1.rst`
+K7  part. l8   0ceeb22+     global route    -38.2    n/r   --    16       --    6,736         `derivative-1.rst`
+K8  top l8     0ceeb22      global route    +35.9    0     +19.1 38       --    69,012        `derivative-1.rst`
+K9  top l8     0ceeb22+     routed          n/r      --    --    22       19    69,012        `derivative-1.rst`
+K10 top l8     0ceeb22+     global route    +52.4    0     +17.5 29       --    69,012        `derivative-1.rst`
+K11 both l8    edf9a83      routed          +18.9    0     +17.0 4 / 22   0/19  68,832        `derivative-1.rst`
+K12 top l8     84da0e2      routed, GDS     +52.2    0     +17.7 41       0     68,832        `derivative-1.rst`
+K13 top l8     90fbc94      routed, GDS     +34.7    0     +18.9 24       0     68,832        `derivative-1.rst`
+K14 top l8     96a271a      routed, GDS     +48.8    0     +17.3 34       0     68,832        `derivative-1.rst`
 === ========== ============ =============== ======== ===== ===== ======== ===== ============= ==================
 
 "--" means the stage that gives the figure was not reached; "n/r" means the
@@ -102,3 +117,12 @@ E4's layout is the one the clean run S22 rebuilt byte for byte. S20 to
 S22 and C7 are the clean run of the release 2.1 figures, and Q9 and Q10
 ran in that clone after it (``+`` is the clone's rewritten
 ``runs/signoff.csv``).
+
+L2 runs the bench at 8, 16 and 32 lanes on the RTL (``make lanes``). K runs
+are the layout runs of the eight-lane derivative in the working folder
+(``+`` marks changes on that commit that the record describes); their
+figures are the flow's own report, slow-corner setup as ``clk_core`` or
+the worse of the two clocks, and K11's overflow and violations are the
+partition's and the top's. K1 to K10 used the first outlines (partition
+46.985 um, top 382 rows), K11 on the final ones.
+
