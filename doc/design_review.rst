@@ -315,5 +315,5 @@ layout.
      - The top's height was taken as 107 um (71,600 um2), which starts at 51.1%, below the required 52%, by the same rule that gave the 16-lane top its 416 rows.
      - minor
      - The top takes 381 rows (102.87 um) at 52.1% from the measured partition outline (7,147.5 um2), a die of 671.15 x 104.967 um and 70,450 um2; the limit is 71,500 um2.
-     - The floorplan check on the placed derivative top, and ``die_area_um2`` in the derivative's sign-off.
+     - ``make clock-report LANES=8``: starting utilization 52.2% of the top (run C8); ``die_area_um2`` 70,448.6 um2 in the derivative's sign-off (run S24); the floorplan check on the placed top.
 

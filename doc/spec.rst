@@ -677,7 +677,11 @@ flops' branch hangs on the net of the ``clk_core`` port ahead of the hub
 (``SPARE_BRANCH_SOURCE``), where it loads no cell that drives registers, and
 the hub's delay chain has five cells instead of six, since the partitions'
 registers now arrive earlier and the spare branch no longer slows the top's
-own.
+own. The top's registers then arrive at 326.9 ps at most (349.5 ps in 2.1)
+and the ``clk_core`` skew is 71.7 ps (83.1 ps), run C8. The branch's clock
+power is that of 2.0, 1.26 mW (0.93 mW in its buffers and nets, 0.33 mW at
+the 240 flops), since it still toggles every cycle; gating it would take a
+clock gate that the spare flops' first use must open.
 
 Size
 ~~~~

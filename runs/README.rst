@@ -89,6 +89,10 @@ K11 both l8    edf9a83      routed          +18.9    0     +17.0 4 / 22   0/19  
 K12 top l8     84da0e2      routed, GDS     +52.2    0     +17.7 41       0     68,832        `derivative-1.rst`
 K13 top l8     90fbc94      routed, GDS     +34.7    0     +18.9 24       0     68,832        `derivative-1.rst`
 K14 top l8     96a271a      routed, GDS     +48.8    0     +17.3 34       0     68,832        `derivative-1.rst`
+S23 part. l8   217fdc1      sign-off FAIL   +45.4    0     +16.9 --       0     6,736         `signoff-9.rst`
+S25 part. l8   217fdc1      sign-off PASS   +45.4    0     +16.9 --       0     6,736         `signoff-9.rst`
+S24 top l8     217fdc1      sign-off FAIL   +51.5    0     +18.2 --       0     68,832        `signoff-9.rst`
+C8  both l8    217fdc1      own checks      +38.4    0     +17.3 --       --    --            `signoff-9.rst`
 === ========== ============ =============== ======== ===== ===== ======== ===== ============= ==================
 
 "--" means the stage that gives the figure was not reached; "n/r" means the
@@ -125,4 +129,8 @@ figures are the flow's own report, slow-corner setup as ``clk_core`` or
 the worse of the two clocks, and K11's overflow and violations are the
 partition's and the top's. K1 to K10 used the first outlines (partition
 46.985 um, top 382 rows), K11 on the final ones.
+S23, S24 and C8 are the derivative's clean ``make signoff-l8``. S23 failed
+only on faults that did not build with the disk full; S25 ran the whole
+configuration again in the same clone. S24 fails on ``levels``, which read
+S23's report; its rerun of that check alone (S26) passes.
 

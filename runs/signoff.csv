@@ -17,6 +17,24 @@ edc_channel,setup_slack_ns,0.041031
 edc_channel,synth_cells,25827
 edc_channel,timed_endpoints,28416
 edc_channel,wire_length_um,139492
+edc_channel_l8,bench_alt_code_latency_ns,11.35
+edc_channel_l8,bench_crc_words_per_kcycle,1000
+edc_channel_l8,bench_hist_updates_per_kcycle,3098
+edc_channel_l8,bench_retry_latency_cycles,9.56
+edc_channel_l8,bench_storm_requests,37
+edc_channel_l8,cell_area_um2,4992.32
+edc_channel_l8,core_area_um2,6735.64
+edc_channel_l8,die_area_um2,7147.52
+edc_channel_l8,excepted_endpoints,3156
+edc_channel_l8,exceptions,13
+edc_channel_l8,hold_slack_ns,0.016908
+edc_channel_l8,max_delays_ns,0.9
+edc_channel_l8,period_ns,0.941
+edc_channel_l8,power_mw,12.4065
+edc_channel_l8,setup_slack_ns,0.045361
+edc_channel_l8,synth_cells,22204
+edc_channel_l8,timed_endpoints,26192
+edc_channel_l8,wire_length_um,128040
 edc_monitor,bench_alt_code_latency_ns,11.35
 edc_monitor,bench_crc_words_per_kcycle,1000
 edc_monitor,bench_hist_updates_per_kcycle,3240
@@ -53,3 +71,21 @@ edc_monitor-eco2,setup_slack_ns,0.04336
 edc_monitor-eco2,synth_cells,11260
 edc_monitor-eco2,timed_endpoints,27366
 edc_monitor-eco2,wire_length_um,253709
+edc_monitor_l8,bench_alt_code_latency_ns,11.35
+edc_monitor_l8,bench_crc_words_per_kcycle,1000
+edc_monitor_l8,bench_hist_updates_per_kcycle,3098
+edc_monitor_l8,bench_retry_latency_cycles,9.56
+edc_monitor_l8,bench_storm_requests,37
+edc_monitor_l8,cell_area_um2,3931.74
+edc_monitor_l8,core_area_um2,68831.8
+edc_monitor_l8,die_area_um2,70448.6
+edc_monitor_l8,excepted_endpoints,28
+edc_monitor_l8,exceptions,5
+edc_monitor_l8,hold_slack_ns,0.018176
+edc_monitor_l8,max_delays_ns,0.9
+edc_monitor_l8,period_ns,0.941
+edc_monitor_l8,power_mw,57.5251
+edc_monitor_l8,setup_slack_ns,0.051503
+edc_monitor_l8,synth_cells,11284
+edc_monitor_l8,timed_endpoints,27366
+edc_monitor_l8,wire_length_um,251246

@@ -98,6 +98,101 @@ handoff TOP_RELEASE=2.0` for its views; `signoff run
 signoff/edc_monitor.toml` judges it. Commit `3940f4f` is the 2.0 release
 itself.
 
+### Eight-lane derivative (release 2.2, not yet declared)
+
+The derivative is the block built with eight tracking lanes (`make
+LANES=8`, under `build/l8`), for parts whose training accepts each pin's
+thresholds updating every fourth window. It carries release 2.1's function
+(`STATUS[17]` included) with the ports, registers, clocks and budgets of
+2.1, a new base layout of its own at both levels (partition 152.331 x
+46.921 um, top 671.15 x 104.967 um) and its own sign-off configurations
+`signoff/edc_channel_l8.toml` and `signoff/edc_monitor_l8.toml`. Its
+figures come from one clean `make signoff-l8` of commit `217fdc1` on 8
+threads with an empty home folder (runs S23, S24 and C8, record
+[Eight-lane derivative sign-off](runs/signoff-9.rst)); the layouts of that
+run equal the development runs K11 and K14 byte for byte
+([record](runs/derivative-1.rst)).
+
+| Configuration | What it judges | Run | Verdict |
+|---|---|---|---|
+| `signoff/edc_channel_l8.toml` | the derivative's partition | S23, S25 | S23 FAIL (faults did not build: disk full); S25 SIGNOFF PASS (the whole configuration again in the same clone) |
+| `signoff/edc_monitor_l8.toml` | the derivative's top | S24, S26 | S24 SIGNOFF FAIL on `levels` alone, which read S23's FAIL; gate-level open on its `tool:` row. S26 (`--only levels` after S25) passes |
+
+S23 failed only because the disk filled while the sign-off command built
+the faults' copies (six faults did not compile); S25, the whole
+configuration run again in the same clone, passes. The top is not signed
+off: its whole run was not repeated after S25, so S24's verdict stands at
+FAIL on `levels`, beside the gate-level `tool:` row that it shares with the
+2.0 and 2.1 tops (`make gate-sim LANES=8` stands in and passes).
+
+Release 2.2 is not declared yet. Missing are a whole run of the top after
+a passing partition run, the 16-lane releases rebuilt and judged from the
+derivative's commit (the 16-lane layouts' inputs did not change in
+content and the partition's netlist synthesized byte for byte, but that
+clean run was not made), and `--release` on both derivative
+configurations.
+
+| Target | Limit | Derivative | Source | 16 lanes (2.1) |
+|---|---|---|---|---|
+| Histogram updates per 1,000 core cycles | at least 3,000 | 3,098 | bench `workload`, S23, S24 | 3,240 |
+| CRC words per 1,000 `rck` cycles | at least 1,000 | 1,000 | bench, S24 | 1,000 |
+| Retry request / alternate code after the last EDC beat | 14 cycles / 22 ns | 9.56 / 11.35 ns | bench `retries`, S24 | 9.56 / 11.35 ns |
+| Setup, slow corner, partition / top | no negative slack | +45.4 / +51.5 ps | S23, S24 | +41.0 / +43.4 ps |
+| Hold, fast corner, partition / top | no negative slack | +16.9 / +18.2 ps | S23, S24 | +17.1 / +15.8 ps |
+| Flat timing across both levels, both modes, slow and fast | no negative slack | setup +38.4 ps, hold +17.3 ps | C8 | +40.3 / +18.1 ps |
+| PHY clock latency in the hand-off SDC against flat timing | within 2 ps | 0.0 ps at every partition, mode and corner | C8 | 0.0 ps |
+| `clk_core` insertion; remote spare flops | at most 595 ps | 326.9 ps; 244.9 ps | C8 | 349.5; 439.3 ps |
+| `clk_core` skew, overall / within a partition | 100 / 80 ps | 71.7 / 54.0 ps | C8 | 83.1 / 56.2 ps |
+| `clk_cfg` insertion; skew to its core partners | 420 ps; 80 ps | 324.1 ps; 60.1 ps | C8 | 342.0; 61.3 ps |
+| `rck` insertion from the partition pin; skew | 350 ps; 80 ps | 161.4 ps; 34.6 ps | C8 | 154.0; 32.3 ps |
+| `clk_core` flops behind a regional gate | at least 70% | 77.0% (8,049 of 10,451) | C8 | 81.2% |
+| SLVT share of cells, partition / top | at most 25% | 3.8% / 8.6% | C8 | 3.8% / 8.3% |
+| Starting utilization, partition / top | 54% / 52% | 53.9% / 52.2% | C8 | 54.3% / 52.0% |
+| Die area, partition / top | at most 7,250 / 71,500 um2 (2.1: 8,000 / 77,500) | 7,147.5 / 70,448.6 um2 | S23, S24 | 7,937 / 76,791 um2 |
+| Channels between partitions | at most 12 um | 8.37 um | C8 | 8.37 um |
+| Static IR drop, partition / top | 1.5% each | 0.33% / 0.56% | S23, S24 | 0.33% / 0.40% |
+| Cells after synthesis, partition / top | 42,000 / 28,000 (estimates 21,000 / 14,000) | 22,204 / 11,284 | S23, S24 | 25,827 / 11,260 |
+| Spare cells within reach of every cell | at most 22 um | 15.61 / 18.36 um | C8 | 17.82 / 18.25 um |
+| Lines / branches covered, partition; top | 90% | 100% / 98.6%; 100% / 99.3% | S23, S24 | as 2.1 |
+| Mutants caught, partition / top, all and control | 85% / 70% | 93.3% and 95%; 90% and 90% (80% control by the design bench alone) | S23, S24 | 93.3% and 100%; 93.3% and 100% |
+| Fault tests, partition / top | each caught | 11 of 11 / 5 of 5 | S25, S24 | 11 of 11 / 3 of 3 |
+| Power on the workload, partition / top (typical) | | 12.4 / 57.5 mW | S23, S24 | 12.8 / 60.9 mW |
+| DRC, LVS, equivalence, RTL comparison, crossings | clean | pass (DRC on 36 of 80 and 150 of 748 windows) | S23, S24 | pass |
+| Gate-level simulation, partition / top | every run | pass / open on the `tool:` row (the 2.x line); `make gate-sim LANES=8` 12 of 12 on both netlists | S23, S24, C8 | pass / open (`tool:`) |
+| Scan shift through every chain | every bit | pass (8 + 36 chains; 1,127 to 1,128 and 409 to 410 flops in the partition, 714 to 715 at the top) | C8 | pass |
+| No unknown control output after reset, four-state | none | none (RTL and netlists) | C8 | none |
+| Hand-off views against flat timing | within 5 ps optimistic | pass; +0.2 / +1.3 ps at most | C8 | +1.0 / +3.1 ps |
+
+What the derivative changed beyond its lane count (records
+[derivative layout](runs/derivative-1.rst), [bench at 8, 16 and 32
+lanes](runs/lanes-2.rst)):
+
+- Lane count by one macro, `EDC_TRACKING_LANES`, which the build gives
+  both levels, the simulator and the sign-off command; without it the
+  design has 16 lanes, and the 16-lane partition synthesizes byte for byte
+  as in 2.0.
+- Bench and model follow the lane count. The 8-lane `workload` and `storm`
+  failures seen since 1.0 were the bench's (a `WINDOW` reset value of 36,
+  a training stop that needed 33-cycle windows, overload pins chosen for 16
+  lanes). `training` now ends with all four devices' windows aligned at the
+  shortest window for 128 windows and every histogram field read back
+  (review rows S7 and D2); `retries` holds the scheduler for 40 ns over
+  three misses (D1). Two new faults show these checks catch an arbiter
+  queue one record shallower and an issue counted only at acceptance; both
+  are also in the 16-lane top's configuration.
+- Layout: the partition's height follows 54% and the top's M4 and M6 track
+  pitch; the top's height 52% (381 rows); the SRAM band 10 um above the
+  partitions; the top's M6 supply pairs moved clear of the partitions'
+  north pins; no rows beside the partitions. The remote spare flops'
+  clock branch hangs on the `clk_core` port's net, so it loads no cell that
+  drives registers, and the hub's delay chain has five cells.
+- The interface gives the code deadline at 32 lanes.
+- The remote spare flops' clock branch still draws 1.26 mW (0.93 mW in
+  its 77 buffers and nets, 0.33 mW at the 240 flops' clock pins), as in 2.1;
+  moving it off the hub chain took the top's own registers from 349.5 to
+  326.9 ps and the `clk_core` skew from 83.1 to 71.7 ps (`make spare-cost
+  LANES=8`, default activity, typical corner, on S24's layout).
+
 ### Spare cells
 
 Each cluster holds 4 NAND2, 4 NOR2, 2 AOI21, 2 OAI21, 2 AOI22, 2 OAI22, 4
@@ -230,10 +325,21 @@ as its README says.
   to the CRC checker's `SE` pins against the flow constraints' input
   budget. The sign-off modes hold `scan_en` constant, so sign-off does not
   time them, and S20 passes.
-- 8 and 32 tracking lanes: `make lanes` (run L1) synthesizes both, but the
-  bench's `training`, `workload` and `storm` runs fail at 32 lanes and
-  `workload` and `storm` at 8 (review rows S7 and V6). Not rerun on 2.0 or
-  2.1.
+- Eight-lane derivative: release 2.2 is not declared (see its section
+  above). Its lanes do not stand over the slices of their own pins, as the
+  physical plan has them: the placer puts all eight in the middle, and
+  fencing them cost 5 to 20 ps and routing overflow at global route in six
+  runs (K2 to K7), so the layout goes without fences. The 8-lane workload
+  figure (3,098) is 3% above its bar and counts nonzero fields only.
+  Mutants that no test catches at 8 lanes: partition 9 and 24 (the window
+  marker constant, and bit 23 of the miss counter, beyond any bench run);
+  top 2, 26 and 103 (a lane's record-valid flop resetting to 1) and 98
+  (`records_held` stuck at 0 in the record bin's hold), which were not
+  analysed in this work. `make mutant-proof LANES=8` and `make ci-flow
+  LANES=8` were not run.
+- 32 lanes: `make lanes` (run L2) passes eleven of the twelve bench runs;
+  `record_hold` fails because its load, tuned for 8 and 16 lanes, no longer
+  holds the link back to lane 7 (review row V6). Nothing is laid out at 32.
 - The flat-timing check misses constraint warnings raised while the SDC is
   read, and its annotation check stops on cells with only a Liberty view
   (review row V7).
@@ -253,7 +359,7 @@ the clean sign-off run), and runs:
 
 - `signoff run ... --only lock,design,bench,mutants,coverage` at both
   levels, and `--only lock,design,bench` of the ECO top on its patched
-  sources;
+  sources and of both levels of the eight-lane derivative;
 - the partition through global placement, its checks (unconstrained
   endpoints, constraints that match nothing, illegal macros, unconnected
   supplies) and the equivalence proof of that netlist against the RTL
@@ -262,6 +368,16 @@ the clean sign-off run), and runs:
   synthesized netlist;
 - `scripts/check_floorplan` on the placed partition;
 - the crossing unit testbench (`tests/run_crossings.sh`).
+
+`make signoff-l8` rebuilds both levels of the eight-lane derivative under
+`build/l8`, writes its hand-off views (`build/l8/views`, files named
+`edc_channel_l8.*` and `edc_monitor_l8.*`, manifest of release 2.2), runs
+the sign-off command on both derivative configurations and the same own
+checks with their bad-input tests at 8 lanes. Any target takes `LANES=8`
+to work on the derivative (`make LANES=8 final-edc_monitor`, `make LANES=8
+clock-report`, and so on); its sources are release 2.1's patched copy
+(`make eco-source ECO=eco2`, which the build runs). From a clean clone on 8
+threads it took 108 minutes (runs S23, S24, C8).
 
 `make signoff` rebuilds both levels to GDS and ECO 2 on the routed top,
 writes the hand-off views of 2.1 (`make handoff`; the top's constraints
@@ -317,7 +433,7 @@ simulation and equivalence tools named in [tools/README.rst](tools/README.rst)
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file; `edc_pkg.sv` holds `TRACKING_LANES` |
+| `rtl/` | SystemVerilog, one module per file; `edc_pkg.sv` takes `TRACKING_LANES` from `EDC_TRACKING_LANES` (16 without it) |
 | `tb/`, `model/` | Self-checking testbench, reference model, SRAM model, Murphi models |
 | `tests/` | Crossing unit testbench, scan and reset benches, bad inputs of the project's own checks |
 | `constraints/` | SDC by level and mode (`func`, `shift`, and the flow's) |
