@@ -113,6 +113,12 @@ threads with an empty home folder (runs S23, S24 and C8, record
 run equal the development runs K11 and K14 byte for byte
 ([record](runs/derivative-1.rst)).
 
+![Routed top of the eight-lane derivative: the same row of partitions and SRAM pairs on a lower die](doc/images/edc_monitor_l8_routed.png)
+
+*The derivative's routed top (run S24, drawn by `flow/view.tcl` from the
+final DEF and scaled to 1,400 pixels): partitions 5.2 um and the die 9.5
+um lower than 2.1's, the SRAM pairs 10 um above the partitions.*
+
 | Configuration | What it judges | Run | Verdict |
 |---|---|---|---|
 | `signoff/edc_channel_l8.toml` | the derivative's partition | S23, S25 | S23 FAIL (faults did not build: disk full); S25 SIGNOFF PASS (the whole configuration again in the same clone) |
