@@ -359,9 +359,8 @@ as its README says.
 
 ## Building and testing
 
-The test command is `make ci` (what `.ci/run` runs). It took 16 minutes
-(932 s) in a clean clone of `69a4d45` with an empty home folder (beside
-the clean sign-off run), and runs:
+The test command is `make ci` (what `.ci/run` runs). It took 22 minutes
+in a clean clone of `26abdd7` with an empty home folder, and runs:
 
 - `signoff run ... --only lock,design,bench,mutants,coverage` at both
   levels, and `--only lock,design,bench` of the ECO top on its patched
