@@ -359,7 +359,7 @@ as its README says.
 
 ## Building and testing
 
-The test command is `make ci` (what `.ci/run` runs). It took 22 minutes
+The test command is `make ci` (what `.ci/run` runs). It took 21 minutes
 in a clean clone of `26abdd7` with an empty home folder, and runs:
 
 - `signoff run ... --only lock,design,bench,mutants,coverage` at both
