@@ -535,6 +535,11 @@ module edc_monitor_tb;
   // PHY model
 
   int records_made [4];
+
+  // each lane's last record
+  int lane_last_pin [4][TRACKING_LANES];
+  int lane_last_bin [4][TRACKING_LANES];
+
   logic [31:0] stream_data [$];
   bit tap_quiet = 0;
   bit hist_settled = 1;
@@ -664,6 +669,8 @@ module edc_monitor_tb;
         end else
           hist.add_unknown(rec.device, rec.pin, rec.threshold, rec.bin);
         records_made[d]++;
+        lane_last_pin[d][rec.pin / P] = rec.pin;
+        lane_last_bin[d][rec.pin / P] = rec.bin;
       end
     endfunction
 
@@ -1298,6 +1305,59 @@ module edc_monitor_tb;
         model[d].training = 0;
         session_open[d] = 0;
       end
+    endtask
+
+    // Stop so that the last sample the rck side takes is the last of a
+    // window. The window then closes in the partition with only its own work
+    // holding the tracking gate open. Each rck is held after the edge of the
+    // cycle two before that sample while the write goes out, and training
+    // ends on the rck side at the third edge after the hold (two synchronizer
+    // flops and the window counter).
+    task stop_at_window_end();
+      longint window [4];
+      longint last [4];
+      int held;
+      int confirmed;
+      for (int d = 0; d < 4; d++) begin
+        while (!model[d].origin_known)
+          @(posedge clk_core);
+        window[d] = (cycle[d] - model[d].origin) / model[d].window_cycles + 1;
+        last[d] = model[d].window_last_sample(window[d]);
+      end
+      held = 0;
+      while (held < 4) begin
+        @(posedge rck[0] or posedge rck[1] or posedge rck[2] or posedge rck[3]);
+        #1;
+        for (int d = 0; d < 4; d++)
+          if (rck_run[d] && cycle[d] >= last[d] - 2) begin
+            if (cycle[d] != last[d] - 2)
+              fail($sformatf("bench: rck of device %0d held in cycle %0d, planned %0d", d, cycle[d], last[d] - 2));
+            rck_run[d] = 0;
+            held++;
+          end
+      end
+      write_reg(REG_CONTROL, 32'h0);
+      wait_core(4);
+      for (int d = 0; d < 4; d++) begin
+        model[d].stop(last[d] + 1);
+        rck_run[d] = 1;
+      end
+      wait_rck(0, 100);
+      for (int d = 0; d < 4; d++) begin
+        take_model_output(d);
+        model[d].training = 0;
+        session_open[d] = 0;
+      end
+
+      // every record of the last window in the histogram, nothing dropped
+      wait_core(200);
+      expect_status(32'h0, "stop at a window end");
+      confirmed = 0;
+      for (int d = 0; d < 4; d++)
+        for (int l = 0; l < TRACKING_LANES; l++)
+          for (int t = 0; t < 2; t++)
+            hist_check_field(hist_index(d, lane_pin(l, window[d]), t, sweep_bin(window[d])), confirmed, 0);
+      $display("training: stop at a window end, %0d fields of the last windows confirmed", confirmed);
     endtask
 
     task wait_windows(int windows);
@@ -2017,7 +2077,26 @@ module edc_monitor_tb;
     // rck, so no hit entry is dropped. A held record keeps the bin of its own
     // window, so every field of lane 7's pins reads its record's count or
     // nothing. record_overload covers the upper lanes.
+    // A second session reads on the last lane's macro, where the link waits
+    // with that lane's upper record taken and its lower one still held. A
+    // window that ends then is dropped whole, and the held lower record still
+    // belongs to the window of the upper one.
     task record_hold();
+      power_on();
+      wait_hist_idle(2000);
+      write_reg(REG_WINDOW, 32'(MIN_WINDOW));
+      hold_session(0, 7, "record_hold");
+
+      // record_drop and the histogram start again from the core reset
+      pulse_core_reset(16);
+      wait_hist_idle(3000);
+      hold_session(lane_pin(TRACKING_LANES - 1, 0), TRACKING_LANES - 1, "record_hold on the last lane's macro");
+    endtask
+
+    // One training session at the shortest window with HIST_DATA reads back
+    // to back from device 0 and first_pin, then every field of the lane's
+    // pins read back and compared
+    task hold_session(int first_pin, int lane, string what);
       logic [31:0] data;
       logic [31:0] status;
       int unsigned value [4][P][2][BINS];
@@ -2028,18 +2107,15 @@ module edc_monitor_tb;
       int dropped [4];
       int reads;
       nominal_ps = core_ps;
-      power_on();
-      wait_hist_idle(2000);
-      write_reg(REG_WINDOW, 32'(MIN_WINDOW));
       for (int d = 0; d < 4; d++)
         force_hits_bin[d] = 1;
       traffic(1, 1000, 0);
       first_record = records_made[0];
       start_training();
       wait_windows(2);
-      write_reg(REG_HIST_INDEX, 32'(hist_index(0, 0, 0, 0)));
+      write_reg(REG_HIST_INDEX, 32'(hist_index(0, first_pin, 0, 0)));
 
-      // reads back to back from device 0 pin 0, on macro 0 for the first 128
+      // 128 reads stay on the macro of first_pin
       core_ps = 990;
       cfg_edge();
       #100;
@@ -2072,11 +2148,11 @@ module edc_monitor_tb;
       windows = (records_made[0] - first_record) / (2 * TRACKING_LANES);
       bin_count = (windows + P - 1) / P;
       if (windows < 15 * P || bin_count > BINS)
-        fail($sformatf("bench: %0d windows in the record hold", windows));
+        fail($sformatf("bench: %0d windows in the %s", windows, what));
       for (int d = 0; d < 4; d++)
         for (int k = 0; k < P; k++)
           for (int t = 0; t < 2; t++) begin
-            write_reg(REG_HIST_INDEX, 32'(hist_index(d, lane_pin(7, k), t, 0)));
+            write_reg(REG_HIST_INDEX, 32'(hist_index(d, lane_pin(lane, k), t, 0)));
             for (int b = 0; b < bin_count; b++) begin
               read_reg(REG_HIST_DATA, data);
               value[d][k][t][b] = data;
@@ -2086,35 +2162,35 @@ module edc_monitor_tb;
 
       read_reg(REG_STATUS, status);
       if (status[7:0] != 8'h0)
-        fail($sformatf("record hold: STATUS 0x%08h, hit entries dropped", status));
+        fail($sformatf("%s: STATUS 0x%08h, hit entries dropped", what, status));
       for (int d = 0; d < 4; d++) begin
         dropped[d] = 0;
         for (int w = 0; w < windows; w++) begin
           int n;
           int b;
           bit kept [2];
-          n = lane_pin(7, w);
+          n = lane_pin(lane, w);
           b = sweep_bin(w);
           for (int t = 0; t < 2; t++) begin
-            kept[t] = value[d][n - 7 * P][t][b] != 0;
-            if (kept[t] && value[d][n - 7 * P][t][b] != hist.get(hist_index(d, n, t, b)))
-              fail($sformatf("record hold: device %0d window %0d pin %0d threshold %0d reads %0d, record count %0d",
-                             d, w, n, t, value[d][n - 7 * P][t][b], hist.get(hist_index(d, n, t, b))));
+            kept[t] = value[d][n - lane * P][t][b] != 0;
+            if (kept[t] && value[d][n - lane * P][t][b] != hist.get(hist_index(d, n, t, b)))
+              fail($sformatf("%s: device %0d window %0d pin %0d threshold %0d reads %0d, record count %0d",
+                             what, d, w, n, t, value[d][n - lane * P][t][b], hist.get(hist_index(d, n, t, b))));
           end
           if (kept[0] != kept[1])
-            fail($sformatf("record hold: device %0d lane 7 of window %0d kept its record of threshold %0d alone",
-                           d, w, kept[0] ? 0 : 1));
+            fail($sformatf("%s: device %0d lane %0d of window %0d kept its record of threshold %0d alone",
+                           what, d, lane, w, kept[0] ? 0 : 1));
           if (!kept[0] && !kept[1])
             dropped[d]++;
         end
         if (dropped[d] > 0 && !status[8 + d])
-          fail($sformatf("record hold: %0d windows of lane 7 of device %0d dropped without record_drop", dropped[d], d));
-        // Without a drop at lane 7 the run has not reached what it is for.
+          fail($sformatf("%s: %0d windows of lane %0d of device %0d dropped without record_drop", what, dropped[d], lane, d));
+        // Without a drop at the lane the run has not reached what it is for.
         if (dropped[d] == 0)
-          fail($sformatf("bench: no window of lane 7 of device %0d dropped in the record hold", d));
+          fail($sformatf("bench: no window of lane %0d of device %0d dropped in the %s", lane, d, what));
       end
-      $display("record_hold: %0d HIST_DATA reads over %0d windows, lane 7 windows dropped %0d %0d %0d %0d, STATUS 0x%08h",
-               reads, windows, dropped[0], dropped[1], dropped[2], dropped[3], status);
+      $display("%s: %0d HIST_DATA reads over %0d windows, lane %0d windows dropped %0d %0d %0d %0d, STATUS 0x%08h",
+               what, reads, windows, lane, dropped[0], dropped[1], dropped[2], dropped[3], status);
     endtask
 
     // A clk_core slower than rck overflows the hit FIFO of every device. The
@@ -3034,10 +3110,20 @@ module edc_monitor_tb;
 
     // Every reset held together well past the minimum: once the crossing
     // initialization has run, phy_code of every device holds the reset codes
-    // while the resets last
+    // while the resets last.
+    // The rck resets are then held until the top's clear sweep is over, and
+    // the crossing initialization keeps each partition's core side in reset
+    // that long. The record each lane held before the reset must not reach
+    // the histogram after the sweep, so its fields read 0. The hits follow
+    // the bin, so that every such record has a count.
     task long_reset_overlap();
       bit reported [4];
+      int confirmed;
+      for (int d = 0; d < 4; d++)
+        force_hits_bin[d] = 1;
       move_codes(8);
+      for (int d = 0; d < 4; d++)
+        force_hits_bin[d] = 0;
       sched_ready_permille = 1000;
       drive_core_reset(0);
       drive_cfg_reset(0);
@@ -3059,6 +3145,7 @@ module edc_monitor_tb;
       end
       drive_core_reset(1);
       drive_cfg_reset(1);
+      wait_hist_idle(3000);
       drive_rck_resets('1);
       after_full_reset();
       for (int d = 0; d < 4; d++)
@@ -3070,6 +3157,13 @@ module edc_monitor_tb;
         model[d].words = 0;
         model[d].misses = 0;
       end
+
+      // fields of the records held at the reset
+      confirmed = 0;
+      for (int d = 0; d < 4; d++)
+        for (int l = 0; l < TRACKING_LANES; l++)
+          for (int t = 0; t < 2; t++)
+            hist_check_field(hist_index(d, lane_last_pin[d][l], t, lane_last_bin[d][l]), confirmed, 0);
     endtask
 
     // One rck edge at a time, 20 ns apart
@@ -3742,13 +3836,14 @@ module edc_monitor_tb;
             hist_check_field(hist_index(d, (7 * k + d) % PINS, k & 1, b), confirmed, 0);
       $display("training: %0d nonzero fields confirmed", confirmed);
 
-      // the new window and limit take effect at the next start
+      // the new window and limit take effect at the next start, and this
+      // session stops right after a window's last sample
       traffic(1, 1000, 0);
       start_training();
       if (model[0].window_cycles != window_length(36) || model[0].hit_limit != 4)
         fail("model did not take the new settings");
       wait_windows(6);
-      stop_training();
+      stop_at_window_end();
 
       // stop and restart: the gates close and open, windows start again at 0
       wait_core(200);
