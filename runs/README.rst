@@ -93,6 +93,8 @@ S23 part. l8   217fdc1      sign-off FAIL   +45.4    0     +16.9 --       0     
 S25 part. l8   217fdc1      sign-off PASS   +45.4    0     +16.9 --       0     6,736         `signoff-9.rst`
 S24 top l8     217fdc1      sign-off FAIL   +51.5    0     +18.2 --       0     68,832        `signoff-9.rst`
 C8  both l8    217fdc1      own checks      +38.4    0     +17.3 --       --    --            `signoff-9.rst`
+M1  top l8     0c521aa      mutants         --       --    --    --       --    --            `mutants-1.rst`
+M2  part. l8   0c521aa      mutants         --       --    --    --       --    --            `mutants-1.rst`
 === ========== ============ =============== ======== ===== ===== ======== ===== ============= ==================
 
 "--" means the stage that gives the figure was not reached; "n/r" means the
@@ -133,4 +135,6 @@ S23, S24 and C8 are the derivative's clean ``make signoff-l8``. S23 failed
 only on faults that did not build with the disk full; S25 ran the whole
 configuration again in the same clone. S24 fails on ``levels``, which read
 S23's report; its rerun of that check alone (S26) passes.
-
+M1 and M2 run the sign-off command's mutant group alone on the
+derivative's levels, in the working folder, after the bench change of
+``0c521aa``; they give mutant figures only.

@@ -305,9 +305,12 @@ as its README says.
   the RTL from reset at `window_control` level with the marks read only on
   push (`make mutant-proof`); the partition-level proof was undecided
   twice, so the rest rests on reading the hit FIFO; 26, bit 23 of the miss
-  counter (beyond any bench run). Top: 2, a lane's stale record after a
-  core reset, which the clear sweep erases before it can be read; 5, a
-  carry bit of the word counter (beyond any bench run).
+  counter (beyond any bench run). Top: 5, a carry bit of the word counter
+  (beyond any bench run). Top mutant 2 (a lane's stale record after a core
+  reset) is caught by `resets` since commit `0c521aa`, which holds the
+  `rck` resets past the clear sweep (CI run on that commit, 2.0 top
+  configuration, mutant group alone; [record](runs/mutants-1.rst)). The
+  release runs of 2.1 and 2.2 ran on the bench before that change.
 - `retry_stall`'s exact-edge steps wait for a random miss to fall in the
   right cycle (2 to 26 tries seen, a bench error past 400). `record_hold`
   depends on a load tuned by probe. `read_only_writes` reads a read-only
@@ -338,11 +341,13 @@ as its README says.
   runs (K2 to K7), so the layout goes without fences. The 8-lane workload
   figure (3,098) is 3% above its bar and counts nonzero fields only.
   Mutants that no test catches at 8 lanes: partition 9 and 24 (the window
-  marker constant, and bit 23 of the miss counter, beyond any bench run);
-  top 2, 26 and 103 (a lane's record-valid flop resetting to 1) and 98
-  (`records_held` stuck at 0 in the record bin's hold), which were not
-  analysed in this work. `make mutant-proof LANES=8` and `make ci-flow
-  LANES=8` were not run.
+  marker constant, and bit 23 of the miss counter, beyond any bench run)
+  and top 5 (the word counter's carry bit). Top 2, 26, 103 and 98 and
+  partition control mutant 109, which the release's clean run still
+  leaves, are caught since commit `0c521aa` (runs M1 and M2, [record](runs/mutants-1.rst)).
+  `make mutant-proof LANES=8` passes (the window-level proof, which has no
+  lane parameter); `make ci-flow LANES=8` passes on the working folder's
+  placed partition, with its equivalence run again.
 - 32 lanes: `make lanes` (run L2) passes eleven of the twelve bench runs;
   `record_hold` fails because its load, tuned for 8 and 16 lanes, no longer
   holds the link back to lane 7 (review row V6). Nothing is laid out at 32.
