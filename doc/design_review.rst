@@ -274,7 +274,7 @@ freeze. None needed an RTL change.
      - At 32 lanes one pin per lane leaves the threshold-code deadline unmet in the interface's rules, the training window differs (36 against 72 cycles) and the storm run's overload wraps 32 bins.
      - moderate
      - The interface gives the 32-lane rule (codes at ``phy_code`` within 48 ``rck`` cycles of the window's last sample), and the model follows it. Nothing is built at 32 lanes.
-     - ``make lanes`` (run L2): eleven of the twelve runs pass at 32 lanes; ``record_hold`` fails because its load, tuned for 8 and 16 lanes, no longer holds the link back to lane 7. Open.
+     - ``make lanes`` (run L2): eleven of the twelve runs pass at 32 lanes; ``record_hold`` fails because its load, tuned for 8 and 16 lanes, no longer holds the link back to lane 7; the same in run L3 after the bench change, whose new session on the last lane's macro passes at 32 lanes. Open.
    * - V7
      - The flat-timing check lists constraint warnings from ``check_setup`` only, so warnings raised while the SDC is read (unmatched objects) do not fail it; its annotation check stops on nets of cells that have only a Liberty view.
      - minor

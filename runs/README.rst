@@ -93,6 +93,16 @@ S23 part. l8   217fdc1      sign-off FAIL   +45.4    0     +16.9 --       0     
 S25 part. l8   217fdc1      sign-off PASS   +45.4    0     +16.9 --       0     6,736         `signoff-9.rst`
 S24 top l8     217fdc1      sign-off FAIL   +51.5    0     +18.2 --       0     68,832        `signoff-9.rst`
 C8  both l8    217fdc1      own checks      +38.4    0     +17.3 --       --    --            `signoff-9.rst`
+S27 part. l8   4cded0a      sign-off PASS   +45.4    0     +16.9 --       0     6,736         `signoff-10.rst`
+S28 top l8     4cded0a      sign-off OPEN   +51.5    0     +18.2 --       0     68,832        `signoff-10.rst`
+C9  both l8    4cded0a      own checks      +38.4    0     +17.3 --       --    --            `signoff-10.rst`
+Q11 part. l8   4cded0a      release PASS    +45.4    0     +16.9 --       0     6,736         `release-1.rst`
+Q12 top l8     4cded0a      release FAIL    +51.5    0     +18.2 --       0     68,832        `release-1.rst`
+S29 partition  4cded0a      sign-off PASS   +41.0    0     +17.1 --       0     7,507         `signoff-10.rst`
+S30 top 2.0    4cded0a      sign-off OPEN   +43.4    0     +15.8 --       0     75,155        `signoff-10.rst`
+S31 top 2.1    4cded0a      sign-off OPEN   +43.4    0     +15.8 --       0     75,155        `signoff-10.rst`
+C10 both 2.1   4cded0a      own checks      +40.3    0     +18.1 --       --    --            `signoff-10.rst`
+L3  both       86b9474      bench 32        --       --    --    --       --    --            `mutants-1.rst`
 M1  top l8     0c521aa      mutants         --       --    --    --       --    --            `mutants-1.rst`
 M2  part. l8   0c521aa      mutants         --       --    --    --       --    --            `mutants-1.rst`
 === ========== ============ =============== ======== ===== ===== ======== ===== ============= ==================
@@ -135,6 +145,12 @@ S23, S24 and C8 are the derivative's clean ``make signoff-l8``. S23 failed
 only on faults that did not build with the disk full; S25 ran the whole
 configuration again in the same clone. S24 fails on ``levels``, which read
 S23's report; its rerun of that check alone (S26) passes.
+
+S27 to S31, C9, C10, Q11 and Q12 are the clean run of release 2.2 in one
+clone of ``4cded0a``: the derivative, its release runs, then the 16-lane
+design, whose layouts are those of release 2.1 byte for byte.
+
 M1 and M2 run the sign-off command's mutant group alone on the
 derivative's levels, in the working folder, after the bench change of
-``0c521aa``; they give mutant figures only.
+``0c521aa``; they give mutant figures only. L3 runs three bench tests at
+32 lanes on the RTL after that change.

@@ -106,6 +106,12 @@ What is left
   would pass without reaching the boundary, and nothing at the ports tells.
   Under the mutant the records arrive late, at the next start, rather than
   never.
+- At 32 lanes (run L3, ``make lanes-bench-32`` on ``86b9474`` with
+  ``record_hold``, ``resets`` and ``training``), ``resets`` and
+  ``training`` pass. ``record_hold`` still fails in its first session for
+  the cause that L2 found (no window of lane 7 dropped); its new second
+  session drops 9 to 11 windows of lane 31 on each device and passes its
+  own checks.
 - The 16-lane configurations' mutant groups ran in CI on ``0c521aa``
   (see the README); the clean sign-off of the release ran on the bench
   before this change.

@@ -208,6 +208,53 @@ the design's own bench alone: 28 of 30 (93.3%) and control 18 of 20
 (90%); survivors 2 and 5, and control 102 and 104, which only the extra
 bench's gate watcher catches.
 
+Q11, partition of the derivative (release 2.2)
+----------------------------------------------
+
+Q11 ran ``signoff run signoff/edc_channel_l8.toml --release`` in the
+clean clone of ``4cded0a`` after its ``make signoff-l8`` (runs S27, S28,
+C9), on the layout of S27, in 1,608 s::
+
+  PASS  mutants      2 of 2 items passed, 747 s
+  PASS  faults       11 of 11 items passed, 272 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS edc_channel_l8: 28 passed; not applicable: lock, frozen,
+    macros, antenna, rebuilt, levels
+
+The derivative's partition is signed off at the release bars. By the
+design's own bench alone: 27 of 30 (90%, at least 85%) and control 18 of
+20 (90%, at least 70%). The survivors are 9 (the window-marker constant),
+14 (the core gate's enable stuck at 1, which the partition bench's gate
+watcher catches) and 24 (bit 23 of the miss counter), and control 103
+(caught by the partition bench) and 109 (caught by no bench on this
+commit; ``training`` catches it since ``0c521aa``, record "Mutants that
+survived at eight lanes").
+
+Q12, top of the derivative (release 2.2)
+----------------------------------------
+
+Q12 ran ``signoff run signoff/edc_monitor_l8.toml --release`` in the same
+clone after Q11, on the layout of S28, in 3,042 s::
+
+  FAIL  gatesim      22 of 24 items passed, 316 s
+        fail synth/test=rck_late, final/test=rck_late: fails from seed2
+          (device 0: retry request with sequence 238 and no outstanding
+          miss, 66,341 ps)
+  PASS  mutants      2 of 2 items passed, 896 s
+  PASS  drc          3 of 3 items passed, 1738 s
+  PASS  faults       5 of 5 items passed, 174 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF FAIL edc_monitor_l8 (not signed off): 29 passed; failed: gatesim;
+    not applicable: lock, frozen, antenna, rebuilt
+
+As for the 2.0 and 2.1 tops (Q8, Q10), the open ``tool:`` row of the
+gate-level simulation fails the release run on the same seed and line;
+every other check passed. By the design's own bench alone: 27 of 30 (90%)
+and control 16 of 20 (80%, at least 70%). The survivors are 2, 5 and 26,
+and control 98, 100, 101 and 103; 100 and 101 (the partition gate request's
+``~hit_empty`` stuck at 1) are caught by the extra bench's gate watcher,
+and 2, 26, 98 and 103 by the bench of ``0c521aa`` (run M1).
+
 Not run
 -------
 

@@ -31,40 +31,69 @@ to the AO32 beside the read mux (lower left), round an SRAM pair.*
 
 ## Status
 
-**Release 2.1 is commit `5c17ce8`.** It is the routed 2.0 top with ECO 2, a
-change in metal only: the read-only bit `STATUS[17]` `retry_stall`
-("Interface and behaviour", section "AXI4-Lite registers") is built from
-four spare cells of 2.0, no cell is added, removed, moved or resized, and
-the wires and vias of M1 to M5 change. The partition is that of 2.0.
-Every figure below comes from one clean `make signoff` of commit
-`69a4d45` (runs S20, S21, S22 and C7, record [Release 2.1 sign-off](runs/signoff-8.rst))
-and the release runs Q9 and Q10 after it ([Release runs](runs/release-1.rst));
-the commits after `69a4d45` change records, documents and a picture
-target only. The ECO is in record [ECO 2](runs/eco-2.rst), and
-[runs/](runs/README.rst) holds the run table.
+**Release 2.2 is commit `4cded0a`.** It adds the eight-lane derivative
+(below), with its own layout and sign-off at both levels, beside the
+sixteen-lane design of release 2.1, which is unchanged: its partition, 2.0
+top and ECO top rebuild byte for byte from this commit. Every figure of
+both designs comes from one clean run of `4cded0a` (8 threads, empty home
+folder; runs S27 to S31, C9 and C10, record [Release 2.2
+sign-off](runs/signoff-10.rst)) and the release runs Q11 and Q12 after it
+([Release runs](runs/release-1.rst)). The commits after `4cded0a`
+strengthen three bench tests (record [Mutants that survived at eight
+lanes](runs/mutants-1.rst)) and change records and documents; [runs/](runs/README.rst)
+holds the run table.
 
 | Configuration | What it judges | Run | Verdict |
 |---|---|---|---|
-| `signoff/edc_channel.toml` | the partition | S20 | SIGNOFF PASS |
-| `signoff/edc_monitor.toml` | the 2.0 top | S21 | SIGNOFF OPEN (gate-level `tool:` row) |
-| `signoff/edc_monitor_eco2.toml` | the 2.1 top (ECO 2) | S22 | SIGNOFF OPEN (the same row) |
-| `signoff/edc_channel.toml --release` | the partition | Q9 | SIGNOFF PASS |
-| `signoff/edc_monitor_eco2.toml --release` | the 2.1 top | Q10 | SIGNOFF FAIL (that row alone) |
+| `signoff/edc_channel.toml` | the 16-lane partition | S29 | SIGNOFF PASS |
+| `signoff/edc_monitor.toml` | the 2.0 top | S30 | SIGNOFF OPEN (gate-level `tool:` row) |
+| `signoff/edc_monitor_eco2.toml` | the 2.1 top (ECO 2) | S31 | SIGNOFF OPEN (the same row) |
+| `signoff/edc_channel_l8.toml` | the derivative's partition | S27 | SIGNOFF PASS |
+| `signoff/edc_monitor_l8.toml` | the derivative's top | S28 | SIGNOFF OPEN (the same row) |
+| `signoff/edc_channel_l8.toml --release` | the derivative's partition | Q11 | SIGNOFF PASS |
+| `signoff/edc_monitor_l8.toml --release` | the derivative's top | Q12 | SIGNOFF FAIL (that row alone) |
 
-The partition is signed off (S20). Neither top is: each ends SIGNOFF OPEN
-on one row of `signoff/pending`, its gate-level simulation, whose reason
-begins with `tool:` (one test from one random two-state start that
-hardware cannot reach; record [Top gate-level simulation in the sign-off
-command](runs/gatesim-1.rst)). It failed on the same line on the ECO top;
-its stand-in, `make gate-sim` (all twelve runs of the 2.1 bench,
-four-state, on both netlists of the ECO top), passes. A release run admits
-nothing open, so Q10 fails on that row alone. On the ECO top the frozen
+Both partitions are signed off. No top is: each ends SIGNOFF OPEN on one
+row of `signoff/pending`, its gate-level simulation, whose reason begins
+with `tool:` (one test from one random two-state start that hardware
+cannot reach; record [Top gate-level simulation in the sign-off
+command](runs/gatesim-1.rst)). It failed on the same line on all three
+tops in this run; its stand-in, `make gate-sim` (every run of the bench,
+four-state, on both netlists of the ECO top and of the derivative's top),
+passes. A release run admits nothing open, so Q12 fails on that row
+alone, as Q10 did for release 2.1. Every own step of both clean runs and
+each bad-input test passed.
+
+What changed since 2.1:
+
+- The eight-lane derivative: the lane count set by one macro for both
+  levels, bench and model that follow it, a new base layout, sign-off
+  configurations, hand-off views named `*_l8` and `make signoff-l8` (see
+  its section).
+- Bench: review rows S7, D1 and D2 have their tests, two new faults
+  (a shallower arbiter queue, an issue counted only at acceptance) in
+  both tops' configurations; after the release commit, `resets`,
+  `record_hold` and `training` catch the mutants that survived at 8 lanes.
+- The interface gives the threshold-code deadline at 32 lanes; the bench
+  runs at 32 lanes on the RTL (`make lanes`, one known failure).
+- CI adds the derivative's lock, design and bench groups.
+
+### Sixteen-lane design (release 2.1)
+
+Release 2.1 (commit `5c17ce8`) is the routed 2.0 top with ECO 2, a change
+in metal only: the read-only bit `STATUS[17]` `retry_stall` ("Interface
+and behaviour", section "AXI4-Lite registers") is built from four spare
+cells of 2.0, no cell is added, removed, moved or resized, and the wires
+and vias of M1 to M5 change. The partition is that of 2.0. Its release
+figures came from the clean run of `69a4d45` (S20 to S22, C7, record
+[Release 2.1 sign-off](runs/signoff-8.rst)) and the release runs Q9
+(partition, SIGNOFF PASS) and Q10 (ECO top, SIGNOFF FAIL on the
+gate-level row alone). On the ECO top the frozen
 check passes with `base_layers`, ports, pins, pin order, outline and
 clock tree kept, and the goals hold: 0 cells added, removed, moved or
-resized, 16 nets rerouted (bound 25, derived from the mapping). Every own
-step of the clean `make signoff` and each bad-input test passed.
+resized, 16 nets rerouted (bound 25, derived from the mapping).
 
-What changed since 2.0:
+What 2.1 changed since 2.0:
 
 - Function: `STATUS[17]` `retry_stall`, set by any `clk_core` cycle in
   which `sched_retry_valid` is high and `sched_retry_ready` low, cleared
@@ -98,7 +127,7 @@ handoff TOP_RELEASE=2.0` for its views; `signoff run
 signoff/edc_monitor.toml` judges it. Commit `3940f4f` is the 2.0 release
 itself.
 
-### Eight-lane derivative (release 2.2, not yet declared)
+### Eight-lane derivative
 
 The derivative is the block built with eight tracking lanes (`make
 LANES=8`, under `build/l8`), for parts whose training accepts each pin's
@@ -107,67 +136,64 @@ thresholds updating every fourth window. It carries release 2.1's function
 2.1, a new base layout of its own at both levels (partition 152.331 x
 46.921 um, top 671.15 x 104.967 um) and its own sign-off configurations
 `signoff/edc_channel_l8.toml` and `signoff/edc_monitor_l8.toml`. Its
-figures come from one clean `make signoff-l8` of commit `217fdc1` on 8
-threads with an empty home folder (runs S23, S24 and C8, record
-[Eight-lane derivative sign-off](runs/signoff-9.rst)); the layouts of that
-run equal the development runs K11 and K14 byte for byte
-([record](runs/derivative-1.rst)).
+figures come from the clean `make signoff-l8` of commit `4cded0a` (runs
+S27, S28 and C9, record [Release 2.2 sign-off](runs/signoff-10.rst)),
+whose routed DEFs equal those of the first clean run of `217fdc1` (S23
+to S25, C8, record [Eight-lane derivative sign-off](runs/signoff-9.rst))
+and of the development runs K11 and K14 ([record](runs/derivative-1.rst))
+byte for byte, so a figure may name either run.
 
 ![Routed top of the eight-lane derivative: the same row of partitions and SRAM pairs on a lower die](doc/images/edc_monitor_l8_routed.png)
 
 *The derivative's routed top (run S24, drawn by `flow/view.tcl` from the
-final DEF and scaled to 1,400 pixels): partitions 5.2 um and the die 9.5
-um lower than 2.1's, the SRAM pairs 10 um above the partitions.*
+final DEF, which S28 rebuilt byte for byte, and scaled to 1,400 pixels):
+partitions 5.2 um and the die 9.5 um lower than 2.1's, the SRAM pairs 10
+um above the partitions.*
 
 | Configuration | What it judges | Run | Verdict |
 |---|---|---|---|
-| `signoff/edc_channel_l8.toml` | the derivative's partition | S23, S25 | S23 FAIL (faults did not build: disk full); S25 SIGNOFF PASS (the whole configuration again in the same clone) |
-| `signoff/edc_monitor_l8.toml` | the derivative's top | S24, S26 | S24 SIGNOFF FAIL on `levels` alone, which read S23's FAIL; gate-level open on its `tool:` row. S26 (`--only levels` after S25) passes |
+| `signoff/edc_channel_l8.toml` | the derivative's partition | S27 | SIGNOFF PASS |
+| `signoff/edc_monitor_l8.toml` | the derivative's top | S28 | SIGNOFF OPEN (gate-level `tool:` row) |
+| `signoff/edc_channel_l8.toml --release` | the derivative's partition | Q11 | SIGNOFF PASS |
+| `signoff/edc_monitor_l8.toml --release` | the derivative's top | Q12 | SIGNOFF FAIL (that row alone) |
 
-S23 failed only because the disk filled while the sign-off command built
-the faults' copies (six faults did not compile); S25, the whole
-configuration run again in the same clone, passes. The top is not signed
-off: its whole run was not repeated after S25, so S24's verdict stands at
-FAIL on `levels`, beside the gate-level `tool:` row that it shares with the
-2.0 and 2.1 tops (`make gate-sim LANES=8` stands in and passes).
-
-Release 2.2 is not declared yet. Missing are a whole run of the top after
-a passing partition run, the 16-lane releases rebuilt and judged from the
-derivative's commit (the 16-lane layouts' inputs did not change in
-content and the partition's netlist synthesized byte for byte, but that
-clean run was not made), and `--release` on both derivative
-configurations.
+The partition is signed off (S27, and Q11 at the release bars). The top
+ends OPEN on the gate-level row that it shares with the 2.0 and 2.1 tops:
+`rck_late` from the random start seed2 fails on both netlists at the same
+line, retried in this run; `make gate-sim LANES=8` stands in and passes
+(12 of 12 runs, four-state, both netlists). A release run admits nothing
+open, so Q12 fails on that row.
 
 | Target | Limit | Derivative | Source | 16 lanes (2.1) |
 |---|---|---|---|---|
-| Histogram updates per 1,000 core cycles | at least 3,000 | 3,098 | bench `workload`, S23, S24 | 3,240 |
-| CRC words per 1,000 `rck` cycles | at least 1,000 | 1,000 | bench, S24 | 1,000 |
-| Retry request / alternate code after the last EDC beat | 14 cycles / 22 ns | 9.56 / 11.35 ns | bench `retries`, S24 | 9.56 / 11.35 ns |
-| Setup, slow corner, partition / top | no negative slack | +45.4 / +51.5 ps | S23, S24 | +41.0 / +43.4 ps |
-| Hold, fast corner, partition / top | no negative slack | +16.9 / +18.2 ps | S23, S24 | +17.1 / +15.8 ps |
-| Flat timing across both levels, both modes, slow and fast | no negative slack | setup +38.4 ps, hold +17.3 ps | C8 | +40.3 / +18.1 ps |
-| PHY clock latency in the hand-off SDC against flat timing | within 2 ps | 0.0 ps at every partition, mode and corner | C8 | 0.0 ps |
-| `clk_core` insertion; remote spare flops | at most 595 ps | 326.9 ps; 244.9 ps | C8 | 349.5; 439.3 ps |
-| `clk_core` skew, overall / within a partition | 100 / 80 ps | 71.7 / 54.0 ps | C8 | 83.1 / 56.2 ps |
-| `clk_cfg` insertion; skew to its core partners | 420 ps; 80 ps | 324.1 ps; 60.1 ps | C8 | 342.0; 61.3 ps |
-| `rck` insertion from the partition pin; skew | 350 ps; 80 ps | 161.4 ps; 34.6 ps | C8 | 154.0; 32.3 ps |
-| `clk_core` flops behind a regional gate | at least 70% | 77.0% (8,049 of 10,451) | C8 | 81.2% |
-| SLVT share of cells, partition / top | at most 25% | 3.8% / 8.6% | C8 | 3.8% / 8.3% |
-| Starting utilization, partition / top | 54% / 52% | 53.9% / 52.2% | C8 | 54.3% / 52.0% |
-| Die area, partition / top | at most 7,250 / 71,500 um2 (2.1: 8,000 / 77,500) | 7,147.5 / 70,448.6 um2 | S23, S24 | 7,937 / 76,791 um2 |
-| Channels between partitions | at most 12 um | 8.37 um | C8 | 8.37 um |
-| Static IR drop, partition / top | 1.5% each | 0.33% / 0.56% | S23, S24 | 0.33% / 0.40% |
-| Cells after synthesis, partition / top | 42,000 / 28,000 (estimates 21,000 / 14,000) | 22,204 / 11,284 | S23, S24 | 25,827 / 11,260 |
-| Spare cells within reach of every cell | at most 22 um | 15.61 / 18.36 um | C8 | 17.82 / 18.25 um |
-| Lines / branches covered, partition; top | 90% | 100% / 98.6%; 100% / 99.3% | S23, S24 | as 2.1 |
-| Mutants caught, partition / top, all and control | 85% / 70% | 93.3% and 95%; 90% and 90% (80% control by the design bench alone) | S23, S24 | 93.3% and 100%; 93.3% and 100% |
-| Fault tests, partition / top | each caught | 11 of 11 / 5 of 5 | S25, S24 | 11 of 11 / 3 of 3 |
-| Power on the workload, partition / top (typical) | | 12.4 / 57.5 mW | S23, S24 | 12.8 / 60.9 mW |
-| DRC, LVS, equivalence, RTL comparison, crossings | clean | pass (DRC on 36 of 80 and 150 of 748 windows) | S23, S24 | pass |
-| Gate-level simulation, partition / top | every run | pass / open on the `tool:` row (the 2.x line); `make gate-sim LANES=8` 12 of 12 on both netlists | S23, S24, C8 | pass / open (`tool:`) |
-| Scan shift through every chain | every bit | pass (8 + 36 chains; 1,127 to 1,128 and 409 to 410 flops in the partition, 714 to 715 at the top) | C8 | pass |
-| No unknown control output after reset, four-state | none | none (RTL and netlists) | C8 | none |
-| Hand-off views against flat timing | within 5 ps optimistic | pass; +0.2 / +1.3 ps at most | C8 | +1.0 / +3.1 ps |
+| Histogram updates per 1,000 core cycles | at least 3,000 | 3,098 | bench `workload`, S27, S28 | 3,240 |
+| CRC words per 1,000 `rck` cycles | at least 1,000 | 1,000 | bench, S28 | 1,000 |
+| Retry request / alternate code after the last EDC beat | 14 cycles / 22 ns | 9.56 / 11.35 ns | bench `retries`, S28 | 9.56 / 11.35 ns |
+| Setup, slow corner, partition / top | no negative slack | +45.4 / +51.5 ps | S27, S28 | +41.0 / +43.4 ps |
+| Hold, fast corner, partition / top | no negative slack | +16.9 / +18.2 ps | S27, S28 | +17.1 / +15.8 ps |
+| Flat timing across both levels, both modes, slow and fast | no negative slack | setup +38.4 ps, hold +17.3 ps | C9 | +40.3 / +18.1 ps |
+| PHY clock latency in the hand-off SDC against flat timing | within 2 ps | 0.0 ps at every partition, mode and corner | C9 | 0.0 ps |
+| `clk_core` insertion; remote spare flops | at most 595 ps | 326.9 ps; 244.9 ps | C9 | 349.5; 439.3 ps |
+| `clk_core` skew, overall / within a partition | 100 / 80 ps | 71.7 / 54.0 ps | C9 | 83.1 / 56.2 ps |
+| `clk_cfg` insertion; skew to its core partners | 420 ps; 80 ps | 324.1 ps; 60.1 ps | C9 | 342.0; 61.3 ps |
+| `rck` insertion from the partition pin; skew | 350 ps; 80 ps | 161.4 ps; 34.6 ps | C9 | 154.0; 32.3 ps |
+| `clk_core` flops behind a regional gate | at least 70% | 77.0% (8,049 of 10,451) | C9 | 81.2% |
+| SLVT share of cells, partition / top | at most 25% | 3.8% / 8.6% | C9 | 3.8% / 8.3% |
+| Starting utilization, partition / top | 54% / 52% | 53.9% / 52.2% | C9 | 54.3% / 52.0% |
+| Die area, partition / top | at most 7,250 / 71,500 um2 (2.1: 8,000 / 77,500) | 7,147.5 / 70,448.6 um2 | S27, S28 | 7,937 / 76,791 um2 |
+| Channels between partitions | at most 12 um | 8.37 um | C9 | 8.37 um |
+| Static IR drop, partition / top | 1.5% each | 0.33% / 0.56% | S27, S28 | 0.33% / 0.40% |
+| Cells after synthesis, partition / top | 42,000 / 28,000 (estimates 21,000 / 14,000) | 22,204 / 11,284 | S27, S28 | 25,827 / 11,260 |
+| Spare cells within reach of every cell | at most 22 um | 15.61 / 18.36 um | C9 | 17.82 / 18.25 um |
+| Lines / branches covered, partition; top | 90% | 100% / 98.6%; 100% / 99.3% | S27, S28 | as 2.1 |
+| Mutants caught, partition / top, all and control | 85% / 70% | 93.3% and 95%; 90% and 90% (80% control by the design bench alone). With the bench of `0c521aa`: 93.3% and 100%; 96.7% and 100% | S27, S28; M2, M1 | 93.3% and 100%; 93.3% and 100% |
+| Fault tests, partition / top | each caught | 11 of 11 / 5 of 5 | S27, S28 | 11 of 11 / 3 of 3 |
+| Power on the workload, partition / top (typical) | | 12.4 / 57.5 mW | S27, S28 | 12.8 / 60.9 mW |
+| DRC, LVS, equivalence, RTL comparison, crossings | clean | pass (DRC on 36 of 80 and 150 of 748 windows) | S27, S28 | pass |
+| Gate-level simulation, partition / top | every run | pass / open on the `tool:` row (the 2.x line); `make gate-sim LANES=8` 12 of 12 on both netlists | S27, S28, C9 | pass / open (`tool:`) |
+| Scan shift through every chain | every bit | pass (8 + 36 chains; 1,127 to 1,128 and 409 to 410 flops in the partition, 714 to 715 at the top) | C9 | pass |
+| No unknown control output after reset, four-state | none | none (RTL and netlists) | C9 | none |
+| Hand-off views against flat timing | within 5 ps optimistic | pass; +0.2 / +1.3 ps at most | C9 | +1.0 / +3.1 ps |
 
 What the derivative changed beyond its lane count (records
 [derivative layout](runs/derivative-1.rst), [bench at 8, 16 and 32
@@ -225,46 +251,47 @@ value of each spare with its inputs tied low.
 
 ### Targets
 
-Top figures are those of the ECO top (S22) unless a row says otherwise;
-the partition's are S20's.
+Top figures are those of the ECO top (S31) unless a row says otherwise;
+the partition's are S29's. Each equals the figure of release 2.1's run
+(S20 to S22, C7), since the layouts are the same byte for byte.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Histogram updates per 1,000 core cycles | at least 3,000 | 3,240 | bench `workload`, S22 |
-| CRC words per 1,000 `rck` cycles | at least 1,000 | 1,000 | bench `workload`, S22 |
-| Retry request after the last EDC beat | at most 14 core cycles | 9.56 | bench `retries`, S22 |
-| Alternate code after the last EDC beat | at most 22 ns | 11.35 ns | bench `retries`, S22 |
-| `STATUS[17]` `retry_stall`: set by a stall, seen from the read after its edge, held through an `rck` and an AXI reset, cleared by the core reset | as the interface gives it | pass; fails on the 2.0 RTL (16 errors) | bench `retry_stall`, S22 |
-| Read-only write answers SLVERR, nothing changes | every read-only register, all 16 strobe patterns, W before, with and after AW | pass; fails on the 1.0 RTL | bench `read_only_writes`, S22 |
-| Metal only: base layers, ports, pins, pin order, outline, clock tree; V0 and V5 up unchanged | frozen | pass (17 of 17) | S22 |
-| Cells added / removed / moved / resized; nets rerouted | 0 / 0 / 0 / 0; at most 25 | 0 / 0 / 0 / 0; 16 | S22 |
-| Setup, slow corner, partition / 2.0 top / 2.1 top | no negative slack | +41.0 / +43.4 / +43.4 ps | S20, S21, S22 |
-| Hold, fast corner, partition / 2.0 top / 2.1 top | no negative slack | +17.1 / +15.8 / +15.8 ps | S20, S21, S22 |
-| Flat timing across both levels, both modes, slow and fast | no negative slack | setup +40.3 ps, hold +18.1 ps | C7 |
-| PHY clock latency in the hand-off SDC against flat timing | within 2 ps | 0.0 ps at every partition, mode and corner | C7 |
-| `clk_core` insertion, top port to any register or SRAM pin | at most 595 ps | 349.5 ps; remote spare flops 439.3 ps | C7 |
-| `clk_core` skew, overall / within a partition | 100 / 80 ps | 83.1 / 56.2 ps (latest late against earliest early; remote spare flops left out) | C7 |
-| `clk_cfg` insertion; skew to its core partners | 420 ps; 80 ps | 342.0 ps; 61.3 ps | C7 |
-| `rck` insertion from the partition pin; skew | 350 ps; 80 ps | 154.0 ps; 32.3 ps | C7 |
-| `clk_core` flops behind a regional gate, spare flops counted | at least 70% | 81.2% | C7 |
-| SLVT share of cells, partition / top / all | at most 25% | 3.8% / 8.3% / 4.6% | C7 |
-| Starting utilization, partition / top | 54% / 52% | 54.3% / 52.0% | C7 |
-| Die area, partition / top (outline of 1.1) | at most 8,000 / 77,500 um2 | 7,937 / 76,791 um2 | S20, S22 |
-| Channels between partitions | at most 12 um | 8.37 um | C7 |
-| Static IR drop, partition / top grid | 1.5% each | 0.33% / 0.40% (workload, sign-off) | S20, S22 |
-| Each SRAM in the IR analysis | at least 1.5 mW | 3.0 mW | C7 |
-| Cells after synthesis, partition / top (planned 24,000 / 14,000) | 48,000 / 28,000 | 25,827 / 11,260 (patched RTL; 2.0: 11,303) | S20, S22 |
-| Spare cells within reach of every cell, each kind | at most 22 um | 17.82 / 18.25 um (top: unused spares only) | C7 |
-| Lines / branches covered, partition; top | 90% | 100% / 98.6%; 100% / 99.3% | S20, S22 |
-| Mutants caught, partition, all / control | 85% / 70% | 93.3% / 100% (28 of 30, 20 of 20); by the design bench alone 86.7% / 90% | S20 |
-| Mutants caught, top, all / control | 85% / 70% | 93.3% / 100% (28 of 30, 20 of 20); by the design bench alone 93.3% / 90% | S22 |
-| Fault tests, partition / top | each caught | 11 of 11 / 3 of 3 (a review fix undone; the read-only rule undone; ECO 2 undone) | S20, S22 |
-| Power on the workload, partition / top (typical) | | 12.8 / 60.9 mW | S20, S22 |
-| DRC, LVS, equivalence, RTL comparison, crossings, both levels | clean | pass (DRC on 36 of 96 and 164 of 816 windows) | S20, S22 |
-| Gate-level simulation, partition / top | every run | pass / open on the `tool:` row; `make gate-sim` 12 of 12 on both netlists | S20, S22, C7 |
-| Scan shift through every chain (8 + 36 chains; chain 33 now 715 flops) | every bit | pass | C7 |
-| No unknown control output after reset, four-state | none | none (RTL and netlists) | C7 |
-| Hand-off views against the layout: partition views across its pins / the top's view at its ports | within 5 ps optimistic | pass; +1.0 / +3.1 ps at most | C7 |
+| Histogram updates per 1,000 core cycles | at least 3,000 | 3,240 | bench `workload`, S31 |
+| CRC words per 1,000 `rck` cycles | at least 1,000 | 1,000 | bench `workload`, S31 |
+| Retry request after the last EDC beat | at most 14 core cycles | 9.56 | bench `retries`, S31 |
+| Alternate code after the last EDC beat | at most 22 ns | 11.35 ns | bench `retries`, S31 |
+| `STATUS[17]` `retry_stall`: set by a stall, seen from the read after its edge, held through an `rck` and an AXI reset, cleared by the core reset | as the interface gives it | pass; fails on the 2.0 RTL (16 errors) | bench `retry_stall`, S31 |
+| Read-only write answers SLVERR, nothing changes | every read-only register, all 16 strobe patterns, W before, with and after AW | pass; fails on the 1.0 RTL | bench `read_only_writes`, S31 |
+| Metal only: base layers, ports, pins, pin order, outline, clock tree; V0 and V5 up unchanged | frozen | pass (17 of 17) | S31 |
+| Cells added / removed / moved / resized; nets rerouted | 0 / 0 / 0 / 0; at most 25 | 0 / 0 / 0 / 0; 16 | S31 |
+| Setup, slow corner, partition / 2.0 top / 2.1 top | no negative slack | +41.0 / +43.4 / +43.4 ps | S29, S30, S31 |
+| Hold, fast corner, partition / 2.0 top / 2.1 top | no negative slack | +17.1 / +15.8 / +15.8 ps | S29, S30, S31 |
+| Flat timing across both levels, both modes, slow and fast | no negative slack | setup +40.3 ps, hold +18.1 ps | C10 |
+| PHY clock latency in the hand-off SDC against flat timing | within 2 ps | 0.0 ps at every partition, mode and corner | C10 |
+| `clk_core` insertion, top port to any register or SRAM pin | at most 595 ps | 349.5 ps; remote spare flops 439.3 ps | C10 |
+| `clk_core` skew, overall / within a partition | 100 / 80 ps | 83.1 / 56.2 ps (latest late against earliest early; remote spare flops left out) | C10 |
+| `clk_cfg` insertion; skew to its core partners | 420 ps; 80 ps | 342.0 ps; 61.3 ps | C10 |
+| `rck` insertion from the partition pin; skew | 350 ps; 80 ps | 154.0 ps; 32.3 ps | C10 |
+| `clk_core` flops behind a regional gate, spare flops counted | at least 70% | 81.2% | C10 |
+| SLVT share of cells, partition / top / all | at most 25% | 3.8% / 8.3% / 4.6% | C10 |
+| Starting utilization, partition / top | 54% / 52% | 54.3% / 52.0% | C10 |
+| Die area, partition / top (outline of 1.1) | at most 8,000 / 77,500 um2 | 7,937 / 76,791 um2 | S29, S31 |
+| Channels between partitions | at most 12 um | 8.37 um | C10 |
+| Static IR drop, partition / top grid | 1.5% each | 0.33% / 0.40% (workload, sign-off) | S29, S31 |
+| Each SRAM in the IR analysis | at least 1.5 mW | 3.0 mW | C10 |
+| Cells after synthesis, partition / top (planned 24,000 / 14,000) | 48,000 / 28,000 | 25,827 / 11,260 (patched RTL; 2.0: 11,303) | S29, S31 |
+| Spare cells within reach of every cell, each kind | at most 22 um | 17.82 / 18.25 um (top: unused spares only) | C10 |
+| Lines / branches covered, partition; top | 90% | 100% / 98.6%; 100% / 99.3% | S29, S31 |
+| Mutants caught, partition, all / control | 85% / 70% | 93.3% / 100% (28 of 30, 20 of 20); by the design bench alone 86.7% / 90% | S29 |
+| Mutants caught, top, all / control | 85% / 70% | 93.3% / 100% (28 of 30, 20 of 20); by the design bench alone 93.3% / 90% | S31 |
+| Fault tests, partition / top | each caught | 11 of 11 / 3 of 3 (a review fix undone; the read-only rule undone; ECO 2 undone) | S29, S31 |
+| Power on the workload, partition / top (typical) | | 12.8 / 60.9 mW | S29, S31 |
+| DRC, LVS, equivalence, RTL comparison, crossings, both levels | clean | pass (DRC on 36 of 96 and 164 of 816 windows) | S29, S31 |
+| Gate-level simulation, partition / top | every run | pass / open on the `tool:` row; `make gate-sim` 12 of 12 on both netlists | S29, S31, C10 |
+| Scan shift through every chain (8 + 36 chains; chain 33 now 715 flops) | every bit | pass | C10 |
+| No unknown control output after reset, four-state | none | none (RTL and netlists) | C10 |
+| Hand-off views against the layout: partition views across its pins / the top's view at its ports | within 5 ps optimistic | pass; +1.0 / +3.1 ps at most | C10 |
 
 ### RTL freeze
 
@@ -286,13 +313,14 @@ as its README says.
 
 ### Open items
 
-- Top gate-level simulation (`tool:` row, both tops): `rck_late` fails
+- Top gate-level simulation (`tool:` row, all three tops): `rck_late` fails
   from one random start (seed 2) on both netlists in the sign-off
   command's two-state build. A reset synchronizer flop starts at its
   asserted value, so the flop behind it, which starts set, gets no clear
   edge while `rck` is stopped; hardware clears on the level
   ([record](runs/gatesim-1.rst)). `make gate-sim` stands in and passes. So
-  both tops are OPEN and Q10 fails.
+  the three tops are OPEN, and Q10 and Q12 fail. Retried in this release's
+  run with the same sign-off command (1.6d), at the same line.
 - The regional gate watchers that catch partition mutant 14 and top
   mutants 102 and 104 bind a counter into the gate cells, which the
   design's own bench may not do (the sign-off's design check refuses a
@@ -334,8 +362,8 @@ as its README says.
   to the CRC checker's `SE` pins against the flow constraints' input
   budget. The sign-off modes hold `scan_en` constant, so sign-off does not
   time them, and S20 passes.
-- Eight-lane derivative: release 2.2 is not declared (see its section
-  above). Its lanes do not stand over the slices of their own pins, as the
+- Eight-lane derivative: its top is OPEN on the gate-level `tool:` row,
+  like the 16-lane tops, and fails its release run (Q12) on it. Its lanes do not stand over the slices of their own pins, as the
   physical plan has them: the placer puts all eight in the middle, and
   fencing them cost 5 to 20 ps and routing overflow at global route in six
   runs (K2 to K7), so the layout goes without fences. The 8-lane workload
@@ -350,7 +378,8 @@ as its README says.
   placed partition, with its equivalence run again.
 - 32 lanes: `make lanes` (run L2) passes eleven of the twelve bench runs;
   `record_hold` fails because its load, tuned for 8 and 16 lanes, no longer
-  holds the link back to lane 7 (review row V6). Nothing is laid out at 32.
+  holds the link back to lane 7 (review row V6); the same in run L3 on the
+  bench after the release commit. Nothing is laid out at 32.
 - The flat-timing check misses constraint warnings raised while the SDC is
   read, and its annotation check stops on cells with only a Liberty view
   (review row V7).
@@ -364,8 +393,8 @@ as its README says.
 
 ## Building and testing
 
-The test command is `make ci` (what `.ci/run` runs). It took 21 minutes
-in a clean clone of `26abdd7` with an empty home folder, and runs:
+The test command is `make ci` (what `.ci/run` runs). It took 19 minutes
+(1,147 s) in a clean clone of `0c521aa` with an empty home folder, and runs:
 
 - `signoff run ... --only lock,design,bench,mutants,coverage` at both
   levels, and `--only lock,design,bench` of the ECO top on its patched
@@ -387,7 +416,7 @@ checks with their bad-input tests at 8 lanes. Any target takes `LANES=8`
 to work on the derivative (`make LANES=8 final-edc_monitor`, `make LANES=8
 clock-report`, and so on); its sources are release 2.1's patched copy
 (`make eco-source ECO=eco2`, which the build runs). From a clean clone on 8
-threads it took 108 minutes (runs S23, S24, C8).
+threads it took 110 minutes (runs S27, S28, C9).
 
 `make signoff` rebuilds both levels to GDS and ECO 2 on the routed top,
 writes the hand-off views of 2.1 (`make handoff`; the top's constraints
@@ -398,10 +427,11 @@ on the ECO top with their bad-input tests: `scan-shift`, `reset-x`,
 `handoff-sdc-check`, `handoff-check`, `handoff-check-top` and
 `spare-check`, each also as
 `NAME-test`. It lists every step that failed. From a clean clone on 8
-threads it took 115 minutes (runs S20, S21, S22, C7). `TOP_RELEASE=2.0`
+threads it took 150 minutes (runs S29, S30, S31, C10; 115 for S20 to S22
+and C7). `TOP_RELEASE=2.0`
 points the own checks and the hand-off at the 2.0 top instead. A release is judged
 with `signoff run signoff/NAME.toml --release --out build/release/NAME`
-after `make signoff`. `make ir-trace` traces the top's IR drop from a
+after `make signoff` or `make signoff-l8`. `make ir-trace` traces the top's IR drop from a
 sign-off run's output (a report, outside the sign-off list).
 
 The ECO stages (`make final-eco ECO=NAME`, metal-only on the spares or
