@@ -41,8 +41,9 @@ BUILD := $(BUILD_ROOT)/flow
 FLOW_CONFIG := $(if $(LANE_SUFFIX),l8.mk,config.mk)
 
 # Sources of the levels
-# The derivative carries release 2.1's function, so both of its levels take
-# the committed RTL with ECO 2's patch, from the copy that mk/eco.mk makes.
+# Both builds take rtl/ itself. The eight-lane derivative's sign-off
+# configurations name the copy that mk/eco.mk makes with ECO 2's bench
+# patches, whose rtl/ is the same, so its levels take that copy.
 ifneq ($(LANE_SUFFIX),)
 LEVEL_SOURCE := $(CURDIR)/build/eco2/src
 else
@@ -241,43 +242,31 @@ $(CHANNEL_VIEWS) &: $(BUILD)/edc_channel/stamps/abstract
 abstract-edc_channel: $(CHANNEL_VIEWS)
 
 # The top that the own checks and the hand-off take, and the release that
-# the hand-off manifest names: 2.1 is the routed 2.0 top with the
-# metal-only ECO 2 (mk/eco.mk), and TOP_RELEASE=2.0 selects the 2.0 layout.
-# The partition is that of 2.0 in both.
-# The eight-lane derivative (LANES=8) is release 2.2, its own base layout.
+# the hand-off manifest names. Release 3.0 is a new base of both levels,
+# with ECO 2 in rtl/ and judged by the bench with ECO 2's bench patches
+# (build/eco2/src, make eco-source). Releases 2.0 and 2.1 build from their
+# own commits (README). The eight-lane derivative (LANES=8) is release 2.2,
+# whose commit is also its own; this one builds it unsigned.
 ifeq ($(LANES),8)
 TOP_RELEASE := 2.2
 endif
-TOP_RELEASE ?= 2.1
+TOP_RELEASE ?= 3.0
 ECO ?= eco2
-TOP_TESTS_2.0 := workload retries storm axi resets reset_sweep rck_late training saturation \
-  read_only_writes record_hold core_reset_at_start
 CHANNEL_CONFIG := signoff/edc_channel$(LANE_SUFFIX).toml
-ifeq ($(TOP_RELEASE),2.2)
 TOP_LAYOUT := $(BUILD)/edc_monitor
 TOP_RESULTS := $(edc_monitor_RESULTS)
-TOP_SOURCE := $(LEVEL_SOURCE)
-TOP_TESTS := $(filter-out core_reset_at_start,$(TOP_TESTS_2.0)) retry_stall
-TOP_CONFIG := signoff/edc_monitor_l8.toml
+TOP_SOURCE := $(CURDIR)/build/eco2/src
+TOP_TESTS := workload retries storm axi resets reset_sweep rck_late training saturation \
+  read_only_writes record_hold retry_stall
 TOP_FINAL := final-edc_monitor
+ifeq ($(TOP_RELEASE),2.2)
+TOP_CONFIG := signoff/edc_monitor_l8.toml
 else ifeq ($(LANES),8)
 $(error the eight-lane derivative is release 2.2)
-else ifeq ($(TOP_RELEASE),2.0)
-TOP_LAYOUT := $(BUILD)/edc_monitor
-TOP_RESULTS := $(edc_monitor_RESULTS)
-TOP_SOURCE := $(CURDIR)
-TOP_TESTS := $(TOP_TESTS_2.0)
+else ifeq ($(TOP_RELEASE),3.0)
 TOP_CONFIG := signoff/edc_monitor.toml
-TOP_FINAL := final-edc_monitor
-else ifeq ($(TOP_RELEASE),2.1)
-TOP_LAYOUT := $(BUILD)/edc_monitor_eco2
-TOP_RESULTS := $(BUILD)/edc_monitor/results/asap7/edc_monitor/eco2
-TOP_SOURCE := $(CURDIR)/build/eco2/src
-TOP_TESTS := $(filter-out core_reset_at_start,$(TOP_TESTS_2.0)) retry_stall
-TOP_CONFIG := signoff/edc_monitor_eco2.toml
-TOP_FINAL := final-eco
 else
-$(error TOP_RELEASE is 2.0 or 2.1 (2.2 with LANES=8), not $(TOP_RELEASE))
+$(error TOP_RELEASE is 3.0 (2.2 with LANES=8), not $(TOP_RELEASE); 2.0 and 2.1 build from their commits)
 endif
 export TOP_RELEASE
 
@@ -346,10 +335,9 @@ handoff-edc_monitor: $(TOP_FINAL) $(TOP_ABSTRACT)/edc_monitor.lef
 ci-flow: check-edc_channel
 	$(call equivalence,edc_channel,$(edc_channel_DIR)/equivalence,$(edc_channel_DIR)/check/3_3_place_gp.v,$(edc_channel_DIR)/synth/stages,rck clk_core,$(addprefix $(CURDIR)/,$(RTL)),)
 
-# Whole sign-off: both levels rebuilt to GDS and the ECO applied, the
-# hand-off views of the release written, the sign-off command on the
-# partition, the 2.0 top and the ECO top, then our own checks on the
-# release's top. The views come first, because each --record run rewrites
+# Whole sign-off: both levels rebuilt to GDS, the hand-off views of the
+# release written, the sign-off command on the partition and the top, then
+# our own checks. The views come first, because each --record run rewrites
 # runs/signoff.csv and the manifest names the commit as it stands. Every
 # step runs, and the failed ones are listed.
 OWN_CHECKS ?= scan-shift scan-shift-test reset-x reset-x-test clock-report clock-report-test \
@@ -359,16 +347,14 @@ OWN_CHECKS ?= scan-shift scan-shift-test reset-x reset-x-test clock-report clock
   spare-check spare-check-test
 SIGNOFF_FAILURES := $(CURDIR)/build/signoff_failures
 
-.PHONY: signoff signoff-edc_channel signoff-edc_monitor signoff-edc_monitor-eco2 own-checks
+.PHONY: signoff signoff-edc_channel signoff-edc_monitor own-checks
 signoff:
 	@mkdir -p build && rm -f $(SIGNOFF_FAILURES) && touch $(SIGNOFF_FAILURES)
-	$(MAKE) --no-print-directory handoff TOP_RELEASE=2.1 || echo handoff >> $(SIGNOFF_FAILURES)
+	$(MAKE) --no-print-directory handoff || echo handoff >> $(SIGNOFF_FAILURES)
 	$(MAKE) --no-print-directory signoff-edc_channel || echo signoff-edc_channel >> $(SIGNOFF_FAILURES)
-	$(MAKE) --no-print-directory signoff-edc_monitor TOP_RELEASE=2.0 || echo signoff-edc_monitor >> $(SIGNOFF_FAILURES)
-	$(MAKE) --no-print-directory signoff-edc_monitor-eco2 TOP_RELEASE=2.1 \
-	  || echo signoff-edc_monitor-eco2 >> $(SIGNOFF_FAILURES)
+	$(MAKE) --no-print-directory signoff-edc_monitor || echo signoff-edc_monitor >> $(SIGNOFF_FAILURES)
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check TOP_RELEASE=2.1 || echo $$check >> $(SIGNOFF_FAILURES); \
+	  $(MAKE) --no-print-directory $$check || echo $$check >> $(SIGNOFF_FAILURES); \
 	done
 	@if [ -s $(SIGNOFF_FAILURES) ]; then echo "Failed steps:"; cat $(SIGNOFF_FAILURES); exit 1; fi
 	@echo "Every step passed or is open on signoff/pending"
@@ -393,10 +379,8 @@ signoff-edc_monitor-l8: final-edc_monitor
 
 signoff-edc_channel: handoff-edc_channel
 	signoff run $(CHANNEL_CONFIG) --record
-signoff-edc_monitor: final-edc_monitor
+signoff-edc_monitor: final-edc_monitor eco-source
 	signoff run signoff/edc_monitor.toml --record
-signoff-edc_monitor-eco2: final-eco
-	signoff run signoff/edc_monitor_eco2.toml --record
 own-checks:
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || exit 1; done
 

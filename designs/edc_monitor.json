@@ -90,8 +90,8 @@
   "bench": {
     "top": "edc_monitor_tb",
     "files": [
-      "model/edc_model_pkg.sv",
-      "tb/edc_monitor_tb.sv"
+      "build/eco2/src/model/edc_model_pkg.sv",
+      "build/eco2/src/tb/edc_monitor_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -109,16 +109,16 @@
       "+test=saturation",
       "+test=read_only_writes",
       "+test=record_hold",
-      "+test=core_reset_at_start"
+      "+test=retry_stall"
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "model/edc_model_pkg.sv",
+  "model": "build/eco2/src/model/edc_model_pkg.sv",
   "macros": [
     {
       "name": "fakeram_256x64",
       "model": [
-        "tb/models/fakeram_256x64.sv"
+        "build/eco2/src/tb/models/fakeram_256x64.sv"
       ]
     },
     {

@@ -2,20 +2,48 @@
 # eco/NAME holds the patches (*.patch, applied to a copy of rtl/, tb/ and
 # model/) and either eco.tcl, for a cone of new cells copied in from the
 # patched netlist (flow/eco/cone.tcl), or mapping.tcl, for a metal-only
-# change on the spare cells (flow/eco/spares.tcl). Each stage reruns when
-# the content of its inputs changes.
+# change on the spare cells (flow/eco/spares.tcl). A folder with patches
+# alone only gives the patched copy (make eco-source ECO=NAME): ECO 2's
+# RTL change is part of rtl/ since release 3.0, and its two bench patches
+# still make the bench that judges the top. Each stage reruns when the
+# content of its inputs changes.
 
 ECO ?=
 ifneq ($(ECO),)
 ECO_MAPPING := $(wildcard eco/$(ECO)/mapping.tcl)
-ifeq ($(wildcard eco/$(ECO)/eco.tcl)$(ECO_MAPPING),)
-$(error eco/$(ECO) has neither eco.tcl nor mapping.tcl)
-endif
 ECO_SRC := $(CURDIR)/build/$(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
+ifeq ($(wildcard eco/$(ECO)/eco.tcl)$(ECO_MAPPING),)
+ifeq ($(ECO_PATCHES),)
+$(error eco/$(ECO) has no patch, eco.tcl or mapping.tcl)
+endif
+ECO_LAYOUT := $(BUILD_ROOT)/$(ECO)
+ECO_SOURCE_ONLY := 1
+endif
+endif
+
+ifneq ($(ECO),)
+ifeq ($(ECO_SOURCE_ONLY),)
 ECO_LAYOUT := $(BUILD)/edc_monitor_$(ECO)
+endif
+
+# Patched copy of the RTL, the model and the bench
+$(ECO_LAYOUT)/stamps/source: FORCE
+	@$(STAMP) $@ $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.sv)) $(ECO_PATCHES)
+$(ECO_SRC)/rtl/edc_pkg.sv: $(ECO_LAYOUT)/stamps/source
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+
+.PHONY: eco-source
+eco-source: $(ECO_SRC)/rtl/edc_pkg.sv
+endif
+
+ifneq ($(ECO),)
+ifeq ($(ECO_SOURCE_ONLY),)
 ECO_RESULTS := $(BUILD)/edc_monitor/results/asap7/edc_monitor/$(ECO)
 ECO_WORK := $(ECO_LAYOUT)/work
-ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
 ECO_RTL := $(ECO_SRC)/rtl/edc_pkg.sv $(filter-out $(ECO_SRC)/rtl/edc_pkg.sv,$(addprefix $(ECO_SRC)/,$(sort $(wildcard rtl/*.sv))))
 ECO_METAL_ONLY := $(if $(ECO_MAPPING),1,0)
 # A metal-only change routes on the layers that the mapping's nets need.
@@ -33,15 +61,6 @@ eco_timed = start=$$(date +%s); $(2); status=$$?; \
 ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/edc_monitor/config.mk NUM_CORES=$(THREADS) \
   OPENROAD_EXE=$(PNR_EXE) SDC_FILE=$(CURDIR)/$(edc_monitor_SDC) FLOW_VARIANT=$(ECO)
-
-# Patched copy of the RTL, the model and the bench
-$(ECO_LAYOUT)/stamps/source: FORCE
-	@$(STAMP) $@ $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.sv)) $(ECO_PATCHES)
-$(ECO_SRC)/rtl/edc_pkg.sv: $(ECO_LAYOUT)/stamps/source
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb model $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
 
 # Synthesis of the patched RTL, as for the base
 $(ECO_LAYOUT)/stamps/synth: $(ECO_SRC)/rtl/edc_pkg.sv $(CHANNEL_VIEWS) FORCE
@@ -138,9 +157,9 @@ $(ECO_LAYOUT)/eco_area.png: $(ECO_LAYOUT)/final.gds flow/eco/view.tcl eco/$(ECO)
 	  SPARES=$(ECO_WORK)/eco_spares.rpt ECO_VIEW=$(CURDIR)/eco/$(ECO)/view.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -gui -exit flow/eco/view.tcl
 
-.PHONY: eco-source final-eco eco-view
-eco-source: $(ECO_SRC)/rtl/edc_pkg.sv
+.PHONY: final-eco eco-view
 final-eco: $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/synth.v \
   $(ECO_LAYOUT)/timing_final.rpt $(ECO_LAYOUT)/edc_monitor_routed.png
 eco-view: $(ECO_LAYOUT)/eco_area.png
+endif
 endif

@@ -52,6 +52,7 @@ module axi_registers
   input  logic [DEVICES-1:0]        hit_drop,
   input  logic [DEVICES-1:0]        miss_drop,
   input  logic [DEVICES-1:0]        record_drop,
+  input  logic                      retry_stall,
   input  logic [DEVICES-1:0][31:0]  stat_words,
   input  logic [DEVICES-1:0][31:0]  stat_misses
 );
@@ -189,7 +190,7 @@ module axi_registers
     case (read_word)
       WORD_ID: read_value = ID_VALUE;
       WORD_CONTROL: read_value = {31'd0, track_enable};
-      WORD_STATUS: read_value = {15'd0, hist_busy || clear_pending || clear_request, 4'd0, record_drop, miss_drop, hit_drop};
+      WORD_STATUS: read_value = {14'd0, retry_stall, hist_busy || clear_pending || clear_request, 4'd0, record_drop, miss_drop, hit_drop};
       WORD_WINDOW: read_value = {16'd0, window_length};
       WORD_HIT_LIMIT: read_value = {16'd0, hit_limit};
       WORD_ALT_OFFSET: read_value = {25'd0, alt_offset};

@@ -187,6 +187,7 @@ module edc_monitor
   logic [DEVICES-1:0]       hit_drop;
   logic [DEVICES-1:0]       miss_drop;
   logic [DEVICES-1:0]       record_drop;
+  logic                     retry_stall;
 
   always_ff @(posedge clk_core) begin
     stat_words_core <= stat_words;
@@ -345,7 +346,8 @@ module edc_monitor
     .sched_retry_valid(sched_retry_valid),
     .sched_retry_ready(sched_retry_ready),
     .sched_retry_device(sched_retry_device),
-    .sched_retry_sequence(sched_retry_sequence)
+    .sched_retry_sequence(sched_retry_sequence),
+    .retry_stall(retry_stall)
   );
 
   // histogram
@@ -473,6 +475,7 @@ module edc_monitor
     .hit_drop(hit_drop),
     .miss_drop(miss_drop),
     .record_drop(record_drop),
+    .retry_stall(retry_stall),
     .stat_words(stat_words_core),
     .stat_misses(stat_misses_core)
   );

@@ -3,6 +3,8 @@
 // once, and that move is the issue that is pulsed back to the partition. The
 // output register takes every pending device when it is free or accepted, and
 // holds its mask and sequence numbers while the scheduler is not ready.
+// retry_stall records any cycle in which the scheduler held an offered
+// request back, until the core reset.
 module retry_merge
   import edc_pkg::*;
 (
@@ -19,7 +21,10 @@ module retry_merge
   output logic                        sched_retry_valid,
   input  logic                        sched_retry_ready,
   output logic [DEVICES-1:0]          sched_retry_device,
-  output logic [8*DEVICES-1:0]        sched_retry_sequence
+  output logic [8*DEVICES-1:0]        sched_retry_sequence,
+
+  // status
+  output logic                        retry_stall
 );
 
   logic [DEVICES-1:0]         link_valid;
@@ -102,6 +107,14 @@ module retry_merge
     end else if (form) begin
       sched_retry_valid <= |pending_valid;
       sched_retry_device <= pending_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      retry_stall <= 1'b0;
+    end else if (sched_retry_valid && !sched_retry_ready) begin
+      retry_stall <= 1'b1;
     end
   end
 

@@ -17,7 +17,7 @@ gds = "build/flow/edc_monitor/final.gds"
 # Histogram SRAMs
 [[macro]]
 name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.sv"]
+model = ["build/eco2/src/tb/models/fakeram_256x64.sv"]
 
 # Hardened partition
 [[macro]]
@@ -87,24 +87,52 @@ what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
 reason = "word addresses ignore address bits 1 and 0, and every writable register is at most 16 bits wide, so write data bits 31 to 16 and their byte strobes are never read"
 
+# Regional clock gate activity (top mutants 102 and 104), watched at the
+# gate cells by a bench of its own. It reaches inside the design, which the
+# design's own bench may not, and the sign-off does not count an extra bench
+# at a release.
+[[extra_bench]]
+top = "edc_monitor_tb"
+files = ["build/eco2/src/model/edc_model_pkg.sv", "build/eco2/src/tb/edc_monitor_tb.sv", "build/eco2/src/tb/clock_gate_watch.sv"]
+defines = ["CLOCK_GATE_WATCH"]
+timescale = "1ps/1ps"
+plusargs = ["+test=axi", "+test=training"]
+
+# Faults, each in the project's copy with the bench made again from it
 # Review fix undone
 [[fault]]
 patch = "tests/faults/divider_on_core_reset.patch"
+build = "make eco-source ECO=eco2"
 fails = "bench:run/test=resets"
 
 # Rule of release 1.1 undone: read-only writes answer OKAY again
 [[fault]]
 patch = "tests/faults/read_only_okay.patch"
+build = "make eco-source ECO=eco2"
 fails = "bench:run/test=read_only_writes"
 
 # Review row S7: the arbiter's device-and-macro queues one record shallower,
 # which the aligned sweep at the shortest window (training run) catches
 [[fault]]
 patch = "tests/faults/arbiter_queue_shallow.patch"
+build = "make eco-source ECO=eco2"
 fails = "bench:run/test=training"
 
 # A held scheduler must not delay the alternate code: the issue counted only
 # when the scheduler accepts the request
 [[fault]]
 patch = "tests/faults/issue_at_acceptance.patch"
+build = "make eco-source ECO=eco2"
 fails = "bench:run/test=retries"
+
+# ECO 2 undone: STATUS[17] reads 0 again
+[[fault]]
+patch = "tests/faults/retry_stall_undone.patch"
+build = "make eco-source ECO=eco2"
+fails = "bench:run/test=retry_stall"
+
+# Release 3.0 power target: 10% below release 2.1's 60.93 mW (run S31) on
+# the same workload, corner, mode and macro figures
+[[goal]]
+figure = "power_mw"
+max = 54.8

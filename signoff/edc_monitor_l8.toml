@@ -122,10 +122,10 @@ patch = "tests/faults/issue_at_acceptance.patch"
 build = "make eco-source ECO=eco2"
 fails = "bench:run/test=retries"
 
-# ECO 2 undone in the patched copy: STATUS[17] reads 0 again
+# ECO 2 undone: STATUS[17] reads 0 again
 [[fault]]
-name = "retry_stall_undone"
-build = "cp rtl/axi_registers.sv rtl/edc_monitor.sv rtl/retry_merge.sv build/eco2/src/rtl/"
+patch = "tests/faults/retry_stall_undone.patch"
+build = "make eco-source ECO=eco2"
 fails = "bench:run/test=retry_stall"
 
 # Regional clock gate activity, watched at the gate cells by a bench of its
