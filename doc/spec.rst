@@ -455,6 +455,81 @@ running every cycle (estimate), so nothing is added while the workload keeps
 it busy, and the analysis checks each SRAM's power against 1.5 mW and adds
 only what is missing.
 
+Power
+-----
+
+Release 2.1 draws 60.93 mW on the testbench's sustained workload (typical
+corner, ``func``, the top's sign-off run S31). Each partition counts with its
+own run's 12.83 mW (S29), so the four partitions are 51.32 mW of it, the
+eight SRAMs 5.59 mW and the top's own cells 4.02 mW. Release 3.0 must draw
+at most 54.8 mW on exactly that workload, 10% less. The figure is the top
+configuration's ``power_mw``, with the same bench run, corner, mode, SRAM
+model and per-macro figures as 2.1, so a saving can only come from the
+design.
+
+The breakdown of both runs by unit, kind and clock (run P1) shows where the
+power goes. In the partition 4,583 ``rck`` flops take 7.74 mW and the
+``rck`` tree 2.25 mW more, while the 2,067 flops behind the regional gate
+take 0.03 mW. Almost all of the ``rck`` flop power is clock pin power: a
+flop whose data never changes still draws about 1.2 uW at 1 GHz. Two groups
+load rarely but are clocked on every edge:
+
+* the 8 x 200 storage flops of the hit FIFO (2.01 mW), which hold their
+  word through a feedback mux in the seven cycles out of eight that they
+  are not written, and most cycles outside training;
+* the 448 ``phy_code`` flops (0.56 mW), of which one pin's 14 load when a
+  code entry arrives, a few times per window.
+
+At the top the remote spare flops have a clock branch of their own that
+toggles on every cycle (1.26 mW with its flops), although no spare holds a
+function.
+
+.. table:: Power plan (predicted from run P1, mW on the workload)
+
+   ========================================= ========= ========= ===========
+   Change                                    Partition Top       Block
+   ========================================= ========= ========= ===========
+   P1 hit FIFO storage, a gate per entry     -2.7                -10.8
+   P2 ``phy_code``, a gate per pin           -0.8                -3.2
+   P3 spare flops off the clock tree         -0.04     -1.26     -1.42
+   Release 2.1 (runs S29, S31)               12.83               60.93
+   Release 3.0 (prediction)                  about 9.3           about 45.5
+   ========================================= ========= ========= ===========
+
+The partition figures count the flops' own clock power and the share of the
+``rck`` tree that their clock pins load today (2.25 mW over 4,583 sinks).
+
+P1: each of the hit FIFO's eight entries gets its own clock gate on
+``rck``, enabled by the write accept of that entry. The entry's flops take
+the write data straight, without the feedback mux. In training one entry
+is written per ``rck`` cycle, so each gate passes one pulse in eight;
+outside training none passes.
+
+P2: each pin's 14 ``phy_code`` flops get a clock gate on ``rck``, enabled
+by the crossing clear or by an applied code entry for that pin. The reset
+codes and the entry's codes share one select ahead of all 448 flops.
+
+P3: the spare flops' clock pins are tied low like their other inputs, at
+both levels, so no spare is a sink of any clock tree. The top's spare
+branch (``clk_trunk_spare`` and its tree) goes. A metal-only change that
+puts a spare flop to use cuts its clock tie and joins the clock pin to the
+nearest leaf net of the clock it needs, in the same change as its data
+wires ("Integration notes" gives the procedure).
+
+Every gate is the kit's integrated clock gate behind ``clock_gate``, with
+``scan_en`` as its test enable, so every chain shifts as before. A gated
+flop holds its value exactly where the mux held it, so each register has
+the same value in every cycle as in 2.1 and every port behaves cycle by
+cycle as before. The gate enables are plain ``rck`` logic from registers of
+the same clock, with a gate that sits a few tens of picoseconds up its
+sub-tree. They are timed as clock-gating checks in both modes like the
+regional gates. The new gates are local: the regional gate share counts
+``clk_core`` flops and does not change.
+
+Leakage is 0.4% of the partition and 1.1 mW at the top, which is almost
+all SRAM leakage, so threshold-voltage choices gain little. The tree keeps
+its buffers and the repair keeps its LVT and SLVT limits.
+
 Spare cells
 -----------
 
