@@ -317,3 +317,36 @@ layout.
      - The top takes 381 rows (102.87 um) at 52.1% from the measured partition outline (7,147.5 um2), a die of 671.15 x 104.967 um and 70,450 um2; the limit is 71,500 um2.
      - ``make clock-report LANES=8``: starting utilization 52.2% of the top (run C8); ``die_area_um2`` 70,448.6 um2 in the derivative's sign-off (run S24); the floorplan check on the placed top.
 
+
+Release 3.0 power changes
+-------------------------
+
+The power plan ("Power" in the specification) was reviewed against concrete
+cases before its RTL, with the requirements and the plan alone. Three
+faults were raised. One was withdrawn on the measured activity, and eleven
+points that the plan had to state were answered in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix in this design
+     - Test or run
+   * - W1
+     - The 2,067 partition flops behind the regional gate read 0.03 mW, which at 1.2 uW per clocked flop suggests that the power run loses the activity behind clock gates, so that newly gated flops would read as free whatever their gates pass.
+     - none
+     - Withdrawn. The workload trains only part of the time: in run S29's activity ``track_enable`` is high 0.93% of the time, and the regional gate's output toggles at 2.54e7 per second against 2.13e9 at ``clk_core`` (1.2%), which is exactly what its 17 nW flops draw. The power run takes each gate output's toggles from the simulated netlist.
+     - Run P2 reports the gated sub-trees by gate, so a gate whose enable stays on shows at full clock power.
+   * - W2
+     - The predicted savings count the gated storage as never clocked, and P2's figure exceeds what its flops and tree share draw (0.76 mW), before the cost of the new gates.
+     - minor
+     - The plan's table now gives each change at most, with the gates' own cost: P1 about -2.6 mW per partition, P2 about -0.67 mW, 3.0 about 46.6 mW. In training each hit FIFO gate passes one pulse in eight, outside training none.
+     - Power of the 3.0 runs by unit and gate (run P2).
+   * - W3
+     - A top spare cluster ties 72 inputs on six ties of 12, so tying the two flop clock pins makes 74.
+     - minor
+     - The clustering script opens a new tie whenever one reaches ``SPARE_TIE_LOAD`` (12), so every top cluster gets a seventh tie; no tie drives more than 12 pins.
+     - ``make spare-check``: contents and ties of every cluster on both routed levels.

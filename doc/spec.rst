@@ -489,15 +489,20 @@ function.
    ========================================= ========= ========= ===========
    Change                                    Partition Top       Block
    ========================================= ========= ========= ===========
-   P1 hit FIFO storage, a gate per entry     -2.7                -10.8
-   P2 ``phy_code``, a gate per pin           -0.8                -3.2
-   P3 spare flops off the clock tree         -0.04     -1.26     -1.42
+   P1 hit FIFO storage, a gate per entry     -2.6                -10.4
+   P2 ``phy_code``, a gate per pin           -0.67               -2.7
+   P3 spare flops off the clock tree         -0.04     -1.30     -1.46
    Release 2.1 (runs S29, S31)               12.83               60.93
-   Release 3.0 (prediction)                  about 9.3           about 45.5
+   Release 3.0 (prediction)                  about 9.5           about 46.4
    ========================================= ========= ========= ===========
 
 The partition figures count the flops' own clock power and the share of the
-``rck`` tree that their clock pins load today (2.25 mW over 4,583 sinks).
+``rck`` tree that their clock pins load today (2.25 mW over 4,583 sinks),
+less the new gates' own clock pins and internal power (about 0.06 mW for
+P1's eight gates and 0.09 mW for P2's 32). They hold as long as the
+workload trains a small part of the time, as it does: in run S29's activity
+``track_enable`` is high 0.93% of the time. In training each hit FIFO gate
+passes one pulse in eight, so P1 saves about 2.3 mW there.
 
 P1: each of the hit FIFO's eight entries gets its own clock gate on
 ``rck``, enabled by the write accept of that entry. The entry's flops take
@@ -515,6 +520,16 @@ branch (``clk_trunk_spare`` and its tree) goes. A metal-only change that
 puts a spare flop to use cuts its clock tie and joins the clock pin to the
 nearest leaf net of the clock it needs, in the same change as its data
 wires ("Integration notes" gives the procedure).
+
+The hit FIFO's entry gates are enabled by the write pointer and the write
+accept, both ``rck`` registers and logic. The ``phy_code`` gates are enabled
+by ``entry_pin`` and ``empty`` of the code FIFO's read side, the same cone
+that selected the load in 2.1, so the qualified crossing of the code FIFO's
+entries now ends at gate enables as well as at data pins. A spare flop that
+a change puts to use takes the clock net of the register that it joins,
+never a gated leaf of another group (``flow/eco/spares.tcl``). With their
+clock pins tied, the spare flops are constant-clocked registers, which the
+timer lists as unclocked and the sign-off counts as tied.
 
 Every gate is the kit's integrated clock gate behind ``clock_gate``, with
 ``scan_en`` as its test enable, so every chain shifts as before. A gated
@@ -550,7 +565,7 @@ named:
    XOR2x1                       2                   CRC trees, Gray counters
    AO32x1                                 2         register enables, read selects
    SDFHx1 (LVT)                 2         2         the design's own scan flop
-   TIELOx1 (LVT)                6         6         ties, 12 inputs at most each
+   TIELOx1 (LVT)                6         7         ties, 12 inputs at most each
    ============================ ========= ========= =============================
 
 The gate kinds follow the cells that synthesis uses most. The kit has no
@@ -562,23 +577,22 @@ selects) and gets two.
 
 Every input is tied low through a tie cell of its cluster, so a metal-only
 change reconnects a spare by cutting the tie wire and joining its own;
-outputs stay open. Gates and ties are ``dont_touch``, so repair and the
-router keep them. The flops are free for the tree builder and take the
-clock of the flops around them: in the partition ``rck``, ``clk_core``
-behind the regional gate, or the ungated ``clk_core`` of the north band; at
-the top ``clk_core``, behind the histogram gate where the flops around them
-are. At the top many clusters stand where no register is within the grid's
-17 um (the PHY strip, the SRAM band's empty rows, the die's ends). On the
-tap's tree those flops stretched it across the die and took the top's
-insertion from 332 to 436 ps, so the trunk gives them a branch of their
-own from the end of the hub's delay chain, which the tree builder builds
-like the others. Their arrival is not balanced with the registers' and
-counts in no skew figure; a change that puts one to use moves its clock
-pin onto the leaf beside its new logic in the same metal change. D, SI and
-SE are tied low. Spare flops sit on no scan chain: the chains are stitched
-by location before the spares exist, a flop that holds no function adds a
-shift cycle and tests nothing, and a fix that puts a spare flop to use can
-join it to the chain beside it in the same metal change.
+outputs stay open. From release 3.0 that holds for the flops' clock pins
+too: no spare is a sink of any clock tree, and the tree builder never sees
+them. A change that puts a spare flop to use cuts its clock tie and joins
+its clock pin to the clock net of the register beside its new logic, in
+the same metal change as its data wires. Spares and ties are
+``dont_touch``, so repair and the router keep them. A cluster opens a new
+tie whenever one reaches 12 inputs, which gives the top's clusters seven
+ties and the partition's six. Spare flops sit on no scan chain: the chains
+are stitched by location before the spares exist, a flop that holds no
+function adds a shift cycle and tests nothing, and a fix that puts a spare
+flop to use can join it to the chain beside it in the same metal change.
+
+In releases 2.0 to 2.2 the spare flops were clock sinks, on the leaf of the
+registers around them, and at the top the clusters with no register within
+17 um had a clock branch of their own. That branch drew 1.30 mW with its
+flops on the workload (run P1), which is why 3.0 ties them.
 
 Reach
 ~~~~~
