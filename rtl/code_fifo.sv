@@ -76,6 +76,7 @@ module code_fifo
     .WIDTH(19),
     .DEPTH(8)
   ) u_fifo (
+    .scan_en(1'b0),
     .wr_clk(clk_gated),
     .wr_sync_clk(clk_core),
     .wr_clear(clear),

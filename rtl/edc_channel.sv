@@ -225,6 +225,7 @@ module edc_channel
   logic [4:0]            fifo_bin;
 
   hit_fifo #(.PHASE_BITS(PHASE_BITS)) u_hit_fifo (
+    .scan_en(scan_en),
     .rck(rck),
     .rck_rst(rck_rst),
     .rck_clear(rck_clear),
@@ -351,6 +352,7 @@ module edc_channel
   );
 
   code_output u_code_output (
+    .scan_en(scan_en),
     .rck(rck),
     .rst(rck_rst),
     .clear(rck_clear),

@@ -3,10 +3,14 @@
 // pointer seen across the crossing is always its old or its new value. The
 // synchronizers have clocks of their own, so that they can sit on the ungated
 // branch while the pointer logic of the same side is behind a clock gate.
+// With GATE_ENTRIES each entry has a clock gate that passes only its writes.
 module gray_fifo #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 8
+  parameter int DEPTH = 8,
+  parameter bit GATE_ENTRIES = 1'b0
 ) (
+  input  logic             scan_en,
+
   input  logic             wr_clk,
   input  logic             wr_sync_clk,
   input  logic             wr_clear,
@@ -52,9 +56,29 @@ module gray_fifo #(
     end
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (wr_accept) begin
-      memory[wr_binary[ADDR_BITS-1:0]] <= wr_data;
+  if (GATE_ENTRIES) begin : g_gated
+    for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+      logic entry_write;
+      logic entry_clk;
+
+      assign entry_write = wr_accept && wr_binary[ADDR_BITS-1:0] == ADDR_BITS'(entry);
+
+      clock_gate u_gate (
+        .clk(wr_clk),
+        .enable(entry_write),
+        .scan_en(scan_en),
+        .gclk(entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        memory[entry] <= wr_data;
+      end
+    end
+  end else begin : g_plain
+    always_ff @(posedge wr_clk) begin
+      if (wr_accept) begin
+        memory[wr_binary[ADDR_BITS-1:0]] <= wr_data;
+      end
     end
   end
 

@@ -1,9 +1,13 @@
 // Hit FIFO from rck into the gated clk_core region, one sample an entry.
+// Each entry has its own clock gate, because outside training no entry is
+// written and in training each is written one rck cycle in eight.
 module hit_fifo
   import edc_pkg::*;
 #(
   parameter int PHASE_BITS = 1
 ) (
+  input  logic                  scan_en,
+
   input  logic                  rck,
   input  logic                  rck_rst,
   input  logic                  rck_clear,
@@ -34,8 +38,10 @@ module hit_fifo
 
   gray_fifo #(
     .WIDTH(WIDTH),
-    .DEPTH(DEPTH)
+    .DEPTH(DEPTH),
+    .GATE_ENTRIES(1'b1)
   ) u_fifo (
+    .scan_en(scan_en),
     .wr_clk(rck),
     .wr_sync_clk(rck),
     .wr_clear(rck_clear),

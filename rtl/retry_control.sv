@@ -51,6 +51,7 @@ module retry_control
     .WIDTH(8),
     .DEPTH(MISS_FIFO_DEPTH)
   ) u_miss_fifo (
+    .scan_en(1'b0),
     .wr_clk(rck),
     .wr_sync_clk(rck),
     .wr_clear(rck_clear),
