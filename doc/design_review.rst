@@ -335,17 +335,17 @@ points that the plan had to state were answered in the plan.
      - Severity
      - Fix in this design
      - Test or run
-   * - W1
+   * - X1
      - The 2,067 partition flops behind the regional gate read 0.03 mW, which at 1.2 uW per clocked flop suggests that the power run loses the activity behind clock gates, so that newly gated flops would read as free whatever their gates pass.
      - none
      - Withdrawn. The workload trains only part of the time: in run S29's activity ``track_enable`` is high 0.93% of the time, and the regional gate's output toggles at 2.54e7 per second against 2.13e9 at ``clk_core`` (1.2%), which is exactly what its 17 nW flops draw. The power run takes each gate output's toggles from the simulated netlist.
-     - Run P2 reports the gated sub-trees by gate, so a gate whose enable stays on shows at full clock power.
-   * - W2
+     - Run W2 reports the gated sub-trees by gate, so a gate whose enable stays on shows at full clock power.
+   * - X2
      - The predicted savings count the gated storage as never clocked, and P2's figure exceeds what its flops and tree share draw (0.76 mW), before the cost of the new gates.
      - minor
      - The plan's table now gives each change at most, with the gates' own cost: P1 about -2.6 mW per partition, P2 about -0.67 mW, 3.0 about 46.6 mW. In training each hit FIFO gate passes one pulse in eight, outside training none.
-     - Power of the 3.0 runs by unit and gate (run P2).
-   * - W3
+     - Power of the 3.0 runs by unit and gate (run W2).
+   * - X3
      - A top spare cluster ties 72 inputs on six ties of 12, so tying the two flop clock pins makes 74.
      - minor
      - The clustering script opens a new tie whenever one reaches ``SPARE_TIE_LOAD`` (12), so every top cluster gets a seventh tie; no tie drives more than 12 pins.

@@ -467,7 +467,7 @@ configuration's ``power_mw``, with the same bench run, corner, mode, SRAM
 model and per-macro figures as 2.1, so a saving can only come from the
 design.
 
-The breakdown of both runs by unit, kind and clock (run P1) shows where the
+The breakdown of both runs by unit, kind and clock (run W1) shows where the
 power goes. In the partition 4,583 ``rck`` flops take 7.74 mW and the
 ``rck`` tree 2.25 mW more, while the 2,067 flops behind the regional gate
 take 0.03 mW. Almost all of the ``rck`` flop power is clock pin power: a
@@ -484,7 +484,7 @@ At the top the remote spare flops have a clock branch of their own that
 toggles on every cycle (1.26 mW with its flops), although no spare holds a
 function.
 
-.. table:: Power plan (predicted from run P1, mW on the workload)
+.. table:: Power plan (predicted from run W1, mW on the workload)
 
    ========================================= ========= ========= ===========
    Change                                    Partition Top       Block
@@ -592,7 +592,7 @@ flop to use can join it to the chain beside it in the same metal change.
 In releases 2.0 to 2.2 the spare flops were clock sinks, on the leaf of the
 registers around them, and at the top the clusters with no register within
 17 um had a clock branch of their own. That branch drew 1.30 mW with its
-flops on the workload (run P1), which is why 3.0 ties them.
+flops on the workload (run W1), which is why 3.0 ties them.
 
 Reach
 ~~~~~

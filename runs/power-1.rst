@@ -1,7 +1,7 @@
-Power breakdown of release 2.1 (run P1)
+Power breakdown of release 2.1 (run W1)
 =======================================
 
-Run P1 splits the power of the 2.1 sign-off runs S29 (partition) and S31
+Run W1 splits the power of the 2.1 sign-off runs S29 (partition) and S31
 (ECO top) by unit, kind, clock and threshold voltage, with
 ``scripts/power_breakdown.py`` over each run's ``power/instances.tsv`` and
 the DEF that the run judged. The figures are the sign-off command's, on the
