@@ -10,8 +10,6 @@ namespace eval spare {
   set spare_cells $::env(SPARE_CELLS)
   set tie_master [$db findMaster $::env(SPARE_TIE)]
   set tie_load $::env(SPARE_TIE_LOAD)
-  set clock_roots $::env(SPARE_CLOCK_ROOTS)
-  set regional_gates $::env(SPARE_REGIONAL_GATES)
   if {$tie_master eq "NULL"} {
     utl::error FLW 961 "Tie cell $::env(SPARE_TIE) is not in the libraries."
   }
@@ -30,110 +28,6 @@ namespace eval spare {
   proc spare_center {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
-
-  # Flops placed by the placer
-  set flops {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
-      continue
-    }
-    if {[regexp {^(SDF|DFF)} [$master getName]] && [$inst findITerm CLK] ne "NULL"} {
-      lappend flops $inst
-    }
-  }
-
-  # Clock root port of a flop and the clock gates on the way
-  proc spare_clock_trace {iterm} {
-    set gates {}
-    set net [$iterm getNet]
-    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-      foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} {
-          return [list [$bterm getName] $gates]
-        }
-      }
-      set driver "NULL"
-      foreach candidate [$net getITerms] {
-        if {[$candidate isOutputSignal]} {
-          set driver $candidate
-        }
-      }
-      if {$driver eq "NULL"} {
-        break
-      }
-      set inst [$driver getInst]
-      set input "NULL"
-      foreach pin {CLK A} {
-        set input [$inst findITerm $pin]
-        if {$input ne "NULL"} {
-          break
-        }
-      }
-      if {$input eq "NULL"} {
-        break
-      }
-      if {[string match ICG* [[$inst getMaster] getName]]} {
-        lappend gates [$inst getName]
-      }
-      set net [$input getNet]
-    }
-    return [list "" $gates]
-  }
-
-  set flop_clocks {}
-  foreach flop $flops {
-    lassign [spare_clock_trace [$flop findITerm CLK]] root gates
-    if {[lsearch -exact $clock_roots $root] < 0} {
-      continue
-    }
-    set regional ""
-    foreach gate $gates {
-      if {[lsearch -exact $regional_gates $gate] >= 0} {
-        set regional $gate
-      }
-    }
-    lappend flop_clocks [concat [spare_center $flop] [list $root $regional]]
-  }
-
-  # Clock net for a cluster's flops at x, y: the vote of the nearest flops.
-  # With SPARE_REMOTE_DISTANCE set, only flops that near vote, and a cluster
-  # with none gets its first root's net and is marked remote, for the clock
-  # tree stage to put on a branch of its own.
-  set remote_distance [expr {[info exists ::env(SPARE_REMOTE_DISTANCE)]
-    ? [ord::microns_to_dbu $::env(SPARE_REMOTE_DISTANCE)] : ""}]
-  proc spare_clock_net {x y} {
-    variable flop_clocks; variable block; variable remote_distance; variable clock_roots
-    set near {}
-    foreach entry $flop_clocks {
-      lassign $entry fx fy root regional
-      set d [expr {abs($fx - $x) + abs($fy - $y)}]
-      if {$remote_distance eq "" || $d <= $remote_distance} {
-        lappend near [list $d $root $regional]
-      }
-    }
-    if {[llength $near] == 0} {
-      return [list [[$block findBTerm [lindex $clock_roots 0]] getNet] remote]
-    }
-    set near [lrange [lsort -integer -index 0 $near] 0 15]
-    set votes {}
-    foreach entry $near {
-      dict incr votes [list [lindex $entry 1] [lindex $entry 2]]
-    }
-    set best ""
-    set best_count 0
-    dict for {key count} $votes {
-      if {$count > $best_count} {
-        set best $key
-        set best_count $count
-      }
-    }
-    lassign $best root regional
-    if {$regional ne ""} {
-      return [list [[[$block findInst $regional] findITerm GCLK] getNet] near]
-    }
-    return [list [[$block findBTerm $root] getNet] near]
   }
 
   # Blocked spans of each row: fixed and firm cells, blockages
@@ -407,13 +301,11 @@ namespace eval spare {
   set index 0
   set made 0
   set area 0.0
-  set clock_counts [dict create]
   set report [open $::env(REPORTS_DIR)/spare_cells.rpt w]
-  puts $report [format "%-8s %-5s %9s %9s  %s" cluster kind x_um y_um "flop clock"]
+  puts $report [format "%-8s %-5s %9s %9s" cluster kind x_um y_um]
   foreach center $kept {
     lassign $center x y origin
     set name [format spare%03d $index]
-    lassign [spare_clock_net $x $y] clock_net reach
     set ties {}
     set tie_net "NULL"
     set tie_pins $tie_load
@@ -428,13 +320,6 @@ namespace eval spare {
           if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} {
             continue
           }
-          if {[$mterm getName] eq "CLK"} {
-            $iterm connect $clock_net
-            if {$reach eq "remote"} {
-              odb::dbStringProperty_create $inst spare_clock remote
-            }
-            continue
-          }
           if {$tie_pins >= $tie_load} {
             set tie [odb::dbInst_create $block $tie_master ${name}_tie[llength $ties]]
             set tie_net [odb::dbNet_create $block ${name}_lo[llength $ties]]
@@ -447,9 +332,7 @@ namespace eval spare {
           $iterm connect $tie_net
           incr tie_pins
         }
-        if {![regexp {^(SDF|DFF)} [$master getName]]} {
-          $inst setDoNotTouch 1
-        }
+        $inst setDoNotTouch 1
       }
     }
     foreach tie $ties {
@@ -462,17 +345,12 @@ namespace eval spare {
       set area [expr {$area + [ord::dbu_to_microns [[$inst getMaster] getWidth]] * [ord::dbu_to_microns [[$inst getMaster] getHeight]]}]
       incr made
     }
-    dict incr clock_counts "[$clock_net getName] ($reach)"
-    puts $report [format "%-8s %-5s %9.2f %9.2f  %s" $name $origin [ord::dbu_to_microns $x] \
-      [ord::dbu_to_microns $y] [$clock_net getName]]
+    puts $report [format "%-8s %-5s %9.2f %9.2f" $name $origin [ord::dbu_to_microns $x] \
+      [ord::dbu_to_microns $y]]
     incr index
   }
   close $report
   global_connect
 
-  set clocks {}
-  dict for {net count} $clock_counts {
-    lappend clocks "$net $count"
-  }
-  utl::info FLW 965 "Spare cells: $index clusters ($grid_count on the grid), $made cells, [format %.1f $area] um2; flop clocks: [join $clocks {, }]."
+  utl::info FLW 965 "Spare cells: $index clusters ($grid_count on the grid), $made cells, [format %.1f $area] um2."
 }

@@ -118,7 +118,9 @@ foreach clock [all_clocks] {
   set sinks {}
   set ports {}
   foreach pin [get_pins -hierarchical -filter "is_register_clock == 1"] {
-    if {[lsearch -exact [get_name [get_property $pin clocks]] $name] < 0} {
+    # a spare flop's clock pin is tied and has no clock
+    set pin_clocks [get_property $pin clocks]
+    if {$pin_clocks eq "" || [lsearch -exact [get_name $pin_clocks] $name] < 0} {
       continue
     }
     set arrival [get_property $pin arrival_max_rise]

@@ -48,25 +48,16 @@ if {$divider eq "" || [llength $regional] == 0} {
 }
 
 # Sinks by group
-# Spare flops with no register near them hang on the trunk's spare branch
-# (clk_trunk_spare) and form a group of their own, left out of the skew
-# figures: they hold no path until a change puts one to use, and that
-# change moves its clock pin onto the leaf beside its new logic. Every
-# other spare flop counts with the registers of its tree.
+# Spare flops keep their clock pins tied until a change puts one to use, so
+# any spare flop found on a tree is counted against the plan.
 set groups [dict create]
 set unexpected_clock {}
-set spare_count 0
+set spare_on_tree {}
 foreach entry [dict get $core flops] {
   lassign $entry pin gate
   set place [partition_of $pin]
   if {[regexp {(^|/)spare[0-9]+_SDFH_[0-9]+/} [get_full_name $pin]]} {
-    incr spare_count
-  }
-  if {[string match *clk_trunk_spare* [get_full_name [get_nets -of_objects $pin]]]} {
-    dict lappend groups "remote spare flops" $pin
-    if {[clock_names $pin] ne "clk_core"} {
-      lappend unexpected_clock [get_full_name $pin]
-    }
+    lappend spare_on_tree [get_full_name $pin]
     continue
   }
   if {$gate eq $divider} {
@@ -108,7 +99,14 @@ foreach index {0 1 2 3} {
   incr reached [llength [dict get $rck_sinks $index flops]]
   incr reached [llength [dict get $rck_sinks $index srams]]
 }
-set all_clock_pins [llength [get_pins -hierarchical -filter "is_register_clock == 1"]]
+# Spare flops hold their clock pins on a tie until a change puts one to use
+# (the spare check judges the ties), so they are no sinks.
+set all_clock_pins 0
+foreach pin [get_pins -hierarchical -filter "is_register_clock == 1"] {
+  if {![regexp {(^|/)spare\d+_} [get_full_name $pin]]} {
+    incr all_clock_pins
+  }
+}
 set others [dict get $core others]
 foreach index {0 1 2 3} {
   lappend others {*}[dict get $rck_sinks $index others]
@@ -153,20 +151,11 @@ foreach group $core_groups {
 }
 set overall [arrival_figures $core_pins $core_root]
 puts $report [figures_row "all flops and SRAMs" $overall]
-set remote_pins [expr {[dict exists $groups "remote spare flops"] ? [dict get $groups "remote spare flops"] : {}}]
-if {[llength $remote_pins] > 0} {
-  set remote [arrival_figures $remote_pins $core_root]
-  puts $report [figures_row "remote spare flops" $remote]
-  set remote_max [dict get $remote max]
-} else {
-  set remote_max 0
-}
-puts $report [format "Spare flops on clk_core: %d, %d of them remote (not in the skew figures).\n" \
-  $spare_count [llength $remote_pins]]
+puts $report [format "Spare flops on the clk_core tree: %d (plan: none).\n" [llength $spare_on_tree]]
 target "clk_core insertion, port to flops and SRAMs" "at most 595 ps" \
   [format "%.1f ps" [dict get $overall max]] [expr {[dict get $overall max] <= 595}]
-target "clk_core insertion, remote spare flops" "at most 595 ps" \
-  [format "%.1f ps (%d flops)" $remote_max [llength $remote_pins]] [expr {$remote_max <= 595}]
+target "spare flops off every clock tree" "none on a tree" \
+  "[llength $spare_on_tree] on clk_core" [expr {[llength $spare_on_tree] == 0}]
 target "clk_core skew, overall" "at most 100 ps" \
   [format "%.1f ps" [dict get $overall skew]] [expr {[dict get $overall skew] <= 100}]
 if {[llength $partitions] != 4} {
@@ -272,8 +261,6 @@ foreach place [concat top $partitions] {
 }
 incr total [llength $cfg_pins]
 puts $report [format "%-12s %6d of %6d" "clk_cfg" 0 [llength $cfg_pins]]
-incr total [llength $remote_pins]
-puts $report [format "%-12s %6d of %6d" "remote spare" 0 [llength $remote_pins]]
 set share [expr {100.0 * $gated / $total}]
 puts $report [format "%-12s %6d of %6d (%.1f%%)" all $gated $total $share]
 target "clk_core flops behind a regional gate" "at least 70%" \

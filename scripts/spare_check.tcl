@@ -1,10 +1,8 @@
-# Spare cell clusters of one level: contents, ties, clocks and reach
+# Spare cell clusters of one level: contents, ties and reach
 
-# Spare kinds, and the cells that a clock passes on its way from a port
+# Spare kinds
 set spare_kinds {NAND2 NOR2 AOI21 OAI21 AOI22 OAI22 INV AO22 XOR2 AO32 SDFH}
 set spare_flop_kinds {SDFH}
-set clock_buffer_pattern {^(BUF|INV|HB[0-9]|CKBUF|CKINV)}
-set clock_gate_pattern {^ICG}
 
 proc kind_of_master {master} {
   set found ""
@@ -49,98 +47,6 @@ proc signal_inputs {inst} {
     }
   }
   return $inputs
-}
-
-# A port is a clock input when the cells it drives through buffers and
-# inverters include a clock pin of a cell other than a spare.
-proc clock_port {bterm} {
-  set name [$bterm getName]
-  if {[info exists ::clock_ports($name)]} {
-    return $::clock_ports($name)
-  }
-  set found 0
-  set queue [list [$bterm getNet]]
-  set seen [dict create]
-  while {!$found && [llength $queue] > 0} {
-    set queue [lassign $queue net]
-    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[string match spare* [$inst getName]]} {
-        continue
-      }
-      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
-        set found 1
-        break
-      }
-      if {[regexp $::clock_buffer_pattern [[$inst getMaster] getName]]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal]} {
-            lappend queue [$output getNet]
-          }
-        }
-      }
-    }
-  }
-  set ::clock_ports($name) $found
-  return $found
-}
-
-# Clock port that a net is traced back to through buffers, inverters and
-# clock gates, or "" where the trace stops elsewhere
-proc clock_source {net} {
-  set path {}
-  set source ""
-  while {$net ne "NULL"} {
-    set name [$net getName]
-    if {[info exists ::clock_nets($name)]} {
-      set source $::clock_nets($name)
-      break
-    }
-    if {$name in $path} {
-      break
-    }
-    lappend path $name
-    set driver [net_driver $net]
-    if {$driver eq ""} {
-      break
-    }
-    if {[string match *dbBTerm* $driver]} {
-      if {[$driver getIoType] eq "INPUT" && [clock_port $driver]} {
-        set source [$driver getName]
-      }
-      break
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    set inputs [signal_inputs $inst]
-    if {[regexp $::clock_buffer_pattern $master] && [llength $inputs] == 1} {
-      set next [lindex $inputs 0]
-    } elseif {[regexp $::clock_gate_pattern $master]} {
-      set next ""
-      foreach iterm $inputs {
-        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
-          set next $iterm
-        }
-      }
-      if {$next eq ""} {
-        break
-      }
-    } else {
-      break
-    }
-    set net [$next getNet]
-  }
-  foreach name $path {
-    set ::clock_nets($name) $source
-  }
-  return $source
 }
 
 # Greatest distance from the cells to their nearest spare, with cells and
@@ -230,8 +136,6 @@ proc farthest_cell {cells spares size limit} {
 }
 
 proc spare_check {block level cells_text reach_text out_path source {used_names {}}} {
-  array unset ::clock_nets
-  array unset ::clock_ports
   set ::spare_dbu [$block getDbUnitsPerMicron]
   set db [ord::get_db]
   set faults [dict create]
@@ -377,7 +281,7 @@ proc spare_check {block level cells_text reach_text out_path source {used_names 
           "$name is [$master getName], not [lindex [dict get $expected $kind] 0]"
       }
       set flop [expr {$kind in $::spare_flop_kinds}]
-      if {!$flop && ![$inst isDoNotTouch]} {
+      if {![$inst isDoNotTouch]} {
         dict lappend faults "gates or ties not dont_touch" $name
       }
 
@@ -412,21 +316,11 @@ proc spare_check {block level cells_text reach_text out_path source {used_names 
         continue
       }
 
-      # Tied inputs, and the clock of a flop
+      # Tied inputs, the clock pin of a flop included: an unused spare is a
+      # sink of no clock tree
       foreach iterm [signal_inputs $inst] {
         set pin $name/[[$iterm getMTerm] getName]
         set net [$iterm getNet]
-        if {$flop && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-          if {$net eq "NULL"} {
-            dict lappend faults "flop clocks not on a clock net" "$pin is unconnected"
-          } elseif {[clock_source $net] eq ""} {
-            dict lappend faults "flop clocks not on a clock net" \
-              "$pin is on [$net getName], which traces to no clock port"
-          } else {
-            lappend clock_names [$net getName]
-          }
-          continue
-        }
         set driver [expr {$net eq "NULL" ? "" : [net_driver $net]}]
         if {$driver eq "" || [string match *dbBTerm* $driver]
             || ![regexp "^spare${index}_tie\\d+\$" [[$driver getInst] getName]]

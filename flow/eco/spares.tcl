@@ -145,11 +145,22 @@ foreach candidate [nearest_spares $flop_setting(kind) $anchor_point] {
 if {$flop eq "" || [distance [center $flop] $anchor_point] > [ord::microns_to_dbu $reach_um]} {
   # None on the anchor's tree within reach: the nearest moves onto the
   # anchor's leaf.
+  # From release 3.0 every spare flop's clock pin is on a tie net, which is
+  # dont_touch like the flop, so both flags are lifted for the move.
   set flop $nearest
   set clock_pin [$flop findITerm CLK]
-  mark_changed [$clock_pin getNet]
-  $clock_pin disconnect
+  set old_clock [$clock_pin getNet]
+  set flop_keep [$flop isDoNotTouch]
+  $flop setDoNotTouch 0
+  if {$old_clock ne "NULL"} {
+    mark_changed $old_clock
+    set old_keep [$old_clock isDoNotTouch]
+    $old_clock setDoNotTouch 0
+    $clock_pin disconnect
+    $old_clock setDoNotTouch $old_keep
+  }
   $clock_pin connect [[$anchor findITerm CLK] getNet]
+  $flop setDoNotTouch $flop_keep
   mark_changed [[$anchor findITerm CLK] getNet]
   set moved_clock [[$anchor findITerm CLK] getNet]
   puts "ECO: [$flop getName] moves its clock pin to [$moved_clock getName]"
@@ -285,16 +296,19 @@ foreach {name pin net} $eco_moves {
   join_pin [find_inst $name] $pin $net
 }
 
-# Scan: the flop goes into its anchor's chain ahead of the next flop.
-array set scan $eco_scan
-join_pin $flop SI $scan(SI)
-join_pin $flop SE $scan(SE)
-set next [find_inst $scan(next)]
-set output [[$flop findITerm QN] getNet]
-set next_in [$next findITerm SI]
-mark_changed [$next_in getNet]
-$next_in disconnect
-$next_in connect $output
+# Scan: the flop goes into its anchor's chain ahead of the next flop. A
+# mapping without eco_scan leaves the flop off the chains.
+if {[info exists eco_scan]} {
+  array set scan $eco_scan
+  join_pin $flop SI $scan(SI)
+  join_pin $flop SE $scan(SE)
+  set next [find_inst $scan(next)]
+  set output [[$flop findITerm QN] getNet]
+  set next_in [$next findITerm SI]
+  mark_changed [$next_in getNet]
+  $next_in disconnect
+  $next_in connect $output
+}
 
 # Nets left with no pins go, and no spare input is left open.
 dict for {name net} $changed_nets {

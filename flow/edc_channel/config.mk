@@ -28,14 +28,16 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* \
   DFFHQx4_* DFFLQx4_* DHLx* DLLx*
 
 # Floorplan
-# The die is fixed at the size that 54% utilization and an aspect ratio of
-# 1:3 first gave. Sized afresh from each netlist, its height moved the north
-# pins off the top's M6 tracks, and the top's vias onto them then touched
-# the partition's obstruction. The south edge is cut into 33 equal slices,
-# one per PHY pin and one in the middle for rck, EDC and retry pins, and the
-# M5 straps run on the slice boundaries.
-export DIE_AREA = 0 0 152.331 52.105
-export CORE_AREA = 1.026 1.08 151.308 51.03
+# The width of 2.0 is set by the south pins: 33 equal slices, one per PHY
+# pin and one in the middle for rck, EDC and retry pins, with the M5 straps
+# on the slice boundaries. The height gives 54% starting utilization to the
+# 3.0 netlist (3,762.8 um2 in its first synthesis, run B1):
+# 3,762.8 / 0.54 / 150.282 = 46.37 um, or 172 rows (46.44 um, 53.9%).
+# The die's height differs from 2.0's 52.105 um by 18 times 0.192 um, the
+# common pitch of the top's M4 and M6 tracks, so that the north pins meet
+# those tracks as 2.0's do (a height sized afresh moved them off, run K9).
+export DIE_AREA = 0 0 152.331 48.649
+export CORE_AREA = 1.026 1.08 151.308 47.52
 export IO_CONSTRAINTS = $(FLOW_DIR)/edc_channel/pins.tcl
 export PDN_TCL = $(FLOW_DIR)/edc_channel/pdn.tcl
 export MIN_ROUTING_LAYER = M2
@@ -80,8 +82,6 @@ export SPARE_PITCH = 17
 export SPARE_REACH = 22
 export SPARE_TIE = TIELOx1_ASAP7_75t_L
 export SPARE_TIE_LOAD = 12
-export SPARE_CLOCK_ROOTS = rck clk_core
-export SPARE_REGIONAL_GATES = u_core_gate.u_icg
 
 # Clock tree
 # Timing is repaired after the SDC is read again on the built tree, at both

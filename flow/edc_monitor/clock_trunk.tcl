@@ -85,29 +85,13 @@ set tap_input [delay_chain clk_trunk_tap_delay $late [dict get $branch_delays ta
 set tap [trunk_buffer clk_trunk_tap $trunk_master $tap_input [expr {$hub_x + 2.5}] $hub_y]
 set tree_nets [list [$tap getName]]
 
-# Spare flops with no register near them (flow/spare_cells.tcl marks them)
-# get a branch of their own, so that they do not stretch the tap's tree
-# across the die. With SPARE_BRANCH_SOURCE = root the branch hangs on the
-# port's net ahead of the hub: on the chain's last cell, as in 2.0, it
-# slowed every register of the top by about 11 ps.
-set spare_source $late
-if {[info exists ::env(SPARE_BRANCH_SOURCE)] && $::env(SPARE_BRANCH_SOURCE) eq "root"} {
-  set spare_source $root
-}
-set spare_branch [trunk_buffer clk_trunk_spare $trunk_master $spare_source [expr {$hub_x + 2.5}] \
-  [expr {$hub_y + 0.54}] PLACED]
-set remote_spares 0
 foreach iterm $sinks {
   set inst [$iterm getInst]
   if {[$inst getName] eq "clk_trunk_hub"} {
     continue
   }
   $iterm disconnect
-  set mark [odb::dbStringProperty_find $inst spare_clock]
-  if {$mark ne "NULL" && [$mark getValue] eq "remote"} {
-    $iterm connect $spare_branch
-    incr remote_spares
-  } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
     set count [expr {[dict exists $branch_delays [$inst getName]] \
       ? [dict get $branch_delays [$inst getName]] : 0}]
     $iterm connect [delay_chain clk_trunk_gate[llength $tree_nets]_delay $late $count \
@@ -125,9 +109,5 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
-if {$remote_spares > 0} {
-  lappend tree_nets [$spare_branch getName]
-}
 set ::env(CTS_ARGS) [list -buf_list $::env(CTS_BUF_LIST) -clk_nets $tree_nets]
-utl::info FLW 948 "$remote_spares remote spare flops on [$spare_branch getName]."
 utl::info FLW 943 "clk_core trunk built: hub at ($hub_x, $hub_y) um, $::env(CLOCK_DELAY_CELLS) delay cells, trees on [join $tree_nets {, }]."

@@ -32,15 +32,21 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* \
   DFFHQx4_* DFFLQx4_* DHLx* DLLx*
 
 # Floorplan
-# The die was sized at 52% with the partitions and SRAMs counted as cells,
-# and is held at that outline from release 2.0 on: sized afresh from the
-# 2.0 netlist it came out 0.06 um narrower and 0.01 um lower, which moved
-# every pin. Macros, their keep-outs and the pins are placed by script.
-export DIE_AREA = 0 0 671.15 114.417
-export CORE_AREA = 1.026 1.08 670.14 113.4
+# The width of 2.0, set by the row of partitions and its channels. The
+# height gives 52% with the partitions and SRAMs counted as placed area:
+# (4 x 7,410.9 + 7,350) um2 / 0.52 / 669.114 um = 106.32 um, or 394 rows
+# (106.38 um, 52.0%), with the top's cells and SRAMs as in 2.1 (7,357 um2).
+# The die edge stands 1.017 um above the core, as in 2.0. Macros, their
+# keep-outs and the pins are placed by script.
+export DIE_AREA = 0 0 671.15 108.477
+export CORE_AREA = 1.026 1.08 670.14 107.46
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/edc_monitor/floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/edc_monitor/pins.tcl
 export PDN_TCL = $(FLOW_DIR)/edc_monitor/pdn.tcl
+# The M6 pairs start 0.104 um above the partitions' north edge, as in 2.0,
+# so that they clear the north pins' M6 access: the edge moved down by
+# 3.456 um, and the pairs by 3.456 um less one 5.4 um pitch (0.513 + 1.944).
+export PDN_M6_OFFSET = 2.457
 # The grid is built again with the rail ends beside the SRAMs fed, since
 # the worst drop sat on clock buffers in those one-sided rails (tools/).
 export POST_PDN_TCL = $(PROJECT_DIR)/tools/pdn_rail_ends.tcl
@@ -73,8 +79,9 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/scan_enable_check.tcl
 
 # Spare cells
 # As in the partition (flow/spare_cells.tcl, "Spare cells" in the physical
-# plan), on clk_core alone. The top's logic leans on AO32 for its register
-# enables and read selects, so its clusters add two of them.
+# plan), flops with their clock pins tied like every other input. The top's
+# logic leans on AO32 for its register enables and read selects, so its
+# clusters add two of them.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spare_cells.tcl
 export SPARE_CELLS = NAND2x1_ASAP7_75t_R 4 NOR2x1_ASAP7_75t_R 4 AOI21x1_ASAP7_75t_R 2 \
   OAI21x1_ASAP7_75t_R 2 AOI22x1_ASAP7_75t_R 2 OAI22x1_ASAP7_75t_R 2 INVx1_ASAP7_75t_R 4 \
@@ -83,14 +90,6 @@ export SPARE_PITCH = 17
 export SPARE_REACH = 22
 export SPARE_TIE = TIELOx1_ASAP7_75t_L
 export SPARE_TIE_LOAD = 12
-export SPARE_CLOCK_ROOTS = clk_core
-export SPARE_REGIONAL_GATES = u_clock_control.u_hist_gate.u_icg
-# A cluster with no register within the grid's 17 um (in the PHY strip, the
-# SRAM band's empty rows) keeps its flops off the registers' trees: the
-# trunk gives them a branch of their own (flow/edc_monitor/clock_trunk.tcl).
-# On the tap's tree they took the top's insertion from 332 to 436 ps in
-# the first 2.0 run.
-export SPARE_REMOTE_DISTANCE = 17
 
 # Clock tree
 # The trunk, the gates at the hub and the delay chain are built by script,
@@ -100,7 +99,12 @@ export SPARE_REMOTE_DISTANCE = 17
 export PRE_CTS_TCL = $(FLOW_DIR)/edc_monitor/clock_trunk.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
-export CLOCK_DELAY_CELLS = 6
+# In 2.0 the top's registers arrived about 18 ps after the partitions'.
+# The 3.0 partition is 3.5 um lower, so its clk_core registers arrive about
+# 10 ps earlier, and without the spare branch on the chain's last cell the
+# top's arrive about 11 ps earlier. One BUFx2 less (about 19 ps) leaves the
+# top a few ps ahead, as in the derivative (run C8).
+export CLOCK_DELAY_CELLS = 5
 export CLOCK_BRANCH_DELAY_CELLS = tap 2 u_clock_control.u_cfg_gate.u_icg 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/edc_monitor/cts_post.tcl

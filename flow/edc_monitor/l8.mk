@@ -24,13 +24,10 @@ export CORE_AREA = 1.026 1.08 670.14 103.95
 export PDN_M6_OFFSET = 0.729
 
 # Clock tree
-# The remote spare flops' branch hangs on the clk_core port's net, so that
-# it loads no cell that also drives registers. That takes about 11 ps off
-# the top's registers, and the derivative's partition has 15 ps less
-# insertion than 2.0's (156.0 against 170.9 ps mean at clk_core, slow
-# corner), so the top arrives about 22 ps after the partitions' registers
-# with 2.0's chain. One BUFx2 less in the chain (about 19 ps) evens that.
-export SPARE_BRANCH_SOURCE = root
+# The derivative's partition has 15 ps less insertion than 2.0's (156.0
+# against 170.9 ps mean at clk_core, slow corner), so release 2.2's top
+# arrived about 22 ps after the partitions' registers with 2.0's chain.
+# One BUFx2 less in the chain (about 19 ps) evened that.
 export CLOCK_DELAY_CELLS = 5
 
 # Floorplan, partition band

@@ -102,6 +102,26 @@ run_case input_untied {^FAIL: spare inputs not tied in their own cluster \(1\)$}
   puts "spare-check-test: input_untied disconnects [$inst getName]/[[$iterm getMTerm] getName]"
 }
 
+# A spare flop's clock pin on the clock net of a register
+run_case flop_clocked {^FAIL: spare inputs not tied in their own cluster \(1\)$} {
+  set flop_kind [lindex $spare_flop_kinds 0]
+  set inst [lindex [spare_instances "^spare\\d{3}_${flop_kind}_0\$"] 0]
+  set clock_net "NULL"
+  foreach candidate [$block getInsts] {
+    set pin [$candidate findITerm CLK]
+    if {$pin ne "NULL" && ![string match spare* [$candidate getName]] && [$pin getNet] ne "NULL"} {
+      set clock_net [$pin getNet]
+      break
+    }
+  }
+  release $inst
+  set iterm [$inst findITerm CLK]
+  $iterm disconnect
+  $iterm connect $clock_net
+  $inst setDoNotTouch 1
+  puts "spare-check-test: flop_clocked puts [$inst getName]/CLK on [$clock_net getName]"
+}
+
 # A cluster one gate short
 run_case gate_missing {^FAIL: cluster contents differ from SPARE_CELLS \(1\)$} {
   set inst [lindex [spare_instances "^spare\\d{3}_${gate_kind}_[expr {$gate_count - 1}]\$"] end]
@@ -133,7 +153,7 @@ run_case used_unknown {^FAIL: used spares not found \(1\)$} {} {spare999_NAND2_0
 run_case good_after_undo {^PASS$} {}
 
 if {$misses} {
-  puts "FAIL: $misses of 8 cases did not give the verdict they must"
+  puts "FAIL: $misses of 9 cases did not give the verdict they must"
   exit 1
 }
 puts "PASS"
