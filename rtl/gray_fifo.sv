@@ -70,9 +70,15 @@ module gray_fifo #(
         .gclk(entry_clk)
       );
 
+      // A register of its own per entry, so that the storage is not read
+      // as a memory with eight write clocks
+      logic [WIDTH-1:0] word;
+
       always_ff @(posedge entry_clk) begin
-        memory[entry] <= wr_data;
+        word <= wr_data;
       end
+
+      assign memory[entry] = word;
     end
   end else begin : g_plain
     always_ff @(posedge wr_clk) begin

@@ -113,7 +113,11 @@ reason = "training enable and sticky drop flags, each a level that stays put for
 # FIFO words
 [[crossing]]
 scheme = "qualified"
-from = ["u_hit_fifo.u_fifo.memory", "u_retry_control.u_miss_fifo.memory", "u_code_fifo.u_fifo.memory"]
+from = [
+  "u_hit_fifo.u_fifo.g_gated.g_entry[0].word", "u_hit_fifo.u_fifo.g_gated.g_entry[1].word", "u_hit_fifo.u_fifo.g_gated.g_entry[2].word", "u_hit_fifo.u_fifo.g_gated.g_entry[3].word", "u_hit_fifo.u_fifo.g_gated.g_entry[4].word", "u_hit_fifo.u_fifo.g_gated.g_entry[5].word", "u_hit_fifo.u_fifo.g_gated.g_entry[6].word", "u_hit_fifo.u_fifo.g_gated.g_entry[7].word",
+  "u_retry_control.u_miss_fifo.memory",
+  "u_code_fifo.u_fifo.memory",
+]
 reason = "FIFO entries are read only at slots that the synchronized write pointer shows as written"
 
 # Configuration taken on a synchronized enable
