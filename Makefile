@@ -58,8 +58,8 @@ FORCE:
 
 # One level of the layout:
 # $(call level,NAME,BLACKBOXES,VIEWS_OF_BLOCKS,SLOW_LIBS_OF_BLOCKS,LEFS_OF_BLOCKS,
-#   LIBS_OF_BLOCKS_BY_CORNER)
-# In the last, {corner} stands for slow or fast.
+#   LIBS_OF_BLOCKS_BY_CORNER,GDS_OF_BLOCKS)
+# In LIBS_OF_BLOCKS_BY_CORNER, {corner} stands for slow or fast.
 define level
 $(1)_DIR := $(BUILD)/$(1)
 $(1)_RESULTS := $(BUILD)/$(1)/results/asap7/$(1)/base
@@ -124,9 +124,9 @@ $$($(1)_DIR)/stamps/route: $$($(1)_RESULTS)/5_1_grt.odb FORCE
 $$($(1)_RESULTS)/5_route.odb: $$($(1)_DIR)/stamps/route
 	$$($(1)_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Final database, DEF and GDS
-$$($(1)_DIR)/stamps/finish: $$($(1)_RESULTS)/5_route.odb FORCE
-	@$(STAMP) $$@ $$($(1)_RESULTS)/5_route.odb $$($(1)_ROUTE_INPUTS)
+# Final database, DEF and GDS, which merges the GDS of the blocks
+$$($(1)_DIR)/stamps/finish: $$($(1)_RESULTS)/5_route.odb $(7) FORCE
+	@$(STAMP) $$@ $$($(1)_RESULTS)/5_route.odb $$($(1)_ROUTE_INPUTS) $(7)
 $$($(1)_RESULTS)/6_final.gds: $$($(1)_DIR)/stamps/finish
 	$$($(1)_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
@@ -209,7 +209,7 @@ CHANNEL_VIEWS := $(CHANNEL_ABSTRACT)/edc_channel.lef $(CHANNEL_ABSTRACT)/edc_cha
 $(eval $(call level,edc_channel,,))
 $(eval $(call level,edc_monitor,edc_channel,$(CHANNEL_VIEWS),\
   $(CHANNEL_ABSTRACT)/edc_channel_slow.lib,$(CHANNEL_ABSTRACT)/edc_channel.lef,\
-  $(CHANNEL_ABSTRACT)/edc_channel_{corner}.lib))
+  $(CHANNEL_ABSTRACT)/edc_channel_{corner}.lib,$(BUILD)/edc_channel/final.gds))
 
 $(BUILD)/edc_channel/stamps/abstract: $(BUILD)/edc_channel/timing_final.rpt FORCE
 	@$(STAMP) $@ $(edc_channel_RESULTS)/6_final.odb $(BUILD)/edc_channel/spef/edc_channel_slow.spef \
