@@ -4,6 +4,7 @@
 
 # The kit's cell models carry zero delays, so a netlist runs without specify
 # blocks and timing checks. A run ended by the time limit exits with 124.
+# SIM_ACTIVITY and its companions (activity.sh) also write a SAIF file.
 set -u
 
 netlist=0
@@ -36,4 +37,10 @@ for define in ${EDC_DEFINES:-}; do
 done
 
 command -v "$simulator" > /dev/null || { echo "simulator $simulator not found" >&2; exit 127; }
-exec timeout --kill-after=30 "$limit" "$simulator" "${options[@]}" "$@"
+source "$(dirname "$0")/activity.sh"
+if [ -z "$activity_status" ]; then
+  exec timeout --kill-after=30 "$limit" "$simulator" "${options[@]}" "${activity_options[@]}" "$@"
+fi
+status=0
+timeout --kill-after=30 "$limit" "$simulator" "${options[@]}" "${activity_options[@]}" "$@" || status=$?
+activity_exit $status

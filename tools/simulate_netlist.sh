@@ -4,7 +4,10 @@
 # START (x, ones or random:N) sets the power-up state of the kit flops,
 # which are primitives in the cell models. Registers written as RTL (the
 # partition at the synth level) and the SRAM models start at X in every case.
+# SIM_ACTIVITY and its companions (activity.sh) also write a SAIF file.
 set -euo pipefail
+
+source "$(dirname "$0")/activity.sh"
 
 file_list=$1
 top=$2
@@ -29,4 +32,9 @@ case $start in
   *) echo "simulate_netlist.sh: unknown start $start" >&2; exit 2 ;;
 esac
 
-exec poppy "${args[@]}" "$@" > "$log" 2>&1
+if [ -z "$activity_status" ]; then
+  exec poppy "${args[@]}" "${activity_options[@]}" "$@" > "$log" 2>&1
+fi
+status=0
+poppy "${args[@]}" "${activity_options[@]}" "$@" > "$log" 2>&1 || status=$?
+activity_exit $status
