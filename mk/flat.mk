@@ -9,13 +9,18 @@ FLAT_TOP_NETLIST := $(TOP_RESULTS)/6_final.v
 FLAT_PARTITION_NETLIST := $(FLAT_LAYOUT)/edc_channel/results/asap7/edc_channel/base/6_final.v
 FLAT_LEVEL_REPORTS := $(FLAT_LAYOUT)/edc_channel/timing_final.rpt $(TOP_LAYOUT)/timing_final.rpt
 
+# ASAP7 has one set of extraction rules, so the typical corner reads the slow
+# corner's SPEF, as the typical views do.
+# The corner may be a shell variable of the recipe, so the choice is the shell's.
+flat_spef = $$(test "$(1)" = typical && echo slow || echo "$(1)")
+
 # One session, one mode and corner: $(call flat_session,MODE,CORNER,NAME,SETTINGS)
 # SETTINGS may replace any input, as the bad-input tests do.
 flat_session = MODE=$(1) CORNER_NAME=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
   TOP_NETLIST=$(FLAT_TOP_NETLIST) \
-  TOP_SPEF=$(TOP_LAYOUT)/spef/edc_monitor_$(2).spef \
+  TOP_SPEF=$(TOP_LAYOUT)/spef/edc_monitor_$(call flat_spef,$(2)).spef \
   PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
-  PARTITION_SPEF=$(FLAT_LAYOUT)/edc_channel/spef/edc_channel_$(2).spef \
+  PARTITION_SPEF=$(FLAT_LAYOUT)/edc_channel/spef/edc_channel_$(call flat_spef,$(2)).spef \
   SDC=constraints/edc_monitor_$(1).sdc PARTITION_SDC=constraints/edc_monitor_flat_partitions.sdc \
   OUT=$(FLAT_DIR)/$(3).rpt TABLE=$(FLAT_DIR)/$(3).tsv $(4) \
   $(call pnr_script,scripts/flat_timing.tcl) > $(FLAT_DIR)/$(3).log 2>&1
@@ -23,7 +28,7 @@ flat_session = MODE=$(1) CORNER_NAME=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
 # The partition alone, for the paths inside it: $(call flat_alone_session,MODE,CORNER)
 flat_alone_session = MODE=$(1) CORNER_NAME=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
   PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
-  PARTITION_SPEF=$(FLAT_LAYOUT)/edc_channel/spef/edc_channel_$(2).spef \
+  PARTITION_SPEF=$(FLAT_LAYOUT)/edc_channel/spef/edc_channel_$(call flat_spef,$(2)).spef \
   SDC=constraints/edc_channel_$(1).sdc \
   OUT=$(FLAT_DIR)/alone_$(1)_$(2).rpt TABLE=$(FLAT_DIR)/alone_$(1)_$(2).tsv \
   $(call pnr_script,scripts/flat_alone.tcl) > $(FLAT_DIR)/alone_$(1)_$(2).log 2>&1
@@ -34,8 +39,10 @@ flat-timing flat-timing-test: THREADS = 4
 # Every session runs, so that the summary is whole, and any failure fails
 # the target at the end. Each report gives its session's time and memory.
 # The partition's own sessions time the paths inside it alone, the baseline
-# for its copies in the flat run.
-FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
+# for its copies in the flat run. The typical sessions have no bar: their
+# slack and latency are recorded, and only their inputs and constraints can
+# fail them.
+FLAT_SESSIONS := func_slow func_typical func_fast shift_slow shift_typical shift_fast
 flat-timing:
 	mkdir -p $(FLAT_DIR)
 	status=0; \
@@ -74,10 +81,15 @@ flat-timing-test:
 	  > $(FLAT_TEST)/no_latency.sdc
 	sed -f tests/cases/flat_latency_off.sed constraints/edc_monitor_func.sdc \
 	  > $(FLAT_TEST)/latency_off.sdc
+	sed -f tests/cases/flat_unmatched_object.sed constraints/edc_monitor_func.sdc \
+	  > $(FLAT_TEST)/unmatched_object.sdc
 	sed -f tests/cases/flat_unknown_cell.sed $(FLAT_TOP_NETLIST) > $(FLAT_TEST)/unknown_cell.v
+	sed -f tests/cases/flat_spare_untied.sed $(FLAT_TOP_NETLIST) > $(FLAT_TEST)/spare_untied.v
 	awk -f tests/cases/flat_heavy_net.awk $(FLAT_CASE_SPEF) > $(FLAT_TEST)/heavy_net.spef
 	awk -f tests/cases/flat_dropped_net.awk $(FLAT_CASE_SPEF) > $(FLAT_TEST)/dropped_net.spef
-	for copy in tight_clock.sdc unconstrained.sdc no_latency.sdc latency_off.sdc unknown_cell.v; do \
+	awk -f tests/cases/flat_sram_net.awk $(TOP_LAYOUT)/spef/edc_monitor_slow.spef > $(FLAT_TEST)/sram_net.spef
+	for copy in tight_clock.sdc unconstrained.sdc no_latency.sdc latency_off.sdc unmatched_object.sdc \
+	  unknown_cell.v spare_untied.v; do \
 	  ! cmp -s $(FLAT_TEST)/$$copy constraints/edc_monitor_func.sdc \
 	    && ! cmp -s $(FLAT_TEST)/$$copy $(FLAT_TOP_NETLIST) \
 	    && test -s $(FLAT_TEST)/$$copy || { echo "$$copy: no change made"; exit 1; }; \
@@ -99,7 +111,13 @@ flat-timing-test:
 	  SDC=$(FLAT_TEST)/latency_off.sdc); \
 	$(call flat_bad_input,unknown_cell,1 cells without a timing model,\
 	  TOP_NETLIST=$(FLAT_TEST)/unknown_cell.v); \
+	$(call flat_bad_input,spare_untied,1 constraint gaps.*unclocked register/latch pins: spare000_SDFH_0/CLK,\
+	  TOP_NETLIST=$(FLAT_TEST)/spare_untied.v); \
 	$(call flat_bad_input,missing_spef,SPEF of u_channel3 cannot be read,\
 	  INSTANCE_SPEFS="u_channel3 $(FLAT_TEST)/absent.spef"); \
+	$(call flat_bad_input,unmatched_object,warnings while the constraints were read: 1,\
+	  SDC=$(FLAT_TEST)/unmatched_object.sdc); \
+	$(call flat_bad_input,sram_net,parasitics missing at g_bank.*u_macro/rd_out,\
+	  TOP_SPEF=$(FLAT_TEST)/sram_net.spef); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

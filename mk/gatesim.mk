@@ -25,12 +25,28 @@ gate-sim-test:
 
 # Activity of the workload run on the routed netlist, for the power analysis
 # The window holds training with all four devices sending at full rate. The
-# dump of every cell's pins slows the run to about 30 minutes, so make
-# signoff leaves this target out and the own power check then runs on its
-# default activity. The release is written beside the dump, and the power
-# check refuses the dump of another release.
+# dump of every cell's pins slows the run past an hour, so make signoff
+# leaves this target out, and the own power check takes the nets' activity
+# of the same window from the simulator instead (mk/power.mk).
 gate-sim-vcd:
 	scripts/gate_sim final $(TOP_RESULTS)/6_final.v --source $(TOP_SOURCE) --tests workload \
 	  --vcd workload --vcd-window 540:840 --out $(GLS_DIR)/vcd
 	mv $(GLS_DIR)/vcd/workload.vcd $(GLS_DIR)/workload.vcd
 	echo $(TOP_RELEASE) > $(GLS_DIR)/workload.release
+
+# Workload activity of the partition's routed netlist, for the power check
+# and the spare cost
+# The partition is tested where it stands in the top's bench, with ECO 2's
+# bench patches, as in its sign-off, so the top runs as RTL around four
+# copies of the netlist and the file holds the nets of u_channel0 over the
+# window of the top's dump. The whole run must pass first. At eight lanes the training windows are half
+# as long, and training ends at 698 ns, so the window ends at 690 ns there.
+WORKLOAD_WINDOW := $(if $(LANE_SUFFIX),540:690,540:840)
+CHANNEL_WORKLOAD_ACTIVITY := $(GLS_DIR)/activity/edc_channel.saif
+$(CHANNEL_WORKLOAD_ACTIVITY): $(edc_channel_RESULTS)/6_final.v $(TOP_SOURCE)/rtl/edc_pkg.sv \
+  scripts/workload_activity tools/simulate_netlist.sh mk/gatesim.mk
+	scripts/workload_activity edc_channel --partition $(edc_channel_RESULTS)/6_final.v \
+	  --source $(TOP_SOURCE) --window $(WORKLOAD_WINDOW) --out $@
+
+.PHONY: gate-sim-activity
+gate-sim-activity: $(CHANNEL_WORKLOAD_ACTIVITY)

@@ -1,25 +1,53 @@
 # Power and static IR drop of the partition and of the top, from
 # their routed layouts
-# These targets read the layouts as they stand in $(BUILD) and build none:
-# run make final-edc_channel and $(TOP_FINAL) first.
+# These targets read the layouts as they stand in $(BUILD) and build none
+# (run make final-edc_channel and $(TOP_FINAL) first). The activity files
+# are simulated here when they are missing or older than their inputs.
 
 POWER_BUILD := $(BUILD_ROOT)/pwr
 POWER_TEST := $(POWER_BUILD)/test
 POWER_CASES := tests/cases/power_bad_inputs.py
 
 # Activity
-# The top takes the workload's VCD from its final netlist once it exists.
-# The partition has no workload dump of its own, so it always runs on the
-# script's default activity. A dump that make gate-sim-vcd wrote for the
-# other release is refused, since it would annotate the wrong netlist.
-POWER_VCD ?= $(EDC_BUILD)/gls/workload.vcd
-POWER_VCD_SCOPE ?= edc_monitor_tb/dut
-POWER_VCD_RELEASE = $(if $(wildcard $(basename $(POWER_VCD)).release),$(strip $(file < $(basename $(POWER_VCD)).release)))
-power_activity = $(if $(and $(filter edc_monitor,$(1)),$(wildcard $(POWER_VCD))),\
-  ACTIVITY=$(POWER_VCD) ACTIVITY_SCOPE=$(POWER_VCD_SCOPE),ACTIVITY=default)
-power_vcd_check = $(if $(and $(wildcard $(POWER_VCD)),$(POWER_VCD_RELEASE)),\
-  test "$(POWER_VCD_RELEASE)" = "$(TOP_RELEASE)" || { echo "power-ir: $(POWER_VCD) is the workload \
-  of release $(POWER_VCD_RELEASE) and not of $(TOP_RELEASE) (make gate-sim-vcd writes it)"; exit 1; },true)
+# Each level runs in func on the testbench's workload and in shift on a scan
+# shift through every chain, both simulated on its routed netlist at zero
+# delay, and the files hold the activity of the level's nets. The
+# partition's workload file comes from make gate-sim-activity (mk/gatesim.mk).
+# The top's workload is the same run and window with the top's netlist
+# around the partitions' netlists.
+POWER_ACTIVITY_DIR := $(POWER_BUILD)/activity
+WORKLOAD_ACTIVITY_edc_channel := $(CHANNEL_WORKLOAD_ACTIVITY)
+WORKLOAD_ACTIVITY_edc_monitor := $(POWER_ACTIVITY_DIR)/workload_edc_monitor_$(TOP_RELEASE).saif
+WORKLOAD_SCOPE_edc_channel := edc_monitor_tb/dut/u_channel0
+WORKLOAD_SCOPE_edc_monitor := edc_monitor_tb/dut
+SHIFT_ACTIVITY_edc_channel := $(POWER_ACTIVITY_DIR)/shift_edc_channel.saif
+SHIFT_ACTIVITY_edc_monitor := $(POWER_ACTIVITY_DIR)/shift_edc_monitor_$(TOP_RELEASE).saif
+POWER_ACTIVITY_FILES := $(foreach level,edc_channel edc_monitor,$(WORKLOAD_ACTIVITY_$(level)) $(SHIFT_ACTIVITY_$(level)))
+
+$(WORKLOAD_ACTIVITY_edc_monitor): $(TOP_RESULTS)/6_final.v $(edc_channel_RESULTS)/6_final.v \
+  $(TOP_SOURCE)/rtl/edc_pkg.sv scripts/workload_activity tools/simulate_netlist.sh mk/gatesim.mk
+	scripts/workload_activity edc_monitor --top $(TOP_RESULTS)/6_final.v \
+	  --partition $(edc_channel_RESULTS)/6_final.v --source $(TOP_SOURCE) --window $(WORKLOAD_WINDOW) --out $@
+
+shift_activity = $(if $(LANE_SUFFIX),FLOW_SETTINGS=$(FLOW_CONFIG)) scripts/shift_activity
+$(SHIFT_ACTIVITY_edc_channel): $(edc_channel_RESULTS)/6_final.v constraints/edc_channel_shift.sdc \
+  scripts/shift_activity scripts/scan_shift tests/scan_shift_tb.sv tools/simulate.sh
+	$(shift_activity) edc_channel --channel-netlist $(edc_channel_RESULTS)/6_final.v \
+	  --sdc constraints/edc_channel_shift.sdc --out $@
+$(SHIFT_ACTIVITY_edc_monitor): $(TOP_RESULTS)/6_final.v $(edc_channel_RESULTS)/6_final.v \
+  $(TOP_SOURCE)/rtl/edc_pkg.sv constraints/edc_monitor_shift.sdc scripts/shift_activity \
+  scripts/scan_shift tests/scan_shift_tb.sv tools/simulate.sh
+	$(shift_activity) edc_monitor --channel-netlist $(edc_channel_RESULTS)/6_final.v \
+	  --top-netlist $(TOP_RESULTS)/6_final.v --source $(TOP_SOURCE) \
+	  --sdc constraints/edc_monitor_shift.sdc --out $@
+
+.PHONY: power-activity
+power-activity: $(POWER_ACTIVITY_FILES)
+
+# $(call power_activity,LEVEL,MODE)
+power_activity = POWER_MODE=$(2) $(if $(filter shift,$(2)),\
+  ACTIVITY=$(SHIFT_ACTIVITY_$(1)) ACTIVITY_SCOPE=scan_shift_tb/u_dut,\
+  ACTIVITY=$(WORKLOAD_ACTIVITY_$(1)) ACTIVITY_SCOPE=$(WORKLOAD_SCOPE_$(1)))
 
 # One analysis: $(call power_ir,LEVEL,OUT_DIR,SETTINGS)
 # The top takes each partition's power from the partition's own run under
@@ -36,22 +64,31 @@ power_ir = mkdir -p $(2) && python3 scripts/power_config.py $(call power_level_c
   BLOCK_FIGURES_DIR=$(POWER_BUILD) CHIP_GRID_PITCH= $(3) \
   $(call pnr_script,scripts/power_ir.tcl) > $(2)/power_ir.log 2>&1
 
+# Every run goes ahead whatever the one before gave, and the target fails at
+# the end on any failure. In shift, the top takes the partition's shift run.
+# $(call power_run,LEVEL,MODE,OUT_DIR)
+power_run = { $(call power_ir,$(1),$(3),$(call power_activity,$(1),$(2)) \
+    $(if $(filter shift,$(2)),BLOCK_FIGURES_DIR=$(POWER_BUILD)/shift)) \
+    && cat $(3)/power_ir.rpt; } || { status=1; tail -40 $(3)/power_ir.log; }
+
 .PHONY: power-ir power-ir-test
-power-ir:
-	@$(power_vcd_check)
-	@for level in edc_channel edc_monitor; do \
-	  rm -rf $(POWER_BUILD)/$$level; \
-	done
-	$(call power_ir,edc_channel,$(POWER_BUILD)/edc_channel,$(call power_activity,edc_channel)) \
-	  || (tail -40 $(POWER_BUILD)/edc_channel/power_ir.log; exit 1)
-	@cat $(POWER_BUILD)/edc_channel/power_ir.rpt
-	$(call power_ir,edc_monitor,$(POWER_BUILD)/edc_monitor,$(call power_activity,edc_monitor)) \
-	  || (tail -40 $(POWER_BUILD)/edc_monitor/power_ir.log; exit 1)
-	@cat $(POWER_BUILD)/edc_monitor/power_ir.rpt
+power-ir: $(POWER_ACTIVITY_FILES)
+	rm -rf $(POWER_BUILD)/edc_channel $(POWER_BUILD)/edc_monitor $(POWER_BUILD)/shift
+	@status=0; \
+	$(call power_run,edc_channel,func,$(POWER_BUILD)/edc_channel); \
+	$(call power_run,edc_monitor,func,$(POWER_BUILD)/edc_monitor); \
+	$(call power_run,edc_channel,shift,$(POWER_BUILD)/shift/edc_channel); \
+	$(call power_run,edc_monitor,shift,$(POWER_BUILD)/shift/edc_monitor); \
+	tclsh scripts/power_summary.tcl $(POWER_BUILD) > $(POWER_BUILD)/summary.rpt || status=1; \
+	cat $(POWER_BUILD)/summary.rpt; \
+	exit $$status
 
 # Failure cases
 # Each bad input must end in a failure with the message given, and the SRAM
-# floor must lift an SRAM whose view has no power to 1.5 mW and pass.
+# floor must lift an SRAM whose view has no power to 1.5 mW and pass. The
+# grid cases run on the default activity. Shift draws a tenth of the
+# functional power, so its drop case cuts the straps over 130 um, where the
+# functional case cuts 70 (that cut leaves 1.06% in shift).
 # $(call power_must_fail,NAME,LEVEL,SETTINGS,MESSAGE)
 power_must_fail = if $(call power_ir,$(2),$(POWER_TEST)/$(1),$(3)); then \
     echo "power-ir-test: $(1) passed, but must fail"; exit 1; \
@@ -69,6 +106,7 @@ power-ir-test: power-ir
 	rm -rf $(POWER_TEST)
 	mkdir -p $(POWER_TEST)
 	python3 $(POWER_CASES) cut-straps $(CHANNEL_DEF) $(POWER_TEST)/cut_straps.def --from-um 40 --to-um 110
+	python3 $(POWER_CASES) cut-straps $(CHANNEL_DEF) $(POWER_TEST)/cut_straps_wide.def --from-um 10 --to-um 140
 	python3 $(POWER_CASES) cut-rails $(CHANNEL_DEF) $(POWER_TEST)/cut_rails.def --from-um 20 --to-um 22
 	python3 $(POWER_CASES) drop-pin $(CHANNEL_DEF) $(POWER_TEST)/drop_pin.def
 	python3 $(POWER_CASES) strip-power $(SRAM_VIEW) $(POWER_TEST)/sram_without_power.lib
@@ -85,6 +123,13 @@ power-ir-test: power-ir
 	  || (tail -40 $(POWER_TEST)/sram_floor/power_ir.log; exit 1)
 	@grep -c "u_macro .* 1.500$$" $(POWER_TEST)/sram_floor/power_ir.rpt | grep -qx 8 \
 	  || (echo "power-ir-test: the floor did not count each SRAM at 1.5 mW"; exit 1)
+	@$(call power_must_fail,shift_cut_straps,edc_channel,$(call power_activity,edc_channel,shift) \
+	  DEF=$(POWER_TEST)/cut_straps_wide.def,VDD drop)
+	@$(call power_must_fail,shift_missing_activity,edc_channel,POWER_MODE=shift \
+	  ACTIVITY=$(POWER_TEST)/missing_shift.saif ACTIVITY_SCOPE=scan_shift_tb/u_dut,activity file .* cannot be read)
+	@$(call power_must_fail,shift_other_netlist,edc_monitor,$(call power_activity,edc_monitor,shift) \
+	  ACTIVITY=$(SHIFT_ACTIVITY_edc_channel) BLOCK_FIGURES_DIR=$(POWER_BUILD)/shift,activity file .* nets that the layout lacks)
+	@$(call power_must_fail,shift_block_in_func,edc_monitor,$(call power_activity,edc_monitor,shift),edc_channel's own run is not in mode shift)
 	@echo "power-ir-test: every bad input failed, and the floor lifted all 8 SRAMs to 1.5 mW"
 
 # Top drop from the chip grid's straps (estimate)
@@ -107,7 +152,7 @@ power-ir-grid: power-ir
 	@test -n "$(CHIP_GRID_PITCH)" || (echo "power-ir-grid: no CHIP_GRID_PITCH given"; exit 1)
 	@test -r "$(CHIP_GRID_DEF)" || (echo "power-ir-grid: layout $(CHIP_GRID_DEF) cannot be read"; exit 1)
 	rm -rf $(CHIP_GRID_OUT)
-	$(call power_ir,edc_monitor,$(CHIP_GRID_OUT),$(call power_activity,edc_monitor) \
+	$(call power_ir,edc_monitor,$(CHIP_GRID_OUT),$(call power_activity,edc_monitor,func) \
 	  DEF=$(CHIP_GRID_DEF) $(chip_grid_settings)) || (tail -40 $(CHIP_GRID_OUT)/power_ir.log; exit 1)
 	@cat $(CHIP_GRID_OUT)/power_ir.rpt
 	@test $$(grep -c "^V[DS][DS] .*; chip grid at" $(CHIP_GRID_OUT)/power_ir.rpt) = 2 \

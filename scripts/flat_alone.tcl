@@ -12,12 +12,11 @@ check_links
 read_spef $::env(PARTITION_SPEF)
 check_annotation
 
+# Gaps and warnings in the partition's own constraints are listed but do not
+# fail this session, which only gives the baseline.
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_constraints [list $::env(SDC)] 0
 set_propagated_clock [all_clocks]
-
-# Gaps in the partition's own constraints are listed but do not fail this
-# session, which only gives the baseline.
 check_constraints 0
 
 # Register to register only, since the port paths count against budgets

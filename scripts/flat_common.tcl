@@ -5,7 +5,10 @@
 set run(start) [clock milliseconds]
 set run(mode) $::env(MODE)
 set run(corner) $::env(CORNER_NAME)
-set run(process) [dict get {slow SS fast FF} $run(corner)]
+set run(process) [dict get {slow SS typical TT fast FF} $run(corner)]
+# The typical corner is recorded with no bar: its slack and latency figures
+# fail nothing, while its inputs and constraints are checked as at the others.
+set run(judged) [expr {$run(corner) ne "typical"}]
 set report [open $::env(OUT) w]
 set table [open $::env(TABLE) w]
 set failures {}
@@ -68,10 +71,45 @@ proc check_links {} {
   puts $report "\nLinked [llength $leaves] leaf cells"
 }
 
+# Constraints, read in the global scope
+# A warning raised while a file is read (an object that matches nothing, an
+# exception that does nothing) fails the session where binding is 1, as a
+# gap that check_setup lists does; check_setup does not see these. The
+# files' own messages go to the log.
+proc read_constraints {files binding} {
+  global report failures
+  set warnings {}
+  foreach file $files {
+    sta::redirect_string_begin
+    set status [catch {uplevel #0 [list read_sdc $file]} message]
+    set text [sta::redirect_string_end]
+    foreach line [split $text \n] {
+      if {[regexp {^\[WARNING [^]]+\] } $line]} {
+        lappend warnings "[file tail $file]: $line"
+      } elseif {[string trim $line] ne ""} {
+        puts $line
+      }
+    }
+    if {$status} {
+      stop "the SDC stops: $message"
+    }
+  }
+  puts $report "Constraints read: [llength $files] files, [llength $warnings] warnings while read"
+  foreach warning $warnings {
+    puts $report "  $warning"
+  }
+  if {[llength $warnings] > 0 && $binding} {
+    lappend failures "warnings while the constraints were read: [llength $warnings], first [lindex $warnings 0]"
+  }
+}
+
 # Every driver must have parasitics.
 # A driver whose net has no load (an adder's unused carry) is not routed and
 # has nothing to annotate, but the report still lists it, so such drivers
-# are counted apart.
+# are counted apart. A pin that the timer links to no net (a spare gate's
+# open output, or a pin of a cell that has only a Liberty view, such as an
+# SRAM or a partition read from its abstract) is one of them. A Liberty-only
+# cell's pin on a loaded net needs the net's parasitics like any other.
 proc check_annotation {} {
   global report
   sta::redirect_string_begin
@@ -104,10 +142,16 @@ proc check_annotation {} {
     }
   }
   set unloaded 0
+  set liberty_only 0
   set missing {}
+  foreach name [concat [dict get $listed unannotated] [dict get $listed partial]] {
+    set model [get_property [get_cells -of_objects [get_pins $name]] liberty_cell]
+    if {$model ni {"" NULL} && ![string match asap7sc7p5t_* [get_name [get_property $model library]]]} {
+      incr liberty_only
+    }
+  }
   foreach name [dict get $listed unannotated] {
     set net [get_nets -quiet -of_objects [get_pins $name]]
-    # An output left open (a spare gate's) has no net: the query gives NULL.
     if {$net in {"" NULL} || ([llength [get_pins -quiet -of_objects $net]] == 1
                               && [llength [get_ports -quiet -of_objects $net]] == 0)} {
       incr unloaded
@@ -117,10 +161,25 @@ proc check_annotation {} {
   }
   set partial [dict get $listed partial]
   puts $report "Parasitics: [llength $missing] unannotated and [llength $partial] partly\
-    annotated drivers; $unloaded drivers without a load"
+    annotated drivers; $unloaded drivers without a load; $liberty_only of the listed drivers\
+    on cells with only a Liberty view"
   if {[llength $missing] > 0 || [llength $partial] > 0} {
     stop "parasitics missing at [join [concat [lrange $missing 0 9] [lrange $partial 0 9]] { }]"
   }
+}
+
+# A pin whose net a tie cell drives, as a spare flop's clock pin is
+proc tied_pin {name} {
+  set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+  if {$net in {"" NULL}} {
+    return 0
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    if {[string match TIE* [get_property [get_property $driver instance] ref_name]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Constraint gaps, which fail the session where binding is 1
@@ -135,6 +194,7 @@ proc check_constraints {binding {expected {}}} {
   set text [sta::redirect_string_end]
   set category ""
   set unread {}
+  set tied {}
   set gaps {}
   foreach line [split $text \n] {
     if {[string trim $line] eq ""} {
@@ -152,6 +212,10 @@ proc check_constraints {binding {expected {}}} {
     }
     set name [string trim $line]
     set port [get_ports -quiet $name]
+    if {$category eq "unclocked register/latch pins" && [tied_pin $name]} {
+      lappend tied $name
+      continue
+    }
     if {$category eq "unconstrained endpoints" && [llength $port] == 1
         && [get_property $port direction] eq "input"
         && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} {
@@ -174,7 +238,7 @@ proc check_constraints {binding {expected {}}} {
   }
   set gaps $remaining
   puts $report "Constraint check: [llength $gaps] gaps; [llength $unread] unread inputs, not\
-    timed ([join $unread { }])"
+    timed ([join $unread { }]); [llength $tied] register clock pins tied (spare flops)"
   foreach gap $gaps {
     puts $report "  $gap"
   }
@@ -269,7 +333,7 @@ proc time_group {group searches} {
     }
     lassign [dict get $figures all] count wns tns violators path
     lappend worst_paths [list $group $delay $wns {*}$path]
-    if {$violators > 0} {
+    if {$violators > 0 && $run(judged)} {
       lappend failures "$group: $violators $check violators, worst [format %.1f $wns] ps"
     }
   }

@@ -11,11 +11,12 @@ proc read_lines {file} {
 
 # Session tables
 # Flat sessions are named MODE_CORNER, the partition's own alone_MODE_CORNER.
+# The typical corner has no bar and is only recorded.
 set groups {}
 set sessions {}
 foreach kind {flat alone} {
   foreach mode {func shift} {
-    foreach corner {slow fast} {
+    foreach corner {slow typical fast} {
       set session [expr {$kind eq "flat" ? "" : "alone_"}]${mode}_$corner
       lappend sessions $session
       set file $directory/$session.tsv
@@ -117,14 +118,15 @@ proc difference {flat alone} {
 
 puts "Flat timing of edc_monitor with its four partitions (ps)"
 puts "Each cell is WNS, TNS and the number of violating endpoints. Setup holds every late"
-puts "check (setup, recovery, clock gating, max delay), hold every early one."
+puts "check (setup, recovery, clock gating, max delay), hold every early one. The typical"
+puts "corner is recorded with no bar."
 foreach mode {func shift} {
   puts "\nMode $mode"
-  puts [format "%-28s %20s %20s %20s %20s" group "setup, slow" "setup, fast" "hold, slow" \
-    "hold, fast"]
+  puts [format "%-28s %20s %20s %20s %20s %20s %20s" group "setup, slow" "setup, typical" \
+    "setup, fast" "hold, slow" "hold, typical" "hold, fast"]
   foreach group $groups {
     set row [format "%-28s" $group]
-    foreach {check corner} {setup slow setup fast hold slow hold fast} {
+    foreach {check corner} {setup slow setup typical setup fast hold slow hold typical hold fast} {
       append row " " [cell $mode $corner $group all $check]
     }
     puts $row
@@ -132,14 +134,14 @@ foreach mode {func shift} {
 }
 
 puts "\nInside the partition: alone and the worst of the four copies flat, register to register"
-puts [format "%-8s %-6s %-10s %-6s %10s %10s %10s" mode corner clock check alone flat difference]
+puts [format "%-8s %-7s %-10s %-6s %10s %10s %10s" mode corner clock check alone flat difference]
 foreach mode {func shift} {
-  foreach corner {slow fast} {
+  foreach corner {slow typical fast} {
     foreach {clock flat_clock} {clk_core clk_core rck rck*} {
       foreach check {setup hold} {
         set alone [worst $mode $corner "alone edc_channel" $clock $check]
         set flat [worst $mode $corner "inside u_channel*" $flat_clock $check]
-        puts [format "%-8s %-6s %-10s %-6s %10s %10s %10s" $mode $corner $clock $check $alone \
+        puts [format "%-8s %-7s %-10s %-6s %10s %10s %10s" $mode $corner $clock $check $alone \
           $flat [difference $flat $alone]]
       }
     }
@@ -188,24 +190,24 @@ foreach comparison $comparisons {
 }
 
 puts "\nMean clock arrival that the top's port budgets count from, without derates"
-puts [format "%-8s %-6s %-10s %10s %10s %10s" mode corner clock "top alone" flat difference]
+puts [format "%-8s %-7s %-10s %10s %10s %10s" mode corner clock "top alone" flat difference]
 foreach key [lsort [array names reference]] {
   lassign [split $key ,] mode corner clock
   set alone -
   if {[info exists level(top,$corner,$clock,mean)]} {
     set alone $level(top,$corner,$clock,mean)
   }
-  puts [format "%-8s %-6s %-10s %10s %10s %10s" $mode $corner $clock $alone $reference($key) \
+  puts [format "%-8s %-7s %-10s %10s %10s %10s" $mode $corner $clock $alone $reference($key) \
     [difference $reference($key) $alone]]
 }
 
 puts "\nPHY port registers: mean rck arrival, midway between early and late, against the\
   SDC's virtual clock latency"
-puts [format "%-8s %-6s %-12s %10s %10s %10s" mode corner partition SDC flat difference]
+puts [format "%-8s %-7s %-12s %10s %10s %10s" mode corner partition SDC flat difference]
 foreach key [lsort [array names latency]] {
   lassign [split $key ,] mode corner partition
   lassign $latency($key) sdc flat
-  puts [format "%-8s %-6s %-12s %10s %10s %10s" $mode $corner $partition $sdc $flat \
+  puts [format "%-8s %-7s %-12s %10s %10s %10s" $mode $corner $partition $sdc $flat \
     [difference $flat $sdc]]
 }
 

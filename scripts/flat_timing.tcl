@@ -54,11 +54,7 @@ check_annotation
 # The top's SDC picks the partition's rck arrival by this corner name.
 set ::env(SIGNOFF_CORNER) $run(process)
 set ::clock_tree_built 1
-foreach file [list $::env(SDC) $::env(PARTITION_SDC)] {
-  if {[catch {read_sdc $file} message]} {
-    stop "the SDC stops: $message"
-  }
-}
+read_constraints [list $::env(SDC) $::env(PARTITION_SDC)] 1
 set_propagated_clock [all_clocks]
 check_constraints 1
 
@@ -191,7 +187,7 @@ foreach name $partition_names {
     [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
   puts $table [join [list $run(mode) $run(corner) "latency $name" rck$device latency \
     $count [format %.1f $::rck_phy_latency($device)] [format %.1f $mean] -] \t]
-  if {abs($difference) > $latency_tolerance} {
+  if {abs($difference) > $latency_tolerance && $run(judged)} {
     lappend failures "PHY clock latency of rck${device}_phy: SDC\
       [format %.1f $::rck_phy_latency($device)] ps, flat mean [format %.1f $mean] ps,\
       [format %.1f [expr {abs($difference)}]] ps apart (tolerance $latency_tolerance)"

@@ -59,15 +59,17 @@ def main():
     if power.get("volts"):
         sys.exit("power_config: [power] volts (a second rail) is not handled")
 
-    # Variables that the mode's SDC reads, such as the build's folder
-    # (EDC_BUILD = "build/l8" for the eight-lane derivative)
-    sdc_vars = [f"{name} {tcl_list([value])}" for name, value in mode.get("vars", {}).items()]
+    # Every mode with its SDC and the variables that the SDC reads, such as the
+    # build's folder (EDC_BUILD = "build/l8" for the eight-lane derivative)
+    mode_entries = []
+    for entry in modes:
+        sdc_vars = [f"{name} {tcl_list([value])}" for name, value in entry.get("vars", {}).items()]
+        mode_entries.append(f"{entry['name']} {{sdc {tcl_list(entry['sdc'])} vars {tcl_list(sdc_vars)}}}")
 
     lines = [
         f"set ir_limit_pct {limit}",
         f"set power_mode {mode_name}",
-        f"set power_sdc {tcl_list(mode['sdc'])}",
-        f"set power_sdc_vars {tcl_list(sdc_vars)}",
+        f"set power_modes {tcl_list(mode_entries)}",
         f"set power_corner {corner}",
     ]
 

@@ -5,6 +5,7 @@ set out $::env(OUT)
 set platform $::env(PLATFORM_DIR)
 set flow_build $::env(FLOW_BUILD)
 source $::env(POWER_CONFIG)
+source [file join [file dirname [info script]] power_activity.tcl]
 file mkdir $out
 
 set failures {}
@@ -60,15 +61,21 @@ foreach block $hardened_blocks {
 
 # Layout, constraints and parasitics
 # LAYOUT names the level's layout folder where it is not the level's own in
-# the flow's build, as for the top of a later release.
+# the flow's build, as for the top of a later release. POWER_MODE picks
+# another mode of the configuration (shift).
 set layout [env_or LAYOUT $flow_build/$level]
 set def [env_or DEF $layout/final.def]
 read_def $def
+set power_mode [env_or POWER_MODE $power_mode]
+if {![dict exists $power_modes $power_mode]} {
+  puts "FAIL mode $power_mode is not one of the configuration's: [dict keys $power_modes]"
+  exit 1
+}
 set ::env(SIGNOFF_CORNER) $power_corner
-foreach {name value} $power_sdc_vars {
+foreach {name value} [dict get $power_modes $power_mode vars] {
   set ::env($name) $value
 }
-foreach sdc $power_sdc {
+foreach sdc [dict get $power_modes $power_mode sdc] {
   read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
@@ -102,57 +109,33 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated_driver
 puts "power_ir: $level read in [seconds_since $started] s"
 
 # Activity
-# Without a workload, clocks run at their own frequency everywhere, gated
-# branches included, and every other pin toggles at the data rate. The rate
-# of 0.09 transitions a clk_core cycle is the mean over the 37,015 cell
-# outputs in the partition's sign-off workload run (0.092).
+# make power-ir gives each level a workload or shift file. The default, kept
+# for the grid's bad-input cases, runs clocks at their frequency and data at
+# 0.09 transitions a clk_core cycle, the mean over the 37,015 cell outputs
+# in the partition's sign-off workload run (0.092).
 set activity [env_or ACTIVITY ""]
 set data_activity [env_or DATA_ACTIVITY 0.09]
-if {$activity eq ""} {
-  fail "no activity given (ACTIVITY names a VCD or SAIF file, or 'default')"
-  set activity default
-}
-if {$activity eq "default"} {
-  set_power_activity -global -activity $data_activity -duty 0.5
-  set_power_activity -input -activity $data_activity -duty 0.5
-  set activity_text "default: clocks at their frequency, data $data_activity per clk_core cycle"
-} elseif {![file readable $activity]} {
-  fail "activity file $activity cannot be read"
-  set activity_text "missing ($activity)"
-} else {
-  set scope [env_or ACTIVITY_SCOPE ""]
-  set reader [expr {[string match *.saif* $activity] ? "read_saif" : "read_vcd"}]
-  if {[catch {$reader -scope $scope $activity} message]} {
-    fail "activity file $activity was not read: $message"
-  }
-  set activity_text "$activity, scope $scope"
+set activity_result [read_activity $activity [env_or ACTIVITY_SCOPE ""] $data_activity]
+set activity_text [dict get $activity_result text]
+foreach problem [dict get $activity_result problems] {
+  fail $problem
 }
 
 # Annotated pins
-# With a workload, at least 95% of the pins must take their activity from it.
-sta::redirect_string_begin
-report_activity_annotation
-set annotation [sta::redirect_string_end]
-set unannotated 0
-set annotated 0
-foreach line [split $annotation \n] {
-  if {[regexp {^\s*(\S+)\s+(\d+)\s*$} $line -> origin count]} {
-    if {$origin eq "unannotated"} {
-      set unannotated $count
-    } else {
-      incr annotated $count
-    }
-  }
+lassign [activity_coverage $activity] annotated pins problems
+foreach problem $problems {
+  fail $problem
 }
-set pins [expr {$annotated + $unannotated}]
-if {$pins == 0} {
-  fail "activity annotation report could not be read: [string trim $annotation]"
-} elseif {$activity ne "default"} {
-  set share [expr {100.0 * $annotated / $pins}]
-  if {$share < 95.0} {
-    fail [format "activity file annotates %.1f%% of %d pins (at least 95%%)" $share $pins]
-  }
+
+# Register outputs, in transitions per clk_core cycle of this mode
+set core_period [get_property [get_clocks clk_core] period]
+set register_outputs [all_registers -output_pins]
+set register_transitions 0.0
+foreach pin $register_outputs {
+  set register_transitions [expr {$register_transitions + [lindex [get_property $pin activity] 0]}]
 }
+set register_activity [expr {[llength $register_outputs] == 0 ? 0.0 \
+  : $register_transitions * $core_period * 1e-12 / [llength $register_outputs]}]
 
 # Power by group
 set corner [sta::cmd_corner]
@@ -210,6 +193,9 @@ foreach block $hardened_blocks {
     }
     if {[dict get $block_figures corner] ne $power_corner} {
       fail "$block's own run is at corner [dict get $block_figures corner], not $power_corner"
+    }
+    if {![dict exists $block_figures mode] || [dict get $block_figures mode] ne $power_mode} {
+      fail "$block's own run is not in mode $power_mode"
     }
   }
   foreach instance [get_cells -hierarchical -filter "ref_name == $block"] {
@@ -434,6 +420,8 @@ puts $report "$level, corner $power_corner ($supply V), mode $power_mode"
 puts $report "Layout: $def"
 puts $report "Activity: $activity_text"
 puts $report "Pins with activity of their own: $annotated of $pins"
+puts $report [format "Register outputs: %.3f transitions per clk_core cycle (%.0f ps), mean of %d pins" \
+                $register_activity $core_period [llength $register_outputs]]
 puts $report ""
 puts $report [format "%-36s %10s" "Power by group" mW]
 foreach group {sequential combinational clock} {
@@ -496,6 +484,8 @@ close $report
 set figures [open $out/figures.txt w]
 puts $figures [list power_mw $power_mw]
 puts $figures [list corner $power_corner]
+puts $figures [list mode $power_mode]
+puts $figures [list ir_limit_pct $ir_limit_pct]
 puts $figures [list activity $activity_text]
 puts $figures [list verdict $verdict]
 foreach row $drop_rows {
