@@ -105,6 +105,13 @@ C10 both 2.1   4cded0a      own checks      +40.3    0     +18.1 --       --    
 L3  both       86b9474      bench 32        --       --    --    --       --    --            `mutants-1.rst`
 M1  top l8     0c521aa      mutants         --       --    --    --       --    --            `mutants-1.rst`
 M2  part. l8   0c521aa      mutants         --       --    --    --       --    --            `mutants-1.rst`
+W1  both 2.1   4cded0a      power breakdown --       --    --    --       --    --            `power-1.rst`
+B1  partition  618b07c      synthesis       --       --    --    --       --    7,507         `power-2.rst`
+B2  partition  bd09709      sign-off error  -12.6 f  -1077 +16.5 2        0     6,979         `power-2.rst`
+B2  top        bd09709      routed          +43.8 f  0     +14.8 39       0     71,180        `power-2.rst`
+B3  partition  b11194d      release FAIL    +40.0    0     +14.5 2        0     6,979         `power-2.rst`
+B3  top        7219363      release FAIL    +30.4    0     +13.0 39       0     71,180        `power-2.rst`
+W2  both       7219363      power           --       --    --    --       --    --            `power-2.rst`
 === ========== ============ =============== ======== ===== ===== ======== ===== ============= ==================
 
 "--" means the stage that gives the figure was not reached; "n/r" means the
@@ -154,3 +161,14 @@ M1 and M2 run the sign-off command's mutant group alone on the
 derivative's levels, in the working folder, after the bench change of
 ``0c521aa``; they give mutant figures only. L3 runs three bench tests at
 32 lanes on the RTL after that change.
+
+W1 splits the power of S29 and S31 by unit, kind and clock. B1 to B3 are
+the layout runs of the 3.0 base in the working folder (``f`` marks the
+flow's own report, whose partition figure is the flow constraints'
+``scan_en`` budget); B2's and B3's layouts are the same apart from the
+hit FIFO registers' names. B3's runs of the sign-off command used
+``--release`` before any ``--record`` run of 3.0, so both fail ``record``
+(and the top ``levels``, which reads the partition's verdict); the top also
+failed ``faults`` on a fault patch without its header (fixed in
+``7f6a057``) and ``gatesim`` on the ``tool:`` row. W2 is the power of B3's
+runs.
