@@ -278,8 +278,8 @@ freeze. None needed an RTL change.
    * - V7
      - The flat-timing check lists constraint warnings from ``check_setup`` only, so warnings raised while the SDC is read (unmatched objects) do not fail it; its annotation check stops on nets of cells that have only a Liberty view.
      - minor
-     - None yet. The sign-off command's own constraint check covers the SDC at both levels.
-     - Weakness of the project's own check, listed here and in the README.
+     - From release 3.0 the check reads each SDC file on its own and fails a session on any warning raised while it is read, and its annotation check counts the drivers on cells with only a Liberty view and fails such a cell's loaded net without parasitics. Register clock pins that a tie holds (the spare flops) are listed and pass; any other unclocked pin still fails.
+     - ``make flat-timing-test``: ``unmatched_object`` (a load on a port name that matches nothing) fails on the warning, ``sram_net`` (an SRAM output net dropped from the SPEF) fails the annotation check, ``spare_untied`` (a spare flop's clock pin on the scan enable) fails as a constraint gap (run C11).
    * - V8
      - The flow SDC takes the top's part of the PHY latency from the live tree and the partition's part from a figure taken with an ideal ``rck`` edge at its pin, so its latency lies 6.2 ps (SS) and 2.2 ps (FF) below the flat measurement.
      - minor
