@@ -377,7 +377,7 @@ signoff-l8:
 signoff-edc_monitor-l8: final-edc_monitor
 	signoff run signoff/edc_monitor_l8.toml --record
 
-signoff-edc_channel: handoff-edc_channel
+signoff-edc_channel: handoff-edc_channel eco-source
 	signoff run $(CHANNEL_CONFIG) --record
 signoff-edc_monitor: final-edc_monitor eco-source
 	signoff run signoff/edc_monitor.toml --record
