@@ -20,6 +20,47 @@ runs S18, S19 or C6 gives a figure of the 2.0 layout that release 2.1 keeps
 (the partition, the base layers and every cell of the top), and one that
 names S9, S10, C2 or G2 a figure of 1.0 and 1.1 that was not refreshed.
 
+Release 3.0
+-----------
+
+Release 3.0 is a new base layout of both levels of the 16-lane block, with
+ECO 2 (``STATUS[17]``) in the RTL and three power changes ("Specification
+and physical plan", section "Power"). Its function, ports, pin order,
+clocks, modes and registers are those of release 2.1, cycle by cycle. For
+the chip, against 2.1:
+
+* The outlines are lower. The partition is 152.331 x 48.649 um (2.1:
+  52.105 um high) and the top 671.15 x 108.477 um (2.1: 114.417 um). Every
+  pin keeps its x position and edge; the north pins of the top stand
+  5.94 um lower with the edge.
+* The block draws 45.88 mW on the testbench's sustained workload (2.1:
+  60.93 mW), 9.40 mW in each partition (2.1: 12.83 mW).
+  Power by rail and mode is in "Power" below.
+* ``clk_core`` loads its pin with 5.18 fF in the slow view (2.1: 5.17 fF),
+  each ``rckN`` with 3.37 to 3.42 fF (2.1: 4.53 to 4.55 fF).
+* The clock insertion at the top is shorter: 329.9 ps to the latest
+  ``clk_core`` register or SRAM pin (2.1: 349.5 ps), with 69.8 ps skew
+  (2.1: 83.1 ps), run C11.
+* The spare flops hold their clock pins on ties and are sinks of no clock
+  tree, so the spare branch of 2.x and its 439 ps insertion are gone. A
+  change that puts a spare flop to use cuts the tie of its clock pin and
+  joins the pin to the clock net of the register beside its new logic, in
+  the same metal change as its data wires. That net is an ungated or gated
+  leaf of the clock the logic needs: the register that the new logic joins
+  tells which, and a gated leaf of another group must not be taken (the
+  timer sees every ``rck`` leaf as ``rck``). ``flow/eco/spares.tcl`` does
+  this from the mapping's anchor register. ``make final-eco
+  ECO=spare_clock`` shows it once on a copy of the routed 3.0 top: the
+  flop ``spare117_SDFH_1``, 5.72 um from the retry merge's
+  ``retry_stall`` register, moves its clock pin from its tie net
+  ``spare117_lo5`` onto that register's leaf
+  ``clknet_leaf_10_clk_trunk_tap_out``. Two nets change, the router
+  reports no violation, and the flow's timing of the copy equals that of
+  the base (+43.8 ps setup at the slow and +14.8 ps hold at the fast
+  corner). The picture ``doc/images/spare_clock_eco.png`` (written by
+  ``make eco-view ECO=spare_clock``) shows the flop and the rerouted leaf.
+* The views are the same set, written from the 3.0 layouts.
+
 Release 2.2: the eight-lane derivative
 --------------------------------------
 
@@ -63,7 +104,7 @@ rename one of them. For the chip, against 2.1:
 Throughput, record rates and the code deadline are as in 2.1: the offered
 load is 3.35 records per core cycle at the shortest window, and codes reach
 ``phy_code`` before the pin's next window starts. The derivative's sign-off
-figures, power included, are in the README's targets table.
+figures, power included, are in "Release notes", section "Release 2.2".
 
 Release 2.1
 -----------
@@ -229,7 +270,7 @@ cleared filler space, and ``flow/eco/finish.tcl`` refills the gaps (release
 The sign-off configuration of an ECO is a copy of the top's with the
 patched sources, a ``[frozen]`` table that starts from the routed base DEF,
 goals on the figures of that table, and a fault that undoes the RTL change
-in the patched copy. For a metal-only change (``signoff/edc_monitor_eco2.toml``)
+in the patched copy. For a metal-only change (release 2.1's ``signoff/edc_monitor_eco2.toml``)
 it keeps ``base_layers``, ``ports``, ``pins``, ``pin_order``, ``outline``
 and ``clock_tree``, and names in ``layers`` the layers that must stay as
 they were. Note that the check holds the named layers unchanged, so the
@@ -592,8 +633,37 @@ EDC beat (at most 14) and the alternate code 11.35 ns after it (at most
 Power
 -----
 
-Power was analysed in ``func`` at the typical corner (0.70 V), on two kinds
-of activity.
+Release 3.0's power was analysed at the typical corner (0.70 V) by the
+sign-off command on the testbench's sustained workload, and by our own
+check on the workload's training window (540 to 840 ns, every device at
+full rate) and in ``shift`` on the scan shift bench, each on the routed
+netlists. The supply has one rail pair, VDD and VSS, so power is per mode
+and the static drop per rail.
+
+.. table:: Power and static IR drop of release 3.0
+
+   ====================== ========== ========== ================== ================== ======
+   Activity               Partition  Block      Partition drop     Top drop           Source
+                          (each)                VDD / VSS          VDD / VSS
+   ====================== ========== ========== ================== ================== ======
+   Sustained workload     9.40 mW    45.88 mW   0.435% / 0.344%    0.412% / 0.424%    S32,
+                                                                                      S33
+   Training window,       16.34 mW   93.82 mW   0.499% / 0.421%    0.495% / 0.490%    C11
+   ``func``
+   Scan shift, 100 MHz    1.74 mW    19.92 mW   0.045% / 0.069%    0.063% / 0.064%    C11
+   ====================== ========== ========== ================== ================== ======
+
+In the block figures each partition counts with its own run, and each SRAM
+with its Liberty figure (0.70 mW on the workload) or, in the own check, at
+least 1.5 mW. The drops of the two levels add at the partition's cells:
+the worst sum is 0.717% on VDD in the training window, against 1.5% in
+each level and 3% in all. Shift power is
+light, because the bench's flushes toggle a register about once in seven
+shift cycles, against about one in two for random scan fill; scan capture
+was not analysed.
+
+Release 2.1's figures follow. Power was analysed in ``func`` at the typical
+corner (0.70 V), on two kinds of activity.
 
 .. table:: Power and static IR drop in ``func``
 
@@ -618,7 +688,7 @@ was 0.397% on VSS and 0.264% on VDD
 (run S9). The drops of the two levels add at the partition's cells, and the
 limit is 3% per rail, 1.5% in each level. Both top drops in the table are
 fed from every M7 pin shape (see "Supply grid"). Power in ``shift`` was not
-analysed.
+analysed for 2.1.
 
 Known limits
 ------------

@@ -348,6 +348,15 @@ layout from the clock tree on. The next base should do the following:
   hold is +15.8 ps at the fast corner, run S19), the ``clk_cfg`` skew to its
   core partners and the remote spare insertion.
 
+Release 3.0 is that base. Its spare flops are on no tree, so the branch is
+gone rather than moved, and the partition is 3.5 um lower, so its
+``clk_core`` registers arrive about 10 ps earlier. With one BUFx2 less in
+the hub's chain the top's registers arrive at 329.9 ps at most and the
+``clk_core`` skew is 69.8 ps (run C11, against 349.5 and 83.1 ps in 2.1).
+Hold from the top into the partitions is +64.2 ps and the top's own worst
+hold +13.1 ps at the fast corner in flat timing, and the ``clk_cfg`` skew to
+its partners is 56.7 ps.
+
 Port budgets
 ------------
 
@@ -545,6 +554,12 @@ Leakage is 0.4% of the partition and 1.1 mW at the top, which is almost
 all SRAM leakage, so threshold-voltage choices gain little. The tree keeps
 its buffers and the repair keeps its LVT and SLVT limits.
 
+The 3.0 layouts draw 9.40 mW in each partition and 45.88 mW in the block on
+the workload, 24.7% below 2.1 (run W2). The hit FIFO fell from 2.01 to
+0.10 mW, ``phy_code`` from 0.56 to 0.01 mW and the ``rck`` tree from 2.25
+to 1.60 mW, and the top's own cells from 4.02 to 2.69 mW without the spare
+branch.
+
 Spare cells
 -----------
 
@@ -630,7 +645,8 @@ fails beyond 22 um; release 2.0 measures 17.82 um in the partition and
 18.25 um at the top, with 22 and 145 clusters (run C6).
 
 Spares are not counted in the size figures, which are cells after
-synthesis; the README gives their count and area.
+synthesis. "Release notes", section "Release 2.1", gives their count and
+area.
 
 Release 2.1 uses four of the top's spares for ``STATUS[17]`` (ECO 2): the
 flop ``spare088_SDFH_1``, which stood on the ungated ``clk_core`` leaf of
@@ -682,6 +698,9 @@ sizes. Each level's cell limit is a ceiling at twice its estimate.
 The first synthesis run of each level counted 25,764 cells in
 ``edc_channel`` and 8,562 in the top's own logic. The top grew to 12,713
 cells when the arbiter got a queue per device and macro.
+In release 3.0 the partition has 22,017 cells, 3,810 fewer than in 2.1,
+because the hit FIFO's 1,600 storage flops lost their feedback muxes, and
+the top 10,869.
 
 Eight-lane derivative
 ---------------------

@@ -112,6 +112,11 @@ B2  top        bd09709      routed          +43.8 f  0     +14.8 39       0     
 B3  partition  b11194d      release FAIL    +40.0    0     +14.5 2        0     6,979         `power-2.rst`
 B3  top        7219363      release FAIL    +30.4    0     +13.0 39       0     71,180        `power-2.rst`
 W2  both       7219363      power           --       --    --    --       --    --            `power-2.rst`
+S32 partition  81c1eae      sign-off PASS   +40.0    0     +14.5 --       0     6,979         `signoff-11.rst`
+S33 top        81c1eae      sign-off OPEN   +30.4    0     +13.0 --       0     71,180        `signoff-11.rst`
+C11 both       81c1eae      own checks      +30.3    0     +13.1 --       --    --            `signoff-11.rst`
+C12 top        81c1eae      gate-sim-test   --       --    --    --       --    --            `signoff-11.rst`
+Q13 partition  81c1eae      release PASS    +40.0    0     +14.5 --       0     6,979         `signoff-11.rst`
 === ========== ============ =============== ======== ===== ===== ======== ===== ============= ==================
 
 "--" means the stage that gives the figure was not reached; "n/r" means the
@@ -172,3 +177,9 @@ hit FIFO registers' names. B3's runs of the sign-off command used
 failed ``faults`` on a fault patch without its header (fixed in
 ``7f6a057``) and ``gatesim`` on the ``tool:`` row. W2 is the power of B3's
 runs.
+
+S32, S33 and C11 are the clean ``make signoff`` of release 3.0 in one clone
+of ``81c1eae``; C11 failed only ``gate-sim-test``, and C12 repeated that
+test in the working folder with a longer run limit, which failed the same
+way. Q13 is the partition's release run in that clone. A first clean run of ``7f6a057`` was stopped after its
+partition run found no bench.

@@ -113,5 +113,5 @@ What is left
   session drops 9 to 11 windows of lane 31 on each device and passes its
   own checks.
 - The 16-lane configurations' mutant groups ran in CI on ``0c521aa``
-  (see the README); the clean sign-off of the release ran on the bench
-  before this change.
+  (see "Release notes", section "Release 2.2"); the clean sign-off of
+  the release ran on the bench before this change.

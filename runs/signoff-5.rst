@@ -70,7 +70,8 @@ The synthesized cell count differs because the ECO's equivalence
 reference is the whole patched RTL resynthesized; the layout takes only
 the cone from it. The 1.1 bench catches top mutants 3 and 103
 (``core_reset_at_start`` and ``record_hold``); 1, 2, 5, 102 and 104
-survive, with the reasons given in the README.
+survive. The reasons for those that release 2.2 still lists are in
+"Release notes", section "Release 2.2".
 
 Own checks (C4)
 ---------------

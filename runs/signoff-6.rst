@@ -148,8 +148,9 @@ Mutants caught, partition, with every bench that reaches it: 27 of 30
 partition's own bench alone, which binds at a release (Q5): 26 of 30 and
 18 of 20, survivors also 18 and control 97 and 103, as in 1.1. Top: 27 of
 30 (90%), control 18 of 20 (90%); survivors 1, 2, 5 and control 102 and
-104. The reasons are in the README. Lines 100%, branches 98.6%
-(partition) and 99.3% (top).
+104. The reasons for those that release 2.2 still lists are in "Release
+notes", section "Release 2.2". Lines 100%, branches 98.6% (partition) and
+99.3% (top).
 
 Own checks (C5)
 ---------------
