@@ -12,10 +12,13 @@ gate-sim:
 # A routed netlist whose read-valid flop never sets must fail the AXI run,
 # and for that reason: the first read never returns, so the bench's watchdog
 # ends the run. Any other first error (a write response, say) is not this
-# case.
+# case. The watchdog is set to 20 us: the 3.0 netlist simulates about 15 s
+# of wall time a microsecond (302 s for 20 us), so the bench's own 200 us
+# did not end the run within the limit, while a passing AXI run on this
+# netlist ends in about 130 s.
 gate-sim-test:
 	tests/cases/gate_sim_broken_netlist.sh $(TOP_RESULTS)/6_final.v $(GLS_DIR)/broken.v
-	! scripts/gate_sim final $(GLS_DIR)/broken.v --source $(TOP_SOURCE) --tests axi --timeout 600 \
+	! scripts/gate_sim final $(GLS_DIR)/broken.v --source $(TOP_SOURCE) --tests axi --timeout 600 --watchdog 20 \
 	  --out $(GLS_DIR)/broken
 	grep -q "^axi  *fail " $(GLS_DIR)/broken/summary.txt
 	grep -m1 -E "ERROR|Error" $(GLS_DIR)/broken/axi.log | grep -q "watchdog: run axi did not finish" \

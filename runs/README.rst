@@ -116,6 +116,7 @@ S32 partition  81c1eae      sign-off PASS   +40.0    0     +14.5 --       0     
 S33 top        81c1eae      sign-off OPEN   +30.4    0     +13.0 --       0     71,180        `signoff-11.rst`
 C11 both       81c1eae      own checks      +30.3    0     +13.1 --       --    --            `signoff-11.rst`
 C12 top        81c1eae      gate-sim-test   --       --    --    --       --    --            `signoff-11.rst`
+C13 top        +            gate-sim-test   --       --    --    --       --    --            `signoff-11.rst`
 Q13 partition  81c1eae      release PASS    +40.0    0     +14.5 --       0     6,979         `signoff-11.rst`
 === ========== ============ =============== ======== ===== ===== ======== ===== ============= ==================
 
@@ -181,5 +182,6 @@ runs.
 S32, S33 and C11 are the clean ``make signoff`` of release 3.0 in one clone
 of ``81c1eae``; C11 failed only ``gate-sim-test``, and C12 repeated that
 test in the working folder with a longer run limit, which failed the same
-way. Q13 is the partition's release run in that clone. A first clean run of ``7f6a057`` was stopped after its
+way; C13 passes it with the bench's watchdog at 20 us (``+`` is the commit
+after ``e1b0d4e``). Q13 is the partition's release run in that clone. A first clean run of ``7f6a057`` was stopped after its
 partition run found no bench.

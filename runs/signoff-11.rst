@@ -33,9 +33,13 @@ the test's own limit of 600 s of wall time, so the run ended as a time-out
 and the test failed for the wrong reason. Run C12 repeated the test in the
 working folder with a limit of 1,800 s (a trial, not committed): the run
 again ended as a time-out, with neither the watchdog's message nor any other
-error in its log, so the limit is not the cause. The cause is not found
-yet; the item stands in ``signoff/pending`` (row ``gate-sim-test``), and
-``make gate-sim`` itself passed 12 of 12 runs on both netlists. Every other own check and bad-input test
+error in its log, so the limit is not the cause. The cause is the
+simulation's speed: with a 20 us watchdog the broken run ends by the
+watchdog after 302 s of wall time, about 15 s a simulated microsecond, so
+the bench's 200 us needs about 3,000 s. The test now passes ``--watchdog
+20`` to the run (a new option of ``scripts/gate_sim``), and run C13 of
+``make gate-sim-test`` in the working folder passes in 341 s, failing the
+broken netlist by the watchdog as it must. No clean run has repeated it. Every other own check and bad-input test
 passed, with the figures of the working layouts (runs B3, W2).
 
 Figures

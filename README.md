@@ -31,9 +31,11 @@ configurations (record [Release 3.0: clean sign-off of the new
 base](runs/signoff-11.rst)). Only SIGNOFF PASS is signed off: the
 partition is, and the top is open on its gate-level `tool:` row alone,
 whose stand-in passes. Of the own checks, every one passed in that run
-but the bad-input test of `make gate-sim`: its broken netlist's AXI run ends
-as a time-out instead of by the bench's watchdog, also with a limit of
-1,800 s (run C12), for a cause not found yet.
+but the bad-input test of `make gate-sim`: the 3.0 netlist simulates too
+slowly for the bench's 200 us watchdog to end the broken netlist's run
+within the test's limit (runs C11, C12). The test sets a 20 us watchdog
+from the next commit on and passes in the working folder (run C13), which
+no clean run has repeated yet.
 
 | Configuration | What it judges | Run: verdict |
 |---|---|---|
