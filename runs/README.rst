@@ -118,6 +118,7 @@ C11 both       81c1eae      own checks      +30.3    0     +13.1 --       --    
 C12 top        81c1eae      gate-sim-test   --       --    --    --       --    --            `signoff-11.rst`
 C13 top        +            gate-sim-test   --       --    --    --       --    --            `signoff-11.rst`
 Q13 partition  81c1eae      release PASS    +40.0    0     +14.5 --       0     6,979         `signoff-11.rst`
+Q14 top        81c1eae      release FAIL    +30.4    0     +13.0 --       0     71,180        `signoff-11.rst`
 === ========== ============ =============== ======== ===== ===== ======== ===== ============= ==================
 
 "--" means the stage that gives the figure was not reached; "n/r" means the

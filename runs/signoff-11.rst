@@ -22,7 +22,7 @@ only before the top's run, and the working folder had hidden that. Commit
    S33    ``edc_monitor``               SIGNOFF OPEN (29 passed; open: gatesim; faults 5 of 5)
    C11    own checks                    every step passed but ``gate-sim-test``
    Q13    ``edc_channel --release``     SIGNOFF PASS (29 passed)
-   Q14    ``edc_monitor --release``     not finished when this was written
+   Q14    ``edc_monitor --release``     SIGNOFF FAIL (30 passed; failed: gatesim, the tool: row, since a release admits nothing open)
    ====== ============================= =================================================
 
 ``make signoff`` took 135.7 minutes (08:43 to 10:59 UTC) and listed one

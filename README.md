@@ -40,7 +40,7 @@ no clean run has repeated yet.
 | Configuration | What it judges | Run: verdict |
 |---|---|---|
 | `signoff/edc_channel.toml` | the 3.0 partition | S32: SIGNOFF PASS, release run Q13: SIGNOFF PASS |
-| `signoff/edc_monitor.toml` | the 3.0 top | S33: SIGNOFF OPEN (gate-level `tool:` row), release run Q14: not finished when this was written |
+| `signoff/edc_monitor.toml` | the 3.0 top | S33: SIGNOFF OPEN (gate-level `tool:` row), release run Q14: SIGNOFF FAIL (that row alone) |
 | `signoff/edc_channel_l8.toml` | the eight-lane derivative's partition (release 2.2, commit `4cded0a`) | S27: SIGNOFF PASS, release run Q11: SIGNOFF PASS |
 | `signoff/edc_monitor_l8.toml` | the eight-lane derivative's top (release 2.2, commit `4cded0a`) | S28: SIGNOFF OPEN (gate-level `tool:` row), release run Q12: SIGNOFF FAIL (that row alone) |
 
@@ -84,7 +84,7 @@ own run (S20 to S22, C7).
 | Spare cells within reach of every cell, each kind | at most 22 um | 16.23 / 18.90 um (C11) | 17.82 / 18.25 um (top: unused spares only) | C10 |
 | Lines / branches covered, partition; top | 90% | 100% / 98.6%; 100% / 99.3% (S32, S33) | 100% / 98.6%; 100% / 99.3% | S29, S31 |
 | Mutants caught, partition, all / control | 85% / 70% | 93.3% / 100% (28 of 30, 20 of 20); by the design bench alone 86.7% / 90% (S32, Q13) | 93.3% / 100% (28 of 30, 20 of 20); by the design bench alone 86.7% / 90% | S29 |
-| Mutants caught, top, all / control | 85% / 70% | 96.7% / 100% (29 of 30, 20 of 20); by the design bench alone not yet judged (S33) | 93.3% / 100% (28 of 30, 20 of 20); by the design bench alone 93.3% / 90% | S31 |
+| Mutants caught, top, all / control | 85% / 70% | 96.7% / 100% (29 of 30, 20 of 20); by the design bench alone 96.7% / 90% (S33, Q14) | 93.3% / 100% (28 of 30, 20 of 20); by the design bench alone 93.3% / 90% | S31 |
 | Fault tests, partition / top | each caught | 11 of 11 / 5 of 5 (S32, S33) | 11 of 11 / 3 of 3 (a review fix undone; the read-only rule undone; ECO 2 undone) | S29, S31 |
 | Block power on the workload (typical) | at most 54.8 mW | 45.88 mW, 24.7% below 2.1 (S33) | 60.93 mW | S31 |
 | Partition power on the workload (typical) | recorded, no limit | 9.40 mW (S32) | 12.83 mW | S29 |
