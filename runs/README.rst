@@ -184,5 +184,5 @@ S32, S33 and C11 are the clean ``make signoff`` of release 3.0 in one clone
 of ``81c1eae``; C11 failed only ``gate-sim-test``, and C12 repeated that
 test in the working folder with a longer run limit, which failed the same
 way; C13 passes it with the bench's watchdog at 20 us (``+`` is the commit
-after ``e1b0d4e``). Q13 is the partition's release run in that clone. A first clean run of ``7f6a057`` was stopped after its
+after ``e1b0d4e``). Q13 and Q14 are the release runs in that clone. A first clean run of ``7f6a057`` was stopped after its
 partition run found no bench.
