@@ -41,14 +41,7 @@ BUILD := $(BUILD_ROOT)/flow
 FLOW_CONFIG := $(if $(LANE_SUFFIX),l8.mk,config.mk)
 
 # Sources of the levels
-# Both builds take rtl/ itself. The eight-lane derivative's sign-off
-# configurations name the copy that mk/eco.mk makes with ECO 2's bench
-# patches, whose rtl/ is the same, so its levels take that copy.
-ifneq ($(LANE_SUFFIX),)
-LEVEL_SOURCE := $(CURDIR)/build/eco2/src
-else
 LEVEL_SOURCE := $(CURDIR)
-endif
 STAMP := flow/content_stamp.sh
 RTL := rtl/edc_pkg.sv $(filter-out rtl/edc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 LEVEL_RTL := $(addprefix $(LEVEL_SOURCE)/,$(RTL))
@@ -243,19 +236,17 @@ abstract-edc_channel: $(CHANNEL_VIEWS)
 
 # The top that the own checks and the hand-off take, and the release that
 # the hand-off manifest names. Release 3.0 is a new base of both levels,
-# with ECO 2 in rtl/ and judged by the bench with ECO 2's bench patches
-# (build/eco2/src, make eco-source). Releases 2.0 and 2.1 build from their
+# with ECO 2 in rtl/ and its bench patches in tb/. Releases 2.0 and 2.1 build from their
 # own commits (README). The eight-lane derivative (LANES=8) is release 2.2,
 # whose commit is also its own; this one builds it unsigned.
 ifeq ($(LANES),8)
 TOP_RELEASE := 2.2
 endif
 TOP_RELEASE ?= 3.0
-ECO ?= eco2
 CHANNEL_CONFIG := signoff/edc_channel$(LANE_SUFFIX).toml
 TOP_LAYOUT := $(BUILD)/edc_monitor
 TOP_RESULTS := $(edc_monitor_RESULTS)
-TOP_SOURCE := $(CURDIR)/build/eco2/src
+TOP_SOURCE := $(CURDIR)
 TOP_TESTS := workload retries storm axi resets reset_sweep rck_late training saturation \
   read_only_writes record_hold retry_stall
 TOP_FINAL := final-edc_monitor
@@ -377,9 +368,9 @@ signoff-l8:
 signoff-edc_monitor-l8: final-edc_monitor
 	signoff run signoff/edc_monitor_l8.toml --record
 
-signoff-edc_channel: handoff-edc_channel eco-source
+signoff-edc_channel: handoff-edc_channel
 	signoff run $(CHANNEL_CONFIG) --record
-signoff-edc_monitor: final-edc_monitor eco-source
+signoff-edc_monitor: final-edc_monitor
 	signoff run signoff/edc_monitor.toml --record
 own-checks:
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || exit 1; done

@@ -8,10 +8,9 @@ CI_DIR := $(CURDIR)/build/ci
 ci: ci-bench ci-flow ci-early ci-floorplan ci-crossings
 
 # Bench, design and lock at both levels, mutants with them, and coverage
-# since RTL freeze; the top's bench is the copy with ECO 2's bench patches.
+# since RTL freeze.
 # Lock, design and bench of the eight-lane derivative's levels at 8 lanes.
 ci-bench:
-	$(MAKE) --no-print-directory eco-source ECO=eco2
 	signoff run signoff/edc_channel.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/edc_channel_bench
 	signoff run signoff/edc_monitor.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/edc_monitor_bench
 	signoff run signoff/edc_channel_l8.toml --only lock,design,bench --out $(CI_DIR)/edc_channel_l8_bench

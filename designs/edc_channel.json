@@ -55,9 +55,9 @@
       "rtl/histogram_bank.sv",
       "rtl/histogram_sram.sv",
       "rtl/retry_merge.sv",
-      "build/eco2/src/tb/models/fakeram_256x64.sv",
-      "build/eco2/src/model/edc_model_pkg.sv",
-      "build/eco2/src/tb/edc_monitor_tb.sv"
+      "tb/models/fakeram_256x64.sv",
+      "model/edc_model_pkg.sv",
+      "tb/edc_monitor_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -77,7 +77,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "build/eco2/src/model/edc_model_pkg.sv",
+  "model": "model/edc_model_pkg.sv",
   "macros": [],
   "platform": "asap7",
   "flow": {

@@ -90,8 +90,8 @@
   "bench": {
     "top": "edc_monitor_tb",
     "files": [
-      "build/eco2/src/model/edc_model_pkg.sv",
-      "build/eco2/src/tb/edc_monitor_tb.sv"
+      "model/edc_model_pkg.sv",
+      "tb/edc_monitor_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -113,12 +113,12 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "build/eco2/src/model/edc_model_pkg.sv",
+  "model": "model/edc_model_pkg.sv",
   "macros": [
     {
       "name": "fakeram_256x64",
       "model": [
-        "build/eco2/src/tb/models/fakeram_256x64.sv"
+        "tb/models/fakeram_256x64.sv"
       ]
     },
     {

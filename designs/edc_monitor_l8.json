@@ -1,31 +1,31 @@
 {
   "top": "edc_monitor",
   "files": [
-    "build/eco2/src/rtl/edc_pkg.sv",
-    "build/eco2/src/rtl/axi_registers.sv",
-    "build/eco2/src/rtl/clock_control.sv",
-    "build/eco2/src/rtl/clock_gate.sv",
-    "build/eco2/src/rtl/code_fifo.sv",
-    "build/eco2/src/rtl/code_output.sv",
-    "build/eco2/src/rtl/count_arbiter.sv",
-    "build/eco2/src/rtl/crc_check.sv",
-    "build/eco2/src/rtl/crossing_init.sv",
-    "build/eco2/src/rtl/edc_channel.sv",
-    "build/eco2/src/rtl/edc_monitor.sv",
-    "build/eco2/src/rtl/gray_fifo.sv",
-    "build/eco2/src/rtl/histogram_bank.sv",
-    "build/eco2/src/rtl/histogram_sram.sv",
-    "build/eco2/src/rtl/hit_fifo.sv",
-    "build/eco2/src/rtl/hit_reduce.sv",
-    "build/eco2/src/rtl/reset_sync.sv",
-    "build/eco2/src/rtl/retry_control.sv",
-    "build/eco2/src/rtl/retry_merge.sv",
-    "build/eco2/src/rtl/status_counters.sv",
-    "build/eco2/src/rtl/sync_2ff.sv",
-    "build/eco2/src/rtl/tap_capture.sv",
-    "build/eco2/src/rtl/tracking_control.sv",
-    "build/eco2/src/rtl/tracking_lane.sv",
-    "build/eco2/src/rtl/window_control.sv"
+    "rtl/edc_pkg.sv",
+    "rtl/axi_registers.sv",
+    "rtl/clock_control.sv",
+    "rtl/clock_gate.sv",
+    "rtl/code_fifo.sv",
+    "rtl/code_output.sv",
+    "rtl/count_arbiter.sv",
+    "rtl/crc_check.sv",
+    "rtl/crossing_init.sv",
+    "rtl/edc_channel.sv",
+    "rtl/edc_monitor.sv",
+    "rtl/gray_fifo.sv",
+    "rtl/histogram_bank.sv",
+    "rtl/histogram_sram.sv",
+    "rtl/hit_fifo.sv",
+    "rtl/hit_reduce.sv",
+    "rtl/reset_sync.sv",
+    "rtl/retry_control.sv",
+    "rtl/retry_merge.sv",
+    "rtl/status_counters.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/tap_capture.sv",
+    "rtl/tracking_control.sv",
+    "rtl/tracking_lane.sv",
+    "rtl/window_control.sv"
   ],
   "defines": [
     "EDC_TRACKING_LANES=8"
@@ -93,8 +93,8 @@
   "bench": {
     "top": "edc_monitor_tb",
     "files": [
-      "build/eco2/src/model/edc_model_pkg.sv",
-      "build/eco2/src/tb/edc_monitor_tb.sv"
+      "model/edc_model_pkg.sv",
+      "tb/edc_monitor_tb.sv"
     ],
     "inc": [],
     "defines": [
@@ -119,12 +119,12 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "build/eco2/src/model/edc_model_pkg.sv",
+  "model": "model/edc_model_pkg.sv",
   "macros": [
     {
       "name": "fakeram_256x64",
       "model": [
-        "build/eco2/src/tb/models/fakeram_256x64.sv"
+        "tb/models/fakeram_256x64.sv"
       ]
     },
     {

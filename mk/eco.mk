@@ -3,10 +3,10 @@
 # model/) and either eco.tcl, for a cone of new cells copied in from the
 # patched netlist (flow/eco/cone.tcl), or mapping.tcl, for a metal-only
 # change on the spare cells (flow/eco/spares.tcl). A folder with patches
-# alone only gives the patched copy (make eco-source ECO=NAME): ECO 2's
-# RTL change is part of rtl/ since release 3.0, and its two bench patches
-# still make the bench that judges the top. Each stage reruns when the
-# content of its inputs changes.
+# alone only gives the patched copy (make eco-source ECO=NAME). ECO 2's
+# RTL change and bench patches are part of rtl/ and tb/, and eco/eco2 only
+# applies to the release 3.0 commit. Each stage reruns when the content of
+# its inputs changes.
 
 ECO ?=
 ifneq ($(ECO),)

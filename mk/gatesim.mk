@@ -39,8 +39,8 @@ gate-sim-vcd:
 
 # Workload activity of the partition's routed netlist, for the power check
 # and the spare cost
-# The partition is tested where it stands in the top's bench, with ECO 2's
-# bench patches, as in its sign-off, so the top runs as RTL around four
+# The partition is tested where it stands in the top's bench, as in its
+# sign-off, so the top runs as RTL around four
 # copies of the netlist and the file holds the nets of u_channel0 over the
 # window of the top's dump. The whole run must pass first. At eight lanes the training windows are half
 # as long, and training ends at 698 ns, so the window ends at 690 ns there.

@@ -17,7 +17,7 @@ gds = "build/flow/edc_channel/final.gds"
 # Partition bench, with the north links driven directly
 [[extra_bench]]
 top = "edc_channel_tb"
-files = ["build/eco2/src/model/edc_model_pkg.sv", "build/eco2/src/tb/edc_channel_tb.sv"]
+files = ["model/edc_model_pkg.sv", "tb/edc_channel_tb.sv"]
 timescale = "1ps/1ps"
 plusargs = ["+test=training", "+test=retries"]
 
@@ -120,55 +120,44 @@ reason = "the window length is taken while the synchronized training enable is o
 # Review fixes undone, one each
 [[fault]]
 patch = "tests/faults/bin_every_window.patch"
-build = "make eco-source ECO=eco2"
 fails = "bench:run/test=training"
 
 [[fault]]
 patch = "tests/faults/short_miss_fifo.patch"
-build = "make eco-source ECO=eco2"
 fails = "bench:run/test=storm"
 
 [[fault]]
 patch = "tests/faults/untagged_returns.patch"
-build = "make eco-source ECO=eco2"
 fails = "bench:run/test=retries"
 
 [[fault]]
 patch = "tests/faults/offset_follows_register.patch"
-build = "make eco-source ECO=eco2"
 fails = "bench:run/test=retries"
 
 [[fault]]
 patch = "tests/faults/no_resend_after_rck_reset.patch"
-build = "make eco-source ECO=eco2"
 fails = "bench:run/test=resets"
 
 [[fault]]
 patch = "tests/faults/reset_assert_unsynchronized.patch"
-build = "make eco-source ECO=eco2"
 fails = "bench:run/test=reset_sweep"
 
 [[fault]]
 patch = "tests/faults/clear_by_own_reset.patch"
-build = "make eco-source ECO=eco2"
 fails = "bench:run/test=reset_sweep"
 
 [[fault]]
 patch = "tests/faults/gate_ignores_resend.patch"
-build = "make eco-source ECO=eco2"
 fails = "bench:run/test=training"
 
 [[fault]]
 patch = "tests/faults/reset_assert_on_edge.patch"
-build = "make eco-source ECO=eco2"
 fails = "bench:run/test=storm"
 
 [[fault]]
 patch = "tests/faults/marks_without_latency.patch"
-build = "make eco-source ECO=eco2"
 fails = "bench:run/test=workload"
 
 [[fault]]
 patch = "tests/faults/echo_not_held_in_reset.patch"
-build = "make eco-source ECO=eco2"
 fails = "bench:run/test=reset_sweep"

@@ -1,7 +1,6 @@
 # Sign-off of the eight-lane derivative's partition: the configuration of the
 # 16-lane partition (signoff/edc_channel.toml) with the derivative's limits,
 # design description, layout under build/l8 and the lane count in its bench.
-# Its sources are release 2.1's (build/eco2/src, make eco-source ECO=eco2).
 
 include = "signoff/edc_channel_l8.limits.toml"
 name = "edc_channel_l8"
@@ -25,7 +24,7 @@ gds = "build/l8/flow/edc_channel/final.gds"
 # Partition bench, with the north links driven directly
 [[extra_bench]]
 top = "edc_channel_tb"
-files = ["build/eco2/src/model/edc_model_pkg.sv", "build/eco2/src/tb/edc_channel_tb.sv"]
+files = ["model/edc_model_pkg.sv", "tb/edc_channel_tb.sv"]
 timescale = "1ps/1ps"
 defines = ["EDC_TRACKING_LANES=8"]
 plusargs = ["+test=training", "+test=retries"]
@@ -129,56 +128,45 @@ reason = "the window length is taken while the synchronized training enable is o
 # Review fixes undone, one each
 [[fault]]
 patch = "tests/faults/bin_every_window.patch"
-build = "make eco-source ECO=eco2"
 fails = "bench:run/test=training"
 
 [[fault]]
 patch = "tests/faults/short_miss_fifo.patch"
-build = "make eco-source ECO=eco2"
 fails = "bench:run/test=storm"
 
 [[fault]]
 patch = "tests/faults/untagged_returns.patch"
-build = "make eco-source ECO=eco2"
 fails = "bench:run/test=retries"
 
 [[fault]]
 patch = "tests/faults/offset_follows_register.patch"
-build = "make eco-source ECO=eco2"
 fails = "bench:run/test=retries"
 
 [[fault]]
 patch = "tests/faults/no_resend_after_rck_reset.patch"
-build = "make eco-source ECO=eco2"
 fails = "bench:run/test=resets"
 
 [[fault]]
 patch = "tests/faults/reset_assert_unsynchronized.patch"
-build = "make eco-source ECO=eco2"
 fails = "bench:run/test=reset_sweep"
 
 [[fault]]
 patch = "tests/faults/clear_by_own_reset.patch"
-build = "make eco-source ECO=eco2"
 fails = "bench:run/test=reset_sweep"
 
 [[fault]]
 patch = "tests/faults/gate_ignores_resend.patch"
-build = "make eco-source ECO=eco2"
 fails = "bench:run/test=training"
 
 [[fault]]
 patch = "tests/faults/reset_assert_on_edge.patch"
-build = "make eco-source ECO=eco2"
 fails = "bench:run/test=storm"
 
 [[fault]]
 patch = "tests/faults/marks_without_latency.patch"
-build = "make eco-source ECO=eco2"
 fails = "bench:run/test=workload"
 
 [[fault]]
 patch = "tests/faults/echo_not_held_in_reset.patch"
-build = "make eco-source ECO=eco2"
 fails = "bench:run/test=reset_sweep"
 

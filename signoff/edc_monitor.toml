@@ -17,7 +17,7 @@ gds = "build/flow/edc_monitor/final.gds"
 # Histogram SRAMs
 [[macro]]
 name = "fakeram_256x64"
-model = ["build/eco2/src/tb/models/fakeram_256x64.sv"]
+model = ["tb/models/fakeram_256x64.sv"]
 
 # Hardened partition
 [[macro]]
@@ -93,7 +93,7 @@ reason = "word addresses ignore address bits 1 and 0, and every writable registe
 # at a release.
 [[extra_bench]]
 top = "edc_monitor_tb"
-files = ["build/eco2/src/model/edc_model_pkg.sv", "build/eco2/src/tb/edc_monitor_tb.sv", "build/eco2/src/tb/clock_gate_watch.sv"]
+files = ["model/edc_model_pkg.sv", "tb/edc_monitor_tb.sv", "tb/clock_gate_watch.sv"]
 defines = ["CLOCK_GATE_WATCH"]
 timescale = "1ps/1ps"
 plusargs = ["+test=axi", "+test=training"]
@@ -102,33 +102,28 @@ plusargs = ["+test=axi", "+test=training"]
 # Review fix undone
 [[fault]]
 patch = "tests/faults/divider_on_core_reset.patch"
-build = "make eco-source ECO=eco2"
 fails = "bench:run/test=resets"
 
 # Rule of release 1.1 undone: read-only writes answer OKAY again
 [[fault]]
 patch = "tests/faults/read_only_okay.patch"
-build = "make eco-source ECO=eco2"
 fails = "bench:run/test=read_only_writes"
 
 # Review row S7: the arbiter's device-and-macro queues one record shallower,
 # which the aligned sweep at the shortest window (training run) catches
 [[fault]]
 patch = "tests/faults/arbiter_queue_shallow.patch"
-build = "make eco-source ECO=eco2"
 fails = "bench:run/test=training"
 
 # A held scheduler must not delay the alternate code: the issue counted only
 # when the scheduler accepts the request
 [[fault]]
 patch = "tests/faults/issue_at_acceptance.patch"
-build = "make eco-source ECO=eco2"
 fails = "bench:run/test=retries"
 
 # ECO 2 undone: STATUS[17] reads 0 again
 [[fault]]
 patch = "tests/faults/retry_stall_undone.patch"
-build = "make eco-source ECO=eco2"
 fails = "bench:run/test=retry_stall"
 
 # Release 3.0 power target: 10% below release 2.1's 60.93 mW (run S31) on

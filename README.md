@@ -101,8 +101,7 @@ The test command is `make ci` (what `.ci/run` runs). In a clean clone of
 It runs:
 
 - `signoff run ... --only lock,design,bench,mutants,coverage` at both
-  levels, with the top judged by the bench copy that carries ECO 2's bench
-  patches (`make eco-source ECO=eco2`), and `--only lock,design,bench` of
+  levels, and `--only lock,design,bench` of
   both levels of the eight-lane derivative
 - the partition through global placement, its checks (unconstrained
   endpoints, constraints that match nothing, illegal macros, unconnected
@@ -213,7 +212,7 @@ simulation and equivalence tools named in [tools/README.rst](tools/README.rst)
 | `tests/` | Crossing unit testbench, scan and reset benches, bad inputs of the project's own checks |
 | `constraints/` | SDC by level and mode (`func`, `shift`, and the flow's) |
 | `flow/` | Floorplan, pins, power grid, scan, spare cells, clock tree and routing scripts and settings; `flow/eco/` the ECO stage |
-| `eco/` | ECO patches; `eco/eco2/` holds ECO 2's two bench patches |
+| `eco/` | ECO patches; `eco/eco2/` holds ECO 2's two bench patches, part of `tb/` since they applied to release 3.0 |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | Sign-off configurations, the specification's limits, open items |
 | `designs/` | Design descriptions for sign-off |
