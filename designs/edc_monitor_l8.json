@@ -7,6 +7,7 @@
     "rtl/clock_gate.sv",
     "rtl/code_fifo.sv",
     "rtl/code_output.sv",
+    "rtl/config_crossing.sv",
     "rtl/count_arbiter.sv",
     "rtl/crc_check.sv",
     "rtl/crossing_init.sv",

@@ -28,6 +28,7 @@ module edc_channel
   input  logic                   retry_ready,
   output logic [7:0]             retry_sequence,
   input  logic                   retry_issued,
+  input  logic                   retry_accepted,
 
   // configuration and status
   input  logic                   track_enable,
@@ -52,10 +53,12 @@ module edc_channel
 
   // resets and crossing initialization
   logic rck_rst_async;
+  logic rck_rst_port;
   logic rck_rst_in;
   logic rck_rst;
   logic rck_clear;
   logic core_rst_async;
+  logic core_rst_port;
   logic core_rst_in;
   logic core_rst;
   logic core_clear;
@@ -67,6 +70,7 @@ module edc_channel
     .clk(rck),
     .rst_n_in(rck_rst_n),
     .rst_async(rck_rst_async),
+    .rst_port(rck_rst_port),
     .rst(rck_rst_in)
   );
 
@@ -74,12 +78,14 @@ module edc_channel
     .clk(clk_core),
     .rst_n_in(core_rst_n),
     .rst_async(core_rst_async),
+    .rst_port(core_rst_port),
     .rst(core_rst_in)
   );
 
   crossing_init u_crossing_init (
     .clk_core(clk_core),
     .core_rst_async(core_rst_async),
+    .core_rst_port(core_rst_port),
     .core_rst_in(core_rst_in),
     .core_rst(core_rst),
     .core_clear(core_clear),
@@ -87,6 +93,7 @@ module edc_channel
     .rck_reset_seen(rck_reset_seen),
     .rck(rck),
     .rck_rst_async(rck_rst_async),
+    .rck_rst_port(rck_rst_port),
     .rck_rst_in(rck_rst_in),
     .rck_rst(rck_rst),
     .rck_clear(rck_clear),
@@ -105,6 +112,20 @@ module edc_channel
     cfg_hit_limit_q <= cfg_hit_limit;
     cfg_alt_offset_q <= cfg_alt_offset;
   end
+
+  // configuration toward rck
+  logic        rck_track_enable;
+  logic [15:0] rck_window_length;
+  logic [6:0]  rck_alt_offset;
+
+  config_crossing #(.WIDTH(24)) u_config_crossing (
+    .clk_core(clk_core),
+    .core_clear(core_clear),
+    .core_word({track_enable_q, cfg_window_length_q, cfg_alt_offset_q}),
+    .rck(rck),
+    .rck_clear(rck_clear),
+    .rck_word({rck_track_enable, rck_window_length, rck_alt_offset})
+  );
 
   // regional clock gate
   logic clk_gated;
@@ -175,7 +196,7 @@ module edc_channel
     .word_sequence(word_sequence),
     .tap_valid(tap_valid),
     .tap_retry(tap_retry),
-    .cfg_alt_offset(cfg_alt_offset_q),
+    .cfg_alt_offset(rck_alt_offset),
     .phy_alt_valid(phy_alt_valid),
     .phy_alt_offset(phy_alt_offset),
     .miss_drop(miss_drop),
@@ -186,7 +207,8 @@ module edc_channel
     .retry_valid(retry_valid),
     .retry_ready(retry_ready),
     .retry_sequence(retry_sequence),
-    .retry_issued(retry_issued)
+    .retry_issued(retry_issued),
+    .retry_accepted(retry_accepted)
   );
 
   // hits and windows
@@ -207,8 +229,8 @@ module edc_channel
   window_control #(.PHASE_BITS(PHASE_BITS)) u_window_control (
     .rck(rck),
     .rst(rck_rst),
-    .track_enable(track_enable_q),
-    .cfg_window_length(cfg_window_length_q),
+    .track_enable(rck_track_enable),
+    .cfg_window_length(rck_window_length),
     .phy_scan_bin(phy_scan_bin),
     .sample_push(push),
     .sample_first(push_first),

@@ -104,6 +104,7 @@ module edc_monitor
     .clk(clk_core),
     .rst_n_in(core_rst_n),
     .rst_async(),
+    .rst_port(),
     .rst(core_rst)
   );
 
@@ -111,6 +112,7 @@ module edc_monitor
     .clk(clk_core),
     .rst_n_in(cfg_rst_n),
     .rst_async(),
+    .rst_port(),
     .rst(cfg_rst_core)
   );
 
@@ -118,6 +120,7 @@ module edc_monitor
     .clk(clk_cfg),
     .rst_n_in(cfg_rst_n),
     .rst_async(),
+    .rst_port(),
     .rst(cfg_rst)
   );
   // verilator lint_on PINCONNECTEMPTY
@@ -153,6 +156,7 @@ module edc_monitor
   logic [DEVICES-1:0]                  retry_ready;
   logic [DEVICES-1:0][7:0]             retry_sequence;
   logic [DEVICES-1:0]                  retry_issued;
+  logic [DEVICES-1:0]                  retry_accepted;
   logic [DEVICES-1:0][31:0]            stat_words;
   logic [DEVICES-1:0][31:0]            stat_misses;
   logic [DEVICES-1:0][2:0]             stat_flags;
@@ -167,11 +171,18 @@ module edc_monitor
   logic [15:0] hit_limit_core;
   logic [6:0]  alt_offset_core;
 
+  // After a core reset the partitions see training off until the clear
+  // sweep that the reset starts is over, because the sweep would erase the
+  // first windows' updates of the restarted training.
+  logic reset_sweep;
+
   always_ff @(posedge clk_core) begin
     if (core_rst) begin
+      reset_sweep <= 1'b1;
       track_enable_core <= 1'b0;
     end else begin
-      track_enable_core <= track_enable;
+      reset_sweep <= reset_sweep & sweep_busy;
+      track_enable_core <= track_enable & ~reset_sweep;
     end
   end
 
@@ -221,6 +232,7 @@ module edc_monitor
     .retry_ready(retry_ready[0]),
     .retry_sequence(retry_sequence[0]),
     .retry_issued(retry_issued[0]),
+    .retry_accepted(retry_accepted[0]),
     .track_enable(track_enable_core),
     .cfg_window_length(window_length_core),
     .cfg_hit_limit(hit_limit_core),
@@ -254,6 +266,7 @@ module edc_monitor
     .retry_ready(retry_ready[1]),
     .retry_sequence(retry_sequence[1]),
     .retry_issued(retry_issued[1]),
+    .retry_accepted(retry_accepted[1]),
     .track_enable(track_enable_core),
     .cfg_window_length(window_length_core),
     .cfg_hit_limit(hit_limit_core),
@@ -287,6 +300,7 @@ module edc_monitor
     .retry_ready(retry_ready[2]),
     .retry_sequence(retry_sequence[2]),
     .retry_issued(retry_issued[2]),
+    .retry_accepted(retry_accepted[2]),
     .track_enable(track_enable_core),
     .cfg_window_length(window_length_core),
     .cfg_hit_limit(hit_limit_core),
@@ -320,6 +334,7 @@ module edc_monitor
     .retry_ready(retry_ready[3]),
     .retry_sequence(retry_sequence[3]),
     .retry_issued(retry_issued[3]),
+    .retry_accepted(retry_accepted[3]),
     .track_enable(track_enable_core),
     .cfg_window_length(window_length_core),
     .cfg_hit_limit(hit_limit_core),
@@ -343,6 +358,7 @@ module edc_monitor
     .retry_sequence(retry_sequence),
     .retry_ready(retry_ready),
     .retry_issued(retry_issued),
+    .retry_accepted(retry_accepted),
     .sched_retry_valid(sched_retry_valid),
     .sched_retry_ready(sched_retry_ready),
     .sched_retry_device(sched_retry_device),

@@ -1,8 +1,10 @@
 // Read-modify-write controller of one histogram macro. Every access takes a
 // slot of two cycles: the word is read in the first and, for a record, written
 // back in the second with the count added to one 16-bit field, saturating at
-// 65,535. AXI reads win a free slot, then queued records, and the clear sweep
+// 65,535. Queued records win a free slot, then AXI reads, and the clear sweep
 // writes zero into the slots that are left, one word a slot from address 0.
+// Records come first because at the shortest window they need 84% of the
+// slots, and a stream of reads would otherwise back them up into the lanes.
 module histogram_bank (
   input  logic        clk,
   input  logic        rst,
@@ -48,9 +50,9 @@ module histogram_bank (
 
   // slot selection
   assign slot_free = !slot_valid || slot_write_phase;
-  assign axi_start = slot_free && axi_request;
-  assign take_record = slot_free && !axi_request && record_valid;
-  assign take_sweep = slot_free && !axi_request && !record_valid && sweep_pending;
+  assign take_record = slot_free && record_valid;
+  assign axi_start = slot_free && !record_valid && axi_request;
+  assign take_sweep = slot_free && !record_valid && !axi_request && sweep_pending;
   assign record_pop = take_record;
 
   always_ff @(posedge clk) begin
@@ -71,14 +73,14 @@ module histogram_bank (
 
   always_ff @(posedge clk) begin
     if (slot_free) begin
-      if (axi_request) begin
-        slot_address <= axi_address;
-      end else if (record_valid) begin
+      if (record_valid) begin
         slot_address <= record_address;
+      end else if (axi_request) begin
+        slot_address <= axi_address;
       end else begin
         slot_address <= sweep_address;
       end
-      slot_field_select <= 4'b0001 << (axi_request ? axi_field : record_field);
+      slot_field_select <= 4'b0001 << (record_valid ? record_field : axi_field);
       slot_count <= record_count;
     end
   end

@@ -1,8 +1,9 @@
 // Retry path of one device. Each miss is written with its word's sequence
 // number into the miss FIFO, whose clk_core reader offers one request at a
-// time on the retry link. Issued requests come back as a Gray count that the
-// rck side compares with the retried words it has seen return, and
-// phy_alt_valid is high while some issued retry is still out.
+// time on the retry link. Issued and accepted requests come back as Gray
+// counts that cross into rck. phy_alt_valid is high while issued retries
+// exceed returned ones, and a reset cancels the retries accepted before it by
+// setting the returned count to the accepted count.
 module retry_control
   import edc_pkg::*;
 (
@@ -26,7 +27,8 @@ module retry_control
   output logic       retry_valid,
   input  logic       retry_ready,
   output logic [7:0] retry_sequence,
-  input  logic       retry_issued
+  input  logic       retry_issued,
+  input  logic       retry_accepted
 );
 
   logic       miss_full;
@@ -40,10 +42,15 @@ module retry_control
   logic [7:0] issued_gray_next;
   logic [7:0] issued_sync;
   logic [7:0] issued_previous;
-  logic [7:0] issued;
   logic [7:0] returned;
   logic [7:0] returned_next;
   logic [7:0] returned_gray;
+  logic [7:0] accepted_binary;
+  logic [7:0] accepted_binary_next;
+  logic [7:0] accepted_gray;
+  logic [7:0] accepted_sync;
+  logic [7:0] accepted;
+  logic [2:0] cancel_hold;
   logic       outstanding;
   logic       cancel;
 
@@ -115,23 +122,54 @@ module retry_control
     .q(issued_sync)
   );
 
+  // Accept count. A core reset discards the requests that the scheduler has
+  // not accepted, so the count then steps up to the issue count, one Gray
+  // step a cycle.
+  assign accepted_binary_next = accepted_binary + 1'b1;
+
+  always_ff @(posedge clk_core) begin
+    if (core_clear) begin
+      accepted_binary <= '0;
+      accepted_gray <= '0;
+    end else if (retry_accepted || (core_rst && accepted_binary != issued_binary)) begin
+      accepted_binary <= accepted_binary_next;
+      accepted_gray <= accepted_binary_next ^ (accepted_binary_next >> 1);
+    end
+  end
+
+  sync_2ff #(.WIDTH(8)) u_accepted_sync (
+    .clk(rck),
+    .d(accepted_gray),
+    .q(accepted_sync)
+  );
+
   // Returned retries and the alternate code. The returned count is also kept
   // in Gray code, so that outstanding retries are found without converting
   // the issue count.
   always_comb begin
     for (int bit_index = 0; bit_index < 8; bit_index++) begin
-      issued[bit_index] = ^(issued_sync >> bit_index);
+      accepted[bit_index] = ^(accepted_sync >> bit_index);
+    end
+  end
+
+  // The cancel lasts four edges past the rck reset, so that an acceptance
+  // made before rckN_rst_n rose has crossed and is counted as cancelled.
+  always_ff @(posedge rck) begin
+    if (rck_rst) begin
+      cancel_hold <= 3'd4;
+    end else if (cancel_hold != 3'd0) begin
+      cancel_hold <= cancel_hold - 3'd1;
     end
   end
 
   assign outstanding = issued_sync != returned_gray;
-  assign cancel = rck_rst | core_reset_seen;
+  assign cancel = rck_rst | (cancel_hold != 3'd0) | core_reset_seen;
   assign returned_next = returned + 1'b1;
 
   always_ff @(posedge rck) begin
     if (cancel) begin
-      returned <= issued;
-      returned_gray <= issued_sync;
+      returned <= accepted;
+      returned_gray <= accepted_sync;
     end else if (tap_valid && tap_retry && outstanding) begin
       returned <= returned_next;
       returned_gray <= returned_next ^ (returned_next >> 1);
@@ -143,6 +181,7 @@ module retry_control
     issued_previous <= issued_sync;
   end
 
+  // cfg_alt_offset is the rck side's copy of ALT_OFFSET
   always_ff @(posedge rck) begin
     if (rck_rst || issued_sync != issued_previous) begin
       phy_alt_offset <= cfg_alt_offset;

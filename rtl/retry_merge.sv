@@ -1,8 +1,9 @@
 // Collects the retry requests of the four partitions for the scheduler. A
 // request moves from its link register into the device's pending place at
-// once, and that move is the issue that is pulsed back to the partition. The
-// output register takes every pending device when it is free or accepted, and
-// holds its mask and sequence numbers while the scheduler is not ready.
+// once, and that move is the issue that is pulsed back to the partition, as
+// is the scheduler's acceptance. The output register takes every pending
+// device when it is free or accepted, and holds its mask and sequence numbers
+// while the scheduler is not ready.
 // retry_stall records any cycle in which the scheduler held an offered
 // request back, until the core reset.
 module retry_merge
@@ -16,6 +17,7 @@ module retry_merge
   input  logic [DEVICES-1:0][7:0]     retry_sequence,
   output logic [DEVICES-1:0]          retry_ready,
   output logic [DEVICES-1:0]          retry_issued,
+  output logic [DEVICES-1:0]          retry_accepted,
 
   // scheduler port
   output logic                        sched_retry_valid,
@@ -107,6 +109,15 @@ module retry_merge
     end else if (form) begin
       sched_retry_valid <= |pending_valid;
       sched_retry_device <= pending_valid;
+    end
+  end
+
+  // acceptances, pulsed back to the partitions for the retry cancel
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      retry_accepted <= '0;
+    end else begin
+      retry_accepted <= {DEVICES{sched_retry_valid && sched_retry_ready}} & sched_retry_device;
     end
   end
 

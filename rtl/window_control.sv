@@ -22,7 +22,6 @@ module window_control
 
   localparam int DELAY = PHY_LATENCY + 1;
 
-  logic                  enable_sync;
   logic                  active;
   logic [13:0]           position;
   logic                  low_carry;
@@ -36,12 +35,6 @@ module window_control
   logic [DELAY:1]        mark_last;
   logic [PHASE_BITS-1:0] held_phase;
   logic [4:0]            held_bin;
-
-  sync_2ff u_enable_sync (
-    .clk(rck),
-    .d(track_enable),
-    .q(enable_sync)
-  );
 
   // window length, taken at the start of training
   always_ff @(posedge rck) begin
@@ -81,7 +74,7 @@ module window_control
       active <= 1'b0;
       phase <= '0;
       phy_scan_bin <= '0;
-    end else if (!enable_sync) begin
+    end else if (!track_enable) begin
       active <= 1'b0;
     end else if (!active) begin
       active <= 1'b1;

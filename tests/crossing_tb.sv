@@ -90,11 +90,13 @@ module crossing_tb;
 
   // reset synchronizers and handshake, wired as in the partition
   logic rck_rst_async;
+  logic rck_rst_port;
   logic rck_rst_in;
   logic rck_rst;
   logic rck_clear;
   logic core_reset_seen;
   logic core_rst_async;
+  logic core_rst_port;
   logic core_rst_in;
   logic core_rst;
   logic core_clear;
@@ -105,6 +107,7 @@ module crossing_tb;
     .clk(rck),
     .rst_n_in(rck_rst_n),
     .rst_async(rck_rst_async),
+    .rst_port(rck_rst_port),
     .rst(rck_rst_in)
   );
 
@@ -112,12 +115,14 @@ module crossing_tb;
     .clk(clk_core),
     .rst_n_in(core_rst_n),
     .rst_async(core_rst_async),
+    .rst_port(core_rst_port),
     .rst(core_rst_in)
   );
 
   crossing_init u_crossing_init (
     .clk_core(clk_core),
     .core_rst_async(core_rst_async),
+    .core_rst_port(core_rst_port),
     .core_rst_in(core_rst_in),
     .core_rst(core_rst),
     .core_clear(core_clear),
@@ -125,6 +130,7 @@ module crossing_tb;
     .rck_reset_seen(rck_reset_seen),
     .rck(rck),
     .rck_rst_async(rck_rst_async),
+    .rck_rst_port(rck_rst_port),
     .rck_rst_in(rck_rst_in),
     .rck_rst(rck_rst),
     .rck_clear(rck_clear),
@@ -388,18 +394,50 @@ module crossing_tb;
       if (handshakes - handshakes_before < 10)
         fail($sformatf("only %0d crossing initializations from overlapping resets", handshakes - handshakes_before));
 
-      // back to back, with no gap or a few cycles between resets
+      // Overlapping resets back to back. A port stays released for at least
+      // 16 cycles of its clock between two of its resets.
       for (int gap = 0; gap < 12; gap++) begin
         reset_both((gap % 3 - 1) * 1300, 17000 + 500 * (gap % 4));
-        wait_core(gap);
+        wait_core(16 + gap);
         if (gap % 2 == 1) begin
           set_resets(1'b1, 1'b0);
           wait_rck(17);
           set_resets(1'b1, 1'b1);
-          wait_rck(gap);
+          wait_rck(16 + gap);
         end
       end
       settle("back-to-back resets");
+
+      // Resets of the two ports that follow each other with a gap of 0 to 13
+      // clk_core cycles, in both orders, never low together: each is a reset
+      // of its side alone.
+      handshakes_before = handshakes;
+      for (int order = 0; order < 2; order++)
+        for (int gap = 0; gap < 14; gap++) begin
+          wait_push();
+          wait_core(1);
+          #($urandom_range(800));
+          set_resets(order == 0, order == 1);
+          if (order == 0)
+            wait_rck(16);
+          else
+            wait_core(16);
+          #($urandom_range(100));
+          set_resets(1'b1, 1'b1);
+          wait_core(gap);
+          #($urandom_range(900));
+          set_resets(order == 1, order == 0);
+          if (order == 0)
+            wait_core(16);
+          else
+            wait_rck(16);
+          #($urandom_range(100));
+          set_resets(1'b1, 1'b1);
+          settle($sformatf("resets in turn, gap %0d", gap));
+          wait_core(40 + $urandom_range(20));
+        end
+      if (handshakes != handshakes_before)
+        fail($sformatf("%0d crossing initializations from resets in turn", handshakes - handshakes_before));
 
       // drain and account
       push_permille = 0;
