@@ -43,7 +43,7 @@ set_output_delay {*}$rck_outside -min 0 $phy_outputs
 
 # Records, retry, configuration and status, north edge
 # The top keeps 60% of each cycle for its wires.
-set north_inputs [get_ports {rec_ready retry_ready retry_issued track_enable cfg_*}]
+set north_inputs [get_ports {rec_ready retry_ready retry_issued retry_accepted track_enable cfg_*}]
 set north_outputs [get_ports {rec_valid rec_data retry_valid retry_sequence stat_*}]
 set_input_delay {*}$core_outside -max 565 $north_inputs
 set_input_delay {*}$core_outside -min 0 $north_inputs
@@ -72,7 +72,7 @@ set_max_delay 900 -ignore_clock_latency -from [get_clocks rck] -to [get_clocks c
 # Hold is not checked rck to clk_core, because the clocks are asynchronous.
 set_false_path -hold -from [get_clocks rck] -to [get_clocks clk_core]
 # clk_core to rck goes through two-flop synchronizers, Gray pointers and
-# configuration words taken on a synchronized enable, bounded the same way.
+# configuration words held behind a synchronized request, bounded the same way.
 set_max_delay 900 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks rck]
 # Hold is not checked clk_core to rck, because the clocks are asynchronous.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks rck]

@@ -13,7 +13,7 @@ foreach device {0 1 2 3} {
   # Hold is not checked rckN to clk_core, because the clocks are asynchronous.
   set_false_path -hold -from [get_clocks rck$device] -to [get_clocks clk_core]
   # clk_core to rckN goes through two-flop synchronizers, Gray pointers and
-  # configuration words taken on a synchronized enable, bounded the same way.
+  # configuration words held behind a synchronized request, bounded the same way.
   set_max_delay 900 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks rck$device]
   # Hold is not checked clk_core to rckN, because the clocks are asynchronous.
   set_false_path -hold -from [get_clocks clk_core] -to [get_clocks rck$device]

@@ -84,8 +84,8 @@ reason = "asynchronous reset inputs, each into a reset synchronizer of its own c
 # Crossing initialization handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_crossing_init.rck_in_reset", "u_crossing_init.echo", "u_crossing_init.state", "u_crossing_init.core_in_reset"]
-reason = "single-bit reset flags, command and echo, each through a two-flop synchronizer"
+from = ["u_crossing_init.rck_in_reset", "u_crossing_init.rck_in_window", "u_crossing_init.echo", "u_crossing_init.state", "u_crossing_init.core_in_reset"]
+reason = "single-bit reset and window flags, command and echo, each through a two-flop synchronizer"
 
 # Gray pointers and counts
 [[crossing]]
@@ -98,16 +98,17 @@ from = [
   "u_code_fifo.u_fifo.wr_gray",
   "u_code_fifo.u_fifo.rd_gray",
   "u_retry_control.issued_gray",
+  "u_retry_control.accepted_gray",
   "u_status_counters.words_gray",
   "u_status_counters.misses_gray",
 ]
-reason = "Gray-coded FIFO pointers, issue count and status counters, which change one bit at a time"
+reason = "Gray-coded FIFO pointers, issue and accept counts and status counters, which change one bit at a time"
 
 # Single-bit enables and flags
 [[crossing]]
 scheme = "synchroniser"
-from = ["track_enable_q", "u_hit_fifo.hit_drop", "u_retry_control.miss_drop"]
-reason = "training enable and sticky drop flags, each a level that stays put for many cycles"
+from = ["u_config_crossing.request", "u_config_crossing.acknowledge", "u_hit_fifo.hit_drop", "u_retry_control.miss_drop"]
+reason = "toggles of the configuration handshake, each held until the other side answers, and sticky drop flags, each a level that stays put for many cycles"
 
 # FIFO words
 [[crossing]]
@@ -119,11 +120,11 @@ from = [
 ]
 reason = "FIFO entries are read only at slots that the synchronized write pointer shows as written"
 
-# Configuration taken on a synchronized enable
+# Configuration taken behind a synchronized request
 [[crossing]]
 scheme = "qualified"
-from = ["cfg_window_length_q", "cfg_alt_offset_q"]
-reason = "the window length is taken while the synchronized training enable is off, the alternate offset when the synchronized issue count moves, and neither changes during training"
+from = ["u_config_crossing.held"]
+reason = "copy of the training enable, WINDOW and ALT_OFFSET, loaded only while the request toggle equals the synchronized acknowledge and taken on the rck side one edge after the synchronized request has toggled, so it is stable for two rck edges before it is sampled"
 
 # Review fixes undone, one each
 [[fault]]

@@ -48,7 +48,7 @@ place_pin -pin_name clk_core -layer M5 \
   -location [list [track_x M5 $middle] $die_y1] -force_to_die_boundary
 place_row {track_enable core_rst_n} [expr {[slice_x0 16] + $clearance}] \
   [expr {$middle - 0.2}] $die_y1
-place_row {retry_issued} [expr {$middle + 0.2}] \
+place_row {retry_issued retry_accepted} [expr {$middle + 0.2}] \
   [expr {[slice_x0 17] - $clearance}] $die_y1
 
 # North pins share the slices' interiors, away from the straps.
