@@ -550,6 +550,9 @@ Resets
    ``rckN_rst_n``   rckN      16 ``rckN`` cycles, all clocks running
    ================ ========= ============================================
 
+Between two of its resets, each port stays released for at least 16 cycles
+of its clock.
+
 All resets are active low with asynchronous assertion and may be driven
 straight from the chip's reset logic. At power-up the chip should:
 
@@ -565,10 +568,14 @@ straight from the chip's reset logic. At power-up the chip should:
 
 A PHY may reset its own ``rck`` domain alone, for example after retraining.
 The block then keeps ``phy_code``, sends all 64 codes again, and cancels the
-device's outstanding alternate codes. Resets that overlap by less than 16
-cycles of the slower clock count as resets of each side alone. The effect of
-each reset alone is given in "Interface and behaviour", section "Reset of
-one domain alone".
+device's retries that the scheduler accepted before the reset ended.
+``core_rst_n`` and ``rckN_rst_n`` that overlap at the ports by 16 cycles of
+the slower clock or more initialize partition N's crossing, resets that do
+not overlap are resets of each side alone, and an overlap of 1 to 15 cycles
+may give either. After resets that overlap, the PHY sends no valid word
+before the 16th rising ``rck`` edge after ``rckN_rst_n`` rises. The rule and
+the effect of each reset alone are given in "Interface and behaviour",
+sections "Crossing initialization" and "Reset of one domain alone".
 
 Scan
 ----
@@ -611,16 +618,23 @@ full in the section of "Interface and behaviour" named beside it.
 * A retried burst reaches the tap at least 31 ns after the EDC beat of the
   miss that it retries, and a burst whose retry a reset cancelled comes back
   without ``phy_tap_retry`` ("PHY latency").
+* A reset of ``rckN_rst_n`` cancels the retries of device N whose requests
+  the scheduler accepted before ``rckN_rst_n`` rose, and a core reset every
+  retry issued before it. The scheduler accepts no request that carries
+  device N in the 8 ``clk_core`` cycles after ``rckN_rst_n`` rises ("Retry
+  and alternate code").
 * The memory controller numbers each device's words as the block does, from
-  0 after each reset of that device's ``rck`` domain ("Sequence numbers").
+  0 after each reset of that device's ``rck`` domain. After an ``rckN_rst_n``
+  that overlapped ``core_rst_n`` the PHY sends no valid word before the 16th
+  rising ``rck`` edge after ``rckN_rst_n`` rises ("Sequence numbers").
 * The scheduler keeps at most 32 misses of a device unaccepted at the retry
   port, for example by holding at most 32 reads of a device in flight beyond
   its oldest unaccepted request. A miss beyond that is dropped and sets the
   device's ``miss_drop`` bit ("Retry and alternate code", "Scheduler retry
   port").
 * The AXI master has one read outstanding at a time and allows a
-  ``HIST_DATA`` read to hold ``rvalid`` low for about 12 ``clk_cfg`` cycles
-  ("AXI4-Lite registers"). Software clears the histogram with training
+  ``HIST_DATA`` read to hold ``rvalid`` low for up to 24 ``clk_cfg`` cycles,
+  or longer when the read waits at a core reset ("AXI4-Lite registers"). Software clears the histogram with training
   stopped ("Histogram").
 
 The port budgets are 650 ps of input and output delay on each PHY port

@@ -55,63 +55,96 @@ Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
 Each reset must stay asserted for at least 16 cycles of its own clock, with
-every clock of the block running. When ``core_rst_n`` and ``rckN_rst_n`` are
-both asserted and overlap by at least 16 cycles of the slower clock, the
-crossing state of partition N is initialized (below). The initialization
-relies on these lengths: with shorter resets, an echo of an earlier
-handshake can answer a new command, and the two sides may then clear at
-different times. The outputs are defined
-64 ``clk_core`` cycles after the last reset rises.
+every clock of the block running, and a reset port must stay released for
+at least 16 cycles of its clock between two of its resets. The outputs are
+defined 64 ``clk_core`` cycles after the last reset rises.
+
+Crossing initialization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+State that crosses between ``rck`` and ``clk_core`` (the Gray pointers of the
+three FIFOs, the issue and accept counts, the configuration handshake, the
+status counters and the ``phy_code`` registers) is initialized only when
+``core_rst_n`` and ``rckN_rst_n`` are asserted together. The rule is counted
+at the ports, in cycles of the slower clock:
+
+=============================== ============================================
+Overlap of the two ports        Result
+=============================== ============================================
+none                            Two resets alone, however closely one
+                                follows the other.
+1 to 15 cycles                  Either two resets alone or an
+                                initialization. The status counters tell
+                                which; sequence numbers are the same in both
+                                cases (below).
+16 cycles or more               Initialization of partition N.
+=============================== ============================================
+
+Each side decides on its reset window: the port's reset as its own clock
+sees it, from the second edge after the port falls to the third edge after
+it rises, one edge before the internal reset ends. While in its window, the
+``clk_core`` side raises an initialize command when it sees the ``rck``
+side's window flag through a synchronizer. The ``rck`` side joins only while
+its own window is open, so a side that has left reset and numbers words is
+never pulled back into it. Once joined, the ``rck`` side holds itself in
+reset, clears its crossing state, and echoes the command once ``rckN_rst_n``
+is released (the echo is held low while that port is asserted). The
+``clk_core`` side then clears its own crossing state, drops the command and
+waits for the echo to fall, and the ``rck`` side goes on clearing for one
+edge after it sees the command fall, so that the core's cleared pointers
+have crossed first. A command that the ``rck`` side does not join is
+dropped when the window flag falls, and neither side clears. While both
+windows stay open the handshake repeats, which changes nothing.
+
+A reset of one side that arrives while a handshake of its partition runs
+joins that handshake: the side stays in reset until its own reset and the
+handshake are both over, and no further initialization follows unless both
+windows are open again.
+
+After resets that overlap, the ``rck`` side of partition N leaves reset at
+or before the 13th rising ``rck`` edge after ``rckN_rst_n`` rises, and its
+core side at or before the 24th ``clk_core`` edge after the later of the two
+ports rises. The PHY must therefore send no valid word before the 16th
+rising ``rck`` edge after ``rckN_rst_n`` rises; the first valid word at or
+after that edge has sequence number 0 whether or not the crossing was
+initialized. The crossing unit testbench measures 12 and 17 edges
+(``tests/run_crossings.sh``, eight seeds).
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
-
-State that crosses between ``rck`` and ``clk_core`` (the Gray pointers of the
-three FIFOs, the issue count, the status counters and the ``phy_code``
-registers) is initialized only when both sides are in reset together. This is
-decided by a handshake (the crossing initialization): the ``clk_core`` side,
-while in reset, sees the ``rck`` side in reset through a synchronizer and
-raises an initialize command. The ``rck`` side, on seeing the command, enters
-reset whatever its own reset input does, clears its crossing state and echoes
-the command. The ``clk_core`` side then clears its own crossing state, drops
-the command, and waits for the echo to fall. The ``rck`` side goes on
-clearing for one edge after it sees the command fall, even when a new
-``rck`` reset has cleared the echo, so that the core's cleared pointers have
-crossed first. Both sides stay in reset until
-the handshake is over. The echo is held low while the ``rck`` reset input is
-asserted, so the core side never samples an unknown echo while ``rck`` is
-stopped, and the handshake ends about 20 cycles of each clock after the
-``rck`` reset input is released. While both inputs stay asserted the
-handshake repeats, which changes nothing. A reset of one side that the other
-side has not seen in time is a reset of that side alone.
 
 =================== ========================================================
 Reset alone         Effect
 =================== ========================================================
 ``rckN_rst_n``      Partition N ignores its taps (no CRC check, no hits, no
                     sequence numbers, no status counts). ``phy_alt_offset``
-                    takes the ``ALT_OFFSET`` value. Window control
+                    takes the ``ALT_OFFSET`` value that has reached the
+                    ``rck`` side. Window control
                     stops, ``phy_scan_bin`` returns to 0 and training restarts
                     with window 0 after the reset if ``track_enable`` is still
                     set. ``phy_code`` keeps its value. Code updates in flight
                     are discarded, and after the reset the core side sends all
-                    64 codes again. Outstanding alternate codes are cancelled
-                    (``phy_alt_valid`` falls). Misses already written into
-                    the miss FIFO are still requested.
+                    64 codes again. Retries that the scheduler accepted
+                    before ``rckN_rst_n`` rose are cancelled, and
+                    ``phy_alt_valid`` is low during the reset and four
+                    ``rck`` edges after it. Misses already written into the
+                    miss FIFO are still requested, and requests issued but
+                    not yet accepted stay live.
 ``core_rst_n``      The top and the core side of every partition reset.
                     Lanes return to the reset codes and all 64 codes are sent
                     again after the reset, so ``phy_code`` returns to the
-                    reset codes. Training restarts: the partitions see
-                    ``track_enable`` low while the core is in reset, so
-                    each ``rck`` side discards its open window and starts
-                    again with window 0 and bin 0 after the reset.
-                    Pending retry requests and records are
-                    discarded. A ``HIST_DATA`` read that waits at the
+                    reset codes. The histogram is cleared after the reset
+                    by a sweep, as by a clear command. Training restarts
+                    after that sweep: the partitions see ``track_enable``
+                    low from the reset until the sweep is over, so each
+                    ``rck`` side discards its open window and starts again
+                    with window 0 and bin 0, and no update of the restarted
+                    training is erased. Pending retry requests and records
+                    are discarded. A ``HIST_DATA`` read that waits at the
                     reset is served after it, ahead of the clear sweep, and
                     returns the word as it was. ``sched_retry_valid`` is
-                    0. Each partition's ``rck`` side cancels its outstanding
-                    alternate codes once it sees the reset. The histogram
-                    is cleared (as by a clear command) after the reset. AXI
+                    0. Each partition's ``rck`` side cancels every retry
+                    issued before the reset once it sees the reset. AXI
                     registers keep their values.
 ``cfg_rst_n``       AXI registers return to their reset values, so training
                     stops. ``clk_cfg`` runs at the ``clk_core`` rate while
@@ -168,8 +201,9 @@ The PHY applies ``phy_alt_offset`` only to bursts that it returns with
 
 The memory controller and the PHY must keep two rules that the block relies
 on and does not check. A retried burst whose retry was cancelled by a reset
-(``rckN_rst_n`` or ``core_rst_n``) is returned without ``phy_tap_retry``,
-because the block cannot tell it from the return of a later retry. A
+(section "Retry and alternate code") is returned without
+``phy_tap_retry``, because the block cannot tell it from the return of a
+later retry. A
 retried burst reaches the tap at least 31 ns after the EDC beat of the miss
 that it retries (the 22 ns bound below, the PHY latency and one cycle), so
 that its issue has reached the ``rck`` side first.
@@ -192,9 +226,10 @@ number. The first valid word after the partition's ``rck`` side leaves reset
 has number 0. After a reset of ``rck`` alone, that is the word registered at
 the fourth rising ``rck`` edge after ``rckN_rst_n`` rises (the edge at which
 the internal reset ends) or later; words registered at earlier edges are
-ignored. After a crossing initialization it is the word registered at the
-edge at which the handshake lets the ``rck`` side out of reset. The first
-word has number 0, and each later valid word, retried or not, has the next number
+ignored. After resets of ``rckN_rst_n`` and ``core_rst_n`` that overlap,
+the PHY sends no valid word before the 16th rising ``rck`` edge after
+``rckN_rst_n`` rises, and the first valid word at or after it has number 0
+(section "Crossing initialization"). The first word has number 0, and each later valid word, retried or not, has the next number
 modulo 256. The memory controller keeps the same count.
 
 Retry and alternate code
@@ -214,13 +249,31 @@ FIFO full is dropped and sets the device's ``miss_drop`` status bit.
 ``retry_merge`` takes each partition's request into that device's pending
 state as soon as it arrives. That moment is the issue: it is counted back to
 the partition, where it raises ``phy_alt_valid`` and loads
-``phy_alt_offset`` from the ``ALT_OFFSET`` register. Between issues
-``phy_alt_offset`` holds, whatever is written to ``ALT_OFFSET`` meanwhile. The partition counts
-valid words with ``phy_tap_retry`` set as returned retries (a tagged word
-while none is outstanding is not counted). ``phy_alt_valid`` is high while
-issued retries exceed returned ones, so the alternate offset stays in force
-until every issued retry of the device has returned. A retried word that
-misses again is a new miss.
+``phy_alt_offset`` from the ``rck`` side's copy of ``ALT_OFFSET`` (section
+"Training"). Between issues ``phy_alt_offset`` holds, whatever is written to
+``ALT_OFFSET`` meanwhile. The scheduler's acceptance of each request is
+counted back to the partition too. The partition counts valid words with
+``phy_tap_retry`` set as returned retries (a tagged word while none is
+outstanding is not counted). ``phy_alt_valid`` is high while issued retries
+exceed returned ones, so the alternate offset stays in force until every
+issued retry of the device has returned. A retried word that misses again
+is a new miss.
+
+A reset cancels retries by the rule below, which the memory controller can
+follow from its own ports. A cancelled retry's burst comes back without
+``phy_tap_retry``, and every other retried burst comes back with it.
+
+================ ===========================================================
+Reset            Retries of device N that it cancels
+================ ===========================================================
+``rckN_rst_n``   Those whose request the scheduler accepted before
+                 ``rckN_rst_n`` rose. The scheduler must accept no request
+                 that carries device N in the 8 ``clk_core`` cycles after
+                 ``rckN_rst_n`` rises; a request accepted later is live,
+                 even when it was offered or pending during the reset.
+``core_rst_n``   Every retry issued before the reset. Requests not yet
+                 accepted are discarded (``sched_retry_valid`` falls).
+================ ===========================================================
 
 Latency bounds (``bench_retry_latency_cycles`` and
 ``bench_alt_code_latency_ns``) count from the EDC beat's arrival at the pins,
@@ -268,6 +321,8 @@ Port                     Dir Width Meaning
 ``retry_ready``          in  1
 ``retry_sequence``       out 8     Sequence number of the missed word.
 ``retry_issued``         in  1     One-cycle pulse per issued request.
+``retry_accepted``       in  1     One-cycle pulse per request of this
+                                   device that the scheduler accepted.
 ``track_enable``         in  1     Training on.
 ``cfg_window_length``    in  16    ``WINDOW`` register.
 ``cfg_hit_limit``        in  16    ``HIT_LIMIT`` register.
@@ -287,9 +342,15 @@ Scan outputs read 0 in the RTL; the chains are stitched in the layout.
 Training
 --------
 
-Training runs while ``track_enable`` is set. The partition's ``rck`` side
-samples ``track_enable`` through a synchronizer, and takes
-``cfg_window_length`` when training starts. ``W`` is that value, raised to the
+Training runs while ``track_enable`` is set. The partition hands
+``track_enable``, ``cfg_window_length`` and ``cfg_alt_offset`` to its ``rck``
+side as one word: the core side holds a copy and toggles a request, and the
+``rck`` side takes the copy after it sees the request through a
+synchronizer and answers with an acknowledge. A change of the AXI
+register reaches the ``rck`` side within 8 ``rck`` cycles, or within 16 when
+a transfer is already under way, and a ``WINDOW`` written before
+``CONTROL`` always arrives with or ahead of the enable. The ``rck`` side takes the window length when
+training starts. ``W`` is that value, raised to the
 minimum ``9 * TRACKING_LANES / 4`` (36) and lowered to 16,383. The core side
 takes ``cfg_hit_limit`` when it sees training start, and again when it
 leaves a reset while training is on. Configuration writes
@@ -393,10 +454,12 @@ field and saturates at 65,535.
 
 Each macro serves one access every two ``clk_core`` cycles: a read in the first
 cycle and, for an update, the write in the second. An access is an update from
-a record, an AXI read or one word of a clear sweep. AXI reads come first, then
-records, and the clear sweep takes the slots that are left. An AXI read of a
-word therefore returns it as left by every update granted before it; whether
-an update of the same record stream comes before or after it is free. A clear
+a record, an AXI read or one word of a clear sweep. Records come first, then
+AXI reads, and the clear sweep takes the slots that are left. Records come
+first because at the shortest window they need 84% of a macro's slots, and
+reads ahead of them would back them up into the lanes. An AXI read of a word
+returns it as left by every update granted before it; whether an update of
+the same record stream comes before or after it is free. A clear
 sweep writes zero to every word of every macro, starting at address 0. An
 update of a word that the sweep has not yet reached is erased by it, so
 software clears with training stopped. A sweep starts after every core reset
@@ -462,11 +525,20 @@ Address  Register         Type Reset      Fields
 0x024+8d ``STAT_MISSES``  RO   —          Device ``d``'s misses.
 ======== ================ ==== ========== ===============================================
 
-A read of ``HIST_DATA`` holds ``rvalid`` low until the macro has served it,
-normally within 12 ``clk_cfg`` cycles. ``HIST_INDEX`` increments when the
+A read of ``HIST_DATA`` holds ``rvalid`` low until the macro has served it.
+``rvalid`` rises at most 24 ``clk_cfg`` cycles after the edge that accepts
+the read address, at any window length and with every device training. A
+read waits while its macro has records queued, and at the shortest window
+the four devices give a macro at most 16 records in any window, two per
+device in a row and two more 16 cycles later (32 ``clk_core`` cycles of
+slots). The bound does not hold for a read that waits at a core reset,
+which is served after the reset. ``HIST_INDEX`` increments when the
 ``HIST_DATA`` read is accepted, and the read uses the old index; a
 ``HIST_INDEX`` write accepted in the same cycle wins over the increment.
-``hist_busy`` is set from the cycle after a clear is written. With no
+``hist_busy`` is set from the cycle after a clear is written, and from a
+core reset until the sweep that follows it is over: 512 ``clk_core`` cycles
+after the reset ends, plus two for each ``HIST_DATA`` read served
+meanwhile. Training restarts when that sweep is over. With no
 record and no ``HIST_DATA`` read waiting, a clear sweep (256 words of two
 ``clk_core`` cycles each) keeps ``hist_busy`` set in every ``STATUS`` read
 accepted up to the 258th ``clk_cfg`` edge after the edge that accepts the

@@ -103,26 +103,50 @@ after it. All four flops are non-scan and stay off the chains. Only control
 state is reset.
 
 The crossing state between ``rck`` and ``clk_core`` (the Gray pointers of the
-hit, code and miss FIFOs, the issue count, the status counters and the
-``phy_code`` registers) is cleared only by the crossing-initialization
-handshake, while both sides are in reset. The handshake, the minimum reset
-lengths and the effect of a reset of one domain alone are given in
-"Interface and behaviour", section "Clocks and resets". The protocol model of
-the handshake (section "Protocol models" below) fixed two details of it that
-the RTL must follow:
+hit, code and miss FIFOs, the issue and accept counts, the configuration
+handshake, the status counters and the ``phy_code`` registers) is cleared only
+by the crossing-initialization handshake in ``crossing_init``, while both
+sides are in reset. The rule at the ports, the minimum reset lengths and the
+effect of a reset of one domain alone are given in "Interface and
+behaviour", sections "Clocks and resets" and "Crossing initialization".
 
-* The ``clk_core`` side ignores the echo for the first 8 ``clk_core`` cycles
-  after it raises the initialize command. The handshake registers carry no
-  reset, so after power-up an echo can already be on its way, and without
-  this wait it is taken as the answer to the new command.
-* The ``rck`` side clears its crossing state in every cycle in which it sees
-  the command, not only in the first one.
+We built the handshake so that it decides on each side's reset window, the
+port's reset as seen on that side's own edges (the reset synchronizer's
+third flop and ``rst``, released one edge ahead of ``rst``). The core side
+raises the command only inside its window, and the ``rck`` side joins only
+inside its own. The far side's window flag takes two or three edges to
+cross, so by the time it arrives the near side's window has closed whenever
+the ports did not overlap; a stale flag can therefore at most raise a
+command that nobody joins, and the core side drops it when the flag falls.
+An ``rck`` side that has left its window never joins, which is what keeps
+a side that numbers words out of reset. The window flag that the core side
+watches is registered from the window and from the join, so it has no gap
+between them and the core never drops a command that was joined.
 
-The handshake's own registers (the command, its state, the echo and their
-synchronizers) have no reset because a reset arriving in the middle of a
-handshake must not abort it. The model shows that they settle from any start
-value. The four-state simulation therefore starts them from random two-state
-values.
+The handshake's own registers (the command state, the join, the clear hold
+and their synchronizers) have no reset, because a reset arriving in the
+middle of a handshake must not abort it; the command is raised from any
+state while both windows are open, so they settle from any start value.
+Two flags are set asynchronously: the core's in-reset flag (for the retry
+cancel) and the ``rck`` side's in-reset flag (for the status mask and the
+code resend), so that the far side sees a reset even while the near clock is
+stopped. The echo is held low while ``rckN_rst_n`` is asserted, for the same
+reason, so a handshake that the ``rck`` side joins ends after that port is
+released: at the latest at ``rck`` edge 13 and core edge 24 after the later
+port rises, which is why the PHY sends no valid word before ``rck`` edge 16
+after overlapping resets. The crossing unit testbench
+(``tests/run_crossings.sh``) runs the handshake with synchronizers that
+resolve late at random, counts initializations, and measures the release
+edges (12 and 17).
+
+``config_crossing`` hands ``track_enable``, ``WINDOW`` and ``ALT_OFFSET`` to
+the ``rck`` side as one held word behind a toggle request and acknowledge,
+each toggle through a two-flop synchronizer. The held word changes only
+while request and acknowledge agree, and the ``rck`` side loads it one edge
+after it sees the request toggle, so the word has been stable for two
+``rck`` edges when it is sampled. Sending the enable in the same word keeps
+a ``WINDOW`` write that precedes the ``CONTROL`` write ahead of the training
+start.
 
 Data flow
 ---------

@@ -187,6 +187,45 @@ module crossing_tb;
   int handshakes = 0;
   bit write_clearing = 0;
 
+  // Release of each side, counted in its own edges from its port's rise (the
+  // core side from the later rise of the two ports). Edge k is the release
+  // when the side is out of reset after it, as the first word it takes is
+  // the one registered at that edge.
+  int rck_since_rise = -1;
+  int core_since_rise = -1;
+  int rck_release_worst = 0;
+  int core_release_worst = 0;
+
+  always @(posedge rck) begin
+    if (!rck_rst_n)
+      rck_since_rise = 0;
+    else if (rck_since_rise >= 0)
+      rck_since_rise++;
+    #1;
+    if (rck_since_rise > 0 && !rck_rst) begin
+      if (rck_since_rise > rck_release_worst)
+        rck_release_worst = rck_since_rise;
+      if (rck_since_rise > 13)
+        fail($sformatf("rck side left reset at edge %0d after its port rose, limit 13", rck_since_rise));
+      rck_since_rise = -1;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (!core_rst_n || !rck_rst_n)
+      core_since_rise = 0;
+    else if (core_since_rise >= 0)
+      core_since_rise++;
+    #1;
+    if (core_since_rise > 0 && !core_rst) begin
+      if (core_since_rise > core_release_worst)
+        core_release_worst = core_since_rise;
+      if (core_since_rise > 24)
+        fail($sformatf("core side left reset at edge %0d after the later port rose, limit 24", core_since_rise));
+      core_since_rise = -1;
+    end
+  end
+
   // Every entry taken by the writer is delivered once and in order, unless
   // the reader drains it in reset or both pointers are cleared.
   always @(posedge rck) begin
@@ -449,6 +488,8 @@ module crossing_tb;
         fail($sformatf("only %0d entries delivered", delivered));
       $display("crossings: %0d pushed, %0d delivered, %0d drained in reset, %0d cleared; %0d resets alone, %0d initializations",
                pushed, delivered, drained, flushed, alone_resets, handshakes);
+      $display("crossings: latest release at rck edge %0d after rck_rst_n rose, clk_core edge %0d after the later port rose",
+               rck_release_worst, core_release_worst);
     endtask
 
   endclass
