@@ -350,3 +350,40 @@ points that the plan had to state were answered in the plan.
      - minor
      - The clustering script opens a new tie whenever one reaches ``SPARE_TIE_LOAD`` (12), so every top cluster gets a seventh tie; no tie drives more than 12 pins.
      - ``make spare-check``: contents and ties of every cluster on both routed levels.
+
+
+Repairs after release 3.0
+-------------------------
+
+The repairs of release 3.1 change four parts of the architecture: the
+crossing-initialization handshake, the retry cancel rule, the configuration
+crossing and the histogram's slot priority (with training held over the
+sweep after a core reset). The changed plan was reviewed with the
+requirements and the plan alone, before the bench followed it. Three faults
+were raised, and nine points that a reader would have had to guess are now
+stated in "Interface and behaviour".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix in this design
+     - Test or run
+   * - Y1
+     - Issue count 3, accept count 1 and returned count 1 at an ``rck`` reset arise both from two live unaccepted requests and from a request discarded by an earlier core reset, so no rule on those counts cancels the right retries. An acceptance in the first two core cycles after ``core_rst_n`` falls is also lost to the top's reset accept register.
+     - moderate
+     - The partition's accept count means accepted or discarded: during every core reset it steps up to the issue count, one Gray step a cycle, which also covers the acceptance lost at the reset. An ``rck`` reset then sets the returned count to the accept count; a legal controller never returns more tagged bursts than it accepted, so the returned count never moves back. The interface's cancel table says so.
+     - ``+test=retry_cancel`` (both cases); ``retry.m`` with the accept count.
+   * - Y2
+     - Read literally, the core side re-raises its command while its window is open and the ``rck`` side is still joined, so with ``core_rst_n`` released 1 us after ``rckN_rst_n`` the ``rck`` side would stay in reset until the core port rises.
+     - moderate as read; not in the design
+     - The core side raises a command only while no echo is seen, and after clearing it waits with the command down until the echo has fallen, by which time the ``rck`` side has seen the command fall and left the handshake; a closed window never joins again. The specification now says so.
+     - ``tests/run_crossings.sh``: ports released 1 us apart in both orders, ``rck`` side out by edge 12; ``reset_init.m``.
+   * - Y3
+     - A stop of training undone within one transfer of the configuration handshake (``CONTROL`` 0 then 1 within about 5 ns) never reaches the ``rck`` side, while the core side sees it and takes its hit limit again.
+     - minor
+     - A rule for software: ``track_enable`` stays 0 for at least 16 ``clk_cfg`` cycles between a stop and the next start ("Training"). No design change.
+     - Not tested; the bench keeps the rule.

@@ -559,8 +559,8 @@ straight from the chip's reset logic. At power-up the chip should:
 #. Start ``clk_core`` and all four ``rck`` clocks.
 #. Assert ``core_rst_n``, ``cfg_rst_n`` and all four ``rckN_rst_n``
    together.
-#. Hold them until every clock has run for 16 of its cycles, so that each
-   partition's crossing state is initialized. 32 ns is enough for every
+#. Hold them together until every clock has run for 16 of its cycles, so
+   that each partition's crossing state is initialized. 32 ns is enough for every
    port, even with ``clk_cfg`` at half rate.
 #. Release them, and wait 64 ``clk_core`` cycles after the last one rises
    before relying on any output. The first AXI transfer may come in the
@@ -568,7 +568,7 @@ straight from the chip's reset logic. At power-up the chip should:
 
 A PHY may reset its own ``rck`` domain alone, for example after retraining.
 The block then keeps ``phy_code``, sends all 64 codes again, and cancels the
-device's retries that the scheduler accepted before the reset ended.
+device's retries that the scheduler accepted before ``rckN_rst_n`` rose.
 ``core_rst_n`` and ``rckN_rst_n`` that overlap at the ports by 16 cycles of
 the slower clock or more initialize partition N's crossing, resets that do
 not overlap are resets of each side alone, and an overlap of 1 to 15 cycles

@@ -56,8 +56,11 @@ Minimum reset length
 
 Each reset must stay asserted for at least 16 cycles of its own clock, with
 every clock of the block running, and a reset port must stay released for
-at least 16 cycles of its clock between two of its resets. The outputs are
-defined 64 ``clk_core`` cycles after the last reset rises.
+at least 16 cycles of its clock between two of its resets. At power-up,
+``core_rst_n`` and every ``rckN_rst_n`` must be asserted together for at
+least 16 cycles of the slower clock, because only a crossing initialization
+sets the crossing state. The outputs are defined 64 ``clk_core`` cycles after
+the last reset rises.
 
 Crossing initialization
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -126,8 +129,10 @@ Reset alone         Effect
                     are discarded, and after the reset the core side sends all
                     64 codes again. Retries that the scheduler accepted
                     before ``rckN_rst_n`` rose are cancelled, and
-                    ``phy_alt_valid`` is low during the reset and four
-                    ``rck`` edges after it. Misses already written into the
+                    ``phy_alt_valid`` is low during the reset and for four
+                    ``rck`` edges after the ``rck`` side leaves it (up to
+                    the eighth edge after ``rckN_rst_n`` rises, for a reset
+                    alone). Misses already written into the
                     miss FIFO are still requested, and requests issued but
                     not yet accepted stay live.
 ``core_rst_n``      The top and the core side of every partition reset.
@@ -267,12 +272,17 @@ follow from its own ports. A cancelled retry's burst comes back without
 Reset            Retries of device N that it cancels
 ================ ===========================================================
 ``rckN_rst_n``   Those whose request the scheduler accepted before
-                 ``rckN_rst_n`` rose. The scheduler must accept no request
-                 that carries device N in the 8 ``clk_core`` cycles after
-                 ``rckN_rst_n`` rises; a request accepted later is live,
-                 even when it was offered or pending during the reset.
-``core_rst_n``   Every retry issued before the reset. Requests not yet
-                 accepted are discarded (``sched_retry_valid`` falls).
+                 ``rckN_rst_n`` rose and whose burst has not come back. The
+                 scheduler must accept no request that carries device N in
+                 the 8 ``clk_core`` cycles after ``rckN_rst_n`` rises; a
+                 request accepted later is live, even when it was offered or
+                 pending during the reset.
+``core_rst_n``   Every retry issued before the reset, including a request
+                 accepted in the first two ``clk_core`` cycles after
+                 ``core_rst_n`` falls, while ``sched_retry_valid`` is still
+                 high. Requests not yet accepted are discarded; the
+                 partition's accept count steps up to its issue count during
+                 the reset, so they count as accepted and cancelled.
 ================ ===========================================================
 
 Latency bounds (``bench_retry_latency_cycles`` and
@@ -349,8 +359,13 @@ side as one word: the core side holds a copy and toggles a request, and the
 synchronizer and answers with an acknowledge. A change of the AXI
 register reaches the ``rck`` side within 8 ``rck`` cycles, or within 16 when
 a transfer is already under way, and a ``WINDOW`` written before
-``CONTROL`` always arrives with or ahead of the enable. The ``rck`` side takes the window length when
-training starts. ``W`` is that value, raised to the
+``CONTROL`` always arrives with or ahead of the enable. A stop that is
+undone before the held word has been sent can be lost, so software keeps
+``track_enable`` at 0 for at least 16 ``clk_cfg`` cycles between a stop and
+the next start. After a crossing initialization the ``rck`` side's copy reads
+training off, ``W`` = 36 and ``ALT_OFFSET`` 0 until the first transfer has
+arrived, within 8 ``rck`` cycles of the ``rck`` side leaving reset. The
+``rck`` side takes the window length when training starts. ``W`` is that value, raised to the
 minimum ``9 * TRACKING_LANES / 4`` (36) and lowered to 16,383. The core side
 takes ``cfg_hit_limit`` when it sees training start, and again when it
 leaves a reset while training is on. Configuration writes
@@ -538,7 +553,8 @@ which is served after the reset. ``HIST_INDEX`` increments when the
 ``hist_busy`` is set from the cycle after a clear is written, and from a
 core reset until the sweep that follows it is over: 512 ``clk_core`` cycles
 after the reset ends, plus two for each ``HIST_DATA`` read served
-meanwhile. Training restarts when that sweep is over. With no
+meanwhile. Training restarts when that sweep is over; a clear written
+meanwhile restarts the sweep, and training waits for that one too. With no
 record and no ``HIST_DATA`` read waiting, a clear sweep (256 words of two
 ``clk_core`` cycles each) keeps ``hist_busy`` set in every ``STATUS`` read
 accepted up to the 258th ``clk_cfg`` edge after the edge that accepts the

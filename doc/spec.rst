@@ -126,7 +126,11 @@ between them and the core never drops a command that was joined.
 The handshake's own registers (the command state, the join, the clear hold
 and their synchronizers) have no reset, because a reset arriving in the
 middle of a handshake must not abort it; the command is raised from any
-state while both windows are open, so they settle from any start value.
+state while both windows are open and no echo is seen, so they settle from
+any start value. After clearing, the core side waits with the command down
+until it sees the echo fall, so it never raises a new command while the
+``rck`` side still holds the previous one, and an ``rck`` side whose window
+has closed never joins again.
 Two flags are set asynchronously: the core's in-reset flag (for the retry
 cancel) and the ``rck`` side's in-reset flag (for the status mask and the
 code resend), so that the far side sees a reset even while the near clock is
@@ -136,8 +140,11 @@ released: at the latest at ``rck`` edge 13 and core edge 24 after the later
 port rises, which is why the PHY sends no valid word before ``rck`` edge 16
 after overlapping resets. The crossing unit testbench
 (``tests/run_crossings.sh``) runs the handshake with synchronizers that
-resolve late at random, counts initializations, and measures the release
-edges (12 and 17).
+resolve late at random, counts initializations (none for ports reset in turn
+with gaps of 0 to 13 cycles), holds the core port 1 us past the ``rck`` port
+and the other way round, and measures the release edges: 12 and 17 on eight
+seeds, which is not a worst case. The bounds of 13 and 24 come from counting
+the handshake's registers with every synchronizer taking three edges.
 
 ``config_crossing`` hands ``track_enable``, ``WINDOW`` and ``ALT_OFFSET`` to
 the ``rck`` side as one held word behind a toggle request and acknowledge,

@@ -433,6 +433,22 @@ module crossing_tb;
       if (handshakes - handshakes_before < 10)
         fail($sformatf("only %0d crossing initializations from overlapping resets", handshakes - handshakes_before));
 
+      // Long overlaps released 1 us apart, in both orders: the side released
+      // first must not wait for the other port.
+      for (int order = 0; order < 2; order++)
+        for (int k = 0; k < 3; k++) begin
+          wait_push();
+          #($urandom_range(900));
+          set_resets(1'b0, 1'b0);
+          wait_core(20);
+          #($urandom_range(900));
+          set_resets(order == 1, order == 0);
+          #(1000000 + $urandom_range(900));
+          set_resets(1'b1, 1'b1);
+          settle($sformatf("ports released 1 us apart, order %0d", order));
+          wait_core(40 + $urandom_range(20));
+        end
+
       // Overlapping resets back to back. A port stays released for at least
       // 16 cycles of its clock between two of its resets.
       for (int gap = 0; gap < 12; gap++) begin
