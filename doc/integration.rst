@@ -615,9 +615,10 @@ full in the section of "Interface and behaviour" named beside it.
 * The PHY applies ``phy_alt_offset`` only to bursts that it returns with
   ``phy_tap_retry`` set, and only while ``phy_alt_valid`` is high ("PHY
   latency").
-* A retried burst reaches the tap at least 31 ns after the EDC beat of the
-  miss that it retries, and a burst whose retry a reset cancelled comes back
-  without ``phy_tap_retry`` ("PHY latency").
+* A retried burst reaches the tap at least 31 ns and at least 31 ``rck``
+  cycles after the EDC beat of the miss that it retries, and a burst whose
+  retry a reset cancelled comes back without ``phy_tap_retry`` ("PHY
+  latency").
 * A reset of ``rckN_rst_n`` cancels the retries of device N whose requests
   the scheduler accepted before ``rckN_rst_n`` rose, and a core reset every
   retry issued before it. The scheduler accepts no request that carries
@@ -632,6 +633,8 @@ full in the section of "Interface and behaviour" named beside it.
   its oldest unaccepted request. A miss beyond that is dropped and sets the
   device's ``miss_drop`` bit ("Retry and alternate code", "Scheduler retry
   port").
+* The memory controller keeps at most 255 issued retries of a device
+  outstanding (issued and not yet returned) ("Retry and alternate code").
 * The AXI master has one read outstanding at a time and allows a
   ``HIST_DATA`` read to hold ``rvalid`` low for up to 24 ``clk_cfg`` cycles,
   or longer when the read waits at a core reset ("AXI4-Lite registers"). Software clears the histogram with training

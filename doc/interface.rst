@@ -43,7 +43,8 @@ Port            Clock      Notes
 ``clk_cfg`` is made inside the top as every second ``clk_core`` pulse. The
 output ``cfg_phase`` is high in the ``clk_core`` cycle that ends on a
 ``clk_cfg`` rising edge, so an AXI master clocked by ``clk_core`` samples and
-drives the AXI port on the edges where ``cfg_phase`` was high.
+drives the AXI port on the edges where ``cfg_phase`` was high. It is defined
+only while ``scan_en`` is 0.
 
 Every reset input enters a reset synchronizer of its own clock. The
 synchronizer asserts its output at once and releases it after two edges, and
@@ -122,7 +123,8 @@ Reset alone         Effect
 ``rckN_rst_n``      Partition N ignores its taps (no CRC check, no hits, no
                     sequence numbers, no status counts). ``phy_alt_offset``
                     takes the ``ALT_OFFSET`` value that has reached the
-                    ``rck`` side. Window control
+                    ``rck`` side and follows it while the reset lasts.
+                    Window control
                     stops, ``phy_scan_bin`` returns to 0 and training restarts
                     with window 0 after the reset if ``track_enable`` is still
                     set. ``phy_code`` keeps its value. Code updates in flight
@@ -145,7 +147,11 @@ Reset alone         Effect
                     ``rck`` side discards its open window and starts again
                     with window 0 and bin 0, and no update of the restarted
                     training is erased. Pending retry requests and records
-                    are discarded. A ``HIST_DATA`` read that waits at the
+                    are discarded, and so are the misses waiting in the
+                    miss FIFO when the reset starts and the misses that
+                    reach the core side while it is in reset (two or
+                    three ``clk_core`` edges after they are written into
+                    the FIFO). A ``HIST_DATA`` read that waits at the
                     reset is served after it, ahead of the clear sweep, and
                     returns the word as it was. ``sched_retry_valid`` is
                     0. Each partition's ``rck`` side cancels every retry
@@ -208,10 +214,11 @@ The memory controller and the PHY must keep two rules that the block relies
 on and does not check. A retried burst whose retry was cancelled by a reset
 (section "Retry and alternate code") is returned without
 ``phy_tap_retry``, because the block cannot tell it from the return of a
-later retry. A
-retried burst reaches the tap at least 31 ns after the EDC beat of the miss
-that it retries (the 22 ns bound below, the PHY latency and one cycle), so
-that its issue has reached the ``rck`` side first.
+later retry. A retried burst reaches the tap at least 31 ns and at least 31
+``rck`` cycles after the EDC beat of the miss that it retries (the 22 ns
+bound below, the PHY latency and one cycle), so that its issue has reached
+the ``rck`` side first. The count of cycles matters while ``rck`` pauses,
+because the miss and its issue cross on ``rck`` edges.
 
 CRC check
 ~~~~~~~~~
@@ -245,7 +252,8 @@ FIFO toward ``clk_core``. Misses are never merged: two misses give two retry
 requests. The miss storage of a device holds 37 misses: 32 in the FIFO, one
 in the partition's link register (33 in the partition alone), two in the top's link register and two in
 ``retry_merge`` (one offered, one pending). With the scheduler stalled, the
-38th unaccepted miss of a device is the first one dropped. The memory
+38th unaccepted miss of a device, or the 37th while a request without it is
+offered, is the first one dropped. The memory
 controller must keep at most 32 misses of a device
 unaccepted at the scheduler port; it can do so by holding at most 32 reads of
 a device in flight beyond its oldest unaccepted request. A miss that finds the
@@ -255,14 +263,17 @@ FIFO full is dropped and sets the device's ``miss_drop`` status bit.
 state as soon as it arrives. That moment is the issue: it is counted back to
 the partition, where it raises ``phy_alt_valid`` and loads
 ``phy_alt_offset`` from the ``rck`` side's copy of ``ALT_OFFSET`` (section
-"Training"). Between issues ``phy_alt_offset`` holds, whatever is written to
-``ALT_OFFSET`` meanwhile. The scheduler's acceptance of each request is
-counted back to the partition too. The partition counts valid words with
+"Training"). Between issues, and while the ``rck`` side is out of reset,
+``phy_alt_offset`` holds, whatever is written to ``ALT_OFFSET`` meanwhile.
+The scheduler's acceptance of each request is counted back to the partition
+too. The partition counts valid words with
 ``phy_tap_retry`` set as returned retries (a tagged word while none is
 outstanding is not counted). ``phy_alt_valid`` is high while issued retries
 exceed returned ones, so the alternate offset stays in force until every
-issued retry of the device has returned. A retried word that misses again
-is a new miss.
+issued retry of the device has returned. The issue and return counts are 8
+bits wide, so the memory controller keeps at most 255 issued retries of a
+device outstanding (issued and not yet returned). A retried word that misses
+again is a new miss.
 
 A reset cancels retries by the rule below, which the memory controller can
 follow from its own ports. A cancelled retry's burst comes back without
@@ -364,12 +375,15 @@ undone before the held word has been sent can be lost, so software keeps
 ``track_enable`` at 0 for at least 16 ``clk_cfg`` cycles between a stop and
 the next start. After a crossing initialization the ``rck`` side's copy reads
 training off, ``W`` = 36 and ``ALT_OFFSET`` 0 until the first transfer has
-arrived, within 8 ``rck`` cycles of the ``rck`` side leaving reset. The
-``rck`` side takes the window length when training starts. ``W`` is that value, raised to the
-minimum ``9 * TRACKING_LANES / 4`` (36) and lowered to 16,383. The core side
-takes ``cfg_hit_limit`` when it sees training start, and again when it
-leaves a reset while training is on. Configuration writes
-during training therefore take effect at the next start.
+arrived, within 8 ``rck`` cycles of the ``rck`` side leaving reset.
+
+The ``rck`` side takes the window length when training starts. ``W`` is
+that value, raised to the minimum ``9 * TRACKING_LANES / 4`` (36) and
+lowered to 16,383. The core side takes ``cfg_hit_limit`` when it sees
+training start, and again when it leaves a reset while training is on.
+Configuration writes during training therefore take effect at the next
+start. After a reset of ``rckN_rst_n`` alone, the restarted training takes
+``WINDOW`` anew and the core side keeps its hit limit.
 
 Windows and sweep
 ~~~~~~~~~~~~~~~~~
@@ -413,10 +427,10 @@ After the rule, the lane sends the pin's two codes, as one entry, through the
 code FIFO to the ``phy_code`` registers, and emits two records, upper then
 lower: ``{pin, threshold, b(w), min(H_t, 65535)}``. A code entry is sent for
 every served pin, moved or not. With two or more pins per lane, ``phy_code``
-reaches the new values before the pin's next window starts, ``P`` windows
-later (within about 40 ns of the window's end at 16 lanes, and at 8 lanes
-with four windows to spare). With one pin per lane (``TRACKING_LANES`` = 32)
-the pin's next window starts as its window ends, so the bound is a time
+holds the new codes from cycle ``S + (w + P) W``, the first cycle of the
+pin's next window on ``phy_scan_bin``, so the first sample of that window is
+taken with them. With one pin per lane (``TRACKING_LANES`` = 32) the
+pin's next window starts as its window ends, so the bound is a time
 instead: the codes of window ``w`` reach ``phy_code`` at most 48 ``rck``
 cycles after the window's last sample reaches the tap (cycle
 ``S + (w + 1) W + 7``), because the 32 entries of a window leave in lane
@@ -479,7 +493,7 @@ sweep writes zero to every word of every macro, starting at address 0. An
 update of a word that the sweep has not yet reached is erased by it, so
 software clears with training stopped. A sweep starts after every core reset
 and on a clear command, and the ``hist_busy`` status bit is set until it is
-over.
+over. A clear written during a sweep restarts it from address 0.
 
 Records arriving while the histogram's regional clock gate is closed wait at
 the record link (``rec_ready`` low) until the gate's registered enable is on;
@@ -519,6 +533,8 @@ SLVERR.
 As in AXI, ``bresp``, ``rresp`` and ``rdata`` are defined only while their
 valid is high, and their registers have no reset.
 
+Bits outside the named fields read 0, and writes to them are ignored.
+
 ======== ================ ==== ========== ===============================================
 Address  Register         Type Reset      Fields
 ======== ================ ==== ========== ===============================================
@@ -530,6 +546,8 @@ Address  Register         Type Reset      Fields
                                           ``[16]`` hist_busy, ``[17]`` retry_stall
                                           (from release 2.1; sticky).
 0x00C    ``WINDOW``       RW   36 (min.)  ``[15:0]`` window length in ``rck`` cycles.
+                                          Reads return the value written; only ``W``
+                                          is clamped.
 0x010    ``HIT_LIMIT``    RW   8          ``[15:0]``.
 0x014    ``ALT_OFFSET``   RW   0          ``[6:0]``.
 0x018    ``HIST_INDEX``   RW   0          ``[12:11]`` device, ``[10:6]`` pin, ``[5]``
