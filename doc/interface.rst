@@ -377,6 +377,18 @@ the next start. After a crossing initialization the ``rck`` side's copy reads
 training off, ``W`` = 36 and ``ALT_OFFSET`` 0 until the first transfer has
 arrived, within 8 ``rck`` cycles of the ``rck`` side leaving reset.
 
+Each ``rck`` side starts training (cycle ``S`` below) at or before the 8th
+``rck`` edge after the ``clk_cfg`` edge that accepts the ``CONTROL`` write
+setting ``track_enable``, or the 15th when a transfer is already under way.
+The enable passes three ``clk_core`` registers (register block, top and
+partition) before the request toggles, then 2 or 3 ``rck`` edges in the
+synchronizer and two ``rck`` registers (the handed word and the window
+counter), 7.8 ns at most. A transfer under way adds one round trip of the
+handshake, 14.7 ns at most in all. A latency simulation of the RTL of commit
+``5413589``, with random clock phases and synchronizers that resolve one
+edge late at random, measured 6 to 8 edges, and up to 11 with ``WINDOW`` and
+``ALT_OFFSET`` written just before ``CONTROL``.
+
 The ``rck`` side takes the window length when training starts. ``W`` is
 that value, raised to the minimum ``9 * TRACKING_LANES / 4`` (36) and
 lowered to 16,383. The core side takes ``cfg_hit_limit`` when it sees
@@ -429,7 +441,14 @@ lower: ``{pin, threshold, b(w), min(H_t, 65535)}``. A code entry is sent for
 every served pin, moved or not. With two or more pins per lane, ``phy_code``
 holds the new codes from cycle ``S + (w + P) W``, the first cycle of the
 pin's next window on ``phy_scan_bin``, so the first sample of that window is
-taken with them. With one pin per lane (``TRACKING_LANES`` = 32) the
+taken with them. The last sample's hit FIFO entry crosses into ``clk_core``
+in 2 or 3 edges, the new codes and the first code entry are written four
+``clk_core`` registers later, the entry crosses into ``rck`` in 2 or 3
+edges, and the entries of the window's pins are applied one per ``rck``
+cycle in lane order. The last entry of a window is therefore applied at
+least 2 ``rck`` cycles before that cycle at 16 lanes and the shortest
+window, and at least 28 at 8 lanes (3 and 29 in the latency simulation of
+section "Training"). With one pin per lane (``TRACKING_LANES`` = 32) the
 pin's next window starts as its window ends, so the bound is a time
 instead: the codes of window ``w`` reach ``phy_code`` at most 48 ``rck``
 cycles after the window's last sample reaches the tap (cycle
@@ -507,6 +526,22 @@ next record from the device queues in turn, among the devices that have a
 record waiting. No record is lost at the top: a full queue holds
 ``rec_ready`` low.
 
+At every window length, the shortest included, the last record of a window
+is in its macro's queue at most 38.7 ns after the ``rck`` edge that
+registers the window's last sample, so every ``HIST_DATA`` read accepted
+from then on returns the window's counts (records come before reads, and
+the read bound of section "AXI4-Lite registers" applies). The last sample's
+hit FIFO entry is written at the next ``rck`` edge and crosses into
+``clk_core`` in 2 or 3 edges. Three ``clk_core`` registers later the lanes
+hold the records, the collector sends the window's 32 records one per cycle
+in lane order, and the top's link register moves each into its queue. The
+queue has room, because a macro serves each waiting device at least once in
+8 cycles and gets at most two records of a device in 16. The last record
+thus enters its queue at the 39th or 40th ``clk_core`` edge after the hit
+FIFO write, at most 1 ns + 40 x 0.941 ns after the sample's edge. The
+latency simulation of section "Training" measured at most 38.0 ns, with all
+four devices at the shortest window.
+
 AXI4-Lite registers (``clk_cfg``)
 ----------------------------------
 
@@ -514,7 +549,10 @@ AXI4-Lite registers (``clk_cfg``)
 ignored; data is 32 bits; ``s_axi_wstrb`` selects bytes. The write address
 and data channels are accepted independently, and both in the same cycle when
 the block is idle. One read is outstanding at a time: ``arready`` stays low
-from the accepted address until the read data is taken. ``bresp`` and ``rresp`` are OKAY (0),
+from the accepted address until the read data is taken. A read of any
+register other than ``HIST_DATA`` has ``rvalid`` high from the edge that
+accepts its address, so its data can be taken at the next ``clk_cfg`` edge.
+``bresp`` and ``rresp`` are OKAY (0),
 or SLVERR (2) for an address outside the map (any of bits 11 to 6 set).
 
 A write accepted at the address of a read-only register (``ID``,
@@ -583,6 +621,48 @@ the reset of the domain that sets them (``rckN_rst_n`` for hit_drop and
 miss_drop, ``core_rst_n`` for record_drop); hit_drop and miss_drop read 0
 while the core side sees the device's ``rck`` side in reset. The status counters restart from 0
 only at a crossing initialization.
+
+A ``STAT_WORDS`` or ``STAT_MISSES`` read counts a word when it is accepted
+more than 8.71 ns after the ``rck`` edge that registers the word. Stages A
+and B, the event register and the Gray count take four ``rck`` edges, the
+synchronizer 2 or 3 ``clk_core`` edges, and the binary and the top's
+registers two more (4 ns + 5 x 0.941 ns). The latency simulation of section
+"Training" measured the count in the top's register 6.8 to 8.1 ns after
+that edge.
+
+The table gives the ``STATUS`` bits around the reset that clears them,
+counted in edges after the reset port falls and after it rises. A read
+accepted at a ``clk_cfg`` edge at or after the edge in the third column
+returns the reset value, and a drop or stall registered at or after the
+edge in the last column sets the bit again.
+
+.. table:: ``STATUS`` bits around a reset
+
+   ======================= ============== ======================== ==========================
+   Bits                    Reset          Reset value in reads     Set again from
+   ======================= ============== ======================== ==========================
+   hit_drop and miss_drop  ``rckN_rst_n`` ``clk_core`` edge 6      ``rckN`` edge 5 after the
+   of device N                            after the port falls     port rises
+   record_drop             ``core_rst_n`` ``clk_core`` edge 7      ``clk_core`` edge 5 after
+                                          after the port falls     the port rises
+   retry_stall             ``core_rst_n`` ``clk_core`` edge 4      ``clk_core`` edge 5 after
+                                          after the port falls     the port rises
+   hist_busy (reads 1)     ``core_rst_n`` ``clk_core`` edge 5      —
+                                          after the port falls
+   ======================= ============== ======================== ==========================
+
+The ``rck`` side's in-reset flag is set at once and masks hit_drop and
+miss_drop after a synchronizer (2 or 3 edges) and two registers.
+record_drop takes the partition's reset synchronizer (2 edges), the drop
+register, one edge more when the partition's clock gate was closed, and two
+registers. retry_stall is cleared one edge after the top's reset
+synchronizer, and hist_busy rises one edge after it, or two when the
+histogram's clock gate was closed. Every internal reset ends at the 4th edge
+after its port rises. After resets that overlap, a side leaves reset later
+(section "Crossing initialization"), and its bits can be set from the edge
+after it does. The latency simulation of section "Training" measured the
+reset value from edges 5 to 6, 6 to 7, 4 and 4 to 5, and the first edges
+that can set the bits as in the table.
 
 ``retry_stall`` (``STATUS[17]``, release 2.1 on; it reads 0 in 2.0) is set
 by any ``clk_core`` cycle in which ``sched_retry_valid`` is high and
