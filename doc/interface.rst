@@ -384,10 +384,7 @@ The enable passes three ``clk_core`` registers (register block, top and
 partition) before the request toggles, then 2 or 3 ``rck`` edges in the
 synchronizer and two ``rck`` registers (the handed word and the window
 counter), 7.8 ns at most. A transfer under way adds one round trip of the
-handshake, 14.7 ns at most in all. A latency simulation of the RTL of commit
-``5413589``, with random clock phases and synchronizers that resolve one
-edge late at random, measured 6 to 8 edges, and up to 11 with ``WINDOW`` and
-``ALT_OFFSET`` written just before ``CONTROL``.
+handshake, 14.7 ns at most in all.
 
 The ``rck`` side takes the window length when training starts. ``W`` is
 that value, raised to the minimum ``9 * TRACKING_LANES / 4`` (36) and
@@ -447,8 +444,7 @@ in 2 or 3 edges, the new codes and the first code entry are written four
 edges, and the entries of the window's pins are applied one per ``rck``
 cycle in lane order. The last entry of a window is therefore applied at
 least 2 ``rck`` cycles before that cycle at 16 lanes and the shortest
-window, and at least 28 at 8 lanes (3 and 29 in the latency simulation of
-section "Training"). With one pin per lane (``TRACKING_LANES`` = 32) the
+window, and at least 28 at 8 lanes. With one pin per lane (``TRACKING_LANES`` = 32) the
 pin's next window starts as its window ends, so the bound is a time
 instead: the codes of window ``w`` reach ``phy_code`` at most 48 ``rck``
 cycles after the window's last sample reaches the tap (cycle
@@ -538,9 +534,7 @@ in lane order, and the top's link register moves each into its queue. The
 queue has room, because a macro serves each waiting device at least once in
 8 cycles and gets at most two records of a device in 16. The last record
 thus enters its queue at the 39th or 40th ``clk_core`` edge after the hit
-FIFO write, at most 1 ns + 40 x 0.941 ns after the sample's edge. The
-latency simulation of section "Training" measured at most 38.0 ns, with all
-four devices at the shortest window.
+FIFO write, at most 1 ns + 40 x 0.941 ns after the sample's edge.
 
 AXI4-Lite registers (``clk_cfg``)
 ----------------------------------
@@ -626,9 +620,7 @@ A ``STAT_WORDS`` or ``STAT_MISSES`` read counts a word when it is accepted
 more than 8.71 ns after the ``rck`` edge that registers the word. Stages A
 and B, the event register and the Gray count take four ``rck`` edges, the
 synchronizer 2 or 3 ``clk_core`` edges, and the binary and the top's
-registers two more (4 ns + 5 x 0.941 ns). The latency simulation of section
-"Training" measured the count in the top's register 6.8 to 8.1 ns after
-that edge.
+registers two more (4 ns + 5 x 0.941 ns).
 
 The table gives the ``STATUS`` bits around the reset that clears them,
 counted in edges after the reset port falls and after it rises. A read
@@ -660,9 +652,7 @@ synchronizer, and hist_busy rises one edge after it, or two when the
 histogram's clock gate was closed. Every internal reset ends at the 4th edge
 after its port rises. After resets that overlap, a side leaves reset later
 (section "Crossing initialization"), and its bits can be set from the edge
-after it does. The latency simulation of section "Training" measured the
-reset value from edges 5 to 6, 6 to 7, 4 and 4 to 5, and the first edges
-that can set the bits as in the table.
+after it does.
 
 ``retry_stall`` (``STATUS[17]``, release 2.1 on; it reads 0 in 2.0) is set
 by any ``clk_core`` cycle in which ``sched_retry_valid`` is high and
