@@ -111,9 +111,8 @@
       "+test=axi",
       "+test=resets",
       "+test=reset_sweep",
-      "+test=rck_late",
+      "+test=rck_late,saturation",
       "+test=training",
-      "+test=saturation",
       "+test=read_only_writes",
       "+test=record_hold",
       "+test=retry_stall"

@@ -266,6 +266,10 @@ module edc_monitor_tb;
   // Scoreboard state
 
   string test_name;
+  string current_test;
+  int tests_run = 0;
+  longint watchdog_ps;
+  longint test_deadline_ps;
   bit debug = 0;
   int errors = 0;
   bit finished = 0;
@@ -273,9 +277,15 @@ module edc_monitor_tb;
   channel_model model [4];
   hist_model hist;
 
+  // label of the case in progress, put ahead of each failure
+  string fail_context = "";
+
   function automatic void fail(string text);
     errors++;
-    $error("[%0t] %s", $time, text);
+    if (fail_context.len() > 0)
+      $error("[%0t] %s: %s", $time, fail_context, text);
+    else
+      $error("[%0t] %s", $time, text);
   endfunction
 
   // register copies
@@ -4364,9 +4374,71 @@ module edc_monitor_tb;
       check_stats("retry_stall");
     endtask
 
+    // ---------------------------------------------------------------
+    // Chained runs
+
+    // Knobs of the PHY and scheduler models at their starting values, so
+    // that tests chained in one run start alike
+    function void bench_defaults();
+      for (int d = 0; d < 4; d++) begin
+        tap_on[d] = 0;
+        valid_permille[d] = 1000;
+        miss_permille[d] = 0;
+        force_miss[d] = 0;
+        miss_on_edc[d] = 0;
+        stray_tags[d] = 0;
+        force_hits_full[d] = 0;
+        force_hits_bin[d] = 0;
+        hits_at_bin_end[d] = 0;
+        return_min[d] = 30;
+        return_span[d] = 30;
+        retry_again_permille[d] = 0;
+        probe_release[d] = 0;
+        expect_drop_next[d] = 0;
+        // the next power-on puts phy_code and phy_scan_bin back to reset
+        code_check_from[d] = 64'h7fffffffffffffff;
+        bin_check_on[d] = 0;
+        session_open[d] = 0;
+        model[d].training = 0;
+      end
+      scheduler_manual(0);
+      hold_returns = 0;
+      tap_quiet = 0;
+      hist_settled = 1;
+      collect_records = 0;
+    endfunction
+
   endclass
 
   bench_env env = new();
+
+  // one test of a run
+  task automatic run_named(string name);
+    case (name)
+      "workload": env.run_workload();
+      "retries": env.run_retries();
+      "storm": env.run_storm();
+      "axi": env.run_axi();
+      "read_only_writes": env.run_read_only_writes();
+      "resets": env.run_resets();
+      "reset_sweep": env.run_reset_sweep();
+      "rck_late": env.run_rck_late();
+      "training": begin
+        env.run_training();
+        env.aligned_sweep();
+      end
+      "record_hold": env.record_hold();
+      "core_reset_at_start": env.core_reset_at_start();
+      "saturation": env.run_saturation();
+      // The bench is held to twelve runs, so core_reset_at_start shares
+      // this one. run_retry_stall begins with a power-on of its own.
+      "retry_stall": begin
+        env.core_reset_at_start();
+        env.run_retry_stall();
+      end
+      default: fail($sformatf("unknown run %s", name));
+    endcase
+  endtask
 
   // ------------------------------------------------------------------
   // Main
@@ -4414,30 +4486,25 @@ module edc_monitor_tb;
     for (int lanes = 8; lanes <= 32; lanes *= 2)
       $display("  %s", macro_load_report(lanes, real'(core_ps) / 1000.0, 1.0));
 
-    case (test_name)
-      "workload": env.run_workload();
-      "retries": env.run_retries();
-      "storm": env.run_storm();
-      "axi": env.run_axi();
-      "read_only_writes": env.run_read_only_writes();
-      "resets": env.run_resets();
-      "reset_sweep": env.run_reset_sweep();
-      "rck_late": env.run_rck_late();
-      "training": begin
-        env.run_training();
-        env.aligned_sweep();
+    // A run may chain tests with commas ("+test=rck_late,saturation"), each
+    // from its own power-on, to stay within the twelve runs of the bench.
+    begin
+      string rest;
+      int cut;
+      rest = test_name;
+      while (rest.len() > 0) begin
+        cut = 0;
+        while (cut < rest.len() && rest[cut] != ",")
+          cut++;
+        current_test = rest.substr(0, cut - 1);
+        rest = cut < rest.len() ? rest.substr(cut + 1, rest.len() - 1) : "";
+        if (tests_run > 0)
+          env.bench_defaults();
+        test_deadline_ps = now_ps() + watchdog_ps;
+        tests_run++;
+        run_named(current_test);
       end
-      "record_hold": env.record_hold();
-      "core_reset_at_start": env.core_reset_at_start();
-      "saturation": env.run_saturation();
-      // The bench is held to twelve runs, so core_reset_at_start shares
-      // this one. run_retry_stall begins with a power-on of its own.
-      "retry_stall": begin
-        env.core_reset_at_start();
-        env.run_retry_stall();
-      end
-      default: fail($sformatf("unknown run %s", test_name));
-    endcase
+    end
 
     finished = 1;
     if (errors == 0)
@@ -4447,13 +4514,19 @@ module edc_monitor_tb;
     $finish;
   end
 
-  // watchdog
+  // watchdog, restarted by each test of a run
   initial begin
     int limit_us;
+    longint deadline;
     if (!$value$plusargs("watchdog_us=%d", limit_us))
       limit_us = 200;
-    #(longint'(limit_us) * 1000000);
-    $error("watchdog: run %s did not finish in %0d us", test_name, limit_us);
+    watchdog_ps = longint'(limit_us) * 1000000;
+    test_deadline_ps = watchdog_ps;
+    do begin
+      deadline = test_deadline_ps;
+      #(deadline - now_ps());
+    end while (test_deadline_ps != deadline);
+    $error("watchdog: run %s did not finish in %0d us", current_test, limit_us);
     $display("BENCH FAIL: watchdog");
     $finish;
   end
