@@ -74,7 +74,8 @@
       "+test=reset_sweep",
       "+test=rck_late",
       "+test=training",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=reset_pairs"
     ]
   },
   "spec": "doc/interface.rst",

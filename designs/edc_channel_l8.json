@@ -80,7 +80,8 @@
       "+test=reset_sweep",
       "+test=rck_late",
       "+test=training",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=reset_pairs"
     ]
   },
   "spec": "doc/interface.rst",

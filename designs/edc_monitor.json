@@ -109,7 +109,8 @@
       "+test=training",
       "+test=read_only_writes",
       "+test=record_hold",
-      "+test=retry_stall"
+      "+test=retry_stall",
+      "+test=reset_pairs"
     ]
   },
   "spec": "doc/interface.rst",

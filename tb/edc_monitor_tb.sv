@@ -402,6 +402,14 @@ module edc_monitor_tb;
   // clk_cfg edge that accepted the last write of axi_write
   longint last_write_ps = 0;
 
+  // Scheduler and controller under the cancel rules. With cancel_rules set,
+  // the scheduler takes no request of a device in the 8 clk_core cycles
+  // after its rck reset rises, and the controller returns the bursts of
+  // retries that a reset cancelled without phy_tap_retry (untagged_due).
+  bit cancel_rules = 0;
+  longint rck_release_ps [4];
+  longint untagged_due [4][$];
+
   function automatic longint now_ps();
     return longint'($time);
   endfunction
@@ -586,6 +594,12 @@ module edc_monitor_tb;
         sched_retry_ready = 1'b0;
       else
         sched_retry_ready = ($urandom_range(999) < sched_ready_permille);
+      // no request of a device taken at the 8 clk_core edges after its rck reset rises
+      if (cancel_rules && sched_retry_ready && sched_retry_valid)
+        for (int d = 0; d < 4; d++)
+          if (sched_retry_device[d] && now_ps() - 100 + core_ps > rck_release_ps[d]
+              && now_ps() - 100 + core_ps <= rck_release_ps[d] + 8 * core_ps)
+            sched_retry_ready = 1'b0;
     end
   end
 
@@ -631,6 +645,9 @@ module edc_monitor_tb;
 
     // reset ports
     function void drive_core_reset(logic value);
+      if (!value && core_rst_next && cancel_rules)
+        for (int d = 0; d < 4; d++)
+          cancel_returns(d);
       core_rst_next = value;
       -> reset_update;
     endfunction
@@ -641,13 +658,32 @@ module edc_monitor_tb;
     endfunction
 
     function void drive_rck_resets(logic [3:0] value);
+      for (int d = 0; d < 4; d++)
+        if (value[d] && !rck_rst_next[d])
+          rck_released(d);
       rck_rst_next = value;
       -> reset_update;
     endfunction
 
     function void drive_rck_reset(int d, logic value);
+      if (value && !rck_rst_next[d])
+        rck_released(d);
       rck_rst_next[d] = value;
       -> reset_update;
+    endfunction
+
+    // Every burst of device d still due was requested before this reset,
+    // so it comes back untagged
+    function void cancel_returns(int d);
+      while (return_due[d].size() > 0)
+        untagged_due[d].push_back(return_due[d].pop_front());
+      untagged_due[d].sort();
+    endfunction
+
+    function void rck_released(int d);
+      rck_release_ps[d] = now_ps();
+      if (cancel_rules)
+        cancel_returns(d);
     endfunction
 
     function void mark_optional_after(int d, longint from_ps);
@@ -942,6 +978,7 @@ module edc_monitor_tb;
       bit valid;
       bit retry;
       bit stray;
+      bit plain;
       bit corrupt;
       int fate;
       word_result_t result;
@@ -983,10 +1020,15 @@ module edc_monitor_tb;
       valid = tap_on[d] && ($urandom_range(999) < valid_permille[d]);
       retry = 0;
       stray = 0;
+      plain = 0;
       if (!probe_release[d] && !hold_returns && return_due[d].size() > 0 && return_due[d][0] <= c) begin
         void'(return_due[d].pop_front());
         valid = 1;
         retry = 1;
+      end else if (!probe_release[d] && !hold_returns && untagged_due[d].size() > 0 && untagged_due[d][0] <= c) begin
+        void'(untagged_due[d].pop_front());
+        valid = 1;
+        plain = 1;
       end else if (tap_on[d] && stray_tags[d] > 0 && valid) begin
         stray_tags[d]--;
         retry = 1;
@@ -1009,7 +1051,7 @@ module edc_monitor_tb;
       computed = valid ? crc16(data) : 16'h0;
       edc = computed;
       corrupt = 0;
-      if (valid) begin
+      if (valid && !plain) begin
         if (force_miss[d] > 0 && !retry) begin
           force_miss[d]--;
           corrupt = 1;
@@ -1246,7 +1288,7 @@ module edc_monitor_tb;
             if (!expect_q[d][i].optional)
               busy = 1;
         for (int d = 0; d < 4; d++)
-          if (return_due[d].size() > 0)
+          if (return_due[d].size() > 0 || untagged_due[d].size() > 0)
             busy = 1;
         if (busy) begin
           #1000;
@@ -1523,10 +1565,19 @@ module edc_monitor_tb;
     endfunction
 
     task pulse_core_reset(int cycles);
-      drive_core_reset(1'b0);
-      core_reset_begin();
+      core_reset_assert();
       wait_core(cycles);
       #37;
+      core_reset_release();
+      core_reset_settle();
+    endtask
+
+    function void core_reset_assert();
+      drive_core_reset(1'b0);
+      core_reset_begin();
+    endfunction
+
+    function void core_reset_release();
       drive_core_reset(1'b1);
       for (int d = 0; d < 4; d++) begin
         model[d].core_reset();
@@ -1534,6 +1585,9 @@ module edc_monitor_tb;
         code_reset_entries(d, cycle[d], cycle[d] + 70);
       end
       hist.clear();
+    endfunction
+
+    task core_reset_settle();
       wait_core(6);
       prev_offer_valid = 0;
       wait_core(4);
@@ -4395,6 +4449,7 @@ module edc_monitor_tb;
         retry_again_permille[d] = 0;
         probe_release[d] = 0;
         expect_drop_next[d] = 0;
+        untagged_due[d].delete();
         // the next power-on puts phy_code and phy_scan_bin back to reset
         code_check_from[d] = 64'h7fffffffffffffff;
         bin_check_on[d] = 0;
@@ -4406,7 +4461,218 @@ module edc_monitor_tb;
       tap_quiet = 0;
       hist_settled = 1;
       collect_records = 0;
+      cancel_rules = 0;
     endfunction
+
+    // ---------------------------------------------------------------
+    // reset_pairs
+
+    // every word of device d valid and missed, or the tap idle
+    function void flood(int d, bit on);
+      tap_on[d] = on;
+      valid_permille[d] = 1000;
+      miss_permille[d] = on ? 1000 : 0;
+    endfunction
+
+    // STAT_WORDS and STAT_MISSES of device d against the model's counts.
+    // outcome 0: the counters went on; 1: they restarted from 0 when the
+    // model stood at base_words and base_misses; 2: either, the same for both.
+    task expect_device_stats(int d, longint unsigned base_words, longint unsigned base_misses,
+                             int outcome, string what);
+      logic [31:0] words;
+      logic [31:0] misses;
+      logic [31:0] went_on [2];
+      logic [31:0] restarted [2];
+      bit on;
+      bit again;
+      if (tap_on[d])
+        fail("bench: status read with the tap running");
+      hold_returns = 1;
+      wait_core(40);
+      read_reg(REG_STAT_BASE + 12'(8 * d), words);
+      read_reg(REG_STAT_BASE + 12'(8 * d + 4), misses);
+      hold_returns = 0;
+      went_on[0] = model[d].words[31:0];
+      went_on[1] = model[d].misses[31:0];
+      restarted[0] = 32'(model[d].words - base_words);
+      restarted[1] = 32'(model[d].misses - base_misses);
+      on = words == went_on[0] && misses == went_on[1];
+      again = words == restarted[0] && misses == restarted[1];
+      if (outcome == 0 && !on)
+        fail($sformatf("%s: STAT_WORDS %0d, STAT_MISSES %0d, expected %0d and %0d counted on (restarted: %0d and %0d)",
+                       what, words, misses, went_on[0], went_on[1], restarted[0], restarted[1]));
+      if (outcome == 1 && !again)
+        fail($sformatf("%s: STAT_WORDS %0d, STAT_MISSES %0d, expected %0d and %0d from a restart (counted on: %0d and %0d)",
+                       what, words, misses, restarted[0], restarted[1], went_on[0], went_on[1]));
+      if (outcome == 2 && !on && !again)
+        fail($sformatf("%s: STAT_WORDS %0d, STAT_MISSES %0d, neither counted on (%0d, %0d) nor restarted (%0d, %0d)",
+                       what, words, misses, went_on[0], went_on[1], restarted[0], restarted[1]));
+      if (debug)
+        $display("[%0t] %s: STAT_WORDS %0d, STAT_MISSES %0d, counted on %0d, restarted %0d",
+                 $time, what, words, misses, on, again);
+      model[d].words = words;
+      model[d].misses = misses;
+    endtask
+
+    // The PHY sends nothing until the word that the 16th rck edge after the
+    // rise registers, and a missed word in every cycle from there.
+    task flood_from_edge16(int d);
+      @(posedge rck[d]);
+      #1;
+      while (cycle[d] < rck_rise_cycle[d] + 14) begin
+        @(posedge rck[d]);
+        #1;
+      end
+      #100;
+      flood(d, 1);
+    endtask
+
+    // A core reset and a reset of rck of device d, back to back and never
+    // low together, are two resets alone at any gap. Numbering restarts at
+    // the word that the fourth rck edge after the rise registers, and the
+    // status counters go on. The gap counts clk_core edges from the first
+    // rise to the second fall, so gap 0 falls in the clk_core cycle of the
+    // rise. The PHY misses every word from the rck reset's rise on.
+    task back_to_back_resets(int d, bit core_first, int gap);
+      longint unsigned base_words;
+      longint unsigned base_misses;
+      string what;
+      string first;
+      string second;
+      first = core_first ? "core" : "rck";
+      second = core_first ? "rck" : "core";
+      what = $sformatf("reset_pairs: device %0d, %s reset rises, the %s reset falls %0d clk_core cycles later",
+                       d, first, second, gap);
+      fail_context = what;
+      base_words = model[d].words;
+      base_misses = model[d].misses;
+      if (core_first) begin
+        @(posedge clk_core);
+        #100;
+        core_reset_assert();
+        wait_core(16);
+        #37;
+        core_reset_release();
+        fork
+          core_reset_settle();
+          begin
+            wait_core(gap);
+            #200;
+            rck_reset_assert(d);
+            wait_rck(d, 16);
+            #300;
+            rck_reset_release(d);
+            flood(d, 1);
+          end
+        join
+      end else begin
+        wait_rck(d, 1);
+        #211;
+        rck_reset_assert(d);
+        wait_rck(d, 16);
+        @(posedge clk_core);
+        #100;
+        rck_reset_release(d);
+        flood(d, 1);
+        wait_core(gap);
+        #200;
+        core_reset_assert();
+        wait_core(16);
+        #37;
+        core_reset_release();
+        core_reset_settle();
+      end
+      wait_rck(d, 30);
+      flood(d, 0);
+      drain_retries(2000);
+      expect_device_stats(d, base_words, base_misses, 0, "status counters");
+      fail_context = "";
+    endtask
+
+    // Resets of core and of rck of device d low together for `overlap` rck
+    // cycles, the rck reset falling first in odd cases and the core reset
+    // in even ones. From 16 cycles on the crossing is initialized and the
+    // counters restart; below that either outcome is allowed. The PHY is
+    // quiet up to the 16th rck edge after the rise, and the first word
+    // from there has sequence number 0.
+    task overlapping_resets(int d, int overlap);
+      longint start_ps;
+      longint rck_fall_ps;
+      longint rck_rise_ps;
+      longint core_fall_ps;
+      longint core_rise_ps;
+      longint rck_low_ps;
+      longint core_low_ps;
+      longint unsigned base_words;
+      longint unsigned base_misses;
+      string what;
+      string first;
+      first = overlap % 2 ? "rck" : "core";
+      what = $sformatf("reset_pairs: device %0d, resets overlapping by %0d rck cycles, %s reset first",
+                       d, overlap, first);
+      fail_context = what;
+      base_words = model[d].words;
+      base_misses = model[d].misses;
+      wait_rck(d, 1);
+      start_ps = edge_time[d] + 211;
+      rck_low_ps = longint'((overlap > 16 ? overlap : 16) + 2) * RCK_PS + 89;
+      core_low_ps = longint'(overlap) * RCK_PS + 500;
+      if (core_low_ps < 16 * core_ps + 100)
+        core_low_ps = 16 * core_ps + 100;
+      if (overlap % 2) begin
+        rck_fall_ps = start_ps;
+        rck_rise_ps = rck_fall_ps + rck_low_ps;
+        core_fall_ps = rck_rise_ps - longint'(overlap) * RCK_PS;
+        core_rise_ps = core_fall_ps + core_low_ps;
+      end else begin
+        core_fall_ps = start_ps;
+        core_rise_ps = core_fall_ps + core_low_ps + 1500;
+        rck_fall_ps = core_rise_ps - longint'(overlap) * RCK_PS;
+        rck_rise_ps = rck_fall_ps + rck_low_ps + 411;
+      end
+      fork
+        begin
+          #(rck_fall_ps - now_ps());
+          rck_reset_assert(d);
+          #(rck_rise_ps - rck_fall_ps);
+          rck_reset_release(d);
+          flood_from_edge16(d);
+        end
+        begin
+          #(core_fall_ps - now_ps());
+          core_reset_assert();
+          #(core_rise_ps - core_fall_ps);
+          core_reset_release();
+          core_reset_settle();
+        end
+      join
+      wait_rck(d, 30);
+      flood(d, 0);
+      drain_retries(2000);
+      expect_device_stats(d, base_words, base_misses, overlap >= 16 ? 1 : 2, "status counters");
+      fail_context = "";
+    endtask
+
+    task run_reset_pairs();
+      power_on();
+      wait_hist_idle(2000);
+      cancel_rules = 1;
+      traffic(1, 1000, 40);
+      wait_rck(0, 80);
+      traffic(0, 1000, 0);
+      drain_retries(2000);
+      check_stats("reset_pairs, before the resets");
+      for (int d = 0; d < 4; d++)
+        if (model[d].misses == 0)
+          fail($sformatf("bench: no miss counted on device %0d before the resets", d));
+      for (int gap = 0; gap <= 13; gap++)
+        for (int order = 0; order < 2; order++)
+          back_to_back_resets((2 * gap + order) % 4, order, gap);
+      for (int overlap = 1; overlap <= 20; overlap++)
+        overlapping_resets((overlap + 1) % 4, overlap);
+      cancel_rules = 0;
+      check_stats("reset_pairs, after the resets");
+    endtask
 
   endclass
 
@@ -4436,6 +4702,7 @@ module edc_monitor_tb;
         env.core_reset_at_start();
         env.run_retry_stall();
       end
+      "reset_pairs": env.run_reset_pairs();
       default: fail($sformatf("unknown run %s", name));
     endcase
   endtask
