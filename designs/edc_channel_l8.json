@@ -81,7 +81,7 @@
       "+test=rck_late",
       "+test=training",
       "+test=saturation",
-      "+test=reset_pairs"
+      "+test=reset_pairs,retry_cancel"
     ]
   },
   "spec": "doc/interface.rst",

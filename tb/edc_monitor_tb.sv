@@ -409,6 +409,9 @@ module edc_monitor_tb;
   bit cancel_rules = 0;
   longint rck_release_ps [4];
   longint untagged_due [4][$];
+  bit manual_returns [4];
+  longint accepted_ps [4][$];
+  bit alt_owned [4];
 
   function automatic longint now_ps();
     return longint'($time);
@@ -557,7 +560,10 @@ module edc_monitor_tb;
         if (snap_retry_ready)
           for (int d = 0; d < 4; d++)
             if (snap_retry_device[d]) begin
-              return_due[d].push_back(cycle[d] + return_min[d] + $urandom_range(return_span[d]));
+              if (cancel_rules)
+                accepted_ps[d].push_back(now_ps());
+              if (!manual_returns[d])
+                return_due[d].push_back(cycle[d] + return_min[d] + $urandom_range(return_span[d]));
               if (debug)
                 $display("[%0t] device %0d: request sequence %0d taken", $time, d, snap_retry_sequence[8*d +: 8]);
             end
@@ -902,7 +908,7 @@ module edc_monitor_tb;
           core_rst_n && !core_logic_reset) begin
         if (quiet_since[d] < 0)
           quiet_since[d] = c;
-        if (alt_relaxed[d] && c - quiet_since[d] > 40) begin
+        if (alt_relaxed[d] && c - quiet_since[d] > 40 && !alt_owned[d]) begin
           alt_relaxed[d] = 1'b0;
           mandatory_total[d] = 0;
           return_base[d] = returns_sent[d];
@@ -4449,6 +4455,8 @@ module edc_monitor_tb;
         retry_again_permille[d] = 0;
         probe_release[d] = 0;
         expect_drop_next[d] = 0;
+        manual_returns[d] = 0;
+        alt_owned[d] = 0;
         untagged_due[d].delete();
         // the next power-on puts phy_code and phy_scan_bin back to reset
         code_check_from[d] = 64'h7fffffffffffffff;
@@ -4674,6 +4682,211 @@ module edc_monitor_tb;
       check_stats("reset_pairs, after the resets");
     endtask
 
+    // ---------------------------------------------------------------
+    // retry_cancel
+
+    // phy_alt_valid of device d high at every rck edge from 22 ns (the
+    // alternate-code bound) after since_ps until `returns` more tagged
+    // bursts have come back, and low within 12 rck cycles after the last
+    task expect_alt_span(int d, longint since_ps, string since, int returns, string what);
+      int returns_before;
+      int returned_at_low;
+      int waited;
+      int low_edges;
+      longint first_low_ps;
+      returns_before = returns_sent[d];
+      returned_at_low = 0;
+      waited = 0;
+      low_edges = 0;
+      first_low_ps = -1;
+      while (returns_sent[d] - returns_before < returns && waited < 1000) begin
+        @(posedge rck[d]);
+        #500;
+        waited++;
+        if (edge_time[d] >= since_ps + 22000 && !phy_alt_valid[d]) begin
+          if (low_edges == 0) begin
+            first_low_ps = edge_time[d];
+            returned_at_low = returns_sent[d] - returns_before;
+          end
+          low_edges++;
+        end
+      end
+      if (returns_sent[d] - returns_before < returns)
+        fail($sformatf("bench: %s: %0d of %0d tagged bursts sent", what, returns_sent[d] - returns_before, returns));
+      if (low_edges > 0)
+        fail($sformatf("%s: phy_alt_valid low %0.1f ns after %s, with %0d of %0d live retries returned, and low at %0d rck edges before the last returned",
+                       what, real'(first_low_ps - since_ps) / 1000.0, since, returned_at_low, returns, low_edges));
+      waited = 0;
+      while (phy_alt_valid[d] && waited < 12) begin
+        @(posedge rck[d]);
+        #500;
+        waited++;
+      end
+      if (phy_alt_valid[d])
+        fail($sformatf("%s: phy_alt_valid still high 12 rck cycles after the last live retry returned", what));
+    endtask
+
+    // phy_alt_valid of device d low at every rck edge for `edges` edges
+    task expect_alt_low(int d, int edges, string what);
+      int high_edges;
+      high_edges = 0;
+      repeat (edges) begin
+        @(posedge rck[d]);
+        #500;
+        if (phy_alt_valid[d])
+          high_edges++;
+      end
+      if (high_edges > 0)
+        fail($sformatf("%s: phy_alt_valid high at %0d of %0d rck edges with no live retry", what, high_edges, edges));
+    endtask
+
+    // The scheduler takes `count` requests of device d within `cycles`
+    task wait_accepted(int d, int count, int cycles, string what);
+      int waited;
+      waited = 0;
+      while (accepted_ps[d].size() < count && waited < cycles) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (accepted_ps[d].size() < count)
+        fail($sformatf("bench: %s: %0d of %0d requests of device %0d taken", what, accepted_ps[d].size(), count, d));
+    endtask
+
+    // Misses A, B and C on device d six rck cycles apart while the
+    // scheduler holds sched_retry_ready low: A is offered, B pending and C
+    // waits behind them. A reset of rck alone follows, and 60 clk_core
+    // cycles after it rises the scheduler takes all three. Each was taken
+    // after the rise, so all three are live and come back tagged, A and B
+    // first and C 300 ns later. phy_alt_valid must stay high until C is in.
+    task held_requests_across_rck_reset(int d);
+      string what;
+      what = $sformatf("retry_cancel: device %0d, three requests held across its rck reset", d);
+      scheduler_manual(1);
+      sched_manual_ready = 1'b0;
+      manual_returns[d] = 1;
+      alt_owned[d] = 1;
+      relax_alt(d);
+      accepted_ps[d].delete();
+      tap_on[d] = 1;
+      valid_permille[d] = 1000;
+      miss_permille[d] = 0;
+      wait_rck(d, 4);
+      for (int k = 0; k < 3; k++) begin
+        force_miss[d] = 1;
+        wait_rck(d, 6);
+      end
+      tap_on[d] = 0;
+      wait_rck(d, 30);
+      if (!(sched_retry_valid && sched_retry_device[d]) || accepted_ps[d].size() != 0)
+        fail($sformatf("bench: %s: no request offered and held before the reset", what));
+
+      wait_rck(d, 1);
+      #211;
+      rck_reset_assert(d);
+      wait_rck(d, 16);
+      #300;
+      rck_reset_release(d);
+      wait_core(60);
+      #50;
+      sched_manual_ready = 1'b1;
+      wait_accepted(d, 3, 200, what);
+      if (accepted_ps[d].size() > 0 && accepted_ps[d][0] - rck_release_ps[d] < 60 * core_ps)
+        fail($sformatf("bench: %s: first request taken %0d ps after the rise", what, accepted_ps[d][0] - rck_release_ps[d]));
+
+      // A and B 40 rck cycles after the last acceptance, C 300 ns later
+      return_due[d].push_back(cycle[d] + 40);
+      return_due[d].push_back(cycle[d] + 41);
+      return_due[d].push_back(cycle[d] + 341);
+      if (accepted_ps[d].size() > 0)
+        expect_alt_span(d, accepted_ps[d][0], "the first request was taken", 3, what);
+      manual_returns[d] = 0;
+      scheduler_manual(0);
+      drain_retries(2000);
+      alt_owned[d] = 0;
+    endtask
+
+    // A request of device d taken before a reset cancelled its retry: taken
+    // before the rck reset falls (kind 0), while rckd_rst_n is low (kind 1),
+    // or before a core reset (kind 2). Its burst comes back untagged after
+    // the reset and must not count: phy_alt_valid stays low, and the next
+    // miss's retry holds it high exactly until its own tagged return.
+    task cancelled_return(int d, int kind);
+      string what;
+      string names [3];
+      longint miss_ps;
+      names = '{"taken before its rck reset", "taken during its rck reset", "taken before a core reset"};
+      what = $sformatf("retry_cancel: device %0d, a request %s", d, names[kind]);
+      scheduler_manual(1);
+      sched_manual_ready = kind != 1;
+      manual_returns[d] = 1;
+      alt_owned[d] = 1;
+      relax_alt(d);
+      accepted_ps[d].delete();
+      tap_on[d] = 1;
+      valid_permille[d] = 1000;
+      miss_permille[d] = 0;
+      force_miss[d] = 1;
+      wait_rck(d, 2);
+      tap_on[d] = 0;
+      if (kind == 1)
+        wait_request(d, what);
+      else
+        wait_accepted(d, 1, 200, what);
+      wait_core(5);
+
+      if (kind < 2) begin
+        wait_rck(d, 1);
+        #211;
+        rck_reset_assert(d);
+        wait_rck(d, 4);
+        if (kind == 1) begin
+          #50;
+          sched_manual_ready = 1'b1;
+          wait_accepted(d, 1, 20, what);
+          if (rck_rst_n[d])
+            fail($sformatf("bench: %s: request taken after the rise", what));
+        end
+        wait_rck(d, 12);
+        #300;
+        rck_reset_release(d);
+      end else begin
+        pulse_core_reset(16);
+      end
+      wait_rck(d, 2);
+      untagged_due[d].push_back(cycle[d] + 16);
+      expect_alt_low(d, 40, what);
+
+      // the next miss's retry is live
+      tap_on[d] = 1;
+      force_miss[d] = 1;
+      wait_rck(d, 1);
+      miss_ps = edge_time[d] + 650;
+      wait_rck(d, 1);
+      tap_on[d] = 0;
+      wait_accepted(d, 2, 200, what);
+      return_due[d].push_back(cycle[d] + 40);
+      expect_alt_span(d, miss_ps, "the next miss", 1, $sformatf("%s, then a live retry", what));
+      manual_returns[d] = 0;
+      scheduler_manual(0);
+      drain_retries(2000);
+      alt_owned[d] = 0;
+    endtask
+
+    task run_retry_cancel();
+      power_on();
+      wait_hist_idle(2000);
+      write_reg(REG_ALT_OFFSET, 32'h3C);
+      cancel_rules = 1;
+      for (int d = 0; d < 4; d++)
+        held_requests_across_rck_reset(d);
+      for (int kind = 0; kind < 3; kind++)
+        cancelled_return((kind + 1) % 4, kind);
+      cancel_rules = 0;
+      traffic(0, 1000, 0);
+      drain_retries(2000);
+      check_stats("retry_cancel");
+    endtask
+
   endclass
 
   bench_env env = new();
@@ -4703,6 +4916,7 @@ module edc_monitor_tb;
         env.run_retry_stall();
       end
       "reset_pairs": env.run_reset_pairs();
+      "retry_cancel": env.run_retry_cancel();
       default: fail($sformatf("unknown run %s", name));
     endcase
   endtask
