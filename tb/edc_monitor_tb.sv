@@ -413,6 +413,19 @@ module edc_monitor_tb;
   longint accepted_ps [4][$];
   bit alt_owned [4];
 
+  // ALT_OFFSET register history, each change at the clk_cfg edge that took
+  // its write, against what phy_alt_offset shows
+  typedef struct {
+    int value;
+    longint since_ps;
+  } offset_change_t;
+
+  bit offset_watch = 0;
+  offset_change_t offset_history [$];
+  int offset_shown [4];
+  int offset_changes [4];
+  longint offset_min_age [4];
+
   function automatic longint now_ps();
     return longint'($time);
   endfunction
@@ -1020,6 +1033,8 @@ module edc_monitor_tb;
         take_model_output(d);
       check_codes(d, c);
       check_alt(d, c);
+      if (offset_watch)
+        watch_offset(d);
       settle_retries(d, c);
 
       #150;
@@ -1161,8 +1176,10 @@ module edc_monitor_tb;
           aw_done = 1;
         if (snap_wready && axi_drive.wvalid)
           w_done = 1;
-        if (aw_done && w_done)
+        if (aw_done && w_done) begin
           last_write_ps = now_ps();
+          write_taken(addr, data, strb);
+        end
         #100;
         if (aw_done)
           axi_drive.awvalid = 1'b0;
@@ -4470,6 +4487,7 @@ module edc_monitor_tb;
       hist_settled = 1;
       collect_records = 0;
       cancel_rules = 0;
+      offset_watch = 0;
     endfunction
 
     // ---------------------------------------------------------------
@@ -4887,6 +4905,225 @@ module edc_monitor_tb;
       check_stats("retry_cancel");
     endtask
 
+    // ---------------------------------------------------------------
+    // cfg_crossing
+
+    function void write_taken(logic [11:0] addr, logic [31:0] data, logic [3:0] strb);
+      offset_change_t change;
+      if (offset_watch && addr == REG_ALT_OFFSET && strb[0] && int'(data[6:0]) != offset_history[$].value) begin
+        change.value = int'(data[6:0]);
+        change.since_ps = now_ps();
+        offset_history.push_back(change);
+      end
+    endfunction
+
+    // A new phy_alt_offset value must be one that was written, at least
+    // two rck cycles after the clk_cfg edge at which the register took it
+    function void watch_offset(int d);
+      int shown;
+      longint age;
+      shown = int'(phy_alt_offset[d]);
+      if (shown == offset_shown[d])
+        return;
+      age = -1;
+      for (int i = offset_history.size() - 1; i >= 0 && age < 0; i--)
+        if (offset_history[i].value == shown && offset_history[i].since_ps <= edge_time[d])
+          age = edge_time[d] - offset_history[i].since_ps;
+      if (age < 0)
+        fail($sformatf("cfg_crossing: device %0d: phy_alt_offset shows %0d, which ALT_OFFSET never held", d, shown));
+      else if (age < 2 * RCK_PS)
+        fail($sformatf("cfg_crossing: device %0d: phy_alt_offset took %0d at the rck edge %0d ps after ALT_OFFSET took it (at least %0d ps)",
+                       d, shown, age, 2 * RCK_PS));
+      if (age >= 0 && (offset_min_age[d] < 0 || age < offset_min_age[d]))
+        offset_min_age[d] = age;
+      offset_shown[d] = shown;
+      offset_changes[d]++;
+    endfunction
+
+    // ALT_OFFSET rewritten while every word of every device misses, returns
+    // included, so that phy_alt_offset may load at almost every rck edge.
+    // This checks the delay of the crossing at the ports, not metastability,
+    // which a zero-delay simulation cannot show: a written value may reach
+    // phy_alt_offset no sooner than two rck cycles after the register took
+    // it, and no other value may show. The writes are 9 to 19 clk_cfg
+    // cycles apart, so the register's change meets every rck phase.
+    task offset_crossing();
+      offset_change_t start;
+      int value;
+      int specials [4];
+      int writes;
+      specials = '{0, 127, 42, 85};
+      for (int d = 0; d < 4; d++) begin
+        alt_owned[d] = 1;
+        relax_alt(d);
+        offset_shown[d] = int'(phy_alt_offset[d]);
+        offset_changes[d] = 0;
+        offset_min_age[d] = -1;
+      end
+      offset_history.delete();
+      start.value = reg_alt_offset;
+      start.since_ps = 0;
+      offset_history.push_back(start);
+      offset_watch = 1;
+      traffic(1, 1000, 1000);
+      for (int d = 0; d < 4; d++)
+        retry_again_permille[d] = 1000;
+      wait_rck(0, 60);
+      writes = 0;
+      value = reg_alt_offset;
+      for (int k = 0; k < 48; k++) begin
+        value = (k % 8 == 7) ? specials[(k / 8) % 4] : (k % 2 ? 64 : 63);
+        repeat (9 + (k * 5) % 11)
+          cfg_edge();
+        write_reg(REG_ALT_OFFSET, 32'(value));
+        writes++;
+      end
+      wait_rck(0, 60);
+      traffic(0, 1000, 0);
+      for (int d = 0; d < 4; d++)
+        retry_again_permille[d] = 0;
+      drain_retries(3000);
+      offset_watch = 0;
+      for (int d = 0; d < 4; d++) begin
+        if (offset_changes[d] < writes / 2)
+          fail($sformatf("cfg_crossing: phy_alt_offset of device %0d changed %0d times for %0d writes of ALT_OFFSET under continuous misses",
+                         d, offset_changes[d], writes));
+        if (int'(phy_alt_offset[d]) != value)
+          fail($sformatf("cfg_crossing: device %0d: phy_alt_offset %0d after the misses, expected %0d", d, phy_alt_offset[d], value));
+        alt_owned[d] = 0;
+      end
+      $display("cfg_crossing: %0d ALT_OFFSET writes under continuous misses; nearest change after a write %0d, %0d, %0d, %0d ps",
+               writes, offset_min_age[0], offset_min_age[1], offset_min_age[2], offset_min_age[3]);
+    endtask
+
+    // A reset of rck of device d alone while training is on, with WINDOW
+    // written so that its clk_cfg edge comes `distance` ps before the
+    // restart (planned from start_delay, the start's rck edge counted from
+    // the first edge that sees the port high). The start must run on a
+    // written value, the new one only from two rck cycles after the write,
+    // and the new one for certain 40 rck cycles after it. As for ALT_OFFSET
+    // this is the synchronizer's delay, not metastability.
+    task window_trial(int d, int previous, int written, longint distance, inout int start_delay);
+      longint cfg_ps;
+      longint pair_ps;
+      longint best_rise_ps;
+      longint best_write_ps;
+      longint best_error;
+      longint rise_ps;
+      longint start_ps;
+      longint write_ps;
+      longint error;
+      longint first_step;
+      longint second_step;
+      longint start_cycle;
+      longint age;
+      longint steps;
+      int used;
+      int waited;
+      string what;
+      cfg_edge();
+      cfg_ps = now_ps();
+      pair_ps = 2 * core_ps;
+      wait_rck(d, 1);
+      best_error = -1;
+      best_rise_ps = 0;
+      best_write_ps = 0;
+      for (int k = 24; k < 120; k++) begin
+        rise_ps = edge_time[d] + longint'(k) * RCK_PS;
+        start_ps = rise_ps + longint'(start_delay) * RCK_PS;
+        write_ps = cfg_ps + ((start_ps - distance - cfg_ps + pair_ps / 2) / pair_ps) * pair_ps;
+        error = start_ps - distance - write_ps;
+        if (error < 0)
+          error = -error;
+        if (write_ps > now_ps() + 4 * pair_ps && (best_error < 0 || error < best_error)) begin
+          best_error = error;
+          best_rise_ps = rise_ps;
+          best_write_ps = write_ps;
+        end
+      end
+      fork
+        begin
+          #(best_rise_ps - 17 * RCK_PS + 211 - now_ps());
+          drive_rck_reset(d, 1'b0);
+          relax_alt(d);
+          #(16 * RCK_PS + 89);
+          drive_rck_reset(d, 1'b1);
+          model[d].rck_reset();
+        end
+        begin
+          #(best_write_ps - 2 * pair_ps + 300 - now_ps());
+          write_reg(REG_WINDOW, 32'(written));
+        end
+      join
+      if (last_write_ps != best_write_ps)
+        fail($sformatf("bench: WINDOW write taken at %0d ps, planned at %0d ps", last_write_ps, best_write_ps));
+
+      first_step = -1;
+      second_step = -1;
+      waited = 0;
+      while (second_step < 0 && waited < 600) begin
+        @(posedge rck[d]);
+        #500;
+        waited++;
+        if (first_step < 0 && phy_scan_bin[d] == 5'd1)
+          first_step = cycle[d];
+        else if (first_step >= 0 && phy_scan_bin[d] == 5'd2)
+          second_step = cycle[d];
+      end
+      what = $sformatf("cfg_crossing: device %0d, WINDOW %0d written over %0d about %0d ps before a training restart",
+                       d, written, previous, distance);
+      if (second_step < 0) begin
+        fail($sformatf("%s: phy_scan_bin did not step twice", what));
+        return;
+      end
+      steps = second_step - first_step;
+      used = int'(steps / P);
+      start_cycle = first_step - steps;
+      age = edge_time[d] - (cycle[d] - start_cycle) * RCK_PS - last_write_ps;
+      start_delay = int'(start_cycle - rck_rise_cycle[d]);
+      if (steps % P != 0 || (used != written && used != previous))
+        fail($sformatf("%s: the restarted windows are %0d/%0d rck cycles long, written %0d and %0d",
+                       what, steps, P, previous, written));
+      else if (used == written && age < 2 * RCK_PS)
+        fail($sformatf("%s: training restarted %0d ps after the write's clk_cfg edge on the new value (at least %0d ps)",
+                       what, age, 2 * RCK_PS));
+      else if (used == previous && age >= 40 * RCK_PS)
+        fail($sformatf("%s: training restarted %0d ps after the write on the old value", what, age));
+      $display("cfg_crossing: device %0d, WINDOW written %0d ps before the restart, which ran on %s value %0d",
+               d, age, used == written ? "the new" : "the old", used);
+    endtask
+
+    task window_crossing();
+      int lengths [2];
+      longint distances [$];
+      int start_delay;
+      lengths = '{MIN_WINDOW + 2, MIN_WINDOW + 5};
+      distances = '{60000, 8000, 3000, 2300, 2100, 2030, 1990, 1960, 1930, 1900, 1850, 1500, 500, -1500};
+      for (int d = 0; d < 4; d++) begin
+        session_open[d] = 0;
+        model[d].training = 0;
+        bin_check_on[d] = 0;
+      end
+      write_reg(REG_WINDOW, 32'(lengths[0]));
+      write_reg(REG_CONTROL, 32'h1);
+      wait_rck(0, 40);
+      start_delay = 4;
+      for (int i = 0; i < distances.size(); i++)
+        window_trial(i % 4, lengths[i % 2], lengths[(i + 1) % 2], distances[i], start_delay);
+      write_reg(REG_CONTROL, 32'h0);
+      wait_rck(0, 40);
+      for (int d = 0; d < 4; d++)
+        bin_check_on[d] = 1;
+    endtask
+
+    task run_cfg_crossing();
+      power_on();
+      wait_hist_idle(2000);
+      offset_crossing();
+      window_crossing();
+      check_stats("cfg_crossing");
+    endtask
+
   endclass
 
   bench_env env = new();
@@ -4917,6 +5154,7 @@ module edc_monitor_tb;
       end
       "reset_pairs": env.run_reset_pairs();
       "retry_cancel": env.run_retry_cancel();
+      "cfg_crossing": env.run_cfg_crossing();
       default: fail($sformatf("unknown run %s", name));
     endcase
   endtask
