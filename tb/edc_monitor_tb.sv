@@ -40,6 +40,8 @@ module edc_monitor_tb;
   int rck_phase_ps[4] = '{0, 263, 517, 781};
   bit rck_run[4] = '{1, 1, 1, 1};
   longint rck_resume_ps = 0;
+  bit rck_paused = 0;
+  event rck_unpaused;
 
   logic clk_core = 1'b0;
   logic [3:0] rck = '0;
@@ -92,6 +94,11 @@ module edc_monitor_tb;
         // held low until a common rising edge (align_rck)
         if (rck_resume_ps > longint'($time))
           #(rck_resume_ps - longint'($time));
+        // paused for a long readout, then back on its own phase
+        if (rck_paused) begin
+          @(rck_unpaused);
+          #((2 * RCK_PS + 1 + rck_phase_ps[gd] - longint'($time) % RCK_PS) % RCK_PS);
+        end
         rck[gd] = 1'b1;
         #(RCK_PS / 2);
         rck[gd] = 1'b0;
@@ -5124,6 +5131,114 @@ module edc_monitor_tb;
       check_stats("cfg_crossing");
     endtask
 
+    // ---------------------------------------------------------------
+    // core_reset_training
+
+    // Every field read back with the rck clocks stopped low. Nothing that
+    // the reads see depends on rck, and the readout then takes about a
+    // quarter of its simulation time.
+    task hist_readout();
+      rck_paused = 1;
+      wait_core(4);
+      tap_quiet = 1;
+      hist_stream(0, HIST_FIELDS);
+      tap_quiet = 0;
+      rck_paused = 0;
+      -> rck_unpaused;
+      for (int d = 0; d < 4; d++)
+        wait_rck(d, 2);
+    endtask
+
+    // Training on at the shortest window with hits on every pin of every
+    // device, and a core reset after two sweeps. CONTROL stays set. The
+    // clear sweep after the reset must be over before training restarts,
+    // so the histogram then holds every window since the restart: after
+    // 6 x 64 more windows every field is read and compared with the model
+    // started at the restart.
+    task run_core_reset_training();
+      logic [31:0] data;
+      longint accept_ps;
+      longint busy_ps;
+      longint start_ps;
+      int polls;
+      int waited;
+      int wrong;
+      power_on();
+      wait_hist_idle(2000);
+      write_reg(REG_WINDOW, 32'(MIN_WINDOW));
+      for (int d = 0; d < 4; d++)
+        force_hits_bin[d] = 1;
+      traffic(1, 1000, 0);
+      start_training();
+      wait_windows(2 * 32 * P);
+
+      core_reset_assert();
+      for (int d = 0; d < 4; d++)
+        model[d].stop(cycle[d]);
+      wait_core(16);
+      #37;
+      core_reset_release();
+      for (int d = 0; d < 4; d++) begin
+        model[d].start(reg_window, reg_hit_limit);
+        session_open[d] = 1;
+        session_write_cycle[d] = cycle[d];
+      end
+      core_reset_settle();
+
+      // the clear sweep, as STATUS shows it
+      busy_ps = -1;
+      polls = 0;
+      do begin
+        cfg_edge();
+        #100;
+        status_read_now(data, accept_ps, "core_reset_training");
+        if (data[16])
+          busy_ps = accept_ps;
+        polls++;
+      end while (data[16] && polls < 2000);
+      if (data[16])
+        fail("core_reset_training: hist_busy still set 2000 STATUS reads after the core reset");
+      if (busy_ps < 0)
+        fail("core_reset_training: no STATUS read saw the clear sweep after the core reset");
+
+      waited = 0;
+      while (!(model[0].origin_known && model[1].origin_known && model[2].origin_known && model[3].origin_known)
+             && waited < 4000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      for (int d = 0; d < 4; d++)
+        if (!model[d].origin_known) begin
+          fail($sformatf("core_reset_training: device %0d: training did not restart after the core reset", d));
+        end else begin
+          start_ps = edge_time[d] - (cycle[d] - model[d].origin) * RCK_PS;
+          if (start_ps <= busy_ps)
+            fail($sformatf("core_reset_training: device %0d: training restarted at %0d ps, with the clear sweep still running at %0d ps",
+                           d, start_ps, busy_ps));
+        end
+
+      wait_windows(6 * 64);
+      stop_training();
+      traffic(0, 1000, 0);
+      for (int d = 0; d < 4; d++)
+        force_hits_bin[d] = 0;
+      wait_core(300);
+      expect_status(32'h0, "core_reset_training");
+      hist_readout();
+      wrong = 0;
+      for (int k = 0; k < HIST_FIELDS && k < stream_data.size(); k++)
+        if (stream_data[k] != 32'(hist.get(k))) begin
+          wrong++;
+          if (wrong <= 8)
+            fail($sformatf("core_reset_training: device %0d pin %0d threshold %0d bin %0d reads %0d, model %0d",
+                           k >> 11, (k >> 6) & 31, (k >> 5) & 1, k & 31, stream_data[k], hist.get(k)));
+        end
+      if (wrong > 8)
+        fail($sformatf("core_reset_training: %0d fields wrong in all", wrong));
+      $display("core_reset_training: sweep over by %0d ps, %0d fields read after %0d windows, %0d wrong",
+               busy_ps, stream_data.size(), 6 * 64, wrong);
+    endtask
+
   endclass
 
   bench_env env = new();
@@ -5153,6 +5268,7 @@ module edc_monitor_tb;
         env.run_retry_stall();
       end
       "reset_pairs": env.run_reset_pairs();
+      "core_reset_training": env.run_core_reset_training();
       "retry_cancel": env.run_retry_cancel();
       "cfg_crossing": env.run_cfg_crossing();
       default: fail($sformatf("unknown run %s", name));
