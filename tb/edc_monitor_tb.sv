@@ -856,7 +856,8 @@ module edc_monitor_tb;
           $display("device %0d cycle %0d: training restarted after the core reset", d, c);
         restart_watch[d] = 0;
         restart_seen[d] = 1;
-        model[d].stop(c);
+        if (!model[d].stopped)
+          model[d].stop(c);
         take_model_output(d);
         model[d].start(reg_window, reg_hit_limit);
         model[d].set_origin(c);
@@ -3534,9 +3535,12 @@ module edc_monitor_tb;
         if ((cycle[d] - model[d].origin - PHY_LATENCY) % model[d].window_cycles < 8)
           fail($sformatf("bench: core reset too early in window %0d of device %0d", open_window[d], d));
       end
+      // The bin holds from the reset until training restarts, which may wait
+      // for the clear sweep, so the model's bins are not checked meanwhile.
       for (int d = 0; d < 4; d++) begin
         restart_watch[d] = 1;
         restart_seen[d] = 0;
+        model[d].stop(cycle[d]);
       end
       wait_core(16);
       #37;
