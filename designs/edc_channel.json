@@ -75,7 +75,7 @@
       "+test=rck_late",
       "+test=training",
       "+test=saturation",
-      "+test=reset_pairs,retry_cancel,cfg_crossing,core_reset_training"
+      "+test=reset_pairs,retry_cancel,cfg_crossing,core_reset_training,hist_read_stress"
     ]
   },
   "spec": "doc/interface.rst",

@@ -110,7 +110,7 @@
       "+test=read_only_writes",
       "+test=record_hold",
       "+test=retry_stall",
-      "+test=reset_pairs,retry_cancel,cfg_crossing,core_reset_training"
+      "+test=reset_pairs,retry_cancel,cfg_crossing,core_reset_training,hist_read_stress"
     ]
   },
   "spec": "doc/interface.rst",

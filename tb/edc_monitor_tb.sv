@@ -433,6 +433,9 @@ module edc_monitor_tb;
   int offset_changes [4];
   longint offset_min_age [4];
 
+  // HIST_DATA read latency bound of hist_read_stress, in clk_cfg cycles
+  int hist_latency_limit = 24;
+
   function automatic longint now_ps();
     return longint'($time);
   endfunction
@@ -5243,6 +5246,119 @@ module edc_monitor_tb;
                busy_ps, stream_data.size(), 6 * 64, wrong);
     endtask
 
+    // ---------------------------------------------------------------
+    // hist_read_stress
+
+    // HIST_DATA read without a pause for 5.2 us of training at the shortest
+    // window on every device: each address goes out as soon as the last
+    // data is taken, 64 reads in a row stay on one macro, and HIST_INDEX is
+    // written every 100 reads. Records come first at each macro, so none
+    // may be dropped and every field must end as the sum of its records.
+    // Each read's latency, from its address handshake to the clk_cfg cycle
+    // in which rvalid rises, is held to hist_latency_limit.
+    task run_hist_read_stress();
+      longint end_ps;
+      int edge_count;
+      int accept_edge;
+      int latency;
+      int worst;
+      int reads;
+      int writes;
+      int index;
+      int wrong;
+      bit waiting;
+      power_on();
+      wait_hist_idle(2000);
+      write_reg(REG_WINDOW, 32'(MIN_WINDOW));
+      for (int d = 0; d < 4; d++)
+        force_hits_bin[d] = 1;
+      traffic(1, 1000, 0);
+      start_training();
+      wait_windows(2);
+      write_reg(REG_HIST_INDEX, 32'h0);
+
+      end_ps = now_ps() + 5200000;
+      edge_count = 0;
+      accept_edge = 0;
+      worst = 0;
+      reads = 0;
+      writes = 0;
+      index = 0;
+      waiting = 0;
+      cfg_edge();
+      #100;
+      axi_drive.araddr = REG_HIST_DATA;
+      axi_drive.arvalid = 1'b1;
+      axi_drive.rready = 1'b1;
+      -> axi_update;
+      while (now_ps() < end_ps || waiting) begin
+        cfg_edge();
+        edge_count++;
+        if (snap_arready && axi_drive.arvalid) begin
+          accept_edge = edge_count;
+          index = reg_hist_index;
+          reg_hist_index = (reg_hist_index + 1) % 8192;
+          waiting = 1;
+          #100;
+          axi_drive.arvalid = 1'b0;
+          -> axi_update;
+        end else if (waiting && snap_rvalid) begin
+          latency = edge_count - accept_edge;
+          if (latency > worst)
+            worst = latency;
+          if (latency > hist_latency_limit)
+            fail($sformatf("hist_read_stress: HIST_DATA read of index 0x%04h answered after %0d clk_cfg cycles (limit %0d)",
+                           index, latency, hist_latency_limit));
+          if (snap_rresp != 2'b00 || snap_rdata[31:16] != 16'd0 || snap_rdata > 32'(hist.get(index)))
+            fail($sformatf("hist_read_stress: HIST_DATA read of index 0x%04h answered %0d with 0x%08h, model %0d so far",
+                           index, snap_rresp, snap_rdata, hist.get(index)));
+          waiting = 0;
+          reads++;
+          if (now_ps() < end_ps) begin
+            if (reads % 100 == 0) begin
+              #100;
+              axi_drive.rready = 1'b0;
+              -> axi_update;
+              write_reg(REG_HIST_INDEX, 32'((((reg_hist_index / 64) + 37) % 128) * 64));
+              writes++;
+              cfg_edge();
+              edge_count++;
+              #100;
+              axi_drive.rready = 1'b1;
+            end else begin
+              #100;
+            end
+            axi_drive.araddr = REG_HIST_DATA;
+            axi_drive.arvalid = 1'b1;
+            -> axi_update;
+          end
+        end
+      end
+      #100;
+      axi_drive.rready = 1'b0;
+      -> axi_update;
+
+      stop_training();
+      traffic(0, 1000, 0);
+      for (int d = 0; d < 4; d++)
+        force_hits_bin[d] = 0;
+      wait_core(300);
+      expect_status(32'h0, "hist_read_stress, after the reads");
+      hist_readout();
+      wrong = 0;
+      for (int k = 0; k < HIST_FIELDS && k < stream_data.size(); k++)
+        if (stream_data[k] != 32'(hist.get(k))) begin
+          wrong++;
+          if (wrong <= 8)
+            fail($sformatf("hist_read_stress: device %0d pin %0d threshold %0d bin %0d reads %0d, model %0d",
+                           k >> 11, (k >> 6) & 31, (k >> 5) & 1, k & 31, stream_data[k], hist.get(k)));
+        end
+      if (wrong > 8)
+        fail($sformatf("hist_read_stress: %0d fields wrong in all", wrong));
+      $display("hist_read_stress: %0d HIST_DATA reads and %0d HIST_INDEX writes in %0d clk_cfg cycles, latency at most %0d clk_cfg cycles (limit %0d), %0d fields wrong",
+               reads, writes, edge_count, worst, hist_latency_limit, wrong);
+    endtask
+
   endclass
 
   bench_env env = new();
@@ -5273,6 +5389,7 @@ module edc_monitor_tb;
       end
       "reset_pairs": env.run_reset_pairs();
       "core_reset_training": env.run_core_reset_training();
+      "hist_read_stress": env.run_hist_read_stress();
       "retry_cancel": env.run_retry_cancel();
       "cfg_crossing": env.run_cfg_crossing();
       default: fail($sformatf("unknown run %s", name));
@@ -5321,6 +5438,7 @@ module edc_monitor_tb;
     debug = $test$plusargs("debug");
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    void'($value$plusargs("hist_latency_limit=%d", hist_latency_limit));
     $display("load per macro at the shortest window (%0d lanes built):", TRACKING_LANES);
     for (int lanes = 8; lanes <= 32; lanes *= 2)
       $display("  %s", macro_load_report(lanes, real'(core_ps) / 1000.0, 1.0));
