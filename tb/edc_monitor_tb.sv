@@ -2942,9 +2942,14 @@ module edc_monitor_tb;
 
       // Sticky hit_drop bits give STATUS something that a write could clear.
       // The overflow leaves them on devices 0 and 2 and puts counts in the
-      // histogram that the model never saw, so a clear follows.
+      // histogram that the model never saw, so a clear follows. The slowed
+      // core may also drop records, so the record_drop bits are taken as read.
       hit_overflow();
-      reg_status = 32'h5;
+      begin
+        logic [31:0] status;
+        read_reg(REG_STATUS, status);
+        reg_status = {20'd0, status[11:8], 8'h05};
+      end
       write_reg(REG_CONTROL, 32'h2);
       wait_hist_idle(3000);
       hist.clear();
