@@ -162,3 +162,16 @@ fails = "bench:run/test=workload"
 [[fault]]
 patch = "tests/faults/echo_not_held_in_reset.patch"
 fails = "bench:run/test=reset_sweep"
+
+# Repairs after release 3.0 undone, one each
+[[fault]]
+patch = "tests/faults/join_outside_window.patch"
+fails = "bench:run/test=reset_pairs,retry_cancel,cfg_crossing,core_reset_training,hist_read_stress"
+
+[[fault]]
+patch = "tests/faults/cancel_to_issue_count.patch"
+fails = "bench:run/test=reset_pairs,retry_cancel,cfg_crossing,core_reset_training,hist_read_stress"
+
+[[fault]]
+patch = "tests/faults/configuration_unsynchronized.patch"
+fails = "bench:run/test=reset_pairs,retry_cancel,cfg_crossing,core_reset_training,hist_read_stress"

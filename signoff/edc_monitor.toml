@@ -131,3 +131,12 @@ fails = "bench:run/test=retry_stall"
 [[goal]]
 figure = "power_mw"
 max = 54.8
+
+# Repairs after release 3.0 undone, one each
+[[fault]]
+patch = "tests/faults/reads_ahead_of_records.patch"
+fails = "bench:run/test=reset_pairs,retry_cancel,cfg_crossing,core_reset_training,hist_read_stress"
+
+[[fault]]
+patch = "tests/faults/training_during_reset_sweep.patch"
+fails = "bench:run/test=reset_pairs,retry_cancel,cfg_crossing,core_reset_training,hist_read_stress"

@@ -131,3 +131,12 @@ defines = ["CLOCK_GATE_WATCH", "EDC_TRACKING_LANES=8"]
 timescale = "1ps/1ps"
 plusargs = ["+test=axi", "+test=training"]
 
+
+# Repairs after release 3.0 undone, one each
+[[fault]]
+patch = "tests/faults/reads_ahead_of_records.patch"
+fails = "bench:run/test=reset_pairs,retry_cancel,cfg_crossing,core_reset_training,hist_read_stress"
+
+[[fault]]
+patch = "tests/faults/training_during_reset_sweep.patch"
+fails = "bench:run/test=reset_pairs,retry_cancel,cfg_crossing,core_reset_training,hist_read_stress"
