@@ -47,6 +47,35 @@ gatesyn ref --top "$top" "${lib_args[@]}" "${box_args[@]}" \
 cp "$netlist" "$work/in/net.v"
 cp -r "$stages" "$work/in/stages"
 
+# Register rows of the synthesis ladder whose pin the layout's instance no
+# longer has are dropped. The layout rebuilds each synchronizer's first
+# stage with Q in place of QN, and with the ladder still naming QN the
+# checker found no relation between the registers at all (INCONCLUSIVE after
+# 11 minutes); without those rows it finds them unaided.
+ladder="$work/in/stages/ladder.txt"
+if [ -f "$ladder" ]; then
+  awk -F'\t' '
+    FNR == NR {
+      if (match($0, /^ *[A-Za-z0-9_]+ +\\[^ ]+ /)) {
+        instance = substr($0, RSTART, RLENGTH)
+        sub(/^ *[A-Za-z0-9_]+ +\\/, "", instance)
+        sub(/ $/, "", instance)
+      }
+      line = $0
+      while (match(line, /\.[A-Za-z0-9_]+\(/)) {
+        pins[instance SUBSEP substr(line, RSTART + 1, RLENGTH - 2)] = 1
+        line = substr(line, RSTART + RLENGTH)
+      }
+      seen[instance] = 1
+      next
+    }
+    $2 == "kept" && ($3 in seen) && !(($3 SUBSEP $4) in pins) { dropped++; next }
+    { print }
+    END { if (dropped) printf "%d ladder rows name a pin that the netlist lacks, and are dropped\n", dropped > "/dev/stderr" }
+  ' "$work/in/net.v" "$ladder" > "$ladder.new"
+  mv "$ladder.new" "$ladder"
+fi
+
 quoted() {
   local first=1
   printf '['
