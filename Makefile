@@ -65,7 +65,8 @@ $(1)_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 $(1)_FLOORPLAN_INPUTS := flow/$(1)/config.mk $(if $(LANE_SUFFIX),flow/$(1)/$(FLOW_CONFIG)) $(wildcard flow/$(1)/*.tcl) flow/scan_insert.tcl \
   flow/pin_util.tcl tools/pdn_rail_ends.tcl
 $(1)_PLACE_INPUTS := flow/$(1)/config.mk $(if $(LANE_SUFFIX),flow/$(1)/$(FLOW_CONFIG)) $(wildcard flow/$(1)/*.tcl) flow/scan_stitch.tcl \
-  flow/scan_enable_check.tcl flow/spare_cells.tcl flow/port_buffers.tcl
+  flow/scan_enable_check.tcl flow/spare_cells.tcl flow/port_buffers.tcl flow/sync_pairs.tcl flow/sync_stages.tcl \
+  flow/sync_place.tcl
 $(1)_CTS_INPUTS := flow/$(1)/config.mk $(if $(LANE_SUFFIX),flow/$(1)/$(FLOW_CONFIG)) $(wildcard flow/$(1)/*.tcl) flow/cts_pre.tcl flow/cts_post.tcl
 $(1)_ROUTE_INPUTS := flow/$(1)/config.mk $(if $(LANE_SUFFIX),flow/$(1)/$(FLOW_CONFIG)) $(wildcard flow/$(1)/*.tcl)
 $(1)_REPORT = RESULTS=$$($(1)_RESULTS) SDC=$(CURDIR)/$$($(1)_SDC) EXTRA_LIBS="$(6)" \

@@ -68,6 +68,21 @@ export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
 export PORT_BUFFER_REACH = 20
 export POST_RESIZE_TCL = $(FLOW_DIR)/scan_enable_check.tcl
 
+# Synchronizer pairs
+# Each pair's stages are joined by one net, which repair may not touch, and
+# stand side by side (flow/sync_stages.tcl before placement, and
+# flow/sync_place.tcl after detailed placement). SYNC_REGISTERS lists each
+# first-stage register with its second, for sync_2ff and reset_sync.
+# The limit is centre to centre, Manhattan, in um. The widest pair is a
+# reset synchronizer, two DFFASRHQNx1 (1.404 um) with the inverter (0.162 um)
+# between them, whose centres abut at 1.566 um; a tap cell (0.108 um) and
+# six sites (0.324 um) that later legalization may shift them give 2.0 um.
+# A pair stacked in the next row stands 0.27 um plus its offset apart.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/sync_stages.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/sync_place.tcl
+export SYNC_REGISTERS = sync_meta q release_meta release_sync
+export SYNC_PAIR_LIMIT = 2.0
+
 # Spare cells
 # Clusters after global placement (flow/spare_cells.tcl), within 22 um of
 # every cell (the reach that a metal-only change affords; "Spare cells" in

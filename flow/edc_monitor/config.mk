@@ -77,6 +77,12 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/port_buffers.tcl
 export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
 export POST_RESIZE_TCL = $(FLOW_DIR)/scan_enable_check.tcl
 
+# Synchronizer pairs, as in the partition
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/sync_stages.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/sync_place.tcl
+export SYNC_REGISTERS = sync_meta q release_meta release_sync
+export SYNC_PAIR_LIMIT = 2.0
+
 # Spare cells
 # As in the partition (flow/spare_cells.tcl, "Spare cells" in the physical
 # plan), flops with their clock pins tied like every other input. The top's
