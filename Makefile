@@ -336,7 +336,7 @@ OWN_CHECKS ?= scan-shift scan-shift-test reset-x reset-x-test clock-report clock
   flat-timing flat-timing-test power-ir power-ir-test gate-sim gate-sim-test \
   handoff-sdc-check handoff-sdc-check-test handoff-check handoff-check-test \
   handoff-check-top handoff-check-top-test \
-  spare-check spare-check-test spare-cost spare-cost-test
+  spare-check spare-check-test spare-cost spare-cost-test sync-pairs sync-pairs-test
 SIGNOFF_FAILURES := $(CURDIR)/build/signoff_failures
 
 .PHONY: signoff signoff-edc_channel signoff-edc_monitor own-checks

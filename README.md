@@ -134,6 +134,13 @@ clone of `81c1eae` on 8 threads it took 136 minutes (runs S32, S33, C11). A rele
 | `handoff-check-top` | a shell around the top's own Liberty view at every port, against flat timing |
 | `spare-check` | the reach of every spare kind from every cell, and every spare input tied |
 | `spare-cost` | the spare flops' clock power on the workload (at most 0.2 mW per level), none on a clock net |
+| `sync-pairs` | every synchronizer pair of both routed levels, as many as the RTL implies: stages within the layout's limit of each other, joined by one net with no other cell or load |
+
+`sync-pairs` fails on the five reset synchronizers alone (two in the
+partition, three in the top), whose stages keep an inverter between them:
+the kit's only flop with an asynchronous clear has QN alone, and synthesis
+keeps every register in its RTL polarity (record [Synchronizer pairs placed
+together](runs/sync-1.rst), run Y2). Every `sync_2ff` pair passes.
 
 `make handoff` builds both levels to GDS where needed, measures the PHY
 clock latency, and writes the views into `build/views/`: GDS, LEF, Liberty
@@ -211,12 +218,12 @@ simulation and equivalence tools named in [tools/README.rst](tools/README.rst)
 | `tb/`, `model/` | Self-checking testbench, reference model, SRAM model, Murphi models |
 | `tests/` | Crossing unit testbench, scan and reset benches, bad inputs of the project's own checks |
 | `constraints/` | SDC by level and mode (`func`, `shift`, and the flow's) |
-| `flow/` | Floorplan, pins, power grid, scan, spare cells, clock tree and routing scripts and settings; `flow/eco/` the ECO stage |
+| `flow/` | Floorplan, pins, power grid, scan, spare cells, synchronizer pairs, clock tree and routing scripts and settings; `flow/eco/` the ECO stage |
 | `eco/` | ECO patches; `eco/eco2/` holds ECO 2's two bench patches, part of `tb/` since they applied to release 3.0 |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | Sign-off configurations, the specification's limits, open items |
 | `designs/` | Design descriptions for sign-off |
 | `doc/` | Specification, interface, design review, integration notes, release notes |
 | `runs/` | Run table and records |
-| `scripts/` | The project's own checks (clock targets, flat timing, power and IR, scan shift, reset, gate-level runs, spare cells), the IR trace and the power breakdown |
+| `scripts/` | The project's own checks (clock targets, flat timing, power and IR, scan shift, reset, gate-level runs, spare cells, synchronizer pairs), the IR trace and the power breakdown |
 | `mk/` | Make targets of the project's own checks |
