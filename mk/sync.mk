@@ -26,8 +26,8 @@ sync_rtl = yosys -q -l $(SYNC_DIR)/$(1)_rtl.log -p "read_liberty -lib $(SYNC_BOX
   read_slang $(addprefix -D ,$(EDC_DEFINES)) $(if $(filter edc_monitor,$(1)),--blackboxed-module edc_channel) \
   $(RTL) --top $(1); write_json $(SYNC_DIR)/$(1)_rtl.json" > /dev/null
 
-# One level: $(call sync_check,LEVEL,DEF,NETLIST,REPORT)
-sync_check = scripts/sync_pairs --level $(1) --rtl-json $(SYNC_DIR)/$(1)_rtl.json --rtl $(RTL) \
+# One level: $(call sync_check,LEVEL,DEF,NETLIST,REPORT[,RTL_JSON])
+sync_check = scripts/sync_pairs --level $(1) --rtl-json $(or $(5),$(SYNC_DIR)/$(1)_rtl.json) --rtl $(RTL) \
   --pairs $(SYNC_PAIR_KINDS) --def $(2) --netlist $(3) --lef $(call sync_lefs,$(1)) \
   --limit "$(call sync_limit,$(1))" --out $(4)
 
@@ -56,20 +56,23 @@ sync-pairs:
 
 # Each broken copy of the routed partition must fail with its own fault,
 # which the generator writes beside it.
-SYNC_TEST_CASES := buffer_between moved_apart extra_load renamed lost missing_def unparsed_def unparsed_netlist
+SYNC_TEST_CASES := buffer_between moved_apart extra_load renamed lost rtl_renamed missing_def unparsed_def \
+  unparsed_netlist
 sync-pairs-test:
 	rm -rf $(SYNC_TEST_DIR)
 	mkdir -p $(SYNC_TEST_DIR)
 	$(call sync_rtl,edc_channel)
 	python3 tests/cases/sync_pairs_bad.py $(call sync_def,edc_channel) $(call sync_netlist,edc_channel) \
-	  $(SYNC_TEST_DIR) > $(SYNC_TEST_DIR)/cases.log
+	  $(SYNC_DIR)/edc_channel_rtl.json $(SYNC_TEST_DIR) > $(SYNC_TEST_DIR)/cases.log
 	@failed=0; \
 	for case in $(SYNC_TEST_CASES); do \
 	  folder=$(SYNC_TEST_DIR)/$$case; \
 	  if [ ! -f $$folder/expect ]; then \
 	    echo "sync-pairs-test: $$case was not written"; failed=$$((failed + 1)); continue; \
 	  fi; \
-	  $(call sync_check,edc_channel,$$folder/final.def,$$folder/6_final.v,$$folder/check.rpt) \
+	  rtl=$(SYNC_DIR)/edc_channel_rtl.json; \
+	  if [ -f $$folder/rtl.json ]; then rtl=$$folder/rtl.json; fi; \
+	  $(call sync_check,edc_channel,$$folder/final.def,$$folder/6_final.v,$$folder/check.rpt,$$rtl) \
 	    > $$folder/check.log 2>&1; \
 	  status=$$?; \
 	  if [ $$status != 0 ] && grep -qE "$$(cat $$folder/expect)" $$folder/check.rpt; then \

@@ -60,9 +60,11 @@ Results
    Check's run time (s)                      4.2              5.0            5.5        5.2
    ========================================= ================ ============== ========== ==========
 
-``make sync-pairs`` took 11.7 s for both levels, the RTL elaboration
-included, and ``make sync-pairs-test`` 28 s; all eight broken copies of
-the partition failed with their own fault.
+``make sync-pairs`` took 12 to 20 s for both levels, the RTL elaboration
+included, on a machine shared with other runs (4 to 10 s a level in the
+check itself), and ``make sync-pairs-test`` 46 s; all nine broken copies of
+the partition (eight of its layout, one of its RTL) failed with their own
+fault.
 
 .. table:: Timing (ps); flow report of each level, and the worst hold into a second stage
 

@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
 """Broken copies of a routed level for the synchronizer pair check.
 
-sync_pairs_bad.py DEF NETLIST OUT_DIR writes one folder per case, each with
-final.def, 6_final.v and expect, the fault that the check must report. The
-pair that is broken is the first bit of the first Gray pointer synchronizer
-in the DEF.
+sync_pairs_bad.py DEF NETLIST RTL_JSON OUT_DIR writes one folder per case,
+each with final.def, 6_final.v and expect, the fault that the check must
+report, and rtl.json where the case changes the RTL. The pair that is broken
+is the first bit of the first Gray pointer synchronizer in the DEF.
 """
+
+import json
 
 import re
 import sys
@@ -40,7 +42,7 @@ def netlist_instance(netlist, name):
 
 
 def main():
-    def_path, netlist_path, out = sys.argv[1], Path(sys.argv[2]), Path(sys.argv[3])
+    def_path, netlist_path, rtl_path, out = sys.argv[1], Path(sys.argv[2]), Path(sys.argv[3]), Path(sys.argv[4])
     layout = Path(def_path).read_text()
     netlist = netlist_path.read_text()
 
@@ -100,6 +102,18 @@ def main():
         lost_netlist = lost_netlist[:block.start()] + lost_netlist[block.end():]
     cases["lost"] = (lost, lost_netlist, "pairs in the RTL, [0-9]+ in the layout")
 
+    # The first-stage register renamed in the RTL
+    design = json.loads(Path(rtl_path).read_text())
+    register = label.split("[")[0]
+    nets = design["modules"]["edc_channel"]["netnames"]
+    if register not in nets:
+        sys.exit(f"no register {register} in {rtl_path}")
+    nets[register.replace("sync_meta", "sync_mata")] = nets.pop(register)
+    instance = register.rpartition(".")[0]
+    cases["rtl_renamed"] = (layout, netlist,
+                            f"RTL: {re.escape(instance)} \\(sync_2ff\\) has no first-stage register sync_meta",
+                            json.dumps(design))
+
     # Missing and unreadable inputs
     cases["missing_def"] = (None, netlist, "cannot read .*final.def")
     garbage = layout.replace(f"\n{found.group(0)}", f"\n    {label} GARBAGE ;\n{found.group(0)}")
@@ -107,12 +121,14 @@ def main():
     cases["unparsed_netlist"] = (layout, netlist.replace("\nendmodule", "\n garbage;\nendmodule"),
                                  "6_final.v: '\\(' expected")
 
-    for name, (case_layout, case_netlist, expect) in cases.items():
+    for name, (case_layout, case_netlist, expect, *rtl) in cases.items():
         folder = out / name
         folder.mkdir(parents=True, exist_ok=True)
         if case_layout is not None:
             (folder / "final.def").write_text(case_layout)
         (folder / "6_final.v").write_text(case_netlist)
+        if rtl:
+            (folder / "rtl.json").write_text(rtl[0])
         (folder / "expect").write_text(expect + "\n")
         print(f"{name}: must fail with '{expect}'")
 
