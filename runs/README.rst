@@ -119,10 +119,10 @@ C12 top        81c1eae      gate-sim-test   --       --    --    --       --    
 C13 top        +            gate-sim-test   --       --    --    --       --    --            `signoff-11.rst`
 Q13 partition  81c1eae      release PASS    +40.0    0     +14.5 --       0     6,979         `signoff-11.rst`
 Q14 top        81c1eae      release FAIL    +30.4    0     +13.0 --       0     71,180        `signoff-11.rst`
-Y1  partition  7e3363f      routed, GDS     -12.6 f  -1077 +16.5 n/r      --    6,979         `sync-1.rst`
-Y1  top        7e3363f      routed, GDS     +43.8 f  0     +14.8 n/r      --    71,180        `sync-1.rst`
-Y2  partition  7f9db91      routed, GDS     -15.8 f  -2290 +12.0 n/r      --    6,979         `sync-1.rst`
-Y2  top        7f9db91      routed, GDS     +33.8 f  0     +18.7 n/r      --    71,180        `sync-1.rst`
+N1  partition  7e3363f      routed, GDS     -12.6 f  -1077 +16.5 n/r      --    6,979         `sync-1.rst`
+N1  top        7e3363f      routed, GDS     +43.8 f  0     +14.8 n/r      --    71,180        `sync-1.rst`
+N2  partition  7f9db91      routed, GDS     -15.8 f  -2290 +12.0 n/r      --    6,979         `sync-1.rst`
+N2  top        7f9db91      routed, GDS     +33.8 f  0     +18.7 n/r      --    71,180        `sync-1.rst`
 === ========== ============ =============== ======== ===== ===== ======== ===== ============= ==================
 
 "--" means the stage that gives the figure was not reached; "n/r" means the
@@ -191,8 +191,8 @@ way; C13 passes it with the bench's watchdog at 20 us (``+`` is the commit
 after ``e1b0d4e``). Q13 and Q14 are the release runs in that clone. A first clean run of ``7f6a057`` was stopped after its
 partition run found no bench.
 
-Y1 and Y2 are the layouts of both levels before and after the synchronizer
+N1 and N2 are the layouts of both levels before and after the synchronizer
 pairs were placed together, built in the working folder on 4 threads; their
 figures are the flow's own report (``f``, ``clk_core``, as for B2), and each
-has a run of ``make sync-pairs``. Y2 also has partial runs of the sign-off
+has a run of ``make sync-pairs``. N2 also has partial runs of the sign-off
 command, which its record gives.

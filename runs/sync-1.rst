@@ -1,13 +1,13 @@
-Synchronizer pairs placed together (runs Y1, Y2)
+Synchronizer pairs placed together (runs N1, N2)
 ================================================
 
 Every clock-domain crossing must go through two flops with nothing between
 the stages, placed together. The partition has 109 such pairs (107 bits of
 ``sync_2ff`` instances and the first two flops of its two ``reset_sync``),
 and the top has three, all in ``reset_sync``. The sign-off command's
-crossing search of Y2 found no other synchronizer at either level. Y1 is
+crossing search of N2 found no other synchronizer at either level. N1 is
 the layout of ``7e3363f`` rebuilt in the working folder on 4 threads (its
-flow report equals B2's to the last digit), and Y2 the layout of
+flow report equals B2's to the last digit), and N2 the layout of
 ``7f9db91``, which rebuilds byte for byte from that commit. ``make
 sync-pairs`` ran on both.
 
@@ -17,7 +17,7 @@ Cause
 The kit's plain flops have QN alone, and synthesis keeps every register in
 its RTL polarity, so every pair came out of synthesis with an inverter
 between its stages. Nothing in the flow held the stage net or the stages'
-places either. In Y1 hold repair (``HOLD_SLACK_MARGIN`` of 20 ps) had put a
+places either. In N1 hold repair (``HOLD_SLACK_MARGIN`` of 20 ps) had put a
 buffer after the inverter on 17 pairs of the partition, and 59 pairs stood
 more than 2 um apart::
 
@@ -40,7 +40,7 @@ alone.
 The equivalence proof of the placed partition (``make ci-flow``) ended
 INCONCLUSIVE after 11 minutes on the rebuilt stages, because the synthesis
 ladder that guides it still named QN for those 107 registers. The job now
-drops such rows (``tools/``), and the proof passes in 30 s, as on Y1.
+drops such rows (``tools/``), and the proof passes in 30 s, as on N1.
 
 Results
 -------
@@ -48,7 +48,7 @@ Results
 .. table:: Synchronizer pairs (``make sync-pairs``; distance centre to centre, Manhattan, limit 2.0 um)
 
    ========================================= ================ ============== ========== ==========
-   Figure                                    Partition Y1     Partition Y2   Top Y1     Top Y2
+   Figure                                    Partition N1     Partition N2   Top N1     Top N2
    ========================================= ================ ============== ========== ==========
    Pairs in the RTL / in the layout          109 / 109        109 / 109      3 / 3      3 / 3
    Farthest pair (um)                        11.232           1.215          1.566      0.378
@@ -69,7 +69,7 @@ fault.
 .. table:: Timing (ps); flow report of each level, and the worst hold into a second stage
 
    ============================================= ============ ============ ========= =========
-   Figure                                        Partition Y1 Partition Y2 Top Y1    Top Y2
+   Figure                                        Partition N1 Partition N2 Top N1    Top N2
    ============================================= ============ ============ ========= =========
    Setup, slow, ``clk_core``                     -12.6        -15.8        +43.8     +33.8
    Setup TNS, slow, ``clk_core``                 -1,076.7     -2,289.9     0         0
@@ -81,9 +81,9 @@ fault.
    ============================================= ============ ============ ========= =========
 
 The partition's negative figures are the ``scan_en`` budget of the flow's
-own constraints, as in B2; the top's worst setup in Y2 is the same budget
+own constraints, as in B2; the top's worst setup in N2 is the same budget
 into ``u_channel3`` (``rck3``), which moves with the partition's timing
-view. The sign-off command's timing of Y2 (``--only``, partial runs) gives
+view. The sign-off command's timing of N2 (``--only``, partial runs) gives
 +45.6 ps setup and +13.8 ps hold for the partition, and +37.6 and +15.3 ps
 for the top, against +40.0 and +14.5, +30.4 and +13.0 ps in S32 and S33.
 The partition's partial run also passed ``equiv``, ``rtl``, ``structure``,
@@ -101,6 +101,6 @@ hold the complement of ``release_meta``, which the polarity that synthesis
 and the equivalence checks keep does not allow.
 
 The eight-lane derivative was not built. Of the other own checks only
-``reset-x`` ran on Y2, and passed on the RTL and on both netlists, three
+``reset-x`` ran on N2, and passed on the RTL and on both netlists, three
 sequences each; ``gate-sim``, ``scan-shift``, ``flat-timing`` and the rest
 were not repeated. The sign-off command ran only the groups named above.
