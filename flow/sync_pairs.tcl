@@ -3,7 +3,7 @@
 # Returns one entry per pair, {first inverter second}, with inverter "" where
 # the first stage drives the second directly. Pairs are found by register
 # name: SYNC_REGISTERS lists each first-stage register with its second
-# (sync_meta q for sync_2ff, release_meta release_sync for reset_sync), and
+# (sync_meta q for sync_2ff, release_meta reset_hold for reset_sync), and
 # a bus register's bits pair by index (the database keeps the brackets
 # escaped). The only cell allowed between the stages is one inverter behind
 # a first stage that has QN alone; anything else on a stage net stops the

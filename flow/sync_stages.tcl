@@ -5,8 +5,8 @@ source [file dirname [info script]]/sync_pairs.tcl
 # the stages of every pair. A first stage whose flop has a twin with Q
 # (DFFHQx4 for DFFHQN) is rebuilt as that twin under its own name, and its Q
 # takes the inverter's place on the second stage's D. The flop with an
-# asynchronous clear has no such twin, so a reset synchronizer keeps its
-# inverter.
+# asynchronous clear has no such twin, so the reset synchronizer's second
+# stage holds the complement in the RTL and takes QN directly.
 set block [ord::get_db_block]
 set pairs [sync_pairs $block]
 set rebuilt 0

@@ -8,7 +8,7 @@ SYNC_TEST_DIR := $(SYNC_DIR)/test
 SYNC_LEVELS := edc_channel edc_monitor
 
 # Module, first-stage register and second-stage register of each kind of pair
-SYNC_PAIR_KINDS := sync_2ff:sync_meta:q reset_sync:release_meta:release_sync
+SYNC_PAIR_KINDS := sync_2ff:sync_meta:q reset_sync:release_meta:reset_hold
 
 SYNC_CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 sync_lefs = $(SYNC_CELL_LEFS) $(if $(filter edc_monitor,$(1)),\

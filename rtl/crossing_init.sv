@@ -47,7 +47,7 @@ module crossing_init (
 
   // core side
   // Each window is the port's reset seen on the domain's own edges: it opens
-  // with rst and closes an edge after release_sync, ahead of rst. Deciding on
+  // with rst and closes an edge after reset_hold, ahead of rst. Deciding on
   // the windows keeps resets that do not overlap at the ports apart, because
   // the far side's flag reaches us only after our window has closed.
   assign core_window = core_rst_in & core_rst_port;

@@ -12,23 +12,26 @@ module reset_sync (
 );
 
   logic release_meta;
-  logic release_sync;
+  logic reset_hold;
   logic reset_meta;
 
+  // The second stage holds the complement of the first, so that it takes
+  // the first stage's output with no cell between them: the kit's flop with
+  // an asynchronous clear has an inverted output alone.
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
       release_meta <= 1'b0;
-      release_sync <= 1'b0;
+      reset_hold <= 1'b1;
     end else begin
       release_meta <= 1'b1;
-      release_sync <= release_meta;
+      reset_hold <= ~release_meta;
     end
   end
 
-  assign rst_async = ~release_sync;
+  assign rst_async = reset_hold;
 
   always_ff @(posedge clk) begin
-    reset_meta <= ~release_sync;
+    reset_meta <= reset_hold;
     rst <= reset_meta;
   end
 

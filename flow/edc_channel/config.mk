@@ -74,13 +74,13 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/scan_enable_check.tcl
 # flow/sync_place.tcl after detailed placement). SYNC_REGISTERS lists each
 # first-stage register with its second, for sync_2ff and reset_sync.
 # The limit is centre to centre, Manhattan, in um. The widest pair is a
-# reset synchronizer, two DFFASRHQNx1 (1.404 um) with the inverter (0.162 um)
-# between them, whose centres abut at 1.566 um; a tap cell (0.108 um) and
-# six sites (0.324 um) that later legalization may shift them give 2.0 um.
+# reset synchronizer, two DFFASRHQNx1 whose centres abut at 1.404 um; a tap
+# cell (0.108 um) and six sites (0.324 um) that later legalization may shift
+# them give 1.84 um, rounded up to 2.0 um.
 # A pair stacked in the next row stands 0.27 um plus its offset apart.
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/sync_stages.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/sync_place.tcl
-export SYNC_REGISTERS = sync_meta q release_meta release_sync
+export SYNC_REGISTERS = sync_meta q release_meta reset_hold
 export SYNC_PAIR_LIMIT = 2.0
 
 # Spare cells

@@ -80,7 +80,7 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/scan_enable_check.tcl
 # Synchronizer pairs, as in the partition
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/sync_stages.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/sync_place.tcl
-export SYNC_REGISTERS = sync_meta q release_meta release_sync
+export SYNC_REGISTERS = sync_meta q release_meta reset_hold
 export SYNC_PAIR_LIMIT = 2.0
 
 # Spare cells

@@ -136,12 +136,6 @@ clone of `81c1eae` on 8 threads it took 136 minutes (runs S32, S33, C11). A rele
 | `spare-cost` | the spare flops' clock power on the workload (at most 0.2 mW per level), none on a clock net |
 | `sync-pairs` | every synchronizer pair of both routed levels, as many as the RTL implies: stages within the layout's limit of each other, joined by one net with no other cell or load |
 
-`sync-pairs` fails on the five reset synchronizers alone (two in the
-partition, three in the top), whose stages keep an inverter between them:
-the kit's only flop with an asynchronous clear has QN alone, and synthesis
-keeps every register in its RTL polarity (record [Synchronizer pairs placed
-together](runs/sync-1.rst), run Y2). Every `sync_2ff` pair passes.
-
 `make handoff` builds both levels to GDS where needed, measures the PHY
 clock latency, and writes the views into `build/views/`: GDS, LEF, Liberty
 for the slow, typical and fast corners, netlist, SPEF per corner, the SDC of
