@@ -236,29 +236,30 @@ $(CHANNEL_VIEWS) &: $(BUILD)/edc_channel/stamps/abstract
 abstract-edc_channel: $(CHANNEL_VIEWS)
 
 # The top that the own checks and the hand-off take, and the release that
-# the hand-off manifest names. Release 3.0 is a new base of both levels,
-# with ECO 2 in rtl/ and its bench patches in tb/. Releases 2.0 and 2.1 build from their
-# own commits (README). The eight-lane derivative (LANES=8) is release 2.2,
+# the hand-off manifest names. Release 3.1 is a new base of both levels
+# with the repairs of release 3.0, ECO 2 in rtl/ and its bench patches in
+# tb/. Releases 2.0, 2.1 and 3.0 build from their own commits (README). The eight-lane derivative (LANES=8) is release 2.2,
 # whose commit is also its own; this one builds it unsigned.
 ifeq ($(LANES),8)
 TOP_RELEASE := 2.2
 endif
-TOP_RELEASE ?= 3.0
+TOP_RELEASE ?= 3.1
 CHANNEL_CONFIG := signoff/edc_channel$(LANE_SUFFIX).toml
 TOP_LAYOUT := $(BUILD)/edc_monitor
 TOP_RESULTS := $(edc_monitor_RESULTS)
 TOP_SOURCE := $(CURDIR)
 TOP_TESTS := workload retries storm axi resets reset_sweep rck_late training saturation \
-  read_only_writes record_hold retry_stall
+  read_only_writes record_hold retry_stall reset_pairs retry_cancel cfg_crossing \
+  core_reset_training hist_read_stress
 TOP_FINAL := final-edc_monitor
 ifeq ($(TOP_RELEASE),2.2)
 TOP_CONFIG := signoff/edc_monitor_l8.toml
 else ifeq ($(LANES),8)
 $(error the eight-lane derivative is release 2.2)
-else ifeq ($(TOP_RELEASE),3.0)
+else ifeq ($(TOP_RELEASE),3.1)
 TOP_CONFIG := signoff/edc_monitor.toml
 else
-$(error TOP_RELEASE is 3.0 (2.2 with LANES=8), not $(TOP_RELEASE); 2.0 and 2.1 build from their commits)
+$(error TOP_RELEASE is 3.1 (2.2 with LANES=8), not $(TOP_RELEASE); 2.0, 2.1 and 3.0 build from their commits)
 endif
 export TOP_RELEASE
 
