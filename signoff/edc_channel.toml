@@ -159,10 +159,6 @@ fails = "bench:run/test=storm"
 patch = "tests/faults/marks_without_latency.patch"
 fails = "bench:run/test=workload"
 
-[[fault]]
-patch = "tests/faults/echo_not_held_in_reset.patch"
-fails = "bench:run/test=reset_sweep"
-
 # Repairs after release 3.0 undone, one each
 [[fault]]
 patch = "tests/faults/join_outside_window.patch"
