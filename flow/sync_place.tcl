@@ -63,7 +63,6 @@ namespace eval sync_place {
   # move them a little.
   set site [[lindex [$block getRows] 0] getSite]
   set limit [ord::microns_to_dbu $::env(SYNC_PAIR_LIMIT)]
-  set moved {}
   foreach pair $pairs {
     lassign $pair first inverter second
     set chain [expr {$inverter eq "" ? [list $second] : [list $inverter $second]}]
@@ -109,13 +108,11 @@ namespace eval sync_place {
     }
     foreach cell [concat [list $first] $chain] {
       $cell setPlacementStatus FIRM
-      lappend moved $cell
     }
   }
+  # The pairs stay FIRM, so that the legalization after the clock tree and
+  # after repair moves no stage away from its partner.
   detailed_placement
-  foreach cell $moved {
-    $cell setPlacementStatus PLACED
-  }
   utl::info FLW 986 "Placement violations [check_placement -verbose]."
 
   # Distance limit
