@@ -15,6 +15,11 @@ module edc_monitor_tb;
   // every lane count, for 20.5 bins (41 windows at 16 lanes).
   localparam int OVERLOAD_WINDOWS = 41 * P / 2;
 
+  // clk_core of the record_hold sessions, beyond the 1.125 ns at which a
+  // macro's records take every slot at the shortest window
+  localparam int HOLD_CORE_PS = 1600;
+  localparam int HOLD_LAST_CORE_PS = 1250;
+
   // An rck reset right after this window's last sample cuts its code updates
   // off. The window is the last of its bin, so its pins are served again only
   // after the bin step that gives the bench the new session's start; until
@@ -317,6 +322,7 @@ module edc_monitor_tb;
   bit force_hits_full [4];
   bit force_hits_bin [4];
   bit hits_at_bin_end [4];
+  bit hits_at_window_end [4];
   int noise_center [4][PINS][2];
 
   // rck reset tracking, in rck cycles (first edge after a change of the port)
@@ -946,6 +952,16 @@ module edc_monitor_tb;
       end
     endfunction
 
+    // The sample of cycle c is the last of a window of the open session.
+    // Before the first bin step the bench does not know the windows yet.
+    function bit window_end_sample(int d, longint c);
+      longint position;
+      if (!model[d].training || !model[d].origin_known)
+        return 0;
+      position = c - PHY_LATENCY + 1 - model[d].origin;
+      return position > 0 && position % model[d].window_cycles == 0;
+    endfunction
+
     function void make_hits(int d, longint c, output logic [SHADOW_BITS-1:0] shadow,
                                       output byte unsigned upper[PINS], output byte unsigned lower[PINS]);
       int bin;
@@ -955,8 +971,10 @@ module edc_monitor_tb;
       int chance;
       int hits;
       logic [31:0] draw;
+      bit window_end;
       bin = bin_seen[d][(c - PHY_LATENCY) % 16];
       codes = code_seen[d][(c - PHY_LATENCY) % 16];
+      window_end = hits_at_window_end[d] && window_end_sample(d, c);
       for (int n = 0; n < PINS; n++)
         for (int t = 0; t < 2; t++) begin
           if (force_hits_full[d]) begin
@@ -965,6 +983,8 @@ module edc_monitor_tb;
             hits = 1 + (bin + n + t) % 4;
           end else if (hits_at_bin_end[d]) begin
             hits = (int'(bin_seen[d][(c - PHY_LATENCY + 1) % 16]) == bin + 1) ? 1 + (bin + n + t) % 4 : 0;
+          end else if (hits_at_window_end[d]) begin
+            hits = window_end ? 1 + (bin + n + t) % 4 : 0;
           end else begin
             position = int'(codes[14*n + 7*t +: 7]) + bin - 16;
             distance = position - noise_center[d][n][t];
@@ -2221,79 +2241,82 @@ module edc_monitor_tb;
       write_reg(REG_HIST_INDEX, 32'h0);
     endtask
 
-    // Record holds reaching lane 7. HIST_DATA reads at the full AXI rate on
-    // macro 0 hold the record links back, and clk_core at 990 ps makes the
-    // holds reach lane 7 of every device, so that its records of a window are
-    // still waiting when the next window ends. The clock stays faster than
-    // rck, so no hit entry is dropped. A held record keeps the bin of its own
-    // window, so every field of lane 7's pins reads its record's count or
-    // nothing. record_overload covers the upper lanes.
-    // A second session reads on the last lane's macro, where the link waits
-    // with that lane's upper record taken and its lower one still held. A
-    // window that ends then is dropped whole, and the held lower record still
-    // belongs to the window of the upper one.
+    // Record holds. Records come ahead of HIST_DATA reads at every macro, so
+    // at the rated clocks no record waits long enough for the next window end.
+    // At the shortest window a macro's records take 8 clk_core cycles in every
+    // 9 rck cycles at each lane count, so the sessions slow clk_core past 1.125
+    // rck periods, which also overflows every hit FIFO.
+    // A session's hits come in the last sample of each window alone. A window
+    // closes on its last entry after an entry of it or of an earlier window
+    // opened it, and the sums restart at that entry, so a record counts its
+    // closing sample's hits whichever entries were lost. Every field thus
+    // reads its own window's hits or nothing. A window that never closed is
+    // missing at every lane, and lane 0, which the collector serves first,
+    // tells it from a dropped one.
+    // A steady slow clock loses about as many window ends in the hit FIFO as
+    // it lacks slot cycles, so at 16 lanes the holds never reach lane 7. The
+    // first session therefore runs clk_core at 1.6 ns with a burst of five
+    // 250 ps cycles ahead of every window end, which frees room in the FIFOs
+    // for the last and first samples, so nearly every window closes.
+    // The second runs steadily at 1.25 ns, where the holds reach only the last
+    // lanes and the link can wait with the last lane's upper record taken and
+    // its lower one held. A window that ends then is dropped whole, and the
+    // held lower record still belongs to the window of the upper one.
     task record_hold();
       power_on();
       wait_hist_idle(2000);
       write_reg(REG_WINDOW, 32'(MIN_WINDOW));
-      hold_session(0, 7, "record_hold");
+
+      // The codes follow the windows that closed, which the bench cannot tell
+      for (int d = 0; d < 4; d++)
+        code_check_from[d] = 64'h7fffffffffffffff;
+      hold_session(7, HOLD_CORE_PS, 1, "record_hold");
 
       // record_drop and the histogram start again from the core reset
       pulse_core_reset(16);
       wait_hist_idle(3000);
-      hold_session(lane_pin(TRACKING_LANES - 1, 0), TRACKING_LANES - 1, "record_hold on the last lane's macro");
+      hold_session(TRACKING_LANES - 1, HOLD_LAST_CORE_PS, 0, "record_hold on the last lane");
     endtask
 
-    // One training session at the shortest window with HIST_DATA reads back
-    // to back from device 0 and first_pin, then every field of the lane's
-    // pins read back and compared
-    task hold_session(int first_pin, int lane, string what);
+    // One training session at the shortest window with clk_core at slow_ps
+    // from its third window on, then every field of lane 0 and the lane read
+    // back and compared. A fast burst precedes every window end with burst set.
+    task hold_session(int lane, int slow_ps, bit burst, string what);
       logic [31:0] data;
       logic [31:0] status;
-      int unsigned value [4][P][2][BINS];
+      int unsigned value [4][2][P][2][BINS];
+      int lanes [2];
       int nominal_ps;
       int first_record;
       int windows;
       int bin_count;
+      int closed [4];
       int dropped [4];
-      int reads;
+      lanes = '{0, lane};
       nominal_ps = core_ps;
       for (int d = 0; d < 4; d++)
-        force_hits_bin[d] = 1;
+        hits_at_window_end[d] = 1;
       traffic(1, 1000, 0);
       first_record = records_made[0];
       start_training();
       wait_windows(2);
-      write_reg(REG_HIST_INDEX, 32'(hist_index(0, first_pin, 0, 0)));
-
-      // 128 reads stay on the macro of first_pin
-      core_ps = 990;
-      cfg_edge();
-      #100;
-      axi_drive.araddr = REG_HIST_DATA;
-      axi_drive.arvalid = 1'b1;
-      axi_drive.rready = 1'b1;
-      -> axi_update;
-      reads = 0;
-      while (cycle[0] < model[0].window_last_sample(OVERLOAD_WINDOWS - 1)) begin
-        cfg_edge();
-        if (snap_rvalid)
-          reads++;
-      end
-      #100;
-      axi_drive.arvalid = 1'b0;
-      -> axi_update;
-      do
-        cfg_edge();
-      while (!snap_arready);
-      #100;
-      axi_drive.rready = 1'b0;
-      -> axi_update;
+      core_ps = slow_ps;
+      if (burst)
+        for (int w = 2; w < OVERLOAD_WINDOWS; w++) begin
+          while (cycle[0] < model[0].window_last_sample(w) - 5)
+            @(posedge rck[0]);
+          core_ps = 250;
+          repeat (5)
+            @(posedge clk_core);
+          core_ps = slow_ps;
+        end
+      while (cycle[0] < model[0].window_last_sample(OVERLOAD_WINDOWS - 1))
+        @(posedge rck[0]);
       core_ps = nominal_ps;
       stop_training();
       traffic(0, 1000, 0);
       for (int d = 0; d < 4; d++)
-        force_hits_bin[d] = 0;
+        hits_at_window_end[d] = 0;
       wait_core(300);
 
       windows = (records_made[0] - first_record) / (2 * TRACKING_LANES);
@@ -2301,38 +2324,50 @@ module edc_monitor_tb;
       if (windows < 15 * P || bin_count > BINS)
         fail($sformatf("bench: %0d windows in the %s", windows, what));
       for (int d = 0; d < 4; d++)
-        for (int k = 0; k < P; k++)
-          for (int t = 0; t < 2; t++) begin
-            write_reg(REG_HIST_INDEX, 32'(hist_index(d, lane_pin(lane, k), t, 0)));
-            for (int b = 0; b < bin_count; b++) begin
-              read_reg(REG_HIST_DATA, data);
-              value[d][k][t][b] = data;
+        for (int i = 0; i < 2; i++)
+          for (int k = 0; k < P; k++)
+            for (int t = 0; t < 2; t++) begin
+              write_reg(REG_HIST_INDEX, 32'(hist_index(d, lane_pin(lanes[i], k), t, 0)));
+              for (int b = 0; b < bin_count; b++) begin
+                read_reg(REG_HIST_DATA, data);
+                value[d][i][k][t][b] = data;
+              end
             end
-          end
       write_reg(REG_HIST_INDEX, 32'h0);
 
+      // hit entries dropped, misses never
       read_reg(REG_STATUS, status);
-      if (status[7:0] != 8'h0)
-        fail($sformatf("%s: STATUS 0x%08h, hit entries dropped", what, status));
+      if (status[3:0] != 4'hF || status[7:4] != 4'h0)
+        fail($sformatf("%s: STATUS 0x%08h, expected hit_drop of every device and no miss_drop", what, status));
       for (int d = 0; d < 4; d++) begin
+        closed[d] = 0;
         dropped[d] = 0;
         for (int w = 0; w < windows; w++) begin
-          int n;
+          int k;
           int b;
-          bit kept [2];
-          n = lane_pin(lane, w);
+          bit kept [2][2];
+          k = w % P;
           b = sweep_bin(w);
-          for (int t = 0; t < 2; t++) begin
-            kept[t] = value[d][n - lane * P][t][b] != 0;
-            if (kept[t] && value[d][n - lane * P][t][b] != hist.get(hist_index(d, n, t, b)))
-              fail($sformatf("%s: device %0d window %0d pin %0d threshold %0d reads %0d, record count %0d",
-                             what, d, w, n, t, value[d][n - lane * P][t][b], hist.get(hist_index(d, n, t, b))));
+          for (int i = 0; i < 2; i++) begin
+            int n;
+            n = lane_pin(lanes[i], w);
+            for (int t = 0; t < 2; t++) begin
+              kept[i][t] = value[d][i][k][t][b] != 0;
+              if (kept[i][t] && value[d][i][k][t][b] != hist.get(hist_index(d, n, t, b)))
+                fail($sformatf("%s: device %0d window %0d pin %0d threshold %0d reads %0d, record count %0d",
+                               what, d, w, n, t, value[d][i][k][t][b], hist.get(hist_index(d, n, t, b))));
+            end
+            if (kept[i][0] != kept[i][1])
+              fail($sformatf("%s: device %0d lane %0d of window %0d kept its record of threshold %0d alone",
+                             what, d, lanes[i], w, kept[i][0] ? 0 : 1));
           end
-          if (kept[0] != kept[1])
-            fail($sformatf("%s: device %0d lane %0d of window %0d kept its record of threshold %0d alone",
-                           what, d, lane, w, kept[0] ? 0 : 1));
-          if (!kept[0] && !kept[1])
-            dropped[d]++;
+          if (kept[0][0]) begin
+            closed[d]++;
+            if (!kept[1][0])
+              dropped[d]++;
+          end else if (kept[1][0]) begin
+            fail($sformatf("%s: device %0d lane %0d kept window %0d, which lane 0 lost", what, d, lane, w));
+          end
         end
         if (dropped[d] > 0 && !status[8 + d])
           fail($sformatf("%s: %0d windows of lane %0d of device %0d dropped without record_drop", what, dropped[d], lane, d));
@@ -2340,8 +2375,9 @@ module edc_monitor_tb;
         if (dropped[d] == 0)
           fail($sformatf("bench: no window of lane %0d of device %0d dropped in the %s", lane, d, what));
       end
-      $display("%s: %0d HIST_DATA reads over %0d windows, lane %0d windows dropped %0d %0d %0d %0d, STATUS 0x%08h",
-               what, reads, windows, lane, dropped[0], dropped[1], dropped[2], dropped[3], status);
+      $display("%s: clk_core %0d ps, %0d windows, closed %0d %0d %0d %0d, lane %0d dropped %0d %0d %0d %0d, STATUS 0x%08h",
+               what, slow_ps, windows, closed[0], closed[1], closed[2], closed[3],
+               lane, dropped[0], dropped[1], dropped[2], dropped[3], status);
     endtask
 
     // A clk_core slower than rck overflows the hit FIFO of every device. The
@@ -4486,6 +4522,7 @@ module edc_monitor_tb;
         force_hits_full[d] = 0;
         force_hits_bin[d] = 0;
         hits_at_bin_end[d] = 0;
+        hits_at_window_end[d] = 0;
         return_min[d] = 30;
         return_span[d] = 30;
         retry_again_permille[d] = 0;
@@ -5418,6 +5455,7 @@ module edc_monitor_tb;
       force_hits_full[d] = 0;
       force_hits_bin[d] = 0;
       hits_at_bin_end[d] = 0;
+      hits_at_window_end[d] = 0;
       rck_port_low[d] = 1;
       rck_fall_cycle[d] = 0;
       rck_rise_cycle[d] = 0;
