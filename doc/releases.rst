@@ -76,6 +76,28 @@ three bench tests (record `Mutants that survived at eight lanes
 <../runs/mutants-1.rst>`__) and changed records and documents.
 The configurations below are named as they stand at ``4cded0a``.
 
+Release 2.2 keeps the faults that release 3.1 repairs, since both of its
+levels predate the repairs and are not laid out again:
+
+* A core reset that follows a reset of ``rckN_rst_n`` within a few cycles
+  (or the other order) initializes the crossing and pulls an ``rck`` side
+  that already numbers words back into reset, so its numbering falls behind
+  the controller's and the status counters restart.
+* A core reset with training on restarts training at once, and the clear
+  sweep that the reset starts erases the first windows' updates.
+* ``HIST_DATA`` reads back to back during training at the shortest window
+  take the slots that records need, and lanes drop records.
+* A reset of ``rckN_rst_n`` cancels every issued retry, also those that the
+  scheduler has not yet accepted, so ``phy_alt_valid`` can fall while a
+  live retry's burst is out.
+* ``WINDOW`` and ``ALT_OFFSET`` cross into ``rck`` without a synchronizer
+  or handshake.
+* Synchronizer pairs are neither kept together nor checked in the layout,
+  and synthesis leaves an inverter between the stages of each pair.
+
+Main's ``LANES=8`` build has the repairs and passes the new bench runs at
+eight lanes (CI), but it is not laid out or signed off.
+
 .. table:: Verdicts of release 2.2
 
    ========================================= =========================== ===== =========================================
