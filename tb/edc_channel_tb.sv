@@ -89,6 +89,7 @@ module edc_channel_tb;
   logic                   retry_ready = 1'b0;
   logic [7:0]             retry_sequence;
   logic                   retry_issued = 1'b0;
+  logic                   retry_accepted = 1'b0;
 
   logic                   track_enable = 1'b0;
   logic [15:0]            cfg_window_length = 16'd36;
@@ -123,6 +124,7 @@ module edc_channel_tb;
     .retry_ready(retry_ready),
     .retry_sequence(retry_sequence),
     .retry_issued(retry_issued),
+    .retry_accepted(retry_accepted),
     .track_enable(track_enable),
     .cfg_window_length(cfg_window_length),
     .cfg_hit_limit(cfg_hit_limit),
@@ -273,6 +275,7 @@ module edc_channel_tb;
   int      retries_taken[$];
   bit      auto_issue = 1;
   int      issue_delay[$];
+  int      accept_delay[$];
 
   initial begin
     record_t rec;
@@ -303,13 +306,22 @@ module edc_channel_tb;
           issue_delay.push_back(2);
       end
 
-      // the top's link register and merge place sit between transfer and issue
+      // the top's link register and merge place sit between transfer and
+      // issue; the scheduler takes each issued request a few cycles later
       retry_issued = 1'b0;
+      retry_accepted = 1'b0;
       foreach (issue_delay[i])
         issue_delay[i]--;
+      foreach (accept_delay[i])
+        accept_delay[i]--;
+      if (accept_delay.size() > 0 && accept_delay[0] <= 0) begin
+        void'(accept_delay.pop_front());
+        retry_accepted = 1'b1;
+      end
       if (issue_delay.size() > 0 && issue_delay[0] <= 0) begin
         void'(issue_delay.pop_front());
         retry_issued = 1'b1;
+        accept_delay.push_back(3);
       end
     end
   end
