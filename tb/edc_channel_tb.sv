@@ -40,6 +40,7 @@ module edc_channel_tb;
   // Clocks
 
   int core_ps = 941;
+  bit core_stopped = 0;
   logic clk_core = 1'b0;
   logic rck = 1'b0;
 
@@ -49,7 +50,8 @@ module edc_channel_tb;
       core_ps = int'(period_ns * 1000.0);
     forever begin
       #(core_ps - core_ps / 2);
-      clk_core = 1'b1;
+      if (!core_stopped)
+        clk_core = 1'b1;
       #(core_ps / 2);
       clk_core = 1'b0;
     end
@@ -859,6 +861,23 @@ module edc_channel_tb;
     check_stats("after the rck reset");
     expect_gate_ran(gate_edges, "code resend after the rck reset");
     expect_gate_closed(64, "idle after the rck reset");
+
+    // A core reset while clk_core is stopped: the core's in-reset flag is set
+    // by the port itself, so the rck side still cancels the retry that is out
+    send_word(1, 0);
+    wait_words_out();
+    expect_alt(1'b1, 20, "miss before a core reset with clk_core stopped");
+    core_step();
+    core_stopped = 1;
+    #(2 * core_ps);
+    core_rst_n = 1'b0;
+    wait_rck(10);
+    expect_alt(1'b0, 1, "core reset with clk_core stopped");
+    core_stopped = 0;
+    wait_core(20);
+    core_rst_n <= 1'b1;
+    wait_core(150);
+    expect_alt(1'b0, 1, "after the core reset with clk_core stopped");
   endtask
 
   // ------------------------------------------------------------------
