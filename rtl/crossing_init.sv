@@ -7,7 +7,6 @@
 module crossing_init (
   input  logic clk_core,
   input  logic core_rst_async,
-  input  logic core_rst_port,
   input  logic core_rst_in,
   output logic core_rst,
   output logic core_clear,
@@ -16,7 +15,6 @@ module crossing_init (
 
   input  logic rck,
   input  logic rck_rst_async,
-  input  logic rck_rst_port,
   input  logic rck_rst_in,
   output logic rck_rst,
   output logic rck_clear,
@@ -47,10 +45,11 @@ module crossing_init (
 
   // core side
   // Each window is the port's reset seen on the domain's own edges: it opens
-  // with rst and closes an edge after reset_hold, ahead of rst. Deciding on
-  // the windows keeps resets that do not overlap at the ports apart, because
-  // the far side's flag reaches us only after our window has closed.
-  assign core_window = core_rst_in & core_rst_port;
+  // with rst and closes when the synchronizer's second stage releases, two
+  // edges ahead of rst. Deciding on the windows keeps resets that do not
+  // overlap at the ports apart, because the far side's flag reaches us only
+  // after our window has closed.
+  assign core_window = core_rst_in & core_rst_async;
 
   // The command is raised from any state while both windows are open and no
   // echo is up, so that the state register resolves from any start value.
@@ -104,7 +103,7 @@ module crossing_init (
   );
 
   // rck side
-  assign rck_window = rck_rst_in & rck_rst_port;
+  assign rck_window = rck_rst_in & rck_rst_async;
 
   sync_2ff u_command_sync (
     .clk(rck),
@@ -144,11 +143,16 @@ module crossing_init (
   assign rck_clear = joined | clear_hold;
   assign rck_rst = rck_rst_in | rck_clear;
 
-  // The window flag stays up from the window into the handshake without a
-  // gap, so the core side never withdraws a command that the rck side has
-  // joined.
-  always_ff @(posedge rck) begin
-    rck_in_window <= rck_window | joined_next;
+  // The window flag is set by the port at once, so that a core side in reset
+  // commands, and waits, while rck has not started yet. It stays up from the
+  // window into the handshake without a gap, so the core side never
+  // withdraws a command that the rck side has joined.
+  always_ff @(posedge rck or posedge rck_rst_async) begin
+    if (rck_rst_async) begin
+      rck_in_window <= 1'b1;
+    end else begin
+      rck_in_window <= rck_window | joined_next;
+    end
   end
 
   // Non-scan flag for the status and the code resend, set asynchronously so

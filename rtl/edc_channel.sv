@@ -53,12 +53,10 @@ module edc_channel
 
   // resets and crossing initialization
   logic rck_rst_async;
-  logic rck_rst_port;
   logic rck_rst_in;
   logic rck_rst;
   logic rck_clear;
   logic core_rst_async;
-  logic core_rst_port;
   logic core_rst_in;
   logic core_rst;
   logic core_clear;
@@ -70,7 +68,6 @@ module edc_channel
     .clk(rck),
     .rst_n_in(rck_rst_n),
     .rst_async(rck_rst_async),
-    .rst_port(rck_rst_port),
     .rst(rck_rst_in)
   );
 
@@ -78,14 +75,12 @@ module edc_channel
     .clk(clk_core),
     .rst_n_in(core_rst_n),
     .rst_async(core_rst_async),
-    .rst_port(core_rst_port),
     .rst(core_rst_in)
   );
 
   crossing_init u_crossing_init (
     .clk_core(clk_core),
     .core_rst_async(core_rst_async),
-    .core_rst_port(core_rst_port),
     .core_rst_in(core_rst_in),
     .core_rst(core_rst),
     .core_clear(core_clear),
@@ -93,7 +88,6 @@ module edc_channel
     .rck_reset_seen(rck_reset_seen),
     .rck(rck),
     .rck_rst_async(rck_rst_async),
-    .rck_rst_port(rck_rst_port),
     .rck_rst_in(rck_rst_in),
     .rck_rst(rck_rst),
     .rck_clear(rck_clear),

@@ -104,7 +104,6 @@ module edc_monitor
     .clk(clk_core),
     .rst_n_in(core_rst_n),
     .rst_async(),
-    .rst_port(),
     .rst(core_rst)
   );
 
@@ -112,7 +111,6 @@ module edc_monitor
     .clk(clk_core),
     .rst_n_in(cfg_rst_n),
     .rst_async(),
-    .rst_port(),
     .rst(cfg_rst_core)
   );
 
@@ -120,7 +118,6 @@ module edc_monitor
     .clk(clk_cfg),
     .rst_n_in(cfg_rst_n),
     .rst_async(),
-    .rst_port(),
     .rst(cfg_rst)
   );
   // verilator lint_on PINCONNECTEMPTY

@@ -7,7 +7,6 @@ module reset_sync (
   input  logic clk,
   input  logic rst_n_in,
   output logic rst_async,
-  output logic rst_port,
   output logic rst
 );
 
@@ -34,9 +33,5 @@ module reset_sync (
     reset_meta <= reset_hold;
     rst <= reset_meta;
   end
-
-  // The port's reset as one edge later sees it, asserted an edge before rst
-  // and released an edge before it
-  assign rst_port = reset_meta;
 
 endmodule

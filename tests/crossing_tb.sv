@@ -90,13 +90,11 @@ module crossing_tb;
 
   // reset synchronizers and handshake, wired as in the partition
   logic rck_rst_async;
-  logic rck_rst_port;
   logic rck_rst_in;
   logic rck_rst;
   logic rck_clear;
   logic core_reset_seen;
   logic core_rst_async;
-  logic core_rst_port;
   logic core_rst_in;
   logic core_rst;
   logic core_clear;
@@ -107,7 +105,6 @@ module crossing_tb;
     .clk(rck),
     .rst_n_in(rck_rst_n),
     .rst_async(rck_rst_async),
-    .rst_port(rck_rst_port),
     .rst(rck_rst_in)
   );
 
@@ -115,14 +112,12 @@ module crossing_tb;
     .clk(clk_core),
     .rst_n_in(core_rst_n),
     .rst_async(core_rst_async),
-    .rst_port(core_rst_port),
     .rst(core_rst_in)
   );
 
   crossing_init u_crossing_init (
     .clk_core(clk_core),
     .core_rst_async(core_rst_async),
-    .core_rst_port(core_rst_port),
     .core_rst_in(core_rst_in),
     .core_rst(core_rst),
     .core_clear(core_clear),
@@ -130,7 +125,6 @@ module crossing_tb;
     .rck_reset_seen(rck_reset_seen),
     .rck(rck),
     .rck_rst_async(rck_rst_async),
-    .rck_rst_port(rck_rst_port),
     .rck_rst_in(rck_rst_in),
     .rck_rst(rck_rst),
     .rck_clear(rck_clear),
