@@ -556,11 +556,13 @@ of its clock.
 All resets are active low with asynchronous assertion and may be driven
 straight from the chip's reset logic. At power-up the chip should:
 
-#. Start ``clk_core`` and all four ``rck`` clocks.
+#. Start ``clk_core`` and, where they are ready, the four ``rck`` clocks.
 #. Assert ``core_rst_n``, ``cfg_rst_n`` and all four ``rckN_rst_n``
    together.
 #. Hold them together until every clock has run for 16 of its cycles, so
-   that each partition's crossing state is initialized. 32 ns is enough for every
+   that each partition's crossing state is initialized. An ``rck`` that
+   starts late needs only its ``rckN_rst_n`` held until it has run 16
+   cycles; that partition's core side waits in reset for it. 32 ns is enough for every
    port, even with ``clk_cfg`` at half rate.
 #. Release them, and wait 64 ``clk_core`` cycles after the last one rises
    before relying on any output. The first AXI transfer may come in the

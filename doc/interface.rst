@@ -58,9 +58,12 @@ Minimum reset length
 Each reset must stay asserted for at least 16 cycles of its own clock, with
 every clock of the block running, and a reset port must stay released for
 at least 16 cycles of its clock between two of its resets. At power-up,
-``core_rst_n`` and every ``rckN_rst_n`` must be asserted together for at
-least 16 cycles of the slower clock, because only a crossing initialization
-sets the crossing state. The outputs are defined 64 ``clk_core`` cycles after
+``core_rst_n`` and every ``rckN_rst_n`` must be asserted together, because
+only a crossing initialization sets the crossing state: for 16 cycles of the
+slower clock with every clock running, or, where ``rck`` starts late, from
+before ``core_rst_n`` rises until ``rck`` has run 16 cycles. In the second
+case the core side of partition N commands while ``rck`` is stopped and
+stays in reset until the ``rck`` side has joined. The outputs are defined 64 ``clk_core`` cycles after
 the last reset rises.
 
 Crossing initialization
@@ -85,10 +88,12 @@ none                            Two resets alone, however closely one
 =============================== ============================================
 
 Each side decides on its reset window: the port's reset as its own clock
-sees it, from the second edge after the port falls to the third edge after
-it rises, one edge before the internal reset ends. While in its window, the
+sees it, from the second edge after the port falls to the second edge after
+it rises, two edges before the internal reset ends. While in its window, the
 ``clk_core`` side raises an initialize command when it sees the ``rck``
-side's window flag through a synchronizer. The ``rck`` side joins only while
+side's window flag through a synchronizer. The flag is set as soon as
+``rckN_rst_n`` falls, also while ``rck`` is stopped, and cleared by the
+``rck`` side once its window and any handshake are over. The ``rck`` side joins only while
 its own window is open, so a side that has left reset and numbers words is
 never pulled back into it. Once joined, the ``rck`` side holds itself in
 reset, clears its crossing state, and echoes the command once ``rckN_rst_n``

@@ -112,7 +112,7 @@ behaviour", sections "Clocks and resets" and "Crossing initialization".
 
 We built the handshake so that it decides on each side's reset window, the
 port's reset as seen on that side's own edges (the reset synchronizer's
-third flop and ``rst``, released one edge ahead of ``rst``). The core side
+second stage and ``rst``, released two edges ahead of ``rst``). The core side
 raises the command only inside its window, and the ``rck`` side joins only
 inside its own. The far side's window flag takes two or three edges to
 cross, so by the time it arrives the near side's window has closed whenever
@@ -120,7 +120,9 @@ the ports did not overlap; a stale flag can therefore at most raise a
 command that nobody joins, and the core side drops it when the flag falls.
 An ``rck`` side that has left its window never joins, which is what keeps
 a side that numbers words out of reset. The window flag that the core side
-watches is registered from the window and from the join, so it has no gap
+watches is set by the ``rck`` reset synchronizer's second stage at once, so
+a core reset released before ``rck`` starts still commands and waits, and
+it is registered from the window and from the join, so it has no gap
 between them and the core never drops a command that was joined.
 
 The handshake's own registers (the command state, the join, the clear hold
@@ -131,10 +133,10 @@ any start value. After clearing, the core side waits with the command down
 until it sees the echo fall, so it never raises a new command while the
 ``rck`` side still holds the previous one, and an ``rck`` side whose window
 has closed never joins again.
-Two flags are set asynchronously: the core's in-reset flag (for the retry
-cancel) and the ``rck`` side's in-reset flag (for the status mask and the
-code resend), so that the far side sees a reset even while the near clock is
-stopped. The echo is held low while ``rckN_rst_n`` is asserted, for the same
+Three flags are set asynchronously: the core's in-reset flag (for the retry
+cancel), the ``rck`` side's window flag (for the handshake) and its in-reset
+flag (for the status mask and the code resend), so that the far side sees a
+reset even while the near clock is stopped. The echo is held low while ``rckN_rst_n`` is asserted, for the same
 reason, so a handshake that the ``rck`` side joins ends after that port is
 released: at the latest at ``rck`` edge 13 and core edge 24 after the later
 port rises, which is why the PHY sends no valid word before ``rck`` edge 16
