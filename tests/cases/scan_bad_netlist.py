@@ -52,7 +52,10 @@ def main():
         driver = re.search(r"(\w+\s+\\?\S+\s*\()\.A\(([^()]*)\),(\s*)\.Y\(scan_out\[7\]\)\);", text)
         if stage is None or driver is None:
             sys.exit("no synchronizer first stage or no buffer on scan_out[7]")
-        stage_net = pin_net(stage.group(1), "QN")
+        # A first stage drives its partner from Q where the layout rebuilt
+        # it with a true output, and from QN otherwise
+        output = "Q" if re.search(r"\.Q\(", stage.group(1)) else "QN"
+        stage_net = pin_net(stage.group(1), output)
         start, end = driver.span(2)
         text = text[:start] + stage_net + text[end:]
     elif fault == "spare_si":
