@@ -13,7 +13,7 @@ import re
 import sys
 from pathlib import Path
 
-FIRST = re.compile(r"^    - (\S+\.sync_meta\\\[0\\\]\$_DFF_P_) (\S+) \+ PLACED \( (\d+) (\d+) \) (\S+) ;$", re.M)
+FIRST = re.compile(r"^    - (\S+\.sync_meta\\\[0\\\]\$_DFF_P_) (\S+) \+ (?:PLACED|FIXED) \( (\d+) (\d+) \) (\S+) ;$", re.M)
 
 
 def escaped(name):
@@ -51,7 +51,7 @@ def main():
         sys.exit(f"no Gray pointer synchronizer in {def_path}")
     first = found.group(1)
     second = first.replace(".sync_meta\\[0\\]", ".q\\[0\\]")
-    second_line = re.search(rf"^    - {re.escape(second)} (\S+) \+ PLACED \( (\d+) (\d+) \) (\S+) ;$", layout, re.M)
+    second_line = re.search(rf"^    - {re.escape(second)} (\S+) \+ (?:PLACED|FIXED) \( (\d+) (\d+) \) (\S+) ;$", layout, re.M)
     stage_line = re.search(rf"^    - (\S+) \( {re.escape(second)} D \) \( {re.escape(first)} Q \) (.*)$", layout, re.M)
     if not second_line or not stage_line:
         sys.exit(f"the pair of {first} is not as the case generator expects")
