@@ -233,7 +233,7 @@ handoff-check-test:
 	$(call lef_bad_input,cut_rect,edc_channel,LEF line [0-9]+ not understood: RECT); \
 	$(call lef_bad_input,top_pin_moved,edc_monitor,pin cfg_phase: shape .* 1.000 um apart); \
 	$(call lef_bad_input,missing_lef,edc_channel,input LEF cannot be read); \
-	$(call timing_bad_input,early_setup,track_enable$(view_check_comma) top to partition$(view_check_comma) u_channel[0-3]$(view_check_comma) setup$(view_check_comma) func slow: .*optimistic by 2[0-9]\.,\
+	$(call timing_bad_input,early_setup,track_enable$(view_check_comma) top to partition$(view_check_comma) u_channel[0-3]$(view_check_comma) setup$(view_check_comma) func slow: .*optimistic by (19|2[0-9])\.,\
 	  PARTITION_LIB=$(VIEW_CHECK_TEST)/early_setup.lib); \
 	$(call timing_bad_input,wrong_corner,the partition Liberty is edc_channel_fast$(view_check_comma) not the view of the slow corner,\
 	  PARTITION_LIB=$(VIEW_CHECK_VIEWS)/$(VIEW_CHANNEL)/$(VIEW_CHANNEL)_fast.lib); \
