@@ -153,8 +153,8 @@ case for the testbench, given cycle by cycle.
    * - M1
      - After power-up an echo already on its way is taken as the answer to a new command, so the core side clears its read pointer and leaves reset before the ``rck`` side has cleared.
      - serious
-     - The command is raised again from any state while both reset inputs stay asserted, and the echo is held low while the ``rck`` reset port is asserted. With every reset at its minimum length the miss FIFO passes ``reset_init.m``. With resets of 8 cycles a stale echo still answers a new command (``reset_init_short``). The code FIFO failed on a separate fault, M4, now fixed.
-     - ``reset_init.m``; ``crossing_tb``, power-up with both resets asserted; ``+test=reset_sweep`` (fault ``echo_not_held_in_reset`` fails it).
+     - Since release 3.1 the core side raises a command only while it sees no echo, the ``rck`` side echoes only while it has joined the command that it sees, and a port stays released 16 cycles between two of its resets, so no echo of an earlier handshake is left when a new command rises. The echo is still held low while the ``rck`` reset port is asserted, which keeps it known in four-state runs and while ``rck`` is stopped.
+     - ``crossing_tb``, power-up with both resets asserted (without the echo's clear it ends with no initialization at power-up, four-state). No two-state bench run depends on the clear any more, so the fault ``echo_not_held_in_reset`` left the sign-off fault list in 3.1.
    * - M2
      - After a reset of ``rck`` alone, a retried word of a cancelled retry comes back tagged and is counted as the return of a later retry, so ``phy_alt_valid`` falls before that retry's burst returns.
      - serious

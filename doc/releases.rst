@@ -11,6 +11,7 @@ named here has its row in "Runs".
    ======= ================ ==========================================================
    Release Commit           Content
    ======= ================ ==========================================================
+   3.1     ``f3487b2``      Repairs of release 3.0 on a new layout of both levels, 16 lanes
    3.0     ``81c1eae``      Power recovery on a new base of both levels, 16 lanes
    2.2     ``4cded0a``      The eight-lane derivative, beside the 16-lane design of 2.1
    2.1     ``5c17ce8``      ECO 2 on the routed 2.0 top, in metal only
@@ -19,8 +20,55 @@ named here has its row in "Runs".
    1.0     ``8b0dcdd``      The first release
    ======= ================ ==========================================================
 
+Release 3.1
+-----------
+
+Release 3.1 repairs six faults of release 3.0 and lays both levels out
+again in 3.0's outlines. Its figures come from the clean run of
+``f3487b2`` (partition S34, top S35, own checks C14 and C15, CI C16;
+record "Release 3.1: repairs of release 3.0 and a clean sign-off of both
+levels"). The partition is signed off (SIGNOFF PASS) and the top is open
+on its gate-level ``tool:`` row alone. No release run was made.
+
+What changed since 3.0:
+
+* The crossing initialization decides on each side's reset window and
+  initializes only where the ports overlap; ports reset in turn are resets
+  alone, and an ``rck`` side that numbers words is never pulled back into
+  reset. After overlapping resets the PHY sends no valid word before the
+  16th ``rck`` edge. One overlap rule stands in "Interface and behaviour"
+  and "Integration notes".
+* After a core reset, training restarts only when the clear sweep is over.
+* Each histogram macro serves records ahead of AXI reads; a ``HIST_DATA``
+  read is answered within 24 ``clk_cfg`` cycles, except one that waits at a
+  core reset.
+* A reset of ``rckN_rst_n`` cancels only the retries that the scheduler
+  accepted before ``rckN_rst_n`` rose (new partition input
+  ``retry_accepted``); the scheduler accepts none of device N in the 8
+  ``clk_core`` cycles after it rises.
+* ``track_enable``, ``WINDOW`` and ``ALT_OFFSET`` reach the ``rck`` side
+  through a request and acknowledge.
+* Every synchronizer pair has nothing between its stages and stands side
+  by side (own check ``make sync-pairs``).
+* ECO 2's bench patches are part of ``tb/``; ``eco/eco2`` applies to the
+  3.0 commit alone.
+* The design review of the changed plan gave rows Y1 to Y3.
+
+Known open items: CI fails its floorplan step by 0.4 points of placed
+utilization (the outline is 3.0's), and the partition's mutants by the
+design bench alone (83.3%) are below what a release run requires. The
+README lists every open item.
+
 Release 3.0
 -----------
+
+Release 3.0 has six faults that release 3.1 repairs: a core reset close to
+an ``rck`` reset could pull a running ``rck`` side back into reset, the
+clear sweep after a core reset erased the restarted training's first
+windows, continuous ``HIST_DATA`` reads made lanes drop records, an
+``rck`` reset cancelled retries the scheduler had not accepted,
+``WINDOW`` and ``ALT_OFFSET`` crossed into ``rck`` unsynchronized, and
+synchronizer pairs were neither kept together nor checked.
 
 Release 3.0 is a new base of both levels of the 16-lane design that keeps
 every function and target of release 2.1 and draws 45.88 mW on the

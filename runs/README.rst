@@ -123,6 +123,12 @@ N1  partition  7e3363f      routed, GDS     -12.6 f  -1077 +16.5 n/r      --    
 N1  top        7e3363f      routed, GDS     +43.8 f  0     +14.8 n/r      --    71,180        `sync-1.rst`
 N2  partition  7f9db91      routed, GDS     -15.8 f  -2290 +12.0 n/r      --    6,979         `sync-1.rst`
 N2  top        7f9db91      routed, GDS     +33.8 f  0     +18.7 n/r      --    71,180        `sync-1.rst`
+F1  both       7e3363f +    bench on 3.0    --       --    --    --       --    --            `signoff-12.rst`
+S34 partition  f3487b2      sign-off PASS   +22.7    0     +13.5 1 edge   0     6,979         `signoff-12.rst`
+S35 top        f3487b2      sign-off OPEN   +43.9    0     +16.0 24 edges 0     71,180        `signoff-12.rst`
+C14 both       f3487b2      own checks      +14.1    0     +13.9 --       --    --            `signoff-12.rst`
+C15 both       4364643      own check       --       --    --    --       --    --            `signoff-12.rst`
+C16 both       f3487b2      CI              --       --    --    --       --    --            `signoff-12.rst`
 === ========== ============ =============== ======== ===== ===== ======== ===== ============= ==================
 
 "--" means the stage that gives the figure was not reached; "n/r" means the
@@ -196,3 +202,10 @@ pairs were placed together, built in the working folder on 4 threads; their
 figures are the flow's own report (``f``, ``clk_core``, as for B2), and each
 has a run of ``make sync-pairs``. N2 also has partial runs of the sign-off
 command, which its record gives.
+
+F1 runs the five new bench tests on the release 3.0 RTL at 16 and 8 lanes,
+before the repairs: ``+`` is the bench of ``65d0b0d`` on the RTL of
+``7e3363f``, and every test fails for its own fault. S34, S35 and C14
+are the clean ``make signoff`` of release 3.1 in one clone of ``f3487b2``;
+C15 repeated ``scan-shift-test`` in that clone at ``4364643``, whose change
+touches no layout input, and C16 is CI in a clean clone of ``f3487b2``.

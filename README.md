@@ -12,93 +12,96 @@ held in eight SRAMs and read over AXI4-Lite.
 The block is built on the ASAP7 kit at 1.0625 GHz (941 ps) for `clk_core`,
 with four copies of the hardened partition `edc_channel` (one per device,
 each on its own 1 GHz `rck`) and the top `edc_monitor` around them. Release
-3.0 is a new base layout of both levels of the sixteen-lane design, made to
-draw at most 54.8 mW on the testbench's sustained workload, 10% below
-release 2.1 ("Specification and physical plan", section "Power").
+3.1 repairs six faults of release 3.0 (the crossing initialization between
+the reset domains, the histogram after a core reset and under continuous
+reads, the retry cancel at an `rck` reset, the configuration crossing into
+`rck`, and synchronizer pairs in the layout) and lays both levels out again.
+What each fault was and how it was mended is in [Release
+notes](doc/releases.rst) and the record [Release 3.1: repairs of release
+3.0](runs/signoff-12.rst).
 
-![Routed top level of release 3.0](doc/images/edc_monitor_routed.png)
+![Routed top level of release 3.1](doc/images/edc_monitor_routed.png)
 
-*The routed top of release 3.0 (run S33's layout, drawn by `flow/view.tcl`
+*The routed top of release 3.1 (run S35's layout, drawn by `flow/view.tcl`
 from the final DEF and scaled to 1,400 pixels). The four partitions stand
 in a row along the south edge, and the eight SRAMs stand in mirrored pairs
 above them with the histogram, arbiter and register logic among them.*
 
 ## Status
 
-Release 3.0 is commit `81c1eae`. One clean clone of it, with an empty
-HOME and 8 threads, ran `make signoff` and then the release runs of both
-configurations (record [Release 3.0: clean sign-off of the new
-base](runs/signoff-11.rst)). Only SIGNOFF PASS is signed off: the
-partition is, and the top is open on its gate-level `tool:` row alone,
-whose stand-in passes. Of the own checks, every one passed in that run
-but the bad-input test of `make gate-sim`: the 3.0 netlist simulates too
-slowly for the bench's 200 us watchdog to end the broken netlist's run
-within the test's limit (runs C11, C12). The test sets a 20 us watchdog
-from the next commit on and passes in the working folder (run C13), which
-no clean run has repeated yet.
+Release 3.1 is commit `f3487b2`. One clean clone of it, with an empty HOME
+and 8 threads, ran `make signoff` (runs S34, S35 and C14). Only SIGNOFF
+PASS is signed off: the partition is, and the top is open on its
+gate-level `tool:` row alone. The release runs (`--release`) were not made
+for 3.1. Every own check passed in that run, but three bad-input tests
+(`scan-shift-test`, `handoff-check-test`, `sync-pairs-test`) failed on
+their generators, which still expected release 3.0's netlists or views.
+Commits `4364643`, `78a7fba` and `fb7355b` mend the generators, and run C15
+repeated the three tests in the same clone at `fb7355b`, which changes no
+layout input: all three pass. CI fails in its floorplan step (run C16),
+which is an open item below.
 
 | Configuration | What it judges | Run: verdict |
 |---|---|---|
-| `signoff/edc_channel.toml` | the 3.0 partition | S32: SIGNOFF PASS, release run Q13: SIGNOFF PASS |
-| `signoff/edc_monitor.toml` | the 3.0 top | S33: SIGNOFF OPEN (gate-level `tool:` row), release run Q14: SIGNOFF FAIL (that row alone) |
+| `signoff/edc_channel.toml` | the 3.1 partition | S34: SIGNOFF PASS |
+| `signoff/edc_monitor.toml` | the 3.1 top | S35: SIGNOFF OPEN (gate-level `tool:` row) |
 | `signoff/edc_channel_l8.toml` | the eight-lane derivative's partition (release 2.2, commit `4cded0a`) | S27: SIGNOFF PASS, release run Q11: SIGNOFF PASS |
 | `signoff/edc_monitor_l8.toml` | the eight-lane derivative's top (release 2.2, commit `4cded0a`) | S28: SIGNOFF OPEN (gate-level `tool:` row), release run Q12: SIGNOFF FAIL (that row alone) |
 
 The eight-lane derivative was judged by the sign-off command at `4cded0a`
-(record [Release 2.2: clean sign-off of both designs](runs/signoff-10.rst)).
-This commit still builds it (`make LANES=8`), and CI keeps its lock, design
-and bench groups, but it is not signed off here. What each earlier release
-holds, with its verdicts and figures, is in [Release notes](doc/releases.rst).
+and keeps the faults that 3.1 repairs; its release notes list them. This
+commit builds it (`make LANES=8`) with the repairs, and CI runs its lock,
+design and bench groups, new tests included, but it is not laid out or
+signed off here.
 
 ## Targets
 
-Each limit is the specification's. The 2.1 figures come from the clean run
-of `4cded0a` (partition S29, ECO top S31, own checks C10), which rebuilt
-release 2.1's layouts byte for byte, so they equal those of release 2.1's
-own run (S20 to S22, C7).
+Each limit is the specification's. The 3.0 figures come from the clean run
+of `81c1eae` (partition S32, top S33, own checks C11).
 
-| Target | Limit | 3.0 | 2.1 | 2.1 source |
-|---|---|---|---|---|
-| Histogram updates per 1,000 core cycles | at least 3,000 | 3,240 (S33) | 3,240 | bench `workload`, S31 |
-| CRC words per 1,000 `rck` cycles | at least 1,000 | 1,000 (S33) | 1,000 | bench `workload`, S31 |
-| Retry request after the last EDC beat | at most 14 core cycles | 9.56 (S33) | 9.56 | bench `retries`, S31 |
-| Alternate code after the last EDC beat | at most 22 ns | 11.35 ns (S33) | 11.35 ns | bench `retries`, S31 |
-| `STATUS[17]` `retry_stall`: set by a stall, seen from the read after its edge, held through an `rck` and an AXI reset, cleared by the core reset | as the interface gives it | pass; the fault that undoes ECO 2 fails it (S33) | pass; fails on the 2.0 RTL (16 errors) | bench `retry_stall`, S31 |
-| Read-only write answers SLVERR, nothing changes | every read-only register, all 16 strobe patterns, W before, with and after AW | pass (S33) | pass; fails on the 1.0 RTL | bench `read_only_writes`, S31 |
-| Setup, slow corner, partition / top | no negative slack | +40.0 / +30.4 ps (S32, S33) | +41.0 / +43.4 ps | S29, S31 |
-| Hold, fast corner, partition / top | no negative slack | +14.5 / +13.0 ps (S32, S33) | +17.1 / +15.8 ps | S29, S31 |
-| Flat timing across both levels, both modes, slow and fast | no negative slack | setup +30.3 ps, hold +13.1 ps; typical, recorded: +130.4 / +18.6 ps (C11) | setup +40.3 ps, hold +18.1 ps | C10 |
-| PHY clock latency in the hand-off SDC against flat timing | within 2 ps | 0.0 ps at every partition, mode and corner (C11) | 0.0 ps at every partition, mode and corner | C10 |
-| `clk_core` insertion, top port to any register or SRAM pin | at most 595 ps | 329.9 ps; no spare flop on a tree (C11) | 349.5 ps; remote spare flops 439.3 ps | C10 |
-| `clk_core` skew, overall / within a partition | 100 / 80 ps | 69.8 / 59.4 ps (C11) | 83.1 / 56.2 ps (latest late against earliest early; remote spare flops left out) | C10 |
-| `clk_cfg` insertion; skew to its core partners | 420 ps; 80 ps | 317.1 ps; 56.7 ps (C11) | 342.0 ps; 61.3 ps | C10 |
-| `rck` insertion from the partition pin; skew | 350 ps; 80 ps | 186.1 ps; 49.3 ps, the 40 new gates counted (C11) | 154.0 ps; 32.3 ps | C10 |
-| `clk_core` flops behind a regional gate, spare flops counted | at least 70% | 82.9% (C11) | 81.2% | C10 |
-| SLVT share of cells, partition / top / all | at most 25% | 3.9% / 10.9% / 5.4% (C11) | 3.8% / 8.3% / 4.6% | C10 |
-| Starting utilization, partition / top | 54% / 52% | 53.9% / 52.0% (C11) | 54.3% / 52.0% | C10 |
-| Die area, partition / top | at most 8,000 / 77,500 um2 | 7,411 / 72,804 um2, outlines from the 3.0 netlists (S32, S33) | 7,937 / 76,791 um2 (outline of 1.1) | S29, S31 |
-| Channels between partitions | at most 12 um | 8.37 um (C11) | 8.37 um | C10 |
-| Static IR drop, partition / top grid | 1.5% each | 0.44% / 0.42% (workload, S32, S33); training window 0.50% / 0.50%, shift 0.07% / 0.06% (C11) | 0.33% / 0.40% (workload, sign-off) | S29, S31 |
-| Each SRAM in the IR analysis | at least 1.5 mW | 1.5 mW floor in the training window and in shift (C11) | 3.0 mW | C10 |
-| Cells after synthesis, partition / top (planned 24,000 / 14,000) | 48,000 / 28,000 | 22,017 / 10,857 (S32, S33) | 25,827 / 11,260 (patched RTL; 2.0: 11,303) | S29, S31 |
-| Spare cells within reach of every cell, each kind | at most 22 um | 16.23 / 18.90 um (C11) | 17.82 / 18.25 um (top: unused spares only) | C10 |
-| Lines / branches covered, partition; top | 90% | 100% / 98.6%; 100% / 99.3% (S32, S33) | 100% / 98.6%; 100% / 99.3% | S29, S31 |
-| Mutants caught, partition, all / control | 85% / 70% | 93.3% / 100% (28 of 30, 20 of 20); by the design bench alone 86.7% / 90% (S32, Q13) | 93.3% / 100% (28 of 30, 20 of 20); by the design bench alone 86.7% / 90% | S29 |
-| Mutants caught, top, all / control | 85% / 70% | 96.7% / 100% (29 of 30, 20 of 20); by the design bench alone 96.7% / 90% (S33, Q14) | 93.3% / 100% (28 of 30, 20 of 20); by the design bench alone 93.3% / 90% | S31 |
-| Fault tests, partition / top | each caught | 11 of 11 / 5 of 5 (S32, S33) | 11 of 11 / 3 of 3 (a review fix undone; the read-only rule undone; ECO 2 undone) | S29, S31 |
-| Block power on the workload (typical) | at most 54.8 mW | 45.88 mW, 24.7% below 2.1 (S33) | 60.93 mW | S31 |
-| Partition power on the workload (typical) | recorded, no limit | 9.40 mW (S32) | 12.83 mW | S29 |
-| DRC, LVS, equivalence, RTL comparison, crossings, both levels | clean | pass (DRC on 36 of 80 and 150 of 748 windows) (S32, S33) | pass (DRC on 36 of 96 and 164 of 816 windows) | S29, S31 |
-| Gate-level simulation, partition / top | every run | pass / open on the `tool:` row; `make gate-sim` 12 of 12 on both netlists (S32, S33, C11) | pass / open on the `tool:` row; `make gate-sim` 12 of 12 on both netlists | S29, S31, C10 |
-| Scan shift through every chain | every bit | pass (8 + 36 chains, longest 1,125 flops; C11) | pass (8 + 36 chains; chain 33 now 715 flops) | C10 |
-| No unknown control output after reset, four-state | none | none (RTL and netlists, three sequences each; C11) | none (RTL and netlists) | C10 |
-| Hand-off views against the layout: partition views across its pins / the top's view at its ports | within 5 ps optimistic | pass; +0.5 / +1.6 ps at most (C11) | pass; +1.0 / +3.1 ps at most | C10 |
+| Target | Limit | 3.1 | 3.0 |
+|---|---|---|---|
+| Histogram updates per 1,000 core cycles | at least 3,000 | 3,237 (S35) | 3,240 |
+| CRC words per 1,000 `rck` cycles | at least 1,000 | 1,000 (S35) | 1,000 |
+| Retry request after the last EDC beat | at most 14 core cycles | 9.56 (S35) | 9.56 |
+| Alternate code after the last EDC beat | at most 22 ns | 11.35 ns (S35) | 11.35 ns |
+| `STATUS[17]` `retry_stall`: set by a stall, seen from the read after its edge, held through an `rck` and an AXI reset, cleared by the core reset | as the interface gives it | pass; the fault that undoes ECO 2 fails it (S35) | pass |
+| Read-only write answers SLVERR, nothing changes | every read-only register, all 16 strobe patterns, W before, with and after AW | pass (S35) | pass |
+| The six repairs: a bench test each, failing on 3.0 and passing on 3.1, at 16 and 8 lanes | as "Interface and behaviour" gives them | pass (S35, CI); fails on the 3.0 RTL (run F1); each repair undone fails it (faults, S34, S35) | fails |
+| Setup, slow corner, partition / top | no negative slack | +22.7 / +43.9 ps (S34, S35) | +40.0 / +30.4 ps |
+| Hold, fast corner, partition / top | no negative slack | +13.5 / +16.0 ps (S34, S35) | +14.5 / +13.0 ps |
+| Flat timing across both levels, both modes, slow and fast | no negative slack | setup +14.1 ps, hold +13.9 ps; typical, recorded: +133.1 / +22.1 ps (C14) | setup +30.3 ps, hold +13.1 ps |
+| PHY clock latency in the hand-off SDC against flat timing | within 2 ps | 0.0 ps at every partition, mode and corner (C14) | 0.0 ps |
+| `clk_core` insertion, top port to any register or SRAM pin | at most 595 ps | 336.3 ps (C14) | 329.9 ps |
+| `clk_core` skew, overall / within a partition | 100 / 80 ps | 71.8 / 59.1 ps (C14) | 69.8 / 59.4 ps |
+| `clk_cfg` insertion; skew to its core partners | 420 ps; 80 ps | 326.0 ps; 65.8 ps (C14) | 317.1 ps; 56.7 ps |
+| `rck` insertion from the partition pin; skew | 350 ps; 80 ps | 182.1 ps; 50.6 ps (C14) | 186.1 ps; 49.3 ps |
+| `clk_core` flops behind a regional gate, spare flops counted | at least 70% | 81.7% (C14) | 82.9% |
+| SLVT share of cells, partition / top / all | at most 25% | 3.2% / 9.1% / 4.4% (C14) | 3.9% / 10.9% / 5.4% |
+| Starting utilization, partition / top | 54% / 52% | 54.6% / 52.0% (C14), in release 3.0's outlines | 53.9% / 52.0% |
+| Die area, partition / top | at most 8,000 / 77,500 um2 | 7,411 / 72,804 um2 (S34, S35) | 7,411 / 72,804 um2 |
+| Channels between partitions | at most 12 um | 8.37 um (C14) | 8.37 um |
+| Synchronizer pairs: stages together, nothing between them | placed together, nothing between | 119 / 3 pairs, at most 1.27 / 0.27 um apart, no cell between (C14) | not checked; 109 inverters and 17 hold buffers between stages (run N1) |
+| Static IR drop, partition / top grid | 1.5% each | 0.50% / 0.44% (workload, S34, S35); training window 0.58% / 0.47%, shift 0.05% / 0.06% (C14) | 0.44% / 0.42% (workload) |
+| Cells after synthesis, partition / top (planned 24,000 / 14,000) | 48,000 / 28,000 | 22,380 / 11,013 (S34, S35) | 22,017 / 10,857 |
+| Spare cells within reach of every cell, each kind | at most 22 um | 16.25 / 18.98 um (C14) | 16.23 / 18.90 um |
+| Lines / branches covered, partition; top | 90% | 100% / 98.7%; 100% / 99.3% (S34, S35) | 100% / 98.6%; 100% / 99.3% |
+| Mutants caught, partition, all / control | 85% / 70% | 90.0% / 90.0% (27 of 30, 18 of 20); by the design bench alone 83.3% / 80.0% (S34) | 93.3% / 100%; design bench alone 86.7% / 90% |
+| Mutants caught, top, all / control | 85% / 70% | 96.7% / 100% (29 of 30, 20 of 20); by the design bench alone 96.7% / 90% (S35) | 96.7% / 100%; design bench alone 96.7% / 90% |
+| Fault tests, partition / top | each caught | 13 of 13 / 7 of 7 (S34, S35) | 11 of 11 / 5 of 5 |
+| Block power on the workload (typical) | at most 54.8 mW | 46.92 mW (S35) | 45.88 mW |
+| Partition power on the workload (typical) | recorded, no limit | 9.66 mW (S34) | 9.40 mW |
+| DRC, LVS, equivalence, RTL comparison, crossings, both levels | clean | pass (DRC on 36 of 80 and 150 of 748 windows) (S34, S35) | pass |
+| Gate-level simulation, partition / top | every run | pass / open on the `tool:` row; `make gate-sim` 17 of 17 on both netlists (C14) | pass / open on the `tool:` row |
+| Scan shift through every chain | every bit | pass (8 + 36 chains; C14) | pass |
+| No unknown control output after reset, four-state | none | none (RTL and netlists, three sequences each, one of them with `rck` started after the core reset; C14) | none |
+| Hand-off views against the layout: partition views across its pins / the top's view at its ports | within 5 ps optimistic | pass; +0.7 / +3.7 ps at most (C14) | +0.5 / +1.6 ps |
 
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` runs). In a clean clone of
-`8706005` with an empty HOME and 4 threads it passed in 994 s (17 minutes).
-It runs:
+`f3487b2` with an empty HOME and 4 threads it ran for 912 s and failed in
+its floorplan step alone (run C16, see "Open items"). It runs:
 
 - `signoff run ... --only lock,design,bench,mutants,coverage` at both
   levels, and `--only lock,design,bench` of
@@ -113,11 +116,11 @@ It runs:
 - the crossing unit testbench (`tests/run_crossings.sh`)
 
 `make signoff` rebuilds both levels to GDS, writes the hand-off views of
-release 3.0 (`make handoff`, with top constraints that read the measured
+release 3.1 (`make handoff`, with top constraints that read the measured
 PHY clock latency), runs the sign-off command on the partition and on the
 top, and then the project's own checks below, each followed by its
 bad-input test (`NAME-test`). It lists every step that failed. In the clean
-clone of `81c1eae` on 8 threads it took 136 minutes (runs S32, S33, C11). A release is judged with
+clone of `f3487b2` on 8 threads it took 68 minutes (runs S34, S35, C14). A release is judged with
 `signoff run signoff/NAME.toml --release --out build/release/NAME` after
 `make signoff`.
 
@@ -168,31 +171,52 @@ top with ECO 2, is built by `make signoff` at `5c17ce8`, and release 2.0 by
 
 ## Open items
 
-Each stands in `signoff/pending` with its cause, and the full history is in
-[Release notes](doc/releases.rst).
+The full history is in [Release notes](doc/releases.rst). `signoff/pending`
+was not changed for this release, so its rows still name release 3.0's
+cases where they differ from these.
 
+- CI fails in `make ci-floorplan` (run C16): the placed partition stands at
+  66.4% of its core at global placement, 0.4 points over the check's
+  allowance of 12 above the planned 54%. The repaired netlist starts at
+  54.6% in release 3.0's outline (the sign-off and the clock report accept
+  it, 54% within 1 point). The fix is an outline taken from the 3.1 netlist,
+  about two rows taller, which this release does not make. Every other CI
+  step passes.
 - The top ends SIGNOFF OPEN on its gate-level `tool:` row, as every top
-  since 2.0 does. `rck_late` fails from one random two-state start (seed 2)
-  that hardware cannot reach, and `make gate-sim` (four-state, every run on
-  both netlists) stands in and passes (record [Top gate-level simulation in
-  the sign-off command](runs/gatesim-1.rst)). A release run admits nothing
-  open, so the top's release run fails on that row.
-- Mutants that no test catches: in the partition 12 (the clock of one
-  `phy_code` gate inverted), 18 and 97 (a record's bin reloaded on a
-  dropped window), 103 (the hit limit taken on every training cycle), all
-  new with the 3.0 RTL, and 9 and 26 as in 2.1; at the top 5, and control
-  103 and 105, which only hold a regional gate open. The bench is locked
-  for this release, so their tests come after it.
-- `retry_stall`'s exact-edge steps wait for a random miss, and `record_hold`
-  depends on a load tuned by probe and fails at 32 lanes (review row V6).
+  since 2.0 does. `rck_late` fails from the random two-state starts seed2
+  and seed3 (3.0: seed2 alone) on both netlists, at the same line as before
+  (66,341 ps): in those starts a reset synchronizer's second stage begins
+  at its asserted value, so the flops that it clears or sets asynchronously
+  see no edge while `rck` is stopped, which hardware does not need. The
+  pending row's text still names seed2 alone. `make gate-sim` (four-state,
+  every run of the bench on both netlists) stands in (17 of 17 runs on both netlists, C14).
+- No `--release` run was made for 3.1. By the design's own bench alone the
+  partition catches 83.3% / 80.0% of its mutants, below the 85% that binds
+  at a release (27 of 30 with the partition's own bench as well). The
+  survivors are 16 (the clock of one `phy_code` pin gate inverted), 25
+  (lane 0's upper record cleared whether or not it was taken, which only a
+  link held at the window's first cycle shows), 28 (a status counter bit
+  beyond any run), 93 and 103 (lane 12's record-drop logic, which no run
+  reaches), and at the top 5 (a status counter bit).
+- Mutant 6 of the partition (the reset synchronizer's second stage set only
+  on a clock edge) is caught by the partition's own bench alone, with
+  `clk_core` stopped during a core reset.
+- The protocol models: the Murphi models (`make model`) still follow release 3.0's crossing
+  initialization and retry cancel, so they do not check the 3.1 rules; they
+  were not run for 3.1.
+- `record_hold` reaches lane 7's drops only with `clk_core` slowed and short
+  bursts faster than the rated clock, since records now come ahead of
+  `HIST_DATA` reads and no read can hold them; `record_overload` (in
+  `storm`) no longer drops a record and checks nothing that `record_hold`
+  does not.
 - The lanes stand in the middle of the partition, not over their own pin
   slices, since fences cost timing and routing (runs K2 to K7).
-- The top's global route leaves 39 overflowing gcell edges, which the
-  detailed router clears (run B2).
-- The own shift activity is light (about one toggle in seven shift cycles),
-  scan capture is not analysed, and power is analysed at the typical corner
-  alone.
-- Main's eight-lane build is not signed off; its release stays 2.2.
+- The top's global route leaves 24 overflowing gcell edges, which the
+  detailed router clears (S35).
+- The own shift activity is light, scan capture is not analysed, and power
+  is analysed at the typical corner alone.
+- Main's eight-lane build is not signed off; its release stays 2.2, with
+  the faults that 3.1 repairs.
 
 ## Tools and folders
 
