@@ -713,15 +713,16 @@ Known limits
 ------------
 
 * Gate-level simulation of the top in the sign-off command stands open on
-  a ``tool:`` row (run S10, record "Top gate-level simulation in the
-  sign-off command"). The test ``rck_late`` fails from one random two-state
-  start (seed 2) on the synthesized and the final netlist. In that start
-  the partition's ``rck`` reset synchronizer begins asserted, so the clear
-  of the crossing initialization's echo flop is high from time 0 while
-  ``rck`` is stopped. The echo flop starts at 1 and, being two-state, sees
-  no edge that would clear it. Silicon clears on the level. All nine tests
-  pass four-state on both netlists with ``make gate-sim``; in 2.0 all twelve
-  tests pass (run C6).
+  a ``tool:`` row (run S35, record "Release 3.1: repairs of release 3.0 and
+  a clean sign-off of both levels"). The test ``rck_late`` fails from the
+  random two-state starts seed2 and seed3 on the synthesized and the final
+  netlist. In those starts an ``rck`` reset synchronizer's second stage
+  begins at its asserted value while ``rck`` is stopped, so the flops that
+  it sets or clears asynchronously (the echo, the window flag) see no edge
+  and keep their random start values. Silicon acts on the level. Every run
+  of the bench passes four-state on both netlists with ``make gate-sim``
+  (17 of 17, run C14), as does the partition's gate-level group of the
+  sign-off command (S34).
 * The SRAM timing comes from the kit's typical-only ``fakeram_256x64`` model
   with a 10% derate, so every timing figure through an SRAM and the SRAM
   power are estimates. The kit has no layout of the SRAM, so the GDS keeps it
