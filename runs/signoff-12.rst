@@ -101,7 +101,7 @@ the late-``rck`` case above.
    S35    ``edc_monitor``               SIGNOFF OPEN (29 passed; open: gatesim; faults 7 of 7)
    C14    own checks                    every check passed; three bad-input tests failed on their generators
    C15    three bad-input tests         pass, 3 of 3, at ``fb7355b`` (55 s)
-   C16    CI (``make ci``, 4 threads)   fails ``ci-floorplan`` alone, 912 s
+   C16    CI (``make ci``, 4 threads)   fails ``ci-floorplan``, 912 s
    ====== ============================= =================================================
 
 .. code-block:: text
@@ -129,8 +129,9 @@ layout input: 3 of 3 pass, in 55 s.
    sync-pairs-test: 9 of 9 cases as they must be
 
 CI (C16, clean clone of ``f3487b2``, empty home, 4 threads) passed every
-step but ``make ci-floorplan``, which measures the partition at global
-placement:
+step before ``make ci-floorplan``, which measures the partition at global
+placement and failed; ``make`` then stopped before ``ci-crossings``, which
+passed when run alone in that clone afterwards:
 
 .. code-block:: text
 

@@ -180,8 +180,9 @@ cases where they differ from these.
   allowance of 12 above the planned 54%. The repaired netlist starts at
   54.6% in release 3.0's outline (the sign-off and the clock report accept
   it, 54% within 1 point). The fix is an outline taken from the 3.1 netlist,
-  about two rows taller, which this release does not make. Every other CI
-  step passes.
+  about two rows taller, which this release does not make. Every step
+  before it passes, and the crossing unit testbench, which `make ci` runs
+  after it and so skipped, passes when run alone in that clone.
 - The top ends SIGNOFF OPEN on its gate-level `tool:` row, as every top
   since 2.0 does. `rck_late` fails from the random two-state starts seed2
   and seed3 (3.0: seed2 alone) on both netlists, at the same line as before
