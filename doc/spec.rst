@@ -855,35 +855,41 @@ Protocol models
 
 The retry messages and the crossing initialization are checked with two
 Murphi models in ``model/murphi``, run with ``make model`` (rumur, outside
-CI). Both are at the smallest size at which requests collide. What they
-found is listed in "Design review". The models leave out the following:
+CI). Both follow the release 3.1 RTL and are at the smallest size at which
+requests collide. What the earlier models found is listed in "Design
+review". The models leave out the following:
 
-* ``retry.m`` has two devices with their own ``rck`` and one ``clk_core``.
-  The miss FIFO is cut from 32 entries to 2, sequence numbers count modulo 3,
-  device 0 may have 2 unaccepted misses and 1 retry in flight, and device 1
-  one unaccepted miss and no alternate-code state. It has one reset of the
-  ``rck`` side of device 0 alone, at least 3 ``rck`` cycles long. It leaves
-  out the core reset alone and the registers of the partition's north
-  boundary: a transfer from the link register into the pending place takes
-  one edge. Its synchronizers have one stage, which loses no case because
-  the two clocks interleave freely.
+* ``retry.m`` has two devices with their own ``rck`` and one ``clk_core``,
+  with the issue and accept counts and the cancel that loads the accept
+  count, held four ``rck`` edges past the reset. The miss FIFO is cut from
+  32 entries to 2, the counts wrap at 8, and device 0 may have 2 unaccepted
+  misses and 2 retries in flight. One run checks the requests with sequence
+  numbers modulo 3 and no reset, the other resets device 0's ``rck`` side
+  and checks counts only, with the scheduler accepting none of device 0's
+  requests in the 8 ``clk_core`` cycles after the reset. The core reset
+  alone is left out.
 * ``reset_init.m`` follows ``crossing_init`` and both ``reset_sync`` flop by
-  flop, from any start value of the handshake flops with both reset ports
-  asserted. The crossing state is a Gray-pointer FIFO of 2 entries, run once
-  as the miss FIFO (``rck`` to ``clk_core``) and once as the code FIFO (the
-  other way), with the other FIFO empty. Pointer synchronizers start equal to
-  their pointers. Each synchronized bit takes one or two edges, and only the
-  latest change of a pointer can be sampled late. The clocks are bounded to
-  at most two edges of one between two edges of the other. A bound of 40
-  core cycles on every handshake after both ports are released stands in for
-  a liveness check. The minimum reset overlap is counted in cycles of the
-  slower clock.
+  flop, windows, join, window flag (set at once by the port) and echo
+  included, from any start value of the handshake flops with both reset
+  ports asserted. Each port stays asserted and released at least 16 cycles
+  of its clock. The crossing state is a Gray-pointer FIFO of 2 entries, run
+  once as the miss FIFO and once as the code FIFO, with the other empty.
+  Each synchronized bit takes one or two edges, and only the latest change
+  can be sampled late. The clocks run freely, at most two edges of one
+  between two edges of the other. A bound of 40 core cycles on every
+  handshake after both ports are released stands in for a liveness check.
+  The model has a second mode with the two clocks at their real ratio, in
+  which it also checks the rule at the ports and the release bounds; that
+  run did not finish within 600 s and is not part of ``make model``.
 
 Both models assume what the block cannot check: the scheduler keeps its
 limit of unaccepted misses, a read issued after an acceptance returns after
 the freed FIFO place has crossed back, and a retried burst returns after
-``phy_alt_valid`` has risen. ``model/murphi/run.sh`` also runs one changed
-copy of a model per finding and requires each to fail on its check.
+``phy_alt_valid`` has risen. ``model/murphi/run.sh`` also runs a changed
+copy of each model with release 3.0's rule (the ``rck`` side joining every
+command, and the cancel loading the issue count) and requires each to fail
+on its check. The copies of the earlier findings (short resets, the clear
+hold, stale tags, early returns) were not carried over to these models.
 
 Hand-off
 --------

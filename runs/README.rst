@@ -129,6 +129,7 @@ S35 top        f3487b2      sign-off OPEN   +43.9    0     +16.0 24 edges 0     
 C14 both       f3487b2      own checks      +14.1    0     +13.9 --       --    --            `signoff-12.rst`
 C15 both       4364643      own check       --       --    --    --       --    --            `signoff-12.rst`
 C16 both       f3487b2      CI              --       --    --    --       --    --            `signoff-12.rst`
+H1  both       +            protocol models --       --    --    --       --    --            `signoff-12.rst`
 === ========== ============ =============== ======== ===== ===== ======== ===== ============= ==================
 
 "--" means the stage that gives the figure was not reached; "n/r" means the
@@ -209,3 +210,5 @@ before the repairs: ``+`` is the bench of ``65d0b0d`` on the RTL of
 are the clean ``make signoff`` of release 3.1 in one clone of ``f3487b2``;
 C15 repeated ``scan-shift-test`` in that clone at ``4364643``, whose change
 touches no layout input, and C16 is CI in a clean clone of ``f3487b2``.
+H1 is ``make model`` on the Murphi models brought to the 3.1 RTL, in the
+working folder (``+`` is the commit after ``6d30a4f``).

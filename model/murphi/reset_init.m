@@ -1,26 +1,50 @@
 -- Crossing initialization of one partition, flop by flop as in crossing_init and reset_sync
 
 const
-  -- own-clock cycles each reset port stays asserted, and the overlap in
-  -- cycles of the slower clock after which an initialization is promised;
-  -- 0 lets the ports pulse freely and drops the promise
+  -- own-clock cycles each reset port stays asserted, and stays released
+  -- between two of its resets
   MIN_LENGTH: 16;
+  MIN_GAP: 16;
+
+  -- overlap of the ports, in cycles of the slower clock, after which an
+  -- initialization is promised
   MIN_OVERLAP: 16;
-  MAX_RUN: 2;
+
+  -- With free clocks (0) clk_core may run up to CORE_RUN edges between two
+  -- rck edges and rck up to RCK_RUN between two clk_core edges. Real
+  -- clocks (1) keep the ratio of 941 to 1,000 ps (16 to 17 time units)
+  -- from any start phase, and only then are the rule at the ports and the
+  -- release bounds checked.
+  REAL_CLOCKS: 0;
+  CORE_RUN: 2;
+  RCK_RUN: 1;
+  CORE_PERIOD: 16;
+  RCK_PERIOD: 17;
+  RCK_BOUND: 13;
+  CORE_BOUND: 24;
+
   HANDSHAKE_LIMIT: 40;
   FIFO_DEPTH: 2;
-  -- one FIFO runs at a time, the other stays empty, to keep each run short
-  MISS_FIFO: true;
-  CODE_FIFO: false;
+  -- The FIFO that carries entries: 0 none, 1 the miss FIFO (rck to
+  -- clk_core), 2 the code FIFO (back). The other stays empty, to keep each
+  -- run short.
+  FIFO: 1;
 
 type
   -- CLEAR of crossing_init, renamed because clear is a keyword here
   state_t: enum { IDLE, COMMAND, CLEARING, RELEASE };
   pointer_t: 0..3;
-  run_t: 0..MAX_RUN;
+  core_run_t: 0..CORE_RUN;
+  rck_run_t: 0..RCK_RUN;
+  phase_t: -CORE_PERIOD..RCK_PERIOD;
+  start_phase_t: -CORE_PERIOD*REAL_CLOCKS..RCK_PERIOD*REAL_CLOCKS;
+  start_pointer_t: 0..3*((FIFO+1)/2);
   length_t: 0..MIN_LENGTH;
   overlap_t: 0..MIN_OVERLAP;
   handshake_t: 0..HANDSHAKE_LIMIT;
+  -- 0 while not counting, else one more than the edges since the rise
+  rck_since_t: 0..RCK_BOUND+1;
+  core_since_t: 0..CORE_BOUND+1;
 
   -- Two flops. A fresh source change may be missed by the next sampling
   -- edge, which then takes the value the source had before that change.
@@ -34,6 +58,7 @@ type
   gray_t: array[0..1] of boolean;
   gray_sync_t: array[0..1] of sync_t;
 
+  -- the port is true while asserted; release_sync low opens the window
   reset_sync_t: record
     port: boolean;
     port_fresh: boolean;
@@ -44,20 +69,21 @@ type
   end;
 
 var
-  -- reset synchronizers, port true while asserted
+  -- reset synchronizers
   core_reset: reset_sync_t;
   rck_reset: reset_sync_t;
 
   -- clk_core side
   state: state_t;
-  rck_reset_seen: sync_t;
+  rck_window_seen: sync_t;
   echo_seen: sync_t;
 
   -- rck side
   command_seen: sync_t;
-  echo: boolean;
+  joined: boolean;
   clear_hold: boolean;
-  rck_in_reset: boolean;
+  echo: boolean;
+  rck_in_window: boolean;
 
   -- crossing state: a miss FIFO from rck to clk_core and a code FIFO back
   write_pointer: gray_t;
@@ -69,20 +95,34 @@ var
   code_read: gray_t;
   code_read_at_core: gray_sync_t;
 
-  -- clock ratio bound
-  core_run: run_t;
-  rck_run: run_t;
+  -- clocks
+  core_run: core_run_t;
+  rck_run: rck_run_t;
+  phase: phase_t;
 
-  -- checker state
-  core_length: length_t;
-  rck_length: length_t;
+  -- port timing: own-clock edges since the port last changed
+  core_count: length_t;
+  rck_count: length_t;
+
+  -- overlap of the ports: each port's latest reset overlapped one of the
+  -- other, and the two latest resets overlap each other
+  core_overlapped: boolean;
+  rck_overlapped: boolean;
+  latest_overlap: boolean;
   overlap: overlap_t;
   promised: boolean;
+
+  -- handshake checks
   raised: boolean;
   completed: boolean;
-  write_cleared: boolean;
   initialized: boolean;
+  write_cleared: boolean;
+  read_cleared: boolean;
+  join_seen: boolean;
+  rck_left: boolean;
   handshake_cycles: handshake_t;
+  rck_since_rise: rck_since_t;
+  core_since_rise: core_since_t;
 
 -- helpers
 
@@ -114,21 +154,21 @@ begin
   g[1] := (value >= 2);
 end;
 
--- A pointer bit that did not change at this writer edge changed a whole
--- writer cycle ago or earlier, so the reader samples it safely.
+-- A bit that did not change at this edge of its own clock changed a whole
+-- cycle ago or earlier, so the far side samples it safely.
+procedure note_edge(var s: sync_t; old: boolean; new: boolean);
+begin
+  s.fresh := (old != new);
+  s.previous := old & (old != new);
+end;
+
 procedure move_pointer(var g: gray_t; var s: gray_sync_t; value: pointer_t);
 var old: gray_t;
 begin
   old := g;
   set_gray(g, value);
   for i: 0..1 do
-    if g[i] != old[i] then
-      s[i].fresh := true;
-      s[i].previous := old[i];
-    else
-      s[i].fresh := false;
-      s[i].previous := false;
-    endif;
+    note_edge(s[i], old[i], g[i]);
   endfor;
 end;
 
@@ -144,8 +184,8 @@ begin
   s.previous := false;
 end;
 
--- The flag stays fresh until the next sampling edge, because the echo and
--- the rck reset flag also change asynchronously, at no edge of their own.
+-- The echo is also cleared asynchronously, at no edge of its own, so a
+-- change stays fresh until the next sampling edge.
 procedure note_change(var s: sync_t; old: boolean; new: boolean);
 begin
   if old != new then
@@ -168,6 +208,37 @@ begin
   r.port_fresh := false;
 end;
 
+-- With real clocks a change can resolve late only at an edge of the other
+-- clock that follows within one time unit (about 60 ps), so an edge that
+-- comes earlier than that settles every change made before it.
+procedure settle_at_rck();
+begin
+  rck_reset.port_fresh := false;
+  command_seen.fresh := false;
+  command_seen.previous := false;
+  for i: 0..1 do
+    read_at_rck[i].fresh := false;
+    read_at_rck[i].previous := false;
+    code_write_at_rck[i].fresh := false;
+    code_write_at_rck[i].previous := false;
+  endfor;
+end;
+
+procedure settle_at_core();
+begin
+  core_reset.port_fresh := false;
+  echo_seen.fresh := false;
+  echo_seen.previous := false;
+  rck_window_seen.fresh := false;
+  rck_window_seen.previous := false;
+  for i: 0..1 do
+    write_at_core[i].fresh := false;
+    write_at_core[i].previous := false;
+    code_read_at_core[i].fresh := false;
+    code_read_at_core[i].previous := false;
+  endfor;
+end;
+
 function command(): boolean;
 begin
   return state = COMMAND | state = CLEARING;
@@ -180,7 +251,7 @@ end;
 
 function rck_clear(): boolean;
 begin
-  return command_seen.stage2 | echo | clear_hold;
+  return joined | clear_hold;
 end;
 
 function rck_rst(): boolean;
@@ -188,14 +259,15 @@ begin
   return rck_reset.rst | rck_clear();
 end;
 
--- Power-up with both reset ports asserted and every handshake flop at any
--- value. The echo and the rck reset flag are held by rck_rst_async. Pointer
--- synchronizers start equal to their pointers to keep the start set small.
+-- Power-up with both reset ports asserted and every flop without a reset
+-- at any value. The echo is held by rck_rst_async. Pointer synchronizers
+-- start equal to their pointers to keep the start set small.
 
-ruleset start_clear_hold: boolean; start_state: state_t; start_command: 0..3; start_echo_seen: 0..3;
-        start_rck_seen: 0..3; start_core_flops: 0..3; start_rck_flops: 0..3;
-        start_write: pointer_t; start_read: pointer_t;
-        start_code_write: pointer_t; start_code_read: pointer_t do
+ruleset start_state: state_t; start_command: 0..3; start_echo_seen: 0..3;
+        start_window_seen: 0..3; start_joined: boolean; start_clear_hold: boolean;
+        start_window: boolean; start_core_flops: 0..3; start_rck_flops: 0..3;
+        start_write: start_pointer_t; start_read: start_pointer_t;
+        start_phase: start_phase_t do
 startstate "power-up"
   core_reset.port := true;
   core_reset.port_fresh := false;
@@ -211,9 +283,10 @@ startstate "power-up"
   rck_reset.rst := (start_rck_flops % 2 = 1);
 
   state := start_state;
-  echo := false;
+  joined := start_joined;
   clear_hold := start_clear_hold;
-  rck_in_reset := true;
+  echo := false;
+  rck_in_window := start_window;
 
   command_seen.stage1 := (start_command / 2 = 1);
   command_seen.stage2 := (start_command % 2 = 1);
@@ -223,22 +296,22 @@ startstate "power-up"
   echo_seen.stage2 := (start_echo_seen % 2 = 1);
   echo_seen.fresh := false;
   echo_seen.previous := false;
-  rck_reset_seen.stage1 := (start_rck_seen / 2 = 1);
-  rck_reset_seen.stage2 := (start_rck_seen % 2 = 1);
-  rck_reset_seen.fresh := false;
-  rck_reset_seen.previous := false;
+  rck_window_seen.stage1 := (start_window_seen / 2 = 1);
+  rck_window_seen.stage2 := (start_window_seen % 2 = 1);
+  rck_window_seen.fresh := false;
+  rck_window_seen.previous := false;
 
   set_gray(write_pointer, 0);
   set_gray(read_pointer, 0);
   set_gray(code_write, 0);
   set_gray(code_read, 0);
-  if MISS_FIFO then
+  if FIFO = 1 then
     set_gray(write_pointer, start_write);
     set_gray(read_pointer, start_read);
   endif;
-  if CODE_FIFO then
-    set_gray(code_write, start_code_write);
-    set_gray(code_read, start_code_read);
+  if FIFO = 2 then
+    set_gray(code_write, start_write);
+    set_gray(code_read, start_read);
   endif;
   for i: 0..1 do
     write_at_core[i].stage1 := write_pointer[i];
@@ -261,40 +334,60 @@ startstate "power-up"
 
   core_run := 0;
   rck_run := 0;
-  core_length := 0;
-  rck_length := 0;
+  phase := start_phase;
+
+  core_count := 0;
+  rck_count := 0;
+  core_overlapped := true;
+  rck_overlapped := true;
+  latest_overlap := true;
   overlap := 0;
   promised := false;
+
   raised := (start_state = COMMAND);
   completed := false;
-  write_cleared := false;
   initialized := false;
+  write_cleared := false;
+  read_cleared := false;
+  join_seen := false;
+  rck_left := false;
   handshake_cycles := 0;
+  rck_since_rise := 0;
+  core_since_rise := 0;
 endstartstate;
 endruleset;
 
 -- reset ports
 
 rule "core_rst_n falls"
-  !core_reset.port
+  !core_reset.port & core_count = MIN_GAP
 ==>
   core_reset.port := true;
   core_reset.port_fresh := false;
   core_reset.release_meta := false;
   core_reset.release_sync := false;
-  core_length := 0;
+  core_count := 0;
+
+  core_overlapped := rck_reset.port | (core_overlapped & core_rst());
+  rck_overlapped := rck_overlapped | rck_reset.port;
+  latest_overlap := rck_reset.port;
+  core_since_rise := 0;
 endrule;
 
 rule "core_rst_n rises"
-  core_reset.port & core_length = MIN_LENGTH
+  core_reset.port & core_count = MIN_LENGTH
 ==>
   core_reset.port := false;
   core_reset.port_fresh := true;
+  core_count := 0;
   overlap := 0;
+  if REAL_CLOCKS = 1 & !rck_reset.port then
+    core_since_rise := 1;
+  endif;
 endrule;
 
 rule "rck_rst_n falls"
-  !rck_reset.port
+  !rck_reset.port & rck_count = MIN_GAP
 ==>
   rck_reset.port := true;
   rck_reset.port_fresh := false;
@@ -302,28 +395,42 @@ rule "rck_rst_n falls"
   rck_reset.release_sync := false;
   note_change(echo_seen, echo, false);
   echo := false;
-  note_change(rck_reset_seen, rck_in_reset, true);
-  rck_in_reset := true;
-  rck_length := 0;
+  note_change(rck_window_seen, rck_in_window, true);
+  rck_in_window := true;
+  rck_count := 0;
+
+  rck_overlapped := core_reset.port | (rck_overlapped & rck_rst());
+  core_overlapped := core_overlapped | core_reset.port;
+  latest_overlap := core_reset.port;
+  rck_left := false;
+  rck_since_rise := 0;
 endrule;
 
 rule "rck_rst_n rises"
-  rck_reset.port & rck_length = MIN_LENGTH
+  rck_reset.port & rck_count = MIN_LENGTH
 ==>
   rck_reset.port := false;
   rck_reset.port_fresh := true;
+  rck_count := 0;
   overlap := 0;
+  if REAL_CLOCKS = 1 then
+    rck_since_rise := 1;
+    if !core_reset.port then
+      core_since_rise := 1;
+    endif;
+  endif;
 endrule;
 
 -- clk_core edge
 
-ruleset late_release: boolean; late_rck_seen: boolean; late_echo: boolean;
+ruleset late_release: boolean; late_window: boolean; late_echo: boolean;
         late_write0: boolean; late_write1: boolean; late_code0: boolean;
         late_code1: boolean; pop: boolean; push: boolean do
 rule "clk_core edge"
-  core_run < MAX_RUN
+  (REAL_CLOCKS = 1 -> phase >= 0)
+  & (REAL_CLOCKS = 0 -> core_run < CORE_RUN)
   & (late_release -> core_reset.port_fresh)
-  & (late_rck_seen -> rck_reset_seen.fresh)
+  & (late_window -> rck_window_seen.fresh)
   & (late_echo -> echo_seen.fresh)
   & (late_write0 -> write_at_core[0].fresh)
   & (late_write1 -> write_at_core[1].fresh)
@@ -351,13 +458,17 @@ begin
   code_now := to_binary(code_write);
 
   -- state register
-  start := core_reset.rst & rck_reset_seen.stage2 & !echo_seen.stage2;
+  start := core_reset.rst & !core_reset.release_sync & rck_window_seen.stage2 & !echo_seen.stage2;
   if start then
     state := COMMAND;
   else
     switch old_state
     case COMMAND:
-      if echo_seen.stage2 then state := CLEARING; endif;
+      if echo_seen.stage2 then
+        state := CLEARING;
+      elsif !rck_window_seen.stage2 then
+        state := IDLE;
+      endif;
     case CLEARING:
       state := RELEASE;
     case RELEASE:
@@ -371,6 +482,7 @@ begin
     if initialized | promised then
       assert write_cleared "read pointer cleared, write pointer not";
     endif;
+    read_cleared := true;
     read_next := 0;
   elsif read_now != write_seen & (old_core_rst -> old_state = IDLE | old_state = COMMAND)
         & (pop | old_core_rst) then
@@ -385,7 +497,7 @@ begin
   code_next := code_now;
   if old_state = CLEARING then
     code_next := 0;
-  elsif CODE_FIFO & push & !old_core_rst & distance(code_read_seen, code_now) != FIFO_DEPTH then
+  elsif FIFO = 2 & push & !old_core_rst & distance(code_read_seen, code_now) != FIFO_DEPTH then
     if initialized then
       assert distance(to_binary(code_read), code_now) < FIFO_DEPTH "code written into a full FIFO";
     endif;
@@ -409,24 +521,22 @@ begin
 
   -- synchronizers
   step_reset(core_reset, late_release);
-  sample(rck_reset_seen, rck_in_reset, late_rck_seen);
+  sample(rck_window_seen, rck_in_window, late_window);
   sample(echo_seen, echo, late_echo);
   sample(write_at_core[0], write_pointer[0], late_write0);
   sample(write_at_core[1], write_pointer[1], late_write1);
   sample(code_read_at_core[0], code_read[0], late_code0);
   sample(code_read_at_core[1], code_read[1], late_code1);
-  if command() != old_command then
-    command_seen.fresh := true;
-    command_seen.previous := old_command;
-  else
-    command_seen.fresh := false;
-    command_seen.previous := false;
-  endif;
+  note_edge(command_seen, old_command, command());
 
+  -- leaving reset
   if old_core_rst & !core_rst() then
     assert !promised "overlapping resets initialize";
     initialized := initialized | completed;
     completed := false;
+  endif;
+  if REAL_CLOCKS = 1 & !core_overlapped & !core_reset.rst then
+    assert !core_rst() "core side held past its own reset without overlap";
   endif;
 
   -- bounded completion stands in for a liveness check
@@ -437,19 +547,35 @@ begin
     handshake_cycles := 0;
   endif;
 
-  -- reset lengths, overlap in cycles of the slower clock
-  if core_reset.port & core_length < MIN_LENGTH then
-    core_length := core_length + 1;
+  if core_since_rise > 0 then
+    if !core_rst() then
+      core_since_rise := 0;
+    else
+      assert core_since_rise < CORE_BOUND "core side out of reset by core edge 24";
+      core_since_rise := core_since_rise + 1;
+    endif;
   endif;
-  if core_reset.port & rck_reset.port & rck_run > 0 & overlap < MIN_OVERLAP then
+
+  -- port timing, and overlap counted in cycles of the slower clock
+  if core_count < MIN_LENGTH then
+    core_count := core_count + 1;
+  endif;
+  if REAL_CLOCKS = 0 & core_reset.port & rck_reset.port & rck_run > 0 & overlap < MIN_OVERLAP then
     overlap := overlap + 1;
     if overlap = MIN_OVERLAP then
       promised := true;
     endif;
   endif;
 
-  core_run := core_run + 1;
-  rck_run := 0;
+  if REAL_CLOCKS = 1 then
+    if phase > 1 then
+      settle_at_rck();
+    endif;
+    phase := phase - CORE_PERIOD;
+  else
+    core_run := core_run + 1;
+    rck_run := 0;
+  endif;
 endrule;
 endruleset;
 
@@ -458,7 +584,8 @@ endruleset;
 ruleset late_release: boolean; late_command: boolean; late_read0: boolean;
         late_read1: boolean; late_code0: boolean; late_code1: boolean; push: boolean do
 rule "rck edge"
-  rck_run < MAX_RUN
+  (REAL_CLOCKS = 1 -> phase <= 0)
+  & (REAL_CLOCKS = 0 -> rck_run < RCK_RUN)
   & (late_release -> rck_reset.port_fresh)
   & (late_command -> command_seen.fresh)
   & (late_read0 -> read_at_rck[0].fresh)
@@ -468,8 +595,11 @@ rule "rck edge"
 ==>
 var
   held: boolean;
+  window: boolean;
+  joined_next: boolean;
   clearing: boolean;
   in_reset: boolean;
+  old_joined: boolean;
   old_echo: boolean;
   old_flag: boolean;
   read_seen: pointer_t;
@@ -480,10 +610,12 @@ var
   code_next: pointer_t;
 begin
   held := !rck_reset.release_sync;
+  window := rck_reset.rst & !rck_reset.release_sync;
   clearing := rck_clear();
   in_reset := rck_rst();
+  old_joined := joined;
   old_echo := echo;
-  old_flag := rck_in_reset;
+  old_flag := rck_in_window;
   read_seen := sampled(read_at_rck);
   write_now := to_binary(write_pointer);
   code_write_seen := sampled(code_write_at_rck);
@@ -497,7 +629,7 @@ begin
     endif;
     write_cleared := true;
     write_next := 0;
-  elsif MISS_FIFO & push & !in_reset & distance(read_seen, write_now) != FIFO_DEPTH then
+  elsif FIFO = 1 & push & !in_reset & distance(read_seen, write_now) != FIFO_DEPTH then
     if initialized then
       assert distance(to_binary(read_pointer), write_now) < FIFO_DEPTH "miss written into a full FIFO";
     endif;
@@ -517,19 +649,27 @@ begin
   endif;
   move_pointer(code_read, code_read_at_core, code_next);
 
-  -- clear hold, a flop without reset
-  clear_hold := command_seen.stage2;
-
-  -- echo and reset flag, held by rck_rst_async
+  -- join, clear hold and echo
+  joined_next := command_seen.stage2 & (joined | window);
+  if joined_next & !joined then
+    if REAL_CLOCKS = 1 then
+      assert latest_overlap "no initialization without overlap";
+    endif;
+    read_cleared := false;
+    join_seen := true;
+  endif;
+  joined := joined_next;
+  clear_hold := old_joined;
   if held then
     echo := false;
-    rck_in_reset := true;
   else
-    echo := command_seen.stage2;
-    rck_in_reset := rck_reset.rst;
+    echo := old_joined;
   endif;
   note_change(echo_seen, old_echo, echo);
-  note_change(rck_reset_seen, old_flag, rck_in_reset);
+
+  -- window flag, held set while the reset synchronizer's second stage is
+  rck_in_window := held | window | joined_next;
+  note_edge(rck_window_seen, old_flag, rck_in_window);
 
   step_reset(rck_reset, late_release);
   sample(command_seen, command(), late_command);
@@ -538,12 +678,50 @@ begin
   sample(code_write_at_rck[0], code_write[0], late_code0);
   sample(code_write_at_rck[1], code_write[1], late_code1);
 
-  if rck_reset.port & rck_length < MIN_LENGTH then
-    rck_length := rck_length + 1;
+  -- end of a clear, and leaving reset
+  if clearing & !rck_clear() & join_seen then
+    if initialized | promised then
+      assert read_cleared "write pointer cleared, read pointer not";
+    endif;
+    join_seen := false;
+  endif;
+  if rck_left then
+    assert !rck_rst() "rck side re-enters reset";
+  endif;
+  rck_left := rck_left | (!rck_reset.port & !rck_rst());
+  if REAL_CLOCKS = 1 & !rck_overlapped & !rck_reset.rst then
+    assert !rck_rst() "rck side held past its own reset without overlap";
   endif;
 
-  rck_run := rck_run + 1;
-  core_run := 0;
+  if rck_since_rise > 0 then
+    if !rck_rst() then
+      rck_since_rise := 0;
+    else
+      assert rck_since_rise < RCK_BOUND "rck side out of reset by rck edge 13";
+      rck_since_rise := rck_since_rise + 1;
+    endif;
+  endif;
+
+  -- port timing, and overlap counted in cycles of the slower clock
+  if rck_count < MIN_LENGTH then
+    rck_count := rck_count + 1;
+  endif;
+  if REAL_CLOCKS = 1 & core_reset.port & rck_reset.port & overlap < MIN_OVERLAP then
+    overlap := overlap + 1;
+    if overlap = MIN_OVERLAP then
+      promised := true;
+    endif;
+  endif;
+
+  if REAL_CLOCKS = 1 then
+    if phase < -1 then
+      settle_at_core();
+    endif;
+    phase := phase + RCK_PERIOD;
+  else
+    rck_run := rck_run + 1;
+    core_run := 0;
+  endif;
 endrule;
 endruleset;
 

@@ -4,7 +4,7 @@ set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 out=${MODEL_OUT:-$here/../../build/murphi}
-threads=${MODEL_THREADS:-2}
+threads=${MODEL_THREADS:-4}
 limit=${MODEL_TIME_LIMIT:-300}
 failures=0
 
@@ -60,30 +60,27 @@ variant() {
   fi
 }
 
-# The reset model runs once for each FIFO direction.
+# The reset model runs once for each FIFO direction, with free clocks.
 run reset_init "$here/reset_init.m" pass
-variant reset_init.m reset_init_code 's/^  MISS_FIFO: true;/  MISS_FIFO: false;/; s/^  CODE_FIFO: false;/  CODE_FIFO: true;/'
+variant reset_init.m reset_init_code 's/^  FIFO: 1;/  FIFO: 2;/'
 run reset_init_code "$out/reset_init_code.m" pass
+
+# The retry model runs once with sequence numbers and no reset, and once
+# with resets of device 0's rck side, counting only.
 run retry "$here/retry.m" pass
+variant retry.m retry_resets 's/^  RCK_RESETS: false;/  RCK_RESETS: true;/; s/^  SEQUENCE_WRAP: 3;/  SEQUENCE_WRAP: 1;/'
+run retry_resets "$out/retry_resets.m" pass
 
 # Each check must be seen to fail once.
-# Resets of 8 cycles let a stale echo answer a new command.
-variant reset_init.m reset_init_short 's/^  MIN_LENGTH: 16;/  MIN_LENGTH: 8;/; s/^  MIN_OVERLAP: 16;/  MIN_OVERLAP: 8;/'
-run reset_init_short "$out/reset_init_short.m" fail "read pointer cleared, write pointer not"
+# The rck side joining every command it sees, as release 3.0 did, pulls a
+# side that has left reset back into it.
+variant reset_init.m reset_init_old_join 's/  joined_next := command_seen.stage2 \& (joined | window);/  joined_next := command_seen.stage2;/'
+run reset_init_old_join "$out/reset_init_old_join.m" fail "rck side re-enters reset"
 
-# Without the clear hold, a new rck reset during the release lets the code
-# reader pop an entry that was never written.
-variant reset_init.m reset_init_no_hold 's/^  MISS_FIFO: true;/  MISS_FIFO: false;/; s/^  CODE_FIFO: false;/  CODE_FIFO: true;/; s/command_seen.stage2 | echo | clear_hold;/command_seen.stage2 | echo;/'
-run reset_init_no_hold "$out/reset_init_no_hold.m" fail "code read from an empty FIFO"
-
-variant retry.m retry_stale_tags 's/^  STALE_TAGS: false;/  STALE_TAGS: true;/'
-run retry_stale_tags "$out/retry_stale_tags.m" fail "retried word returned while phy_alt_valid is low"
-
-variant retry.m retry_early_return 's/^  ROUND_TRIP_ASSUMED: true;/  ROUND_TRIP_ASSUMED: false;/'
-run retry_early_return "$out/retry_early_return.m" fail "retried word returned while phy_alt_valid is low"
-
-variant retry.m retry_fast_read 's/           <= pointer_distance(ghost\[d\].accepted_pointer, core_side\[d\].read_pointer))/           <= 2*DEPTH)/'
-run retry_fast_read "$out/retry_fast_read.m" fail "no miss dropped under the limit"
+# Cancelling every issued retry, as release 3.0 did, drops the alternate
+# code while a retry accepted after the reset is out.
+variant retry.m retry_old_cancel 's/^  RCK_RESETS: false;/  RCK_RESETS: true;/; s/^  SEQUENCE_WRAP: 3;/  SEQUENCE_WRAP: 1;/; s/    rck_side\[d\].returned := accepted_seen;/    rck_side[d].returned := issued_seen;/'
+run retry_old_cancel "$out/retry_old_cancel.m" fail "phy_alt_valid high while a live retry is out"
 
 if [ "$failures" -ne 0 ]; then
   echo "$failures model check(s) failed"

@@ -202,9 +202,12 @@ cases where they differ from these.
 - Mutant 6 of the partition (the reset synchronizer's second stage set only
   on a clock edge) is caught by the partition's own bench alone, with
   `clk_core` stopped during a core reset.
-- The protocol models: the Murphi models (`make model`) still follow release 3.0's crossing
-  initialization and retry cancel, so they do not check the 3.1 rules; they
-  were not run for 3.1.
+- The Murphi models (`make model`, run H1) follow the 3.1 handshake and
+  cancel rule and pass with free clocks; the reset model's mode with the
+  clocks at their real ratio, which alone checks the rule at the ports and
+  the release bounds, did not finish within 600 s, and the changed copies of
+  the earlier findings were not carried over (the crossing unit testbench
+  checks the rule and the bounds instead).
 - `record_hold` reaches lane 7's drops only with `clk_core` slowed and short
   bursts faster than the rated clock, since records now come ahead of
   `HIST_DATA` reads and no read can hold them; `record_overload` (in
