@@ -181,21 +181,20 @@ Not run or unchecked
 * The eight-lane derivative was not laid out again; CI runs its bench with
   the new tests.
 * The Murphi models were brought to the 3.1 RTL (run H1, ``make model`` in
-  the working folder, 4 threads): every run passes and both copies with release 3.0's rules fail on their
-  checks.
-
-  .. code-block:: text
-
-     PASS: reset_init (4325749 states, 27040135 rules fired in 183s.)
-     PASS: reset_init_code (2947901 states, 18627331 rules fired in 121s.)
-     PASS: retry (4577472 states, 26992800 rules fired in 204s.)
-     PASS: retry_resets (4387328 states, 26744048 rules fired in 262s.)
-     PASS: reset_init_old_join fails as it must (rck side re-enters reset)
-     PASS: retry_old_cancel fails as it must (phy_alt_valid high while a live retry is out)
- The reset model's mode with the
-  two clocks at their real ratio, which checks the rule at the ports and the
-  release bounds, ran past 600 s without an answer and is not counted; the
-  changed copies of the earlier findings (short resets, the clear hold,
+  the working folder, 4 threads): every run passes and both copies with
+  release 3.0's rules fail on their checks. The reset model's mode with the
+  two clocks at their real ratio, which checks the rule at the ports and
+  the release bounds, ran past 600 s without an answer and is not counted;
+  the changed copies of the earlier findings (short resets, the clear hold,
   stale tags, early returns) were not carried over, and the copy without
   the clear hold no longer fails (the join now lasts one edge past the
   command, which covers the case).
+
+.. code-block:: text
+
+   PASS: reset_init (4325749 states, 27040135 rules fired in 183s.)
+   PASS: reset_init_code (2947901 states, 18627331 rules fired in 121s.)
+   PASS: retry (4577472 states, 26992800 rules fired in 204s.)
+   PASS: retry_resets (4387328 states, 26744048 rules fired in 262s.)
+   PASS: reset_init_old_join fails as it must (rck side re-enters reset)
+   PASS: retry_old_cancel fails as it must (phy_alt_valid high while a live retry is out)
