@@ -129,7 +129,7 @@ S35 top        f3487b2      sign-off OPEN   +43.9    0     +16.0 24 edges 0     
 C14 both       f3487b2      own checks      +14.1    0     +13.9 --       --    --            `signoff-12.rst`
 C15 both       4364643      own check       --       --    --    --       --    --            `signoff-12.rst`
 C16 both       f3487b2      CI              --       --    --    --       --    --            `signoff-12.rst`
-H1  both       +            protocol models --       --    --    --       --    --            `signoff-12.rst`
+H1  both       85d9df9      protocol models --       --    --    --       --    --            `signoff-12.rst`
 === ========== ============ =============== ======== ===== ===== ======== ===== ============= ==================
 
 "--" means the stage that gives the figure was not reached; "n/r" means the
@@ -211,4 +211,4 @@ are the clean ``make signoff`` of release 3.1 in one clone of ``f3487b2``;
 C15 repeated ``scan-shift-test`` in that clone at ``4364643``, whose change
 touches no layout input, and C16 is CI in a clean clone of ``f3487b2``.
 H1 is ``make model`` on the Murphi models brought to the 3.1 RTL, in the
-working folder (``+`` is the commit after ``6d30a4f``).
+working folder, with the model files of ``85d9df9``.
