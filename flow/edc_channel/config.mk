@@ -30,14 +30,17 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* \
 # Floorplan
 # The width of 2.0 is set by the south pins: 33 equal slices, one per PHY
 # pin and one in the middle for rck, EDC and retry pins, with the M5 straps
-# on the slice boundaries. The height gives 54% starting utilization to the
-# 3.0 netlist (3,762.8 um2 in its first synthesis, run B1):
-# 3,762.8 / 0.54 / 150.282 = 46.37 um, or 172 rows (46.44 um, 53.9%).
-# The die's height differs from 2.0's 52.105 um by 18 times 0.192 um, the
-# common pitch of the top's M4 and M6 tracks, so that the north pins meet
-# those tracks as 2.0's do (a height sized afresh moved them off, run K9).
-export DIE_AREA = 0 0 152.331 48.649
-export CORE_AREA = 1.026 1.08 151.308 47.52
+# on the slice boundaries. The height gives the 3.1 netlist 53.4% starting
+# utilization (3,810.5 um2 at its floorplan, run S34): 176 rows, 47.52 um.
+# Scan flops, taps, port buffers and repair add about 11.5 points by the
+# end of global placement (54.6% became 66.4% in 3.0's 172 rows, run C16),
+# so the placed figure stands near 65%, inside the plan's 54% +12.
+# The die is 1.201 um taller than the core, so that its height differs
+# from 2.0's 52.105 um by 12 times 0.192 um, the common pitch of the top's
+# M4 and M6 tracks: the north pins then meet those tracks as 2.0's do (a
+# height sized afresh moved them off, run K9).
+export DIE_AREA = 0 0 152.331 49.801
+export CORE_AREA = 1.026 1.08 151.308 48.6
 export IO_CONSTRAINTS = $(FLOW_DIR)/edc_channel/pins.tcl
 export PDN_TCL = $(FLOW_DIR)/edc_channel/pdn.tcl
 export MIN_ROUTING_LAYER = M2

@@ -45,8 +45,8 @@ export IO_CONSTRAINTS = $(FLOW_DIR)/edc_monitor/pins.tcl
 export PDN_TCL = $(FLOW_DIR)/edc_monitor/pdn.tcl
 # The M6 pairs start 0.104 um above the partitions' north edge, as in 2.0,
 # so that they clear the north pins' M6 access: the edge moved down by
-# 3.456 um, and the pairs by 3.456 um less one 5.4 um pitch (0.513 + 1.944).
-export PDN_M6_OFFSET = 2.457
+# 2.304 um, and the pairs by 2.304 um less one 5.4 um pitch (0.513 + 3.096).
+export PDN_M6_OFFSET = 3.609
 # The grid is built again with the rail ends beside the SRAMs fed, since
 # the worst drop sat on clock buffers in those one-sided rails (tools/).
 export POST_PDN_TCL = $(PROJECT_DIR)/tools/pdn_rail_ends.tcl
