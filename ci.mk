@@ -36,7 +36,7 @@ ci-floorplan: check-edc_channel
 ci-crossings:
 	tests/run_crossings.sh
 
-# Protocol models, outside CI (about seven minutes, needs rumur)
+# Protocol models, outside CI (needs rumur)
 .PHONY: model
 model:
-	sh model/murphi/run.sh
+	MODEL_THREADS=$(THREADS) sh model/murphi/run.sh

@@ -10,6 +10,10 @@ const
   -- initialization is promised
   MIN_OVERLAP: 16;
 
+  -- clk_core edges after core_rst_n rises before rckN_rst_n may fall; 0
+  -- lets it fall at once
+  FALL_GAP: 0;
+
   -- With free clocks (0) clk_core may run up to CORE_RUN edges between two
   -- rck edges and rck up to RCK_RUN between two clk_core edges. Real
   -- clocks (1) keep the ratio of 941 to 1,000 ps (16 to 17 time units)
@@ -30,6 +34,10 @@ const
   -- run short.
   FIFO: 1;
 
+  -- 0 starts every flop without a reset at 0 and the clocks at one phase,
+  -- which lets a changed copy fail sooner
+  START_SPREAD: 1;
+
 type
   -- CLEAR of crossing_init, renamed because clear is a keyword here
   state_t: enum { IDLE, COMMAND, CLEARING, RELEASE };
@@ -37,9 +45,11 @@ type
   core_run_t: 0..CORE_RUN;
   rck_run_t: 0..RCK_RUN;
   phase_t: -CORE_PERIOD..RCK_PERIOD;
-  start_phase_t: -CORE_PERIOD*REAL_CLOCKS..RCK_PERIOD*REAL_CLOCKS;
-  start_pointer_t: 0..3*((FIFO+1)/2);
-  length_t: 0..MIN_LENGTH;
+  start_phase_t: -CORE_PERIOD*REAL_CLOCKS*START_SPREAD..RCK_PERIOD*REAL_CLOCKS*START_SPREAD;
+  start_pointer_t: 0..3*((FIFO+1)/2)*START_SPREAD;
+  start_bit_t: 0..START_SPREAD;
+  start_pair_t: 0..3*START_SPREAD;
+  length_t: 0..MIN_LENGTH+MIN_GAP;
   overlap_t: 0..MIN_OVERLAP;
   handshake_t: 0..HANDSHAKE_LIMIT;
   -- 0 while not counting, else one more than the edges since the rise
@@ -58,12 +68,12 @@ type
   gray_t: array[0..1] of boolean;
   gray_sync_t: array[0..1] of sync_t;
 
-  -- the port is true while asserted; release_sync low opens the window
+  -- the port is true while asserted; reset_hold is rst_async
   reset_sync_t: record
     port: boolean;
     port_fresh: boolean;
     release_meta: boolean;
-    release_sync: boolean;
+    reset_hold: boolean;
     reset_meta: boolean;
     rst: boolean;
   end;
@@ -194,18 +204,24 @@ begin
   endif;
 end;
 
--- reset_sync: release flops cleared asynchronously, then two plain flops
+-- reset_sync: two flops set asynchronously by the port, then two plain flops
 procedure step_reset(var r: reset_sync_t; late: boolean);
 begin
   r.rst := r.reset_meta;
-  r.reset_meta := !r.release_sync;
+  r.reset_meta := r.reset_hold;
   if !r.port then
-    r.release_sync := r.release_meta;
+    r.reset_hold := !r.release_meta;
     if !(late & r.port_fresh) then
       r.release_meta := true;
     endif;
   endif;
   r.port_fresh := false;
+end;
+
+-- Each window is rst_in & rst_async: it closes when reset_hold releases.
+function window(r: reset_sync_t): boolean;
+begin
+  return r.rst & r.reset_hold;
 end;
 
 -- With real clocks a change can resolve late only at an edge of the other
@@ -260,33 +276,34 @@ begin
 end;
 
 -- Power-up with both reset ports asserted and every flop without a reset
--- at any value. The echo is held by rck_rst_async. Pointer synchronizers
--- start equal to their pointers to keep the start set small.
+-- at any value. rck_rst_async holds the echo low and the window flag high.
+-- Pointer synchronizers start equal to their pointers to keep the start set
+-- small.
 
-ruleset start_state: state_t; start_command: 0..3; start_echo_seen: 0..3;
-        start_window_seen: 0..3; start_joined: boolean; start_clear_hold: boolean;
-        start_window: boolean; start_core_flops: 0..3; start_rck_flops: 0..3;
+ruleset start_state: state_t; start_command: start_pair_t; start_echo_seen: start_pair_t;
+        start_window_seen: start_pair_t; start_joined: start_bit_t; start_clear_hold: start_bit_t;
+        start_core_flops: start_pair_t; start_rck_flops: start_pair_t;
         start_write: start_pointer_t; start_read: start_pointer_t;
         start_phase: start_phase_t do
 startstate "power-up"
   core_reset.port := true;
   core_reset.port_fresh := false;
   core_reset.release_meta := false;
-  core_reset.release_sync := false;
+  core_reset.reset_hold := true;
   core_reset.reset_meta := (start_core_flops / 2 = 1);
   core_reset.rst := (start_core_flops % 2 = 1);
   rck_reset.port := true;
   rck_reset.port_fresh := false;
   rck_reset.release_meta := false;
-  rck_reset.release_sync := false;
+  rck_reset.reset_hold := true;
   rck_reset.reset_meta := (start_rck_flops / 2 = 1);
   rck_reset.rst := (start_rck_flops % 2 = 1);
 
   state := start_state;
-  joined := start_joined;
-  clear_hold := start_clear_hold;
+  joined := (start_joined = 1);
+  clear_hold := (start_clear_hold = 1);
   echo := false;
-  rck_in_window := start_window;
+  rck_in_window := true;
 
   command_seen.stage1 := (start_command / 2 = 1);
   command_seen.stage2 := (start_command % 2 = 1);
@@ -360,12 +377,12 @@ endruleset;
 -- reset ports
 
 rule "core_rst_n falls"
-  !core_reset.port & core_count = MIN_GAP
+  !core_reset.port & core_count >= MIN_GAP
 ==>
   core_reset.port := true;
   core_reset.port_fresh := false;
   core_reset.release_meta := false;
-  core_reset.release_sync := false;
+  core_reset.reset_hold := true;
   core_count := 0;
 
   core_overlapped := rck_reset.port | (core_overlapped & core_rst());
@@ -375,7 +392,7 @@ rule "core_rst_n falls"
 endrule;
 
 rule "core_rst_n rises"
-  core_reset.port & core_count = MIN_LENGTH
+  core_reset.port & core_count >= MIN_LENGTH
 ==>
   core_reset.port := false;
   core_reset.port_fresh := true;
@@ -387,12 +404,12 @@ rule "core_rst_n rises"
 endrule;
 
 rule "rck_rst_n falls"
-  !rck_reset.port & rck_count = MIN_GAP
+  !rck_reset.port & rck_count >= MIN_GAP & (core_reset.port | core_count >= FALL_GAP)
 ==>
   rck_reset.port := true;
   rck_reset.port_fresh := false;
   rck_reset.release_meta := false;
-  rck_reset.release_sync := false;
+  rck_reset.reset_hold := true;
   note_change(echo_seen, echo, false);
   echo := false;
   note_change(rck_window_seen, rck_in_window, true);
@@ -407,7 +424,7 @@ rule "rck_rst_n falls"
 endrule;
 
 rule "rck_rst_n rises"
-  rck_reset.port & rck_count = MIN_LENGTH
+  rck_reset.port & rck_count >= MIN_LENGTH
 ==>
   rck_reset.port := false;
   rck_reset.port_fresh := true;
@@ -458,7 +475,7 @@ begin
   code_now := to_binary(code_write);
 
   -- state register
-  start := core_reset.rst & !core_reset.release_sync & rck_window_seen.stage2 & !echo_seen.stage2;
+  start := window(core_reset) & rck_window_seen.stage2 & !echo_seen.stage2;
   if start then
     state := COMMAND;
   else
@@ -557,7 +574,7 @@ begin
   endif;
 
   -- port timing, and overlap counted in cycles of the slower clock
-  if core_count < MIN_LENGTH then
+  if core_count < MIN_LENGTH | core_count < MIN_GAP then
     core_count := core_count + 1;
   endif;
   if REAL_CLOCKS = 0 & core_reset.port & rck_reset.port & rck_run > 0 & overlap < MIN_OVERLAP then
@@ -595,7 +612,7 @@ rule "rck edge"
 ==>
 var
   held: boolean;
-  window: boolean;
+  rck_window: boolean;
   joined_next: boolean;
   clearing: boolean;
   in_reset: boolean;
@@ -609,8 +626,8 @@ var
   code_now: pointer_t;
   code_next: pointer_t;
 begin
-  held := !rck_reset.release_sync;
-  window := rck_reset.rst & !rck_reset.release_sync;
+  held := rck_reset.reset_hold;
+  rck_window := window(rck_reset);
   clearing := rck_clear();
   in_reset := rck_rst();
   old_joined := joined;
@@ -650,7 +667,7 @@ begin
   move_pointer(code_read, code_read_at_core, code_next);
 
   -- join, clear hold and echo
-  joined_next := command_seen.stage2 & (joined | window);
+  joined_next := command_seen.stage2 & (joined | rck_window);
   if joined_next & !joined then
     if REAL_CLOCKS = 1 then
       assert latest_overlap "no initialization without overlap";
@@ -660,15 +677,11 @@ begin
   endif;
   joined := joined_next;
   clear_hold := old_joined;
-  if held then
-    echo := false;
-  else
-    echo := old_joined;
-  endif;
+  echo := old_joined & !held;
   note_change(echo_seen, old_echo, echo);
 
-  -- window flag, held set while the reset synchronizer's second stage is
-  rck_in_window := held | window | joined_next;
+  -- window flag, set while rck_rst_async is high
+  rck_in_window := held | rck_window | joined_next;
   note_edge(rck_window_seen, old_flag, rck_in_window);
 
   step_reset(rck_reset, late_release);
@@ -703,7 +716,7 @@ begin
   endif;
 
   -- port timing, and overlap counted in cycles of the slower clock
-  if rck_count < MIN_LENGTH then
+  if rck_count < MIN_LENGTH | rck_count < MIN_GAP then
     rck_count := rck_count + 1;
   endif;
   if REAL_CLOCKS = 1 & core_reset.port & rck_reset.port & overlap < MIN_OVERLAP then

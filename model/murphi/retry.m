@@ -53,7 +53,7 @@ type
     port: boolean;
     port_fresh: boolean;
     release_meta: boolean;
-    release_sync: boolean;
+    reset_hold: boolean;
     reset_meta: boolean;
     rst: boolean;
   end;
@@ -156,13 +156,13 @@ begin
   ghost[0].returned := 0;
 end;
 
--- reset_sync: release flops cleared asynchronously, then two plain flops
+-- reset_sync: two flops set asynchronously by the port, then two plain flops
 procedure step_reset(var r: reset_sync_t; late: boolean);
 begin
   r.rst := r.reset_meta;
-  r.reset_meta := !r.release_sync;
+  r.reset_meta := r.reset_hold;
   if !r.port then
-    r.release_sync := r.release_meta;
+    r.reset_hold := !r.release_meta;
     if !(late & r.port_fresh) then
       r.release_meta := true;
     endif;
@@ -192,7 +192,7 @@ startstate "all idle"
     rck_side[d].reset.port := false;
     rck_side[d].reset.port_fresh := false;
     rck_side[d].reset.release_meta := true;
-    rck_side[d].reset.release_sync := true;
+    rck_side[d].reset.reset_hold := false;
     rck_side[d].reset.reset_meta := false;
     rck_side[d].reset.rst := false;
     rck_side[d].sequence := 0;
@@ -447,7 +447,8 @@ begin
     rck_side[d].sequence := 0;
   endif;
 
-  -- synchronizers
+  -- synchronizers; outside the timed stretch one stage stands for both,
+  -- because the clocks interleave freely
   rck_side[d].read_sync := core_side[d].read_pointer;
   if d = 0 & timed then
     sample_count(rck_side[d].issued_sync, core_side[d].issued, late_issued);
@@ -501,7 +502,7 @@ rule "rck0_rst_n asserted"
   rck_side[0].reset.port := true;
   rck_side[0].reset.port_fresh := false;
   rck_side[0].reset.release_meta := false;
-  rck_side[0].reset.release_sync := false;
+  rck_side[0].reset.reset_hold := true;
 endrule;
 
 rule "rck0_rst_n released"
