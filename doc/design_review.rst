@@ -138,8 +138,12 @@ Second review
 Protocol models
 ---------------
 
-These cases came out of the Murphi models (``make model``). Each is a test
-case for the testbench, given cycle by cycle.
+These cases came out of the Murphi models (``make model``), or were
+reproduced by them for the rules that the release 3.0 RTL followed. Each is
+a test case for the testbench, given cycle by cycle below. A name such as
+``reset_init_old_join`` is a changed copy of a model in
+``model/murphi/run.sh``, and the text in quotes is the check that must fail
+on it. The results are those of run H2.
 
 .. list-table::
    :header-rows: 1
@@ -151,76 +155,139 @@ case for the testbench, given cycle by cycle.
      - Fix in this design
      - Test or run
    * - M1
-     - After power-up an echo already on its way is taken as the answer to a new command, so the core side clears its read pointer and leaves reset before the ``rck`` side has cleared.
+     - After power-up an echo already on its way is taken as the answer to a new command, so one side clears its pointers and the other does not.
      - serious
-     - Since release 3.1 the core side raises a command only while it sees no echo, the ``rck`` side echoes only while it has joined the command that it sees, and a port stays released 16 cycles between two of its resets, so no echo of an earlier handshake is left when a new command rises. The echo is still held low while the ``rck`` reset port is asserted, which keeps it known in four-state runs and while ``rck`` is stopped.
-     - ``crossing_tb``, power-up with both resets asserted (without the echo's clear it ends with no initialization at power-up, four-state). No two-state bench run depends on the clear any more, so the fault ``echo_not_held_in_reset`` left the sign-off fault list in 3.1.
+     - The core side raises a command only while it sees no echo, the command is raised from any state while both reset windows are open, and the echo is held low while the ``rck`` reset port is asserted. The models pass from any start value of the handshake flops.
+     - ``reset_init_echo_not_held`` (echo not held) fails on "write pointer cleared, read pointer not"; ``crossing_tb``, power-up with both resets asserted (without the echo's clear it ends with no initialization at power-up, four-state). No two-state bench run depends on the clear, so the fault ``echo_not_held_in_reset`` left the sign-off fault list in 3.1.
    * - M2
      - After a reset of ``rck`` alone, a retried word of a cancelled retry comes back tagged and is counted as the return of a later retry, so ``phy_alt_valid`` falls before that retry's burst returns.
      - serious
      - Settled in the interface as a rule for the controller and PHY.
-     - ``retry.m`` with stale tags allowed fails; ``+test=resets``, a cancelled burst returned without ``phy_tap_retry``.
+     - ``retry_stale_tags`` fails on "phy_alt_valid high while a live retry is out"; ``+test=resets``, a cancelled burst returned without ``phy_tap_retry``.
    * - M3
-     - A retried word that returns before the issue count has crossed back finds ``phy_alt_valid`` low.
+     - A retried word that returns before the issue count has crossed back finds ``phy_alt_valid`` low. After an ``rck`` reset the first acceptance that the scheduler's gap allows can come up to about 1.5 ns before ``phy_alt_valid`` rises again.
      - moderate
-     - Settled in the interface as a rule for the controller and PHY.
-     - ``retry.m`` without the round-trip assumption fails; ``+test=retries``.
+     - Settled in the interface as a rule for the controller and PHY. The models assume that a retried burst returns once ``phy_alt_valid`` has been high with its issue counted, which every memory read outlasts after an acceptance.
+     - ``retry_early_return`` fails on "retried word returned while phy_alt_valid is low"; ``+test=retries``.
    * - M4
-     - An ``rck`` reset asserted while the core side waits for the echo to fall clears the echo at once. The core side leaves reset, and the ``rck`` side stops clearing one edge before its synchronizer of the code FIFO write pointer shows the cleared pointer, so the code reader pops an entry that was never written.
+     - The core side clears the code FIFO's write pointer on the edge where it drops the command. When the ``rck`` side's pointer synchronizer resolves one edge later than its command synchronizer, a clear that ends with ``command_seen`` ends before the cleared pointer arrives, and the code reader pops an entry that was never written.
      - serious
-     - Fixed: ``rck_clear`` stays up one ``rck`` edge after ``command_seen`` falls, from a flop without the asynchronous clear (``clear_hold`` in ``crossing_init``).
-     - ``reset_init_code`` passes; ``reset_init_no_hold``, the model without the hold, fails on "code read from an empty FIFO". No simulation catches the hold's removal: every bench run and ``crossing_tb`` pass without it, because the case needs two synchronizers to resolve on different edges, which a zero-delay run cannot produce.
+     - ``rck_clear`` is ``joined | clear_hold``: ``joined`` falls one ``rck`` edge after ``command_seen`` and ``clear_hold`` adds one more. A copy of ``reset_init_code`` without ``clear_hold`` passes (run by hand, 1,889,628 states), so the hold is a spare edge.
+     - ``reset_init_code`` passes; ``reset_init_code_early_end`` (clear ends with ``command_seen``) fails on "code read from an empty FIFO". No simulation catches the hold's removal: every bench run and ``crossing_tb`` pass without it, because the case needs two synchronizers to resolve on different edges, which a zero-delay run cannot produce.
+   * - M5
+     - The rule at the ports needs a port to stay released between two of its resets. With 5 released cycles an ``rck`` reset comes while the core side still holds a command that the ``rck`` side did not join, and the ``rck`` side joins it in its new window for one edge and clears alone.
+     - minor
+     - No design change: the interface asks for 16 released cycles. With the real clocks and the ports apart (below, M8) 6 to 8 released cycles pass every check (copies run by hand). ``reset_init_fast_rck``, with either clock up to twice as fast as the other, passes, and so does a copy without FIFO entries with ``rck`` up to three times as fast, from one power-up state (run by hand).
+     - ``reset_init_real_apart`` and ``reset_init_fast_rck`` pass; ``reset_init_short_gap`` (5 released cycles) fails on "write pointer cleared, read pointer not".
+   * - M6
+     - The release 3.0 ``rck`` side joined every command it saw. A core reset alone that follows an ``rck`` reset alone within about one cycle initializes the crossing and holds the ``rck`` side in reset past the edge at which the PHY may send its first word, so sequence numbers shift.
+     - serious
+     - The ``rck`` side joins only inside its own reset window, and the core side withdraws a command that is not joined when the window flag falls.
+     - ``reset_init_old_join`` (3.0 join rule, free clocks) fails on "rck side re-enters reset", and ``reset_init_old_join_real`` (real clocks) on "no initialization without overlap"; ``crossing_tb``, the two ports' resets in turn with gaps of 0 to 13 cycles.
+   * - M7
+     - The release 3.0 cancel set the returned count to the issue count. A request issued before or during an ``rck`` reset and accepted after it counts as returned, so ``phy_alt_valid`` falls while its burst or a later one is out.
+     - serious
+     - The returned count takes the accept count, for four ``rck`` edges past the ``rck`` reset, and the scheduler accepts no request of the device in the 8 ``clk_core`` cycles after ``rckN_rst_n`` rises. Copies of ``retry_resets`` (run by hand) pass with a gap of 7 cycles and with a cancel of 1, 2 or 3 edges past the reset.
+     - ``retry_resets`` passes; ``retry_old_cancel`` (3.0 rule) and ``retry_early_accept`` (gap of 6 cycles) fail on "phy_alt_valid high while a live retry is out"; ``retry_short_cancel`` (cancel ending with the reset) fails on "cancelled retry left outstanding"; ``+test=retry_cancel``.
+   * - M8
+     - Resets that do not overlap initialize. ``rckN_rst_n`` falls after ``core_rst_n`` has risen but before the next ``clk_core`` edge, and that edge takes the core port's release late. The ``rck`` window flag, set at once by the port, is then seen by the core side while its window is still open, the core side commands, and the ``rck`` side joins in its new window. Both sides clear, but the core side stays in reset until the handshake ends, after ``rckN_rst_n`` rises, instead of leaving it at the fourth edge after its port rose.
+     - moderate
+     - Open; the RTL is unchanged. The rule at the ports holds when ``rckN_rst_n`` falls while ``core_rst_n`` is asserted or from the first ``clk_core`` edge after it rises (``reset_init_real_apart``). The interface's table ("none": two resets alone, however closely one follows the other) does not hold for this RTL.
+     - ``reset_init_real`` fails on "no initialization without overlap", and on "core side held past its own reset without overlap" where the core side's own reset overlapped no ``rck`` reset; ``reset_init_real_apart`` passes. ``crossing_tb`` cannot produce the case, since its synchronizer stand-in delays the ``sync_2ff`` instances but not the release flops of ``reset_sync``.
 
 Test cases from the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-M1 with resets of 8 cycles (``reset_init_short``). Both sides are in reset
-and a handshake is under way.
+M1 with the echo not held low (``reset_init_echo_not_held``), from power-up
+with both reset ports asserted.
 
 ======= ===================================================================
 Step    What happens
 ======= ===================================================================
-1       ``rckN_rst_n`` rises after 8 ``rck`` cycles, and ``core_rst_n``
-        shortly after. The echo rises.
-2       ``rckN_rst_n`` falls again at once, so the echo falls after one
-        ``rck`` cycle. The core side sees it high for one cycle and passes
-        through CLEAR and RELEASE.
-3       ``core_rst_n`` falls again and the core side raises a new command.
-4       The ``rck`` side still echoes the previous command for one cycle
-        before another short ``rck`` reset clears the echo. The core side
-        takes that echo as the answer to the new command and clears its
-        pointers before the ``rck`` side has seen the command.
+1       The ``rck`` side joins on its command synchronizer's start value,
+        and the core side raises a command. Not held low, the echo rises
+        although ``rckN_rst_n`` is still asserted.
+2       The core side clears, drops the command, sees the echo fall and
+        raises a new command at once, since both windows are still open.
+3       The ``rck`` side's command synchronizer resolves late, so it sees
+        the first command end and the second begin one edge apart, and
+        echoes again. The core side takes that echo as the answer to its
+        second command, clears and leaves reset when ``core_rst_n`` rises.
+4       The ``rck`` side joins once more and clears its write pointer after
+        the core side's last clear.
 ======= ===================================================================
 
-M4 with every reset at its minimum length (``reset_init_code``).
+M4 without the extra edges (``reset_init_code_early_end``), with every
+reset at its minimum length.
 
 ======= ===================================================================
 Step    What happens
 ======= ===================================================================
-1       Both resets are held 16 cycles. ``rckN_rst_n`` rises, the echo
-        rises and the core side enters CLEAR, clearing the code FIFO's write
-        pointer. ``core_rst_n`` rises.
-2       The ``rck`` side's write-pointer synchronizer samples the clear late.
-3       ``rckN_rst_n`` falls while the core side is in RELEASE. The echo
-        falls at once, so ``rck_clear`` ends when ``command_seen`` falls.
-4       The core side leaves reset. At the next ``rck`` edge the code reader
-        still sees the old write pointer and pops from an empty FIFO.
+1       Both sides initialize at power-up. The core side writes one entry
+        into the code FIFO, which the ``rck`` side reads.
+2       Both resets overlap again and the ``rck`` side joins. ``rckN_rst_n``
+        rises, the echo rises, and the core side passes CLEAR into RELEASE,
+        clearing the code FIFO's write pointer and dropping the command on
+        the same edge.
+3       The ``rck`` side's synchronizer of the write pointer resolves late,
+        that of the command on time.
+4       The clear ends when ``command_seen`` falls, one edge before the
+        cleared pointer arrives, and the code reader pops from an empty
+        FIFO.
 ======= ===================================================================
 
-M2, device 0, with ``sched_retry_ready`` high:
+M5 with 5 released cycles (``reset_init_short_gap``, real clocks).
 
 ======= ===================================================================
-Step    Inputs
+Step    What happens
 ======= ===================================================================
-1       ``rck0``: a good word, then a missed word, then another missed word.
-2       ``clk_core``: both requests are issued and accepted (cycles 4 to 7).
-3       ``rck0``: the first issue reaches the ``rck`` side; ``phy_alt_valid``
-        rises.
-4       ``rck0_rst_n`` is asserted for 16 ``rck0`` cycles. The first retry is
-        cancelled; the second issue arrives during the reset or just after.
-5       After the reset the PHY returns the first (cancelled) retried word
-        with ``phy_tap_retry`` set, then the second.
-6       Without the rule the second retried word finds ``phy_alt_valid`` low.
+1       Both sides initialize at power-up. ``rckN_rst_n`` is asserted again
+        5 ``rck`` cycles after it rose, alone.
+2       ``core_rst_n`` falls and ``rckN_rst_n`` rises about two ``rck``
+        cycles later. The core side commands, but the command reaches the
+        ``rck`` side one edge after its window has closed, so it is not
+        joined and the window flag falls.
+3       ``rckN_rst_n`` falls again 5 ``rck`` cycles after it rose, and the
+        flag is set at once. The core side's synchronizer takes the new
+        flag one edge late, so the core side withdraws the command and
+        raises a new one two edges later.
+4       The ``rck`` side, now in its new window, still sees the withdrawn
+        command and joins it for one edge. It clears its write pointer
+        while the core side has not cleared.
+======= ===================================================================
+
+M6 with the release 3.0 join rule (``reset_init_old_join_real``, real
+clocks).
+
+======= ===================================================================
+Step    What happens
+======= ===================================================================
+1       ``rckN_rst_n`` is asserted alone and rises.
+2       ``core_rst_n`` falls just after it, so the ports do not overlap.
+        The core side's window opens at its second edge and, still seeing
+        the ``rck`` window flag, it raises a command at its third.
+3       The command reaches ``command_seen`` at the third ``rck`` edge
+        after the rise, one edge after the ``rck`` window closed.
+4       Under the 3.0 rule the ``rck`` side joins at the fourth edge, where
+        its internal reset ends, and stays in reset. With the window rule
+        it does not join, and the core side withdraws the command.
+======= ===================================================================
+
+M2, device 0 (``retry_stale_tags``):
+
+======= ===================================================================
+Step    What happens
+======= ===================================================================
+1       ``rck0_rst_n`` falls, and ``rck0`` registers a missed word (A) at
+        its second edge, before the internal reset.
+2       A is issued and accepted while ``rck0_rst_n`` is asserted, so it
+        is cancelled.
+3       ``rck0_rst_n`` rises. The accept count crosses and the cancel sets
+        the returned count to it.
+4       A second missed word (B) is issued and accepted at the ninth
+        ``clk_core`` edge after the rise, and ``phy_alt_valid`` rises.
+5       The PHY returns A's burst with ``phy_tap_retry`` set. It is counted
+        as B's return, and ``phy_alt_valid`` falls while B's burst is out.
 ======= ===================================================================
 
 ``+test=resets`` checks the rule's other side: a cancelled burst is
@@ -229,6 +296,63 @@ returned untagged and ``phy_alt_valid`` stays low.
 M3 needs no stimulus of its own: it is the retry latency test run with a
 PHY model that returns the retried burst earlier than the rule allows, which
 must fail.
+
+M7, device 0, with the release 3.0 cancel (``retry_old_cancel``):
+
+======= ===================================================================
+Step    What happens
+======= ===================================================================
+1       ``rck0_rst_n`` falls, and ``rck0`` registers a missed word (A) at
+        its second edge, before the internal reset. ``rck0_rst_n`` rises.
+2       A is issued at the third ``clk_core`` edge after the rise. Its
+        issue reaches the ``rck`` side during the cancel, and the 3.0 rule
+        sets the returned count to the issue count.
+3       ``rck0`` registers a second missed word (B) after its internal
+        reset, and B is issued.
+4       The scheduler accepts A at the ninth and B at the tenth ``clk_core``
+        edge after the rise. ``phy_alt_valid`` rises with one retry
+        outstanding.
+5       A's burst returns with ``phy_tap_retry``, the returned count
+        reaches the issue count, and ``phy_alt_valid`` falls while B's
+        burst is out. Under the acceptance rule the returned count takes
+        the accept count, so both stay outstanding.
+======= ===================================================================
+
+M8 (``reset_init_real``, one thread, the shortest case). Times are from the
+first ``rck`` edge, with ``rck`` at 1,000 ps and ``clk_core`` at 941 ps.
+
+======= ===================================================================
+Time    What happens
+======= ===================================================================
+0       Both ports are asserted from power-up. The core side commands at
+        ``clk_core`` edge 3, the ``rck`` side joins at ``rck`` edge 6.
+15.0    ``rckN_rst_n`` rises after ``rck`` edge 16. The echo rises at
+        18.0 ns, the core side passes CLEAR and RELEASE, and the handshake
+        ends with the core side in IDLE at 27.294 ns. ``core_rst_n`` is
+        still asserted.
+31.0    ``core_rst_n`` rises. Just after ``rck`` edge 32 (31.000 ns),
+        16 ``rck`` cycles after its last rise, ``rckN_rst_n`` falls, and
+        ``rck_rst_async`` sets the window flag at once. The ports do not
+        overlap.
+31.059  ``clk_core`` edge 33 takes the flag into its synchronizer, but its
+        first release flop resolves late and stays low.
+32.000  ``clk_core`` edge 34: the release flop goes high and the flag is
+        seen. The core window is still open.
+32.941  ``clk_core`` edge 35: the core side raises a command, and
+        ``reset_hold`` releases, closing the window.
+33.000  ``rck`` edge 34: ``rck_rst`` is asserted, and the ``rck`` window
+        opens.
+34.824  ``clk_core`` edge 37 ends the core side's internal reset, but the
+        command holds it in reset until the echo, after ``rckN_rst_n``
+        rises at least 16 ``rck`` cycles later.
+35.000  ``rck`` edge 36: ``command_seen`` is high inside the window, and the
+        ``rck`` side joins.
+======= ===================================================================
+
+The model lets ``clk_core`` edge 33 take the rise late because no ``rck``
+edge more than one time unit (59 ps) ahead of it has settled the rise. The
+same case arises with both port changes inside the last 59 ps before that
+edge, in the same order.
 
 Closure findings
 ----------------

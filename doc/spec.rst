@@ -853,43 +853,108 @@ runs the bench there on the RTL (run L2).
 Protocol models
 ---------------
 
-The retry messages and the crossing initialization are checked with two
+The crossing initialization and the retry messages are checked with two
 Murphi models in ``model/murphi``, run with ``make model`` (rumur, outside
-CI). Both follow the release 3.1 RTL and are at the smallest size at which
-requests collide. What the earlier models found is listed in "Design
-review". The models leave out the following:
+CI, about 40 minutes on three threads). Both follow the release 3.1 RTL and
+are at the smallest size at which requests collide. What they found is
+listed in "Design review".
 
-* ``retry.m`` has two devices with their own ``rck`` and one ``clk_core``,
-  with the issue and accept counts and the cancel that loads the accept
-  count, held four ``rck`` edges past the reset. The miss FIFO is cut from
-  32 entries to 2, the counts wrap at 8, and device 0 may have 2 unaccepted
-  misses and 2 retries in flight. One run checks the requests with sequence
-  numbers modulo 3 and no reset, the other resets device 0's ``rck`` side
-  and checks counts only, with the scheduler accepting none of device 0's
-  requests in the 8 ``clk_core`` cycles after the reset. The core reset
-  alone is left out.
-* ``reset_init.m`` follows ``crossing_init`` and both ``reset_sync`` flop by
-  flop, windows, join, window flag (set at once by the port) and echo
-  included, from any start value of the handshake flops with both reset
-  ports asserted. Each port stays asserted and released at least 16 cycles
-  of its clock. The crossing state is a Gray-pointer FIFO of 2 entries, run
-  once as the miss FIFO and once as the code FIFO, with the other empty.
-  Each synchronized bit takes one or two edges, and only the latest change
-  can be sampled late. The clocks run freely, at most two edges of one
-  between two edges of the other. A bound of 40 core cycles on every
-  handshake after both ports are released stands in for a liveness check.
-  The model has a second mode with the two clocks at their real ratio, in
-  which it also checks the rule at the ports and the release bounds; that
-  run did not finish within 600 s and is not part of ``make model``.
+``reset_init.m`` follows ``crossing_init`` and both ``reset_sync`` flop by
+flop, from any start value of the flops without a reset and with both reset
+ports asserted. Each window is ``rst`` and the synchronizer's second stage
+``reset_hold`` together, so it closes two edges before ``rst`` ends.
+``rck_rst_async`` sets the ``rck`` window flag and clears the echo at once,
+also at power-up. Each port stays asserted for at least 16 cycles of its
+clock and released for at least 16 between two of its resets. The first
+flop of a synchronizer takes a change at the first edge after it or, when
+it resolves late, at the second. The model runs five times:
+
+.. table:: Runs of the reset model
+
+   ========================= ==================== =========== ====================================
+   Run                       Clocks               FIFO        Checks beyond the common ones
+   ========================= ==================== =========== ====================================
+   ``reset_init``            free                 miss FIFO   pointers of the miss FIFO
+   ``reset_init_code``       free                 code FIFO   pointers of the code FIFO
+   ``reset_init_fast_rck``   free, either faster  miss FIFO   pointers of the miss FIFO
+   ``reset_init_real``       941 and 1,000 ps     none        rule at the ports, release edges
+   ``reset_init_real_apart`` 941 and 1,000 ps     none        as ``reset_init_real``, ports apart
+   ========================= ==================== =========== ====================================
+
+With free clocks ``clk_core`` runs one or two edges between two ``rck``
+edges, which covers any ratio from equal rates to a ``clk_core`` twice as
+fast as ``rck``, and any change may resolve late. ``reset_init_fast_rck``
+also lets ``rck`` run two edges between two ``clk_core`` edges. With the
+real clocks the two periods are 16 and 17 time units of about 60 ps from
+any start phase, and a change is taken late only at an edge that follows it
+within one unit.
+
+Every run checks that both sides clear or neither, that a reset overlap of
+16 cycles of the slower clock initializes, that the ``rck`` side never
+re-enters reset once its internal reset has ended, and that a handshake
+ends within 40 ``clk_core`` cycles after both ports are released. Only the
+runs with the real clocks check that ports that do not overlap give no
+initialization and hold neither side past its own internal reset, and that
+the ``rck`` side leaves reset by ``rck`` edge 13 after its port rises and
+the core side by ``clk_core`` edge 24 after the later port rises.
+
+``reset_init_real`` fails the rule at the ports (review row M8). Where
+``rckN_rst_n`` falls after ``core_rst_n`` has risen but before the next
+``clk_core`` edge, and that edge takes the release late, the window flag
+reaches the core side while its window is still open, the core side
+commands, and the ``rck`` side joins in its new window. The two sides then
+initialize after resets that do not overlap, and the core side stays in
+reset until the handshake ends. ``reset_init_real_apart`` lets
+``rckN_rst_n`` fall only while ``core_rst_n`` is asserted or from the first
+``clk_core`` edge after it rises, and passes every check. The latest
+releases that it finds are at ``rck`` edge 11 and ``clk_core`` edge 14:
+copies with the bounds at 11 and 14, run by hand, pass, and
+``reset_init_rck_bound`` and ``reset_init_core_bound`` fail with them at 10
+and 13 (run H2).
+
+``retry.m`` has two devices with their own ``rck`` and one ``clk_core``,
+register by register as in ``retry_control`` and ``retry_merge``. It runs
+twice. ``retry`` has no reset and numbers words modulo 3, to check the order
+of requests. ``retry_resets`` resets the ``rck`` side of device 0 alone, any
+number of times, and keeps one sequence number, to check the counts. Its
+invariant is that ``phy_alt_valid`` is high while a retry that was not
+cancelled is out, and that a cancelled retry is counted as returned once the
+cancel is over.
+
+The models leave out the following:
+
+* In ``reset_init.m`` the crossing state is one Gray-pointer FIFO of 2
+  entries, with the other FIFO empty. The status counters, the issue and
+  accept counts, the configuration handshake and the ``phy_code`` registers,
+  which the same ``core_clear`` and ``rck_clear`` clear, are not modelled,
+  nor are the two asynchronously set in-reset flags, which the handshake does
+  not read. Pointer synchronizers start equal to their pointers. The reset
+  overlap is counted in cycles of the slower clock. Both clocks always run,
+  so the case of an ``rck`` that starts late is not checked, and a port acts
+  on its flops with no wire delay.
+* In ``retry.m`` the miss FIFO is cut from 32 entries to 2. Device 0 may have
+  2 unaccepted misses and 2 retries in flight, and device 1 one unaccepted
+  miss and no alternate-code state. Counts wrap at 8. The core reset and the
+  registers of the partition's north boundary are left out: a transfer from
+  the link register into the pending place takes one edge. An ``rck`` reset
+  lasts at least 3 ``rck`` cycles, and the next one comes after the cancel of
+  the last is over. The clocks interleave freely, and then one synchronizer
+  stage stands for both. From the rise of ``rck0_rst_n`` until the cancel and
+  the scheduler's gap are over, edge m of ``clk_core`` can come before edge n
+  of ``rck0`` only where some phase of the 941 and 1,000 ps periods allows
+  it, and the issue and accept counts cross through both stages.
 
 Both models assume what the block cannot check: the scheduler keeps its
-limit of unaccepted misses, a read issued after an acceptance returns after
-the freed FIFO place has crossed back, and a retried burst returns after
-``phy_alt_valid`` has risen. ``model/murphi/run.sh`` also runs a changed
-copy of each model with release 3.0's rule (the ``rck`` side joining every
-command, and the cancel loading the issue count) and requires each to fail
-on its check. The copies of the earlier findings (short resets, the clear
-hold, stale tags, early returns) were not carried over to these models.
+limit of unaccepted misses and its gap of 8 ``clk_core`` cycles after
+``rckN_rst_n`` rises, a read issued after an acceptance returns after the
+freed FIFO place has crossed back, a cancelled retry returns untagged, and a
+retried burst returns once ``phy_alt_valid`` has been high with its issue
+counted. After an ``rck`` reset ``phy_alt_valid`` can rise up to about
+1.5 ns after the earliest acceptance that the gap allows, so such a burst
+must not return sooner. ``model/murphi/run.sh`` also runs 22 changed copies
+of the models, one per finding and per check, release 3.0's join and cancel
+rules among them, and requires each to fail on its check. The changed
+copies run on one thread, so that each reports its shortest case.
 
 Hand-off
 --------

@@ -130,6 +130,7 @@ C14 both       f3487b2      own checks      +14.1    0     +13.9 --       --    
 C15 both       4364643      own check       --       --    --    --       --    --            `signoff-12.rst`
 C16 both       f3487b2      CI              --       --    --    --       --    --            `signoff-12.rst`
 H1  both       85d9df9      protocol models --       --    --    --       --    --            `signoff-12.rst`
+H2  both       896944e      protocol models --       --    --    --       --    --            `models-1.rst`
 === ========== ============ =============== ======== ===== ===== ======== ===== ============= ==================
 
 "--" means the stage that gives the figure was not reached; "n/r" means the
@@ -212,3 +213,9 @@ C15 repeated ``scan-shift-test`` in that clone at ``4364643``, whose change
 touches no layout input, and C16 is CI in a clean clone of ``f3487b2``.
 H1 is ``make model`` on the Murphi models brought to the 3.1 RTL, in the
 working folder, with the model files of ``85d9df9``.
+H2 is ``make model`` on the models brought to the final crossing RTL, with
+the real-clock mode and the changed copies of the earlier findings, in the
+working folder on three threads, with the model files of ``896944e``. Every
+run that must pass passes but ``reset_init_real``, which fails on the rule
+at the ports (review row M8), and all 22 changed copies fail on their
+checks.

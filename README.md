@@ -155,8 +155,8 @@ and so on), and `make signoff-l8` runs its whole sign-off. Other targets are `ma
 `edc_channel` or `edc_monitor`, and `make phy-latency` (the PHY clock
 latency alone), `make power-ir-grid` (the top's IR drop from an assumed chip
 grid), `make lanes` (the 8- and 32-lane builds, outside sign-off and CI) and
-`make model` (the protocol models, outside CI, about seven minutes, needs the
-`rumur` package). `make ir-trace` (the top's IR drop traced from a sign-off
+`make model` (the protocol models, outside CI, about 40 minutes with
+`THREADS=3`, needs the `rumur` package). `make ir-trace` (the top's IR drop traced from a sign-off
 run's output), `make skew-trace` and `make mutant-proof` are reports
 outside the sign-off list. The ECO stages (`make final-eco ECO=NAME`) are
 described in "Integration notes", section "Running an ECO";
@@ -202,12 +202,14 @@ cases where they differ from these.
 - Mutant 6 of the partition (the reset synchronizer's second stage set only
   on a clock edge) is caught by the partition's own bench alone, with
   `clk_core` stopped during a core reset.
-- The Murphi models (`make model`, run H1) follow the 3.1 handshake and
-  cancel rule and pass with free clocks; the reset model's mode with the
-  clocks at their real ratio, which alone checks the rule at the ports and
-  the release bounds, did not finish within 600 s, and the changed copies of
-  the earlier findings were not carried over (the crossing unit testbench
-  checks the rule and the bounds instead).
+- `make model` fails (run H2). With the clocks at their real ratio the reset
+  model finds that resets which do not overlap can initialize: when
+  `rckN_rst_n` falls after `core_rst_n` rises but before the next `clk_core`
+  edge, and that edge takes the core port's release late, the core side
+  stays in reset until a handshake ends ("Design review", row M8). The RTL
+  is unchanged. With `rckN_rst_n` falling from that edge on, every check
+  passes, and the release bounds hold. The other runs pass and all 22
+  changed copies fail on their checks.
 - `record_hold` reaches lane 7's drops only with `clk_core` slowed and short
   bursts faster than the rated clock, since records now come ahead of
   `HIST_DATA` reads and no read can hold them; `record_overload` (in
