@@ -14,6 +14,12 @@ const
   -- lets it fall at once
   FALL_GAP: 0;
 
+  -- An rckN_rst_n that falls before this many clk_core edges have passed
+  -- since core_rst_n rose counts as overlapping it. The core side's release
+  -- and the rck side's window flag can resolve in either order there, so
+  -- the interface allows either outcome, both sides alike.
+  OVERLAP_BAND: 1;
+
   -- With free clocks (0) clk_core may run up to CORE_RUN edges between two
   -- rck edges and rck up to RCK_RUN between two clk_core edges. Real
   -- clocks (1) keep the ratio of 941 to 1,000 ps (16 to 17 time units)
@@ -374,6 +380,12 @@ startstate "power-up"
 endstartstate;
 endruleset;
 
+-- core_rst_n asserted, or released less than OVERLAP_BAND clk_core edges ago
+function core_near(): boolean;
+begin
+  return core_reset.port | core_count < OVERLAP_BAND;
+end;
+
 -- reset ports
 
 rule "core_rst_n falls"
@@ -416,11 +428,15 @@ rule "rck_rst_n falls"
   rck_in_window := true;
   rck_count := 0;
 
-  rck_overlapped := core_reset.port | (rck_overlapped & rck_rst());
-  core_overlapped := core_overlapped | core_reset.port;
-  latest_overlap := core_reset.port;
+  rck_overlapped := core_near() | (rck_overlapped & rck_rst());
+  core_overlapped := core_overlapped | core_near();
+  latest_overlap := core_near();
   rck_left := false;
   rck_since_rise := 0;
+  -- inside the band the core side's bound counts from the later rise
+  if core_near() then
+    core_since_rise := 0;
+  endif;
 endrule;
 
 rule "rck_rst_n rises"

@@ -90,9 +90,8 @@ one_sequence='s/^  SEQUENCE_WRAP: 3;/  SEQUENCE_WRAP: 1;/'
 # with rck up to twice as fast as clk_core, and with the real clocks for the
 # rule at the ports and the release bounds. reset_init_real_apart keeps
 # rckN_rst_n from falling in the clk_core cycle in which core_rst_n rose,
-# the case that reset_init_real fails on, so that the other checks with the
-# real clocks are decided. The retry model runs once without and once with
-# rck resets.
+# so that the rule's plain case is decided apart from that band. The retry
+# model runs once without and once with rck resets.
 run reset_init "$here/reset_init.m" pass
 variant reset_init.m reset_init_code "$code_fifo"
 run reset_init_code "$out/reset_init_code.m" pass
@@ -117,6 +116,12 @@ variant reset_init.m reset_init_old_join "$old_join"
 run reset_init_old_join "$out/reset_init_old_join.m" fail "rck side re-enters reset"
 variant reset_init.m reset_init_old_join_real "$real_clocks" "$no_fifo" "$fall_gap" "$one_start" "$old_join"
 run reset_init_old_join_real "$out/reset_init_old_join_real.m" fail "no initialization without overlap"
+
+# Without the band, an rckN_rst_n that falls in the clk_core cycle in
+# which core_rst_n rose, against a core release that resolves late, gives
+# an initialization after resets that do not overlap.
+variant reset_init.m reset_init_no_band "$real_clocks" "$no_fifo" 's/^  OVERLAP_BAND: 1;/  OVERLAP_BAND: 0;/'
+run reset_init_no_band "$out/reset_init_no_band.m" fail "no initialization without overlap"
 
 # A command that nobody joins holds the core side until the echo comes.
 variant reset_init.m reset_init_no_withdraw "$real_clocks" "$no_fifo" "$fall_gap" "$one_start" 's/      elsif !rck_window_seen.stage2 then/      elsif false then/'
