@@ -192,8 +192,8 @@ on it. The results are those of run H2.
    * - M8
      - Resets that do not overlap initialize. ``rckN_rst_n`` falls after ``core_rst_n`` has risen but before the next ``clk_core`` edge, and that edge takes the core port's release late. The ``rck`` window flag, set at once by the port, is then seen by the core side while its window is still open, the core side commands, and the ``rck`` side joins in its new window. Both sides clear, but the core side stays in reset until the handshake ends, after ``rckN_rst_n`` rises, instead of leaving it at the fourth edge after its port rose.
      - moderate
-     - Open; the RTL is unchanged. The rule at the ports holds when ``rckN_rst_n`` falls while ``core_rst_n`` is asserted or from the first ``clk_core`` edge after it rises (``reset_init_real_apart``). The interface's table ("none": two resets alone, however closely one follows the other) does not hold for this RTL.
-     - ``reset_init_real`` fails on "no initialization without overlap", and on "core side held past its own reset without overlap" where the core side's own reset overlapped no ``rck`` reset; ``reset_init_real_apart`` passes. ``crossing_tb`` cannot produce the case, since its synchronizer stand-in delays the ``sync_2ff`` instances but not the release flops of ``reset_sync``.
+     - No design change: two port changes that close cannot be ordered by synchronizers, so the interface counts an ``rckN_rst_n`` that falls less than one ``clk_core`` cycle after ``core_rst_n`` rises as an overlap of 1 to 15 cycles (either outcome, both sides alike), with the core side's release bound counted from the later port rise. Both sides clear in this case, so the crossing state stays consistent.
+     - ``reset_init_real`` passes with that band (run H3); ``reset_init_no_band``, which counts the band as apart, fails on "no initialization without overlap"; ``reset_init_real_apart`` passes. ``crossing_tb`` cannot produce the case, since its synchronizer stand-in delays the ``sync_2ff`` instances but not the release flops of ``reset_sync``, and the bench's ``reset_pairs`` at gap 0 with the core reset first, inside the band, gives resets alone in a simulation where no flop resolves late.
 
 Test cases from the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -318,8 +318,9 @@ Step    What happens
         the accept count, so both stay outstanding.
 ======= ===================================================================
 
-M8 (``reset_init_real``, one thread, the shortest case). Times are from the
-first ``rck`` edge, with ``rck`` at 1,000 ps and ``clk_core`` at 941 ps.
+M8 (``reset_init_real`` of run H2, one thread, the shortest case). Times
+are from the first ``rck`` edge, with ``rck`` at 1,000 ps and ``clk_core`` at
+941 ps.
 
 ======= ===================================================================
 Time    What happens

@@ -75,17 +75,25 @@ status counters and the ``phy_code`` registers) is initialized only when
 ``core_rst_n`` and ``rckN_rst_n`` are asserted together. The rule is counted
 at the ports, in cycles of the slower clock:
 
-=============================== ============================================
-Overlap of the two ports        Result
-=============================== ============================================
-none                            Two resets alone, however closely one
-                                follows the other.
-1 to 15 cycles                  Either two resets alone or an
-                                initialization. The status counters tell
-                                which; sequence numbers are the same in both
-                                cases (below).
-16 cycles or more               Initialization of partition N.
-=============================== ============================================
+=============================================== ==============================
+The two ports                                   Result
+=============================================== ==============================
+Apart: ``core_rst_n`` falls after               Two resets alone.
+``rckN_rst_n`` rises, however closely, or
+``rckN_rst_n`` falls one ``clk_core`` cycle or
+more after ``core_rst_n`` rises
+``rckN_rst_n`` falls less than one ``clk_core``  Either two resets alone or an
+cycle after ``core_rst_n`` rises, or the ports   initialization, both sides
+overlap by 1 to 15 cycles                       alike. The status counters
+                                                tell which; sequence numbers
+                                                are the same in both cases
+                                                (below).
+Overlap of 16 cycles or more                    Initialization of partition N.
+=============================================== ==============================
+
+The band after ``core_rst_n`` rises exists because the core side's release
+and the ``rck`` side's window flag both pass through synchronizers there, and
+two changes that close can resolve in either order.
 
 Each side decides on its reset window: the port's reset as its own clock
 sees it, from the second edge after the port falls to the second edge after
@@ -110,7 +118,7 @@ joins that handshake: the side stays in reset until its own reset and the
 handshake are both over, and no further initialization follows unless both
 windows are open again.
 
-After resets that overlap, the ``rck`` side of partition N leaves reset at
+After resets that are not apart, the ``rck`` side of partition N leaves reset at
 or before the 13th rising ``rck`` edge after ``rckN_rst_n`` rises, and its
 core side at or before the 24th ``clk_core`` edge after the later of the two
 ports rises. The PHY must therefore send no valid word before the 16th
@@ -655,7 +663,7 @@ register, one edge more when the partition's clock gate was closed, and two
 registers. retry_stall is cleared one edge after the top's reset
 synchronizer, and hist_busy rises one edge after it, or two when the
 histogram's clock gate was closed. Every internal reset ends at the 4th edge
-after its port rises. After resets that overlap, a side leaves reset later
+after its port rises. After resets that are not apart, a side leaves reset later
 (section "Crossing initialization"), and its bits can be set from the edge
 after it does.
 

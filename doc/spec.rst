@@ -116,8 +116,12 @@ second stage and ``rst``, released two edges ahead of ``rst``). The core side
 raises the command only inside its window, and the ``rck`` side joins only
 inside its own. The far side's window flag takes two or three edges to
 cross, so by the time it arrives the near side's window has closed whenever
-the ports did not overlap; a stale flag can therefore at most raise a
-command that nobody joins, and the core side drops it when the flag falls.
+the ports were apart; a stale flag can therefore at most raise a command
+that nobody joins, and the core side drops it when the flag falls. The one
+exception is an ``rckN_rst_n`` that falls in the ``clk_core`` cycle in which
+``core_rst_n`` rose: when the core side's release flop resolves late, the
+flag arrives while its window is still open, and both sides initialize. The
+interface therefore counts a fall that close as an overlap (review row M8).
 An ``rck`` side that has left its window never joins, which is what keeps
 a side that numbers words out of reset. The window flag that the core side
 watches is set by the ``rck`` reset synchronizer's second stage at once, so
@@ -893,24 +897,25 @@ Every run checks that both sides clear or neither, that a reset overlap of
 16 cycles of the slower clock initializes, that the ``rck`` side never
 re-enters reset once its internal reset has ended, and that a handshake
 ends within 40 ``clk_core`` cycles after both ports are released. Only the
-runs with the real clocks check that ports that do not overlap give no
+runs with the real clocks check that ports that are apart give no
 initialization and hold neither side past its own internal reset, and that
 the ``rck`` side leaves reset by ``rck`` edge 13 after its port rises and
 the core side by ``clk_core`` edge 24 after the later port rises.
 
-``reset_init_real`` fails the rule at the ports (review row M8). Where
-``rckN_rst_n`` falls after ``core_rst_n`` has risen but before the next
-``clk_core`` edge, and that edge takes the release late, the window flag
-reaches the core side while its window is still open, the core side
-commands, and the ``rck`` side joins in its new window. The two sides then
-initialize after resets that do not overlap, and the core side stays in
-reset until the handshake ends. ``reset_init_real_apart`` lets
-``rckN_rst_n`` fall only while ``core_rst_n`` is asserted or from the first
-``clk_core`` edge after it rises, and passes every check. The latest
-releases that it finds are at ``rck`` edge 11 and ``clk_core`` edge 14:
-copies with the bounds at 11 and 14, run by hand, pass, and
-``reset_init_rck_bound`` and ``reset_init_core_bound`` fail with them at 10
-and 13 (run H2).
+``reset_init_real`` takes an ``rckN_rst_n`` that falls before the first
+``clk_core`` edge after ``core_rst_n`` rises as overlapping it, as the
+interface does (review row M8), and passes every check (run H3). There, when
+that edge takes the release late, the window flag reaches the core side
+while its window is still open, the core side commands, and the ``rck`` side
+joins in its new window, so both sides initialize and the core side stays in
+reset until the handshake ends. The copy ``reset_init_no_band``, which
+counts that band as apart, fails on "no initialization without overlap".
+``reset_init_real_apart`` lets ``rckN_rst_n`` fall only while ``core_rst_n``
+is asserted or from the first ``clk_core`` edge after it rises, and passes
+every check. The latest releases that it finds are at ``rck`` edge 11 and
+``clk_core`` edge 14: copies with the bounds at 11 and 14, run by hand,
+pass, and ``reset_init_rck_bound`` and ``reset_init_core_bound`` fail with
+them at 10 and 13 (run H2).
 
 ``retry.m`` has two devices with their own ``rck`` and one ``clk_core``,
 register by register as in ``retry_control`` and ``retry_merge``. It runs
@@ -951,7 +956,7 @@ freed FIFO place has crossed back, a cancelled retry returns untagged, and a
 retried burst returns once ``phy_alt_valid`` has been high with its issue
 counted. After an ``rck`` reset ``phy_alt_valid`` can rise up to about
 1.5 ns after the earliest acceptance that the gap allows, so such a burst
-must not return sooner. ``model/murphi/run.sh`` also runs 22 changed copies
+must not return sooner. ``model/murphi/run.sh`` also runs 23 changed copies
 of the models, one per finding and per check, release 3.0's join and cancel
 rules among them, and requires each to fail on its check. The changed
 copies run on one thread, so that each reports its shortest case.

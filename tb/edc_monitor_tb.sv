@@ -4747,6 +4747,9 @@ module edc_monitor_tb;
       for (int d = 0; d < 4; d++)
         if (model[d].misses == 0)
           fail($sformatf("bench: no miss counted on device %0d before the resets", d));
+      // At gap 0 with the core reset first, the rck port falls 200 ps after
+      // the core release, in the band where the interface allows either
+      // outcome. No flop resolves late here, so the two stay resets alone.
       for (int gap = 0; gap <= 13; gap++)
         for (int order = 0; order < 2; order++)
           back_to_back_resets((2 * gap + order) % 4, order, gap);
