@@ -11,6 +11,10 @@ module edc_monitor_tb;
   localparam int P = PINS / TRACKING_LANES;
   localparam int STORAGE_PER_DEVICE = MISS_FIFO_DEPTH + 5;
 
+  // First code entry of a window, in rck edges after its last sample's cycle
+  localparam int CODE_FIRST_MIN = 9;
+  localparam int CODE_FIRST_MAX = 12;
+
   // Record overloads run at the shortest window, whose bin lasts 72 cycles at
   // every lane count, for 20.5 bins (41 windows at 16 lanes).
   localparam int OVERLOAD_WINDOWS = 41 * P / 2;
@@ -42,6 +46,7 @@ module edc_monitor_tb;
   // Clocks and resets
 
   int core_ps = 941;
+  int core_rated_ps = 941;
   int rck_phase_ps[4] = '{0, 263, 517, 781};
   bit rck_run[4] = '{1, 1, 1, 1};
   longint rck_resume_ps = 0;
@@ -81,6 +86,7 @@ module edc_monitor_tb;
     real period_ns;
     if ($value$plusargs("period_ns=%f", period_ns))
       core_ps = int'(period_ns * 1000.0);
+    core_rated_ps = core_ps;
     forever begin
       #(core_ps - core_ps / 2);
       clk_core = 1'b1;
@@ -405,6 +411,26 @@ module edc_monitor_tb;
   code_allow_t code_allow [4][PINS][$];
   longint code_check_from [4];
 
+  // phy_code launch edges
+  // A window's code entries reach phy_code one per rck cycle in lane order,
+  // so every pin whose codes move is launched at the window's first entry
+  // edge plus its lane. code_move holds the move still to be seen on each
+  // pin, and code_first_edge the first entry edge found for each window (by
+  // the cycle of its last sample).
+  typedef struct {
+    bit valid;
+    logic [13:0] codes;
+    longint ready;
+  } code_move_t;
+
+  code_move_t code_move [4][PINS];
+  int code_moves_open [4];
+  longint code_first_edge [4][longint];
+  longint code_timing_from [4];
+  longint code_edge_ps [4][64];
+  bit code_edges_judged = 0;
+  int code_edges_checked = 0;
+
 `ifdef CLOCK_GATE_WATCH
   // Edges of the regional clock gates, counted by clock_gate_watch: slots 0
   // to 3 are the partitions' gates, 4 is the histogram gate
@@ -667,6 +693,19 @@ module edc_monitor_tb;
     end
   end
 
+  // Every change of phy_code, judged where it happens
+  for (genvar gd = 0; gd < 4; gd++) begin : g_code_edge
+    initial begin
+      logic [CODE_BITS-1:0] previous;
+      previous = phy_code[gd];
+      forever begin
+        @(phy_code[gd]);
+        env.check_code_edge(gd, previous, phy_code[gd]);
+        previous = phy_code[gd];
+      end
+    end
+  end
+
   bit core_zone_open = 0;
 
   function automatic bit core_zone();
@@ -683,6 +722,8 @@ module edc_monitor_tb;
       if (!value && core_rst_next && cancel_rules)
         for (int d = 0; d < 4; d++)
           cancel_returns(d);
+      for (int d = 0; d < 4; d++)
+        code_timing_hold(d);
       core_rst_next = value;
       -> reset_update;
     endfunction
@@ -693,9 +734,12 @@ module edc_monitor_tb;
     endfunction
 
     function void drive_rck_resets(logic [3:0] value);
-      for (int d = 0; d < 4; d++)
+      for (int d = 0; d < 4; d++) begin
         if (value[d] && !rck_rst_next[d])
           rck_released(d);
+        if (value[d] != rck_rst_next[d])
+          code_timing_hold(d);
+      end
       rck_rst_next = value;
       -> reset_update;
     endfunction
@@ -703,6 +747,8 @@ module edc_monitor_tb;
     function void drive_rck_reset(int d, logic value);
       if (value && !rck_rst_next[d])
         rck_released(d);
+      if (value != rck_rst_next[d])
+        code_timing_hold(d);
       rck_rst_next[d] = value;
       -> reset_update;
     endfunction
@@ -788,6 +834,7 @@ module edc_monitor_tb;
         entry.ready = update.ready_cycle;
         entry.deadline = update.deadline_cycle;
         code_allow[d][update.pin].push_back(entry);
+        code_move_expect(d, update);
       end
       while (model[d].records.size() > 0) begin
         rec = model[d].records.pop_front();
@@ -834,6 +881,86 @@ module edc_monitor_tb;
           code_allow[d][n][0].lower = lower;
           code_allow[d][n].push_back(last);
         end
+      end
+    endfunction
+
+    // Code moves are timed only well clear of resets, whose resends share the
+    // code FIFO, and with clk_core at its rated period, faster than rck
+    function void code_timing_hold(int d);
+      foreach (code_move[d][n])
+        code_move[d][n].valid = 0;
+      code_moves_open[d] = 0;
+      code_timing_from[d] = cycle[d] + 100;
+    endfunction
+
+    function void code_move_expect(int d, code_update_t update);
+      logic [13:0] codes;
+      codes = {7'(update.lower), 7'(update.upper)};
+      if (update.ready_cycle < code_timing_from[d] || update.ready_cycle < code_check_from[d]
+          || core_ps != core_rated_ps || !rck_rst_n[d] || !core_rst_n)
+        return;
+      if (codes === phy_code[d][14*update.pin +: 14])
+        return;
+      if (!code_move[d][update.pin].valid)
+        code_moves_open[d]++;
+      code_move[d][update.pin].valid = 1;
+      code_move[d][update.pin].codes = codes;
+      code_move[d][update.pin].ready = update.ready_cycle;
+    endfunction
+
+    // phy_code is registered on rck, so it changes only at a rising edge,
+    // and the change of cycle c was launched by that cycle's edge. Changes
+    // are judged once the first full reset has ended, because the outputs
+    // are undefined before it. A pin
+    // that moves is launched at edge first + lane, and the window's first
+    // entry edge comes 9 to 12 edges after its last sample's cycle: the tap
+    // register and the hit FIFO write (2 edges), 2 or 3 clk_core edges into
+    // the core side and four core registers, then 2 or 3 edges into rck and
+    // the code register.
+    function void check_code_edge(int d, logic [CODE_BITS-1:0] previous, logic [CODE_BITS-1:0] codes);
+      longint c;
+      longint ready;
+      longint first;
+      bit steady;
+      c = cycle[d];
+      if (!code_edges_judged)
+        return;
+      if (rck[d] !== 1'b1 || now_ps() != edge_time[d])
+        for (int n = 0; n < PINS; n++)
+          if (codes[14*n +: 14] !== previous[14*n +: 14])
+            fail($sformatf("device %0d: phy_code pin %0d changed from %0d/%0d to %0d/%0d at %0d ps, %0d ps after the rck edge of cycle %0d",
+                           d, n, previous[14*n +: 7], previous[14*n + 7 +: 7], codes[14*n +: 7], codes[14*n + 7 +: 7],
+                           now_ps(), now_ps() - edge_time[d], c));
+      if (code_moves_open[d] == 0)
+        return;
+      for (int n = 0; n < PINS; n++) begin
+        if (code_move[d][n].valid && c - code_move[d][n].ready >= 64) begin
+          code_move[d][n].valid = 0;
+          code_moves_open[d]--;
+        end
+        if (!code_move[d][n].valid || codes[14*n +: 14] !== code_move[d][n].codes)
+          continue;
+        code_move[d][n].valid = 0;
+        code_moves_open[d]--;
+        ready = code_move[d][n].ready;
+        first = c - n / P;
+        code_edges_checked++;
+        if (debug)
+          $display("[%0t] device %0d: pin %0d launched at edge %0d, window's last sample %0d, first entry edge +%0d",
+                   $time, d, n, c, ready, first - ready);
+        if (code_first_edge[d].exists(ready)) begin
+          if (code_first_edge[d][ready] != first)
+            fail($sformatf("device %0d: pin %0d (lane %0d) launched its codes at edge %0d, expected %0d (one entry per rck cycle in lane order from edge %0d)",
+                           d, n, n / P, c, code_first_edge[d][ready] + n / P, code_first_edge[d][ready]));
+          continue;
+        end
+        code_first_edge[d][ready] = first;
+        // rck must have run at its period for the bound in cycles to hold
+        steady = c - ready < 64
+                 && code_edge_ps[d][c % 64] - code_edge_ps[d][ready % 64] == (c - ready) * RCK_PS;
+        if (steady && (first - ready < CODE_FIRST_MIN || first - ready > CODE_FIRST_MAX))
+          fail($sformatf("device %0d: codes of the window whose last sample is in cycle %0d start at edge %0d (pin %0d at %0d), expected %0d to %0d edges after it",
+                         d, ready, first, n, c, CODE_FIRST_MIN, CODE_FIRST_MAX));
       end
     endfunction
 
@@ -1038,6 +1165,7 @@ module edc_monitor_tb;
       cycle[d]++;
       c = cycle[d];
       edge_time[d] = now_ps();
+      code_edge_ps[d][c % 64] = edge_time[d];
       if (!rck_rst_n[d] && !rck_port_low[d]) begin
         rck_port_low[d] = 1;
         rck_fall_cycle[d] = c;
@@ -1742,6 +1870,7 @@ module edc_monitor_tb;
       wait_core(70);
       prev_offer_valid = 0;
       core_zone_open = 0;
+      code_edges_judged = 1;
       for (int d = 0; d < 4; d++)
         bin_check_on[d] = 1;
     endtask
@@ -5510,6 +5639,7 @@ module edc_monitor_tb;
     end
 
     finished = 1;
+    $display("phy_code: %0d code moves timed to their rck edge", code_edges_checked);
     if (errors == 0)
       $display("BENCH PASS");
     else
