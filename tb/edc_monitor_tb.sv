@@ -23,6 +23,7 @@ module edc_monitor_tb;
   // macro's records take every slot at the shortest window
   localparam int HOLD_CORE_PS = 1600;
   localparam int HOLD_LAST_CORE_PS = 1250;
+  localparam int HOLD_WAIT_CORE_PS = 2100;
 
   // An rck reset right after this window's last sample cuts its code updates
   // off. The window is the last of its bin, so its pins are served again only
@@ -2391,6 +2392,13 @@ module edc_monitor_tb;
     // lanes and the link can wait with the last lane's upper record taken and
     // its lower one held. A window that ends then is dropped whole, and the
     // held lower record still belongs to the window of the upper one.
+    // The third runs at 2.1 ns with the bursts, where the link is often still
+    // busy with the last lanes when the next window closes, so lane 0's new
+    // records wait there too. From 2.3 ns lane 0 itself holds through a window
+    // end at 8 lanes, and the bench could no longer tell a dropped window
+    // from one that never closed.
+    // The first and third sessions read back every lane of device 0, where
+    // a drop can meet a lane at any point of its two records.
     task record_hold();
       power_on();
       wait_hist_idle(2000);
@@ -2399,29 +2407,35 @@ module edc_monitor_tb;
       // The codes follow the windows that closed, which the bench cannot tell
       for (int d = 0; d < 4; d++)
         code_check_from[d] = 64'h7fffffffffffffff;
-      hold_session(7, HOLD_CORE_PS, 1, "record_hold");
+      hold_session(7, HOLD_CORE_PS, 1, 1, "record_hold");
 
       // record_drop and the histogram start again from the core reset
       pulse_core_reset(16);
       wait_hist_idle(3000);
-      hold_session(TRACKING_LANES - 1, HOLD_LAST_CORE_PS, 0, "record_hold on the last lane");
+      hold_session(TRACKING_LANES - 1, HOLD_LAST_CORE_PS, 0, 0, "record_hold on the last lane");
+
+      // lane 0's new records wait at a busy link
+      pulse_core_reset(16);
+      wait_hist_idle(3000);
+      hold_session(TRACKING_LANES / 2, HOLD_WAIT_CORE_PS, 1, 1, "record_hold with lane 0 waiting");
     endtask
 
     // One training session at the shortest window with clk_core at slow_ps
-    // from its third window on, then every field of lane 0 and the lane read
-    // back and compared. A fast burst precedes every window end with burst set.
-    task hold_session(int lane, int slow_ps, bit burst, string what);
-      logic [31:0] data;
+    // from its third window on, then every field of lane 0 and the given
+    // lane read back and compared, and with every_lane set those of all
+    // lanes of device 0 as well. A fast burst precedes every window end with
+    // burst set.
+    task hold_session(int lane, int slow_ps, bit burst, bit every_lane, string what);
       logic [31:0] status;
-      int unsigned value [4][2][P][2][BINS];
-      int lanes [2];
+      int unsigned value [4][TRACKING_LANES][P][2][BINS];
+      bit read_back [4][TRACKING_LANES];
       int nominal_ps;
       int first_record;
       int windows;
       int bin_count;
       int closed [4];
       int dropped [4];
-      lanes = '{0, lane};
+      int lost [4];
       nominal_ps = core_ps;
       for (int d = 0; d < 4; d++)
         hits_at_window_end[d] = 1;
@@ -2452,16 +2466,26 @@ module edc_monitor_tb;
       bin_count = (windows + P - 1) / P;
       if (windows < 15 * P || bin_count > BINS)
         fail($sformatf("bench: %0d windows in the %s", windows, what));
+      // rck pauses while the fields are read, as in hist_readout
+      rck_paused = 1;
+      wait_core(4);
+      tap_quiet = 1;
       for (int d = 0; d < 4; d++)
-        for (int i = 0; i < 2; i++)
-          for (int k = 0; k < P; k++)
-            for (int t = 0; t < 2; t++) begin
-              write_reg(REG_HIST_INDEX, 32'(hist_index(d, lane_pin(lanes[i], k), t, 0)));
-              for (int b = 0; b < bin_count; b++) begin
-                read_reg(REG_HIST_DATA, data);
-                value[d][i][k][t][b] = data;
+        for (int l = 0; l < TRACKING_LANES; l++) begin
+          read_back[d][l] = (every_lane && d == 0) || l == 0 || l == lane;
+          if (read_back[d][l])
+            for (int k = 0; k < P; k++)
+              for (int t = 0; t < 2; t++) begin
+                hist_stream(hist_index(d, lane_pin(l, k), t, 0), bin_count);
+                for (int b = 0; b < bin_count; b++)
+                  value[d][l][k][t][b] = stream_data[b];
               end
-            end
+        end
+      tap_quiet = 0;
+      rck_paused = 0;
+      -> rck_unpaused;
+      for (int d = 0; d < 4; d++)
+        wait_rck(d, 2);
       write_reg(REG_HIST_INDEX, 32'h0);
 
       // hit entries dropped, misses never
@@ -2471,42 +2495,51 @@ module edc_monitor_tb;
       for (int d = 0; d < 4; d++) begin
         closed[d] = 0;
         dropped[d] = 0;
+        lost[d] = 0;
         for (int w = 0; w < windows; w++) begin
           int k;
           int b;
-          bit kept [2][2];
+          bit kept [TRACKING_LANES][2];
           k = w % P;
           b = sweep_bin(w);
-          for (int i = 0; i < 2; i++) begin
+          for (int l = 0; l < TRACKING_LANES; l++) begin
             int n;
-            n = lane_pin(lanes[i], w);
+            if (!read_back[d][l])
+              continue;
+            n = lane_pin(l, w);
             for (int t = 0; t < 2; t++) begin
-              kept[i][t] = value[d][i][k][t][b] != 0;
-              if (kept[i][t] && value[d][i][k][t][b] != hist.get(hist_index(d, n, t, b)))
+              kept[l][t] = value[d][l][k][t][b] != 0;
+              if (kept[l][t] && value[d][l][k][t][b] != hist.get(hist_index(d, n, t, b)))
                 fail($sformatf("%s: device %0d window %0d pin %0d threshold %0d reads %0d, record count %0d",
-                               what, d, w, n, t, value[d][i][k][t][b], hist.get(hist_index(d, n, t, b))));
+                               what, d, w, n, t, value[d][l][k][t][b], hist.get(hist_index(d, n, t, b))));
             end
-            if (kept[i][0] != kept[i][1])
+            if (kept[l][0] != kept[l][1])
               fail($sformatf("%s: device %0d lane %0d of window %0d kept its record of threshold %0d alone",
-                             what, d, lanes[i], w, kept[i][0] ? 0 : 1));
+                             what, d, l, w, kept[l][0] ? 0 : 1));
           end
-          if (kept[0][0]) begin
+          for (int l = 1; l < TRACKING_LANES; l++) begin
+            if (!read_back[d][l])
+              continue;
+            if (kept[0][0] && !kept[l][0]) begin
+              lost[d]++;
+              if (l == lane)
+                dropped[d]++;
+            end else if (!kept[0][0] && kept[l][0]) begin
+              fail($sformatf("%s: device %0d lane %0d kept window %0d, which lane 0 lost", what, d, l, w));
+            end
+          end
+          if (kept[0][0])
             closed[d]++;
-            if (!kept[1][0])
-              dropped[d]++;
-          end else if (kept[1][0]) begin
-            fail($sformatf("%s: device %0d lane %0d kept window %0d, which lane 0 lost", what, d, lane, w));
-          end
         end
-        if (dropped[d] > 0 && !status[8 + d])
-          fail($sformatf("%s: %0d windows of lane %0d of device %0d dropped without record_drop", what, dropped[d], lane, d));
+        if (lost[d] > 0 && !status[8 + d])
+          fail($sformatf("%s: %0d lane windows of device %0d dropped without record_drop", what, lost[d], d));
         // Without a drop at the lane the run has not reached what it is for.
         if (dropped[d] == 0)
           fail($sformatf("bench: no window of lane %0d of device %0d dropped in the %s", lane, d, what));
       end
-      $display("%s: clk_core %0d ps, %0d windows, closed %0d %0d %0d %0d, lane %0d dropped %0d %0d %0d %0d, STATUS 0x%08h",
+      $display("%s: clk_core %0d ps, %0d windows, closed %0d %0d %0d %0d, lane %0d dropped %0d %0d %0d %0d, %0d lane windows of device 0 dropped, STATUS 0x%08h",
                what, slow_ps, windows, closed[0], closed[1], closed[2], closed[3],
-               lane, dropped[0], dropped[1], dropped[2], dropped[3], status);
+               lane, dropped[0], dropped[1], dropped[2], dropped[3], lost[0], status);
     endtask
 
     // A clk_core slower than rck overflows the hit FIFO of every device. The
