@@ -48,6 +48,7 @@ module edc_monitor_tb;
 
   int core_ps = 941;
   int core_rated_ps = 941;
+  bit core_held = 0;
   int rck_phase_ps[4] = '{0, 263, 517, 781};
   bit rck_run[4] = '{1, 1, 1, 1};
   longint rck_resume_ps = 0;
@@ -90,6 +91,8 @@ module edc_monitor_tb;
     core_rated_ps = core_ps;
     forever begin
       #(core_ps - core_ps / 2);
+      while (core_held)
+        #100;
       clk_core = 1'b1;
       #(core_ps / 2);
       clk_core = 1'b0;
@@ -3338,6 +3341,7 @@ module edc_monitor_tb;
       check_stats("core reset alone");
       expect_reg(REG_ALT_OFFSET, 32'h33, "AXI register after a core reset");
       core_reset_cancels_alt(1);
+      core_reset_clock_stopped(2);
       core_reset_in_training();
 
       // cfg reset alone with a write in progress
@@ -3868,6 +3872,49 @@ module edc_monitor_tb;
       wait_hist_idle(3000);
     endtask
 
+    // A core reset that falls while clk_core is stopped. The core side's
+    // in-reset flag is set by the port itself, so the rck side cancels the
+    // retry that is out before clk_core runs again. The clock runs for the
+    // reset's 16 cycles before it is released.
+    task core_reset_clock_stopped(int d);
+      int waited;
+      traffic(0, 1000, 0);
+      tap_on[d] = 1;
+      hold_returns = 1;
+      force_miss[d] = 1;
+      waited = 0;
+      while (!phy_alt_valid[d] && waited < 100) begin
+        wait_rck(d, 1);
+        waited++;
+      end
+      if (!phy_alt_valid[d])
+        fail($sformatf("device %0d: phy_alt_valid never rose for the miss before the core reset", d));
+      wait_rck(d, 20);
+      @(posedge clk_core);
+      core_held = 1;
+      wait_rck(d, 4);
+      core_reset_assert();
+      wait_rck(d, 10);
+      if (phy_alt_valid[d])
+        fail($sformatf("device %0d: phy_alt_valid still high 10 rck cycles after core_rst_n fell with clk_core stopped", d));
+      core_held = 0;
+      wait_core(20);
+      #37;
+      core_reset_release();
+      core_reset_settle();
+      for (int k = 0; k < 50; k++) begin
+        wait_rck(d, 1);
+        if (phy_alt_valid[d]) begin
+          fail($sformatf("device %0d: phy_alt_valid high after the core reset with clk_core stopped", d));
+          break;
+        end
+      end
+      return_due[d].delete();
+      hold_returns = 0;
+      tap_on[d] = 0;
+      wait_hist_idle(3000);
+    endtask
+
     // A miss arriving as the core reset ends is requested
     task first_miss_after_core_reset(int d);
       tap_on[d] = 1;
@@ -4206,7 +4253,11 @@ module edc_monitor_tb;
       if (model[0].window_cycles != window_length(36) || model[0].hit_limit != 4)
         fail("model did not take the new settings");
       wait_windows(6);
+      // A limit written now waits for the next start, even for the window
+      // that closes after the core side has seen the stop
+      write_reg(REG_HIT_LIMIT, 32'hFFFF);
       stop_at_window_end();
+      write_reg(REG_HIT_LIMIT, 32'd4);
 
       // stop and restart: the gates close and open, windows start again at 0
       wait_core(200);
