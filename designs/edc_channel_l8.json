@@ -81,6 +81,7 @@
       "+test=rck_late",
       "+test=training",
       "+test=saturation",
+      "+test=record_hold",
       "+test=reset_pairs,retry_cancel,cfg_crossing,core_reset_training,hist_read_stress"
     ]
   },
