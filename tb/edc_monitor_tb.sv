@@ -3869,6 +3869,9 @@ module edc_monitor_tb;
       return_due[d].delete();
       hold_returns = 0;
       tap_on[d] = 0;
+      // The reset discarded the miss, whose sequence number would otherwise
+      // wait to match a later miss that takes it again.
+      drain_retries(2000);
       wait_hist_idle(3000);
     endtask
 
@@ -3912,6 +3915,7 @@ module edc_monitor_tb;
       return_due[d].delete();
       hold_returns = 0;
       tap_on[d] = 0;
+      drain_retries(2000);
       wait_hist_idle(3000);
     endtask
 
