@@ -131,6 +131,12 @@ C15 both       4364643      own check       --       --    --    --       --    
 C16 both       f3487b2      CI              --       --    --    --       --    --            `signoff-12.rst`
 H1  both       85d9df9      protocol models --       --    --    --       --    --            `signoff-12.rst`
 H2  both       896944e      protocol models --       --    --    --       --    --            `models-1.rst`
+M3  partition  e525817      mutants         --       --    --    --       --    --            `mutants-2.rst`
+M4  partition  e525817      mutants         --       --    --    --       --    --            `mutants-2.rst`
+M5  top        e525817      mutants         --       --    --    --       --    --            `mutants-2.rst`
+M6  partition  3cf214b      mutants         --       --    --    --       --    --            `mutants-2.rst`
+M7  top        3cf214b      mutants         --       --    --    --       --    --            `mutants-2.rst`
+L4  both l8    e525817      bench           --       --    --    --       --    --            `mutants-2.rst`
 === ========== ============ =============== ======== ===== ===== ======== ===== ============= ==================
 
 "--" means the stage that gives the figure was not reached; "n/r" means the
@@ -219,3 +225,11 @@ working folder on three threads, with the model files of ``896944e``. Every
 run that must pass passes but ``reset_init_real``, which fails on the rule
 at the ports (review row M8), and all 22 changed copies fail on their
 checks.
+
+M3 to M5 run the sign-off command's design, bench and mutant groups alone
+on both 16-lane levels, in the working folder, after the bench changes of
+``154ee2f`` to ``e525817``. M4 repeats M3, whose proof for setting mutant
+10 aside ran out of time. M6 and M7 repeat both levels after the bench fix
+of ``3cf214b``. L4 runs the design and bench groups of both eight-lane
+configurations on ``e525817``. They give mutant figures and bench times
+only.
