@@ -20,6 +20,36 @@ runs S18, S19 or C6 gives a figure of the 2.0 layout that release 2.1 keeps
 (the partition, the base layers and every cell of the top), and one that
 names S9, S10, C2 or G2 a figure of 1.0 and 1.1 that was not refreshed.
 
+Release 3.1
+-----------
+
+Release 3.1 repairs six faults of release 3.0 on a new layout of both
+levels ("Release notes"). Its ports, pin places, clocks, modes and
+registers are those of 3.0, and the top's outline is unchanged. For the
+chip, against 3.0:
+
+* The reset rules: resets of ``core_rst_n`` and ``rckN_rst_n`` initialize
+  partition N's crossing as "Resets" below gives it, and after resets that
+  are not apart the PHY sends no valid word before the 16th ``rck`` edge.
+* The scheduler accepts no retry request of device N in the 8 ``clk_core``
+  cycles after ``rckN_rst_n`` rises, and a reset of ``rckN_rst_n`` cancels
+  only the retries accepted before it rose ("PHY, controller and scheduler"
+  below).
+* A ``HIST_DATA`` read may hold ``rvalid`` low for up to 24 ``clk_cfg``
+  cycles (3.0: normally 12), and training restarts after a core reset only
+  when the clear sweep is over.
+* The partitions are 152.331 x 49.801 um (3.0: 48.649 um high) and the
+  SRAMs stand 1.08 um higher; nothing of either shows outside the block.
+* The block draws 46.65 mW on the testbench's sustained workload (3.0:
+  45.88 mW), 9.59 mW in each partition (3.0: 9.40 mW), run S37.
+* ``clk_core`` loads its pin with 4.89 fF in the slow view (3.0: 5.18 fF),
+  each ``rckN`` with 6.84 to 6.86 fF (3.0: 3.37 to 3.42 fF). The partition's
+  ``rck`` pin drives two clock buffers of its tree directly.
+* The clock insertion at the top is 326.5 ps to the latest ``clk_core``
+  register or SRAM pin, with 66.5 ps skew (3.0: 329.9 and 69.8 ps), run
+  C17.
+* The views are the same set, written from the 3.1 layouts.
+
 Release 3.0
 -----------
 
@@ -324,10 +354,10 @@ mode, size in bytes, SHA-256 and the commit it was built from (marked
 Outline and pins
 ----------------
 
-The outline is 671.150 x 114.417 um with its origin at the south-west
-corner. The partitions (152.331 x 52.105 um each) are placed at x = 18.576,
+The outline is 671.150 x 108.477 um with its origin at the south-west
+corner. The partitions (152.331 x 49.801 um each) are placed at x = 18.576,
 179.280, 339.984 and 500.688 um, 3.24 um above the south edge, and the SRAMs
-start at y = 63.744 um. Every signal pin is on the die edge, on M3 (18 x
+start at y = 61.584 um (release 3.1, run S37). Every signal pin is on the die edge, on M3 (18 x
 38 nm) or M5 (24 x 84 nm), the two layers alternating along the edge.
 
 .. table:: Pins by interface (LEF view of the layout of runs S9 and S10)
@@ -572,10 +602,14 @@ A PHY may reset its own ``rck`` domain alone, for example after retraining.
 The block then keeps ``phy_code``, sends all 64 codes again, and cancels the
 device's retries that the scheduler accepted before ``rckN_rst_n`` rose.
 ``core_rst_n`` and ``rckN_rst_n`` that overlap at the ports by 16 cycles of
-the slower clock or more initialize partition N's crossing, resets that do
-not overlap are resets of each side alone, and an overlap of 1 to 15 cycles
-may give either. After resets that overlap, the PHY sends no valid word
-before the 16th rising ``rck`` edge after ``rckN_rst_n`` rises. The rule and
+the slower clock or more initialize partition N's crossing. Resets apart at
+the ports are resets of each side alone, where apart means that
+``core_rst_n`` falls after ``rckN_rst_n`` rises, or ``rckN_rst_n`` falls one
+``clk_core`` cycle or more after ``core_rst_n`` rises. An overlap of 1 to 15
+cycles, or an ``rckN_rst_n`` that falls less than one ``clk_core`` cycle
+after ``core_rst_n`` rises, may give either, both sides alike. After resets
+that are not apart, the PHY sends no valid word before the 16th rising
+``rck`` edge after ``rckN_rst_n`` rises. The rule and
 the effect of each reset alone are given in "Interface and behaviour",
 sections "Crossing initialization" and "Reset of one domain alone".
 
@@ -652,34 +686,37 @@ EDC beat (at most 14) and the alternate code 11.35 ns after it (at most
 Power
 -----
 
-Release 3.0's power was analysed at the typical corner (0.70 V) by the
+Release 3.1's power was analysed at the typical corner (0.70 V) by the
 sign-off command on the testbench's sustained workload, and by our own
 check on the workload's training window (540 to 840 ns, every device at
 full rate) and in ``shift`` on the scan shift bench, each on the routed
 netlists. The supply has one rail pair, VDD and VSS, so power is per mode
 and the static drop per rail.
 
-.. table:: Power and static IR drop of release 3.0
+.. table:: Power and static IR drop of release 3.1
 
    ====================== ========== ========== ================== ================== ======
    Activity               Partition  Block      Partition drop     Top drop           Source
                           (each)                VDD / VSS          VDD / VSS
    ====================== ========== ========== ================== ================== ======
-   Sustained workload     9.40 mW    45.88 mW   0.435% / 0.344%    0.412% / 0.424%    S32,
-                                                                                      S33
-   Training window,       16.34 mW   93.82 mW   0.499% / 0.421%    0.495% / 0.490%    C11
+   Sustained workload     9.59 mW    46.65 mW   0.265% / 0.244%    0.381% / 0.408%    S36,
+                                                                                      S37
+   Training window,       16.53 mW   94.24 mW   0.408% / 0.412%    0.511% / 0.481%    C17
    ``func``
-   Scan shift, 100 MHz    1.74 mW    19.92 mW   0.045% / 0.069%    0.063% / 0.064%    C11
+   Scan shift, 100 MHz    1.78 mW    20.04 mW   0.040% / 0.035%    0.059% / 0.059%    C17
    ====================== ========== ========== ================== ================== ======
 
 In the block figures each partition counts with its own run, and each SRAM
 with its Liberty figure (0.70 mW on the workload) or, in the own check, at
 least 1.5 mW. The drops of the two levels add at the partition's cells:
-the worst sum is 0.717% on VDD in the training window, against 1.5% in
-each level and 3% in all. Shift power is
-light, because the bench's flushes toggle a register about once in seven
-shift cycles, against about one in two for random scan fill; scan capture
-was not analysed.
+the worst sum is 0.565% on VSS in the training window, against 1.5% in
+each level and 3% in all. The taller 3.1 partition drops less on the
+workload than 3.0's (0.435% / 0.344%, run S32); we have not traced why.
+Release 3.0
+drew 45.88 mW on the workload and 93.82 mW in the training window. Shift
+power is light, because the bench's flushes toggle a register about once
+in seven shift cycles, against about one in two for random scan fill; scan
+capture was not analysed.
 
 Release 2.1's figures follow. Power was analysed in ``func`` at the typical
 corner (0.70 V), on two kinds of activity.
@@ -713,16 +750,22 @@ Known limits
 ------------
 
 * Gate-level simulation of the top in the sign-off command stands open on
-  a ``tool:`` row (run S35, record "Release 3.1: repairs of release 3.0 and
-  a clean sign-off of both levels"). The test ``rck_late`` fails from the
-  random two-state starts seed2 and seed3 on the synthesized and the final
-  netlist. In those starts an ``rck`` reset synchronizer's second stage
-  begins at its asserted value while ``rck`` is stopped, so the flops that
-  it sets or clears asynchronously (the echo, the window flag) see no edge
-  and keep their random start values. Silicon acts on the level. Every run
-  of the bench passes four-state on both netlists with ``make gate-sim``
-  (17 of 17, run C14), as does the partition's gate-level group of the
-  sign-off command (S34).
+  a ``tool:`` row (run S37, record "Release 3.1: a new partition outline
+  and a clean sign-off of both levels"). The test ``rck_late`` fails from
+  the random two-state starts seed2 and seed3 on the synthesized and the
+  final netlist. At the top the sign-off command simulates the hardened
+  partition from its RTL, where a two-state flop with an asynchronous set
+  or clear acts only on an edge. When the ``rck`` reset synchronizer's
+  second stage (``reset_hold``) starts at its asserted value, the port's
+  fall gives it no edge, so the crossing-initialization flops behind it
+  (the echo, the window flag) keep their random start values while ``rck``
+  is stopped and the core side never commands the initialization. Silicon
+  acts on the level, and so do the partition's own netlist runs (S36) and
+  the four-state ``make gate-sim``, which passes every run of the bench on
+  both netlists (17 of 17, run C17). On the first 3.1 layout's netlist the
+  same two-state build failed from 10 of the random starts seed1 to seed12,
+  and passed from all 12 once those flops took the level at time 0 (run
+  G4).
 * The SRAM timing comes from the kit's typical-only ``fakeram_256x64`` model
   with a 10% derate, so every timing figure through an SRAM and the SRAM
   power are estimates. The kit has no layout of the SRAM, so the GDS keeps it

@@ -11,7 +11,7 @@ named here has its row in "Runs".
    ======= ================ ==========================================================
    Release Commit           Content
    ======= ================ ==========================================================
-   3.1     ``f3487b2``      Repairs of release 3.0 on a new layout of both levels, 16 lanes
+   3.1     ``3cf214b``      Repairs of release 3.0 on a new layout of both levels, 16 lanes
    3.0     ``81c1eae``      Power recovery on a new base of both levels, 16 lanes
    2.2     ``4cded0a``      The eight-lane derivative, beside the 16-lane design of 2.1
    2.1     ``5c17ce8``      ECO 2 on the routed 2.0 top, in metal only
@@ -24,20 +24,23 @@ Release 3.1
 -----------
 
 Release 3.1 repairs six faults of release 3.0 and lays both levels out
-again in 3.0's outlines. Its figures come from the clean run of
-``f3487b2`` (partition S34, top S35, own checks C14 and C15, CI C16;
-record "Release 3.1: repairs of release 3.0 and a clean sign-off of both
-levels"). The partition is signed off (SIGNOFF PASS) and the top is open
-on its gate-level ``tool:`` row alone. No release run was made.
+again, the partition in a new outline sized for the repaired netlist. Its
+figures come from the clean run of ``3cf214b`` (partition S36, top S37, own
+checks C17, CI C19, release runs Q15 and Q16; record "Release 3.1: a
+partition outline from the repaired netlist, and a clean sign-off"). The
+partition is signed off (SIGNOFF PASS) and the top is open on its
+gate-level ``tool:`` row alone.
 
 What changed since 3.0:
 
 * The crossing initialization decides on each side's reset window and
-  initializes only where the ports overlap; ports reset in turn are resets
-  alone, and an ``rck`` side that numbers words is never pulled back into
-  reset. After overlapping resets the PHY sends no valid word before the
-  16th ``rck`` edge. One overlap rule stands in "Interface and behaviour"
-  and "Integration notes".
+  initializes only where the ports overlap, or where ``rckN_rst_n`` falls
+  less than one ``clk_core`` cycle after ``core_rst_n`` rises, a band in
+  which either outcome is allowed. Ports reset apart are resets alone, and
+  an ``rck`` side that numbers words is never pulled back into reset. After
+  resets that are not apart the PHY sends no valid word before the 16th
+  ``rck`` edge. One rule stands in "Interface and behaviour" and
+  "Integration notes".
 * After a core reset, training restarts only when the clear sweep is over.
 * Each histogram macro serves records ahead of AXI reads; a ``HIST_DATA``
   read is answered within 24 ``clk_cfg`` cycles, except one that waits at a
@@ -50,14 +53,18 @@ What changed since 3.0:
   through a request and acknowledge.
 * Every synchronizer pair has nothing between its stages and stands side
   by side (own check ``make sync-pairs``).
+* The partition is 152.331 x 49.801 um (176 rows, 53.4% at the start; 3.0:
+  48.649 um). The top's outline, partition places and pins are unchanged,
+  and the SRAMs stand 1.08 um higher.
 * ECO 2's bench patches are part of ``tb/``; ``eco/eco2`` applies to the
-  3.0 commit alone.
-* The design review of the changed plan gave rows Y1 to Y3.
+  3.0 commit alone. The bench times every ``phy_code`` change to its
+  ``rck`` edge, and the partition's design bench also runs ``record_hold``.
+* The design review of the changed plan gave rows Y1 to Y3, and the
+  protocol models rows M5 to M8.
 
-Known open items: CI fails its floorplan step by 0.4 points of placed
-utilization (the outline is 3.0's), and the partition's mutants by the
-design bench alone (83.3%) are below what a release run requires. The
-README lists every open item.
+A first layout of these repairs (``f3487b2``, runs S34 and S35) kept 3.0's
+partition outline and failed CI's floorplan check; it was not released.
+The README lists every open item.
 
 Release 3.0
 -----------

@@ -137,6 +137,17 @@ M5  top        e525817      mutants         --       --    --    --       --    
 M6  partition  3cf214b      mutants         --       --    --    --       --    --            `mutants-2.rst`
 M7  top        3cf214b      mutants         --       --    --    --       --    --            `mutants-2.rst`
 L4  both l8    e525817      bench           --       --    --    --       --    --            `mutants-2.rst`
+N3  partition  9f88db5      routed, GDS     +30.5    0     +15.6 0        0     7,141         `signoff-13.rst`
+N3  top        9f88db5      routed, GDS     +52.5    0     +15.7 27 edges 0     71,180        `signoff-13.rst`
+G4  top        f3487b2      gate-level      --       --    --    --       --    --            `signoff-13.rst`
+H3  both       c43311b      protocol models --       --    --    --       --    --            `signoff-13.rst`
+C18 both       e525817      CI              --       --    --    --       --    --            `signoff-13.rst`
+S36 partition  3cf214b      sign-off PASS   +30.5    0     +15.6 0        0     7,141         `signoff-13.rst`
+S37 top        3cf214b      sign-off OPEN   +52.5    0     +15.7 27 edges 0     71,180        `signoff-13.rst`
+C17 both       3cf214b      own checks      +23.8    0     +15.3 --       --    --            `signoff-13.rst`
+C19 both       3cf214b      CI              --       --    --    --       --    --            `signoff-13.rst`
+Q15 partition  3cf214b      release PASS    +30.5    0     +15.6 --       0     7,141         `signoff-13.rst`
+Q16 top        3cf214b      release FAIL    +52.5    0     +15.7 --       0     71,180        `signoff-13.rst`
 === ========== ============ =============== ======== ===== ===== ======== ===== ============= ==================
 
 "--" means the stage that gives the figure was not reached; "n/r" means the
@@ -233,3 +244,13 @@ on both 16-lane levels, in the working folder, after the bench changes of
 of ``3cf214b``. L4 runs the design and bench groups of both eight-lane
 configurations on ``e525817``. They give mutant figures and bench times
 only.
+
+N3 is both levels laid out in the 3.1 partition outline in the working
+folder, with slack from the sign-off command's slack group, and a
+``make signoff`` there. G4 rebuilt S35's two-state gate-level simulation
+in a scratch folder to trace ``rck_late``, from seeds 1 to 12 with and
+without the reset level applied at time 0. H3 is ``make model`` with the
+band after ``core_rst_n`` rises, on three threads. S36, S37 and C17 are the
+clean ``make signoff`` of ``3cf214b``, C19 is CI in another clean clone of
+it, and C18 CI on ``e525817``, before the bench fix. Q15 and Q16 are the
+release runs in the clone of S36 and S37.

@@ -4,19 +4,19 @@ edc_channel,bench_crc_words_per_kcycle,1000
 edc_channel,bench_hist_updates_per_kcycle,3237
 edc_channel,bench_retry_latency_cycles,9.56
 edc_channel,bench_storm_requests,37
-edc_channel,cell_area_um2,5387.27
-edc_channel,core_area_um2,6979.1
-edc_channel,die_area_um2,7410.75
+edc_channel,cell_area_um2,5374.64
+edc_channel,core_area_um2,7141.4
+edc_channel,die_area_um2,7586.24
 edc_channel,excepted_endpoints,3324
 edc_channel,exceptions,13
-edc_channel,hold_slack_ns,0.01354
+edc_channel,hold_slack_ns,0.015576
 edc_channel,max_delays_ns,0.9
 edc_channel,period_ns,0.941
-edc_channel,power_mw,9.65702
-edc_channel,setup_slack_ns,0.022696
+edc_channel,power_mw,9.59075
+edc_channel,setup_slack_ns,0.030508
 edc_channel,synth_cells,22380
 edc_channel,timed_endpoints,28820
-edc_channel,wire_length_um,133866
+edc_channel,wire_length_um,131340
 edc_channel_l8,bench_alt_code_latency_ns,11.35
 edc_channel_l8,bench_crc_words_per_kcycle,1000
 edc_channel_l8,bench_hist_updates_per_kcycle,3098
@@ -40,19 +40,19 @@ edc_monitor,bench_crc_words_per_kcycle,1000
 edc_monitor,bench_hist_updates_per_kcycle,3237
 edc_monitor,bench_retry_latency_cycles,9.56
 edc_monitor,bench_storm_requests,37
-edc_monitor,cell_area_um2,4088.19
+edc_monitor,cell_area_um2,4110.63
 edc_monitor,core_area_um2,71180.3
 edc_monitor,die_area_um2,72804.3
 edc_monitor,excepted_endpoints,28
 edc_monitor,exceptions,5
-edc_monitor,hold_slack_ns,0.01604
+edc_monitor,hold_slack_ns,0.01566
 edc_monitor,max_delays_ns,0.9
 edc_monitor,period_ns,0.941
-edc_monitor,power_mw,46.9197
-edc_monitor,setup_slack_ns,0.043904
-edc_monitor,synth_cells,11013
+edc_monitor,power_mw,46.6496
+edc_monitor,setup_slack_ns,0.052528
+edc_monitor,synth_cells,11441
 edc_monitor,timed_endpoints,27394
-edc_monitor,wire_length_um,251473
+edc_monitor,wire_length_um,252262
 edc_monitor-eco2,bench_alt_code_latency_ns,11.35
 edc_monitor-eco2,bench_crc_words_per_kcycle,1000
 edc_monitor-eco2,bench_hist_updates_per_kcycle,3240

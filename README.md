@@ -15,36 +15,36 @@ each on its own 1 GHz `rck`) and the top `edc_monitor` around them. Release
 3.1 repairs six faults of release 3.0 (the crossing initialization between
 the reset domains, the histogram after a core reset and under continuous
 reads, the retry cancel at an `rck` reset, the configuration crossing into
-`rck`, and synchronizer pairs in the layout) and lays both levels out again.
-What each fault was and how it was mended is in [Release
-notes](doc/releases.rst) and the record [Release 3.1: repairs of release
-3.0](runs/signoff-12.rst).
+`rck`, and synchronizer pairs in the layout) and lays both levels out again,
+the partition in an outline sized for the repaired netlist. What each fault
+was and how it was mended is in [Release notes](doc/releases.rst) and the
+records [Release 3.1: repairs of release 3.0](runs/signoff-12.rst) and
+[Release 3.1: a partition outline from the repaired
+netlist](runs/signoff-13.rst).
 
 ![Routed top level of release 3.1](doc/images/edc_monitor_routed.png)
 
-*The routed top of release 3.1 (run S35's layout, drawn by `flow/view.tcl`
+*The routed top of release 3.1 (run S37's layout, drawn by `flow/view.tcl`
 from the final DEF and scaled to 1,400 pixels). The four partitions stand
 in a row along the south edge, and the eight SRAMs stand in mirrored pairs
 above them with the histogram, arbiter and register logic among them.*
 
 ## Status
 
-Release 3.1 is commit `f3487b2`. One clean clone of it, with an empty HOME
-and 8 threads, ran `make signoff` (runs S34, S35 and C14). Only SIGNOFF
-PASS is signed off: the partition is, and the top is open on its
-gate-level `tool:` row alone. The release runs (`--release`) were not made
-for 3.1. Every own check passed in that run, but three bad-input tests
-(`scan-shift-test`, `handoff-check-test`, `sync-pairs-test`) failed on
-their generators, which still expected release 3.0's netlists or views.
-Commits `4364643`, `78a7fba` and `fb7355b` mend the generators, and run C15
-repeated the three tests in the same clone at `fb7355b`, which changes no
-layout input: all three pass. CI fails in its floorplan step (run C16),
-which is an open item below.
+Release 3.1 is commit `3cf214b`. One clean clone of it, with an empty HOME
+and 8 threads, ran `make signoff` (runs S36, S37 and C17, 101 minutes), and
+another ran CI (run C19, pass). Only SIGNOFF PASS is signed off: the
+partition is, and the top is open on its gate-level `tool:` row alone. Every
+own check and its bad-input test passed in that run, which shared the
+machine with the release runs and CI for part of its time. The release runs
+give SIGNOFF PASS for the partition (Q15) and SIGNOFF FAIL (the gate-level
+row alone) for the top (Q16). Later commits change documents and records
+only.
 
 | Configuration | What it judges | Run: verdict |
 |---|---|---|
-| `signoff/edc_channel.toml` | the 3.1 partition | S34: SIGNOFF PASS |
-| `signoff/edc_monitor.toml` | the 3.1 top | S35: SIGNOFF OPEN (gate-level `tool:` row) |
+| `signoff/edc_channel.toml` | the 3.1 partition | S36: SIGNOFF PASS; release run Q15: SIGNOFF PASS |
+| `signoff/edc_monitor.toml` | the 3.1 top | S37: SIGNOFF OPEN (gate-level `tool:` row); release run Q16: SIGNOFF FAIL (the gate-level row alone) |
 | `signoff/edc_channel_l8.toml` | the eight-lane derivative's partition (release 2.2, commit `4cded0a`) | S27: SIGNOFF PASS, release run Q11: SIGNOFF PASS |
 | `signoff/edc_monitor_l8.toml` | the eight-lane derivative's top (release 2.2, commit `4cded0a`) | S28: SIGNOFF OPEN (gate-level `tool:` row), release run Q12: SIGNOFF FAIL (that row alone) |
 
@@ -56,52 +56,53 @@ signed off here.
 
 ## Targets
 
-Each limit is the specification's. The 3.0 figures come from the clean run
-of `81c1eae` (partition S32, top S33, own checks C11).
+Each limit is the specification's. The 3.1 figures come from the clean run
+of `3cf214b` (partition S36, top S37, own checks C17), the 3.0 figures from
+that of `81c1eae` (partition S32, top S33, own checks C11).
 
 | Target | Limit | 3.1 | 3.0 |
 |---|---|---|---|
-| Histogram updates per 1,000 core cycles | at least 3,000 | 3,237 (S35) | 3,240 |
-| CRC words per 1,000 `rck` cycles | at least 1,000 | 1,000 (S35) | 1,000 |
-| Retry request after the last EDC beat | at most 14 core cycles | 9.56 (S35) | 9.56 |
-| Alternate code after the last EDC beat | at most 22 ns | 11.35 ns (S35) | 11.35 ns |
-| `STATUS[17]` `retry_stall`: set by a stall, seen from the read after its edge, held through an `rck` and an AXI reset, cleared by the core reset | as the interface gives it | pass; the fault that undoes ECO 2 fails it (S35) | pass |
-| Read-only write answers SLVERR, nothing changes | every read-only register, all 16 strobe patterns, W before, with and after AW | pass (S35) | pass |
-| The six repairs: a bench test each, failing on 3.0 and passing on 3.1, at 16 and 8 lanes | as "Interface and behaviour" gives them | pass (S35, CI); fails on the 3.0 RTL (run F1); each repair undone fails it (faults, S34, S35) | fails |
-| Setup, slow corner, partition / top | no negative slack | +22.7 / +43.9 ps (S34, S35) | +40.0 / +30.4 ps |
-| Hold, fast corner, partition / top | no negative slack | +13.5 / +16.0 ps (S34, S35) | +14.5 / +13.0 ps |
-| Flat timing across both levels, both modes, slow and fast | no negative slack | setup +14.1 ps, hold +13.9 ps; typical, recorded: +133.1 / +22.1 ps (C14) | setup +30.3 ps, hold +13.1 ps |
-| PHY clock latency in the hand-off SDC against flat timing | within 2 ps | 0.0 ps at every partition, mode and corner (C14) | 0.0 ps |
-| `clk_core` insertion, top port to any register or SRAM pin | at most 595 ps | 336.3 ps (C14) | 329.9 ps |
-| `clk_core` skew, overall / within a partition | 100 / 80 ps | 71.8 / 59.1 ps (C14) | 69.8 / 59.4 ps |
-| `clk_cfg` insertion; skew to its core partners | 420 ps; 80 ps | 326.0 ps; 65.8 ps (C14) | 317.1 ps; 56.7 ps |
-| `rck` insertion from the partition pin; skew | 350 ps; 80 ps | 182.1 ps; 50.6 ps (C14) | 186.1 ps; 49.3 ps |
-| `clk_core` flops behind a regional gate, spare flops counted | at least 70% | 81.7% (C14) | 82.9% |
-| SLVT share of cells, partition / top / all | at most 25% | 3.2% / 9.1% / 4.4% (C14) | 3.9% / 10.9% / 5.4% |
-| Starting utilization, partition / top | 54% / 52% | 54.6% / 52.0% (C14), in release 3.0's outlines | 53.9% / 52.0% |
-| Die area, partition / top | at most 8,000 / 77,500 um2 | 7,411 / 72,804 um2 (S34, S35) | 7,411 / 72,804 um2 |
-| Channels between partitions | at most 12 um | 8.37 um (C14) | 8.37 um |
-| Synchronizer pairs: stages together, nothing between them | placed together, nothing between | 119 / 3 pairs, at most 1.27 / 0.27 um apart, no cell between (C14) | not checked; 109 inverters and 17 hold buffers between stages (run N1) |
-| Static IR drop, partition / top grid | 1.5% each | 0.50% / 0.44% (workload, S34, S35); training window 0.58% / 0.47%, shift 0.05% / 0.06% (C14) | 0.44% / 0.42% (workload) |
-| Cells after synthesis, partition / top (planned 24,000 / 14,000) | 48,000 / 28,000 | 22,380 / 11,013 (S34, S35) | 22,017 / 10,857 |
-| Spare cells within reach of every cell, each kind | at most 22 um | 16.25 / 18.98 um (C14) | 16.23 / 18.90 um |
-| Lines / branches covered, partition; top | 90% | 100% / 98.7%; 100% / 99.3% (S34, S35) | 100% / 98.6%; 100% / 99.3% |
-| Mutants caught, partition, all / control | 85% / 70% | 90.0% / 90.0% (27 of 30, 18 of 20); by the design bench alone 83.3% / 80.0% (S34) | 93.3% / 100%; design bench alone 86.7% / 90% |
-| Mutants caught, top, all / control | 85% / 70% | 96.7% / 100% (29 of 30, 20 of 20); by the design bench alone 96.7% / 90% (S35) | 96.7% / 100%; design bench alone 96.7% / 90% |
-| Fault tests, partition / top | each caught | 13 of 13 / 7 of 7 (S34, S35) | 11 of 11 / 5 of 5 |
-| Block power on the workload (typical) | at most 54.8 mW | 46.92 mW (S35) | 45.88 mW |
-| Partition power on the workload (typical) | recorded, no limit | 9.66 mW (S34) | 9.40 mW |
-| DRC, LVS, equivalence, RTL comparison, crossings, both levels | clean | pass (DRC on 36 of 80 and 150 of 748 windows) (S34, S35) | pass |
-| Gate-level simulation, partition / top | every run | pass / open on the `tool:` row; `make gate-sim` 17 of 17 on both netlists (C14) | pass / open on the `tool:` row |
-| Scan shift through every chain | every bit | pass (8 + 36 chains; C14) | pass |
-| No unknown control output after reset, four-state | none | none (RTL and netlists, three sequences each, one of them with `rck` started after the core reset; C14) | none |
-| Hand-off views against the layout: partition views across its pins / the top's view at its ports | within 5 ps optimistic | pass; +0.7 / +3.7 ps at most (C14) | +0.5 / +1.6 ps |
+| Histogram updates per 1,000 core cycles | at least 3,000 | 3,237 (S37) | 3,240 |
+| CRC words per 1,000 `rck` cycles | at least 1,000 | 1,000 (S37) | 1,000 |
+| Retry request after the last EDC beat | at most 14 core cycles | 9.56 (S37) | 9.56 |
+| Alternate code after the last EDC beat | at most 22 ns | 11.35 ns (S37) | 11.35 ns |
+| `STATUS[17]` `retry_stall`: set by a stall, seen from the read after its edge, held through an `rck` and an AXI reset, cleared by the core reset | as the interface gives it | pass; the fault that undoes ECO 2 fails it (S37) | pass |
+| Read-only write answers SLVERR, nothing changes | every read-only register, all 16 strobe patterns, W before, with and after AW | pass (S37) | pass |
+| The six repairs: a bench test each, failing on 3.0 and passing on 3.1, at 16 and 8 lanes | as "Interface and behaviour" gives them | pass (S37, C19); fails on the 3.0 RTL (run F1); each repair undone fails it (faults, S36, S37) | fails |
+| Setup, slow corner, partition / top | no negative slack | +30.5 / +52.5 ps (S36, S37) | +40.0 / +30.4 ps |
+| Hold, fast corner, partition / top | no negative slack | +15.6 / +15.7 ps (S36, S37) | +14.5 / +13.0 ps |
+| Flat timing across both levels, both modes, slow and fast | no negative slack | setup +23.8 ps, hold +15.3 ps; typical, recorded: +143.6 / +24.7 ps (C17) | setup +30.3 ps, hold +13.1 ps |
+| PHY clock latency in the hand-off SDC against flat timing | within 2 ps | 0.0 ps at every partition, mode and corner (C17) | 0.0 ps |
+| `clk_core` insertion, top port to any register or SRAM pin | at most 595 ps | 326.5 ps (C17) | 329.9 ps |
+| `clk_core` skew, overall / within a partition | 100 / 80 ps | 66.5 / 56.9 ps (C17) | 69.8 / 59.4 ps |
+| `clk_cfg` insertion; skew to its core partners | 420 ps; 80 ps | 316.9 ps; 56.1 ps (C17) | 317.1 ps; 56.7 ps |
+| `rck` insertion from the partition pin; skew | 350 ps; 80 ps | 177.8 ps; 45.5 ps (C17) | 186.1 ps; 49.3 ps |
+| `clk_core` flops behind a regional gate, spare flops counted | at least 70% | 81.7% (C17) | 82.9% |
+| SLVT share of cells, partition / top / all | at most 25% | 3.5% / 9.8% / 4.8% (C17) | 3.9% / 10.9% / 5.4% |
+| Starting utilization, partition / top | 54% / 52% | 53.4% / 53.0%, the partition in its 3.1 outline (C17) | 53.9% / 52.0% |
+| Die area, partition / top | at most 8,000 / 77,500 um2 | 7,586 / 72,804 um2 (S36, S37) | 7,411 / 72,804 um2 |
+| Channels between partitions | at most 12 um | 8.37 um (C17) | 8.37 um |
+| Synchronizer pairs: stages together, nothing between them | placed together, nothing between | 119 / 3 pairs, at most 1.22 / 0.27 um apart, no cell between (C17) | not checked; 109 inverters and 17 hold buffers between stages (run N1) |
+| Static IR drop, partition / top grid | 1.5% each | 0.26% / 0.41% (workload, S36, S37); training window 0.41% / 0.51%, shift 0.04% / 0.06% (C17) | 0.44% / 0.42% (workload) |
+| Cells after synthesis, partition / top (planned 24,000 / 14,000) | 48,000 / 28,000 | 22,380 / 11,441 (S36, S37) | 22,017 / 10,857 |
+| Spare cells within reach of every cell, each kind | at most 22 um | 17.04 / 18.23 um (C17) | 16.23 / 18.90 um |
+| Lines / branches covered, partition; top | 90% | 100% / 98.7%; 100% / 99.3% (S36, S37) | 100% / 98.6%; 100% / 99.3% |
+| Mutants caught, partition, all / control | 85% / 70% | 96.7% / 100% (29 of 30, 20 of 20); by the design bench alone 93.3% / 100% (S36) | 93.3% / 100%; design bench alone 86.7% / 90% |
+| Mutants caught, top, all / control | 85% / 70% | 96.7% / 100% (29 of 30, 20 of 20); by the design bench alone 96.7% / 90% (S37) (S37) | 96.7% / 100%; design bench alone 96.7% / 90% |
+| Fault tests, partition / top | each caught | 13 of 13 / 7 of 7 (S36, S37) | 11 of 11 / 5 of 5 |
+| Block power on the workload (typical) | at most 54.8 mW | 46.65 mW (S37) | 45.88 mW |
+| Partition power on the workload (typical) | recorded, no limit | 9.59 mW (S36) | 9.40 mW |
+| DRC, LVS, equivalence, RTL comparison, crossings, both levels | clean | pass (DRC on 36 of 80 and 150 of 748 windows) (S36, S37) | pass |
+| Gate-level simulation, partition / top | every run | pass / open on the `tool:` row; `make gate-sim` 17 of 17 runs on both netlists (C17) | pass / open on the `tool:` row |
+| Scan shift through every chain | every bit | pass (8 + 36 chains) (C17) | pass |
+| No unknown control output after reset, four-state | none | none (RTL and netlists, three sequences each, one of them with `rck` started after the core reset) (C17) | none |
+| Hand-off views against the layout: partition views across its pins / the top's view at its ports | within 5 ps optimistic | pass; +1.1 / +3.7 ps at most (C17) | +0.5 / +1.6 ps |
 
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` runs). In a clean clone of
-`f3487b2` with an empty HOME and 4 threads it ran for 912 s and failed in
-its floorplan step alone (run C16, see "Open items"). It runs:
+`3cf214b` with an empty HOME and 4 threads it passed in 1,004 s (run C19).
+It runs:
 
 - `signoff run ... --only lock,design,bench,mutants,coverage` at both
   levels, and `--only lock,design,bench` of
@@ -120,7 +121,7 @@ release 3.1 (`make handoff`, with top constraints that read the measured
 PHY clock latency), runs the sign-off command on the partition and on the
 top, and then the project's own checks below, each followed by its
 bad-input test (`NAME-test`). It lists every step that failed. In the clean
-clone of `f3487b2` on 8 threads it took 68 minutes (runs S34, S35, C14). A release is judged with
+clone of `3cf214b` on 8 threads it took 101 minutes (runs S36, S37, C17). A release is judged with
 `signoff run signoff/NAME.toml --release --out build/release/NAME` after
 `make signoff`.
 
@@ -155,7 +156,7 @@ and so on), and `make signoff-l8` runs its whole sign-off. Other targets are `ma
 `edc_channel` or `edc_monitor`, and `make phy-latency` (the PHY clock
 latency alone), `make power-ir-grid` (the top's IR drop from an assumed chip
 grid), `make lanes` (the 8- and 32-lane builds, outside sign-off and CI) and
-`make model` (the protocol models, outside CI, about 40 minutes with
+`make model` (the protocol models, outside CI, about 45 minutes with
 `THREADS=3`, needs the `rumur` package). `make ir-trace` (the top's IR drop traced from a sign-off
 run's output), `make skew-trace` and `make mutant-proof` are reports
 outside the sign-off list. The ECO stages (`make final-eco ECO=NAME`) are
@@ -175,50 +176,52 @@ The full history is in [Release notes](doc/releases.rst). `signoff/pending`
 was not changed for this release, so its rows still name release 3.0's
 cases where they differ from these.
 
-- CI fails in `make ci-floorplan` (run C16): the placed partition stands at
-  66.4% of its core at global placement, 0.4 points over the check's
-  allowance of 12 above the planned 54%. The repaired netlist starts at
-  54.6% in release 3.0's outline (the sign-off and the clock report accept
-  it, 54% within 1 point). The fix is an outline taken from the 3.1 netlist,
-  about two rows taller, which this release does not make. Every step
-  before it passes, and the crossing unit testbench, which `make ci` runs
-  after it and so skipped, passes when run alone in that clone.
 - The top ends SIGNOFF OPEN on its gate-level `tool:` row, as every top
   since 2.0 does. `rck_late` fails from the random two-state starts seed2
-  and seed3 (3.0: seed2 alone) on both netlists, at the same line as before
-  (66,341 ps): in those starts a reset synchronizer's second stage begins
-  at its asserted value, so the flops that it clears or sets asynchronously
-  see no edge while `rck` is stopped, which hardware does not need. The
-  pending row's text still names seed2 alone. `make gate-sim` (four-state,
-  every run of the bench on both netlists) stands in (17 of 17 runs on both netlists, C14).
-- No `--release` run was made for 3.1. By the design's own bench alone the
-  partition catches 83.3% / 80.0% of its mutants, below the 85% that binds
-  at a release (27 of 30 with the partition's own bench as well). The
-  survivors are 16 (the clock of one `phy_code` pin gate inverted), 25
-  (lane 0's upper record cleared whether or not it was taken, which only a
-  link held at the window's first cycle shows), 28 (a status counter bit
-  beyond any run), 93 and 103 (lane 12's record-drop logic, which no run
-  reaches), and at the top 5 (a status counter bit).
-- Mutant 6 of the partition (the reset synchronizer's second stage set only
-  on a clock edge) is caught by the partition's own bench alone, with
-  `clk_core` stopped during a core reset.
-- `make model` fails (run H2). With the clocks at their real ratio the reset
-  model finds that resets which do not overlap can initialize: when
-  `rckN_rst_n` falls after `core_rst_n` rises but before the next `clk_core`
-  edge, and that edge takes the core port's release late, the core side
-  stays in reset until a handshake ends ("Design review", row M8). The RTL
-  is unchanged. With `rckN_rst_n` falling from that edge on, every check
-  passes, and the release bounds hold. The other runs pass and all 22
-  changed copies fail on their checks.
+  and seed3 on both netlists (device 2, sequence 204, 66,341 ps; device 0,
+  sequence 126, 67,282 ps). At the top the sign-off command simulates the
+  hardened partition from its RTL, where a two-state flop acts on an
+  asynchronous set or clear only at its edge. When the `rck` reset
+  synchronizer's second stage starts asserted, the port's fall gives no
+  edge, the crossing-initialization echo or window flag keeps its random
+  start value while `rck` is stopped, and the core side never commands the
+  initialization. Silicon acts on the level; with the level applied at time
+  0 the same build passed from all twelve starts it was tried from (run
+  G4). The pending row's text still names release 3.0's case and an older
+  cause. `make gate-sim` (four-state, every run of the bench on both
+  netlists) stands in (17 of 17 runs on both netlists, C17).
+- Mutants that no run reaches survive: partition 28 (bit 23 of the miss
+  counter, 2^23 misses) and top 5 (bit 31 of the word counter). Partition
+  mutant 10 (a constant of the window marker) is set aside when its proof
+  ends within the sign-off command's time, and survives otherwise (runs M3,
+  M4). Top control mutants 104 and 106 (a partition's clock gate held
+  open, which changes power alone) are caught only by the gate watcher of
+  the extra bench.
+- In the simulator of `make gate-sim`, `resets` at 8 lanes fails from bench
+  seeds 3, 6, 9 and 10 of 1 to 11 with device 1's `phy_code` one step
+  ahead of the model: the bench times its check of the codes after an `rck`
+  reset on device 0's windows alone. Seed 1, which the sign-off runs and
+  `make gate-sim` use, passes (record "Mutants that survived the 3.1 design
+  bench").
+- The interface counts an `rckN_rst_n` that falls less than one `clk_core`
+  cycle after `core_rst_n` rises as an overlap (either outcome, both sides
+  alike), since the reset model found that such resets can initialize when
+  the core release resolves late (design review row M8). `make model`
+  passes with that rule (run H3). The crossing unit testbench cannot make
+  a flop resolve late, and the bench's `reset_pairs` case at gap 0 with the
+  core reset first lies in that band.
 - `record_hold` reaches lane 7's drops only with `clk_core` slowed and short
-  bursts faster than the rated clock, since records now come ahead of
-  `HIST_DATA` reads and no read can hold them; `record_overload` (in
-  `storm`) no longer drops a record and checks nothing that `record_hold`
-  does not.
+  bursts faster than the rated clock, since records come ahead of
+  `HIST_DATA` reads and no read can hold them; its third session at 2.1 ns
+  is tuned by probe (2.3 ns fails at 8 lanes on unchanged RTL, 2.0 ns
+  misses partition mutant 100).
+- Each `rckN` pin loads 6.84 to 6.86 fF in the slow view (3.0: 3.37 to
+  3.42 fF), since the partition's `rck` pin drives two buffers of its tree
+  directly.
 - The lanes stand in the middle of the partition, not over their own pin
   slices, since fences cost timing and routing (runs K2 to K7).
-- The top's global route leaves 24 overflowing gcell edges, which the
-  detailed router clears (S35).
+- The top's global route leaves 27 overflowing gcell edges, which the
+  detailed router clears (S37).
 - The own shift activity is light, scan capture is not analysed, and power
   is analysed at the typical corner alone.
 - Main's eight-lane build is not signed off; its release stays 2.2, with
