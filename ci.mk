@@ -1,11 +1,12 @@
 # Continuous integration: sign-off of the sources, the partition through
 # global placement with its checks and equivalence, early sign-off of both
-# levels, the floorplan check and the crossing testbench.
+# levels, the floorplan check and the crossing and status counter
+# testbenches.
 
 CI_DIR := $(CURDIR)/build/ci
 
-.PHONY: ci ci-bench ci-early ci-floorplan ci-crossings
-ci: ci-bench ci-flow ci-early ci-floorplan ci-crossings
+.PHONY: ci ci-bench ci-early ci-floorplan ci-crossings ci-counters
+ci: ci-bench ci-flow ci-early ci-floorplan ci-crossings ci-counters
 
 # Bench, design and lock at both levels, mutants with them, and coverage
 # since RTL freeze.
@@ -35,6 +36,27 @@ ci-floorplan: check-edc_channel
 
 ci-crossings:
 	tests/run_crossings.sh
+
+# Status counters, then each bad input of tests/cases, which must fail with
+# its own message: $(call counters_bad_input,NAME,MESSAGE)
+COUNTERS_DIR := $(CI_DIR)/counters
+counters_comma := ,
+counters_bad_input = if BUILD_DIR=$(COUNTERS_DIR) tests/run_counters.sh --bad $(1) > /dev/null; then \
+    echo "ci-counters: $(1) passed"; exit 1; \
+  elif grep -Eq '$(2)' $(COUNTERS_DIR)/$(1)/run.log; then \
+    echo "ci-counters: $(1) fails: $$(grep -Em1 '$(2)' $(COUNTERS_DIR)/$(1)/run.log)"; \
+  else \
+    echo "ci-counters: $(1) failed$(counters_comma) but not as expected:"; \
+    grep -m3 ERROR $(COUNTERS_DIR)/$(1)/run.log; exit 1; \
+  fi
+
+ci-counters:
+	BUILD_DIR=$(COUNTERS_DIR) tests/run_counters.sh
+	@$(call counters_bad_input,misses_bit23,boundary 2\^23: stat_misses read)
+	@$(call counters_bad_input,words_carry31,boundary 2\^31: stat_words read)
+	@$(call counters_bad_input,words_binary,natural count: stat_words read)
+	@$(call counters_bad_input,clear_misses_gray,clear at rest: stat_misses settled at 0x[0-9a-f]{8}$(counters_comma) count 0x00000000)
+	@$(call counters_bad_input,flags_unmasked,stat_flags\[[01]\] read 1 with rck_reset_seen 1)
 
 # Protocol models, outside CI (needs rumur)
 .PHONY: model
