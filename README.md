@@ -115,6 +115,9 @@ It runs:
   synthesized netlist
 - `scripts/check_floorplan` on the placed partition
 - the crossing unit testbench (`tests/run_crossings.sh`)
+- the status counter unit testbench (`tests/run_counters.sh`), which
+  preloads both counts below every carry boundary up to 2^32, and its five
+  bad inputs (`make ci-counters`)
 
 `make signoff` rebuilds both levels to GDS, writes the hand-off views of
 release 3.1 (`make handoff`, with top constraints that read the measured
@@ -191,7 +194,9 @@ cases where they differ from these.
   cause. `make gate-sim` (four-state, every run of the bench on both
   netlists) stands in (17 of 17 runs on both netlists, C17).
 - Mutants that no run reaches survive: partition 28 (bit 23 of the miss
-  counter, 2^23 misses) and top 5 (bit 31 of the word counter). Partition
+  counter, 2^23 misses) and top 5 (bit 31 of the word counter). The status
+  counter unit testbench, outside the sign-off, fails on both as patches
+  (`make ci-counters`). Partition
   mutant 10 (a constant of the window marker) is set aside when its proof
   ends within the sign-off command's time, and survives otherwise (runs M3,
   M4). Top control mutants 104 and 106 (a partition's clock gate held
@@ -243,7 +248,7 @@ simulation and equivalence tools named in [tools/README.rst](tools/README.rst)
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `edc_pkg.sv` takes `TRACKING_LANES` from `EDC_TRACKING_LANES` (16 without it) |
 | `tb/`, `model/` | Self-checking testbench, reference model, SRAM model, Murphi models |
-| `tests/` | Crossing unit testbench, scan and reset benches, bad inputs of the project's own checks |
+| `tests/` | Crossing and status counter unit testbenches, scan and reset benches, bad inputs of the project's own checks |
 | `constraints/` | SDC by level and mode (`func`, `shift`, and the flow's) |
 | `flow/` | Floorplan, pins, power grid, scan, spare cells, synchronizer pairs, clock tree and routing scripts and settings; `flow/eco/` the ECO stage |
 | `eco/` | ECO patches; `eco/eco2/` holds ECO 2's two bench patches, part of `tb/` since they applied to release 3.0 |
