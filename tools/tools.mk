@@ -25,4 +25,4 @@ pnr_script = $(PNR_EXE) -no_init -threads $(THREADS) -exit $(1)
 equivalence = $(TOOLS_DIR)/equivalence.sh $(1) $(2) $(3) $(4) "$(5)" "$(6)" "$(7)"
 
 # Simulation of a testbench: $(call simulate,FILE_LIST,TOP,SEED)
-simulate = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3)
+simulate = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) --threads $(THREADS) --build-threads $(THREADS)
