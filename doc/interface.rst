@@ -627,7 +627,11 @@ resets to the minimum window (36 at 16 lanes). ``STATUS`` drop bits are cleared 
 the reset of the domain that sets them (``rckN_rst_n`` for hit_drop and
 miss_drop, ``core_rst_n`` for record_drop); hit_drop and miss_drop read 0
 while the core side sees the device's ``rck`` side in reset. The status counters restart from 0
-only at a crossing initialization.
+only at a crossing initialization. The count is cleared on the ``rck`` side
+and crosses in Gray code, so a ``STAT_WORDS`` or ``STAT_MISSES`` read of the
+device accepted while the initialization runs can return a mix of the old
+count's bits and 0. Once the partition's core side has left reset, reads
+return the count since the initialization.
 
 A ``STAT_WORDS`` or ``STAT_MISSES`` read counts a word when it is accepted
 more than 8.71 ns after the ``rck`` edge that registers the word. Stages A
