@@ -331,6 +331,19 @@ package edc_model_pkg;
       return origin + (window + 1) * window_cycles + PHY_LATENCY - 1;
     endfunction
 
+    // Some window of the session has its last sample in cycles first to last
+    function bit window_ends_within(longint first, longint last);
+      longint position;
+      if (!training || !origin_known)
+        return 0;
+      for (longint c = first; c <= last; c++) begin
+        position = c - window_last_sample(0);
+        if (position >= 0 && position % window_cycles == 0)
+          return 1;
+      end
+      return 0;
+    endfunction
+
     function int expected_bin(longint cycle);
       if (!origin_known || cycle < origin)
         return -1;

@@ -1564,30 +1564,79 @@ module edc_monitor_tb;
       write_reg(REG_CONTROL, 32'h1);
     endtask
 
-    // Stop in the middle of a window of every device, so that the window that
-    // is open when the stop arrives is known exactly. The rck side sees the
-    // stop about 10 cycles after the phase found here and the model a few
-    // cycles earlier, and both must come before the next window's last
-    // sample. Below 33 cycles the usual margin of 24 leaves no phase, so
-    // there the stop goes out 2 to 5 cycles after a window's last sample.
+    // Cycle of device d whose rck edge is the last at or before time t, with
+    // rck at its period
+    function longint cycle_at(int d, longint t);
+      if (t >= edge_time[d])
+        return cycle[d] + (t - edge_time[d]) / RCK_PS;
+      return cycle[d] - (edge_time[d] - t + RCK_PS - 1) / RCK_PS;
+    endfunction
+
+    // Training stops on each rck side three clk_core registers after the
+    // clk_cfg edge that accepts the CONTROL write, then through the request
+    // synchronizer (2 or 3 rck edges) and two rck registers, and by the 8th
+    // rck edge after the accept at the latest. These are the first and last
+    // cycles of device d that can be the first one without training.
+    function longint stop_earliest(int d, longint accept_ps);
+      return cycle_at(d, accept_ps + 3 * core_ps - 1) + 4;
+    endfunction
+
+    function longint stop_latest(int d, longint accept_ps);
+      return cycle_at(d, accept_ps) + 8;
+    endfunction
+
+    // A window whose last sample falls between the two counts or not as the
+    // synchronizer resolves, so no open session may have one there.
+    function bit stop_ambiguous(int d, longint accept_ps);
+      longint earliest;
+      earliest = stop_earliest(d, accept_ps);
+      if (!session_open[d] || (model[d].stopped && model[d].stop_cycle <= earliest))
+        return 0;
+      return model[d].window_ends_within(earliest, stop_latest(d, accept_ps) - 1);
+    endfunction
+
+    // Stop training on every device. The windows of a device whose rck was
+    // reset during the session lie elsewhere than device 0's, so the write
+    // waits for a clk_cfg edge that is clear for all four. It also comes 16
+    // rck cycles or more after the previous write, so that no transfer of
+    // the configuration word is under way.
     task stop_training();
-      longint phase;
+      longint accept_ps;
       longint latest;
-      latest = model[0].window_cycles - 24;
-      if (latest < PHY_LATENCY + 4)
-        latest = PHY_LATENCY + 4;
+      bit clear;
+      int edges;
       for (int d = 0; d < 4; d++)
         while (!model[d].origin_known)
           @(posedge clk_core);
+      edges = 0;
       forever begin
-        @(posedge rck[0]);
-        phase = (cycle[0] - model[0].origin) % model[0].window_cycles;
-        if (phase >= PHY_LATENCY + 1 && phase <= latest)
+        cfg_edge();
+        #1;
+        // write_reg drives at the next clk_cfg edge and is accepted at the one after
+        accept_ps = core_edge_ps + 4 * core_ps;
+        clear = accept_ps - last_write_ps >= 16 * RCK_PS;
+        for (int d = 0; d < 4; d++)
+          if (stop_ambiguous(d, accept_ps))
+            clear = 0;
+        if (clear)
           break;
+        edges++;
+        if (edges == 1000) begin
+          fail("bench: 1000 clk_cfg edges without a training stop clear of every device's window ends");
+          break;
+        end
       end
       write_reg(REG_CONTROL, 32'h0);
       for (int d = 0; d < 4; d++) begin
-        model[d].stop(cycle[d]);
+        if (stop_ambiguous(d, last_write_ps))
+          fail($sformatf("bench: training stop accepted at %0d ps, planned %0d ps, where a window of device %0d may end",
+                         last_write_ps, accept_ps, d));
+        latest = stop_latest(d, last_write_ps);
+        if (debug)
+          $display("[%0t] device %0d: training stops in cycles %0d to %0d, origin %0d, window %0d",
+                   $time, d, stop_earliest(d, last_write_ps), latest, model[d].origin, model[d].window_cycles);
+        if (!model[d].stopped || model[d].stop_cycle > latest)
+          model[d].stop(latest);
         take_model_output(d);
       end
       wait_rck(0, 100);
