@@ -350,6 +350,13 @@ module edc_monitor_tb;
   int last_bin [4];
   bit bin_check_on [4];
 
+  // Start probe of training_bounds: up to cycle probe_until the device's
+  // samples carry hits only in cycles probe_outside and probe_inside
+  bit start_probe [4];
+  longint probe_outside [4];
+  longint probe_inside [4];
+  longint probe_until [4];
+
   // retry expectations
   typedef struct {
     int seq_number;
@@ -1108,7 +1115,9 @@ module edc_monitor_tb;
       window_end = hits_at_window_end[d] && window_end_sample(d, c);
       for (int n = 0; n < PINS; n++)
         for (int t = 0; t < 2; t++) begin
-          if (force_hits_full[d]) begin
+          if (start_probe[d] && c <= probe_until[d]) begin
+            hits = (c == probe_outside[d] || c == probe_inside[d]) ? 4 : 0;
+          end else if (force_hits_full[d]) begin
             hits = 4;
           end else if (force_hits_bin[d]) begin
             hits = 1 + (bin + n + t) % 4;
@@ -1572,16 +1581,17 @@ module edc_monitor_tb;
       return cycle[d] - (edge_time[d] - t + RCK_PS - 1) / RCK_PS;
     endfunction
 
-    // Training stops on each rck side three clk_core registers after the
-    // clk_cfg edge that accepts the CONTROL write, then through the request
-    // synchronizer (2 or 3 rck edges) and two rck registers, and by the 8th
-    // rck edge after the accept at the latest. These are the first and last
-    // cycles of device d that can be the first one without training.
-    function longint stop_earliest(int d, longint accept_ps);
+    // Training starts or stops on each rck side three clk_core registers
+    // after the clk_cfg edge that accepts the CONTROL write, then through the
+    // request synchronizer (2 or 3 rck edges) and two rck registers, and by
+    // the 8th rck edge after the accept at the latest. These are the first
+    // and last cycles of device d that can be the first one with the new
+    // setting.
+    function longint enable_earliest(int d, longint accept_ps);
       return cycle_at(d, accept_ps + 3 * core_ps - 1) + 4;
     endfunction
 
-    function longint stop_latest(int d, longint accept_ps);
+    function longint enable_latest(int d, longint accept_ps);
       return cycle_at(d, accept_ps) + 8;
     endfunction
 
@@ -1589,10 +1599,10 @@ module edc_monitor_tb;
     // synchronizer resolves, so no open session may have one there.
     function bit stop_ambiguous(int d, longint accept_ps);
       longint earliest;
-      earliest = stop_earliest(d, accept_ps);
+      earliest = enable_earliest(d, accept_ps);
       if (!session_open[d] || (model[d].stopped && model[d].stop_cycle <= earliest))
         return 0;
-      return model[d].window_ends_within(earliest, stop_latest(d, accept_ps) - 1);
+      return model[d].window_ends_within(earliest, enable_latest(d, accept_ps) - 1);
     endfunction
 
     // Stop training on every device. The windows of a device whose rck was
@@ -1631,10 +1641,10 @@ module edc_monitor_tb;
         if (stop_ambiguous(d, last_write_ps))
           fail($sformatf("bench: training stop accepted at %0d ps, planned %0d ps, where a window of device %0d may end",
                          last_write_ps, accept_ps, d));
-        latest = stop_latest(d, last_write_ps);
+        latest = enable_latest(d, last_write_ps);
         if (debug)
           $display("[%0t] device %0d: training stops in cycles %0d to %0d, origin %0d, window %0d",
-                   $time, d, stop_earliest(d, last_write_ps), latest, model[d].origin, model[d].window_cycles);
+                   $time, d, enable_earliest(d, last_write_ps), latest, model[d].origin, model[d].window_cycles);
         if (!model[d].stopped || model[d].stop_cycle > latest)
           model[d].stop(latest);
         take_model_output(d);
@@ -4262,6 +4272,183 @@ module edc_monitor_tb;
                windows, MIN_WINDOW, stream_data.size(), empty, wrong);
     endtask
 
+    // Training at its bounds
+    // A start or a stop takes effect in cycle enable_earliest, enable_latest
+    // or between them. The placements below put a sample of one device right
+    // outside that span, so that a start or stop outside it changes the
+    // records and codes of a window.
+
+    // An rck edge in the instant the request toggles may take it or not, so
+    // exact placements keep away from it
+    function bit toggle_clear(int d, longint accept_ps);
+      return (accept_ps + 3 * core_ps - edge_time[d]) % RCK_PS != 0;
+    endfunction
+
+    // The span ends on the 8th edge only where the request toggles in the
+    // cycle before the 4th edge after the accept
+    function bit span_tight(int d, longint accept_ps);
+      return enable_earliest(d, accept_ps) + 1 == enable_latest(d, accept_ps);
+    endfunction
+
+    // Start where the target's span is tight. Until window 0 is over, the
+    // target's hits are only in the sample before the earliest first sample
+    // of window 0, which must not count, and in the latest first sample,
+    // which must. phy_scan_bin shows each device's start cycle.
+    task start_placed(int target);
+      longint accept_ps;
+      longint first [4];
+      longint last [4];
+      int edges;
+      edges = 0;
+      forever begin
+        cfg_edge();
+        #1;
+        accept_ps = core_edge_ps + 4 * core_ps;
+        if (accept_ps - last_write_ps >= 32 * core_ps && toggle_clear(target, accept_ps)
+            && span_tight(target, accept_ps))
+          break;
+        edges++;
+        if (edges == 100) begin
+          fail("bench: 100 clk_cfg edges without a start placed at the bounds");
+          break;
+        end
+      end
+      probe_outside[target] = enable_earliest(target, accept_ps) + PHY_LATENCY - 1;
+      probe_inside[target] = enable_latest(target, accept_ps) + PHY_LATENCY;
+      probe_until[target] = probe_inside[target] + window_length(reg_window);
+      start_probe[target] = 1;
+      start_training();
+      if (last_write_ps != accept_ps)
+        fail($sformatf("bench: training start accepted at %0d ps, planned %0d ps", last_write_ps, accept_ps));
+      for (int d = 0; d < 4; d++) begin
+        first[d] = enable_earliest(d, last_write_ps);
+        last[d] = enable_latest(d, last_write_ps);
+      end
+      for (int d = 0; d < 4; d++) begin
+        while (!model[d].origin_known)
+          @(posedge clk_core);
+        if (model[d].origin < first[d] || model[d].origin > last[d])
+          fail($sformatf("device %0d: training started in cycle %0d, expected cycles %0d to %0d after the CONTROL write accepted at %0d ps",
+                         d, model[d].origin, first[d], last[d], last_write_ps));
+      end
+    endtask
+
+    // Stop with a window of the target ending beside the span: in the cycle
+    // before it (late = 0), so that the window counts, or in its last cycle
+    // (late = 1), so that it does not. The late stop is placed where the span
+    // is tight. The other devices have no window end in their spans.
+    task stop_placed(int target, bit late, output longint placed);
+      longint accept_ps;
+      longint end_cycle;
+      longint first_end;
+      longint target_window;
+      bit clear;
+      int edges;
+      for (int d = 0; d < 4; d++)
+        while (!model[d].origin_known)
+          @(posedge clk_core);
+      // Read ahead of the search. Verilator returned another window's sample
+      // for the same call in the division after it.
+      first_end = model[target].window_last_sample(0);
+      edges = 0;
+      forever begin
+        cfg_edge();
+        #1;
+        accept_ps = core_edge_ps + 4 * core_ps;
+        end_cycle = late ? enable_latest(target, accept_ps) : enable_earliest(target, accept_ps) - 1;
+        clear = accept_ps - last_write_ps >= 16 * RCK_PS && toggle_clear(target, accept_ps)
+                && (!late || span_tight(target, accept_ps))
+                && end_cycle > first_end
+                && model[target].window_ends_within(end_cycle, end_cycle);
+        for (int d = 0; d < 4; d++)
+          if (stop_ambiguous(d, accept_ps))
+            clear = 0;
+        if (clear)
+          break;
+        edges++;
+        if (edges == 1000) begin
+          fail("bench: 1000 clk_cfg edges without a stop placed at the bounds");
+          break;
+        end
+      end
+      target_window = (end_cycle - first_end) / model[target].window_cycles;
+      write_reg(REG_CONTROL, 32'h0);
+      if (last_write_ps != accept_ps)
+        fail($sformatf("bench: training stop accepted at %0d ps, planned %0d ps", last_write_ps, accept_ps));
+      if (debug)
+        $display("[%0t] device %0d: window %0d ends in cycle %0d, training stops in cycles %0d to %0d",
+                 $time, target, target_window, end_cycle, enable_earliest(target, last_write_ps),
+                 enable_latest(target, last_write_ps));
+      for (int d = 0; d < 4; d++) begin
+        model[d].stop(enable_latest(d, last_write_ps));
+        take_model_output(d);
+      end
+      wait_rck(target, 100);
+      for (int d = 0; d < 4; d++) begin
+        take_model_output(d);
+        model[d].training = 0;
+        session_open[d] = 0;
+      end
+      if (model[target].next_window != target_window + (late ? 0 : 1))
+        fail($sformatf("bench: the model closed %0d windows of device %0d, planned %0d",
+                       model[target].next_window, target, target_window + (late ? 0 : 1)));
+      placed = target_window;
+    endtask
+
+    // Each device in turn: one session whose stop must keep the window ending
+    // right before the span, and one whose stop must drop the window ending
+    // on its last cycle. Both starts are probed. The limit of 3 lets the
+    // single hit sample of window 0 move the codes. The sessions end at the
+    // first one that fails, since the model and the partition part there and
+    // the sessions after it would only repeat the failure.
+    task run_training_bounds();
+      longint placed;
+      int confirmed;
+      int errors_before;
+      int target;
+      bit late;
+      string stop_kind;
+      power_on();
+      wait_hist_idle(2000);
+      write_reg(REG_HIT_LIMIT, 32'd3);
+      tap_quiet = 1;
+      confirmed = 0;
+      errors_before = errors;
+      for (int session = 0; session < 8 && errors == errors_before; session++) begin
+        target = session % 4;
+        late = session >= 4;
+        if (late)
+          stop_kind = "late";
+        else
+          stop_kind = "early";
+        fail_context = $sformatf("training_bounds, device %0d, session with the %s stop", target, stop_kind);
+        tap_on[target] = 1;
+        force_hits_full[target] = 1;
+        start_placed(target);
+        stop_placed(target, late, placed);
+        tap_on[target] = 0;
+        start_probe[target] = 0;
+        force_hits_full[target] = 0;
+
+        // records of window 0 and of the placed window
+        wait_core(200);
+        for (int l = 0; l < TRACKING_LANES; l++)
+          for (int t = 0; t < 2; t++) begin
+            hist_check_field(hist_index(target, lane_pin(l, 0), t, 0), confirmed, 0);
+            hist_check_field(hist_index(target, lane_pin(l, placed), t, sweep_bin(placed)), confirmed, 0);
+          end
+      end
+      fail_context = "";
+      tap_quiet = 0;
+      if (errors != errors_before) begin
+        $display("training_bounds: stopped at the first failing session");
+        return;
+      end
+      wait_core(200);
+      expect_status(32'h0, "after the training bounds");
+      $display("training_bounds: 8 starts and 8 stops placed at their bounds, %0d fields confirmed", confirmed);
+    endtask
+
     task run_training();
       int confirmed;
       logic [31:0] data;
@@ -4789,6 +4976,7 @@ module edc_monitor_tb;
         force_hits_bin[d] = 0;
         hits_at_bin_end[d] = 0;
         hits_at_window_end[d] = 0;
+        start_probe[d] = 0;
         return_min[d] = 30;
         return_span[d] = 30;
         retry_again_permille[d] = 0;
@@ -5689,6 +5877,7 @@ module edc_monitor_tb;
         env.run_training();
         env.aligned_sweep();
       end
+      "training_bounds": env.run_training_bounds();
       "record_hold": env.record_hold();
       "core_reset_at_start": env.core_reset_at_start();
       "saturation": env.run_saturation();
@@ -5725,6 +5914,7 @@ module edc_monitor_tb;
       force_hits_bin[d] = 0;
       hits_at_bin_end[d] = 0;
       hits_at_window_end[d] = 0;
+      start_probe[d] = 0;
       rck_port_low[d] = 1;
       rck_fall_cycle[d] = 0;
       rck_rise_cycle[d] = 0;
