@@ -108,7 +108,7 @@
       "+test=workload",
       "+test=retries",
       "+test=storm",
-      "+test=axi",
+      "+test=axi,training_bounds",
       "+test=resets",
       "+test=reset_sweep",
       "+test=rck_late,saturation",
