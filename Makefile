@@ -250,7 +250,7 @@ TOP_RESULTS := $(edc_monitor_RESULTS)
 TOP_SOURCE := $(CURDIR)
 TOP_TESTS := workload retries storm axi resets reset_sweep rck_late training saturation \
   read_only_writes record_hold retry_stall reset_pairs retry_cancel cfg_crossing \
-  core_reset_training hist_read_stress
+  core_reset_training hist_read_stress training_bounds
 TOP_FINAL := final-edc_monitor
 ifeq ($(TOP_RELEASE),2.2)
 TOP_CONFIG := signoff/edc_monitor_l8.toml
