@@ -397,7 +397,10 @@ The enable passes three ``clk_core`` registers (register block, top and
 partition) before the request toggles, then 2 or 3 ``rck`` edges in the
 synchronizer and two ``rck`` registers (the handed word and the window
 counter), 7.8 ns at most. A transfer under way adds one round trip of the
-handshake, 14.7 ns at most in all.
+handshake, 14.7 ns at most in all. A write that clears ``track_enable``
+takes the same path, so training stops by the same edge. Either way the
+change takes effect no earlier than the 4th ``rck`` edge after the request
+toggles, at the 3rd ``clk_core`` edge after the accepting ``clk_cfg`` edge.
 
 The ``rck`` side takes the window length when training starts. ``W`` is
 that value, raised to the minimum ``9 * TRACKING_LANES / 4`` (36) and
