@@ -66,6 +66,25 @@ A first layout of these repairs (``f3487b2``, runs S34 and S35) kept 3.0's
 partition outline and failed CI's floorplan check; it was not released.
 The README lists every open item.
 
+Commits after ``3cf214b`` keep its RTL, constraints and layout scripts, so
+they build release 3.1's layouts and views. They change its verification:
+
+* The bench stops training at a ``clk_cfg`` edge for which no device has a
+  window end in the span where the stop can take effect, and its model
+  stops each device at its own cycle. ``resets`` at 8 lanes passed from
+  some seeds only before.
+* The status counter unit testbench (``make ci-counters``, part of CI)
+  counts across every carry boundary up to 2^32, which no bench run
+  reaches, and fails on the two surviving counter mutants.
+* The bench's ``training_bounds`` (in the ``axi`` run) holds every
+  training start and stop to its span of cycles, at 16 lanes too.
+* "Interface and behaviour" states what a ``STAT_WORDS`` or
+  ``STAT_MISSES`` read returns while a crossing initialization runs, and
+  the span in which a stop of training takes effect.
+
+The record "After release 3.1: the stop of training on every device, the
+status counters' upper bits" gives the clean run of these commits.
+
 Release 3.0
 -----------
 

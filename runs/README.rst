@@ -148,6 +148,23 @@ C17 both       3cf214b      own checks      +23.8    0     +15.3 --       --    
 C19 both       3cf214b      CI              --       --    --    --       --    --            `signoff-13.rst`
 Q15 partition  3cf214b      release PASS    +30.5    0     +15.6 --       0     7,141         `signoff-13.rst`
 Q16 top        3cf214b      release FAIL    +52.5    0     +15.7 --       0     71,180        `signoff-13.rst`
+G5  top        9a31d31      gate-level      --       --    --    --       --    --            `signoff-14.rst`
+U1  unit       a3c4ac9      unit bench      --       --    --    --       --    --            `signoff-14.rst`
+M8  partition  d653ba7      mutants         --       --    --    --       --    --            `signoff-14.rst`
+M9  top        d653ba7      mutants         --       --    --    --       --    --            `signoff-14.rst`
+C20 both       6f873ca      CI              --       --    --    --       --    --            `signoff-14.rst`
+C21 both       d653ba7      CI              --       --    --    --       --    --            `signoff-14.rst`
+S38 partition  d653ba7      sign-off PASS   +30.5    0     +15.6 0        0     7,141         `signoff-14.rst`
+S39 top        d653ba7      sign-off OPEN   +52.5    0     +15.7 27 edges 0     71,180        `signoff-14.rst`
+C22 both       d653ba7      own checks      +23.8    0     +15.3 --       --    --            `signoff-14.rst`
+Q17 partition  d653ba7      release PASS    +30.5    0     +15.6 --       0     7,141         `signoff-14.rst`
+Q18 top        d653ba7      release FAIL    +52.5    0     +15.7 --       0     71,180        `signoff-14.rst`
+C23 both       4ee3187      CI              --       --    --    --       --    --            `signoff-14.rst`
+S40 partition  4ee3187      sign-off PASS   +30.5    0     +15.6 0        0     7,141         `signoff-14.rst`
+S41 top        4ee3187      sign-off OPEN   +52.5    0     +15.7 27 edges 0     71,180        `signoff-14.rst`
+C24 both       4ee3187      own checks      +23.8    0     +15.3 --       --    --            `signoff-14.rst`
+Q19 partition  4ee3187      release PASS    +30.5    0     +15.6 --       0     7,141         `signoff-14.rst`
+Q20 top        4ee3187      release FAIL    +52.5    0     +15.7 --       0     71,180        `signoff-14.rst`
 === ========== ============ =============== ======== ===== ===== ======== ===== ============= ==================
 
 "--" means the stage that gives the figure was not reached; "n/r" means the
@@ -254,3 +271,15 @@ band after ``core_rst_n`` rises, on three threads. S36, S37 and C17 are the
 clean ``make signoff`` of ``3cf214b``, C19 is CI in another clean clone of
 it, and C18 CI on ``e525817``, before the bench fix. Q15 and Q16 are the
 release runs in the clone of S36 and S37.
+
+G5 runs the sign-off command's gate-level group alone on the working
+folder's 3.1 layout, with signoff 1.6d. U1 is the status
+counter unit testbench with its five bad inputs (``make ci-counters``). M8
+and M9 run the design, bench and mutant groups alone on both 16-lane
+levels after the bench's training stop was changed. S38, S39 and C22 are
+the clean ``make signoff`` of ``d653ba7``, which rebuilt the 3.1 layouts
+byte for byte, C21 is CI in another clean clone of it, and C20 CI on
+``6f873ca``. Q17 and Q18 are the release runs in the clone of S38 and S39.
+S40, S41 and C24 are the clean ``make signoff`` of ``4ee3187``, with the
+bench's ``training_bounds``, C23 is CI in another clean clone of it, and
+Q19 and Q20 are the release runs in the clone of S40 and S41.

@@ -31,20 +31,24 @@ above them with the histogram, arbiter and register logic among them.*
 
 ## Status
 
-Release 3.1 is commit `3cf214b`. One clean clone of it, with an empty HOME
-and 8 threads, ran `make signoff` (runs S36, S37 and C17, 101 minutes), and
-another ran CI (run C19, pass). Only SIGNOFF PASS is signed off: the
-partition is, and the top is open on its gate-level `tool:` row alone. Every
-own check and its bad-input test passed in that run, which shared the
-machine with the release runs and CI for part of its time. The release runs
-give SIGNOFF PASS for the partition (Q15) and SIGNOFF FAIL (the gate-level
-row alone) for the top (Q16). Later commits change documents and records
-only.
+Release 3.1 is commit `3cf214b` (runs S36, S37, C17, release runs Q15
+and Q16). Later commits keep its RTL, constraints and layout scripts and
+change its verification alone: the bench stops training clear of every
+device's window end and holds each start and stop to its span of cycles,
+the status counter unit testbench reaches the counts' upper bits, and the
+documents gain three rules. One clean clone of `4ee3187`, with an empty
+HOME and 8 threads, ran `make signoff` (runs S40, S41 and C24), which
+rebuilt 3.1's routed layouts byte for byte, and another ran CI (run C23,
+pass). Only SIGNOFF PASS is signed off: the partition is, and the top is
+open on its gate-level `tool:` row alone. Every own check and its
+bad-input test passed in that run. The release runs give SIGNOFF PASS for
+the partition (Q19) and SIGNOFF FAIL (the gate-level row alone) for the top
+(Q20). Commits after `4ee3187` change documents and records only.
 
 | Configuration | What it judges | Run: verdict |
 |---|---|---|
-| `signoff/edc_channel.toml` | the 3.1 partition | S36: SIGNOFF PASS; release run Q15: SIGNOFF PASS |
-| `signoff/edc_monitor.toml` | the 3.1 top | S37: SIGNOFF OPEN (gate-level `tool:` row); release run Q16: SIGNOFF FAIL (the gate-level row alone) |
+| `signoff/edc_channel.toml` | the 3.1 partition | S40: SIGNOFF PASS; release run Q19: SIGNOFF PASS |
+| `signoff/edc_monitor.toml` | the 3.1 top | S41: SIGNOFF OPEN (gate-level `tool:` row); release run Q20: SIGNOFF FAIL (the gate-level row alone) |
 | `signoff/edc_channel_l8.toml` | the eight-lane derivative's partition (release 2.2, commit `4cded0a`) | S27: SIGNOFF PASS, release run Q11: SIGNOFF PASS |
 | `signoff/edc_monitor_l8.toml` | the eight-lane derivative's top (release 2.2, commit `4cded0a`) | S28: SIGNOFF OPEN (gate-level `tool:` row), release run Q12: SIGNOFF FAIL (that row alone) |
 
@@ -57,51 +61,53 @@ signed off here.
 ## Targets
 
 Each limit is the specification's. The 3.1 figures come from the clean run
-of `3cf214b` (partition S36, top S37, own checks C17), the 3.0 figures from
+of `4ee3187` (partition S40, top S41, own checks C24), which equal those of
+`3cf214b` (S36, S37, C17) but for the partition's mutants by the design
+bench alone (93.3% there, with mutant 10 a survivor). The 3.0 figures come from
 that of `81c1eae` (partition S32, top S33, own checks C11).
 
 | Target | Limit | 3.1 | 3.0 |
 |---|---|---|---|
-| Histogram updates per 1,000 core cycles | at least 3,000 | 3,237 (S37) | 3,240 |
-| CRC words per 1,000 `rck` cycles | at least 1,000 | 1,000 (S37) | 1,000 |
-| Retry request after the last EDC beat | at most 14 core cycles | 9.56 (S37) | 9.56 |
-| Alternate code after the last EDC beat | at most 22 ns | 11.35 ns (S37) | 11.35 ns |
-| `STATUS[17]` `retry_stall`: set by a stall, seen from the read after its edge, held through an `rck` and an AXI reset, cleared by the core reset | as the interface gives it | pass; the fault that undoes ECO 2 fails it (S37) | pass |
-| Read-only write answers SLVERR, nothing changes | every read-only register, all 16 strobe patterns, W before, with and after AW | pass (S37) | pass |
-| The six repairs: a bench test each, failing on 3.0 and passing on 3.1, at 16 and 8 lanes | as "Interface and behaviour" gives them | pass (S37, C19); fails on the 3.0 RTL (run F1); each repair undone fails it (faults, S36, S37) | fails |
-| Setup, slow corner, partition / top | no negative slack | +30.5 / +52.5 ps (S36, S37) | +40.0 / +30.4 ps |
-| Hold, fast corner, partition / top | no negative slack | +15.6 / +15.7 ps (S36, S37) | +14.5 / +13.0 ps |
-| Flat timing across both levels, both modes, slow and fast | no negative slack | setup +23.8 ps, hold +15.3 ps; typical, recorded: +143.6 / +24.7 ps (C17) | setup +30.3 ps, hold +13.1 ps |
-| PHY clock latency in the hand-off SDC against flat timing | within 2 ps | 0.0 ps at every partition, mode and corner (C17) | 0.0 ps |
-| `clk_core` insertion, top port to any register or SRAM pin | at most 595 ps | 326.5 ps (C17) | 329.9 ps |
-| `clk_core` skew, overall / within a partition | 100 / 80 ps | 66.5 / 56.9 ps (C17) | 69.8 / 59.4 ps |
-| `clk_cfg` insertion; skew to its core partners | 420 ps; 80 ps | 316.9 ps; 56.1 ps (C17) | 317.1 ps; 56.7 ps |
-| `rck` insertion from the partition pin; skew | 350 ps; 80 ps | 177.8 ps; 45.5 ps (C17) | 186.1 ps; 49.3 ps |
-| `clk_core` flops behind a regional gate, spare flops counted | at least 70% | 81.7% (C17) | 82.9% |
-| SLVT share of cells, partition / top / all | at most 25% | 3.5% / 9.8% / 4.8% (C17) | 3.9% / 10.9% / 5.4% |
-| Starting utilization, partition / top | 54% / 52% | 53.4% / 53.0%, the partition in its 3.1 outline (C17) | 53.9% / 52.0% |
-| Die area, partition / top | at most 8,000 / 77,500 um2 | 7,586 / 72,804 um2 (S36, S37) | 7,411 / 72,804 um2 |
-| Channels between partitions | at most 12 um | 8.37 um (C17) | 8.37 um |
-| Synchronizer pairs: stages together, nothing between them | placed together, nothing between | 119 / 3 pairs, at most 1.22 / 0.27 um apart, no cell between (C17) | not checked; 109 inverters and 17 hold buffers between stages (run N1) |
-| Static IR drop, partition / top grid | 1.5% each | 0.26% / 0.41% (workload, S36, S37); training window 0.41% / 0.51%, shift 0.04% / 0.06% (C17) | 0.44% / 0.42% (workload) |
-| Cells after synthesis, partition / top (planned 24,000 / 14,000) | 48,000 / 28,000 | 22,380 / 11,441 (S36, S37) | 22,017 / 10,857 |
-| Spare cells within reach of every cell, each kind | at most 22 um | 17.04 / 18.23 um (C17) | 16.23 / 18.90 um |
-| Lines / branches covered, partition; top | 90% | 100% / 98.7%; 100% / 99.3% (S36, S37) | 100% / 98.6%; 100% / 99.3% |
-| Mutants caught, partition, all / control | 85% / 70% | 96.7% / 100% (29 of 30, 20 of 20); by the design bench alone 93.3% / 100% (S36) | 93.3% / 100%; design bench alone 86.7% / 90% |
-| Mutants caught, top, all / control | 85% / 70% | 96.7% / 100% (29 of 30, 20 of 20); by the design bench alone 96.7% / 90% (S37) (S37) | 96.7% / 100%; design bench alone 96.7% / 90% |
-| Fault tests, partition / top | each caught | 13 of 13 / 7 of 7 (S36, S37) | 11 of 11 / 5 of 5 |
-| Block power on the workload (typical) | at most 54.8 mW | 46.65 mW (S37) | 45.88 mW |
-| Partition power on the workload (typical) | recorded, no limit | 9.59 mW (S36) | 9.40 mW |
-| DRC, LVS, equivalence, RTL comparison, crossings, both levels | clean | pass (DRC on 36 of 80 and 150 of 748 windows) (S36, S37) | pass |
-| Gate-level simulation, partition / top | every run | pass / open on the `tool:` row; `make gate-sim` 17 of 17 runs on both netlists (C17) | pass / open on the `tool:` row |
-| Scan shift through every chain | every bit | pass (8 + 36 chains) (C17) | pass |
-| No unknown control output after reset, four-state | none | none (RTL and netlists, three sequences each, one of them with `rck` started after the core reset) (C17) | none |
-| Hand-off views against the layout: partition views across its pins / the top's view at its ports | within 5 ps optimistic | pass; +1.1 / +3.7 ps at most (C17) | +0.5 / +1.6 ps |
+| Histogram updates per 1,000 core cycles | at least 3,000 | 3,237 (S41) | 3,240 |
+| CRC words per 1,000 `rck` cycles | at least 1,000 | 1,000 (S41) | 1,000 |
+| Retry request after the last EDC beat | at most 14 core cycles | 9.56 (S41) | 9.56 |
+| Alternate code after the last EDC beat | at most 22 ns | 11.35 ns (S41) | 11.35 ns |
+| `STATUS[17]` `retry_stall`: set by a stall, seen from the read after its edge, held through an `rck` and an AXI reset, cleared by the core reset | as the interface gives it | pass; the fault that undoes ECO 2 fails it (S41) | pass |
+| Read-only write answers SLVERR, nothing changes | every read-only register, all 16 strobe patterns, W before, with and after AW | pass (S41) | pass |
+| The six repairs: a bench test each, failing on 3.0 and passing on 3.1, at 16 and 8 lanes | as "Interface and behaviour" gives them | pass (S41, C23); fails on the 3.0 RTL (run F1); each repair undone fails it (faults, S40, S41) | fails |
+| Setup, slow corner, partition / top | no negative slack | +30.5 / +52.5 ps (S40, S41) | +40.0 / +30.4 ps |
+| Hold, fast corner, partition / top | no negative slack | +15.6 / +15.7 ps (S40, S41) | +14.5 / +13.0 ps |
+| Flat timing across both levels, both modes, slow and fast | no negative slack | setup +23.8 ps, hold +15.3 ps; typical, recorded: +143.6 / +24.7 ps (C24) | setup +30.3 ps, hold +13.1 ps |
+| PHY clock latency in the hand-off SDC against flat timing | within 2 ps | 0.0 ps at every partition, mode and corner (C24) | 0.0 ps |
+| `clk_core` insertion, top port to any register or SRAM pin | at most 595 ps | 326.5 ps (C24) | 329.9 ps |
+| `clk_core` skew, overall / within a partition | 100 / 80 ps | 66.5 / 56.9 ps (C24) | 69.8 / 59.4 ps |
+| `clk_cfg` insertion; skew to its core partners | 420 ps; 80 ps | 316.9 ps; 56.1 ps (C24) | 317.1 ps; 56.7 ps |
+| `rck` insertion from the partition pin; skew | 350 ps; 80 ps | 177.8 ps; 45.5 ps (C24) | 186.1 ps; 49.3 ps |
+| `clk_core` flops behind a regional gate, spare flops counted | at least 70% | 81.7% (C24) | 82.9% |
+| SLVT share of cells, partition / top / all | at most 25% | 3.5% / 9.8% / 4.8% (C24) | 3.9% / 10.9% / 5.4% |
+| Starting utilization, partition / top | 54% / 52% | 53.4% / 53.0%, the partition in its 3.1 outline (C24) | 53.9% / 52.0% |
+| Die area, partition / top | at most 8,000 / 77,500 um2 | 7,586 / 72,804 um2 (S40, S41) | 7,411 / 72,804 um2 |
+| Channels between partitions | at most 12 um | 8.37 um (C24) | 8.37 um |
+| Synchronizer pairs: stages together, nothing between them | placed together, nothing between | 119 / 3 pairs, at most 1.22 / 0.27 um apart, no cell between (C24) | not checked; 109 inverters and 17 hold buffers between stages (run N1) |
+| Static IR drop, partition / top grid | 1.5% each | 0.26% / 0.41% (workload, S40, S41); training window 0.41% / 0.51%, shift 0.04% / 0.06% (C24) | 0.44% / 0.42% (workload) |
+| Cells after synthesis, partition / top (planned 24,000 / 14,000) | 48,000 / 28,000 | 22,380 / 11,441 (S40, S41) | 22,017 / 10,857 |
+| Spare cells within reach of every cell, each kind | at most 22 um | 17.04 / 18.23 um (C24) | 16.23 / 18.90 um |
+| Lines / branches covered, partition; top | 90% | 100% / 98.7%; 100% / 99.3% (S40, S41) | 100% / 98.6%; 100% / 99.3% |
+| Mutants caught, partition, all / control | 85% / 70% | 96.7% / 100% (29 of 30, 20 of 20); by the design bench alone 96.7% / 100% (S40) | 93.3% / 100%; design bench alone 86.7% / 90% |
+| Mutants caught, top, all / control | 85% / 70% | 96.7% / 100% (29 of 30, 20 of 20); by the design bench alone 96.7% / 90% (S41) | 96.7% / 100%; design bench alone 96.7% / 90% |
+| Fault tests, partition / top | each caught | 13 of 13 / 7 of 7 (S40, S41) | 11 of 11 / 5 of 5 |
+| Block power on the workload (typical) | at most 54.8 mW | 46.65 mW (S41) | 45.88 mW |
+| Partition power on the workload (typical) | recorded, no limit | 9.59 mW (S40) | 9.40 mW |
+| DRC, LVS, equivalence, RTL comparison, crossings, both levels | clean | pass (DRC on 36 of 80 and 150 of 748 windows) (S40, S41) | pass |
+| Gate-level simulation, partition / top | every run | pass / open on the `tool:` row; `make gate-sim` 18 of 18 runs on both netlists (C24) | pass / open on the `tool:` row |
+| Scan shift through every chain | every bit | pass (8 + 36 chains) (C24) | pass |
+| No unknown control output after reset, four-state | none | none (RTL and netlists, three sequences each, one of them with `rck` started after the core reset) (C24) | none |
+| Hand-off views against the layout: partition views across its pins / the top's view at its ports | within 5 ps optimistic | pass; +1.1 / +3.7 ps at most (C24) | +0.5 / +1.6 ps |
 
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` runs). In a clean clone of
-`3cf214b` with an empty HOME and 4 threads it passed in 1,004 s (run C19).
+`4ee3187` with an empty HOME and 4 threads it passed in 796 s (run C23).
 It runs:
 
 - `signoff run ... --only lock,design,bench,mutants,coverage` at both
@@ -124,7 +130,8 @@ release 3.1 (`make handoff`, with top constraints that read the measured
 PHY clock latency), runs the sign-off command on the partition and on the
 top, and then the project's own checks below, each followed by its
 bad-input test (`NAME-test`). It lists every step that failed. In the clean
-clone of `3cf214b` on 8 threads it took 101 minutes (runs S36, S37, C17). A release is judged with
+clone of `4ee3187` on 8 threads it took 72 minutes (runs S40, S41, C24),
+part of it beside CI and the release runs. A release is judged with
 `signoff run signoff/NAME.toml --release --out build/release/NAME` after
 `make signoff`.
 
@@ -175,39 +182,34 @@ top with ECO 2, is built by `make signoff` at `5c17ce8`, and release 2.0 by
 
 ## Open items
 
-The full history is in [Release notes](doc/releases.rst). `signoff/pending`
-was not changed for this release, so its rows still name release 3.0's
-cases where they differ from these.
+The full history is in [Release notes](doc/releases.rst), and
+`signoff/pending` gives the sign-off command's open rows in full.
 
 - The top ends SIGNOFF OPEN on its gate-level `tool:` row, as every top
   since 2.0 does. `rck_late` fails from the random two-state starts seed2
   and seed3 on both netlists (device 2, sequence 204, 66,341 ps; device 0,
-  sequence 126, 67,282 ps). At the top the sign-off command simulates the
-  hardened partition from its RTL, where a two-state flop acts on an
-  asynchronous set or clear only at its edge. When the `rck` reset
-  synchronizer's second stage starts asserted, the port's fall gives no
-  edge, the crossing-initialization echo or window flag keeps its random
-  start value while `rck` is stopped, and the core side never commands the
-  initialization. Silicon acts on the level; with the level applied at time
-  0 the same build passed from all twelve starts it was tried from (run
-  G4). The pending row's text still names release 3.0's case and an older
-  cause. `make gate-sim` (four-state, every run of the bench on both
-  netlists) stands in (17 of 17 runs on both netlists, C17).
-- Mutants that no run reaches survive: partition 28 (bit 23 of the miss
-  counter, 2^23 misses) and top 5 (bit 31 of the word counter). The status
-  counter unit testbench, outside the sign-off, fails on both as patches
-  (`make ci-counters`). Partition
+  sequence 126, 67,282 ps), again in G5, S39 and S41. At the top the sign-off
+  command simulates the hardened partition from its RTL, where a two-state
+  flop acts on an asynchronous set or clear only at its edge. When the
+  `rck` reset synchronizer's second stage starts asserted, the port's fall
+  gives no edge, the crossing-initialization echo or window flag keeps its
+  random start value while `rck` is stopped, and the core side never
+  commands the initialization. Silicon acts on the level; with the level
+  applied at time 0 the same build passed from all twelve starts it was
+  tried from (run G4). `make gate-sim` (four-state, every run of the bench
+  on both netlists) stands in (18 of 18 runs on both netlists, C24).
+- Mutants that no bench run reaches survive in the sign-off's draw:
+  partition 28 (bit 23 of the miss counter, 2^23 misses) and top 5 (bit 31
+  of the word counter). The status counter unit testbench, outside the
+  sign-off, fails on both as patches (`make ci-counters`, run U1). Partition
   mutant 10 (a constant of the window marker) is set aside when its proof
   ends within the sign-off command's time, and survives otherwise (runs M3,
   M4). Top control mutants 104 and 106 (a partition's clock gate held
   open, which changes power alone) are caught only by the gate watcher of
   the extra bench.
-- In the simulator of `make gate-sim`, `resets` at 8 lanes fails from bench
-  seeds 3, 6, 9 and 10 of 1 to 11 with device 1's `phy_code` one step
-  ahead of the model: the bench times its check of the codes after an `rck`
-  reset on device 0's windows alone. Seed 1, which the sign-off runs and
-  `make gate-sim` use, passes (record "Mutants that survived the 3.1 design
-  bench").
+- No run starts or stops training while a configuration transfer is
+  already under way, so the 15-edge start and the 16-cycle rule of section
+  "Training" are not exercised (record "After release 3.1").
 - The interface counts an `rckN_rst_n` that falls less than one `clk_core`
   cycle after `core_rst_n` rises as an overlap (either outcome, both sides
   alike), since the reset model found that such resets can initialize when
@@ -225,8 +227,9 @@ cases where they differ from these.
   directly.
 - The lanes stand in the middle of the partition, not over their own pin
   slices, since fences cost timing and routing (runs K2 to K7).
-- The top's global route leaves 27 overflowing gcell edges, which the
-  detailed router clears (S37).
+- The top's global route leaves 27 overflowing gcell edges, 1 or 2 tracks
+  each in the band just north of the partitions, which the detailed router
+  clears (S41).
 - The own shift activity is light, scan capture is not analysed, and power
   is analysed at the typical corner alone.
 - Main's eight-lane build is not signed off; its release stays 2.2, with
