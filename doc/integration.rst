@@ -581,7 +581,8 @@ Resets
    ================ ========= ============================================
 
 Between two of its resets, each port stays released for at least 16 cycles
-of its clock.
+of its clock. ``rckN`` keeps running for at least 8 cycles after
+``rckN_rst_n`` rises.
 
 All resets are active low with asynchronous assertion and may be driven
 straight from the chip's reset logic. At power-up the chip should:
@@ -660,6 +661,8 @@ full in the section of "Interface and behaviour" named beside it.
   retry issued before it. The scheduler accepts no request that carries
   device N in the 8 ``clk_core`` cycles after ``rckN_rst_n`` rises ("Retry
   and alternate code").
+* ``rckN`` keeps running for at least 8 cycles after ``rckN_rst_n`` rises
+  ("Minimum reset length").
 * The memory controller numbers each device's words as the block does, from
   0 after each reset of that device's ``rck`` domain. After an ``rckN_rst_n``
   that overlapped ``core_rst_n`` the PHY sends no valid word before the 16th

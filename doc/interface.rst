@@ -57,7 +57,8 @@ Minimum reset length
 
 Each reset must stay asserted for at least 16 cycles of its own clock, with
 every clock of the block running, and a reset port must stay released for
-at least 16 cycles of its clock between two of its resets. At power-up,
+at least 16 cycles of its clock between two of its resets. ``rckN`` keeps
+running for at least 8 cycles after ``rckN_rst_n`` rises. At power-up,
 ``core_rst_n`` and every ``rckN_rst_n`` must be asserted together, because
 only a crossing initialization sets the crossing state: for 16 cycles of the
 slower clock with every clock running, or, where ``rck`` starts late, from

@@ -81,6 +81,10 @@ they build release 3.1's layouts and views. They change its verification:
 * "Interface and behaviour" states what a ``STAT_WORDS`` or
   ``STAT_MISSES`` read returns while a crossing initialization runs, and
   the span in which a stop of training takes effect.
+* "Interface and behaviour" and "Integration notes" ask ``rckN`` to keep
+  running for at least 8 cycles after ``rckN_rst_n`` rises, so that the
+  cancel of a reset alone ends before the scheduler's first live
+  acceptance.
 
 The record "After release 3.1: the stop of training on every device, the
 status counters' upper bits" gives the clean run of these commits.

@@ -36,7 +36,7 @@ and Q16). Later commits keep its RTL, constraints and layout scripts and
 change its verification alone: the bench stops training clear of every
 device's window end and holds each start and stop to its span of cycles,
 the status counter unit testbench reaches the counts' upper bits, and the
-documents gain three rules. One clean clone of `4ee3187`, with an empty
+documents gain four rules. One clean clone of `4ee3187`, with an empty
 HOME and 8 threads, ran `make signoff` (runs S40, S41 and C24), which
 rebuilt 3.1's routed layouts byte for byte, and another ran CI (run C23,
 pass). Only SIGNOFF PASS is signed off: the partition is, and the top is
