@@ -165,6 +165,8 @@ S41 top        4ee3187      sign-off OPEN   +52.5    0     +15.7 27 edges 0     
 C24 both       4ee3187      own checks      +23.8    0     +15.3 --       --    --            `signoff-14.rst`
 Q19 partition  4ee3187      release PASS    +30.5    0     +15.6 --       0     7,141         `signoff-14.rst`
 Q20 top        4ee3187      release FAIL    +52.5    0     +15.7 --       0     71,180        `signoff-14.rst`
+G6  top        3428343      gate-level      --       --    --    --       --    --            `signoff-15.rst`
+C25 both       3428343      CI              --       --    --    --       --    --            `signoff-15.rst`
 === ========== ============ =============== ======== ===== ===== ======== ===== ============= ==================
 
 "--" means the stage that gives the figure was not reached; "n/r" means the
@@ -283,3 +285,5 @@ byte for byte, C21 is CI in another clean clone of it, and C20 CI on
 S40, S41 and C24 are the clean ``make signoff`` of ``4ee3187``, with the
 bench's ``training_bounds``, C23 is CI in another clean clone of it, and
 Q19 and Q20 are the release runs in the clone of S40 and S41.
+G6 runs the gate-level group alone again, with signoff 1.6d, and C25 is CI
+on ``3428343``, which adds a reset rule to the documents.

@@ -107,7 +107,8 @@ that of `81c1eae` (partition S32, top S33, own checks C11).
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` runs). In a clean clone of
-`4ee3187` with an empty HOME and 4 threads it passed in 796 s (run C23).
+`4ee3187` with an empty HOME and 4 threads it passed in 796 s (run C23),
+and in one of `3428343` in 768 s (run C25).
 It runs:
 
 - `signoff run ... --only lock,design,bench,mutants,coverage` at both
