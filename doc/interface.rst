@@ -176,7 +176,9 @@ Reset alone         Effect
                     ``cfg_rst_n`` is asserted and returns to half rate four
                     ``clk_core`` edges after it rises. A histogram read in
                     progress completes inside the core and its data is
-                    discarded.
+                    discarded. The reset starts no clear sweep: the
+                    histogram keeps its counts, and ``hist_busy`` reads 0
+                    after it unless a sweep was already under way.
 =================== ========================================================
 
 No port accepts a transfer while the logic behind it is in reset:

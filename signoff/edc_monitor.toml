@@ -140,3 +140,9 @@ fails = "bench:run/test=reset_pairs,retry_cancel,cfg_crossing,core_reset_trainin
 [[fault]]
 patch = "tests/faults/training_during_reset_sweep.patch"
 fails = "bench:run/test=reset_pairs,retry_cancel,cfg_crossing,core_reset_training,hist_read_stress"
+
+# A cfg reset alone must start no clear sweep: the clear handshake leaving
+# the AXI logic's reset with a clear pending
+[[fault]]
+patch = "tests/faults/cfg_reset_starts_clear.patch"
+fails = "bench:run/test=resets"

@@ -3440,6 +3440,7 @@ module edc_monitor_tb;
       expect_reg(REG_HIT_LIMIT, 32'd8, "cfg reset");
       expect_reg(REG_ALT_OFFSET, 32'h0, "cfg reset");
       expect_reg(REG_CONTROL, 32'h0, "cfg reset");
+      cfg_reset_keeps_histogram();
 
       // every reset together, at minimum length
       traffic(1, 900, 5);
@@ -4037,6 +4038,23 @@ module edc_monitor_tb;
       -> axi_update;
       expect_reg(REG_HIT_LIMIT, 32'd21, "first write after cfg reset");
       write_reg(REG_HIT_LIMIT, 32'd8);
+    endtask
+
+    // After a cfg reset alone (first_access_after_cfg_reset and three reads,
+    // some 40 clk_cfg cycles, far inside the 256 of a sweep) no clear sweep
+    // runs: STATUS reads 0 with hist_busy low, and the fields written by the
+    // training after the core reset (core_reset_in_training, whose records
+    // are in collected) read back unchanged, other ones than it checked.
+    task cfg_reset_keeps_histogram();
+      int confirmed;
+      expect_status(32'h0, "after a cfg reset alone");
+      confirmed = 0;
+      for (int i = 1; i < collected.size(); i += 3)
+        hist_check_field(collected[i], confirmed, 0);
+      if (confirmed < 100)
+        fail($sformatf("only %0d histogram fields kept their counts over a cfg reset alone", confirmed));
+      expect_status(32'h0, "after the histogram reads that follow a cfg reset alone");
+      $display("resets: %0d fields kept their counts over a cfg reset alone", confirmed);
     endtask
 
     task run_reset_sweep();
