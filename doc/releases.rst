@@ -85,9 +85,14 @@ they build release 3.1's layouts and views. They change its verification:
   running for at least 8 cycles after ``rckN_rst_n`` rises, so that the
   cancel of a reset alone ends before the scheduler's first live
   acceptance.
+* The bench's ``resets`` run reads ``STATUS`` and the histogram after a
+  ``cfg_rst_n`` reset alone, which starts no clear sweep, and the top's
+  eighth fault test (a clear left pending by that reset) fails it.
+  "Interface and behaviour" states the rule in its table of resets.
 
-The record "After release 3.1: the stop of training on every device, the
-status counters' upper bits" gives the clean run of these commits.
+The records "After release 3.1: the stop of training on every device, the
+status counters' upper bits" and "After release 3.1: the histogram over an
+AXI reset alone" give the clean runs of these commits.
 
 Release 3.0
 -----------

@@ -167,6 +167,13 @@ Q19 partition  4ee3187      release PASS    +30.5    0     +15.6 --       0     
 Q20 top        4ee3187      release FAIL    +52.5    0     +15.7 --       0     71,180        `signoff-14.rst`
 G6  top        3428343      gate-level      --       --    --    --       --    --            `signoff-15.rst`
 C25 both       3428343      CI              --       --    --    --       --    --            `signoff-15.rst`
+F2  top        d546ba4 +    bench, fault    --       --    --    --       --    --            `signoff-16.rst`
+C26 both       d546ba4      CI              --       --    --    --       --    --            `signoff-16.rst`
+S42 partition  d546ba4      sign-off PASS   +30.5    0     +15.6 0        0     7,141         `signoff-16.rst`
+S43 top        d546ba4      sign-off OPEN   +52.5    0     +15.7 27 edges 0     71,180        `signoff-16.rst`
+C27 both       d546ba4      own checks      +23.8    0     +15.3 --       --    --            `signoff-16.rst`
+Q21 partition  d546ba4      release PASS    +30.5    0     +15.6 --       0     7,141         `signoff-16.rst`
+Q22 top        d546ba4      release FAIL    +52.5    0     +15.7 --       0     71,180        `signoff-16.rst`
 === ========== ============ =============== ======== ===== ===== ======== ===== ============= ==================
 
 "--" means the stage that gives the figure was not reached; "n/r" means the
@@ -287,3 +294,8 @@ bench's ``training_bounds``, C23 is CI in another clean clone of it, and
 Q19 and Q20 are the release runs in the clone of S40 and S41.
 G6 runs the gate-level group alone again, with signoff 1.6d, and C25 is CI
 on ``3428343``, which adds a reset rule to the documents.
+F2 runs the bench group alone in a scratch copy of the working folder,
+with the fault that leaves the AXI reset with a clear pending and without
+the bench's first ``STATUS`` read after that reset. C26 is CI in a clean
+clone of ``d546ba4``, and S42, S43 and C27 the clean ``make signoff`` of
+another, in which Q21 and Q22 are the release runs.

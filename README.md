@@ -35,20 +35,21 @@ Release 3.1 is commit `3cf214b` (runs S36, S37, C17, release runs Q15
 and Q16). Later commits keep its RTL, constraints and layout scripts and
 change its verification alone: the bench stops training clear of every
 device's window end and holds each start and stop to its span of cycles,
-the status counter unit testbench reaches the counts' upper bits, and the
-documents gain four rules. One clean clone of `4ee3187`, with an empty
-HOME and 8 threads, ran `make signoff` (runs S40, S41 and C24), which
-rebuilt 3.1's routed layouts byte for byte, and another ran CI (run C23,
-pass). Only SIGNOFF PASS is signed off: the partition is, and the top is
-open on its gate-level `tool:` row alone. Every own check and its
-bad-input test passed in that run. The release runs give SIGNOFF PASS for
-the partition (Q19) and SIGNOFF FAIL (the gate-level row alone) for the top
-(Q20). Commits after `4ee3187` change documents and records only.
+the status counter unit testbench reaches the counts' upper bits, the
+bench reads `STATUS` and the histogram after an AXI reset alone, and the
+documents gain five rules. One clean clone of `d546ba4`, with an empty
+HOME and 8 threads, ran `make signoff` (runs S42, S43 and C27), whose
+rebuilt layouts give 3.1's figures, and another ran CI (run C26, pass).
+Only SIGNOFF PASS is signed off: the partition is, and the top is open on
+its gate-level `tool:` row alone. Every own check and its bad-input test
+passed in that run. The release runs give SIGNOFF PASS for the partition
+(Q21) and SIGNOFF FAIL (the gate-level row alone) for the top (Q22).
+Commits after `d546ba4` change documents and records only.
 
 | Configuration | What it judges | Run: verdict |
 |---|---|---|
-| `signoff/edc_channel.toml` | the 3.1 partition | S40: SIGNOFF PASS; release run Q19: SIGNOFF PASS |
-| `signoff/edc_monitor.toml` | the 3.1 top | S41: SIGNOFF OPEN (gate-level `tool:` row); release run Q20: SIGNOFF FAIL (the gate-level row alone) |
+| `signoff/edc_channel.toml` | the 3.1 partition | S42: SIGNOFF PASS; release run Q21: SIGNOFF PASS |
+| `signoff/edc_monitor.toml` | the 3.1 top | S43: SIGNOFF OPEN (gate-level `tool:` row); release run Q22: SIGNOFF FAIL (the gate-level row alone) |
 | `signoff/edc_channel_l8.toml` | the eight-lane derivative's partition (release 2.2, commit `4cded0a`) | S27: SIGNOFF PASS, release run Q11: SIGNOFF PASS |
 | `signoff/edc_monitor_l8.toml` | the eight-lane derivative's top (release 2.2, commit `4cded0a`) | S28: SIGNOFF OPEN (gate-level `tool:` row), release run Q12: SIGNOFF FAIL (that row alone) |
 
@@ -63,7 +64,9 @@ signed off here.
 Each limit is the specification's. The 3.1 figures come from the clean run
 of `4ee3187` (partition S40, top S41, own checks C24), which equal those of
 `3cf214b` (S36, S37, C17) but for the partition's mutants by the design
-bench alone (93.3% there, with mutant 10 a survivor). The 3.0 figures come from
+bench alone (93.3% there, with mutant 10 a survivor). The clean run of
+`d546ba4` (S42, S43, C27) gave the same figures, with one fault test more
+at the top. The 3.0 figures come from
 that of `81c1eae` (partition S32, top S33, own checks C11).
 
 | Target | Limit | 3.1 | 3.0 |
@@ -73,6 +76,7 @@ that of `81c1eae` (partition S32, top S33, own checks C11).
 | Retry request after the last EDC beat | at most 14 core cycles | 9.56 (S41) | 9.56 |
 | Alternate code after the last EDC beat | at most 22 ns | 11.35 ns (S41) | 11.35 ns |
 | `STATUS[17]` `retry_stall`: set by a stall, seen from the read after its edge, held through an `rck` and an AXI reset, cleared by the core reset | as the interface gives it | pass; the fault that undoes ECO 2 fails it (S41) | pass |
+| AXI reset alone (`cfg_rst_n`): no clear sweep, the histogram keeps its counts | as the interface gives it | pass; the fault that leaves the reset with a clear pending fails it (S43) | not tested |
 | Read-only write answers SLVERR, nothing changes | every read-only register, all 16 strobe patterns, W before, with and after AW | pass (S41) | pass |
 | The six repairs: a bench test each, failing on 3.0 and passing on 3.1, at 16 and 8 lanes | as "Interface and behaviour" gives them | pass (S41, C23); fails on the 3.0 RTL (run F1); each repair undone fails it (faults, S40, S41) | fails |
 | Setup, slow corner, partition / top | no negative slack | +30.5 / +52.5 ps (S40, S41) | +40.0 / +30.4 ps |
@@ -95,7 +99,7 @@ that of `81c1eae` (partition S32, top S33, own checks C11).
 | Lines / branches covered, partition; top | 90% | 100% / 98.7%; 100% / 99.3% (S40, S41) | 100% / 98.6%; 100% / 99.3% |
 | Mutants caught, partition, all / control | 85% / 70% | 96.7% / 100% (29 of 30, 20 of 20); by the design bench alone 96.7% / 100% (S40) | 93.3% / 100%; design bench alone 86.7% / 90% |
 | Mutants caught, top, all / control | 85% / 70% | 96.7% / 100% (29 of 30, 20 of 20); by the design bench alone 96.7% / 90% (S41) | 96.7% / 100%; design bench alone 96.7% / 90% |
-| Fault tests, partition / top | each caught | 13 of 13 / 7 of 7 (S40, S41) | 11 of 11 / 5 of 5 |
+| Fault tests, partition / top | each caught | 13 of 13 / 8 of 8 (S42, S43) | 11 of 11 / 5 of 5 |
 | Block power on the workload (typical) | at most 54.8 mW | 46.65 mW (S41) | 45.88 mW |
 | Partition power on the workload (typical) | recorded, no limit | 9.59 mW (S40) | 9.40 mW |
 | DRC, LVS, equivalence, RTL comparison, crossings, both levels | clean | pass (DRC on 36 of 80 and 150 of 748 windows) (S40, S41) | pass |
@@ -108,7 +112,8 @@ that of `81c1eae` (partition S32, top S33, own checks C11).
 
 The test command is `make ci` (what `.ci/run` runs). In a clean clone of
 `4ee3187` with an empty HOME and 4 threads it passed in 796 s (run C23),
-and in one of `3428343` in 768 s (run C25).
+in one of `3428343` in 768 s (run C25), and in one of `d546ba4` in
+590 s (run C26).
 It runs:
 
 - `signoff run ... --only lock,design,bench,mutants,coverage` at both
@@ -131,8 +136,8 @@ release 3.1 (`make handoff`, with top constraints that read the measured
 PHY clock latency), runs the sign-off command on the partition and on the
 top, and then the project's own checks below, each followed by its
 bad-input test (`NAME-test`). It lists every step that failed. In the clean
-clone of `4ee3187` on 8 threads it took 72 minutes (runs S40, S41, C24),
-part of it beside CI and the release runs. A release is judged with
+clone of `d546ba4` on 8 threads it took 54 minutes (runs S42, S43, C27),
+part of it beside CI. A release is judged with
 `signoff run signoff/NAME.toml --release --out build/release/NAME` after
 `make signoff`.
 
@@ -189,7 +194,7 @@ The full history is in [Release notes](doc/releases.rst), and
 - The top ends SIGNOFF OPEN on its gate-level `tool:` row, as every top
   since 2.0 does. `rck_late` fails from the random two-state starts seed2
   and seed3 on both netlists (device 2, sequence 204, 66,341 ps; device 0,
-  sequence 126, 67,282 ps), again in G5, S39 and S41. At the top the sign-off
+  sequence 126, 67,282 ps), again in G5, S41 and S43. At the top the sign-off
   command simulates the hardened partition from its RTL, where a two-state
   flop acts on an asynchronous set or clear only at its edge. When the
   `rck` reset synchronizer's second stage starts asserted, the port's fall
@@ -198,7 +203,7 @@ The full history is in [Release notes](doc/releases.rst), and
   commands the initialization. Silicon acts on the level; with the level
   applied at time 0 the same build passed from all twelve starts it was
   tried from (run G4). `make gate-sim` (four-state, every run of the bench
-  on both netlists) stands in (18 of 18 runs on both netlists, C24).
+  on both netlists) stands in (18 of 18 runs on both netlists, C27).
 - Mutants that no bench run reaches survive in the sign-off's draw:
   partition 28 (bit 23 of the miss counter, 2^23 misses) and top 5 (bit 31
   of the word counter). The status counter unit testbench, outside the
@@ -211,6 +216,9 @@ The full history is in [Release notes](doc/releases.rst), and
 - No run starts or stops training while a configuration transfer is
   already under way, so the 15-edge start and the 16-cycle rule of section
   "Training" are not exercised (record "After release 3.1").
+- No run applies `cfg_rst_n` during a clear sweep, which the interface
+  lets run on, or between a clear write and the request that it raises to
+  the core side, which the interface leaves unstated.
 - The interface counts an `rckN_rst_n` that falls less than one `clk_core`
   cycle after `core_rst_n` rises as an overlap (either outcome, both sides
   alike), since the reset model found that such resets can initialize when
